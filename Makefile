@@ -1,0 +1,84 @@
+# Motion-estimation front end
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+BUILD ?= build
+JOBS ?= $(shell nproc)
+export TMPDIR := /tmp
+
+PKG := rtl/pkg/me_pkg.sv
+SHELL_SRC = $(sort $(wildcard rtl/shell/*.sv))
+CORE_SRC = $(sort $(wildcard rtl/core/*.sv))
+TOP_SRC := rtl/top/me_top.sv
+RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
+STAGE = $(PYTHON) flow/stage.py
+
+.PHONY: ci constraints lint model-test unit top-test synth pack mutate full quality model ooc pnr clean
+
+# continuous integration: everything that fits in about twenty minutes
+ci: lint constraints model-test unit top-test synth pack mutate
+	@echo "ci: all stages passed"
+
+# lint with Verilator and slang, both variants
+lint:
+	@echo "lint: verilator"
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module me_top -GVARIANT=8\'h0A $(RTL)
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module me_top -GVARIANT=8\'h0B $(RTL)
+	@echo "lint: slang"
+	yosys -q -p "read_slang --top me_top $(RTL)"
+	@echo "lint: passed"
+
+constraints:
+	$(PYTHON) flow/check_constraints.py
+
+model-test:
+	cd model && PYTHONPATH=. $(PYTHON) -m pytest -q ../tests/model
+
+unit:
+	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit
+
+top-test:
+	$(MAKE) -C tests/top BUILD=$(abspath $(BUILD))/top
+
+# synthesis of the shell once, then each variant around it
+synth: $(BUILD)/synth/me_top_A.json $(BUILD)/synth/me_top_B.json
+
+.PHONY: $(BUILD)/synth/shell.json $(BUILD)/synth/me_top_A.json $(BUILD)/synth/me_top_B.json
+$(BUILD)/synth/shell.json:
+	$(STAGE) synth-shell --in $(PKG) $(SHELL_SRC) flow/synth.sh --out $@ -- flow/synth.sh shell $(BUILD)/synth
+
+$(BUILD)/synth/me_top_%.json: $(BUILD)/synth/shell.json
+	$(STAGE) synth-$* --in $(RTL) flow/synth.sh $< --out $@ -- flow/synth.sh $* $(BUILD)/synth
+
+# packing only, both variants
+pack: synth
+	for v in A B; do \
+	  $(STAGE) pack-$$v --in $(BUILD)/synth/me_top_$$v.json flow/pins.lpf flow/clocks.lpf --out $(BUILD)/pack/pack_$$v.log -- \
+	    bash -c "mkdir -p $(BUILD)/pack && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/synth/me_top_$$v.json \
+	      --lpf flow/pins.lpf --lpf flow/clocks.lpf --pack-only --log $(BUILD)/pack/pack_$$v.log" || exit 1; \
+	done
+
+mutate:
+	$(PYTHON) tests/mutation/mutate.py run --build $(BUILD)/mutation
+
+pins:
+	$(PYTHON) flow/pinplan.py flow
+
+# full-size work, outside CI
+full: ci pnr quality model
+	$(MAKE) -C tests/top full BUILD=$(abspath $(BUILD))/top
+
+pnr: synth
+	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds 1 2 3 4 --jobs $(JOBS)
+
+ooc:
+	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc
+
+quality:
+	cd model && PYTHONPATH=. $(PYTHON) tools/quality.py --build $(abspath $(BUILD))/quality --jobs 14
+
+model:
+	$(MAKE) -C formal model BUILD=$(abspath $(BUILD))/formal
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Place and route of both variants"""
+import argparse
+import json
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+FLOW = Path(__file__).resolve().parent
+
+CLOCK_NAMES = {
+    "osc": "reference", "vid_pclk": "pixel", "eth_rxc": "receive",
+    "core": "core", "sram_capture": "SRAM capture", "sram": "SRAM", "eth": "Ethernet",
+}
+TARGETS = {"reference": 25.0, "pixel": 148.5, "receive": 125.0, "core": 90.0,
+           "SRAM": 150.0, "SRAM capture": 150.0, "Ethernet": 125.0}
+
+
+def clock_domain(net):
+    for key, name in CLOCK_NAMES.items():
+        if key in net:
+            return name
+    return None
+
+
+def run_one(build, variant, seed, lock):
+    out = build / "pnr" / ("%s_seed%d" % (variant, seed))
+    out.mkdir(parents=True, exist_ok=True)
+    command = [
+        "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+        "--json", str(build / "synth" / ("me_top_%s.json" % variant)),
+        "--lpf", str(FLOW / "pins.lpf"), "--lpf", str(FLOW / "clocks.lpf"),
+        "--placer", "static", "--seed", str(seed), "--ignore-rel-clk",
+        "--pre-place", str(FLOW / "floorplan.py"),
+        "--report", str(out / "report.json"), "--placed-svg", str(out / "placed.svg"),
+        "--write", str(out / "routed.json"), "--textcfg", str(out / "me_top.config"),
+        "--log", str(out / "nextpnr.log"),
+    ]
+    env = dict(**__import__("os").environ)
+    env["ME_SHELL_LOCK"] = str(lock) if lock else ""
+    start = time.time()
+    print("pnr: %s seed %d started" % (variant, seed), flush=True)
+    result = subprocess.run(command, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    minutes = (time.time() - start) / 60
+    print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, result.returncode, minutes), flush=True)
+    return summarize(out, variant, seed, result.returncode, minutes)
+
+
+def summarize(out, variant, seed, code, minutes):
+    row = {"variant": variant, "seed": seed, "exit": code, "minutes": round(minutes, 1), "clocks": {}}
+    report = out / "report.json"
+    if not report.is_file():
+        row["error"] = "no report"
+        return row
+    data = json.loads(report.read_text())
+    for net, fmax in data.get("fmax", {}).items():
+        name = clock_domain(net) or net
+        row["clocks"][name] = {"achieved": fmax["achieved"], "constraint": fmax["constraint"]}
+    row["utilization"] = {k: v for k, v in data.get("utilization", {}).items()
+                          if k in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL")}
+    log = (out / "nextpnr.log").read_text(errors="replace") if (out / "nextpnr.log").is_file() else ""
+    hold = re.findall(r"(hold|Hold).*violat.*", log)
+    row["hold_messages"] = hold[:5]
+    row["met"] = code == 0 and all(c["achieved"] >= c["constraint"] for c in row["clocks"].values())
+    return row
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--variants", nargs="+", default=["A", "B"])
+    parser.add_argument("--seeds", nargs="+", type=int, default=[1])
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--lock", default="", help="shell placement lock file")
+    args = parser.parse_args()
+    build = Path(args.build)
+    jobs = [(v, s) for v in args.variants for s in args.seeds]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock), jobs))
+    (build / "pnr" / "summary.json").write_text(json.dumps(rows, indent=1))
+    for row in rows:
+        clocks = ", ".join("%s %.1f/%.1f" % (k, v["achieved"], v["constraint"]) for k, v in sorted(row["clocks"].items()))
+        print("pnr: %s seed %d exit %d met %s: %s" % (row["variant"], row["seed"], row["exit"], row.get("met"), clocks))
+    failed = [r for r in rows if r["exit"] != 0]
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

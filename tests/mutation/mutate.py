@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Planted faults"""
+import argparse
+import csv
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+TABLE = Path(__file__).resolve().parent / "table.csv"
+FIELDS = ["id", "file", "anchor", "operator", "check"]
+
+# fixed operator list: name, pattern, replacement
+OPERATORS = {
+    "relational": (r"(?<![<>=!])<(?![<=])", "<="),
+    "relational-eq": (r"<=(?!=)", "<"),
+    "equality": (r"==", "!="),
+    "inequality": (r"!=", "=="),
+    "logical": (r"&&", "||"),
+    "bitwise": (r"(?<!&)&(?!&)", "|"),
+    "arithmetic": (r"(?<![+\d'])\+(?![+:=])", "-"),
+    "constant": (r"(?<![\w'.])(\d+)(?![\w'.])", None),
+    "invert": (r"\b(1'b1)\b", "1'b0"),
+}
+
+
+def apply(text, anchor, operator):
+    lines = text.split("\n")
+    hits = [i for i, line in enumerate(lines) if line.strip() == anchor.strip()]
+    if len(hits) != 1:
+        raise ValueError("anchor found %d times" % len(hits))
+    pattern, replacement = OPERATORS[operator]
+    line = lines[hits[0]]
+    if replacement is None:
+        new = re.sub(pattern, lambda m: str(int(m.group(1)) + 1), line, count=1)
+    else:
+        new = re.sub(pattern, replacement, line, count=1)
+    if new == line:
+        raise ValueError("operator %s does not apply" % operator)
+    lines[hits[0]] = new
+    return "\n".join(lines)
+
+
+def draw(args):
+    rows = list(csv.DictReader(open(TABLE))) if TABLE.is_file() else []
+    rng = random.Random(args.seed)
+    source = (ROOT / args.file).read_text().split("\n")
+    counts = {}
+    for line in source:
+        counts[line.strip()] = counts.get(line.strip(), 0) + 1
+    candidates = []
+    for line in source:
+        stripped = line.strip()
+        if not stripped or stripped.startswith(("//", "#")) or counts[stripped] != 1:
+            continue
+        for name, (pattern, _) in OPERATORS.items():
+            if re.search(pattern, stripped):
+                candidates.append((stripped, name))
+    picks = rng.sample(candidates, min(args.count, len(candidates)))
+    next_id = max([int(r["id"]) for r in rows] + [0]) + 1
+    for anchor, operator in picks:
+        rows.append({"id": next_id, "file": args.file, "anchor": anchor, "operator": operator, "check": args.check})
+        print("draw: row %d %s: %s on '%s'" % (next_id, args.file, operator, anchor))
+        next_id += 1
+    with open(TABLE, "w", newline="") as f:
+        w = csv.DictWriter(f, FIELDS)
+        w.writeheader()
+        w.writerows(rows)
+
+
+def copy_tree(dest):
+    files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+    for name in files:
+        target = dest / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / name, target)
+
+
+def run(args):
+    if not TABLE.is_file():
+        sys.exit("mutate: %s is missing" % TABLE)
+    rows = list(csv.DictReader(open(TABLE)))
+    if args.only:
+        rows = [r for r in rows if r["id"] in args.only]
+    if not rows:
+        sys.exit("mutate: no rows")
+    build = Path(args.build).resolve()
+    survived = []
+    for row in rows:
+        dest = build / ("fault%s" % row["id"])
+        shutil.rmtree(dest, ignore_errors=True)
+        copy_tree(dest)
+        path = dest / row["file"]
+        try:
+            path.write_text(apply(path.read_text(), row["anchor"], row["operator"]))
+        except (ValueError, FileNotFoundError) as error:
+            print("mutate: row %s cannot be planted: %s" % (row["id"], error))
+            survived.append(row["id"])
+            continue
+        start = time.time()
+        print("mutate: row %s %s %s, running '%s'" % (row["id"], row["file"], row["operator"], row["check"]), flush=True)
+        result = subprocess.run(row["check"], shell=True, cwd=dest, stdout=subprocess.DEVNULL,
+                                stderr=subprocess.DEVNULL, timeout=args.timeout)
+        caught = result.returncode != 0
+        print("mutate: row %s %s after %.0f s" % (row["id"], "caught" if caught else "NOT caught", time.time() - start),
+              flush=True)
+        if not caught:
+            survived.append(row["id"])
+        else:
+            shutil.rmtree(dest, ignore_errors=True)
+    print("mutate: %d passed, %d failed" % (len(rows) - len(survived), len(survived)))
+    sys.exit(1 if survived else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command")
+    d = sub.add_parser("draw")
+    d.add_argument("--file", required=True)
+    d.add_argument("--count", type=int, default=1)
+    d.add_argument("--seed", type=int, required=True)
+    d.add_argument("--check", required=True)
+    r = sub.add_parser("run")
+    r.add_argument("--build", default="build/mutation")
+    r.add_argument("--only", nargs="*")
+    r.add_argument("--timeout", type=int, default=1200)
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+    elif args.command == "run":
+        run(args)
+    else:
+        parser.print_help()
+        sys.exit(2)
+
+
+if __name__ == "__main__":
+    main()
