@@ -1,0 +1,143 @@
+// RGMII Ethernet MAC
+
+module me_mac #(
+  parameter int TX_DEPTH_LOG2 = 10,
+  parameter int RX_DEPTH_LOG2 = 9
+) (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        core_prst,
+
+  input  logic        mtx_valid,
+  output logic        mtx_ready,
+  input  logic [15:0] mtx_data,
+  input  logic        mtx_last,
+  input  logic        mtx_odd,
+
+  output logic        mrx_valid,
+  input  logic        mrx_ready,
+  output logic [15:0] mrx_data,
+  output logic        mrx_last,
+  output logic        mrx_odd,
+  output logic        mrx_error,
+
+  input  logic        etx_clk,
+  input  logic        etx_rst,
+  input  logic        etx_prst,
+  input  logic        erx_clk,
+  input  logic        erx_rst,
+  input  logic        erx_prst,
+
+  output logic        eth_txc,
+  output logic [3:0]  eth_txd,
+  output logic        eth_tx_ctl,
+  input  logic [3:0]  eth_rxd,
+  input  logic        eth_rx_ctl
+);
+
+  logic core_side_rst;
+  logic etx_side_rst;
+  logic erx_side_rst;
+
+  assign core_side_rst = core_rst | core_prst;
+  assign etx_side_rst  = etx_rst | etx_prst;
+  assign erx_side_rst  = erx_rst | erx_prst;
+
+  // Transmit frame FIFO
+  logic        word_push;
+  logic        word_space;
+  logic        token_space;
+  logic        word_valid;
+  logic        word_ready;
+  logic [17:0] word_entry;
+  logic        frame_valid;
+  logic        frame_ready;
+  logic        unused_token;
+  logic [TX_DEPTH_LOG2:0] unused_word_free;
+  logic [4:0]  unused_token_free;
+
+  // Queue a token with each last word, so the sender starts only on a whole frame. The token can
+  // cross a cycle ahead of the last word on its own synchronizer, and the preamble covers that.
+  // A frame must fit in the word FIFO (1,024 words hold the 757 of a 1,514-byte frame).
+  assign mtx_ready = word_space && token_space;
+  assign word_push = mtx_valid && mtx_ready;
+
+  me_cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(TX_DEPTH_LOG2)) tx_words (
+    .wclk(core_clk), .wrst(core_side_rst),
+    .w_valid(word_push), .w_ready(word_space), .w_data({mtx_last, mtx_odd, mtx_data}),
+    .w_free(unused_word_free),
+    .rclk(etx_clk), .rrst(etx_side_rst),
+    .r_valid(word_valid), .r_ready(word_ready), .r_data(word_entry)
+  );
+
+  me_cdc_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) tx_frames (
+    .wclk(core_clk), .wrst(core_side_rst),
+    .w_valid(word_push && mtx_last), .w_ready(token_space), .w_data(1'b1),
+    .w_free(unused_token_free),
+    .rclk(etx_clk), .rrst(etx_side_rst),
+    .r_valid(frame_valid), .r_ready(frame_valid && frame_ready), .r_data(unused_token)
+  );
+
+  // Transmitter
+  logic [3:0] txd_rise;
+  logic [3:0] txd_fall;
+  logic       tx_ctl_rise;
+  logic       tx_ctl_fall;
+
+  me_mac_tx transmitter (
+    .clk(etx_clk), .rst(etx_side_rst),
+    .frame_valid, .frame_ready,
+    .word_valid, .word_ready,
+    .word_data(word_entry[15:0]), .word_last(word_entry[17]), .word_odd(word_entry[16]),
+    .txd_rise, .txd_fall, .ctl_rise(tx_ctl_rise), .ctl_fall(tx_ctl_fall)
+  );
+
+  // Transmit pins
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    me_mac_oddr ddr (.clk(etx_clk), .d0(txd_rise[i]), .d1(txd_fall[i]), .q(eth_txd[i]));
+  end
+
+  me_mac_oddr tx_ctl_cell (.clk(etx_clk), .d0(tx_ctl_rise), .d1(tx_ctl_fall), .q(eth_tx_ctl));
+
+  // Forward TXC edge-aligned with the data. The PHY must run with its internal TXC and RXC
+  // delays (RGMII-ID), which centre each clock on its data.
+  me_mac_oddr txc_cell (.clk(etx_clk), .d0(1'b1), .d1(1'b0), .q(eth_txc));
+
+  // Receive pins
+  logic [3:0] rxd_rise;
+  logic [3:0] rxd_fall;
+  logic       rx_ctl_rise;
+  logic       rx_ctl_fall;
+
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    me_mac_iddr ddr (.clk(erx_clk), .d(eth_rxd[i]), .q0(rxd_rise[i]), .q1(rxd_fall[i]));
+  end
+
+  me_mac_iddr rx_ctl_cell (.clk(erx_clk), .d(eth_rx_ctl), .q0(rx_ctl_rise), .q1(rx_ctl_fall));
+
+  // Receiver
+  logic        rx_valid;
+  logic        rx_ready;
+  logic [15:0] rx_data;
+  logic        rx_last;
+  logic        rx_odd;
+  logic        rx_error;
+  logic [RX_DEPTH_LOG2:0] unused_rx_free;
+
+  me_mac_rx receiver (
+    .clk(erx_clk), .rst(erx_side_rst),
+    .rxd_rise, .rxd_fall, .ctl_rise(rx_ctl_rise), .ctl_fall(rx_ctl_fall),
+    .out_valid(rx_valid), .out_ready(rx_ready), .out_data(rx_data),
+    .out_last(rx_last), .out_odd(rx_odd), .out_error(rx_error)
+  );
+
+  // Receive frame FIFO
+  me_cdc_fifo #(.WIDTH(19), .DEPTH_LOG2(RX_DEPTH_LOG2)) rx_words (
+    .wclk(erx_clk), .wrst(erx_side_rst),
+    .w_valid(rx_valid && rx_ready), .w_ready(rx_ready), .w_data({rx_error, rx_last, rx_odd, rx_data}),
+    .w_free(unused_rx_free),
+    .rclk(core_clk), .rrst(core_side_rst),
+    .r_valid(mrx_valid), .r_ready(mrx_ready), .r_data({mrx_error, mrx_last, mrx_odd, mrx_data})
+  );
+
+endmodule
