@@ -1,0 +1,767 @@
+Motion-estimation front end interface
+=====================================
+
+The board connects the front end to an SDI receiver's parallel video bus,
+three synchronous SRAM banks, an RGMII Ethernet PHY with its MDIO management,
+a 25 MHz oscillator, a reset button and a status LED. You reach the design only
+over Ethernet. It sends vector packets to one host address and answers a
+register bus and ARP, all as UDP over IPv4 or plain ARP.
+
+The arithmetic behind every vector and cost, the frame rules and the behaviour
+of each reset are given in the Motion-estimation front end specification. This
+document gives what you see at the pins, in the packets and in the registers.
+
+Device ports
+------------
+
+The ports of ``me_top`` are listed below with their package pins, from bit 0
+upwards. The pins come from ``flow/pins.csv``, from which the LPF is generated.
+Every 2.5 V port uses LVCMOS25 and every 3.3 V port LVCMOS33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Side
+     - Bank
+     - I/O standard
+     - Dir
+     - Clock
+   * - ``vid_pclk``
+     - AA22
+     - bottom
+     - 4
+     - LVCMOS33
+     - in
+     - pixel
+   * - ``vid_lock``
+     - AA23
+     - bottom
+     - 4
+     - LVCMOS33
+     - in
+     - async
+   * - ``vid_d[19:0]``
+     - AB24 AA24 AB25 AA25 AE25 AD25 AF25 AE26 AD26 AC26 AB26 AA26 AA1 AB1 AC1 AD1 AE1 AF2 AC2 AB3
+     - bottom
+     - 4, 8
+     - LVCMOS33
+     - in
+     - pixel
+   * - ``osc_25m``
+     - A12
+     - top
+     - 0
+     - LVCMOS25
+     - in
+     - reference
+   * - ``rst_n``
+     - A13
+     - top
+     - 0
+     - LVCMOS25
+     - in
+     - async
+   * - ``led``
+     - A2
+     - top
+     - 0
+     - LVCMOS25
+     - out
+     - async
+   * - ``sa_clk``
+     - A3
+     - top
+     - 0
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_a[19:0]``
+     - B4 A4 D5 C5 E6 D6 C6 B6 A5 A6 A8 A9 B8 C8 E8 D8 D9 C9 E10 D10
+     - top
+     - 0
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_dq[35:0]``
+     - C10 B10 A10 A11 C11 B11 E11 D11 E13 E14 D13 D14 C13 C14 B13 B14 A14 A15 D16 E16 B16 C16 A16 A17 B17 C17 D17 E17 C18 D18 E19 D19 C19 B19 A18 A19
+     - top
+     - 0, 1
+     - LVCMOS25
+     - inout
+     - sram
+   * - ``sa_ce_n``
+     - A21
+     - top
+     - 1
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_we_n``
+     - A22
+     - top
+     - 1
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_oe_n``
+     - B21
+     - top
+     - 1
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_adv_n``
+     - C21
+     - top
+     - 1
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_cen_n``
+     - D21
+     - top
+     - 1
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sa_bw_n[3:0]``
+     - E21 C22 D22 A23
+     - top
+     - 1
+     - LVCMOS25
+     - out
+     - sram
+   * - ``eth_rxc``
+     - H2
+     - left
+     - 6
+     - LVCMOS25
+     - in
+     - receive
+   * - ``eth_rx_ctl``
+     - H3
+     - left
+     - 6
+     - LVCMOS25
+     - in
+     - receive
+   * - ``eth_rxd[3:0]``
+     - J3 H1 K2 J1
+     - left
+     - 6
+     - LVCMOS25
+     - in
+     - receive
+   * - ``eth_txc``
+     - K3
+     - left
+     - 6
+     - LVCMOS25
+     - out
+     - ethernet
+   * - ``eth_tx_ctl``
+     - L3
+     - left
+     - 6
+     - LVCMOS25
+     - out
+     - ethernet
+   * - ``eth_txd[3:0]``
+     - L2 M1 K1 L1
+     - left
+     - 6
+     - LVCMOS25
+     - out
+     - ethernet
+   * - ``sb_clk``
+     - N1
+     - left
+     - 6
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_a[19:0]``
+     - N2 N3 M3 P4 P5 P6 N4 R4 T5 R6 T4 V4 U5 U6 U4 W4 V6 W5 W6 T3
+     - left
+     - 6
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_dq[35:0]``
+     - U3 R3 P3 P2 P1 T2 R1 V1 U2 U1 T1 V3 W1 W2 W3 C2 C1 C4 C3 D4 D3 B1 B3 D2 E1 E3 D1 F2 F1 E4 F3 F5 F4 H5 H6 J6
+     - left
+     - 6, 7
+     - LVCMOS25
+     - inout
+     - sram
+   * - ``sb_ce_n``
+     - K6
+     - left
+     - 7
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_we_n``
+     - H4
+     - left
+     - 7
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_oe_n``
+     - L5
+     - left
+     - 7
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_adv_n``
+     - K5
+     - left
+     - 7
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_cen_n``
+     - J4
+     - left
+     - 7
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sb_bw_n[3:0]``
+     - M6 M4 K4 L4
+     - left
+     - 7
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_clk``
+     - H24
+     - right
+     - 3
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_a[19:0]``
+     - J24 H25 H26 K25 J26 K24 L24 L25 M26 K26 L26 N26 N25 N24 M24 P23 P22 P21 N23 R23
+     - right
+     - 3
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_dq[35:0]``
+     - T22 R21 T23 V23 U22 U21 U23 W23 V21 W22 W21 T24 U24 R24 P24 P25 P26 T25 R26 V26 U25 U26 T26 V24 W26 W25 W24 C25 C26 C23 C24 D23 D24 B26 B24 D25
+     - right
+     - 2, 3
+     - LVCMOS25
+     - inout
+     - sram
+   * - ``sc_ce_n``
+     - E26
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_we_n``
+     - E24
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_oe_n``
+     - D26
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_adv_n``
+     - F25
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_cen_n``
+     - F26
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - sram
+   * - ``sc_bw_n[3:0]``
+     - E23 F24 F22 F23
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - sram
+   * - ``eth_mdc``
+     - H22
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - core
+   * - ``eth_mdio``
+     - H21
+     - right
+     - 2
+     - LVCMOS25
+     - inout
+     - core
+   * - ``eth_rst_n``
+     - J21
+     - right
+     - 2
+     - LVCMOS25
+     - out
+     - core
+
+The clock column names the clock that times each port at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ports and timing
+   * - pixel
+     - ``vid_d`` is captured on ``vid_pclk`` (148.5 MHz) through input delay
+       elements. The clock reaches its buffer through general routing, so the
+       route is locked with the shell.
+   * - reference
+     - ``osc_25m`` feeds both PLLs and the reset controller.
+   * - sram
+     - ``s?_clk`` is the 150 MHz SRAM clock forwarded through an output DDR
+       cell. Address, control and write data leave from I/O registers on that
+       clock. Read data on ``s?_dq`` are captured on the SRAM capture clock
+       (150 MHz, phase set by the I/O budget).
+   * - ethernet
+     - ``eth_txc`` is the 125 MHz transmit clock forwarded through an output
+       DDR cell, and ``eth_txd`` and ``eth_tx_ctl`` leave from output DDR cells
+       on the same clock.
+   * - receive
+     - ``eth_rxd`` and ``eth_rx_ctl`` are captured by input DDR cells on
+       ``eth_rxc``.
+   * - core
+     - ``eth_mdc`` (at most 2.5 MHz) is made by a clock enable on the 90 MHz
+       core clock, and ``eth_mdio`` is driven and sampled on that clock.
+       ``eth_rst_n`` is static.
+   * - async
+     - ``vid_lock`` and ``rst_n`` are synchronized on entry. ``led`` has no
+       timing.
+
+Video input
+-----------
+
+The receiver delivers 4:2:2 video with Y on ``vid_d[19:10]`` and C on
+``vid_d[9:0]``. Timing reference codes are decoded on the Y channel
+(3FF 000 000 XYZ, with F in bit 8, V in bit 7 and H in bit 6 of XYZ). H is 1 in
+EAV and 0 in SAV. An active line is the run of samples between SAV and EAV with
+V = 0, and a frame starts with its first active line. The line number and CRC
+words after EAV are not checked. Only Y is used, rounded to 8 bits. ``vid_lock``
+is high while the receiver is locked.
+
+A frame is broken when it does not bring exactly ``TOP_H`` active lines of
+exactly ``TOP_W`` samples, when ``vid_lock`` falls or the pixel clock stops
+during the frame, or when the pixel domain is reset. Its closing record carries
+the broken flag.
+
+SRAM bus
+--------
+
+Each bank is driven as a pipelined ZBT SRAM with a two-cycle read latency and
+no turnaround cycles. ``s?_adv_n`` is low for every new address, ``s?_cen_n``
+is always low, and every write enables all four bytes (``s?_bw_n`` low). Bank A
+holds picture lines with ``y mod 3 = 0``, bank B ``y mod 3 = 1`` and bank C
+``y mod 3 = 2``. The word format, parity and address map are given in the
+specification (External memory).
+
+Ethernet
+--------
+
+The MAC runs RGMII at 1000 Mb/s. It adds preamble, SFD, padding to 60 bytes and
+the FCS on transmit, keeps a 12-byte gap, and drops received frames with a bad
+FCS. The board's MAC address is a build parameter (default
+02:00:00:4D:45:01), and its IP address is ``BOARD_IP``.
+
+The board accepts IPv4 packets without options and unfragmented, checks their
+header checksum and ignores the UDP checksum. It sends UDP with a zero
+checksum. It answers ARP requests whose target address is ``BOARD_IP`` with a
+reply from its own MAC, and it sends no ARP requests of its own. Every other
+frame, including ICMP, is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Source
+     - Destination
+   * - Vector packets
+     - board MAC, ``BOARD_IP``, UDP port 49153 (0xC001)
+     - ``HOST_MAC``, ``HOST_IP``, ``HOST_PORT``
+   * - Register requests
+     - host
+     - ``BOARD_IP``, UDP port 49152 (0xC000)
+   * - Register replies
+     - board MAC, the IP address the request was sent to, port 49152
+     - MAC, IP address and port of the request's source
+
+Vector stream
+-------------
+
+Every multi-byte field is big-endian. A vector packet's UDP payload is a
+16-byte header followed by N records of 8 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0–1
+     - magic 0x4D56 ("MV")
+   * - 2
+     - format version 1
+   * - 3
+     - variant, 0x0A or 0x0B
+   * - 4–7
+     - frame number
+   * - 8
+     - frame flags so far, coded as in the closing record (bit 3 broken,
+       bit 2 no reference, bit 1 parity error, bit 0 record loss)
+   * - 9
+     - 0
+   * - 10–11
+     - packet index within the frame, from 0
+   * - 12–13
+     - record count N, 1 to 178
+   * - 14–15
+     - 0
+   * - 16 onwards
+     - N records
+
+A packet holds records of one frame only. It is sent when 178 records are
+waiting, when the frame's closing record is queued, or when the oldest waiting
+record has waited 2,048 core cycles, whichever comes first. A full packet has a
+1,440-byte payload.
+
+Vector record
+~~~~~~~~~~~~~
+
+A record is a 64-bit word sent from bit 63 down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type 0x1
+   * - 59:58
+     - rung (0 1080p, 1 720p, 2 540p, 3 360p)
+   * - 57
+     - size (0 16×16, 1 8×8)
+   * - 56:55
+     - quadrant (0 top left, 1 top right, 2 bottom left, 3 bottom right, and 0
+       for 16×16)
+   * - 54:48
+     - block row
+   * - 47:41
+     - block column
+   * - 40:32
+     - vx, 9-bit two's complement, in pixels of that rung
+   * - 31:23
+     - vy
+   * - 22:16
+     - 0
+   * - 15:0
+     - SAD (14 bits used in a quadrant record)
+
+Variant A sends one record per 16×16 block of each rung, 14,720 a frame at full
+size (160 at 192×108). Variant B sends each 16×16 record followed directly by
+the four quadrant records of the same block, which carry the 16×16 block's row
+and column, 73,600 a frame (800 at 192×108). Blocks arrive in completion order,
+and you must not assume any order between blocks.
+
+Closing record
+~~~~~~~~~~~~~~
+
+Every frame ends with one closing record, sent after all its other records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type 0xF
+   * - 59:56
+     - flags (bit 3 broken, bit 2 no reference, bit 1 parity error, bit 0
+       record loss)
+   * - 55:49
+     - completed top-rung block rows
+   * - 48
+     - 0
+   * - 47:24
+     - vector records sent for this frame
+   * - 23:0
+     - latency in core cycles from the end of the last active line (or from the
+       break of a broken frame) to the hand-over of the frame's last record to
+       the MAC, saturating at 0xFFFFFF
+
+A frame without a reference sends only its closing record, with the
+no-reference flag. Record loss means that at least one record of the frame was
+not sent, either because its job read no data or because the record buffer
+was full. Parity error means that at least one sent record was computed from a
+word with a parity error.
+
+Register bus
+------------
+
+You access the registers with UDP requests to port 49152. Each request carries
+a sequence number, and the board executes every sequence number at most once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Request
+     - Reply
+   * - 0–1
+     - magic 0x5242 ("RB")
+     - magic 0x5242
+   * - 2–3
+     - sequence number
+     - sequence number of the request
+   * - 4
+     - op: 0x01 read, 0x02 write, 0x03 sequence query
+     - op of the request with bit 7 set
+   * - 5
+     - count of 32-bit words, 1 to 16 (1 for a query)
+     - status: 0 ok, 1 bad address, 2 bad request
+   * - 6–7
+     - byte address of the first register, a multiple of 4
+     - address of the request
+   * - 8 onwards
+     - write data, count words
+     - read data (count words) for a read, one word for a query, nothing for a
+       write or a failed request
+
+A request of count words covers the registers from its address upwards in steps
+of 4. A request is checked whole before any part of it is executed. An op other
+than 1 to 3, a count outside 1 to 16, a query with a count other than 1, or a
+write shorter than its count gives status 2. An address that is not a multiple
+of 4 or a range that passes 0x3C gives status 1. A failed request executes
+nothing but is accepted like any other, and its reply is stored. A payload
+shorter than 8 bytes or with another magic is dropped without a reply.
+
+Sequence rule
+~~~~~~~~~~~~~
+
+The board keeps one last accepted sequence number and the reply it sent to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - ``seq`` equals the last accepted number
+     - The stored reply is sent again. The request is not executed.
+   * - ``(seq − last) mod 65536`` is 1 to 32767
+     - The request is executed, its reply is sent and stored, and ``seq``
+       becomes the last accepted number.
+   * - ``(seq − last) mod 65536`` is 32768 to 65535
+     - The request is dropped without a reply.
+   * - first request after a core reset
+     - Accepted whatever its number.
+   * - sequence query (op 0x03)
+     - Answered whatever its number, and nothing changes. The reply word holds
+       the last accepted number in bits 15:0 and 0 above (0 when nothing has
+       been accepted since the core reset).
+
+A lost reply is recovered by repeating the request with the same number, and a
+late duplicate of an older request does nothing. If your host restarts and
+loses its count, send a query, then continue from the number it returns plus
+one.
+
+Note that a core reset clears the sequence state, so a repeated write of bit 4
+of ``RESET`` would be accepted again and reset the core a second time. After
+writing that bit, check the result with a new request (a query or a read of
+``FRAME_COUNT``) instead of repeating the write.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide at the byte addresses below. A read of ``RESET``
+returns 0, and a write to a read-only register is ignored with status 0. Every
+register not given a reset value resets to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+     - Takes effect
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4D450000 + variant (0x0A or 0x0B)
+     -
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - bit 0 search enable (reset 1), bit 1 stream enable (reset 1)
+     - next frame start
+   * - 0x08
+     - ``RESET``
+     - W
+     - write 1 to reset one domain alone, self-clearing: bit 0 pixel, bit 1
+       SRAM, bit 2 Ethernet transmit, bit 3 Ethernet receive, bit 4 core
+     - after the reply is handed to the MAC
+   * - 0x0C
+     - ``STATUS``
+     - R
+     - bit 0 receiver lock, bit 1 pixel clock running, bit 2 PLL 1 locked,
+       bit 3 PLL 2 locked, bit 4 PHY link (read over MDIO), bit 5 SRAM ready
+     -
+   * - 0x10
+     - ``FRAME_COUNT``
+     - R
+     - frames started
+     -
+   * - 0x14
+     - ``BROKEN_COUNT``
+     - R
+     - broken frames
+     -
+   * - 0x18
+     - ``PARITY_COUNT``
+     - R
+     - parity errors
+     -
+   * - 0x1C
+     - ``LOSS_COUNT``
+     - R
+     - records lost
+     -
+   * - 0x20
+     - ``LAST_LATENCY``
+     - R
+     - latency field of the last closing record
+     -
+   * - 0x24
+     - ``HOST_MAC_HI``
+     - RW
+     - destination MAC bits 47:32 in bits 15:0
+     - next frame start
+   * - 0x28
+     - ``HOST_MAC_LO``
+     - RW
+     - destination MAC bits 31:0
+     - next frame start
+   * - 0x2C
+     - ``HOST_IP``
+     - RW
+     - destination IP address
+     - next frame start
+   * - 0x30
+     - ``HOST_PORT``
+     - RW
+     - destination UDP port in bits 15:0 (reset 0xC002)
+     - next frame start
+   * - 0x34
+     - ``BOARD_IP``
+     - RW
+     - board IP address (reset 192.168.1.50, 0xC0A80132)
+     - next received packet
+   * - 0x38
+     - ``MDIO``
+     - RW
+     - a write starts an MDIO access (bit 31 1 read, 0 write, bits 25:21 PHY,
+       bits 20:16 register, bits 15:0 write data). A read gives bit 31 busy
+       and bits 15:0 the last read data.
+     - immediately
+   * - 0x3C
+     - ``SCRATCH``
+     - RW
+     - free for the host
+     - immediately
+
+With search enable at 0, frames are still received, checked and written, and
+each frame sends only its closing record. With stream enable at 0, no vector
+packets are sent and records are discarded without counting as lost. A write to
+``MDIO`` while bit 31 reads busy is ignored, so you must poll busy before
+starting the next access. Because the vector stream reads ``CONTROL`` and the
+host address registers only at a frame start, every packet of one frame goes to
+one destination.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed
+below, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - SRAM bank
+     - writers, the coarse reader and lanes in the same cycle
+     - Writers win in the order top, pyramid, rung. Then the coarse reader,
+       then the lanes in round-robin order. Bursts to different banks proceed
+       independently, and their relative order is free.
+   * - One SRAM word
+     - a write and a read in the same bank
+     - Executed in issue order.
+   * - Frame buffer
+     - the writer of frame N + 1 and the tail reads of frame N in the same
+       buffer set
+     - A read of a line the writer has already passed returns no data. That
+       job's records are not sent, and the frame's closing record gets the
+       record-loss flag. A read of a line not yet passed returns the old
+       picture.
+   * - Lanes
+     - several lanes free for the next job, or several results in one cycle
+     - The order is free. Records keep no order between blocks.
+   * - Record buffer
+     - records arriving while it is full
+     - The records are dropped and counted in ``LOSS_COUNT``, and the frame
+       gets the record-loss flag.
+   * - Ethernet transmit
+     - an ARP reply, a register reply and a vector packet
+     - Replies go before vector packets, and a vector packet is never cut. The
+       order between an ARP reply and a register reply is free.
+   * - Register
+     - writes from two hosts
+     - The last write to arrive wins.
+   * - Sequence state
+     - requests from two hosts
+     - Both hosts share the one sequence space, so they must draw their
+       numbers from one count. A host can learn the last accepted number with
+       a query.
+   * - ``CONTROL``, ``HOST_*``
+     - a write while a frame is searched and sent
+     - The new value takes effect at the next frame start.
+   * - Counters
+     - a read in the cycle a counter changes
+     - Either value may be returned.
+   * - Reset controller
+     - requests for several domains
+     - The order of service is free, and each requested domain is reset once.
+
+Resets
+------
+
+The effect of resetting each clock domain alone, what every port does while
+the logic behind it is in reset, and what happens when the reset ends are given
+in the specification (Resets of one domain). You start a reset of one domain by
+writing its bit in ``RESET``, and ``rst_n`` resets every domain.

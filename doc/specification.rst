@@ -1,0 +1,1145 @@
+Motion-estimation front end specification
+=========================================
+
+Design
+------
+
+The front end receives 1080p60 luma from an SDI receiver, scales it down to
+three lower rungs (720p, 540p, 360p) and builds a two-level pyramid from it.
+One hierarchical motion search runs on the top rung, and its vectors are scaled
+and refined by ±4 pixels on each lower rung. Integer vectors and SAD costs are
+sent to the host over gigabit Ethernet while the frame is still arriving, and
+the host reaches the registers over the same link.
+
+Two variants are built from one source. Variant A reports one vector per 16×16
+block of every rung. Variant B also reports the four 8×8 vectors found among the
+same candidates. The variant is set by the parameter ``VARIANT`` (8'h0A or
+8'h0B) and the picture size by ``TOP_W`` and ``TOP_H``. The product runs at
+1920×1080, and the short tests run at 192×108. ``TOP_W`` must be a multiple of
+48 and ``TOP_H`` a multiple of 6.
+
+The device is an LFE5U-85F, speed grade 8, in the CABGA554 package. The design
+is split into a fixed shell and a variant core. The shell (``me_shell``)
+contains the PLLs, every I/O cell, the video input, the three SRAM controllers,
+the Ethernet MAC, the reset controller and every clock-domain crossing. The core
+(``me_core``) runs on the 90 MHz core clock alone and meets the shell only
+through FIFO ports. The device top ``me_top`` contains one of each. The shell is
+placed once and its placement is locked for both variants.
+
+Pictures
+--------
+
+Every picture is stored with a height that is a whole number of 16-line block
+rows. The sizes below are given at full size and, in the last column, at the
+short test size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Code
+     - Width
+     - Stored height
+     - Block
+     - Blocks (full size)
+     - Short size (active lines)
+   * - Top rung (rung 0)
+     - 0
+     - ``TOP_W``
+     - ``TOP_HP = ceil16(TOP_H)`` (1088)
+     - 16×16
+     - 120×68
+     - 192×112 (108)
+   * - Pyramid L1
+     - 1
+     - ``TOP_W/2``
+     - ``TOP_HP/2`` (544)
+     - 8×8
+     - 120×68
+     - 96×56
+   * - Pyramid L2
+     - 2
+     - ``TOP_W/4``
+     - ``TOP_HP/4`` (272)
+     - 4×4
+     - 120×68
+     - 48×28
+   * - Rung 1 (720p)
+     - 3
+     - ``TOP_W*2/3``
+     - ``ceil16(TOP_H*2/3)`` (720)
+     - 16×16
+     - 80×45
+     - 128×80 (72)
+   * - Rung 2 (540p)
+     - 4
+     - ``TOP_W/2``
+     - ``ceil16(TOP_H/2)`` (544)
+     - 16×16
+     - 60×34
+     - 96×64 (54)
+   * - Rung 3 (360p)
+     - 5
+     - ``TOP_W/3``
+     - ``ceil16(TOP_H/3)`` (368)
+     - 16×16
+     - 40×23
+     - 64×48 (36)
+
+The model (``memodel``) and the RTL compute every step below in exact integer
+arithmetic, and their results must agree bit for bit.
+
+Luma and padding
+~~~~~~~~~~~~~~~~
+
+The 10-bit Y sample ``y`` is rounded to 8 bits as ``min((y + 2) >> 2, 255)``.
+The top rung is padded to ``TOP_HP`` lines by repeating line ``TOP_H − 1``.
+
+The pyramid is derived from the padded top rung.
+``L1[y][x] = (T[2y][2x] + T[2y][2x+1] + T[2y+1][2x] + T[2y+1][2x+1] + 2) >> 2``,
+and L2 is made from L1 in the same way. L1 and L2 are never padded on their own.
+
+The lower rungs are scaled from the active top picture (``TOP_W`` × ``TOP_H``,
+without the padding lines). Each is then padded to its stored height by
+repeating its own last scaled line. The same padded picture is kept in the
+block-row store and written to SRAM.
+
+Scalers
+~~~~~~~
+
+Each scaler is separable. The horizontal pass runs first, its output is
+clamped to 8 bits, and the vertical pass runs on those 8-bit samples. For a
+ratio ``n/d``, output sample ``k`` sits at input position
+``(k + 1/2)·d/n − 1/2``, which splits into an integer ``base`` and a phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rung
+     - Ratio
+     - Position
+     - Base
+     - Phase (fraction)
+   * - 1
+     - 2/3
+     - ``1.5k + 0.25``
+     - ``3k/2`` for even k, ``(3k − 1)/2`` for odd k
+     - 0 (1/4) for even k, 1 (3/4) for odd k
+   * - 2
+     - 1/2
+     - ``2k + 0.5``
+     - ``2k``
+     - 0 (1/2)
+   * - 3
+     - 1/3
+     - ``3k + 1``
+     - ``3k + 1``
+     - 0 (0)
+
+Output ``k`` uses six taps. Tap ``t`` (0 to 5) reads input sample
+``clamp(base − 2 + t, 0, N − 1)``, where ``N`` is the input length of that pass
+(``TOP_W`` for the horizontal pass, ``TOP_H`` for the vertical pass). The output
+is ``clamp((Σ c[t]·s[t] + 64) >> 7, 0, 255)``, with an arithmetic shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio, phase
+     - c[0]
+     - c[1]
+     - c[2]
+     - c[3]
+     - c[4]
+     - c[5]
+   * - 2/3, phase 0
+     - −3
+     - 10
+     - 79
+     - 46
+     - −4
+     - 0
+   * - 2/3, phase 1
+     - 0
+     - −4
+     - 46
+     - 79
+     - 10
+     - −3
+   * - 1/2
+     - −1
+     - 10
+     - 55
+     - 55
+     - 10
+     - −1
+   * - 1/3
+     - 5
+     - 32
+     - 54
+     - 32
+     - 5
+     - 0
+
+Every row sums to 128. The table is produced once by
+``model/tools/gen_coeffs.py`` and the same values are held in ``memodel`` and in
+``rtl/pkg/me_pkg.sv``. The generator places tap ``t`` at distance
+``x = (t − 2) − frac`` and weights it with ``r·sinc(x·r)`` times a Hann window
+of half-width 3 (zero for ``|x| ≥ 3``), where ``r = n/d``. The taps are scaled
+to a sum of 128 and rounded, and the rounding residue is added to the largest
+tap. The committed table is authoritative.
+
+Search
+------
+
+Coarse step
+~~~~~~~~~~~
+
+The coarse step searches the 4×4 L2 block at (``4·bx``, ``4·by``) of every
+top-rung block exhaustively over ``dx, dy`` in −32 to 32 (4,225 candidates,
+±128 top-rung pixels). A candidate whose reference block leaves the L2 picture
+is skipped, which is the case when ``4·bx + dx < 0`` or
+``4·bx + dx + 4 > L2_W``, and likewise in y with the stored L2 height. The cost
+is the SAD of the 16 pixels of the current L2 block of this frame against the
+reference L2 picture.
+
+The winner is the candidate with the smallest key
+(SAD, ``|dx − px| + |dy − py|``, ``(dy + 32)·65 + (dx + 32)``), compared in that
+order. The predictor ``p`` is the coarse vector of the block directly above
+(same column, previous block row) in this frame, and (0, 0) on block row 0.
+
+Refinement steps
+~~~~~~~~~~~~~~~~
+
+The mid step (L1, 8×8 block), the full step (top rung, 16×16) and the
+lower-rung step (rung picture, 16×16) share one rule. Each has an unclamped
+centre ``c``, which is twice the coarse vector for the mid step, twice the mid
+vector for the full step and the scaled top-rung vector for a lower-rung step.
+
+The centre is clamped per component so that every candidate lies inside the
+picture. ``cc = clamp(c, 4 − X, W − B − 4 − X)``, where ``X`` is the pixel
+origin of the block, ``B`` the block size and ``W`` the picture width (the
+stored height for y). The 81 candidates are ``cc + (ox, oy)`` with ``ox`` and
+``oy`` in −4 to 4, and all of them are inside the picture.
+
+The winner has the smallest key
+(SAD, ``|ccx + ox − cx| + |ccy + oy − cy|``, ``(oy + 4)·9 + (ox + 4)``), and the
+step's vector is ``cc + (ox, oy)`` of the winner.
+
+In variant B, the full step and the lower-rung steps also keep a winner for each
+8×8 quadrant of the 16×16 block (0 top left, 1 top right, 2 bottom left,
+3 bottom right). Each quadrant uses the same 81 candidates and the same key,
+with the quadrant SAD in place of the block SAD.
+
+Tie rule
+~~~~~~~~
+
+Ties are frequent, because flat areas give the same SAD for many candidates.
+A coarse tie goes to the candidate closest to the coarse vector of the block
+above, and a refinement tie goes to the candidate closest to the unclamped
+centre. Only when the distance also ties does the raster index decide.
+
+Plain raster order would fail on flat content. On a flat grey area every coarse
+candidate of a block has SAD 0, so the first candidate in raster order wins and
+the coarse vector becomes (−32, −32). The mid and full steps tie the same way
+and each move a further −4, giving a mid vector of −68 and a top-rung vector of
+−140 in both components. A 360p block then inherits ``s(−140) = −47`` and
+searches −51 to −43, so it never tries zero, and the static picture reports a
+large false motion. With the rule above, the predictor keeps a flat area at the
+vector of its neighbours (zero from block row 0 down), and the refinement
+steps stay on their centre.
+
+Broadcast to lower rungs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rung ``r`` has the factor ``n/d`` (2/3 for rung 1, 1/2 for rung 2, 1/3 for
+rung 3). Its block at column ``i``, row ``j`` takes the full-step vector of the
+top-rung block at
+
+``(min(floor((16i + 8)·d / (16n)), TOP_BW − 1), min(floor((16j + 8)·d / (16n)), TOP_BH − 1))``
+
+where ``TOP_BW`` and ``TOP_BH`` are the top-rung block counts. For rung 2 the
+point falls on the corner of four top-rung blocks, and the rule picks the lower
+right one. Each component is scaled as
+``s(v) = sign(v)·floor((2·|v|·n + d) / (2d))``, which rounds halves away from
+zero. For example ``s(−3) = −2`` and ``s(3) = 2`` at 1/2, and ``s(−1) = 0`` at
+1/3.
+
+Frames
+------
+
+The frame number counts every frame start that the core sees, clean or broken,
+from 0 after a core reset. A frame is clean when it arrived whole, which means
+exactly ``TOP_H`` active lines of exactly ``TOP_W`` samples with no lock loss,
+no pixel-domain reset and no video FIFO overflow during the frame.
+
+Two buffer sets (0 and 1) hold the pictures in SRAM. At a frame start the write
+and reference buffers swap if the previous frame was clean. Otherwise the new
+frame overwrites the same write buffer. The reference is therefore always the
+last clean frame.
+
+A frame with no clean frame before it since the core reset has no reference.
+It is written as usual, sends no vector records and sends only its closing
+record, with the no-reference flag.
+
+A broken frame stops its search where the frame broke. Records already sent
+stand, and its closing record carries the broken flag.
+
+A lane result whose error bit 1 (no data) is set is not sent, and the closing
+record of its frame gets the record-loss flag. A result with error bit 0
+(parity) is sent and sets the parity-error flag. Neither changes whether the
+frame is clean.
+
+External memory
+---------------
+
+Each of the three banks is a 1M×36 pipelined (ZBT type) synchronous SRAM at
+2.5 V with a two-cycle read latency. Line ``y`` of every picture is stored in
+bank ``y mod 3``, so raster writes, window reads and coarse-ring fills spread
+evenly over the banks and one window row is a single burst in one bank.
+
+A 36-bit word holds four pixels. The pixel with ``x mod 4 = k`` is byte ``k``,
+held in bits ``[9k+7:9k]`` with its parity bit at ``[9k+8]``. Parity is even,
+so each 9-bit group contains an even number of ones. The core side sees 32-bit
+words with byte ``k`` in ``[8k+7:8k]``.
+
+The word address of pixel (x, y) of picture P in buffer set b is
+``BUF_BASE[b] + PIC_BASE[P] + (y / 3)·WPL[P] + x / 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - ``PIC_BASE``
+     - ``WPL`` (full size)
+     - Words used in bank 0
+     - Space to the next base
+   * - Top
+     - 0x00000
+     - 480
+     - 363 × 480 = 174,240
+     - 176,128
+   * - L1
+     - 0x2B000
+     - 240
+     - 182 × 240 = 43,680
+     - 45,056
+   * - L2
+     - 0x36000
+     - 120
+     - 91 × 120 = 10,920
+     - 12,288
+   * - Rung 1
+     - 0x39000
+     - 320
+     - 240 × 320 = 76,800
+     - 77,824
+   * - Rung 2
+     - 0x4C000
+     - 240
+     - 182 × 240 = 43,680
+     - 45,056
+   * - Rung 3
+     - 0x57000
+     - 160
+     - 123 × 160 = 19,680
+     - 36,864
+
+``BUF_BASE`` is 0x00000 for set 0 and 0x60000 for set 1, and ``WPL`` is the
+picture width divided by 4 at any size. Bank 0 holds the most lines and uses
+369,000 words per buffer set, 738,000 of its 1,048,576 words in all. Set 1 ends
+at word 769,248.
+
+Traffic
+~~~~~~~
+
+Window rows are fetched as whole words, so an unaligned 24-pixel row costs 7
+words and a 16-pixel row 5 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic per frame
+     - Arithmetic
+     - Words
+   * - Writes of all six pictures
+     - 522,240 + 130,560 + 32,640 + 230,400 + 130,560 + 58,880
+     - 1,105,280
+   * - Full-step and lower-rung windows
+     - (8,160 + 6,560) jobs × 24 rows × 7 words
+     - 2,472,960
+   * - Mid-step windows
+     - 8,160 jobs × 16 rows × 5 words
+     - 652,800
+   * - Coarse-ring fill
+     - L2 read once, 480 × 272 / 4
+     - 32,640
+   * - Total
+     -
+     - 4,263,680
+
+At 60 frames a second and 4 bytes a word the demand is 1,023 MB/s. The budget
+is 1.26 GB/s (three banks × 150 MHz × 4 bytes × 70% efficiency), so the demand
+is 81% of it. Each bank carries 0.95 words per core cycle (1,421,227 words in
+1.5 M core cycles), and its core-side ports move two words per core cycle in
+each direction. Window fetches have a fixed size, so worst-case motion does
+not change the load.
+
+The requirements quote about 905 MB/s for this traffic. That figure stands as
+the external one. It counts each window by its pixels (144 words for a 24×24
+window, 64 for a 16×16 one), which gives 3,779,840 words or 907 MB/s. The
+difference to 1,023 MB/s is word alignment, and the budget above is checked
+with the aligned figure.
+
+Window scheduler
+----------------
+
+The scheduler (``me_sched``) serves fourteen requesters: the ten lanes, the
+coarse-ring reader, the top-rung writer, the pyramid writer (L1 and L2) and the
+rung writer (all three lower rungs). Writers have strict priority
+(top over pyramid over rung), because video cannot wait. The coarse reader
+comes next and the lanes share what is left in round-robin order.
+
+Each read request names its buffer set, picture, first word column, first line,
+words per row and row count (``window_req_t``). The scheduler splits every row
+into bursts of at most 16 consecutive words in bank ``y mod 3``. A 7-word or
+5-word window row is one burst, and a 120-word L2 line is eight. A requester
+keeps at most one request outstanding, and the request completes when every
+beat has come back.
+
+The tag on a bank port carries the bank's epoch in ``[15:14]``, the requester
+in ``[13:10]`` (0 to 9 for the lanes, 10 for the coarse reader), the row index
+within the request in ``[9:5]`` and the burst index within the row in
+``[4:0]``. The beat within a row is ``8·burst + rd_beat``. Returns are written
+straight into the requester's buffer by row and beat, so no reordering is
+needed. Beats of one row return in order, and rows of one request may
+interleave.
+
+Buffers and the row guard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame control gives the scheduler ``wr_buf``, which changes only at a frame
+start, and every writer writes into ``wr_buf``. Every read names its own buffer
+set (the job's ``ref_buf``), because the tail jobs of frame N can still read the
+pictures of frame N − 1 after frame N + 1 has started to write the same set.
+
+For each picture the scheduler keeps the next line that its writer will write
+in ``wr_buf``. A line counts as passed once the first write burst of that line
+has been issued to its bank. A read burst of buffer ``wr_buf`` at a line below
+that mark is not sent to the SRAM, and its beats return with error bit 1 (no
+data). The guard is checked in the cycle the read burst is issued, and each bank
+executes its commands in issue order, so a read issued ahead of the write of its
+line returns the old picture. Within the latency bound the tail reads of a frame
+and the first writes of the frame after next stay more than 600 lines apart, so
+the guard fires only after a fault.
+
+Epochs
+~~~~~~
+
+The shell counts resets of the SRAM domain in ``sram_epoch`` and the
+scheduler tags every burst with the low two bits. When the epoch changes, every
+burst of the old epoch that is still outstanding is completed by the scheduler,
+with its missing beats returned as error bit 1. Returns of an older epoch that
+arrive later are dropped.
+
+SRAM controller core port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has one such port on the core clock, on the shell side of the
+crossing. Directions are seen from the controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - command handshake
+   * - ``cmd_write``
+     - in
+     - 1 write, 0 read
+   * - ``cmd_addr[19:0]``
+     - in
+     - first word
+   * - ``cmd_len[4:0]``
+     - in
+     - 1 to 16 words at consecutive addresses
+   * - ``cmd_tag[15:0]``
+     - in
+     - returned with the read data
+   * - ``wr_valid``, ``wr_ready``
+     - in, out
+     - write beats, ``ceil(len/2)`` per write command, in command order
+   * - ``wr_data[63:0]``
+     - in
+     - word 0 in ``[31:0]``, word 1 in ``[63:32]`` (ignored on the last beat of
+       an odd burst)
+   * - ``rd_valid``
+     - out
+     - read beat, always accepted by the core
+   * - ``rd_data[63:0]``
+     - out
+     - two words, packed as ``wr_data``
+   * - ``rd_tag[15:0]``, ``rd_beat[3:0]``, ``rd_last``
+     - out
+     - tag of the command, beat index, last beat
+   * - ``rd_perr``
+     - out
+     - parity error in a word of this beat
+   * - ``rd_abort``
+     - out
+     - the beat carries no data because the SRAM domain was reset while the
+       read was outstanding
+   * - ``ready_status``
+     - out
+     - 0 while the SRAM domain or this port is in reset
+
+The controller executes reads and writes in the order of their commands. It
+issues a read to the device only when its return FIFO has space for the whole
+burst (a credit counter in the SRAM domain), so the return FIFO never
+overflows and ``rd_valid`` needs no ready.
+
+Requester ports
+~~~~~~~~~~~~~~~
+
+Read requesters present ``wreq_valid``, ``wreq_ready`` and ``wreq``
+(``window_req_t``) and receive ``wret_valid``, ``wret_row[4:0]``,
+``wret_beat[5:0]``, ``wret_data[63:0]`` and ``wret_err[1:0]``. Error bit 0 marks
+a parity error in the beat and bit 1 marks a beat without data. Writers present
+``wrq_valid``, ``wrq_ready`` and ``{picture, y[10:0], x_word[8:0], words[4:0]}``
+followed by ``ceil(words/2)`` data beats on ``wd_valid``, ``wd_ready`` and
+``wd_data[63:0]``. In every valid/ready pair a transfer happens in a cycle where
+both are 1, and valid never depends combinationally on ready.
+
+Refinement lanes
+----------------
+
+A lane (``me_lane``) computes 32 useful absolute differences a cycle in both
+block sizes. A 16×16 job (full step or lower rung) runs two candidates a cycle,
+one block row each, with pairs running across the end of a candidate row, so
+81 candidates take 41 pairs × 16 rows = 656 cycles. A mid job runs four 8-pixel
+candidates a cycle and takes 21 groups × 8 rows = 168 cycles. A second window
+buffer takes the next job's window while the current job computes, and jobs run
+back to back when the next window is in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``job_valid``, ``job_ready``, ``job`` (``lane_job_t``)
+     - in, out, in
+     - next job, accepted while the second window buffer is free
+   * - ``cur_valid``, ``cur_row[3:0]``, ``cur_data[127:0]``
+     - in
+     - current block of the job just accepted, one row per cycle in order
+       before its computation starts (16 rows of 16 pixels, or 8 rows of 8
+       pixels in ``[63:0]`` for a mid job), pixel 0 in ``[7:0]``
+   * - ``wreq_*``
+     - out, in, out
+     - window request, issued by the lane after it accepts a job
+   * - ``wret_*``
+     - in
+     - window returns for this lane and epoch
+   * - ``res_valid``, ``res_ready``, ``res`` (``lane_result_t``)
+     - out, in, out
+     - result, with ``err`` the OR of ``wret_err`` over the job
+
+The window of a 16×16 job is 24 rows of 24 pixels starting at
+(``X + cc_x − 4``, ``Y + cc_y − 4``), fetched as 7 words a row in 4 beats
+(word 1 of the last beat unused). A mid job fetches 16 rows of 16 pixels as 5
+words a row in 3 beats. ``win_x_word`` is the first word column and
+``win_shift`` the byte offset of the window's left edge in that word.
+
+``lane_job_t`` carries the step (0 mid, 1 full, 2 rung), the rung, the block
+column and row, the clamped and the unclamped centre (signed 10 bit), the window
+position, the 16-bit frame tag and ``ref_buf``. ``lane_result_t`` carries the
+job's identity, the vector (signed 10 bit), the 16-bit SAD, ``err`` and, in
+variant B for 16×16 jobs, four quadrant vectors and 14-bit quadrant SADs (zero
+otherwise).
+
+Lane budget
+~~~~~~~~~~~
+
+Each top-rung block needs a mid and a full job (168 + 656 = 824 cycles), and
+each lower-rung block one 656-cycle job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Arithmetic
+     - Lane cycles a frame
+   * - Top rung
+     - 8,160 blocks × 824
+     - 6,723,840
+   * - Lower rungs
+     - (3,600 + 2,040 + 920) blocks × 656
+     - 4,303,360
+   * - Total
+     -
+     - 11.03 M
+   * - Capacity
+     - 10 lanes × 90 MHz / 60
+     - 15.0 M
+
+The load is 74%. Steady top-rung work takes 824 lane cycles every 169 cycles
+(the coarse rate below), which keeps 4.9 lanes busy and leaves about 5.1 lanes
+for the lower rungs.
+
+Coarse unit
+-----------
+
+The coarse unit (``me_coarse``) evaluates a tile of 5×5 candidates of 16
+pixels each cycle (400 differences). The 65×65 candidate square is exactly 13×13
+tiles, so a block takes 169 cycles and a block row of 120 blocks 20,280 cycles.
+A block row arrives every 16 lines, and a 1080p60 line lasts 1/(60 × 1125) s,
+which is 1,333.3 core cycles. The block-row period is 21,333 cycles, so the unit
+runs at 95% of it, and keeping pace needs 120 × 4,225 × 16 / 21,333 = 380
+differences a cycle.
+
+The unit takes the current top-rung blocks of a block row in column order
+(16 rows × 128 bits with ``bcol``, ``brow`` and ``frame``) and derives the L2
+block from them exactly. Predictors come from its own row memory. Its L2
+reference ring of 76 lines (36,480 bytes, 18 EBR) is filled through its own
+requester port with whole L2 lines (``picture`` 2, ``rows`` 1,
+``words = L2_W/4``). A block row's candidates touch L2 lines ``4·by − 32`` to
+``4·by + 35``, and the rest of the ring holds the prefetch of the next row. The
+result leaves on ``cv_valid``, ``cv_ready`` and ``cv`` (``coarse_result_t``, a
+signed 7-bit vector and a 12-bit SAD).
+
+Block-row store and job order
+-----------------------------
+
+The store keeps the current lines that the jobs compare against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rung
+     - Block rows kept
+     - Bytes
+   * - Top
+     - 3
+     - 3 × 16 × 1,920 = 92,160
+   * - Rung 1
+     - 3
+     - 3 × 16 × 1,280 = 61,440
+   * - Rung 2
+     - 2
+     - 2 × 16 × 960 = 30,720
+   * - Rung 3
+     - 2
+     - 2 × 16 × 640 = 20,480
+   * - Total
+     -
+     - 204,800 (100 EBR as 2048×8)
+
+L1 current blocks are computed as the 2×2 mean of the stored top lines. Top-rung
+jobs (mid, then full) are dispatched first. Lower-rung jobs follow, oldest block
+row first. A lower-rung block row is ready when its last stored line is in and
+every top-rung block row holding one of its source blocks has finished its full
+steps. The store flags any block whose lines were overwritten before its job
+ended, with a sticky status bit and a counter.
+
+Hold time
+~~~~~~~~~
+
+A block row must stay in the store until its last job has ended. The hold-time
+bound is the time from the moment a row is complete to the moment its slot is
+rewritten, and it must cover the wait for the row's source vectors, the wait for
+a free lane and the jobs themselves. Line numbers below are input lines of the
+top rung, and a row's source vectors are taken as ready 32 lines after the
+start of its top-rung source row (16 lines to store it, then one block-row
+period of coarse search, then the last block's mid and full jobs).
+
+For the top rung with three slots, row ``r`` is complete at line ``16r + 16``
+and is rewritten from line ``16r + 48``. The 42,667 cycles in between hold its
+coarse pass (20,280 cycles) plus the mid and full jobs of its last block
+(824 cycles and two window fetches). With two slots only 21,333 cycles remain,
+which leaves about 230 cycles for both window fetches and the wait for a lane.
+
+Rung-1 row 3 and rung-2 row 2 both take their vectors from top row 5
+(``floor(56·3/32) = 5`` and ``floor(40·2/16) = 5``). Top row 5 holds lines 80 to
+95 and its full steps end near line 112. Together the two rows need
+140 jobs × 656 = 91,840 lane cycles. With two rung-1 slots, rung-1 row 5 goes
+into the slot of row 3. Its first line (rung line 80) is centred on input line
+120 and its last tap reads line 123, so the slot is rewritten from about line
+120 to 123. That leaves about 11 lines, or 14,700 cycles, in which the top-rung
+jobs of row 6 keep 4.9 lanes busy. The
+other 5.1 lanes give about 75,000 lane cycles, which is short of 91,840. With
+three slots, row 3 is rewritten by row 6, whose first line (rung line 96)
+needs input line 147, and the 35 lines from line 112 give about 238,000 lane
+cycles. Rung 2 and rung 3 keep at least 19 and 52 lines with two slots each.
+
+Latency
+-------
+
+The host starts its encoders 4 ms after the last active line of a frame, so
+every rung's last record must be out by then. The design target is 2 ms,
+measured from the end of the last active line to the hand-over of the frame's
+last record to the MAC. The closing record reports it in core cycles.
+
+After the last active line the remaining work is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Arithmetic
+     - Time
+   * - Coarse pass of top row 66 ends
+     - 7.2 lines after the last active line
+     - 107 µs
+   * - Coarse pass of top row 67
+     - 20,280 cycles
+     - 225 µs
+   * - Mid and full jobs of its last block
+     - 824 cycles plus window fetches
+     - about 10 µs
+   * - Rung-2 row 33 and rung-3 row 22 (source row 67)
+     - 100 jobs × 656 / 10 lanes
+     - 73 µs
+   * - Total
+     -
+     - about 0.42 ms
+
+Rung-1 row 44 takes its vectors from top row 66 and runs on the spare lanes
+during the coarse pass of row 67. Records wait at most 2,048 cycles (23 µs)
+before a packet leaves.
+
+Variant B sends 73,600 records (588,800 bytes) a frame. In packets of 178
+records (1,440-byte payloads, 1,506 bytes on the wire with headers, preamble
+and gap) that is 414 packets and about 5.0 ms of line time, which is more than
+4 ms. Records are therefore sent as blocks complete, spread over the 16.7 ms
+frame. Only the records of the last rows are produced after the last active
+line (about 360 blocks, 1,800 records in variant B), which is 11 packets or
+0.13 ms of line time.
+
+Resources
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs each (estimate)
+     - EBR
+     - MULT18
+   * - Video input, timing check, crossing
+     - 1
+     - 1,300
+     - 4
+     - 0
+   * - Rung scaler
+     - 3
+     - 2,400
+     - 12
+     - 96
+   * - Block-row store
+     - 1
+     - 1,000
+     - 100
+     - 0
+   * - Pyramid and coarse search (with the 18-EBR ring)
+     - 1
+     - 10,000
+     - about 20
+     - 0
+   * - Refinement lane
+     - 10
+     - 1,500 (B 1,750)
+     - 40
+     - 0
+   * - Vector broadcast and window scheduler
+     - 1
+     - 2,500
+     - 4
+     - 0
+   * - SRAM controller
+     - 3
+     - 1,400
+     - 6
+     - 0
+   * - Ethernet MAC
+     - 1
+     - 1,500
+     - 3
+     - 0
+   * - UDP/IP, ARP, packetizer, register bus
+     - 1
+     - 2,300
+     - 4
+     - 0
+   * - Total
+     -
+     - 45,000 (B 47,500)
+     - about 193 of 208
+     - 96 of 156
+
+The LUT figures are the requirements' estimates, and the synthesized figures
+are recorded in ``runs/``. The store grew from 90 to 100 EBR with its third
+rung-1 row, so the total is about 193 EBR (93%).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - Frequency
+     - Logic
+   * - ref
+     - 25 MHz oscillator
+     - 25 MHz
+     - reset controller, pixel-clock watchdog
+   * - pixel
+     - ``vid_pclk`` pin, stops when the receiver loses lock
+     - 148.5 MHz
+     - capture, TRS decode, timing check, two-pixel packing
+   * - core
+     - PLL 1, VCO 450 MHz ÷ 5
+     - 90 MHz
+     - the whole core, core side of every shell FIFO
+   * - sram
+     - PLL 1 ÷ 3, plus a capture clock ÷ 3 with a phase from the I/O budget
+     - 150 MHz
+     - three SRAM controllers, read-data capture
+   * - etx
+     - PLL 2, VCO 625 MHz ÷ 5
+     - 125 MHz
+     - MAC transmit
+   * - erx
+     - PHY ``eth_rxc``
+     - 125 MHz
+     - MAC receive
+
+No divided clock exists in the fabric. Lower rates, such as MDC, are made with
+clock enables on the core clock.
+
+Every reset is synchronous to its own clock. The reset controller's outputs pass
+through a synchronizer in each domain, and every flip-flop resets synchronously.
+Each domain D has ``rst_D``, which resets all its logic, and ``prst_D``, which
+resets only its FIFO sides and ports toward a neighbour that is being reset. A
+crossing FIFO side is reset by ``rst_D | prst_D`` and keeps its port closed
+(not ready, not valid) while in reset. The neighbour pairs are pixel–core,
+sram–core, etx–core and erx–core.
+
+The reset controller (``me_reset_ctrl``) runs on the 25 MHz clock and takes one
+request per domain from the ``rst_n`` pin, the ``RESET`` register, PLL lock loss
+and, for the pixel domain, lock loss or a stopped pixel clock. PLL 1 lock loss
+requests the core and sram domains, and PLL 2 lock loss requests etx. The pin
+requests every domain. For a reset of domain D it performs these steps, each
+after an acknowledge synchronized back to the 25 MHz clock:
+
+#. assert ``prst`` into each running neighbour, which closes its ports toward D
+   and resets its side of each shared FIFO,
+#. assert D's reset,
+#. release D's reset once D's clock runs (for the pixel domain, after the clock
+   has run steadily for 4,096 reference cycles, 164 µs),
+#. release the neighbours' port resets.
+
+A domain whose clock has stopped takes its reset when the clock restarts. A
+reset of the core also resets the FIFO sides of every neighbour. The order in
+which the controller serves requests that arrive while a sequence runs is free,
+and each requested domain is reset once after its request.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+When a port reopens, the first transfer offered in its first open cycle is
+accepted and handled like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it breaks
+     - Ports while in reset
+     - When it ends
+   * - pixel
+     - The frame in progress is broken (broken flag, no buffer swap).
+       ``BROKEN_COUNT`` counts it.
+     - ``vid_valid`` is 0 at the core. The video pins are ignored.
+     - The video input waits for the next frame start, which begins the next
+       frame number. That frame is searched against the last clean frame.
+   * - sram
+     - Reads outstanding complete with no data, so their jobs send no records
+       and the frame gets the record-loss flag. Writes not yet executed are
+       lost. ``sram_epoch`` advances.
+     - ``sram_ready``, ``sram_cmd_ready`` and ``sram_wr_ready`` are 0 and
+       ``sram_rd_valid`` is 0. The SRAM pins carry deselect cycles with the
+       data bus released.
+     - Commands are accepted again. Returns of the old epoch are dropped.
+   * - etx
+     - The Ethernet frame being sent is cut (the host discards it by its FCS)
+       and frames in the transmit FIFO are lost, with their packet indices
+       missing at the host. Records that find the record buffer full are
+       dropped and counted.
+     - ``mtx_ready`` is 0. ``eth_tx_ctl`` is low.
+     - The next packet is sent whole, and the packet index of the frame
+       continues.
+   * - erx
+     - The frame being received is dropped. Register requests and ARP requests
+       in it get no reply.
+     - ``mrx_valid`` is 0. The receive pins are ignored.
+     - The first frame whose preamble starts after the release is received.
+   * - core
+     - Everything in the core is lost, including the frame in progress (no
+       closing record), the registers, the counters and the register-bus
+       sequence state. The neighbours' FIFO sides are reset, so queued SRAM
+       commands, returns and Ethernet frames are dropped.
+     - Every core port of the shell is closed. ``eth_mdc`` stops low,
+       ``eth_mdio`` is released and ``eth_rst_n`` is low. The SRAM pins carry
+       deselect cycles.
+     - Registers hold their reset values and the frame number restarts at 0.
+       The first frame has no reference. ``eth_rst_n`` stays low for 10 ms
+       after the reset, so the link must train again.
+
+A core port of the shell only reopens empty. Every read issued before a core
+reset has either returned into the reset FIFO side and been discarded or is
+dropped by the controller.
+
+Note that the clean rule does not list an SRAM reset. The pictures of the frame
+being written then lack the lines whose writes were lost, yet the frame can
+still become the reference of the next one, whose vectors on those lines are
+wrong without any flag.
+
+Clock-domain crossings
+----------------------
+
+Every crossing is listed below. FIFOs (``me_cdc_fifo``) use Gray-coded pointers
+and two-flop synchronizers. nextpnr is run with ``--ignore-rel-clk``, so it does
+not time these paths, and a project script reads each crossing path from the
+routed design instead. Its bound is the smaller of the two clock periods, except
+for the capture stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Kind
+     - Bound
+   * - Video FIFO
+     - pixel, core
+     - FIFO
+     - 6.73 ns
+   * - Command and write-data FIFO, one per bank
+     - core, sram
+     - FIFO
+     - 6.67 ns
+   * - Read-return FIFO, one per bank
+     - sram, core
+     - FIFO
+     - 6.67 ns
+   * - Read capture, one per bank
+     - sram capture, sram
+     - register stage, same frequency, fixed phase
+     - SRAM period less the capture phase and setup, from the I/O budget
+   * - Transmit frame FIFO
+     - core, etx
+     - FIFO
+     - 8.0 ns
+   * - Receive frame FIFO
+     - erx, core
+     - FIFO
+     - 8.0 ns
+   * - ``sram_epoch``, ``sram_ready``
+     - sram, core
+     - Gray count, level synchronizer
+     - 6.67 ns
+   * - Lock, pixel clock running, PLL locks
+     - pin, pixel, ref, core
+     - level synchronizers, toggle watchdog
+     - destination period
+   * - ``reset_request``
+     - core, ref
+     - pulse synchronizer
+     - 11.1 ns
+   * - Reset and port-reset outputs and acknowledges
+     - ref, each domain and back
+     - level synchronizers
+     - the smaller period of each pair
+   * - ``rst_n``
+     - pin, ref
+     - synchronizer
+     - 40 ns
+
+MDIO runs on the core clock with a clock enable and needs no crossing.
+
+Pins and banks
+--------------
+
+The receiver drives 3.3 V while the SRAMs and the PHY run at 2.5 V, so the video
+bus has the bottom side to itself, and each SRAM bank keeps its clock, address
+and data on one side. The design uses 238 of the 259 user pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Bank
+     - VCCIO
+     - Ports
+     - Pins used
+   * - Bottom
+     - 4
+     - 3.3 V
+     - ``vid_pclk``, ``vid_lock``, ``vid_d[11:0]``
+     - 14 of 14
+   * - Bottom
+     - 8
+     - 3.3 V
+     - ``vid_d[19:12]``
+     - 8 of 13
+   * - Top
+     - 0
+     - 2.5 V
+     - ``osc_25m``, ``rst_n``, ``led``, ``sa_clk``, ``sa_a``, ``sa_dq[7:0]``
+     - 32 of 32
+   * - Top
+     - 1
+     - 2.5 V
+     - ``sa_dq[35:8]``, SRAM A control and byte writes
+     - 37 of 40
+   * - Left
+     - 6
+     - 2.5 V
+     - RGMII (12), ``sb_clk``, ``sb_a``, ``sb_dq[14:0]``
+     - 48 of 48
+   * - Left
+     - 7
+     - 2.5 V
+     - ``sb_dq[35:15]``, SRAM B control and byte writes
+     - 30 of 32
+   * - Right
+     - 3
+     - 2.5 V
+     - ``sc_clk``, ``sc_a``, ``sc_dq[26:0]``
+     - 48 of 48
+   * - Right
+     - 2
+     - 2.5 V
+     - ``sc_dq[35:27]``, SRAM C control and byte writes, ``eth_mdc``,
+       ``eth_mdio``, ``eth_rst_n``
+     - 21 of 32
+
+An SRAM bank uses 66 pins (20 address, 36 data, clock, CE#, WE#, OE#, ADV/LD#,
+CEN# and four byte writes). Bank 8 also holds the configuration pins of the x1
+SPI flash, which stay free. The package pin of every port is listed in
+``flow/pins.csv``, which is generated from the Trellis package database and
+from which the LPF is written.
+
+The oscillator uses a primary clock pin on the top (A12) and the PHY receive
+clock one on the left (H2). The bottom has no clock-capable pin, so
+``vid_pclk`` reaches its global buffer through general routing. That route sets
+the insertion delay in the video input budget and the input delay settings, so
+it is locked with the shell.
+
+Shell and floorplan
+-------------------
+
+The shell has one rectangular region along each side, next to its pins. The
+video input sits along the bottom, SRAM controller A along the top, SRAM
+controller B and the MAC along the left, and SRAM controller C along the right.
+The core has the centre.
+
+Variant A is placed once with the shell in its regions. A committed script then
+writes the sites of the shell cells into a placement file, which locks them in
+every later build of both variants, and the pixel clock's buffer site and route
+are applied before routing in every build. A check compares the shell cells'
+sites and the pixel clock route of the two routed variants and fails on any
+difference. Variant B's extra logic must fit in the core region. Register stages
+on the scheduler's paths to the three sides and on the broadcast tree to the ten
+lanes are placed in the core region.
+
+Test plan
+---------
+
+Every rule above is covered by the test listed here. No test exists yet, so
+every name is planned. Model tests run under pytest in ``tests/model/``, unit
+testbenches under Verilator in ``tests/unit/<unit>/`` and the top-level
+testbench in ``tests/top/``. Full-size runs are started outside CI by one make
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Test
+     - Status
+   * - Luma rounding and saturation
+     - ``tests/model`` luma test, top-level comparison
+     - planned
+   * - Top padding, L1 and L2 from the padded top
+     - ``tests/model`` padding test on a still picture whose last two lines
+       differ, top-level comparison
+     - planned
+   * - Scaler taps, phases, edge clamping, coefficient table
+     - ``tests/model`` scaler test, generator output against the committed
+       table
+     - planned
+   * - Coarse step, skipped candidates, predictor
+     - ``tests/model`` search test, ``tests/unit/me_coarse``
+     - planned
+   * - Refinement clamp and key
+     - ``tests/model`` search test, ``tests/unit/me_lane``
+     - planned
+   * - Tie rule (flat picture gives the predictor and the centre)
+     - ``tests/model`` tie test, flat sequences in ``tests/cases``
+     - planned
+   * - Variant B quadrant minima
+     - ``tests/model`` quadrant test, top-level comparison in variant B
+     - planned
+   * - Broadcast source block (540p corner) and scaling of odd and negative
+       components
+     - ``tests/model`` broadcast test
+     - planned
+   * - Frame rules, buffer rotation, no-reference frame, broken frame
+     - ``tests/model`` frame test, top-level sequence with a broken frame
+     - planned
+   * - Record and packet formats, closing record
+     - ``tests/model`` record test, top-level packet parser
+     - planned
+   * - Lane cycles per job (656 and 168), back-to-back jobs
+     - ``tests/unit/me_lane``
+     - planned
+   * - Coarse cycles per block row (20,280)
+     - ``tests/unit/me_coarse``
+     - planned
+   * - Scheduler priority, bank split, tags, row guard, epoch
+     - ``tests/unit/me_sched``, Murphi model of the scheduler (``make model``)
+     - planned
+   * - SRAM controller credit, parity, order, abort
+     - ``tests/unit/me_sram_ctrl``, Murphi model of the credit pipeline
+     - planned
+   * - Crossing FIFO reset of either side
+     - ``tests/unit/me_cdc_fifo``
+     - planned
+   * - Reset of each domain alone in mid-traffic and an access in the first
+       cycle after it ends
+     - top-level reset tests, one per domain
+     - planned
+   * - Store hold time, no overwrite flag
+     - full-length Verilator run reporting lane occupancy and the overwrite
+       counter
+     - planned
+   * - SRAM traffic and latency budgets
+     - full-length Verilator run at worst-case motion, latency from the closing
+       records
+     - planned
+   * - Lower-rung quality within 3%
+     - ``model/tools/quality.py`` on the frozen full-size set
+     - planned
+   * - Clock crossings bounded
+     - crossing check on the routed design
+     - planned
+   * - Identical shell placement and pixel clock route
+     - shell comparison of both routed variants
+     - planned
