@@ -343,11 +343,11 @@ The clock column names the clock that times each port at the boundary.
        (150 MHz, phase set by the I/O budget).
    * - ethernet
      - ``eth_txc`` is the 125 MHz transmit clock forwarded through an output
-       DDR cell, and ``eth_txd`` and ``eth_tx_ctl`` leave from output DDR cells
-       on the same clock.
+       DDR cell, edge-aligned with ``eth_txd`` and ``eth_tx_ctl``, which leave
+       from output DDR cells on the same clock.
    * - receive
      - ``eth_rxd`` and ``eth_rx_ctl`` are captured by input DDR cells on
-       ``eth_rxc``.
+       ``eth_rxc``, which the PHY delays to the centre of the data.
    * - core
      - ``eth_mdc`` (at most 2.5 MHz) is made by a clock enable on the 90 MHz
        core clock, and ``eth_mdio`` is driven and sampled on that clock.
@@ -385,9 +385,11 @@ specification (External memory).
 Ethernet
 --------
 
-The MAC runs RGMII at 1000 Mb/s. It adds preamble, SFD, padding to 60 bytes and
-the FCS on transmit, keeps a 12-byte gap, and drops received frames with a bad
-FCS. The board's MAC address is a build parameter (default
+The MAC runs RGMII at 1000 Mb/s. The PHY must be set for its internal transmit
+and receive clock delays (RGMII-ID), because the FPGA sends and expects each
+clock edge-aligned with its data. The MAC adds preamble, SFD, padding to 60
+bytes and the FCS on transmit, keeps a 12-byte gap, and drops received frames
+with a bad FCS. The board's MAC address is a build parameter (default
 02:00:00:4D:45:01), and its IP address is ``BOARD_IP``.
 
 The board accepts IPv4 packets without options and unfragmented, checks their

@@ -29,9 +29,9 @@ placed once and its placement is locked for both variants.
 Pictures
 --------
 
-Every picture is stored with a height that is a whole number of 16-line block
-rows. The sizes below are given at full size and, in the last column, at the
-short test size.
+Every rung is stored with a height that is a whole number of 16-line block
+rows, and L1 and L2 are a half and a quarter of the padded top rung. The sizes
+below are given at full size and, in the last column, at the short test size.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +95,10 @@ Luma and padding
 The 10-bit Y sample ``y`` is rounded to 8 bits as ``min((y + 2) >> 2, 255)``.
 The top rung is padded to ``TOP_HP`` lines by repeating line ``TOP_H − 1``.
 
-The pyramid is derived from the padded top rung.
-``L1[y][x] = (T[2y][2x] + T[2y][2x+1] + T[2y+1][2x] + T[2y+1][2x+1] + 2) >> 2``,
+The pyramid is derived from the padded top rung ``T`` as
+
+``L1[y][x] = (T[2y][2x] + T[2y][2x+1] + T[2y+1][2x] + T[2y+1][2x+1] + 2) >> 2``
+
 and L2 is made from L1 in the same way. L1 and L2 are never padded on their own.
 
 The lower rungs are scaled from the active top picture (``TOP_W`` × ``TOP_H``,
@@ -428,9 +430,9 @@ has been issued to its bank. A read burst of buffer ``wr_buf`` at a line below
 that mark is not sent to the SRAM, and its beats return with error bit 1 (no
 data). The guard is checked in the cycle the read burst is issued, and each bank
 executes its commands in issue order, so a read issued ahead of the write of its
-line returns the old picture. Within the latency bound the tail reads of a frame
-and the first writes of the frame after next stay more than 600 lines apart, so
-the guard fires only after a fault.
+line returns the old picture. Within the latency bound the tail reads of frame N
+and the first writes of frame N + 1 into the same set stay more than 600 lines
+apart, so the guard fires only after a fault.
 
 Epochs
 ~~~~~~
@@ -1062,11 +1064,13 @@ lanes are placed in the core region.
 Test plan
 ---------
 
-Every rule above is covered by the test listed here. No test exists yet, so
-every name is planned. Model tests run under pytest in ``tests/model/``, unit
-testbenches under Verilator in ``tests/unit/<unit>/`` and the top-level
-testbench in ``tests/top/``. Full-size runs are started outside CI by one make
-target.
+Every rule above is covered by the test listed here. No test has been
+committed yet, so every entry is planned. Model tests run under pytest in
+``tests/model/`` (``make model-test``), unit testbenches under Verilator in
+``tests/unit/<unit>/`` (``make unit``) and the top-level testbench in
+``tests/top/`` (``make top-test``). Full-size runs are started outside CI by
+``make full``, the quality run by ``make quality`` and the Murphi models by
+``make model``.
 
 .. list-table::
    :header-rows: 1
