@@ -272,7 +272,9 @@ Frames
 The frame number counts every frame start that the core sees, clean or broken,
 from 0 after a core reset. A frame is clean when it arrived whole, which means
 exactly ``TOP_H`` active lines of exactly ``TOP_W`` samples with no lock loss,
-no pixel-domain reset and no video FIFO overflow during the frame.
+no pixel-domain reset, no SRAM-domain reset and no video FIFO overflow during
+the frame. An SRAM-domain reset breaks the frame because its writes in flight
+are lost, so the frame must not become a reference.
 
 Two buffer sets (0 and 1) hold the pictures in SRAM. At a frame start the write
 and reference buffers swap if the previous frame was clean. Otherwise the new

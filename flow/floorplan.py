@@ -1,0 +1,44 @@
+# Shell regions and core region, run by nextpnr before placement
+import os
+
+# regions on the 127 x 96 grid of the LFE5U-85F, inclusive corners
+REGIONS = {
+    "shell_top":    (1, 1, 125, 9),
+    "shell_bottom": (1, 86, 125, 94),
+    "shell_left":   (1, 10, 10, 85),
+    "shell_right":  (116, 10, 125, 85),
+    "core":         (11, 10, 115, 85),
+}
+
+# shell instances by side; anything else in the shell goes to the side of its pins or the top
+SIDES = [
+    ("shell.video", "shell_bottom"),
+    ("shell.sram_a", "shell_top"),
+    ("shell.sram_b", "shell_left"),
+    ("shell.mac", "shell_left"),
+    ("shell.sram_c", "shell_right"),
+]
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+for name, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+counts = {name: 0 for name in REGIONS}
+for name, cell in ctx.cells:
+    if cell.type not in FABRIC or cell.bel is not None and str(cell.bel) != "":
+        continue
+    if name.startswith("shell."):
+        region = next((r for prefix, r in SIDES if name.startswith(prefix)), "shell_top")
+    elif name.startswith("core."):
+        region = "core"
+    else:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    counts[region] += 1
+
+print("floorplan: " + ", ".join("%s %d" % item for item in counts.items()))
+
+# shell sites of the reference build, when given
+lock = os.environ.get("ME_SHELL_LOCK", "")
+if lock:
+    exec(open(lock).read())

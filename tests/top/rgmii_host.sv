@@ -1,0 +1,248 @@
+// Ethernet host on the far side of the RGMII PHY
+
+`timescale 1ps/1ps
+
+module rgmii_host #(
+  parameter int PERIOD = 8001,
+  parameter int RX_CLOCK_DELAY = 2000,
+  parameter int TX_SAMPLE_DELAY = 2000
+) (
+  output logic       rxc,
+  output logic [3:0] rxd,
+  output logic       rx_ctl,
+  input  logic       txc,
+  input  logic [3:0] txd,
+  input  logic       tx_ctl
+);
+
+  localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_10;
+  localparam logic [47:0] BOARD_MAC = 48'h02_00_00_4D_45_01;
+  localparam logic [31:0] HOST_IP   = 32'hC0A8010A;
+  localparam logic [31:0] BOARD_IP  = 32'hC0A80132;
+  localparam logic [15:0] HOST_PORT = 16'hC002;
+  localparam logic [15:0] REG_PORT  = 16'hC000;
+
+  typedef byte unsigned bytes_t[$];
+
+  logic clock = 1'b0;
+  logic [3:0] data_rise, data_fall;
+  logic ctl_rise, ctl_fall;
+
+  // received traffic
+  logic [63:0] records [int][$];
+  int          packets_seen [int];
+  logic [7:0]  packet_flags [int];
+  bytes_t      replies [int];
+  int          arp_replies = 0;
+  int          bad_frames = 0;
+  int          other_frames = 0;
+  logic [15:0] sequence_number = 16'd1;
+  int          reply_timeout_us = 200;
+
+  initial begin
+    data_rise = 4'h0; data_fall = 4'h0; ctl_rise = 1'b0; ctl_fall = 1'b0;
+    forever #(PERIOD / 2) clock = !clock;
+  end
+
+  // PHY receive side: data change on the host clock, the clock arrives delayed
+  always @(clock) rxc <= #(RX_CLOCK_DELAY) clock;
+  always @(posedge clock) begin
+    rxd <= data_rise;
+    rx_ctl <= ctl_rise;
+  end
+  always @(negedge clock) begin
+    rxd <= data_fall;
+    rx_ctl <= ctl_fall;
+  end
+
+  function automatic logic [31:0] crc32(input bytes_t frame);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    foreach (frame[i]) begin
+      crc ^= 32'(frame[i]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  function automatic logic [15:0] checksum(input bytes_t header);
+    logic [31:0] sum = 0;
+    for (int i = 0; i + 1 < header.size(); i += 2) sum += {header[i], header[i + 1]};
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return ~sum[15:0];
+  endfunction
+
+  // send one frame to the board: preamble, SFD, frame, FCS
+  task automatic send(input bytes_t frame);
+    bytes_t wire_bytes;
+    logic [31:0] fcs;
+    while (frame.size() < 60) frame.push_back(8'h00);
+    fcs = crc32(frame);
+    repeat (7) wire_bytes.push_back(8'h55);
+    wire_bytes.push_back(8'hD5);
+    foreach (frame[i]) wire_bytes.push_back(frame[i]);
+    for (int i = 0; i < 4; i++) wire_bytes.push_back(fcs[8*i +: 8]);
+    foreach (wire_bytes[i]) begin
+      @(negedge clock);
+      data_rise = wire_bytes[i][3:0];
+      data_fall = wire_bytes[i][7:4];
+      ctl_rise = 1'b1;
+      ctl_fall = 1'b1;
+    end
+    @(negedge clock);
+    ctl_rise = 1'b0;
+    ctl_fall = 1'b0;
+    repeat (12) @(negedge clock);
+  endtask
+
+  function automatic bytes_t udp_frame(input logic [15:0] source_port, input logic [15:0] destination_port,
+                                       input bytes_t payload);
+    bytes_t frame, ip;
+    int length = 28 + payload.size();
+    for (int i = 5; i >= 0; i--) frame.push_back(BOARD_MAC[8*i +: 8]);
+    for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
+    frame.push_back(8'h08); frame.push_back(8'h00);
+    ip = '{8'h45, 8'h00, 8'(length >> 8), 8'(length), 8'h12, 8'h34, 8'h40, 8'h00, 8'd64, 8'd17, 8'h00, 8'h00};
+    for (int i = 3; i >= 0; i--) ip.push_back(HOST_IP[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) ip.push_back(BOARD_IP[8*i +: 8]);
+    {ip[10], ip[11]} = checksum(ip);
+    foreach (ip[i]) frame.push_back(ip[i]);
+    frame.push_back(source_port[15:8]); frame.push_back(source_port[7:0]);
+    frame.push_back(destination_port[15:8]); frame.push_back(destination_port[7:0]);
+    frame.push_back(8'((length - 20) >> 8)); frame.push_back(8'(length - 20));
+    frame.push_back(8'h00); frame.push_back(8'h00);
+    foreach (payload[i]) frame.push_back(payload[i]);
+    return frame;
+  endfunction
+
+  task automatic send_arp_request();
+    bytes_t frame;
+    for (int i = 0; i < 6; i++) frame.push_back(8'hFF);
+    for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
+    frame.push_back(8'h08); frame.push_back(8'h06);
+    frame = {frame, 8'h00, 8'h01, 8'h08, 8'h00, 8'h06, 8'h04, 8'h00, 8'h01};
+    for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) frame.push_back(HOST_IP[8*i +: 8]);
+    for (int i = 0; i < 6; i++) frame.push_back(8'h00);
+    for (int i = 3; i >= 0; i--) frame.push_back(BOARD_IP[8*i +: 8]);
+    send(frame);
+  endtask
+
+  // register request with its own sequence number; one reply expected
+  task automatic request(input logic [7:0] op, input logic [15:0] sequence_id, input logic [15:0] address,
+                         input logic [31:0] value, output bytes_t reply, output bit answered);
+    bytes_t payload = '{8'h52, 8'h42, sequence_id[15:8], sequence_id[7:0], op, 8'd1, address[15:8], address[7:0]};
+    if (op == 8'h02) for (int i = 3; i >= 0; i--) payload.push_back(value[8*i +: 8]);
+    replies.delete(sequence_id);
+    send(udp_frame(HOST_PORT, REG_PORT, payload));
+    answered = 1'b0;
+    for (int t = 0; t < reply_timeout_us && !answered; t++) begin
+      #1us;
+      if (replies.exists(sequence_id)) begin
+        reply = replies[sequence_id];
+        answered = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    bytes_t reply;
+    bit answered;
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      request(8'h02, sequence_number, address, value, reply, answered);
+      if (answered) break;
+    end
+    if (!answered) $fatal(1, "host: no reply to a write of %h", address);
+    if (reply[5] != 0) $fatal(1, "host: write of %h answered with status %0d", address, reply[5]);
+    sequence_number++;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    bytes_t reply;
+    bit answered;
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      request(8'h01, sequence_number, address, 0, reply, answered);
+      if (answered) break;
+    end
+    if (!answered) $fatal(1, "host: no reply to a read of %h", address);
+    if (reply[5] != 0) $fatal(1, "host: read of %h answered with status %0d", address, reply[5]);
+    value = {reply[8], reply[9], reply[10], reply[11]};
+    sequence_number++;
+  endtask
+
+  // receive: sample the DDR data a fixed delay after each edge of the forwarded clock
+  bytes_t incoming;
+  bit     in_frame = 1'b0;
+  logic [3:0] low_nibble;
+
+  always @(posedge txc) begin
+    #(TX_SAMPLE_DELAY);
+    low_nibble = txd;
+    if (tx_ctl) in_frame = 1'b1;
+    else if (in_frame) begin
+      in_frame = 1'b0;
+      take(incoming);
+      incoming.delete();
+    end
+  end
+
+  always @(negedge txc) begin
+    #(TX_SAMPLE_DELAY);
+    if (in_frame) incoming.push_back({txd, low_nibble});
+  end
+
+  task automatic take(input bytes_t wire_bytes);
+    bytes_t frame;
+    int start = 0;
+    logic [31:0] fcs;
+    while (start < wire_bytes.size() && wire_bytes[start] == 8'h55) start++;
+    if (start >= wire_bytes.size() || wire_bytes[start] != 8'hD5 || wire_bytes.size() - start < 65) begin
+      bad_frames++;
+      $display("host: malformed frame of %0d bytes", wire_bytes.size());
+      return;
+    end
+    for (int i = start + 1; i < wire_bytes.size() - 4; i++) frame.push_back(wire_bytes[i]);
+    fcs = {wire_bytes[$], wire_bytes[$ - 1], wire_bytes[$ - 2], wire_bytes[$ - 3]};
+    if (crc32(frame) != fcs) begin
+      bad_frames++;
+      $display("host: frame with a bad FCS");
+      return;
+    end
+    parse(frame);
+  endtask
+
+  task automatic parse(input bytes_t frame);
+    logic [15:0] ethertype = {frame[12], frame[13]};
+    if (ethertype == 16'h0806) begin
+      if ({frame[20], frame[21]} == 16'h0002 && {frame[28], frame[29], frame[30], frame[31]} == BOARD_IP)
+        arp_replies++;
+      else other_frames++;
+      return;
+    end
+    if (ethertype != 16'h0800 || frame[23] != 8'd17) begin
+      other_frames++;
+      return;
+    end
+    begin
+      bytes_t payload;
+      logic [15:0] source_port = {frame[34], frame[35]};
+      int udp_length = {frame[38], frame[39]};
+      for (int i = 42; i < 34 + udp_length; i++) payload.push_back(frame[i]);
+      if (source_port == REG_PORT) begin
+        replies[{payload[2], payload[3]}] = payload;
+      end else if ({payload[0], payload[1]} == 16'h4D56) begin
+        int number = {payload[4], payload[5], payload[6], payload[7]};
+        int count = {payload[12], payload[13]};
+        packets_seen[number] = packets_seen.exists(number) ? packets_seen[number] + 1 : 1;
+        packet_flags[number] = payload[8];
+        for (int r = 0; r < count; r++) begin
+          logic [63:0] record;
+          for (int i = 0; i < 8; i++) record = {record[55:0], payload[16 + 8*r + i]};
+          records[number].push_back(record);
+        end
+      end else begin
+        other_frames++;
+      end
+    end
+  endtask
+
+endmodule
