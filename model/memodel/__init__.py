@@ -1,0 +1,8 @@
+# Motion-estimation model
+
+from .frames import FrameControl, run_frames
+from .geometry import FULL_SIZE, SHORT_SIZE, Geometry
+from .pictures import build_pictures, halve, luma, pad_top
+from .records import pack_closing, pack_vectors, unpack
+from .scaler import COEFFS, scale
+from .search import coarse_search, refine, scale_vector, search_frame, source_block
