@@ -39,3 +39,14 @@ def smooth_texture(height, width, seed, radius=4):
     picture = picture[:height, :width].astype(float)
     picture = (picture - picture.min()) * 255 / (picture.max() - picture.min())
     return picture.astype(np.uint8)
+
+
+def pytest_collection_modifyitems(config, items):
+    if "full" in (config.option.markexpr or ""):
+        return
+
+    # leave the full-size check to make quality, and say so in the summary
+    full = [item for item in items if item.get_closest_marker("full")]
+    if full:
+        config.hook.pytest_deselected(items=full)
+        items[:] = [item for item in items if not item.get_closest_marker("full")]
