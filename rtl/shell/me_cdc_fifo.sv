@@ -1,0 +1,115 @@
+// Clock-crossing FIFO
+
+module me_cdc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wclk,
+  input  logic                  wrst,
+  input  logic                  w_valid,
+  output logic                  w_ready,
+  input  logic [WIDTH-1:0]      w_data,
+  output logic [DEPTH_LOG2:0]   w_free,
+
+  input  logic                  rclk,
+  input  logic                  rrst,
+  output logic                  r_valid,
+  input  logic                  r_ready,
+  output logic [WIDTH-1:0]      r_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] gray);
+    logic [PW-1:0] value;
+    value[PW-1] = gray[PW-1];
+    for (int i = PW - 2; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic [PW-1:0]    wgray;
+  logic [PW-1:0]    rgray;
+
+  // write side
+  logic [PW-1:0] wbin;
+  logic [PW-1:0] rgray_meta;
+  logic [PW-1:0] rgray_sync;
+  logic [PW-1:0] rbin_sync;
+  logic          write_open;
+  logic [PW-1:0] used;
+  logic          push;
+
+  assign used    = wbin - rbin_sync;
+  assign w_ready = write_open && !wrst && used != PW'(DEPTH);
+  assign w_free  = (write_open && !wrst) ? PW'(DEPTH) - used : '0;
+  assign push    = w_valid && w_ready;
+
+  always_ff @(posedge wclk)
+    if (push)
+      mem[wbin[DEPTH_LOG2-1:0]] <= w_data;
+
+  always_ff @(posedge wclk) begin
+    if (wrst) begin
+      wbin       <= '0;
+      wgray      <= '0;
+      rgray_meta <= '0;
+      rgray_sync <= '0;
+      rbin_sync  <= '0;
+      write_open <= 1'b0;
+    end else begin
+      if (push) begin
+        wbin  <= wbin + 1'b1;
+        wgray <= to_gray(wbin + 1'b1);
+      end
+      rgray_meta <= rgray;
+      rgray_sync <= rgray_meta;
+      rbin_sync  <= from_gray(rgray_sync);
+      write_open <= 1'b1;
+    end
+  end
+
+  // read side, one output register ahead of the memory
+  logic [PW-1:0] rbin;
+  logic [PW-1:0] wgray_meta;
+  logic [PW-1:0] wgray_sync;
+  logic [PW-1:0] wbin_sync;
+  logic          held;
+  logic          load;
+
+  assign r_valid = held && !rrst;
+  assign load    = rbin != wbin_sync && (!held || r_ready);
+
+  always_ff @(posedge rclk)
+    if (load)
+      r_data <= mem[rbin[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rclk) begin
+    if (rrst) begin
+      rbin       <= '0;
+      rgray      <= '0;
+      wgray_meta <= '0;
+      wgray_sync <= '0;
+      wbin_sync  <= '0;
+      held       <= 1'b0;
+    end else begin
+      if (load) begin
+        rbin  <= rbin + 1'b1;
+        rgray <= to_gray(rbin + 1'b1);
+        held  <= 1'b1;
+      end else if (r_ready) begin
+        held <= 1'b0;
+      end
+      wgray_meta <= wgray;
+      wgray_sync <= wgray_meta;
+      wbin_sync  <= from_gray(wgray_sync);
+    end
+  end
+
+endmodule
