@@ -1,0 +1,194 @@
+#!/usr/bin/python3
+# Lower-rung search quality
+
+import argparse
+import json
+import multiprocessing
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+from memodel import FrameControl, Geometry, build_pictures, search_frame  # noqa: E402
+from memodel.sequence import load_sequence, verify_hashes  # noqa: E402
+
+MANIFEST = ROOT / "tests" / "cases" / "full" / "manifest.json"
+LIMIT = 1.03
+
+PICTURES = {}
+SIZE = []
+
+
+def run(command, **options):
+    print("$ " + " ".join(str(part) for part in command), flush=True)
+    result = subprocess.run(command, **options)
+    if result.returncode:
+        sys.exit(f"FAIL: {command[0]} ended with status {result.returncode}")
+
+
+def search_range(rung):
+    return (256 * rung.numerator + rung.denominator) // (2 * rung.denominator)
+
+
+def load_pictures(folder):
+    description, frames = load_sequence(folder)
+    geometry = Geometry(description["width"], description["height"])
+    return description["name"], [build_pictures(frame, geometry) for frame in frames]
+
+
+def shared_search(task):
+    name, frame, reference = task
+    geometry = Geometry(*SIZE)
+    steps = search_frame(PICTURES[name][frame], PICTURES[name][reference], geometry)
+    return name, frame, {number: int(steps[number]["sad"].sum()) for number in geometry.rungs}
+
+
+def independent_search(task):
+    name, frame, reference, number, dy_first, dy_last, reach = task
+    current = PICTURES[name][frame][number].astype(np.int16)
+    height, width = current.shape
+    rows, columns = height // 16, width // 16
+
+    # pad the reference so every shift is a slice
+    padded = np.zeros((height + 2 * reach, width + 2 * reach), dtype=np.int16)
+    padded[reach:reach + height, reach:reach + width] = PICTURES[name][reference][number]
+    row_origin = np.arange(rows) * 16
+    column_origin = np.arange(columns) * 16
+    best = np.full((rows, columns), np.iinfo(np.int32).max, dtype=np.int32)
+    difference = np.empty((height, width), dtype=np.int16)
+
+    for dy in range(dy_first, dy_last + 1):
+        rows_inside = (row_origin + dy >= 0) & (row_origin + dy + 16 <= height)
+        band = padded[reach + dy:reach + dy + height]
+        for dx in range(-reach, reach + 1):
+            inside = rows_inside[:, None] & ((column_origin + dx >= 0) & (column_origin + dx + 16 <= width))
+            np.subtract(current, band[:, reach + dx:reach + dx + width], out=difference)
+            np.abs(difference, out=difference)
+            sad = difference.reshape(height, columns, 16).sum(axis=-1, dtype=np.int16)
+            sad = sad.reshape(rows, 16, columns).sum(axis=1, dtype=np.int32)
+            np.minimum(best, np.where(inside, sad, best), out=best)
+    return name, frame, number, best
+
+
+def frame_pairs(count):
+    control = FrameControl()
+    pairs = []
+    for frame in range(count):
+        number, _, reference = control.start()
+        if reference is not None:
+            pairs.append((frame, reference))
+        control.finish(frame, True)
+    return pairs
+
+
+def short_commit():
+    result = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
+                            capture_output=True, text=True, check=True)
+    return result.stdout.strip()
+
+
+def write_record(path, commit, rows, frame_rows, seconds, jobs):
+    lines = [f"# Lower-rung search quality at {commit}", ""]
+    lines += [
+        "The shared search (coarse, mid and full steps on the top rung, then the broadcast and the "
+        "±4 step on each lower rung) is compared with an independent exhaustive search of each "
+        "lower rung over ±round(128·n/d) pixels (±85 at 720p, ±64 at 540p, ±43 at 360p). "
+        "The independent search skips candidates that leave the stored picture and takes the "
+        "smallest 16×16 SAD of every block. Both totals run over every frame that has a reference "
+        "(frames 1 and 2 of each sequence). A rung passes when the shared total is at most 3% "
+        "above the independent one.", "",
+        f"The run took {seconds / 60:.1f} minutes on {jobs} processes, after the full set was "
+        "regenerated and its SHA-256 hashes matched the frozen manifest.", "",
+        "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result |",
+        "|---|---|---|---|---|---|"]
+    for name, rung, shared, independent in rows:
+        ratio = shared / independent if independent else float("inf")
+        verdict = "pass" if shared <= LIMIT * independent else "FAIL"
+        lines.append(f"| {name} | {rung} | {shared:,} | {independent:,} | {ratio:.4f} | {verdict} |")
+    lines += ["", "Per frame:", "",
+              "| Sequence | Frame | Rung | Shared | Independent | Ratio |", "|---|---|---|---|---|---|"]
+    for name, frame, rung, shared, independent in frame_rows:
+        ratio = shared / independent if independent else float("inf")
+        lines.append(f"| {name} | {frame} | {rung} | {shared:,} | {independent:,} | {ratio:.4f} |")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the shared search with an exhaustive one.")
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "quality")
+    parser.add_argument("--jobs", type=int, default=14)
+    parser.add_argument("--out", type=Path, default=ROOT / "runs")
+    arguments = parser.parse_args()
+    started = time.time()
+    cases = arguments.build / "full"
+
+    # regenerate the frozen full set and check it
+    manifest = json.loads(MANIFEST.read_text())
+    names = [entry["name"] for entry in manifest["sequences"]]
+    SIZE[:] = manifest["width"], manifest["height"]
+    if any(verify_hashes(cases / entry["name"], entry["sha256"]) for entry in manifest["sequences"]):
+        run([sys.executable, str(ROOT / "model" / "tools" / "gen_sequences.py"),
+             "--from-manifest", str(MANIFEST), "--out", str(cases)])
+    run([sys.executable, "-m", "pytest", "-q", "-m", "full", str(ROOT / "tests" / "model" / "test_cases.py")],
+        env=dict(os.environ, ME_FULL_CASES=str(cases)), cwd=ROOT)
+
+    # build every picture once
+    context = multiprocessing.get_context("fork")
+    with context.Pool(arguments.jobs) as pool:
+        for name, pictures in pool.imap_unordered(load_pictures, [cases / name for name in names]):
+            PICTURES[name] = pictures
+            print(f"pictures of {name} built", flush=True)
+
+    geometry = Geometry(*SIZE)
+    shared_tasks, independent_tasks = [], []
+    for name in names:
+        for frame, reference in frame_pairs(len(PICTURES[name])):
+            shared_tasks.append((name, frame, reference))
+            for number, rung in geometry.rungs.items():
+                reach = search_range(rung)
+                for first in range(-reach, reach + 1, 8):
+                    independent_tasks.append((name, frame, reference, number, first,
+                                              min(first + 7, reach), reach))
+    print(f"{len(shared_tasks)} frame pairs, {len(independent_tasks)} exhaustive search slices", flush=True)
+
+    # run both searches on the same pool
+    shared, independent = {}, {}
+    with context.Pool(arguments.jobs) as pool:
+        pending = pool.map_async(shared_search, shared_tasks)
+        for done, (name, frame, number, best) in enumerate(
+                pool.imap_unordered(independent_search, independent_tasks), 1):
+            key = (name, frame, number)
+            independent[key] = best if key not in independent else np.minimum(independent[key], best)
+            if done % 100 == 0 or done == len(independent_tasks):
+                print(f"exhaustive slices {done}/{len(independent_tasks)}", flush=True)
+        for name, frame, totals in pending.get():
+            for number, total in totals.items():
+                shared[(name, frame, number)] = total
+
+    rows, frame_rows, failures = [], [], 0
+    for name in names:
+        for number in geometry.rungs:
+            keys = sorted(key for key in shared if key[0] == name and key[2] == number)
+            shared_total = sum(shared[key] for key in keys)
+            independent_total = sum(int(independent[key].sum()) for key in keys)
+            rows.append((name, number, shared_total, independent_total))
+            failures += shared_total > LIMIT * independent_total
+            frame_rows += [(name, key[1], number, shared[key], int(independent[key].sum())) for key in keys]
+            print(f"{name} rung {number}: shared {shared_total} independent {independent_total} "
+                  f"ratio {shared_total / independent_total:.4f}", flush=True)
+
+    commit = short_commit()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    path = arguments.out / f"quality-{commit}.md"
+    write_record(path, commit, rows, frame_rows, time.time() - started, arguments.jobs)
+    print(f"record written to {path}, {failures} of {len(rows)} rungs above {LIMIT:.2f}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
