@@ -1,0 +1,421 @@
+// Lane unit testbench
+
+module tb_lane;
+  import me_pkg::*;
+
+  parameter logic [7:0] VARIANT = 8'h0A;
+
+  localparam int MAX_JOBS = 1024;
+  localparam int JOB_COLUMNS = 21;
+  localparam int EXPECT_COLUMNS = 16;
+  localparam int WINDOW_ROWS = 24;
+  localparam int ROW_BEATS = 4;
+  localparam int MAX_GROUPS = 32;
+  localparam int FULL_CYCLES = 656;
+  localparam int MID_CYCLES = 168;
+  localparam int STALL_LIMIT = 20_000;
+
+  // job columns
+  localparam int C_GROUP = 0, C_MODE = 1, C_STEP = 2, C_RUNG = 3, C_BCOL = 4, C_BROW = 5;
+  localparam int C_CC_X = 6, C_CC_Y = 7, C_C_X = 8, C_C_Y = 9, C_WORD = 10, C_SHIFT = 11, C_WIN_Y = 12;
+  localparam int C_FRAME = 13, C_REF_BUF = 14, C_ERRORS = 15;
+
+  // expected columns
+  localparam int E_VX = 0, E_VY = 1, E_SAD = 2, E_ERR = 3, E_QVX = 4, E_QVY = 8, E_QSAD = 12;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic         job_valid = 1'b0;
+  logic         job_ready;
+  lane_job_t    job = '0;
+  logic         cur_valid = 1'b0;
+  logic [3:0]   cur_row = '0;
+  logic [127:0] cur_data = '0;
+  logic         wreq_valid;
+  logic         wreq_ready = 1'b0;
+  window_req_t  wreq;
+  logic         wret_valid = 1'b0;
+  logic [4:0]   wret_row = '0;
+  logic [5:0]   wret_beat = '0;
+  logic [63:0]  wret_data = '0;
+  logic [1:0]   wret_err = '0;
+  logic         res_valid;
+  logic         res_ready = 1'b0;
+  lane_result_t res;
+
+  me_lane #(.VARIANT(VARIANT)) dut (.*);
+
+  // case tables
+  logic [31:0]  job_table [MAX_JOBS * JOB_COLUMNS];
+  logic [31:0]  expect_table [MAX_JOBS * EXPECT_COLUMNS];
+  logic [127:0] current_table [MAX_JOBS * 16];
+  logic [63:0]  window_table [MAX_JOBS * WINDOW_ROWS * ROW_BEATS];
+  string        group_names [MAX_GROUPS];
+  int           group_count = 0;
+  int           job_count = 0;
+  string        variant_name;
+
+  function automatic int field(int index, int column);
+    return int'(job_table[index * JOB_COLUMNS + column]);
+  endfunction
+
+  function automatic int expected(int index, int column);
+    return int'(expect_table[index * EXPECT_COLUMNS + column]);
+  endfunction
+
+  function automatic bit is_mid(int index);
+    return field(index, C_STEP) == int'(STEP_MID);
+  endfunction
+
+  function automatic int job_cycles(int index);
+    return is_mid(index) ? MID_CYCLES : FULL_CYCLES;
+  endfunction
+
+  function automatic lane_job_t make_job(int index);
+    lane_job_t value;
+    value.step       = 2'(field(index, C_STEP));
+    value.rung       = 2'(field(index, C_RUNG));
+    value.bcol       = 7'(field(index, C_BCOL));
+    value.brow       = 7'(field(index, C_BROW));
+    value.cc_x       = 10'(field(index, C_CC_X));
+    value.cc_y       = 10'(field(index, C_CC_Y));
+    value.c_x        = 10'(field(index, C_C_X));
+    value.c_y        = 10'(field(index, C_C_Y));
+    value.win_x_word = 9'(field(index, C_WORD));
+    value.win_shift  = 2'(field(index, C_SHIFT));
+    value.win_y      = 11'(field(index, C_WIN_Y));
+    value.frame      = 16'(field(index, C_FRAME));
+    value.ref_buf    = 1'(field(index, C_REF_BUF));
+    return value;
+  endfunction
+
+  // cycle count and timed-group bookkeeping
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  longint accepted_at [MAX_JOBS];
+  longint current_done_at [MAX_JOBS];
+  longint window_done_at [MAX_JOBS];
+  longint presented_at [MAX_JOBS];
+  int     accepted_count = 0;
+  int     presented_count = 0;
+  int     transferred_count = 0;
+  int     request_count = 0;
+  int     group_failures [MAX_GROUPS];
+  int     group_jobs [MAX_GROUPS];
+  int     timing_failures = 0;
+  int     protocol_failures = 0;
+  bit     timed_phase = 1'b0;
+
+  // load the cases
+  initial begin
+    string folder, line;
+    int handle;
+    if (!$value$plusargs("cases=%s", folder)) $fatal(1, "lane: no +cases=<folder> given");
+    variant_name = (VARIANT == 8'h0B) ? "B" : "A";
+
+    handle = $fopen({folder, "/groups.txt"}, "r");
+    if (handle == 0) $fatal(1, "lane: cannot open %s/groups.txt", folder);
+    while ($fgets(line, handle)) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") continue;
+      group_names[group_count++] = line.substr(0, line.len() - 2);
+    end
+    $fclose(handle);
+
+    foreach (job_table[index]) job_table[index] = '1;
+    $readmemh({folder, "/jobs.hex"}, job_table);
+    $readmemh({folder, "/expect.hex"}, expect_table);
+    $readmemh({folder, "/current.hex"}, current_table);
+    $readmemh({folder, "/window.hex"}, window_table);
+    while (job_count < MAX_JOBS && job_table[job_count * JOB_COLUMNS] != '1) job_count++;
+    if (job_count == 0 || group_count == 0) $fatal(1, "lane: no cases found in %s", folder);
+    foreach (group_failures[index]) begin
+      group_failures[index] = 0;
+      group_jobs[index] = 0;
+    end
+    for (int index = 0; index < job_count; index++) group_jobs[field(index, C_GROUP)]++;
+    $display("lane %s: %0d jobs in %0d groups from %s", variant_name, job_count, group_count, folder);
+  end
+
+  // job and current-row driver
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    repeat (3) @(posedge clk);
+
+    for (int index = 0; index < job_count; index++) begin
+      automatic bit timed = field(index, C_MODE) == 1;
+
+      // start a timed group from an idle lane, otherwise leave random gaps
+      if (timed && !timed_phase) begin
+        while (presented_count < index || transferred_count < index) @(posedge clk);
+        timed_phase = 1'b1;
+        $display("lane %s: timed back-to-back jobs from job %0d", variant_name, index);
+      end else if (!timed) begin
+        timed_phase = 1'b0;
+        repeat ($urandom_range(3) == 0 ? $urandom_range(40) : 0) @(posedge clk);
+      end
+
+      job_valid <= 1'b1;
+      job <= make_job(index);
+      @(posedge clk);
+      while (!job_ready) @(posedge clk);
+      job_valid <= 1'b0;
+      job <= '0;
+
+      // send the current rows, one a cycle
+      if (!timed) repeat ($urandom_range(3)) @(posedge clk);
+      for (int row = 0; row < (is_mid(index) ? 8 : 16); row++) begin
+        cur_valid <= 1'b1;
+        cur_row <= 4'(row);
+        cur_data <= current_table[index * 16 + row];
+        @(posedge clk);
+      end
+      cur_valid <= 1'b0;
+      cur_data <= '0;
+      current_done_at[index] = cycle;
+    end
+  end
+
+  // bench: results, job acceptance, window requests and returns, in this order every cycle
+  bit presenting = 1'b0;
+  bit serving = 1'b0;
+  int serve_index = 0;
+  int serve_rows, serve_beats, serve_left, serve_delay;
+  int next_beat [WINDOW_ROWS];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      res_ready <= timed_phase ? 1'b1 : ($urandom_range(3) != 0);
+      wreq_ready <= timed_phase ? 1'b1 : ($urandom_range(3) != 0);
+      wret_valid <= 1'b0;
+      wret_data <= 'x;
+      wret_err <= '0;
+
+      // results
+      if (res_valid && !presenting) begin
+        presented_at[presented_count] = cycle;
+        presented_count++;
+        presenting = 1'b1;
+      end
+      if (res_valid && res_ready) begin
+        check_result(transferred_count);
+        transferred_count++;
+        presenting = 1'b0;
+      end
+
+      // job acceptance against the two window buffers
+      if (job_valid && job_ready) begin
+        if (accepted_count - presented_count >= 2) begin
+          $display("lane %s: ERROR job %0d accepted while both window buffers are busy (%0d jobs without a result)",
+                   variant_name, accepted_count, accepted_count - presented_count);
+          protocol_failures++;
+        end
+        accepted_at[accepted_count] = cycle;
+        accepted_count++;
+      end
+
+      // window requests
+      if (wreq_valid && wreq_ready) begin
+        if (serving) begin
+          $display("lane %s: ERROR window request %0d issued while request %0d is still outstanding",
+                   variant_name, request_count, serve_index);
+          protocol_failures++;
+        end else if (request_count >= accepted_count) begin
+          $display("lane %s: ERROR window request %0d before its job was accepted", variant_name, request_count);
+          protocol_failures++;
+        end else begin
+          check_request(request_count);
+          serving = 1'b1;
+          serve_index = request_count;
+          serve_rows = is_mid(serve_index) ? 16 : 24;
+          serve_beats = is_mid(serve_index) ? 3 : 4;
+          serve_left = serve_rows * serve_beats;
+          serve_delay = field(serve_index, C_MODE) == 1 ? 1 : $urandom_range(12);
+          foreach (next_beat[row]) next_beat[row] = 0;
+        end
+        request_count++;
+      end else if (serving && serve_delay > 0) begin
+        serve_delay--;
+      end else if (serving) begin
+        send_beat();
+      end
+    end
+  end
+
+  function automatic void check_request(int index);
+    window_req_t want;
+    want.buffer     = 1'(field(index, C_REF_BUF));
+    want.picture    = field(index, C_STEP) == int'(STEP_MID) ? PIC_L1 :
+                      field(index, C_STEP) == int'(STEP_FULL) ? PIC_TOP : 3'(2 + field(index, C_RUNG));
+    want.win_x_word = 9'(field(index, C_WORD));
+    want.win_y      = 11'(field(index, C_WIN_Y));
+    want.words      = is_mid(index) ? 9'd5 : 9'd7;
+    want.rows       = is_mid(index) ? 5'd16 : 5'd24;
+    if (wreq !== want) begin
+      $display("lane %s: ERROR window request %0d is buffer %0d picture %0d word %0d line %0d words %0d rows %0d",
+               variant_name, index, wreq.buffer, wreq.picture, wreq.win_x_word, wreq.win_y, wreq.words, wreq.rows);
+      $display("  expected buffer %0d picture %0d word %0d line %0d words %0d rows %0d",
+               want.buffer, want.picture, want.win_x_word, want.win_y, want.words, want.rows);
+      group_failures[field(index, C_GROUP)]++;
+    end
+  endfunction
+
+  // one beat of a random row, beats of a row in order, random gaps outside the timed groups
+  task automatic send_beat();
+    int row;
+    logic [1:0] error = '0;
+    do row = $urandom_range(serve_rows - 1); while (next_beat[row] == serve_beats);
+    for (int slot = 0; slot < 2; slot++) begin
+      int base = C_ERRORS + 3 * slot;
+      if (field(serve_index, base + 2) != 0 && field(serve_index, base) == row &&
+          field(serve_index, base + 1) == next_beat[row])
+        error |= 2'(field(serve_index, base + 2));
+    end
+    wret_valid <= 1'b1;
+    wret_row <= 5'(row);
+    wret_beat <= 6'(next_beat[row]);
+    wret_data <= window_table[(serve_index * WINDOW_ROWS + row) * ROW_BEATS + next_beat[row]];
+    wret_err <= error;
+    next_beat[row]++;
+    serve_left--;
+    if (serve_left == 0) begin
+      serving = 1'b0;
+      window_done_at[serve_index] = cycle + 1;
+    end else if (field(serve_index, C_MODE) != 1 && $urandom_range(4) == 0) begin
+      serve_delay = $urandom_range(6);
+    end
+  endtask
+
+  task automatic check_result(int index);
+    lane_result_t want = '0;
+    bit no_data, quadrants;
+    int group;
+    if (index >= job_count) begin
+      $display("lane %s: ERROR result %0d with no job left", variant_name, index);
+      protocol_failures++;
+      return;
+    end
+    group = field(index, C_GROUP);
+    no_data = expected(index, E_ERR) >= 2;
+    quadrants = VARIANT == 8'h0B && !is_mid(index);
+    want.step  = 2'(field(index, C_STEP));
+    want.rung  = 2'(field(index, C_RUNG));
+    want.bcol  = 7'(field(index, C_BCOL));
+    want.brow  = 7'(field(index, C_BROW));
+    want.frame = 16'(field(index, C_FRAME));
+    want.vx    = 10'(expected(index, E_VX));
+    want.vy    = 10'(expected(index, E_VY));
+    want.sad   = 16'(expected(index, E_SAD));
+    want.err   = 2'(expected(index, E_ERR));
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      want.qvx[quadrant]  = quadrants ? 10'(expected(index, E_QVX + quadrant)) : '0;
+      want.qvy[quadrant]  = quadrants ? 10'(expected(index, E_QVY + quadrant)) : '0;
+      want.qsad[quadrant] = quadrants ? 14'(expected(index, E_QSAD + quadrant)) : '0;
+    end
+
+    // a beat without data leaves only the identity and err defined
+    if (no_data) begin
+      want.vx = res.vx;
+      want.vy = res.vy;
+      want.sad = res.sad;
+      want.qvx = res.qvx;
+      want.qvy = res.qvy;
+      want.qsad = res.qsad;
+    end
+    if (res !== want) begin
+      group_failures[group]++;
+      $display("lane %s: MISMATCH job %0d (%s, step %0d, block %0d,%0d)", variant_name, index,
+               group_names[group], want.step, want.bcol, want.brow);
+      $display("  got      step %0d rung %0d block %0d,%0d frame %h v %0d,%0d sad %0d err %b q %p %p %p",
+               res.step, res.rung, res.bcol, res.brow, res.frame, res.vx, res.vy, res.sad, res.err,
+               res.qvx, res.qvy, res.qsad);
+      $display("  expected step %0d rung %0d block %0d,%0d frame %h v %0d,%0d sad %0d err %b q %p %p %p",
+               want.step, want.rung, want.bcol, want.brow, want.frame, want.vx, want.vy, want.sad, want.err,
+               want.qvx, want.qvy, want.qsad);
+    end
+  endtask
+
+  // cycles per job in the timed groups
+  int timed_full = 0, timed_mid = 0;
+
+  task automatic check_timing();
+    for (int index = 0; index < job_count; index++) begin
+      longint start, taken;
+      if (field(index, C_MODE) != 1) continue;
+      if (index == 0 || field(index - 1, C_MODE) != 1) begin
+        start = window_done_at[index] > current_done_at[index] ? window_done_at[index] : current_done_at[index];
+        $display("lane %s: job %0d (%0s) from an idle lane: result %0d cycles after its last window beat",
+                 variant_name, index, is_mid(index) ? "mid" : "16x16", presented_at[index] - start);
+        continue;
+      end
+      taken = presented_at[index] - presented_at[index - 1];
+      if (window_done_at[index] > presented_at[index - 1]) begin
+        $display("lane %s: ERROR job %0d window complete at cycle %0d, after the previous result at %0d",
+                 variant_name, index, window_done_at[index], presented_at[index - 1]);
+        timing_failures++;
+      end else if (taken != job_cycles(index)) begin
+        $display("lane %s: ERROR job %0d (%0s) took %0d cycles back to back, expected %0d",
+                 variant_name, index, is_mid(index) ? "mid" : "16x16", taken, job_cycles(index));
+        timing_failures++;
+      end else if (is_mid(index)) begin
+        timed_mid++;
+      end else begin
+        timed_full++;
+      end
+    end
+    $display("lane %s: back to back, %0d 16x16 jobs at %0d cycles and %0d mid jobs at %0d cycles",
+             variant_name, timed_full, FULL_CYCLES, timed_mid, MID_CYCLES);
+  endtask
+
+  // finish: per-group verdicts
+  initial begin
+    int failed = 0, reported = 0;
+    longint progress_at = 0;
+    @(negedge rst);
+
+    // stop when every result is in or nothing has moved for a while
+    while (transferred_count < job_count && cycle - progress_at < STALL_LIMIT) begin
+      @(posedge clk);
+      if (accepted_count + request_count + transferred_count != reported) begin
+        reported = accepted_count + request_count + transferred_count;
+        progress_at = cycle;
+      end
+      if (cycle % 20000 == 0)
+        $display("lane %s: %0d of %0d results at cycle %0d", variant_name, transferred_count, job_count, cycle);
+    end
+    repeat (50) @(posedge clk);
+
+    if (transferred_count < job_count) begin
+      $display("lane %s: ERROR no progress by cycle %0d with %0d of %0d results (%0d accepted, %0d requests)",
+               variant_name, cycle, transferred_count, job_count, accepted_count, request_count);
+      protocol_failures++;
+    end
+    if (transferred_count > job_count || accepted_count != job_count || request_count != job_count) begin
+      $display("lane %s: ERROR %0d jobs accepted, %0d window requests, %0d results for %0d jobs",
+               variant_name, accepted_count, request_count, transferred_count, job_count);
+      protocol_failures++;
+    end
+    check_timing();
+
+    for (int group = 0; group < group_count; group++) begin
+      if (group_failures[group] == 0 && transferred_count >= job_count) begin
+        $display("lane %s: case %s passed (%0d jobs)", variant_name, group_names[group], group_jobs[group]);
+      end else begin
+        $display("lane %s: case %s FAILED (%0d of %0d jobs)", variant_name, group_names[group],
+                 group_failures[group], group_jobs[group]);
+        failed++;
+      end
+    end
+    $display("lane %s: case timing %s", variant_name, timing_failures == 0 ? "passed" : "FAILED");
+    $display("lane %s: case protocol %s", variant_name, protocol_failures == 0 ? "passed" : "FAILED");
+    if (failed != 0 || timing_failures != 0 || protocol_failures != 0) $fatal(1, "lane %s: failed", variant_name);
+    $finish;
+  end
+
+endmodule
