@@ -15,7 +15,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 from memodel import FrameControl, Geometry, build_pictures, search_frame  # noqa: E402
-from memodel.sequence import load_sequence, verify_hashes  # noqa: E402
+from memodel.sequence import broken_lines, load_sequence, verify_hashes  # noqa: E402
 
 MANIFEST = ROOT / "tests" / "cases" / "full" / "manifest.json"
 LIMIT = 1.03
@@ -38,14 +38,14 @@ def search_range(rung):
 def load_pictures(folder):
     description, frames = load_sequence(folder)
     geometry = Geometry(description["width"], description["height"])
-    return description["name"], [build_pictures(frame, geometry) for frame in frames]
+    return description["name"], [build_pictures(frame, geometry) for frame in frames], broken_lines(description)
 
 
 def shared_search(task):
     name, frame, reference = task
     geometry = Geometry(*SIZE)
     steps = search_frame(PICTURES[name][frame], PICTURES[name][reference], geometry)
-    return name, frame, {number: int(steps[number]["sad"].sum()) for number in geometry.rungs}
+    return name, frame, {number: steps[number]["sad"].astype(np.int64) for number in geometry.rungs}
 
 
 def independent_search(task):
@@ -75,14 +75,14 @@ def independent_search(task):
     return name, frame, number, best
 
 
-def frame_pairs(count):
+def frame_pairs(count, broken):
     control = FrameControl()
     pairs = []
     for frame in range(count):
-        number, _, reference = control.start()
-        if reference is not None:
+        _, _, reference = control.start()
+        if reference is not None and frame not in broken:
             pairs.append((frame, reference))
-        control.finish(frame, True)
+        control.finish(frame, frame not in broken)
     return pairs
 
 
@@ -92,6 +92,18 @@ def short_commit():
     return result.stdout.strip()
 
 
+def ratio_text(shared, independent):
+    if independent:
+        return f"{shared / independent:.4f}"
+    return "1.0000" if shared == 0 else "inf"
+
+
+def worst_share(shared, independent):
+    excess = np.sort(np.clip(shared - independent, 0, None).ravel())[::-1]
+    total = excess.sum()
+    return excess[:max(1, excess.size // 10)].sum() / total if total else 0.0
+
+
 def write_record(path, commit, rows, frame_rows, seconds, jobs):
     lines = [f"# Lower-rung search quality at {commit}", ""]
     lines += [
@@ -99,22 +111,23 @@ def write_record(path, commit, rows, frame_rows, seconds, jobs):
         "±4 step on each lower rung) is compared with an independent exhaustive search of each "
         "lower rung over ±round(128·n/d) pixels (±85 at 720p, ±64 at 540p, ±43 at 360p). "
         "The independent search skips candidates that leave the stored picture and takes the "
-        "smallest 16×16 SAD of every block. Both totals run over every frame that has a reference "
-        "(frames 1 and 2 of each sequence). A rung passes when the shared total is at most 3% "
+        "smallest 16×16 SAD of every block. Both totals run over every clean frame that has a "
+        "reference. A rung passes when the shared total is at most 3% "
         "above the independent one.", "",
         f"The run took {seconds / 60:.1f} minutes on {jobs} processes, after the full set was "
-        "regenerated and its SHA-256 hashes matched the frozen manifest.", "",
-        "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result |",
-        "|---|---|---|---|---|---|"]
-    for name, rung, shared, independent in rows:
-        ratio = shared / independent if independent else float("inf")
+        "regenerated and its SHA-256 hashes matched the frozen manifest. The last column gives the "
+        "part of the excess SAD that falls on the worst tenth of the blocks.", "",
+        "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result | Worst 10% |",
+        "|---|---|---|---|---|---|---|"]
+    for name, rung, shared, independent, share in rows:
         verdict = "pass" if shared <= LIMIT * independent else "FAIL"
-        lines.append(f"| {name} | {rung} | {shared:,} | {independent:,} | {ratio:.4f} | {verdict} |")
+        lines.append(f"| {name} | {rung} | {shared:,} | {independent:,} | {ratio_text(shared, independent)} "
+                     f"| {verdict} | {100 * share:.0f}% |")
     lines += ["", "Per frame:", "",
               "| Sequence | Frame | Rung | Shared | Independent | Ratio |", "|---|---|---|---|---|---|"]
     for name, frame, rung, shared, independent in frame_rows:
-        ratio = shared / independent if independent else float("inf")
-        lines.append(f"| {name} | {frame} | {rung} | {shared:,} | {independent:,} | {ratio:.4f} |")
+        lines.append(f"| {name} | {frame} | {rung} | {shared:,} | {independent:,} "
+                     f"| {ratio_text(shared, independent)} |")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -123,31 +136,35 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "quality")
     parser.add_argument("--jobs", type=int, default=14)
     parser.add_argument("--out", type=Path, default=ROOT / "runs")
+    parser.add_argument("--manifest", type=Path, default=MANIFEST)
     arguments = parser.parse_args()
     started = time.time()
-    cases = arguments.build / "full"
+    cases = arguments.build / arguments.manifest.parent.name
 
-    # regenerate the frozen full set and check it
-    manifest = json.loads(MANIFEST.read_text())
+    # regenerate the frozen set and check it
+    manifest = json.loads(arguments.manifest.read_text())
     names = [entry["name"] for entry in manifest["sequences"]]
     SIZE[:] = manifest["width"], manifest["height"]
     if any(verify_hashes(cases / entry["name"], entry["sha256"]) for entry in manifest["sequences"]):
         run([sys.executable, str(ROOT / "model" / "tools" / "gen_sequences.py"),
-             "--from-manifest", str(MANIFEST), "--out", str(cases)])
-    run([sys.executable, "-m", "pytest", "-q", "-m", "full", str(ROOT / "tests" / "model" / "test_cases.py")],
-        env=dict(os.environ, ME_FULL_CASES=str(cases)), cwd=ROOT)
+             "--from-manifest", str(arguments.manifest), "--out", str(cases)])
+    if arguments.manifest.resolve() == MANIFEST:
+        run([sys.executable, "-m", "pytest", "-q", "-m", "full", str(ROOT / "tests" / "model" / "test_cases.py")],
+            env=dict(os.environ, ME_FULL_CASES=str(cases)), cwd=ROOT)
 
     # build every picture once
+    broken = {}
     context = multiprocessing.get_context("fork")
     with context.Pool(arguments.jobs) as pool:
-        for name, pictures in pool.imap_unordered(load_pictures, [cases / name for name in names]):
+        for name, pictures, lines in pool.imap_unordered(load_pictures, [cases / name for name in names]):
             PICTURES[name] = pictures
+            broken[name] = lines
             print(f"pictures of {name} built", flush=True)
 
     geometry = Geometry(*SIZE)
     shared_tasks, independent_tasks = [], []
     for name in names:
-        for frame, reference in frame_pairs(len(PICTURES[name])):
+        for frame, reference in frame_pairs(len(PICTURES[name]), broken[name]):
             shared_tasks.append((name, frame, reference))
             for number, rung in geometry.rungs.items():
                 reach = search_range(rung)
@@ -174,13 +191,16 @@ def main():
     for name in names:
         for number in geometry.rungs:
             keys = sorted(key for key in shared if key[0] == name and key[2] == number)
-            shared_total = sum(shared[key] for key in keys)
-            independent_total = sum(int(independent[key].sum()) for key in keys)
-            rows.append((name, number, shared_total, independent_total))
+            shared_blocks = np.concatenate([shared[key].ravel() for key in keys])
+            independent_blocks = np.concatenate([independent[key].ravel() for key in keys])
+            shared_total, independent_total = int(shared_blocks.sum()), int(independent_blocks.sum())
+            rows.append((name, number, shared_total, independent_total,
+                         worst_share(shared_blocks, independent_blocks)))
             failures += shared_total > LIMIT * independent_total
-            frame_rows += [(name, key[1], number, shared[key], int(independent[key].sum())) for key in keys]
+            frame_rows += [(name, key[1], number, int(shared[key].sum()), int(independent[key].sum()))
+                           for key in keys]
             print(f"{name} rung {number}: shared {shared_total} independent {independent_total} "
-                  f"ratio {shared_total / independent_total:.4f}", flush=True)
+                  f"ratio {ratio_text(shared_total, independent_total)}", flush=True)
 
     commit = short_commit()
     arguments.out.mkdir(parents=True, exist_ok=True)
