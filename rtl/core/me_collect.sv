@@ -1,0 +1,156 @@
+// Result collection and records
+
+module me_collect
+  import me_pkg::*;
+#(
+  parameter logic [7:0] VARIANT = 8'h0A,
+  parameter int         LANES   = 10
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic [LANES-1:0]         res_valid,
+  output logic [LANES-1:0]         res_ready,
+  input  lane_result_t [LANES-1:0] res,
+
+  output logic                     ev_valid,
+  output lane_result_t             ev,
+
+  input  logic                     close_req,
+  input  logic [6:0]               close_rows,
+  input  logic                     close_cut,
+  input  logic                     close_broken,
+  input  logic                     close_noref,
+  input  logic [23:0]              close_latency,
+  output logic                     close_done,
+
+  output logic                     rec_valid,
+  input  logic                     rec_ready,
+  output logic [63:0]              rec,
+
+  output logic                     parity_error,
+  output logic [2:0]               records_lost
+);
+
+  localparam logic QUADRANTS = VARIANT == 8'h0B;
+  localparam int   LW = LANES > 1 ? $clog2(LANES) : 1;
+  localparam logic [2:0] PER_BLOCK = QUADRANTS ? 3'd5 : 3'd1;
+
+  typedef enum logic [2:0] {PICK, TAKE, SORT, SEND, CLOSE} state_t;
+
+  state_t        state;
+  logic [LANES-1:0] valid_q;
+  logic [LW-1:0] lane, lane_pick, lane_next;
+  logic          any_valid;
+  lane_result_t  held;
+  logic [2:0]    part;
+  logic [23:0]   sent;
+  logic          frame_parity, frame_loss;
+
+  always_ff @(posedge clk) valid_q <= res_valid;
+
+  assign ev_valid   = state == SORT;
+  assign close_done = state == CLOSE && rec_ready;
+  assign ev       = held;
+
+  // round-robin over lanes with a result waiting
+  always_comb begin
+    any_valid = |valid_q;
+    lane_pick = lane_next;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      int index;
+      index = int'(lane_next) + k;
+      if (index >= LANES) index = index - LANES;
+      if (valid_q[index]) lane_pick = LW'(index);
+    end
+  end
+
+  // one vector record of the held result: the block, or quadrant index - 1
+  function automatic logic [63:0] vector_record(input logic [2:0] index);
+    logic [1:0]  quadrant;
+    logic [8:0]  vx, vy;
+    logic [15:0] sad;
+    quadrant = 2'(index - 3'd1);
+    vx  = 9'(index == 3'd0 ? held.vx : held.qvx[quadrant]);
+    vy  = 9'(index == 3'd0 ? held.vy : held.qvy[quadrant]);
+    sad = index == 3'd0 ? held.sad : {2'b00, held.qsad[quadrant]};
+    return {REC_VECTOR, held.step == STEP_FULL ? 2'd0 : held.rung, index != 3'd0,
+            index == 3'd0 ? 2'd0 : quadrant, held.brow, held.bcol, vx, vy, 7'd0, sad};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= PICK;
+      res_ready    <= '0;
+      lane_next    <= '0;
+      rec_valid    <= 1'b0;
+      parity_error <= 1'b0;
+      records_lost <= '0;
+      sent         <= '0;
+      frame_parity <= 1'b0;
+      frame_loss   <= 1'b0;
+    end else begin
+      parity_error <= 1'b0;
+      records_lost <= '0;
+
+      if (rec_valid && rec_ready) begin
+        rec_valid <= 1'b0;
+        if (rec[63:60] == REC_VECTOR) sent <= sent + 24'd1;
+      end
+
+      case (state)
+        // the closing record goes out once every result of the frame has left
+        PICK: begin
+          if (close_req && !rec_valid) begin
+            rec_valid <= 1'b1;
+            rec       <= {REC_CLOSING, close_broken, close_noref, frame_parity, frame_loss || close_cut,
+                          close_rows, 1'b0, sent, close_latency};
+            state     <= CLOSE;
+          end else if (any_valid) begin
+            lane              <= lane_pick;
+            lane_next         <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
+            res_ready[lane_pick] <= 1'b1;
+            state             <= TAKE;
+          end
+        end
+
+        // the lane holds its result stable until this cycle's transfer
+        TAKE: begin
+          res_ready <= '0;
+          held      <= res[lane];
+          state     <= SORT;
+        end
+
+        SORT: begin
+          part <= '0;
+          if (held.err[0]) begin
+            parity_error <= 1'b1;
+            frame_parity <= 1'b1;
+          end
+          if (held.err[1]) begin
+            records_lost <= PER_BLOCK;
+            frame_loss   <= 1'b1;
+          end
+          state <= held.step == STEP_MID || held.err[1] ? PICK : SEND;
+        end
+
+        SEND: if (!rec_valid || rec_ready) begin
+          rec_valid <= 1'b1;
+          rec       <= vector_record(part);
+          part      <= part + 3'd1;
+          if (part == PER_BLOCK - 3'd1) state <= PICK;
+        end
+
+        CLOSE: if (rec_ready) begin
+          sent         <= '0;
+          frame_parity <= 1'b0;
+          frame_loss   <= 1'b0;
+          state        <= PICK;
+        end
+
+        default: state <= PICK;
+      endcase
+    end
+  end
+
+endmodule

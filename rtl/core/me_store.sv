@@ -1,0 +1,391 @@
+// Current block-row store
+
+module me_store
+  import me_pkg::*;
+#(
+  parameter int TOP_W = 1920,
+  parameter int TOP_H = 1080
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic [15:0]       frame_in,
+
+  input  logic [3:0]        s_valid,
+  input  logic [3:0][15:0]  s_data,
+  input  logic [3:0]        s_sof,
+  input  logic [3:0]        s_eol,
+  input  logic [3:0]        s_eof,
+  input  logic [3:0]        s_abort,
+
+  input  logic [15:0]       query_frame,
+  output logic [3:0][6:0]   query_rows,
+  output logic [3:0]        query_final,
+  output logic [3:0]        query_lost,
+
+  input  logic              rd_valid,
+  output logic              rd_ready,
+  input  logic [1:0]        rd_pic,
+  input  logic [15:0]       rd_frame,
+  input  logic [6:0]        rd_brow,
+  input  logic [6:0]        rd_bcol,
+  input  logic              rd_mean,
+  output logic              rd_resp_valid,
+  output logic              rd_resp_hit,
+  output logic              row_valid,
+  output logic [3:0]        row_index,
+  output logic [127:0]      row_data,
+  output logic              row_last,
+
+  input  logic              chk_valid,
+  input  logic [1:0]        chk_pic,
+  input  logic [15:0]       chk_frame,
+  input  logic [6:0]        chk_brow,
+  output logic              overwrite_flag,
+  output logic [15:0]       overwrite_count
+);
+
+  // geometry of the four stored pictures
+  function automatic int ceil16(input int value);
+    return (value + 15) / 16 * 16;
+  endfunction
+
+  localparam int WIDTH [4]  = '{TOP_W, TOP_W * 2 / 3, TOP_W / 2, TOP_W / 3};
+  localparam int HEIGHT [4] = '{ceil16(TOP_H), ceil16(TOP_H * 2 / 3), ceil16(TOP_H / 2), ceil16(TOP_H / 3)};
+  localparam int SLOTS [4]  = '{3, 3, 2, 2};
+  localparam int BW [4]     = '{WIDTH[0] / 16, WIDTH[1] / 16, WIDTH[2] / 16, WIDTH[3] / 16};
+  localparam int REGION [4] = '{16 * SLOTS[0] * BW[0], 16 * SLOTS[1] * BW[1],
+                                16 * SLOTS[2] * BW[2], 16 * SLOTS[3] * BW[3]};
+  localparam int OFFSET [4] = '{0, REGION[0], REGION[0] + REGION[1], REGION[0] + REGION[1] + REGION[2]};
+  localparam int DEPTH      = OFFSET[3] + REGION[3];
+  localparam int AW         = $clog2(DEPTH);
+
+  if (WIDTH[0] % 96 != 0 || WIDTH[0] / 16 > 127) begin : g_width_check
+    $error("me_store: TOP_W must be a multiple of 96 and at most 2032");
+  end
+
+  localparam int SLOT_BASE [4][3] = '{'{OFFSET[0], OFFSET[0] + 16 * BW[0], OFFSET[0] + 32 * BW[0]},
+                                      '{OFFSET[1], OFFSET[1] + 16 * BW[1], OFFSET[1] + 32 * BW[1]},
+                                      '{OFFSET[2], OFFSET[2] + 16 * BW[2], 0},
+                                      '{OFFSET[3], OFFSET[3] + 16 * BW[3], 0}};
+
+  function automatic logic newer(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return !difference[15] && difference != 16'd0;
+  endfunction
+
+  // line memory
+  logic [127:0]  mem [DEPTH];
+  logic          mem_we;
+  logic [AW-1:0] mem_waddr;
+  logic [127:0]  mem_wdata;
+  logic [AW-1:0] mem_raddr;
+  logic [127:0]  mem_rdata;
+
+  always_ff @(posedge clk) begin
+    if (mem_we) mem[mem_waddr] <= mem_wdata;
+    mem_rdata <= mem[mem_raddr];
+  end
+
+  // slot tags: the frame and block row whose lines a slot holds
+  logic [3:0][2:0]       tag_valid;
+  logic [3:0][2:0][15:0] tag_frame;
+  logic [3:0][2:0][6:0]  tag_brow;
+
+  function automatic logic [2:0] tag_match(input logic [1:0] pic, input logic [15:0] frame,
+                                           input logic [6:0] brow);
+    logic [2:0] match;
+    for (int s = 0; s < 3; s++)
+      match[s] = s < SLOTS[pic] && tag_valid[pic][s] && tag_frame[pic][s] == frame && tag_brow[pic][s] == brow;
+    return match;
+  endfunction
+
+  // one finished 16-pixel word per stream waits for the write port, top stream first
+  logic [3:0]          pend_valid;
+  logic [3:0][127:0]   pend_data;
+  logic [3:0][AW-1:0]  pend_addr;
+  logic [3:0]          grant;
+
+  always_comb begin
+    grant = '0;
+    for (int p = 3; p >= 0; p--)
+      if (pend_valid[p]) grant = 4'(1 << p);
+  end
+
+  always_comb begin
+    mem_we    = |grant;
+    mem_waddr = '0;
+    mem_wdata = '0;
+    for (int p = 0; p < 4; p++)
+      if (grant[p]) begin
+        mem_waddr = pend_addr[p];
+        mem_wdata = pend_data[p];
+      end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_stream
+    localparam int PAIRS = WIDTH[p] / 2;
+
+    logic           open, gen, word_valid, word_last, word_gen;
+    logic [9:0]     col;
+    logic [10:0]    line;
+    logic [1:0]     slot, next_slot;
+    logic [111:0]   gather;
+    logic [127:0]   word;
+    logic [AW-1:0]  word_addr;
+    logic [2:0]     valid;
+    logic [2:0][15:0] frame;
+    logic [2:0][6:0]  brow;
+
+    // frame history: the open or latest frame and the one before
+    logic           cur_valid, cur_term, prev_valid, orphan_valid;
+    logic [15:0]    cur_frame, prev_frame, orphan_frame;
+    logic [6:0]     cur_rows, prev_rows;
+
+    logic        beat, start, in_frame, take, row_start, word_done, count_cur, count_prev;
+    logic [9:0]  x;
+    logic [10:0] y;
+    logic [15:0] label;
+    logic [1:0]  row_slot;
+
+    assign beat       = s_valid[p] && !s_abort[p];
+    assign start      = beat && s_sof[p];
+    assign in_frame   = start || open;
+    assign x          = start ? 10'd0 : col;
+    assign y          = start ? 11'd0 : line;
+    assign take       = beat && in_frame && int'(y) < HEIGHT[p] && int'(x) < PAIRS;
+    assign label      = start ? frame_in : cur_frame;
+    assign row_start  = take && x == 10'd0 && y[3:0] == 4'd0;
+    assign row_slot   = row_start ? next_slot : slot;
+    assign word_done  = take && x[2:0] == 3'd7;
+    assign count_cur  = grant[p] && word_last && word_gen == gen;
+    assign count_prev = grant[p] && word_last && word_gen != gen;
+
+    assign pend_valid[p] = word_valid;
+    assign pend_data[p]  = word;
+    assign pend_addr[p]  = word_addr;
+    assign tag_valid[p]  = valid;
+    assign tag_frame[p]  = frame;
+    assign tag_brow[p]   = brow;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        open         <= 1'b0;
+        col          <= '0;
+        line         <= '0;
+        slot         <= '0;
+        next_slot    <= '0;
+        word_valid   <= 1'b0;
+        gen          <= 1'b0;
+        cur_valid    <= 1'b0;
+        cur_frame    <= '0;
+        cur_term     <= 1'b0;
+        cur_rows     <= '0;
+        prev_valid   <= 1'b0;
+        prev_frame   <= '0;
+        prev_rows    <= '0;
+        orphan_valid <= 1'b0;
+        orphan_frame <= '0;
+        valid        <= '0;
+      end else begin
+        // open a frame, keeping the one before for late queries
+        if (start) begin
+          open       <= 1'b1;
+          gen        <= !gen;
+          prev_valid <= cur_valid;
+          prev_frame <= cur_frame;
+          prev_rows  <= cur_rows + 7'(count_cur);
+          cur_valid  <= 1'b1;
+          cur_frame  <= frame_in;
+          cur_rows   <= '0;
+          cur_term   <= 1'b0;
+        end else begin
+          if (count_cur) cur_rows <= cur_rows + 7'd1;
+          if (count_prev) prev_rows <= prev_rows + 7'd1;
+        end
+
+        // claim the next slot at the first beat of a block row
+        if (row_start) begin
+          slot             <= next_slot;
+          next_slot        <= next_slot == 2'(SLOTS[p] - 1) ? 2'd0 : next_slot + 2'd1;
+          valid[next_slot] <= 1'b1;
+          frame[next_slot] <= label;
+          brow[next_slot]  <= 7'(y >> 4);
+        end
+
+        // gather eight pairs into one 16-pixel word
+        if (take && x[2:0] != 3'd7) gather[16 * x[2:0] +: 16] <= s_data[p];
+        if (grant[p]) word_valid <= 1'b0;
+        if (word_done) begin
+          word_valid <= 1'b1;
+          word       <= {s_data[p], gather};
+          word_addr  <= AW'(SLOT_BASE[p][row_slot]) + AW'({x[9:3], y[3:0]});
+          word_last  <= y[3:0] == 4'd15 && int'(x[9:3]) == BW[p] - 1;
+          word_gen   <= start ? !gen : gen;
+        end
+
+        // step along the line
+        if (beat && in_frame) begin
+          col  <= s_eol[p] ? 10'd0 : x + 10'd1;
+          line <= s_eol[p] ? y + 11'd1 : y;
+        end
+
+        // close the frame at its end or at a break
+        if (s_valid[p] && (s_abort[p] || s_eof[p])) begin
+          if (in_frame) begin
+            open     <= 1'b0;
+            cur_term <= 1'b1;
+          end else begin
+            orphan_valid <= 1'b1;
+            orphan_frame <= frame_in;
+          end
+        end
+      end
+    end
+
+    // answer the dispatcher's question about its frame
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        query_rows[p]  <= '0;
+        query_final[p] <= 1'b0;
+        query_lost[p]  <= 1'b0;
+      end else begin
+        query_rows[p]  <= '0;
+        query_final[p] <= 1'b0;
+        query_lost[p]  <= 1'b0;
+        if (cur_valid && cur_frame == query_frame) begin
+          query_rows[p]  <= cur_rows;
+          query_final[p] <= cur_term && !(word_valid && word_last);
+        end else if (prev_valid && prev_frame == query_frame) begin
+          query_rows[p]  <= prev_rows;
+          query_final[p] <= !(word_valid && word_last);
+        end else if (orphan_valid && orphan_frame == query_frame) begin
+          query_final[p] <= 1'b1;
+        end else if (cur_valid && newer(cur_frame, query_frame)) begin
+          // the stream never opened the frame, or its rows are no longer known
+          if (prev_valid && !newer(prev_frame, query_frame)) query_final[p] <= 1'b1;
+          else query_lost[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // read engine: one block, 16 lines, one address a cycle
+  logic          rd_busy;
+  logic [3:0]    rd_count;
+  logic          rd_is_mean;
+  logic [AW-1:0] rd_base;
+  logic [2:0]    rd_match;
+  logic [1:0]    rd_slot;
+  logic          mem_issue;
+  logic          rd_accept;
+
+  assign rd_ready  = !rd_busy;
+  assign rd_accept = rd_valid && rd_ready;
+  assign rd_match  = tag_match(rd_pic, rd_frame, rd_brow);
+  assign rd_slot   = rd_match[2] ? 2'd2 : rd_match[1] ? 2'd1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_busy       <= 1'b0;
+      rd_count      <= '0;
+      rd_resp_valid <= 1'b0;
+      rd_resp_hit   <= 1'b0;
+      mem_issue     <= 1'b0;
+      mem_raddr     <= '0;
+    end else begin
+      rd_resp_valid <= rd_accept;
+      rd_resp_hit   <= rd_accept && |rd_match;
+      mem_issue     <= 1'b0;
+      if (rd_accept) begin
+        rd_busy    <= |rd_match;
+        rd_is_mean <= rd_mean;
+        rd_base    <= AW'(SLOT_BASE[rd_pic][rd_slot]) + AW'({rd_bcol, 4'd0});
+        rd_count   <= '0;
+      end else if (rd_busy) begin
+        mem_raddr <= rd_base + AW'(rd_count);
+        mem_issue <= 1'b1;
+        rd_count  <= rd_count + 4'd1;
+        if (rd_count == 4'd15) rd_busy <= 1'b0;
+      end
+    end
+  end
+
+  // line pipeline: memory output, then a register after the bank multiplexer
+  logic         line_valid, line_q_valid, line_mean, line_q_mean;
+  logic [3:0]   line_index, line_q_index;
+  logic [127:0] line_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid   <= 1'b0;
+      line_q_valid <= 1'b0;
+    end else begin
+      line_valid   <= mem_issue;
+      line_q_valid <= line_valid;
+    end
+    line_index   <= rd_count - 4'd1;
+    line_mean    <= rd_is_mean;
+    line_q       <= mem_rdata;
+    line_q_index <= line_index;
+    line_q_mean  <= line_mean;
+  end
+
+  // average line pairs for the L1 block of a mid job
+  function automatic logic [63:0] mean_pairs(input logic [127:0] upper, input logic [127:0] lower);
+    logic [63:0] result;
+    for (int k = 0; k < 8; k++)
+      result[8 * k +: 8] = 8'((10'(upper[16 * k +: 8]) + 10'(upper[16 * k + 8 +: 8])
+                              + 10'(lower[16 * k +: 8]) + 10'(lower[16 * k + 8 +: 8]) + 10'd2) >> 2);
+    return result;
+  endfunction
+
+  // The lanes want one row a cycle, so the eight L1 rows collect here and leave together.
+  logic [127:0] upper_pair;
+  logic [63:0]  mean_rows [8];
+  logic         draining;
+  logic [2:0]   drain_index;
+
+  always_ff @(posedge clk) begin
+    if (line_q_valid && !line_q_index[0]) upper_pair <= line_q;
+    if (line_q_valid && line_q_mean && line_q_index[0]) mean_rows[line_q_index[3:1]] <= mean_pairs(upper_pair, line_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining    <= 1'b0;
+      drain_index <= '0;
+    end else if (line_q_valid && line_q_mean && line_q_index == 4'd9) begin
+      draining    <= 1'b1;
+      drain_index <= '0;
+    end else if (draining) begin
+      drain_index <= drain_index + 3'd1;
+      if (drain_index == 3'd7) draining <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_valid <= 1'b0;
+      row_last  <= 1'b0;
+    end else begin
+      row_valid <= (line_q_valid && !line_q_mean) || draining;
+      row_last  <= (line_q_valid && !line_q_mean && line_q_index == 4'd15) || (draining && drain_index == 3'd7);
+    end
+    row_index <= draining ? {1'b0, drain_index} : line_q_index;
+    row_data  <= draining ? {64'd0, mean_rows[drain_index]} : line_q;
+  end
+
+  // overwrite check at the end of a block's last job
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overwrite_flag  <= 1'b0;
+      overwrite_count <= '0;
+    end else if (chk_valid && tag_match(chk_pic, chk_frame, chk_brow) == 3'd0) begin
+      overwrite_flag <= 1'b1;
+      if (overwrite_count != 16'hFFFF) overwrite_count <= overwrite_count + 16'd1;
+    end
+  end
+
+endmodule
