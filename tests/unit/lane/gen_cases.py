@@ -367,13 +367,15 @@ def error_cases(generator):
 
 
 def back_to_back_cases(generator):
-    """Timed sequence: the lane must start each job as the previous one ends."""
+    """Timed runs, each from an idle lane: the lane must start every job as the previous one ends."""
     pairs = {kind: generator.moving_pair(kind, -2, 3) for kind in (MID, FULL, RUNGS[0])}
-    order = [FULL, FULL, FULL, MID, MID, MID, MID, FULL, MID, FULL, RUNGS[0], MID, RUNGS[0], FULL]
-    for index, kind in enumerate(order):
-        current, reference = pairs[kind]
-        block = (index % kind.columns, (index // 3) % kind.rows)
-        generator.add("back_to_back", kind, current, reference, -1, 2, [block], mode=1)
+    runs = ([FULL, FULL, FULL, MID, MID, MID, MID, FULL, MID, FULL, RUNGS[0], MID, RUNGS[0], FULL],
+            [MID, MID, MID, FULL, MID, FULL, FULL, MID])
+    for run in runs:
+        for index, kind in enumerate(run):
+            current, reference = pairs[kind]
+            block = (index % kind.columns, (index // 3) % kind.rows)
+            generator.add("back_to_back", kind, current, reference, -1, 2, [block], mode=2 if index == 0 else 1)
 
 
 def main():

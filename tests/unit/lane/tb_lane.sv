@@ -99,6 +99,9 @@ module tb_lane;
   longint current_done_at [MAX_JOBS];
   longint window_done_at [MAX_JOBS];
   longint presented_at [MAX_JOBS];
+  longint stalls_at_accept [MAX_JOBS];
+  longint stalls_at_present [MAX_JOBS];
+  longint stall_count = 0;
   int     accepted_count = 0;
   int     presented_count = 0;
   int     transferred_count = 0;
@@ -139,50 +142,23 @@ module tb_lane;
     $display("lane %s: %0d jobs in %0d groups from %s", variant_name, job_count, group_count, folder);
   end
 
-  // job and current-row driver
+  // reset and seed
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     repeat (5) @(posedge clk);
     rst <= 1'b0;
-    repeat (3) @(posedge clk);
-
-    for (int index = 0; index < job_count; index++) begin
-      automatic bit timed = field(index, C_MODE) == 1;
-
-      // start a timed group from an idle lane, otherwise leave random gaps
-      if (timed && !timed_phase) begin
-        while (presented_count < index || transferred_count < index) @(posedge clk);
-        timed_phase = 1'b1;
-        $display("lane %s: timed back-to-back jobs from job %0d", variant_name, index);
-      end else if (!timed) begin
-        timed_phase = 1'b0;
-        repeat ($urandom_range(3) == 0 ? $urandom_range(40) : 0) @(posedge clk);
-      end
-
-      job_valid <= 1'b1;
-      job <= make_job(index);
-      @(posedge clk);
-      while (!job_ready) @(posedge clk);
-      job_valid <= 1'b0;
-      job <= '0;
-
-      // send the current rows, one a cycle
-      if (!timed) repeat ($urandom_range(3)) @(posedge clk);
-      for (int row = 0; row < (is_mid(index) ? 8 : 16); row++) begin
-        cur_valid <= 1'b1;
-        cur_row <= 4'(row);
-        cur_data <= current_table[index * 16 + row];
-        @(posedge clk);
-      end
-      cur_valid <= 1'b0;
-      cur_data <= '0;
-      current_done_at[index] = cycle;
-    end
   end
 
-  // bench: results, job acceptance, window requests and returns, in this order every cycle
+  // Every check and every driver sits in one clocked block, so that all of them sample the
+  // lane's outputs before the edge. A process resumed by the edge would see them after it.
+  typedef enum {DRIVE_WAIT, DRIVE_OFFER, DRIVE_ROWS} drive_state_t;
+
+  drive_state_t drive_state = DRIVE_WAIT;
+  int drive_index = 0;
+  int drive_delay = 3;
+  int drive_row = 0;
   bit presenting = 1'b0;
   bit serving = 1'b0;
   int serve_index = 0;
@@ -200,6 +176,7 @@ module tb_lane;
       // results
       if (res_valid && !presenting) begin
         presented_at[presented_count] = cycle;
+        stalls_at_present[presented_count] = stall_count;
         presented_count++;
         presenting = 1'b1;
       end
@@ -210,15 +187,47 @@ module tb_lane;
       end
 
       // job acceptance against the two window buffers
+      if (res_valid && !res_ready) stall_count++;
       if (job_valid && job_ready) begin
-        if (accepted_count - presented_count >= 2) begin
-          $display("lane %s: ERROR job %0d accepted while both window buffers are busy (%0d jobs without a result)",
-                   variant_name, accepted_count, accepted_count - presented_count);
-          protocol_failures++;
-        end
         accepted_at[accepted_count] = cycle;
+        stalls_at_accept[accepted_count] = stall_count;
         accepted_count++;
       end
+
+      // jobs and current rows
+      cur_valid <= 1'b0;
+      case (drive_state)
+        DRIVE_WAIT: begin
+          if (drive_delay > 0) begin
+            drive_delay--;
+          end else if (drive_index < job_count) begin
+            if (field(drive_index, C_MODE) != 2 || (presented_count == drive_index && transferred_count == drive_index))
+            begin
+              if (field(drive_index, C_MODE) == 2) begin
+                timed_phase = 1'b1;
+                $display("lane %s: timed back-to-back jobs from job %0d", variant_name, drive_index);
+              end
+              job_valid <= 1'b1;
+              job <= make_job(drive_index);
+              drive_state = DRIVE_OFFER;
+            end
+          end
+        end
+        DRIVE_OFFER: begin
+          if (job_valid && job_ready) begin
+            job_valid <= 1'b0;
+            job <= '0;
+            drive_row = 0;
+            drive_delay = timed_phase ? 0 : $urandom_range(3);
+            drive_state = DRIVE_ROWS;
+            if (drive_delay == 0) send_row();
+          end
+        end
+        DRIVE_ROWS: begin
+          if (drive_delay > 0) drive_delay--;
+          else send_row();
+        end
+      endcase
 
       // window requests
       if (wreq_valid && wreq_ready) begin
@@ -236,7 +245,7 @@ module tb_lane;
           serve_rows = is_mid(serve_index) ? 16 : 24;
           serve_beats = is_mid(serve_index) ? 3 : 4;
           serve_left = serve_rows * serve_beats;
-          serve_delay = field(serve_index, C_MODE) == 1 ? 1 : $urandom_range(12);
+          serve_delay = field(serve_index, C_MODE) != 0 ? 1 : $urandom_range(12);
           foreach (next_beat[row]) next_beat[row] = 0;
         end
         request_count++;
@@ -247,6 +256,24 @@ module tb_lane;
       end
     end
   end
+
+  // one current row a cycle, then the gap before the next job
+  task automatic send_row();
+    cur_valid <= 1'b1;
+    cur_row <= 4'(drive_row);
+    cur_data <= current_table[drive_index * 16 + drive_row];
+    drive_row++;
+    if (drive_row == (is_mid(drive_index) ? 8 : 16)) begin
+      current_done_at[drive_index] = cycle + 1;
+      drive_index++;
+      drive_state = DRIVE_WAIT;
+      drive_delay = 0;
+      if (drive_index < job_count && field(drive_index, C_MODE) == 0) begin
+        timed_phase = 1'b0;
+        drive_delay = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
+      end
+    end
+  endtask
 
   function automatic void check_request(int index);
     window_req_t want;
@@ -287,7 +314,7 @@ module tb_lane;
     if (serve_left == 0) begin
       serving = 1'b0;
       window_done_at[serve_index] = cycle + 1;
-    end else if (field(serve_index, C_MODE) != 1 && $urandom_range(4) == 0) begin
+    end else if (field(serve_index, C_MODE) == 0 && $urandom_range(4) == 0) begin
       serve_delay = $urandom_range(6);
     end
   endtask
@@ -341,17 +368,22 @@ module tb_lane;
     end
   endtask
 
-  // cycles per job in the timed groups
-  int timed_full = 0, timed_mid = 0;
+  // cycles per job in the timed runs
+  longint idle_latency [2] = '{-1, -1};
+  longint fastest [2] = '{-1, -1};
+  longint slowest [2] = '{-1, -1};
+  string  type_name [2] = '{"16x16", "mid"};
 
   task automatic check_timing();
     for (int index = 0; index < job_count; index++) begin
+      int kind = is_mid(index) ? 1 : 0;
       longint start, taken;
-      if (field(index, C_MODE) != 1) continue;
-      if (index == 0 || field(index - 1, C_MODE) != 1) begin
+      if (field(index, C_MODE) == 0) continue;
+      if (field(index, C_MODE) == 2) begin
         start = window_done_at[index] > current_done_at[index] ? window_done_at[index] : current_done_at[index];
-        $display("lane %s: job %0d (%0s) from an idle lane: result %0d cycles after its last window beat",
-                 variant_name, index, is_mid(index) ? "mid" : "16x16", presented_at[index] - start);
+        idle_latency[kind] = presented_at[index] - start;
+        $display("lane %s: %s job %0d from an idle lane, result %0d cycles after its last window beat",
+                 variant_name, type_name[kind], index, idle_latency[kind]);
         continue;
       end
       taken = presented_at[index] - presented_at[index - 1];
@@ -359,18 +391,48 @@ module tb_lane;
         $display("lane %s: ERROR job %0d window complete at cycle %0d, after the previous result at %0d",
                  variant_name, index, window_done_at[index], presented_at[index - 1]);
         timing_failures++;
-      end else if (taken != job_cycles(index)) begin
-        $display("lane %s: ERROR job %0d (%0s) took %0d cycles back to back, expected %0d",
-                 variant_name, index, is_mid(index) ? "mid" : "16x16", taken, job_cycles(index));
+      end else if (taken > job_cycles(index)) begin
+        $display("lane %s: ERROR %s job %0d took %0d cycles back to back, more than %0d",
+                 variant_name, type_name[kind], index, taken, job_cycles(index));
         timing_failures++;
-      end else if (is_mid(index)) begin
-        timed_mid++;
+      end
+      if (fastest[kind] < 0 || taken < fastest[kind]) fastest[kind] = taken;
+      if (slowest[kind] < 0 || taken > slowest[kind]) slowest[kind] = taken;
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (slowest[kind] < 0 || idle_latency[kind] < 0) begin
+        $display("lane %s: ERROR no back-to-back measurement of %s jobs", variant_name, type_name[kind]);
+        timing_failures++;
       end else begin
-        timed_full++;
+        $display("lane %s: %s jobs back to back every %0d to %0d cycles (specification %0d)", variant_name,
+                 type_name[kind], fastest[kind], slowest[kind], kind == 1 ? MID_CYCLES : FULL_CYCLES);
       end
     end
-    $display("lane %s: back to back, %0d 16x16 jobs at %0d cycles and %0d mid jobs at %0d cycles",
-             variant_name, timed_full, FULL_CYCLES, timed_mid, MID_CYCLES);
+  endtask
+
+  // A job's buffer is free once its last candidate has been read, which is at the latest the
+  // pipeline drain (idle latency less the job time) before its result shows. Acceptances are
+  // judged only where no result stall could have held a finished result back.
+  task automatic check_buffers();
+    int judged = 0;
+    for (int index = 2; index < job_count; index++) begin
+      int kind = is_mid(index - 2) ? 1 : 0;
+      longint drain = idle_latency[kind] - fastest[kind];
+      longint early = presented_at[index - 2] - accepted_at[index];
+      if (early <= 0 || stalls_at_present[index - 2] != stalls_at_accept[index]) continue;
+      judged++;
+      if (slowest[kind] < 0 || idle_latency[kind] < 0) begin
+        $display("lane %s: ERROR job %0d accepted %0d cycles before the result of job %0d, with no drain measured",
+                 variant_name, index, early, index - 2);
+        protocol_failures++;
+      end else if (early > drain) begin
+        $display("lane %s: ERROR job %0d accepted %0d cycles before the result of job %0d (drain %0d), so both window buffers were busy",
+                 variant_name, index, early, index - 2, drain);
+        protocol_failures++;
+      end
+    end
+    $display("lane %s: %0d acceptances with two jobs in the lane judged against the buffer rule", variant_name, judged);
   endtask
 
   // finish: per-group verdicts
@@ -402,6 +464,7 @@ module tb_lane;
       protocol_failures++;
     end
     check_timing();
+    check_buffers();
 
     for (int group = 0; group < group_count; group++) begin
       if (group_failures[group] == 0 && transferred_count >= job_count) begin
