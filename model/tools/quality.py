@@ -114,8 +114,8 @@ def write_record(path, commit, rows, frame_rows, seconds, jobs):
         "smallest 16×16 SAD of every block. Both totals run over every clean frame that has a "
         "reference. A rung passes when the shared total is at most 3% "
         "above the independent one.", "",
-        f"The run took {seconds / 60:.1f} minutes on {jobs} processes, after the full set was "
-        "regenerated and its SHA-256 hashes matched the frozen manifest. The last column gives the "
+        f"The run took {seconds / 60:.1f} minutes on {jobs} processes, after the frames were "
+        "checked against the SHA-256 hashes of the frozen manifest. The last column gives the "
         "part of the excess SAD that falls on the worst tenth of the blocks.", "",
         "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result | Worst 10% |",
         "|---|---|---|---|---|---|---|"]

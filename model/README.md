@@ -1,0 +1,82 @@
+# Bit-exact model
+
+The `memodel` package computes every step that the RTL shares, in the same integer arithmetic: luma rounding, top padding, the L1 and L2 pyramid, the three rung scalers, the coarse, mid and full steps with their tie rules, the broadcast to the lower rungs and their ±4 steps, the variant B quadrant minima, the frame rules and the record stream. It needs NumPy only and runs a full-size frame pair in about 7 s. The picture size comes from `Geometry(TOP_W, TOP_H)`, with 1920×1080 for the product and 192×108 for the short test size. TOP_H must be a multiple of 6 and TOP_W a multiple of 96, because every rung width must hold whole 16-pixel blocks.
+
+The scaler coefficients in `memodel/scaler.py` are printed by `tools/gen_coeffs.py` and are the same as `SCALER_COEFF` in the shared package.
+
+## Running the model
+
+You run the model from this folder, or with `model` on `PYTHONPATH`:
+
+```
+cd model
+/usr/bin/python3 -m memodel run --seq ../tests/cases/short/pan --variant B --out pan_B.hex
+/usr/bin/python3 -m memodel pictures --seq ../tests/cases/short/pan --frame 1 --out pictures
+/usr/bin/python3 -m memodel steps --seq ../tests/cases/short/pan --frame 1 --reference 0 --out steps.txt
+```
+
+`run` writes the records of every frame as 16 hex digits a line, frame after frame, and each frame ends with its closing record. Within a frame the records are in model order (rung 0 to 3, block rows, then columns, with the four quadrant records after each 16×16 record in variant B). The hardware sends blocks in completion order, so a testbench must compare each frame as a multiset. `--broken FRAME:LINES` replaces the broken frames of `sequence.json` when you need records for another break. `pictures` writes the six pictures of one frame (two hex digits a pixel) for the scaler and pyramid testbenches, and `steps` writes the centre, clamped centre, vector and SAD of every step of one frame pair.
+
+## Closing record
+
+| Field | Model value | Compared |
+|---|---|---|
+| flags | broken and no reference as the sequence implies | exactly |
+| completed top-rung block rows | TOP_HP/16 (7 or 68) with a reference, 0 without one | exactly, see below for broken frames |
+| vector records | the vector records of the frame | exactly |
+| latency | 0 | never, the model does not know it |
+
+The model never sets the parity-error or record-loss flag. A testbench that injects such errors must expect them itself.
+
+## Broken frames
+
+The reference of a frame is the last clean frame before it, and a frame without one sends only its closing record. A broken frame is searched against that reference for every block whose input lines all arrived before the break. On the top rung this is every block row whose 16 lines arrived. A lower-rung block row counts when the vertical taps of its last line (input line base+3) arrived, when it holds no padding lines and when the top block row of its broadcast source is complete. The completed-rows field is the number of such top-rung rows.
+
+This is the set that the RTL sends if it finishes every job that it can start after the break. If the RTL drops jobs in flight, it sends a subset, and the testbench must then check that the frame's records are a sub-multiset of the expected ones and that the count field matches the records received.
+
+## Test sequences
+
+`tools/gen_sequences.py` draws the sequences with its own integer hash, so the frames never depend on the NumPy version. Both sets are frozen. Never change them, because the quality records and the expected files refer to them.
+
+| Short sequence | Frames | Content | Broken frame |
+|---|---|---|---|
+| pan | 6 | textured picture under a changing pan | frame 2 after 50 lines (short) |
+| zoom | 5 | zoom in and out with light noise | |
+| cut | 5 | pan with a scene cut at frame 3 | frame 0 after 30 lines (lock_loss) |
+| still | 4 | still picture whose last line differs from the one above | |
+| flat | 6 | dark objects on flat grey, still, then panning | |
+| edge | 5 | pans of exactly 128 pixels and motion at the edges | |
+| noise | 4 | slow pan under heavy noise | |
+
+The short set is committed in `tests/cases/short/<sequence>/`. Each folder contains `frame_NN.hex` (one 3-digit 10-bit sample a line in raster order, for `$readmemh`), `sequence.json` and `expected_A.hex` and `expected_B.hex`. The file `tests/cases/short/manifest.json` holds the generator recipes and the SHA-256 of every frame and `sequence.json`.
+
+| sequence.json field | Meaning |
+|---|---|
+| width, height | TOP_W and TOP_H |
+| bits | sample width (10) |
+| frames | number of frame files |
+| broken | list of frame, lines and kind |
+| recipe | generator parameters |
+
+A broken entry tells the testbench to send only the first `lines` active lines of that frame. With kind `short` the next frame follows as usual, and with kind `lock_loss` the receiver loses lock after those lines and regains it before the next frame. The model treats both the same.
+
+The full set (nine sequences of three 1920×1080 frames) is too large to commit, so only `tests/cases/full/manifest.json` is kept. You regenerate the frames and check them against the manifest with
+
+```
+/usr/bin/python3 model/tools/gen_sequences.py --from-manifest tests/cases/full/manifest.json --out build/quality/full
+```
+
+which ends with a failure if any hash differs.
+
+## Tests
+
+```
+/usr/bin/python3 -m pytest -q tests/model
+/usr/bin/python3 -m pytest -q -m full tests/model
+```
+
+The first command (`make model-test`) runs the hand-worked tests, checks the committed short set against its manifest, regenerates it and compares the model with the expected files, in about 15 s. It leaves out the full-size check, and the summary reports it as deselected. The second command runs only that check on `build/quality/full` (or on `$ME_FULL_CASES`), and `make quality` runs it before the quality comparison. After a deliberate model change you rewrite the expected files with `model/tools/gen_expected.py --cases tests/cases/short`.
+
+## Quality
+
+`tools/quality.py` regenerates and checks the full set, then compares the total SAD of the shared search on each lower rung with an independent exhaustive search of ±85 (720p), ±64 (540p) and ±43 (360p) pixels on that rung. It uses 14 processes, takes about 5 minutes on a loaded machine and writes `runs/quality-<commit>.md` (`make quality`). A rung passes when the shared total is at most 3% above the independent one. The tool ends with a failure when any rung misses.
