@@ -150,7 +150,10 @@ module tb_top;
     video.blank_lines(20);
     for (int f = 0; f < frames; f++) begin
       video.load($sformatf("%s/frame_%02d.hex", sequence_dir, f));
-      if (f == cut_frame) video.cut_line = cut_line;
+      if (f == cut_frame) begin
+        video.cut_line = cut_line;
+        video.cut_lock = $test$plusargs("cut_lock");
+      end
       if (f == reset_frame && reset_domain >= 0)
         fork
           begin
