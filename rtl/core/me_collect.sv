@@ -53,16 +53,15 @@ module me_collect
   assign close_done = state == CLOSE && rec_ready;
   assign ev       = held;
 
-  // round-robin over lanes with a result waiting
+  // round-robin over lanes with a result waiting: the lowest at or above the last one, else the lowest
+  logic [LANES-1:0] above;
+
   always_comb begin
+    above     = valid_q & ~((LANES'(1) << lane_next) - LANES'(1));
     any_valid = |valid_q;
-    lane_pick = lane_next;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      int index;
-      index = int'(lane_next) + k;
-      if (index >= LANES) index = index - LANES;
-      if (valid_q[index]) lane_pick = LW'(index);
-    end
+    lane_pick = '0;
+    for (int k = LANES - 1; k >= 0; k--)
+      if (above != '0 ? above[k] : valid_q[k]) lane_pick = LW'(k);
   end
 
   // one vector record of the held result: the block, or quadrant index - 1

@@ -87,8 +87,6 @@ module me_dispatch
   localparam int RBW [4]   = '{TBW, PIC_W[2] / 16, PIC_W[3] / 16, PIC_W[4] / 16};
   localparam int RBH [4]   = '{TBH, PIC_H[2] / 16, PIC_H[3] / 16, PIC_H[4] / 16};
 
-  // top-rung lines per rung block row (16·d/n), which sets the age order
-  localparam int RUNG_SPAN [4] = '{16, 24, 32, 48};
 
   localparam int FIFO_DEPTH = 32;
   localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
@@ -97,37 +95,52 @@ module me_dispatch
   function automatic logic [6:0] source_index(input logic [1:0] rung, input logic [6:0] index, input int limit);
     logic [12:0] position;
     case (rung)
-      2'd1:    position = (13'(48) * 13'(index) + 13'd24) >> 5;
+      2'd1:    position = ({1'b0, index, 5'd0} + {2'b0, index, 4'd0} + 13'd24) >> 5;
       2'd2:    position = {5'd0, index, 1'b1};
-      2'd3:    position = (13'(48) * 13'(index) + 13'd24) >> 4;
+      2'd3:    position = ({1'b0, index, 5'd0} + {2'b0, index, 4'd0} + 13'd24) >> 4;
       default: position = 13'(index);
     endcase
     return int'(position) > limit - 1 ? 7'(limit - 1) : 7'(position);
   endfunction
 
-  function automatic logic signed [9:0] scale_vector(input logic [1:0] rung, input logic signed [9:0] v);
-    logic [9:0]  magnitude;
-    logic [11:0] numerator;
-    logic [9:0]  result;
+  // age of a lower-rung block row: the top-rung line at its bottom edge, 16·(j + 1)·d/n
+  function automatic logic [8:0] rung_age_of(input logic [1:0] rung, input logic [6:0] row);
+    logic [8:0] next;
+    next = 9'(row) + 9'd1;
+    case (rung)
+      2'd1:    return (next << 4) + (next << 3);
+      2'd2:    return next << 5;
+      default: return (next << 5) + (next << 4);
+    endcase
+  endfunction
+
+  // numerator of the rounded scaling: 4|v| + 3 for 2/3, |v| + 1 for 1/2, 2|v| + 3 for 1/3
+  function automatic logic [11:0] scale_numerator(input logic [1:0] rung, input logic signed [9:0] v);
+    logic [9:0] magnitude;
     magnitude = v < 0 ? 10'(-v) : 10'(v);
     case (rung)
-      2'd1:    numerator = {magnitude, 2'b00} + 12'd3;
-      2'd2:    numerator = 12'(magnitude) + 12'd1;
-      default: numerator = {1'b0, magnitude, 1'b0} + 12'd3;
+      2'd1:    return {magnitude, 2'b00} + 12'd3;
+      2'd2:    return 12'(magnitude) + 12'd1;
+      default: return {1'b0, magnitude, 1'b0} + 12'd3;
     endcase
-    // floor(x / 6) for x below 2,052 as a multiply by 2731 / 16384
+  endfunction
+
+  // floor(x / 6) for x below 2,052 is a multiply by 2731 / 16384
+  function automatic logic signed [9:0] scale_result(input logic [1:0] rung, input logic negative,
+                                                      input logic [11:0] numerator);
+    logic [9:0] result;
     result = rung == 2'd2 ? 10'(numerator >> 1) : 10'((26'(numerator) * 26'd2731) >> 14);
-    return v < 0 ? -$signed(result) : $signed(result);
+    return negative ? -$signed(result) : $signed(result);
   endfunction
 
   // frame state
   logic        cut;
   logic        closed;
-  logic [1:0]  settle;
+  logic [2:0]  settle;
   logic        running;
 
   assign query_frame = act_frame;
-  assign running     = act_valid && act_search && !cut && !closed && settle == 2'd0;
+  assign running     = act_valid && act_search && !cut && !closed && settle == 3'd0;
 
   // top-rung progress: rows fed to the coarse unit, rows whose full steps all ended
   logic [6:0]      feed_row, feed_col;
@@ -137,36 +150,29 @@ module me_dispatch
   logic [5:0]      jobs_open;
   logic [5:0]      mid_open;
 
-  // lower-rung progress
+  // lower-rung progress; the derived state is registered in three steps and lags the pointers
   logic [3:1][6:0] rung_row, rung_col;
-  logic [3:1][6:0] rung_source;
+  logic [3:1][6:0] rung_source, rung_source_col;
   logic [3:1]      rung_ready, rung_finished;
   logic [3:1][8:0] rung_age;
   logic [6:0]      source_floor;
+  logic            top_finished;
 
-  always_comb begin
-    for (int r = 1; r < 4; r++) begin
-      rung_source[r] = source_index(2'(r), rung_row[r], TBH);
-      rung_age[r]    = 9'((int'(rung_row[r]) + 1) * RUNG_SPAN[r]);
-      rung_ready[r]  = int'(rung_row[r]) < RBH[r] && rung_row[r] < query_rows[r]
-                    && top_done > rung_source[r];
-    end
-  end
-
-  logic top_finished;
   assign top_finished = query_final[0] && feed_row == query_rows[0] && top_done == query_rows[0];
 
-  always_comb begin
-    for (int r = 1; r < 4; r++)
-      rung_finished[r] = int'(rung_row[r]) == RBH[r]
-                      || (query_final[r] && rung_row[r] == query_rows[r])
-                      || (top_finished && rung_source[r] >= top_done);
-  end
-
-  always_comb begin
-    source_floor = 7'd127;
-    for (int r = 1; r < 4; r++)
-      if (!rung_finished[r] && rung_source[r] < source_floor) source_floor = rung_source[r];
+  always_ff @(posedge clk) begin
+    logic [6:0] floor_now;
+    floor_now = 7'd127;
+    for (int r = 1; r < 4; r++) begin
+      rung_source[r]     <= source_index(2'(r), rung_row[r], TBH);
+      rung_source_col[r] <= source_index(2'(r), rung_col[r], TBW);
+      rung_age[r]        <= rung_age_of(2'(r), rung_row[r]);
+      rung_ready[r]      <= int'(rung_row[r]) < RBH[r] && rung_row[r] < query_rows[r] && top_done > rung_source[r];
+      rung_finished[r]   <= int'(rung_row[r]) == RBH[r] || (query_final[r] && rung_row[r] == query_rows[r])
+                         || (top_finished && rung_source[r] >= top_done);
+      if (!rung_finished[r] && rung_source[r] < floor_now) floor_now = rung_source[r];
+    end
+    source_floor <= floor_now;
   end
 
   // full-job queue, filled by mid results
@@ -212,10 +218,12 @@ module me_dispatch
   end
 
   // pick the oldest ready lower-rung block row, ties to the lower rung
-  always_comb begin
-    rung_pick = 2'd0;
-    for (int r = 3; r >= 1; r--)
-      if (rung_ready[r] && (rung_pick == 2'd0 || rung_age[r] <= rung_age[rung_pick])) rung_pick = 2'(r);
+  always_ff @(posedge clk) begin
+    logic first, second;
+    first  = rung_ready[1] && (!rung_ready[2] || rung_age[1] <= rung_age[2])
+                           && (!rung_ready[3] || rung_age[1] <= rung_age[3]);
+    second = rung_ready[2] && !first && (!rung_ready[3] || rung_age[2] <= rung_age[3]);
+    rung_pick <= first ? 2'd1 : second ? 2'd2 : rung_ready[3] ? 2'd3 : 2'd0;
   end
 
   // engine
@@ -224,7 +232,7 @@ module me_dispatch
 
   state_t      state;
   source_t     source;
-  logic [LW-1:0] lane_pick, lane_q, lane_next;
+  logic [LW-1:0] lane_pick, lane_q;
   logic        lane_free_any;
   logic [LANES-1:0] lane_free;
   logic [LANES-1:0] ready_q;
@@ -238,16 +246,13 @@ module me_dispatch
 
   always_ff @(posedge clk) ready_q <= job_ready;
 
+  // any free lane will do, so take the lowest
   always_comb begin
     lane_free     = ready_q;
     lane_free_any = |lane_free;
-    lane_pick     = lane_next;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      int index;
-      index = int'(lane_next) + k;
-      if (index >= LANES) index = index - LANES;
-      if (lane_free[index]) lane_pick = LW'(index);
-    end
+    lane_pick     = '0;
+    for (int k = LANES - 1; k >= 0; k--)
+      if (lane_free[k]) lane_pick = LW'(k);
   end
 
   assign coarse_due = running && cb_ready && feed_row < query_rows[0] && feed_row < top_done + 7'd4
@@ -260,7 +265,6 @@ module me_dispatch
     if (rst) begin
       state     <= IDLE;
       rd_valid  <= 1'b0;
-      lane_next <= '0;
       to_coarse <= 1'b0;
       to_lane   <= 1'b0;
     end else begin
@@ -276,7 +280,6 @@ module me_dispatch
             state     <= READ;
           end else if (lane_free_any && (full_due || mid_due || rung_due)) begin
             lane_q    <= lane_pick;
-            lane_next <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
             if (full_due) begin
               source    <= SOURCE_FULL;
               pic_q     <= 3'd1;
@@ -378,14 +381,20 @@ module me_dispatch
   assign cb_ref_buf = act_ref_buf;
   assign cb_last    = row_last;
 
-  // rung job: read the source vector, then scale it
-  logic [1:0] rung_wait;
+  // rung job: read the source vector, register it, then scale it in two steps
+  logic [2:0]  rung_wait;
+  logic [19:0] vtab_q;
+  logic [11:0] numerator_x, numerator_y;
+  logic        negative_x, negative_y;
+  logic        rung_pick_now;
+
+  assign rung_pick_now = rung_wait == 3'd0 && running && !rung_held && rung_pick != 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst || act_start) begin
       rung_row <= '0;
       rung_col <= '0;
-    end else if (rung_wait == 2'd0 && running && !rung_held && rung_pick != 2'd0) begin
+    end else if (rung_pick_now) begin
       if (int'(rung_col[rung_pick]) == RBW[rung_pick] - 1) begin
         rung_col[rung_pick] <= '0;
         rung_row[rung_pick] <= rung_row[rung_pick] + 7'd1;
@@ -398,23 +407,30 @@ module me_dispatch
   always_ff @(posedge clk) begin
     if (rst || act_start || cut) begin
       rung_held <= 1'b0;
-      rung_wait <= 2'd0;
+      rung_wait <= 3'd0;
     end else begin
-      if (rung_wait == 2'd0 && running && !rung_held && rung_pick != 2'd0) begin
-        rung_wait      <= 2'd2;
+      if (rung_pick_now) begin
+        rung_wait      <= 3'd4;
         rung_read_rung <= rung_pick;
         rung_read_col  <= rung_col[rung_pick];
         rung_read_row  <= rung_row[rung_pick];
-        vtab_raddr     <= {rung_source[rung_pick][2:0], source_index(rung_pick, rung_col[rung_pick], TBW)};
+        vtab_raddr     <= {rung_source[rung_pick][2:0], rung_source_col[rung_pick]};
       end
-      if (rung_wait != 2'd0) rung_wait <= rung_wait - 2'd1;
-      if (rung_wait == 2'd1) begin
+      if (rung_wait != 3'd0) rung_wait <= rung_wait - 3'd1;
+      if (rung_wait == 3'd3) vtab_q <= vtab_rdata;
+      if (rung_wait == 3'd2) begin
+        numerator_x <= scale_numerator(rung_read_rung, vtab_q[19:10]);
+        numerator_y <= scale_numerator(rung_read_rung, vtab_q[9:0]);
+        negative_x  <= vtab_q[19];
+        negative_y  <= vtab_q[9];
+      end
+      if (rung_wait == 3'd1) begin
         rung_held  <= 1'b1;
         rung_q     <= rung_read_rung;
         rung_q_col <= rung_read_col;
         rung_q_row <= rung_read_row;
-        rung_q_cx  <= scale_vector(rung_read_rung, vtab_rdata[19:10]);
-        rung_q_cy  <= scale_vector(rung_read_rung, vtab_rdata[9:0]);
+        rung_q_cx  <= scale_result(rung_read_rung, negative_x, numerator_x);
+        rung_q_cy  <= scale_result(rung_read_rung, negative_y, numerator_y);
       end
       if ((accepted || refused) && source == SOURCE_RUNG) rung_held <= 1'b0;
     end
@@ -467,7 +483,7 @@ module me_dispatch
     if (rst || act_start) begin
       cut         <= 1'b0;
       closed      <= 1'b0;
-      settle      <= 2'd3;
+      settle      <= 3'd5;
       feed_row    <= '0;
       feed_col    <= '0;
       top_done    <= '0;
@@ -476,10 +492,10 @@ module me_dispatch
       fifo_tail   <= '0;
       fifo_count  <= '0;
     end else begin
-      if (settle != 2'd0) settle <= settle - 2'd1;
+      if (settle != 3'd0) settle <= settle - 3'd1;
 
       // stop the search when a row it needs is gone from the store
-      if (act_valid && act_search && !closed && settle == 2'd0) begin
+      if (act_valid && act_search && !closed && settle == 3'd0) begin
         if (refused) cut <= 1'b1;
         if (query_lost[0] && !top_finished) cut <= 1'b1;
         for (int r = 1; r < 4; r++)
@@ -530,10 +546,10 @@ module me_dispatch
 
   // close the frame when nothing is left to do
   logic quiet;
-  assign quiet = state == IDLE && !cv_held && !rung_held && rung_wait == 2'd0 && fifo_count == 6'd0
+  assign quiet = state == IDLE && !cv_held && !rung_held && rung_wait == 3'd0 && fifo_count == 6'd0
               && jobs_open == 6'd0 && coarse_open == 8'd0;
 
-  assign close_req  = act_valid && act_ended && !closed && settle == 2'd0 && quiet
+  assign close_req  = act_valid && act_ended && !closed && settle == 3'd0 && quiet
                    && (!act_search || cut || (top_finished && &rung_finished));
   assign close_rows = top_done;
   assign close_cut  = cut;

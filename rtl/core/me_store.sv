@@ -75,17 +75,39 @@ module me_store
     return !difference[15] && difference != 16'd0;
   endfunction
 
-  // line memory
-  logic [127:0]  mem [DEPTH];
-  logic          mem_we;
-  logic [AW-1:0] mem_waddr;
-  logic [127:0]  mem_wdata;
-  logic [AW-1:0] mem_raddr;
-  logic [127:0]  mem_rdata;
+  // line memory in banks of 2,048 words, each with a register after its block RAM
+  localparam int BANK  = 2048;
+  localparam int BANKS = (DEPTH + BANK - 1) / BANK;
+  localparam int SW    = BANKS > 1 ? $clog2(BANKS) : 1;
 
+  logic                    mem_we, write_q;
+  logic [AW-1:0]           mem_waddr, write_addr;
+  logic [127:0]            mem_wdata, write_data;
+  logic [AW-1:0]           mem_raddr;
+  logic [BANKS-1:0][127:0] bank_q;
+  logic [SW-1:0]           select_d1, select_d2;
+
+  // A register on the write port keeps the fan-out to every block RAM off the arbiter's path.
   always_ff @(posedge clk) begin
-    if (mem_we) mem[mem_waddr] <= mem_wdata;
-    mem_rdata <= mem[mem_raddr];
+    write_q    <= mem_we && !rst;
+    write_addr <= mem_waddr;
+    write_data <= mem_wdata;
+    select_d1  <= SW'(int'(mem_raddr) / BANK);
+    select_d2  <= select_d1;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int SIZE = b == BANKS - 1 ? DEPTH - BANK * b : BANK;
+    localparam int IW   = $clog2(SIZE);
+
+    logic [127:0] cells [SIZE];
+    logic [127:0] read_data;
+
+    always_ff @(posedge clk) begin
+      if (write_q && int'(write_addr) / BANK == b) cells[write_addr[IW-1:0]] <= write_data;
+      read_data <= cells[mem_raddr[IW-1:0]];
+      bank_q[b] <= read_data;
+    end
   end
 
   // slot tags: the frame and block row whose lines a slot holds
@@ -231,11 +253,15 @@ module me_store
           line <= s_eol[p] ? y + 11'd1 : y;
         end
 
-        // close the frame at its end or at a break
+        // close the frame at its end or at a break; a partial block row gives its slot back
         if (s_valid[p] && (s_abort[p] || s_eof[p])) begin
           if (in_frame) begin
             open     <= 1'b0;
             cur_term <= 1'b1;
+            if (s_abort[p] && (line[3:0] != 4'd0 || col != 10'd0)) begin
+              next_slot   <= slot;
+              valid[slot] <= 1'b0;
+            end
           end else begin
             orphan_valid <= 1'b1;
             orphan_frame <= frame_in;
@@ -312,24 +338,28 @@ module me_store
     end
   end
 
-  // line pipeline: memory output, then a register after the bank multiplexer
-  logic         line_valid, line_q_valid, line_mean, line_q_mean;
-  logic [3:0]   line_index, line_q_index;
+  // line pipeline: block RAM, bank register, then a register after the bank multiplexer
+  logic         line_valid, bank_valid, line_q_valid, line_mean, bank_mean, line_q_mean;
+  logic [3:0]   line_index, bank_index, line_q_index;
   logic [127:0] line_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       line_valid   <= 1'b0;
+      bank_valid   <= 1'b0;
       line_q_valid <= 1'b0;
     end else begin
       line_valid   <= mem_issue;
-      line_q_valid <= line_valid;
+      bank_valid   <= line_valid;
+      line_q_valid <= bank_valid;
     end
     line_index   <= rd_count - 4'd1;
     line_mean    <= rd_is_mean;
-    line_q       <= mem_rdata;
-    line_q_index <= line_index;
-    line_q_mean  <= line_mean;
+    bank_index   <= line_index;
+    bank_mean    <= line_mean;
+    line_q       <= bank_q[select_d2];
+    line_q_index <= bank_index;
+    line_q_mean  <= bank_mean;
   end
 
   // average line pairs for the L1 block of a mid job
