@@ -8,7 +8,7 @@ PYTHON ?= /usr/bin/python3
 SEED ?= 1
 VARIANTS := A B
 RTL = $(ROOT)/rtl/pkg/me_pkg.sv $(sort $(wildcard $(ROOT)/rtl/core/me_lane*.sv))
-VERILATOR_FLAGS := --binary --timing -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane -CFLAGS -O1
+VERILATOR_FLAGS := --binary --timing -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane -y $(ROOT)/rtl/core -CFLAGS -O1
 
 .PHONY: all cases
 
