@@ -54,7 +54,6 @@ module me_dispatch
   output logic [6:0]               cb_brow,
   output logic [15:0]              cb_frame,
   output logic                     cb_ref_buf,
-  output logic                     cb_last,
 
   input  logic                     cv_valid,
   output logic                     cv_ready,
@@ -371,7 +370,8 @@ module me_dispatch
   assign accepted = state == RESPONSE && rd_resp_valid && rd_resp_hit && !cut;
   assign refused  = state == RESPONSE && rd_resp_valid && !rd_resp_hit;
 
-  // coarse feed
+  // The coarse unit stays ready through a block once it takes row 0, and row 0 is only sent
+  // after its ready was seen, so the rows need no handshake of their own.
   assign cb_valid   = to_coarse && row_valid;
   assign cb_row     = row_index;
   assign cb_data    = row_data;
@@ -379,7 +379,6 @@ module me_dispatch
   assign cb_brow    = rd_brow;
   assign cb_frame   = act_frame;
   assign cb_ref_buf = act_ref_buf;
-  assign cb_last    = row_last;
 
   // rung job: read the source vector, register it, then scale it in two steps
   logic [2:0]  rung_wait;
