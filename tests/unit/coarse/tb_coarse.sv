@@ -19,8 +19,8 @@ module tb_coarse;
   localparam int FRAME_COLUMNS = 6;
   localparam int STALL_LIMIT = 100_000;
 
-  // frame columns
-  localparam int F_GROUP = 0, F_MODE = 1, F_FRAME = 2, F_REF_BUF = 3, F_BLOCK_ROWS = 4, F_STORED = 5;
+  // frame table columns
+  localparam int FRAME_GROUP = 0, FRAME_MODE = 1, FRAME_NUMBER = 2, FRAME_REF_BUF = 3, FRAME_BLOCK_ROWS = 4, FRAME_STORED = 5;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -71,7 +71,7 @@ module tb_coarse;
   endfunction
 
   function automatic bit timed(int block);
-    return field(block_frame[block], F_MODE) != 0;
+    return field(block_frame[block], FRAME_MODE) != 0;
   endfunction
 
   longint cycle = 0;
@@ -121,10 +121,10 @@ module tb_coarse;
     for (int frame = 0; frame < frame_count; frame++) begin
       frame_first_block[frame] = block_count;
       frame_first_beat[frame] = beats;
-      for (int block = 0; block < field(frame, F_BLOCK_ROWS) * COLUMNS; block++) block_frame[block_count++] = frame;
-      group = field(frame, F_GROUP);
-      group_blocks[group] += field(frame, F_BLOCK_ROWS) * COLUMNS;
-      beats += field(frame, F_STORED) * LINE_BEATS;
+      for (int block = 0; block < field(frame, FRAME_BLOCK_ROWS) * COLUMNS; block++) block_frame[block_count++] = frame;
+      group = field(frame, FRAME_GROUP);
+      group_blocks[group] += field(frame, FRAME_BLOCK_ROWS) * COLUMNS;
+      beats += field(frame, FRAME_STORED) * LINE_BEATS;
     end
     frame_first_block[frame_count] = block_count;
     if (block_count > MAX_BLOCKS || beats > MAX_BEATS) $fatal(1, "coarse: cases exceed the tables");
@@ -132,7 +132,7 @@ module tb_coarse;
              group_count, folder);
   end
 
-  // reset and seed
+  // seed and release the reset
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -158,7 +158,7 @@ module tb_coarse;
       rret_valid <= 1'b0;
       rret_data <= 'x;
 
-      // results
+      // take and compare results
       if (cv_valid && !presenting) begin
         if (presented_count < MAX_BLOCKS) presented_at[presented_count] = cycle;
         presented_count++;
@@ -171,7 +171,7 @@ module tb_coarse;
       end
       if (cv_valid && !cv_ready) stall_count++;
 
-      // current block rows
+      // send current block rows
       if (cur_valid && cur_ready) begin
         drive_row++;
         if (drive_row == 16) begin
@@ -200,7 +200,7 @@ module tb_coarse;
         end
       end
 
-      // reference line requests
+      // serve reference line requests
       if (rreq_valid && rreq_ready) begin
         if (serving) begin
           $display("coarse %s: ERROR line request %0d issued while request %0d is still outstanding", size_name,
@@ -226,8 +226,8 @@ module tb_coarse;
     cur_data <= current_table[drive_block * 16 + drive_row];
     cur_bcol <= 7'(index % COLUMNS);
     cur_brow <= 7'(index / COLUMNS);
-    cur_frame <= 16'(field(frame, F_FRAME));
-    cur_ref_buf <= 1'(field(frame, F_REF_BUF));
+    cur_frame <= 16'(field(frame, FRAME_NUMBER));
+    cur_ref_buf <= 1'(field(frame, FRAME_REF_BUF));
   endtask
 
   // A request reads the reference of the oldest frame still open that uses its buffer.
@@ -235,7 +235,7 @@ module tb_coarse;
     int open = transferred_count < block_count ? block_frame[transferred_count] : frame_count - 1;
     serve_frame = -1;
     for (int frame = open; frame < frame_count; frame++) begin
-      if (field(frame, F_REF_BUF) == int'(rreq.buffer)) begin
+      if (field(frame, FRAME_REF_BUF) == int'(rreq.buffer)) begin
         serve_frame = frame;
         break;
       end
@@ -260,7 +260,7 @@ module tb_coarse;
     rret_row <= '0;
     rret_beat <= 6'(serve_beat);
     rret_err <= '0;
-    if (serve_line < field(serve_frame, F_STORED))
+    if (serve_line < field(serve_frame, FRAME_STORED))
       rret_data <= reference_table[frame_first_beat[serve_frame] + serve_line * LINE_BEATS + serve_beat];
     else
       rret_data <= {$urandom, $urandom};
@@ -279,10 +279,10 @@ module tb_coarse;
     end
     frame = block_frame[block];
     index = block - frame_first_block[frame];
-    group = field(frame, F_GROUP);
+    group = field(frame, FRAME_GROUP);
     want.bcol  = 7'(index % COLUMNS);
     want.brow  = 7'(index / COLUMNS);
-    want.frame = 16'(field(frame, F_FRAME));
+    want.frame = 16'(field(frame, FRAME_NUMBER));
     want.vx    = 7'(expected(block, 0));
     want.vy    = 7'(expected(block, 1));
     want.sad   = 12'(expected(block, 2));
@@ -294,17 +294,17 @@ module tb_coarse;
     end
   endtask
 
-  // cycles per block and per block row in the timed frames
+  // measure cycles per block and block row
   task automatic check_timing();
     longint fastest = -1, slowest = -1;
     int measured_rows = 0;
     for (int frame = 0; frame < frame_count; frame++) begin
       int first = frame_first_block[frame];
       longint previous_row_end = -1;
-      if (field(frame, F_MODE) == 0) continue;
+      if (field(frame, FRAME_MODE) == 0) continue;
       $display("coarse %s: frame %0d, first result %0d cycles after its block's last row", size_name, frame,
                presented_at[first] - block_done_at[first]);
-      for (int row = 0; row < field(frame, F_BLOCK_ROWS); row++) begin
+      for (int row = 0; row < field(frame, FRAME_BLOCK_ROWS); row++) begin
         int start = first + row * COLUMNS;
         longint span = presented_at[start + COLUMNS - 1] - presented_at[start];
         longint row_fastest = -1, row_slowest = -1, limit;
@@ -317,7 +317,7 @@ module tb_coarse;
         if (fastest < 0 || row_fastest < fastest) fastest = row_fastest;
         if (row_slowest > slowest) slowest = row_slowest;
 
-        // judge the row by its results and, after the first row, by its period
+        // judge the row
         measure = "first to last result";
         if (previous_row_end < 0) begin
           limit = (COLUMNS - 1) * BLOCK_CYCLES;
@@ -344,13 +344,13 @@ module tb_coarse;
     end
   endtask
 
-  // finish: per-group verdicts
+  // wait for the results, give verdicts
   initial begin
     int failed = 0, reported = 0;
     longint progress_at = 0;
     @(negedge rst);
 
-    // stop when every result is in or nothing has moved for a while
+    // stop on the last result or a stall
     while (transferred_count < block_count && cycle - progress_at < STALL_LIMIT) begin
       @(posedge clk);
       if (drive_block + request_count + transferred_count != reported) begin

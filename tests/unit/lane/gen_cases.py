@@ -18,6 +18,7 @@ WINDOW_ROWS, ROW_BEATS = 24, 4
 
 GEOMETRY = Geometry(*SHORT_SIZE)
 STEP_MID, STEP_FULL, STEP_RUNG = 0, 1, 2
+RANDOM, TIMED, TIMED_FROM_IDLE = 0, 1, 2
 
 
 class Kind:
@@ -67,7 +68,7 @@ class Generator:
         current = np.clip(current.astype(int) + self.rng.integers(-noise, noise + 1, current.shape), 0, 255)
         return current.astype(np.uint8), reference.copy()
 
-    def add(self, group, kind, current, reference, centre_x, centre_y, blocks, mode=0, errors=()):
+    def add(self, group, kind, current, reference, centre_x, centre_y, blocks, mode=RANDOM, errors=()):
         """Run the model on whole pictures and keep the listed blocks as jobs."""
         if group not in self.groups:
             self.groups.append(group)
@@ -375,7 +376,8 @@ def back_to_back_cases(generator):
         for index, kind in enumerate(run):
             current, reference = pairs[kind]
             block = (index % kind.columns, (index // 3) % kind.rows)
-            generator.add("back_to_back", kind, current, reference, -1, 2, [block], mode=2 if index == 0 else 1)
+            generator.add("back_to_back", kind, current, reference, -1, 2, [block],
+                          mode=TIMED_FROM_IDLE if index == 0 else TIMED)
 
 
 def main():

@@ -15,13 +15,16 @@ module tb_lane;
   localparam int MID_CYCLES = 168;
   localparam int STALL_LIMIT = 20_000;
 
-  // job columns
-  localparam int C_GROUP = 0, C_MODE = 1, C_STEP = 2, C_RUNG = 3, C_BCOL = 4, C_BROW = 5;
-  localparam int C_CC_X = 6, C_CC_Y = 7, C_C_X = 8, C_C_Y = 9, C_WORD = 10, C_SHIFT = 11, C_WIN_Y = 12;
-  localparam int C_FRAME = 13, C_REF_BUF = 14, C_ERRORS = 15;
+  // job table columns
+  localparam int JOB_GROUP = 0, JOB_MODE = 1, JOB_STEP = 2, JOB_RUNG = 3, JOB_BCOL = 4, JOB_BROW = 5;
+  localparam int JOB_CC_X = 6, JOB_CC_Y = 7, JOB_C_X = 8, JOB_C_Y = 9, JOB_WORD = 10, JOB_SHIFT = 11, JOB_WIN_Y = 12;
+  localparam int JOB_FRAME = 13, JOB_REF_BUF = 14, JOB_ERRORS = 15;
 
-  // expected columns
-  localparam int E_VX = 0, E_VY = 1, E_SAD = 2, E_ERR = 3, E_QVX = 4, E_QVY = 8, E_QSAD = 12;
+  // job modes
+  localparam int RANDOM = 0, TIMED = 1, TIMED_FROM_IDLE = 2;
+
+  // expected table columns
+  localparam int EXPECT_VX = 0, EXPECT_VY = 1, EXPECT_SAD = 2, EXPECT_ERR = 3, EXPECT_QVX = 4, EXPECT_QVY = 8, EXPECT_QSAD = 12;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -66,7 +69,7 @@ module tb_lane;
   endfunction
 
   function automatic bit is_mid(int index);
-    return field(index, C_STEP) == int'(STEP_MID);
+    return field(index, JOB_STEP) == int'(STEP_MID);
   endfunction
 
   function automatic int job_cycles(int index);
@@ -75,23 +78,23 @@ module tb_lane;
 
   function automatic lane_job_t make_job(int index);
     lane_job_t value;
-    value.step       = 2'(field(index, C_STEP));
-    value.rung       = 2'(field(index, C_RUNG));
-    value.bcol       = 7'(field(index, C_BCOL));
-    value.brow       = 7'(field(index, C_BROW));
-    value.cc_x       = 10'(field(index, C_CC_X));
-    value.cc_y       = 10'(field(index, C_CC_Y));
-    value.c_x        = 10'(field(index, C_C_X));
-    value.c_y        = 10'(field(index, C_C_Y));
-    value.win_x_word = 9'(field(index, C_WORD));
-    value.win_shift  = 2'(field(index, C_SHIFT));
-    value.win_y      = 11'(field(index, C_WIN_Y));
-    value.frame      = 16'(field(index, C_FRAME));
-    value.ref_buf    = 1'(field(index, C_REF_BUF));
+    value.step       = 2'(field(index, JOB_STEP));
+    value.rung       = 2'(field(index, JOB_RUNG));
+    value.bcol       = 7'(field(index, JOB_BCOL));
+    value.brow       = 7'(field(index, JOB_BROW));
+    value.cc_x       = 10'(field(index, JOB_CC_X));
+    value.cc_y       = 10'(field(index, JOB_CC_Y));
+    value.c_x        = 10'(field(index, JOB_C_X));
+    value.c_y        = 10'(field(index, JOB_C_Y));
+    value.win_x_word = 9'(field(index, JOB_WORD));
+    value.win_shift  = 2'(field(index, JOB_SHIFT));
+    value.win_y      = 11'(field(index, JOB_WIN_Y));
+    value.frame      = 16'(field(index, JOB_FRAME));
+    value.ref_buf    = 1'(field(index, JOB_REF_BUF));
     return value;
   endfunction
 
-  // cycle count and timed-group bookkeeping
+  // cycle stamps and counts
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -138,11 +141,11 @@ module tb_lane;
       group_failures[index] = 0;
       group_jobs[index] = 0;
     end
-    for (int index = 0; index < job_count; index++) group_jobs[field(index, C_GROUP)]++;
+    for (int index = 0; index < job_count; index++) group_jobs[field(index, JOB_GROUP)]++;
     $display("lane %s: %0d jobs in %0d groups from %s", variant_name, job_count, group_count, folder);
   end
 
-  // reset and seed
+  // seed and release the reset
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -173,7 +176,7 @@ module tb_lane;
       wret_data <= 'x;
       wret_err <= '0;
 
-      // results
+      // take and compare results
       if (res_valid && !presenting) begin
         presented_at[presented_count] = cycle;
         stalls_at_present[presented_count] = stall_count;
@@ -186,7 +189,7 @@ module tb_lane;
         presenting = 1'b0;
       end
 
-      // job acceptance against the two window buffers
+      // stamp job acceptance
       if (res_valid && !res_ready) stall_count++;
       if (job_valid && job_ready) begin
         accepted_at[accepted_count] = cycle;
@@ -194,16 +197,16 @@ module tb_lane;
         accepted_count++;
       end
 
-      // jobs and current rows
+      // offer jobs, send current rows
       cur_valid <= 1'b0;
       case (drive_state)
         DRIVE_WAIT: begin
           if (drive_delay > 0) begin
             drive_delay--;
           end else if (drive_index < job_count) begin
-            if (field(drive_index, C_MODE) != 2 || (presented_count == drive_index && transferred_count == drive_index))
+            if (field(drive_index, JOB_MODE) != TIMED_FROM_IDLE || (presented_count == drive_index && transferred_count == drive_index))
             begin
-              if (field(drive_index, C_MODE) == 2) begin
+              if (field(drive_index, JOB_MODE) == TIMED_FROM_IDLE) begin
                 timed_phase = 1'b1;
                 $display("lane %s: timed back-to-back jobs from job %0d", variant_name, drive_index);
               end
@@ -229,7 +232,7 @@ module tb_lane;
         end
       endcase
 
-      // window requests
+      // serve window requests
       if (wreq_valid && wreq_ready) begin
         if (serving) begin
           $display("lane %s: ERROR window request %0d issued while request %0d is still outstanding",
@@ -245,7 +248,7 @@ module tb_lane;
           serve_rows = is_mid(serve_index) ? 16 : 24;
           serve_beats = is_mid(serve_index) ? 3 : 4;
           serve_left = serve_rows * serve_beats;
-          serve_delay = field(serve_index, C_MODE) != 0 ? 1 : $urandom_range(12);
+          serve_delay = field(serve_index, JOB_MODE) != RANDOM ? 1 : $urandom_range(12);
           foreach (next_beat[row]) next_beat[row] = 0;
         end
         request_count++;
@@ -257,7 +260,7 @@ module tb_lane;
     end
   end
 
-  // one current row a cycle, then the gap before the next job
+  // send one current row
   task automatic send_row();
     cur_valid <= 1'b1;
     cur_row <= 4'(drive_row);
@@ -268,7 +271,7 @@ module tb_lane;
       drive_index++;
       drive_state = DRIVE_WAIT;
       drive_delay = 0;
-      if (drive_index < job_count && field(drive_index, C_MODE) == 0) begin
+      if (drive_index < job_count && field(drive_index, JOB_MODE) == RANDOM) begin
         timed_phase = 1'b0;
         drive_delay = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
       end
@@ -277,11 +280,11 @@ module tb_lane;
 
   function automatic void check_request(int index);
     window_req_t want;
-    want.buffer     = 1'(field(index, C_REF_BUF));
-    want.picture    = field(index, C_STEP) == int'(STEP_MID) ? PIC_L1 :
-                      field(index, C_STEP) == int'(STEP_FULL) ? PIC_TOP : 3'(2 + field(index, C_RUNG));
-    want.win_x_word = 9'(field(index, C_WORD));
-    want.win_y      = 11'(field(index, C_WIN_Y));
+    want.buffer     = 1'(field(index, JOB_REF_BUF));
+    want.picture    = field(index, JOB_STEP) == int'(STEP_MID) ? PIC_L1 :
+                      field(index, JOB_STEP) == int'(STEP_FULL) ? PIC_TOP : 3'(2 + field(index, JOB_RUNG));
+    want.win_x_word = 9'(field(index, JOB_WORD));
+    want.win_y      = 11'(field(index, JOB_WIN_Y));
     want.words      = is_mid(index) ? 9'd5 : 9'd7;
     want.rows       = is_mid(index) ? 5'd16 : 5'd24;
     if (wreq !== want) begin
@@ -289,17 +292,17 @@ module tb_lane;
                variant_name, index, wreq.buffer, wreq.picture, wreq.win_x_word, wreq.win_y, wreq.words, wreq.rows);
       $display("  expected buffer %0d picture %0d word %0d line %0d words %0d rows %0d",
                want.buffer, want.picture, want.win_x_word, want.win_y, want.words, want.rows);
-      group_failures[field(index, C_GROUP)]++;
+      group_failures[field(index, JOB_GROUP)]++;
     end
   endfunction
 
-  // one beat of a random row, beats of a row in order, random gaps outside the timed groups
+  // send one beat of a random row
   task automatic send_beat();
     int row;
     logic [1:0] error = '0;
     do row = $urandom_range(serve_rows - 1); while (next_beat[row] == serve_beats);
     for (int slot = 0; slot < 2; slot++) begin
-      int base = C_ERRORS + 3 * slot;
+      int base = JOB_ERRORS + 3 * slot;
       if (field(serve_index, base + 2) != 0 && field(serve_index, base) == row &&
           field(serve_index, base + 1) == next_beat[row])
         error |= 2'(field(serve_index, base + 2));
@@ -314,7 +317,7 @@ module tb_lane;
     if (serve_left == 0) begin
       serving = 1'b0;
       window_done_at[serve_index] = cycle + 1;
-    end else if (field(serve_index, C_MODE) == 0 && $urandom_range(4) == 0) begin
+    end else if (field(serve_index, JOB_MODE) == RANDOM && $urandom_range(4) == 0) begin
       serve_delay = $urandom_range(6);
     end
   endtask
@@ -328,25 +331,25 @@ module tb_lane;
       protocol_failures++;
       return;
     end
-    group = field(index, C_GROUP);
-    no_data = expected(index, E_ERR) >= 2;
+    group = field(index, JOB_GROUP);
+    no_data = expected(index, EXPECT_ERR) >= 2;
     quadrants = VARIANT == 8'h0B && !is_mid(index);
-    want.step  = 2'(field(index, C_STEP));
-    want.rung  = 2'(field(index, C_RUNG));
-    want.bcol  = 7'(field(index, C_BCOL));
-    want.brow  = 7'(field(index, C_BROW));
-    want.frame = 16'(field(index, C_FRAME));
-    want.vx    = 10'(expected(index, E_VX));
-    want.vy    = 10'(expected(index, E_VY));
-    want.sad   = 16'(expected(index, E_SAD));
-    want.err   = 2'(expected(index, E_ERR));
+    want.step  = 2'(field(index, JOB_STEP));
+    want.rung  = 2'(field(index, JOB_RUNG));
+    want.bcol  = 7'(field(index, JOB_BCOL));
+    want.brow  = 7'(field(index, JOB_BROW));
+    want.frame = 16'(field(index, JOB_FRAME));
+    want.vx    = 10'(expected(index, EXPECT_VX));
+    want.vy    = 10'(expected(index, EXPECT_VY));
+    want.sad   = 16'(expected(index, EXPECT_SAD));
+    want.err   = 2'(expected(index, EXPECT_ERR));
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
-      want.qvx[quadrant]  = quadrants ? 10'(expected(index, E_QVX + quadrant)) : '0;
-      want.qvy[quadrant]  = quadrants ? 10'(expected(index, E_QVY + quadrant)) : '0;
-      want.qsad[quadrant] = quadrants ? 14'(expected(index, E_QSAD + quadrant)) : '0;
+      want.qvx[quadrant]  = quadrants ? 10'(expected(index, EXPECT_QVX + quadrant)) : '0;
+      want.qvy[quadrant]  = quadrants ? 10'(expected(index, EXPECT_QVY + quadrant)) : '0;
+      want.qsad[quadrant] = quadrants ? 14'(expected(index, EXPECT_QSAD + quadrant)) : '0;
     end
 
-    // a beat without data leaves only the identity and err defined
+    // A beat without data leaves only the identity and err defined.
     if (no_data) begin
       want.vx = res.vx;
       want.vy = res.vy;
@@ -368,7 +371,7 @@ module tb_lane;
     end
   endtask
 
-  // cycles per job in the timed runs
+  // measure cycles per job
   longint idle_latency [2] = '{-1, -1};
   longint fastest [2] = '{-1, -1};
   longint slowest [2] = '{-1, -1};
@@ -378,8 +381,8 @@ module tb_lane;
     for (int index = 0; index < job_count; index++) begin
       int kind = is_mid(index) ? 1 : 0;
       longint start, taken;
-      if (field(index, C_MODE) == 0) continue;
-      if (field(index, C_MODE) == 2) begin
+      if (field(index, JOB_MODE) == RANDOM) continue;
+      if (field(index, JOB_MODE) == TIMED_FROM_IDLE) begin
         start = window_done_at[index] > current_done_at[index] ? window_done_at[index] : current_done_at[index];
         idle_latency[kind] = presented_at[index] - start;
         $display("lane %s: %s job %0d from an idle lane, result %0d cycles after its last window beat",
@@ -435,13 +438,13 @@ module tb_lane;
     $display("lane %s: %0d acceptances with two jobs in the lane judged against the buffer rule", variant_name, judged);
   endtask
 
-  // finish: per-group verdicts
+  // wait for the results, give verdicts
   initial begin
     int failed = 0, reported = 0;
     longint progress_at = 0;
     @(negedge rst);
 
-    // stop when every result is in or nothing has moved for a while
+    // stop on the last result or a stall
     while (transferred_count < job_count && cycle - progress_at < STALL_LIMIT) begin
       @(posedge clk);
       if (accepted_count + request_count + transferred_count != reported) begin
