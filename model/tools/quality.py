@@ -21,7 +21,9 @@ MANIFEST = ROOT / "tests" / "cases" / "full" / "manifest.json"
 LIMIT = 1.03
 
 PICTURES = {}
+RECIPES = {}
 SIZE = []
+RULE = {}
 
 
 def run(command, **options):
@@ -38,14 +40,40 @@ def search_range(rung):
 def load_pictures(folder):
     description, frames = load_sequence(folder)
     geometry = Geometry(description["width"], description["height"])
-    return description["name"], [build_pictures(frame, geometry) for frame in frames], broken_lines(description)
+    return (description["name"], [build_pictures(frame, geometry) for frame in frames],
+            broken_lines(description), description["recipe"])
 
 
 def shared_search(task):
     name, frame, reference = task
     geometry = Geometry(*SIZE)
-    steps = search_frame(PICTURES[name][frame], PICTURES[name][reference], geometry)
-    return name, frame, {number: steps[number]["sad"].astype(np.int64) for number in geometry.rungs}
+    steps = search_frame(PICTURES[name][frame], PICTURES[name][reference], geometry, **RULE)
+    extra = {number: steps[number]["extra"] for number in range(4) if "extra" in steps[number]}
+    return name, frame, {number: steps[number]["sad"].astype(np.int64) for number in geometry.rungs}, extra
+
+
+def reference_position(camera, reference_camera, axis, position, size):
+    # invert the generator, which shows pixel p at 256·c + 128·size + 128·(2p + 1 − size)·scale / 65536
+    shift = 2 * (camera[axis] - reference_camera[axis]) * 65536
+    return ((shift + (2 * position + 1 - size) * camera[2]) / reference_camera[2] + size - 1) / 2
+
+
+def matched_blocks(recipe, frame, reference, rung, geometry):
+    scenes = recipe.get("scenes")
+    if scenes and scenes[frame] != scenes[reference]:
+        return np.zeros((rung.block_rows, rung.block_columns), dtype=bool)
+
+    # follow the first and last pixel of each block back into the reference
+    camera, reference_camera = recipe["camera"][frame], recipe["camera"][reference]
+    scale = rung.numerator / rung.denominator
+    inside = []
+    for axis, top_size, active, count in ((0, geometry.top_w, rung.width, rung.block_columns),
+                                          (1, geometry.top_h, rung.active_height, rung.block_rows)):
+        first = np.arange(count) * 16
+        ends = [(reference_position(camera, reference_camera, axis, (pixel + 0.5) / scale - 0.5, top_size)
+                 + 0.5) * scale - 0.5 for pixel in (first, first + 15)]
+        inside.append((first + 15 < active) & (np.floor(ends[0]) >= 0) & (np.ceil(ends[1]) <= active - 1))
+    return inside[1][:, None] & inside[0][None, :]
 
 
 def independent_search(task):
@@ -104,8 +132,19 @@ def worst_share(shared, independent):
     return excess[:max(1, excess.size // 10)].sum() / total if total else 0.0
 
 
-def write_record(path, commit, rows, frame_rows, seconds, jobs):
-    lines = [f"# Lower-rung search quality at {commit}", ""]
+def rule_text(rule):
+    parts = []
+    if rule.get("coarse_bias"):
+        parts.append(f"coarse bias λ = {rule['coarse_bias']}")
+    if rule.get("overlap_centres"):
+        parts.append("overlap candidates on the lower rungs")
+    if rule.get("neighbour_candidates"):
+        parts.append("row-above candidates in the full step")
+    return ", ".join(parts) or "current rule"
+
+
+def write_record(path, title, rows, frame_rows, extra_rows, seconds, jobs):
+    lines = [f"# Lower-rung search quality at {title}", ""]
     lines += [
         "The shared search (coarse, mid and full steps on the top rung, then the broadcast and the "
         "±4 step on each lower rung) is compared with an independent exhaustive search of each "
@@ -115,14 +154,25 @@ def write_record(path, commit, rows, frame_rows, seconds, jobs):
         "reference. A rung passes when the shared total is at most 3% "
         "above the independent one.", "",
         f"The run took {seconds / 60:.1f} minutes on {jobs} processes, after the frames were "
-        "checked against the SHA-256 hashes of the frozen manifest. The last column gives the "
-        "part of the excess SAD that falls on the worst tenth of the blocks.", "",
-        "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result | Worst 10% |",
-        "|---|---|---|---|---|---|---|"]
-    for name, rung, shared, independent, share in rows:
+        "checked against the SHA-256 hashes of the frozen manifest. Worst 10% gives the "
+        "part of the excess SAD that falls on the worst tenth of the blocks. The last two columns "
+        "leave out the border blocks, whose true match (found by following the camera of the "
+        "sequence's recipe) leaves the active picture, so that both searches can only find chance "
+        "matches there. A scene cut makes every block of its frame a border block.", "",
+        "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result | Worst 10% "
+        "| Border blocks | Ratio without them |",
+        "|---|---|---|---|---|---|---|---|---|"]
+    for name, rung, shared, independent, share, border, inner_shared, inner_independent in rows:
         verdict = "pass" if shared <= LIMIT * independent else "FAIL"
+        inner = ratio_text(inner_shared, inner_independent) if border[0] < border[1] else "-"
         lines.append(f"| {name} | {rung} | {shared:,} | {independent:,} | {ratio_text(shared, independent)} "
-                     f"| {verdict} | {100 * share:.0f}% |")
+                     f"| {verdict} | {100 * share:.0f}% | {border[0]:,} of {border[1]:,} | {inner} |")
+    if extra_rows:
+        lines += ["", "Extra single candidates that were evaluated after duplicates were skipped:", "",
+                  "| Rung | Jobs | Mean a job | Jobs with one or more | Most in one frame |",
+                  "|---|---|---|---|---|"]
+        for rung, jobs_total, mean, share, most in extra_rows:
+            lines.append(f"| {rung} | {jobs_total:,} | {mean:.3f} | {100 * share:.1f}% | {most:,} |")
     lines += ["", "Per frame:", "",
               "| Sequence | Frame | Rung | Shared | Independent | Ratio |", "|---|---|---|---|---|---|"]
     for name, frame, rung, shared, independent in frame_rows:
@@ -137,7 +187,16 @@ def main():
     parser.add_argument("--jobs", type=int, default=14)
     parser.add_argument("--out", type=Path, default=ROOT / "runs")
     parser.add_argument("--manifest", type=Path, default=MANIFEST)
+    parser.add_argument("--coarse-bias", type=int, default=0, help="λ of the coarse cost SAD + λ·distance")
+    parser.add_argument("--overlap-centres", action="store_true",
+                        help="add the vectors of the other covered top blocks to each lower-rung job")
+    parser.add_argument("--neighbour-candidates", action="store_true",
+                        help="add the full-step vectors of the row above to each full job")
+    parser.add_argument("--attempt", help="suffix of the record name")
     arguments = parser.parse_args()
+    RULE.update(coarse_bias=arguments.coarse_bias, overlap_centres=arguments.overlap_centres,
+                neighbour_candidates=arguments.neighbour_candidates)
+    print(f"search rule: {rule_text(RULE)}", flush=True)
     started = time.time()
     cases = arguments.build / arguments.manifest.parent.name
 
@@ -156,9 +215,10 @@ def main():
     broken = {}
     context = multiprocessing.get_context("fork")
     with context.Pool(arguments.jobs) as pool:
-        for name, pictures, lines in pool.imap_unordered(load_pictures, [cases / name for name in names]):
+        for name, pictures, lines, recipe in pool.imap_unordered(load_pictures, [cases / name for name in names]):
             PICTURES[name] = pictures
             broken[name] = lines
+            RECIPES[name] = recipe
             print(f"pictures of {name} built", flush=True)
 
     geometry = Geometry(*SIZE)
@@ -174,7 +234,7 @@ def main():
     print(f"{len(shared_tasks)} frame pairs, {len(independent_tasks)} exhaustive search slices", flush=True)
 
     # run both searches on the same pool
-    shared, independent = {}, {}
+    shared, independent, extra = {}, {}, {}
     with context.Pool(arguments.jobs) as pool:
         pending = pool.map_async(shared_search, shared_tasks)
         for done, (name, frame, number, best) in enumerate(
@@ -183,9 +243,11 @@ def main():
             independent[key] = best if key not in independent else np.minimum(independent[key], best)
             if done % 100 == 0 or done == len(independent_tasks):
                 print(f"exhaustive slices {done}/{len(independent_tasks)}", flush=True)
-        for name, frame, totals in pending.get():
+        for name, frame, totals, counts in pending.get():
             for number, total in totals.items():
                 shared[(name, frame, number)] = total
+            for number, count in counts.items():
+                extra[(name, frame, number)] = count
 
     rows, frame_rows, failures = [], [], 0
     for name in names:
@@ -194,18 +256,34 @@ def main():
             shared_blocks = np.concatenate([shared[key].ravel() for key in keys])
             independent_blocks = np.concatenate([independent[key].ravel() for key in keys])
             shared_total, independent_total = int(shared_blocks.sum()), int(independent_blocks.sum())
+            references = dict(frame_pairs(len(PICTURES[name]), broken[name]))
+            matched = np.concatenate([matched_blocks(RECIPES[name], key[1], references[key[1]],
+                                                     geometry.rungs[number], geometry).ravel() for key in keys])
             rows.append((name, number, shared_total, independent_total,
-                         worst_share(shared_blocks, independent_blocks)))
+                         worst_share(shared_blocks, independent_blocks),
+                         (int((~matched).sum()), matched.size),
+                         int(shared_blocks[matched].sum()), int(independent_blocks[matched].sum())))
             failures += shared_total > LIMIT * independent_total
             frame_rows += [(name, key[1], number, int(shared[key].sum()), int(independent[key].sum()))
                            for key in keys]
             print(f"{name} rung {number}: shared {shared_total} independent {independent_total} "
                   f"ratio {ratio_text(shared_total, independent_total)}", flush=True)
 
+    extra_rows = []
+    for number in range(4):
+        counts = [extra[key] for key in sorted(extra) if key[2] == number]
+        if counts:
+            every = np.concatenate([count.ravel() for count in counts])
+            extra_rows.append((number, every.size, every.mean(), (every > 0).mean(),
+                               max(int(count.sum()) for count in counts)))
+
     commit = short_commit()
     arguments.out.mkdir(parents=True, exist_ok=True)
-    path = arguments.out / f"quality-{commit}.md"
-    write_record(path, commit, rows, frame_rows, time.time() - started, arguments.jobs)
+    suffix = f"-{arguments.attempt}" if arguments.attempt else ""
+    path = arguments.out / f"quality-{commit}{suffix}.md"
+    title = f"{commit}, {rule_text(RULE)}" if RULE != {"coarse_bias": 0, "overlap_centres": False,
+                                                        "neighbour_candidates": False} else commit
+    write_record(path, title, rows, frame_rows, extra_rows, time.time() - started, arguments.jobs)
     print(f"record written to {path}, {failures} of {len(rows)} rungs above {LIMIT:.2f}")
     sys.exit(1 if failures else 0)
 

@@ -1,13 +1,14 @@
 # Search steps
 
 import numpy as np
+import pytest
 
 from conftest import texture
 from memodel import Geometry, coarse_search, refine, scale_vector, source_block
 from memodel.search import INVALID_SAD, coarse_sads
 
 
-def naive_coarse(current, reference, column, row, predictor):
+def naive_coarse(current, reference, column, row, predictor, bias=0):
     height, width = reference.shape
     block = current[4 * row:4 * row + 4, 4 * column:4 * column + 4].astype(int)
     best = None
@@ -17,10 +18,11 @@ def naive_coarse(current, reference, column, row, predictor):
             if x < 0 or y < 0 or x + 4 > width or y + 4 > height:
                 continue
             sad = int(np.abs(reference[y:y + 4, x:x + 4].astype(int) - block).sum())
-            key = (sad, abs(dx - predictor[0]) + abs(dy - predictor[1]), (dy + 32) * 65 + dx + 32)
+            distance = abs(dx - predictor[0]) + abs(dy - predictor[1])
+            key = (sad + bias * distance, distance, (dy + 32) * 65 + dx + 32)
             if best is None or key < best[0]:
-                best = (key, dx, dy)
-    return best[1], best[2], best[0][0]
+                best = (key, dx, dy, sad)
+    return best[1], best[2], best[3]
 
 
 def naive_refine(current, reference, size, column, row, centre):
@@ -40,15 +42,16 @@ def naive_refine(current, reference, size, column, row, centre):
     return best[1], best[2], best[0][0]
 
 
-def test_coarse_matches_a_plain_loop():
+@pytest.mark.parametrize("bias", [0, 2])
+def test_coarse_matches_a_plain_loop(bias):
     reference = texture(28, 48, 1) // 4 + 100
     current = np.roll(reference, (2, -3), axis=(0, 1))
     current[8:12] = texture(4, 48, 2)
-    result = coarse_search(current, reference)
+    result = coarse_search(current, reference, bias)
     for row in range(7):
         for column in (0, 5, 11):
             predictor = (0, 0) if row == 0 else (result["vx"][row - 1, column], result["vy"][row - 1, column])
-            expected = naive_coarse(current, reference, column, row, predictor)
+            expected = naive_coarse(current, reference, column, row, predictor, bias)
             assert (result["vx"][row, column], result["vy"][row, column], result["sad"][row, column]) == expected
 
 

@@ -80,3 +80,24 @@ The first command (`make model-test`) runs the hand-worked tests, checks the com
 ## Quality
 
 `tools/quality.py` regenerates and checks the full set, then compares the total SAD of the shared search on each lower rung with an independent exhaustive search of ±85 (720p), ±64 (540p) and ±43 (360p) pixels on that rung. It uses 14 processes, takes about 5 minutes on a loaded machine and writes `runs/quality-<commit>.md` (`make quality`). A rung passes when the shared total is at most 3% above the independent one. The tool ends with a failure when any rung misses.
+
+## Search rule options
+
+The search functions take keyword options for rules that are under study. Their defaults give the specified search, which the expected files and the RTL follow.
+
+| Option | Function | Rule |
+|---|---|---|
+| `coarse_bias=λ` | `search_frame`, `coarse_search` (`bias`) | the coarse cost is SAD + λ·(\|dx − px\| + \|dy − py\|), and the key continues with the distance and the raster index as before |
+| `overlap_centres=True` | `search_frame` | each lower-rung job also tries the scaled vectors of the corner blocks of the top-rung area that its block covers (the other three of 2×2 at 720p and 540p, the four corners of 3×3 at 360p) |
+| `neighbour_candidates=True` | `search_frame` | each full job from block row 1 on also tries the final full-step vectors of the blocks above left, above and above right |
+
+The extra vectors are single candidates. Each is clamped per component so that its reference block lies inside the picture, and it is skipped when it falls in the ±4 square or repeats an earlier extra vector. The key is the same as for the square, with raster indices 81 and up in the order listed (the corner blocks in raster order, or above left, above and above right). The result of a step with extra candidates has a field `extra` with the number of them that were evaluated, which sets the lane cycles and window reads of the job.
+
+You measure a rule with the quality run, for example
+
+```
+cd model
+PYTHONPATH=. /usr/bin/python3 tools/quality.py --build ../build/quality --coarse-bias 2 --overlap-centres --attempt 2
+```
+
+which writes `runs/quality-<commit>-2.md`. That record also gives the totals without the border blocks, whose true match leaves the active picture, and the number of extra candidates a job.
