@@ -65,14 +65,27 @@ module me_collect
   end
 
   // one vector record of the held result: the block, or quadrant index - 1
+  logic [39:0] quadrant_vx, quadrant_vy;
+  logic [55:0] quadrant_sad;
+
+  assign quadrant_vx  = held.qvx;
+  assign quadrant_vy  = held.qvy;
+  assign quadrant_sad = held.qsad;
+
   function automatic logic [63:0] vector_record(input logic [2:0] index);
     logic [1:0]  quadrant;
     logic [8:0]  vx, vy;
     logic [15:0] sad;
     quadrant = 2'(index - 3'd1);
-    vx  = 9'(index == 3'd0 ? held.vx : held.qvx[quadrant]);
-    vy  = 9'(index == 3'd0 ? held.vy : held.qvy[quadrant]);
-    sad = index == 3'd0 ? held.sad : {2'b00, held.qsad[quadrant]};
+    vx  = 9'(held.vx);
+    vy  = 9'(held.vy);
+    sad = held.sad;
+    for (int q = 0; q < 4; q++)
+      if (index == 3'(q + 1)) begin
+        vx  = quadrant_vx[10 * q +: 9];
+        vy  = quadrant_vy[10 * q +: 9];
+        sad = {2'b00, quadrant_sad[14 * q +: 14]};
+      end
     return {REC_VECTOR, held.step == STEP_FULL ? 2'd0 : held.rung, index != 3'd0,
             index == 3'd0 ? 2'd0 : quadrant, held.brow, held.bcol, vx, vy, 7'd0, sad};
   endfunction
@@ -130,7 +143,8 @@ module me_collect
             records_lost <= PER_BLOCK;
             frame_loss   <= 1'b1;
           end
-          state <= held.step == STEP_MID || held.err[1] ? PICK : SEND;
+          if (held.step == STEP_MID || held.err[1]) state <= PICK;
+          else state <= SEND;
         end
 
         SEND: if (!rec_valid || rec_ready) begin

@@ -81,11 +81,34 @@ module me_dispatch
   localparam int TOP_HP = ceil16(TOP_H);
   localparam int TBW    = TOP_W / 16;
   localparam int TBH    = TOP_HP / 16;
-  localparam int PIC_W [5] = '{TOP_W / 2, TOP_W, TOP_W * 2 / 3, TOP_W / 2, TOP_W / 3};
-  localparam int PIC_H [5] = '{TOP_HP / 2, TOP_HP, ceil16(TOP_H * 2 / 3), ceil16(TOP_H / 2), ceil16(TOP_H / 3)};
-  localparam int RBW [4]   = '{TBW, PIC_W[2] / 16, PIC_W[3] / 16, PIC_W[4] / 16};
-  localparam int RBH [4]   = '{TBH, PIC_H[2] / 16, PIC_H[3] / 16, PIC_H[4] / 16};
+  function automatic int width_of(input int pic);
+    case (pic)
+      0:       return TOP_W / 2;
+      1:       return TOP_W;
+      2:       return TOP_W * 2 / 3;
+      3:       return TOP_W / 2;
+      default: return TOP_W / 3;
+    endcase
+  endfunction
 
+  function automatic int height_of(input int pic);
+    case (pic)
+      0:       return TOP_HP / 2;
+      1:       return TOP_HP;
+      2:       return ceil16(TOP_H * 2 / 3);
+      3:       return ceil16(TOP_H / 2);
+      default: return ceil16(TOP_H / 3);
+    endcase
+  endfunction
+
+  // block columns and rows of rung r, 0 being the top rung
+  function automatic logic [6:0] rung_columns(input logic [1:0] rung);
+    return 7'(width_of(int'(rung) + 1) / 16);
+  endfunction
+
+  function automatic logic [6:0] rung_rows(input logic [1:0] rung);
+    return 7'(height_of(int'(rung) + 1) / 16);
+  endfunction
 
   localparam int FIFO_DEPTH = 32;
   localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
@@ -166,8 +189,8 @@ module me_dispatch
       rung_source[r]     <= source_index(2'(r), rung_row[r], TBH);
       rung_source_col[r] <= source_index(2'(r), rung_col[r], TBW);
       rung_age[r]        <= rung_age_of(2'(r), rung_row[r]);
-      rung_ready[r]      <= int'(rung_row[r]) < RBH[r] && rung_row[r] < query_rows[r] && top_done > rung_source[r];
-      rung_finished[r]   <= int'(rung_row[r]) == RBH[r] || (query_final[r] && rung_row[r] == query_rows[r])
+      rung_ready[r]      <= rung_row[r] < rung_rows(2'(r)) && rung_row[r] < query_rows[r] && top_done > rung_source[r];
+      rung_finished[r]   <= rung_row[r] == rung_rows(2'(r)) || (query_final[r] && rung_row[r] == query_rows[r])
                          || (top_finished && rung_source[r] >= top_done);
       if (!rung_finished[r] && rung_source[r] < floor_now) floor_now = rung_source[r];
     end
@@ -188,9 +211,13 @@ module me_dispatch
   logic        fifo_push, fifo_pop;
   pending_t    fifo_in;
 
+  pending_t    fifo_out;
+
   always_ff @(posedge clk) begin
     if (fifo_push) fifo[fifo_tail] <= fifo_in;
   end
+
+  assign fifo_out = fifo[fifo_head];
 
   // held coarse result and held rung job
   logic           cv_held;
@@ -282,10 +309,10 @@ module me_dispatch
             if (full_due) begin
               source    <= SOURCE_FULL;
               pic_q     <= 3'd1;
-              block_col <= fifo[fifo_head].bcol;
-              block_row <= fifo[fifo_head].brow;
-              centre_x  <= fifo[fifo_head].c_x;
-              centre_y  <= fifo[fifo_head].c_y;
+              block_col <= fifo_out.bcol;
+              block_row <= fifo_out.brow;
+              centre_x  <= fifo_out.c_x;
+              centre_y  <= fifo_out.c_y;
             end else if (mid_due) begin
               source    <= SOURCE_MID;
               pic_q     <= 3'd0;
@@ -311,8 +338,8 @@ module me_dispatch
           origin_y <= pic_q == 3'd0 ? 13'(8 * int'(block_row)) : 13'(16 * int'(block_row));
           low_x    <= pic_q == 3'd0 ? 13'(4 - 8 * int'(block_col)) : 13'(4 - 16 * int'(block_col));
           low_y    <= pic_q == 3'd0 ? 13'(4 - 8 * int'(block_row)) : 13'(4 - 16 * int'(block_row));
-          high_x   <= 13'(PIC_W[pic_q] - (pic_q == 3'd0 ? 12 + 8 * int'(block_col) : 20 + 16 * int'(block_col)));
-          high_y   <= 13'(PIC_H[pic_q] - (pic_q == 3'd0 ? 12 + 8 * int'(block_row) : 20 + 16 * int'(block_row)));
+          high_x   <= 13'(width_of(int'(pic_q)) - (pic_q == 3'd0 ? 12 + 8 * int'(block_col) : 20 + 16 * int'(block_col)));
+          high_y   <= 13'(height_of(int'(pic_q)) - (pic_q == 3'd0 ? 12 + 8 * int'(block_row) : 20 + 16 * int'(block_row)));
           state    <= PLACE;
         end
 
@@ -350,7 +377,8 @@ module me_dispatch
         RESPONSE: if (rd_resp_valid) begin
           to_coarse <= rd_resp_hit && source == SOURCE_COARSE && !cut;
           to_lane   <= rd_resp_hit && source != SOURCE_COARSE && !cut;
-          state     <= rd_resp_hit ? STREAM : IDLE;
+          if (rd_resp_hit) state <= STREAM;
+          else state <= IDLE;
         end
 
         STREAM: if (row_valid && row_last) begin
@@ -394,7 +422,7 @@ module me_dispatch
       rung_row <= '0;
       rung_col <= '0;
     end else if (rung_pick_now) begin
-      if (int'(rung_col[rung_pick]) == RBW[rung_pick] - 1) begin
+      if (rung_col[rung_pick] == rung_columns(rung_pick) - 7'd1) begin
         rung_col[rung_pick] <= '0;
         rung_row[rung_pick] <= rung_row[rung_pick] + 7'd1;
       end else begin
@@ -413,7 +441,7 @@ module me_dispatch
         rung_read_rung <= rung_pick;
         rung_read_col  <= rung_col[rung_pick];
         rung_read_row  <= rung_row[rung_pick];
-        vtab_raddr     <= {rung_source[rung_pick][2:0], rung_source_col[rung_pick]};
+        vtab_raddr     <= {3'(rung_source[rung_pick]), rung_source_col[rung_pick]};
       end
       if (rung_wait != 3'd0) rung_wait <= rung_wait - 3'd1;
       if (rung_wait == 3'd3) vtab_q <= vtab_rdata;
@@ -456,7 +484,7 @@ module me_dispatch
   assign skip_full = ev_valid && ev.step == STEP_MID && ev.err[1];
 
   assign fifo_push = ev_valid && ev.step == STEP_MID && !ev.err[1] && !cut;
-  assign fifo_in   = '{bcol: ev.bcol, brow: ev.brow, c_x: ev.vx <<< 1, c_y: ev.vy <<< 1};
+  assign fifo_in   = {ev.bcol, ev.brow, ev.vx <<< 1, ev.vy <<< 1};
   assign fifo_pop  = (accepted || refused) && source == SOURCE_FULL;
 
   assign vtab_we    = ev_valid && (ev.step == STEP_FULL || skip_full);

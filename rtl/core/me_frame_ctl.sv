@@ -119,8 +119,7 @@ module me_frame_ctl
 
   assign push       = old_end && queued != 3'(QUEUE);
   assign pop        = close_done && queued != 3'd0;
-  assign push_entry = '{frame: in_frame, ref_buf: in_ref_buf, search: in_search && in_has_ref,
-                        noref: !in_has_ref, broken: !old_clean, stamp: now};
+  assign push_entry = {in_frame, in_ref_buf, in_search && in_has_ref, !in_has_ref, !old_clean, now};
 
   always_ff @(posedge clk) begin
     if (push) queue[tail] <= push_entry;

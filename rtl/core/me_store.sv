@@ -50,24 +50,44 @@ module me_store
     return (value + 15) / 16 * 16;
   endfunction
 
-  localparam int WIDTH [4]  = '{TOP_W, TOP_W * 2 / 3, TOP_W / 2, TOP_W / 3};
-  localparam int HEIGHT [4] = '{ceil16(TOP_H), ceil16(TOP_H * 2 / 3), ceil16(TOP_H / 2), ceil16(TOP_H / 3)};
-  localparam int SLOTS [4]  = '{3, 3, 2, 2};
-  localparam int BW [4]     = '{WIDTH[0] / 16, WIDTH[1] / 16, WIDTH[2] / 16, WIDTH[3] / 16};
-  localparam int REGION [4] = '{16 * SLOTS[0] * BW[0], 16 * SLOTS[1] * BW[1],
-                                16 * SLOTS[2] * BW[2], 16 * SLOTS[3] * BW[3]};
-  localparam int OFFSET [4] = '{0, REGION[0], REGION[0] + REGION[1], REGION[0] + REGION[1] + REGION[2]};
-  localparam int DEPTH      = OFFSET[3] + REGION[3];
-  localparam int AW         = $clog2(DEPTH);
+  // 0 is the top rung, 1 to 3 the lower rungs
+  function automatic int width_of(input int pic);
+    case (pic)
+      0:       return TOP_W;
+      1:       return TOP_W * 2 / 3;
+      2:       return TOP_W / 2;
+      default: return TOP_W / 3;
+    endcase
+  endfunction
 
-  if (WIDTH[0] % 96 != 0 || WIDTH[0] / 16 > 127) begin : g_width_check
+  function automatic int height_of(input int pic);
+    case (pic)
+      0:       return ceil16(TOP_H);
+      1:       return ceil16(TOP_H * 2 / 3);
+      2:       return ceil16(TOP_H / 2);
+      default: return ceil16(TOP_H / 3);
+    endcase
+  endfunction
+
+  function automatic int slots_of(input int pic);
+    return pic < 2 ? 3 : 2;
+  endfunction
+
+  // first word of a slot: pictures follow each other, slots of one block row each
+  function automatic int base_of(input int pic, input int slot);
+    int base;
+    base = 16 * slot * (width_of(pic) / 16);
+    for (int q = 0; q < 3; q++)
+      if (q < pic) base = base + 16 * slots_of(q) * (width_of(q) / 16);
+    return base;
+  endfunction
+
+  localparam int DEPTH = base_of(3, 2);
+  localparam int AW = $clog2(DEPTH);
+
+  if (TOP_W % 96 != 0 || TOP_W / 16 > 127) begin : g_width_check
     $error("me_store: TOP_W must be a multiple of 96 and at most 2032");
   end
-
-  localparam int SLOT_BASE [4][3] = '{'{OFFSET[0], OFFSET[0] + 16 * BW[0], OFFSET[0] + 32 * BW[0]},
-                                      '{OFFSET[1], OFFSET[1] + 16 * BW[1], OFFSET[1] + 32 * BW[1]},
-                                      '{OFFSET[2], OFFSET[2] + 16 * BW[2], 0},
-                                      '{OFFSET[3], OFFSET[3] + 16 * BW[3], 0}};
 
   function automatic logic newer(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
@@ -110,16 +130,20 @@ module me_store
     end
   end
 
-  // slot tags: the frame and block row whose lines a slot holds
-  logic [3:0][2:0]       tag_valid;
-  logic [3:0][2:0][15:0] tag_frame;
-  logic [3:0][2:0][6:0]  tag_brow;
+  // slot tags: the frame and block row whose lines a slot holds, three slots a picture
+  logic [11:0]  tag_valid;
+  logic [191:0] tag_frame;
+  logic [83:0]  tag_brow;
 
   function automatic logic [2:0] tag_match(input logic [1:0] pic, input logic [15:0] frame,
                                            input logic [6:0] brow);
     logic [2:0] match;
-    for (int s = 0; s < 3; s++)
-      match[s] = s < SLOTS[pic] && tag_valid[pic][s] && tag_frame[pic][s] == frame && tag_brow[pic][s] == brow;
+    match = '0;
+    for (int q = 0; q < 4; q++)
+      for (int s = 0; s < slots_of(q); s++)
+        if (int'(pic) == q)
+          match[s] = tag_valid[3 * q + s] && tag_frame[16 * (3 * q + s) +: 16] == frame
+                  && tag_brow[7 * (3 * q + s) +: 7] == brow;
     return match;
   endfunction
 
@@ -147,7 +171,11 @@ module me_store
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_stream
-    localparam int PAIRS = WIDTH[p] / 2;
+    localparam int PAIRS  = width_of(p) / 2;
+    localparam int HEIGHT = height_of(p);
+    localparam int SLOTS  = slots_of(p);
+    localparam int BW     = width_of(p) / 16;
+    localparam int BASE0  = base_of(p, 0), BASE1 = base_of(p, 1), BASE2 = base_of(p, 2);
 
     logic           open, gen, word_valid, word_last, word_gen;
     logic [9:0]     col;
@@ -176,7 +204,7 @@ module me_store
     assign in_frame   = start || open;
     assign x          = start ? 10'd0 : col;
     assign y          = start ? 11'd0 : line;
-    assign take       = beat && in_frame && int'(y) < HEIGHT[p] && int'(x) < PAIRS;
+    assign take       = beat && in_frame && int'(y) < HEIGHT && int'(x) < PAIRS;
     assign label      = start ? frame_in : cur_frame;
     assign row_start  = take && x == 10'd0 && y[3:0] == 4'd0;
     assign row_slot   = row_start ? next_slot : slot;
@@ -187,9 +215,9 @@ module me_store
     assign pend_valid[p] = word_valid;
     assign pend_data[p]  = word;
     assign pend_addr[p]  = word_addr;
-    assign tag_valid[p]  = valid;
-    assign tag_frame[p]  = frame;
-    assign tag_brow[p]   = brow;
+    assign tag_valid[3 * p +: 3]  = valid;
+    assign tag_frame[48 * p +: 48] = frame;
+    assign tag_brow[21 * p +: 21]  = brow;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -230,7 +258,7 @@ module me_store
         // claim the next slot at the first beat of a block row
         if (row_start) begin
           slot             <= next_slot;
-          next_slot        <= next_slot == 2'(SLOTS[p] - 1) ? 2'd0 : next_slot + 2'd1;
+          next_slot        <= int'(next_slot) == SLOTS - 1 ? 2'd0 : next_slot + 2'd1;
           valid[next_slot] <= 1'b1;
           frame[next_slot] <= label;
           brow[next_slot]  <= 7'(y >> 4);
@@ -242,8 +270,8 @@ module me_store
         if (word_done) begin
           word_valid <= 1'b1;
           word       <= {s_data[p], gather};
-          word_addr  <= AW'(SLOT_BASE[p][row_slot]) + AW'({x[9:3], y[3:0]});
-          word_last  <= y[3:0] == 4'd15 && int'(x[9:3]) == BW[p] - 1;
+          word_addr  <= AW'(row_slot == 2'd0 ? BASE0 : row_slot == 2'd1 ? BASE1 : BASE2) + AW'({x[9:3], y[3:0]});
+          word_last  <= y[3:0] == 4'd15 && int'(x[9:3]) == BW - 1;
           word_gen   <= start ? !gen : gen;
         end
 
@@ -307,6 +335,15 @@ module me_store
   logic          mem_issue;
   logic          rd_accept;
 
+  function automatic logic [AW-1:0] read_base(input logic [1:0] pic, input logic [1:0] slot);
+    logic [AW-1:0] base;
+    base = '0;
+    for (int q = 0; q < 4; q++)
+      for (int t = 0; t < 3; t++)
+        if (int'(pic) == q && int'(slot) == t) base = AW'(base_of(q, t));
+    return base;
+  endfunction
+
   assign rd_ready  = !rd_busy;
   assign rd_accept = rd_valid && rd_ready;
   assign rd_match  = tag_match(rd_pic, rd_frame, rd_brow);
@@ -327,7 +364,7 @@ module me_store
       if (rd_accept) begin
         rd_busy    <= |rd_match;
         rd_is_mean <= rd_mean;
-        rd_base    <= AW'(SLOT_BASE[rd_pic][rd_slot]) + AW'({rd_bcol, 4'd0});
+        rd_base    <= read_base(rd_pic, rd_slot) + AW'({rd_bcol, 4'd0});
         rd_count   <= '0;
       end else if (rd_busy) begin
         mem_raddr <= rd_base + AW'(rd_count);
