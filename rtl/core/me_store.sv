@@ -82,8 +82,18 @@ module me_store
     return base;
   endfunction
 
+  function automatic logic [191:0] slot_bases();
+    logic [191:0] bases;
+    bases = '0;
+    for (int q = 0; q < 4; q++)
+      for (int t = 0; t < slots_of(q); t++)
+        bases[16 * (3 * q + t) +: 16] = 16'(base_of(q, t));
+    return bases;
+  endfunction
+
   localparam int DEPTH = base_of(3, 2);
   localparam int AW = $clog2(DEPTH);
+  localparam logic [191:0] BASES = slot_bases();
 
   if (TOP_W % 96 != 0 || TOP_W / 16 > 127) begin : g_width_check
     $error("me_store: TOP_W must be a multiple of 96 and at most 2032");
@@ -325,33 +335,34 @@ module me_store
     end
   end
 
-  // read engine: one block, 16 lines, one address a cycle
-  logic          rd_busy;
+  // read engine: look up the slot, then one address a cycle for the block's 16 lines
+  logic          rd_busy, rd_lookup;
   logic [3:0]    rd_count;
   logic          rd_is_mean;
+  logic [1:0]    rd_pic_q;
+  logic [6:0]    rd_bcol_q;
+  logic [2:0]    rd_match, rd_match_q;
   logic [AW-1:0] rd_base;
-  logic [2:0]    rd_match;
-  logic [1:0]    rd_slot;
   logic          mem_issue;
   logic          rd_accept;
 
-  function automatic logic [AW-1:0] read_base(input logic [1:0] pic, input logic [1:0] slot);
+  function automatic logic [AW-1:0] read_base(input logic [1:0] pic, input logic [2:0] match);
     logic [AW-1:0] base;
     base = '0;
     for (int q = 0; q < 4; q++)
       for (int t = 0; t < 3; t++)
-        if (int'(pic) == q && int'(slot) == t) base = AW'(base_of(q, t));
+        if (int'(pic) == q && match[t]) base = AW'(BASES[16 * (3 * q + t) +: 16]);
     return base;
   endfunction
 
-  assign rd_ready  = !rd_busy;
+  assign rd_ready  = !rd_busy && !rd_lookup;
   assign rd_accept = rd_valid && rd_ready;
   assign rd_match  = tag_match(rd_pic, rd_frame, rd_brow);
-  assign rd_slot   = rd_match[2] ? 2'd2 : rd_match[1] ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_busy       <= 1'b0;
+      rd_lookup     <= 1'b0;
       rd_count      <= '0;
       rd_resp_valid <= 1'b0;
       rd_resp_hit   <= 1'b0;
@@ -360,12 +371,18 @@ module me_store
     end else begin
       rd_resp_valid <= rd_accept;
       rd_resp_hit   <= rd_accept && |rd_match;
+      rd_lookup     <= rd_accept;
       mem_issue     <= 1'b0;
       if (rd_accept) begin
-        rd_busy    <= |rd_match;
         rd_is_mean <= rd_mean;
-        rd_base    <= read_base(rd_pic, rd_slot) + AW'({rd_bcol, 4'd0});
-        rd_count   <= '0;
+        rd_pic_q   <= rd_pic;
+        rd_bcol_q  <= rd_bcol;
+        rd_match_q <= rd_match;
+      end
+      if (rd_lookup) begin
+        rd_busy  <= |rd_match_q;
+        rd_base  <= read_base(rd_pic_q, rd_match_q) + AW'({rd_bcol_q, 4'd0});
+        rd_count <= '0;
       end else if (rd_busy) begin
         mem_raddr <= rd_base + AW'(rd_count);
         mem_issue <= 1'b1;
@@ -444,14 +461,20 @@ module me_store
     row_data  <= draining ? {64'd0, mean_rows[drain_index]} : line_q;
   end
 
-  // overwrite check at the end of a block's last job
+  // overwrite check at the end of a block's last job, the lookup registered before the count
+  logic chk_miss;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      chk_miss        <= 1'b0;
       overwrite_flag  <= 1'b0;
       overwrite_count <= '0;
-    end else if (chk_valid && tag_match(chk_pic, chk_frame, chk_brow) == 3'd0) begin
-      overwrite_flag <= 1'b1;
-      if (overwrite_count != 16'hFFFF) overwrite_count <= overwrite_count + 16'd1;
+    end else begin
+      chk_miss <= chk_valid && tag_match(chk_pic, chk_frame, chk_brow) == 3'd0;
+      if (chk_miss) begin
+        overwrite_flag <= 1'b1;
+        if (overwrite_count != 16'hFFFF) overwrite_count <= overwrite_count + 16'd1;
+      end
     end
   end
 
