@@ -1,0 +1,259 @@
+// Vector packetizer
+
+module me_packetizer #(
+  parameter logic [7:0] VARIANT     = 8'h0A,
+  parameter int         MAX_RECORDS = 178,
+  parameter int         WAIT_CYCLES = 2048,
+  parameter int         DEPTH_LOG2  = 9
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        rec_valid,
+  output logic        rec_ready,
+  input  logic [63:0] rec,
+  input  logic        fs_valid,
+  input  logic [31:0] fs_frame,
+
+  input  logic        stream_enable,
+  input  logic [47:0] host_mac,
+  input  logic [31:0] host_ip,
+  input  logic [15:0] host_port,
+  input  logic        parity_error,
+  input  logic [2:0]  records_lost,
+
+  output logic        vec_valid,
+  input  logic        vec_ready,
+  output logic [15:0] vec_data,
+  output logic        vec_last,
+  output logic [15:0] vec_length,
+  output logic [47:0] vec_mac,
+  output logic [31:0] vec_ip,
+  output logic [15:0] vec_port,
+
+  output logic        record_dropped,
+  output logic        closing_valid,
+  output logic [63:0] closing
+);
+
+  localparam int DEPTH       = 1 << DEPTH_LOG2;
+  localparam int SLOTS_LOG2  = 2;
+  localparam int SLOTS       = 1 << SLOTS_LOG2;
+  localparam int COUNT_WIDTH = $clog2(MAX_RECORDS + 1);
+  localparam int WAIT_WIDTH  = $clog2(WAIT_CYCLES);
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+  typedef logic [SLOTS_LOG2:0] slot_pointer_t;
+
+  // Record buffer
+  logic [63:0] buffer [DEPTH];
+  logic [63:0] buffer_q;
+  pointer_t    write_ptr;
+  pointer_t    read_ptr;
+  pointer_t    read_ptr_next;
+  pointer_t    fill;
+
+  assign fill = write_ptr - read_ptr;
+
+  // Frames between their start and the packet holding their closing record
+  logic [31:0]   slot_frame     [SLOTS];
+  logic          slot_enabled   [SLOTS];
+  logic          slot_closed    [SLOTS];
+  pointer_t      slot_close_ptr [SLOTS];
+  logic [3:0]    slot_flags     [SLOTS];
+  slot_pointer_t alloc_ptr;
+  slot_pointer_t in_ptr;
+  slot_pointer_t out_ptr;
+
+  logic [SLOTS_LOG2-1:0] in_slot;
+  logic [SLOTS_LOG2-1:0] out_slot;
+  assign in_slot  = in_ptr[SLOTS_LOG2-1:0];
+  assign out_slot = out_ptr[SLOTS_LOG2-1:0];
+
+  // Accept records
+  logic        accept;
+  logic        is_closing;
+  logic        in_open;
+  logic        keep;
+  logic        write;
+  logic [3:0]  in_flags;
+  logic [23:0] in_dropped;
+  logic [63:0] closing_record;
+
+  assign rec_ready      = !fill[DEPTH_LOG2];
+  assign accept         = rec_valid && rec_ready;
+  assign is_closing     = rec[63:60] == me_pkg::REC_CLOSING;
+  assign in_open        = in_ptr != alloc_ptr;
+  assign keep           = accept && in_open && slot_enabled[in_slot];
+  assign write          = keep && (is_closing || fill < pointer_t'(DEPTH - 1));
+  assign record_dropped = keep && !write;
+  assign closing_valid  = accept && is_closing;
+  assign closing        = rec;
+
+  // Mark the packetizer's own losses in the closing record
+  always_comb begin
+    closing_record          = rec;
+    closing_record[59:56]   = rec[59:56] | in_flags;
+    closing_record[47:24]   = rec[47:24] > in_dropped ? rec[47:24] - in_dropped : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      buffer[write_ptr[DEPTH_LOG2-1:0]] <= is_closing ? closing_record : rec;
+      write_ptr <= write_ptr + 1'b1;
+    end
+
+    if (record_dropped || records_lost != 0)
+      in_flags[0] <= 1'b1;
+    if (parity_error)
+      in_flags[1] <= 1'b1;
+    if (record_dropped)
+      in_dropped <= in_dropped + 1'b1;
+
+    if (accept && is_closing && in_open) begin
+      slot_closed[in_slot]    <= 1'b1;
+      slot_close_ptr[in_slot] <= write_ptr;
+      slot_flags[in_slot]     <= closing_record[59:56];
+      in_ptr                  <= in_ptr + 1'b1;
+      in_flags                <= '0;
+      in_dropped              <= '0;
+    end
+
+    // Open a frame at its start, with the host settings of that moment
+    if (fs_valid && alloc_ptr - out_ptr != slot_pointer_t'(SLOTS)) begin
+      slot_frame[alloc_ptr[SLOTS_LOG2-1:0]]   <= fs_frame;
+      slot_enabled[alloc_ptr[SLOTS_LOG2-1:0]] <= stream_enable;
+      slot_closed[alloc_ptr[SLOTS_LOG2-1:0]]  <= 1'b0;
+      alloc_ptr                               <= alloc_ptr + 1'b1;
+    end
+    if (fs_valid) begin
+      vec_mac  <= host_mac;
+      vec_ip   <= host_ip;
+      vec_port <= host_port;
+    end
+
+    if (rst) begin
+      write_ptr  <= '0;
+      alloc_ptr  <= '0;
+      in_ptr     <= '0;
+      in_flags   <= '0;
+      in_dropped <= '0;
+    end
+  end
+
+  // Records of the oldest open frame that are waiting
+  logic     out_open;
+  logic     out_closed;
+  pointer_t available;
+
+  assign out_open   = out_ptr != alloc_ptr;
+  assign out_closed = out_open && slot_closed[out_slot];
+  assign available  = out_closed ? slot_close_ptr[out_slot] - read_ptr + 1'b1 : fill;
+
+  // Send when a packet is full, the frame has closed, or the oldest record has waited long enough
+  typedef enum logic [1:0] {IDLE, HEADER, RECORDS} state_t;
+
+  state_t                 state;
+  logic [WAIT_WIDTH-1:0]  waited;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0] sent;
+  logic [2:0]             word;
+  logic [31:0]            frame;
+  logic [3:0]             flags;
+  logic [15:0]            packet_index;
+  logic                   take;
+  logic                   record_done;
+
+  assign take        = vec_valid && vec_ready;
+  assign record_done = take && state == RECORDS && word[1:0] == 2'd3;
+
+  always_comb begin
+    read_ptr_next = read_ptr + pointer_t'(record_done);
+  end
+
+  always_ff @(posedge clk)
+    buffer_q <= buffer[read_ptr_next[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge clk) begin
+    read_ptr <= read_ptr_next;
+
+    case (state)
+      IDLE: begin
+        if (fill == 0)
+          waited <= '0;
+        else if (waited != WAIT_WIDTH'(WAIT_CYCLES - 1))
+          waited <= waited + 1'b1;
+
+        // Skip a closed frame whose stream was off, because nothing of it is buffered
+        if (out_closed && !slot_enabled[out_slot])
+          out_ptr <= out_ptr + 1'b1;
+        else if (out_closed || available >= pointer_t'(MAX_RECORDS)
+                 || (available != 0 && waited == WAIT_WIDTH'(WAIT_CYCLES - 1))) begin
+          count  <= available >= pointer_t'(MAX_RECORDS) ? COUNT_WIDTH'(MAX_RECORDS)
+                                                         : COUNT_WIDTH'(available);
+          frame  <= slot_frame[out_slot];
+          flags  <= out_closed ? slot_flags[out_slot] : in_flags;
+          word   <= '0;
+          sent   <= '0;
+          waited <= '0;
+          state  <= HEADER;
+        end
+      end
+
+      HEADER:
+        if (take) begin
+          word <= word + 1'b1;
+          if (word == 3'd7)
+            state <= RECORDS;
+        end
+
+      RECORDS:
+        if (take) begin
+          word <= word + 1'b1;
+          if (record_done) begin
+            sent <= sent + 1'b1;
+            if (sent == count - 1'b1) begin
+              state        <= IDLE;
+              packet_index <= packet_index + 1'b1;
+              if (out_closed && read_ptr == slot_close_ptr[out_slot]) begin
+                out_ptr      <= out_ptr + 1'b1;
+                packet_index <= '0;
+              end
+            end
+          end
+        end
+
+      default: state <= IDLE;
+    endcase
+
+    if (rst) begin
+      state        <= IDLE;
+      read_ptr     <= '0;
+      out_ptr      <= '0;
+      waited       <= '0;
+      packet_index <= '0;
+    end
+  end
+
+  // Packet words
+  always_comb begin
+    vec_valid  = state != IDLE;
+    vec_last   = state == RECORDS && word[1:0] == 2'd3 && sent == count - 1'b1;
+    vec_length = 16'd16 + 16'(count) * 16'd8;
+    vec_data   = '0;
+    if (state == HEADER)
+      case (word)
+        3'd0: vec_data = 16'h4D56;
+        3'd1: vec_data = {8'h01, VARIANT};
+        3'd2: vec_data = frame[31:16];
+        3'd3: vec_data = frame[15:0];
+        3'd4: vec_data = {4'h0, flags, 8'h00};
+        3'd5: vec_data = packet_index;
+        3'd6: vec_data = 16'(count);
+        default: ;
+      endcase
+    else
+      vec_data = buffer_q[63 - 16*word[1:0] -: 16];
+  end
+
+endmodule
