@@ -73,7 +73,6 @@ module me_dispatch
   output logic [LANES-1:0][127:0]  cur_data
 );
 
-  // picture geometry: 0 L1 (mid jobs), 1 top, 2..4 rungs 1..3
   function automatic int ceil16(input int value);
     return (value + 15) / 16 * 16;
   endfunction
@@ -81,6 +80,8 @@ module me_dispatch
   localparam int TOP_HP = ceil16(TOP_H);
   localparam int TBW    = TOP_W / 16;
   localparam int TBH    = TOP_HP / 16;
+
+  // picture geometry: 0 L1 for mid jobs, 1 the top rung, 2 to 4 the lower rungs
   function automatic int width_of(input int pic);
     case (pic)
       0:       return TOP_W / 2;
@@ -209,9 +210,7 @@ module me_dispatch
   logic [4:0]  fifo_head, fifo_tail;
   logic [5:0]  fifo_count;
   logic        fifo_push, fifo_pop;
-  pending_t    fifo_in;
-
-  pending_t    fifo_out;
+  pending_t    fifo_in, fifo_out;
 
   always_ff @(posedge clk) begin
     if (fifo_push) fifo[fifo_tail] <= fifo_in;
@@ -272,7 +271,8 @@ module me_dispatch
 
   always_ff @(posedge clk) ready_q <= job_ready;
 
-  // any free lane will do, so take the lowest
+  // Take the lowest free lane. Its ready is seen a register late and the job reaches it two
+  // stages later, which is safe because job words leave at least 20 cycles apart.
   always_comb begin
     lane_free     = ready_q;
     lane_free_any = |lane_free;
