@@ -37,18 +37,19 @@ module me_cdc_fifo #(
   logic [PW-1:0]    wgray;
   logic [PW-1:0]    rgray;
 
-  // write side
+  // write side, with space registered for timing
   logic [PW-1:0] wbin;
   logic [PW-1:0] rgray_meta;
   logic [PW-1:0] rgray_sync;
   logic [PW-1:0] rbin_sync;
-  logic          write_open;
   logic [PW-1:0] used;
+  logic [PW-1:0] free;
+  logic          full;
   logic          push;
 
   assign used    = wbin - rbin_sync;
-  assign w_ready = write_open && !wrst && used != PW'(DEPTH);
-  assign w_free  = (write_open && !wrst) ? PW'(DEPTH) - used : '0;
+  assign w_ready = !wrst && !full;
+  assign w_free  = wrst ? '0 : free;
   assign push    = w_valid && w_ready;
 
   always_ff @(posedge wclk)
@@ -62,16 +63,21 @@ module me_cdc_fifo #(
       rgray_meta <= '0;
       rgray_sync <= '0;
       rbin_sync  <= '0;
-      write_open <= 1'b0;
+      free       <= '0;
+      full       <= 1'b1;
     end else begin
       if (push) begin
         wbin  <= wbin + 1'b1;
         wgray <= to_gray(wbin + 1'b1);
+        free  <= PW'(DEPTH) - used - 1'b1;
+        full  <= used == PW'(DEPTH - 1);
+      end else begin
+        free  <= PW'(DEPTH) - used;
+        full  <= used == PW'(DEPTH);
       end
       rgray_meta <= rgray;
       rgray_sync <= rgray_meta;
       rbin_sync  <= from_gray(rgray_sync);
-      write_open <= 1'b1;
     end
   end
 
