@@ -178,59 +178,60 @@ module me_lane
   end
 
   logic [8:0]  read_address0, read_address1;
+  logic [8:0]  read_address0_q, read_address1_q;
   logic [63:0] read_data0, read_data1;
+
+  // Register the read addresses to keep the schedule logic off the memory path
+  always_ff @(posedge clk) begin
+    read_address0_q <= read_address0;
+    read_address1_q <= read_address1;
+  end
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
       bank0[write_address] <= write_data0;
       bank1[write_address] <= write_data1;
     end
-    read_data0 <= bank0[read_address0];
-    read_data1 <= bank1[read_address1];
+    read_data0 <= bank0[read_address0_q];
+    read_data1 <= bank1[read_address1_q];
   end
 
-  // Result queue accounting: a job may start only when its result is sure to
-  // find room, so nothing downstream ever has to stall.
+  // Result accounting: a job may start only when its result is sure to
+  // find the output register free, so nothing downstream ever stalls.
   logic [1:0] jobs_in_flight;
-  logic       queue_spare_valid;
   logic       job_finished;
   logic       may_start;
 
-  assign may_start = 2'(res_valid) + 2'(queue_spare_valid) + jobs_in_flight <= 2'd1;
+  assign may_start = 2'(res_valid) + jobs_in_flight <= 2'd1;
 
-  // Fetch sequencer. It runs four cycles ahead of the compute side, and each
+  // Fetch sequencer. It runs five cycles ahead of the compute side, and each
   // period fetches the group that the compute side slides in the next period.
   logic [6:0] fetch_group;
   logic [3:0] fetch_cycle;
-  logic [3:0] fetch_length;
+  logic [3:0] fetch_left;
   logic       fetch_mid;
   logic [1:0] fetch_shift;
   logic       period_end;
   logic       last_group;
   logic       ready_slot;
-  logic       slot_available;
+  logic       start_allowed;
 
-  assign period_end = fetch_cycle == fetch_length - 4'd1;
-  assign last_group = fetch_mid ? fetch_group == 7'd17 : fetch_group == 7'd71;
+  assign period_end = fetch_left == 4'd0;
   assign fetch_done = fetch_state == FETCH_RUN && period_end && last_group;
 
-  always_comb begin
-    ready_slot     = 1'b0;
-    slot_available = 1'b0;
-    if (slot_state[0] == SLOT_READY) begin
-      ready_slot     = 1'b0;
-      slot_available = 1'b1;
-    end else if (slot_state[1] == SLOT_READY) begin
-      ready_slot     = 1'b1;
-      slot_available = 1'b1;
-    end
+  // Registered start conditions. A slot that turns ready or a result that
+  // leaves is seen one cycle late, and no condition can turn false in
+  // between, because only a start or a finished job changes them.
+  always_ff @(posedge clk) begin
+    start_allowed <= !rst && may_start &&
+                     (slot_state[0] == SLOT_READY || slot_state[1] == SLOT_READY);
+    ready_slot    <= slot_state[0] != SLOT_READY;
   end
 
   logic fetch_boundary;
   assign fetch_boundary = fetch_state == FETCH_IDLE ||
-                          (fetch_state != FETCH_IDLE && period_end &&
-                           (fetch_state == FETCH_TAIL || last_group));
-  assign fetch_start = fetch_boundary && slot_available && may_start;
+                          (period_end && (fetch_state == FETCH_TAIL || last_group));
+  assign fetch_start = fetch_boundary && start_allowed;
   assign start_slot  = ready_slot;
 
   // Compute descriptor of the period: the group fetched in the period before
@@ -239,21 +240,23 @@ module me_lane
   logic       compute_mid;
   logic [6:0] compute_group;
 
-  function automatic logic [3:0] period_length(input logic mid, input logic [6:0] group);
+  function automatic logic [3:0] period_left(input logic mid, input logic [6:0] group);
     if (mid && (group == 7'd0 || group == 7'd9)) begin
-      return 4'd12;
+      return 4'd11;
     end
-    return 4'd9;
+    return 4'd8;
   endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_state   <= FETCH_IDLE;
       fetch_cycle   <= '0;
-      fetch_length  <= 4'd9;
+      fetch_left    <= 4'd8;
       compute_valid <= 1'b0;
+      last_group    <= 1'b0;
     end else begin
       fetch_cycle <= fetch_cycle + 4'd1;
+      fetch_left  <= fetch_left - 4'd1;
 
       if (fetch_start) begin
         fetch_state   <= FETCH_RUN;
@@ -262,13 +265,15 @@ module me_lane
         fetch_shift   <= slot_job[start_slot].win_shift;
         fetch_group   <= '0;
         fetch_cycle   <= '0;
-        fetch_length  <= period_length(slot_mid[start_slot], 7'd0);
+        fetch_left    <= period_left(slot_mid[start_slot], 7'd0);
+        last_group    <= 1'b0;
         compute_valid <= fetch_state == FETCH_RUN;
         compute_slot  <= fetch_slot;
         compute_mid   <= fetch_mid;
         compute_group <= fetch_group;
       end else if (fetch_state == FETCH_IDLE) begin
         fetch_cycle   <= '0;
+        fetch_left    <= 4'd8;
         compute_valid <= 1'b0;
       end else if (period_end) begin
         fetch_cycle   <= '0;
@@ -279,11 +284,12 @@ module me_lane
         if (fetch_state == FETCH_TAIL) begin
           fetch_state <= FETCH_IDLE;
         end else if (last_group) begin
-          fetch_state  <= FETCH_TAIL;
-          fetch_length <= 4'd9;
+          fetch_state <= FETCH_TAIL;
+          fetch_left  <= 4'd8;
         end else begin
-          fetch_group  <= fetch_group + 7'd1;
-          fetch_length <= period_length(fetch_mid, fetch_group + 7'd1);
+          fetch_group <= fetch_group + 7'd1;
+          fetch_left  <= period_left(fetch_mid, fetch_group + 7'd1);
+          last_group  <= fetch_mid ? fetch_group == 7'd16 : fetch_group == 7'd70;
         end
       end
     end
@@ -385,31 +391,31 @@ module me_lane
     end
   end
 
-  // Read pipeline: memory, fabric register, realigner, staging
-  window_token_t  window_token_pipe [3];
-  current_token_t current_token_pipe [3];
-  logic [1:0]     shift_pipe [3];
+  // Read pipeline: address register, memory, fabric register, realigner,
+  // staging
+  window_token_t  window_token_pipe [4];
+  current_token_t current_token_pipe [4];
+  logic [1:0]     shift_pipe [4];
   logic [63:0]    data0_q, data1_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_token_pipe[0]  <= '0;
-      window_token_pipe[1]  <= '0;
-      window_token_pipe[2]  <= '0;
-      current_token_pipe[0] <= '0;
-      current_token_pipe[1] <= '0;
-      current_token_pipe[2] <= '0;
+      for (int stage = 0; stage < 4; stage++) begin
+        window_token_pipe[stage]  <= '0;
+        current_token_pipe[stage] <= '0;
+      end
     end else begin
       window_token_pipe[0]  <= window_token;
-      window_token_pipe[1]  <= window_token_pipe[0];
-      window_token_pipe[2]  <= window_token_pipe[1];
       current_token_pipe[0] <= current_token;
-      current_token_pipe[1] <= current_token_pipe[0];
-      current_token_pipe[2] <= current_token_pipe[1];
+      for (int stage = 1; stage < 4; stage++) begin
+        window_token_pipe[stage]  <= window_token_pipe[stage-1];
+        current_token_pipe[stage] <= current_token_pipe[stage-1];
+      end
     end
     shift_pipe[0] <= fetch_shift;
-    shift_pipe[1] <= shift_pipe[0];
-    shift_pipe[2] <= shift_pipe[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      shift_pipe[stage] <= shift_pipe[stage-1];
+    end
     data0_q <= read_data0;
     data1_q <= read_data1;
   end
@@ -419,15 +425,15 @@ module me_lane
   logic [63:0] current_half;
   logic [127:0] beat_pair;
 
-  assign window_beat_data = window_token_pipe[1].bank ? data1_q : data0_q;
+  assign window_beat_data = window_token_pipe[2].bank ? data1_q : data0_q;
   assign beat_pair        = {window_beat_data, previous_beat};
 
   always_ff @(posedge clk) begin
-    if (window_token_pipe[1].valid) begin
+    if (window_token_pipe[2].valid) begin
       previous_beat <= window_beat_data;
     end
-    aligned_beat <= beat_pair[8*shift_pipe[1] +: 64];
-    current_half <= current_token_pipe[1].bank ? data1_q : data0_q;
+    aligned_beat <= beat_pair[8*shift_pipe[2] +: 64];
+    current_half <= current_token_pipe[2].bank ? data1_q : data0_q;
   end
 
   // Staging chains: chain A carries the first two aligned beats of a row
@@ -437,27 +443,27 @@ module me_lane
   logic [63:0] current_stage [4];
 
   always_ff @(posedge clk) begin
-    if (window_token_pipe[2].valid && window_token_pipe[2].emit) begin
-      if (window_token_pipe[2].chain_a) begin
+    if (window_token_pipe[3].valid && window_token_pipe[3].emit) begin
+      if (window_token_pipe[3].chain_a) begin
         chain_a[0] <= chain_a[1];
         chain_a[1] <= chain_a[2];
         chain_a[2] <= chain_a[3];
         chain_a[3] <= aligned_beat;
       end
-      if (window_token_pipe[2].chain_b) begin
+      if (window_token_pipe[3].chain_b) begin
         chain_b[0] <= chain_b[1];
         chain_b[1] <= chain_b[2];
         chain_b[2] <= chain_b[3];
         chain_b[3] <= aligned_beat;
       end
     end
-    if (current_token_pipe[2].valid) begin
-      current_stage[current_token_pipe[2].target] <= current_half;
+    if (current_token_pipe[3].valid) begin
+      current_stage[current_token_pipe[3].target] <= current_half;
     end
   end
 
-  // Compute view: the period timing delayed by four cycles
-  localparam int LAG = 4;
+  // Compute view: the period timing delayed by five cycles
+  localparam int LAG = 5;
 
   logic [LAG-1:0] lag_period_end;
   logic [LAG-1:0] lag_valid;
@@ -501,10 +507,7 @@ module me_lane
     end
   end
 
-  // Job and result accounting
-  lane_result_t result_next;
-  lane_result_t queue_spare;
-
+  // Job accounting
   always_ff @(posedge clk) begin
     if (rst) begin
       jobs_in_flight <= '0;
@@ -531,32 +534,17 @@ module me_lane
     .job_info      (compute_job),
     .job_error     (compute_error),
     .result_valid  (job_finished),
-    .result        (result_next)
+    .result        (res)
   );
 
-  // Two-entry result queue
+  // Output handshake on the engine's result register
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid         <= 1'b0;
-      queue_spare_valid <= 1'b0;
-    end else begin
-      if (res_valid && res_ready) begin
-        res_valid <= 1'b0;
-        if (queue_spare_valid) begin
-          res_valid         <= 1'b1;
-          res               <= queue_spare;
-          queue_spare_valid <= 1'b0;
-        end
-      end
-      if (job_finished) begin
-        if (!res_valid || (res_ready && !queue_spare_valid)) begin
-          res_valid <= 1'b1;
-          res       <= result_next;
-        end else begin
-          queue_spare_valid <= 1'b1;
-          queue_spare       <= result_next;
-        end
-      end
+      res_valid <= 1'b0;
+    end else if (job_finished) begin
+      res_valid <= 1'b1;
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
     end
   end
 

@@ -181,12 +181,15 @@ module me_lane_engine
   // Accumulate over block rows. The 16x16 steps keep one candidate row in
   // a nine-entry ring, the 8x8 step keeps its first pass in a small memory.
   logic [15:0] ring [9];
-  logic [12:0] first_pass [81];
+  (* ram_style = "distributed" *) logic [12:0] first_pass [81];
   logic [6:0]  candidate_index;
   logic [15:0] base;
   logic [15:0] sad;
 
-  assign candidate_index = 7'(tag[4].oy) * 7'd9 + 7'(tag[4].ox);
+  // Index the first-pass memory one stage early, without a multiplier
+  always_ff @(posedge clk) begin
+    candidate_index <= {tag[3].oy, 3'b000} + 7'(tag[3].oy) + 7'(tag[3].ox);
+  end
 
   always_comb begin
     if (tag[4].first) begin
@@ -286,21 +289,23 @@ module me_lane_engine
   always_ff @(posedge clk) begin
     result_valid <= !rst && tag[6].valid && tag[6].closing;
 
-    result       <= '0;
-    result.step  <= info.step;
-    result.rung  <= info.rung;
-    result.bcol  <= info.bcol;
-    result.brow  <= info.brow;
-    result.frame <= info.frame;
-    result.vx    <= info.cc_x + 10'(best_ox) - 10'sd4;
-    result.vy    <= info.cc_y + 10'(best_oy) - 10'sd4;
-    result.sad   <= best_key[28:13];
-    result.err   <= job_error[tag[6].slot];
-    if (QUADRANTS && !tag[6].mid) begin
-      for (int q = 0; q < 4; q++) begin
-        result.qvx[q]  <= info.cc_x + 10'(quadrant_best_ox[q]) - 10'sd4;
-        result.qvy[q]  <= info.cc_y + 10'(quadrant_best_oy[q]) - 10'sd4;
-        result.qsad[q] <= quadrant_best_key[q][26:13];
+    if (tag[6].valid && tag[6].closing) begin
+      result       <= '0;
+      result.step  <= info.step;
+      result.rung  <= info.rung;
+      result.bcol  <= info.bcol;
+      result.brow  <= info.brow;
+      result.frame <= info.frame;
+      result.vx    <= info.cc_x + 10'(best_ox) - 10'sd4;
+      result.vy    <= info.cc_y + 10'(best_oy) - 10'sd4;
+      result.sad   <= best_key[28:13];
+      result.err   <= job_error[tag[6].slot];
+      if (QUADRANTS && !tag[6].mid) begin
+        for (int q = 0; q < 4; q++) begin
+          result.qvx[q]  <= info.cc_x + 10'(quadrant_best_ox[q]) - 10'sd4;
+          result.qvy[q]  <= info.cc_y + 10'(quadrant_best_oy[q]) - 10'sd4;
+          result.qsad[q] <= quadrant_best_key[q][26:13];
+        end
       end
     end
   end

@@ -1,0 +1,870 @@
+// Coarse search
+
+module me_coarse
+  import me_pkg::*;
+#(
+  parameter int TOP_W = 1920,
+  parameter int TOP_H = 1080
+) (
+  input  logic           clk,
+  input  logic           rst,
+
+  input  logic           cur_valid,
+  output logic           cur_ready,
+  input  logic [3:0]     cur_row,
+  input  logic [127:0]   cur_data,
+  input  logic [6:0]     cur_bcol,
+  input  logic [6:0]     cur_brow,
+  input  logic [15:0]    cur_frame,
+  input  logic           cur_ref_buf,
+
+  output logic           rreq_valid,
+  input  logic           rreq_ready,
+  output window_req_t    rreq,
+
+  input  logic           rret_valid,
+  input  logic [4:0]     rret_row,
+  input  logic [5:0]     rret_beat,
+  input  logic [63:0]    rret_data,
+  input  logic [1:0]     rret_err,
+
+  output logic           cv_valid,
+  input  logic           cv_ready,
+  output coarse_result_t cv
+);
+
+  localparam int TOP_HP   = (TOP_H + 15) / 16 * 16;
+  localparam int L2_W     = TOP_W / 4;
+  localparam int L2_H     = TOP_HP / 4;
+  localparam int L2_WORDS = L2_W / 4;
+  localparam int BLOCKS_W = TOP_W / 16;
+  localparam int BLOCKS_H = TOP_HP / 16;
+
+  // Ring geometry: line l sits in bank l mod 9, slot (l / 9) mod 8
+  localparam int BANKS = 9;
+
+  // Band buffer geometry: two row sets of five bands, 40 pixel pairs each
+  localparam int PAIRS = 40;
+  localparam int BAND_WORDS = 5 * PAIRS;
+
+  // Sweep: five bands of 34 pixel pairs, one pair a cycle
+  localparam int SLIDES = 170;
+  localparam int SLIDE_LAG = 4;
+
+  // Exact for every value below 512: value * 57 / 512
+  function automatic logic [8:0] divide9(input logic [8:0] value);
+    logic [14:0] product;
+    product = {value, 5'b00000} + {1'b0, value, 4'b0000} + {3'b000, value, 3'b000} + {6'b000000, value};
+    return 9'(product >> 9);
+  endfunction
+
+  function automatic logic [6:0] times13(input logic [2:0] value);
+    return {value, 3'b000} + {1'b0, value, 2'b00} + {4'b0000, value};
+  endfunction
+
+  function automatic logic [8:0] times9(input logic [8:0] value);
+    return {value[5:0], 3'b000} + value;
+  endfunction
+
+  // Block input: derive the 4x4 L2 block from the 16 top rows
+  typedef struct packed {
+    logic [127:0] pixels;
+    logic [6:0]   bcol;
+    logic [6:0]   brow;
+    logic [15:0]  frame;
+    logic         ref_buf;
+  } block_t;
+
+  function automatic logic [7:0] mean4(input logic [7:0] a, input logic [7:0] b,
+                                       input logic [7:0] c, input logic [7:0] d);
+    logic [9:0] sum;
+    sum = 10'(a) + 10'(b) + 10'(c) + 10'(d) + 10'd2;
+    return 8'(sum >> 2);
+  endfunction
+
+  block_t     queue [2];
+  logic [1:0] queue_count;
+  logic       queue_pop;
+  logic       building;
+  logic       block_push;
+  block_t     block_built;
+  block_t     block_finished;
+  logic [1:0] blocks_unpushed;
+
+  // Row 0 of a block needs a queue entry that no other block has claimed
+  assign cur_ready = !rst && (building || queue_count + blocks_unpushed < 2'd2);
+
+  logic         accept_row;
+  logic [127:0] top_previous;
+  logic [63:0]  l1_row, l1_previous;
+  logic         l1_valid;
+  logic [2:0]   l1_index;
+  logic [31:0]  l2_rows [4];
+
+  assign accept_row = cur_valid && cur_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      building        <= 1'b0;
+      l1_valid        <= 1'b0;
+      blocks_unpushed <= '0;
+    end else begin
+      l1_valid <= accept_row && cur_row[0];
+      if (accept_row) begin
+        building <= cur_row != 4'd15;
+      end
+      blocks_unpushed <= blocks_unpushed + 2'(accept_row && cur_row == 4'd0) - 2'(block_push);
+    end
+    if (accept_row && cur_row == 4'd15) begin
+      block_finished <= block_built;
+    end
+
+    // Pair the top rows into an L1 row
+    if (accept_row) begin
+      if (!cur_row[0]) begin
+        top_previous <= cur_data;
+      end else begin
+        for (int x = 0; x < 8; x++) begin
+          l1_row[8*x +: 8] <= mean4(top_previous[16*x +: 8], top_previous[16*x+8 +: 8],
+                                    cur_data[16*x +: 8], cur_data[16*x+8 +: 8]);
+        end
+        l1_index <= cur_row[3:1];
+      end
+      if (cur_row == 4'd0) begin
+        block_built.pixels  <= '0;
+        block_built.bcol    <= cur_bcol;
+        block_built.brow    <= cur_brow;
+        block_built.frame   <= cur_frame;
+        block_built.ref_buf <= cur_ref_buf;
+      end
+    end
+
+    // Pair the L1 rows into an L2 row
+    if (l1_valid) begin
+      if (!l1_index[0]) begin
+        l1_previous <= l1_row;
+      end else begin
+        for (int x = 0; x < 4; x++) begin
+          l2_rows[l1_index[2:1]][8*x +: 8] <= mean4(l1_previous[16*x +: 8], l1_previous[16*x+8 +: 8],
+                                                    l1_row[16*x +: 8], l1_row[16*x+8 +: 8]);
+        end
+      end
+    end
+  end
+
+  // The last L2 row is complete two cycles after the last top row
+  logic push_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_pending <= 1'b0;
+    end else begin
+      push_pending <= l1_valid && l1_index == 3'd7;
+    end
+  end
+
+  assign block_push = push_pending;
+
+  block_t block_built_full;
+
+  always_comb begin
+    block_built_full        = block_finished;
+    block_built_full.pixels = {l2_rows[3], l2_rows[2], l2_rows[1], l2_rows[0]};
+  end
+
+  // Two-entry block queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      if (queue_pop) begin
+        queue[0] <= queue[1];
+      end
+      if (block_push) begin
+        if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+          queue[0] <= block_built_full;
+        end else begin
+          queue[1] <= block_built_full;
+        end
+      end
+      queue_count <= queue_count + 2'(block_push) - 2'(queue_pop);
+    end
+  end
+
+  block_t head;
+  logic   head_valid;
+  logic   head_settled;
+
+  assign head       = queue[0];
+  assign head_valid = queue_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    head_settled <= !rst && head_valid && !queue_pop && !(block_push && queue_count == 2'd0);
+  end
+
+  // Predictor row memory: vector of the block above
+  logic [13:0] predictor_memory [128];
+  logic [13:0] predictor_read;
+  logic        predictor_write;
+  logic [6:0]  predictor_column;
+  logic [13:0] predictor_value;
+
+  always_ff @(posedge clk) begin
+    if (predictor_write) begin
+      predictor_memory[predictor_column] <= predictor_value;
+    end
+    predictor_read <= predictor_memory[head.bcol];
+  end
+
+  // Frame tracking and ring fill requests
+  logic       ring_valid;
+  logic [15:0] ring_frame;
+  logic       ring_buffer;
+  logic [8:0] lines_done;
+  logic [8:0] lines_target;
+  logic       request_open;
+  logic [5:0] beats_seen;
+  logic       new_frame;
+  logic       block_start;
+
+  // Registered, so it can stay high one cycle after the ring restarts,
+  // which only repeats the same restart.
+  always_ff @(posedge clk) begin
+    new_frame <= !rst && head_valid && head.brow == 7'd0 &&
+                 (!ring_valid || head.frame != ring_frame);
+  end
+
+  function automatic logic [8:0] line_limit(input int value);
+    return 9'((value < L2_H) ? value : L2_H);
+  endfunction
+
+  // Line of the open request, its bank and slot
+  logic [8:0] request_line;
+  logic [8:0] request_quotient;
+  logic [3:0] request_bank;
+  logic [2:0] request_slot;
+
+  assign request_quotient = divide9(request_line);
+  assign request_bank     = 4'(request_line - times9(request_quotient));
+  assign request_slot     = request_quotient[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_valid   <= 1'b0;
+      lines_done   <= '0;
+      lines_target <= '0;
+      request_open <= 1'b0;
+      rreq_valid   <= 1'b0;
+    end else begin
+
+      // Restart the ring for a new frame once no return is pending
+      if (new_frame && !request_open && !rreq_valid) begin
+        ring_valid   <= 1'b1;
+        ring_frame   <= head.frame;
+        ring_buffer  <= head.ref_buf;
+        lines_done   <= '0;
+        lines_target <= line_limit(36);
+      end else begin
+
+        // Fetch the next row's four lines once a row begins
+        if (block_start && head.bcol == 7'd0) begin
+          lines_target <= line_limit(4 * int'(head.brow) + 40);
+        end
+
+        if (!request_open && !rreq_valid && lines_done < lines_target) begin
+          rreq_valid   <= 1'b1;
+          request_line <= lines_done;
+        end
+        if (rreq_valid && rreq_ready) begin
+          rreq_valid   <= 1'b0;
+          request_open <= 1'b1;
+          beats_seen   <= '0;
+        end
+        if (request_open && rret_valid) begin
+          beats_seen <= beats_seen + 6'd1;
+          if (beats_seen == 6'(L2_WORDS / 2 - 1)) begin
+            request_open <= 1'b0;
+            lines_done   <= lines_done + 9'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    rreq            = '0;
+    rreq.buffer     = ring_buffer;
+    rreq.picture    = PIC_L2;
+    rreq.win_x_word = '0;
+    rreq.win_y      = 11'(request_line);
+    rreq.words      = 9'(L2_WORDS);
+    rreq.rows       = 5'd1;
+  end
+
+  // Ring memories: even and odd words of each bank
+  logic [31:0] ring_data [BANKS][2];
+  logic [8:0]  ring_read_address;
+  logic [3:0]  ring_read_bank;
+  logic        ring_read_parity;
+  logic [3:0]  ring_data_bank;
+  logic        ring_data_parity;
+  logic [31:0] ring_word;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : ring_bank
+    for (genvar parity = 0; parity < 2; parity++) begin : ring_half
+      logic [31:0] memory [512];
+      logic [31:0] read_data;
+
+      always_ff @(posedge clk) begin
+        if (request_open && rret_valid && request_bank == 4'(bank)) begin
+          memory[{request_slot, rret_beat}] <= rret_data[32*parity +: 32];
+        end
+        read_data <= memory[ring_read_address];
+      end
+
+      assign ring_data[bank][parity] = read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_data_bank   <= ring_read_bank;
+    ring_data_parity <= ring_read_parity;
+  end
+
+  assign ring_word = ring_data[ring_data_bank][ring_data_parity];
+
+  // Band buffer fill. Each band line of a row set takes one ring word,
+  // split into two pixel pairs. Rows alternate between two sets.
+  logic       set_valid [2];
+  logic [6:0] set_row [2];
+  logic [6:0] set_words [2];
+  logic [5:0] set_pair [2];
+
+  // Rows the fill serves: the next block to start, or the running one
+  typedef enum logic [0:0] {
+    SWEEP_IDLE,
+    SWEEP_RUN
+  } sweep_state_t;
+
+  sweep_state_t sweep_state;
+  logic [6:0]   sweep_row;
+  logic [6:0]   sweep_column;
+  logic         demand_valid;
+  logic [6:0]   demand_row;
+  logic [6:0]   demand_column;
+
+  // The demand and the line counts it needs are registered. The fill
+  // choice may then act on a demand one cycle old, which is harmless because
+  // every choice only advances the current or the following row.
+  logic       sweep_busy;
+  logic [6:0] sweep_busy_row;
+  logic [8:0] demand_lines, next_lines;
+  logic [6:0] demand_words;
+  logic       next_exists;
+
+  always_ff @(posedge clk) begin
+    demand_valid   <= !rst && ((head_valid && !new_frame) || sweep_state == SWEEP_RUN);
+    demand_row     <= (head_valid && !new_frame) ? head.brow : sweep_row;
+    demand_column  <= (head_valid && !new_frame) ? head.bcol : sweep_column;
+    sweep_busy     <= sweep_state == SWEEP_RUN;
+    sweep_busy_row <= sweep_row;
+  end
+
+  always_ff @(posedge clk) begin
+    demand_lines <= line_limit(4 * int'(demand_row) + 36);
+    next_lines   <= line_limit(4 * int'(demand_row) + 40);
+    demand_words <= (int'(demand_column) + 10 < L2_WORDS) ? demand_column + 7'd10 : 7'(L2_WORDS);
+    next_exists  <= int'(demand_row) + 1 < BLOCKS_H;
+  end
+
+  function automatic logic holds(input logic valid, input logic [6:0] row, input logic [6:0] wanted);
+    return valid && row == wanted;
+  endfunction
+
+  typedef enum logic [1:0] {
+    FILL_IDLE,
+    FILL_RUN,
+    FILL_SETTLE
+  } fill_state_t;
+
+  fill_state_t fill_state;
+  logic        fill_set;
+  logic [6:0]  fill_row;
+  logic [6:0]  fill_word;
+  logic [5:0]  fill_pair;
+  logic [2:0]  fill_band;
+  logic [3:0]  fill_step;
+  logic [3:0]  fill_position;
+  logic        fill_choose;
+  logic        fill_choose_set;
+  logic [6:0]  fill_choose_row;
+  logic        fill_choose_open;
+  logic        chosen;
+  logic        chosen_set;
+  logic [6:0]  chosen_row;
+  logic        chosen_open;
+
+  // The choice is registered and acted on a cycle later. A settle cycle
+  // after every fill lets it see the updated set records.
+  always_ff @(posedge clk) begin
+    chosen      <= !rst && fill_choose && !new_frame;
+    chosen_set  <= fill_choose_set;
+    chosen_row  <= fill_choose_row;
+    chosen_open <= fill_choose_open;
+  end
+
+  // Visit rows 0, 2, ..., 14, 1, 3, ..., 15 so that consecutive reads
+  // target different band memories and their two writes never collide.
+  assign fill_position = {fill_step[2:0], fill_step[3]};
+
+  always_comb begin
+    logic       demand_set, next_set, set_busy;
+    logic [6:0] next_row;
+
+    fill_choose      = 1'b0;
+    fill_choose_set  = 1'b0;
+    fill_choose_row  = '0;
+    fill_choose_open = 1'b0;
+    set_busy         = 1'b0;
+    demand_set       = demand_row[0];
+    next_row         = demand_row + 7'd1;
+    next_set         = next_row[0];
+
+    if (demand_valid) begin
+      // Keep the demanded row one block ahead
+      if (!holds(set_valid[demand_set], set_row[demand_set], demand_row)) begin
+        set_busy = sweep_busy && sweep_busy_row[0] == demand_set && sweep_busy_row != demand_row;
+        if (!set_busy && lines_done >= demand_lines) begin
+          fill_choose      = 1'b1;
+          fill_choose_set  = demand_set;
+          fill_choose_row  = demand_row;
+          fill_choose_open = 1'b1;
+        end
+      end else if (set_words[demand_set] < demand_words) begin
+        fill_choose     = 1'b1;
+        fill_choose_set = demand_set;
+        fill_choose_row = demand_row;
+
+      // Then prepare the first blocks of the following row
+      end else if (next_exists) begin
+        set_busy = sweep_busy && sweep_busy_row[0] == next_set && sweep_busy_row != next_row;
+        if (!holds(set_valid[next_set], set_row[next_set], next_row)) begin
+          if (!set_busy && lines_done >= next_lines) begin
+            fill_choose      = 1'b1;
+            fill_choose_set  = next_set;
+            fill_choose_row  = next_row;
+            fill_choose_open = 1'b1;
+          end
+        end else if (int'(set_words[next_set]) < ((9 < L2_WORDS) ? 9 : L2_WORDS)) begin
+          fill_choose     = 1'b1;
+          fill_choose_set = next_set;
+          fill_choose_row = next_row;
+        end
+      end
+    end
+  end
+
+  // Line of the band line being filled
+  logic signed [10:0] fill_line;
+  logic               fill_line_inside;
+  logic [8:0]         fill_quotient;
+
+  assign fill_line = $signed({2'b00, fill_row, 2'b00}) - 11'sd32 +
+                     $signed({4'b0000, fill_band, 4'b0000}) - $signed({6'b000000, fill_band, 2'b00}) +
+                     $signed({8'b00000000, fill_band}) + $signed({7'b0000000, fill_position});
+  assign fill_line_inside = fill_line >= 0 && fill_line < 11'(L2_H);
+  assign fill_quotient    = divide9(9'(fill_line));
+
+  assign ring_read_bank    = 4'(9'(fill_line) - times9(fill_quotient));
+  assign ring_read_parity  = fill_word[0];
+  assign ring_read_address = {fill_quotient[2:0], fill_word[6:1]};
+
+  logic fill_read;
+  assign fill_read = fill_state == FILL_RUN && fill_line_inside;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_state   <= FILL_IDLE;
+      set_valid[0] <= 1'b0;
+      set_valid[1] <= 1'b0;
+    end else begin
+      if (new_frame) begin
+        set_valid[0] <= 1'b0;
+        set_valid[1] <= 1'b0;
+      end
+
+      case (fill_state)
+        FILL_IDLE: begin
+          if (chosen && !new_frame) begin
+            fill_state <= FILL_RUN;
+            fill_set   <= chosen_set;
+            fill_row   <= chosen_row;
+            fill_band  <= '0;
+            fill_step  <= '0;
+            if (chosen_open) begin
+              set_valid[chosen_set] <= 1'b1;
+              set_row[chosen_set]   <= chosen_row;
+              set_words[chosen_set] <= '0;
+              set_pair[chosen_set]  <= '0;
+              fill_word             <= '0;
+              fill_pair             <= '0;
+            end else begin
+              fill_word <= set_words[chosen_set];
+              fill_pair <= set_pair[chosen_set];
+            end
+          end
+        end
+        FILL_SETTLE: begin
+          fill_state <= FILL_IDLE;
+        end
+        default: begin
+          fill_step <= fill_step + 4'd1;
+          if (fill_step == 4'd15) begin
+            fill_band <= fill_band + 3'd1;
+            if (fill_band == 3'd4) begin
+              fill_state          <= FILL_SETTLE;
+              set_words[fill_set] <= fill_word + 7'd1;
+              set_pair[fill_set]  <= (fill_pair == 6'(PAIRS - 2)) ? 6'd0 : fill_pair + 6'd2;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Write pipeline: ring data one cycle after the read, then the low pair
+  // and one cycle later the high pair of the same ring word
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] memory;
+    logic       half;
+    logic [8:0] address;
+  } band_write_t;
+
+  band_write_t write_info, low_write, high_write;
+  logic [15:0] low_data, high_data;
+  logic [15:0] high_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_info <= '0;
+      low_write  <= '0;
+      high_write <= '0;
+    end else begin
+      write_info.valid <= fill_read;
+      low_write.valid  <= write_info.valid;
+      high_write.valid <= low_write.valid;
+    end
+    write_info.memory  <= fill_position[3:1];
+    write_info.half    <= fill_position[0];
+    write_info.address <= 9'(fill_set ? BAND_WORDS : 0) + {fill_band, 5'b00000} +
+                          {3'b000, fill_band, 3'b000} + 9'(fill_pair);
+    low_write.memory   <= write_info.memory;
+    low_write.half     <= write_info.half;
+    low_write.address  <= write_info.address;
+    low_data           <= ring_word[15:0];
+    high_pending       <= ring_word[31:16];
+    high_write.memory  <= low_write.memory;
+    high_write.half    <= low_write.half;
+    high_write.address <= low_write.address + 9'd1;
+    high_data          <= high_pending;
+  end
+
+  // Sweep sequencer: 170 pair reads a block, all band memories in step
+  logic [7:0]   sweep_pair;
+  logic [2:0]   sweep_band;
+  logic [5:0]   sweep_offset;
+  logic         sweep_set;
+  logic [5:0]   sweep_base;
+  logic [1:0]   blocks_in_flight;
+  logic         block_done;
+  logic [1:0]   output_count;
+  logic         may_start;
+  logic         band_ready;
+  logic         sweep_end;
+  logic [5:0]   head_base;
+
+  assign sweep_end  = sweep_state == SWEEP_RUN && sweep_pair == 8'(SLIDES - 1);
+  assign band_ready = holds(set_valid[head.brow[0]], set_row[head.brow[0]], head.brow) &&
+                      int'(set_words[head.brow[0]]) >=
+                      ((int'(head.bcol) + 9 < L2_WORDS) ? int'(head.bcol) + 9 : L2_WORDS);
+  assign may_start  = output_count + blocks_in_flight <= 2'd1;
+  // The start conditions are registered. They cannot turn false while the
+  // same block stays at the head, which head_settled confirms.
+  logic head_startable;
+
+  always_ff @(posedge clk) begin
+    head_startable <= !rst && head_valid && !new_frame && ring_valid &&
+                      head.frame == ring_frame && band_ready && may_start;
+  end
+
+  assign block_start = head_settled && head_startable && !new_frame &&
+                       (sweep_state == SWEEP_IDLE || sweep_end);
+  assign queue_pop  = block_start;
+
+  // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40
+  assign head_base = (head.bcol == 7'd0) ? 6'(PAIRS - 16) :
+                     (sweep_base == 6'(PAIRS - 2)) ? 6'd0 : sweep_base + 6'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_state <= SWEEP_IDLE;
+    end else begin
+      if (block_start) begin
+        sweep_state  <= SWEEP_RUN;
+        sweep_pair   <= '0;
+        sweep_band   <= '0;
+        sweep_offset <= '0;
+        sweep_set    <= head.brow[0];
+        sweep_row    <= head.brow;
+        sweep_column <= head.bcol;
+        sweep_base   <= head_base;
+      end else if (sweep_end) begin
+        sweep_state <= SWEEP_IDLE;
+      end else if (sweep_state == SWEEP_RUN) begin
+        sweep_pair <= sweep_pair + 8'd1;
+        if (sweep_offset == 6'd33) begin
+          sweep_offset <= '0;
+          sweep_band   <= sweep_band + 3'd1;
+        end else begin
+          sweep_offset <= sweep_offset + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Read address of the pair: set, band, then pair within the window
+  logic [6:0] window_pair;
+  logic [8:0] band_read_address;
+
+  assign window_pair       = 7'(sweep_base) + 7'(sweep_offset);
+  assign band_read_address = 9'(sweep_set ? BAND_WORDS : 0) + {sweep_band, 5'b00000} +
+                             {3'b000, sweep_band, 3'b000} +
+                             {2'b00, (window_pair >= 7'(PAIRS)) ? window_pair - 7'(PAIRS) : window_pair};
+
+  // Band memories, rows 2k and 2k+1 of every band line pair
+  logic [31:0] band_data [8];
+
+  for (genvar memory_index = 0; memory_index < 8; memory_index++) begin : band_memory
+    logic [31:0] memory [BAND_WORDS * 2];
+    logic        write_enable, write_half;
+    logic [8:0]  write_address;
+    logic [15:0] write_data;
+
+    always_comb begin
+      if (high_write.valid && high_write.memory == 3'(memory_index)) begin
+        write_enable  = 1'b1;
+        write_half    = high_write.half;
+        write_address = high_write.address;
+        write_data    = high_data;
+      end else begin
+        write_enable  = low_write.valid && low_write.memory == 3'(memory_index);
+        write_half    = low_write.half;
+        write_address = low_write.address;
+        write_data    = low_data;
+      end
+    end
+
+    logic [31:0] read_data;
+
+    always_ff @(posedge clk) begin
+      if (write_enable) begin
+        if (write_half) begin
+          memory[write_address][31:16] <= write_data;
+        end else begin
+          memory[write_address][15:0] <= write_data;
+        end
+      end
+      read_data <= memory[band_read_address];
+    end
+
+    assign band_data[memory_index] = read_data;
+  end
+
+  // Patch: 16 rows of six pixels shifting two pixels a cycle
+  logic [47:0] patch_row [16];
+  logic [639:0] patch;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 16; row++) begin
+      patch_row[row] <= {band_data[row / 2][16*(row % 2) +: 16], patch_row[row][47:16]};
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < 16; row++) begin
+      patch[40*row +: 40] = patch_row[row][39:0];
+    end
+  end
+
+  // Slide side: the block whose candidates meet the patch now
+  logic [SLIDE_LAG-1:0] lag_valid;
+  logic [SLIDE_LAG-1:0] lag_first;
+  logic [SLIDE_LAG-1:0] lag_last;
+  logic [2:0]           lag_band [SLIDE_LAG];
+  logic [5:0]           lag_offset [SLIDE_LAG];
+  block_t               sweep_block;
+  logic [13:0]          sweep_predictor;
+  block_t               slide_block;
+  logic [13:0]          slide_predictor;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lag_valid <= '0;
+    end else begin
+      lag_valid <= {lag_valid[SLIDE_LAG-2:0], sweep_state == SWEEP_RUN};
+    end
+    lag_first     <= {lag_first[SLIDE_LAG-2:0], sweep_state == SWEEP_RUN && sweep_pair == 8'd0};
+    lag_last      <= {lag_last[SLIDE_LAG-2:0], sweep_end};
+    lag_band[0]   <= sweep_band;
+    lag_offset[0] <= sweep_offset;
+    for (int stage = 1; stage < SLIDE_LAG; stage++) begin
+      lag_band[stage]   <= lag_band[stage-1];
+      lag_offset[stage] <= lag_offset[stage-1];
+    end
+    if (block_start) begin
+      sweep_block     <= head;
+      sweep_predictor <= (head.brow == 7'd0) ? 14'd0 : predictor_read;
+    end
+    if (lag_first[SLIDE_LAG-2]) begin
+      slide_block     <= sweep_block;
+      slide_predictor <= sweep_predictor;
+    end
+  end
+
+  logic       slide_valid;
+  logic       slide_first;
+  logic       slide_last;
+  logic [2:0] slide_band;
+  logic [5:0] slide_offset;
+
+  assign slide_valid  = lag_valid[SLIDE_LAG-1];
+  assign slide_first  = lag_first[SLIDE_LAG-1];
+  assign slide_last   = lag_last[SLIDE_LAG-1];
+  assign slide_band   = lag_band[SLIDE_LAG-1];
+  assign slide_offset = lag_offset[SLIDE_LAG-1];
+
+  // Candidate validity and distance to the predictor
+  logic signed [7:0] predictor_x, predictor_y;
+  logic [12:0]       row_ok;
+  logic [1:0]        column_ok;
+  logic [90:0]       row_distance;
+  logic [13:0]       column_distance;
+
+  assign predictor_x = 8'(signed'(slide_predictor[13:7]));
+  assign predictor_y = 8'(signed'(slide_predictor[6:0]));
+
+  always_comb begin
+    for (int i = 0; i < 13; i++) begin
+      int dy, top, magnitude;
+      dy  = int'(times13(slide_band)) + i - 32;
+      top = 4 * int'(slide_block.brow) + dy;
+      row_ok[i] = top >= 0 && top + 4 <= L2_H;
+      magnitude = dy - int'(predictor_y);
+      row_distance[7*i +: 7] = 7'((magnitude < 0) ? -magnitude : magnitude);
+    end
+    for (int j = 0; j < 2; j++) begin
+      int k, dx, left, magnitude;
+      k    = 2 * int'(slide_offset) + j;
+      dx   = k - 32;
+      left = 4 * int'(slide_block.bcol) + dx;
+      column_ok[j] = k <= 64 && left >= 0 && left + 4 <= L2_W;
+      magnitude = dx - int'(predictor_x);
+      column_distance[7*j +: 7] = 7'((magnitude < 0) ? -magnitude : magnitude);
+    end
+  end
+
+  logic        best_valid;
+  logic [11:0] best_sad;
+  logic [6:0]  best_dx, best_dy;
+
+  me_coarse_array array (
+    .clk             (clk),
+    .rst             (rst),
+    .slide_valid     (slide_valid),
+    .slide_first     (slide_first),
+    .slide_last      (slide_last),
+    .current         (slide_block.pixels),
+    .patch           (patch),
+    .row_ok          (row_ok),
+    .column_ok       (column_ok),
+    .row_distance    (row_distance),
+    .column_distance (column_distance),
+    .row_base        (times13(slide_band)),
+    .column_base     ({slide_offset, 1'b0}),
+    .best_valid      (best_valid),
+    .best_sad        (best_sad),
+    .best_dx         (best_dx),
+    .best_dy         (best_dy)
+  );
+
+  // Identity of the block whose result comes out of the array
+  logic [6:0]  result_bcol, result_brow;
+  logic [15:0] result_frame;
+
+  always_ff @(posedge clk) begin
+    if (slide_valid && slide_last) begin
+      result_bcol  <= slide_block.bcol;
+      result_brow  <= slide_block.brow;
+      result_frame <= slide_block.frame;
+    end
+  end
+
+  assign block_done       = best_valid;
+  assign predictor_write  = best_valid;
+  assign predictor_column = result_bcol;
+  assign predictor_value  = {best_dx, best_dy};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocks_in_flight <= '0;
+    end else begin
+      blocks_in_flight <= blocks_in_flight + 2'(block_start) - 2'(block_done);
+    end
+  end
+
+  // Two-entry result queue
+  coarse_result_t result_next, result_spare;
+  logic           spare_valid;
+
+  always_comb begin
+    result_next       = '0;
+    result_next.bcol  = result_bcol;
+    result_next.brow  = result_brow;
+    result_next.frame = result_frame;
+    result_next.vx    = best_dx;
+    result_next.vy    = best_dy;
+    result_next.sad   = best_sad;
+  end
+
+  assign output_count = 2'(cv_valid) + 2'(spare_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cv_valid    <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (cv_valid && cv_ready) begin
+        cv_valid <= 1'b0;
+        if (spare_valid) begin
+          cv_valid    <= 1'b1;
+          cv          <= result_spare;
+          spare_valid <= 1'b0;
+        end
+      end
+      if (block_done) begin
+        if (!cv_valid || (cv_ready && !spare_valid)) begin
+          cv_valid <= 1'b1;
+          cv       <= result_next;
+        end else begin
+          spare_valid  <= 1'b1;
+          result_spare <= result_next;
+        end
+      end
+    end
+  end
+
+  logic unused;
+  assign unused = ^{rret_row, rret_err, slide_block.ref_buf};
+
+endmodule

@@ -1,0 +1,215 @@
+// Coarse candidate array
+
+module me_coarse_array (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         slide_valid,
+  input  logic         slide_first,
+  input  logic         slide_last,
+  input  logic [127:0] current,
+  input  logic [639:0] patch,
+  input  logic [12:0]  row_ok,
+  input  logic [1:0]   column_ok,
+  input  logic [90:0]  row_distance,
+  input  logic [13:0]  column_distance,
+  input  logic [6:0]   row_base,
+  input  logic [6:0]   column_base,
+
+  output logic         best_valid,
+  output logic [11:0]  best_sad,
+  output logic [6:0]   best_dx,
+  output logic [6:0]   best_dy
+);
+
+  // Thirteen candidate rows by two candidate columns, 16 pixels each.
+  // The patch holds 16 rows of 5 pixels, row r at [40*r +: 40].
+  localparam int ROWS = 13;
+  localparam int LEAVES = 2 * ROWS;
+  localparam int KEY_W = 21;
+  localparam int DEPTH = 10;
+
+  typedef struct packed {
+    logic        invalid;
+    logic [11:0] sad;
+    logic [7:0]  distance;
+    logic [3:0]  row;
+    logic        column;
+  } entry_t;
+
+  // Carry the slide tags along the datapath
+  logic [DEPTH-1:0] valid_pipe, first_pipe, last_pipe;
+  logic [6:0]       row_base_pipe [DEPTH];
+  logic [6:0]       column_base_pipe [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[DEPTH-2:0], slide_valid};
+    end
+    first_pipe          <= {first_pipe[DEPTH-2:0], slide_first};
+    last_pipe           <= {last_pipe[DEPTH-2:0], slide_last};
+    row_base_pipe[0]    <= row_base;
+    column_base_pipe[0] <= column_base;
+    for (int stage = 1; stage < DEPTH; stage++) begin
+      row_base_pipe[stage]    <= row_base_pipe[stage-1];
+      column_base_pipe[stage] <= column_base_pipe[stage-1];
+    end
+  end
+
+  // Stage 1: absolute differences summed in pairs
+  logic [8:0] pair [ROWS][2][8];
+  logic       pair_borrow [ROWS][2][8];
+  logic [8:0] level1 [ROWS][2][8];
+  logic       level1_borrow [ROWS][2][8];
+
+  for (genvar i = 0; i < ROWS; i++) begin : candidate_row
+    for (genvar j = 0; j < 2; j++) begin : candidate_column
+      for (genvar k = 0; k < 8; k++) begin : pixel_pair
+        localparam int ROW = k / 2;
+        localparam int COLUMN = 2 * (k % 2);
+
+        me_lane_absadd absadd (
+          .a0     (current[8*(4*ROW+COLUMN) +: 8]),
+          .b0     (patch[8*(5*(i+ROW)+j+COLUMN) +: 8]),
+          .a1     (current[8*(4*ROW+COLUMN+1) +: 8]),
+          .b1     (patch[8*(5*(i+ROW)+j+COLUMN+1) +: 8]),
+          .sum    (pair[i][j][k]),
+          .borrow (pair_borrow[i][j][k])
+        );
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    level1        <= pair;
+    level1_borrow <= pair_borrow;
+  end
+
+  // Stages 2 to 4: adder tree per candidate, each borrow entering as a carry
+  logic [9:0]  level2 [ROWS][2][4];
+  logic        level2_borrow [ROWS][2][4];
+  logic [10:0] level3 [ROWS][2][2];
+  logic        level3_borrow [ROWS][2][2];
+  logic [11:0] level4 [ROWS][2];
+  logic        level4_borrow [ROWS][2];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        for (int k = 0; k < 4; k++) begin
+          level2[i][j][k] <= {1'b0, level1[i][j][2*k]} + {1'b0, level1[i][j][2*k+1]} +
+                             10'(level1_borrow[i][j][2*k]);
+          level2_borrow[i][j][k] <= level1_borrow[i][j][2*k+1];
+        end
+        for (int k = 0; k < 2; k++) begin
+          level3[i][j][k] <= {1'b0, level2[i][j][2*k]} + {1'b0, level2[i][j][2*k+1]} +
+                             11'(level2_borrow[i][j][2*k]);
+          level3_borrow[i][j][k] <= level2_borrow[i][j][2*k+1];
+        end
+        level4[i][j] <= {1'b0, level3[i][j][0]} + {1'b0, level3[i][j][1]} +
+                        12'(level3_borrow[i][j][0]);
+        level4_borrow[i][j] <= level3_borrow[i][j][1];
+      end
+    end
+  end
+
+  // Delay the per-slide side information to the end of the tree
+  logic [12:0] row_ok_pipe [4];
+  logic [1:0]  column_ok_pipe [4];
+  logic [90:0] row_distance_pipe [4];
+  logic [13:0] column_distance_pipe [4];
+
+  always_ff @(posedge clk) begin
+    row_ok_pipe[0]          <= row_ok;
+    column_ok_pipe[0]       <= column_ok;
+    row_distance_pipe[0]    <= row_distance;
+    column_distance_pipe[0] <= column_distance;
+    for (int stage = 1; stage < 4; stage++) begin
+      row_ok_pipe[stage]          <= row_ok_pipe[stage-1];
+      column_ok_pipe[stage]       <= column_ok_pipe[stage-1];
+      row_distance_pipe[stage]    <= row_distance_pipe[stage-1];
+      column_distance_pipe[stage] <= column_distance_pipe[stage-1];
+    end
+  end
+
+  // Stage 5: candidate keys in raster order. One adder forms SAD and
+  // distance together and takes the last borrow into the SAD field.
+  entry_t leaf [LEAVES];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        {leaf[2*i+j].sad, leaf[2*i+j].distance} <=
+          {level4[i][j], 1'b0, row_distance_pipe[3][7*i +: 7]} +
+          {11'd0, level4_borrow[i][j], 1'b0, column_distance_pipe[3][7*j +: 7]};
+        leaf[2*i+j].invalid <= !(row_ok_pipe[3][i] && column_ok_pipe[3][j]);
+        leaf[2*i+j].row     <= 4'(i);
+        leaf[2*i+j].column  <= 1'(j);
+      end
+    end
+  end
+
+  // Keep the left entry on a tie because it comes first in raster order
+  function automatic entry_t pick(input entry_t left, input entry_t right);
+    logic [KEY_W-1:0] left_key, right_key;
+    left_key  = {left.invalid, left.sad, left.distance};
+    right_key = {right.invalid, right.sad, right.distance};
+    return (right_key < left_key) ? right : left;
+  endfunction
+
+  // Stages 6 to 10: tournament over the 26 candidates
+  entry_t round1 [13];
+  entry_t round2 [7];
+  entry_t round3 [4];
+  entry_t round4 [2];
+  entry_t slide_best;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 13; k++) begin
+      round1[k] <= pick(leaf[2*k], leaf[2*k+1]);
+    end
+    for (int k = 0; k < 6; k++) begin
+      round2[k] <= pick(round1[2*k], round1[2*k+1]);
+    end
+    round2[6] <= round1[12];
+    for (int k = 0; k < 3; k++) begin
+      round3[k] <= pick(round2[2*k], round2[2*k+1]);
+    end
+    round3[3] <= round2[6];
+    for (int k = 0; k < 2; k++) begin
+      round4[k] <= pick(round3[2*k], round3[2*k+1]);
+    end
+    slide_best <= pick(round4[0], round4[1]);
+  end
+
+  // Stage 11: running minimum over the slides of one block
+  localparam int LAST = DEPTH - 1;
+
+  logic [6:0]       slide_row, slide_column;
+  logic [KEY_W-1:0] slide_key;
+  logic [KEY_W-1:0] best_key;
+  logic [6:0]       best_row, best_column;
+  logic             take;
+
+  assign slide_row    = row_base_pipe[LAST] + 7'(slide_best.row);
+  assign slide_column = column_base_pipe[LAST] + 7'(slide_best.column);
+  assign slide_key    = {slide_best.invalid, slide_best.sad, slide_best.distance};
+  assign take = first_pipe[LAST] || (slide_key < best_key) ||
+                (slide_key == best_key && {slide_row, slide_column} < {best_row, best_column});
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[LAST] && take) begin
+      best_key    <= slide_key;
+      best_row    <= slide_row;
+      best_column <= slide_column;
+    end
+    best_valid <= !rst && valid_pipe[LAST] && last_pipe[LAST];
+  end
+
+  assign best_sad = best_key[19:8];
+  assign best_dx  = best_column - 7'd32;
+  assign best_dy  = best_row - 7'd32;
+
+endmodule
