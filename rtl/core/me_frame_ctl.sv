@@ -27,7 +27,7 @@ module me_frame_ctl
   input  logic        pixel_reset,
   input  logic        pipe_overrun,
   input  logic [2:0]  sram_ready,
-  input  logic [2:0]  sram_epoch,
+  input  logic [1:0]  sram_epoch,
   input  logic        search_enable,
 
   output logic        wr_buf,
@@ -65,7 +65,7 @@ module me_frame_ctl
   logic [31:0] now;
 
   // breaks that the video stream does not carry
-  logic [2:0]  epoch_q;
+  logic [1:0]  epoch_q;
   logic        outside_break;
 
   always_ff @(posedge clk) epoch_q <= sram_epoch;
