@@ -51,7 +51,7 @@ module me_collect
 
   assign ev_valid   = state == SORT;
   assign close_done = state == CLOSE && rec_ready;
-  assign ev       = held;
+  assign ev         = held;
 
   // round-robin over lanes with a result waiting: the lowest at or above the last one, else the lowest
   logic [LANES-1:0] above;
