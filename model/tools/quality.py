@@ -155,18 +155,23 @@ def write_record(path, title, rows, frame_rows, extra_rows, seconds, jobs):
         "above the independent one.", "",
         f"The run took {seconds / 60:.1f} minutes on {jobs} processes, after the frames were "
         "checked against the SHA-256 hashes of the frozen manifest. Worst 10% gives the "
-        "part of the excess SAD that falls on the worst tenth of the blocks. The last two columns "
-        "leave out the border blocks, whose true match (found by following the camera of the "
-        "sequence's recipe) leaves the active picture, so that both searches can only find chance "
-        "matches there. A scene cut makes every block of its frame a border block.", "",
+        "part of the excess SAD that falls on the worst tenth of the blocks. Border blocks are "
+        "those whose true match (found by following the camera of the sequence's recipe) leaves "
+        "the active picture, so that both searches can only find chance matches there, and a scene "
+        "cut makes every block of its frame a border block. The last two columns split the excess "
+        "between the border blocks and the others, in percent of the independent total, so they "
+        "add up to the ratio minus one.", "",
         "| Sequence | Rung | Shared total SAD | Independent total SAD | Ratio | Result | Worst 10% "
-        "| Border blocks | Ratio without them |",
-        "|---|---|---|---|---|---|---|---|---|"]
+        "| Border blocks | Excess on them | Excess elsewhere |",
+        "|---|---|---|---|---|---|---|---|---|---|"]
     for name, rung, shared, independent, share, border, inner_shared, inner_independent in rows:
         verdict = "pass" if shared <= LIMIT * independent else "FAIL"
-        inner = ratio_text(inner_shared, inner_independent) if border[0] < border[1] else "-"
+        split = "| - | - |"
+        if independent:
+            inner = inner_shared - inner_independent
+            split = f"| {100 * (shared - independent - inner) / independent:.2f}% | {100 * inner / independent:.2f}% |"
         lines.append(f"| {name} | {rung} | {shared:,} | {independent:,} | {ratio_text(shared, independent)} "
-                     f"| {verdict} | {100 * share:.0f}% | {border[0]:,} of {border[1]:,} | {inner} |")
+                     f"| {verdict} | {100 * share:.0f}% | {border[0]:,} of {border[1]:,} {split}")
     if extra_rows:
         lines += ["", "Extra single candidates that were evaluated after duplicates were skipped:", "",
                   "| Rung | Jobs | Mean a job | Jobs with one or more | Most in one frame |",
