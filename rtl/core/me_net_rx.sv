@@ -45,6 +45,8 @@ module me_net_rx #(
   logic        to_board;
   logic        to_broadcast;
   logic [19:0] checksum;
+  logic [16:0] checksum_fold;
+  logic        checksum_good;
   logic [15:0] data_high [16];
   logic [15:0] data_low  [16];
 
@@ -60,7 +62,8 @@ module me_net_rx #(
 
   // Capture destination, header words and write data
   logic [10:0] data_offset;
-  assign data_offset = index - 11'(FIRST_DATA);
+  assign data_offset   = index - 11'(FIRST_DATA);
+  assign checksum_fold = 17'(checksum[15:0]) + 17'(checksum[19:16]);
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -74,11 +77,13 @@ module me_net_rx #(
       if (index >= 11'(FIRST_HEADER) && index <= 11'(LAST_HEADER))
         head[index[4:0]] <= mrx_data;
 
-      // Sum the IPv4 header words 7 to 16
+      // Sum the IPv4 header words 7 to 16, and check the sum on the next word
       if (index == 7)
         checksum <= 20'(mrx_data);
       else if (index > 7 && index <= 16)
         checksum <= checksum + 20'(mrx_data);
+      checksum_good <= index == 17 ? checksum_fold[15:0] + 16'(checksum_fold[16]) == 16'hFFFF
+                                   : checksum_good && index != 0;
 
       if (index >= 11'(FIRST_DATA) && data_offset < 11'd32) begin
         if (data_offset[0])
@@ -116,15 +121,11 @@ module me_net_rx #(
   // Decode IPv4 and UDP to the register port
   logic [15:0] ip_length;
   logic [15:0] udp_length;
-  logic [16:0] checksum_fold;
-  logic        checksum_good;
   logic        request_match;
 
   always_comb begin
     ip_length     = head[8];
     udp_length    = head[19];
-    checksum_fold = 17'(checksum[15:0]) + 17'(checksum[19:16]);
-    checksum_good = checksum_fold[15:0] + 16'(checksum_fold[16]) == 16'hFFFF;
     request_match = to_board
                  && head[6] == 16'h0800 && head[7][15:8] == 8'h45
                  && head[10][13:0] == '0 && head[11][7:0] == 8'd17
@@ -136,35 +137,42 @@ module me_net_rx #(
                  && head[21] == REQUEST_MAGIC;
   end
 
-  // Post the decoded frame
+  // Post the decoded frame a cycle later, while the next frame cannot yet reach the header words
+  logic arp_hit;
+  logic request_hit;
+
   always_ff @(posedge clk) begin
+    arp_hit     <= decode && arp_match;
+    request_hit <= decode && request_match;
+
     if (arp_valid && arp_ready)
       arp_valid <= 1'b0;
     if (req_valid && req_ready)
       req_valid <= 1'b0;
 
-    if (decode) begin
-      if (arp_match) begin
-        arp_valid <= 1'b1;
-        arp_mac   <= {head[11], head[12], head[13]};
-        arp_ip    <= {head[14], head[15]};
-      end
-      if (request_match) begin
-        req_valid   <= 1'b1;
-        req_mac     <= {head[3], head[4], head[5]};
-        req_ip      <= {head[13], head[14]};
-        req_port    <= head[17];
-        req_seq     <= head[22];
-        req_op      <= head[23][15:8];
-        req_count   <= head[23][7:0];
-        req_address <= head[24];
-        req_length  <= udp_length - 16'd8;
-      end
+    if (arp_hit) begin
+      arp_valid <= 1'b1;
+      arp_mac   <= {head[11], head[12], head[13]};
+      arp_ip    <= {head[14], head[15]};
+    end
+
+    if (request_hit) begin
+      req_valid   <= 1'b1;
+      req_mac     <= {head[3], head[4], head[5]};
+      req_ip      <= {head[13], head[14]};
+      req_port    <= head[17];
+      req_seq     <= head[22];
+      req_op      <= head[23][15:8];
+      req_count   <= head[23][7:0];
+      req_address <= head[24];
+      req_length  <= udp_length - 16'd8;
     end
 
     if (rst) begin
-      arp_valid <= 1'b0;
-      req_valid <= 1'b0;
+      arp_hit     <= 1'b0;
+      request_hit <= 1'b0;
+      arp_valid   <= 1'b0;
+      req_valid   <= 1'b0;
     end
   end
 

@@ -55,6 +55,7 @@ module me_net_tx #(
   logic [31:0] own_ip;
   logic [15:0] ident;
   logic [19:0] sum;
+  logic [15:0] sum_word;
   logic [15:0] checksum;
 
   // Output register, loaded whenever it is empty or being taken
@@ -178,14 +179,16 @@ module me_net_tx #(
         end
       end
 
+      // Add each header word a cycle after it is looked up
       CHECKSUM: begin
-        if (index == 5'd17) begin
+        sum_word <= header_word;
+        index    <= index + 1'b1;
+        if (index > 5'd7 && index < 5'd18)
+          sum <= sum + 20'(sum_word);
+        if (index == 5'd18) begin
           checksum <= ~(sum_fold[15:0] + 16'(sum_fold[16]));
           index    <= '0;
           state    <= HEADER;
-        end else begin
-          sum   <= sum + 20'(header_word);
-          index <= index + 1'b1;
         end
       end
 

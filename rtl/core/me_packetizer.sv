@@ -171,8 +171,29 @@ module me_packetizer #(
     read_ptr_next = read_ptr + pointer_t'(record_done);
   end
 
-  always_ff @(posedge clk)
-    buffer_q <= buffer[read_ptr_next[DEPTH_LOG2-1:0]];
+  // Read a record ahead into its own register, to keep the block RAM output off the send path
+  logic [DEPTH_LOG2-1:0] fetch_address;
+  logic [63:0]           record;
+
+  assign fetch_address = DEPTH_LOG2'(state == RECORDS ? read_ptr + 1'b1 : read_ptr);
+
+  always_ff @(posedge clk) begin
+    buffer_q <= buffer[fetch_address];
+    if (state == HEADER || record_done)
+      record <= buffer_q;
+  end
+
+  // Decide a cycle ahead, and let the decision settle for a cycle after this side moves a pointer
+  logic                   due;
+  logic [COUNT_WIDTH-1:0] due_count;
+  logic                   settled;
+
+  always_ff @(posedge clk) begin
+    due       <= out_closed || available >= pointer_t'(MAX_RECORDS)
+              || (available != 0 && waited == WAIT_WIDTH'(WAIT_CYCLES - 1));
+    due_count <= available >= pointer_t'(MAX_RECORDS) ? COUNT_WIDTH'(MAX_RECORDS)
+                                                       : COUNT_WIDTH'(available);
+  end
 
   always_ff @(posedge clk) begin
     read_ptr <= read_ptr_next;
@@ -185,12 +206,12 @@ module me_packetizer #(
           waited <= waited + 1'b1;
 
         // Skip a closed frame whose stream was off, because nothing of it is buffered
-        if (out_closed && !slot_enabled[out_slot])
+        settled <= 1'b1;
+        if (out_closed && !slot_enabled[out_slot]) begin
           out_ptr <= out_ptr + 1'b1;
-        else if (out_closed || available >= pointer_t'(MAX_RECORDS)
-                 || (available != 0 && waited == WAIT_WIDTH'(WAIT_CYCLES - 1))) begin
-          count  <= available >= pointer_t'(MAX_RECORDS) ? COUNT_WIDTH'(MAX_RECORDS)
-                                                         : COUNT_WIDTH'(available);
+          settled <= 1'b0;
+        end else if (settled && due) begin
+          count  <= due_count;
           frame  <= slot_frame[out_slot];
           flags  <= out_closed ? slot_flags[out_slot] : in_flags;
           word   <= '0;
@@ -214,6 +235,7 @@ module me_packetizer #(
             sent <= sent + 1'b1;
             if (sent == count - 1'b1) begin
               state        <= IDLE;
+              settled      <= 1'b0;
               packet_index <= packet_index + 1'b1;
               if (out_closed && read_ptr == slot_close_ptr[out_slot]) begin
                 out_ptr      <= out_ptr + 1'b1;
@@ -228,6 +250,7 @@ module me_packetizer #(
 
     if (rst) begin
       state        <= IDLE;
+      settled      <= 1'b0;
       read_ptr     <= '0;
       out_ptr      <= '0;
       waited       <= '0;
@@ -253,7 +276,7 @@ module me_packetizer #(
         default: ;
       endcase
     else
-      vec_data = buffer_q[63 - 16*word[1:0] -: 16];
+      vec_data = record[63 - 16*word[1:0] -: 16];
   end
 
 endmodule
