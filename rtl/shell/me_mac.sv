@@ -2,7 +2,8 @@
 
 module me_mac #(
   parameter int TX_DEPTH_LOG2 = 10,
-  parameter int RX_DEPTH_LOG2 = 9
+  parameter int RX_DEPTH_LOG2 = 9,
+  parameter bit IO_CELLS      = 1'b1
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -94,14 +95,14 @@ module me_mac #(
 
   // Transmit pins
   for (genvar i = 0; i < 4; i++) begin : g_txd
-    me_mac_oddr ddr (.clk(etx_clk), .d0(txd_rise[i]), .d1(txd_fall[i]), .q(eth_txd[i]));
+    me_mac_oddr #(.IO_CELL(IO_CELLS)) ddr (.clk(etx_clk), .d0(txd_rise[i]), .d1(txd_fall[i]), .q(eth_txd[i]));
   end
 
-  me_mac_oddr tx_ctl_cell (.clk(etx_clk), .d0(tx_ctl_rise), .d1(tx_ctl_fall), .q(eth_tx_ctl));
+  me_mac_oddr #(.IO_CELL(IO_CELLS)) tx_ctl_cell (.clk(etx_clk), .d0(tx_ctl_rise), .d1(tx_ctl_fall), .q(eth_tx_ctl));
 
   // Forward TXC edge-aligned with the data. The PHY must run with its internal TXC and RXC
   // delays (RGMII-ID), which centre each clock on its data.
-  me_mac_oddr txc_cell (.clk(etx_clk), .d0(1'b1), .d1(1'b0), .q(eth_txc));
+  me_mac_oddr #(.IO_CELL(IO_CELLS)) txc_cell (.clk(etx_clk), .d0(1'b1), .d1(1'b0), .q(eth_txc));
 
   // Receive pins
   logic [3:0] rxd_rise;
@@ -110,10 +111,10 @@ module me_mac #(
   logic       rx_ctl_fall;
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    me_mac_iddr ddr (.clk(erx_clk), .d(eth_rxd[i]), .q0(rxd_rise[i]), .q1(rxd_fall[i]));
+    me_mac_iddr #(.IO_CELL(IO_CELLS)) ddr (.clk(erx_clk), .d(eth_rxd[i]), .q0(rxd_rise[i]), .q1(rxd_fall[i]));
   end
 
-  me_mac_iddr rx_ctl_cell (.clk(erx_clk), .d(eth_rx_ctl), .q0(rx_ctl_rise), .q1(rx_ctl_fall));
+  me_mac_iddr #(.IO_CELL(IO_CELLS)) rx_ctl_cell (.clk(erx_clk), .d(eth_rx_ctl), .q0(rx_ctl_rise), .q1(rx_ctl_fall));
 
   // Receiver
   logic        rx_valid;

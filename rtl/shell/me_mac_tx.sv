@@ -38,21 +38,39 @@ module me_mac_tx
   logic        tx_en;
   logic        tx_er;
 
+  // Stage each FIFO word in a register, to keep the block RAM output off the CRC path
+  logic        staged_valid;
+  logic [15:0] staged_data;
+  logic        staged_last;
+  logic        staged_odd;
+  logic        staged_take;
+
+  assign word_ready = !staged_valid || staged_take;
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_ready) begin
+      staged_valid <= 1'b1;
+      staged_data  <= word_data;
+      staged_last  <= word_last;
+      staged_odd   <= word_odd;
+    end else if (staged_take)
+      staged_valid <= 1'b0;
+    if (rst)
+      staged_valid <= 1'b0;
+  end
+
   // Byte source of the current cycle
   logic [7:0]  data_byte;
-  logic        data_take;
   logic        data_end;
 
   always_comb begin
-    data_byte  = second;
-    data_take  = 1'b0;
-    data_end   = second_last;
-    word_ready = 1'b0;
+    data_byte   = second;
+    data_end    = second_last;
+    staged_take = 1'b0;
     if (state == DATA && !second_valid) begin
-      word_ready = 1'b1;
-      data_take  = word_valid;
-      data_byte  = word_data[15:8];
-      data_end   = word_last && word_odd;
+      staged_take = staged_valid;
+      data_byte   = staged_data[15:8];
+      data_end    = staged_last && staged_odd;
     end
   end
 
@@ -83,17 +101,17 @@ module me_mac_tx
 
       DATA: begin
         // Send an error byte on underrun, which cannot happen while whole frames are queued
-        if (!second_valid && !word_valid) begin
+        if (!second_valid && !staged_valid) begin
           tx_byte <= 8'h00;
           tx_er   <= 1'b1;
         end else begin
           tx_byte <= data_byte;
           crc     <= crc_byte(crc, data_byte);
           length  <= length + 1'b1;
-          if (data_take) begin
-            second       <= word_data[7:0];
-            second_valid <= !(word_last && word_odd);
-            second_last  <= word_last;
+          if (staged_take) begin
+            second       <= staged_data[7:0];
+            second_valid <= !(staged_last && staged_odd);
+            second_last  <= staged_last;
           end else
             second_valid <= 1'b0;
           if (data_end)
