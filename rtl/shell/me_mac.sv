@@ -7,7 +7,8 @@ module me_mac #(
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic        core_prst,
+  input  logic        core_prst_etx,
+  input  logic        core_prst_erx,
 
   input  logic        mtx_valid,
   output logic        mtx_ready,
@@ -36,13 +37,16 @@ module me_mac #(
   input  logic        eth_rx_ctl
 );
 
-  logic core_side_rst;
+  // Reset each FIFO side with its own domain and the port toward its neighbour
+  logic core_tx_rst;
+  logic core_rx_rst;
   logic etx_side_rst;
   logic erx_side_rst;
 
-  assign core_side_rst = core_rst | core_prst;
-  assign etx_side_rst  = etx_rst | etx_prst;
-  assign erx_side_rst  = erx_rst | erx_prst;
+  assign core_tx_rst  = core_rst | core_prst_etx;
+  assign core_rx_rst  = core_rst | core_prst_erx;
+  assign etx_side_rst = etx_rst | etx_prst;
+  assign erx_side_rst = erx_rst | erx_prst;
 
   // Transmit frame FIFO
   logic        word_push;
@@ -64,7 +68,7 @@ module me_mac #(
   assign word_push = mtx_valid && mtx_ready;
 
   me_cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(TX_DEPTH_LOG2)) tx_words (
-    .wclk(core_clk), .wrst(core_side_rst),
+    .wclk(core_clk), .wrst(core_tx_rst),
     .w_valid(word_push), .w_ready(word_space), .w_data({mtx_last, mtx_odd, mtx_data}),
     .w_free(unused_word_free),
     .rclk(etx_clk), .rrst(etx_side_rst),
@@ -72,7 +76,7 @@ module me_mac #(
   );
 
   me_cdc_fifo #(.WIDTH(1), .DEPTH_LOG2(4)) tx_frames (
-    .wclk(core_clk), .wrst(core_side_rst),
+    .wclk(core_clk), .wrst(core_tx_rst),
     .w_valid(word_push && mtx_last), .w_ready(token_space), .w_data(1'b1),
     .w_free(unused_token_free),
     .rclk(etx_clk), .rrst(etx_side_rst),
@@ -137,7 +141,7 @@ module me_mac #(
     .wclk(erx_clk), .wrst(erx_side_rst),
     .w_valid(rx_valid && rx_ready), .w_ready(rx_ready), .w_data({rx_error, rx_last, rx_odd, rx_data}),
     .w_free(unused_rx_free),
-    .rclk(core_clk), .rrst(core_side_rst),
+    .rclk(core_clk), .rrst(core_rx_rst),
     .r_valid(mrx_valid), .r_ready(mrx_ready), .r_data({mrx_error, mrx_last, mrx_odd, mrx_data})
   );
 
