@@ -248,7 +248,7 @@ module me_shell #(
 
   // Ethernet
   me_mac mac (
-    .core_clk, .core_rst, .core_prst(core_prst[ETX] | core_prst[ERX]),
+    .core_clk, .core_rst, .core_prst_etx(core_prst[ETX]), .core_prst_erx(core_prst[ERX]),
     .mtx_valid, .mtx_ready, .mtx_data, .mtx_last, .mtx_odd,
     .mrx_valid, .mrx_ready, .mrx_data, .mrx_last, .mrx_odd, .mrx_error,
     .etx_clk, .etx_rst, .etx_prst, .erx_clk, .erx_rst, .erx_prst,
