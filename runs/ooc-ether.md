@@ -1,0 +1,73 @@
+# Out-of-context timing of the Ethernet MAC and the host interface
+
+The MAC (`me_mac`) was timed at 167 MHz, a third above its 125 MHz Ethernet clocks, and the host
+interface (`me_host`: UDP/IP, ARP, packetizer and register bus) at 120 MHz, a third above the
+90 MHz core clock. Both runs use the unit runner of the flow with seed 1. You can repeat them with
+the commands below, which call `flow/ooc.py` directly because the MAC needs a parameter override.
+
+```
+python3 -c "import sys; sys.path.insert(0, 'flow'); import ooc; from pathlib import Path; \
+  print(ooc.run(Path('build/ether/ooc'), ('mac', 'me_mac', {'IO_CELLS': \"1'b0\"}, 167)))"
+python3 flow/ooc.py --build build/ether/ooc --units host
+```
+
+Each run is `read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq N --placer static --seed 1`.
+
+## Results
+
+| Unit | Clock | Target (MHz) | Fmax (MHz) | LUT cells | FF | DP16KD |
+|---|---|---|---|---|---|---|
+| me_mac | etx_clk | 167 | 192.6 | 617 | 467 | 2 |
+| me_mac | erx_clk | 167 | 224.5 | | | |
+| me_mac | core_clk | 167 | 219.4 | | | |
+| me_host | clk | 120 | 125.9 | 2,912 | 2,160 | 2 |
+
+LUT cells are the packed `TRELLIS_COMB` count of nextpnr, which includes carry and distributed RAM
+cells. The requirements give the whole Ethernet unit (MAC, packetizer and register bus) 3,800 LUTs
+and 7 block RAMs, and the two units together use 3,529 and 4. The plan splits that into 1,500 LUTs
+for the MAC and 2,300 for the host interface, and the host interface is 612 over its share.
+
+```
+Info: Max frequency for clock 'core_clk': 219.39 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'erx_clk': 224.52 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'etx_clk': 192.60 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 125.93 MHz (PASS at 120.00 MHz)
+```
+
+## Failures and fixes
+
+The first MAC run did not synthesize. slang has no declaration of IDDRX1F and ODDRX1F, and nextpnr
+packs a DDR cell only next to a top-level pin, which an out-of-context netlist does not have. The
+DDR wrappers therefore take a parameter (`IO_CELL`, set through `IO_CELLS` on `me_mac`) that
+puts plain registers in place of the cells. The full build keeps the cells.
+
+The MAC then missed on the transmit clock at 128.6 MHz. The crossing FIFO's read register is
+absorbed into the block RAM, whose output (4.26 ns clock to output) fed the CRC update directly.
+The transmitter now stages each FIFO word in a register of its own.
+
+The host interface failed at 105.7 MHz with the IPv4 checksum fold of the receive parser in series
+with the load enable of every request field. Three more paths showed up in turn as each was fixed:
+the packet decision through the frame table's close pointer (103.3 MHz), the record buffer's block
+RAM output into the transmit header mux (106.7 MHz), and the transmit header checksum pass
+(121.8 MHz). The parser now checks the header sum as the header passes and posts a decoded frame
+a cycle later. The packetizer decides one cycle ahead and reads each record into a register before
+it is sent. The header sum adds each word a cycle after it is looked up.
+
+| Unit, clock | First run (MHz) | Final (MHz) | Target (MHz) |
+|---|---|---|---|
+| me_mac, etx_clk | 128.6 | 192.6 | 167 |
+| me_mac, erx_clk | 228.1 | 224.5 | 167 |
+| me_mac, core_clk | 226.0 | 219.4 | 167 |
+| me_host, clk | 105.7 | 125.9 | 120 |
+
+## Not covered
+
+- The DDR cells and the RGMII pin timing are outside these runs. The PHY is assumed to add its
+  internal delays on both TXC and RXC (RGMII-ID), and that budget belongs to the full build.
+- The receive FIFO's block RAM output reaches the receive parser only in the full design, so that
+  path (about 4.3 ns of clock to output plus the parser's first compare, against 11.1 ns) was not
+  timed here.
+- Paths between the three MAC clocks appear in the report only as the first stage of each Gray
+  pointer synchronizer. They are bounded by the crossing check of the full build.
+- Only seed 1 was run.
