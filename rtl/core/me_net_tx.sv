@@ -199,9 +199,11 @@ module me_net_tx #(
           mtx_last  <= source == ARP && index == 5'(HEADER_WORDS - 1);
           mtx_odd   <= 1'b0;
           index     <= index + 1'b1;
-          if (index == 5'(HEADER_WORDS - 1)) begin
-            state <= source == ARP ? IDLE : PAYLOAD;
-            ident <= source == ARP ? ident : ident + 1'b1;
+          if (index == 5'(HEADER_WORDS - 1) && source == ARP)
+            state <= IDLE;
+          else if (index == 5'(HEADER_WORDS - 1)) begin
+            state <= PAYLOAD;
+            ident <= ident + 1'b1;
           end
         end
 

@@ -189,24 +189,24 @@ module me_regs #(
       // Apply the sequence rule, with the query answered whatever its number
       IDLE:
         if (req_valid && !reply_pending) begin
-          seq       <= req_seq;
-          op        <= req_op;
-          count     <= req_count;
-          address   <= req_address;
-          length    <= req_length;
-          reply_mac <= req_mac;
-          reply_ip  <= req_ip;
+          seq        <= req_seq;
+          op         <= req_op;
+          count      <= req_count;
+          address    <= req_address;
+          length     <= req_length;
+          reply_mac  <= req_mac;
+          reply_ip   <= req_ip;
           reply_port <= req_port;
-          step      <= '0;
-          query     <= req_op == OP_QUERY;
-          respond   <= 1'b1;
+          step       <= '0;
+          query      <= req_op == OP_QUERY;
+          respond    <= 1'b1;
           if (req_op == OP_QUERY)
             state <= DONE;
           else if (have_last && req_seq == last_seq)
             state <= DONE;
           else if (!have_last || seq_ahead < 16'h8000) begin
-            state    <= CHECK;
-            last_seq <= req_seq;
+            state     <= CHECK;
+            last_seq  <= req_seq;
             have_last <= 1'b1;
           end else begin
             respond <= 1'b0;
@@ -216,7 +216,10 @@ module me_regs #(
 
       CHECK: begin
         result <= request_bad ? STATUS_REQUEST : address_bad ? STATUS_ADDRESS : STATUS_OK;
-        state  <= request_bad || address_bad ? STORE : EXECUTE;
+        if (request_bad || address_bad)
+          state <= STORE;
+        else
+          state <= EXECUTE;
       end
 
       // One word a cycle, in address order

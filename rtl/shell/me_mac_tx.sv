@@ -114,8 +114,10 @@ module me_mac_tx
             second_last  <= staged_last;
           end else
             second_valid <= 1'b0;
-          if (data_end)
-            state <= length + 1'b1 < 11'(MIN_BYTES) ? PAD : FCS;
+          if (data_end && length + 1'b1 < 11'(MIN_BYTES))
+            state <= PAD;
+          else if (data_end)
+            state <= FCS;
           count <= '0;
         end
       end
