@@ -92,9 +92,9 @@ module me_packetizer #(
 
   // Mark the packetizer's own losses in the closing record
   always_comb begin
-    closing_record          = rec;
-    closing_record[59:56]   = rec[59:56] | in_flags;
-    closing_record[47:24]   = rec[47:24] > in_dropped ? rec[47:24] - in_dropped : '0;
+    closing_record        = rec;
+    closing_record[59:56] = rec[59:56] | in_flags;
+    closing_record[47:24] = rec[47:24] > in_dropped ? rec[47:24] - in_dropped : '0;
   end
 
   always_ff @(posedge clk) begin
