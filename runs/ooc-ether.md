@@ -24,9 +24,9 @@ Each run is `read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`, then
 | me_host | clk | 120 | 125.9 | 2,912 | 2,160 | 2 |
 
 LUT cells are the packed `TRELLIS_COMB` count of nextpnr, which includes carry and distributed RAM
-cells. The requirements give the whole Ethernet unit (MAC, packetizer and register bus) 3,800 LUTs
-and 7 block RAMs, and the two units together use 3,529 and 4. The plan splits that into 1,500 LUTs
-for the MAC and 2,300 for the host interface, and the host interface is 612 over its share.
+cells. The specification (Resources) estimates 1,500 LUTs and 3 EBR for the MAC and 2,300 LUTs and
+4 EBR for the host interface, 3,800 LUTs and 7 EBR together. The two units use 3,529 LUT cells and
+4 EBR, so the pair fits, but the host interface alone is 612 LUT cells over its estimate.
 
 ```
 Info: Max frequency for clock 'core_clk': 219.39 MHz (PASS at 167.00 MHz)
