@@ -70,9 +70,6 @@ module me_regs #(
   localparam logic [7:0] STATUS_ADDRESS = 8'd1;
   localparam logic [7:0] STATUS_REQUEST = 8'd2;
 
-  // CONTROL, RESET and 0x24 to 0x3C
-  localparam logic [15:0] WRITABLE = 16'b1111_1110_0000_0110;
-
   // Registers
   logic [31:0] frame_count;
   logic [31:0] broken_count;
@@ -140,22 +137,18 @@ module me_regs #(
   logic [15:0] seq_ahead;
   assign seq_ahead = req_seq - last_seq;
 
-  // Words touched by the request
-  logic [3:0]  first_word;
-  logic [4:0]  end_word;
-  logic [15:0] touched;
-  logic        request_bad;
-  logic        address_bad;
+  // Check the whole request before any of it runs
+  logic [3:0] first_word;
+  logic [4:0] end_word;
+  logic       request_bad;
+  logic       address_bad;
 
   always_comb begin
     first_word  = address[5:2];
     end_word    = 5'(first_word) + count[4:0];
-    touched     = 16'((17'(1) << count[4:0]) - 17'(1)) << first_word;
     request_bad = (op != OP_READ && op != OP_WRITE) || count == 0 || count > 8'd16
-               || address[1:0] != 0
                || (op == OP_WRITE && 18'(length) < 18'd8 + {8'd0, count, 2'b00});
-    address_bad = address[15:6] != 0 || end_word > 5'd16
-               || (op == OP_WRITE && (touched & ~WRITABLE) != 0);
+    address_bad = address[1:0] != 0 || address[15:6] != 0 || end_word > 5'd16;
   end
 
   logic [3:0] word;
