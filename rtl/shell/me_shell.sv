@@ -263,18 +263,19 @@ module me_shell #(
   logic mdio_hiz_q;
   logic mdio_pad_in;
 
+  // The MDIO data registers have no reset, because they share the pin's I/O
+  // logic, whose registers must all use the same reset.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       mdc_q         <= 1'b0;
-      mdio_o_q      <= 1'b1;
       mdio_hiz_q    <= 1'b1;
       phy_reset_n_q <= 1'b0;
     end else begin
       mdc_q         <= mdc;
-      mdio_o_q      <= mdio_o;
       mdio_hiz_q    <= !mdio_oe;
       phy_reset_n_q <= phy_reset_n;
     end
+    mdio_o_q <= mdio_o;
     mdio_i_q <= mdio_pad_in;
     mdio_i   <= mdio_i_q;
   end

@@ -71,11 +71,31 @@ module me_sram_ctrl #(
     return error;
   endfunction
 
+  // Register the resets again here, because one synchronizer drives every
+  // bank and the banks sit on three sides of the device. The copies are kept,
+  // so that synthesis does not merge the three banks' registers back into one.
+  logic core_rst_q;
+  logic core_prst_q;
   logic core_side_rst;
   logic sram_side_rst;
 
-  assign core_side_rst = core_rst || core_prst;
-  assign sram_side_rst = sram_rst || sram_prst;
+  initial begin
+    core_rst_q    = 1'b1;
+    core_prst_q   = 1'b1;
+    sram_side_rst = 1'b1;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_rst_q  <= core_rst;
+    core_prst_q <= core_prst;
+  end
+
+  (* keep *)
+  always_ff @(posedge sram_clk)
+    sram_side_rst <= sram_rst || sram_prst;
+
+  assign core_side_rst = core_rst_q || core_prst_q;
 
   // core side: commands and write beats share one FIFO, in order
   logic        down_w_valid;
@@ -159,7 +179,7 @@ module me_sram_ctrl #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       track_in    <= '0;
       track_out   <= '0;
       track_count <= '0;
@@ -190,14 +210,14 @@ module me_sram_ctrl #(
       if (draining)
         draining <= !(track_pop && track_count == 6'd1);
       else
-        draining <= core_prst && !track_empty;
-      port_open <= !core_prst && !draining;
+        draining <= core_prst_q && !track_empty;
+      port_open <= !core_prst_q && !draining;
     end
   end
 
   // registered read beats toward the core
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_rst_q) begin
       rd_valid <= 1'b0;
       rd_abort <= 1'b0;
     end else begin
@@ -328,8 +348,15 @@ module me_sram_ctrl #(
     end
   end
 
-  // drive the pins
+  // drive the pins, deselected from configuration on
   logic [36:0] write_stage [2];
+
+  initial begin
+    pin_ce_n   = 1'b1;
+    pin_we_n   = 1'b1;
+    pin_oe_n   = 1'b1;
+    pin_dq_hiz = '1;
+  end
 
   always_ff @(posedge sram_clk) begin
     if (sram_side_rst) begin

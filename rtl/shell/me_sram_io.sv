@@ -26,11 +26,21 @@ module me_sram_io (
   // forward the clock
   me_mac_oddr clock_out (.clk(sram_clk), .d0(1'b1), .d1(1'b0), .q(pad_clk));
 
-  // address and control from I/O registers
+  // Address and control leave from I/O registers. OE# only changes with the
+  // reset, so a fabric register will do, and synthesis may share it between
+  // the banks.
   (* syn_useioff *) logic [19:0] a_q;
   (* syn_useioff *) logic        ce_n_q;
   (* syn_useioff *) logic        we_n_q;
-  (* syn_useioff *) logic        oe_n_q;
+  logic                          oe_n_q;
+
+  // Start deselected, because these registers have no reset and follow the
+  // controller a cycle late.
+  initial begin
+    ce_n_q = 1'b1;
+    we_n_q = 1'b1;
+    oe_n_q = 1'b1;
+  end
 
   always_ff @(posedge sram_clk) begin
     a_q    <= a;

@@ -38,9 +38,24 @@ module me_video_in #(
     logic [15:0] pair;
   } entry_t;
 
+  // Register the resets again near their loads.
   logic pix_side_rst;
+  logic core_rst_q;
+  logic core_prst_q;
 
-  assign pix_side_rst = pix_rst || pix_prst;
+  initial begin
+    pix_side_rst = 1'b1;
+    core_rst_q   = 1'b1;
+    core_prst_q  = 1'b1;
+  end
+
+  always_ff @(posedge pix_clk)
+    pix_side_rst <= pix_rst || pix_prst;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_q  <= core_rst;
+    core_prst_q <= core_prst;
+  end
 
   // luma history for TRS search
   logic [9:0] luma [4];
@@ -249,7 +264,7 @@ module me_video_in #(
   me_cdc_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) crossing (
     .wclk(pix_clk), .wrst(pix_side_rst),
     .w_valid, .w_ready, .w_data, .w_free(unused_free),
-    .rclk(core_clk), .rrst(core_rst | core_prst),
+    .rclk(core_clk), .rrst(core_rst_q || core_prst_q),
     .r_valid, .r_ready(vid_ready), .r_data
   );
 
@@ -257,10 +272,10 @@ module me_video_in #(
   logic frame_open;
   logic cut;
 
-  assign cut = core_prst && frame_open;
+  assign cut = core_prst_q && frame_open;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst_q)
       frame_open <= 1'b0;
     else if (vid_valid && vid_ready)
       frame_open <= cut ? 1'b0 : (vid_sof || frame_open) && !vid_eof && !vid_abort;
