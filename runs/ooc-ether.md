@@ -18,20 +18,20 @@ Each run is `read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`, then
 
 | Unit | Clock | Target (MHz) | Fmax (MHz) | LUT cells | FF | DP16KD |
 |---|---|---|---|---|---|---|
-| me_mac | etx_clk | 167 | 192.6 | 617 | 467 | 2 |
-| me_mac | erx_clk | 167 | 224.5 | | | |
-| me_mac | core_clk | 167 | 219.4 | | | |
+| me_mac | etx_clk | 167 | 195.0 | 613 | 467 | 2 |
+| me_mac | erx_clk | 167 | 230.3 | | | |
+| me_mac | core_clk | 167 | 231.4 | | | |
 | me_host | clk | 120 | 130.3 | 2,942 | 2,160 | 2 |
 
 LUT cells are the packed `TRELLIS_COMB` count of nextpnr, which includes carry and distributed RAM
 cells. The specification (Resources) estimates 1,500 LUTs and 3 EBR for the MAC and 2,300 LUTs and
-4 EBR for the host interface, 3,800 LUTs and 7 EBR together. The two units use 3,559 LUT cells and
+4 EBR for the host interface, 3,800 LUTs and 7 EBR together. The two units use 3,555 LUT cells and
 4 EBR, so the pair fits, but the host interface alone is 642 LUT cells over its estimate.
 
 ```
-Info: Max frequency for clock 'core_clk': 219.39 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock  'erx_clk': 224.52 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock  'etx_clk': 192.60 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 231.43 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'erx_clk': 230.26 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock  'etx_clk': 194.97 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'clk': 130.31 MHz (PASS at 120.00 MHz)
 ```
 
@@ -53,14 +53,14 @@ RAM output into the transmit header mux (106.7 MHz), and the transmit header che
 (121.8 MHz). The parser now checks the header sum as the header passes and posts a decoded frame
 a cycle later. The packetizer decides one cycle ahead and reads each record into a register before
 it is sent. The header sum adds each word a cycle after it is looked up. The host interface then
-reached 125.9 MHz, and 130.3 MHz after the simpler address check of the register bus (commit
-099bc0d), which is the figure in the tables.
+reached 125.9 MHz, and 130.3 MHz after the simpler address check of the register bus. The tables
+give the runs at commit 31425dc.
 
 | Unit, clock | First run (MHz) | Final (MHz) | Target (MHz) |
 |---|---|---|---|
-| me_mac, etx_clk | 128.6 | 192.6 | 167 |
-| me_mac, erx_clk | 228.1 | 224.5 | 167 |
-| me_mac, core_clk | 226.0 | 219.4 | 167 |
+| me_mac, etx_clk | 128.6 | 195.0 | 167 |
+| me_mac, erx_clk | 228.1 | 230.3 | 167 |
+| me_mac, core_clk | 226.0 | 231.4 | 167 |
 | me_host, clk | 105.7 | 130.3 | 120 |
 
 ## Not covered
