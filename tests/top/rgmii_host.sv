@@ -25,8 +25,6 @@ module rgmii_host #(
   typedef byte unsigned bytes_t[$];
 
   logic clock = 1'b0;
-  logic [3:0] data_rise, data_fall;
-  logic ctl_rise, ctl_fall;
 
   // received traffic
   logic [63:0] records [int][$];
@@ -40,20 +38,13 @@ module rgmii_host #(
   int          reply_timeout_us = 200;
 
   initial begin
-    data_rise = 4'h0; data_fall = 4'h0; ctl_rise = 1'b0; ctl_fall = 1'b0;
+    rxd = 4'h0;
+    rx_ctl = 1'b0;
     forever #(PERIOD / 2) clock = !clock;
   end
 
   // PHY receive side: data change on the host clock, the clock arrives delayed
   always @(clock) rxc <= #(RX_CLOCK_DELAY) clock;
-  always @(posedge clock) begin
-    rxd <= data_rise;
-    rx_ctl <= ctl_rise;
-  end
-  always @(negedge clock) begin
-    rxd <= data_fall;
-    rx_ctl <= ctl_fall;
-  end
 
   function automatic logic [31:0] crc32(input bytes_t frame);
     logic [31:0] crc = 32'hFFFFFFFF;
@@ -82,16 +73,16 @@ module rgmii_host #(
     foreach (frame[i]) wire_bytes.push_back(frame[i]);
     for (int i = 0; i < 4; i++) wire_bytes.push_back(fcs[8*i +: 8]);
     foreach (wire_bytes[i]) begin
+      @(posedge clock);
+      rxd <= wire_bytes[i][3:0];
+      rx_ctl <= 1'b1;
       @(negedge clock);
-      data_rise = wire_bytes[i][3:0];
-      data_fall = wire_bytes[i][7:4];
-      ctl_rise = 1'b1;
-      ctl_fall = 1'b1;
+      rxd <= wire_bytes[i][7:4];
     end
-    @(negedge clock);
-    ctl_rise = 1'b0;
-    ctl_fall = 1'b0;
-    repeat (12) @(negedge clock);
+    @(posedge clock);
+    rxd <= 4'h0;
+    rx_ctl <= 1'b0;
+    repeat (12) @(posedge clock);
   endtask
 
   function automatic bytes_t udp_frame(input logic [15:0] source_port, input logic [15:0] destination_port,

@@ -110,6 +110,10 @@ module tb_top;
     $display("top: frame %0d compared, %0d records", number, want.size());
   endtask
 
+  function automatic bit closed(input int number);
+    return host.records.exists(number) && host.records[number].size() > 0 && host.records[number][$][63:60] == 4'hF;
+  endfunction
+
   string sequence_dir, expected_file, reset_name;
   int frames, cut_frame, cut_line, reset_frame, reset_domain, first_checked;
 
@@ -146,8 +150,17 @@ module tb_top;
     host.write_register(REG_HOST_PORT, 32'h0000_C002);
 
     // video
+    // the pixel domain leaves reset only after its clock has run steadily for a while
     video.start();
-    video.blank_lines(20);
+    fork
+      video.blank_lines(80);
+    join_none
+    for (int t = 0; t < 50; t++) begin
+      host.read_register(REG_STATUS, value);
+      if (value[1:0] == 2'b11) break;
+    end
+    check(value[1:0] == 2'b11, $sformatf("status shows lock and a running pixel clock (%h)", value));
+    wait fork;
     for (int f = 0; f < frames; f++) begin
       video.load($sformatf("%s/frame_%02d.hex", sequence_dir, f));
       if (f == cut_frame) begin
@@ -165,8 +178,11 @@ module tb_top;
       $display("top: frame %0d starts at %0t", f, $time);
       video.frame();
     end
-    video.blank_lines(40);
-    #(100us);
+    // wait for the last closing record, at most 2 ms
+    fork
+      video.blank_lines(1000);
+    join_none
+    for (int t = 0; t < 2000 && !closed(frames - 1); t++) #(1us);
 
     // results
     host.read_register(REG_FRAME_COUNT, value);

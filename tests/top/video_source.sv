@@ -14,7 +14,7 @@ module video_source #(
   output logic        lock
 );
 
-  logic [9:0] picture [];
+  logic [9:0] picture [TOP_W * TOP_H];
   int  frames_sent;
   int  period_ps = PERIOD;
   bit  clock_run = 1'b0;
@@ -78,7 +78,6 @@ module video_source #(
   endtask
 
   task automatic load(input string file);
-    picture = new[TOP_W * TOP_H];
     $readmemh(file, picture);
   endtask
 

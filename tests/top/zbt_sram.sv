@@ -37,7 +37,7 @@ module zbt_sram #(
     writes = 0;
   end
 
-  // accept a command, write two edges later, read data two edges later
+  // accept a command; read data leave after the next edge, write data are taken two edges later
   always @(posedge clk) begin
     if (!cen_n) begin
       operation_t next;
@@ -58,9 +58,9 @@ module zbt_sram #(
         writes++;
       end
 
-      if (stage[1].active && !stage[1].write) begin
+      if (stage[0].active && !stage[0].write) begin
         logic [35:0] value;
-        value = memory[stage[1].address];
+        value = memory[stage[0].address];
         reads++;
         fork
           begin
