@@ -23,17 +23,17 @@ def bias_pictures():
     reference = current.copy()
     first, second, third = (texture(4, 4, seed) // 4 for seed in (11, 12, 13))
 
-    # block (8, 2): exact copy at (-20, 0), copy with SAD 3 at (1, 0)
+    # copy block (8, 2) exactly to (-20, 0) and with SAD 3 to (1, 0)
     place(current, 32, 8, first)
     place(reference, 12, 8, first)
     place(reference, 33, 8, raised(first, 3, 1))
 
-    # block (5, 4): exact copy at (20, 0), copy with SAD 60 at (-1, 0)
+    # copy block (5, 4) exactly to (20, 0) and with SAD 60 to (-1, 0)
     place(current, 20, 16, second)
     place(reference, 40, 16, second)
     place(reference, 19, 16, raised(second, 15, 4))
 
-    # block (2, 5): exact copy at (4, 0), copy with SAD 4 at (-2, 0)
+    # copy block (2, 5) exactly to (4, 0) and with SAD 4 to (-2, 0)
     place(current, 8, 20, third)
     place(reference, 12, 20, third)
     place(reference, 6, 20, raised(third, 4, 1))
@@ -52,10 +52,10 @@ def test_coarse_bias_on_hand_worked_blocks(bias, near_small, tie):
     def block(column, row):
         return tuple(int(result[name][row, column]) for name in ("vx", "vy", "sad"))
 
-    # a small SAD gain far away loses to the bias
+    # let the bias beat a small SAD gain far away
     assert block(8, 2) == near_small
 
-    # a large SAD gain far away still wins
+    # keep a large SAD gain far away
     assert block(5, 4) == (20, 0, 0)
 
     # At bias 2 both copies cost 8, and the one nearer the predictor wins.
@@ -66,7 +66,7 @@ def test_coarse_bias_follows_the_block_above():
     current, reference = bias_pictures()
     result = coarse_search(current, reference, 2)
 
-    # the flat blocks below block (8, 2) keep its vector
+    # carry the vector of block (8, 2) down the flat blocks below
     assert (result["vx"][3:, 8] == 1).all() and (result["vy"][3:, 8] == 0).all()
     assert (result["sad"][3:, 8] == 0).all()
 
@@ -75,11 +75,11 @@ def refine_pictures():
     reference = texture(64, 96, 21)
     current = texture(64, 96, 22)
 
-    # block (2, 1) matches at (12, -5), block (0, 0) at (0, 20)
+    # match block (2, 1) at (12, -5) and block (0, 0) at (0, 20)
     current[16:32, 32:48] = reference[11:27, 44:60]
     current[0:16, 0:16] = reference[20:36, 0:16]
 
-    # block (4, 2) matches at (10, 0) and at (-10, 0)
+    # match block (4, 2) at (10, 0) and at (-10, 0)
     reference[32:48, 74:90] = current[32:48, 64:80]
     reference[32:48, 54:70] = current[32:48, 64:80]
     return current, reference
@@ -107,25 +107,25 @@ def test_single_candidates_on_hand_worked_blocks():
     def block(column, row):
         return tuple(int(result[name][row, column]) for name in ("vx", "vy", "sad", "extra"))
 
-    # a match outside the square is found, also by every quadrant
+    # find a match outside the square, also in every quadrant
     assert block(2, 1) == (12, -5, 0, 1)
     assert plain["sad"][1, 2] > 0
     assert result["qvx"][1, 2].tolist() == [12] * 4 and result["qvy"][1, 2].tolist() == [-5] * 4
     assert result["qsad"][1, 2].tolist() == [0] * 4
 
-    # (-30, 20) is clamped to (0, 20), which keeps the block inside
+    # clamp (-30, 20) to (0, 20), which keeps the block inside
     assert block(0, 0) == (0, 20, 0, 1)
 
-    # a vector inside the square or seen before is skipped
+    # skip a vector inside the square or seen before
     assert result["extra"][2, 3] == 1
 
-    # equal SAD and distance go to the first extra candidate
+    # give equal SAD and distance to the first extra candidate
     assert block(4, 2) == (10, 0, 0, 2)
     swapped = refine(current, reference, 16, zero, zero,
                      extra=extra_candidates({(4, 2): [(-10, 0), (10, 0)]}))
     assert (swapped["vx"][2, 4], swapped["vy"][2, 4]) == (-10, 0)
 
-    # blocks without extra candidates are unchanged
+    # leave blocks without extra candidates unchanged
     others = result["extra"] == 0
     for name in ("vx", "vy", "sad"):
         assert (result[name][others] == plain[name][others]).all()
@@ -139,12 +139,12 @@ def sources_at(rung, geometry, column, row):
 def test_overlap_sources_of_each_rung():
     geometry = Geometry(1920, 1080)
 
-    # 720p and 540p blocks cover 2x2 top blocks, one of them the broadcast source
+    # take the other three of the 2x2 top blocks under a 720p or 540p block
     assert sources_at(1, geometry, 0, 0) == [(0, 0, False), (1, 0, True), (0, 1, True), (1, 1, True)]
     assert sources_at(1, geometry, 1, 1) == [(1, 1, True), (2, 1, True), (1, 2, True), (2, 2, False)]
     assert sources_at(2, geometry, 0, 0) == [(0, 0, True), (1, 0, True), (0, 1, True), (1, 1, False)]
 
-    # a 360p block covers 3x3 top blocks around its source, and the corners are taken
+    # take the corners of the 3x3 top blocks under a 360p block
     assert sources_at(3, geometry, 1, 1) == [(3, 3, True), (5, 3, True), (3, 5, True), (5, 5, True)]
     assert sources_at(3, geometry, 39, 22) == [(117, 66, True), (119, 66, True), (117, 67, True), (119, 67, True)]
 
@@ -155,20 +155,20 @@ def test_full_step_takes_the_row_above():
     reference = large[margin:margin + 96, margin:margin + 128]
     current = large[margin + 3:margin + 99, margin + 10:margin + 138]
 
-    # row 0 is centred on the motion (10, 3), every other row far from it
+    # centre row 0 on the motion (10, 3) and every other row far from it
     centre_x = np.full((6, 8), -10)
     centre_y = np.zeros((6, 8), dtype=int)
     centre_x[0], centre_y[0] = 10, 3
     plain = full_step(current, reference, centre_x, centre_y, False, False)
     result = full_step(current, reference, centre_x, centre_y, False, True)
 
-    # rows 1 to 4 inherit the motion, row 5 and column 7 have their match outside
+    # pass the motion down rows 1 to 4 (row 5 and column 7 have their match outside)
     inner = (slice(1, 5), slice(0, 7))
     assert (plain["sad"][inner] > 0).all()
     assert (result["vx"][inner] == 10).all() and (result["vy"][inner] == 3).all()
     assert (result["sad"][inner] == 0).all()
 
-    # three equal vectors from above cost one candidate, row 0 has none
+    # count three equal vectors from above once, and none on row 0
     assert (result["extra"][0] == 0).all()
     assert result["extra"][1, 3] == 1
 
@@ -188,7 +188,7 @@ def test_options_only_add_candidates(moving_pair):
     assert all((plain[step]["vx"] == value["vx"]).all()
                for step, value in search_frame(current, reference, geometry, True, 0).items())
 
-    # the same centres with more candidates never give a larger SAD
+    # check that more candidates around the same centres never raise a SAD
     overlap = search_frame(current, reference, geometry, True, overlap_centres=True)
     for number in geometry.rungs:
         assert (overlap[number]["cx"] == plain[number]["cx"]).all()
