@@ -91,10 +91,20 @@ module me_coarse
   block_t     block_finished;
   logic [1:0] blocks_unpushed;
 
-  // Row 0 of a block needs a queue entry that no other block has claimed
-  assign cur_ready = !rst && (building || queue_count + blocks_unpushed < 2'd2);
+  // Row 0 of a block needs a queue entry that no other block has claimed.
+  // The ready flag is registered from the next state of its counters.
+  logic       accept_row;
+  logic       building_next;
+  logic [1:0] unpushed_next, queue_count_next;
 
-  logic         accept_row;
+  assign building_next    = accept_row ? cur_row != 4'd15 : building;
+  assign unpushed_next    = blocks_unpushed + 2'(accept_row && cur_row == 4'd0) - 2'(block_push);
+  assign queue_count_next = queue_count + 2'(block_push) - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    cur_ready <= !rst && (building_next || queue_count_next + unpushed_next < 2'd2);
+  end
+
   logic [127:0] top_previous;
   logic [63:0]  l1_row, l1_previous;
   logic         l1_valid;
@@ -113,7 +123,7 @@ module me_coarse
       if (accept_row) begin
         building <= cur_row != 4'd15;
       end
-      blocks_unpushed <= blocks_unpushed + 2'(accept_row && cur_row == 4'd0) - 2'(block_push);
+      blocks_unpushed <= unpushed_next;
     end
     if (accept_row && cur_row == 4'd15) begin
       block_finished <= block_built;
@@ -187,7 +197,7 @@ module me_coarse
           queue[1] <= block_built_full;
         end
       end
-      queue_count <= queue_count + 2'(block_push) - 2'(queue_pop);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -697,16 +707,50 @@ module me_coarse
     end
   end
 
+  // Per-slide geometry, formed on the sweep side from the block being read
+  // and carried along with the slide: top line and column of the first
+  // candidate row and column, and their offsets from the predictor.
+  typedef struct packed {
+    logic               first;
+    logic               last;
+    logic [2:0]         band;
+    logic [5:0]         offset;
+    logic signed [10:0] top;
+    logic signed [10:0] left;
+    logic signed [8:0]  row_offset;
+    logic signed [8:0]  column_offset;
+  } slide_info_t;
+
+  block_t      sweep_block;
+  logic [13:0] sweep_predictor;
+  slide_info_t sweep_info;
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      sweep_block     <= head;
+      sweep_predictor <= (head.brow == 7'd0) ? 14'd0 : predictor_read;
+    end
+  end
+
+  always_comb begin
+    logic signed [10:0] band_rows, pair_columns;
+    band_rows    = $signed({4'b0000, times13(sweep_band)}) - 11'sd32;
+    pair_columns = $signed({4'b0000, sweep_offset, 1'b0}) - 11'sd32;
+
+    sweep_info.first         = sweep_pair == 8'd0;
+    sweep_info.last          = sweep_end;
+    sweep_info.band          = sweep_band;
+    sweep_info.offset        = sweep_offset;
+    sweep_info.top           = $signed({2'b00, sweep_block.brow, 2'b00}) + band_rows;
+    sweep_info.left          = $signed({2'b00, sweep_block.bcol, 2'b00}) + pair_columns;
+    sweep_info.row_offset    = 9'(band_rows) - 9'(signed'(sweep_predictor[6:0]));
+    sweep_info.column_offset = 9'(pair_columns) - 9'(signed'(sweep_predictor[13:7]));
+  end
+
   // Slide side: the block whose candidates meet the patch now
   logic [SLIDE_LAG-1:0] lag_valid;
-  logic [SLIDE_LAG-1:0] lag_first;
-  logic [SLIDE_LAG-1:0] lag_last;
-  logic [2:0]           lag_band [SLIDE_LAG];
-  logic [5:0]           lag_offset [SLIDE_LAG];
-  block_t               sweep_block;
-  logic [13:0]          sweep_predictor;
+  slide_info_t          lag_info [SLIDE_LAG];
   block_t               slide_block;
-  logic [13:0]          slide_predictor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -714,63 +758,43 @@ module me_coarse
     end else begin
       lag_valid <= {lag_valid[SLIDE_LAG-2:0], sweep_state == SWEEP_RUN};
     end
-    lag_first     <= {lag_first[SLIDE_LAG-2:0], sweep_state == SWEEP_RUN && sweep_pair == 8'd0};
-    lag_last      <= {lag_last[SLIDE_LAG-2:0], sweep_end};
-    lag_band[0]   <= sweep_band;
-    lag_offset[0] <= sweep_offset;
+    lag_info[0] <= sweep_info;
     for (int stage = 1; stage < SLIDE_LAG; stage++) begin
-      lag_band[stage]   <= lag_band[stage-1];
-      lag_offset[stage] <= lag_offset[stage-1];
+      lag_info[stage] <= lag_info[stage-1];
     end
-    if (block_start) begin
-      sweep_block     <= head;
-      sweep_predictor <= (head.brow == 7'd0) ? 14'd0 : predictor_read;
-    end
-    if (lag_first[SLIDE_LAG-2]) begin
-      slide_block     <= sweep_block;
-      slide_predictor <= sweep_predictor;
+    if (lag_valid[SLIDE_LAG-2] && lag_info[SLIDE_LAG-2].first) begin
+      slide_block <= sweep_block;
     end
   end
 
-  logic       slide_valid;
-  logic       slide_first;
-  logic       slide_last;
-  logic [2:0] slide_band;
-  logic [5:0] slide_offset;
+  logic        slide_valid;
+  slide_info_t slide_info;
 
-  assign slide_valid  = lag_valid[SLIDE_LAG-1];
-  assign slide_first  = lag_first[SLIDE_LAG-1];
-  assign slide_last   = lag_last[SLIDE_LAG-1];
-  assign slide_band   = lag_band[SLIDE_LAG-1];
-  assign slide_offset = lag_offset[SLIDE_LAG-1];
+  assign slide_valid = lag_valid[SLIDE_LAG-1];
+  assign slide_info  = lag_info[SLIDE_LAG-1];
 
   // Candidate validity and distance to the predictor
-  logic signed [7:0] predictor_x, predictor_y;
-  logic [12:0]       row_ok;
-  logic [1:0]        column_ok;
-  logic [90:0]       row_distance;
-  logic [13:0]       column_distance;
-
-  assign predictor_x = 8'(signed'(slide_predictor[13:7]));
-  assign predictor_y = 8'(signed'(slide_predictor[6:0]));
+  logic [12:0] row_ok;
+  logic [1:0]  column_ok;
+  logic [90:0] row_distance;
+  logic [13:0] column_distance;
 
   always_comb begin
     for (int i = 0; i < 13; i++) begin
-      int dy, top, magnitude;
-      dy  = int'(times13(slide_band)) + i - 32;
-      top = 4 * int'(slide_block.brow) + dy;
-      row_ok[i] = top >= 0 && top + 4 <= L2_H;
-      magnitude = dy - int'(predictor_y);
-      row_distance[7*i +: 7] = 7'((magnitude < 0) ? -magnitude : magnitude);
+      logic signed [10:0] top;
+      logic signed [8:0]  offset;
+      top    = slide_info.top + 11'(i);
+      offset = slide_info.row_offset + 9'(i);
+      row_ok[i] = top >= 0 && top <= 11'(L2_H - 4);
+      row_distance[7*i +: 7] = 7'(offset[8] ? -offset : offset);
     end
     for (int j = 0; j < 2; j++) begin
-      int k, dx, left, magnitude;
-      k    = 2 * int'(slide_offset) + j;
-      dx   = k - 32;
-      left = 4 * int'(slide_block.bcol) + dx;
-      column_ok[j] = k <= 64 && left >= 0 && left + 4 <= L2_W;
-      magnitude = dx - int'(predictor_x);
-      column_distance[7*j +: 7] = 7'((magnitude < 0) ? -magnitude : magnitude);
+      logic signed [10:0] left;
+      logic signed [8:0]  offset;
+      left   = slide_info.left + 11'(j);
+      offset = slide_info.column_offset + 9'(j);
+      column_ok[j] = {slide_info.offset, 1'(j)} <= 7'd64 && left >= 0 && left <= 11'(L2_W - 4);
+      column_distance[7*j +: 7] = 7'(offset[8] ? -offset : offset);
     end
   end
 
@@ -782,16 +806,16 @@ module me_coarse
     .clk             (clk),
     .rst             (rst),
     .slide_valid     (slide_valid),
-    .slide_first     (slide_first),
-    .slide_last      (slide_last),
+    .slide_first     (slide_info.first),
+    .slide_last      (slide_info.last),
     .current         (slide_block.pixels),
     .patch           (patch),
     .row_ok          (row_ok),
     .column_ok       (column_ok),
     .row_distance    (row_distance),
     .column_distance (column_distance),
-    .row_base        (times13(slide_band)),
-    .column_base     ({slide_offset, 1'b0}),
+    .row_base        (times13(slide_info.band)),
+    .column_base     ({slide_info.offset, 1'b0}),
     .best_valid      (best_valid),
     .best_sad        (best_sad),
     .best_dx         (best_dx),
@@ -803,7 +827,7 @@ module me_coarse
   logic [15:0] result_frame;
 
   always_ff @(posedge clk) begin
-    if (slide_valid && slide_last) begin
+    if (slide_valid && slide_info.last) begin
       result_bcol  <= slide_block.bcol;
       result_brow  <= slide_block.brow;
       result_frame <= slide_block.frame;
