@@ -1,0 +1,55 @@
+// Scheduler FIFO
+
+module me_sched_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic                  head_valid,
+  output logic [WIDTH-1:0]      head_data,
+  output logic [DEPTH_LOG2:0]   count
+);
+
+  localparam int DEPTH = 2 ** DEPTH_LOG2;
+
+  logic [WIDTH-1:0]      memory [DEPTH];
+  logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
+  logic [DEPTH_LOG2:0]   stored;
+  logic                  load_head, from_memory, bypass;
+
+  // refill the head register
+  assign load_head   = !head_valid || pop;
+  assign from_memory = load_head && stored != 0;
+  assign bypass      = load_head && stored == 0 && push;
+
+  always_ff @(posedge clk) begin
+    if (push && !bypass) memory[write_pointer] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      head_valid    <= 1'b0;
+      count         <= '0;
+    end else begin
+      if (push && !bypass) write_pointer <= write_pointer + 1'b1;
+      if (from_memory) read_pointer <= read_pointer + 1'b1;
+      stored <= stored + (DEPTH_LOG2+1)'(push && !bypass) - (DEPTH_LOG2+1)'(from_memory);
+
+      if (load_head) head_valid <= from_memory || bypass;
+      count <= count + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop && head_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_memory) head_data <= memory[read_pointer];
+    else if (bypass) head_data <= push_data;
+  end
+
+endmodule
