@@ -1,0 +1,430 @@
+// Window scheduler
+
+module me_sched
+  import me_pkg::*;
+#(
+  parameter int  TOP_W   = 1920,
+  parameter int  TOP_H   = 1080,
+  localparam int READERS = 11,
+  localparam int WRITERS = 3,
+  localparam int BANKS   = 3
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       wr_buf,
+
+  // read requesters: lanes 0..9, coarse reader 10
+  input  logic [READERS-1:0]         wreq_valid,
+  output logic [READERS-1:0]         wreq_ready,
+  input  window_req_t [READERS-1:0]  wreq,
+  output logic [READERS-1:0]         wret_valid,
+  output logic [READERS-1:0][4:0]    wret_row,
+  output logic [READERS-1:0][5:0]    wret_beat,
+  output logic [READERS-1:0][63:0]   wret_data,
+  output logic [READERS-1:0][1:0]    wret_err,
+
+  // writers: top 0, pyramid 1, rung 2
+  input  logic [WRITERS-1:0]         wrq_valid,
+  output logic [WRITERS-1:0]         wrq_ready,
+  input  write_req_t [WRITERS-1:0]   wrq,
+  input  logic [WRITERS-1:0]         wd_valid,
+  output logic [WRITERS-1:0]         wd_ready,
+  input  logic [WRITERS-1:0][63:0]   wd_data,
+
+  // SRAM controller core ports
+  output logic [BANKS-1:0]           sram_cmd_valid,
+  input  logic [BANKS-1:0]           sram_cmd_ready,
+  output logic [BANKS-1:0]           sram_cmd_write,
+  output logic [BANKS-1:0][19:0]     sram_cmd_addr,
+  output logic [BANKS-1:0][4:0]      sram_cmd_len,
+  output logic [BANKS-1:0][15:0]     sram_cmd_tag,
+  output logic [BANKS-1:0]           sram_wr_valid,
+  input  logic [BANKS-1:0]           sram_wr_ready,
+  output logic [BANKS-1:0][63:0]     sram_wr_data,
+  input  logic [BANKS-1:0]           sram_rd_valid,
+  input  logic [BANKS-1:0][63:0]     sram_rd_data,
+  input  logic [BANKS-1:0][15:0]     sram_rd_tag,
+  input  logic [BANKS-1:0][3:0]      sram_rd_beat,
+  input  logic [BANKS-1:0]           sram_rd_last,
+  input  logic [BANKS-1:0]           sram_rd_perr,
+  input  logic [BANKS-1:0]           sram_rd_abort,
+  input  logic [BANKS-1:0]           sram_ready,
+  input  logic [2:0]                 sram_epoch
+);
+
+  localparam int TOP_HP  = (TOP_H + 15) / 16 * 16;
+
+  // keep these records identical in me_sched_port
+  typedef struct packed {
+    logic        write;
+    logic [19:0] addr;
+    logic [4:0]  len;
+    logic [3:0]  requester;
+    logic [4:0]  row;
+    logic [2:0]  burst;
+    logic [3:0]  beats;
+  } issue_t;
+
+  typedef struct packed {
+    logic [3:0]  requester;
+    logic [4:0]  row;
+    logic [5:0]  beat;
+    logic [1:0]  err;
+    logic        last;
+    logic [63:0] data;
+  } return_t;
+  localparam int LANES   = READERS - 1;
+  localparam int COARSE  = READERS - 1;
+
+  function automatic int words_per_line(input int picture);
+    case (picture)
+      0:       return TOP_W / 4;
+      1:       return TOP_W / 8;
+      2:       return TOP_W / 16;
+      3:       return TOP_W / 6;
+      4:       return TOP_W / 8;
+      default: return TOP_W / 12;
+    endcase
+  endfunction
+
+  function automatic int picture_height(input int picture);
+    case (picture)
+      0:       return TOP_HP;
+      1:       return TOP_HP / 2;
+      2:       return TOP_HP / 4;
+      3:       return (TOP_H * 2 / 3 + 15) / 16 * 16;
+      4:       return (TOP_H / 2 + 15) / 16 * 16;
+      default: return (TOP_H / 3 + 15) / 16 * 16;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] mod3(input logic [10:0] value);
+    int digits;
+    digits = 0;
+    for (int i = 0; i < 11; i += 2) digits += int'(value[i +: 2]);
+    return 2'(digits % 3);
+  endfunction
+
+  // track read requesters
+  logic [READERS-1:0]       head_valid, head_buffer, head_failed;
+  logic [READERS-1:0][1:0]  head_bank;
+  logic [READERS-1:0][2:0]  head_picture;
+  logic [READERS-1:0][10:0] head_y;
+  logic [READERS-1:0][8:0]  head_x;
+  logic [READERS-1:0][4:0]  head_len;
+  logic [READERS-1:0][3:0]  head_beats;
+  logic [READERS-1:0][4:0]  head_row;
+  logic [READERS-1:0][2:0]  head_burst;
+  logic [READERS-1:0]       read_grant, guard_hit, burst_done;
+
+  for (genvar r = 0; r < READERS; r++) begin : reader
+    me_sched_reader requester (
+      .clk, .rst,
+      .req_valid(wreq_valid[r]), .req_ready(wreq_ready[r]), .req(wreq[r]),
+      .head_valid(head_valid[r]), .head_bank(head_bank[r]), .head_buffer(head_buffer[r]),
+      .head_picture(head_picture[r]), .head_y(head_y[r]), .head_x(head_x[r]),
+      .head_len(head_len[r]), .head_beats(head_beats[r]), .head_row(head_row[r]),
+      .head_burst(head_burst[r]), .head_failed(head_failed[r]),
+      .grant(read_grant[r]), .guard_hit(guard_hit[r]), .burst_done(burst_done[r])
+    );
+  end
+
+  // connect bank ports
+  logic [BANKS-1:0]         read_ok, write_ok, data_ok;
+  logic [BANKS-1:0]         grant_read, grant_write;
+  logic [3:0]               grant_beats;
+  logic [BANKS-1:0]         issue_valid;
+  logic                     issue_local;
+  issue_t                   issue;
+  logic [BANKS-1:0]         data_push;
+  logic [63:0]              bus_data;
+  logic [BANKS-1:0]         return_valid, return_pop;
+  return_t [BANKS-1:0]      return_head;
+
+  for (genvar b = 0; b < BANKS; b++) begin : bank
+    me_sched_port port (
+      .clk, .rst,
+      .grant_read(grant_read[b]), .grant_write(grant_write[b]), .grant_beats,
+      .read_ok(read_ok[b]), .write_ok(write_ok[b]),
+      .issue_valid(issue_valid[b]), .issue_local, .issue_bits(issue),
+      .data_push(data_push[b]), .data_in(bus_data), .data_ok(data_ok[b]),
+      .return_valid(return_valid[b]), .return_bits(return_head[b]), .return_pop(return_pop[b]),
+      .cmd_valid(sram_cmd_valid[b]), .cmd_ready(sram_cmd_ready[b]), .cmd_write(sram_cmd_write[b]),
+      .cmd_addr(sram_cmd_addr[b]), .cmd_len(sram_cmd_len[b]), .cmd_tag(sram_cmd_tag[b]),
+      .wr_valid(sram_wr_valid[b]), .wr_ready(sram_wr_ready[b]), .wr_data(sram_wr_data[b]),
+      .rd_valid(sram_rd_valid[b]), .rd_data(sram_rd_data[b]), .rd_tag(sram_rd_tag[b]),
+      .rd_beat(sram_rd_beat[b]), .rd_last(sram_rd_last[b]), .rd_perr(sram_rd_perr[b]),
+      .rd_abort(sram_rd_abort[b]), .ready(sram_ready[b]), .epoch(sram_epoch)
+    );
+  end
+
+  // follow writer progress for the row guard
+  logic [5:0][10:0] mark;
+  logic [5:0]       mark_buffer;
+  logic [WRITERS-1:0] shown;
+
+  // The buffer of a picture is taken when its first burst shows up, after the frame start has
+  // moved wr_buf, so a picture that is still being finished keeps its own buffer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark        <= '0;
+      mark_buffer <= '0;
+      shown       <= '0;
+    end else begin
+      for (int w = 0; w < WRITERS; w++) begin
+        if (wrq_valid[w] && !shown[w]) begin
+          if (wrq[w].y == '0 && wrq[w].x_word == '0) begin
+            mark_buffer[wrq[w].picture] <= wr_buf;
+            mark[wrq[w].picture]        <= 11'd1;
+          end else begin
+            mark[wrq[w].picture] <= wrq[w].y + 11'd1;
+          end
+          if (32'(wrq[w].y) == picture_height(int'(wrq[w].picture)) - 1
+              && 32'(wrq[w].x_word) + 32'(wrq[w].words) >= words_per_line(int'(wrq[w].picture))) begin
+            mark[wrq[w].picture] <= '0;
+          end
+        end
+        shown[w] <= wrq_valid[w] && !wrq_ready[w];
+      end
+    end
+  end
+
+  // grant writers in order, then the coarse reader, then lanes round-robin
+  logic [WRITERS-1:0][1:0] writer_bank;
+  logic                    bus_busy;
+  logic [1:0]              bus_writer, bus_bank;
+  logic [3:0]              bus_left;
+  logic [3:0]              lane_pointer;
+  logic                    grant_any, grant_is_write;
+  logic [3:0]              grant_index;
+  logic [1:0]              grant_bank;
+
+  always_comb begin
+    for (int w = 0; w < WRITERS; w++) writer_bank[w] = mod3(wrq[w].y);
+  end
+
+  always_comb begin
+    grant_any      = 1'b0;
+    grant_is_write = 1'b0;
+    grant_index    = '0;
+    for (int w = WRITERS - 1; w >= 0; w--) begin
+      if (wrq_valid[w] && !bus_busy && write_ok[writer_bank[w]]) begin
+        grant_any      = 1'b1;
+        grant_is_write = 1'b1;
+        grant_index    = 4'(w);
+      end
+    end
+    if (!grant_any && head_valid[COARSE] && read_ok[head_bank[COARSE]]) begin
+      grant_any   = 1'b1;
+      grant_index = 4'(COARSE);
+    end
+    for (int step = LANES - 1; step >= 0; step--) begin
+      int lane;
+      lane = (int'(lane_pointer) + step) % LANES;
+      if (!grant_is_write && !(grant_any && grant_index == 4'(COARSE))
+          && head_valid[lane] && read_ok[head_bank[lane]]) begin
+        grant_any   = 1'b1;
+        grant_index = 4'(lane);
+      end
+    end
+    grant_bank = grant_is_write ? writer_bank[grant_index[1:0]] : head_bank[grant_index];
+  end
+
+  always_comb begin
+    read_grant  = '0;
+    wrq_ready   = '0;
+    grant_read  = '0;
+    grant_write = '0;
+    if (grant_any && grant_is_write) begin
+      wrq_ready[grant_index[1:0]] = 1'b1;
+      grant_write[grant_bank]     = 1'b1;
+    end else if (grant_any) begin
+      read_grant[grant_index] = 1'b1;
+      grant_read[grant_bank]  = 1'b1;
+    end
+    grant_beats = head_beats[grant_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) lane_pointer <= '0;
+    else if (grant_any && !grant_is_write && grant_index != 4'(COARSE)) begin
+      lane_pointer <= grant_index == 4'(LANES - 1) ? '0 : grant_index + 4'd1;
+    end
+  end
+
+  // move one write burst at a time
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_busy   <= 1'b0;
+      bus_writer <= '0;
+      bus_bank   <= '0;
+      bus_left   <= '0;
+    end else if (grant_any && grant_is_write) begin
+      bus_busy   <= 1'b1;
+      bus_writer <= grant_index[1:0];
+      bus_bank   <= grant_bank;
+      bus_left   <= 4'((wrq[grant_index[1:0]].words + 5'd1) >> 1);
+    end else if (|data_push) begin
+      bus_left <= bus_left - 4'd1;
+      if (bus_left == 4'd1) bus_busy <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    wd_ready  = '0;
+    data_push = '0;
+    if (bus_busy && data_ok[bus_bank]) wd_ready[bus_writer] = 1'b1;
+    if (bus_busy && data_ok[bus_bank] && wd_valid[bus_writer]) data_push[bus_bank] = 1'b1;
+    bus_data = wd_data[bus_writer];
+  end
+
+  // register the granted burst
+  logic        g_valid, g_write, g_buffer, g_failed;
+  logic [3:0]  g_requester;
+  logic [1:0]  g_bank;
+  logic [2:0]  g_picture, g_burst;
+  logic [10:0] g_y;
+  logic [8:0]  g_x;
+  logic [4:0]  g_len, g_row;
+  logic [3:0]  g_beats;
+
+  always_ff @(posedge clk) begin
+    if (rst) g_valid <= 1'b0;
+    else g_valid <= grant_any;
+    g_write     <= grant_is_write;
+    g_bank      <= grant_bank;
+    g_requester <= grant_is_write ? 4'(READERS) + grant_index : grant_index;
+    if (grant_is_write) begin
+      g_picture <= wrq[grant_index[1:0]].picture;
+      g_y       <= wrq[grant_index[1:0]].y;
+      g_x       <= wrq[grant_index[1:0]].x_word;
+      g_len     <= wrq[grant_index[1:0]].words;
+      g_beats   <= 4'((wrq[grant_index[1:0]].words + 5'd1) >> 1);
+      g_row     <= '0;
+      g_burst   <= '0;
+      g_buffer  <= 1'b0;
+      g_failed  <= 1'b0;
+    end else begin
+      g_picture <= head_picture[grant_index];
+      g_y       <= head_y[grant_index];
+      g_x       <= head_x[grant_index];
+      g_len     <= head_len[grant_index];
+      g_beats   <= head_beats[grant_index];
+      g_row     <= head_row[grant_index];
+      g_burst   <= head_burst[grant_index];
+      g_buffer  <= head_buffer[grant_index];
+      g_failed  <= head_failed[grant_index];
+    end
+  end
+
+  // pick buffer and guard, divide the line by three
+  logic        b_guard, b_buffer;
+  logic        c_valid, c_local;
+  logic [19:0] c_base;
+  logic [8:0]  c_group, c_words, c_x;
+  logic        c_write;
+  logic [1:0]  c_bank;
+  logic [3:0]  c_requester, c_beats;
+  logic [4:0]  c_len, c_row;
+  logic [2:0]  c_burst;
+  logic [21:0] y_times;
+
+  // A read of the picture's write buffer below the writer's mark is answered with error beats.
+  assign b_buffer = g_write ? mark_buffer[g_picture] : g_buffer;
+  assign b_guard  = !g_write && (g_failed || g_buffer == mark_buffer[g_picture] && g_y < mark[g_picture]);
+  // Line / 3 is taken as (y * 683) >> 11, which is exact for every line below 2046.
+  assign y_times  = 22'(g_y) * 22'd683;
+
+  always_comb begin
+    guard_hit = '0;
+    if (g_valid && !g_write) guard_hit[g_requester] = b_guard;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) c_valid <= 1'b0;
+    else c_valid <= g_valid;
+    c_local     <= b_guard;
+    c_base      <= BUF_BASE[b_buffer] + PIC_BASE[g_picture];
+    c_group     <= 9'(y_times >> 11);
+    c_words     <= 9'(words_per_line(int'(g_picture)));
+    c_x         <= g_x;
+    c_write     <= g_write;
+    c_bank      <= g_bank;
+    c_requester <= g_requester;
+    c_beats     <= g_beats;
+    c_len       <= g_len;
+    c_row       <= g_row;
+    c_burst     <= g_burst;
+  end
+
+  // multiply the line group by the line length
+  logic        d_valid, d_local, d_write;
+  logic [19:0] d_base, d_offset;
+  logic [1:0]  d_bank;
+  logic [3:0]  d_requester, d_beats;
+  logic [4:0]  d_len, d_row;
+  logic [2:0]  d_burst;
+
+  always_ff @(posedge clk) begin
+    if (rst) d_valid <= 1'b0;
+    else d_valid <= c_valid;
+    d_offset    <= 20'(c_group * c_words);
+    d_base      <= c_base + 20'(c_x);
+    d_local     <= c_local;
+    d_write     <= c_write;
+    d_bank      <= c_bank;
+    d_requester <= c_requester;
+    d_beats     <= c_beats;
+    d_len       <= c_len;
+    d_row       <= c_row;
+    d_burst     <= c_burst;
+  end
+
+  // push into the bank queue
+  always_comb begin
+    issue_valid         = '0;
+    issue_valid[d_bank] = d_valid;
+    issue_local         = d_local;
+    issue = '{write: d_write, addr: d_base + d_offset, len: d_len, requester: d_requester,
+              row: d_row, burst: d_burst, beats: d_beats};
+  end
+
+  // return beats, bank 0 first when two banks hold beats for one requester
+  logic [BANKS-1:0] take;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      take[b] = return_valid[b];
+      for (int earlier = 0; earlier < b; earlier++) begin
+        if (return_valid[earlier] && return_head[earlier].requester == return_head[b].requester) begin
+          take[b] = 1'b0;
+        end
+      end
+    end
+    return_pop = take;
+  end
+
+  logic [READERS-1:0] wret_last;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < READERS; r++) begin
+      logic found;
+      found = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (take[b] && return_head[b].requester == 4'(r)) begin
+          found        = 1'b1;
+          wret_row[r]  <= return_head[b].row;
+          wret_beat[r] <= return_head[b].beat;
+          wret_data[r] <= return_head[b].data;
+          wret_err[r]  <= return_head[b].err;
+          wret_last[r] <= return_head[b].last;
+        end
+      end
+      wret_valid[r] <= !rst && found;
+    end
+  end
+
+  assign burst_done = wret_valid & wret_last;
+
+endmodule

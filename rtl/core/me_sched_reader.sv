@@ -1,0 +1,122 @@
+// Scheduler read requester
+
+module me_sched_reader
+  import me_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  window_req_t req,
+
+  // next burst, rows in order, at most 16 words
+  output logic        head_valid,
+  output logic [1:0]  head_bank,
+  output logic        head_buffer,
+  output logic [2:0]  head_picture,
+  output logic [10:0] head_y,
+  output logic [8:0]  head_x,
+  output logic [4:0]  head_len,
+  output logic [3:0]  head_beats,
+  output logic [4:0]  head_row,
+  output logic [2:0]  head_burst,
+  output logic        head_failed,
+
+  input  logic        grant,
+  input  logic        guard_hit,
+  input  logic        burst_done
+);
+
+  function automatic logic [1:0] mod3(input logic [10:0] value);
+    int digits;
+    digits = 0;
+    for (int i = 0; i < 11; i += 2) digits += int'(value[i +: 2]);
+    return 2'(digits % 3);
+  endfunction
+
+  logic        buffer;
+  logic [2:0]  picture;
+  logic [8:0]  first_x, words;
+  logic [4:0]  rows;
+  logic        busy, issued, cooldown, same_row, row_failed;
+  logic [4:0]  row;
+  logic [2:0]  burst;
+  logic [10:0] y;
+  logic [1:0]  bank;
+  logic [8:0]  x, words_left;
+  logic [5:0]  outstanding;
+  logic        row_end;
+
+  assign req_ready    = !busy;
+  assign head_valid   = busy && !issued && !cooldown;
+  assign head_bank    = bank;
+  assign head_buffer  = buffer;
+  assign head_picture = picture;
+  assign head_y       = y;
+  assign head_x       = x;
+  assign head_len     = words_left > 9'd16 ? 5'd16 : words_left[4:0];
+  assign head_beats   = 4'((head_len + 5'd1) >> 1);
+  assign head_row     = row;
+  assign head_burst   = burst;
+  assign head_failed  = row_failed;
+  assign row_end      = words_left <= 9'd16;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy        <= 1'b0;
+      issued      <= 1'b0;
+      cooldown    <= 1'b0;
+      same_row    <= 1'b0;
+      row_failed  <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      cooldown <= grant;
+
+      // accept a request
+      if (req_valid && !busy) begin
+        busy       <= 1'b1;
+        issued     <= req.rows == '0 || req.words == '0;
+        buffer     <= req.buffer;
+        picture    <= req.picture;
+        first_x    <= req.win_x_word;
+        words      <= req.words;
+        rows       <= req.rows;
+        row        <= '0;
+        burst      <= '0;
+        y          <= req.win_y;
+        bank       <= mod3(req.win_y);
+        x          <= req.win_x_word;
+        words_left <= req.words;
+        row_failed <= 1'b0;
+      end
+
+      // A guarded burst marks the rest of its row, so no data beat of a row follows an error beat.
+      if (guard_hit && same_row) row_failed <= 1'b1;
+
+      // advance after a grant
+      if (grant) begin
+        same_row <= !row_end;
+        if (!row_end) begin
+          burst      <= burst + 3'd1;
+          x          <= x + 9'd16;
+          words_left <= words_left - 9'd16;
+        end else if (row == rows - 5'd1) begin
+          issued <= 1'b1;
+        end else begin
+          row        <= row + 5'd1;
+          burst      <= '0;
+          y          <= y + 11'd1;
+          bank       <= bank == 2'd2 ? 2'd0 : bank + 2'd1;
+          x          <= first_x;
+          words_left <= words;
+          row_failed <= 1'b0;
+        end
+      end
+
+      outstanding <= outstanding + 6'(grant) - 6'(burst_done);
+      if (busy && issued && outstanding == '0 && !grant) busy <= 1'b0;
+    end
+  end
+
+endmodule
