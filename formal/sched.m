@@ -31,7 +31,7 @@ type
   sram_phase_t: enum { SRAM_RUN, SRAM_PORT_RESET };
   core_phase_t: enum { CORE_RUN, CORE_SIDE_CLOSED, CORE_RELEASED };
 
-  -- frame is ghost state: the job frame of a read, the writing frame of a write
+  -- The frame field is ghost state, the job frame of a read or the writing frame of a write.
   command_t: record
     write: boolean;
     buffer: buffer_t;
@@ -42,7 +42,7 @@ type
     frame: frame_t;
   end;
 
-  -- frame, buffer, line and data are ghost state
+  -- Frame, buffer, line and data are ghost state for the checks at the lane.
   burst_t: record
     lane: lane_t;
     row: row_t;
@@ -62,7 +62,7 @@ type
     burst_count: 0..RETURN_DEPTH;
   end;
 
-  -- frame and reference are ghost state
+  -- Frame and reference are ghost state.
   lane_state_t: record
     fetch: fetch_t;
     taken: boolean;
@@ -114,10 +114,10 @@ begin
   return buffer = write_buffer & line < next_line;
 end;
 
-procedure push_command(b: bank_t; c: command_t);
+procedure push_command(b: bank_t; command: command_t);
 begin
   assert bank[b].command_count < COMMAND_DEPTH "command queue overflow";
-  bank[b].commands[bank[b].command_count] := c;
+  bank[b].commands[bank[b].command_count] := command;
   bank[b].command_count := bank[b].command_count + 1;
 end;
 
@@ -130,10 +130,10 @@ begin
   bank[b].command_count := bank[b].command_count - 1;
 end;
 
-procedure push_burst(b: bank_t; m: burst_t);
+procedure push_burst(b: bank_t; burst: burst_t);
 begin
   assert bank[b].burst_count < RETURN_DEPTH "return queue overflow";
-  bank[b].bursts[bank[b].burst_count] := m;
+  bank[b].bursts[bank[b].burst_count] := burst;
   bank[b].burst_count := bank[b].burst_count + 1;
 end;
 
@@ -161,37 +161,37 @@ end;
 procedure receive(l: lane_t; row: row_t; beat: beat_t; no_data: boolean;
                   frame: frame_t; buffer: buffer_t; line: line_t; data: data_t);
 begin
-  alias q: lane[l] do
+  alias state: lane[l] do
 
     -- check ownership and order
-    if q.fetch != WAITING then
+    if state.fetch != WAITING then
       error "return for a lane with no request outstanding";
     end;
-    if frame != q.frame then
+    if frame != state.frame then
       error "return of another request";
     end;
-    if q.beats[row] != beat then
+    if state.beats[row] != beat then
       error "beat lost, repeated or out of order";
     end;
 
     -- check data
     if !no_data then
-      if buffer != q.buffer | line != q.first_line + row then
+      if buffer != state.buffer | line != state.first_line + row then
         error "data from the wrong buffer or line";
       end;
       if data = NEVER_WRITTEN then
         error "data never written returned as valid";
       end;
-      if data != q.reference then
+      if data != state.reference then
         error "data of another frame returned as valid";
       end;
     end;
 
     -- count the beat and close the window after the last one
-    q.beats[row] := q.beats[row] + 1;
-    q.received := q.received + 1;
-    if q.received = WINDOW_ROWS * BEATS then
-      q.fetch := FILLED;
+    state.beats[row] := state.beats[row] + 1;
+    state.received := state.received + 1;
+    if state.received = WINDOW_ROWS * BEATS then
+      state.fetch := FILLED;
     end;
   end;
 end;
@@ -264,15 +264,15 @@ rule "writer issues a line"
   started & next_line < LINES & !broken & port_open() &
   bank[bank_of(next_line)].command_count < COMMAND_DEPTH
 ==>
-var c: command_t;
+var command: command_t;
 begin
-  undefine c;
-  c.write := true;
-  c.buffer := write_buffer;
-  c.line := next_line;
-  c.epoch := epoch;
-  c.frame := frame;
-  push_command(bank_of(next_line), c);
+  undefine command;
+  command.write := true;
+  command.buffer := write_buffer;
+  command.line := next_line;
+  command.epoch := epoch;
+  command.frame := frame;
+  push_command(bank_of(next_line), command);
   next_line := next_line + 1;
 end;
 
@@ -283,20 +283,20 @@ ruleset l: lane_t; window: window_t do
     started & has_reference & !lane[l].taken & lane[l].fetch = IDLE
   ==>
   begin
-    alias q: lane[l] do
-      q.fetch := WAITING;
-      q.taken := true;
-      q.buffer := 1 - write_buffer;
-      q.first_line := window * WINDOW_ROWS;
-      q.frame := frame;
-      q.reference := reference;
+    alias state: lane[l] do
+      state.fetch := WAITING;
+      state.taken := true;
+      state.buffer := 1 - write_buffer;
+      state.first_line := window * WINDOW_ROWS;
+      state.frame := frame;
+      state.reference := reference;
       for row: row_t do
-        q.beats[row] := 0;
+        state.beats[row] := 0;
       end;
-      q.received := 0;
-      q.issuing := true;
-      q.next_row := 0;
-      q.epoch := epoch;
+      state.received := 0;
+      state.issuing := true;
+      state.next_row := 0;
+      state.epoch := epoch;
     end;
   end;
 end;
@@ -326,7 +326,7 @@ ruleset l: lane_t do
   var
     row: row_t;
     line: line_t;
-    c: command_t;
+    command: command_t;
   begin
     row := lane[l].next_row;
     line := lane[l].first_line + row;
@@ -337,14 +337,14 @@ ruleset l: lane_t do
         receive(l, row, beat, true, lane[l].frame, lane[l].buffer, line, NEVER_WRITTEN);
       end;
     else
-      c.write := false;
-      c.buffer := lane[l].buffer;
-      c.line := line;
-      c.lane := l;
-      c.row := row;
-      c.epoch := epoch;
-      c.frame := lane[l].frame;
-      push_command(bank_of(line), c);
+      command.write := false;
+      command.buffer := lane[l].buffer;
+      command.line := line;
+      command.lane := l;
+      command.row := row;
+      command.epoch := epoch;
+      command.frame := lane[l].frame;
+      push_command(bank_of(line), command);
     end;
 
     -- retire the request after its last row
@@ -366,24 +366,24 @@ ruleset b: bank_t do
     (bank[b].commands[0].write | bank[b].burst_count < RETURN_CREDIT)
   ==>
   var
-    c: command_t;
-    m: burst_t;
+    command: command_t;
+    burst: burst_t;
   begin
-    c := bank[b].commands[0];
+    command := bank[b].commands[0];
     pop_command(b);
-    if c.write then
-      memory[c.buffer][c.line] := c.frame;
+    if command.write then
+      memory[command.buffer][command.line] := command.frame;
     else
-      m.lane := c.lane;
-      m.row := c.row;
-      m.beat := 0;
-      m.epoch := c.epoch;
-      m.abort := false;
-      m.frame := c.frame;
-      m.buffer := c.buffer;
-      m.line := c.line;
-      m.data := memory[c.buffer][c.line];
-      push_burst(b, m);
+      burst.lane := command.lane;
+      burst.row := command.row;
+      burst.beat := 0;
+      burst.epoch := command.epoch;
+      burst.abort := false;
+      burst.frame := command.frame;
+      burst.buffer := command.buffer;
+      burst.line := command.line;
+      burst.data := memory[command.buffer][command.line];
+      push_burst(b, burst);
     end;
   end;
 end;
@@ -395,19 +395,19 @@ ruleset b: bank_t do
     bank[b].burst_count > 0
   ==>
   begin
-    alias m: bank[b].bursts[0] do
-      if m.epoch != epoch & !m.abort then
+    alias burst: bank[b].bursts[0] do
+      if burst.epoch != epoch & !burst.abort then
         error "data beat of an older epoch";
       end;
-      if m.abort then
-        receive(m.lane, m.row, m.beat, true, m.frame, m.buffer, m.line, NEVER_WRITTEN);
+      if burst.abort then
+        receive(burst.lane, burst.row, burst.beat, true, burst.frame, burst.buffer, burst.line, NEVER_WRITTEN);
       else
-        receive(m.lane, m.row, m.beat, false, m.frame, m.buffer, m.line, m.data);
+        receive(burst.lane, burst.row, burst.beat, false, burst.frame, burst.buffer, burst.line, burst.data);
       end;
-      if m.beat = BEATS-1 then
+      if burst.beat = BEATS-1 then
         pop_burst(b);
       else
-        m.beat := m.beat + 1;
+        burst.beat := burst.beat + 1;
       end;
     end;
   end;
@@ -419,8 +419,8 @@ rule "SRAM reset begins"
   sram_phase = SRAM_RUN & core_phase = CORE_RUN & sram_resets < SRAM_RESETS
 ==>
 var
-  c: command_t;
-  m: burst_t;
+  command: command_t;
+  burst: burst_t;
 begin
   sram_resets := sram_resets + 1;
   epoch := epoch + 1;
@@ -440,19 +440,19 @@ begin
       end;
     end;
     while bank[b].command_count > 0 do
-      c := bank[b].commands[0];
+      command := bank[b].commands[0];
       pop_command(b);
-      if !c.write then
-        m.lane := c.lane;
-        m.row := c.row;
-        m.beat := 0;
-        m.epoch := c.epoch;
-        m.abort := true;
-        m.frame := c.frame;
-        m.buffer := c.buffer;
-        m.line := c.line;
-        m.data := NEVER_WRITTEN;
-        push_burst(b, m);
+      if !command.write then
+        burst.lane := command.lane;
+        burst.row := command.row;
+        burst.beat := 0;
+        burst.epoch := command.epoch;
+        burst.abort := true;
+        burst.frame := command.frame;
+        burst.buffer := command.buffer;
+        burst.line := command.line;
+        burst.data := NEVER_WRITTEN;
+        push_burst(b, burst);
       end;
     end;
   end;
@@ -479,6 +479,8 @@ rule "core reset clears the core"
   core_phase = CORE_SIDE_CLOSED
 ==>
 begin
+
+  -- clear both FIFO sides and every core register
   for b: bank_t do
     undefine bank[b];
     bank[b].command_count := 0;
