@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: ci constraints lint model-test unit top-test synth pack mutate full quality model ooc pnr clean
+.PHONY: synth-shell synth-A synth-B ci constraints lint model-test unit top-test synth pack mutate full quality model ooc pnr clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test unit top-test synth pack mutate
@@ -25,6 +25,7 @@ lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module me_top -GVARIANT=8\'h0A $(RTL)
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module me_top -GVARIANT=8\'h0B $(RTL)
 	@echo "lint: slang"
+	yosys -q -p "read_slang -D SYNTHESIS --empty-blackboxes --top me_top flow/ecp5_blackboxes.sv $(RTL)"
 	yosys -q -p "read_slang --top me_top $(RTL)"
 	@echo "lint: passed"
 
@@ -41,14 +42,15 @@ top-test:
 	$(MAKE) -C tests/top BUILD=$(abspath $(BUILD))/top
 
 # synthesis of the shell once, then each variant around it
-synth: $(BUILD)/synth/me_top_A.json $(BUILD)/synth/me_top_B.json
+synth: synth-A synth-B
 
-.PHONY: $(BUILD)/synth/shell.json $(BUILD)/synth/me_top_A.json $(BUILD)/synth/me_top_B.json
-$(BUILD)/synth/shell.json:
-	$(STAGE) synth-shell --in $(PKG) $(SHELL_SRC) flow/synth.sh --out $@ -- flow/synth.sh shell $(BUILD)/synth
+synth-shell:
+	$(STAGE) synth-shell --in $(PKG) $(SHELL_SRC) flow/synth.sh --out $(BUILD)/synth/shell.json -- \
+	  flow/synth.sh shell $(BUILD)/synth
 
-$(BUILD)/synth/me_top_%.json: $(BUILD)/synth/shell.json
-	$(STAGE) synth-$* --in $(RTL) flow/synth.sh $< --out $@ -- flow/synth.sh $* $(BUILD)/synth
+synth-A synth-B: synth-%: synth-shell
+	$(STAGE) synth-$* --in $(RTL) flow/synth.sh $(BUILD)/synth/shell.json --out $(BUILD)/synth/me_top_$*.json -- \
+	  flow/synth.sh $* $(BUILD)/synth
 
 # packing only, both variants
 pack: synth

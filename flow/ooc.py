@@ -22,13 +22,13 @@ UNITS = [
     ("dispatch", "me_dispatch", {}, 120),
     ("sram_ctrl", "me_sram_ctrl", {}, 200),
     ("video_in", "me_video_in", {}, 198),
-    ("mac", "me_mac", {}, 167),
+    ("mac", "me_mac", {"IO_CELLS": "1'b0"}, 167),
     ("host", "me_host", {}, 120),
 ]
 
 
 def sources():
-    files = [ROOT / "rtl/pkg/me_pkg.sv"]
+    files = [ROOT / "flow/ecp5_blackboxes.sv", ROOT / "rtl/pkg/me_pkg.sv"]
     files += sorted((ROOT / "rtl/shell").glob("*.sv")) + sorted((ROOT / "rtl/core").glob("*.sv"))
     return " ".join(str(f) for f in files)
 
@@ -41,7 +41,7 @@ def run(build, unit):
     start = time.time()
     synth = subprocess.run(
         ["yosys", "-q", "-l", str(out / "synth.log"), "-p",
-         "read_slang -D SYNTHESIS --top %s %s %s; synth_ecp5 -nowidelut -top %s; "
+         "read_slang -D SYNTHESIS --empty-blackboxes --top %s %s %s; synth_ecp5 -nowidelut -top %s; "
          "tee -q -o %s stat; write_json %s" % (top, overrides, sources(), top, out / "stat.txt", out / "unit.json")],
         stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     if synth.returncode != 0:

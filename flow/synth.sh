@@ -7,14 +7,15 @@ export TMPDIR=/tmp
 mkdir -p "$out"
 
 pkg=rtl/pkg/me_pkg.sv
-shell_src=$(ls rtl/shell/*.sv)
-core_src=$(ls rtl/core/*.sv)
+shell_src=$(echo rtl/shell/*.sv)
+core_src=$(echo rtl/core/*.sv)
+cells=flow/ecp5_blackboxes.sv
 
 # shell alone, so its cell names never depend on the variant
 if [ "$target" = shell ]; then
 echo "synth: shell"
 yosys -q -l "$out/shell.log" -p "
-  read_slang -D SYNTHESIS --top me_shell $pkg $shell_src
+  read_slang -D SYNTHESIS --empty-blackboxes --top me_shell $cells $pkg $shell_src
   synth_ecp5 -nowidelut -top me_shell
   tee -q -o $out/shell_stat.txt stat
   write_json $out/shell.json"
@@ -25,7 +26,7 @@ variant=$target
 # core and top with the shell as a black box, then the shell netlist linked in
 echo "synth: variant $variant"
 yosys -q -l "$out/top_$variant.log" -p "
-  read_slang -D SYNTHESIS --keep-hierarchy --top me_top -G VARIANT=8'h0$variant $pkg $shell_src $core_src rtl/top/me_top.sv
+  read_slang -D SYNTHESIS --empty-blackboxes --keep-hierarchy --top me_top -G VARIANT=8'h0$variant $cells $pkg $shell_src $core_src rtl/top/me_top.sv
   hierarchy -top me_top
   blackbox me_shell*
   synth_ecp5 -nowidelut -top me_top -noflatten

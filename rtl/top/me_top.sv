@@ -57,7 +57,7 @@ module me_top #(
   logic [2:0][15:0]  sram_rd_tag;
   logic [2:0][3:0]   sram_rd_beat;
   logic [2:0]        sram_ready;
-  logic [1:0]        sram_epoch;
+  logic [2:0]        sram_epoch;
   logic        mtx_valid, mtx_ready, mtx_last, mtx_odd;
   logic [15:0] mtx_data;
   logic        mrx_valid, mrx_ready, mrx_last, mrx_odd, mrx_error;
@@ -69,6 +69,6 @@ module me_top #(
 
   me_shell #(.TOP_W(TOP_W), .TOP_H(TOP_H)) shell (.*);
 
-  me_core #(.VARIANT(VARIANT), .TOP_W(TOP_W), .TOP_H(TOP_H)) core (.*);
+  me_core #(.VARIANT(VARIANT), .TOP_W(TOP_W), .TOP_H(TOP_H)) core (.*, .sram_epoch(sram_epoch[1:0]));
 
 endmodule
