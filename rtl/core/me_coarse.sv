@@ -213,7 +213,9 @@ module me_coarse
   end
 
   // Predictor row memory: vector of the block above
-  logic [13:0] predictor_memory [128];
+  // The memories below are never read and written at one address in the
+  // same cycle, so synthesis is told not to build read-before-write logic.
+  (* no_rw_check *) logic [13:0] predictor_memory [128];
   logic [13:0] predictor_read;
   logic        predictor_write;
   logic [6:0]  predictor_column;
@@ -313,7 +315,9 @@ module me_coarse
 
   // Ring memories: even and odd words of each bank
   logic [31:0] ring_data [BANKS][2];
-  logic [8:0]  ring_read_address;
+  logic [8:0]  ring_read_address, ring_read_address_q;
+  logic [3:0]  ring_read_bank_q;
+  logic        ring_read_parity_q;
   logic [3:0]  ring_read_bank;
   logic        ring_read_parity;
   logic [3:0]  ring_data_bank;
@@ -322,14 +326,14 @@ module me_coarse
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : ring_bank
     for (genvar parity = 0; parity < 2; parity++) begin : ring_half
-      logic [31:0] memory [512];
+      (* no_rw_check *) logic [31:0] memory [512];
       logic [31:0] read_data;
 
       always_ff @(posedge clk) begin
         if (request_open && rret_valid && request_bank == 4'(bank)) begin
           memory[{request_slot, rret_beat}] <= rret_data[32*parity +: 32];
         end
-        read_data <= memory[ring_read_address];
+        read_data <= memory[ring_read_address_q];
       end
 
       assign ring_data[bank][parity] = read_data;
@@ -337,8 +341,8 @@ module me_coarse
   end
 
   always_ff @(posedge clk) begin
-    ring_data_bank   <= ring_read_bank;
-    ring_data_parity <= ring_read_parity;
+    ring_data_bank   <= ring_read_bank_q;
+    ring_data_parity <= ring_read_parity_q;
   end
 
   assign ring_word = ring_data[ring_data_bank][ring_data_parity];
@@ -551,24 +555,37 @@ module me_coarse
     logic [8:0] address;
   } band_write_t;
 
-  band_write_t write_info, low_write, high_write;
+  band_write_t read_info, write_info, low_write, high_write;
   logic [15:0] low_data, high_data;
   logic [15:0] high_pending;
 
+  // Register the ring address first to keep the line arithmetic off the
+  // memory path
+  always_ff @(posedge clk) begin
+    ring_read_address_q <= ring_read_address;
+    ring_read_bank_q    <= ring_read_bank;
+    ring_read_parity_q  <= ring_read_parity;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_info  <= '0;
       write_info <= '0;
       low_write  <= '0;
       high_write <= '0;
     end else begin
-      write_info.valid <= fill_read;
+      read_info.valid  <= fill_read;
+      write_info.valid <= read_info.valid;
       low_write.valid  <= write_info.valid;
       high_write.valid <= low_write.valid;
     end
-    write_info.memory  <= fill_position[3:1];
-    write_info.half    <= fill_position[0];
-    write_info.address <= 9'(fill_set ? BAND_WORDS : 0) + {fill_band, 5'b00000} +
+    read_info.memory   <= fill_position[3:1];
+    read_info.half     <= fill_position[0];
+    read_info.address  <= 9'(fill_set ? BAND_WORDS : 0) + {fill_band, 5'b00000} +
                           {3'b000, fill_band, 3'b000} + 9'(fill_pair);
+    write_info.memory  <= read_info.memory;
+    write_info.half    <= read_info.half;
+    write_info.address <= read_info.address;
     low_write.memory   <= write_info.memory;
     low_write.half     <= write_info.half;
     low_write.address  <= write_info.address;
@@ -656,7 +673,7 @@ module me_coarse
   logic [31:0] band_data [8];
 
   for (genvar memory_index = 0; memory_index < 8; memory_index++) begin : band_memory
-    logic [31:0] memory [BAND_WORDS * 2];
+    (* no_rw_check *) logic [31:0] memory [BAND_WORDS * 2];
     logic        write_enable, write_half;
     logic [8:0]  write_address;
     logic [15:0] write_data;

@@ -157,8 +157,10 @@ module me_lane
 
   // Buffer memories, two banks of 64 bits. Window beats go to both banks,
   // current rows put their low half in bank 0 and their high half in bank 1.
-  logic [63:0] bank0 [512];
-  logic [63:0] bank1 [512];
+  // Reads and writes always address different job slots, so synthesis is
+  // told not to build read-before-write logic around the memories.
+  (* no_rw_check *) logic [63:0] bank0 [512];
+  (* no_rw_check *) logic [63:0] bank1 [512];
   logic        write_enable;
   logic [8:0]  write_address;
   logic [63:0] write_data0, write_data1;
