@@ -73,7 +73,7 @@ module me_sram_ctrl #(
 
   // Register the resets again here, because one synchronizer drives every
   // bank and the banks sit on three sides of the device. The copies are kept,
-  // so that synthesis does not merge the three banks' registers back into one.
+  // so that synthesis does not merge them back into one far-reaching register.
   logic core_rst_q;
   logic core_prst_q;
   logic core_side_rst;
@@ -119,7 +119,7 @@ module me_sram_ctrl #(
   logic       track_full;
   read_t      track_mem [32];
   read_t      track_head;
-  logic       head_valid;
+  logic       track_held;
   logic       refill;
   logic [2:0] beat;
   logic       track_push;
@@ -163,12 +163,12 @@ module me_sram_ctrl #(
   logic        deliver;
   logic        abort_now;
 
-  assign abort_now = draining && head_valid;
+  assign abort_now = draining && track_held;
   assign deliver   = abort_now || up_r_valid;
 
   assign track_push = take_cmd && !cmd_write;
   assign track_pop  = deliver && beat == track_head.last_beat;
-  assign refill     = track_in != track_out && (!head_valid || track_pop);
+  assign refill     = track_in != track_out && (!track_held || track_pop);
 
   // keep the oldest read in a register ahead of the memory
   always_ff @(posedge core_clk) begin
@@ -183,7 +183,7 @@ module me_sram_ctrl #(
       track_in    <= '0;
       track_out   <= '0;
       track_count <= '0;
-      head_valid  <= 1'b0;
+      track_held  <= 1'b0;
       beat        <= '0;
       draining    <= 1'b0;
       port_open   <= 1'b0;
@@ -192,9 +192,9 @@ module me_sram_ctrl #(
         track_in <= track_in + 1'b1;
       if (refill) begin
         track_out  <= track_out + 1'b1;
-        head_valid <= 1'b1;
+        track_held <= 1'b1;
       end else if (track_pop) begin
-        head_valid <= 1'b0;
+        track_held <= 1'b0;
       end
       if (track_push && !track_pop)
         track_count <= track_count + 1'b1;
@@ -325,8 +325,8 @@ module me_sram_ctrl #(
   assign reserved_more = reserved_now + 5'(head_last) + 5'd1;
 
   // The credit check takes three register stages for timing. It trails the
-  // FIFO by three cycles, so a read waits three cycles after a reservation,
-  // and one cycle after its command reaches the head.
+  // return FIFO by three cycles, so a read waits three cycles after a
+  // reservation, and one cycle after its command reaches the head.
   logic [5:0] room;
 
   always_ff @(posedge sram_clk) begin
@@ -384,6 +384,10 @@ module me_sram_ctrl #(
   logic [READ_LATENCY-1:0] read_high;
   logic [READ_LATENCY-1:0] read_last;
   logic [35:0] word_in;
+  logic        in_valid;
+  logic        in_high;
+  logic        in_last;
+  logic [35:0] word;
   logic        word_valid;
   logic        word_high_in;
   logic        word_last;
@@ -391,22 +395,29 @@ module me_sram_ctrl #(
   logic        low_perr;
   logic        word_perr;
 
+  // The transfer register takes the capture register's word, and a second
+  // register moves it away from the pins before any logic.
   always_ff @(posedge sram_clk) begin
     if (sram_side_rst) begin
       read_valid <= '0;
+      in_valid   <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       read_valid <= {read_valid[READ_LATENCY-2:0], issue_read};
-      word_valid <= read_valid[READ_LATENCY-1];
+      in_valid   <= read_valid[READ_LATENCY-1];
+      word_valid <= in_valid;
     end
     read_high    <= {read_high[READ_LATENCY-2:0], word_high};
     read_last    <= {read_last[READ_LATENCY-2:0], last_word};
     word_in      <= pin_dq_in;
-    word_high_in <= read_high[READ_LATENCY-1];
-    word_last    <= read_last[READ_LATENCY-1];
+    in_high      <= read_high[READ_LATENCY-1];
+    in_last      <= read_last[READ_LATENCY-1];
+    word         <= word_in;
+    word_high_in <= in_high;
+    word_last    <= in_last;
   end
 
-  assign word_perr = parity_error(word_in);
+  assign word_perr = parity_error(word);
 
   always_ff @(posedge sram_clk) begin
     if (sram_side_rst)
@@ -414,13 +425,13 @@ module me_sram_ctrl #(
     else
       up_w_valid <= word_valid && (word_high_in || word_last);
     if (word_valid && !word_high_in) begin
-      low_word <= data_of(word_in);
+      low_word <= data_of(word);
       low_perr <= word_perr;
     end
     if (word_high_in)
-      up_w_data <= {low_perr | word_perr, data_of(word_in), low_word};
+      up_w_data <= {low_perr | word_perr, data_of(word), low_word};
     else
-      up_w_data <= {word_perr, 32'b0, data_of(word_in)};
+      up_w_data <= {word_perr, 32'b0, data_of(word)};
   end
 
   // The credit check leaves room for every beat, so ready is not looked at.
