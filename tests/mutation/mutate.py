@@ -28,21 +28,46 @@ OPERATORS = {
 }
 
 
+def operand_span(line):
+    # skip past a non-blocking assignment: the first "<=" outside parentheses is no operator
+    depth = 0
+    for i, c in enumerate(line):
+        if c in "([{":
+            depth += 1
+        elif c in ")]}":
+            depth -= 1
+        elif line.startswith("<=", i) and depth == 0:
+            return i + 2
+    return 0
+
+
+def mutate_line(line, operator):
+    pattern, replacement = OPERATORS[operator]
+    start = operand_span(line)
+    head, tail = line[:start], line[start:]
+    if replacement is None:
+        new_tail = re.sub(pattern, lambda m: str(int(m.group(1)) + 1), tail, count=1)
+    else:
+        new_tail = re.sub(pattern, replacement, tail, count=1)
+    return head + new_tail
+
+
 def apply(text, anchor, operator):
     lines = text.split("\n")
     hits = [i for i, line in enumerate(lines) if line.strip() == anchor.strip()]
     if len(hits) != 1:
         raise ValueError("anchor found %d times" % len(hits))
-    pattern, replacement = OPERATORS[operator]
     line = lines[hits[0]]
-    if replacement is None:
-        new = re.sub(pattern, lambda m: str(int(m.group(1)) + 1), line, count=1)
-    else:
-        new = re.sub(pattern, replacement, line, count=1)
+    new = mutate_line(line, operator)
     if new == line:
         raise ValueError("operator %s does not apply" % operator)
     lines[hits[0]] = new
     return "\n".join(lines)
+
+
+# comments and declarations are never drawn
+DECLARATIONS = ("//", "#", "input", "output", "inout", "logic", "wire", "localparam", "parameter",
+                "typedef", "module", "import", "function", "endfunction")
 
 
 def draw(args):
@@ -55,10 +80,10 @@ def draw(args):
     candidates = []
     for line in source:
         stripped = line.strip()
-        if not stripped or stripped.startswith(("//", "#")) or counts[stripped] != 1:
+        if not stripped or stripped.startswith(DECLARATIONS) or counts[stripped] != 1 or "genvar" in stripped:
             continue
-        for name, (pattern, _) in OPERATORS.items():
-            if re.search(pattern, stripped):
+        for name in OPERATORS:
+            if mutate_line(stripped, name) != stripped:
                 candidates.append((stripped, name))
     picks = rng.sample(candidates, min(args.count, len(candidates)))
     next_id = max([int(r["id"]) for r in rows] + [0]) + 1
