@@ -36,6 +36,15 @@ module me_cdc_fifo #(
   logic [WIDTH-1:0] mem [DEPTH];
   logic [PW-1:0]    wgray;
   logic [PW-1:0]    rgray;
+  logic             write_held;
+  logic             read_held;
+
+  // A reset of the write side must reach the read side before the write
+  // pointer drops to 0, or the read side would take the drop for new entries
+  // and replay stale ones. The write side therefore holds its pointer and
+  // raises write_held until the read side has answered with read_held. The
+  // read side empties itself while write_held is up, so a reset of either
+  // side leaves both sides empty.
 
   // write side, with space registered for timing
   logic [PW-1:0] wbin;
@@ -46,26 +55,58 @@ module me_cdc_fifo #(
   logic [PW-1:0] free;
   logic          full;
   logic          push;
+  logic          answer_meta;
+  logic          answer;
+  logic          answer_fresh;
+  logic          clearing;
+  logic          write_open;
 
   assign used    = wbin - rbin_sync;
-  assign w_ready = !wrst && !full;
-  assign w_free  = wrst ? '0 : free;
+  assign w_ready = write_open && !wrst && !full;
+  assign w_free  = (write_open && !wrst) ? free : '0;
   assign push    = w_valid && w_ready;
 
   always_ff @(posedge wclk)
     if (push)
       mem[wbin[DEPTH_LOG2-1:0]] <= w_data;
 
+  initial begin
+    answer_meta  = 1'b0;
+    answer       = 1'b0;
+    answer_fresh = 1'b0;
+    clearing     = 1'b0;
+    write_open   = 1'b0;
+    write_held   = 1'b1;
+  end
+
+  // An answer only counts once it has dropped since the last reset ended.
   always_ff @(posedge wclk) begin
-    if (wrst) begin
-      wbin       <= '0;
-      wgray      <= '0;
-      rgray_meta <= '0;
-      rgray_sync <= '0;
-      rbin_sync  <= '0;
+    answer_meta <= read_held;
+    answer      <= answer_meta;
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wrst || clearing) begin
+      write_open <= 1'b0;
+      write_held <= 1'b1;
       free       <= '0;
       full       <= 1'b1;
+      if (!answer)
+        answer_fresh <= 1'b1;
+      if (answer && answer_fresh) begin
+        wbin       <= '0;
+        wgray      <= '0;
+        rgray_meta <= '0;
+        rgray_sync <= '0;
+        rbin_sync  <= '0;
+        clearing   <= 1'b0;
+      end else begin
+        clearing   <= 1'b1;
+      end
     end else begin
+      write_open   <= 1'b1;
+      write_held   <= 1'b0;
+      answer_fresh <= 1'b0;
       if (push) begin
         wbin  <= wbin + 1'b1;
         wgray <= to_gray(wbin + 1'b1);
@@ -86,18 +127,34 @@ module me_cdc_fifo #(
   logic [PW-1:0] wgray_meta;
   logic [PW-1:0] wgray_sync;
   logic [PW-1:0] wbin_sync;
+  logic          held_meta;
+  logic          write_seen;
+  logic          emptied;
   logic          held;
   logic          load;
 
-  assign r_valid = held && !rrst;
+  assign emptied = rrst || write_seen;
+  assign r_valid = held && !emptied;
   assign load    = rbin != wbin_sync && (!held || r_ready);
 
   always_ff @(posedge rclk)
     if (load)
       r_data <= mem[rbin[DEPTH_LOG2-1:0]];
 
+  initial begin
+    held_meta  = 1'b0;
+    write_seen = 1'b0;
+    read_held  = 1'b0;
+  end
+
   always_ff @(posedge rclk) begin
-    if (rrst) begin
+    held_meta  <= write_held;
+    write_seen <= held_meta;
+    read_held  <= write_seen;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (emptied) begin
       rbin       <= '0;
       rgray      <= '0;
       wgray_meta <= '0;

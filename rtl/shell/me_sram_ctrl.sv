@@ -352,10 +352,12 @@ module me_sram_ctrl #(
   logic [36:0] write_stage [2];
 
   initial begin
-    pin_ce_n   = 1'b1;
-    pin_we_n   = 1'b1;
-    pin_oe_n   = 1'b1;
-    pin_dq_hiz = '1;
+    pin_ce_n       = 1'b1;
+    pin_we_n       = 1'b1;
+    pin_oe_n       = 1'b1;
+    pin_dq_hiz     = '1;
+    write_stage[0] = '0;
+    write_stage[1] = '0;
   end
 
   always_ff @(posedge sram_clk) begin
@@ -364,19 +366,20 @@ module me_sram_ctrl #(
       pin_we_n       <= 1'b1;
       pin_oe_n       <= 1'b1;
       write_stage[0] <= '0;
-      write_stage[1] <= '0;
-      pin_dq_hiz     <= '1;
     end else begin
       pin_ce_n       <= !issue;
       pin_we_n       <= !issue_write;
       pin_oe_n       <= 1'b0;
       write_stage[0] <= {issue_write, with_parity(word_high ? high_word : head[31:0])};
-      write_stage[1] <= write_stage[0];
-      pin_dq_hiz     <= {36{!write_stage[1][36]}};
     end
     if (issue)
       pin_a <= next_addr;
-    pin_dq_out <= write_stage[1][35:0];
+
+    // A write already on the address pins keeps its data phase through a
+    // reset, or the device would store the released bus.
+    write_stage[1] <= write_stage[0];
+    pin_dq_hiz     <= {36{!write_stage[1][36]}};
+    pin_dq_out     <= write_stage[1][35:0];
   end
 
   // collect read words two to a beat
