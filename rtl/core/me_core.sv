@@ -35,7 +35,7 @@ module me_core
   input  logic [2:0]       sram_rd_perr,
   input  logic [2:0]       sram_rd_abort,
   input  logic [2:0]       sram_ready,
-  input  logic [1:0]       sram_epoch,
+  input  logic [2:0]       sram_epoch,
 
   output logic             mtx_valid,
   input  logic             mtx_ready,
@@ -95,7 +95,7 @@ module me_core
     .vid_valid, .vid_sof, .vid_eol, .vid_eof, .vid_abort,
     .s_valid, .s_sof, .s_eol, .s_eof, .s_abort, .frame_now,
     .stat_lock, .stat_pix_running, .pixel_reset(reset_request[0]), .pipe_overrun,
-    .sram_ready, .sram_epoch, .search_enable,
+    .sram_ready, .sram_epoch(sram_epoch[1:0]), .search_enable,
     .wr_buf, .fs_valid, .fs_frame,
     .act_start, .act_valid, .act_frame, .act_ref_buf, .act_search, .act_ended, .act_broken, .act_noref,
     .act_latency, .close_done
@@ -185,7 +185,7 @@ module me_core
     .sram_cmd_valid, .sram_cmd_ready, .sram_cmd_write, .sram_cmd_addr, .sram_cmd_len, .sram_cmd_tag,
     .sram_wr_valid, .sram_wr_ready, .sram_wr_data,
     .sram_rd_valid, .sram_rd_data, .sram_rd_tag, .sram_rd_beat, .sram_rd_last, .sram_rd_perr, .sram_rd_abort,
-    .sram_ready, .sram_epoch({1'b0, sram_epoch})
+    .sram_ready, .sram_epoch
   );
 
   // block-row store

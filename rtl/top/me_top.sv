@@ -69,6 +69,6 @@ module me_top #(
 
   me_shell #(.TOP_W(TOP_W), .TOP_H(TOP_H)) shell (.*);
 
-  me_core #(.VARIANT(VARIANT), .TOP_W(TOP_W), .TOP_H(TOP_H)) core (.*, .sram_epoch(sram_epoch[1:0]));
+  me_core #(.VARIANT(VARIANT), .TOP_W(TOP_W), .TOP_H(TOP_H)) core (.*);
 
 endmodule
