@@ -42,9 +42,9 @@ module me_cdc_fifo #(
   // A reset of the write side must reach the read side before the write
   // pointer drops to 0, or the read side would take the drop for new entries
   // and replay stale ones. The write side therefore holds its pointer and
-  // raises write_held until the read side has answered with read_held. The
-  // read side empties itself while write_held is up, so a reset of either
-  // side leaves both sides empty.
+  // raises write_held until the read side answers with read_held, and the
+  // read side empties itself while write_held is up. Both sides must still be
+  // reset for the FIFO to restart empty.
 
   // write side, with space registered for timing
   logic [PW-1:0] wbin;
@@ -79,7 +79,7 @@ module me_cdc_fifo #(
     write_held   = 1'b1;
   end
 
-  // An answer only counts once it has dropped since the last reset ended.
+  // bring the answer over
   always_ff @(posedge wclk) begin
     answer_meta <= read_held;
     answer      <= answer_meta;
@@ -91,6 +91,8 @@ module me_cdc_fifo #(
       write_held <= 1'b1;
       free       <= '0;
       full       <= 1'b1;
+
+      // An answer counts only once it has dropped since the last reset ended.
       if (!answer)
         answer_fresh <= 1'b1;
       if (answer && answer_fresh) begin
