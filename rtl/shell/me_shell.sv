@@ -8,6 +8,12 @@ module me_shell #(
   /* verilator lint_on UNUSEDPARAM */
   parameter int TOP_W = 1920,
   parameter int TOP_H = 1080,
+  // The read latency counts SRAM cycles from the controller's issue register
+  // to its transfer register, and the capture edge (degrees after an SRAM
+  // edge) must fall in the read data window the cycle before. The defaults
+  // suit a device that drives the data between the first and second edges
+  // after it samples the address. The I/O budgets set these and the video
+  // delay taps for the board.
   parameter int SRAM_READ_LATENCY = 4,
   parameter int SRAM_CAPTURE_PHASE = 180,
   parameter int VID_DELAY_TAPS = 0
