@@ -1,0 +1,399 @@
+Protocol checks
+===============
+
+Two Murphi models check the protocols that carry window data between the
+SRAM banks and the lanes. The first model, ``formal/sched.m``, follows the
+messages of the window scheduler: lane requests, row bursts to the three bank
+ports, tagged returns, the frame buffer rotation with its row guard, and the
+resets of the SRAM and core domains. The second model,
+``formal/sram_credit.m``, follows one bank's SRAM controller cycle by cycle:
+the command FIFO, the issue stage with its credit counter, the read pipeline
+and the return FIFO, across a reset of the SRAM domain. Both are small enough
+for rumur to visit every reachable state.
+
+Running the checks
+------------------
+
+You need ``rumur`` (Debian package rumur) and a C compiler. Run the checks from
+the repository root with::
+
+   make -C formal model
+
+Each configuration below is generated with rumur, compiled with
+``cc -O2 -mcx16`` and run with a limit of 300 s (``TIME_LIMIT``). The target
+fails when a tool is missing, when the verifier reports an error or a
+deadlock, when it crashes, or when it runs out of time. The verifier output,
+with the trace of any error, is kept in ``build/murphi/<configuration>.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Model
+     - Settings
+     - Deadlock check
+     - Liveness
+   * - ``sched``
+     - ``sched.m``
+     - as committed (three frames, one SRAM reset, one core reset)
+     - stuck
+     - checked
+   * - ``sched_four_frames``
+     - ``sched.m``
+     - four frames, no resets
+     - stuck
+     - checked
+   * - ``sram_credit``
+     - ``sram_credit.m``
+     - as committed (two-stage synchronizers)
+     - stuttering
+     - removed
+   * - ``sram_credit_one_stage``
+     - ``sram_credit.m``
+     - one-stage synchronizers
+     - stuttering
+     - checked
+
+``make -C formal planted`` copies each model, removes the row guard from the
+first and the credit check from the second, and passes only if both copies
+fail with a model error. Run it after you change ``run_model.sh`` to make sure
+that the check still catches a fault. The states explored, rules fired and
+times of each run are kept in the run records under ``runs/``.
+
+Scheduler protocol model
+------------------------
+
+The model contains two lanes, one picture writer, the scheduler, the frame
+control and three bank ports. The picture has four lines, and line ``y`` is
+stored in bank ``y mod 3``, so lines 0 and 3 share bank 0. A lane window has
+two rows and starts at line 0 or line 2. Two lanes can therefore hit the same
+line, different lines of the same bank, or different banks. Each row is one
+burst of two beats.
+
+A lane takes at most one job a frame, when a reference exists, and names the
+reference buffer in its request. The scheduler issues the rows in order. A row
+goes to its bank's command queue, or is answered at once with no-data beats
+when the row guard or the epoch rule below applies. The writer writes the
+lines of the write buffer in order, and the row guard mark is the next line it
+will write. A bank executes its commands in order and puts a read's burst in
+its return queue only when the queue has room for it. Each beat carries the
+lane, row, beat index, epoch and abort flag. The model also keeps ghost state
+that the RTL does not have: each beat carries the frame of its job and the
+buffer, line and writing frame of its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+   * - Lanes
+     - 2 (symmetric)
+   * - Lines, banks
+     - 4 lines over 3 banks
+   * - Window
+     - 2 rows of 2 beats, first line 0 or 2
+   * - Command queue per bank
+     - 2 commands
+   * - Return credit per bank
+     - 2 bursts
+   * - Frames
+     - 3, or 4 without resets
+   * - Resets
+     - 1 SRAM reset, 1 core reset, never overlapping
+
+An SRAM reset raises the epoch, turns every read still in a bank into abort
+beats, drops the queued writes, breaks the frame and removes the reference. A
+core reset follows the order of the reset controller. The SRAM side of the
+bank port is closed first, then the core and both FIFO sides are cleared,
+then the core runs again, and the SRAM side opens last.
+
+A lane reports an error when a beat arrives with no request outstanding, when
+it belongs to another request, or when it is out of order, lost or repeated.
+It also reports a data beat whose buffer, line or writing frame differs from
+those of the job's reference. The scheduler reports a data beat that carries
+an older epoch. A job that starts with a row missing is an error. The
+scheduler model passes when none of these errors occurs, no state is stuck,
+and every waiting lane can still complete its request from every reachable
+state. A run ends in a final state in which every frame has been written and
+every lane is idle, and only that state may repeat itself.
+
+SRAM credit pipeline model
+--------------------------
+
+The model follows one bank at the level of clock edges. The core clock, the
+SRAM clock and the reset controller step in any order, so either clock can be
+faster than the other for any stretch of time. On a core edge the core can
+offer a read of one or two beats, a write of one beat or nothing, and it takes
+at most one return beat. It always takes a beat when one is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Model
+   * - Command FIFO
+     - 2 entries, binary pointers with synchronizers into the other domain
+   * - Outstanding reads (core side)
+     - table of command FIFO depth plus return FIFO depth entries, oldest first
+   * - Issue stage
+     - one beat a cycle, a read is loaded only when the credit covers the whole burst
+   * - Read pipeline
+     - two cycles of SRAM read latency and the capture register
+   * - Return FIFO
+     - 4 entries, binary pointers with synchronizers into the other domain
+   * - Synchronizers
+     - 2 stages, or 1 stage in the liveness configuration
+   * - SRAM resets
+     - 1, in four steps with an acknowledge each
+
+The credit counter is lowered by the burst length when a read is loaded and
+raised by the number of entries that the synchronized read pointer of the
+return FIFO has advanced. The model checks that credit, reads in flight and
+the return FIFO occupancy seen by the SRAM side always add up to the FIFO
+depth, and that the FIFO never holds more than its depth. Each beat is checked
+against the oldest outstanding read, so a lost, repeated or reordered beat is
+an error. An entry read from either FIFO that was never written, or was already
+taken, is an error. A data beat of an older epoch is an error. The liveness
+property requires that from every state the outstanding reads can all complete
+and the port can be open again.
+
+The SRAM reset follows the reset controller. The core side of the bank port
+closes first. The SRAM domain is then reset and released, and the core side
+opens last. While its port is closed, the core side sends one abort beat a
+cycle for the oldest outstanding read.
+
+What the models leave out
+-------------------------
+
+* The coarse reader is not in the final scheduler model. Its one-row requests
+  behave like lane requests. It was taken out to bring the run under five
+  minutes, together with two other cuts. Windows start only at lines 0 and
+  2, and runs with resets stop after three frames. The first version, in which
+  counterexamples 1 to 4 below were found, did contain it.
+* Arbitration is free in both models. Any eligible requester can be granted,
+  so the writer priority and the lane round-robin are not checked, and
+  starvation under the real priority order is not covered.
+* The lane's computation, the result path, the packetizer and the block-row
+  store are left out. A lane starts its job as soon as its window is complete.
+* A lane request has two rows of one burst each. Rows split into several
+  bursts, 24-row windows and whole L2 lines are not modelled.
+* Returns from different banks reach a lane one at a time. Two banks
+  delivering beats to the same lane in the same cycle is not modelled.
+* Overlapping resets, a pin reset of every domain and resets of the pixel and
+  Ethernet domains are not modelled. The scheduler model allows one SRAM reset
+  and one core reset per run, the credit model one SRAM reset.
+* The credit model has no scheduler and no core reset, and write data travel
+  with their command. Synchronizers pass whole pointer values, so a pointer
+  caught in the middle of a change is not modelled.
+* Tags and frames are small counters. Two whole bursts lost in a row would not
+  be noticed by the tag check of the credit model, only by the credit
+  invariant.
+* Liveness of the credit model with two-stage synchronizers is not checked
+  within the time limit. That configuration checks deadlock by stuttering
+  only.
+
+Rules for the RTL
+-----------------
+
+Each rule below was needed to make the models pass. The last column gives the
+counterexample or the altered copy of the model that fails without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 60 20
+
+   * - #
+     - Unit
+     - Rule
+     - Fails without it
+   * - R1
+     - frame control
+     - An SRAM reset breaks the frame in progress and leaves no reference. The
+       next frame is searched as a frame without reference. The last writes of
+       the newest reference can still be queued when the reset flushes the
+       command FIFO.
+     - counterexample 1
+   * - R2
+     - scheduler
+     - The scheduler keeps the epoch at which it accepted each window request.
+       A row of a request accepted in an older epoch is answered with no-data
+       beats and is not sent to the bank.
+     - counterexample 2
+   * - R3
+     - scheduler
+     - Every read burst outstanding at an SRAM reset completes exactly once
+       with no-data beats. The model forwards the controller's abort beats
+       whatever epoch their tag carries. Answering the outstanding bursts from
+       the scheduler's own record and then dropping every return of the old
+       epoch also passes (checked on a copy of the model).
+     - counterexample 3
+   * - R4
+     - frame control
+     - Every read of a frame N job is answered before frame N+2 starts. The
+       row guard only covers the write buffer, and frame N+2 can write over
+       frame N's reference after a swap or after a broken frame.
+     - counterexample 4
+   * - R5
+     - scheduler
+     - The row guard mark of a picture stays at the picture height from its
+       last line until the next frame start. The buffer still holds the new
+       frame, not the reference that a late job expects.
+     - copy with the mark back at 0
+   * - R6
+     - scheduler
+     - The row guard is decided in the cycle in which the read burst is
+       granted to its bank, and the mark passes a line no later than the grant
+       of that line's first write burst. A bank executes its commands in grant
+       order, so a read granted before the write still sees the old data.
+     - assumed by the model
+   * - R7
+     - crossing FIFOs
+     - A FIFO side in port reset closes its port and keeps its pointers. The
+       side whose own domain is in reset closes its port and, for as long as
+       the reset lasts, sets its pointers to the synchronized pointers of the
+       other side. Both sides then agree on an empty FIFO at release, and no
+       running side sees a pointer jump.
+     - counterexamples 5 and 6
+   * - R8
+     - SRAM controller
+     - ``sram_epoch`` is raised in the core cycle in which the bank port
+       closes, from the same synchronized port reset. No data beat is
+       delivered after that cycle until the port reopens.
+     - copy that raises the epoch one stage early
+   * - R9
+     - SRAM controller
+     - Every accepted read returns exactly once, in order, as data or as abort
+       beats. The abort beats come from a core-side table of outstanding reads
+       and carry the command's own tag. The table holds the command FIFO depth
+       plus the return FIFO depth in entries, so it never stops ``cmd_ready``.
+       The port stays closed until the last abort beat is out and the port
+       reset is released.
+     - copy that reopens before the aborts end
+   * - R10
+     - SRAM controller
+     - A read is loaded only when the credit covers the whole burst. The
+       credit is lowered by the burst at loading, raised as the synchronized
+       read pointer advances, and set to the full depth while the SRAM domain
+       is in reset.
+     - planted bug, and copies that lose or keep the credit
+
+Rule R4 is not enforced by any unit yet. In normal operation the latency bound
+keeps every tail job far inside it, but a frame start never waits. One way to
+enforce it is for the frame control to discard results of frame N that arrive
+after frame N+2 has started and to count them as lost records of frame N.
+
+The model of the credit pipeline also passed when the reset controller took
+the core's acknowledge straight from the synchronized port reset instead of
+from the closed port, and when the port reset reached the core logic one
+synchronizer stage earlier than the pointers. Neither choice is therefore a
+rule.
+
+Counterexamples and directed tests
+----------------------------------
+
+The counterexamples below were found before the models were fixed. Each one is
+a directed test for the unit testbench named in the second column. The test
+passes when the expected result holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 30 30 24
+
+   * - #
+     - Testbench
+     - Counterexample
+     - Stimulus
+     - Expected
+   * - 1
+     - top level
+     - A clean frame was written and the next frame started, which made it the
+       reference. The SRAM reset then flushed the write of its last line, and
+       a later read of that line returned data that was never written.
+     - Hold the SRAM side so that the last write bursts of a clean frame are
+       still queued at the next frame start, then reset the SRAM domain.
+     - The following frame's closing record carries the no-reference flag and
+       no vector record is sent for it.
+   * - 2
+     - scheduler
+     - A lane request was accepted before the SRAM reset and its row was
+       issued after the port reopened. It read a line whose write was lost.
+     - Accept a 24-row lane request while ``sram_cmd_ready`` of one bank is
+       low, raise ``sram_epoch``, take ``sram_ready`` low and high again, then
+       release ``sram_cmd_ready``.
+     - Every row of that request not yet sent returns with ``wret_err[1]``
+       set, and no command of that requester appears on the bank after the
+       epoch change.
+   * - 3
+     - scheduler
+     - A read was in the bank at the SRAM reset. Its abort beats carried the
+       old epoch, the scheduler dropped them and the lane waited for ever.
+     - Let a bank accept a lane's read commands, raise ``sram_epoch``, then
+       return ``sram_rd_abort`` beats with the old epoch in the tag.
+     - The lane receives exactly one beat for each beat of its window, every
+       outstanding one with ``wret_err[1]`` set, and takes its next job.
+   * - 4
+     - top level
+     - A frame N job waited while frame N+1 swapped buffers, wrote line 0 of
+       the job's reference buffer and broke. Frame N+2 started without a swap
+       and reset the mark, and the job's read returned frame N+1 data as
+       valid.
+     - Stall the bank of a frame N window row across a frame N+1 that breaks
+       after its first line and the start of frame N+2.
+     - No vector record of that job is sent as valid (rule R4).
+   * - 5, 6
+     - SRAM controller
+     - The core side of the command FIFO cleared its write pointer at the port
+       reset while the SRAM side still ran. The SRAM side read an entry it had
+       already executed. It was found twice, with the acknowledge taken from
+       the synchronizer and from a register one core cycle behind it.
+     - Send a read and a write, let the SRAM side take the first, assert
+       ``core_prst`` and keep ``sram_rst`` low for 8 SRAM cycles, then run the
+       rest of the reset sequence.
+     - No address is driven twice on the SRAM pins, every accepted read
+       returns exactly once as data or abort, and nothing reaches the pins
+       after the release until a new command is sent.
+
+The altered copies of the fixed models give further directed tests. Their
+failures were produced on purpose and did not occur in the models as
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 34 30 20
+
+   * - #
+     - Testbench
+     - Failure on the altered copy
+     - Stimulus
+     - Expected
+   * - 7
+     - scheduler
+     - The mark went back to 0 after the last line of the picture, and a
+       late read of that buffer returned the new frame's data as valid.
+     - Hold a lane's rows in the old reference buffer until the writer has
+       written the whole picture, then release them before the next frame
+       start.
+     - Every held row returns with ``wret_err[1]`` set.
+   * - 8
+     - SRAM controller
+     - The epoch was raised before the port closed, and a data beat of the
+       old epoch was delivered.
+     - Keep reads returning and reset the SRAM domain.
+     - No beat with ``rd_abort`` low appears from the cycle in which
+       ``sram_epoch`` changes until the port reopens.
+   * - 9
+     - SRAM controller
+     - The port reopened while abort beats were still owed, and the next
+       beat did not match the oldest read.
+     - Fill the outstanding table with one-beat reads, then reset the SRAM
+       domain with short steps.
+     - ``ready_status`` and ``cmd_ready`` stay low until the last abort beat,
+       and the beats follow the order of the commands.
+   * - 10
+     - SRAM controller
+     - The credit was not restored at the reset, and the credit sum no longer
+       matched the FIFO depth.
+     - Reset the SRAM domain while a read burst is in the pipeline, then send
+       back-to-back reads.
+     - After the release, reads are issued back to back until the return
+       FIFO is full, as before the reset.
