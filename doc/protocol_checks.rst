@@ -248,11 +248,14 @@ counterexample or the altered copy of the model that fails without it.
      - assumed by the model
    * - R7
      - crossing FIFOs
-     - A FIFO side in port reset closes its port and keeps its pointers. The
-       side whose own domain is in reset closes its port and, for as long as
-       the reset lasts, sets its pointers to the synchronized pointers of the
-       other side. Both sides then agree on an empty FIFO at release, and no
-       running side sees a pointer jump.
+     - A running FIFO side must never see the other side's pointer move
+       except by a push or a pop. In the model a side in port reset closes its
+       port and keeps its pointers, and the side whose own domain is in reset
+       closes its port and, for as long as the reset lasts, sets its pointers
+       to the synchronized pointers of the other side. Both sides then agree
+       on an empty FIFO at release. A handshake that holds the pointer of the
+       side in reset until the other side has emptied itself is another way
+       to meet the rule, and it was not modelled.
      - counterexamples 5 and 6
    * - R8
      - SRAM controller
