@@ -403,6 +403,7 @@ module tb_sram;
   int  device_writes = 0;
   longint sram_cycle = 0;
   int  max_in_flight = 0;
+  int  max_in_flight_slow = 0;
 
   assign sram_side_reset = sram_rst || sram_prst;
 
@@ -476,6 +477,7 @@ module tb_sram;
     case_failures = 0;
     printed = 0;
     reads_done = 0;
+    device_reads = 0;
     device_writes = 0;
     $display("sram: controller %s: running", name);
   endtask
@@ -585,7 +587,7 @@ module tb_sram;
 
   // Reset the SRAM domain alone: close the core side, reset the domain, release it, then
   // reopen the core side with a command offered in its first cycle.
-  task automatic reset_sram_domain(input bit first_write);
+  task automatic reset_sram_domain(input bit first_write, input real first_step = 0.0, input int steps = 0);
     @(negedge core_clk);
     report_step("core side closed");
     first_limit = FIRST_COMMAND_LIMIT + 8 * reads_due.size();
@@ -593,15 +595,16 @@ module tb_sram;
     epoch++;
     note_pending_writes();
     withdraw();
-    wait_ref($urandom_range(3, 6));
+    if (first_step > 0.0) #(first_step);
+    else wait_ref(steps > 0 ? steps : $urandom_range(3, 6));
     @(negedge sram_clk);
     report_step("SRAM domain in reset");
     sram_rst = 1'b1;
-    wait_ref($urandom_range(3, 6));
+    wait_ref(steps > 0 ? steps : $urandom_range(3, 6));
     @(negedge sram_clk);
     report_step("SRAM domain released");
     sram_rst = 1'b0;
-    wait_ref($urandom_range(3, 6));
+    wait_ref(steps > 0 ? steps : $urandom_range(3, 6));
     @(negedge core_clk);
     report_step("core side reopened");
     settle_after_reset();
@@ -764,6 +767,59 @@ module tb_sram;
       compare_device();
       end_case($sformatf("%0d abort beats", aborts_seen));
     end
+
+    // Hold the first reset step for 8 SRAM cycles after the SRAM side has taken a read, with
+    // a write queued behind it: nothing may reach the pins twice.
+    for (int round = 0; round < 2; round++) begin
+      begin_case($sformatf("replay_window_%0d", round));
+      queue_command(1'b0, random_address(16), 16);
+      queue_command(1'b1, random_address(16), 16);
+      while (device_reads == 0) @(negedge sram_clk);
+      repeat (round) @(negedge sram_clk);
+      reset_sram_domain(1'b0, 8 * 2 * SRAM_HALF);
+      queue_random(50, 50, 16);
+      wait_idle();
+      compare_device();
+      end_case("no pin access repeated, every read returned once");
+    end
+
+    // Queue one-beat reads behind long ones and a slow core, so many reads are outstanding,
+    // then reset with short steps: the port must stay closed until the last abort beat.
+    begin_case("abort_drain");
+    core_half = 20000.0;
+    aborts_seen = 0;
+    queue_random(4, 0, 16);
+    for (int i = 0; i < 60; i++) queue_command(1'b0, random_address(2), $urandom_range(1, 2));
+    repeat (24) @(negedge core_clk);
+    reset_sram_domain(1'b0, 0.0, 1);
+    queue_random(50, 50, 16);
+    wait_idle();
+    core_half = CORE_HALF;
+    repeat (10) @(negedge core_clk);
+    end_case($sformatf("%0d abort beats in command order", aborts_seen));
+
+    // Fill the return FIFO with one-beat reads, reset with a read burst in the pipeline,
+    // then fill it again: the credit must come back whole.
+    begin_case("credit_after_reset");
+    core_half = 5000.0 * 8;
+    max_in_flight = 0;
+    for (int i = 0; i < 40; i++) queue_command(1'b0, random_address(2), 2);
+    queue_random(8, 0, 16);
+    wait_idle();
+    max_in_flight_slow = max_in_flight;
+    queue_random(40, 0, 16);
+    while (device_reads == 0) @(negedge sram_clk);
+    reset_sram_domain(1'b0);
+    wait_idle();
+    max_in_flight = 0;
+    for (int i = 0; i < 40; i++) queue_command(1'b0, random_address(2), 2);
+    queue_random(8, 0, 16);
+    wait_idle();
+    core_half = CORE_HALF;
+    repeat (10) @(negedge core_clk);
+    if (max_in_flight < max_in_flight_slow)
+      fail($sformatf("only %0d beats in flight after the reset, %0d before", max_in_flight, max_in_flight_slow));
+    end_case($sformatf("%0d beats in flight before and after the reset", max_in_flight));
 
     // reset the core domain alone in mid-traffic
     for (int round = 0; round < 4; round++) begin
