@@ -97,7 +97,7 @@ var
   core_phase: core_phase_t;
   core_resets: 0..CORE_RESETS;
 
--- Helpers
+-- Queues and lookups
 
 function bank_of(line: line_t): bank_t;
 begin
