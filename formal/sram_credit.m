@@ -86,7 +86,7 @@ var
   sram_reset_request: boolean;
   sram_resets: 0..SRAM_RESETS;
 
--- Pointer arithmetic
+-- FIFO and pipeline counts
 
 function command_used(write_pointer: command_pointer_t; read_pointer: command_pointer_t): 0..2*COMMAND_DEPTH-1;
 begin
