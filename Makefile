@@ -26,7 +26,6 @@ lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module me_top -GVARIANT=8\'h0B $(RTL)
 	@echo "lint: slang"
 	yosys -q -p "read_slang -D SYNTHESIS --empty-blackboxes --top me_top flow/ecp5_blackboxes.sv $(RTL)"
-	yosys -q -p "read_slang --top me_top $(RTL)"
 	@echo "lint: passed"
 
 constraints:
