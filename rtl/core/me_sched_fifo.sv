@@ -19,15 +19,14 @@ module me_sched_fifo #(
   logic [WIDTH-1:0]      memory [DEPTH];
   logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
   logic [DEPTH_LOG2:0]   stored;
-  logic                  load_head, from_memory, bypass;
+  logic                  from_memory;
 
   // refill the head register
-  assign load_head   = !head_valid || pop;
-  assign from_memory = load_head && stored != 0;
-  assign bypass      = load_head && stored == 0 && push;
+  assign from_memory = (!head_valid || pop) && stored != 0;
 
   always_ff @(posedge clk) begin
-    if (push && !bypass) memory[write_pointer] <= push_data;
+    if (push) memory[write_pointer] <= push_data;
+    if (from_memory) head_data <= memory[read_pointer];
   end
 
   always_ff @(posedge clk) begin
@@ -38,18 +37,12 @@ module me_sched_fifo #(
       head_valid    <= 1'b0;
       count         <= '0;
     end else begin
-      if (push && !bypass) write_pointer <= write_pointer + 1'b1;
+      if (push) write_pointer <= write_pointer + 1'b1;
       if (from_memory) read_pointer <= read_pointer + 1'b1;
-      stored <= stored + (DEPTH_LOG2+1)'(push && !bypass) - (DEPTH_LOG2+1)'(from_memory);
-
-      if (load_head) head_valid <= from_memory || bypass;
+      stored <= stored + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(from_memory);
+      if (!head_valid || pop) head_valid <= stored != 0;
       count <= count + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop && head_valid);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (from_memory) head_data <= memory[read_pointer];
-    else if (bypass) head_data <= push_data;
   end
 
 endmodule
