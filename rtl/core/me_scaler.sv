@@ -464,6 +464,25 @@ module me_scaler
     end
   end
 
+  // register the taps, because the store's clock-to-output leaves no time for a multiply
+  logic        vt_valid, vt_phase, vt_sof, vt_eol, vt_eof, vt_abort;
+  logic [15:0] vt_lines [6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vt_valid <= 1'b0;
+      vt_abort <= 1'b0;
+    end else begin
+      vt_valid <= v1_valid && v1_produce;
+      vt_abort <= v1_abort;
+    end
+    vt_phase <= v1_phase;
+    vt_sof   <= v1_sof;
+    vt_eol   <= v1_eol;
+    vt_eof   <= v1_eof;
+    vt_lines <= v1_lines;
+  end
+
   // multiply taps of both pixels
   logic               v2_valid, v2_sof, v2_eol, v2_eof, v2_abort;
   logic signed [16:0] v2_product [2][6];
@@ -473,15 +492,15 @@ module me_scaler
       v2_valid <= 1'b0;
       v2_abort <= 1'b0;
     end else begin
-      v2_valid <= v1_valid && v1_produce;
-      v2_abort <= v1_abort;
+      v2_valid <= vt_valid;
+      v2_abort <= vt_abort;
     end
-    v2_sof <= v1_sof;
-    v2_eol <= v1_eol;
-    v2_eof <= v1_eof;
+    v2_sof <= vt_sof;
+    v2_eol <= vt_eol;
+    v2_eof <= vt_eof;
     for (int t = 0; t < 6; t++) begin
-      v2_product[0][t] <= $signed({1'b0, v1_lines[t][7:0]}) * coefficient(v1_phase, 3'(t));
-      v2_product[1][t] <= $signed({1'b0, v1_lines[t][15:8]}) * coefficient(v1_phase, 3'(t));
+      v2_product[0][t] <= $signed({1'b0, vt_lines[t][7:0]}) * coefficient(vt_phase, 3'(t));
+      v2_product[1][t] <= $signed({1'b0, vt_lines[t][15:8]}) * coefficient(vt_phase, 3'(t));
     end
   end
 
@@ -508,7 +527,7 @@ module me_scaler
 
   // register the output
 
-  assign out_active_next = out_active || v1_valid && v1_produce && v1_sof
+  assign out_active_next = out_active || v1_valid && v1_produce && v1_sof || vt_valid && vt_sof
                            || v2_valid && v2_sof || v3_valid && v3_sof;
 
   always_ff @(posedge clk) begin
