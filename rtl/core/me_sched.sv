@@ -107,7 +107,7 @@ module me_sched
   endfunction
 
   // track read requesters
-  logic [READERS-1:0]       head_valid, head_buffer, head_failed;
+  logic [READERS-1:0]       head_valid, head_buffer;
   logic [READERS-1:0][1:0]  head_bank;
   logic [READERS-1:0][2:0]  head_picture;
   logic [READERS-1:0][10:0] head_y;
@@ -116,7 +116,7 @@ module me_sched
   logic [READERS-1:0][3:0]  head_beats;
   logic [READERS-1:0][4:0]  head_row;
   logic [READERS-1:0][2:0]  head_burst;
-  logic [READERS-1:0]       read_grant, guard_hit, burst_done;
+  logic [READERS-1:0]       read_grant, burst_done;
 
   for (genvar r = 0; r < READERS; r++) begin : reader
     me_sched_reader requester (
@@ -125,15 +125,15 @@ module me_sched
       .head_valid(head_valid[r]), .head_bank(head_bank[r]), .head_buffer(head_buffer[r]),
       .head_picture(head_picture[r]), .head_y(head_y[r]), .head_x(head_x[r]),
       .head_len(head_len[r]), .head_beats(head_beats[r]), .head_row(head_row[r]),
-      .head_burst(head_burst[r]), .head_failed(head_failed[r]),
-      .grant(read_grant[r]), .guard_hit(guard_hit[r]), .burst_done(burst_done[r])
+      .head_burst(head_burst[r]),
+      .grant(read_grant[r]), .burst_done(burst_done[r])
     );
   end
 
   // connect bank ports
   logic [BANKS-1:0]         read_ok, write_ok, data_ok;
-  logic [BANKS-1:0]         grant_read, grant_write;
-  logic [3:0]               grant_beats;
+  logic [BANKS-1:0]         grant_read, grant_write, trim_read;
+  logic [3:0]               trim_beats;
   logic [BANKS-1:0]         issue_valid;
   logic                     issue_local;
   issue_t                   issue;
@@ -145,7 +145,8 @@ module me_sched
   for (genvar b = 0; b < BANKS; b++) begin : bank
     me_sched_port port (
       .clk, .rst,
-      .grant_read(grant_read[b]), .grant_write(grant_write[b]), .grant_beats,
+      .grant_read(grant_read[b]), .grant_write(grant_write[b]),
+      .trim_read(trim_read[b]), .trim_beats,
       .read_ok(read_ok[b]), .write_ok(write_ok[b]),
       .issue_valid(issue_valid[b]), .issue_local, .issue_bits(issue),
       .data_push(data_push[b]), .data_in(bus_data), .data_ok(data_ok[b]),
@@ -190,67 +191,87 @@ module me_sched
     end
   end
 
-  // grant writers in order, then the coarse reader, then lanes round-robin
+  // granted burst
+  logic        g_valid, g_write, g_buffer;
+  logic [3:0]  g_requester;
+  logic [1:0]  g_bank;
+  logic [2:0]  g_picture, g_burst;
+  logic [10:0] g_y;
+  logic [8:0]  g_x;
+  logic [4:0]  g_len, g_row;
+  logic [3:0]  g_beats;
+
+  // Grant writers in order, then the coarse reader, then lanes round-robin. The grant is
+  // registered, so its owner is masked for one cycle and the ports reserve with a margin of one.
   logic [WRITERS-1:0][1:0] writer_bank;
-  logic                    bus_busy;
-  logic [1:0]              bus_writer, bus_bank;
+  logic [WRITERS-1:0]      writer_ready;
+  logic [READERS-1:0]      reader_ready;
+  logic [LANES-1:0]        lane_mask, lane_pick, lane_masked, lane_first;
+  logic [READERS+WRITERS-1:0] grant, grant_q;
+  logic                    bus_busy, write_q, read_q;
+  logic [1:0]              bus_writer, bus_bank, bank_q;
   logic [3:0]              bus_left;
-  logic [3:0]              lane_pointer;
-  logic                    grant_any, grant_is_write;
-  logic [3:0]              grant_index;
-  logic [1:0]              grant_bank;
 
   always_comb begin
-    for (int w = 0; w < WRITERS; w++) writer_bank[w] = mod3(wrq[w].y);
+    for (int w = 0; w < WRITERS; w++) begin
+      writer_bank[w]  = mod3(wrq[w].y);
+      writer_ready[w] = wrq_valid[w] && write_ok[writer_bank[w]] && !bus_busy && !write_q;
+    end
+    for (int r = 0; r < READERS; r++) begin
+      reader_ready[r] = head_valid[r] && read_ok[head_bank[r]] && !grant_q[r];
+    end
+  end
+
+  // lowest ready lane at or above the pointer, else the lowest ready lane
+  always_comb begin
+    lane_masked = reader_ready[LANES-1:0] & lane_mask;
+    lane_pick   = |lane_masked ? lane_masked : reader_ready[LANES-1:0];
+    lane_first  = lane_pick & (~lane_pick + 1'b1);
   end
 
   always_comb begin
-    grant_any      = 1'b0;
-    grant_is_write = 1'b0;
-    grant_index    = '0;
-    for (int w = WRITERS - 1; w >= 0; w--) begin
-      if (wrq_valid[w] && !bus_busy && write_ok[writer_bank[w]]) begin
-        grant_any      = 1'b1;
-        grant_is_write = 1'b1;
-        grant_index    = 4'(w);
-      end
-    end
-    if (!grant_any && head_valid[COARSE] && read_ok[head_bank[COARSE]]) begin
-      grant_any   = 1'b1;
-      grant_index = 4'(COARSE);
-    end
-    for (int step = LANES - 1; step >= 0; step--) begin
-      int lane;
-      lane = (int'(lane_pointer) + step) % LANES;
-      if (!grant_is_write && !(grant_any && grant_index == 4'(COARSE))
-          && head_valid[lane] && read_ok[head_bank[lane]]) begin
-        grant_any   = 1'b1;
-        grant_index = 4'(lane);
-      end
-    end
-    grant_bank = grant_is_write ? writer_bank[grant_index[1:0]] : head_bank[grant_index];
+    grant = '0;
+    if (writer_ready[0]) grant[READERS] = 1'b1;
+    else if (writer_ready[1]) grant[READERS + 1] = 1'b1;
+    else if (writer_ready[2]) grant[READERS + 2] = 1'b1;
+    else if (reader_ready[COARSE]) grant[COARSE] = 1'b1;
+    else grant[LANES-1:0] = lane_first;
+
   end
 
+  // bank of the registered grant, whose owner still shows the same burst
   always_comb begin
-    read_grant  = '0;
-    wrq_ready   = '0;
-    grant_read  = '0;
-    grant_write = '0;
-    if (grant_any && grant_is_write) begin
-      wrq_ready[grant_index[1:0]] = 1'b1;
-      grant_write[grant_bank]     = 1'b1;
-    end else if (grant_any) begin
-      read_grant[grant_index] = 1'b1;
-      grant_read[grant_bank]  = 1'b1;
-    end
-    grant_beats = head_beats[grant_index];
+    bank_q = '0;
+    for (int r = 0; r < READERS; r++) bank_q |= {2{grant_q[r]}} & head_bank[r];
+    for (int w = 0; w < WRITERS; w++) bank_q |= {2{grant_q[READERS + w]}} & writer_bank[w];
   end
 
   always_ff @(posedge clk) begin
-    if (rst) lane_pointer <= '0;
-    else if (grant_any && !grant_is_write && grant_index != 4'(COARSE)) begin
-      lane_pointer <= grant_index == 4'(LANES - 1) ? '0 : grant_index + 4'd1;
+    if (rst) begin
+      grant_q   <= '0;
+      write_q   <= 1'b0;
+      read_q    <= 1'b0;
+      lane_mask <= '1;
+    end else begin
+      grant_q <= grant;
+      write_q <= |writer_ready;
+      read_q  <= !(|writer_ready) && |reader_ready;
+      // the lanes above the granted one come first, one cycle late
+      if (|grant_q[LANES-1:0]) lane_mask <= ~((grant_q[LANES-1:0] << 1) - 1'b1);
     end
+  end
+
+  assign read_grant = grant_q[READERS-1:0];
+  assign wrq_ready  = grant_q[READERS +: WRITERS];
+
+  always_comb begin
+    grant_read  = '0;
+    grant_write = '0;
+    trim_read   = '0;
+    if (read_q) grant_read[bank_q] = 1'b1;
+    if (write_q) grant_write[bank_q] = 1'b1;
+    if (g_valid && !g_write) trim_read[g_bank] = 1'b1;
+    trim_beats = 4'd8 - g_beats;
   end
 
   // move one write burst at a time
@@ -260,11 +281,15 @@ module me_sched
       bus_writer <= '0;
       bus_bank   <= '0;
       bus_left   <= '0;
-    end else if (grant_any && grant_is_write) begin
-      bus_busy   <= 1'b1;
-      bus_writer <= grant_index[1:0];
-      bus_bank   <= grant_bank;
-      bus_left   <= 4'((wrq[grant_index[1:0]].words + 5'd1) >> 1);
+    end else if (write_q) begin
+      bus_busy <= 1'b1;
+      bus_bank <= bank_q;
+      for (int w = 0; w < WRITERS; w++) begin
+        if (grant_q[READERS + w]) begin
+          bus_writer <= 2'(w);
+          bus_left   <= 4'((wrq[w].words + 5'd1) >> 1);
+        end
+      end
     end else if (|data_push) begin
       bus_left <= bus_left - 4'd1;
       if (bus_left == 4'd1) bus_busy <= 1'b0;
@@ -280,82 +305,110 @@ module me_sched
   end
 
   // register the granted burst
-  logic        g_valid, g_write, g_buffer, g_failed;
-  logic [3:0]  g_requester;
-  logic [1:0]  g_bank;
-  logic [2:0]  g_picture, g_burst;
-  logic [10:0] g_y;
-  logic [8:0]  g_x;
-  logic [4:0]  g_len, g_row;
-  logic [3:0]  g_beats;
 
-  always_ff @(posedge clk) begin
-    if (rst) g_valid <= 1'b0;
-    else g_valid <= grant_any;
-    g_write     <= grant_is_write;
-    g_bank      <= grant_bank;
-    g_requester <= grant_is_write ? 4'(READERS) + grant_index : grant_index;
-    if (grant_is_write) begin
-      g_picture <= wrq[grant_index[1:0]].picture;
-      g_y       <= wrq[grant_index[1:0]].y;
-      g_x       <= wrq[grant_index[1:0]].x_word;
-      g_len     <= wrq[grant_index[1:0]].words;
-      g_beats   <= 4'((wrq[grant_index[1:0]].words + 5'd1) >> 1);
-      g_row     <= '0;
-      g_burst   <= '0;
-      g_buffer  <= 1'b0;
-      g_failed  <= 1'b0;
-    end else begin
-      g_picture <= head_picture[grant_index];
-      g_y       <= head_y[grant_index];
-      g_x       <= head_x[grant_index];
-      g_len     <= head_len[grant_index];
-      g_beats   <= head_beats[grant_index];
-      g_row     <= head_row[grant_index];
-      g_burst   <= head_burst[grant_index];
-      g_buffer  <= head_buffer[grant_index];
-      g_failed  <= head_failed[grant_index];
+  // select the granted burst as an AND-OR of one-hot terms
+  logic [2:0]  select_picture;
+  logic [10:0] select_y;
+  logic [8:0]  select_x;
+  logic [4:0]  select_len, select_row;
+  logic [3:0]  select_beats, select_requester;
+  logic [2:0]  select_burst;
+  logic        select_buffer;
+
+  always_comb begin
+    select_picture   = '0;
+    select_y         = '0;
+    select_x         = '0;
+    select_len       = '0;
+    select_row       = '0;
+    select_beats     = '0;
+    select_requester = '0;
+    select_burst     = '0;
+    select_buffer    = 1'b0;
+    for (int r = 0; r < READERS; r++) begin
+      select_requester |= {4{grant_q[r]}} & 4'(r);
+      select_picture   |= {3{grant_q[r]}} & head_picture[r];
+      select_y         |= {11{grant_q[r]}} & head_y[r];
+      select_x         |= {9{grant_q[r]}} & head_x[r];
+      select_len       |= {5{grant_q[r]}} & head_len[r];
+      select_beats     |= {4{grant_q[r]}} & head_beats[r];
+      select_row       |= {5{grant_q[r]}} & head_row[r];
+      select_burst     |= {3{grant_q[r]}} & head_burst[r];
+      select_buffer    |= grant_q[r] & head_buffer[r];
+    end
+    for (int w = 0; w < WRITERS; w++) begin
+      select_requester |= {4{grant_q[READERS + w]}} & 4'(READERS + w);
+      select_picture   |= {3{grant_q[READERS + w]}} & wrq[w].picture;
+      select_y         |= {11{grant_q[READERS + w]}} & wrq[w].y;
+      select_x         |= {9{grant_q[READERS + w]}} & wrq[w].x_word;
+      select_len       |= {5{grant_q[READERS + w]}} & wrq[w].words;
+      select_beats     |= {4{grant_q[READERS + w]}} & 4'((wrq[w].words + 5'd1) >> 1);
     end
   end
 
-  // pick buffer and guard, divide the line by three
-  logic        b_guard, b_buffer;
-  logic        c_valid, c_local;
+  always_ff @(posedge clk) begin
+    if (rst) g_valid <= 1'b0;
+    else g_valid <= read_q || write_q;
+    g_write     <= write_q;
+    g_bank      <= bank_q;
+    g_requester <= select_requester;
+    g_picture   <= select_picture;
+    g_y         <= select_y;
+    g_x         <= select_x;
+    g_len       <= select_len;
+    g_beats     <= select_beats;
+    g_row       <= select_row;
+    g_burst     <= select_burst;
+    g_buffer    <= select_buffer;
+  end
+
+  // pick the buffer and the writer's mark, divide the line by three
+  logic        b_buffer;
+  logic        c_valid, c_write, c_buffer, c_mark_buffer;
   logic [19:0] c_base;
+  logic [10:0] c_y, c_mark;
   logic [8:0]  c_group, c_words, c_x;
-  logic        c_write;
   logic [1:0]  c_bank;
   logic [3:0]  c_requester, c_beats;
   logic [4:0]  c_len, c_row;
   logic [2:0]  c_burst;
   logic [21:0] y_times;
 
-  // A read of the picture's write buffer below the writer's mark is answered with error beats.
   assign b_buffer = g_write ? mark_buffer[g_picture] : g_buffer;
-  assign b_guard  = !g_write && (g_failed || g_buffer == mark_buffer[g_picture] && g_y < mark[g_picture]);
   // Line / 3 is taken as (y * 683) >> 11, which is exact for every line below 2046.
   assign y_times  = 22'(g_y) * 22'd683;
-
-  always_comb begin
-    guard_hit = '0;
-    if (g_valid && !g_write) guard_hit[g_requester] = b_guard;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) c_valid <= 1'b0;
     else c_valid <= g_valid;
-    c_local     <= b_guard;
-    c_base      <= BUF_BASE[b_buffer] + PIC_BASE[g_picture];
-    c_group     <= 9'(y_times >> 11);
-    c_words     <= 9'(words_per_line(int'(g_picture)));
-    c_x         <= g_x;
-    c_write     <= g_write;
-    c_bank      <= g_bank;
-    c_requester <= g_requester;
-    c_beats     <= g_beats;
-    c_len       <= g_len;
-    c_row       <= g_row;
-    c_burst     <= g_burst;
+    c_base        <= BUF_BASE[b_buffer] + PIC_BASE[g_picture];
+    c_group       <= 9'(y_times >> 11);
+    c_words       <= 9'(words_per_line(int'(g_picture)));
+    c_mark        <= mark[g_picture];
+    c_mark_buffer <= mark_buffer[g_picture];
+    c_buffer      <= g_buffer;
+    c_y           <= g_y;
+    c_x           <= g_x;
+    c_write       <= g_write;
+    c_bank        <= g_bank;
+    c_requester   <= g_requester;
+    c_beats       <= g_beats;
+    c_len         <= g_len;
+    c_row         <= g_row;
+    c_burst       <= g_burst;
+  end
+
+  // A read of the picture's write buffer below the writer's mark is answered with error beats,
+  // and so is the rest of its row, so no data beat of a row follows an error beat.
+  logic               c_guard;
+  logic [READERS-1:0] row_failed;
+
+  assign c_guard = !c_write && (c_buffer == c_mark_buffer && c_y < c_mark
+                                || c_burst != '0 && row_failed[c_requester]);
+
+  always_ff @(posedge clk) begin
+    if (rst) row_failed <= '0;
+    else if (c_valid && !c_write) row_failed[c_requester] <= c_guard;
   end
 
   // multiply the line group by the line length
@@ -371,7 +424,7 @@ module me_sched
     else d_valid <= c_valid;
     d_offset    <= 20'(c_group * c_words);
     d_base      <= c_base + 20'(c_x);
-    d_local     <= c_local;
+    d_local     <= c_guard;
     d_write     <= c_write;
     d_bank      <= c_bank;
     d_requester <= c_requester;
@@ -405,20 +458,35 @@ module me_sched
     return_pop = take;
   end
 
-  logic [READERS-1:0] wret_last;
+  // Taken beats are registered once before they fan out, because the take decision, the pops
+  // and the per-requester selection do not fit one cycle.
+  logic [BANKS-1:0]                taken;
+  return_t [BANKS-1:0]             taken_beat;
+  logic [BANKS-1:0][READERS-1:0]   taken_for;
+  logic [READERS-1:0]              wret_last;
 
+  always_ff @(posedge clk) begin
+    if (rst) taken <= '0;
+    else taken <= take;
+    taken_beat <= return_head;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < READERS; r++) taken_for[b][r] <= return_head[b].requester == 4'(r);
+    end
+  end
+
+  // send each taken beat to its requester
   always_ff @(posedge clk) begin
     for (int r = 0; r < READERS; r++) begin
       logic found;
       found = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        if (take[b] && return_head[b].requester == 4'(r)) begin
+        if (taken[b] && taken_for[b][r]) begin
           found        = 1'b1;
-          wret_row[r]  <= return_head[b].row;
-          wret_beat[r] <= return_head[b].beat;
-          wret_data[r] <= return_head[b].data;
-          wret_err[r]  <= return_head[b].err;
-          wret_last[r] <= return_head[b].last;
+          wret_row[r]  <= taken_beat[b].row;
+          wret_beat[r] <= taken_beat[b].beat;
+          wret_data[r] <= taken_beat[b].data;
+          wret_err[r]  <= taken_beat[b].err;
+          wret_last[r] <= taken_beat[b].last;
         end
       end
       wret_valid[r] <= !rst && found;

@@ -4,10 +4,11 @@ module me_sched_port (
   input  logic        clk,
   input  logic        rst,
 
-  // reservations made by the arbiter in the grant cycle
+  // reservations made by the arbiter one cycle after the grant
   input  logic        grant_read,
   input  logic        grant_write,
-  input  logic [3:0]  grant_beats,
+  input  logic        trim_read,
+  input  logic [3:0]  trim_beats,
   output logic        read_ok,
   output logic        write_ok,
 
@@ -47,7 +48,7 @@ module me_sched_port (
   input  logic [2:0]  epoch
 );
 
-  localparam int CMD_LOG2    = 2;
+  localparam int CMD_LOG2    = 3;
   localparam int LOCAL_LOG2  = 2;
   localparam int RETURN_LOG2 = 5;
   localparam int RETURN_CAP  = 2 ** RETURN_LOG2;
@@ -110,21 +111,25 @@ module me_sched_port (
   logic [RETURN_LOG2:0] return_count, beats_reserved;
 
   // register epoch and ready
+  logic [2:0] bank_epoch_next;
+
+  // An SRAM reset shows up as a new epoch, and every burst still out in the old one is answered
+  // here. The flag is registered from the next epoch, so it equals the compare of the registers.
+  assign bank_epoch_next = flushing && !pending_valid ? epoch_seen : bank_epoch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       epoch_seen <= '0;
       bank_epoch <= '0;
       ready_seen <= 1'b0;
+      flushing   <= 1'b0;
     end else begin
       epoch_seen <= epoch;
       ready_seen <= ready;
-      if (flushing && !pending_valid) bank_epoch <= epoch_seen;
+      bank_epoch <= bank_epoch_next;
+      flushing   <= epoch != bank_epoch_next;
     end
   end
-
-  // An SRAM reset shows up as a new epoch, and every burst still out in the old one is answered here.
-  assign flushing = epoch_seen != bank_epoch;
 
   // queue commands
 
@@ -271,27 +276,55 @@ module me_sched_port (
     end
   end
 
-  // A read reserves a command slot, a guard slot and its return beats when it is granted.
+  // A read reserves a command slot, a guard slot and eight return beats when it is granted, and
+  // gives back the beats it does not need a cycle later.
+  logic [CMD_LOG2:0]    cmd_base;
+  logic [LOCAL_LOG2:0]  local_base;
+  logic [RETURN_LOG2:0] beats_base;
+  logic                 return_taken, local_taken, cmd_taken;
+  logic                 open_none, open_write, open_read;
+
+  always_comb begin
+    cmd_base   = cmd_reserved - (CMD_LOG2+1)'(issue_valid && issue_local) - (CMD_LOG2+1)'(cmd_taken);
+    local_base = local_reserved - (LOCAL_LOG2+1)'(issue_valid && !issue_local && !issue.write)
+               - (LOCAL_LOG2+1)'(local_taken);
+    beats_base = beats_reserved - (trim_read ? (RETURN_LOG2+1)'(trim_beats) : '0)
+               - (RETURN_LOG2+1)'(return_taken);
+  end
+
+  // The flags are registered from the next counts, so they miss only the grant now on its way.
+  // They are worked out for every kind of grant first, so the grant itself only selects.
+  // Slots and beats taken out free their credit a cycle late, which is safe and keeps the
+  // crossbar and the bank handshake off this path.
+  assign open_none  = cmd_base < (CMD_LOG2+1)'(2 ** CMD_LOG2 - 1);
+  assign open_write = cmd_base < (CMD_LOG2+1)'(2 ** CMD_LOG2 - 2);
+  assign open_read  = open_write && local_base < (LOCAL_LOG2+1)'(2 ** LOCAL_LOG2 - 2)
+                      && beats_base <= (RETURN_LOG2+1)'(RETURN_CAP - 24);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_reserved   <= '0;
       local_reserved <= '0;
       beats_reserved <= '0;
+      return_taken   <= 1'b0;
+      local_taken    <= 1'b0;
+      cmd_taken      <= 1'b0;
+      write_ok       <= 1'b0;
+      read_ok        <= 1'b0;
     end else begin
-      cmd_reserved <= cmd_reserved + (CMD_LOG2+1)'(grant_read || grant_write)
-                    - (CMD_LOG2+1)'(issue_valid && issue_local) - (CMD_LOG2+1)'(cmd_pop);
-      local_reserved <= local_reserved + (LOCAL_LOG2+1)'(grant_read)
-                      - (LOCAL_LOG2+1)'(issue_valid && !issue_local && !issue.write)
-                      - (LOCAL_LOG2+1)'(local_pop);
-      beats_reserved <= beats_reserved + (grant_read ? (RETURN_LOG2+1)'(grant_beats) : '0)
-                      - (RETURN_LOG2+1)'(return_pop && return_valid);
+      cmd_reserved   <= cmd_base + (CMD_LOG2+1)'(grant_read || grant_write);
+      local_reserved <= local_base + (LOCAL_LOG2+1)'(grant_read);
+      beats_reserved <= beats_base + (grant_read ? (RETURN_LOG2+1)'(8) : '0);
+      return_taken   <= return_pop && return_valid;
+      local_taken    <= local_pop;
+      cmd_taken      <= cmd_pop;
+      write_ok <= grant_read || grant_write ? open_write : open_none;
+      read_ok  <= (grant_read ? open_read : grant_write ? open_write && local_base < (LOCAL_LOG2+1)'(2 ** LOCAL_LOG2 - 1)
+                                                        && beats_base <= (RETURN_LOG2+1)'(RETURN_CAP - 16)
+                                          : open_none && local_base < (LOCAL_LOG2+1)'(2 ** LOCAL_LOG2 - 1)
+                                                        && beats_base <= (RETURN_LOG2+1)'(RETURN_CAP - 16))
+                  && ready_seen && !flushing;
     end
   end
-
-  assign write_ok = cmd_reserved < (CMD_LOG2+1)'(2 ** CMD_LOG2);
-  assign read_ok  = write_ok && local_reserved < (LOCAL_LOG2+1)'(2 ** LOCAL_LOG2)
-                    && beats_reserved <= (RETURN_LOG2+1)'(RETURN_CAP - 8)
-                    && ready_seen && !flushing;
 
 endmodule

@@ -21,10 +21,8 @@ module me_sched_reader
   output logic [3:0]  head_beats,
   output logic [4:0]  head_row,
   output logic [2:0]  head_burst,
-  output logic        head_failed,
 
   input  logic        grant,
-  input  logic        guard_hit,
   input  logic        burst_done
 );
 
@@ -39,7 +37,7 @@ module me_sched_reader
   logic [2:0]  picture;
   logic [8:0]  first_x, words;
   logic [4:0]  rows;
-  logic        busy, issued, cooldown, same_row, row_failed;
+  logic        busy, issued;
   logic [4:0]  row;
   logic [2:0]  burst;
   logic [10:0] y;
@@ -49,30 +47,24 @@ module me_sched_reader
   logic        row_end;
 
   assign req_ready    = !busy;
-  assign head_valid   = busy && !issued && !cooldown;
+  assign head_valid   = busy && !issued;
   assign head_bank    = bank;
   assign head_buffer  = buffer;
   assign head_picture = picture;
   assign head_y       = y;
   assign head_x       = x;
-  assign head_len     = words_left > 9'd16 ? 5'd16 : words_left[4:0];
-  assign head_beats   = 4'((head_len + 5'd1) >> 1);
+  assign head_len     = row_end ? words_left[4:0] : 5'd16;
+  assign head_beats   = row_end ? 4'((words_left[4:0] + 5'd1) >> 1) : 4'd8;
   assign head_row     = row;
   assign head_burst   = burst;
-  assign head_failed  = row_failed;
   assign row_end      = words_left <= 9'd16;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy        <= 1'b0;
       issued      <= 1'b0;
-      cooldown    <= 1'b0;
-      same_row    <= 1'b0;
-      row_failed  <= 1'b0;
       outstanding <= '0;
     end else begin
-      cooldown <= grant;
-
       // accept a request
       if (req_valid && !busy) begin
         busy       <= 1'b1;
@@ -88,15 +80,10 @@ module me_sched_reader
         bank       <= mod3(req.win_y);
         x          <= req.win_x_word;
         words_left <= req.words;
-        row_failed <= 1'b0;
       end
-
-      // A guarded burst marks the rest of its row, so no data beat of a row follows an error beat.
-      if (guard_hit && same_row) row_failed <= 1'b1;
 
       // advance after a grant
       if (grant) begin
-        same_row <= !row_end;
         if (!row_end) begin
           burst      <= burst + 3'd1;
           x          <= x + 9'd16;
@@ -110,7 +97,6 @@ module me_sched_reader
           bank       <= bank == 2'd2 ? 2'd0 : bank + 2'd1;
           x          <= first_x;
           words_left <= words;
-          row_failed <= 1'b0;
         end
       end
 
