@@ -29,7 +29,7 @@ for name, cell in ctx.cells:
         continue
     if name.startswith("shell."):
         region = next((r for prefix, r in SIDES if name.startswith(prefix)), "shell_top")
-    elif name.startswith("core."):
+    elif name.startswith("core.") and os.environ.get("ME_CORE_REGION", "0") == "1":
         region = "core"
     else:
         continue
