@@ -4,13 +4,22 @@ set -uo pipefail
 build=$1
 cases=$2
 here=$(cd "$(dirname "$0")" && pwd)
-list=$here/runs.txt
+list=${3:-$here/runs.txt}
 [ -f "$list" ] || { echo "top: $list is missing"; exit 1; }
+[ -d "$build" ] || { echo "top: build folder $build is missing"; exit 1; }
 
+# A run marked xfail must run to its end and fail a check. That failure is reported and not counted,
+# while a pass, a crash or a time-out is an error.
 run_case() {
+  local expect=pass
+  if [ "$1" = xfail ]; then
+    expect=fail
+    shift
+  fi
   local name=$1 variant=$2 sequence=$3
   shift 3
   local log=$build/$variant/$name.log
+  local outcome=failed
   if [ ! -d "$cases/$sequence" ]; then
     echo "top: $name FAILED (no sequence $sequence)"
     return 1
@@ -18,24 +27,59 @@ run_case() {
   echo "top: $name started"
   if timeout 1500 "$build/$variant/Vtb_top" +seq="$cases/$sequence" "$@" > "$log" 2>&1 \
      && grep -q "^top: [0-9]* passed, 0 failed" "$log"; then
-    echo "top: $name passed ($(grep -c 'compared' "$log") frames compared)"
-  else
-    echo "top: $name FAILED, last lines of $log:"
-    tail -8 "$log" | sed 's/^/    /'
-    return 1
+    outcome=passed
+  elif grep -q "^top: [0-9]* passed, [1-9][0-9]* failed" "$log"; then
+    outcome=checked
   fi
+  case $expect/$outcome in
+    pass/passed)
+      echo "top: $name passed ($(grep -c ' compared ' "$log") frames compared)"
+      ;;
+    fail/checked)
+      echo "top: $name expected failure, first failures in $log:"
+      grep -m 4 '^top: FAIL' "$log" | sed 's/^/    /'
+      return 2
+      ;;
+    fail/passed)
+      echo "top: $name FAILED: marked xfail but passed, remove the mark"
+      return 1
+      ;;
+    *)
+      echo "top: $name FAILED, last lines of $log:"
+      tail -8 "$log" | sed 's/^/    /'
+      return 1
+      ;;
+  esac
 }
-export -f run_case
-export build cases
 
-grep -v '^#' "$list" | grep -v '^$' > "$build/runs.list"
+grep -v '^#' "$list" | grep -v '^ *$' > "$build/runs.list"
 total=$(wc -l < "$build/runs.list")
+[ "$total" -gt 0 ] || { echo "top: $list lists no run"; exit 1; }
+repeated=$(awk '{print ($1 == "xfail") ? $2 : $1}' "$build/runs.list" | sort | uniq -d)
+[ -z "$repeated" ] || { echo "top: $list names a run twice: $repeated"; exit 1; }
+
+# one run a processor at a time, each leaving its outcome in a file
+rm -rf "$build/outcomes"
+mkdir -p "$build/outcomes"
+while read -r line; do
+  while [ "$(jobs -pr | wc -l)" -ge "$(nproc)" ]; do
+    wait -n
+  done
+  name=$(echo "$line" | awk '{print ($1 == "xfail") ? $2 : $1}')
+  ( run_case $line; echo $? > "$build/outcomes/$name" ) &
+done < "$build/runs.list"
+wait
+
+passed=0
+expected=0
 failed=0
 while read -r line; do
-  run_case $line &
+  name=$(echo "$line" | awk '{print ($1 == "xfail") ? $2 : $1}')
+  case $(cat "$build/outcomes/$name" 2>/dev/null) in
+    0) passed=$((passed + 1)) ;;
+    2) expected=$((expected + 1)) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
 done < "$build/runs.list"
-for job in $(jobs -p); do
-  wait "$job" || failed=$((failed + 1))
-done
-echo "top: $((total - failed)) passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "top: $passed passed, $expected expected failures, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
