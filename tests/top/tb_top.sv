@@ -9,8 +9,21 @@ module tb_top;
   parameter int TOP_H = 108;
 
   localparam logic [15:0] REG_ID = 16'h00, REG_CONTROL = 16'h04, REG_RESET = 16'h08, REG_STATUS = 16'h0C,
-                          REG_FRAME_COUNT = 16'h10, REG_HOST_MAC_HI = 16'h24, REG_HOST_MAC_LO = 16'h28,
+                          REG_FRAME_COUNT = 16'h10, REG_BROKEN_COUNT = 16'h14, REG_PARITY_COUNT = 16'h18,
+                          REG_LOSS_COUNT = 16'h1C, REG_HOST_MAC_HI = 16'h24, REG_HOST_MAC_LO = 16'h28,
                           REG_HOST_IP = 16'h2C, REG_HOST_PORT = 16'h30, REG_SCRATCH = 16'h3C;
+  localparam logic [7:0]  OP_READ = 8'h01, OP_WRITE = 8'h02;
+
+  localparam int PIXEL = 0, SRAM = 1, ETX = 2, ERX = 3, CORE = 4;
+  localparam string DOMAIN_NAMES [5] = '{"pixel", "SRAM", "Ethernet transmit", "Ethernet receive", "core"};
+
+  // closing record flags
+  localparam int FLAG_LOSS = 56, FLAG_PARITY = 57, FLAG_NO_REFERENCE = 58, FLAG_BROKEN = 59;
+
+  localparam int ACCESS_ATTEMPTS = 5;
+
+  typedef logic [63:0] words_t [$];
+  typedef byte unsigned bytes_t [$];
 
   logic osc_25m = 1'b0;
   logic rst_n = 1'b0;
@@ -58,77 +71,570 @@ module tb_top;
     end
   endtask
 
-  // expected records, frame by frame, each frame ending in its closing record
-  logic [63:0] expected [$][$];
+  // Options
+  string sequence_dir, cases_dir;
+  int frames, cut_frame, cut_line, reset_domain, reset_frame, reset_at_us;
+  int corrupt_frame, corrupt_x, corrupt_y, corrupt_bit;
+  bit access_at_cut;
 
-  task automatic load_expected(input string file);
+  function automatic string case_file(input string name);
+    return name.substr(0, 0) == "/" ? name : {cases_dir, "/", name};
+  endfunction
+
+  // Expected records
+
+  // one queue a frame, ending in its closing record
+  words_t expected [$];
+  words_t expected_after [$];
+  logic [63:0] affected [$];
+
+  task automatic load_records(input string file, inout words_t frames_out [$]);
     logic [63:0] words [200000];
-    logic [63:0] frame [$];
+    words_t frame;
+    int handle;
+    handle = $fopen(file, "r");
+    if (handle == 0) $fatal(1, "top: cannot open %s", file);
+    $fclose(handle);
     foreach (words[i]) words[i] = 64'hDDDD_DDDD_DDDD_DDDD;
     $readmemh(file, words);
     foreach (words[i]) begin
       if (words[i] == 64'hDDDD_DDDD_DDDD_DDDD) break;
       frame.push_back(words[i]);
       if (words[i][63:60] == 4'hF) begin
-        expected.push_back(frame);
+        frames_out.push_back(frame);
         frame.delete();
       end
     end
-    $display("top: %0d expected frames from %s", expected.size(), file);
+    if (frame.size() != 0) $fatal(1, "top: %s ends without a closing record", file);
+    $display("top: %0d expected frames from %s", frames_out.size(), file);
   endtask
 
-  // compare one frame as a multiset; the closing record without its latency field
-  task automatic compare_frame(input int number);
-    logic [63:0] want [$], got [$];
-    logic [63:0] want_close, got_close;
-    int missing = 0, extra = 0;
-    want = expected[number];
-    got = host.records.exists(number) ? host.records[number] : '{};
-    want_close = want.pop_back();
-    if (got.size() == 0 || got[$][63:60] != 4'hF) begin
-      check(1'b0, $sformatf("frame %0d has no closing record (%0d records)", number, got.size()));
-      return;
+  // read the blocks whose record values may differ, each as a vector record with rung, row and column
+  task automatic load_affected(input string file);
+    logic [63:0] words [1024];
+    int handle;
+    handle = $fopen(file, "r");
+    if (handle == 0) $fatal(1, "top: cannot open %s", file);
+    $fclose(handle);
+    foreach (words[i]) words[i] = 64'hDDDD_DDDD_DDDD_DDDD;
+    $readmemh(file, words);
+    foreach (words[i]) begin
+      if (words[i] == 64'hDDDD_DDDD_DDDD_DDDD) break;
+      affected.push_back(words[i]);
     end
-    got_close = got.pop_back();
-    check(want_close[63:24] == got_close[63:24],
-          $sformatf("frame %0d closing record %h, expected %h", number, got_close, want_close));
+    if (affected.size() == 0) $fatal(1, "top: %s lists no block", file);
+    $display("top: %0d blocks read the planted error, from %s", affected.size(), file);
+  endtask
+
+  function automatic logic [15:0] block_key(input logic [63:0] record);
+    return {record[59:58], record[54:41]};
+  endfunction
+
+  function automatic bit is_affected(input logic [63:0] record);
+    foreach (affected[i])
+      if (block_key(affected[i]) == block_key(record)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Record comparison
+
+  // report records of want missing from got and records of got not in want, as multisets
+  task automatic compare_sets(input string label, input words_t want, input words_t got, input bit subset,
+                              output int missing, output int extra);
+    missing = 0;
+    extra = 0;
     want.sort();
     got.sort();
     for (int i = 0, j = 0; i < want.size() || j < got.size();) begin
       if (j >= got.size() || (i < want.size() && want[i] < got[j])) begin
-        if (missing < 5) $display("top: frame %0d missing %h", number, want[i]);
-        missing++; i++;
+        if (!subset && missing < 5) $display("top: %s missing %h", label, want[i]);
+        missing++;
+        i++;
       end else if (i >= want.size() || got[j] < want[i]) begin
-        if (extra < 5) $display("top: frame %0d unexpected %h", number, got[j]);
-        extra++; j++;
+        if (extra < 5) $display("top: %s unexpected %h", label, got[j]);
+        extra++;
+        j++;
       end else begin
-        i++; j++;
+        i++;
+        j++;
       end
     end
-    check(missing == 0 && extra == 0,
-          $sformatf("frame %0d: %0d records, %0d missing, %0d unexpected", number, got.size(), missing, extra));
-    $display("top: frame %0d compared, %0d records", number, want.size());
+  endtask
+
+  function automatic words_t identities(input words_t records);
+    words_t keys;
+    foreach (records[i]) keys.push_back({records[i][63:41], 41'd0});
+    return keys;
+  endfunction
+
+  // keep the records received before a core reset apart, because the frame numbers start again
+  logic [63:0] received_before [int][$];
+
+  function automatic words_t received(input int number, input bit after_core_reset);
+    if (after_core_reset || reset_domain != CORE)
+      return host.records.exists(number) ? host.records[number] : '{};
+    return received_before.exists(number) ? received_before[number] : '{};
+  endfunction
+
+  int lines_at_reset = -1;
+
+  task automatic compare_frame(input int video_frame);
+    words_t want, got, want_parts, got_parts;
+    logic [63:0] want_close, got_close;
+    bit has_close, hit, after_core_reset;
+    int number, missing, extra, rows_limit;
+    string label, rule;
+
+    hit = reset_domain >= 0 && video_frame == reset_frame;
+    after_core_reset = reset_domain == CORE && video_frame > reset_frame;
+    number = after_core_reset ? video_frame - reset_frame - 1 : video_frame;
+    label = after_core_reset ? $sformatf("frame %0d (%0d after the core reset)", video_frame, number)
+                             : $sformatf("frame %0d", video_frame);
+    if (after_core_reset ? number >= expected_after.size() : number >= expected.size()) begin
+      check(1'b0, $sformatf("%s has no expected records", label));
+      return;
+    end
+    want = after_core_reset ? expected_after[number] : expected[number];
+    got = received(number, after_core_reset);
+    want_close = want.pop_back();
+    has_close = got.size() != 0 && got[$][63:60] == 4'hF;
+    if (has_close) got_close = got.pop_back();
+    rule = "exactly";
+
+    if (hit && reset_domain == CORE) begin
+      // lose the closing record, keep the records sent before the reset
+      rule = "as a subset, no closing record";
+      check(!has_close, $sformatf("%s closing record %h after a core reset", label, got_close));
+      compare_sets(label, want, got, 1'b1, missing, extra);
+      check(extra == 0, $sformatf("%s: %0d records, %0d not expected", label, got.size(), extra));
+    end else if (!has_close) begin
+      check(1'b0, $sformatf("%s has no closing record (%0d records)", label, got.size()));
+      return;
+    end else if (hit && (reset_domain == PIXEL || reset_domain == SRAM)) begin
+      // break the frame where the reset hit it
+      rule = "as a subset, broken";
+      rows_limit = lines_at_reset / 16;
+      check(got_close[FLAG_BROKEN] && got_close[FLAG_NO_REFERENCE] == want_close[FLAG_NO_REFERENCE]
+            && !got_close[FLAG_PARITY] && (reset_domain == SRAM || !got_close[FLAG_LOSS]),
+            $sformatf("%s closing record %h, expected the broken flag, no-reference %b, no parity%s", label,
+                      got_close, want_close[FLAG_NO_REFERENCE], reset_domain == SRAM ? "" : ", no loss"));
+      check(got_close[47:24] == got.size(),
+            $sformatf("%s closing record counts %0d records, %0d arrived", label, got_close[47:24], got.size()));
+      check(got_close[55:49] <= want_close[55:49] && got_close[55:49] <= rows_limit,
+            $sformatf("%s closing record gives %0d block rows, at most %0d can be complete after %0d lines",
+                      label, got_close[55:49], rows_limit, lines_at_reset));
+      foreach (got[i])
+        if (got[i][59:58] == 2'd0 && got[i][54:48] >= rows_limit) begin
+          check(1'b0, $sformatf("%s record %h of a block row whose lines never arrived", label, got[i]));
+          break;
+        end
+      compare_sets(label, want, got, 1'b1, missing, extra);
+      check(extra == 0, $sformatf("%s: %0d records, %0d not expected", label, got.size(), extra));
+    end else if (hit && reset_domain == ETX) begin
+      // allow the records of lost packets to be missing
+      rule = "as a subset, not broken";
+      check(got_close[59:57] == want_close[59:57] && got_close[55:49] == want_close[55:49],
+            $sformatf("%s closing record %h, expected %h", label, got_close, want_close));
+      check(got_close[FLAG_LOSS] ? got_close[47:24] <= want_close[47:24] : got_close[47:24] == want_close[47:24],
+            $sformatf("%s closing record counts %0d records, %0d expected", label, got_close[47:24],
+                      want_close[47:24]));
+      check(got.size() <= got_close[47:24],
+            $sformatf("%s: %0d records arrived, the closing record counts %0d", label, got.size(), got_close[47:24]));
+      compare_sets(label, want, got, 1'b1, missing, extra);
+      check(extra == 0, $sformatf("%s: %0d records, %0d not expected", label, got.size(), extra));
+      if (missing != 0) $display("top: %s lost %0d records in flight", label, missing);
+    end else if (corrupt_frame >= 0 && video_frame == corrupt_frame) begin
+      // compare the blocks that read the error by identity only
+      rule = "exactly except the blocks that read the error";
+      check(got_close[63:24] == (want_close[63:24] | 40'(1) << (FLAG_PARITY - 24)),
+            $sformatf("%s closing record %h, expected %h with the parity flag", label, got_close, want_close));
+      want_parts = '{};
+      got_parts = '{};
+      foreach (want[i]) if (is_affected(want[i])) want_parts.push_back(want[i]);
+      foreach (got[i]) if (is_affected(got[i])) got_parts.push_back(got[i]);
+      compare_sets({label, " block"}, identities(want_parts), identities(got_parts), 1'b0, missing, extra);
+      check(missing == 0 && extra == 0 && want_parts.size() != 0,
+            $sformatf("%s: %0d records of the affected blocks, %0d missing, %0d unexpected",
+                      label, got_parts.size(), missing, extra));
+      foreach (want_parts[i])
+        if (!(want_parts[i] inside {got_parts})) $display("top: %s affected block record changed from %h", label,
+                                                          want_parts[i]);
+      want_parts = '{};
+      got_parts = '{};
+      foreach (want[i]) if (!is_affected(want[i])) want_parts.push_back(want[i]);
+      foreach (got[i]) if (!is_affected(got[i])) got_parts.push_back(got[i]);
+      compare_sets(label, want_parts, got_parts, 1'b0, missing, extra);
+      check(missing == 0 && extra == 0,
+            $sformatf("%s: %0d other records, %0d missing, %0d unexpected", label, got_parts.size(), missing, extra));
+    end else begin
+      check(want_close[63:24] == got_close[63:24],
+            $sformatf("%s closing record %h, expected %h", label, got_close, want_close));
+      compare_sets(label, want, got, 1'b0, missing, extra);
+      check(missing == 0 && extra == 0,
+            $sformatf("%s: %0d records, %0d missing, %0d unexpected", label, got.size(), missing, extra));
+    end
+    $display("top: %s compared %s, %0d records, %0d expected, closing record %h", label, rule, got.size(),
+             want.size(), has_close ? got_close : 64'h0);
   endtask
 
   function automatic bit closed(input int number);
     return host.records.exists(number) && host.records[number].size() > 0 && host.records[number][$][63:60] == 4'hF;
   endfunction
 
-  string sequence_dir, expected_file, reset_name;
-  int frames, cut_frame, cut_line, reset_frame, reset_domain, first_checked;
+  // Register accesses
+
+  // one access, retried with its sequence number until answered, checked field by field
+  task automatic access(input logic [7:0] op, input logic [15:0] address, input logic [31:0] value,
+                        output logic [31:0] data, output bit answered, output int attempts);
+    bytes_t reply;
+    logic [15:0] sequence_id;
+    sequence_id = host.sequence_number;
+    answered = 1'b0;
+    attempts = 0;
+    data = 'x;
+    while (!answered && attempts < ACCESS_ATTEMPTS) begin
+      automatic time sent_at = $time;
+      attempts++;
+      host.request(op, sequence_id, address, value, reply, answered);
+      if (reset_done && sent_at > reset_done_at)
+        check(answered, $sformatf("request %0d sent at %0t, after the %s reset ended, got no reply", sequence_id,
+                                  sent_at, DOMAIN_NAMES[reset_domain]));
+    end
+    host.sequence_number++;
+    if (!answered) begin
+      check(1'b0, $sformatf("no reply to %s of %h in %0d attempts of %0d us", op == OP_READ ? "a read" : "a write",
+                            address, attempts, host.reply_timeout_us));
+      return;
+    end
+    check(reply.size() >= (op == OP_READ ? 12 : 8) && {reply[0], reply[1]} == 16'h5242
+          && {reply[2], reply[3]} == sequence_id && reply[4] == (op | 8'h80) && reply[5] == 8'd0
+          && {reply[6], reply[7]} == address,
+          $sformatf("reply to sequence %0d (op %h, address %h) has a wrong header", sequence_id, op, address));
+    if (op == OP_READ && reply.size() >= 12) data = {reply[8], reply[9], reply[10], reply[11]};
+  endtask
+
+  function automatic logic [31:0] id_value();
+    return {24'h4D4500, VARIANT};
+  endfunction
+
+  task automatic read_id(input string when);
+    logic [31:0] value;
+    bit answered;
+    int attempts;
+    access(OP_READ, REG_ID, 0, value, answered, attempts);
+    if (answered) check(value == id_value(), $sformatf("ID register reads %h %s", value, when));
+    if (attempts > 1) $display("top: read %s answered after %0d attempts", when, attempts);
+  endtask
+
+  task automatic set_host_address();
+    host.write_register(REG_HOST_MAC_HI, 32'h0000_0200);
+    host.write_register(REG_HOST_MAC_LO, 32'h0000_0010);
+    host.write_register(REG_HOST_IP, 32'hC0A8_010A);
+    host.write_register(REG_HOST_PORT, 32'h0000_C002);
+  endtask
+
+  // Monitors
+
+  // Watch the reset controller, so that a RESET write without effect fails. A domain's reset runs from the
+  // first port reset toward it until every reset of it is released.
+  logic [4:0] domain_rst;
+  logic [3:0] core_prst;
+  assign core_prst = dut.shell.core_prst;
+  assign domain_rst[PIXEL] = dut.shell.pix_rst || core_prst[PIXEL];
+  assign domain_rst[SRAM]  = dut.shell.sram_rst || core_prst[SRAM];
+  assign domain_rst[ETX]   = dut.shell.etx_rst || core_prst[ETX];
+  assign domain_rst[ERX]   = dut.shell.erx_rst || core_prst[ERX];
+  assign domain_rst[CORE]  = dut.shell.core_rst || dut.shell.pix_prst || dut.shell.sram_prst
+                          || dut.shell.etx_prst || dut.shell.erx_prst;
+
+  bit    watching = 1'b0;
+  bit    reset_seen = 1'b0;
+  bit    reset_done = 1'b0;
+  time   reset_seen_at, reset_done_at;
+  bit    request_arriving;
+  bit    port_cut;
+  string board_sending;
+
+  always @(domain_rst)
+    if (watching && reset_domain >= 0) begin
+      if (domain_rst[reset_domain] && !reset_seen) begin
+        reset_seen = 1'b1;
+        reset_seen_at = $time;
+        lines_at_reset = active_lines;
+        request_arriving = eth_rx_ctl;
+        port_cut = port_frame_open;
+        board_sending = on_the_wire();
+        $display("top: %s domain in reset at %0t, %0d lines of the frame sent, %s from the board",
+                 DOMAIN_NAMES[reset_domain], $time, active_lines, board_sending);
+        if (request_arriving) $display("top: a frame was arriving at the board");
+        if (port_cut) $display("top: a frame was half handed to the MAC");
+      end else if (!domain_rst[reset_domain] && reset_seen && !reset_done) begin
+        reset_done = 1'b1;
+        reset_done_at = $time;
+        $display("top: %s domain out of reset at %0t, after %0t", DOMAIN_NAMES[reset_domain], $time,
+                 reset_done_at - reset_seen_at);
+      end
+    end
+
+  // name the frame the host is receiving by its UDP source port, which follows the preamble and headers
+  function automatic string on_the_wire();
+    if (!host.in_frame) return "nothing";
+    if (host.incoming.size() < 44) return "the start of a frame";
+    case ({host.incoming[42], host.incoming[43]})
+      16'hC001: return "a vector packet";
+      16'hC000: return "a register reply";
+      default:  return "another frame";
+    endcase
+  endfunction
+
+  // count the active lines of the current frame whose last sample has left the source
+  int active_lines = 0;
+  int active_samples = 0;
+  bit in_active = 1'b0;
+  bit blank_seen = 1'b1;
+  logic [9:0] luma_history [3];
+
+  always @(negedge vid_pclk) begin
+    logic [9:0] luma;
+    luma = vid_d[19:10];
+    if (luma_history[2] == 10'h3FF && luma_history[1] == 10'h000 && luma_history[0] == 10'h000 && luma[9]) begin
+      in_active = 1'b0;
+      if (luma[7]) blank_seen = 1'b1;
+      else if (!luma[6]) begin
+        if (blank_seen) active_lines = 0;
+        blank_seen = 1'b0;
+        in_active = 1'b1;
+        active_samples = 0;
+      end
+    end else if (in_active) begin
+      active_samples++;
+      if (active_samples == TOP_W) begin
+        active_lines++;
+        in_active = 1'b0;
+      end
+    end
+    luma_history[2] = luma_history[1];
+    luma_history[1] = luma_history[0];
+    luma_history[0] = luma;
+  end
+
+  // follow the frames the core hands to the MAC, and mark a register reply by its source port in word 17
+  bit  port_frame_open = 1'b0;
+  bit  port_frame_reply;
+  int  port_beat = 0;
+  time port_frame_start, reply_push_start, reply_push_end;
+
+  always @(posedge dut.core_clk)
+    if (dut.mtx_valid && dut.mtx_ready) begin
+      if (!port_frame_open) port_frame_start = $time;
+      if (port_beat == 17) port_frame_reply = dut.mtx_data == 16'hC000;
+      port_beat++;
+      port_frame_open = !dut.mtx_last;
+      if (dut.mtx_last) begin
+        if (port_frame_reply) begin
+          reply_push_start = port_frame_start;
+          reply_push_end = $time;
+        end
+        port_beat = 0;
+      end
+    end
+
+  time request_start, request_end;
+  always @(posedge eth_rx_ctl) request_start = $time;
+  always @(negedge eth_rx_ctl) request_end = $time;
+
+  int lock_drops = 0;
+  always @(negedge vid_lock) if (video.running) lock_drops++;
+
+  // Fault injection
+
+  bit reset_thread_done = 1'b1;
+
+  // reset one domain through the RESET register, then keep the register bus busy until it is back
+  task automatic reset_alone(input int frame);
+    logic [31:0] value;
+    bit answered;
+    int attempts, requests;
+    time start, pushed;
+    #(reset_at_us * 1us);
+    $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d", reset_domain,
+             DOMAIN_NAMES[reset_domain], $time, active_lines, frame);
+    watching = 1'b1;
+    access(OP_WRITE, REG_RESET, 32'(1) << reset_domain, value, answered, attempts);
+    pushed = reply_push_end;
+
+    // read at once, then again until the domain is out of reset
+    read_id("right after the RESET reply");
+    if (reset_domain == ERX) send_other_traffic();
+    if (reset_domain == ETX) begin
+      // start a long reply at the MAC port 300 ns before the reset begins, so that the reset cuts it
+      start = pushed + reset_latency - reply_lead - 300ns;
+      if (start > $time) #(start - $time);
+      long_read(answered);
+    end
+    start = $time;
+    requests = 1;
+    while (!reset_done && $time - start < 2ms) begin
+      read_id("while the reset runs");
+      requests++;
+    end
+    check(reset_seen, $sformatf("%s domain went into reset", DOMAIN_NAMES[reset_domain]));
+    if (reset_domain == ERX) check(request_arriving, "the reset cut a frame arriving at the board");
+    if (reset_domain == ETX) check(port_cut, "the reset closed the MAC port in the middle of a frame");
+    check(reset_done, $sformatf("%s domain came out of reset", DOMAIN_NAMES[reset_domain]));
+    read_id("after the reset");
+    $display("top: %0d reads answered across the reset, the last at %0t", requests + 1, $time);
+
+    // restore the host address, which a core reset clears
+    if (reset_domain == CORE) set_host_address();
+    reset_thread_done = 1'b1;
+  endtask
+
+  // read all sixteen registers, which gives the longest reply the core hands to the MAC
+  task automatic long_read(output bit answered);
+    bytes_t payload;
+    logic [15:0] sequence_id;
+    sequence_id = host.sequence_number;
+    host.sequence_number++;
+    payload = '{8'h52, 8'h42, sequence_id[15:8], sequence_id[7:0], OP_READ, 8'd16, 8'h00, 8'h00};
+    host.replies.delete(sequence_id);
+    host.send(host.udp_frame(16'hC002, 16'hC000, payload));
+    answered = 1'b0;
+    for (int t = 0; t < host.reply_timeout_us && !answered; t++) begin
+      #(1us);
+      answered = host.replies.exists(sequence_id);
+    end
+  endtask
+
+  time reply_lead, reset_latency;
+
+  // Measure, with the board idle, the time from the start of a request on the wire to its reply at the
+  // MAC port, and from the RESET reply at the port to the Ethernet transmit reset, so that a reply can be
+  // placed across the reset in mid-traffic.
+  task automatic time_transmit_reset();
+    logic [31:0] value;
+    bit answered;
+    int attempts;
+    time pushed;
+    long_read(answered);
+    check(answered, "long read answered");
+    reply_lead = reply_push_start - request_start;
+    watching = 1'b1;
+    access(OP_WRITE, REG_RESET, 32'(1) << ETX, value, answered, attempts);
+    pushed = reply_push_end;
+    for (int t = 0; t < 200 && !reset_done; t++) #(1us);
+    check(reset_done, "Ethernet transmit reset with the board idle");
+    reset_latency = reset_seen_at - pushed;
+    watching = 1'b0;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    $display("top: a reply reaches the MAC port %0.3f us after its request starts", real'(reply_lead) / 1e6);
+    $display("top: the reset begins %0.3f us after the RESET reply", real'(reset_latency) / 1e6);
+  endtask
+
+  // keep frames for another UDP port arriving until the reset begins, so that it cuts one
+  task automatic send_other_traffic();
+    bytes_t payload;
+    time start;
+    int count;
+    for (int i = 0; i < 1000; i++) payload.push_back(8'(i));
+    start = $time;
+    count = 0;
+    while (!reset_seen && $time - start < 200us) begin
+      host.send(host.udp_frame(16'hC002, 16'h1234, payload));
+      count++;
+    end
+    $display("top: %0d frames for another port sent until the reset began", count);
+  endtask
+
+  bit access_thread_done = 1'b1;
+
+  // keep register accesses going back to back until lock has dropped and returned
+  task automatic access_across_lock_loss();
+    logic [31:0] value, written;
+    bit answered;
+    int attempts, drops_before, count, straddled;
+    time start;
+    start = $time;
+    count = 0;
+    straddled = 0;
+    written = 32'h5A00_0000;
+    while (!(lock_drops > 0 && vid_lock) && $time - start < 2ms) begin
+      drops_before = lock_drops;
+      if (count % 2 == 0) begin
+        written++;
+        access(OP_WRITE, REG_SCRATCH, written, value, answered, attempts);
+      end else begin
+        access(OP_READ, REG_SCRATCH, 0, value, answered, attempts);
+        if (answered) check(value == written, $sformatf("scratch reads %h, %h written", value, written));
+      end
+      if (lock_drops != drops_before) begin
+        straddled++;
+        $display("top: access %0d was in flight when lock dropped, answered after %0d attempts", count, attempts);
+      end
+      count++;
+    end
+    check(lock_drops == 1 && straddled == 1,
+          $sformatf("one access in flight across the lock loss (%0d drops, %0d accesses across)", lock_drops,
+                    straddled));
+    $display("top: %0d register accesses around the lock loss", count);
+    access_thread_done = 1'b1;
+  endtask
+
+  // flip one data bit of a top-rung pixel in the reference picture of a frame
+  task automatic plant_parity_error(input int frame);
+    bit write_buffer;
+    logic [19:0] address;
+    int bit_index;
+    write_buffer = 1'b0;
+    for (int f = 1; f <= frame; f++)
+      if (!expected[f - 1][$][FLAG_BROKEN]) write_buffer = !write_buffer;
+    address = (write_buffer ? 20'h00000 : 20'h60000) + 20'((corrupt_y / 3) * (TOP_W / 4) + corrupt_x / 4);
+    bit_index = 9 * (corrupt_x % 4) + corrupt_bit;
+    case (corrupt_y % 3)
+      0: bank_a.corrupt(address, bit_index);
+      1: bank_b.corrupt(address, bit_index);
+      default: bank_c.corrupt(address, bit_index);
+    endcase
+    $display("top: parity error planted in bank %0d word %h bit %0d, pixel (%0d, %0d) of the reference of frame %0d",
+             corrupt_y % 3, address, bit_index, corrupt_x, corrupt_y, frame);
+  endtask
+
+  // Run
 
   initial begin
     logic [31:0] value;
+    string file;
+    int last_number, broken_frames, bad_frames_allowed;
+    bit loss_flagged;
+
     if (!$value$plusargs("seq=%s", sequence_dir)) $fatal(1, "top: +seq=<dir> is required");
+    cases_dir = {sequence_dir, "/../.."};
     if (!$value$plusargs("frames=%d", frames)) frames = 4;
     if (!$value$plusargs("cut_frame=%d", cut_frame)) cut_frame = -1;
     if (!$value$plusargs("cut_line=%d", cut_line)) cut_line = 50;
     if (!$value$plusargs("reset_domain=%d", reset_domain)) reset_domain = -1;
     if (!$value$plusargs("reset_frame=%d", reset_frame)) reset_frame = 2;
-    if (!$value$plusargs("first_checked=%d", first_checked)) first_checked = 0;
-    if (!$value$plusargs("expected=%s", expected_file))
-      expected_file = {sequence_dir, $sformatf("/expected_%s.hex", VARIANT == 8'h0B ? "B" : "A")};
-    load_expected(expected_file);
+    if (!$value$plusargs("reset_at_us=%d", reset_at_us)) reset_at_us = 200;
+    if (!$value$plusargs("corrupt_frame=%d", corrupt_frame)) corrupt_frame = -1;
+    if (!$value$plusargs("corrupt_x=%d", corrupt_x)) corrupt_x = 0;
+    if (!$value$plusargs("corrupt_y=%d", corrupt_y)) corrupt_y = 0;
+    if (!$value$plusargs("corrupt_bit=%d", corrupt_bit)) corrupt_bit = 7;
+    access_at_cut = $test$plusargs("access_at_cut");
+    if (reset_domain > CORE || (reset_domain >= 0 && (reset_frame < 0 || reset_frame >= frames)))
+      $fatal(1, "top: reset of domain %0d in frame %0d is outside the run", reset_domain, reset_frame);
+
+    if ($value$plusargs("expected=%s", file)) file = case_file(file);
+    else file = {sequence_dir, $sformatf("/expected_%s.hex", VARIANT == 8'h0B ? "B" : "A")};
+    load_records(file, expected);
+    if (reset_domain == CORE) begin
+      if (!$value$plusargs("expected_after=%s", file)) $fatal(1, "top: a core reset needs +expected_after=<file>");
+      load_records(case_file(file), expected_after);
+    end
+    if (corrupt_frame >= 0) begin
+      if (!$value$plusargs("affected=%s", file)) $fatal(1, "top: a parity error needs +affected=<file>");
+      load_affected(case_file(file));
+    end
 
     // reset and wait for the PLLs and the reset sequence
     #(1us);
@@ -140,14 +646,12 @@ module tb_top;
     #(20us);
     check(host.arp_replies == 1, "ARP request answered once");
     host.read_register(REG_ID, value);
-    check(value == {24'h4D4500, VARIANT}, $sformatf("ID register reads %h", value));
+    check(value == id_value(), $sformatf("ID register reads %h", value));
     host.write_register(REG_SCRATCH, 32'hA5C3_0F96);
     host.read_register(REG_SCRATCH, value);
     check(value == 32'hA5C3_0F96, $sformatf("scratch register reads back %h", value));
-    host.write_register(REG_HOST_MAC_HI, 32'h0000_0200);
-    host.write_register(REG_HOST_MAC_LO, 32'h0000_0010);
-    host.write_register(REG_HOST_IP, 32'hC0A8_010A);
-    host.write_register(REG_HOST_PORT, 32'h0000_C002);
+    set_host_address();
+    if (reset_domain == ETX) time_transmit_reset();
 
     // video
     // the pixel domain leaves reset only after its clock has run steadily for a while
@@ -166,33 +670,89 @@ module tb_top;
       if (f == cut_frame) begin
         video.cut_line = cut_line;
         video.cut_lock = $test$plusargs("cut_lock");
+        if (access_at_cut) begin
+          access_thread_done = 1'b0;
+          fork
+            access_across_lock_loss();
+          join_none
+        end
       end
-      if (f == reset_frame && reset_domain >= 0)
+      if (f == reset_frame && reset_domain >= 0) begin
+        reset_thread_done = 1'b0;
         fork
-          begin
-            #(200us);
-            $display("top: resetting domain %0d during frame %0d", reset_domain, f);
-            host.write_register(REG_RESET, 32'(1) << reset_domain);
-          end
+          reset_alone(f);
         join_none
+      end
+      if (f == corrupt_frame) plant_parity_error(f);
+
+      // set aside the records from before a core reset
+      if (reset_domain == CORE && f == reset_frame + 1) begin
+        wait (reset_thread_done);
+        received_before = host.records;
+        host.records.delete();
+      end
       $display("top: frame %0d starts at %0t", f, $time);
       video.frame();
     end
+
     // wait for the last closing record, at most 2 ms
     fork
       video.blank_lines(1000);
     join_none
-    for (int t = 0; t < 2000 && !closed(frames - 1); t++) #(1us);
+    last_number = reset_domain == CORE ? frames - reset_frame - 2 : frames - 1;
+    for (int t = 0; t < 2000 && !closed(last_number); t++) #(1us);
+    wait (reset_thread_done && access_thread_done);
 
-    // results
+    // counters since the last core reset
+    broken_frames = 0;
+    loss_flagged = 1'b0;
+    for (int f = reset_domain == CORE ? reset_frame + 1 : 0; f < frames; f++) begin
+      automatic int number = reset_domain == CORE ? f - reset_frame - 1 : f;
+      automatic words_t want = reset_domain == CORE ? expected_after[number] : expected[number];
+      automatic words_t got = host.records.exists(number) ? host.records[number] : '{};
+      broken_frames += want[$][FLAG_BROKEN];
+      if (got.size() != 0 && got[$][63:60] == 4'hF) loss_flagged |= got[$][FLAG_LOSS];
+    end
     host.read_register(REG_FRAME_COUNT, value);
-    $display("top: frame counter %0d, %0d bad Ethernet frames, %0d other", value, host.bad_frames, host.other_frames);
-    check(host.bad_frames == 0, "no Ethernet frame with a bad FCS");
-    for (int f = first_checked; f < frames && f < expected.size(); f++) compare_frame(f);
+    check(value == last_number + 1, $sformatf("frame counter %0d, %0d frames sent", value, last_number + 1));
+    host.read_register(REG_BROKEN_COUNT, value);
+    check(value == broken_frames, $sformatf("broken-frame counter %0d, %0d expected", value, broken_frames));
+    host.read_register(REG_PARITY_COUNT, value);
+    check(corrupt_frame >= 0 ? value != 0 : value == 0, $sformatf("parity counter %0d", value));
+    host.read_register(REG_LOSS_COUNT, value);
+    check((value != 0) == loss_flagged,
+          $sformatf("loss counter %0d, loss flag %s", value, loss_flagged ? "set" : "clear"));
+
+    // a cut Ethernet frame fails its FCS at the host
+    bad_frames_allowed = reset_domain == ETX || reset_domain == CORE;
+    $display("top: %0d bad Ethernet frames, %0d other", host.bad_frames, host.other_frames);
+    check(host.bad_frames <= bad_frames_allowed,
+          $sformatf("%0d Ethernet frames with a bad FCS, %0d allowed", host.bad_frames, bad_frames_allowed));
+    check(host.other_frames == 0, $sformatf("%0d frames from the board that are neither ARP, reply nor vector packet",
+                                            host.other_frames));
+
+    if (expected.size() < (reset_domain == CORE ? reset_frame + 1 : frames))
+      check(1'b0, $sformatf("%0d expected frames for %0d frames sent", expected.size(), frames));
+    for (int f = 0; f < frames; f++) compare_frame(f);
     $display("top: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top: failed");
     $finish;
   end
+
+`ifdef TRACE
+  // dump the DUT from a given time, for a build with --trace-fst
+  initial begin
+    string file;
+    int from_us;
+    if ($value$plusargs("fst=%s", file)) begin
+      if (!$value$plusargs("fst_from_us=%d", from_us)) from_us = 0;
+      #(from_us * 1us);
+      $dumpfile(file);
+      $dumpvars(0, tb_top);
+      $display("top: dumping to %s from %0t", file, $time);
+    end
+  end
+`endif
 
   // time-out
   initial begin
