@@ -246,11 +246,9 @@ module tb_sched;
   logic [15:0][31:0] write_words [WRITERS];
   longint      offered_at [WRITERS];
   longint      longest_write_wait [WRITERS];
-  int          writer_gap = 0;
 
   // arbitration measures
   bit          priority_check = 1'b0;
-  int          priority_inversions = 0;
   int          lane_bursts_during_coarse = 0;
   int          most_lane_bursts_during_coarse = 0;
   longint      request_cycles [READERS];
@@ -645,10 +643,7 @@ module tb_sched;
         if (wrq_valid[writer] && wrq_ready[writer]) begin
           if (priority_check)
             for (int higher = 0; higher < writer; higher++)
-              if (wrq_valid[higher]) begin
-                priority_inversions++;
-                fail($sformatf("writer %0d taken while writer %0d waits", writer, higher));
-              end
+              if (wrq_valid[higher]) fail($sformatf("writer %0d taken while writer %0d waits", writer, higher));
           accept_write(writer);
           wrq_valid[writer] <= 1'b0;
         end
@@ -661,11 +656,9 @@ module tb_sched;
           wd_valid[writer] <= 1'b0;
         end
         if (!wrq_valid[writer] && beat_sent[writer] >= beats_to_send[writer] && write_count[writer] > 0) begin
-          if ($urandom_range(99) >= writer_gap) begin
-            wrq_valid[writer] <= 1'b1;
-            wrq[writer] <= write_slots[writer][write_head[writer]];
-            offered_at[writer] = cycle + 1;
-          end
+          wrq_valid[writer] <= 1'b1;
+          wrq[writer] <= write_slots[writer][write_head[writer]];
+          offered_at[writer] = cycle + 1;
         end
       end
     end
@@ -871,16 +864,6 @@ module tb_sched;
     end
   endfunction
 
-  function automatic int all_bursts_left();
-    int left = 0;
-    for (int requester = 0; requester < READERS; requester++) if (busy[requester]) left += bursts_left[requester];
-    return left;
-  endfunction
-
-  function automatic string size_name();
-    return $sformatf("%0dx%0d", TOP_W, TOP_H);
-  endfunction
-
   // cases
   initial begin
     int seed;
@@ -913,7 +896,7 @@ module tb_sched;
       beat_sent[writer] = 0;
     end
     set_banks(100, 100, 4, 20);
-    $display("sched: picture size %s", size_name());
+    $display("sched: picture size %0dx%0d", TOP_W, TOP_H);
     repeat (5) @(negedge clk);
     rst = 1'b0;
     repeat (5) @(negedge clk);
@@ -1048,7 +1031,7 @@ module tb_sched;
             plan_request(COARSE, window(buffer, 2, 0, line, words_per_line(2), 1));
             guarded_total += guarded_rows(COARSE);
           end
-          plan_request(0, window(1 - buffer, 2, 0, written - 1, 7, 24));
+          plan_request(COARSE, window(1 - buffer, 2, 0, written - 2, words_per_line(2), 1));
         end else begin
           automatic int rows = picture == 1 ? 16 : 24;
           automatic int words = picture == 1 ? 5 : 7;
@@ -1085,7 +1068,7 @@ module tb_sched;
       plan_request(reader, window(1 - buffer, picture, 0, 0, words, rows));
       wait_idle();
     end
-    end_case("held rows of a finished picture without data, the same rows valid after the swap");
+    end_case("rows of a finished picture without data until the swap, valid after it");
 
     // A read granted while the first write burst of its line still waits for the data bus is
     // ahead of that write, so it returns the old line.

@@ -317,7 +317,8 @@ module fifo_bench #(
       write_domain = round % 2 == 0;
       full = round < 2;
       epoch_before = write_epoch;
-      begin_case({write_domain ? "write_domain_reset" : "read_domain_reset", full ? "_full" : "_empty"});
+      begin_case({write_domain ? string'("write_domain_reset") : string'("read_domain_reset"),
+                  full ? string'("_full") : string'("_empty")});
       writing = 1'b1;
       write_rate = full ? 90 : 25;
       read_rate = full ? 25 : 95;

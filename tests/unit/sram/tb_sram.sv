@@ -220,14 +220,19 @@ module tb_sram;
 
   // Around a reset a word may hold its old value or any value written to it since, so
   // both are kept for the check after the reset.
+  typedef struct packed {
+    logic [19:0] addr;
+    logic [35:0] coded;
+  } written_t;
+
   bit          tracking = 1'b0;
   logic [35:0] settled [int];
-  logic [35:0] written_values [int][$];
+  written_t    written_values [$];
 
   function automatic void note_written(input int address, input logic [35:0] coded);
     if (!tracking) return;
     if (!settled.exists(address)) settled[address] = mirror[address];
-    written_values[address].push_back(coded);
+    written_values.push_back('{addr: 20'(address), coded: coded});
   endfunction
 
   // take in the writes not yet on the pins when a reset begins
@@ -237,7 +242,7 @@ module tb_sram;
       if (accesses_due[i].write) begin
         int address = int'(accesses_due[i].addr);
         if (!settled.exists(address)) settled[address] = device.memory[address];
-        written_values[address].push_back(accesses_due[i].coded);
+        written_values.push_back('{addr: accesses_due[i].addr, coded: accesses_due[i].coded});
       end
     end
   endfunction
@@ -429,10 +434,10 @@ module tb_sram;
       if (pad_we_n) device_reads++;
       else device_writes++;
       if (accesses_due.size() == 0) begin
-        fail($sformatf("device %s at %h with no command due", pad_we_n ? "read" : "write", pad_a));
+        fail($sformatf("device %s at %h with no command due", pad_we_n ? string'("read") : string'("write"), pad_a));
       end else if (accesses_due[0].write != !pad_we_n || accesses_due[0].addr != pad_a) begin
-        fail($sformatf("device %s at %h, expected %s at %h", pad_we_n ? "read" : "write", pad_a,
-                       accesses_due[0].write ? "write" : "read", accesses_due[0].addr));
+        fail($sformatf("device %s at %h, expected %s at %h", pad_we_n ? string'("read") : string'("write"), pad_a,
+                       accesses_due[0].write ? string'("write") : string'("read"), accesses_due[0].addr));
         void'(accesses_due.pop_front());
       end else begin
         if (accesses_due[0].first) check_credit(int'(accesses_due[0].beats));
@@ -527,7 +532,8 @@ module tb_sram;
     int changed = 0;
     foreach (settled[address]) begin
       bit known = device.memory[address] === settled[address];
-      foreach (written_values[address][i]) known |= device.memory[address] === written_values[address][i];
+      foreach (written_values[i])
+        if (int'(written_values[i].addr) == address) known |= device.memory[address] === written_values[i].coded;
       if (!known)
         fail($sformatf("device word %h holds %h, neither its old value %h nor a value written to it",
                        address, device.memory[address], settled[address]));
