@@ -57,6 +57,7 @@ module me_sched
 
   // keep these records identical in me_sched_port
   typedef struct packed {
+    logic [2:0]  epoch;
     logic        write;
     logic [19:0] addr;
     logic [4:0]  len;
@@ -115,17 +116,17 @@ module me_sched
   logic [READERS-1:0][4:0]  head_len;
   logic [READERS-1:0][3:0]  head_beats;
   logic [READERS-1:0][4:0]  head_row;
-  logic [READERS-1:0][2:0]  head_burst;
+  logic [READERS-1:0][2:0]  head_burst, head_epoch;
   logic [READERS-1:0]       read_grant, burst_done;
 
   for (genvar r = 0; r < READERS; r++) begin : reader
     me_sched_reader requester (
-      .clk, .rst,
+      .clk, .rst, .epoch(epoch_now),
       .req_valid(wreq_valid[r]), .req_ready(wreq_ready[r]), .req(wreq[r]),
       .head_valid(head_valid[r]), .head_bank(head_bank[r]), .head_buffer(head_buffer[r]),
       .head_picture(head_picture[r]), .head_y(head_y[r]), .head_x(head_x[r]),
       .head_len(head_len[r]), .head_beats(head_beats[r]), .head_row(head_row[r]),
-      .head_burst(head_burst[r]),
+      .head_burst(head_burst[r]), .head_epoch(head_epoch[r]),
       .grant(read_grant[r]), .burst_done(burst_done[r])
     );
   end
@@ -160,39 +161,23 @@ module me_sched
     );
   end
 
-  // follow writer progress for the row guard
-  logic [5:0][10:0] mark;
-  logic [5:0]       mark_buffer;
-  logic [WRITERS-1:0] shown;
+  // SRAM epoch and the write buffer as seen here
+  logic [2:0] epoch_now;
+  logic       wr_buf_seen;
 
-  // The buffer of a picture is taken when its first burst shows up, after the frame start has
-  // moved wr_buf, so a picture that is still being finished keeps its own buffer.
   always_ff @(posedge clk) begin
     if (rst) begin
-      mark        <= '0;
-      mark_buffer <= '0;
-      shown       <= '0;
+      epoch_now   <= '0;
+      wr_buf_seen <= 1'b0;
     end else begin
-      for (int w = 0; w < WRITERS; w++) begin
-        if (wrq_valid[w] && !shown[w]) begin
-          if (wrq[w].y == '0 && wrq[w].x_word == '0) begin
-            mark_buffer[wrq[w].picture] <= wr_buf;
-            mark[wrq[w].picture]        <= 11'd1;
-          end else begin
-            mark[wrq[w].picture] <= wrq[w].y + 11'd1;
-          end
-          if (32'(wrq[w].y) == picture_height(int'(wrq[w].picture)) - 1
-              && 32'(wrq[w].x_word) + 32'(wrq[w].words) >= words_per_line(int'(wrq[w].picture))) begin
-            mark[wrq[w].picture] <= '0;
-          end
-        end
-        shown[w] <= wrq_valid[w] && !wrq_ready[w];
-      end
+      epoch_now   <= sram_epoch;
+      wr_buf_seen <= wr_buf;
     end
   end
 
   // granted burst
   logic        g_valid, g_write, g_buffer;
+  logic [2:0]  g_epoch;
   logic [3:0]  g_requester;
   logic [1:0]  g_bank;
   logic [2:0]  g_picture, g_burst;
@@ -312,7 +297,7 @@ module me_sched
   logic [8:0]  select_x;
   logic [4:0]  select_len, select_row;
   logic [3:0]  select_beats, select_requester;
-  logic [2:0]  select_burst;
+  logic [2:0]  select_burst, select_epoch;
   logic        select_buffer;
 
   always_comb begin
@@ -324,6 +309,7 @@ module me_sched
     select_beats     = '0;
     select_requester = '0;
     select_burst     = '0;
+    select_epoch     = '0;
     select_buffer    = 1'b0;
     for (int r = 0; r < READERS; r++) begin
       select_requester |= {4{grant_q[r]}} & 4'(r);
@@ -334,6 +320,7 @@ module me_sched
       select_beats     |= {4{grant_q[r]}} & head_beats[r];
       select_row       |= {5{grant_q[r]}} & head_row[r];
       select_burst     |= {3{grant_q[r]}} & head_burst[r];
+      select_epoch     |= {3{grant_q[r]}} & head_epoch[r];
       select_buffer    |= grant_q[r] & head_buffer[r];
     end
     for (int w = 0; w < WRITERS; w++) begin
@@ -359,51 +346,76 @@ module me_sched
     g_beats     <= select_beats;
     g_row       <= select_row;
     g_burst     <= select_burst;
+    g_epoch     <= write_q ? epoch_now : select_epoch;
     g_buffer    <= select_buffer;
   end
 
   // pick the buffer and the writer's mark, divide the line by three
-  logic        b_buffer;
-  logic        c_valid, c_write, c_buffer, c_mark_buffer;
-  logic [19:0] c_base;
-  logic [10:0] c_y, c_mark;
-  logic [8:0]  c_group, c_words, c_x;
-  logic [1:0]  c_bank;
-  logic [3:0]  c_requester, c_beats;
-  logic [4:0]  c_len, c_row;
-  logic [2:0]  c_burst;
-  logic [21:0] y_times;
+  logic [5:0][10:0] mark;
+  logic [5:0]       write_buffer;
+  logic             b_buffer, b_first;
+  logic [10:0]      b_mark;
+  logic             c_valid, c_write, c_buffer;
+  logic [19:0]      c_base;
+  logic [10:0]      c_y, c_mark;
+  logic [8:0]       c_group, c_words, c_x;
+  logic [1:0]       c_bank;
+  logic [3:0]       c_requester, c_beats;
+  logic [4:0]       c_len, c_row;
+  logic [2:0]       c_burst, c_picture, c_epoch;
+  logic [21:0]      y_times;
+  logic             c_passes;
 
-  assign b_buffer = g_write ? mark_buffer[g_picture] : g_buffer;
+  // A write takes the buffer set that wr_buf names at the first burst of its picture, so a
+  // picture still being finished after the next frame start stays in its own set.
+  assign b_first  = g_y == '0 && g_x == '0;
+  assign b_buffer = !g_write ? g_buffer : b_first ? wr_buf_seen : write_buffer[g_picture];
   // Line / 3 is taken as (y * 683) >> 11, which is exact for every line below 2046.
   assign y_times  = 22'(g_y) * 22'd683;
+
+  // The mark moves when the first burst of a line passes this point, in issue order with reads.
+  assign c_passes = c_valid && c_write && c_x == '0 && c_buffer == wr_buf_seen;
+  assign b_mark   = c_passes && c_picture == g_picture ? c_y + 11'd1 : mark[g_picture];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark         <= '0;
+      write_buffer <= '0;
+    end else begin
+      if (g_valid && g_write && b_first) write_buffer[g_picture] <= wr_buf_seen;
+      if (c_passes) mark[c_picture] <= c_y + 11'd1;
+      if (wr_buf != wr_buf_seen) mark <= '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) c_valid <= 1'b0;
     else c_valid <= g_valid;
-    c_base        <= BUF_BASE[b_buffer] + PIC_BASE[g_picture];
-    c_group       <= 9'(y_times >> 11);
-    c_words       <= 9'(words_per_line(int'(g_picture)));
-    c_mark        <= mark[g_picture];
-    c_mark_buffer <= mark_buffer[g_picture];
-    c_buffer      <= g_buffer;
-    c_y           <= g_y;
-    c_x           <= g_x;
-    c_write       <= g_write;
-    c_bank        <= g_bank;
-    c_requester   <= g_requester;
-    c_beats       <= g_beats;
-    c_len         <= g_len;
-    c_row         <= g_row;
-    c_burst       <= g_burst;
+    c_base      <= BUF_BASE[b_buffer] + PIC_BASE[g_picture];
+    c_group     <= 9'(y_times >> 11);
+    c_words     <= 9'(words_per_line(int'(g_picture)));
+    c_mark      <= b_mark;
+    c_buffer    <= b_buffer;
+    c_picture   <= g_picture;
+    c_epoch     <= g_epoch;
+    c_y         <= g_y;
+    c_x         <= g_x;
+    c_write     <= g_write;
+    c_bank      <= g_bank;
+    c_requester <= g_requester;
+    c_beats     <= g_beats;
+    c_len       <= g_len;
+    c_row       <= g_row;
+    c_burst     <= g_burst;
   end
 
-  // A read of the picture's write buffer below the writer's mark is answered with error beats,
-  // and so is the rest of its row, so no data beat of a row follows an error beat.
+  // A read of the write buffer below the writer's mark is answered with error beats, and so is
+  // the rest of its row, so no data beat of a row follows an error beat. So are the bursts of a
+  // request taken before an SRAM reset, because the lines it reads may have lost their writes.
   logic               c_guard;
   logic [READERS-1:0] row_failed;
 
-  assign c_guard = !c_write && (c_buffer == c_mark_buffer && c_y < c_mark
+  assign c_guard = !c_write && (c_buffer == wr_buf_seen && c_y < c_mark || c_epoch != epoch_now
                                 || c_burst != '0 && row_failed[c_requester]);
 
   always_ff @(posedge clk) begin
@@ -417,7 +429,7 @@ module me_sched
   logic [1:0]  d_bank;
   logic [3:0]  d_requester, d_beats;
   logic [4:0]  d_len, d_row;
-  logic [2:0]  d_burst;
+  logic [2:0]  d_burst, d_epoch;
 
   always_ff @(posedge clk) begin
     if (rst) d_valid <= 1'b0;
@@ -432,6 +444,7 @@ module me_sched
     d_len       <= c_len;
     d_row       <= c_row;
     d_burst     <= c_burst;
+    d_epoch     <= c_write ? epoch_now : c_epoch;
   end
 
   // push into the bank queue
@@ -439,8 +452,8 @@ module me_sched
     issue_valid         = '0;
     issue_valid[d_bank] = d_valid;
     issue_local         = d_local;
-    issue = '{write: d_write, addr: d_base + d_offset, len: d_len, requester: d_requester,
-              row: d_row, burst: d_burst, beats: d_beats};
+    issue = '{epoch: d_epoch, write: d_write, addr: d_base + d_offset, len: d_len,
+              requester: d_requester, row: d_row, burst: d_burst, beats: d_beats};
   end
 
   // return beats, bank 0 first when two banks hold beats for one requester

@@ -15,7 +15,7 @@ module me_sched_port (
   // bursts from the address pipeline
   input  logic        issue_valid,
   input  logic        issue_local,
-  input  logic [41:0] issue_bits,
+  input  logic [44:0] issue_bits,
 
   // write data from the write bus
   input  logic        data_push,
@@ -55,6 +55,7 @@ module me_sched_port (
 
   // keep these records identical in me_sched
   typedef struct packed {
+    logic [2:0]  epoch;
     logic        write;
     logic [19:0] addr;
     logic [4:0]  len;
@@ -87,7 +88,8 @@ module me_sched_port (
   assign return_bits = return_head;
 
   logic [2:0]           epoch_seen, bank_epoch;
-  logic                 ready_seen, flushing;
+  logic                 ready_seen, flushing, old_head, drain_read, drain_write;
+  logic [2:0]           flush_age;
   logic                 cmd_head_valid, cmd_pop, discarding;
   issue_t               cmd_head;
   logic [CMD_LOG2:0]    cmd_count, cmd_reserved;
@@ -115,7 +117,10 @@ module me_sched_port (
 
   // An SRAM reset shows up as a new epoch, and every burst still out in the old one is answered
   // here. The flag is registered from the next epoch, so it equals the compare of the registers.
-  assign bank_epoch_next = flushing && !pending_valid ? epoch_seen : bank_epoch;
+  // The flush lasts at least eight cycles, so bursts of the old epoch still in the address
+  // pipeline reach the command queue and are drained with the others.
+  assign bank_epoch_next = flushing && !pending_valid && !old_head && flush_age == 3'd7
+                           ? epoch_seen : bank_epoch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,11 +128,13 @@ module me_sched_port (
       bank_epoch <= '0;
       ready_seen <= 1'b0;
       flushing   <= 1'b0;
+      flush_age  <= '0;
     end else begin
       epoch_seen <= epoch;
       ready_seen <= ready;
       bank_epoch <= bank_epoch_next;
       flushing   <= epoch != bank_epoch_next;
+      flush_age  <= !flushing ? 3'd0 : flush_age == 3'd7 ? flush_age : flush_age + 3'd1;
     end
   end
 
@@ -139,9 +146,14 @@ module me_sched_port (
     .pop(cmd_pop), .head_valid(cmd_head_valid), .head_data(cmd_head), .count(cmd_count)
   );
 
-  // A command waits until the previous write has sent all its data beats.
-  assign cmd_valid = cmd_head_valid && !flushing && owed == '0;
-  assign cmd_pop   = cmd_valid && cmd_ready;
+  // A command waits until the previous write has sent all its data beats. During a flush the
+  // commands of the old epoch are taken out unsent: reads join the bursts being answered, and
+  // writes are dropped with their data.
+  assign cmd_valid   = cmd_head_valid && !flushing && owed == '0;
+  assign old_head    = cmd_head_valid && cmd_head.epoch != epoch_seen;
+  assign drain_read  = flushing && old_head && !cmd_head.write;
+  assign drain_write = flushing && old_head && cmd_head.write && owed == '0;
+  assign cmd_pop     = cmd_valid && cmd_ready || drain_read || drain_write;
   assign cmd_write = cmd_head.write;
   assign cmd_addr  = cmd_head.addr;
   assign cmd_len   = cmd_head.len;
@@ -168,7 +180,7 @@ module me_sched_port (
     end else begin
       if (cmd_pop && cmd_head.write) begin
         owed       <= cmd_head.beats;
-        discarding <= 1'b0;
+        discarding <= drain_write;
       end else if (data_pop) begin
         owed <= owed - 4'd1;
       end

@@ -6,6 +6,8 @@ module me_sched_reader
   input  logic        clk,
   input  logic        rst,
 
+  input  logic [2:0]  epoch,
+
   input  logic        req_valid,
   output logic        req_ready,
   input  window_req_t req,
@@ -21,6 +23,7 @@ module me_sched_reader
   output logic [3:0]  head_beats,
   output logic [4:0]  head_row,
   output logic [2:0]  head_burst,
+  output logic [2:0]  head_epoch,
 
   input  logic        grant,
   input  logic        burst_done
@@ -34,7 +37,7 @@ module me_sched_reader
   endfunction
 
   logic        buffer;
-  logic [2:0]  picture;
+  logic [2:0]  picture, accepted_epoch;
   logic [8:0]  first_x, words;
   logic [4:0]  rows;
   logic        busy, issued;
@@ -57,6 +60,7 @@ module me_sched_reader
   assign head_beats   = row_end ? 4'((words_left[4:0] + 5'd1) >> 1) : 4'd8;
   assign head_row     = row;
   assign head_burst   = burst;
+  assign head_epoch   = accepted_epoch;
   assign row_end      = words_left <= 9'd16;
 
   always_ff @(posedge clk) begin
@@ -70,6 +74,7 @@ module me_sched_reader
         busy       <= 1'b1;
         issued     <= req.rows == '0 || req.words == '0;
         buffer     <= req.buffer;
+        accepted_epoch <= epoch;
         picture    <= req.picture;
         first_x    <= req.win_x_word;
         words      <= req.words;
