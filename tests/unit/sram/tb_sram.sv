@@ -124,11 +124,6 @@ module tb_sram;
   int    passed = 0;
   int    failed = 0;
 
-  // Beats that reach a core side about to be reset are counted, not failed, because the
-  // core reset discards whatever they carry.
-  bit core_resetting = 1'b0;
-  int late_mismatches = 0;
-
   function automatic void fail(input string message);
     case_failures++;
     if (printed < PRINT_LIMIT) $display("sram: controller %s: ERROR %s at %0t ps", case_name, message, $time);
@@ -136,10 +131,6 @@ module tb_sram;
     printed++;
   endfunction
 
-  function automatic void beat_fail(input string message);
-    if (core_resetting) late_mismatches++;
-    else fail(message);
-  endfunction
 
   // Mirror of the device, updated in command order, so a read expects what every
   // earlier command has left behind.
@@ -281,31 +272,31 @@ module tb_sram;
     read_t read;
     int beats;
     if (reads_due.size() == 0) begin
-      beat_fail($sformatf("read beat with tag %h and no read outstanding", rd_tag));
+      fail($sformatf("read beat with tag %h and no read outstanding", rd_tag));
       return;
     end
     read = reads_due[0];
     beats = (int'(read.len) + 1) / 2;
     if (read.epoch != 8'(epoch) && !rd_abort && closed_for > CLOSE_LAG)
-      beat_fail($sformatf("data beat of tag %h while the port is in reset", rd_tag));
+      fail($sformatf("data beat of tag %h while the port is in reset", rd_tag));
     if (rd_tag != read.tag || int'(rd_beat) != int'(read.next_beat) || rd_last != (int'(read.next_beat) == beats - 1))
-      beat_fail($sformatf("beat tag %h beat %0d last %0d, expected tag %h beat %0d of %0d", rd_tag, rd_beat, rd_last,
+      fail($sformatf("beat tag %h beat %0d last %0d, expected tag %h beat %0d of %0d", rd_tag, rd_beat, rd_last,
                      read.tag, read.next_beat, beats));
     if (rd_abort) begin
       aborts_seen++;
-      if (read.epoch == 8'(epoch)) beat_fail($sformatf("abort beat for tag %h outside a reset", rd_tag));
+      if (read.epoch == 8'(epoch)) fail($sformatf("abort beat for tag %h outside a reset", rd_tag));
     end else begin
       for (int half = 0; half < 2; half++) begin
         int word = 2 * int'(read.next_beat) + half;
         if (word < int'(read.len) && rd_data[32*half +: 32] != decode(read.coded[word]))
-          beat_fail($sformatf("tag %h word %0d at %h reads %h, expected %h", rd_tag, word, read.addr + 20'(word),
+          fail($sformatf("tag %h word %0d at %h reads %h, expected %h", rd_tag, word, read.addr + 20'(word),
                          rd_data[32*half +: 32], decode(read.coded[word])));
       end
       begin
         bit want_perr = parity_bad(read.coded[2 * read.next_beat]) ||
                         (2 * int'(read.next_beat) + 1 < int'(read.len) && parity_bad(read.coded[2 * read.next_beat + 1]));
         if (rd_perr != want_perr)
-          beat_fail($sformatf("tag %h beat %0d rd_perr %0d, expected %0d", rd_tag, rd_beat, rd_perr, want_perr));
+          fail($sformatf("tag %h beat %0d rd_perr %0d, expected %0d", rd_tag, rd_beat, rd_perr, want_perr));
       end
     end
     beats_delivered++;
@@ -628,8 +619,6 @@ module tb_sram;
     first_limit = FIRST_COMMAND_LIMIT;
     sram_prst = 1'b1;
     note_pending_writes();
-    core_resetting = 1'b1;
-    late_mismatches = 0;
     wait_ref($urandom_range(3, 6));
     @(negedge core_clk);
     report_step("core domain in reset");
@@ -639,10 +628,6 @@ module tb_sram;
     commands.delete();
     reads_due.delete();
     accesses_due.delete();
-    core_resetting = 1'b0;
-    if (late_mismatches > 0)
-      $display("sram: controller %s: %0d mismatches in beats that reached the core after its SRAM side closed",
-               case_name, late_mismatches);
     wait_ref($urandom_range(3, 6));
     @(negedge core_clk);
     report_step("core domain released");
