@@ -49,7 +49,7 @@ module me_coarse
 
   // Sweep: five bands of 34 pixel pairs, one pair a cycle
   localparam int SLIDES = 170;
-  localparam int SLIDE_LAG = 4;
+  localparam int SLIDE_LAG = 5;
 
   // Exact for every value below 512: value * 57 / 512
   function automatic logic [8:0] divide9(input logic [8:0] value);
@@ -208,9 +208,18 @@ module me_coarse
   assign head       = queue[0];
   assign head_valid = queue_count != 2'd0;
 
+  // Count how long the head has stayed, the start test needs three cycles
+  logic [1:0] head_age;
+
   always_ff @(posedge clk) begin
-    head_settled <= !rst && head_valid && !queue_pop && !(block_push && queue_count == 2'd0);
+    if (rst || !head_valid || queue_pop || (block_push && queue_count == 2'd0)) begin
+      head_age <= '0;
+    end else if (head_age != 2'd3) begin
+      head_age <= head_age + 2'd1;
+    end
   end
+
+  assign head_settled = head_age == 2'd3;
 
   // Predictor row memory: vector of the block above
   // The memories below are never read and written at one address in the
@@ -340,12 +349,21 @@ module me_coarse
     end
   end
 
+  // Select the word in two registered steps: parity within each bank,
+  // then the bank, because one 18-way choice after the memory is too slow
+  logic [31:0] bank_word [BANKS];
+  logic [3:0]  ring_word_bank;
+
   always_ff @(posedge clk) begin
     ring_data_bank   <= ring_read_bank_q;
     ring_data_parity <= ring_read_parity_q;
+    ring_word_bank   <= ring_data_bank;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_word[bank] <= ring_data[bank][ring_data_parity];
+    end
   end
 
-  assign ring_word = ring_data[ring_data_bank][ring_data_parity];
+  assign ring_word = bank_word[ring_word_bank];
 
   // Band buffer fill. Each band line of a row set takes one ring word,
   // split into two pixel pairs. Rows alternate between two sets.
@@ -487,14 +505,23 @@ module me_coarse
                      $signed({4'b0000, fill_band, 4'b0000}) - $signed({6'b000000, fill_band, 2'b00}) +
                      $signed({8'b00000000, fill_band}) + $signed({7'b0000000, fill_position});
   assign fill_line_inside = fill_line >= 0 && fill_line < 11'(L2_H);
-  assign fill_quotient    = divide9(9'(fill_line));
-
-  assign ring_read_bank    = 4'(9'(fill_line) - times9(fill_quotient));
-  assign ring_read_parity  = fill_word[0];
-  assign ring_read_address = {fill_quotient[2:0], fill_word[6:1]};
 
   logic fill_read;
   assign fill_read = fill_state == FILL_RUN && fill_line_inside;
+
+  // Register the line, then split it into bank and slot
+  logic [8:0] line_q;
+  logic [6:0] line_word;
+
+  always_ff @(posedge clk) begin
+    line_q    <= 9'(fill_line);
+    line_word <= fill_word;
+  end
+
+  assign fill_quotient     = divide9(line_q);
+  assign ring_read_bank    = 4'(line_q - times9(fill_quotient));
+  assign ring_read_parity  = line_word[0];
+  assign ring_read_address = {fill_quotient[2:0], line_word[6:1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -555,7 +582,7 @@ module me_coarse
     logic [8:0] address;
   } band_write_t;
 
-  band_write_t read_info, write_info, low_write, high_write;
+  band_write_t line_info, read_info, data_info, write_info, low_write, high_write;
   logic [15:0] low_data, high_data;
   logic [15:0] high_pending;
 
@@ -569,23 +596,33 @@ module me_coarse
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      line_info  <= '0;
       read_info  <= '0;
+      data_info  <= '0;
       write_info <= '0;
       low_write  <= '0;
       high_write <= '0;
     end else begin
-      read_info.valid  <= fill_read;
-      write_info.valid <= read_info.valid;
+      line_info.valid  <= fill_read;
+      read_info.valid  <= line_info.valid;
+      data_info.valid  <= read_info.valid;
+      write_info.valid <= data_info.valid;
       low_write.valid  <= write_info.valid;
       high_write.valid <= low_write.valid;
     end
-    read_info.memory   <= fill_position[3:1];
-    read_info.half     <= fill_position[0];
-    read_info.address  <= 9'(fill_set ? BAND_WORDS : 0) + {fill_band, 5'b00000} +
+    line_info.memory   <= fill_position[3:1];
+    line_info.half     <= fill_position[0];
+    line_info.address  <= 9'(fill_set ? BAND_WORDS : 0) + {fill_band, 5'b00000} +
                           {3'b000, fill_band, 3'b000} + 9'(fill_pair);
-    write_info.memory  <= read_info.memory;
-    write_info.half    <= read_info.half;
-    write_info.address <= read_info.address;
+    read_info.memory   <= line_info.memory;
+    read_info.half     <= line_info.half;
+    read_info.address  <= line_info.address;
+    data_info.memory   <= read_info.memory;
+    data_info.half     <= read_info.half;
+    data_info.address  <= read_info.address;
+    write_info.memory  <= data_info.memory;
+    write_info.half    <= data_info.half;
+    write_info.address <= data_info.address;
     low_write.memory   <= write_info.memory;
     low_write.half     <= write_info.half;
     low_write.address  <= write_info.address;
@@ -611,13 +648,30 @@ module me_coarse
   logic         sweep_end;
   logic [5:0]   head_base;
 
-  assign sweep_end  = sweep_state == SWEEP_RUN && sweep_pair == 8'(SLIDES - 1);
-  assign band_ready = holds(set_valid[head.brow[0]], set_row[head.brow[0]], head.brow) &&
-                      int'(set_words[head.brow[0]]) >=
-                      ((int'(head.bcol) + 9 < L2_WORDS) ? int'(head.bcol) + 9 : L2_WORDS);
+  logic         sweep_free;
+
+  // Registered flags: the last pair of a block, and no block being read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_end  <= 1'b0;
+      sweep_free <= 1'b1;
+    end else begin
+      sweep_end  <= !block_start && sweep_state == SWEEP_RUN && sweep_pair == 8'(SLIDES - 2);
+      sweep_free <= !block_start && (sweep_end || sweep_state == SWEEP_IDLE);
+    end
+  end
+  // Words the head block needs in its set, then the test, both registered
+  logic [6:0] head_need;
+
+  always_ff @(posedge clk) begin
+    head_need  <= (int'(head.bcol) + 9 < L2_WORDS) ? head.bcol + 7'd9 : 7'(L2_WORDS);
+    band_ready <= holds(set_valid[head.brow[0]], set_row[head.brow[0]], head.brow) &&
+                  set_words[head.brow[0]] >= head_need;
+  end
   assign may_start  = output_count + blocks_in_flight <= 2'd1;
   // The start conditions are registered. They cannot turn false while the
-  // same block stays at the head, which head_settled confirms.
+  // same block stays at the head, which head_settled confirms, except at a
+  // new frame, which block_start checks directly.
   logic head_startable;
 
   always_ff @(posedge clk) begin
@@ -626,7 +680,7 @@ module me_coarse
   end
 
   assign block_start = head_settled && head_startable && !new_frame &&
-                       (sweep_state == SWEEP_IDLE || sweep_end);
+                       (sweep_free || sweep_end);
   assign queue_pop  = block_start;
 
   // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40
@@ -662,7 +716,12 @@ module me_coarse
 
   // Read address of the pair: set, band, then pair within the window
   logic [6:0] window_pair;
-  logic [8:0] band_read_address;
+  logic [8:0] band_read_address, band_read_address_q;
+
+  // Register the address once before it fans out to the eight memories
+  always_ff @(posedge clk) begin
+    band_read_address_q <= band_read_address;
+  end
 
   assign window_pair       = 7'(sweep_base) + 7'(sweep_offset);
   assign band_read_address = 9'(sweep_set ? BAND_WORDS : 0) + {sweep_band, 5'b00000} +
@@ -702,7 +761,7 @@ module me_coarse
           memory[write_address][15:0] <= write_data;
         end
       end
-      read_data <= memory[band_read_address];
+      read_data <= memory[band_read_address_q];
     end
 
     assign band_data[memory_index] = read_data;
