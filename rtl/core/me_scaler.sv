@@ -330,6 +330,7 @@ module me_scaler
 
   logic [10:0]   line_q, rows;
   logic [1:0]    line_mod3;
+  logic          line_zero, line_started, rows_zero, rows_last, rows_done;
   logic          flushing, pass_phase, pass_write, pass_first;
   logic [XW-1:0] pass_x;
 
@@ -355,13 +356,13 @@ module me_scaler
       v0_x         = pass_x;
       v0_line_last = pass_x == XW'(OUT_PAIRS - 1);
     end
-    v0_result     = produce(line_mod3, line_q[0], line_q >= 11'(Q_FIRST));
-    v0_produce    = (v0_result[1] || flushing && !pass_first) && rows < 11'(OUT_H);
+    v0_result     = produce(line_mod3, line_q[0], line_started);
+    v0_produce    = (v0_result[1] || flushing && !pass_first) && !rows_done;
     v0_phase      = v0_result[0];
-    v0_first_line = line_q == 11'd0;
-    v0_sof        = v0_produce && rows == 11'd0 && v0_x == '0;
+    v0_first_line = line_zero;
+    v0_sof        = v0_produce && rows_zero && v0_x == '0;
     v0_eol        = v0_produce && v0_x == XW'(OUT_PAIRS - 1);
-    v0_eof        = v0_eol && rows == 11'(OUT_H - 1);
+    v0_eof        = v0_eol && rows_last;
     v0_current    = p_data;
   end
 
@@ -395,7 +396,7 @@ module me_scaler
               line_q    <= line_q + 1'b1;
               line_mod3 <= line_mod3 == 2'd2 ? 2'd0 : line_mod3 + 2'd1;
             end
-            if (!pass_write && (rows + 11'(v0_produce) >= 11'(OUT_H))) begin
+            if (!pass_write && (rows_done || v0_produce && rows_last)) begin
               flushing   <= 1'b0;
               flush_done <= 1'b1;
             end
@@ -417,7 +418,31 @@ module me_scaler
     end
   end
 
-  // read five stored lines
+  // Keep the counter compares in registers, off the flush control path. They trail the counters
+  // by a cycle, which is safe because the next pair of a line or pass comes two cycles later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_zero    <= 1'b1;
+      line_started <= 1'b0;
+      rows_zero    <= 1'b1;
+      rows_last    <= 1'b0;
+      rows_done    <= 1'b0;
+    end else begin
+      line_zero    <= line_q == 11'd0;
+      line_started <= line_q >= 11'(Q_FIRST);
+      rows_zero    <= rows == 11'd0;
+      rows_last    <= rows == 11'(OUT_H - 1);
+      rows_done    <= rows >= 11'(OUT_H);
+    end
+  end
+
+  // read five stored lines, with a register behind the store because of its clock-to-output
+  logic          va_valid, va_virtual, va_write, va_produce, va_phase, va_first_line;
+  logic          va_sof, va_eol, va_eof, va_abort;
+  logic [XW-1:0] va_x;
+  logic [15:0]   va_current;
+  logic [79:0]   store_read;
+
   logic          v1_valid, v1_virtual, v1_write, v1_produce, v1_phase, v1_first_line;
   logic          v1_sof, v1_eol, v1_eof, v1_abort;
   logic [XW-1:0] v1_x;
@@ -425,27 +450,42 @@ module me_scaler
   logic [79:0]   v1_stored;
 
   always_ff @(posedge clk) begin
-    v1_stored <= line_store[v0_x];
+    store_read <= line_store[v0_x];
+    v1_stored  <= store_read;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      va_valid <= 1'b0;
+      va_abort <= 1'b0;
       v1_valid <= 1'b0;
       v1_abort <= 1'b0;
     end else begin
-      v1_valid <= v0_valid && !p_start && !p_abort;
-      v1_abort <= p_abort || p_start && out_active_next;
+      va_valid <= v0_valid && !p_start && !p_abort;
+      va_abort <= p_abort || p_start && out_active_next;
+      v1_valid <= va_valid;
+      v1_abort <= va_abort;
     end
-    v1_virtual    <= v0_virtual;
-    v1_write      <= v0_write;
-    v1_produce    <= v0_produce;
-    v1_phase      <= v0_phase;
-    v1_first_line <= v0_first_line;
-    v1_sof        <= v0_sof;
-    v1_eol        <= v0_eol;
-    v1_eof        <= v0_eof;
-    v1_x          <= v0_x;
-    v1_current    <= v0_current;
+    va_virtual    <= v0_virtual;
+    va_write      <= v0_write;
+    va_produce    <= v0_produce;
+    va_phase      <= v0_phase;
+    va_first_line <= v0_first_line;
+    va_sof        <= v0_sof;
+    va_eol        <= v0_eol;
+    va_eof        <= v0_eof;
+    va_x          <= v0_x;
+    va_current    <= v0_current;
+    v1_virtual    <= va_virtual;
+    v1_write      <= va_write;
+    v1_produce    <= va_produce;
+    v1_phase      <= va_phase;
+    v1_first_line <= va_first_line;
+    v1_sof        <= va_sof;
+    v1_eol        <= va_eol;
+    v1_eof        <= va_eof;
+    v1_x          <= va_x;
+    v1_current    <= va_current;
   end
 
   // select taps on lines q-5 .. q, clamped at the top edge
@@ -527,7 +567,8 @@ module me_scaler
 
   // register the output
 
-  assign out_active_next = out_active || v1_valid && v1_produce && v1_sof || vt_valid && vt_sof
+  assign out_active_next = out_active || va_valid && va_produce && va_sof
+                           || v1_valid && v1_produce && v1_sof || vt_valid && vt_sof
                            || v2_valid && v2_sof || v3_valid && v3_sof;
 
   always_ff @(posedge clk) begin
