@@ -664,7 +664,7 @@ module tb_sched;
     end
   end
 
-  // scenario helpers
+  // scenario tasks
 
   task automatic begin_case(input string name);
     case_name = name;

@@ -221,7 +221,7 @@ module fifo_bench #(
   string reset_step_names [5] = '{"outside a reset", "neighbour side closed", "domain in reset",
                                  "domain released", "neighbour side reopened"};
 
-  // helpers
+  // sequence tasks
 
   task automatic wait_ref(input int cycles);
     #(REF_PERIOD * cycles);

@@ -466,7 +466,7 @@ module tb_sram;
                      beats, stored, in_flight - beats));
   endfunction
 
-  // scenario helpers
+  // scenario tasks
 
   task automatic begin_case(input string name);
     case_name = name;
