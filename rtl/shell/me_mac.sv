@@ -60,12 +60,32 @@ module me_mac #(
   logic        unused_token;
   logic [TX_DEPTH_LOG2:0] unused_word_free;
   logic [4:0]  unused_token_free;
+  logic        tx_open;
+  logic        tx_drop;
 
   // Queue a token with each last word, so the sender starts only on a whole frame. The token can
   // cross a cycle ahead of the last word on its own synchronizer, and the preamble covers that.
   // A frame must fit in the word FIFO (1,024 words hold the 757 of a 1,514-byte frame).
-  assign mtx_ready = word_space && token_space;
-  assign word_push = mtx_valid && mtx_ready;
+  // Take the rest of a frame cut by a port reset from the core and drop it, because the reset
+  // flushed the frame's head and its tail would otherwise leave as a frame of its own.
+  assign mtx_ready = !core_tx_rst && (tx_drop || (word_space && token_space));
+  assign word_push = mtx_valid && mtx_ready && !tx_drop;
+
+  // Follow the frame handed over
+  always_ff @(posedge core_clk) begin
+    if (word_push)
+      tx_open <= !mtx_last;
+    if (tx_drop && mtx_valid && mtx_ready && mtx_last)
+      tx_drop <= 1'b0;
+    if (core_prst_etx && tx_open) begin
+      tx_open <= 1'b0;
+      tx_drop <= 1'b1;
+    end
+    if (core_rst) begin
+      tx_open <= 1'b0;
+      tx_drop <= 1'b0;
+    end
+  end
 
   me_cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(TX_DEPTH_LOG2)) tx_words (
     .wclk(core_clk), .wrst(core_tx_rst),
@@ -137,12 +157,46 @@ module me_mac #(
   );
 
   // Receive frame FIFO
+  logic queued_valid;
+  logic queued_ready;
+  logic queued_last;
+  logic queued_odd;
+  logic queued_error;
+
   me_cdc_fifo #(.WIDTH(19), .DEPTH_LOG2(RX_DEPTH_LOG2)) rx_words (
     .wclk(erx_clk), .wrst(erx_side_rst),
     .w_valid(rx_valid && rx_ready), .w_ready(rx_ready), .w_data({rx_error, rx_last, rx_odd, rx_data}),
     .w_free(unused_rx_free),
     .rclk(core_clk), .rrst(core_rx_rst),
-    .r_valid(mrx_valid), .r_ready(mrx_ready), .r_data({mrx_error, mrx_last, mrx_odd, mrx_data})
+    .r_valid(queued_valid), .r_ready(queued_ready), .r_data({queued_error, queued_last, queued_odd, mrx_data})
   );
+
+  // Close a frame cut by a port reset
+  logic rx_open;
+  logic rx_close;
+
+  // Offer an error beat first when the port reopens after cutting a frame that the core had partly
+  // taken. The parser counts words from the start of a frame and never sees the port reset, and the
+  // error beat makes it drop that frame and start the next one at word 0.
+  assign mrx_valid    = queued_valid || (rx_close && !core_rx_rst);
+  assign queued_ready = mrx_ready && !rx_close;
+  assign mrx_last     = queued_last || rx_close;
+  assign mrx_odd      = queued_odd && !rx_close;
+  assign mrx_error    = queued_error || rx_close;
+
+  always_ff @(posedge core_clk) begin
+    if (mrx_valid && mrx_ready) begin
+      rx_open  <= !mrx_last;
+      rx_close <= 1'b0;
+    end
+    if (core_prst_erx && rx_open) begin
+      rx_open  <= 1'b0;
+      rx_close <= 1'b1;
+    end
+    if (core_rst) begin
+      rx_open  <= 1'b0;
+      rx_close <= 1'b0;
+    end
+  end
 
 endmodule
