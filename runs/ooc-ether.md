@@ -63,13 +63,54 @@ give the runs at commit 31425dc.
 | me_mac, core_clk | 226.0 | 231.4 | 167 |
 | me_host, clk | 105.7 | 130.3 | 120 |
 
+## Port-reset fixes
+
+The top-level runs that reset one Ethernet domain alone found two faults on the core side of the
+MAC. Both were fixed in `me_mac` at commit b76f264, and `me_net_rx` and `me_net_tx` are unchanged.
+
+A transmit-domain reset closes the core's transmit port and flushes the frame FIFO. When it cut a
+frame that the core was still pushing, the core pushed the tail after the port reopened, and the
+transmitter sent that tail as a padded frame of its own with a good FCS. The MAC now remembers a
+frame cut by the port reset, accepts the rest of it from the core once the port reopens and drops
+it, up to and including the word with `mtx_last`. The frames queued after it are sent whole.
+
+A receive-domain reset empties the core side of the receive FIFO, but the parser in `me_net_rx`
+kept the word index of the frame it was taking. The next frame was parsed from that offset, and the
+first register request after the reset got no reply. When the parser has taken part of a frame, the
+MAC now offers one beat with `mrx_last` and `mrx_error` set as the first transfer after the port
+reopens. The parser drops the frame on that beat and starts the next one at word 0.
+
+At b76f264 all 26 top-level runs pass with `make -C tests/top`, including `reset_etx_A`,
+`reset_etx_B`, `reset_erx_A` and `reset_erx_B`, which failed before. You can repeat the timing runs with
+`python3 flow/ooc.py --build build/ethfix/ooc --units mac host`, which now carries the MAC's
+parameter override itself. Both runs met their targets.
+
+| Unit, clock | Before, 6e5b090 (MHz) | After, b76f264 (MHz) | Target (MHz) |
+|---|---|---|---|
+| me_mac, etx_clk | 191.0 | 190.9 | 167 |
+| me_mac, erx_clk | 222.2 | 233.6 | 167 |
+| me_mac, core_clk | 211.0 | 205.5 | 167 |
+| me_host, clk | 130.3 | 130.3 | 120 |
+
+The MAC grew from 633 to 653 LUT cells and from 494 to 498 flip-flops. The figures before the fix
+already differ from the Results table, which was taken before the crossing FIFO gained its reset
+handshake. The core clock's worst path in the MAC now runs from the receive FIFO's block RAM
+through the close mux into the open-frame flag, as this excerpt of the report shows.
+
+```
+Info:   clk-to-q  4.10  4.10 Source rx_words.mem.0.0.DOA17
+Info:      logic  0.18  4.75 Source queued_last_LUT4_C.F
+Info:      setup  0.00  4.87 Source rx_open_TRELLIS_FF_Q.DI
+Info: Max frequency for clock 'core_clk': 205.47 MHz (PASS at 167.00 MHz)
+```
+
 ## Not covered
 
 - The DDR cells and the RGMII pin timing are outside these runs. The PHY is assumed to add its
   internal delays on both TXC and RXC (RGMII-ID), and that budget belongs to the full build.
 - The receive FIFO's block RAM output reaches the receive parser only in the full design, so that
-  path (about 4.3 ns of clock to output plus the parser's first compare, against 11.1 ns) was not
-  timed here.
+  path (about 4.3 ns of clock to output, the close mux and the parser's first compare, against
+  11.1 ns) was not timed here.
 - Paths between the three MAC clocks appear in the report only as the first stage of each Gray
   pointer synchronizer. They are bounded by the crossing check of the full build.
 - Only seed 1 was run.
