@@ -38,7 +38,13 @@ for name, cell in ctx.cells:
 
 print("floorplan: " + ", ".join("%s %d" % item for item in counts.items()))
 
-# shell sites of the reference build, when given
-lock = os.environ.get("ME_SHELL_LOCK", "")
-if lock:
-    exec(open(lock).read())
+# shell sites and the pixel clock route of the reference build, when given
+lock_file = os.environ.get("ME_SHELL_LOCK", "")
+if lock_file:
+    import json
+    lock = json.load(open(lock_file))
+    for name, bel in lock["sites"].items():
+        if name not in ctx.cells:
+            raise RuntimeError("shell lock: cell %s is not in this design" % name)
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_LOCKED)
+    print("floorplan: %d shell cells locked from %s" % (len(lock["sites"]), lock_file))

@@ -34,19 +34,27 @@ def run_one(build, variant, seed, lock):
         "--json", str(build / "synth" / ("me_top_%s.json" % variant)),
         "--lpf", str(FLOW / "pins.lpf"), "--lpf", str(FLOW / "clocks.lpf"),
         "--placer", "static", "--seed", str(seed), "--ignore-rel-clk",
-        "--pre-place", str(FLOW / "floorplan.py"),
-        "--report", str(out / "report.json"), "--placed-svg", str(out / "placed.svg"),
+        "--pre-place", str(FLOW / "floorplan.py"), "--pre-route", str(FLOW / "preroute.py"),
+        "--report", str(out / "report.json"), "--detailed-timing-report",
         "--write", str(out / "routed.json"), "--textcfg", str(out / "me_top.config"),
         "--log", str(out / "nextpnr.log"),
     ]
     env = dict(**__import__("os").environ)
-    env["ME_SHELL_LOCK"] = str(lock) if lock else ""
+    env["ME_SHELL_LOCK"] = str(Path(lock).resolve()) if lock else ""
     start = time.time()
     print("pnr: %s seed %d started" % (variant, seed), flush=True)
     result = subprocess.run(command, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     minutes = (time.time() - start) / 60
     print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, result.returncode, minutes), flush=True)
-    return summarize(out, variant, seed, result.returncode, minutes)
+    row = summarize(out, variant, seed, result.returncode, minutes)
+    if (out / "routed.json").is_file():
+        subprocess.run([sys.executable, str(FLOW / "placement_png.py"), str(out / "routed.json"),
+                        str(out / "placement.png")])
+        crossings = subprocess.run([sys.executable, str(FLOW / "check_crossings.py"), str(out / "report.json"),
+                                    "--out", str(out / "crossings.md")], capture_output=True, text=True)
+        (out / "crossings.log").write_text(crossings.stdout + crossings.stderr)
+        row["crossings_ok"] = crossings.returncode == 0
+    return row
 
 
 def summarize(out, variant, seed, code, minutes):
