@@ -47,7 +47,7 @@ module me_sched_reader
   logic [1:0]  bank;
   logic [8:0]  x, words_left;
   logic [5:0]  outstanding;
-  logic        row_end;
+  logic        row_end, last_row, words_short;
 
   assign req_ready    = !busy;
   assign head_valid   = busy && !issued;
@@ -61,7 +61,6 @@ module me_sched_reader
   assign head_row     = row;
   assign head_burst   = burst;
   assign head_epoch   = accepted_epoch;
-  assign row_end      = words_left <= 9'd16;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,20 +70,23 @@ module me_sched_reader
     end else begin
       // accept a request
       if (req_valid && !busy) begin
-        busy       <= 1'b1;
-        issued     <= req.rows == '0 || req.words == '0;
-        buffer     <= req.buffer;
+        busy           <= 1'b1;
+        issued         <= req.rows == '0 || req.words == '0;
+        buffer         <= req.buffer;
         accepted_epoch <= epoch;
-        picture    <= req.picture;
-        first_x    <= req.win_x_word;
-        words      <= req.words;
-        rows       <= req.rows;
-        row        <= '0;
-        burst      <= '0;
-        y          <= req.win_y;
-        bank       <= mod3(req.win_y);
-        x          <= req.win_x_word;
-        words_left <= req.words;
+        picture        <= req.picture;
+        first_x        <= req.win_x_word;
+        words          <= req.words;
+        rows           <= req.rows;
+        row            <= '0;
+        burst          <= '0;
+        y              <= req.win_y;
+        bank           <= mod3(req.win_y);
+        x              <= req.win_x_word;
+        words_left     <= req.words;
+        row_end        <= req.words <= 9'd16;
+        words_short    <= req.words <= 9'd16;
+        last_row       <= req.rows <= 5'd1;
       end
 
       // advance after a grant
@@ -93,7 +95,8 @@ module me_sched_reader
           burst      <= burst + 3'd1;
           x          <= x + 9'd16;
           words_left <= words_left - 9'd16;
-        end else if (row == rows - 5'd1) begin
+          row_end    <= words_left <= 9'd32;
+        end else if (last_row) begin
           issued <= 1'b1;
         end else begin
           row        <= row + 5'd1;
@@ -102,6 +105,8 @@ module me_sched_reader
           bank       <= bank == 2'd2 ? 2'd0 : bank + 2'd1;
           x          <= first_x;
           words_left <= words;
+          row_end    <= words_short;
+          last_row   <= row + 5'd2 == rows;
         end
       end
 
