@@ -28,6 +28,8 @@ module me_pic_writer
   output logic [STREAMS-1:0]       overrun
 );
 
+  // Thirty-two beats a stream hold 48 words beyond the burst being filled, so at the fastest
+  // stream rate of half a word a cycle a burst can wait about 96 cycles for the scheduler.
   localparam int DEPTH       = 2 ** DEPTH_LOG2;
   localparam int BURSTS_LOG2 = 3;
   localparam int SW          = STREAMS > 1 ? $clog2(STREAMS) : 1;
