@@ -82,7 +82,7 @@ module me_coarse
     return 8'(sum >> 2);
   endfunction
 
-  block_t     queue [2];
+  block_t [1:0] queue;
   logic [1:0] queue_count;
   logic       queue_pop;
   logic       building;
@@ -265,9 +265,25 @@ module me_coarse
   logic [3:0] request_bank;
   logic [2:0] request_slot;
 
+  // Bank and slot are registered, no return arrives in the cycle after a
+  // request is issued
   assign request_quotient = divide9(request_line);
-  assign request_bank     = 4'(request_line - times9(request_quotient));
-  assign request_slot     = request_quotient[2:0];
+
+  always_ff @(posedge clk) begin
+    request_bank <= 4'(request_line - times9(request_quotient));
+    request_slot <= request_quotient[2:0];
+  end
+
+  // Register each return beat once before it is written into the ring
+  logic        ring_write;
+  logic [5:0]  ring_write_beat;
+  logic [63:0] ring_write_data;
+
+  always_ff @(posedge clk) begin
+    ring_write      <= !rst && request_open && rret_valid;
+    ring_write_beat <= rret_beat;
+    ring_write_data <= rret_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -339,8 +355,8 @@ module me_coarse
       logic [31:0] read_data;
 
       always_ff @(posedge clk) begin
-        if (request_open && rret_valid && request_bank == 4'(bank)) begin
-          memory[{request_slot, rret_beat}] <= rret_data[32*parity +: 32];
+        if (ring_write && request_bank == 4'(bank)) begin
+          memory[{request_slot, ring_write_beat}] <= ring_write_data[32*parity +: 32];
         end
         read_data <= memory[ring_read_address_q];
       end
@@ -825,7 +841,7 @@ module me_coarse
 
   // Slide side: the block whose candidates meet the patch now
   logic [SLIDE_LAG-1:0] lag_valid;
-  slide_info_t          lag_info [SLIDE_LAG];
+  slide_info_t [SLIDE_LAG-1:0] lag_info;
   block_t               slide_block;
 
   always_ff @(posedge clk) begin

@@ -83,8 +83,14 @@ module me_coarse_array (
   end
 
   always_ff @(posedge clk) begin
-    level1        <= pair;
-    level1_borrow <= pair_borrow;
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          level1[i][j][k]        <= pair[i][j][k];
+          level1_borrow[i][j][k] <= pair_borrow[i][j][k];
+        end
+      end
+    end
   end
 
   // Stages 2 to 4: adder tree per candidate, each borrow entering as a carry
@@ -136,17 +142,21 @@ module me_coarse_array (
 
   // Stage 5: candidate keys in raster order. One adder forms SAD and
   // distance together and takes the last borrow into the SAD field.
-  entry_t leaf [LEAVES];
+  entry_t [LEAVES-1:0] leaf;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ROWS; i++) begin
-      for (int j = 0; j < 2; j++) begin
-        {leaf[2*i+j].sad, leaf[2*i+j].distance} <=
-          {level4[i][j], 1'b0, row_distance_pipe[3][7*i +: 7]} +
-          {11'd0, level4_borrow[i][j], 1'b0, column_distance_pipe[3][7*j +: 7]};
-        leaf[2*i+j].invalid <= !(row_ok_pipe[3][i] && column_ok_pipe[3][j]);
-        leaf[2*i+j].row     <= 4'(i);
-        leaf[2*i+j].column  <= 1'(j);
+  for (genvar i = 0; i < ROWS; i++) begin : leaf_row
+    for (genvar j = 0; j < 2; j++) begin : leaf_column
+      logic [19:0] key;
+
+      assign key = {level4[i][j], 1'b0, row_distance_pipe[3][7*i +: 7]} +
+                   {11'd0, level4_borrow[i][j], 1'b0, column_distance_pipe[3][7*j +: 7]};
+
+      always_ff @(posedge clk) begin
+        leaf[2*i+j].sad      <= key[19:8];
+        leaf[2*i+j].distance <= key[7:0];
+        leaf[2*i+j].invalid  <= !(row_ok_pipe[3][i] && column_ok_pipe[3][j]);
+        leaf[2*i+j].row      <= 4'(i);
+        leaf[2*i+j].column   <= 1'(j);
       end
     end
   end
@@ -160,10 +170,10 @@ module me_coarse_array (
   endfunction
 
   // Stages 6 to 10: tournament over the 26 candidates
-  entry_t round1 [13];
-  entry_t round2 [7];
-  entry_t round3 [4];
-  entry_t round4 [2];
+  entry_t [12:0] round1;
+  entry_t [6:0]  round2;
+  entry_t [3:0]  round3;
+  entry_t [1:0]  round4;
   entry_t slide_best;
 
   always_ff @(posedge clk) begin

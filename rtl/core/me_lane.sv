@@ -48,7 +48,7 @@ module me_lane
 
   // Per-slot job records
   slot_state_t slot_state [2];
-  lane_job_t   slot_job [2];
+  lane_job_t [1:0] slot_job;
   logic [4:0]  slot_rows [2];
   logic [6:0]  slot_beats [2];
   logic [1:0]  slot_error [2];
@@ -62,8 +62,11 @@ module me_lane
   // current rows and window beats never compete for the memory write ports.
   logic filling;
 
-  assign filling = slot_state[0] inside {SLOT_CURRENT, SLOT_REQUEST, SLOT_WINDOW} ||
-                   slot_state[1] inside {SLOT_CURRENT, SLOT_REQUEST, SLOT_WINDOW};
+  function automatic logic is_filling(input slot_state_t state);
+    return state == SLOT_CURRENT || state == SLOT_REQUEST || state == SLOT_WINDOW;
+  endfunction
+
+  assign filling = is_filling(slot_state[0]) || is_filling(slot_state[1]);
   assign job_ready = !rst && !filling &&
                      (slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE);
 
@@ -395,8 +398,8 @@ module me_lane
 
   // Read pipeline: address register, memory, fabric register, realigner,
   // staging
-  window_token_t  window_token_pipe [4];
-  current_token_t current_token_pipe [4];
+  window_token_t  [3:0] window_token_pipe;
+  current_token_t [3:0] current_token_pipe;
   logic [1:0]     shift_pipe [4];
   logic [63:0]    data0_q, data1_q;
 
@@ -499,7 +502,7 @@ module me_lane
   end
 
   // Job details kept per slot for the compute side
-  lane_job_t  compute_job [2];
+  lane_job_t [1:0] compute_job;
   logic [1:0] compute_error [2];
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,7 @@ module me_lane_engine
   input  logic [63:0]  chain_a [4],
   input  logic [63:0]  chain_b [4],
   input  logic [63:0]  current_stage [4],
-  input  lane_job_t    job_info [2],
+  input  lane_job_t [1:0] job_info,
   input  logic [1:0]   job_error [2],
 
   output logic         result_valid,
@@ -116,7 +116,7 @@ module me_lane_engine
   end
 
   localparam int DEPTH = 7;
-  tag_t tag [DEPTH];
+  tag_t [DEPTH-1:0] tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,8 +144,12 @@ module me_lane_engine
   logic        total_borrow;
 
   always_ff @(posedge clk) begin
-    level1        <= pair_sum;
-    level1_borrow <= pair_borrow;
+    for (int q = 0; q < 4; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        level1[q][k]        <= pair_sum[q][k];
+        level1_borrow[q][k] <= pair_borrow[q][k];
+      end
+    end
     for (int q = 0; q < 4; q++) begin
       for (int k = 0; k < 2; k++) begin
         level2[q][k] <= {1'b0, level1[q][2*k]} + {1'b0, level1[q][2*k+1]} +
