@@ -21,6 +21,12 @@ class FrameControl:
         reference = self.buffers[1 - self.write_buffer] if self.seen_clean else None
         return self.number, self.write_buffer, reference
 
+    def sram_reset(self):
+        # Writes still queued for the newest clean frame may be lost, so no earlier frame is a reference.
+        self.buffers = [None, None]
+        self.previous_clean = False
+        self.seen_clean = False
+
     def finish(self, pictures, clean):
         self.buffers[self.write_buffer] = pictures if clean else None
         self.previous_clean = clean
@@ -73,8 +79,10 @@ def vector_records(steps, geometry, variant, rows_done):
     return [int(word) for part in words for word in part]
 
 
-def run_frames(frames, geometry, variants=("A",), broken=None, progress=None):
-    broken = broken or {}
+def run_frames(frames, geometry, variants=("A",), broken=None, progress=None, sram_resets=None):
+    # An SRAM reset breaks the frame it hits after the given number of lines.
+    sram_resets = sram_resets or {}
+    broken = (broken or {}) | sram_resets
     control = FrameControl()
     output = {variant: [] for variant in variants}
     for samples in frames:
@@ -98,4 +106,6 @@ def run_frames(frames, geometry, variants=("A",), broken=None, progress=None):
         if progress:
             progress(number, write_buffer, flags)
         control.finish(pictures, lines is None)
+        if number in sram_resets:
+            control.sram_reset()
     return output

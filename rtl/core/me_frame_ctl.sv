@@ -66,12 +66,13 @@ module me_frame_ctl
 
   // breaks that the video stream does not carry
   logic [1:0]  epoch_q;
+  logic        sram_reset;
   logic        outside_break;
 
   always_ff @(posedge clk) epoch_q <= sram_epoch;
 
-  assign outside_break = !stat_lock || !stat_pix_running || pixel_reset || pipe_overrun
-                      || !(&sram_ready) || sram_epoch != epoch_q;
+  assign sram_reset    = !(&sram_ready) || sram_epoch != epoch_q;
+  assign outside_break = !stat_lock || !stat_pix_running || pixel_reset || pipe_overrun || sram_reset;
 
   // stream check: exactly TOP_H lines of TOP_W samples
   logic        start, in_frame_now, pass, pixel, last_pair, last_line, bad_beat, brk, old_end, old_clean;
@@ -152,6 +153,13 @@ module me_frame_ctl
         in_doomed  <= 1'b0;
         last_clean <= old_clean;
         if (old_clean) seen_clean <= 1'b1;
+      end
+
+      // An SRAM reset can flush writes still queued for the newest clean frame, so it leaves no
+      // reference. The next frame is searched without one and keeps the same write buffer.
+      if (sram_reset) begin
+        last_clean <= 1'b0;
+        seen_clean <= 1'b0;
       end
 
       // open the next, swapping buffers only after a clean frame
