@@ -16,6 +16,8 @@ module me_collect
   output logic                     ev_valid,
   output lane_result_t             ev,
 
+  input  logic [15:0]              frame_newest,
+
   input  logic                     close_req,
   input  logic [6:0]               close_rows,
   input  logic                     close_cut,
@@ -42,7 +44,7 @@ module me_collect
   logic [LANES-1:0] valid_q;
   logic [LW-1:0] lane, lane_pick, lane_next;
   logic          any_valid;
-  lane_result_t  held;
+  lane_result_t  held, sorted;
   logic [2:0]    part;
   logic [23:0]   sent;
   logic          frame_parity, frame_loss;
@@ -51,7 +53,14 @@ module me_collect
 
   assign ev_valid   = state == SORT;
   assign close_done = state == CLOSE && rec_ready;
-  assign ev         = held;
+  assign ev         = sorted;
+
+  // A result taken once the frame two after its own has started may hold lines of a newer frame,
+  // so it is handled like one that read no data.
+  always_comb begin
+    sorted        = held;
+    sorted.err[1] = held.err[1] || 16'(frame_newest - held.frame) >= 16'd2;
+  end
 
   // round-robin over lanes with a result waiting: the lowest at or above the last one, else the lowest
   logic [LANES-1:0] above;
@@ -139,11 +148,11 @@ module me_collect
             parity_error <= 1'b1;
             frame_parity <= 1'b1;
           end
-          if (held.err[1]) begin
+          if (sorted.err[1]) begin
             records_lost <= PER_BLOCK;
             frame_loss   <= 1'b1;
           end
-          if (held.step == STEP_MID || held.err[1]) state <= PICK;
+          if (held.step == STEP_MID || sorted.err[1]) state <= PICK;
           else state <= SEND;
         end
 

@@ -78,7 +78,7 @@ module me_core
 
   // frame control
   logic        s_valid, s_sof, s_eol, s_eof, s_abort;
-  logic [15:0] frame_now;
+  logic [15:0] frame_now, frame_newest;
   logic        wr_buf;
   logic        fs_valid;
   logic [31:0] fs_frame;
@@ -93,7 +93,7 @@ module me_core
   me_frame_ctl #(.TOP_W(TOP_W), .TOP_H(TOP_H)) frame_ctl (
     .clk, .rst,
     .vid_valid, .vid_sof, .vid_eol, .vid_eof, .vid_abort,
-    .s_valid, .s_sof, .s_eol, .s_eof, .s_abort, .frame_now,
+    .s_valid, .s_sof, .s_eol, .s_eof, .s_abort, .frame_now, .frame_newest,
     .stat_lock, .stat_pix_running, .pixel_reset(reset_request[0]), .pipe_overrun,
     .sram_ready, .sram_epoch(sram_epoch[1:0]), .search_enable,
     .wr_buf, .fs_valid, .fs_frame,
@@ -263,7 +263,7 @@ module me_core
 
   me_dispatch #(.TOP_W(TOP_W), .TOP_H(TOP_H), .LANES(LANES)) dispatch (
     .clk, .rst,
-    .act_start, .act_valid, .act_frame, .act_ref_buf, .act_search, .act_ended,
+    .act_start, .act_valid, .act_frame, .act_ref_buf, .act_search, .act_ended, .frame_newest,
     .close_req, .close_rows, .close_cut, .close_done,
     .query_frame, .query_rows, .query_final, .query_lost,
     .rd_valid, .rd_ready, .rd_pic, .rd_frame, .rd_brow, .rd_bcol, .rd_mean, .rd_resp_valid, .rd_resp_hit,
@@ -284,12 +284,29 @@ module me_core
   me_collect #(.VARIANT(VARIANT), .LANES(LANES)) collect (
     .clk, .rst,
     .res_valid, .res_ready, .res,
-    .ev_valid, .ev,
+    .ev_valid, .ev, .frame_newest,
     .close_req, .close_rows, .close_cut, .close_broken(act_broken), .close_noref(act_noref),
     .close_latency(act_latency), .close_done,
     .rec_valid, .rec_ready, .rec,
     .parity_error, .records_lost
   );
+
+`ifndef SYNTHESIS
+  // Check that no result is passed on once the frame two after its own has started. A result is
+  // sorted one cycle after it is taken, so a start in the taking cycle is already counted here.
+  logic [15:0] started;
+
+  always_ff @(posedge clk) begin
+    if (rst) started <= '1;
+    else if (vid_valid && vid_sof && !vid_abort) started <= started + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && ev_valid && !ev.err[1])
+      assert (16'(started - ev.frame) < 16'd2)
+      else $error("result of frame %0d passed on after frame %0d started", ev.frame, started);
+  end
+`endif
 
   // Ethernet protocols, packets and registers; the host block latches its own stream settings
   /* verilator lint_off UNUSEDSIGNAL */

@@ -17,6 +17,7 @@ module me_dispatch
   input  logic                     act_ref_buf,
   input  logic                     act_search,
   input  logic                     act_ended,
+  input  logic [15:0]              frame_newest,
   output logic                     close_req,
   output logic [6:0]               close_rows,
   output logic                     close_cut,
@@ -161,6 +162,9 @@ module me_dispatch
   logic        closed;
   logic [2:0]  settle;
   logic        running;
+  logic        quiet;
+  logic        complete;
+  logic        stale;
 
   assign query_frame = act_frame;
   assign running     = act_valid && act_search && !cut && !closed && settle == 3'd0;
@@ -502,6 +506,10 @@ module me_dispatch
     end
   end
 
+  // The reference buffer can hold lines of a newer frame, which the row guard no longer covers, once
+  // the frame two after this one has started. The rest of the search is then dropped.
+  assign stale = 16'(frame_newest - act_frame) >= 16'd2;
+
   // per-frame bookkeeping
   logic row_event;
   assign row_event = ev_valid && (ev.step == STEP_FULL || skip_full);
@@ -524,6 +532,7 @@ module me_dispatch
       // stop the search when a row it needs is gone from the store
       if (act_valid && act_search && !closed && settle == 3'd0) begin
         if (refused) cut <= 1'b1;
+        if (stale && !complete) cut <= 1'b1;
         if (query_lost[0] && !top_finished) cut <= 1'b1;
         for (int r = 1; r < 4; r++)
           if (query_lost[r] && !rung_finished[r]) cut <= 1'b1;
@@ -572,12 +581,12 @@ module me_dispatch
   end
 
   // close the frame when nothing is left to do
-  logic quiet;
-  assign quiet = state == IDLE && !cv_held && !rung_held && rung_wait == 3'd0 && fifo_count == 6'd0
-              && jobs_open == 6'd0 && coarse_open == 8'd0;
+  assign quiet    = state == IDLE && !cv_held && !rung_held && rung_wait == 3'd0 && fifo_count == 6'd0
+                 && jobs_open == 6'd0 && coarse_open == 8'd0;
+  assign complete = quiet && top_finished && &rung_finished;
 
   assign close_req  = act_valid && act_ended && !closed && settle == 3'd0 && quiet
-                   && (!act_search || cut || (top_finished && &rung_finished));
+                   && (!act_search || cut || complete);
   assign close_rows = top_done;
   assign close_cut  = cut;
 

@@ -21,6 +21,7 @@ module me_frame_ctl
   output logic        s_eof,
   output logic        s_abort,
   output logic [15:0] frame_now,
+  output logic [15:0] frame_newest,
 
   input  logic        stat_lock,
   input  logic        stat_pix_running,
@@ -100,7 +101,8 @@ module me_frame_ctl
   assign s_sof     = pixel && vid_sof && !brk;
   assign s_eol     = pixel && vid_eol && !brk;
   assign s_eof     = pixel && vid_eof && !brk;
-  assign frame_now = start ? count[15:0] : in_frame[15:0];
+  assign frame_now    = start ? count[15:0] : in_frame[15:0];
+  assign frame_newest = in_frame[15:0];
 
   // frames that ended and wait for their closing record
   typedef struct packed {
