@@ -163,11 +163,15 @@ module me_collect
           if (part == PER_BLOCK - 3'd1) state <= PICK;
         end
 
+        // Count on while the packetizer is full, so the latency ends on the hand-over. The packetizer
+        // samples the record only in the cycle in which it takes it.
         CLOSE: if (rec_ready) begin
           sent         <= '0;
           frame_parity <= 1'b0;
           frame_loss   <= 1'b0;
           state        <= PICK;
+        end else begin
+          rec[23:0] <= close_latency;
         end
 
         default: state <= PICK;
