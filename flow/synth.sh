@@ -38,4 +38,10 @@ yosys -q -l "$out/top_$variant.log" -p "
   flatten
   tee -q -o $out/stat_$variant.txt stat
   write_json $out/me_top_$variant.json"
+# an undriven wire is a design fault here, never a warning to live with
+if grep -q "is used but has no driver" "$out/top_$variant.log"; then
+  grep "is used but has no driver" "$out/top_$variant.log" | head -5
+  echo "synth: undriven wires in variant $variant"
+  exit 1
+fi
 echo "synth: wrote $out/me_top_$variant.json"

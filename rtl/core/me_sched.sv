@@ -107,6 +107,10 @@ module me_sched
     return 2'(digits % 3);
   endfunction
 
+  // SRAM epoch and the write buffer as seen here
+  logic [2:0] epoch_now;
+  logic       wr_buf_seen;
+
   // track read requesters
   logic [READERS-1:0]       head_valid, head_buffer;
   logic [READERS-1:0][1:0]  head_bank;
@@ -160,10 +164,6 @@ module me_sched
       .rd_abort(sram_rd_abort[b]), .ready(sram_ready[b]), .epoch(sram_epoch)
     );
   end
-
-  // SRAM epoch and the write buffer as seen here
-  logic [2:0] epoch_now;
-  logic       wr_buf_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
