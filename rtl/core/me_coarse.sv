@@ -94,15 +94,24 @@ module me_coarse
   // Row 0 of a block needs a queue entry that no other block has claimed.
   // The ready flag is registered from the next state of its counters.
   logic       accept_row;
-  logic       building_next;
   logic [1:0] unpushed_next, queue_count_next;
 
-  assign building_next    = accept_row ? cur_row != 4'd15 : building;
   assign unpushed_next    = blocks_unpushed + 2'(accept_row && cur_row == 4'd0) - 2'(block_push);
   assign queue_count_next = queue_count + 2'(block_push) - 2'(queue_pop);
 
+  // Only the last row of a block can turn the flag off, so the count test
+  // is formed from internal state and the ports select it at the end.
+  logic room_left;
+  assign room_left = queue_count_next + blocks_unpushed - 2'(block_push) < 2'd2;
+
   always_ff @(posedge clk) begin
-    cur_ready <= !rst && (building_next || queue_count_next + unpushed_next < 2'd2);
+    if (rst) begin
+      cur_ready <= 1'b0;
+    end else if (accept_row) begin
+      cur_ready <= cur_row != 4'd15 || room_left;
+    end else begin
+      cur_ready <= building || room_left;
+    end
   end
 
   logic [127:0] top_previous;
