@@ -27,7 +27,7 @@ module me_coarse_array (
   localparam int ROWS = 13;
   localparam int LEAVES = 2 * ROWS;
   localparam int KEY_W = 21;
-  localparam int DEPTH = 10;
+  localparam int DEPTH = 11;
 
   typedef struct packed {
     logic        invalid;
@@ -194,18 +194,23 @@ module me_coarse_array (
     slide_best <= pick(round4[0], round4[1]);
   end
 
-  // Stage 11: running minimum over the slides of one block
+  // Stage 11: absolute candidate position of the slide's winner
   localparam int LAST = DEPTH - 1;
 
   logic [6:0]       slide_row, slide_column;
   logic [KEY_W-1:0] slide_key;
+
+  always_ff @(posedge clk) begin
+    slide_row    <= row_base_pipe[LAST-1] + 7'(slide_best.row);
+    slide_column <= column_base_pipe[LAST-1] + 7'(slide_best.column);
+    slide_key    <= {slide_best.invalid, slide_best.sad, slide_best.distance};
+  end
+
+  // Stage 12: running minimum over the slides of one block
   logic [KEY_W-1:0] best_key;
   logic [6:0]       best_row, best_column;
   logic             take;
 
-  assign slide_row    = row_base_pipe[LAST] + 7'(slide_best.row);
-  assign slide_column = column_base_pipe[LAST] + 7'(slide_best.column);
-  assign slide_key    = {slide_best.invalid, slide_best.sad, slide_best.distance};
   assign take = first_pipe[LAST] || (slide_key < best_key) ||
                 (slide_key == best_key && {slide_row, slide_column} < {best_row, best_column});
 
