@@ -323,7 +323,9 @@ Every 2.5 V port uses LVCMOS25 and every 3.3 V port LVCMOS33.
      - out
      - core
 
-The clock column names the clock that times each port at the boundary.
+The clock column names the clock that times each port at the boundary. The
+margins of each interface are worked out in the Motion-estimation front end
+I/O timing budget.
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +340,10 @@ The clock column names the clock that times each port at the boundary.
      - ``osc_25m`` feeds both PLLs and the reset controller.
    * - sram
      - ``s?_clk`` is the 150 MHz SRAM clock forwarded through an output DDR
-       cell. Address, control and write data leave from I/O registers on that
-       clock. Read data on ``s?_dq`` are captured on the SRAM capture clock
-       (150 MHz, phase set by the I/O budget).
+       cell. Address and control leave from I/O registers on that clock, and
+       write data from fabric registers, because the I/O logic of a data pin
+       holds its capture register. Read data on ``s?_dq`` are captured on the
+       SRAM capture clock (150 MHz, phase set by the I/O budget).
    * - ethernet
      - ``eth_txc`` is the 125 MHz transmit clock forwarded through an output
        DDR cell, edge-aligned with ``eth_txd`` and ``eth_tx_ctl``, which leave
@@ -349,8 +352,8 @@ The clock column names the clock that times each port at the boundary.
      - ``eth_rxd`` and ``eth_rx_ctl`` are captured by input DDR cells on
        ``eth_rxc``, which the PHY delays to the centre of the data.
    * - core
-     - ``eth_mdc`` (at most 2.5 MHz) is made by a clock enable on the 90 MHz
-       core clock, and ``eth_mdio`` is driven and sampled on that clock.
+     - ``eth_mdc`` (2.25 MHz) is made by a clock enable on the 90 MHz core
+       clock, and ``eth_mdio`` is driven and sampled on that clock.
        ``eth_rst_n`` is static.
    * - async
      - ``vid_lock`` and ``rst_n`` are synchronized on entry. ``led`` has no
@@ -367,27 +370,41 @@ V = 0, and a frame starts with its first active line. The line number and CRC
 words after EAV are not checked. Only Y is used, rounded to 8 bits. ``vid_lock``
 is high while the receiver is locked.
 
+The end of a frame is only known at the next timing code with V = 1, so the
+last pixel pair of a frame waits for that code, which follows within one line.
 A frame is broken when it does not bring exactly ``TOP_H`` active lines of
 exactly ``TOP_W`` samples, when ``vid_lock`` falls or the pixel clock stops
-during the frame, or when the pixel domain is reset. Its closing record carries
-the broken flag.
+during the frame, or when the pixel domain is reset. A frame with one line too
+many is therefore broken when that line starts. Its closing record carries the
+broken flag.
 
 SRAM bus
 --------
 
-Each bank is driven as a pipelined ZBT SRAM with a two-cycle read latency and
-no turnaround cycles. ``s?_adv_n`` is low for every new address, ``s?_cen_n``
-is always low, and every write enables all four bytes (``s?_bw_n`` low). Bank A
-holds picture lines with ``y mod 3 = 0``, bank B ``y mod 3 = 1`` and bank C
-``y mod 3 = 2``. The word format, parity and address map are given in the
-specification (External memory).
+Each bank is driven as a pipelined ZBT SRAM with no turnaround cycles. The
+device samples the address and ``s?_we_n`` at an edge of ``s?_clk``, drives read
+data from the next edge to the one after it and takes write data at the second
+edge after the address. A cycle without an access has ``s?_ce_n`` high.
+``s?_adv_n`` and ``s?_cen_n`` are always low, every write enables all four bytes
+(``s?_bw_n`` low), and ``s?_oe_n`` is high only while the SRAM domain is in
+reset. Bank A holds picture lines with ``y mod 3 = 0``, bank B ``y mod 3 = 1``
+and bank C ``y mod 3 = 2``. The word format, parity and address map are given in
+the specification (External memory).
+
+The shell parameters ``SRAM_READ_LATENCY`` (SRAM cycles from the controller's
+issue register to its transfer register) and ``SRAM_CAPTURE_PHASE`` (degrees
+after an SRAM clock edge, a multiple of 15) place the capture edge in the read
+data window. Their values for the board come from the I/O timing budget.
 
 Ethernet
 --------
 
 The MAC runs RGMII at 1000 Mb/s. The PHY must be set for its internal transmit
-and receive clock delays (RGMII-ID), because the FPGA sends and expects each
-clock edge-aligned with its data. The MAC adds preamble, SFD, padding to 60
+and receive clock delays (RGMII-ID). The FPGA sends ``eth_txc`` edge-aligned
+with its data and expects ``eth_rxc`` delayed to the centre of the receive
+data. Note that with the assumed clock-network delay the receive budget does
+not close in this mode (Motion-estimation front end I/O timing budget, RGMII
+receive). The MAC adds preamble, SFD, padding to 60
 bytes and the FCS on transmit, keeps a 12-byte gap, and drops received frames
 with a bad FCS. The board's MAC address is a build parameter (default
 02:00:00:4D:45:01), and its IP address is ``BOARD_IP``.
@@ -450,7 +467,14 @@ Every multi-byte field is big-endian. A vector packet's UDP payload is a
 A packet holds records of one frame only. It is sent when 178 records are
 waiting, when the frame's closing record is queued, or when the oldest waiting
 record has waited 2,048 core cycles, whichever comes first. A full packet has a
-1,440-byte payload.
+1,440-byte payload. In the packets before a frame's last one, the flags byte
+can only show record loss and parity error. The broken and no-reference flags
+appear in the packet that carries the closing record.
+
+Frames are sent one after the other. Every packet of frame N, its closing record
+included, leaves before the first packet of frame N + 1. The records wait in a
+buffer of 512 records. Records that arrive while it is full are dropped and
+counted in ``LOSS_COUNT``, and the closing record's count leaves them out.
 
 Vector record
 ~~~~~~~~~~~~~
@@ -512,9 +536,10 @@ Every frame ends with one closing record, sent after all its other records.
    * - 47:24
      - vector records sent for this frame
    * - 23:0
-     - latency in core cycles from the end of the last active line (or from the
-       break of a broken frame) to the hand-over of the frame's last record to
-       the MAC, saturating at 0xFFFFFF
+     - latency in core cycles from the cycle that takes the frame's last
+       pixel pair (or breaks the frame) to the cycle in which the packetizer
+       takes this record, including any cycles it holds the record back,
+       saturating at 0xFFFFFF
 
 A frame without a reference sends only its closing record, with the
 no-reference flag. Record loss means that at least one record of the frame was
@@ -626,7 +651,8 @@ register not given a reset value resets to 0.
      - W
      - write 1 to reset one domain alone, self-clearing: bit 0 pixel, bit 1
        SRAM, bit 2 Ethernet transmit, bit 3 Ethernet receive, bit 4 core
-     - after the reply is handed to the MAC
+     - 4,096 core cycles (45.5 µs) after the reply is handed to the MAC, so
+       the reply leaves first
    * - 0x0C
      - ``STATUS``
      - R
@@ -704,6 +730,17 @@ starting the next access. Because the vector stream reads ``CONTROL`` and the
 host address registers only at a frame start, every packet of one frame goes to
 one destination.
 
+Note that ``HOST_MAC_HI``, ``HOST_MAC_LO`` and ``HOST_IP`` reset to 0 while
+stream enable resets to 1, so vector packets go to MAC address 0 until you set
+the host address. ``FRAME_COUNT``, ``BROKEN_COUNT`` and ``LAST_LATENCY`` follow
+the vector stream (its frame start events and closing records), so they can lag
+the video by the frames still waiting to be searched.
+
+Between host accesses the board reads PHY register 1 every 93 ms to keep the
+link bit of ``STATUS`` current. That read also clears the PHY's latched-low
+link status, so a read of register 1 through ``MDIO`` can show the link as up
+after it has dropped in between.
+
 Requests that meet
 ------------------
 
@@ -731,6 +768,15 @@ below, or the order is stated to be free.
        job's records are not sent, and the frame's closing record gets the
        record-loss flag. A read of a line not yet passed returns the old
        picture.
+   * - Searched frame
+     - frame N still being searched when frame N + 1 starts
+     - Frame N finishes against its own reference, and its closing record
+       leaves before any packet of frame N + 1.
+   * - Searched frame
+     - frame N still being searched when frame N + 2 starts
+     - The rest of frame N's jobs are dropped and its results still arriving
+       are counted in ``LOSS_COUNT``. Its closing record gets the record-loss
+       flag.
    * - Lanes
      - several lanes free for the next job, or several results in one cycle
      - The order is free. Records keep no order between blocks.

@@ -16,7 +16,8 @@ block of every rung. Variant B also reports the four 8×8 vectors found among th
 same candidates. The variant is set by the parameter ``VARIANT`` (8'h0A or
 8'h0B) and the picture size by ``TOP_W`` and ``TOP_H``. The product runs at
 1920×1080, and the short tests run at 192×108. ``TOP_W`` must be a multiple of
-48 and ``TOP_H`` a multiple of 6.
+96, because the 540p and 360p widths (``TOP_W/2`` and ``TOP_W/3``) must hold
+whole 16-pixel blocks, and ``TOP_H`` must be a multiple of 6.
 
 The device is an LFE5U-85F, speed grade 8, in the CABGA554 package. The design
 is split into a fixed shell and a variant core. The shell (``me_shell``)
@@ -200,14 +201,19 @@ The coarse step searches the 4×4 L2 block at (``4·bx``, ``4·by``) of every
 top-rung block exhaustively over ``dx, dy`` in −32 to 32 (4,225 candidates,
 ±128 top-rung pixels). A candidate whose reference block leaves the L2 picture
 is skipped, which is the case when ``4·bx + dx < 0`` or
-``4·bx + dx + 4 > L2_W``, and likewise in y with the stored L2 height. The cost
-is the SAD of the 16 pixels of the current L2 block of this frame against the
+``4·bx + dx + 4 > L2_W``, and likewise in y with the stored L2 height. The SAD
+is taken over the 16 pixels of the current L2 block of this frame against the
 reference L2 picture.
 
-The winner is the candidate with the smallest key
-(SAD, ``|dx − px| + |dy − py|``, ``(dy + 32)·65 + (dx + 32)``), compared in that
-order. The predictor ``p`` is the coarse vector of the block directly above
-(same column, previous block row) in this frame, and (0, 0) on block row 0.
+Each candidate is ranked by a cost that adds a bias toward the predictor ``p``,
+
+``cost = SAD + λ·(|dx − px| + |dy − py|)`` with ``λ = 2``,
+
+and the winner is the candidate with the smallest key
+(cost, ``|dx − px| + |dy − py|``, ``(dy + 32)·65 + (dx + 32)``), compared in that
+order. The predictor is the coarse vector of the block directly above (same
+column, previous block row) in this frame, and (0, 0) on block row 0. The
+coarse result carries the winner's SAD, not its cost.
 
 Refinement steps
 ~~~~~~~~~~~~~~~~
@@ -238,7 +244,10 @@ Tie rule
 Ties are frequent, because flat areas give the same SAD for many candidates.
 A coarse tie goes to the candidate closest to the coarse vector of the block
 above, and a refinement tie goes to the candidate closest to the unclamped
-centre. Only when the distance also ties does the raster index decide.
+centre. Only when the distance also ties does the raster index decide. The
+coarse bias goes further than the tie rule. A candidate away from the predictor
+must beat it by 2 for every pixel of distance, which keeps noisy and
+weakly textured areas on the motion of the row above.
 
 Plain raster order would fail on flat content. On a flat grey area every coarse
 candidate of a block has SAD 0, so the first candidate in raster order wins and
@@ -246,9 +255,14 @@ the coarse vector becomes (−32, −32). The mid and full steps tie the same wa
 and each move a further −4, giving a mid vector of −68 and a top-rung vector of
 −140 in both components. A 360p block then inherits ``s(−140) = −47`` and
 searches −51 to −43, so it never tries zero, and the static picture reports a
-large false motion. With the rule above, the predictor keeps a flat area at the
+large false motion. With the rules above, the predictor keeps a flat area at the
 vector of its neighbours (zero from block row 0 down), and the refinement
 steps stay on their centre.
+
+The bias was chosen by the lower-rung quality run. With λ = 0 the shared search
+came within 3% of the independent search on 3 of the 27 rung and sequence
+pairs of the full-size set, and with λ = 2 on 9. The other rules tried and the
+rungs that cannot meet the target are recorded in ``runs/quality-rules.md``.
 
 Broadcast to lower rungs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,34 +286,99 @@ Frames
 The frame number counts every frame start that the core sees, clean or broken,
 from 0 after a core reset. A frame is clean when it arrived whole, which means
 exactly ``TOP_H`` active lines of exactly ``TOP_W`` samples with no lock loss,
-no pixel-domain reset, no SRAM-domain reset and no video FIFO overflow during
-the frame. An SRAM-domain reset breaks the frame because its writes in flight
-are lost, so the frame must not become a reference.
+no pixel-domain reset, no SRAM-domain reset, no video FIFO overflow and no
+writer overrun during the frame.
 
 Two buffer sets (0 and 1) hold the pictures in SRAM. At a frame start the write
-and reference buffers swap if the previous frame was clean. Otherwise the new
-frame overwrites the same write buffer. The reference is therefore always the
-last clean frame.
+and reference buffers swap if the previous frame was clean, and ``wr_buf``
+changes in the cycle after the start beat. Otherwise the new frame overwrites
+the same write buffer. A start that arrives while a frame is still in progress
+ends that frame as broken, so it is never a reference. The search enable of
+``CONTROL`` is latched at each frame start.
 
-A frame with no clean frame before it since the core reset has no reference.
-It is written as usual, sends no vector records and sends only its closing
-record, with the no-reference flag.
+The reference of a frame is the last clean frame since the last core reset or
+SRAM reset. A frame without one is written as usual, sends no vector records
+and sends only its closing record, with the no-reference flag. An SRAM reset
+can flush writes that are still queued for the newest clean frame, so it leaves
+no reference. It is seen as a bank port that is not ready or as a change of
+``sram_epoch``. The frame after the reset has no reference and keeps the same
+write buffer, and the frame after that is searched against it if it is
+clean. Frame numbers continue across an SRAM reset.
 
-A broken frame stops its search where the frame broke. Records already sent
-stand, and its closing record carries the broken flag.
+Search order
+~~~~~~~~~~~~
+
+One frame is searched at a time. The tail jobs of frame N still run with frame
+N's own ``ref_buf`` after frame N + 1 has started to arrive, and frame N's
+closing record is handed to the packetizer before frame N + 1's start event
+(``fs_valid``). Frame control queues up to four frames that have ended and
+wait for their closing record.
+
+Within the searched frame the dispatcher serves, in this order, the coarse
+feed, full jobs, mid jobs and lower-rung jobs. Among lower-rung block rows the
+oldest goes first, judged by the top-rung line at its bottom edge, and a tie
+goes to the smaller rung number. A lane takes the next job whenever one is due,
+so results and records come back in completion order.
+
+Broken frames
+~~~~~~~~~~~~~
+
+A broken frame ends without a buffer swap, and its search finishes every block
+that it can still complete from lines stored before the break. These are the
+following block rows:
+
+* every top-rung block row whose 16 lines arrived,
+* every lower-rung block row whose last line had all its vertical taps
+  (input line ``base + 3`` of that line) arrive, that holds no padding lines,
+  and whose broadcast source top-rung row is complete.
+
+The closing record carries the broken flag, and its latency is counted from
+the break. Records already sent stand. The model computes the same block set,
+so a testbench can expect it exactly unless jobs were lost as described below.
+
+Lost records
+~~~~~~~~~~~~
 
 A lane result whose error bit 1 (no data) is set is not sent, and the closing
-record of its frame gets the record-loss flag. A result with error bit 0
-(parity) is sent and sets the parity-error flag. Neither changes whether the
-frame is clean.
+record of its frame gets the record-loss flag. A mid result with error bit 1
+also skips its full job, and the lower-rung blocks that take that top-rung
+block as source are searched around (0, 0). A result with error bit 0 (parity)
+is sent and sets the parity-error flag. Neither changes whether the frame is
+clean.
+
+Once the frame two after the searched frame starts (frame N + 2 for frame N),
+the rest of frame N's jobs are dropped and its results that still arrive are
+counted as lost. By then frame N + 2 can write over frame N's reference, which
+the row guard no longer covers. The closing record carries the record-loss
+flag, and a simulation assertion in ``me_core`` fails if such a result is
+passed on. In normal operation the latency bound keeps every tail job far
+inside this limit.
+
+If a block row that the search still needs has already left the block-row
+store, the frame's search stops there with the record-loss flag.
+
+Core reset and blanking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears all of this. The frame number restarts at 0, no reference
+is left, and the frame in progress sends no closing record.
+
+After the last active line, the top-rung padding and the scaler flush need
+about 1,300 core cycles at the short size and 15,400 at full size, against the
+60,000 core cycles of the 45 blanking lines of 1080p60. A frame that starts
+before they have finished, or one that overflows a writer FIFO, is broken
+(``pipe_overrun``). Each writer FIFO holds 32 beats (64 words) a stream, so a
+burst can wait about 96 cycles for its bank.
 
 External memory
 ---------------
 
-Each of the three banks is a 1M×36 pipelined (ZBT type) synchronous SRAM at
-2.5 V with a two-cycle read latency. Line ``y`` of every picture is stored in
-bank ``y mod 3``, so raster writes, window reads and coarse-ring fills spread
-evenly over the banks and one window row is a single burst in one bank.
+Each of the three banks is a 1M×36 pipelined ZBT synchronous SRAM at 2.5 V. The
+device samples an address at clock edge k, drives read data from edge k + 1 to
+edge k + 2 and takes write data at edge k + 2, so reads and writes follow each
+other with no idle cycle. Line ``y`` of every picture is stored in bank
+``y mod 3``, so raster writes, window reads and coarse-ring fills spread evenly
+over the banks and one window row is a single burst in one bank.
 
 A 36-bit word holds four pixels. The pixel with ``x mod 4 = k`` is byte ``k``,
 held in bits ``[9k+7:9k]`` with its parity bit at ``[9k+8]``. Parity is even,
@@ -399,51 +478,107 @@ Window scheduler
 
 The scheduler (``me_sched``) serves fourteen requesters: the ten lanes, the
 coarse-ring reader, the top-rung writer, the pyramid writer (L1 and L2) and the
-rung writer (all three lower rungs). Writers have strict priority
-(top over pyramid over rung), because video cannot wait. The coarse reader
-comes next and the lanes share what is left in round-robin order.
+rung writer (all three lower rungs). It makes one grant a cycle. Writers win
+first, in the order top, pyramid, rung, because video cannot wait. The coarse
+reader comes next, and the lanes share what is left in round-robin order,
+starting with the lane above the last lane granted. The grant is registered,
+so a requester granted in one cycle is skipped in the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Requester
+   * - 0 to 9
+     - lanes
+   * - 10
+     - coarse-ring reader
+   * - 11, 12, 13
+     - top-rung, pyramid and rung writers
 
 Each read request names its buffer set, picture, first word column, first line,
-words per row and row count (``window_req_t``). The scheduler splits every row
-into bursts of at most 16 consecutive words in bank ``y mod 3``. A 7-word or
-5-word window row is one burst, and a 120-word L2 line is eight. A requester
-keeps at most one request outstanding, and the request completes when every
-beat has come back.
+words per row and row count (``window_req_t``). The scheduler issues the rows in
+order and splits every row into bursts of at most 16 consecutive words in bank
+``y mod 3``. A 7-word or 5-word window row is one burst, and a 120-word L2 line
+is eight. A requester keeps at most one request outstanding and receives at
+most one beat a cycle. ``wreq_ready`` is high while the requester is idle,
+whatever its ``wreq_valid``, and it rises again two cycles after the last beat
+of the request. A request with 0 rows or 0 words completes with no beats.
 
-The tag on a bank port carries the bank's epoch in ``[15:14]``, the requester
-in ``[13:10]`` (0 to 9 for the lanes, 10 for the coarse reader), the row index
-within the request in ``[9:5]`` and the burst index within the row in
-``[4:0]``. The beat within a row is ``8·burst + rd_beat``. Returns are written
-straight into the requester's buffer by row and beat, so no reordering is
-needed. Beats of one row return in order, and rows of one request may
-interleave.
+Returns carry the row index within the request (``wret_row``) and the beat
+index within the row (``wret_beat = 8·burst + rd_beat``), and they are written
+straight into the requester's buffer, so no reordering is needed. Beats of one
+row return in order, and rows of one request may interleave. ``wret_err[0]``
+marks a parity error in a beat that still carries data, and ``wret_err[1]`` a
+beat without data (row guard, SRAM reset or ``rd_abort``).
+
+A writer presents its request on ``wrq`` and keeps it stable until
+``wrq_ready``, which is a registered grant one cycle long. Its
+``ceil(words/2)`` data beats follow, and only one writer uses the write-data
+bus at a time.
+
+Bank ports
+~~~~~~~~~~
+
+``sram_cmd_valid`` comes from a registered queue head. After a write command the
+port issues no further command until the write's data beats have been taken.
+While ``sram_ready`` of a bank is low, reads to it are held back and writes are
+queued. The tag on a bank port is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:14
+     - low two bits of the SRAM epoch at issue
+   * - 13:10
+     - requester index (11 to 13 for writes)
+   * - 9:5
+     - row index within the request
+   * - 4:3
+     - 0
+   * - 2:0
+     - burst index within the row
 
 Buffers and the row guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Frame control gives the scheduler ``wr_buf``, which changes only at a frame
-start, and every writer writes into ``wr_buf``. Every read names its own buffer
-set (the job's ``ref_buf``), because the tail jobs of frame N can still read the
-pictures of frame N − 1 after frame N + 1 has started to write the same set.
+start. Every read names its own buffer set (the job's ``ref_buf``), because the
+tail jobs of frame N can still read the pictures of frame N − 1 after frame
+N + 1 has started to write the same set. A picture's writes go to the
+``wr_buf`` seen at its first burst, so a picture that finishes after the next
+frame start stays in its own buffer.
 
 For each picture the scheduler keeps the next line that its writer will write
 in ``wr_buf``. A line counts as passed once the first write burst of that line
 has been issued to its bank. A read burst of buffer ``wr_buf`` at a line below
 that mark is not sent to the SRAM, and its beats return with error bit 1 (no
-data). The guard is checked in the cycle the read burst is issued, and each bank
-executes its commands in issue order, so a read issued ahead of the write of its
-line returns the old picture. Within the latency bound the tail reads of frame N
-and the first writes of frame N + 1 into the same set stay more than 600 lines
+data), as does the rest of that row. After the picture's last line the mark
+stays at the picture height until ``wr_buf`` changes, because the buffer then
+holds the new frame and not the reference that a late job expects. The guard
+is checked in the cycle the read burst is issued, and each bank executes its
+commands in issue order, so a read issued ahead of the write of its line
+returns the old picture. Within the latency bound the tail reads of frame N and
+the first writes of frame N + 1 into the same set stay more than 600 lines
 apart, so the guard fires only after a fault.
 
 Epochs
 ~~~~~~
 
-The shell counts resets of the SRAM domain in ``sram_epoch`` and the
-scheduler tags every burst with the low two bits. When the epoch changes, every
-burst of the old epoch that is still outstanding is completed by the scheduler,
-with its missing beats returned as error bit 1. Returns of an older epoch that
-arrive later are dropped.
+The shell counts SRAM resets in the three-bit ``sram_epoch``. It counts in the
+core domain, in the cycle in which the core's port reset toward the SRAM domain
+rises, so the count needs no crossing. The scheduler compares all three bits and
+writes the low two into the tag.
+
+After the epoch changes, each bank port flushes for at least eight cycles, and
+every read burst of the old epoch is answered with no-data beats. A burst that
+is already in the bank is completed from the scheduler's own record of it, and
+every row of a request accepted before the change is answered without being
+sent, whether it was queued for the bank or not yet issued. Writes still queued
+are dropped with their data. Returns of the old epoch that arrive later are
+dropped, because their bursts have already been answered.
 
 SRAM controller core port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,7 +629,7 @@ crossing. Directions are seen from the controller.
    * - ``rd_abort``
      - out
      - the beat carries no data because the SRAM domain was reset while the
-       read was outstanding
+       read was outstanding (``rd_valid`` is 1 on such a beat)
    * - ``ready_status``
      - out
      - 0 while the SRAM domain or this port is in reset
@@ -502,15 +637,22 @@ crossing. Directions are seen from the controller.
 The controller executes reads and writes in the order of their commands. It
 issues a read to the device only when its return FIFO has space for the whole
 burst (a credit counter in the SRAM domain), so the return FIFO never
-overflows and ``rd_valid`` needs no ready.
+overflows and ``rd_valid`` needs no ready. ``cmd_ready`` is low while a write's
+data beats are still owed and while 32 reads are outstanding.
+
+On an SRAM reset every outstanding read completes with ``rd_abort`` beats that
+carry its own tag, in command order. The port stays closed until the last of
+them is out, and then until the reset sequence reopens it (the first command
+after a reset waited up to 47 core cycles in the unit testbench). A write whose
+address is already on the pins when the reset arrives finishes its data phase,
+and the data bus is released about four SRAM cycles later.
 
 Requester ports
 ~~~~~~~~~~~~~~~
 
 Read requesters present ``wreq_valid``, ``wreq_ready`` and ``wreq``
 (``window_req_t``) and receive ``wret_valid``, ``wret_row[4:0]``,
-``wret_beat[5:0]``, ``wret_data[63:0]`` and ``wret_err[1:0]``. Error bit 0 marks
-a parity error in the beat and bit 1 marks a beat without data. Writers present
+``wret_beat[5:0]``, ``wret_data[63:0]`` and ``wret_err[1:0]``. Writers present
 ``wrq_valid``, ``wrq_ready`` and ``{picture, y[10:0], x_word[8:0], words[4:0]}``
 followed by ``ceil(words/2)`` data beats on ``wd_valid``, ``wd_ready`` and
 ``wd_data[63:0]``. In every valid/ready pair a transfer happens in a cycle where
@@ -525,7 +667,9 @@ one block row each, with pairs running across the end of a candidate row, so
 81 candidates take 41 pairs × 16 rows = 656 cycles. A mid job runs four 8-pixel
 candidates a cycle and takes 21 groups × 8 rows = 168 cycles. A second window
 buffer takes the next job's window while the current job computes, and jobs run
-back to back when the next window is in.
+back to back when the next window is in. Back to back, a 16×16 job must take at
+most 656 cycles and a mid job at most 168, and the lane budget below is built on
+these bounds.
 
 .. list-table::
    :header-rows: 1
@@ -535,21 +679,27 @@ back to back when the next window is in.
      - Meaning
    * - ``job_valid``, ``job_ready``, ``job`` (``lane_job_t``)
      - in, out, in
-     - next job, accepted while the second window buffer is free
+     - next job, accepted while the second window buffer is free and the
+       previous job's current rows and window have all arrived
    * - ``cur_valid``, ``cur_row[3:0]``, ``cur_data[127:0]``
      - in
      - current block of the job just accepted, one row per cycle in order
-       before its computation starts (16 rows of 16 pixels, or 8 rows of 8
-       pixels in ``[63:0]`` for a mid job), pixel 0 in ``[7:0]``
+       before its computation starts (16 rows of 16 pixels, or the 8 L1 rows
+       of 8 pixels in ``[63:0]`` for a mid job), pixel 0 in ``[7:0]``
    * - ``wreq_*``
      - out, in, out
-     - window request, issued by the lane after it accepts a job
+     - window request, issued once all current rows of the job are in
    * - ``wret_*``
      - in
      - window returns for this lane and epoch
    * - ``res_valid``, ``res_ready``, ``res`` (``lane_result_t``)
      - out, in, out
-     - result, with ``err`` the OR of ``wret_err`` over the job
+     - result, with ``err`` the OR of ``wret_err`` over the job, held until
+       it is taken
+
+The dispatcher sees ``job_ready`` one register late and sends the job two
+stages after it picks the lane. This is safe because job words to the lanes
+leave at least 20 cycles apart.
 
 The window of a 16×16 job is 24 rows of 24 pixels starting at
 (``X + cc_x − 4``, ``Y + cc_y − 4``), fetched as 7 words a row in 4 beats
@@ -604,15 +754,46 @@ which is 1,333.3 core cycles. The block-row period is 21,333 cycles, so the unit
 runs at 95% of it, and keeping pace needs 120 × 4,225 × 16 / 21,333 = 380
 differences a cycle.
 
-The unit takes the current top-rung blocks of a block row in column order
-(16 rows × 128 bits with ``bcol``, ``brow`` and ``frame``) and derives the L2
-block from them exactly. Predictors come from its own row memory. Its L2
-reference ring of 76 lines (36,480 bytes, 18 EBR) is filled through its own
-requester port with whole L2 lines (``picture`` 2, ``rows`` 1,
+The unit takes the current top-rung blocks of a block row in column order and
+derives each L2 block from them exactly. Predictors come from its own row
+memory. Its L2 reference ring of 72 lines (9 banks of 8 lines) is filled through
+its own requester port with whole L2 lines (``picture`` 2, ``rows`` 1,
 ``words = L2_W/4``). A block row's candidates touch L2 lines ``4·by − 32`` to
 ``4·by + 35``, and the rest of the ring holds the prefetch of the next row. The
-result leaves on ``cv_valid``, ``cv_ready`` and ``cv`` (``coarse_result_t``, a
-signed 7-bit vector and a 12-bit SAD).
+ring takes 18 EBR, the band buffer that feeds the 16 rows of the candidate
+patch 8 EBR and the predictor row 1 EBR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``cur_valid``, ``cur_ready``
+     - in, out
+     - one row of the current top-rung block a transfer
+   * - ``cur_row[3:0]``, ``cur_data[127:0]``
+     - in
+     - row index and 16 pixels, pixel 0 in ``[7:0]``
+   * - ``cur_bcol[6:0]``, ``cur_brow[6:0]``, ``cur_frame[15:0]``, ``cur_ref_buf``
+     - in
+     - block position, frame tag and the buffer set of the reference
+   * - ``rreq_valid``, ``rreq_ready``, ``rreq`` (``window_req_t``)
+     - out, in, out
+     - ring fill request to the scheduler
+   * - ``rret_valid``, ``rret_row[4:0]``, ``rret_beat[5:0]``, ``rret_data[63:0]``, ``rret_err[1:0]``
+     - in
+     - ring fill returns, as for a lane
+   * - ``cv_valid``, ``cv_ready``, ``cv`` (``coarse_result_t``)
+     - out, in, out
+     - result: block position, frame tag, signed 7-bit vector and the
+       winner's 12-bit SAD
+
+The unit starts a new frame when block row 0 arrives with a frame number other
+than the last one, and it then refills its ring from that frame's reference
+buffer. Once it has taken row 0 of a block, ``cur_ready`` stays high until the
+block's last row, and the dispatcher relies on this to send the 16 rows back to
+back.
 
 Block-row store and job order
 -----------------------------
@@ -641,12 +822,14 @@ The store keeps the current lines that the jobs compare against.
      -
      - 204,800 (100 EBR as 2048×8)
 
-L1 current blocks are computed as the 2×2 mean of the stored top lines. Top-rung
-jobs (mid, then full) are dispatched first. Lower-rung jobs follow, oldest block
-row first. A lower-rung block row is ready when its last stored line is in and
-every top-rung block row holding one of its source blocks has finished its full
-steps. The store flags any block whose lines were overwritten before its job
-ended, with a sticky status bit and a counter.
+L1 current blocks are computed as the 2×2 mean of the stored top lines.
+Top-rung work is dispatched ahead of lower-rung jobs, in the order given in
+Frames (Search order). A lower-rung block row is ready when its last stored line
+is in and every top-rung block row holding one of its source blocks has finished
+its full steps. When a block's last job ends, the store checks whether the
+block's lines were overwritten before then and sets a sticky flag and a counter
+if so. Neither is mapped to a register, and testbenches read them as
+``core.overwrite_flag`` and ``core.overwrite_count``.
 
 Hold time
 ~~~~~~~~~
@@ -682,9 +865,12 @@ Latency
 -------
 
 The host starts its encoders 4 ms after the last active line of a frame, so
-every rung's last record must be out by then. The design target is 2 ms,
-measured from the end of the last active line to the hand-over of the frame's
-last record to the MAC. The closing record reports it in core cycles.
+every rung's last record must be out by then. The design target is 2 ms. The
+closing record reports the latency in core cycles, counted from the cycle that
+takes the frame's last pixel pair (or breaks the frame) to the cycle in which
+the packetizer takes the closing record, including any cycles in which the
+packetizer holds it back. The closing record is the frame's last record, so
+only the packet that carries it is still to be sent after that.
 
 After the last active line the remaining work is derived as follows.
 
@@ -741,17 +927,17 @@ Resources
    * - Rung scaler
      - 3
      - 2,400
-     - 12
+     - 11
      - 96
    * - Block-row store
      - 1
      - 1,000
      - 100
      - 0
-   * - Pyramid and coarse search (with the 18-EBR ring)
+   * - Pyramid and coarse search
      - 1
      - 10,000
-     - about 20
+     - 29
      - 0
    * - Refinement lane
      - 10
@@ -781,12 +967,16 @@ Resources
    * - Total
      -
      - 45,000 (B 47,500)
-     - about 193 of 208
+     - about 201 of 208
      - 96 of 156
 
 The LUT figures are the requirements' estimates, and the synthesized figures
-are recorded in ``runs/``. The store grew from 90 to 100 EBR with its third
-rung-1 row, so the total is about 193 EBR (93%).
+are recorded in ``runs/``. The EBR figures are the plan's, except for the
+scalers, the pyramid and the coarse unit, which are given as built. The 720p
+scaler needs 5 EBR, because only the 1024×18 shape holds its line store of 640
+pixel pairs of 80 bits, and the 540p and 360p scalers need 3 each. The coarse
+unit's ring, band buffer and predictor row take 27 EBR and the pyramid 2. The
+total is about 201 EBR (97%), which leaves little room for any unit that grows.
 
 Clocks and resets
 -----------------
@@ -826,6 +1016,31 @@ Clocks and resets
 No divided clock exists in the fabric. Lower rates, such as MDC, are made with
 clock enables on the core clock.
 
+Both PLLs take the 25 MHz oscillator and feed back from their CLKOP output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - ``CLKI_DIV``
+     - ``CLKFB_DIV``
+     - VCO
+     - Outputs
+   * - 1
+     - 5
+     - 18
+     - 450 MHz
+     - CLKOP ÷ 5 core (90 MHz), CLKOS ÷ 3 sram (150 MHz), CLKOS2 ÷ 3 capture
+       (150 MHz at ``SRAM_CAPTURE_PHASE``)
+   * - 2
+     - 1
+     - 5
+     - 625 MHz
+     - CLKOP ÷ 5 etx (125 MHz)
+
+The capture phase moves in steps of one eighth of a VCO period (0.278 ns), which
+is 15° of the SRAM clock, so ``SRAM_CAPTURE_PHASE`` must be a multiple of 15.
+
 Every reset is synchronous to its own clock. The reset controller's outputs pass
 through a synchronizer in each domain, and every flip-flop resets synchronously.
 Each domain D has ``rst_D``, which resets all its logic, and ``prst_D``, which
@@ -844,14 +1059,23 @@ after an acknowledge synchronized back to the 25 MHz clock:
 #. assert ``prst`` into each running neighbour, which closes its ports toward D
    and resets its side of each shared FIFO,
 #. assert D's reset,
-#. release D's reset once D's clock runs (for the pixel domain, after the clock
-   has run steadily for 4,096 reference cycles, 164 µs),
+#. release D's reset once D's clock has run steadily for 4,096 reference
+   cycles (164 µs) for the pixel domain, or 64 (2.56 µs) for any other,
 #. release the neighbours' port resets.
 
-A domain whose clock has stopped takes its reset when the clock restarts. A
+The controller watches every clock through a divide-by-32 toggle and takes a
+clock as stopped after 16 reference cycles without a toggle, about 0.7 µs. A
+domain whose clock has stopped takes its reset when the clock restarts. A
 reset of the core also resets the FIFO sides of every neighbour. The order in
 which the controller serves requests that arrive while a sequence runs is free,
-and each requested domain is reset once after its request.
+and each requested domain is reset once after its request. Two pulses on one
+bit of ``reset_request`` must be at least 3 reference cycles (120 ns) apart to
+count as two requests.
+
+Each crossing FIFO side closes its port while it is in reset, and the two sides
+finish the reset with a handshake. A write side can therefore stay closed after
+its own reset falls until the read side has answered. Ports reopen one or two
+cycles after their reset falls.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -867,30 +1091,42 @@ accepted and handled like any other.
      - Ports while in reset
      - When it ends
    * - pixel
-     - The frame in progress is broken (broken flag, no buffer swap).
-       ``BROKEN_COUNT`` counts it.
-     - ``vid_valid`` is 0 at the core. The video pins are ignored.
+     - The core receives exactly one abort entry for the frame in progress,
+       which is broken (broken flag, no buffer swap). ``BROKEN_COUNT`` counts
+       it.
+     - After that entry ``vid_valid`` is 0 at the core. The video pins are
+       ignored.
      - The video input waits for the next frame start, which begins the next
        frame number. That frame is searched against the last clean frame.
    * - sram
-     - Reads outstanding complete with no data, so their jobs send no records
-       and the frame gets the record-loss flag. Writes not yet executed are
-       lost. ``sram_epoch`` advances.
-     - ``sram_ready``, ``sram_cmd_ready`` and ``sram_wr_ready`` are 0 and
-       ``sram_rd_valid`` is 0. The SRAM pins carry deselect cycles with the
-       data bus released.
-     - Commands are accepted again. Returns of the old epoch are dropped.
+     - ``sram_epoch`` advances. Reads outstanding complete with no data, so
+       their jobs send no records and the frame gets the record-loss flag.
+       Writes not yet executed are lost. The frame in progress is broken, and
+       no reference is left.
+     - ``sram_ready``, ``sram_cmd_ready`` and ``sram_wr_ready`` are 0, and
+       ``sram_rd_valid`` carries only ``rd_abort`` beats until every
+       outstanding read is answered. A write already on the pins finishes its
+       data phase, and the pins then carry deselect cycles with the data bus
+       released.
+     - Commands are accepted again once the abort beats are out. Returns of the
+       old epoch are dropped. The next frame sends only its closing record
+       with the no-reference flag, and the one after it is searched against
+       it.
    * - etx
      - The Ethernet frame being sent is cut (the host discards it by its FCS)
        and frames in the transmit FIFO are lost, with their packet indices
-       missing at the host. Records that find the record buffer full are
-       dropped and counted.
+       missing at the host. The rest of a frame that the core was still
+       handing over is dropped, so no partial frame leaves after the reset.
+       Records that find the record buffer full are dropped and counted.
      - ``mtx_ready`` is 0. ``eth_tx_ctl`` is low.
      - The next packet is sent whole, and the packet index of the frame
        continues.
    * - erx
-     - The frame being received is dropped. Register requests and ARP requests
-       in it get no reply.
+     - The frame being received is dropped. If the core had already taken part
+       of it, the MAC closes it with an error beat when the port reopens, so
+       the parser drops it and starts the next frame at its first word.
+       Register requests and ARP requests in the dropped frame get no
+       reply.
      - ``mrx_valid`` is 0. The receive pins are ignored.
      - The first frame whose preamble starts after the release is received.
    * - core
@@ -908,11 +1144,6 @@ accepted and handled like any other.
 A core port of the shell only reopens empty. Every read issued before a core
 reset has either returned into the reset FIFO side and been discarded or is
 dropped by the controller.
-
-Note that the clean rule does not list an SRAM reset. The pictures of the frame
-being written then lack the lines whose writes were lost, yet the frame can
-still become the reference of the next one, whose vectors on those lines are
-wrong without any flag.
 
 Clock-domain crossings
 ----------------------
@@ -954,10 +1185,6 @@ for the capture stage.
      - erx, core
      - FIFO
      - 8.0 ns
-   * - ``sram_epoch``, ``sram_ready``
-     - sram, core
-     - Gray count, level synchronizer
-     - 6.67 ns
    * - Lock, pixel clock running, PLL locks
      - pin, pixel, ref, core
      - level synchronizers, toggle watchdog
@@ -976,6 +1203,9 @@ for the capture stage.
      - 40 ns
 
 MDIO runs on the core clock with a clock enable and needs no crossing.
+``sram_epoch`` and ``sram_ready`` are made on the core clock from the core's
+synchronized port reset toward the SRAM domain, so they need no crossing of
+their own either.
 
 Pins and banks
 --------------
@@ -1043,8 +1273,8 @@ from which the LPF is written.
 The oscillator uses a primary clock pin on the top (A12) and the PHY receive
 clock one on the left (H2). The bottom has no clock-capable pin, so
 ``vid_pclk`` reaches its global buffer through general routing. That route sets
-the insertion delay in the video input budget and the input delay settings, so
-it is locked with the shell.
+the clock delay from which the video delay taps are derived (Motion-estimation
+front end I/O timing budget, Video input), so it is locked with the shell.
 
 Shell and floorplan
 -------------------
@@ -1066,13 +1296,13 @@ lanes are placed in the core region.
 Test plan
 ---------
 
-Every rule above is covered by the test listed here. No test has been
-committed yet, so every entry is planned. Model tests run under pytest in
-``tests/model/`` (``make model-test``), unit testbenches under Verilator in
-``tests/unit/<unit>/`` (``make unit``) and the top-level testbench in
-``tests/top/`` (``make top-test``). Full-size runs are started outside CI by
-``make full``, the quality run by ``make quality`` and the Murphi models by
-``make model``.
+Every rule above is covered by a test listed here. The status column says
+whether the test is in the repository (committed) or not yet written (planned).
+Model tests run under pytest in ``tests/model/`` (``make model-test``), unit
+testbenches under Verilator in ``tests/unit/<unit>/`` (``make unit``) and the
+top-level runs listed in ``tests/top/runs.txt`` (``make top-test``). Full-size
+runs are started outside CI by ``make full``, the quality run by
+``make quality`` and the Murphi models by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -1081,57 +1311,78 @@ committed yet, so every entry is planned. Model tests run under pytest in
      - Test
      - Status
    * - Luma rounding and saturation
-     - ``tests/model`` luma test, top-level comparison
-     - planned
+     - ``test_luma_rounding_and_saturation``, top-level comparison of every run
+       in ``tests/top/runs.txt``
+     - committed
    * - Top padding, L1 and L2 from the padded top
-     - ``tests/model`` padding test on a still picture whose last two lines
-       differ, top-level comparison
-     - planned
+     - ``test_top_padding_repeats_last_line``, ``test_pyramid_at_the_padding``,
+       runs ``still_A`` and ``still_B``
+     - committed
    * - Scaler taps, phases, edge clamping, coefficient table
-     - ``tests/model`` scaler test, generator output against the committed
-       table
-     - planned
-   * - Coarse step, skipped candidates, predictor
-     - ``tests/model`` search test, ``tests/unit/me_coarse``
-     - planned
+     - ``tests/model/test_scaler.py``
+     - committed
+   * - Coarse step, skipped candidates, predictor, bias λ = 2
+     - ``tests/model/test_search.py`` coarse tests,
+       ``test_coarse_bias_on_hand_worked_blocks``,
+       ``test_coarse_bias_follows_the_block_above``, ``tests/unit/coarse``
+     - committed
    * - Refinement clamp and key
-     - ``tests/model`` search test, ``tests/unit/me_lane``
-     - planned
+     - ``test_refine_matches_a_plain_loop``, ``test_refine_clamps_the_centre``,
+       ``tests/unit/lane``
+     - committed
    * - Tie rule (flat picture gives the predictor and the centre)
-     - ``tests/model`` tie test, flat sequences in ``tests/cases``
-     - planned
+     - ``test_flat_coarse_takes_the_predictor``,
+       ``test_coarse_equal_distance_goes_to_raster_order``, runs ``flat_A`` and
+       ``flat_B``
+     - committed
    * - Variant B quadrant minima
-     - ``tests/model`` quadrant test, top-level comparison in variant B
-     - planned
+     - ``test_quadrant_minima``, every ``_B`` run
+     - committed
    * - Broadcast source block (540p corner) and scaling of odd and negative
        components
-     - ``tests/model`` broadcast test
-     - planned
+     - ``test_540p_source_block``,
+       ``test_vector_scaling_rounds_half_away_from_zero``
+     - committed
    * - Frame rules, buffer rotation, no-reference frame, broken frame
-     - ``tests/model`` frame test, top-level sequence with a broken frame
-     - planned
+     - ``tests/model/test_frames.py``, runs ``pan_A``, ``pan_B``, ``cut_A`` and
+       ``cut_B``
+     - committed
+   * - SRAM reset leaves no reference
+     - runs ``reset_sram_A`` and ``reset_sram_B``
+     - committed
+   * - Results of frame N dropped once frame N + 2 starts
+     - assertion in ``me_core`` during every top-level run, directed top-level
+       run that stalls a bank across two frame starts
+     - assertion committed, directed run planned
    * - Record and packet formats, closing record
-     - ``tests/model`` record test, top-level packet parser
-     - planned
-   * - Lane cycles per job (656 and 168), back-to-back jobs
-     - ``tests/unit/me_lane``
-     - planned
-   * - Coarse cycles per block row (20,280)
-     - ``tests/unit/me_coarse``
-     - planned
+     - ``test_vector_record_packing``, ``test_closing_record_packing``, packet
+       parser of the top-level testbench
+     - committed
+   * - Lane cycles per job (at most 656 and 168), back-to-back jobs
+     - ``tests/unit/lane``
+     - committed
+   * - Coarse cycles per block (169) and block row (20,280)
+     - ``tests/unit/coarse``
+     - committed
    * - Scheduler priority, bank split, tags, row guard, epoch
-     - ``tests/unit/me_sched``, Murphi model of the scheduler (``make model``)
-     - planned
+     - ``tests/unit/sched``, Murphi model of the scheduler (``make model``)
+     - committed
    * - SRAM controller credit, parity, order, abort
-     - ``tests/unit/me_sram_ctrl``, Murphi model of the credit pipeline
-     - planned
+     - ``tests/unit/sram`` (``tb_sram``), Murphi model of the credit pipeline
+     - committed
    * - Crossing FIFO reset of either side
-     - ``tests/unit/me_cdc_fifo``
-     - planned
-   * - Reset of each domain alone in mid-traffic and an access in the first
-       cycle after it ends
-     - top-level reset tests, one per domain
-     - planned
+     - ``tests/unit/sram`` (``tb_cdc_fifo``)
+     - committed
+   * - Reset of each domain alone in mid-traffic and an access in the first cycle
+       after it ends
+     - runs ``reset_pixel_A``, ``reset_pixel_B``, ``reset_sram_A``,
+       ``reset_sram_B``, ``reset_etx_A``, ``reset_etx_B``, ``reset_erx_A``,
+       ``reset_erx_B``, ``reset_core_A``, ``reset_core_B`` and
+       ``lock_access_A``
+     - committed
+   * - Parity error in a reference picture
+     - run ``parity_B``
+     - committed
    * - Store hold time, no overwrite flag
      - full-length Verilator run reporting lane occupancy and the overwrite
        counter
@@ -1141,11 +1392,17 @@ committed yet, so every entry is planned. Model tests run under pytest in
        records
      - planned
    * - Lower-rung quality within 3%
-     - ``model/tools/quality.py`` on the frozen full-size set
-     - planned
+     - ``model/tools/quality.py`` on the frozen full-size set (``make quality``)
+     - run, target met on 9 of 27 rungs with λ = 2 (``runs/quality-rules.md``)
+   * - No undriven net in the synthesized design
+     - ``flow/synth.sh`` (``make synth``)
+     - committed
    * - Clock crossings bounded
      - crossing check on the routed design
-     - planned
+     - committed
    * - Identical shell placement and pixel clock route
      - shell comparison of both routed variants
-     - planned
+     - committed
+   * - I/O timing of every external interface
+     - Motion-estimation front end I/O timing budget
+     - written with assumed figures, pixel clock route delay outstanding
