@@ -1405,4 +1405,5 @@ runs are started outside CI by ``make full``, the quality run by
      - committed
    * - I/O timing of every external interface
      - Motion-estimation front end I/O timing budget
-     - written with assumed figures, pixel clock route delay outstanding
+     - worked with assumed figures, SRAM address hold and RGMII receive hold
+       fail, route delays outstanding
