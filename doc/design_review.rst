@@ -5,9 +5,13 @@ The architecture plan was reviewed before any design work by readers who had
 no part in it and were given only the requirements and the plan. Each finding
 below was shown with a concrete failing case, and the plan was then fixed. No
 requirement was eased. Rows 10 to 13 are findings made after the plan was fixed,
-and each changed the design again.
+and each changed the design again. Rows 14 to 22 are later changes of the plan,
+each forced by a failing case from the protocol models, the quality runs, the
+testbenches or synthesis.
 
-A test or run marked planned does not exist yet.
+A test or run marked planned does not exist yet. Unit testbenches run with
+``make unit``, the runs of ``tests/top/runs.txt`` with ``make top-test``, the
+Murphi models with ``make model`` and the quality run with ``make quality``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +32,9 @@ A test or run marked planned does not exist yet.
      - Lanes keep 32 useful differences a cycle in both block sizes. Candidate
        pairs run across the end of a candidate row (656 cycles), and the mid
        step runs four 8-pixel candidates a cycle (168 cycles). The load is 74%.
-     - Lane unit testbench counting cycles per job (planned). Full-length run
-       reporting lane occupancy and store overwrites (planned).
+     - Lane unit testbench ``tests/unit/lane``, which times back-to-back jobs.
+       Full-length run reporting lane occupancy and store overwrites
+       (planned).
    * - 2
      - The coarse rate was at its limit. 24 candidates a cycle cannot tile the
        65×65 square. The best packing needs 21,240 of the 21,333 cycles of a
@@ -40,9 +45,10 @@ A test or run marked planned does not exist yet.
      - 5×5 tiles of 16 pixels give 169 cycles a block and 20,280 a block row
        (95%). The store keeps a third top-rung block row, and top-rung jobs
        are dispatched first.
-     - Coarse unit testbench counting cycles a block row (planned). Hold-time
-       bound in the specification (Block-row store and job order). Full-length
-       run with the overwrite flag never set (planned).
+     - Coarse unit testbench ``tests/unit/coarse``, which times blocks and
+       block rows. Hold-time bound in the specification (Block-row store and
+       job order). Full-length run with the overwrite flag never set
+       (planned).
    * - 3
      - A reset of one domain left crossing FIFOs out of step. Resetting only
        the SRAM side of a command FIFO leaves the core's pointers where they
@@ -53,8 +59,10 @@ A test or run marked planned does not exist yet.
      - A reset of either domain resets both sides of every FIFO between them,
        and no side leaves reset before both have been reset. SRAM returns carry
        a reset epoch, and stale returns are dropped.
-     - Top-level tests resetting each domain alone in mid-traffic, with an
-       access in the first cycle after the reset ends (planned).
+     - Top-level runs ``reset_pixel_A``, ``reset_pixel_B``,
+       ``reset_sram_A``, ``reset_sram_B``, ``reset_etx_A``, ``reset_etx_B``,
+       ``reset_erx_A``, ``reset_erx_B``, ``reset_core_A`` and
+       ``reset_core_B``.
    * - 4
      - The coarse datapath exceeded its LUT estimate. At about 474 LUT4 per
        candidate, 24 candidates need 11,380 LUTs before the pyramid builders
@@ -74,8 +82,9 @@ A test or run marked planned does not exist yet.
        routing in every build. nextpnr reports ECP5 global clock networks with
        zero delay, so the input budget adds the device's clock-tree figure,
        marked as assumed.
-     - Shell comparison of both routed variants, which includes the route
-       (planned). Video input budget from the locked route (planned).
+     - Shell comparison of both routed variants by ``flow/shell_lock.py``,
+       which includes the route. Video input budget in the I/O timing
+       budget, which still needs the route delay of the reference build.
    * - 6
      - The 540p broadcast source was ambiguous. A 540p block centre lies on the
        corner of four top-rung blocks, and two readings pick different blocks.
@@ -84,9 +93,9 @@ A test or run marked planned does not exist yet.
      - medium
      - One integer rule for the source block (the lower right one) and
        rounding half away from zero, shared by the model and the RTL.
-     - Model test on hand-worked blocks of each rung with odd and negative
-       components (planned). Top-level comparison of every lower-rung vector
-       (planned).
+     - Model tests ``test_540p_source_block`` and
+       ``test_vector_scaling_rounds_half_away_from_zero``. Top-level comparison
+       of every lower-rung vector in every run of ``tests/top/runs.txt``.
    * - 7
      - Two padding rules disagreed. An L1 derived from the padded top rung has
        lines 540 to 543 equal to top line 1079, while an L1 padded on its own
@@ -95,16 +104,19 @@ A test or run marked planned does not exist yet.
      - medium
      - Only the top rung is padded, and L1 and L2 are derived from it. Each
        lower rung repeats its own last line, in the store and in SRAM alike.
-     - Model and top-level tests on a still picture whose last two lines
-       differ (planned).
+     - Model tests ``test_top_padding_repeats_last_line`` and
+       ``test_pyramid_at_the_padding``. Top-level runs ``still_A`` and
+       ``still_B``.
    * - 8
      - Received frames and MDIO had no crossing into the core, where ARP, UDP
        and the register bus live.
      - medium
      - A receive FIFO runs from the receive clock straight to the core. MDIO
        runs on the core clock with a clock enable.
-     - Crossing list and the routed crossing check (planned). Register and ARP
-       tests with a drifting receive clock (planned).
+     - Crossing list and the routed crossing check
+       (``flow/check_crossings.py``). ARP request and register accesses in
+       every top-level run, whose oscillator is off nominal so that every
+       clock drifts against the others.
    * - 9
      - Register-bus retries were unsafe. A retried MDIO read clears a
        latched-low link bit a second time, and a late duplicate of an old write
@@ -134,8 +146,9 @@ A test or run marked planned does not exist yet.
      - Coarse ties go to the candidate closest to the coarse vector of the
        block above (zero on block row 0), refinement ties to the candidate
        closest to the unclamped centre, and only then to raster order.
-     - Model tie test and flat sequences in ``tests/cases`` (planned).
-       Quality run on the full-size set (planned).
+     - Model test ``test_flat_coarse_takes_the_predictor``. Top-level runs
+       ``flat_A`` and ``flat_B``. Quality runs recorded in
+       ``runs/quality-rules.md``.
    * - 12
      - An asynchronous reset of one domain clears FIFO registers that the
        running neighbour is sampling. Several bits of a Gray pointer can then
@@ -145,8 +158,8 @@ A test or run marked planned does not exist yet.
      - Every reset is synchronous in its own clock. The neighbours' ports are
        closed and their FIFO sides reset synchronously first, and they reopen
        only after the domain has left reset.
-     - Crossing FIFO unit testbench (planned). Top-level reset tests, one per
-       domain (planned).
+     - Crossing FIFO unit testbench ``tb_cdc_fifo`` in ``tests/unit/sram``.
+       The top-level reset runs of row 3.
    * - 13
      - A restarted host is locked out of the register bus by the sequence
        rule. If the board last accepted 1,000 and the host restarts at 40,000,
@@ -156,3 +169,102 @@ A test or run marked planned does not exist yet.
      - A sequence query is answered whatever its number and returns the last
        accepted number, so the host continues from it.
      - Top-level register test with a restarted host (planned).
+   * - 14
+     - The search missed the lower-rung quality target. With the plain SAD key
+       the shared search came within 3% of an independent search on only 3 of
+       the 27 rung and sequence pairs of the full-size set, and pan_slow
+       rung 1 came out 122% above it.
+     - high
+     - The coarse cost is SAD + 2·(``|dx − px| + |dy − py|``), chosen after
+       three measured attempts. It passes 9 pairs. The best attempt, which
+       adds the other covered top-rung blocks as lower-rung candidates,
+       passes 14 but needs about 40 more EBR and 111% of the SRAM budget on
+       a frame without usable motion. 12 pairs cannot pass by the nature of
+       the comparison, and the target stays missed.
+     - ``runs/quality-rules.md`` and ``runs/quality-5f0258f-1.md``. Model
+       tests ``test_coarse_bias_on_hand_worked_blocks`` and
+       ``test_coarse_bias_follows_the_block_above``. Coarse unit testbench
+       ``tests/unit/coarse``.
+   * - 15
+     - An SRAM reset left a damaged reference. A clean frame had become the
+       reference while writes of its last line were still queued, the reset
+       flushed them, and a later window read returned data that was never
+       written, sent without any flag.
+     - high
+     - An SRAM reset leaves no reference (rule R1). The next frame sends only
+       its closing record with the no-reference flag, and the one after it is
+       searched against it.
+     - Top-level runs ``reset_sram_A`` and ``reset_sram_B`` against
+       ``edge_broken2_A.hex`` and ``edge_broken2_B.hex``. Murphi
+       configuration ``sched``.
+   * - 16
+     - A tail job read a rewritten reference. A frame N job waited while frame
+       N + 1 swapped buffers, wrote line 0 of the job's reference buffer and
+       broke. Frame N + 2 started without a swap and reset the row guard's
+       mark, and the job's read returned frame N + 1 data as valid.
+     - high
+     - Once frame N + 2 starts, the rest of frame N's jobs are dropped and
+       its late results are counted as lost (rule R4). The closing record
+       carries the record-loss flag.
+     - Assertion in ``me_core`` during every run of ``tests/top/runs.txt``.
+       Murphi configuration ``sched``. Directed top-level run stalling a bank
+       across two frame starts (planned).
+   * - 17
+     - The row guard let a late read through after the last line. The mark
+       went back to 0 once a picture's last line was written, so a late read
+       of that buffer returned the new frame's data as valid.
+     - high
+     - The mark stays at the picture height from the last line until
+       ``wr_buf`` changes (rule R5).
+     - Scheduler unit testbench ``tests/unit/sched``, case
+       ``guard_after_last_line``. Murphi copy with the mark back at 0.
+   * - 18
+     - Rows of a request taken before an SRAM reset were still sent. A lane
+       request was accepted before the reset, one of its rows was issued after
+       the bank port reopened, and it read a line whose write the reset had
+       lost.
+     - high
+     - The scheduler keeps the epoch at which it accepted each request and
+       answers every row of an older epoch with no-data beats without sending
+       it (rule R2).
+     - Scheduler unit testbench ``tests/unit/sched``, cases
+       ``epoch_unissued`` and ``epoch_outstanding``.
+   * - 19
+     - A transmit port reset left a partial frame on the wire. The reset
+       flushed the head of the frame from the transmit FIFO, and the tail that
+       the core was still handing over left later as a frame of its own.
+     - medium
+     - The MAC takes the rest of a frame cut by a port reset from the core and
+       drops it.
+     - Top-level runs ``reset_etx_A`` and ``reset_etx_B``.
+   * - 20
+     - A receive port reset lost the next register request. The parser counts
+       words from the start of a frame and never sees the port reset, so after
+       a reset in mid-frame it kept its word index and read the next request
+       from the wrong offset.
+     - medium
+     - When the port reopens after cutting a frame that the core had partly
+       taken, the MAC first offers one beat with ``mrx_last`` and
+       ``mrx_error``, so the parser drops the frame and starts the next one at
+       word 0.
+     - Top-level runs ``reset_erx_A`` and ``reset_erx_B``.
+   * - 21
+     - Synthesis left the scheduler's epoch undriven. ``me_sched`` connected
+       its epoch register to the requester trackers before declaring it, and
+       slang made an implicit net with no driver in each connection, so the
+       epoch each requester records at acceptance was undefined in the
+       netlist and rule R2 no longer held.
+     - high
+     - The register is declared ahead of its users, and synthesis fails on any
+       wire that is used but has no driver.
+     - ``flow/synth.sh`` in ``make synth``, for both variants.
+   * - 22
+     - The SRAM epoch had two widths. The shell counted ``sram_epoch`` in
+       three bits, while ``me_top`` and the core carried two and padded the
+       scheduler's input with a zero, so a request held across four SRAM
+       resets would have compared as current.
+     - low
+     - ``sram_epoch`` is three bits from the shell through ``me_core`` to the
+       scheduler, which compares all three and puts the low two in the tag.
+     - Verilator lint with ``-Wall`` in ``make lint``. Scheduler unit
+       testbench ``tests/unit/sched``, case ``epoch_wrap``.

@@ -280,10 +280,63 @@ counterexample or the altered copy of the model that fails without it.
        is in reset.
      - planted bug, and copies that lose or keep the credit
 
-Rule R4 is not enforced by any unit yet. In normal operation the latency bound
-keeps every tail job far inside it, but a frame start never waits. One way to
-enforce it is for the frame control to discard results of frame N that arrive
-after frame N+2 has started and to count them as lost records of frame N.
+Every rule is now met in the RTL. The table gives where, and the test that
+exercises it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - #
+     - Where it is met
+     - Test
+   * - R1
+     - ``me_frame_ctl`` clears the reference when a bank port is not ready or
+       ``sram_epoch`` changes.
+     - top-level runs ``reset_sram_A`` and ``reset_sram_B``
+   * - R2
+     - ``me_sched`` records the epoch of each accepted request and answers
+       every row of an older epoch with no-data beats, unsent.
+     - scheduler case ``epoch_unissued``
+   * - R3
+     - ``me_sched`` answers the outstanding bursts from its own record and
+       drops every return of the old epoch, the variant checked on a copy of
+       the model.
+     - scheduler cases ``epoch_outstanding`` and ``epoch_wrap``
+   * - R4
+     - ``me_dispatch`` drops the rest of frame N's jobs once frame N+2
+       starts, and ``me_collect`` counts its results still arriving as lost.
+       A frame start still never waits. An assertion in ``me_core`` fails if
+       such a result is passed on.
+     - the assertion during every top-level run, and a directed run that
+       stalls a bank across two frame starts (planned)
+   * - R5
+     - ``me_sched`` holds the mark at the picture height until ``wr_buf``
+       changes.
+     - scheduler case ``guard_after_last_line``
+   * - R6
+     - ``me_sched`` decides the guard in its address pipeline, and a line is
+       passed when its first write burst is issued.
+     - scheduler cases ``row_guard`` and ``guard_before_write_grant``
+   * - R7
+     - ``me_cdc_fifo`` uses the handshake that the model did not cover. The
+       write side in reset holds its pointer until the read side, which
+       empties itself meanwhile, answers.
+     - crossing FIFO testbench ``tb_cdc_fifo``, SRAM controller cases
+       ``replay_window_0`` and ``replay_window_1``
+   * - R8
+     - ``me_shell`` raises ``sram_epoch`` in the core cycle in which the
+       core's port reset toward the SRAM domain rises.
+     - top-level runs ``reset_sram_A`` and ``reset_sram_B``
+   * - R9
+     - ``me_sram_ctrl`` answers every outstanding read with abort beats from
+       its read tracker and keeps the port closed until the last one is out.
+     - SRAM controller cases ``sram_reset_0`` to ``sram_reset_7`` and
+       ``abort_drain``
+   * - R10
+     - ``me_sram_ctrl`` loads a read only when its credit covers the burst.
+     - SRAM controller cases ``credit_full_rate``, ``credit_slow_core`` and
+       ``credit_after_reset``
 
 The model of the credit pipeline also passed when the reset controller took
 the core's acknowledge straight from the synchronized port reset instead of
