@@ -34,6 +34,12 @@ The reference of a frame is the last clean frame before it, and a frame without 
 
 This is the set that the RTL sends if it finishes every job that it can start after the break. If the RTL drops jobs in flight, it sends a subset, and the testbench must then check that the frame's records are a sub-multiset of the expected ones and that the count field matches the records received.
 
+## SRAM resets
+
+An SRAM reset breaks the frame it hits and leaves no reference, because writes still queued for the newest clean frame may be lost in it. You model it with `run_frames(frames, geometry, variants, sram_resets={frame: lines})`. The hit frame is broken after `lines` active lines as described above, and then every stored picture is forgotten. The next frame has no reference, keeps the same write buffer and sends only its closing record with the no-reference flag. The frame after it is searched against it if it is clean, and frame numbers run on.
+
+The command line has no option for an SRAM reset. `tests/top/gen_reset_cases.py` calls `run_frames` itself to write the expected files of the SRAM reset runs in `tests/top/runs.txt`. In the hardware the reads in flight at the reset return no data, so the hit frame can send fewer records than the model, with the record-loss flag, and the testbench compares it as a sub-multiset.
+
 ## Test sequences
 
 `tools/gen_sequences.py` draws the sequences with its own integer hash, so the frames never depend on the NumPy version. Both sets are frozen. Never change them, because the quality records and the expected files refer to them.
