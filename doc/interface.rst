@@ -404,10 +404,10 @@ and receive clock delays (RGMII-ID). The FPGA sends ``eth_txc`` edge-aligned
 with its data and expects ``eth_rxc`` delayed to the centre of the receive
 data. Note that with the assumed clock-network delay the receive budget does
 not close in this mode (Motion-estimation front end I/O timing budget, RGMII
-receive). The MAC adds preamble, SFD, padding to 60
-bytes and the FCS on transmit, keeps a 12-byte gap, and drops received frames
-with a bad FCS. The board's MAC address is a build parameter (default
-02:00:00:4D:45:01), and its IP address is ``BOARD_IP``.
+receive). The MAC adds preamble, SFD, padding to 60 bytes and the FCS on
+transmit, keeps a 12-byte gap, and drops received frames with a bad FCS. The
+board's MAC address is a build parameter (default 02:00:00:4D:45:01), and its
+IP address is ``BOARD_IP``.
 
 The board accepts IPv4 packets without options and unfragmented, checks their
 header checksum and ignores the UDP checksum. It sends UDP with a zero
