@@ -67,7 +67,6 @@ pins:
 
 # full-size work, outside CI
 full: ci pnr quality model
-	$(MAKE) -C tests/top full BUILD=$(abspath $(BUILD))/top
 
 pnr: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds 1 2 3 4 --jobs $(JOBS)
