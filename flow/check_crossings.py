@@ -19,6 +19,13 @@ CLOCKS = [
 ]
 
 
+# first stages of the synchronizers: me_sync (meta), me_sync_pulse (seen), me_sync_reset (stage)
+SYNC_STAGE = re.compile(r"(meta|seen|stage)")
+
+# related clocks of one PLL crossed by a plain register: (from, to, sink pattern, bound in ns)
+RELATED = [("SRAM capture", "SRAM", re.compile(r"word_in|capture|dq_in"), 6.667 / 2)]
+
+
 def domain(event):
     name = event.split(" ", 1)[-1]
     for fragment, label, period in CLOCKS:
@@ -50,12 +57,17 @@ def main():
                 continue
             delay = max(end["delay"])
             bound = min(source_period, sink_period)
+            related = next((r for r in RELATED if r[0] == source and r[1] == sink), None)
+            if related:
+                bound = related[3]
             instance = re.sub(r"\[\d+\]", "", end["cell"]).rsplit(".", 1)[0] if "." in end["cell"] else end["cell"]
             key = (source, sink, instance)
             groups[key]["bits"] += 1
             groups[key]["worst"] = max(groups[key]["worst"], delay)
             groups[key]["bound"] = bound
-            if "meta" not in end["cell"]:
+            if related and not related[2].search(end["cell"]):
+                errors.append("%s -> %s into %s.%s: not the capture transfer" % (source, sink, end["cell"], end["port"]))
+            elif not related and not SYNC_STAGE.search(end["cell"]):
                 errors.append("%s -> %s into %s.%s: not a synchronizer stage" % (source, sink, end["cell"], end["port"]))
             if not re.search(r"TRELLIS_FF|_Q(_\d+)?$", net["driver"]):
                 errors.append("%s -> %s from %s: the source is not a register" % (source, sink, net["driver"]))
