@@ -37,7 +37,6 @@ module me_coarse
   localparam int L2_W     = TOP_W / 4;
   localparam int L2_H     = TOP_HP / 4;
   localparam int L2_WORDS = L2_W / 4;
-  localparam int BLOCKS_W = TOP_W / 16;
   localparam int BLOCKS_H = TOP_HP / 16;
 
   // Ring geometry: line l sits in bank l mod 9, slot (l / 9) mod 8
