@@ -4,6 +4,7 @@ import numpy as np
 
 COARSE_RANGE = 32
 REFINE_RANGE = 4
+COARSE_BIAS = 2
 INVALID_SAD = 0x7FFF
 SQUARE = (2 * REFINE_RANGE + 1) ** 2
 SKIPPED = np.iinfo(np.int64).max
@@ -36,7 +37,7 @@ def coarse_sads(current, reference):
     return sads.reshape(span * span, rows, columns)
 
 
-def coarse_search(current, reference, bias=0):
+def coarse_search(current, reference, bias=COARSE_BIAS):
     sads = coarse_sads(current, reference)
     candidates, rows, columns = sads.shape
     span = 2 * COARSE_RANGE + 1
@@ -224,7 +225,7 @@ def full_step(current, reference, centre_x, centre_y, quadrants, neighbours):
     return {name: np.concatenate([part[name] for part in parts]) for name in parts[0]}
 
 
-def search_frame(current, reference, geometry, quadrants=False, coarse_bias=0, overlap_centres=False,
+def search_frame(current, reference, geometry, quadrants=False, coarse_bias=COARSE_BIAS, overlap_centres=False,
                  neighbour_candidates=False):
     coarse = coarse_search(current["l2"], reference["l2"], coarse_bias)
     mid = refine(current["l1"], reference["l1"], 8, 2 * coarse["vx"], 2 * coarse["vy"])

@@ -15,6 +15,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 from memodel import FrameControl, Geometry, build_pictures, search_frame  # noqa: E402
+from memodel.search import COARSE_BIAS  # noqa: E402
 from memodel.sequence import broken_lines, load_sequence, verify_hashes  # noqa: E402
 
 MANIFEST = ROOT / "tests" / "cases" / "full" / "manifest.json"
@@ -134,13 +135,13 @@ def worst_share(shared, independent):
 
 def rule_text(rule):
     parts = []
-    if rule.get("coarse_bias"):
+    if rule.get("coarse_bias", COARSE_BIAS) != COARSE_BIAS:
         parts.append(f"coarse bias λ = {rule['coarse_bias']}")
     if rule.get("overlap_centres"):
         parts.append("overlap candidates on the lower rungs")
     if rule.get("neighbour_candidates"):
         parts.append("row-above candidates in the full step")
-    return ", ".join(parts) or "current rule"
+    return ", ".join(parts) or "product rule"
 
 
 def write_record(path, title, rows, frame_rows, extra_rows, seconds, jobs):
@@ -192,7 +193,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=14)
     parser.add_argument("--out", type=Path, default=ROOT / "runs")
     parser.add_argument("--manifest", type=Path, default=MANIFEST)
-    parser.add_argument("--coarse-bias", type=int, default=0, help="λ of the coarse cost SAD + λ·distance")
+    parser.add_argument("--coarse-bias", type=int, default=COARSE_BIAS,
+                        help="λ of the coarse cost SAD + λ·distance")
     parser.add_argument("--overlap-centres", action="store_true",
                         help="add the vectors of the other covered top blocks to each lower-rung job")
     parser.add_argument("--neighbour-candidates", action="store_true",
@@ -286,7 +288,7 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     suffix = f"-{arguments.attempt}" if arguments.attempt else ""
     path = arguments.out / f"quality-{commit}{suffix}.md"
-    title = f"{commit}, {rule_text(RULE)}" if RULE != {"coarse_bias": 0, "overlap_centres": False,
+    title = f"{commit}, {rule_text(RULE)}" if RULE != {"coarse_bias": COARSE_BIAS, "overlap_centres": False,
                                                         "neighbour_candidates": False} else commit
     write_record(path, title, rows, frame_rows, extra_rows, time.time() - started, arguments.jobs)
     print(f"record written to {path}, {failures} of {len(rows)} rungs above {LIMIT:.2f}")

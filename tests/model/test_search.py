@@ -5,10 +5,10 @@ import pytest
 
 from conftest import texture
 from memodel import Geometry, coarse_search, refine, scale_vector, source_block
-from memodel.search import INVALID_SAD, coarse_sads
+from memodel.search import COARSE_BIAS, INVALID_SAD, coarse_sads
 
 
-def naive_coarse(current, reference, column, row, predictor, bias=0):
+def naive_coarse(current, reference, column, row, predictor, bias=COARSE_BIAS):
     height, width = reference.shape
     block = current[4 * row:4 * row + 4, 4 * column:4 * column + 4].astype(int)
     best = None
@@ -73,7 +73,7 @@ def test_flat_coarse_takes_the_predictor():
     current = np.full((28, 48), 128, dtype=np.uint8)
     reference = current.copy()
 
-    # block (3, 0) moves by (5, 2), the flat blocks below it follow
+    # block (3, 0) moves by (5, 2) at cost 0 + 2·7, the flat blocks below it follow at cost 0
     pattern = texture(4, 4, 5) // 2
     current[0:4, 12:16] = pattern
     reference[2:6, 17:21] = pattern
@@ -95,6 +95,8 @@ def test_coarse_equal_distance_goes_to_raster_order():
     current[8:12, 8:12] = pattern
     reference[8:12, 5:9] = pattern
     reference[8:12, 11:15] = pattern
+
+    # both copies cost 0 + 2·3 at distance 3
     result = coarse_search(current, reference)
     assert (result["vx"][2, 2], result["vy"][2, 2], result["sad"][2, 2]) == (-3, 0, 0)
 
@@ -109,9 +111,10 @@ def test_coarse_skips_candidates_outside():
     # a zero-padded or edge-clamped picture would pull the dark corner block outside
     current = np.zeros((28, 48), dtype=np.uint8)
     reference = np.full((28, 48), 200, dtype=np.uint8)
-    result = coarse_search(current, reference)
-    assert (result["vx"] == 0).all() and (result["vy"] == 0).all()
-    assert (result["sad"] == 3200).all()
+    for bias in (0, COARSE_BIAS):
+        result = coarse_search(current, reference, bias)
+        assert (result["vx"] == 0).all() and (result["vy"] == 0).all()
+        assert (result["sad"] == 3200).all()
 
 
 def test_refine_clamps_the_centre():

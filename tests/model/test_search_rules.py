@@ -5,7 +5,7 @@ import pytest
 
 from conftest import texture
 from memodel import Geometry, build_pictures, coarse_search, refine, search_frame
-from memodel.search import full_step, overlap_sources
+from memodel.search import COARSE_BIAS, full_step, overlap_sources
 
 
 def place(picture, x, y, pattern):
@@ -62,9 +62,16 @@ def test_coarse_bias_on_hand_worked_blocks(bias, near_small, tie):
     assert block(2, 5) == tie
 
 
+def test_coarse_default_is_bias_2():
+    result = coarse_search(*bias_pictures())
+    assert COARSE_BIAS == 2
+    assert (int(result["vx"][2, 8]), int(result["vy"][2, 8]), int(result["sad"][2, 8])) == (1, 0, 3)
+    assert (int(result["vx"][5, 2]), int(result["vy"][5, 2]), int(result["sad"][5, 2])) == (-2, 0, 4)
+
+
 def test_coarse_bias_follows_the_block_above():
     current, reference = bias_pictures()
-    result = coarse_search(current, reference, 2)
+    result = coarse_search(current, reference)
 
     # carry the vector of block (8, 2) down the flat blocks below
     assert (result["vx"][3:, 8] == 1).all() and (result["vy"][3:, 8] == 0).all()
@@ -186,7 +193,7 @@ def test_options_only_add_candidates(moving_pair):
     current, reference, geometry = moving_pair
     plain = search_frame(current, reference, geometry, quadrants=True)
     assert all((plain[step]["vx"] == value["vx"]).all()
-               for step, value in search_frame(current, reference, geometry, True, 0).items())
+               for step, value in search_frame(current, reference, geometry, True, COARSE_BIAS).items())
 
     # check that more candidates around the same centres never raise a SAD
     overlap = search_frame(current, reference, geometry, True, overlap_centres=True)

@@ -89,11 +89,11 @@ The first command (`make model-test`) runs the hand-worked tests, checks the com
 
 ## Search rule options
 
-The search functions take keyword options for rules that are under study. Their defaults give the specified search, which the expected files and the RTL follow.
+The search functions take keyword options for the rules that were studied. Their defaults give the specified search, which the expected files and the RTL follow. The coarse bias is part of that search with λ = 2 (`COARSE_BIAS`), and `coarse_bias=0` (`--coarse-bias 0` in the quality run) gives the earlier rule, in which the distance only breaks SAD ties. The other two options are off by default.
 
 | Option | Function | Rule |
 |---|---|---|
-| `coarse_bias=λ` | `search_frame`, `coarse_search` (`bias`) | the coarse cost is SAD + λ·(\|dx − px\| + \|dy − py\|), and the key continues with the distance and the raster index as before |
+| `coarse_bias=λ` | `search_frame`, `coarse_search` (`bias`) | the coarse cost is SAD + λ·(\|dx − px\| + \|dy − py\|), and the key continues with the distance and the raster index. The result keeps the winner's SAD, not its cost |
 | `overlap_centres=True` | `search_frame` | each lower-rung job also tries the scaled vectors of the corner blocks of the top-rung area that its block covers (the other three of 2×2 at 720p and 540p, the four corners of 3×3 at 360p) |
 | `neighbour_candidates=True` | `search_frame` | each full job from block row 1 on also tries the final full-step vectors of the blocks above left, above and above right |
 
@@ -103,7 +103,7 @@ You measure a rule with the quality run, for example
 
 ```
 cd model
-PYTHONPATH=. /usr/bin/python3 tools/quality.py --build ../build/quality --coarse-bias 2 --overlap-centres --attempt 2
+PYTHONPATH=. /usr/bin/python3 tools/quality.py --build ../build/quality --overlap-centres --attempt 2
 ```
 
 which writes `runs/quality-<commit>-2.md`. That record also gives the totals without the border blocks, whose true match leaves the active picture, and the number of extra candidates a job.
