@@ -46,9 +46,10 @@ module me_coarse
   localparam int PAIRS = 40;
   localparam int BAND_WORDS = 5 * PAIRS;
 
-  // Sweep: five bands of 34 pixel pairs, one pair a cycle
-  localparam int SLIDES = 170;
-  localparam int SLIDE_LAG = 5;
+  // Sweep: five bands of 34 slides, less the last slide of band 4, which
+  // holds no valid candidate
+  localparam int SLIDES = 169;
+  localparam int SLIDE_LAG = 4;
 
   // Exact for every value below 512: value * 57 / 512
   function automatic logic [8:0] divide9(input logic [8:0] value);
@@ -658,10 +659,15 @@ module me_coarse
     high_data          <= high_pending;
   end
 
-  // Sweep sequencer: 170 pair reads a block, all band memories in step
+  // Sweep sequencer: 169 slides a block, all band memories in step.
+  // Reads run one pair ahead of the slides. Pair 0 of band 0 is not read,
+  // because it is pair 2 of band 0 of the block before, which the patch keeps.
+  // The first block of a row has no valid candidate on that pair.
   logic [7:0]   sweep_pair;
   logic [2:0]   sweep_band;
   logic [5:0]   sweep_offset;
+  logic [2:0]   read_band;
+  logic [5:0]   read_offset;
   logic         sweep_set;
   logic [5:0]   sweep_base;
   logic [1:0]   blocks_in_flight;
@@ -720,6 +726,8 @@ module me_coarse
         sweep_pair   <= '0;
         sweep_band   <= '0;
         sweep_offset <= '0;
+        read_band    <= '0;
+        read_offset  <= 6'd1;
         sweep_set    <= head.brow[0];
         sweep_row    <= head.brow;
         sweep_column <= head.bcol;
@@ -734,6 +742,12 @@ module me_coarse
         end else begin
           sweep_offset <= sweep_offset + 6'd1;
         end
+        if (read_offset == 6'd33) begin
+          read_offset <= '0;
+          read_band   <= read_band + 3'd1;
+        end else begin
+          read_offset <= read_offset + 6'd1;
+        end
       end
     end
   end
@@ -747,9 +761,9 @@ module me_coarse
     band_read_address_q <= band_read_address;
   end
 
-  assign window_pair       = 7'(sweep_base) + 7'(sweep_offset);
-  assign band_read_address = 9'(sweep_set ? BAND_WORDS : 0) + {sweep_band, 5'b00000} +
-                             {3'b000, sweep_band, 3'b000} +
+  assign window_pair       = 7'(sweep_base) + 7'(read_offset);
+  assign band_read_address = 9'(sweep_set ? BAND_WORDS : 0) + {read_band, 5'b00000} +
+                             {3'b000, read_band, 3'b000} +
                              {2'b00, (window_pair >= 7'(PAIRS)) ? window_pair - 7'(PAIRS) : window_pair};
 
   // Band memories, rows 2k and 2k+1 of every band line pair
@@ -791,13 +805,32 @@ module me_coarse
     assign band_data[memory_index] = read_data;
   end
 
-  // Patch: 16 rows of six pixels shifting two pixels a cycle
-  logic [47:0] patch_row [16];
+  // Mark the read of pair 2 of band 0 until its data arrives
+  logic [1:0] carry_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_read <= '0;
+    end else begin
+      carry_read <= {carry_read[0], sweep_state == SWEEP_RUN && read_band == 3'd0 && read_offset == 6'd2};
+    end
+  end
+
+  // Patch: 16 rows of six pixels shifting two pixels a cycle. When pair 2
+  // of band 0 arrives, the oldest pair is replaced by the kept pair 0, and
+  // the new pair is kept for the next block.
+  logic [47:0]  patch_row [16];
+  logic [15:0]  carry [16];
   logic [639:0] patch;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 16; row++) begin
-      patch_row[row] <= {band_data[row / 2][16*(row % 2) +: 16], patch_row[row][47:16]};
+      if (carry_read[1]) begin
+        patch_row[row] <= {band_data[row / 2][16*(row % 2) +: 16], patch_row[row][47:32], carry[row]};
+        carry[row]     <= band_data[row / 2][16*(row % 2) +: 16];
+      end else begin
+        patch_row[row] <= {band_data[row / 2][16*(row % 2) +: 16], patch_row[row][47:16]};
+      end
     end
   end
 
@@ -831,6 +864,24 @@ module me_coarse
       sweep_predictor <= (head.brow == 7'd0) ? 14'd0 : predictor_read;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that every block but the first of a row follows its left neighbour
+  logic swept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swept <= 1'b0;
+    end else if (block_start) begin
+      swept <= 1'b1;
+      if (head.bcol != 7'd0)
+        assert (swept && head.bcol == sweep_block.bcol + 7'd1 && head.brow == sweep_block.brow &&
+                head.frame == sweep_block.frame)
+        else $error("coarse block %0d,%0d of frame %0d does not follow block %0d,%0d of frame %0d",
+                    head.bcol, head.brow, head.frame, sweep_block.bcol, sweep_block.brow, sweep_block.frame);
+    end
+  end
+`endif
 
   always_comb begin
     logic signed [10:0] band_rows, pair_columns;
