@@ -66,13 +66,18 @@ pins:
 	$(PYTHON) flow/pinplan.py flow
 
 # full-size work, outside CI
-full: ci pnr quality model
+full: ci pnr quality model full-run
 
 pnr: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds 1 2 3 4 --jobs $(JOBS)
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc
+
+# full-length 1080p60 run of both variants in Verilator
+.PHONY: full-run
+full-run:
+	tests/full/full_run.sh $(abspath $(BUILD))/fullrun
 
 quality:
 	cd model && PYTHONPATH=. $(PYTHON) tools/quality.py --build $(abspath $(BUILD))/quality --jobs 14
