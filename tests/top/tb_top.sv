@@ -724,6 +724,9 @@ module tb_top;
           $sformatf("loss counter %0d, loss flag %s", value, loss_flagged ? "set" : "clear"));
 
     // a cut Ethernet frame fails its FCS at the host
+    // store slots must never be rewritten under a block still being searched
+    check(dut.core.overwrite_count == 0,
+          $sformatf("block-row store overwrote %0d blocks before their jobs ended", dut.core.overwrite_count));
     bad_frames_allowed = reset_domain == ETX || reset_domain == CORE;
     $display("top: %0d bad Ethernet frames, %0d other", host.bad_frames, host.other_frames);
     check(host.bad_frames <= bad_frames_allowed,
