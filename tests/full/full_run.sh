@@ -56,8 +56,9 @@ grep -h records "$run"/model_*.log
 simulate() {
   local variant=$1
   set +e
-  timeout 1800 stdbuf -oL "$run/$variant/Vtb_full" +seq="$run/sequence/run" +expected="$run/expected_$variant.hex" \
-    +frames="$frames" 2>&1 | tee "$run/$variant/run.log" | grep --line-buffered -E '^full: |%Error|%Fatal' \
+  timeout 1800 stdbuf -oL "$run/$variant/Vtb_full" +seq="$run/sequence/run" +frames="$frames" \
+    +expected="$run/expected_$variant.hex" +received="$run/$variant/received.hex" 2>&1 \
+    | tee "$run/$variant/run.log" | grep --line-buffered -E '^full: |%Error|%Fatal' \
     | sed -u "s/^full: /full $variant: /"
   echo "${PIPESTATUS[0]}" > "$run/$variant/status"
 }

@@ -310,8 +310,15 @@ module tb_full;
     check(host.bad_frames == 0 && host.other_frames == 0,
           $sformatf("%0d frames with a bad FCS, %0d unknown frames", host.bad_frames, host.other_frames));
 
-    // compare the records
+    // compare the records and keep them for a look after a failure
     for (int f = 0; f < frames; f++) compare_frame(f);
+    if ($value$plusargs("received=%s", file)) begin
+      int handle = $fopen(file, "w");
+      if (handle == 0) $fatal(1, "full: cannot write %s", file);
+      for (int f = 0; f < frames; f++)
+        if (host.records.exists(f)) foreach (host.records[f][i]) $fdisplay(handle, "%h", host.records[f][i]);
+      $fclose(handle);
+    end
     check(host.records.size() == frames, $sformatf("records of %0d frames, %0d sent", host.records.size(), frames));
 
     // check latency and the store
