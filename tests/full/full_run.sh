@@ -18,7 +18,7 @@ done
 # the checkout never mix two versions of the search rule.
 commit=$(git -C "$root" rev-parse --short HEAD)
 run=$(mkdir -p "$build" && cd "$build" && pwd)/$commit
-echo "full: commit $commit, $frames frames, build folder $run"
+echo "full: commit $commit, $frames frames, build folder $run, $(verilator --version)"
 rm -rf "$run/src"
 mkdir -p "$run/src"
 git -C "$root" archive HEAD rtl model tests/top tests/cases/full | tar -x -C "$run/src"

@@ -134,7 +134,7 @@ module tb_full;
   task automatic compare_frame(input int number);
     words_t want, got;
     logic [63:0] want_close, got_close;
-    int missing, extra, shown;
+    int missing, extra;
     want = expected[number];
     got = host.records.exists(number) ? host.records[number] : '{};
     want_close = want.pop_back();
@@ -152,14 +152,13 @@ module tb_full;
     got.sort();
     missing = 0;
     extra = 0;
-    shown = 0;
     for (int i = 0, j = 0; i < want.size() || j < got.size();) begin
       if (j >= got.size() || (i < want.size() && want[i] < got[j])) begin
-        if (shown++ < 5) $display("full: frame %0d missing %h", number, want[i]);
+        if (missing + extra < 5) $display("full: frame %0d missing %h", number, want[i]);
         missing++;
         i++;
       end else if (i >= want.size() || got[j] < want[i]) begin
-        if (shown++ < 5) $display("full: frame %0d unexpected %h", number, got[j]);
+        if (missing + extra < 5) $display("full: frame %0d unexpected %h", number, got[j]);
         extra++;
         j++;
       end else begin
