@@ -31,529 +31,461 @@ module me_lane
   output lane_result_t  res
 );
 
-  typedef enum logic [2:0] {
-    SLOT_FREE,
-    SLOT_CURRENT,
-    SLOT_REQUEST,
-    SLOT_WINDOW,
-    SLOT_READY,
-    SLOT_RUN
-  } slot_state_t;
+  localparam bit QUADRANTS = VARIANT == 8'h0B;
 
   typedef enum logic [1:0] {
-    FETCH_IDLE,
-    FETCH_RUN,
-    FETCH_TAIL
-  } fetch_state_t;
+    FILL_IDLE,
+    FILL_CURRENT,
+    FILL_REQUEST,
+    FILL_WINDOW
+  } fill_state_t;
 
-  // Per-slot job records
-  slot_state_t slot_state [2];
-  lane_job_t [1:0] slot_job;
-  logic [4:0]  slot_rows [2];
-  logic [6:0]  slot_beats [2];
+  typedef struct packed {
+    logic       valid;
+    logic       slot;
+    logic       mid;
+    logic [3:0] oy;
+    logic [2:0] sub;
+    logic       first;
+    logic       final_;
+    logic       last;
+  } period_t;
+
+  // Track slots from acceptance to result
+  logic [1:0]  slot_queued, slot_running, slot_held, slot_free;
   logic [1:0]  slot_error [2];
+  logic        slot_mid [2];
+  fill_state_t fill_state;
   logic        fill_slot;
+  logic        fill_mid;
+  logic [1:0]  fill_shift;
+  logic [7:0]  fill_lanes;
+  logic [6:0]  fill_beats;
+  logic        start_slot;
 
-  logic slot_mid [2];
-  assign slot_mid[0] = slot_job[0].step == STEP_MID;
-  assign slot_mid[1] = slot_job[1].step == STEP_MID;
+  logic job_take, take_slot;
 
-  // Accept a job only when no other job is still filling its buffer, so that
-  // current rows and window beats never compete for the memory write ports.
-  logic filling;
+  assign slot_free = ~(slot_queued | slot_running | slot_held);
+  assign job_ready = !rst && fill_state == FILL_IDLE && slot_free != 2'b00;
+  assign job_take  = job_valid && job_ready;
+  assign take_slot = !slot_free[0];
 
-  function automatic logic is_filling(input slot_state_t state);
-    return state == SLOT_CURRENT || state == SLOT_REQUEST || state == SLOT_WINDOW;
+  // Place the unclamped centre on the candidate grid
+  function automatic logic [3:0] nearest(input logic signed [9:0] centre, input logic signed [9:0] clamped);
+    logic [10:0] offset;
+    offset = 11'(centre) - 11'(clamped);
+    if (offset[10] ? &offset[9:2] : ~|offset[9:2]) return {1'b0, !offset[10], offset[1:0]};
+    return offset[10] ? 4'd0 : 4'd8;
   endfunction
 
-  assign filling = is_filling(slot_state[0]) || is_filling(slot_state[1]);
-  assign job_ready = !rst && !filling &&
-                     (slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE);
+  // Keep the job identity per slot
+  logic [1:0]  slot_step [2];
+  logic [1:0]  slot_rung [2];
+  logic [6:0]  slot_bcol [2];
+  logic [6:0]  slot_brow [2];
+  logic [15:0] slot_frame [2];
 
-  logic job_take;
-  assign job_take = job_valid && job_ready;
-
-  // Window request of the filling slot
-  logic [4:0] rows_needed;
-  logic [6:0] beats_needed;
-
-  assign rows_needed  = slot_mid[fill_slot] ? 5'd8 : 5'd16;
-  assign beats_needed = slot_mid[fill_slot] ? 7'd48 : 7'd96;
-
-  always_comb begin
-    wreq            = '0;
-    wreq.buffer     = slot_job[fill_slot].ref_buf;
-    wreq.win_x_word = slot_job[fill_slot].win_x_word;
-    wreq.win_y      = slot_job[fill_slot].win_y;
-    case (slot_job[fill_slot].step)
-      STEP_MID:  wreq.picture = PIC_L1;
-      STEP_FULL: wreq.picture = PIC_TOP;
-      default:   wreq.picture = PIC_RUNG1 + 3'(slot_job[fill_slot].rung) - 3'd1;
-    endcase
-    wreq.words = slot_mid[fill_slot] ? 9'd5 : 9'd7;
-    wreq.rows  = slot_mid[fill_slot] ? 5'd16 : 5'd24;
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      slot_step[take_slot]  <= job.step;
+      slot_rung[take_slot]  <= job.rung;
+      slot_bcol[take_slot]  <= job.bcol;
+      slot_brow[take_slot]  <= job.brow;
+      slot_frame[take_slot] <= job.frame;
+    end
   end
 
-  assign wreq_valid = slot_state[fill_slot] == SLOT_REQUEST;
+  // Register the window request
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      wreq.buffer     <= job.ref_buf;
+      wreq.win_x_word <= job.win_x_word;
+      wreq.win_y      <= job.win_y;
+      wreq.words      <= job.step == STEP_MID ? 9'd5 : 9'd7;
+      wreq.rows       <= job.step == STEP_MID ? 5'd16 : 5'd24;
+      case (job.step)
+        STEP_MID:  wreq.picture <= PIC_L1;
+        STEP_FULL: wreq.picture <= PIC_TOP;
+        default:   wreq.picture <= PIC_RUNG1 + 3'(job.rung) - 3'd1;
+      endcase
+      fill_slot  <= take_slot;
+      fill_mid   <= job.step == STEP_MID;
+      fill_shift <= job.win_shift;
+      fill_lanes <= 8'hFF >> job.win_shift;
+    end
+  end
 
-  // Fetch side signals used by the slot bookkeeping
-  fetch_state_t fetch_state;
-  logic         fetch_slot;
-  logic         fetch_start;
-  logic         fetch_done;
-  logic         start_slot;
+  assign wreq_valid = fill_state == FILL_REQUEST;
 
-  // Slot bookkeeping
+  // Store current rows in distributed memory. An 8x8 job writes each pair of
+  // rows in both orders, so that the low half of a read always meets the
+  // even window row.
+  (* ram_style = "distributed" *) logic [63:0] top_low [16];
+  (* ram_style = "distributed" *) logic [63:0] top_high [16];
+  (* ram_style = "distributed" *) logic [63:0] bottom_low [16];
+  (* ram_style = "distributed" *) logic [63:0] bottom_high [16];
+
+  logic        row_write, row_bottom;
+  logic [3:0]  row_low_address, row_high_address;
+  logic [63:0] row_high_data;
+
+  assign row_write        = cur_valid && fill_state == FILL_CURRENT;
+  assign row_bottom       = fill_mid ? cur_row[2] : cur_row[3];
+  assign row_low_address  = fill_mid ? {fill_slot, 1'b0, cur_row[1], cur_row[0]} : {fill_slot, cur_row[2:0]};
+  assign row_high_address = fill_mid ? {fill_slot, 1'b0, cur_row[1], !cur_row[0]} : {fill_slot, cur_row[2:0]};
+  assign row_high_data    = fill_mid ? cur_data[63:0] : cur_data[127:64];
+
+  always_ff @(posedge clk) begin
+    if (row_write && !row_bottom) begin
+      top_low[row_low_address]   <= cur_data[63:0];
+      top_high[row_high_address] <= row_high_data;
+    end
+    if (row_write && row_bottom) begin
+      bottom_low[row_low_address]   <= cur_data[63:0];
+      bottom_high[row_high_address] <= row_high_data;
+    end
+  end
+
+  // Store the window in block memory. A 16x16 row keeps words 0 and 2 in the
+  // even bank and word 1 in the odd bank. An 8x8 row puts its word 0 in the
+  // bank of its own parity, so that an engine loads both of its rows at once.
+  (* no_rw_check *) logic [63:0] even_bank [128];
+  (* no_rw_check *) logic [63:0] odd_bank [128];
+
+  logic        beat_write;
+  logic [1:0]  beat_word;
+  logic [63:0] rotated_once, rotated;
+  logic        lead_used, lag_used, lead_odd;
+  logic        even_write, odd_write;
+  logic [6:0]  even_write_address, odd_write_address;
+  logic [7:0]  even_lanes, odd_lanes;
+
+  assign beat_write = wret_valid && fill_state == FILL_WINDOW;
+  assign beat_word  = wret_beat[1:0];
+
+  // Rotate by the window offset
+  assign rotated_once = fill_shift[0] ? {wret_data[7:0], wret_data[63:8]} : wret_data;
+  assign rotated      = fill_shift[1] ? {rotated_once[15:0], rotated_once[63:16]} : rotated_once;
+
+  // Split lanes between two words
+  assign lead_used  = fill_mid ? beat_word < 2'd2 : beat_word < 2'd3;
+  assign lag_used   = beat_word != 2'd0 && fill_shift != 2'd0;
+  assign lead_odd   = beat_word[0] ^ (fill_mid && wret_row[0]);
+
+  assign even_write         = beat_write && (lead_odd ? lag_used : lead_used);
+  assign odd_write          = beat_write && (lead_odd ? lead_used : lag_used);
+  assign even_lanes         = lead_odd ? ~fill_lanes : fill_lanes;
+  assign odd_lanes          = lead_odd ? fill_lanes : ~fill_lanes;
+  assign even_write_address = {fill_slot, wret_row, !fill_mid && beat_word[1]};
+  assign odd_write_address  = {fill_slot, wret_row, 1'b0};
+
+  logic [6:0]  even_read_address, odd_read_address;
+  logic [63:0] even_word, odd_word;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (even_write && even_lanes[k]) even_bank[even_write_address][8*k +: 8] <= rotated[8*k +: 8];
+      if (odd_write && odd_lanes[k]) odd_bank[odd_write_address][8*k +: 8] <= rotated[8*k +: 8];
+    end
+    even_word <= even_bank[even_read_address];
+    odd_word  <= odd_bank[odd_read_address];
+  end
+
+  // Count window beats
+  logic rows_done, beats_done;
+
+  assign rows_done  = row_write && cur_row == (fill_mid ? 4'd7 : 4'd15);
+  assign beats_done = beat_write && fill_beats == (fill_mid ? 7'd47 : 7'd95);
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      fill_beats <= '0;
+    end else if (beat_write) begin
+      fill_beats <= fill_beats + 7'd1;
+    end
+  end
+
+  // Step the nine-cycle period. The second engine runs two cycles behind the
+  // first, so that the two never load from the banks in the same cycle.
+  logic [8:0] phase;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_state[0] <= SLOT_FREE;
-      slot_state[1] <= SLOT_FREE;
-      fill_slot     <= 1'b0;
+      phase <= 9'd1;
     end else begin
-
-      // Take a new job into a free slot
-      if (job_take) begin
-        logic target;
-        target = (slot_state[0] == SLOT_FREE) ? 1'b0 : 1'b1;
-        fill_slot               <= target;
-        slot_state[target]      <= SLOT_CURRENT;
-        slot_job[target]        <= job;
-        slot_rows[target]       <= '0;
-        slot_beats[target]      <= '0;
-        slot_error[target]      <= '0;
-      end
-
-      // Count current rows, then ask for the window
-      if (!job_take && slot_state[fill_slot] == SLOT_CURRENT) begin
-        if (cur_valid) begin
-          slot_rows[fill_slot] <= slot_rows[fill_slot] + 5'd1;
-        end
-        if (slot_rows[fill_slot] + 5'(cur_valid) == rows_needed) begin
-          slot_state[fill_slot] <= SLOT_REQUEST;
-        end
-      end
-
-      if (slot_state[fill_slot] == SLOT_REQUEST && wreq_ready) begin
-        slot_state[fill_slot] <= SLOT_WINDOW;
-      end
-
-      // Count window beats and collect their error flags
-      if (slot_state[fill_slot] == SLOT_WINDOW) begin
-        if (wret_valid) begin
-          slot_beats[fill_slot] <= slot_beats[fill_slot] + 7'd1;
-          slot_error[fill_slot] <= slot_error[fill_slot] | wret_err;
-        end
-        if (slot_beats[fill_slot] + 7'(wret_valid) == beats_needed) begin
-          slot_state[fill_slot] <= SLOT_READY;
-        end
-      end
-
-      // Hand slots to the fetch side and take them back
-      if (fetch_start) begin
-        slot_state[start_slot] <= SLOT_RUN;
-      end
-      if (fetch_done) begin
-        slot_state[fetch_slot] <= SLOT_FREE;
-      end
+      phase <= {phase[7:0], phase[8]};
     end
   end
 
-  // Buffer memories, two banks of 64 bits. Window beats go to both banks,
-  // current rows put their low half in bank 0 and their high half in bank 1.
-  // Reads and writes always address different job slots, so synthesis is
-  // told not to build read-before-write logic around the memories.
-  (* no_rw_check *) logic [63:0] bank0 [512];
-  (* no_rw_check *) logic [63:0] bank1 [512];
-  logic        write_enable;
-  logic [8:0]  write_address;
-  logic [63:0] write_data0, write_data1;
+  period_t next_period, first_period, second_period;
+  logic    start, release_;
+  logic    held_slot;
 
-  always_comb begin
-    if (slot_state[fill_slot] == SLOT_CURRENT && !job_take) begin
-      write_enable  = cur_valid;
-      write_address = {1'b1, 3'b000, fill_slot, cur_row};
-      write_data0   = cur_data[63:0];
-      write_data1   = cur_data[127:64];
-    end else begin
-      write_enable  = wret_valid && slot_state[fill_slot] == SLOT_WINDOW;
-      write_address = {1'b0, fill_slot, wret_row, wret_beat[1:0]};
-      write_data0   = wret_data;
-      write_data1   = wret_data;
-    end
-  end
+  // Decide the next start. A job starts only if its result will find the
+  // result register or the running minimum free, so that a result waiting
+  // for res_ready is never overwritten.
+  logic other_slot, may_start;
 
-  logic [8:0]  read_address0, read_address1;
-  logic [8:0]  read_address0_q, read_address1_q;
-  logic [63:0] read_data0, read_data1;
+  assign other_slot = !start_slot;
+  assign may_start  = slot_queued[start_slot] && !(fill_state != FILL_IDLE && fill_slot == start_slot) &&
+                      !slot_held[other_slot] && (!res_valid || !slot_running[other_slot]);
+  assign start      = phase[4] && !(first_period.valid && !first_period.last) && may_start;
 
-  // Register the read addresses to keep the schedule logic off the memory path
-  always_ff @(posedge clk) begin
-    read_address0_q <= read_address0;
-    read_address1_q <= read_address1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_enable) begin
-      bank0[write_address] <= write_data0;
-      bank1[write_address] <= write_data1;
-    end
-    read_data0 <= bank0[read_address0_q];
-    read_data1 <= bank1[read_address1_q];
-  end
-
-  // Result accounting: a job may start only when its result is sure to
-  // find the output register free, so nothing downstream ever stalls.
-  logic [1:0] jobs_in_flight;
-  logic       job_finished;
-  logic       may_start;
-
-  assign may_start = 2'(res_valid) + jobs_in_flight <= 2'd1;
-
-  // Fetch sequencer. It runs five cycles ahead of the compute side, and each
-  // period fetches the group that the compute side slides in the next period.
-  logic [6:0] fetch_group;
-  logic [3:0] fetch_cycle;
-  logic [3:0] fetch_left;
-  logic       fetch_mid;
-  logic [1:0] fetch_shift;
-  logic       period_end;
-  logic       last_group;
-  logic       ready_slot;
-  logic       start_allowed;
-
-  assign period_end = fetch_left == 4'd0;
-  assign fetch_done = fetch_state == FETCH_RUN && period_end && last_group;
-
-  // Registered start conditions. A slot that turns ready or a result that
-  // leaves is seen one cycle late, and no condition can turn false in
-  // between, because only a start or a finished job changes them.
-  always_ff @(posedge clk) begin
-    start_allowed <= !rst && may_start &&
-                     (slot_state[0] == SLOT_READY || slot_state[1] == SLOT_READY);
-    ready_slot    <= slot_state[0] != SLOT_READY;
-  end
-
-  logic fetch_boundary;
-  assign fetch_boundary = fetch_state == FETCH_IDLE ||
-                          (period_end && (fetch_state == FETCH_TAIL || last_group));
-  assign fetch_start = fetch_boundary && start_allowed;
-  assign start_slot  = ready_slot;
-
-  // Compute descriptor of the period: the group fetched in the period before
-  logic       compute_valid;
-  logic       compute_slot;
-  logic       compute_mid;
-  logic [6:0] compute_group;
-
-  function automatic logic [3:0] period_left(input logic mid, input logic [6:0] group);
-    if (mid && (group == 7'd0 || group == 7'd9)) begin
-      return 4'd11;
-    end
-    return 4'd8;
+  // Advance to the next period
+  function automatic period_t advance(input period_t period);
+    period_t result;
+    logic    wrap;
+    result = period;
+    wrap   = period.mid ? period.sub[0] : period.sub == 3'd7;
+    result.sub    = wrap ? 3'd0 : period.sub + 3'd1;
+    result.oy     = wrap ? period.oy + 4'd1 : period.oy;
+    result.first  = wrap;
+    result.final_ = period.mid ? !wrap : period.sub == 3'd6;
+    result.last   = result.final_ && result.oy == 4'd8;
+    return result;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_state   <= FETCH_IDLE;
-      fetch_cycle   <= '0;
-      fetch_left    <= 4'd8;
-      compute_valid <= 1'b0;
-      last_group    <= 1'b0;
-    end else begin
-      fetch_cycle <= fetch_cycle + 4'd1;
-      fetch_left  <= fetch_left - 4'd1;
-
-      if (fetch_start) begin
-        fetch_state   <= FETCH_RUN;
-        fetch_slot    <= start_slot;
-        fetch_mid     <= slot_mid[start_slot];
-        fetch_shift   <= slot_job[start_slot].win_shift;
-        fetch_group   <= '0;
-        fetch_cycle   <= '0;
-        fetch_left    <= period_left(slot_mid[start_slot], 7'd0);
-        last_group    <= 1'b0;
-        compute_valid <= fetch_state == FETCH_RUN;
-        compute_slot  <= fetch_slot;
-        compute_mid   <= fetch_mid;
-        compute_group <= fetch_group;
-      end else if (fetch_state == FETCH_IDLE) begin
-        fetch_cycle   <= '0;
-        fetch_left    <= 4'd8;
-        compute_valid <= 1'b0;
-      end else if (period_end) begin
-        fetch_cycle   <= '0;
-        compute_valid <= fetch_state == FETCH_RUN;
-        compute_slot  <= fetch_slot;
-        compute_mid   <= fetch_mid;
-        compute_group <= fetch_group;
-        if (fetch_state == FETCH_TAIL) begin
-          fetch_state <= FETCH_IDLE;
-        end else if (last_group) begin
-          fetch_state <= FETCH_TAIL;
-          fetch_left  <= 4'd8;
-        end else begin
-          fetch_group <= fetch_group + 7'd1;
-          fetch_left  <= period_left(fetch_mid, fetch_group + 7'd1);
-          last_group  <= fetch_mid ? fetch_group == 7'd16 : fetch_group == 7'd70;
-        end
-      end
-    end
-  end
-
-  // Read schedule of one period
-  typedef struct packed {
-    logic       valid;
-    logic       bank;
-    logic       emit;
-    logic       chain_a;
-    logic       chain_b;
-  } window_token_t;
-
-  typedef struct packed {
-    logic       valid;
-    logic       bank;
-    logic [1:0] target;
-  } current_token_t;
-
-  window_token_t  window_token;
-  current_token_t current_token;
-
-  logic [3:0] full_r, full_oy;
-  logic       mid_pass;
-  logic [3:0] mid_oy;
-  logic [4:0] window_row;
-  logic [1:0] window_beat;
-  logic [3:0] current_row;
-  logic [1:0] row_in_group;
-
-  assign row_in_group = 2'(fetch_cycle / 4'd3);
-  assign full_r   = {1'b0, fetch_group[2:0]};
-  assign full_oy  = fetch_group[6:3];
-  assign mid_pass = fetch_group >= 7'd9;
-  assign mid_oy   = mid_pass ? 4'(fetch_group - 7'd9) : fetch_group[3:0];
+  period_t following;
 
   always_comb begin
-    window_token  = '0;
-    current_token = '0;
-    window_row    = '0;
-    window_beat   = '0;
-    current_row   = '0;
-
-    if (fetch_state == FETCH_RUN) begin
-      if (!fetch_mid) begin
-        if (fetch_cycle < 4'd8) begin
-          window_token.valid = 1'b1;
-          window_beat        = fetch_cycle[1:0];
-          window_row         = 5'(full_oy) + 5'(full_r) + (fetch_cycle[2] ? 5'd8 : 5'd0);
-        end
-        if (fetch_cycle < 4'd4) begin
-          current_token.valid  = 1'b1;
-          current_token.bank   = fetch_cycle[0];
-          current_token.target = fetch_cycle[1:0];
-          current_row          = full_r + (fetch_cycle[1] ? 4'd8 : 4'd0);
-        end
-        window_token.bank    = (fetch_cycle < 4'd4) ? !fetch_cycle[0] : 1'b0;
-        window_token.emit    = window_beat != 2'd0;
-        window_token.chain_a = window_beat == 2'd1 || window_beat == 2'd2;
-        window_token.chain_b = window_beat == 2'd1 || window_beat == 2'd3;
-      end else begin
-        if (mid_oy == 4'd0) begin
-          window_token.valid = 1'b1;
-          window_beat        = 2'(fetch_cycle % 4'd3);
-          window_row         = {2'b00, mid_pass, row_in_group};
-          if (fetch_cycle < 4'd4) begin
-            current_token.valid  = 1'b1;
-            current_token.bank   = 1'b0;
-            current_token.target = fetch_cycle[1:0];
-            current_row          = {1'b0, mid_pass, fetch_cycle[1:0]};
-          end
-        end else if (fetch_cycle < 4'd3) begin
-          window_token.valid = 1'b1;
-          window_beat        = fetch_cycle[1:0];
-          window_row         = 5'(mid_oy) + 5'd3 + (mid_pass ? 5'd4 : 5'd0);
-        end
-        window_token.bank    = 1'b1;
-        window_token.emit    = window_beat != 2'd0;
-        window_token.chain_a = window_beat == 2'd1;
-        window_token.chain_b = window_beat == 2'd2;
-      end
+    if (first_period.valid && !first_period.last) begin
+      following = advance(first_period);
+    end else begin
+      following       = '0;
+      following.valid = start;
+      following.slot  = start_slot;
+      following.mid   = slot_mid[start_slot];
+      following.first = 1'b1;
     end
   end
-
-  logic [8:0] window_address, current_address;
-  assign window_address  = {1'b0, fetch_slot, window_row, window_beat};
-  assign current_address = {1'b1, 3'b000, fetch_slot, current_row};
-
-  always_comb begin
-    read_address0 = window_address;
-    read_address1 = window_address;
-    if (current_token.valid) begin
-      if (current_token.bank) begin
-        read_address1 = current_address;
-      end else begin
-        read_address0 = current_address;
-      end
-    end
-  end
-
-  // Read pipeline: address register, memory, fabric register, realigner,
-  // staging
-  window_token_t  [3:0] window_token_pipe;
-  current_token_t [3:0] current_token_pipe;
-  logic [1:0]     shift_pipe [4];
-  logic [63:0]    data0_q, data1_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 0; stage < 4; stage++) begin
-        window_token_pipe[stage]  <= '0;
-        current_token_pipe[stage] <= '0;
-      end
+      next_period.valid   <= 1'b0;
+      first_period.valid  <= 1'b0;
+      second_period.valid <= 1'b0;
     end else begin
-      window_token_pipe[0]  <= window_token;
-      current_token_pipe[0] <= current_token;
-      for (int stage = 1; stage < 4; stage++) begin
-        window_token_pipe[stage]  <= window_token_pipe[stage-1];
-        current_token_pipe[stage] <= current_token_pipe[stage-1];
-      end
+      if (phase[4]) next_period <= following;
+      if (phase[8]) first_period <= next_period;
+      if (phase[1]) second_period <= first_period;
     end
-    shift_pipe[0] <= fetch_shift;
-    for (int stage = 1; stage < 4; stage++) begin
-      shift_pipe[stage] <= shift_pipe[stage-1];
-    end
-    data0_q <= read_data0;
-    data1_q <= read_data1;
   end
 
-  // Realign window beats by the byte offset of the window's left edge
-  logic [63:0] window_beat_data, previous_beat, aligned_beat;
-  logic [63:0] current_half;
-  logic [127:0] beat_pair;
-
-  assign window_beat_data = window_token_pipe[2].bank ? data1_q : data0_q;
-  assign beat_pair        = {window_beat_data, previous_beat};
+  // Find the window rows of the next period. A 16x16 period pairs block rows
+  // r and r+8, an 8x8 period takes rows 2q, 2q+1 and 2q+4, 2q+5.
+  logic [4:0] engine_row;
+  logic [3:0] even_pair;
+  logic       tail_read;
+  logic [4:0] even_row, odd_row;
 
   always_ff @(posedge clk) begin
-    if (window_token_pipe[2].valid) begin
-      previous_beat <= window_beat_data;
+    if (phase[4]) begin
+      engine_row <= 5'(following.oy) + (following.mid ? {3'b000, following.sub[0], 1'b0} : 5'(following.sub));
+    end else if (phase[6]) begin
+      engine_row <= engine_row + (next_period.mid ? 5'd4 : 5'd8);
     end
-    aligned_beat <= beat_pair[8*shift_pipe[2] +: 64];
-    current_half <= current_token_pipe[2].bank ? data1_q : data0_q;
   end
 
-  // Staging chains: chain A carries the first two aligned beats of a row
-  // and chain B the third, so both step sizes share one fixed wiring.
-  logic [63:0] chain_a [4];
-  logic [63:0] chain_b [4];
-  logic [63:0] current_stage [4];
+  assign even_pair = engine_row[4:1] + 4'(engine_row[0]);
+  assign tail_read = phase[5] || phase[7];
+  assign even_row  = !next_period.mid ? engine_row : tail_read ? {engine_row[4:1], 1'b1} : {even_pair, 1'b0};
+  assign odd_row   = !next_period.mid ? engine_row : tail_read ? {even_pair, 1'b0} : {engine_row[4:1], 1'b1};
+
+  // Read tails and rows for both engines
+  always_ff @(posedge clk) begin
+    even_read_address <= {next_period.slot, even_row, !next_period.mid && tail_read};
+    odd_read_address  <= {next_period.slot, odd_row, 1'b0};
+  end
+
+  // Address each engine's current rows
+  logic [3:0] first_row_address, second_row_address;
 
   always_ff @(posedge clk) begin
-    if (window_token_pipe[3].valid && window_token_pipe[3].emit) begin
-      if (window_token_pipe[3].chain_a) begin
-        chain_a[0] <= chain_a[1];
-        chain_a[1] <= chain_a[2];
-        chain_a[2] <= chain_a[3];
-        chain_a[3] <= aligned_beat;
-      end
-      if (window_token_pipe[3].chain_b) begin
-        chain_b[0] <= chain_b[1];
-        chain_b[1] <= chain_b[2];
-        chain_b[2] <= chain_b[3];
-        chain_b[3] <= aligned_beat;
-      end
+    if (phase[8]) begin
+      first_row_address <= next_period.mid ? {next_period.slot, 1'b0, next_period.sub[0], next_period.oy[0]}
+                                           : {next_period.slot, next_period.sub};
     end
-    if (current_token_pipe[3].valid) begin
-      current_stage[current_token_pipe[3].target] <= current_half;
-    end
+    if (phase[1]) second_row_address <= first_row_address;
   end
 
-  // Compute view: the period timing delayed by five cycles
-  localparam int LAG = 5;
+  // Run both engines
+  logic [1:0][10:0] first_half, second_half;
+  logic [1:0]       first_half_borrow, second_half_borrow;
+  logic [11:0]      first_sum, second_sum;
+  logic             first_sum_borrow, second_sum_borrow;
 
-  logic [LAG-1:0] lag_period_end;
-  logic [LAG-1:0] lag_valid;
-  logic [LAG-1:0] lag_slot;
-  logic [LAG-1:0] lag_mid;
-  logic [LAG-1:0] lag_current_load;
-  logic [6:0]     lag_group [LAG];
-  logic [3:0]     lag_cycle [LAG];
-  logic           current_load;
-
-  assign current_load = fetch_state == FETCH_RUN &&
-                        (!fetch_mid || fetch_group == 7'd0 || fetch_group == 7'd9);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lag_valid      <= '0;
-      lag_period_end <= '0;
-    end else begin
-      lag_valid      <= {lag_valid[LAG-2:0], compute_valid && fetch_state != FETCH_IDLE};
-      lag_period_end <= {lag_period_end[LAG-2:0], fetch_state != FETCH_IDLE && period_end};
-    end
-    lag_slot         <= {lag_slot[LAG-2:0], compute_slot};
-    lag_mid          <= {lag_mid[LAG-2:0], compute_mid};
-    lag_current_load <= {lag_current_load[LAG-2:0], current_load && period_end};
-    lag_group[0]     <= compute_group;
-    lag_cycle[0]     <= fetch_cycle;
-    for (int stage = 1; stage < LAG; stage++) begin
-      lag_group[stage] <= lag_group[stage-1];
-      lag_cycle[stage] <= lag_cycle[stage-1];
-    end
-  end
-
-  // Job details kept per slot for the compute side
-  lane_job_t [1:0] compute_job;
-  logic [1:0] compute_error [2];
-
-  always_ff @(posedge clk) begin
-    if (fetch_start) begin
-      compute_job[start_slot]   <= slot_job[start_slot];
-      compute_error[start_slot] <= slot_error[start_slot];
-    end
-  end
-
-  // Job accounting
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      jobs_in_flight <= '0;
-    end else begin
-      jobs_in_flight <= jobs_in_flight + 2'(fetch_start) - 2'(job_finished);
-    end
-  end
-
-  me_lane_engine #(
-    .VARIANT (VARIANT)
-  ) engine (
-    .clk           (clk),
-    .rst           (rst),
-    .period_valid  (lag_valid[LAG-1]),
-    .period_end    (lag_period_end[LAG-1]),
-    .period_cycle  (lag_cycle[LAG-1]),
-    .period_group  (lag_group[LAG-1]),
-    .period_mid    (lag_mid[LAG-1]),
-    .period_slot   (lag_slot[LAG-1]),
-    .current_load  (lag_current_load[LAG-1]),
-    .chain_a       (chain_a),
-    .chain_b       (chain_b),
-    .current_stage (current_stage),
-    .job_info      (compute_job),
-    .job_error     (compute_error),
-    .result_valid  (job_finished),
-    .result        (res)
+  me_lane_engine first_engine (
+    .clk         (clk),
+    .load        (phase[8]),
+    .tail        (phase[7]),
+    .shift       (!phase[8]),
+    .mid         (first_period.mid),
+    .even_word   (even_word),
+    .odd_word    (odd_word),
+    .current     ({top_high[first_row_address], top_low[first_row_address]}),
+    .half_sum    (first_half),
+    .half_borrow (first_half_borrow),
+    .sum         (first_sum),
+    .sum_borrow  (first_sum_borrow)
   );
 
-  // Output handshake on the engine's result register
+  me_lane_engine second_engine (
+    .clk         (clk),
+    .load        (phase[1]),
+    .tail        (phase[0]),
+    .shift       (!phase[1]),
+    .mid         (second_period.mid),
+    .even_word   (even_word),
+    .odd_word    (odd_word),
+    .current     ({bottom_high[second_row_address], bottom_low[second_row_address]}),
+    .half_sum    (second_half),
+    .half_borrow (second_half_borrow),
+    .sum         (second_sum),
+    .sum_borrow  (second_sum_borrow)
+  );
+
+  // Tag each candidate beside the second engine's sums
+  logic [3:0] column;
+  period_t    tag_period [2];
+  logic [3:0] tag_column [2];
+
+  assign column = {phase[1], phase[6] | phase[7] | phase[8] | phase[0],
+                   phase[4] | phase[5] | phase[8] | phase[0], phase[3] | phase[5] | phase[7] | phase[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_period[0].valid <= 1'b0;
+      tag_period[1].valid <= 1'b0;
+    end else begin
+      tag_period[0] <= second_period;
+      tag_period[1] <= tag_period[0];
+    end
+    tag_column[0] <= column;
+    tag_column[1] <= tag_column[0];
+  end
+
+  logic                   done, done_slot;
+  logic [15:0]            best_sad;
+  logic signed [9:0]      best_vx, best_vy;
+  logic [3:0][13:0]       quadrant_sad;
+  logic signed [3:0][9:0] quadrant_vx, quadrant_vy;
+
+  me_lane_score #(
+    .QUADRANTS (QUADRANTS)
+  ) score (
+    .clk               (clk),
+    .rst               (rst),
+    .tag_valid         (tag_period[1].valid),
+    .tag_slot          (tag_period[1].slot),
+    .tag_mid           (tag_period[1].mid),
+    .tag_first         (tag_period[1].first),
+    .tag_final         (tag_period[1].final_),
+    .tag_last          (tag_period[1].last),
+    .tag_ox            (tag_column[1]),
+    .tag_oy            (tag_period[1].oy),
+    .early_half        (first_half),
+    .early_half_borrow (first_half_borrow),
+    .early_sum         (first_sum),
+    .early_sum_borrow  (first_sum_borrow),
+    .late_half         (second_half),
+    .late_half_borrow  (second_half_borrow),
+    .late_sum          (second_sum),
+    .late_sum_borrow   (second_sum_borrow),
+    .info_write        (job_take),
+    .info_slot         (take_slot),
+    .info_cc_x         (job.cc_x),
+    .info_cc_y         (job.cc_y),
+    .info_near_x       (nearest(job.c_x, job.cc_x)),
+    .info_near_y       (nearest(job.c_y, job.cc_y)),
+    .done              (done),
+    .done_slot         (done_slot),
+    .best_sad          (best_sad),
+    .best_vx           (best_vx),
+    .best_vy           (best_vy),
+    .quadrant_sad      (quadrant_sad),
+    .quadrant_vx       (quadrant_vx),
+    .quadrant_vy       (quadrant_vy)
+  );
+
+  // Update slot states
+  assign held_slot = slot_held[1];
+  assign release_  = slot_held != 2'b00 && (!res_valid || res_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_state   <= FILL_IDLE;
+      slot_queued  <= '0;
+      slot_running <= '0;
+      slot_held    <= '0;
+    end else begin
+      if (job_take) begin
+        fill_state             <= FILL_CURRENT;
+        slot_queued[take_slot] <= 1'b1;
+      end
+      if (rows_done) fill_state <= FILL_REQUEST;
+      if (wreq_valid && wreq_ready) fill_state <= FILL_WINDOW;
+      if (beats_done) fill_state <= FILL_IDLE;
+      if (start) begin
+        slot_queued[start_slot]  <= 1'b0;
+        slot_running[start_slot] <= 1'b1;
+      end
+      if (done) begin
+        slot_running[done_slot] <= 1'b0;
+        slot_held[done_slot]    <= 1'b1;
+      end
+      if (release_) slot_held[held_slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      slot_mid[take_slot]   <= job.step == STEP_MID;
+      slot_error[take_slot] <= '0;
+    end
+    if (beat_write) slot_error[fill_slot] <= slot_error[fill_slot] | wret_err;
+  end
+
+  // Start jobs in acceptance order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_slot <= 1'b0;
+    end else if (start) begin
+      if (slot_queued[other_slot] || (job_take && take_slot == other_slot)) start_slot <= other_slot;
+    end else if (job_take && !slot_queued[!take_slot]) begin
+      start_slot <= take_slot;
+    end
+  end
+
+  // Load the result from the minima
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
-    end else if (job_finished) begin
+    end else if (release_) begin
       res_valid <= 1'b1;
     end else if (res_ready) begin
       res_valid <= 1'b0;
     end
+
+    if (release_) begin
+      res       <= '0;
+      res.step  <= slot_step[held_slot];
+      res.rung  <= slot_rung[held_slot];
+      res.bcol  <= slot_bcol[held_slot];
+      res.brow  <= slot_brow[held_slot];
+      res.frame <= slot_frame[held_slot];
+      res.vx    <= best_vx;
+      res.vy    <= best_vy;
+      res.sad   <= best_sad;
+      res.err   <= slot_error[held_slot];
+      if (QUADRANTS && !slot_mid[held_slot]) begin
+        res.qvx  <= quadrant_vx;
+        res.qvy  <= quadrant_vy;
+        res.qsad <= quadrant_sad;
+      end
+    end
   end
 
   logic unused;
-  assign unused = ^wret_beat[5:2];
+  assign unused = ^{wret_beat[5:2], job.win_shift, job.c_x, job.c_y};
 
 endmodule
