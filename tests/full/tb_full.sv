@@ -227,7 +227,7 @@ module tb_full;
     forever begin
       #(2ms);
       begin
-        int received = 0;
+        automatic int received = 0;
         foreach (host.records[number]) received += host.records[number].size();
         $display("full: %0d us, frame %0d line %0d out, %0d records received", $time / 1us, frames_out, lines_out,
                  received);
@@ -312,7 +312,7 @@ module tb_full;
     // compare the records and keep them for a look after a failure
     for (int f = 0; f < frames; f++) compare_frame(f);
     if ($value$plusargs("received=%s", file)) begin
-      int handle = $fopen(file, "w");
+      automatic int handle = $fopen(file, "w");
       if (handle == 0) $fatal(1, "full: cannot write %s", file);
       for (int f = 0; f < frames; f++)
         if (host.records.exists(f)) foreach (host.records[f][i]) $fdisplay(handle, "%h", host.records[f][i]);
