@@ -84,6 +84,7 @@ module me_coarse
 
   block_t [1:0] queue;
   logic [1:0] queue_count;
+  logic       queue_first;
   logic       queue_pop;
   logic       building;
   logic       block_push;
@@ -191,22 +192,18 @@ module me_coarse
     block_built_full.pixels = {l2_rows[3], l2_rows[2], l2_rows[1], l2_rows[0]};
   end
 
-  // Two-entry block queue
+  // Two-entry block queue. The entries stay in place and queue_first
+  // points at the head, so a pop does not reach the entry registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
+      queue_first <= 1'b0;
     end else begin
-      if (queue_pop) begin
-        queue[0] <= queue[1];
-      end
       if (block_push) begin
-        if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-          queue[0] <= block_built_full;
-        end else begin
-          queue[1] <= block_built_full;
-        end
+        queue[queue_first ^ queue_count[0]] <= block_built_full;
       end
       queue_count <= queue_count_next;
+      queue_first <= queue_first ^ queue_pop;
     end
   end
 
@@ -214,7 +211,7 @@ module me_coarse
   logic   head_valid;
   logic   head_settled;
 
-  assign head       = queue[0];
+  assign head       = queue[queue_first];
   assign head_valid = queue_count != 2'd0;
 
   // Count how long the head has stayed, the start test needs three cycles
@@ -686,7 +683,7 @@ module me_coarse
       sweep_end  <= 1'b0;
       sweep_free <= 1'b1;
     end else begin
-      sweep_end  <= !block_start && sweep_state == SWEEP_RUN && sweep_pair == 8'(SLIDES - 2);
+      sweep_end  <= sweep_state == SWEEP_RUN && sweep_pair == 8'(SLIDES - 2);
       sweep_free <= !block_start && (sweep_end || sweep_state == SWEEP_IDLE);
     end
   end
@@ -713,42 +710,56 @@ module me_coarse
                        (sweep_free || sweep_end);
   assign queue_pop  = block_start;
 
-  // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40
-  assign head_base = (head.bcol == 7'd0) ? 6'(PAIRS - 16) :
-                     (sweep_base == 6'(PAIRS - 2)) ? 6'd0 : sweep_base + 6'd2;
+  // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40.
+  // Look the base up by column, because a modulo would be a divider.
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 128; column++) begin
+      if (head.bcol == 7'(column)) begin
+        head_base <= 6'((2 * column + PAIRS - 16) % PAIRS);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_state <= SWEEP_IDLE;
+    end else if (block_start) begin
+      sweep_state <= SWEEP_RUN;
+    end else if (sweep_end) begin
+      sweep_state <= SWEEP_IDLE;
+    end
+  end
+
+  // Restart the counters in the last slide and while idle, and load the
+  // head whenever the sweep can take a block, so that the start test only
+  // drives the state. A block that does not start is loaded again.
+  always_ff @(posedge clk) begin
+    if (sweep_end || sweep_state == SWEEP_IDLE) begin
+      sweep_pair   <= '0;
+      sweep_band   <= '0;
+      sweep_offset <= '0;
+      read_band    <= '0;
+      read_offset  <= 6'd1;
     end else begin
-      if (block_start) begin
-        sweep_state  <= SWEEP_RUN;
-        sweep_pair   <= '0;
-        sweep_band   <= '0;
+      sweep_pair <= sweep_pair + 8'd1;
+      if (sweep_offset == 6'd33) begin
         sweep_offset <= '0;
-        read_band    <= '0;
-        read_offset  <= 6'd1;
-        sweep_set    <= head.brow[0];
-        sweep_row    <= head.brow;
-        sweep_column <= head.bcol;
-        sweep_base   <= head_base;
-      end else if (sweep_end) begin
-        sweep_state <= SWEEP_IDLE;
-      end else if (sweep_state == SWEEP_RUN) begin
-        sweep_pair <= sweep_pair + 8'd1;
-        if (sweep_offset == 6'd33) begin
-          sweep_offset <= '0;
-          sweep_band   <= sweep_band + 3'd1;
-        end else begin
-          sweep_offset <= sweep_offset + 6'd1;
-        end
-        if (read_offset == 6'd33) begin
-          read_offset <= '0;
-          read_band   <= read_band + 3'd1;
-        end else begin
-          read_offset <= read_offset + 6'd1;
-        end
+        sweep_band   <= sweep_band + 3'd1;
+      end else begin
+        sweep_offset <= sweep_offset + 6'd1;
       end
+      if (read_offset == 6'd33) begin
+        read_offset <= '0;
+        read_band   <= read_band + 3'd1;
+      end else begin
+        read_offset <= read_offset + 6'd1;
+      end
+    end
+    if (sweep_free || sweep_end) begin
+      sweep_set    <= head.brow[0];
+      sweep_row    <= head.brow;
+      sweep_column <= head.bcol;
+      sweep_base   <= head_base;
     end
   end
 
@@ -859,7 +870,7 @@ module me_coarse
   slide_info_t sweep_info;
 
   always_ff @(posedge clk) begin
-    if (block_start) begin
+    if (sweep_free || sweep_end) begin
       sweep_block     <= head;
       sweep_predictor <= (head.brow == 7'd0) ? 14'd0 : predictor_read;
     end
@@ -867,18 +878,23 @@ module me_coarse
 
 `ifndef SYNTHESIS
   // Check that every block but the first of a row follows its left neighbour
-  logic swept;
+  logic        swept;
+  logic [6:0]  started_bcol, started_brow;
+  logic [15:0] started_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       swept <= 1'b0;
     end else if (block_start) begin
-      swept <= 1'b1;
+      swept         <= 1'b1;
+      started_bcol  <= head.bcol;
+      started_brow  <= head.brow;
+      started_frame <= head.frame;
       if (head.bcol != 7'd0)
-        assert (swept && head.bcol == sweep_block.bcol + 7'd1 && head.brow == sweep_block.brow &&
-                head.frame == sweep_block.frame)
+        assert (swept && head.bcol == started_bcol + 7'd1 && head.brow == started_brow &&
+                head.frame == started_frame)
         else $error("coarse block %0d,%0d of frame %0d does not follow block %0d,%0d of frame %0d",
-                    head.bcol, head.brow, head.frame, sweep_block.bcol, sweep_block.brow, sweep_block.frame);
+                    head.bcol, head.brow, head.frame, started_bcol, started_brow, started_frame);
     end
   end
 `endif
