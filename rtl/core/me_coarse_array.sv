@@ -26,12 +26,13 @@ module me_coarse_array (
   // The patch holds 16 rows of 5 pixels, row r at [40*r +: 40].
   localparam int ROWS = 13;
   localparam int LEAVES = 2 * ROWS;
-  localparam int KEY_W = 21;
+  localparam int KEY_W = 22;
   localparam int DEPTH = 11;
 
+  // The cost is the SAD plus twice the distance to the predictor
   typedef struct packed {
     logic        invalid;
-    logic [11:0] sad;
+    logic [12:0] cost;
     logic [7:0]  distance;
     logic [3:0]  row;
     logic        column;
@@ -121,38 +122,46 @@ module me_coarse_array (
     end
   end
 
-  // Delay the per-slide side information to the end of the tree
+  // Delay the per-slide side information to the end of the tree, and sum
+  // the row and column distances of each candidate on the way
   logic [12:0] row_ok_pipe [4];
   logic [1:0]  column_ok_pipe [4];
-  logic [90:0] row_distance_pipe [4];
-  logic [13:0] column_distance_pipe [4];
+  logic [90:0] row_distance_q;
+  logic [13:0] column_distance_q;
+  logic [7:0]  distance_pipe [3][LEAVES];
 
   always_ff @(posedge clk) begin
-    row_ok_pipe[0]          <= row_ok;
-    column_ok_pipe[0]       <= column_ok;
-    row_distance_pipe[0]    <= row_distance;
-    column_distance_pipe[0] <= column_distance;
+    row_ok_pipe[0]    <= row_ok;
+    column_ok_pipe[0] <= column_ok;
     for (int stage = 1; stage < 4; stage++) begin
-      row_ok_pipe[stage]          <= row_ok_pipe[stage-1];
-      column_ok_pipe[stage]       <= column_ok_pipe[stage-1];
-      row_distance_pipe[stage]    <= row_distance_pipe[stage-1];
-      column_distance_pipe[stage] <= column_distance_pipe[stage-1];
+      row_ok_pipe[stage]    <= row_ok_pipe[stage-1];
+      column_ok_pipe[stage] <= column_ok_pipe[stage-1];
     end
+    row_distance_q    <= row_distance;
+    column_distance_q <= column_distance;
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        distance_pipe[0][2*i+j] <= 8'(row_distance_q[7*i +: 7]) + 8'(column_distance_q[7*j +: 7]);
+      end
+    end
+    distance_pipe[1] <= distance_pipe[0];
+    distance_pipe[2] <= distance_pipe[1];
   end
 
-  // Stage 5: candidate keys in raster order. One adder forms SAD and
-  // distance together and takes the last borrow into the SAD field.
+  // Stage 5: candidate keys in raster order. One adder places the cost
+  // above the distance and takes the last borrow into the cost.
   entry_t [LEAVES-1:0] leaf;
 
   for (genvar i = 0; i < ROWS; i++) begin : leaf_row
     for (genvar j = 0; j < 2; j++) begin : leaf_column
-      logic [19:0] key;
+      logic [7:0]  distance;
+      logic [20:0] key;
 
-      assign key = {level4[i][j], 1'b0, row_distance_pipe[3][7*i +: 7]} +
-                   {11'd0, level4_borrow[i][j], 1'b0, column_distance_pipe[3][7*j +: 7]};
+      assign distance = distance_pipe[2][2*i+j];
+      assign key      = {1'b0, level4[i][j], 8'd0} + {4'd0, distance, level4_borrow[i][j], distance};
 
       always_ff @(posedge clk) begin
-        leaf[2*i+j].sad      <= key[19:8];
+        leaf[2*i+j].cost     <= key[20:8];
         leaf[2*i+j].distance <= key[7:0];
         leaf[2*i+j].invalid  <= !(row_ok_pipe[3][i] && column_ok_pipe[3][j]);
         leaf[2*i+j].row      <= 4'(i);
@@ -164,8 +173,8 @@ module me_coarse_array (
   // Keep the left entry on a tie because it comes first in raster order
   function automatic entry_t pick(input entry_t left, input entry_t right);
     logic [KEY_W-1:0] left_key, right_key;
-    left_key  = {left.invalid, left.sad, left.distance};
-    right_key = {right.invalid, right.sad, right.distance};
+    left_key  = {left.invalid, left.cost, left.distance};
+    right_key = {right.invalid, right.cost, right.distance};
     return (right_key < left_key) ? right : left;
   endfunction
 
@@ -203,7 +212,7 @@ module me_coarse_array (
   always_ff @(posedge clk) begin
     slide_row    <= row_base_pipe[LAST-1] + 7'(slide_best.row);
     slide_column <= column_base_pipe[LAST-1] + 7'(slide_best.column);
-    slide_key    <= {slide_best.invalid, slide_best.sad, slide_best.distance};
+    slide_key    <= {slide_best.invalid, slide_best.cost, slide_best.distance};
   end
 
   // Stage 12: running minimum over the slides of one block
@@ -223,7 +232,8 @@ module me_coarse_array (
     best_valid <= !rst && valid_pipe[LAST] && last_pipe[LAST];
   end
 
-  assign best_sad = best_key[19:8];
+  // Recover the SAD from the cost
+  assign best_sad = 12'(best_key[20:8] - {4'd0, best_key[7:0], 1'b0});
   assign best_dx  = best_column - 7'd32;
   assign best_dy  = best_row - 7'd32;
 
