@@ -26,14 +26,14 @@ def clock_domain(net):
     return None
 
 
-def run_one(build, variant, seed, lock):
-    out = build / "pnr" / ("%s_seed%d" % (variant, seed))
+def run_one(build, variant, seed, lock, placer):
+    out = build / "pnr" / ("%s_seed%d_%s" % (variant, seed, placer))
     out.mkdir(parents=True, exist_ok=True)
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
         "--json", str(build / "synth" / ("me_top_%s.json" % variant)),
         "--lpf", str(FLOW / "pins.lpf"), "--lpf", str(FLOW / "clocks.lpf"),
-        "--placer", "static", "--seed", str(seed), "--ignore-rel-clk",
+        "--placer", placer, "--seed", str(seed), "--ignore-rel-clk",
         "--pre-place", str(FLOW / "floorplan.py"), "--pre-route", str(FLOW / "preroute.py"),
         "--report", str(out / "report.json"), "--detailed-timing-report",
         "--write", str(out / "routed.json"), "--textcfg", str(out / "me_top.config"),
@@ -83,11 +83,12 @@ def main():
     parser.add_argument("--seeds", nargs="+", type=int, default=[1])
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--lock", default="", help="shell placement lock file")
+    parser.add_argument("--placer", default="heap", choices=["heap", "static"])
     args = parser.parse_args()
     build = Path(args.build)
     jobs = [(v, s) for v in args.variants for s in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock), jobs))
+        rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock, args.placer), jobs))
     (build / "pnr" / "summary.json").write_text(json.dumps(rows, indent=1))
     for row in rows:
         clocks = ", ".join("%s %.1f/%.1f" % (k, v["achieved"], v["constraint"]) for k, v in sorted(row["clocks"].items()))
