@@ -73,6 +73,7 @@ module full_probes
   longint coarse_min [FRAMES];
   longint coarse_max [FRAMES];
   int     coarse_max_row [FRAMES];
+  longint coarse_max_later [FRAMES];
 
   int     jobs [LANES];
 
@@ -86,6 +87,7 @@ module full_probes
       coarse_min[f] = 0;
       coarse_max[f] = 0;
       coarse_max_row[f] = 0;
+      coarse_max_later[f] = 0;
       for (int k = 0; k < LANES; k++) lane_busy[f][k] = 0;
       for (int b = 0; b < 3; b++) begin
         command_cycles[f][b] = 0;
@@ -153,6 +155,7 @@ module full_probes
         coarse_max[f] = span;
         coarse_max_row[f] = int'(cv.brow);
       end
+      if (cv.brow != 7'd0 && span > coarse_max_later[f]) coarse_max_later[f] = span;
       coarse_rows[f]++;
     end
   end
@@ -230,9 +233,9 @@ module full_probes
                sram_moved[frame][b], sram_cycles[frame][b], percent(sram_moved[frame][b], sram_cycles[frame][b]),
                percent(sram_peak[frame][b], PEAK_SPAN));
     if (coarse_rows[frame] > 0)
-      $display("%s frame %0d coarse %0d block rows, cycles a row min %0d mean %0d max %0d (row %0d)", prefix, frame,
-               coarse_rows[frame], coarse_min[frame], coarse_sum[frame] / coarse_rows[frame], coarse_max[frame],
-               coarse_max_row[frame]);
+      $display("%s frame %0d coarse %0d block rows, cycles a row min %0d mean %0d max %0d (row %0d), max after row 0 %0d",
+               prefix, frame, coarse_rows[frame], coarse_min[frame], coarse_sum[frame] / coarse_rows[frame],
+               coarse_max[frame], coarse_max_row[frame], coarse_max_later[frame]);
     else
       $display("%s frame %0d coarse no block row", prefix, frame);
   endtask
