@@ -106,7 +106,10 @@ overwrote a result that the collector had not taken. The lane now keeps a finish
 result in its running minimum while the result register is full and loads it when `res_ready`
 takes the register. A job starts only if no result waits in the minimum and, when the result
 register is full, no other job is still running. Jobs still run back to back when results are
-taken in time.
+taken in time. A slot is freed only when its result has left the running minimum, so the lane
+takes the job after next about 20 cycles later than before. The buffer rule of the lane unit
+testbench judges only acceptances that come before the result of the job two places earlier, so
+it now judges none.
 
 A copy of the lane unit testbench whose collector sometimes holds `res_ready` low for 700 to
 2,000 cycles shows the fault and the fix. The old lane stalled with 193 results for 196
@@ -119,25 +122,29 @@ accepted jobs. The new lane gave all 218 results correct in both variants.
 | Lane unit testbench, both variants | 28 passed, 648 and 162 cycles a job back to back |
 | Lane unit testbench on the synthesized netlists | both variants pass |
 | Testbench copy with long result holds, RTL and netlists | both variants pass |
+| Top-level suite at `c2e8bb8`, old and new lane | 26 of 26 passed with each |
 | Top-level suite at `e2cd4ad`, old and new lane | 26 of 26 passed with each |
 | Lint (Verilator on `me_top`, slang synthesis view) | no warning from the lane files |
 
 The netlist runs used yosys's LUT, flip-flop, distributed-RAM and carry models and the DP16KD
 model of the netlist test folder, because the installed DP16KD is an empty black box.
 
-## Not checked
-
-The top-level suite fails at the newest commits with the old and the new lane alike, because the
-expected records there already follow the model's new coarse rule. Both lanes give the same
-record counts there, except in the reset runs, where the number of records that escape the hit
-frame depends on timing. The suite has to be run again once the coarse unit follows that rule.
+## Whole device
 
 Each 16×4 distributed RAM takes six LUT sites in the packed design (four RAM and two write-port
 LUTs), not the two that the LUT-equivalent figure counts. The packed lane is therefore 2,373
-sites in variant A and 2,641 in B. The whole device was not packed again, so the effect on the
-fit of both variants is not known yet.
+sites in variant A and 2,641 in B. Variant A was synthesized whole at `c2e8bb8` with each lane and
+packed with `flow/synth.sh` and `nextpnr-ecp5 --pack-only` with the project's LPF files.
 
-The lane now takes the job after next only once the result of the job before has left the
-running minimum, about 20 cycles later than before. The buffer rule of the lane unit testbench
-judges only acceptances that come before that result, so it now judges none. Hold times were
+| Variant A at `c2e8bb8` | TRELLIS_COMB | TRELLIS_FF | RAM LUTs | DP16KD |
+|---|---|---|---|---|
+| Old lane | 77,076 (92%) | 60,337 (72%) | 4,080 of 10,455 | 181 of 208 |
+| New lane | 72,539 (86%) | 38,947 (46%) | 6,440 of 10,455 | 181 of 208 |
+
+The ten lanes save 4,537 LUT sites and 21,390 FF in the device. Variant A still packs to 86%,
+far above the requirement's estimate, so the lane alone does not make the device fit.
+
+## Not checked
+
+Variant B was not synthesized whole, and neither variant was placed in context. Hold times were
 not checked.
