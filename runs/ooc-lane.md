@@ -94,10 +94,10 @@ in the centre distance. It now takes 66.
 The rings start each candidate row from zero. Instead of a LUT per bit in front of the adder,
 the zero gate sits in the LUT of each carry cell (`me_lane_accumulate.sv`). The step that brought
 it lowered variant A by 46 LUT-equivalents and B by 94, of which the slot flags and the bank
-addressing account for 23 when the lane's control is synthesized alone. The hand-placed carry cells are only simulated
-through their behavioural body, so their equivalence was proven with a yosys miter and SAT over
-all inputs, using yosys's own CCU2C model, for both widths and for the existing pair adder.
-A wrong INIT planted in a copy made the proof fail.
+addressing account for 23 when the lane's control is synthesized alone. The hand-placed carry
+cells are only simulated through their behavioural body, so their equivalence was proven with a
+yosys miter and SAT over all inputs, using yosys's own CCU2C model, for both widths and for the
+existing pair adder. A wrong INIT planted in a copy made the proof fail.
 
 ## Held results
 
