@@ -342,6 +342,8 @@ module tb_full;
             $sformatf("frame %0d store overwrite flag %b, count %0d at its closing record", f,
                       probes.overwrite_at_close[f], probes.overwrites_at_close[f]));
     end
+    check(frames_closed == frames, $sformatf("closing-record arrival timed for %0d of %0d frames", frames_closed,
+                                             frames));
     check(!dut.core.overwrite_flag && dut.core.overwrite_count == 0,
           $sformatf("store overwrite flag %b, count %0d at the end", dut.core.overwrite_flag,
                     dut.core.overwrite_count));
