@@ -20,12 +20,13 @@ SIDES = [
 ]
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
+use_regions = os.environ.get("ME_SHELL_REGIONS", "1") == "1"
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 counts = {name: 0 for name in REGIONS}
 for name, cell in ctx.cells:
-    if cell.type not in FABRIC or cell.bel is not None and str(cell.bel) != "":
+    if not use_regions or cell.type not in FABRIC or cell.bel is not None and str(cell.bel) != "":
         continue
     if name.startswith("shell."):
         region = next((r for prefix, r in SIDES if name.startswith(prefix)), "shell_top")

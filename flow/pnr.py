@@ -10,6 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
+NO_REGIONS = False
 
 CLOCK_NAMES = {
     "osc": "reference", "vid_pclk": "pixel", "eth_rxc": "receive",
@@ -27,7 +28,7 @@ def clock_domain(net):
 
 
 def run_one(build, variant, seed, lock, placer):
-    out = build / "pnr" / ("%s_seed%d_%s" % (variant, seed, placer))
+    out = build / "pnr" / ("%s_seed%d_%s%s" % (variant, seed, placer, "_free" if NO_REGIONS else ""))
     out.mkdir(parents=True, exist_ok=True)
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
@@ -41,6 +42,7 @@ def run_one(build, variant, seed, lock, placer):
     ]
     env = dict(**__import__("os").environ)
     env["ME_SHELL_LOCK"] = str(Path(lock).resolve()) if lock else ""
+    env["ME_SHELL_REGIONS"] = "0" if NO_REGIONS else "1"
     start = time.time()
     print("pnr: %s seed %d started" % (variant, seed), flush=True)
     result = subprocess.run(command, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -84,7 +86,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--lock", default="", help="shell placement lock file")
     parser.add_argument("--placer", default="heap", choices=["heap", "static"])
+    parser.add_argument("--no-regions", action="store_true", help="leave the shell out of its side regions")
     args = parser.parse_args()
+    global NO_REGIONS
+    NO_REGIONS = args.no_regions
     build = Path(args.build)
     jobs = [(v, s) for v in args.variants for s in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
