@@ -442,7 +442,10 @@ module me_lane
       slot_mid[take_slot]   <= job.step == STEP_MID;
       slot_error[take_slot] <= '0;
     end
-    if (beat_write) slot_error[fill_slot] <= slot_error[fill_slot] | wret_err;
+    // A beat that holds no window pixel (the last word of a row whose window starts on a word
+    // boundary) may lie past the end of the picture, in memory no frame writes, so its parity
+    // and no-data bits are ignored.
+    if (beat_write) slot_error[fill_slot] <= slot_error[fill_slot] | (wret_err & {2{lead_used | lag_used}});
   end
 
   // Start jobs in acceptance order

@@ -30,7 +30,9 @@ module zbt_sram #(
 
   assign dq = (drive && !oe_n) ? drive_data : 'z;
 
+  // start with odd parity everywhere, as a powered-up part may, so a read of a word no frame wrote shows
   initial begin
+    for (int i = 0; i < (1 << 20); i++) memory[i] = 36'h0_0000_0001;
     for (int i = 0; i < 3; i++) stage[i] = '0;
     drive = 1'b0;
     reads = 0;
