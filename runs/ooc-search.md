@@ -1,8 +1,9 @@
 # Out-of-context timing of the refinement lane and the coarse search
 
-Both variants of the lane (`me_lane`) and the coarse unit (`me_coarse`, full size 1920×1080)
-were synthesized alone from commit ca613c7 and placed and routed out of context at 120 MHz,
-a third above the 90 MHz core clock. Each netlist was routed with seeds 1, 2 and 3.
+Both variants of the lane (`me_lane`, commit ca613c7) and the coarse unit (`me_coarse`, full
+size 1920×1080, commit c2e8bb8) were synthesized alone and placed and routed out of context
+at 120 MHz, a third above the 90 MHz core clock. Each netlist was routed with seeds 1, 2
+and 3.
 
 ```
 yosys -p "read_slang -G VARIANT=8'h0A rtl/pkg/me_pkg.sv rtl/core/me_lane_absadd.sv \
@@ -23,7 +24,7 @@ Variant B is the same with `VARIANT=8'h0B`. The coarse unit reads `me_lane_absad
 |---|---|---|---|---|---|---|---|
 | me_lane, variant A | 977 | 340 | 83 | 2,373 | 1,037 | 4 | 135.5, 136.6, 137.0 MHz |
 | me_lane, variant B | 933 | 426 | 99 | 2,641 | 1,444 | 4 | 137.3, 138.1, 136.8 MHz |
-| me_coarse | 3,003 | 4,856 | 2 | 15,825 | 9,311 | 27 | 134.4, 118.0, 112.4 MHz |
+| me_coarse | 2,929 | 4,906 | 2 | 15,847 | 9,666 | 27 | 139.0, 146.8, 142.5 MHz |
 
 TRELLIS_COMB is the count of LUT4 sites that nextpnr reports. Each CCU2C takes two, and
 each DPR16X4 takes two more besides its write-port site (TRELLIS_RAMW, 83 in variant A and 99
@@ -33,7 +34,7 @@ in B). It is the figure to hold against the estimates.
 |---|---|---|---|---|
 | Lane, variant A | 1,500 | 2,373 | 4 | 4 |
 | Lane, variant B | 1,750 | 2,641 | 4 | 4 |
-| Coarse unit with ring | 10,000 | 15,825 | about 20 | 27 |
+| Coarse unit with ring | 10,000 | 15,847 | about 20 | 27 |
 
 Ten lanes of variant A take about 23,700 sites where the plan has 15,000, and ten of
 variant B about 26,400 against 17,500.
@@ -103,13 +104,15 @@ Info:      setup  0.00  9.76 Source high_pending_TRELLIS_FF_Q_3.DI
 | Registered ring writes, band address and start flags | 15,368 | 127.0 MHz |
 | Winner position registered (bd69d14), seeds 1, 2, 3 | 15,530 | 119.9, 126.5, 121.2 MHz |
 | 169 cycles a block (ca613c7), seeds 1, 2, 3 | 15,825 | 134.4, 118.0, 112.4 MHz |
+| Coarse bias, start test on the state only (c2e8bb8), seeds 1, 2, 3 | 15,847 | 139.0, 146.8, 142.5 MHz |
 
 Seed 1 of bd69d14 missed 120 MHz by 0.14 MHz, on the index compare of the running
 minimum feeding the enables of the best-candidate registers.
 
-At ca613c7 two of three seeds miss 120 MHz. Seed 3 stops at 112.4 MHz on the fill state
+At ca613c7 two of three seeds missed 120 MHz. Seed 3 stopped at 112.4 MHz on the fill state
 feeding the enables of the band-set records, with one net crossing most of the die, and
-seed 2 at 118.0 MHz on the head age feeding the reset of the sweep counters.
+seed 2 at 118.0 MHz on the head age feeding the reset of the sweep counters. In c2e8bb8
+the start test only drives the sweep state, and all three seeds pass.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source fill_step_TRELLIS_FF_Q.Q
@@ -125,5 +128,4 @@ Verilator with the yosys cell models, and a wrong cell setting was shown to fail
 comparison. A formal proof with yosys `sat` did not run, because the whitebox cell
 models were not flattened into the miter. Neither unit was simulated as a synthesized
 netlist. The runs above are out of context, so port-to-register paths depend on where
-nextpnr places the floating ports. The coarse unit at ca613c7 follows the search rule
-without the coarse bias, which the model has used by default since 0c5694d.
+nextpnr places the floating ports.
