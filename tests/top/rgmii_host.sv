@@ -184,6 +184,7 @@ module rgmii_host #(
   task automatic take(input bytes_t wire_bytes);
     bytes_t frame;
     int start = 0;
+    int last;
     logic [31:0] fcs;
     while (start < wire_bytes.size() && wire_bytes[start] == 8'h55) start++;
     if (start >= wire_bytes.size() || wire_bytes[start] != 8'hD5 || wire_bytes.size() - start < 65) begin
@@ -192,7 +193,8 @@ module rgmii_host #(
       return;
     end
     for (int i = start + 1; i < wire_bytes.size() - 4; i++) frame.push_back(wire_bytes[i]);
-    fcs = {wire_bytes[$], wire_bytes[$ - 1], wire_bytes[$ - 2], wire_bytes[$ - 3]};
+    last = wire_bytes.size() - 1;
+    fcs = {wire_bytes[last], wire_bytes[last - 1], wire_bytes[last - 2], wire_bytes[last - 3]};
     if (crc32(frame) != fcs) begin
       bad_frames++;
       $display("host: frame with a bad FCS");

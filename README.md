@@ -1,0 +1,80 @@
+# Motion-estimation front end
+
+This repository holds a SystemVerilog motion-estimation front end for a four-rung 1080p60 adaptive-bitrate encoder on one Lattice LFE5U-85F (grade 8, CABGA554). Luma arrives from an SDI receiver on a 20-bit bus, is scaled down to 720p, 540p and 360p, and one hierarchical search on the top rung (a 1/16 pyramid level over ±128 pixels, then ±4 steps at 1/4 and full resolution) provides vectors that every lower rung refines by ±4 pixels. Vectors and SAD costs leave over gigabit Ethernet (RGMII) as UDP packets, and the same link carries register access. Reference frames and pyramid levels sit in three 1M×36 ZBT SRAM banks with byte parity.
+
+Two variants come from one source through the `VARIANT` parameter of `me_top`: variant A (8'h0A) reports one vector per 16×16 block, variant B (8'h0B) adds the four 8×8 vectors found among the same candidates. The design is split into a fixed shell (`rtl/shell`: PLLs, I/O cells, video input, SRAM controllers, Ethernet MAC, reset controller, every clock crossing) and a core on the 90 MHz core clock (`rtl/core`). The shell is synthesized into its own netlist, so both variants carry the same shell cells.
+
+The documents in `doc/` are the reference:
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | arithmetic shared by model and RTL, frames, memory map and traffic, budgets, clocks and resets, pins, shell and floorplan, test plan |
+| `doc/interface.rst` | every port, the packet and record formats, the register map and register-bus protocol, and the outcome wherever requests meet |
+| `doc/io_budget.rst` | timing budget of each external interface, with assumed figures marked |
+| `doc/protocol_checks.rst` | the Murphi models of the scheduler protocol and the SRAM credit pipeline, and the rules they gave |
+| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+
+## Running the checks
+
+You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database, Icarus Verilog, and Debian's Python 3 with NumPy and pytest (`python3-numpy`, `python3-pytest`). `.ci/run` installs whatever of these is missing from Debian's packages and then runs the test command:
+
+```
+make -k -j4 ci
+```
+
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (26 runs on short 192×108 frames, with broken frames, a lock loss, a parity error and a reset of every clock domain alone in mid-traffic), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught.
+
+Full-size work runs outside CI with `make full`. It places and routes both variants on four seeds (`make pnr`), runs the full-size quality comparison on the model (`make quality`), and runs the Murphi models (`make model`, which needs Debian's `rumur`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`.
+
+| Target | What it does |
+|---|---|
+| `make lint` | Verilator `-Wall` on both variants, slang elaboration of the synthesis view |
+| `make constraints` | every port of `me_top` has a pin and an I/O standard that fits its bank, clocks as specified |
+| `make model-test` | pytest of the bit-exact model in `model/` |
+| `make unit` | unit testbenches of the lane, coarse unit, scheduler, SRAM controller and crossing FIFO |
+| `make top-test` | top-level testbench, every run of `tests/top/runs.txt` |
+| `make synth`, `make pack` | synthesis (`synth_ecp5 -nowidelut`) and packing of both variants |
+| `make mutate` | planted faults |
+| `make pnr` | place and route, four seeds, both variants, with placement pictures and the crossing check |
+| `make quality` | lower-rung quality of the shared search against an independent search, full size |
+| `make model` | Murphi models |
+| `make ooc` | out-of-context timing of single units |
+
+nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. `flow/check_crossings.py` replaces that check: it reads every path between clock domains from the routed design and fails unless it ends in a synchronizer stage, starts at a register and stays within its bound.
+
+## Status
+
+The figures below come from the run records in `runs/`, each of which names the commit it was made at. CI runs on every commit; the full-size work was last run at the commits named.
+
+Met:
+
+| Requirement | Evidence |
+|---|---|
+| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test`: 26 runs, all records and closing records compared, including broken frames, a lock loss, a parity error and a reset of each clock domain alone in mid-traffic |
+| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-4c821f0.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.50 ms at most (design target 2 ms, limit 4 ms), each SRAM bank 56.9% of its 150 MHz capacity over a frame, 4,263,680 words a frame, lanes 81% occupied, no block-row store overwrite |
+| Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
+| Protocols checked before their RTL | `runs/murphi-bd1e633.md`: scheduler protocol and SRAM credit pipeline, four configurations, no error or deadlock; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
+| Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
+| Out-of-context timing of the units, a third above their clocks | `runs/ooc-lane.md`, `runs/ooc-search.md`, `runs/ooc-mem.md`, `runs/ooc-ctl.md`, `runs/ooc-shell.md`, `runs/ooc-ether.md`: lane, coarse unit, scheduler, scalers, store and dispatch above 120 MHz, SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
+| Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints |
+
+Open (each is also in the known issues below):
+
+| Requirement | State |
+|---|---|
+| The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
+| Both variants close with identical shell placement | not reached: see the place-and-route record in `runs/` |
+| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to about 72,400 LUT sites (86%), variant B to about 75,400 (90%) |
+| Every external interface within its budget | `doc/io_budget.rst` shows two hold misses with the assumed figures |
+
+## Known issues
+
+1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
+2. **Size well above the estimates.** Variant A uses 64,672 LUT4 positions before packing (logic 33,078, carry 21,934, distributed RAM 9,660) and 181 EBR. The largest parts are the ten lanes (about 2,370 LUT sites each in A, 2,640 in B, against 1,500 and 1,750), the coarse unit (15,847 sites and 27 EBR against 10,000 and about 20), the scheduler (5,122 LUT4 against 2,500) and the store (about 3,900 LUT4 against 1,000). The difference units use carry chains, and each distributed RAM takes six LUT sites.
+3. **Place and route not closed.** At 86% of the LUT sites, the static placer did not finish legalizing variant A, and the heap placer found no legal site for a carry chain when the shell was held in its side regions. The heap placer without the regions is the run recorded in `runs/`. The shell placement lock (`flow/shell_lock.py`, applied by `flow/floorplan.py` and `flow/preroute.py`) and the shell comparison exist but have not yet been run on two routed variants, and `flow/crossings.txt`, the list the routed crossing check compares against, has not been written from a routed design.
+4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
+5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
+6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.
+7. **Store overwrite** is counted but not visible to the host (no register or record flag); the testbenches read it through the hierarchy.
+8. **Host view of a transmit reset.** A closing record in the transmit FIFO during an Ethernet transmit reset is lost, and variant B blocks can straddle packets (178 records are 35 blocks and 3 records).
+9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
