@@ -84,7 +84,6 @@ module me_coarse
 
   block_t [1:0] queue;
   logic [1:0] queue_count;
-  logic       queue_first;
   logic       queue_pop;
   logic       building;
   logic       block_push;
@@ -192,18 +191,22 @@ module me_coarse
     block_built_full.pixels = {l2_rows[3], l2_rows[2], l2_rows[1], l2_rows[0]};
   end
 
-  // Two-entry block queue. The entries stay in place and queue_first
-  // points at the head, so a pop does not reach the entry registers.
+  // Two-entry block queue
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
-      queue_first <= 1'b0;
     end else begin
+      if (queue_pop) begin
+        queue[0] <= queue[1];
+      end
       if (block_push) begin
-        queue[queue_first ^ queue_count[0]] <= block_built_full;
+        if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+          queue[0] <= block_built_full;
+        end else begin
+          queue[1] <= block_built_full;
+        end
       end
       queue_count <= queue_count_next;
-      queue_first <= queue_first ^ queue_pop;
     end
   end
 
@@ -211,7 +214,7 @@ module me_coarse
   logic   head_valid;
   logic   head_settled;
 
-  assign head       = queue[queue_first];
+  assign head       = queue[0];
   assign head_valid = queue_count != 2'd0;
 
   // Count how long the head has stayed, the start test needs three cycles
@@ -708,7 +711,12 @@ module me_coarse
 
   assign block_start = head_settled && head_startable && !new_frame &&
                        (sweep_free || sweep_end);
-  assign queue_pop  = block_start;
+
+  // Pop the started block a cycle late to keep the start test off the queue.
+  // The block cannot start twice, because the sweep is busy by then.
+  always_ff @(posedge clk) begin
+    queue_pop <= !rst && block_start;
+  end
 
   // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40.
   // Look the base up by column, because a modulo would be a divider.
