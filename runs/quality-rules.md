@@ -9,7 +9,7 @@ The requirement asks that on each lower rung and each frozen sequence the total 
 | quality-5f0258f-2.md | attempt 2, attempt 1 plus the other covered top blocks as lower-rung candidates |
 | quality-c46cae7-3.md | attempt 3, attempt 2 plus the row above as full-step candidates |
 
-The model code is the same in all of them (b745f36), and the record names carry the commit at which each run was made. The rule options are off by default, so the expected files and the RTL still follow the current rule.
+The model code is the same in all of them (b745f36), and the record names carry the commit at which each run was made. "Current rule" below means the rule without bias that was in force for these runs. Attempt 1 with λ = 2 has since become the product rule, as described at the end.
 
 ## Ratios
 
@@ -78,6 +78,11 @@ Attempt 2 costs the following.
 
 Two of these items do not fit as they stand. The lane buffer needs about 40 EBR with only 15 left on the device, and a frame of chance vectors needs more window reads than the SRAM can deliver. Both need a design answer before the rule can be adopted, for example a fixed limit on the extra candidates of a job, which would have to be measured again. If neither can be found, attempt 1 alone (λ = 2) costs only the 25 adders and passes 9 rungs, but it makes edge_128, cut rungs 1 and 3 and flat rung 2 worse than the current rule.
 
+## Adopted rule
+
+Attempt 1 with λ = 2 was adopted, because it fits the hardware at almost no cost. The model now uses it by default (`COARSE_BIAS` in `memodel/search.py`), the expected files follow it, and `--coarse-bias 0` still runs the rule without bias. The coarse unit carries it with a 13-bit cost adder in front of the compare for each of its 26 candidates a cycle (13 rows by 2 columns), and it recovers the winner's SAD from the cost and the distance. The full-size run with the new default is `quality-60d7f0a.md`, whose totals equal those of attempt 1 at λ = 2, so 9 of the 27 rungs pass and the target is still missed on the other 18. Attempt 2 remains open until the lane buffer and the window reads have a design answer.
+
 ## Not checked
 
-All figures come from the model. No RTL was changed, and the hardware costs are derived from the specification and the present RTL, not synthesized or simulated. Only variant A totals are compared, as in the record at 9f12598.
+
+All figures come from the model. For attempts 2 and 3 the hardware costs are derived from the specification and the RTL of the time, not synthesized or simulated. Only variant A totals are compared, as in the record at 9f12598.
