@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).resolve().parent / "table.csv"
-FIELDS = ["id", "file", "anchor", "operator", "check"]
+FIELDS = ["id", "file", "anchor", "operator", "check", "status"]
 
 # fixed operator list: name, pattern, replacement
 OPERATORS = {
@@ -88,7 +88,8 @@ def draw(args):
     picks = rng.sample(candidates, min(args.count, len(candidates)))
     next_id = max([int(r["id"]) for r in rows] + [0]) + 1
     for anchor, operator in picks:
-        rows.append({"id": next_id, "file": args.file, "anchor": anchor, "operator": operator, "check": args.check})
+        rows.append({"id": next_id, "file": args.file, "anchor": anchor, "operator": operator, "check": args.check,
+                     "status": ""})
         print("draw: row %d %s: %s on '%s'" % (next_id, args.file, operator, anchor))
         next_id += 1
     with open(TABLE, "w", newline="") as f:
@@ -98,11 +99,10 @@ def draw(args):
 
 
 def copy_tree(dest):
-    files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
-    for name in files:
-        target = dest / name
-        target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy2(ROOT / name, target)
+    # the committed tree, never uncommitted edits
+    dest.mkdir(parents=True, exist_ok=True)
+    archive = subprocess.run(["git", "archive", "HEAD"], cwd=ROOT, capture_output=True, check=True).stdout
+    subprocess.run(["tar", "-x", "-C", str(dest)], input=archive, check=True)
 
 
 def run(args):
@@ -115,6 +115,23 @@ def run(args):
         sys.exit("mutate: no rows")
     build = Path(args.build).resolve()
     survived = []
+
+    # every check must pass on the unchanged tree first, or a caught fault proves nothing
+    for check in sorted({r["check"] for r in rows if not r.get("status")}):
+        dest = build / "baseline"
+        shutil.rmtree(dest, ignore_errors=True)
+        copy_tree(dest)
+        print("mutate: baseline, running '%s'" % check, flush=True)
+        result = subprocess.run(check, shell=True, cwd=dest, stdout=subprocess.DEVNULL,
+                                stderr=subprocess.DEVNULL, timeout=args.timeout)
+        if result.returncode != 0:
+            sys.exit("mutate: '%s' fails on the unchanged tree" % check)
+        shutil.rmtree(dest, ignore_errors=True)
+
+    equivalent = [r for r in rows if r.get("status", "").startswith("equivalent")]
+    for row in equivalent:
+        print("mutate: row %s %s %s is listed as %s" % (row["id"], row["file"], row["operator"], row["status"]))
+    rows = [r for r in rows if r not in equivalent]
     for row in rows:
         dest = build / ("fault%s" % row["id"])
         shutil.rmtree(dest, ignore_errors=True)
