@@ -33,8 +33,9 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        pairs run across the end of a candidate row (656 cycles), and the mid
        step runs four 8-pixel candidates a cycle (168 cycles). The load is 74%.
      - Lane unit testbench ``tests/unit/lane``, which times back-to-back jobs.
-       Full-length run reporting lane occupancy and store overwrites
-       (planned).
+       Full-length run ``make full-run``
+       (``runs/full-run-4c821f0.md``), which reports lane occupancy and
+       store overwrites.
    * - 2
      - The coarse rate was at its limit. 24 candidates a cycle cannot tile the
        65×65 square. The best packing needs 21,240 of the 21,333 cycles of a
@@ -47,8 +48,8 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        are dispatched first.
      - Coarse unit testbench ``tests/unit/coarse``, which times blocks and
        block rows. Hold-time bound in the specification (Block-row store and
-       job order). Full-length run with the overwrite flag never set
-       (planned).
+       job order). Full-length run ``make full-run`` and every run of
+       ``tests/top/runs.txt``, each with the overwrite counter at 0.
    * - 3
      - A reset of one domain left crossing FIFOs out of step. Resetting only
        the SRAM side of a command FIFO leaves the core's pointers where they
@@ -71,7 +72,7 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
      - The absolute value is folded into the first adder level (about 10 LUT4
        per difference), and the unit is synthesized alone early to measure it.
      - Out-of-context synthesis and timing of the coarse unit, recorded in
-       ``runs/`` (planned).
+       ``runs/ooc-search.md``.
    * - 5
      - The pixel clock route was rebuilt in every build. The bottom side has no
        clock-capable pin, so the clock reaches its global buffer through
@@ -137,7 +138,7 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
      - The store keeps three rung-1 block rows (204,800 bytes, 100 EBR, about
        193 EBR in the design).
      - Hold-time derivation in the specification (Block-row store and job
-       order). Full-length run with the overwrite counter at 0 (planned).
+       order). Full-length run ``make full-run`` with the overwrite counter at 0.
    * - 11
      - Raster-order ties send flat blocks to the far corner. On flat grey every
        coarse candidate ties, (−32, −32) wins, and the top-rung vector becomes

@@ -1385,12 +1385,12 @@ runs are started outside CI by ``make full``, the quality run by
      - committed
    * - Store hold time, no overwrite flag
      - full-length Verilator run reporting lane occupancy and the overwrite
-       counter
-     - planned
+       counter (``make full-run``), and every top-level run
+     - committed
    * - SRAM traffic and latency budgets
      - full-length Verilator run at worst-case motion, latency from the closing
-       records
-     - planned
+       records (``make full-run``)
+     - committed
    * - Lower-rung quality within 3%
      - ``model/tools/quality.py`` on the frozen full-size set (``make quality``)
      - run, target met on 9 of 27 rungs with λ = 2 (``runs/quality-rules.md``)
