@@ -7,7 +7,10 @@ below was shown with a concrete failing case, and the plan was then fixed. No
 requirement was eased. Rows 10 to 13 are findings made after the plan was fixed,
 and each changed the design again. Rows 14 to 22 are later changes of the plan,
 each forced by a failing case from the protocol models, the quality runs, the
-testbenches or synthesis.
+testbenches or synthesis. Rows 23 to 31 come from a second review of the
+specification by a reader who had no part in the design and read only the
+requirements and the specification; its other findings did not hold for the
+design as built. Rows marked open are in the known issues of the README.
 
 A test or run marked planned does not exist yet. Unit testbenches run with
 ``make unit``, the runs of ``tests/top/runs.txt`` with ``make top-test``, the
@@ -269,3 +272,73 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        scheduler, which compares all three and puts the low two in the tag.
      - Verilator lint with ``-Wall`` in ``make lint``. Scheduler unit
        testbench ``tests/unit/sched``, case ``epoch_wrap``.
+   * - 23
+     - Words fetched past the end of a line raised false parity errors. A
+       window whose left edge falls on a word boundary still fetches 7 words
+       a row (5 for a mid window), and at the right edge of the last three
+       lines of a picture the last word lies in SRAM that no frame writes. A
+       powered-up SRAM has random parity there, so the bottom-right block of
+       every rung flagged a parity error almost every frame. A testbench SRAM
+       that starts at zero hid it.
+     - medium
+     - The lane ignores the error bits of a beat that holds no window pixel.
+       The testbench SRAM now powers up with bad parity in every word.
+     - Every run of ``tests/top/runs.txt`` (13 to 20 false parity errors a
+       run before the fix, none after).
+   * - 24
+     - Coarse results carry no error bits. A parity error in one word of the
+       reference L2 picture reaches the coarse SAD of up to about 300 blocks,
+       whose records are then sent without the parity flag.
+     - medium
+     - Open. An error pair per ring line, carried into the block's jobs, is
+       the intended fix.
+     - None yet.
+   * - 25
+     - The PHY's internal clock delays cannot be set over MDIO before the link
+       works, and the 10 ms PHY reset after a core reset returns most PHYs to
+       their strap settings.
+     - medium
+     - Open. The board must strap the PHY for the delays that
+       ``doc/io_budget.rst`` assumes.
+     - None (board requirement).
+   * - 26
+     - The vector stream starts to an all-zero address. Stream enable resets to
+       1 while ``HOST_MAC`` and ``HOST_IP`` reset to 0, so a switch floods the
+       stream (about 300 Mb/s in variant B) until the host sets them.
+     - low
+     - Open.
+     - None yet.
+   * - 27
+     - The jobs that depend on a no-data result are not fully specified. The
+       dispatcher uses (0, 0) as the vector of a block whose mid result had no
+       data, and the model has no rule for it.
+     - low
+     - Open.
+     - None yet.
+   * - 28
+     - A retry older than the last accepted sequence number is dropped without
+       a reply, so a host with two requests in flight cannot learn that the
+       older one was executed.
+     - low
+     - Open. A reply with a superseded status is the intended fix.
+     - None yet.
+   * - 29
+     - A store overwrite is not visible to the host. The sticky flag and
+       counter have no register and no record flag.
+     - low
+     - Open. The testbenches read the counter through the hierarchy.
+     - Every run of ``tests/top/runs.txt`` and ``make full-run`` check that it
+       stays 0.
+   * - 30
+     - The host can miss a closing record, which an Ethernet transmit reset
+       drops with the transmit FIFO, and in variant B a full packet of 178
+       records ends inside a block of 5 records.
+     - low
+     - Open.
+     - Runs ``reset_etx_A`` and ``reset_etx_B`` allow the loss.
+   * - 31
+     - A width that is a multiple of 48 is not enough. ``TOP_W = 240`` gives a
+       540p rung of 7.5 blocks.
+     - low
+     - ``TOP_W`` must be a multiple of 96. The model enforces it.
+     - Model tests in ``tests/model``.

@@ -1,6 +1,7 @@
 # Luma, padding and pyramid
 
 import numpy as np
+import pytest
 
 from conftest import ten_bit
 from memodel import Geometry, build_pictures, halve, luma
@@ -51,3 +52,9 @@ def test_pyramid_at_the_padding():
     assert l1[54, 0] == l1[55, 0] == 201
     assert l2[26, 0] == 126
     assert l2[27, 0] == 201
+
+
+def test_width_must_be_a_multiple_of_96():
+    # 240 is a multiple of 48, but its 540p rung would be 7.5 blocks wide
+    with pytest.raises(ValueError):
+        Geometry(240, 108)
