@@ -27,14 +27,14 @@ def clock_domain(net):
     return None
 
 
-def run_one(build, variant, seed, lock, placer):
-    out = build / "pnr" / ("%s_seed%d_%s%s" % (variant, seed, placer, "_free" if NO_REGIONS else ""))
+def run_one(build, variant, seed, lock, placer, router):
+    out = build / "pnr" / ("%s_seed%d_%s_%s%s" % (variant, seed, placer, router, "_free" if NO_REGIONS else ""))
     out.mkdir(parents=True, exist_ok=True)
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
         "--json", str(build / "synth" / ("me_top_%s.json" % variant)),
         "--lpf", str(FLOW / "pins.lpf"), "--lpf", str(FLOW / "clocks.lpf"),
-        "--placer", placer, "--seed", str(seed), "--ignore-rel-clk",
+        "--placer", placer, "--router", router, "--seed", str(seed), "--ignore-rel-clk",
         "--pre-place", str(FLOW / "floorplan.py"), "--pre-route", str(FLOW / "preroute.py"),
         "--report", str(out / "report.json"), "--detailed-timing-report",
         "--write", str(out / "routed.json"), "--textcfg", str(out / "me_top.config"),
@@ -87,13 +87,14 @@ def main():
     parser.add_argument("--lock", default="", help="shell placement lock file")
     parser.add_argument("--placer", default="heap", choices=["heap", "static"])
     parser.add_argument("--no-regions", action="store_true", help="leave the shell out of its side regions")
+    parser.add_argument("--router", default="router2", choices=["router1", "router2"])
     args = parser.parse_args()
     global NO_REGIONS
     NO_REGIONS = args.no_regions
     build = Path(args.build)
     jobs = [(v, s) for v in args.variants for s in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock, args.placer), jobs))
+        rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock, args.placer, args.router), jobs))
     (build / "pnr" / "summary.json").write_text(json.dumps(rows, indent=1))
     for row in rows:
         clocks = ", ".join("%s %.1f/%.1f" % (k, v["achieved"], v["constraint"]) for k, v in sorted(row["clocks"].items()))
