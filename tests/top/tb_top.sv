@@ -72,6 +72,22 @@ module tb_top;
   endtask
 
   // Options
+  // a host that restarts from sequence 0: its old number is dropped, the query tells it where to go on
+  task automatic restarted_host();
+    byte unsigned reply[$];
+    bit answered;
+    logic [15:0] last = host.sequence_number - 16'd1;
+    logic [31:0] value;
+    host.request(8'h01, 16'd0, REG_SCRATCH, 0, reply, answered);
+    check(!answered, "a read with a number older than the last accepted one gets no reply");
+    host.request(8'h03, 16'hBEEF, 16'h0000, 0, reply, answered);
+    check(answered && reply[4] == 8'h83 && {reply[10], reply[11]} == last,
+          $sformatf("sequence query answered with the last accepted number %0d", last));
+    host.sequence_number = {reply[10], reply[11]} + 16'd1;
+    host.read_register(REG_SCRATCH, value);
+    check(value == 32'hA5C3_0F96, "register access goes on from the number the query gave");
+  endtask
+
   string sequence_dir, cases_dir;
   int frames, cut_frame, cut_line, reset_domain, reset_frame, reset_at_us;
   int corrupt_frame, corrupt_x, corrupt_y, corrupt_bit;
@@ -650,6 +666,7 @@ module tb_top;
     host.write_register(REG_SCRATCH, 32'hA5C3_0F96);
     host.read_register(REG_SCRATCH, value);
     check(value == 32'hA5C3_0F96, $sformatf("scratch register reads back %h", value));
+    restarted_host();
     set_host_address();
     if (reset_domain == ETX) time_transmit_reset();
 
