@@ -43,15 +43,17 @@ def run_one(build, variant, seed, lock, placer, router):
     env = dict(**__import__("os").environ)
     env["ME_SHELL_LOCK"] = str(Path(lock).resolve()) if lock else ""
     env["ME_SHELL_REGIONS"] = "0" if NO_REGIONS else "1"
+    env["ME_PLACEMENT_OUT"] = str((out / "placed.json").resolve())
     start = time.time()
     print("pnr: %s seed %d started" % (variant, seed), flush=True)
     result = subprocess.run(command, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     minutes = (time.time() - start) / 60
     print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, result.returncode, minutes), flush=True)
     row = summarize(out, variant, seed, result.returncode, minutes)
+    placed = out / "routed.json" if (out / "routed.json").is_file() else out / "placed.json"
+    if placed.is_file():
+        subprocess.run([sys.executable, str(FLOW / "placement_png.py"), str(placed), str(out / "placement.png")])
     if (out / "routed.json").is_file():
-        subprocess.run([sys.executable, str(FLOW / "placement_png.py"), str(out / "routed.json"),
-                        str(out / "placement.png")])
         crossings = subprocess.run([sys.executable, str(FLOW / "check_crossings.py"), str(out / "report.json"),
                                     "--out", str(out / "crossings.md")], capture_output=True, text=True)
         (out / "crossings.log").write_text(crossings.stdout + crossings.stderr)

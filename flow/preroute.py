@@ -2,6 +2,18 @@
 import json
 import os
 
+# keep the placement, so a picture of it exists even when routing does not finish
+placement_file = os.environ.get("ME_PLACEMENT_OUT", "")
+if placement_file:
+    placed = {}
+    for name, cell in ctx.cells:
+        if cell.bel is not None:
+            loc = ctx.getBelLocation(cell.bel)
+            placed[name] = {"attributes": {"NEXTPNR_BEL": "X%d/Y%d/%d" % (loc.x, loc.y, loc.z)}}
+    with open(placement_file, "w") as f:
+        json.dump({"modules": {"top": {"cells": placed}}}, f)
+    print("preroute: placement of %d cells written to %s" % (len(placed), placement_file))
+
 lock_file = os.environ.get("ME_SHELL_LOCK", "")
 if lock_file:
     lock = json.load(open(lock_file))
