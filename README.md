@@ -71,7 +71,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** Variant A uses 64,672 LUT4 positions before packing (logic 33,078, carry 21,934, distributed RAM 9,660) and 181 EBR. The largest parts are the ten lanes (about 2,370 LUT sites each in A, 2,640 in B, against 1,500 and 1,750), the coarse unit (15,847 sites and 27 EBR against 10,000 and about 20), the scheduler (5,122 LUT4 against 2,500) and the store (about 3,900 LUT4 against 1,000). The difference units use carry chains, and each distributed RAM takes six LUT sites.
-3. **Place and route not closed.** `runs/pnr-ca613c7.md`: at 86% of the LUT sites the static placer did not finish legalizing, and the heap placer found no legal site for a shell carry chain inside the side regions of `flow/floorplan.py`. Without the regions variant A placed, with the core estimated at 53.6 MHz and the SRAM clock at 49.3 MHz after placement, and routing did not finish within the session. So no routed frequency, no hold check, no routed crossing check and no shell comparison exist yet. The shell placement lock (`flow/shell_lock.py`, applied by `flow/floorplan.py` and `flow/preroute.py`) and the comparison are written and were tried on a small design only, and `flow/crossings.txt`, the list the routed crossing check compares against, has not been written from a routed design. The coarse unit meets 120 MHz out of context on seeds 1 and 3 (148.4 and 149.6 MHz) but not on seed 2 (114.2 MHz), where the path runs through its block input handshake.
+3. **Place and route not closed.** `runs/pnr-ca613c7.md`: at 86% of the LUT sites the static placer did not finish legalizing, and the heap placer found no legal site for a shell carry chain inside the side regions of `flow/floorplan.py`. Without the regions variant A placed, with the core estimated at 53.6 MHz and the SRAM clock at 49.3 MHz after placement, and its routing had not finished when the run was ended. So no routed frequency, no hold check, no routed crossing check and no shell comparison exist yet. The shell placement lock (`flow/shell_lock.py`, applied by `flow/floorplan.py` and `flow/preroute.py`) and the comparison are written and were tried on a small design only, and `flow/crossings.txt`, the list the routed crossing check compares against, has not been written from a routed design. The coarse unit meets 120 MHz out of context on seeds 1 and 3 (148.4 and 149.6 MHz) but not on seed 2 (114.2 MHz), where the path runs through its block input handshake.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.

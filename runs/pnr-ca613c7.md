@@ -1,6 +1,6 @@
 # Place and route of both variants at ca613c7
 
-Both variants were synthesized and packed at ca613c7 (`runs/synth-ca613c7.md`) and placed and routed once on the LFE5U-85F, grade 8, CABGA554, with the real pins (`flow/pins.lpf`) and clocks (`flow/clocks.lpf`) and seed 1, through `flow/pnr.py` (nextpnr 0.11.1, `--ignore-rel-clk`, no allow-fail option). No run finished routing within the session, so no clock frequency after routing, no routed crossing check and no shell comparison were obtained. This record gives what each attempt reached and why it stopped.
+Both variants were synthesized and packed at ca613c7 (`runs/synth-ca613c7.md`) and placed and routed once on the LFE5U-85F, grade 8, CABGA554, with the real pins (`flow/pins.lpf`) and clocks (`flow/clocks.lpf`) and seed 1, through `flow/pnr.py` (nextpnr 0.11.1, `--ignore-rel-clk`, no allow-fail option). No run finished routing before the runs were ended, so no clock frequency after routing, no routed crossing check and no shell comparison were obtained. This record gives what each attempt reached and why it stopped.
 
 ## Attempts
 
@@ -9,8 +9,8 @@ Both variants were synthesized and packed at ca613c7 (`runs/synth-ca613c7.md`) a
 | A, an earlier netlist of the working tree before ca613c7 (96% of the LUT sites) | static, router1, shell in side regions | stopped in "Strict legalising 76,226 cells" for 50 minutes, ended by hand |
 | A and B at ca613c7 (86% and 90%) | static, router1, shell in side regions | both stopped in strict legalization for more than 40 minutes, ended by hand |
 | A and B at ca613c7 | heap, router1, shell in side regions | failed at once: `Unable to find legal placement for cell '$nextpnr_CCU2C_2780$CCU2_COMB0' ... after 10001 attempts` |
-| A and B at ca613c7 | heap, router1, no regions | placed (HeAP 413 s, annealing 1,068 s for A); routing of 296,850 arcs slowed to 301 s per 1,000 iterations with 253,356 arcs left after 17 minutes, still running when the session ended |
-| A and B at ca613c7 | heap, router2, no regions | still placing when the session ended |
+| A and B at ca613c7 | heap, router1, no regions | placed (HeAP 413 s, annealing 1,068 s for A); routing of 296,850 arcs slowed to 301 s per 1,000 iterations with 253,356 arcs left after 17 minutes, still running when the runs were ended |
+| A and B at ca613c7 | heap, router2, no regions | still placing when the runs were ended |
 
 The static placer's legalizer does not finish at this utilization. The heap placer cannot fit a carry chain of the shell into the side regions of `flow/floorplan.py` as they are drawn (strips 9 tiles deep along the top and bottom and 10 wide along the sides), so the regions need to be checked against the carry-chain direction and the EBR and DSP rows they cover before the shell lock can be made from a routed reference build.
 
