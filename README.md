@@ -78,3 +78,4 @@ Open (each is also in the known issues below):
 7. **Store overwrite** is counted but not visible to the host (no register or record flag); the testbenches read it through the hierarchy.
 8. **Host view of a transmit reset.** A closing record in the transmit FIFO during an Ethernet transmit reset is lost, and variant B blocks can straddle packets (178 records are 35 blocks and 3 records).
 9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
+10. **Release checks not yet run.** The smoke test on the synthesized netlist, the short four-state run in Icarus and the line coverage of the RTL by the testbenches have no committed target or result yet. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
