@@ -87,3 +87,15 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# synthesized-netlist smoke test, four-state run and line coverage, outside CI
+.PHONY: netlist four-state coverage
+
+netlist:
+	$(MAKE) -C tests/netlist models smoke BUILD=$(abspath $(BUILD))/netlist
+
+four-state:
+	$(MAKE) -C tests/netlist four-state BUILD=$(abspath $(BUILD))/netlist
+
+coverage:
+	$(MAKE) -C tests/netlist coverage BUILD=$(abspath $(BUILD))/netlist
