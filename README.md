@@ -56,7 +56,8 @@ Met:
 | Protocols checked before their RTL | `runs/murphi-bd1e633.md`: scheduler protocol and SRAM credit pipeline, four configurations, no error or deadlock; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-lane.md`, `runs/ooc-search.md`, `runs/ooc-mem.md`, `runs/ooc-ctl.md`, `runs/ooc-shell.md`, `runs/ooc-ether.md`: lane, coarse unit, scheduler, scalers, store and dispatch above 120 MHz, SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
-| Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints |
+| Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught, two drawn faults are equivalent and stay listed |
+| The testbench covers 90% of the RTL's lines | `runs/coverage-bafdb3e.md`: 94.2% (3,497 of 3,711 lines) over the 26 top-level runs, `make coverage` |
 
 Open (each is also in the known issues below):
 
@@ -78,4 +79,4 @@ Open (each is also in the known issues below):
 7. **Store overwrite** is counted but not visible to the host (no register or record flag); the testbenches read it through the hierarchy.
 8. **Host view of a transmit reset.** A closing record in the transmit FIFO during an Ethernet transmit reset is lost, and variant B blocks can straddle packets (178 records are 35 blocks and 3 records).
 9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-10. **Release checks not yet run.** The smoke test on the synthesized netlist, the short four-state run in Icarus and the line coverage of the RTL by the testbenches have no committed target or result yet. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
+10. **Release checks not yet run.** The smoke test on the synthesized netlist (`make netlist`) has its target but no recorded result, and the short four-state run in Icarus has no committed target or result yet. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
