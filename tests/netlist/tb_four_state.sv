@@ -1,0 +1,284 @@
+// Four-state run of the netlist
+
+`timescale 1ps/1ps
+
+module tb_four_state;
+
+  parameter logic [7:0] VARIANT = 8'h0A;
+  parameter int IDLE_US = 5;
+
+  localparam logic [47:0] BOARD_MAC = 48'h02_00_00_4D_45_01;
+  localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_10;
+  localparam logic [31:0] BOARD_IP  = 32'hC0A80132;
+  localparam logic [31:0] HOST_IP   = 32'hC0A8010A;
+
+  logic osc_25m = 1'b0;
+  logic rst_n = 1'b0;
+  logic vid_pclk = 1'b0;
+  logic vid_lock = 1'b1;
+  logic [19:0] vid_d = 20'h04200;
+  logic eth_rxc = 1'b0;
+  logic [3:0] eth_rxd = 4'h0;
+  logic eth_rx_ctl = 1'b0;
+
+  wire        led;
+  wire        sa_clk, sb_clk, sc_clk;
+  wire [19:0] sa_a, sb_a, sc_a;
+  wire [35:0] sa_dq, sb_dq, sc_dq;
+  wire        sa_ce_n, sa_we_n, sa_oe_n, sa_adv_n, sa_cen_n;
+  wire        sb_ce_n, sb_we_n, sb_oe_n, sb_adv_n, sb_cen_n;
+  wire        sc_ce_n, sc_we_n, sc_oe_n, sc_adv_n, sc_cen_n;
+  wire [3:0]  sa_bw_n, sb_bw_n, sc_bw_n;
+  wire        eth_txc, eth_tx_ctl, eth_mdc, eth_rst_n;
+  wire [3:0]  eth_txd;
+  wire        eth_mdio;
+
+  pullup (eth_mdio);
+
+  me_top dut (.*);
+
+  // clocks: 25 MHz oscillator, 148.5 MHz video, 125 MHz receive clock
+  always #20000 osc_25m = !osc_25m;
+  always #3367 vid_pclk = !vid_pclk;
+  always #4000 eth_rxc = !eth_rxc;
+
+  // Control outputs
+
+  // every pin except the SRAM data buses, which may float
+  wire [99:0] control = {led, sa_clk, sa_a, sa_ce_n, sa_we_n, sa_oe_n, sa_adv_n, sa_cen_n, sa_bw_n,
+                         sb_clk, sb_a, sb_ce_n, sb_we_n, sb_oe_n, sb_adv_n, sb_cen_n, sb_bw_n,
+                         sc_clk, sc_a, sc_ce_n, sc_we_n, sc_oe_n, sc_adv_n, sc_cen_n, sc_bw_n,
+                         eth_txc, eth_txd, eth_tx_ctl, eth_mdc, eth_mdio, eth_rst_n};
+
+  bit watching = 1'b0;
+  int unknown_events = 0;
+  int checks = 0;
+
+  // name the first unknown bits, then count the rest quietly
+  task automatic check_pins(input string when);
+    checks++;
+    if ($isunknown(control)) begin
+      unknown_events++;
+      if (unknown_events <= 10)
+        $display("four-state: FAIL control pins unknown %s at %0t ps", when, $time);
+      report_pins();
+    end
+    for (int i = 0; i < 36; i++)
+      if (sa_dq[i] === 1'bx || sb_dq[i] === 1'bx || sc_dq[i] === 1'bx) begin
+        unknown_events++;
+        if (unknown_events <= 10)
+          $display("four-state: FAIL SRAM data bit %0d driven unknown %s at %0t ps (%b %b %b)", i, when, $time,
+                   sa_dq[i], sb_dq[i], sc_dq[i]);
+        break;
+      end
+  endtask
+
+  task automatic report_pins();
+    if (unknown_events > 10) return;
+    if ($isunknown(led)) $display("four-state:   led %b", led);
+    if ($isunknown({sa_clk, sa_a, sa_ce_n, sa_we_n, sa_oe_n, sa_adv_n, sa_cen_n, sa_bw_n}))
+      $display("four-state:   bank A clk %b a %h ce_n %b we_n %b oe_n %b adv_n %b cen_n %b bw_n %b", sa_clk, sa_a,
+               sa_ce_n, sa_we_n, sa_oe_n, sa_adv_n, sa_cen_n, sa_bw_n);
+    if ($isunknown({sb_clk, sb_a, sb_ce_n, sb_we_n, sb_oe_n, sb_adv_n, sb_cen_n, sb_bw_n}))
+      $display("four-state:   bank B clk %b a %h ce_n %b we_n %b oe_n %b adv_n %b cen_n %b bw_n %b", sb_clk, sb_a,
+               sb_ce_n, sb_we_n, sb_oe_n, sb_adv_n, sb_cen_n, sb_bw_n);
+    if ($isunknown({sc_clk, sc_a, sc_ce_n, sc_we_n, sc_oe_n, sc_adv_n, sc_cen_n, sc_bw_n}))
+      $display("four-state:   bank C clk %b a %h ce_n %b we_n %b oe_n %b adv_n %b cen_n %b bw_n %b", sc_clk, sc_a,
+               sc_ce_n, sc_we_n, sc_oe_n, sc_adv_n, sc_cen_n, sc_bw_n);
+    if ($isunknown({eth_txc, eth_txd, eth_tx_ctl, eth_mdc, eth_mdio, eth_rst_n}))
+      $display("four-state:   eth txc %b txd %b tx_ctl %b mdc %b mdio %b rst_n %b", eth_txc, eth_txd, eth_tx_ctl,
+               eth_mdc, eth_mdio, eth_rst_n);
+  endtask
+
+  always @(control or sa_dq or sb_dq or sc_dq)
+    if (watching) check_pins("after reset");
+
+  // Reset sequence
+
+  // The pixel domain waits 164 us for a steady video clock, far beyond a
+  // short gate-level run, so it is left in reset and its port into the core
+  // closed. Every other domain and port must leave reset.
+  wire in_reset = dut.shell.core_rst || dut.shell.sram_rst || dut.shell.etx_rst || dut.shell.erx_rst
+               || dut.shell.sram_prst || dut.shell.etx_prst || dut.shell.erx_prst || |dut.shell.core_prst[3:1];
+
+  // Register request
+
+  localparam int FRAME_BYTES = 60;
+
+  logic [7:0] request [0:FRAME_BYTES + 3];
+  logic [7:0] header [0:19];
+
+  // Ethernet FCS over the request bytes
+  function automatic logic [31:0] request_crc();
+    logic [31:0] crc = 32'hFFFFFFFF;
+    for (int i = 0; i < FRAME_BYTES; i++) begin
+      crc ^= 32'(request[i]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  // read of the ID register from the host's port 0xC002, padded to the minimum frame
+  task automatic send_id_read();
+    logic [31:0] fcs, sum;
+    logic [7:0] value;
+    for (int i = 0; i < FRAME_BYTES; i++) request[i] = 8'h00;
+    for (int i = 0; i < 6; i++) begin
+      request[i] = BOARD_MAC[8*(5-i) +: 8];
+      request[6 + i] = HOST_MAC[8*(5-i) +: 8];
+    end
+    request[12] = 8'h08;
+    request[13] = 8'h00;
+
+    // IPv4 header with its sum, 36 bytes of IP for 8 bytes of payload
+    header[0] = 8'h45;
+    header[1] = 8'h00;
+    header[2] = 8'h00;
+    header[3] = 8'd36;
+    header[4] = 8'h12;
+    header[5] = 8'h34;
+    header[6] = 8'h40;
+    header[7] = 8'h00;
+    header[8] = 8'd64;
+    header[9] = 8'd17;
+    header[10] = 8'h00;
+    header[11] = 8'h00;
+    for (int i = 0; i < 4; i++) begin
+      header[12 + i] = HOST_IP[8*(3-i) +: 8];
+      header[16 + i] = BOARD_IP[8*(3-i) +: 8];
+    end
+    sum = 0;
+    for (int i = 0; i < 20; i += 2) sum += {header[i], header[i + 1]};
+    sum = sum[15:0] + sum[31:16];
+    sum = ~(sum[15:0] + sum[31:16]);
+    header[10] = sum[15:8];
+    header[11] = sum[7:0];
+    for (int i = 0; i < 20; i++) request[14 + i] = header[i];
+
+    // UDP header and the request: magic, sequence 1, read, one word at 0x00
+    {request[34], request[35], request[36], request[37], request[38], request[39]} = {16'hC002, 16'hC000, 16'd16};
+    {request[42], request[43], request[44], request[45]} = {16'h5242, 16'h0001};
+    {request[46], request[47], request[48], request[49]} = {8'h01, 8'h01, 16'h0000};
+    fcs = request_crc();
+    for (int i = 0; i < 4; i++) request[FRAME_BYTES + i] = fcs[8*i +: 8];
+
+    // Send the preamble, the SFD and the frame, each byte low nibble first.
+    // Data change 2 ns ahead of the edge that samples them, as behind a PHY
+    // with its receive clock delayed.
+    for (int i = 0; i < 8 + FRAME_BYTES + 4; i++) begin
+      value = i < 7 ? 8'h55 : i == 7 ? 8'hD5 : request[i - 8];
+      @(negedge eth_rxc);
+      #2000;
+      eth_rxd = value[3:0];
+      eth_rx_ctl = 1'b1;
+      @(posedge eth_rxc);
+      #2000;
+      eth_rxd = value[7:4];
+    end
+    @(negedge eth_rxc);
+    #2000;
+    eth_rx_ctl = 1'b0;
+    eth_rxd = 4'h0;
+  endtask
+
+  // collect what the board sends, sampled 2 ns after each edge
+  logic [7:0] reply [0:255];
+  int reply_bytes = 0;
+  bit reply_done = 1'b0;
+  logic [3:0] low_nibble;
+
+  always @(posedge eth_txc) begin
+    #2000;
+    low_nibble = eth_txd;
+    if (!eth_tx_ctl && reply_bytes > 0) reply_done = 1'b1;
+  end
+
+  always @(negedge eth_txc) begin
+    #2000;
+    if (eth_tx_ctl && !reply_done && reply_bytes < 256) begin
+      reply[reply_bytes] = {eth_txd, low_nibble};
+      reply_bytes++;
+    end
+  end
+
+  // Run
+
+  // report progress, the gate-level run being slow
+  initial
+    forever begin
+      #(10us);
+      $display("four-state: %0d us simulated", $time / 1us);
+    end
+
+  initial begin
+    time released;
+    int failures, start;
+    logic [31:0] id;
+    failures = 0;
+
+    $display("four-state: variant %s, reset pulse", VARIANT == 8'h0B ? "B" : "A");
+    fork
+      wait (in_reset === 1'b1);
+      #(20us);
+    join_any
+    disable fork;
+    if (in_reset !== 1'b1) begin
+      $display("four-state: FAIL no domain in reset while the pin reset is held (%b)", in_reset);
+      $fatal(1, "four-state: failed");
+    end
+    #(2us);
+    rst_n = 1'b1;
+
+    // wait for the reset controller
+    fork
+      wait (in_reset === 1'b0);
+      #(100us);
+    join_any
+    disable fork;
+    if (in_reset !== 1'b0) begin
+      $display("four-state: FAIL reset sequence still running at %0t ps (%b)", $time, in_reset);
+      $fatal(1, "four-state: failed");
+    end
+    released = $time;
+    $display("four-state: reset sequence ended at %0t ps", released);
+    watching = 1'b1;
+    check_pins("at the end of reset");
+
+    // idle, then one register read
+    #(IDLE_US * 1us);
+    $display("four-state: %0d us idle, sending a read of the ID register at %0t ps", IDLE_US, $time);
+    send_id_read();
+    fork
+      wait (reply_done);
+      #(20us);
+    join_any
+    disable fork;
+    if (!reply_done) begin
+      $display("four-state: FAIL no reply within 20 us");
+      failures++;
+    end else begin
+      // skip the preamble up to the SFD, then read the UDP payload
+      start = 0;
+      while (start < reply_bytes - 1 && reply[start] !== 8'hD5) start++;
+      start++;
+      id = {reply[start + 50], reply[start + 51], reply[start + 52], reply[start + 53]};
+      if (reply_bytes < start + 54 || {reply[start + 42], reply[start + 43]} !== 16'h5242
+          || reply[start + 46] !== 8'h81 || reply[start + 47] !== 8'h00 || id !== {24'h4D4500, VARIANT}) begin
+        $display("four-state: FAIL reply of %0d bytes: magic %h op %h status %h data %h", reply_bytes,
+                 {reply[start + 42], reply[start + 43]}, reply[start + 46], reply[start + 47], id);
+        failures++;
+      end else begin
+        $display("four-state: reply of %0d bytes at %0t ps reads ID %h", reply_bytes, $time, id);
+      end
+    end
+    #(2us);
+    check_pins("at the end");
+
+    $display("four-state: %0d pin changes checked in the %0t ps after reset, %0d with unknown values", checks,
+             $time - released, unknown_events);
+    if (unknown_events != 0 || failures != 0) $fatal(1, "four-state: failed");
+    $display("four-state: passed");
+    $finish;
+  end
+
+endmodule
