@@ -84,7 +84,7 @@ smoke: $(BUILD)/A/Vtb_top $(BUILD)/B/Vtb_top
 FOUR_STATE_VARIANT ?= A
 
 # Icarus 13 elaborates the generate blocks of the installed TRELLIS_FF model
-# in time growing with the square of their number (20,000 flip-flops: 294 s),
+# in time growing with the square of their number (20,000 of them: 275 s),
 # so yosys first derives one plain module per parameter set from that model.
 $(BUILD)/four_state/%/me_top.v: $(BUILD)/synth/me_top_%.v | tools
 	@echo "four-state: deriving the flip-flop modules of variant $*"
