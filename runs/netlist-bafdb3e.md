@@ -163,8 +163,8 @@ branch, so the derived flip-flops are more pessimistic, never less.
   unknown in the four-state run. Unknown values can only come from inputs, floating
   buses, yosys's x constants and the primitive models.
 - The smoke test runs in two-state Verilator, where x constants in the netlist read as 0.
-- The SRAM data buses float in the four-state run, since it has no SRAM model and issues
-  no SRAM traffic.
+- The SRAM data buses float in the four-state run, since it has no SRAM model and starts
+  no SRAM access.
 - The DELAYG tap step (25 ps) is an assumed figure. The shell uses 0 taps.
 - Read-during-write on two ports of one DP16KD returns the old word in the model, as the
   RTL does. The silicon result of such a collision was not checked.
