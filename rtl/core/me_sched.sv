@@ -101,9 +101,13 @@ module me_sched
   endfunction
 
   function automatic logic [1:0] mod3(input logic [10:0] value);
+    // Pad to whole base-4 digits: the last pair must not read past the argument,
+    // which simulators take as 0 and synthesis as undefined.
+    logic [11:0] padded;
     int digits;
+    padded = {1'b0, value};
     digits = 0;
-    for (int i = 0; i < 11; i += 2) digits += int'(value[i +: 2]);
+    for (int i = 0; i < 12; i += 2) digits += int'(padded[i +: 2]);
     return 2'(digits % 3);
   endfunction
 
