@@ -100,17 +100,6 @@ module me_sched
     endcase
   endfunction
 
-  function automatic logic [1:0] mod3(input logic [10:0] value);
-    // Pad to whole base-4 digits: the last pair must not read past the argument,
-    // which simulators take as 0 and synthesis as undefined.
-    logic [11:0] padded;
-    int digits;
-    padded = {1'b0, value};
-    digits = 0;
-    for (int i = 0; i < 12; i += 2) digits += int'(padded[i +: 2]);
-    return 2'(digits % 3);
-  endfunction
-
   // SRAM epoch and the write buffer as seen here
   logic [2:0] epoch_now;
   logic       wr_buf_seen;
@@ -203,7 +192,7 @@ module me_sched
 
   always_comb begin
     for (int w = 0; w < WRITERS; w++) begin
-      writer_bank[w]  = mod3(wrq[w].y);
+      writer_bank[w]  = line_bank(wrq[w].y);
       writer_ready[w] = wrq_valid[w] && write_ok[writer_bank[w]] && !bus_busy && !write_q;
     end
     for (int r = 0; r < READERS; r++) begin

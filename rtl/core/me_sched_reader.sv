@@ -29,17 +29,6 @@ module me_sched_reader
   input  logic        burst_done
 );
 
-  function automatic logic [1:0] mod3(input logic [10:0] value);
-    // Pad to whole base-4 digits: the last pair must not read past the argument,
-    // which simulators take as 0 and synthesis as undefined.
-    logic [11:0] padded;
-    int digits;
-    padded = {1'b0, value};
-    digits = 0;
-    for (int i = 0; i < 12; i += 2) digits += int'(padded[i +: 2]);
-    return 2'(digits % 3);
-  endfunction
-
   logic        buffer;
   logic [2:0]  picture, accepted_epoch;
   logic [8:0]  first_x, words;
@@ -85,7 +74,7 @@ module me_sched_reader
         row            <= '0;
         burst          <= '0;
         y              <= req.win_y;
-        bank           <= mod3(req.win_y);
+        bank           <= line_bank(req.win_y);
         x              <= req.win_x_word;
         words_left     <= req.words;
         row_end        <= req.words <= 9'd16;

@@ -84,6 +84,17 @@ package me_pkg;
     logic [4:0]  words;
   } write_req_t;
 
+  // bank of a picture line (line mod 3), summed over base-4 digits; the argument is padded to whole
+  // digits because a digit read past it is 0 in simulation but undefined in synthesis
+  function automatic logic [1:0] line_bank(input logic [10:0] line);
+    logic [11:0] padded;
+    int digits;
+    padded = {1'b0, line};
+    digits = 0;
+    for (int i = 0; i < 12; i += 2) digits += int'(padded[i +: 2]);
+    return 2'(digits % 3);
+  endfunction
+
   // record types
   localparam logic [3:0] REC_VECTOR  = 4'h1;
   localparam logic [3:0] REC_CLOSING = 4'hF;
