@@ -11,6 +11,8 @@ from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
 NO_REGIONS = False
+EXTRA = []
+TAG = ""
 
 CLOCK_NAMES = {
     "osc": "reference", "vid_pclk": "pixel", "eth_rxc": "receive",
@@ -28,7 +30,7 @@ def clock_domain(net):
 
 
 def run_one(build, variant, seed, lock, placer, router):
-    out = build / "pnr" / ("%s_seed%d_%s_%s%s" % (variant, seed, placer, router, "_free" if NO_REGIONS else ""))
+    out = build / "pnr" / ("%s_seed%d_%s_%s%s%s" % (variant, seed, placer, router, "_free" if NO_REGIONS else "", TAG))
     out.mkdir(parents=True, exist_ok=True)
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
@@ -39,7 +41,7 @@ def run_one(build, variant, seed, lock, placer, router):
         "--report", str(out / "report.json"), "--detailed-timing-report",
         "--write", str(out / "routed.json"), "--textcfg", str(out / "me_top.config"),
         "--log", str(out / "nextpnr.log"),
-    ]
+    ] + EXTRA
     env = dict(**__import__("os").environ)
     env["ME_SHELL_LOCK"] = str(Path(lock).resolve()) if lock else ""
     env["ME_SHELL_REGIONS"] = "0" if NO_REGIONS else "1"
@@ -76,7 +78,8 @@ def summarize(out, variant, seed, code, minutes):
     log = (out / "nextpnr.log").read_text(errors="replace") if (out / "nextpnr.log").is_file() else ""
     hold = re.findall(r"(hold|Hold).*violat.*", log)
     row["hold_messages"] = hold[:5]
-    row["met"] = code == 0 and all(c["achieved"] >= c["constraint"] for c in row["clocks"].values())
+    row["routed"] = (out / "routed.json").is_file()
+    row["met"] = code == 0 and row["routed"] and all(c["achieved"] >= c["constraint"] for c in row["clocks"].values())
     return row
 
 
@@ -90,18 +93,26 @@ def main():
     parser.add_argument("--placer", default="heap", choices=["heap", "static"])
     parser.add_argument("--no-regions", action="store_true", help="leave the shell out of its side regions")
     parser.add_argument("--router", default="router2", choices=["router1", "router2"])
+    parser.add_argument("--parallel-refine", action="store_true", help="heap placer: parallel refinement instead of annealing")
+    parser.add_argument("--threads", type=int, default=1, help="threads of the passes that use them")
+    parser.add_argument("--tag", default="", help="suffix of the run folder")
     args = parser.parse_args()
-    global NO_REGIONS
+    global NO_REGIONS, EXTRA, TAG
     NO_REGIONS = args.no_regions
+    TAG = ("_" + args.tag) if args.tag else ""
+    EXTRA = (["--parallel-refine"] if args.parallel_refine else []) + \
+        (["--threads", str(args.threads)] if args.threads > 1 else [])
     build = Path(args.build)
     jobs = [(v, s) for v in args.variants for s in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock, args.placer, args.router), jobs))
-    (build / "pnr" / "summary.json").write_text(json.dumps(rows, indent=1))
+    (build / "pnr" / ("summary%s.json" % TAG)).write_text(json.dumps(rows, indent=1))
     for row in rows:
         clocks = ", ".join("%s %.1f/%.1f" % (k, v["achieved"], v["constraint"]) for k, v in sorted(row["clocks"].items()))
-        print("pnr: %s seed %d exit %d met %s: %s" % (row["variant"], row["seed"], row["exit"], row.get("met"), clocks))
-    failed = [r for r in rows if r["exit"] != 0]
+        print("pnr: %s seed %d exit %d routed %s met %s: %s" % (row["variant"], row["seed"], row["exit"],
+                                                               row.get("routed"), row.get("met"), clocks))
+    # a timing miss still writes the routed design and exits with 1; a run that did not route is a failure
+    failed = [r for r in rows if not r.get("routed")]
     sys.exit(1 if failed else 0)
 
 
