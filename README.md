@@ -79,4 +79,4 @@ Open (each is also in the known issues below):
 7. **Store overwrite** is counted but not visible to the host (no register or record flag); the testbenches read it through the hierarchy.
 8. **Host view of a transmit reset.** A closing record in the transmit FIFO during an Ethernet transmit reset is lost, and variant B blocks can straddle packets (178 records are 35 blocks and 3 records).
 9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`, `runs/netlist-bafdb3e.md`) failed on both variants at bafdb3e: the scheduler's mod 3 read one bit past its argument, which simulation took as 0 and synthesis as undefined, so the synthesized bank number was undefined. The scheduler was fixed after that record, and the same change made all four smoke runs pass in a copy of bafdb3e, but the target has not been rerun on the committed fix. The four-state Icarus run (`make four-state`) passes for both variants with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
+10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`) failed on both variants at bafdb3e (`runs/netlist-bafdb3e.md`), because the scheduler's mod 3 read one bit past its argument, which simulation took as 0 and synthesis as undefined. With the fix, all four smoke runs pass at 6343674 (`runs/netlist-6343674.md`). The four-state Icarus run (`make four-state`) passes for both variants with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
