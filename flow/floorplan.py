@@ -24,19 +24,65 @@ use_regions = os.environ.get("ME_SHELL_REGIONS", "1") == "1"
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-counts = {name: 0 for name in REGIONS}
+# wanted region of each fabric cell
+wanted = {}
 for name, cell in ctx.cells:
     if not use_regions or cell.type not in FABRIC or cell.bel is not None and str(cell.bel) != "":
         continue
     if name.startswith("shell."):
-        region = next((r for prefix, r in SIDES if name.startswith(prefix)), "shell_top")
+        wanted[name] = next((r for prefix, r in SIDES if name.startswith(prefix)), "shell_top")
     elif name.startswith("core.") and os.environ.get("ME_CORE_REGION", "0") == "1":
-        region = "core"
-    else:
+        wanted[name] = "core"
+
+# Join cells that the packer keeps in one slice or chain (carry, LUT into its flip-flop, RAM write
+# port), because a group split over two regions has no legal site. Carry chains and distributed RAMs
+# stay free, because the heap placer found no legal site for them inside a region even when every
+# cell of the group was in it.
+parent = {}
+chained = set()
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+SOURCES = ("FCO", "F", "OFX", "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3")
+SINKS = ("FCI", "DI", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
+if use_regions:
+    for _, net in ctx.nets:
+        driver = net.driver
+        if driver is None or driver.cell is None or str(driver.port) not in SOURCES:
+            continue
+        if driver.cell.type not in FABRIC:
+            continue
+        for user in net.users:
+            if user.cell is not None and user.cell.type in FABRIC and str(user.port) in SINKS:
+                if str(driver.port) != "F":
+                    chained.add(driver.cell.name)
+                a, b = root(driver.cell.name), root(user.cell.name)
+                if a != b:
+                    parent[a] = b
+
+regions_of = {}
+for name, cell in ctx.cells:
+    if cell.type in FABRIC:
+        regions_of.setdefault(root(name), set()).add(wanted.get(name))
+for name in chained:
+    regions_of[root(name)].add(None)
+
+counts = {name: 0 for name in REGIONS}
+split = 0
+for name, region in wanted.items():
+    if regions_of[root(name)] != {region}:
+        split += 1
         continue
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
 
+print("floorplan: %d cells left free, in a carry chain, a distributed RAM or a slice that spans regions" % split)
 print("floorplan: " + ", ".join("%s %d" % item for item in counts.items()))
 
 # shell sites and the pixel clock route of the reference build, when given
