@@ -117,48 +117,34 @@ module me_lane
 
   assign wreq_valid = fill_state == FILL_REQUEST;
 
-  // Store current rows in distributed memory. An 8x8 job writes each pair of
-  // rows in both orders, so that the low half of a read always meets the
-  // even window row.
-  (* ram_style = "distributed" *) logic [63:0] top_low [16];
-  (* ram_style = "distributed" *) logic [63:0] top_high [16];
-  (* ram_style = "distributed" *) logic [63:0] bottom_low [16];
-  (* ram_style = "distributed" *) logic [63:0] bottom_high [16];
+  // Store the window and the current rows in block memory. A 16x16 window
+  // row keeps words 0 and 2 in the even bank and word 1 in the odd bank. An
+  // 8x8 row puts its word 0 in the bank of its own parity, so that an engine
+  // loads both of its rows at once. Current rows take the upper half of both
+  // banks, the low eight pixels in the even bank and the high eight in the odd
+  // bank. An 8x8 job writes each pair of rows in both orders, so that the low
+  // half of a read always meets the even window row.
+  (* no_rw_check *) logic [63:0] even_bank [256];
+  (* no_rw_check *) logic [63:0] odd_bank [256];
 
   logic        row_write, row_bottom;
-  logic [3:0]  row_low_address, row_high_address;
+  logic [2:0]  row_low_select, row_high_select;
   logic [63:0] row_high_data;
 
-  assign row_write        = cur_valid && fill_state == FILL_CURRENT;
-  assign row_bottom       = fill_mid ? cur_row[2] : cur_row[3];
-  assign row_low_address  = fill_mid ? {fill_slot, 1'b0, cur_row[1], cur_row[0]} : {fill_slot, cur_row[2:0]};
-  assign row_high_address = fill_mid ? {fill_slot, 1'b0, cur_row[1], !cur_row[0]} : {fill_slot, cur_row[2:0]};
-  assign row_high_data    = fill_mid ? cur_data[63:0] : cur_data[127:64];
-
-  always_ff @(posedge clk) begin
-    if (row_write && !row_bottom) begin
-      top_low[row_low_address]   <= cur_data[63:0];
-      top_high[row_high_address] <= row_high_data;
-    end
-    if (row_write && row_bottom) begin
-      bottom_low[row_low_address]   <= cur_data[63:0];
-      bottom_high[row_high_address] <= row_high_data;
-    end
-  end
-
-  // Store the window in block memory. A 16x16 row keeps words 0 and 2 in the
-  // even bank and word 1 in the odd bank. An 8x8 row puts its word 0 in the
-  // bank of its own parity, so that an engine loads both of its rows at once.
-  (* no_rw_check *) logic [63:0] even_bank [128];
-  (* no_rw_check *) logic [63:0] odd_bank [128];
+  assign row_write       = cur_valid && fill_state == FILL_CURRENT;
+  assign row_bottom      = fill_mid ? cur_row[2] : cur_row[3];
+  assign row_low_select  = fill_mid ? {1'b0, cur_row[1], cur_row[0]} : cur_row[2:0];
+  assign row_high_select = fill_mid ? {1'b0, cur_row[1], !cur_row[0]} : cur_row[2:0];
+  assign row_high_data   = fill_mid ? cur_data[63:0] : cur_data[127:64];
 
   logic        beat_write;
   logic [1:0]  beat_word;
   logic [63:0] rotated_once, rotated;
   logic        lead_used, lag_used, lead_odd;
-  logic        even_write, odd_write;
-  logic [6:0]  even_write_address, odd_write_address;
-  logic [7:0]  even_lanes, odd_lanes;
+  logic        even_beat, odd_beat;
+  logic [7:0]  even_lanes, odd_lanes, even_enable, odd_enable;
+  logic [7:0]  even_write_address, odd_write_address;
+  logic [63:0] even_data, odd_data;
 
   assign beat_write = wret_valid && fill_state == FILL_WINDOW;
   assign beat_word  = wret_beat[1:0];
@@ -172,20 +158,28 @@ module me_lane
   assign lag_used   = beat_word != 2'd0 && fill_shift != 2'd0;
   assign lead_odd   = beat_word[0] ^ (fill_mid && wret_row[0]);
 
-  assign even_write         = beat_write && (lead_odd ? lag_used : lead_used);
-  assign odd_write          = beat_write && (lead_odd ? lead_used : lag_used);
-  assign even_lanes         = lead_odd ? ~fill_lanes : fill_lanes;
-  assign odd_lanes          = lead_odd ? fill_lanes : ~fill_lanes;
-  assign even_write_address = {fill_slot, wret_row, !fill_mid && beat_word[1]};
-  assign odd_write_address  = {fill_slot, wret_row, 1'b0};
+  assign even_beat  = beat_write && (lead_odd ? lag_used : lead_used);
+  assign odd_beat   = beat_write && (lead_odd ? lead_used : lag_used);
+  assign even_lanes = lead_odd ? ~fill_lanes : fill_lanes;
+  assign odd_lanes  = lead_odd ? fill_lanes : ~fill_lanes;
 
-  logic [6:0]  even_read_address, odd_read_address;
+  // Pick a current row or a window beat
+  assign even_enable        = {8{row_write}} | ({8{even_beat}} & even_lanes);
+  assign odd_enable         = {8{row_write}} | ({8{odd_beat}} & odd_lanes);
+  assign even_write_address = row_write ? {1'b1, fill_slot, 2'b00, row_low_select, row_bottom}
+                                        : {1'b0, fill_slot, wret_row, !fill_mid && beat_word[1]};
+  assign odd_write_address  = row_write ? {1'b1, fill_slot, 2'b00, row_high_select, row_bottom}
+                                        : {1'b0, fill_slot, wret_row, 1'b0};
+  assign even_data          = row_write ? cur_data[63:0] : rotated;
+  assign odd_data           = row_write ? row_high_data : rotated;
+
+  logic [7:0]  even_read_address, odd_read_address;
   logic [63:0] even_word, odd_word;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (even_write && even_lanes[k]) even_bank[even_write_address][8*k +: 8] <= rotated[8*k +: 8];
-      if (odd_write && odd_lanes[k]) odd_bank[odd_write_address][8*k +: 8] <= rotated[8*k +: 8];
+      if (even_enable[k]) even_bank[even_write_address][8*k +: 8] <= even_data[8*k +: 8];
+      if (odd_enable[k]) odd_bank[odd_write_address][8*k +: 8] <= odd_data[8*k +: 8];
     end
     even_word <= even_bank[even_read_address];
     odd_word  <= odd_bank[odd_read_address];
@@ -291,21 +285,31 @@ module me_lane
   assign even_row  = !next_period.mid ? engine_row : tail_read ? {engine_row[4:1], 1'b1} : {even_pair, 1'b0};
   assign odd_row   = !next_period.mid ? engine_row : tail_read ? {even_pair, 1'b0} : {engine_row[4:1], 1'b1};
 
-  // Read tails and rows for both engines
+  // Read tails and rows for both engines, and between them the next current
+  // rows. The next period is known from phase 0, except whether a new job
+  // really starts, and a job can only start once its current rows are written.
+  logic [2:0] current_select;
+
+  assign current_select = following.mid ? {1'b0, following.sub[0], following.oy[0]} : following.sub;
+
   always_ff @(posedge clk) begin
-    even_read_address <= {next_period.slot, even_row, !next_period.mid && tail_read};
-    odd_read_address  <= {next_period.slot, odd_row, 1'b0};
+    if (phase[2] || phase[3]) begin
+      even_read_address <= {1'b1, following.slot, 2'b00, current_select, phase[2]};
+      odd_read_address  <= {1'b1, following.slot, 2'b00, current_select, phase[2]};
+    end else begin
+      even_read_address <= {1'b0, next_period.slot, even_row, !next_period.mid && tail_read};
+      odd_read_address  <= {1'b0, next_period.slot, odd_row, 1'b0};
+    end
   end
 
-  // Address each engine's current rows
-  logic [3:0] first_row_address, second_row_address;
+  // Stage each engine's current row until its load
+  logic [127:0] first_next, second_next, first_current, second_current;
 
   always_ff @(posedge clk) begin
-    if (phase[8]) begin
-      first_row_address <= next_period.mid ? {next_period.slot, 1'b0, next_period.sub[0], next_period.oy[0]}
-                                           : {next_period.slot, next_period.sub};
-    end
-    if (phase[1]) second_row_address <= first_row_address;
+    if (phase[4]) second_next <= {odd_word, even_word};
+    if (phase[5]) first_next <= {odd_word, even_word};
+    if (phase[8]) first_current <= first_next;
+    if (phase[1]) second_current <= second_next;
   end
 
   // Run both engines
@@ -322,7 +326,7 @@ module me_lane
     .mid         (first_period.mid),
     .even_word   (even_word),
     .odd_word    (odd_word),
-    .current     ({top_high[first_row_address], top_low[first_row_address]}),
+    .current     (first_current),
     .half_sum    (first_half),
     .half_borrow (first_half_borrow),
     .sum         (first_sum),
@@ -337,7 +341,7 @@ module me_lane
     .mid         (second_period.mid),
     .even_word   (even_word),
     .odd_word    (odd_word),
-    .current     ({bottom_high[second_row_address], bottom_low[second_row_address]}),
+    .current     (second_current),
     .half_sum    (second_half),
     .half_borrow (second_half_borrow),
     .sum         (second_sum),
