@@ -129,49 +129,75 @@ module me_lane
 
   logic        row_write, row_bottom;
   logic [2:0]  row_low_select, row_high_select;
-  logic [63:0] row_high_data;
+  logic        beat_write;
 
   assign row_write       = cur_valid && fill_state == FILL_CURRENT;
   assign row_bottom      = fill_mid ? cur_row[2] : cur_row[3];
   assign row_low_select  = fill_mid ? {1'b0, cur_row[1], cur_row[0]} : cur_row[2:0];
   assign row_high_select = fill_mid ? {1'b0, cur_row[1], !cur_row[0]} : cur_row[2:0];
-  assign row_high_data   = fill_mid ? cur_data[63:0] : cur_data[127:64];
+  assign beat_write      = wret_valid && fill_state == FILL_WINDOW;
 
-  logic        beat_write;
-  logic [1:0]  beat_word;
-  logic [63:0] rotated_once, rotated;
-  logic        lead_used, lag_used, lead_odd;
-  logic        even_beat, odd_beat;
-  logic [7:0]  even_lanes, odd_lanes, even_enable, odd_enable;
-  logic [7:0]  even_write_address, odd_write_address;
-  logic [63:0] even_data, odd_data;
+  // Hold current rows and window beats for one cycle before their writes.
+  // Each data register is cleared when it carries nothing, so that the bank
+  // inputs are plain ORs folded into the rotation LUTs. An 8x8 row goes
+  // through the rotation unshifted to reach both banks.
+  logic        row_write_q, beat_write_q;
+  logic [7:0]  row_low_address, row_high_address;
+  logic [63:0] row_low_data, row_high_data, row_mid_data;
+  logic [4:0]  beat_row;
+  logic [1:0]  beat_word, beat_error;
+  logic [63:0] beat_data;
 
-  assign beat_write = wret_valid && fill_state == FILL_WINDOW;
-  assign beat_word  = wret_beat[1:0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_write_q  <= 1'b0;
+      beat_write_q <= 1'b0;
+    end else begin
+      row_write_q  <= row_write;
+      beat_write_q <= beat_write;
+    end
+    row_low_address  <= {1'b1, fill_slot, 2'b00, row_low_select, row_bottom};
+    row_high_address <= {1'b1, fill_slot, 2'b00, row_high_select, row_bottom};
+    row_low_data     <= row_write ? cur_data[63:0] : '0;
+    row_high_data    <= row_write && !fill_mid ? cur_data[127:64] : '0;
+    row_mid_data     <= row_write && fill_mid ? cur_data[63:0] : '0;
+    beat_row         <= wret_row;
+    beat_word        <= wret_beat[1:0];
+    beat_error       <= wret_err;
+    beat_data        <= beat_write ? wret_data : '0;
+  end
 
   // Rotate by the window offset
-  assign rotated_once = fill_shift[0] ? {wret_data[7:0], wret_data[63:8]} : wret_data;
-  assign rotated      = fill_shift[1] ? {rotated_once[15:0], rotated_once[63:16]} : rotated_once;
+  logic [63:0] rotated_once, rotated;
+
+  assign rotated_once = (fill_shift[0] ? {beat_data[7:0], beat_data[63:8]} : beat_data) | row_mid_data;
+  assign rotated      = fill_shift[1] && !row_write_q ? {rotated_once[15:0], rotated_once[63:16]} : rotated_once;
 
   // Split lanes between two words
+  logic       lead_used, lag_used, lead_odd;
+  logic       even_beat, odd_beat;
+  logic [7:0] even_lanes, odd_lanes;
+
   assign lead_used  = fill_mid ? beat_word < 2'd2 : beat_word < 2'd3;
   assign lag_used   = beat_word != 2'd0 && fill_shift != 2'd0;
-  assign lead_odd   = beat_word[0] ^ (fill_mid && wret_row[0]);
+  assign lead_odd   = beat_word[0] ^ (fill_mid && beat_row[0]);
 
-  assign even_beat  = beat_write && (lead_odd ? lag_used : lead_used);
-  assign odd_beat   = beat_write && (lead_odd ? lead_used : lag_used);
+  assign even_beat  = beat_write_q && (lead_odd ? lag_used : lead_used);
+  assign odd_beat   = beat_write_q && (lead_odd ? lead_used : lag_used);
   assign even_lanes = lead_odd ? ~fill_lanes : fill_lanes;
   assign odd_lanes  = lead_odd ? fill_lanes : ~fill_lanes;
 
   // Pick a current row or a window beat
-  assign even_enable        = {8{row_write}} | ({8{even_beat}} & even_lanes);
-  assign odd_enable         = {8{row_write}} | ({8{odd_beat}} & odd_lanes);
-  assign even_write_address = row_write ? {1'b1, fill_slot, 2'b00, row_low_select, row_bottom}
-                                        : {1'b0, fill_slot, wret_row, !fill_mid && beat_word[1]};
-  assign odd_write_address  = row_write ? {1'b1, fill_slot, 2'b00, row_high_select, row_bottom}
-                                        : {1'b0, fill_slot, wret_row, 1'b0};
-  assign even_data          = row_write ? cur_data[63:0] : rotated;
-  assign odd_data           = row_write ? row_high_data : rotated;
+  logic [7:0]  even_enable, odd_enable;
+  logic [7:0]  even_write_address, odd_write_address;
+  logic [63:0] even_data, odd_data;
+
+  assign even_enable        = {8{row_write_q}} | ({8{even_beat}} & even_lanes);
+  assign odd_enable         = {8{row_write_q}} | ({8{odd_beat}} & odd_lanes);
+  assign even_write_address = row_write_q ? row_low_address : {1'b0, fill_slot, beat_row, !fill_mid && beat_word[1]};
+  assign odd_write_address  = row_write_q ? row_high_address : {1'b0, fill_slot, beat_row, 1'b0};
+  assign even_data          = rotated | row_low_data;
+  assign odd_data           = rotated | row_high_data;
 
   logic [7:0]  even_read_address, odd_read_address;
   logic [63:0] even_word, odd_word;
@@ -449,7 +475,7 @@ module me_lane
     // A beat that holds no window pixel (the last word of a row whose window starts on a word
     // boundary) may lie past the end of the picture, in memory no frame writes, so its parity
     // and no-data bits are ignored.
-    if (beat_write) slot_error[fill_slot] <= slot_error[fill_slot] | (wret_err & {2{lead_used | lag_used}});
+    if (beat_write_q) slot_error[fill_slot] <= slot_error[fill_slot] | (beat_error & {2{lead_used | lag_used}});
   end
 
   // Start jobs in acceptance order
