@@ -78,12 +78,13 @@ module me_lane
     return offset[10] ? 4'd0 : 4'd8;
   endfunction
 
-  // Keep the job identity per slot
-  logic [1:0]  slot_step [2];
-  logic [1:0]  slot_rung [2];
-  logic [6:0]  slot_bcol [2];
-  logic [6:0]  slot_brow [2];
-  logic [15:0] slot_frame [2];
+  // Keep the job identity per slot. Flip-flops and a select take fewer LUT
+  // sites than distributed RAM at this depth.
+  (* ram_style = "logic" *) logic [1:0]  slot_step [2];
+  (* ram_style = "logic" *) logic [1:0]  slot_rung [2];
+  (* ram_style = "logic" *) logic [6:0]  slot_bcol [2];
+  (* ram_style = "logic" *) logic [6:0]  slot_brow [2];
+  (* ram_style = "logic" *) logic [15:0] slot_frame [2];
 
   always_ff @(posedge clk) begin
     if (job_take) begin

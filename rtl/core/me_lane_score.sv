@@ -112,7 +112,7 @@ module me_lane_score #(
   end
 
   // Keep each slot's centre
-  (* ram_style = "distributed" *) logic [27:0] centre [2];
+  (* ram_style = "logic" *) logic [27:0] centre [2];
 
   always_ff @(posedge clk) begin
     if (info_write) centre[info_slot] <= {info_cc_x, info_cc_y, info_near_x, info_near_y};
@@ -202,24 +202,31 @@ module me_lane_score #(
     assign part_borrow  = {late_half_borrow, early_half_borrow_q[1]};
     assign part_opening = tag_total.oy == 4'd0 && tag_total.ox == 4'd0;
 
-    for (genvar q = 0; q < 4; q++) begin : quadrant
-      (* ram_style = "distributed" *) logic [13:0] part_ring [16];
-      logic [13:0] part_next;
+    // Keep the four quadrant rings in one memory, which packs 56 bits into
+    // 14 distributed RAMs instead of 16.
+    (* ram_style = "distributed" *) logic [3:0][13:0] part_ring [16];
+    logic [3:0][13:0] part_base, part_next;
 
+    assign part_base = part_ring[tag.ox];
+
+    always_ff @(posedge clk) begin
+      if (tag.valid && !tag.mid) part_ring[tag.ox] <= part_next;
+    end
+
+    for (genvar q = 0; q < 4; q++) begin : quadrant
       me_lane_accumulate #(
         .WIDTH  (14),
         .ADDEND (11)
       ) accumulate (
-        .base   (part_ring[tag.ox]),
+        .base   (part_base[q]),
         .keep   (!tag.first),
         .addend (part[q]),
         .carry  (part_borrow[q]),
-        .sum    (part_next)
+        .sum    (part_next[q])
       );
 
       always_ff @(posedge clk) begin
-        part_sad[q] <= part_next;
-        if (tag.valid && !tag.mid) part_ring[tag.ox] <= part_next;
+        part_sad[q] <= part_next[q];
       end
 
       always_ff @(posedge clk) begin
