@@ -42,7 +42,7 @@ module me_collect
 
   state_t        state;
   logic [LANES-1:0] valid_q;
-  logic [LW-1:0] lane, lane_pick, lane_next;
+  logic [LW-1:0] lane_pick, lane_next;
   logic          any_valid;
   lane_result_t  held, sorted;
   logic [2:0]    part;
@@ -60,6 +60,21 @@ module me_collect
   always_comb begin
     sorted        = held;
     sorted.err[1] = held.err[1] || 16'(frame_newest - held.frame) >= 16'd2;
+  end
+
+  // The lane's result is taken through an AND-OR with res_ready, which is one-hot in TAKE. Variant A
+  // lanes always return zero quadrant fields, so those are left out of the multiplexer.
+  lane_result_t taken;
+
+  always_comb begin
+    taken = '0;
+    for (int k = 0; k < LANES; k++)
+      taken = taken | (res[k] & {$bits(lane_result_t){res_ready[k]}});
+    if (!QUADRANTS) begin
+      taken.qvx  = '0;
+      taken.qvy  = '0;
+      taken.qsad = '0;
+    end
   end
 
   // round-robin over lanes with a result waiting: the lowest at or above the last one, else the lowest
@@ -128,8 +143,7 @@ module me_collect
                           close_rows, 1'b0, sent, close_latency};
             state     <= CLOSE;
           end else if (any_valid) begin
-            lane              <= lane_pick;
-            lane_next         <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
+            lane_next            <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
             res_ready[lane_pick] <= 1'b1;
             state             <= TAKE;
           end
@@ -138,7 +152,7 @@ module me_collect
         // the lane holds its result stable until this cycle's transfer
         TAKE: begin
           res_ready <= '0;
-          held      <= res[lane];
+          held      <= taken;
           state     <= SORT;
         end
 
@@ -158,7 +172,7 @@ module me_collect
 
         SEND: if (!rec_valid || rec_ready) begin
           rec_valid <= 1'b1;
-          rec       <= vector_record(part);
+          rec       <= vector_record(QUADRANTS ? part : 3'd0);
           part      <= part + 3'd1;
           if (part == PER_BLOCK - 3'd1) state <= PICK;
         end
