@@ -50,7 +50,9 @@ module me_pic_writer
 
     logic [63:0]          data_memory [DEPTH];
     logic [DEPTH_LOG2:0]  write_pointer, commit_pointer, read_pointer, write_at;
-    logic [15:0]          low_pairs [3];
+    logic [3:0][15:0]     beat_pairs;
+    logic [DEPTH_LOG2-1:0] store_address;
+    logic                 store_q;
     logic [1:0]           pair_count, pair_at;
     logic [8:0]           word_x, burst_x, word_at, burst_x_at;
     logic [4:0]           burst_words, burst_words_at;
@@ -58,7 +60,6 @@ module me_pic_writer
     logic                 active, overflow;
     logic                 pixel_beat, line_end, beat_done, burst_done;
     logic                 beat_room, burst_room, beat_store, burst_push;
-    logic [63:0]          beat_data;
     logic [BURSTS_LOG2:0] burst_count;
     burst_t               burst_entry;
 
@@ -81,17 +82,17 @@ module me_pic_writer
     assign burst_push = burst_done && beat_store;
     assign overflow   = beat_done && !beat_store;
 
-    always_comb begin
-      beat_data = '0;
-      for (int i = 0; i < 3; i++) begin
-        if (2'(i) < pair_at) beat_data[16 * i +: 16] = low_pairs[i];
-      end
-      beat_data[16 * pair_at +: 16] = in_data[s];
-    end
-
+    // Collect the beat in registers and store it a cycle later, so that no multiplexer sits in
+    // front of the memory. A line end clears the pairs above its last one. The late store is safe
+    // because a beat is read no sooner than four cycles after its burst is queued.
     always_ff @(posedge clk) begin
-      if (pixel_beat && !beat_done) low_pairs[pair_at] <= in_data[s];
-      if (beat_store) data_memory[write_at[DEPTH_LOG2-1:0]] <= beat_data;
+      for (int i = 0; i < 4; i++) begin
+        if (pixel_beat && line_end && 2'(i) > pair_at) beat_pairs[i] <= '0;
+        else if (pixel_beat && pair_at == 2'(i)) beat_pairs[i] <= in_data[s];
+      end
+      store_q       <= beat_store;
+      store_address <= write_at[DEPTH_LOG2-1:0];
+      if (store_q) data_memory[store_address] <= beat_pairs;
     end
 
     // Beats of an unfinished burst are withdrawn on a break, so the FIFO holds whole bursts only.

@@ -99,12 +99,6 @@ module me_store
     $error("me_store: TOP_W must be a multiple of 96 and at most 2032");
   end
 
-  function automatic logic newer(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return !difference[15] && difference != 16'd0;
-  endfunction
-
   // line memory in banks of 2,048 words, each with a register after its block RAM
   localparam int BANK  = 2048;
   localparam int BANKS = (DEPTH + BANK - 1) / BANK;
@@ -112,32 +106,57 @@ module me_store
 
   logic                    mem_we, write_q;
   logic [AW-1:0]           mem_waddr, write_addr;
-  logic [127:0]            mem_wdata, write_data;
+  logic [127:0]            write_data;
+  logic [3:0][127:0]       offer;
   logic [AW-1:0]           mem_raddr;
   logic [BANKS-1:0][127:0] bank_q;
-  logic [SW-1:0]           select_d1, select_d2;
+  logic [SW-1:0]           select_d1;
 
   // A register on the write port keeps the fan-out to every block RAM off the arbiter's path.
   always_ff @(posedge clk) begin
     write_q    <= mem_we && !rst;
     write_addr <= mem_waddr;
-    write_data <= mem_wdata;
     select_d1  <= SW'(int'(mem_raddr) / BANK);
-    select_d2  <= select_d1;
   end
 
+  // A bank is built from slices exactly one block RAM wide (2048×9, 1024×18 or 512×36), because
+  // Yosys otherwise splits part of a 128-bit bank by depth and puts a multiplexer on its output.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    localparam int SIZE = b == BANKS - 1 ? DEPTH - BANK * b : BANK;
-    localparam int IW   = $clog2(SIZE);
+    localparam int SIZE   = b == BANKS - 1 ? DEPTH - BANK * b : BANK;
+    localparam int IW     = $clog2(SIZE);
+    localparam int WIDTH  = SIZE > 1024 ? 9 : SIZE > 512 ? 18 : 36;
+    localparam int SLICES = (128 + WIDTH - 1) / WIDTH;
 
-    logic [127:0] cells [SIZE];
+    logic         write_here;
     logic [127:0] read_data;
 
-    always_ff @(posedge clk) begin
-      if (write_q && int'(write_addr) / BANK == b) cells[write_addr[IW-1:0]] <= write_data;
-      read_data <= cells[mem_raddr[IW-1:0]];
-      bank_q[b] <= read_data;
+    assign write_here = write_q && int'(write_addr) / BANK == b;
+
+    // A read never meets a write to its own word unless the slot was taken over under the read,
+    // which the overwrite check counts, so the collision bypass is left out.
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW  = WIDTH * s;
+      localparam int BITS = s == SLICES - 1 ? 128 - LOW : WIDTH;
+
+      (* no_rw_check *) logic [BITS-1:0] cells [SIZE];
+
+      always_ff @(posedge clk) begin
+        if (write_here) cells[write_addr[IW-1:0]] <= write_data[LOW +: BITS];
+        read_data[LOW +: BITS] <= cells[mem_raddr[IW-1:0]];
+      end
     end
+
+    // Clear the bank register unless its bank was read, so the banks merge through an OR.
+    always_ff @(posedge clk) begin
+      bank_q[b] <= int'(select_d1) == b ? read_data : '0;
+    end
+  end
+
+  logic [127:0] bank_or;
+
+  always_comb begin
+    bank_or = '0;
+    for (int b = 0; b < BANKS; b++) bank_or = bank_or | bank_q[b];
   end
 
   // slot tags: the frame and block row whose lines a slot holds, three slots a picture
@@ -172,13 +191,16 @@ module me_store
   always_comb begin
     mem_we    = |grant;
     mem_waddr = '0;
-    mem_wdata = '0;
     for (int p = 0; p < 4; p++)
-      if (grant[p]) begin
-        mem_waddr = pend_addr[p];
-        mem_wdata = pend_data[p];
-      end
+      if (grant[p]) mem_waddr = pend_addr[p];
   end
+
+  // The write data register is one per stream and cleared unless granted, so an OR merges them.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) offer[p] <= grant[p] ? pend_data[p] : '0;
+  end
+
+  assign write_data = offer[0] | offer[1] | offer[2] | offer[3];
 
   for (genvar p = 0; p < 4; p++) begin : g_stream
     localparam int PAIRS  = width_of(p) / 2;
@@ -275,7 +297,8 @@ module me_store
         end
 
         // gather eight pairs into one 16-pixel word
-        if (take && x[2:0] != 3'd7) gather[16 * x[2:0] +: 16] <= s_data[p];
+        for (int i = 0; i < 7; i++)
+          if (take && x[2:0] == 3'(i)) gather[16 * i +: 16] <= s_data[p];
         if (grant[p]) word_valid <= 1'b0;
         if (word_done) begin
           word_valid <= 1'b1;
@@ -308,7 +331,17 @@ module me_store
       end
     end
 
-    // answer the dispatcher's question about its frame
+    // answer the dispatcher's question about its frame, one subtraction for equal and newer
+    logic [15:0] cur_ahead, prev_ahead;
+    logic        cur_same, prev_same, cur_newer, prev_newer;
+
+    assign cur_ahead  = cur_frame - query_frame;
+    assign prev_ahead = prev_frame - query_frame;
+    assign cur_same   = cur_ahead == 16'd0;
+    assign prev_same  = prev_ahead == 16'd0;
+    assign cur_newer  = !cur_ahead[15] && !cur_same;
+    assign prev_newer = !prev_ahead[15] && !prev_same;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         query_rows[p]  <= '0;
@@ -318,17 +351,17 @@ module me_store
         query_rows[p]  <= '0;
         query_final[p] <= 1'b0;
         query_lost[p]  <= 1'b0;
-        if (cur_valid && cur_frame == query_frame) begin
+        if (cur_valid && cur_same) begin
           query_rows[p]  <= cur_rows;
           query_final[p] <= cur_term && !(word_valid && word_last);
-        end else if (prev_valid && prev_frame == query_frame) begin
+        end else if (prev_valid && prev_same) begin
           query_rows[p]  <= prev_rows;
           query_final[p] <= !(word_valid && word_last);
         end else if (orphan_valid && orphan_frame == query_frame) begin
           query_final[p] <= 1'b1;
-        end else if (cur_valid && newer(cur_frame, query_frame)) begin
+        end else if (cur_valid && cur_newer) begin
           // the stream never opened the frame, or its rows are no longer known
-          if (prev_valid && !newer(prev_frame, query_frame)) query_final[p] <= 1'b1;
+          if (prev_valid && !prev_newer) query_final[p] <= 1'b1;
           else query_lost[p] <= 1'b1;
         end
       end
@@ -392,7 +425,7 @@ module me_store
     end
   end
 
-  // line pipeline: block RAM, bank register, then a register after the bank multiplexer
+  // line pipeline: block RAM, bank register, then a register after the bank OR
   logic         line_valid, bank_valid, line_q_valid, line_mean, bank_mean, line_q_mean;
   logic [3:0]   line_index, bank_index, line_q_index;
   logic [127:0] line_q;
@@ -411,29 +444,31 @@ module me_store
     line_mean    <= rd_is_mean;
     bank_index   <= line_index;
     bank_mean    <= line_mean;
-    line_q       <= bank_q[select_d2];
+    line_q       <= bank_or;
     line_q_index <= bank_index;
     line_q_mean  <= bank_mean;
   end
 
-  // average line pairs for the L1 block of a mid job
-  function automatic logic [63:0] mean_pairs(input logic [127:0] upper, input logic [127:0] lower);
-    logic [63:0] result;
-    for (int k = 0; k < 8; k++)
-      result[8 * k +: 8] = 8'((10'(upper[16 * k +: 8]) + 10'(upper[16 * k + 8 +: 8])
-                              + 10'(lower[16 * k +: 8]) + 10'(lower[16 * k + 8 +: 8]) + 10'd2) >> 2);
-    return result;
-  endfunction
+  // Average line pairs for the L1 block of a mid job. Each line's pixel pairs are summed once with
+  // a carry of 1, so the two lines' sums carry the rounding 2 between them.
+  logic [7:0][8:0] pair_sums, upper_sums;
+  logic [63:0]     mean_line;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pair_sums[k]          = 9'(line_q[16 * k +: 8]) + 9'(line_q[16 * k + 8 +: 8]) + 9'd1;
+      mean_line[8 * k +: 8] = 8'((10'(upper_sums[k]) + 10'(pair_sums[k])) >> 2);
+    end
+  end
 
   // The lanes want one row a cycle, so the eight L1 rows collect here and leave together.
-  logic [127:0] upper_pair;
   logic [63:0]  mean_rows [8];
   logic         draining;
   logic [2:0]   drain_index;
 
   always_ff @(posedge clk) begin
-    if (line_q_valid && !line_q_index[0]) upper_pair <= line_q;
-    if (line_q_valid && line_q_mean && line_q_index[0]) mean_rows[line_q_index[3:1]] <= mean_pairs(upper_pair, line_q);
+    if (line_q_valid && !line_q_index[0]) upper_sums <= pair_sums;
+    if (line_q_valid && line_q_mean && line_q_index[0]) mean_rows[line_q_index[3:1]] <= mean_line;
   end
 
   always_ff @(posedge clk) begin
