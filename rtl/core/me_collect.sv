@@ -145,7 +145,7 @@ module me_collect
           end else if (any_valid) begin
             lane_next            <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
             res_ready[lane_pick] <= 1'b1;
-            state             <= TAKE;
+            state                <= TAKE;
           end
         end
 

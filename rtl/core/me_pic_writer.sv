@@ -51,8 +51,8 @@ module me_pic_writer
     logic [63:0]          data_memory [DEPTH];
     logic [DEPTH_LOG2:0]  write_pointer, commit_pointer, read_pointer, write_at;
     logic [3:0][15:0]     beat_pairs;
-    logic [DEPTH_LOG2-1:0] store_address;
     logic                 store_q;
+    logic [DEPTH_LOG2-1:0] store_address;
     logic [1:0]           pair_count, pair_at;
     logic [8:0]           word_x, burst_x, word_at, burst_x_at;
     logic [4:0]           burst_words, burst_words_at;
@@ -87,7 +87,7 @@ module me_pic_writer
     // because a beat is read no sooner than four cycles after its burst is queued.
     always_ff @(posedge clk) begin
       for (int i = 0; i < 4; i++) begin
-        if (pixel_beat && line_end && 2'(i) > pair_at) beat_pairs[i] <= '0;
+        if (line_end && 2'(i) > pair_at) beat_pairs[i] <= '0;
         else if (pixel_beat && pair_at == 2'(i)) beat_pairs[i] <= in_data[s];
       end
       store_q       <= beat_store;

@@ -105,9 +105,9 @@ module me_store
   localparam int SW    = BANKS > 1 ? $clog2(BANKS) : 1;
 
   logic                    mem_we, write_q;
-  logic [AW-1:0]           mem_waddr, write_addr;
+  logic [AW-1:0]           write_addr;
   logic [127:0]            write_data;
-  logic [3:0][127:0]       offer;
+  logic [3:0][AW+127:0]    offer;
   logic [AW-1:0]           mem_raddr;
   logic [BANKS-1:0][127:0] bank_q;
   logic [SW-1:0]           select_d1;
@@ -115,39 +115,22 @@ module me_store
   // A register on the write port keeps the fan-out to every block RAM off the arbiter's path.
   always_ff @(posedge clk) begin
     write_q    <= mem_we && !rst;
-    write_addr <= mem_waddr;
     select_d1  <= SW'(int'(mem_raddr) / BANK);
   end
 
-  // A bank is built from slices exactly one block RAM wide (2048×9, 1024×18 or 512×36), because
-  // Yosys otherwise splits part of a 128-bit bank by depth and puts a multiplexer on its output.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    localparam int SIZE   = b == BANKS - 1 ? DEPTH - BANK * b : BANK;
-    localparam int IW     = $clog2(SIZE);
-    localparam int WIDTH  = SIZE > 1024 ? 9 : SIZE > 512 ? 18 : 36;
-    localparam int SLICES = (128 + WIDTH - 1) / WIDTH;
-
-    logic         write_here;
-    logic [127:0] read_data;
-
-    assign write_here = write_q && int'(write_addr) / BANK == b;
+    localparam int SIZE = b == BANKS - 1 ? DEPTH - BANK * b : BANK;
+    localparam int IW   = $clog2(SIZE);
 
     // A read never meets a write to its own word unless the slot was taken over under the read,
     // which the overwrite check counts, so the collision bypass is left out.
-    for (genvar s = 0; s < SLICES; s++) begin : g_slice
-      localparam int LOW  = WIDTH * s;
-      localparam int BITS = s == SLICES - 1 ? 128 - LOW : WIDTH;
+    (* no_rw_check *) logic [127:0] cells [SIZE];
+    logic [127:0] read_data;
 
-      (* no_rw_check *) logic [BITS-1:0] cells [SIZE];
-
-      always_ff @(posedge clk) begin
-        if (write_here) cells[write_addr[IW-1:0]] <= write_data[LOW +: BITS];
-        read_data[LOW +: BITS] <= cells[mem_raddr[IW-1:0]];
-      end
-    end
-
-    // Clear the bank register unless its bank was read, so the banks merge through an OR.
+    // The bank register is cleared unless its bank was read, so the banks merge through an OR.
     always_ff @(posedge clk) begin
+      if (write_q && int'(write_addr) / BANK == b) cells[write_addr[IW-1:0]] <= write_data;
+      read_data <= cells[mem_raddr[IW-1:0]];
       bank_q[b] <= int'(select_d1) == b ? read_data : '0;
     end
   end
@@ -188,19 +171,15 @@ module me_store
       if (pend_valid[p]) grant = 4'(1 << p);
   end
 
-  always_comb begin
-    mem_we    = |grant;
-    mem_waddr = '0;
-    for (int p = 0; p < 4; p++)
-      if (grant[p]) mem_waddr = pend_addr[p];
-  end
+  assign mem_we = |grant;
 
-  // The write data register is one per stream and cleared unless granted, so an OR merges them.
+  // The write address and data register is one per stream and cleared unless granted, so an OR
+  // merges them.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) offer[p] <= grant[p] ? pend_data[p] : '0;
+    for (int p = 0; p < 4; p++) offer[p] <= grant[p] ? {pend_addr[p], pend_data[p]} : '0;
   end
 
-  assign write_data = offer[0] | offer[1] | offer[2] | offer[3];
+  assign {write_addr, write_data} = offer[0] | offer[1] | offer[2] | offer[3];
 
   for (genvar p = 0; p < 4; p++) begin : g_stream
     localparam int PAIRS  = width_of(p) / 2;
@@ -229,7 +208,6 @@ module me_store
     logic [9:0]  x;
     logic [10:0] y;
     logic [15:0] label;
-    logic [1:0]  row_slot;
 
     assign beat       = s_valid[p] && !s_abort[p];
     assign start      = beat && s_sof[p];
@@ -239,7 +217,6 @@ module me_store
     assign take       = beat && in_frame && int'(y) < HEIGHT && int'(x) < PAIRS;
     assign label      = start ? frame_in : cur_frame;
     assign row_start  = take && x == 10'd0 && y[3:0] == 4'd0;
-    assign row_slot   = row_start ? next_slot : slot;
     assign word_done  = take && x[2:0] == 3'd7;
     assign count_cur  = grant[p] && word_last && word_gen == gen;
     assign count_prev = grant[p] && word_last && word_gen != gen;
@@ -300,10 +277,13 @@ module me_store
         for (int i = 0; i < 7; i++)
           if (take && x[2:0] == 3'(i)) gather[16 * i +: 16] <= s_data[p];
         if (grant[p]) word_valid <= 1'b0;
+
+        // Take the base from slot, because a word never ends in the cycle that claims a slot.
         if (word_done) begin
           word_valid <= 1'b1;
           word       <= {s_data[p], gather};
-          word_addr  <= AW'(row_slot == 2'd0 ? BASE0 : row_slot == 2'd1 ? BASE1 : BASE2) + AW'({x[9:3], y[3:0]});
+          word_addr  <= {(AW-4)'((slot == 2'd0 ? BASE0 : slot == 2'd1 ? BASE1 : BASE2) / 16) + (AW-4)'(x[9:3]),
+                         y[3:0]};
           word_last  <= y[3:0] == 4'd15 && int'(x[9:3]) == BW - 1;
           word_gen   <= start ? !gen : gen;
         end
@@ -375,16 +355,17 @@ module me_store
   logic [1:0]    rd_pic_q;
   logic [6:0]    rd_bcol_q;
   logic [2:0]    rd_match, rd_match_q;
-  logic [AW-1:0] rd_base;
+  logic [AW-5:0] rd_base;
   logic          mem_issue;
   logic          rd_accept;
 
-  function automatic logic [AW-1:0] read_base(input logic [1:0] pic, input logic [2:0] match);
-    logic [AW-1:0] base;
+  // slot base in blocks of 16 words
+  function automatic logic [AW-5:0] read_base(input logic [1:0] pic, input logic [2:0] match);
+    logic [AW-5:0] base;
     base = '0;
     for (int q = 0; q < 4; q++)
       for (int t = 0; t < 3; t++)
-        if (int'(pic) == q && match[t]) base = AW'(BASES[16 * (3 * q + t) +: 16]);
+        if (int'(pic) == q && match[t]) base = (AW-4)'(BASES[16 * (3 * q + t) +: 16] >> 4);
     return base;
   endfunction
 
@@ -414,10 +395,10 @@ module me_store
       end
       if (rd_lookup) begin
         rd_busy  <= |rd_match_q;
-        rd_base  <= read_base(rd_pic_q, rd_match_q) + AW'({rd_bcol_q, 4'd0});
+        rd_base  <= read_base(rd_pic_q, rd_match_q) + (AW-4)'(rd_bcol_q);
         rd_count <= '0;
       end else if (rd_busy) begin
-        mem_raddr <= rd_base + AW'(rd_count);
+        mem_raddr <= {rd_base, rd_count};
         mem_issue <= 1'b1;
         rd_count  <= rd_count + 4'd1;
         if (rd_count == 4'd15) rd_busy <= 1'b0;
