@@ -951,17 +951,45 @@ module me_coarse
   // Candidate validity and distance to the predictor
   logic [12:0] row_ok;
   logic [1:0]  column_ok;
+  logic [12:0] row_sign;
   logic [90:0] row_distance;
   logic [13:0] column_distance;
 
+  // Row i is valid when top + i lies in 0 to L2_H - 4. Both limits are
+  // masks over the 13 rows from a 4-bit shift, because 13 compares of the
+  // full line number would each take a carry chain.
+  logic [12:0]        low_mask, high_mask;
+  logic signed [10:0] high_gap;
+
+  always_comb begin
+    if (!slide_info.top[10]) begin
+      low_mask = '1;
+    end else if (slide_info.top[9:4] != 6'b111111) begin
+      low_mask = '0;
+    end else begin
+      low_mask = 13'((29'h1FFF << 16) >> slide_info.top[3:0]);
+    end
+
+    high_gap = 11'(L2_H - 4) - slide_info.top;
+    if (high_gap[10]) begin
+      high_mask = '0;
+    end else if (high_gap[9:4] != 6'd0) begin
+      high_mask = '1;
+    end else begin
+      high_mask = ~(13'h1FFE << high_gap[3:0]);
+    end
+  end
+
+  assign row_ok = low_mask & high_mask;
+
+  // Hand each row distance over in ones' complement with its sign, which
+  // the array adds as a carry, to avoid a negation per row
   always_comb begin
     for (int i = 0; i < 13; i++) begin
-      logic signed [10:0] top;
-      logic signed [8:0]  offset;
-      top    = slide_info.top + 11'(i);
+      logic signed [8:0] offset;
       offset = slide_info.row_offset + 9'(i);
-      row_ok[i] = top >= 0 && top <= 11'(L2_H - 4);
-      row_distance[7*i +: 7] = 7'(offset[8] ? -offset : offset);
+      row_sign[i] = offset[8];
+      row_distance[7*i +: 7] = 7'(offset[7:0] ^ {8{offset[8]}});
     end
     for (int j = 0; j < 2; j++) begin
       logic signed [10:0] left;
@@ -987,6 +1015,7 @@ module me_coarse
     .patch           (patch),
     .row_ok          (row_ok),
     .column_ok       (column_ok),
+    .row_sign        (row_sign),
     .row_distance    (row_distance),
     .column_distance (column_distance),
     .row_base        (times13(slide_info.band)),

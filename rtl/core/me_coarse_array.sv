@@ -11,6 +11,7 @@ module me_coarse_array (
   input  logic [639:0] patch,
   input  logic [12:0]  row_ok,
   input  logic [1:0]   column_ok,
+  input  logic [12:0]  row_sign,
   input  logic [90:0]  row_distance,
   input  logic [13:0]  column_distance,
   input  logic [6:0]   row_base,
@@ -59,11 +60,9 @@ module me_coarse_array (
     end
   end
 
-  // Stage 1: absolute differences summed in pairs
+  // Stage 1: absolute differences, summed in pairs and then in fours
   logic [8:0] pair [ROWS][2][8];
   logic       pair_borrow [ROWS][2][8];
-  logic [8:0] level1 [ROWS][2][8];
-  logic       level1_borrow [ROWS][2][8];
 
   for (genvar i = 0; i < ROWS; i++) begin : candidate_row
     for (genvar j = 0; j < 2; j++) begin : candidate_column
@@ -83,87 +82,91 @@ module me_coarse_array (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ROWS; i++) begin
-      for (int j = 0; j < 2; j++) begin
-        for (int k = 0; k < 8; k++) begin
-          level1[i][j][k]        <= pair[i][j][k];
-          level1_borrow[i][j][k] <= pair_borrow[i][j][k];
-        end
-      end
-    end
-  end
-
-  // Stages 2 to 4: adder tree per candidate, each borrow entering as a carry
+  // Each borrow enters the following adder as its carry
   logic [9:0]  level2 [ROWS][2][4];
   logic        level2_borrow [ROWS][2][4];
-  logic [10:0] level3 [ROWS][2][2];
-  logic        level3_borrow [ROWS][2][2];
-  logic [11:0] level4 [ROWS][2];
-  logic        level4_borrow [ROWS][2];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ROWS; i++) begin
       for (int j = 0; j < 2; j++) begin
         for (int k = 0; k < 4; k++) begin
-          level2[i][j][k] <= {1'b0, level1[i][j][2*k]} + {1'b0, level1[i][j][2*k+1]} +
-                             10'(level1_borrow[i][j][2*k]);
-          level2_borrow[i][j][k] <= level1_borrow[i][j][2*k+1];
+          level2[i][j][k] <= {1'b0, pair[i][j][2*k]} + {1'b0, pair[i][j][2*k+1]} +
+                             10'(pair_borrow[i][j][2*k]);
+          level2_borrow[i][j][k] <= pair_borrow[i][j][2*k+1];
         end
+      end
+    end
+  end
+
+  // Stage 2: the rest of the adder tree. Each carry sits below a one in
+  // the other operand, which keeps every sum a single two-operand adder,
+  // because yosys would otherwise merge the three adders into one
+  // multi-operand sum built from LUTs.
+  logic [11:0] level3 [ROWS][2][2];
+  logic [11:0] level4 [ROWS][2];
+  logic        level4_borrow [ROWS][2];
+
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < 2; j++) begin
         for (int k = 0; k < 2; k++) begin
-          level3[i][j][k] <= {1'b0, level2[i][j][2*k]} + {1'b0, level2[i][j][2*k+1]} +
-                             11'(level2_borrow[i][j][2*k]);
-          level3_borrow[i][j][k] <= level2_borrow[i][j][2*k+1];
+          level3[i][j][k] = {1'b0, level2[i][j][2*k], 1'b1} +
+                            {1'b0, level2[i][j][2*k+1], level2_borrow[i][j][2*k]};
         end
-        level4[i][j] <= {1'b0, level3[i][j][0]} + {1'b0, level3[i][j][1]} +
-                        12'(level3_borrow[i][j][0]);
-        level4_borrow[i][j] <= level3_borrow[i][j][1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        level4[i][j] <= {1'b0, level3[i][j][0][11:1]} + {1'b0, level3[i][j][1][11:1]} +
+                        12'(level2_borrow[i][j][1]);
+        level4_borrow[i][j] <= level2_borrow[i][j][3];
       end
     end
   end
 
   // Delay the per-slide side information to the end of the tree, and sum
   // the row and column distances of each candidate on the way
-  logic [12:0] row_ok_pipe [4];
-  logic [1:0]  column_ok_pipe [4];
+  logic [12:0] row_ok_q [2];
+  logic [1:0]  column_ok_q [2];
+  logic [12:0] row_sign_q;
   logic [90:0] row_distance_q;
   logic [13:0] column_distance_q;
-  logic [7:0]  distance_pipe [3][LEAVES];
+  logic [7:0]  distance [LEAVES];
 
   always_ff @(posedge clk) begin
-    row_ok_pipe[0]    <= row_ok;
-    column_ok_pipe[0] <= column_ok;
-    for (int stage = 1; stage < 4; stage++) begin
-      row_ok_pipe[stage]    <= row_ok_pipe[stage-1];
-      column_ok_pipe[stage] <= column_ok_pipe[stage-1];
-    end
+    row_ok_q[0]       <= row_ok;
+    column_ok_q[0]    <= column_ok;
+    row_ok_q[1]       <= row_ok_q[0];
+    column_ok_q[1]    <= column_ok_q[0];
+    row_sign_q        <= row_sign;
     row_distance_q    <= row_distance;
     column_distance_q <= column_distance;
     for (int i = 0; i < ROWS; i++) begin
       for (int j = 0; j < 2; j++) begin
-        distance_pipe[0][2*i+j] <= 8'(row_distance_q[7*i +: 7]) + 8'(column_distance_q[7*j +: 7]);
+        distance[2*i+j] <= 8'(row_distance_q[7*i +: 7]) + 8'(column_distance_q[7*j +: 7]) +
+                           8'(row_sign_q[i]);
       end
     end
-    distance_pipe[1] <= distance_pipe[0];
-    distance_pipe[2] <= distance_pipe[1];
   end
 
-  // Stage 5: candidate keys in raster order. One adder places the cost
+  // Stage 3: candidate keys in raster order. One adder places the cost
   // above the distance and takes the last borrow into the cost.
   entry_t [LEAVES-1:0] leaf;
 
   for (genvar i = 0; i < ROWS; i++) begin : leaf_row
     for (genvar j = 0; j < 2; j++) begin : leaf_column
-      logic [7:0]  distance;
       logic [20:0] key;
 
-      assign distance = distance_pipe[2][2*i+j];
-      assign key      = {1'b0, level4[i][j], 8'd0} + {4'd0, distance, level4_borrow[i][j], distance};
+      assign key = {1'b0, level4[i][j], 8'd0} +
+                   {4'd0, distance[2*i+j], level4_borrow[i][j], distance[2*i+j]};
 
       always_ff @(posedge clk) begin
         leaf[2*i+j].cost     <= key[20:8];
         leaf[2*i+j].distance <= key[7:0];
-        leaf[2*i+j].invalid  <= !(row_ok_pipe[3][i] && column_ok_pipe[3][j]);
+        leaf[2*i+j].invalid  <= !(row_ok_q[1][i] && column_ok_q[1][j]);
         leaf[2*i+j].row      <= 4'(i);
         leaf[2*i+j].column   <= 1'(j);
       end
@@ -178,7 +181,7 @@ module me_coarse_array (
     return (right_key < left_key) ? right : left;
   endfunction
 
-  // Stages 6 to 10: tournament over the 26 candidates
+  // Stages 4 to 8: tournament over the 26 candidates
   entry_t [12:0] round1;
   entry_t [6:0]  round2;
   entry_t [3:0]  round3;
@@ -203,6 +206,14 @@ module me_coarse_array (
     slide_best <= pick(round4[0], round4[1]);
   end
 
+  // Stages 9 and 10: delay the winner to keep the array latency of the
+  // deeper tree it replaced
+  entry_t [1:0] best_delay;
+
+  always_ff @(posedge clk) begin
+    best_delay <= {best_delay[0], slide_best};
+  end
+
   // Stage 11: absolute candidate position of the slide's winner
   localparam int LAST = DEPTH - 1;
 
@@ -210,9 +221,9 @@ module me_coarse_array (
   logic [KEY_W-1:0] slide_key;
 
   always_ff @(posedge clk) begin
-    slide_row    <= row_base_pipe[LAST-1] + 7'(slide_best.row);
-    slide_column <= column_base_pipe[LAST-1] + 7'(slide_best.column);
-    slide_key    <= {slide_best.invalid, slide_best.cost, slide_best.distance};
+    slide_row    <= row_base_pipe[LAST-1] + 7'(best_delay[1].row);
+    slide_column <= column_base_pipe[LAST-1] + 7'(best_delay[1].column);
+    slide_key    <= {best_delay[1].invalid, best_delay[1].cost, best_delay[1].distance};
   end
 
   // Stage 12: running minimum over the slides of one block
