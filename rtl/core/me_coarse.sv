@@ -51,15 +51,34 @@ module me_coarse
   localparam int SLIDES = 169;
   localparam int SLIDE_LAG = 4;
 
-  // Exact for every value below 512: value * 57 / 512
+  // Exact for every value below 512: value * 57 / 512. The product is
+  // built as (8 value - value) 8 + value in two adders, because yosys maps a
+  // sum of four terms to full adders in LUTs ahead of the carry chain.
   function automatic logic [8:0] divide9(input logic [8:0] value);
+    logic [11:0] seven;
     logic [14:0] product;
-    product = {value, 5'b00000} + {1'b0, value, 4'b0000} + {3'b000, value, 3'b000} + {6'b000000, value};
+    seven   = {value, 3'b000} - {3'b000, value};
+    product = {seven, 3'b000} + {6'b000000, value};
     return 9'(product >> 9);
   endfunction
 
+  // Look up the small products of a band number
   function automatic logic [6:0] times13(input logic [2:0] value);
-    return {value, 3'b000} + {1'b0, value, 2'b00} + {4'b0000, value};
+    case (value)
+      3'd0:    return 7'd0;
+      3'd1:    return 7'd13;
+      3'd2:    return 7'd26;
+      3'd3:    return 7'd39;
+      3'd4:    return 7'd52;
+      3'd5:    return 7'd65;
+      3'd6:    return 7'd78;
+      default: return 7'd91;
+    endcase
+  endfunction
+
+  // First candidate row of a band, relative to the block
+  function automatic logic signed [10:0] band_top(input logic [2:0] band);
+    return $signed({4'b0000, times13(band)}) - 11'sd32;
   endfunction
 
   function automatic logic [8:0] times9(input logic [8:0] value);
@@ -75,11 +94,15 @@ module me_coarse
     logic         ref_buf;
   } block_t;
 
+  // Round the mean of four pixels, one rounding half entering each pair sum
+  // below a one. The sums stay three two-input adders, because yosys maps a
+  // sum of five terms to full adders in LUTs ahead of the carry chain.
   function automatic logic [7:0] mean4(input logic [7:0] a, input logic [7:0] b,
                                        input logic [7:0] c, input logic [7:0] d);
-    logic [9:0] sum;
-    sum = 10'(a) + 10'(b) + 10'(c) + 10'(d) + 10'd2;
-    return 8'(sum >> 2);
+    logic [8:0] left, right;
+    left  = 9'(({1'b0, a, 1'b1} + {1'b0, b, 1'b1}) >> 1);
+    right = 9'(({1'b0, c, 1'b1} + {1'b0, d, 1'b1}) >> 1);
+    return 8'(({1'b0, left} + {1'b0, right}) >> 2);
   endfunction
 
   block_t [1:0] queue;
@@ -350,12 +373,9 @@ module me_coarse
   // Ring memories: even and odd words of each bank
   logic [31:0] ring_data [BANKS][2];
   logic [8:0]  ring_read_address, ring_read_address_q;
-  logic [3:0]  ring_read_bank_q;
-  logic        ring_read_parity_q;
   logic [3:0]  ring_read_bank;
   logic        ring_read_parity;
-  logic [3:0]  ring_data_bank;
-  logic        ring_data_parity;
+  logic [1:0]  ring_read_pick_q [BANKS];
   logic [31:0] ring_word;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : ring_bank
@@ -363,32 +383,39 @@ module me_coarse
       (* no_rw_check *) logic [31:0] memory [512];
       logic [31:0] read_data;
 
+      // Clear the output of every memory but the addressed one with the
+      // read port reset, so that the readout is an OR and not a multiplexer
       always_ff @(posedge clk) begin
         if (ring_write && request_bank == 4'(bank)) begin
           memory[{request_slot, ring_write_beat}] <= ring_write_data[32*parity +: 32];
         end
-        read_data <= memory[ring_read_address_q];
+        if (ring_read_pick_q[bank][parity]) begin
+          read_data <= memory[ring_read_address_q];
+        end else begin
+          read_data <= '0;
+        end
       end
 
       assign ring_data[bank][parity] = read_data;
     end
   end
 
-  // Select the word in two registered steps: parity within each bank,
-  // then the bank, because one 18-way choice after the memory is too slow
-  logic [31:0] bank_word [BANKS];
-  logic [3:0]  ring_word_bank;
+  // Merge the 18 outputs in two steps, four to a LUT and then the five
+  // partial words. Only the addressed memory gives a word that is not zero.
+  logic [31:0] ring_group [5];
 
   always_ff @(posedge clk) begin
-    ring_data_bank   <= ring_read_bank_q;
-    ring_data_parity <= ring_read_parity_q;
-    ring_word_bank   <= ring_data_bank;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_word[bank] <= ring_data[bank][ring_data_parity];
+    for (int group = 0; group < 5; group++) begin
+      logic [31:0] merged;
+      merged = '0;
+      for (int member = 4 * group; member < 4 * group + 4 && member < 2 * BANKS; member++) begin
+        merged = merged | ring_data[member / 2][member % 2];
+      end
+      ring_group[group] <= merged;
     end
   end
 
-  assign ring_word = bank_word[ring_word_bank];
+  assign ring_word = ring_group[0] | ring_group[1] | ring_group[2] | ring_group[3] | ring_group[4];
 
   // Band buffer fill. Each band line of a row set takes one ring word,
   // split into two pixel pairs. Rows alternate between two sets.
@@ -526,9 +553,8 @@ module me_coarse
   logic               fill_line_inside;
   logic [8:0]         fill_quotient;
 
-  assign fill_line = $signed({2'b00, fill_row, 2'b00}) - 11'sd32 +
-                     $signed({4'b0000, fill_band, 4'b0000}) - $signed({6'b000000, fill_band, 2'b00}) +
-                     $signed({8'b00000000, fill_band}) + $signed({7'b0000000, fill_position});
+  assign fill_line = $signed({2'b00, fill_row, 2'b00}) + band_top(fill_band) +
+                     $signed({7'b0000000, fill_position});
   assign fill_line_inside = fill_line >= 0 && fill_line < 11'(L2_H);
 
   logic fill_read;
@@ -615,8 +641,9 @@ module me_coarse
   // memory path
   always_ff @(posedge clk) begin
     ring_read_address_q <= ring_read_address;
-    ring_read_bank_q    <= ring_read_bank;
-    ring_read_parity_q  <= ring_read_parity;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ring_read_pick_q[bank] <= (ring_read_bank == 4'(bank)) ? 2'(1 << ring_read_parity) : 2'b00;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -718,12 +745,13 @@ module me_coarse
     queue_pop <= !rst && block_start;
   end
 
-  // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40.
-  // Look the base up by column, because a modulo would be a divider.
+  // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40,
+  // which is 8((bx / 4 + 3) mod 5) + 2(bx mod 4). Look the first term up by
+  // column group, because a modulo would be a divider.
   always_ff @(posedge clk) begin
-    for (int column = 0; column < 128; column++) begin
-      if (head.bcol == 7'(column)) begin
-        head_base <= 6'((2 * column + PAIRS - 16) % PAIRS);
+    for (int group = 0; group < 32; group++) begin
+      if (head.bcol[6:2] == 5'(group)) begin
+        head_base <= {3'((group + 3) % 5), head.bcol[1:0], 1'b0};
       end
     end
   end
@@ -909,7 +937,7 @@ module me_coarse
 
   always_comb begin
     logic signed [10:0] band_rows, pair_columns;
-    band_rows    = $signed({4'b0000, times13(sweep_band)}) - 11'sd32;
+    band_rows    = band_top(sweep_band);
     pair_columns = $signed({4'b0000, sweep_offset, 1'b0}) - 11'sd32;
 
     sweep_info.first         = sweep_pair == 8'd0;

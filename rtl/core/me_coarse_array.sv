@@ -181,37 +181,46 @@ module me_coarse_array (
     return (right_key < left_key) ? right : left;
   endfunction
 
-  // Stages 4 to 8: tournament over the 26 candidates
-  entry_t [12:0] round1;
-  entry_t [6:0]  round2;
-  entry_t [3:0]  round3;
-  entry_t [1:0]  round4;
+  // Stages 4 to 6: tournament over the 26 candidates, two rounds in each
+  // of the first two stages
+  entry_t [6:0] round2, round2_next;
+  entry_t [1:0] round4, round4_next;
   entry_t slide_best;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    entry_t round1 [13];
     for (int k = 0; k < 13; k++) begin
-      round1[k] <= pick(leaf[2*k], leaf[2*k+1]);
+      round1[k] = pick(leaf[2*k], leaf[2*k+1]);
     end
     for (int k = 0; k < 6; k++) begin
-      round2[k] <= pick(round1[2*k], round1[2*k+1]);
+      round2_next[k] = pick(round1[2*k], round1[2*k+1]);
     end
-    round2[6] <= round1[12];
-    for (int k = 0; k < 3; k++) begin
-      round3[k] <= pick(round2[2*k], round2[2*k+1]);
-    end
-    round3[3] <= round2[6];
-    for (int k = 0; k < 2; k++) begin
-      round4[k] <= pick(round3[2*k], round3[2*k+1]);
-    end
+    round2_next[6] = round1[12];
+  end
+
+  always_ff @(posedge clk) begin
+    round2 <= round2_next;
+    round4 <= round4_next;
     slide_best <= pick(round4[0], round4[1]);
   end
 
-  // Stages 9 and 10: delay the winner to keep the array latency of the
+  always_comb begin
+    entry_t round3 [4];
+    for (int k = 0; k < 3; k++) begin
+      round3[k] = pick(round2[2*k], round2[2*k+1]);
+    end
+    round3[3] = round2[6];
+    for (int k = 0; k < 2; k++) begin
+      round4_next[k] = pick(round3[2*k], round3[2*k+1]);
+    end
+  end
+
+  // Stages 7 to 10: delay the winner to keep the array latency of the
   // deeper tree it replaced
-  entry_t [1:0] best_delay;
+  entry_t [3:0] best_delay;
 
   always_ff @(posedge clk) begin
-    best_delay <= {best_delay[0], slide_best};
+    best_delay <= {best_delay[2:0], slide_best};
   end
 
   // Stage 11: absolute candidate position of the slide's winner
@@ -221,9 +230,9 @@ module me_coarse_array (
   logic [KEY_W-1:0] slide_key;
 
   always_ff @(posedge clk) begin
-    slide_row    <= row_base_pipe[LAST-1] + 7'(best_delay[1].row);
-    slide_column <= column_base_pipe[LAST-1] + 7'(best_delay[1].column);
-    slide_key    <= {best_delay[1].invalid, best_delay[1].cost, best_delay[1].distance};
+    slide_row    <= row_base_pipe[LAST-1] + 7'(best_delay[3].row);
+    slide_column <= column_base_pipe[LAST-1] + 7'(best_delay[3].column);
+    slide_key    <= {best_delay[3].invalid, best_delay[3].cost, best_delay[3].distance};
   end
 
   // Stage 12: running minimum over the slides of one block
