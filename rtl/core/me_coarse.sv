@@ -955,11 +955,21 @@ module me_coarse
   slide_info_t [SLIDE_LAG-1:0] lag_info;
   block_t               slide_block;
 
+  // Hold a second copy of the current pixels for the lower candidate rows,
+  // because one register driving all 26 candidates set the clock limit.
+  // Only the copy is reset, which stops synthesis from merging the two.
+  // No slide uses either copy before its block loads them.
+  logic [127:0] slide_pixels_lower;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      lag_valid <= '0;
+      lag_valid          <= '0;
+      slide_pixels_lower <= '0;
     end else begin
       lag_valid <= {lag_valid[SLIDE_LAG-2:0], sweep_state == SWEEP_RUN};
+      if (lag_valid[SLIDE_LAG-2] && lag_info[SLIDE_LAG-2].first) begin
+        slide_pixels_lower <= sweep_block.pixels;
+      end
     end
     lag_info[0] <= sweep_info;
     for (int stage = 1; stage < SLIDE_LAG; stage++) begin
@@ -1040,6 +1050,7 @@ module me_coarse
     .slide_first     (slide_info.first),
     .slide_last      (slide_info.last),
     .current         (slide_block.pixels),
+    .current_lower   (slide_pixels_lower),
     .patch           (patch),
     .row_ok          (row_ok),
     .column_ok       (column_ok),

@@ -8,6 +8,7 @@ module me_coarse_array (
   input  logic         slide_first,
   input  logic         slide_last,
   input  logic [127:0] current,
+  input  logic [127:0] current_lower,
   input  logic [639:0] patch,
   input  logic [12:0]  row_ok,
   input  logic [1:0]   column_ok,
@@ -65,15 +66,18 @@ module me_coarse_array (
   logic       pair_borrow [ROWS][2][8];
 
   for (genvar i = 0; i < ROWS; i++) begin : candidate_row
+    logic [127:0] block;
+    assign block = (i < 7) ? current : current_lower;
+
     for (genvar j = 0; j < 2; j++) begin : candidate_column
       for (genvar k = 0; k < 8; k++) begin : pixel_pair
         localparam int ROW = k / 2;
         localparam int COLUMN = 2 * (k % 2);
 
         me_lane_absadd absadd (
-          .a0     (current[8*(4*ROW+COLUMN) +: 8]),
+          .a0     (block[8*(4*ROW+COLUMN) +: 8]),
           .b0     (patch[8*(5*(i+ROW)+j+COLUMN) +: 8]),
-          .a1     (current[8*(4*ROW+COLUMN+1) +: 8]),
+          .a1     (block[8*(4*ROW+COLUMN+1) +: 8]),
           .b1     (patch[8*(5*(i+ROW)+j+COLUMN+1) +: 8]),
           .sum    (pair[i][j][k]),
           .borrow (pair_borrow[i][j][k])
