@@ -111,7 +111,6 @@ module me_sched
   logic [READERS-1:0][10:0] head_y;
   logic [READERS-1:0][8:0]  head_x;
   logic [READERS-1:0][4:0]  head_len;
-  logic [READERS-1:0][3:0]  head_beats;
   logic [READERS-1:0][4:0]  head_row;
   logic [READERS-1:0][2:0]  head_burst, head_epoch;
   logic [READERS-1:0]       read_grant, burst_done;
@@ -122,7 +121,7 @@ module me_sched
       .req_valid(wreq_valid[r]), .req_ready(wreq_ready[r]), .req(wreq[r]),
       .head_valid(head_valid[r]), .head_bank(head_bank[r]), .head_buffer(head_buffer[r]),
       .head_picture(head_picture[r]), .head_y(head_y[r]), .head_x(head_x[r]),
-      .head_len(head_len[r]), .head_beats(head_beats[r]), .head_row(head_row[r]),
+      .head_len(head_len[r]), .head_row(head_row[r]),
       .head_burst(head_burst[r]), .head_epoch(head_epoch[r]),
       .grant(read_grant[r]), .burst_done(burst_done[r])
     );
@@ -178,6 +177,15 @@ module me_sched
   logic [8:0]  g_x;
   logic [4:0]  g_len, g_row;
   logic [3:0]  g_beats;
+
+  // burst of the registered grant
+  logic [2:0]  select_picture;
+  logic [10:0] select_y;
+  logic [8:0]  select_x;
+  logic [4:0]  select_len, select_row;
+  logic [3:0]  select_requester;
+  logic [2:0]  select_burst, select_epoch;
+  logic        select_buffer;
 
   // Grant writers in order, then the coarse reader, then lanes round-robin. The grant is
   // registered, so its owner is masked for one cycle and the ports reserve with a margin of one.
@@ -262,11 +270,9 @@ module me_sched
     end else if (write_q) begin
       bus_busy <= 1'b1;
       bus_bank <= bank_q;
+      bus_left <= 4'((select_len + 5'd1) >> 1);
       for (int w = 0; w < WRITERS; w++) begin
-        if (grant_q[READERS + w]) begin
-          bus_writer <= 2'(w);
-          bus_left   <= 4'((wrq[w].words + 5'd1) >> 1);
-        end
+        if (grant_q[READERS + w]) bus_writer <= 2'(w);
       end
     end else if (|data_push) begin
       bus_left <= bus_left - 4'd1;
@@ -282,24 +288,13 @@ module me_sched
     bus_data = wd_data[bus_writer];
   end
 
-  // register the granted burst
-
   // select the granted burst as an AND-OR of one-hot terms
-  logic [2:0]  select_picture;
-  logic [10:0] select_y;
-  logic [8:0]  select_x;
-  logic [4:0]  select_len, select_row;
-  logic [3:0]  select_beats, select_requester;
-  logic [2:0]  select_burst, select_epoch;
-  logic        select_buffer;
-
   always_comb begin
     select_picture   = '0;
     select_y         = '0;
     select_x         = '0;
     select_len       = '0;
     select_row       = '0;
-    select_beats     = '0;
     select_requester = '0;
     select_burst     = '0;
     select_epoch     = '0;
@@ -310,7 +305,6 @@ module me_sched
       select_y         |= {11{grant_q[r]}} & head_y[r];
       select_x         |= {9{grant_q[r]}} & head_x[r];
       select_len       |= {5{grant_q[r]}} & head_len[r];
-      select_beats     |= {4{grant_q[r]}} & head_beats[r];
       select_row       |= {5{grant_q[r]}} & head_row[r];
       select_burst     |= {3{grant_q[r]}} & head_burst[r];
       select_epoch     |= {3{grant_q[r]}} & head_epoch[r];
@@ -322,7 +316,6 @@ module me_sched
       select_y         |= {11{grant_q[READERS + w]}} & wrq[w].y;
       select_x         |= {9{grant_q[READERS + w]}} & wrq[w].x_word;
       select_len       |= {5{grant_q[READERS + w]}} & wrq[w].words;
-      select_beats     |= {4{grant_q[READERS + w]}} & 4'((wrq[w].words + 5'd1) >> 1);
     end
   end
 
@@ -336,7 +329,7 @@ module me_sched
     g_y         <= select_y;
     g_x         <= select_x;
     g_len       <= select_len;
-    g_beats     <= select_beats;
+    g_beats     <= 4'((select_len + 5'd1) >> 1);
     g_row       <= select_row;
     g_burst     <= select_burst;
     g_epoch     <= write_q ? epoch_now : select_epoch;
@@ -465,35 +458,38 @@ module me_sched
   end
 
   // Taken beats are registered once before they fan out, because the take decision, the pops
-  // and the per-requester selection do not fit one cycle.
-  logic [BANKS-1:0]                taken;
+  // and the per-requester selection do not fit one cycle. The selects are registered one-hot,
+  // so each requester needs only an AND-OR of the three banks.
   return_t [BANKS-1:0]             taken_beat;
   logic [BANKS-1:0][READERS-1:0]   taken_for;
   logic [READERS-1:0]              wret_last;
 
   always_ff @(posedge clk) begin
-    if (rst) taken <= '0;
-    else taken <= take;
     taken_beat <= return_head;
     for (int b = 0; b < BANKS; b++) begin
-      for (int r = 0; r < READERS; r++) taken_for[b][r] <= return_head[b].requester == 4'(r);
+      for (int r = 0; r < READERS; r++) begin
+        taken_for[b][r] <= !rst && take[b] && return_head[b].requester == 4'(r);
+      end
     end
   end
 
   // send each taken beat to its requester
   always_ff @(posedge clk) begin
     for (int r = 0; r < READERS; r++) begin
-      logic found;
+      logic    found;
+      return_t beat;
       found = 1'b0;
+      beat  = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (taken[b] && taken_for[b][r]) begin
-          found        = 1'b1;
-          wret_row[r]  <= taken_beat[b].row;
-          wret_beat[r] <= taken_beat[b].beat;
-          wret_data[r] <= taken_beat[b].data;
-          wret_err[r]  <= taken_beat[b].err;
-          wret_last[r] <= taken_beat[b].last;
-        end
+        found |= taken_for[b][r];
+        beat  |= {$bits(return_t){taken_for[b][r]}} & taken_beat[b];
+      end
+      if (found) begin
+        wret_row[r]  <= beat.row;
+        wret_beat[r] <= beat.beat;
+        wret_data[r] <= beat.data;
+        wret_err[r]  <= beat.err;
+        wret_last[r] <= beat.last;
       end
       wret_valid[r] <= !rst && found;
     end
