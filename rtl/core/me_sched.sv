@@ -73,6 +73,7 @@ module me_sched
     logic [5:0]  beat;
     logic [1:0]  err;
     logic        last;
+    logic        blank;
     logic [63:0] data;
   } return_t;
   localparam int LANES   = READERS - 1;
@@ -208,11 +209,17 @@ module me_sched
     end
   end
 
-  // lowest ready lane at or above the pointer, else the lowest ready lane
+  // Take the lowest ready lane at or above the pointer, else the lowest ready lane. The lowest
+  // bit is kept with gates and not with a carry chain, which was the slowest path of the unit.
   always_comb begin
+    logic lower;
     lane_masked = reader_ready[LANES-1:0] & lane_mask;
     lane_pick   = |lane_masked ? lane_masked : reader_ready[LANES-1:0];
-    lane_first  = lane_pick & (~lane_pick + 1'b1);
+    lower       = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_first[k] = lane_pick[k] && !lower;
+      lower |= lane_pick[k];
+    end
   end
 
   always_comb begin
@@ -459,16 +466,18 @@ module me_sched
 
   // Taken beats are registered once before they fan out, because the take decision, the pops
   // and the per-requester selection do not fit one cycle. The selects are registered one-hot,
-  // so each requester needs only an AND-OR of the three banks.
+  // so each requester needs only an AND-OR of the three banks, and a blank beat has its data
+  // select cleared, so its data goes out as zeros.
   return_t [BANKS-1:0]             taken_beat;
-  logic [BANKS-1:0][READERS-1:0]   taken_for;
+  logic [BANKS-1:0][READERS-1:0]   taken_for, taken_data;
   logic [READERS-1:0]              wret_last;
 
   always_ff @(posedge clk) begin
     taken_beat <= return_head;
     for (int b = 0; b < BANKS; b++) begin
       for (int r = 0; r < READERS; r++) begin
-        taken_for[b][r] <= !rst && take[b] && return_head[b].requester == 4'(r);
+        taken_for[b][r]  <= !rst && take[b] && return_head[b].requester == 4'(r);
+        taken_data[b][r] <= !rst && take[b] && return_head[b].requester == 4'(r) && !return_head[b].blank;
       end
     end
   end
@@ -476,18 +485,21 @@ module me_sched
   // send each taken beat to its requester
   always_ff @(posedge clk) begin
     for (int r = 0; r < READERS; r++) begin
-      logic    found;
-      return_t beat;
+      logic        found;
+      return_t     beat;
+      logic [63:0] data;
       found = 1'b0;
       beat  = '0;
+      data  = '0;
       for (int b = 0; b < BANKS; b++) begin
         found |= taken_for[b][r];
         beat  |= {$bits(return_t){taken_for[b][r]}} & taken_beat[b];
+        data  |= {64{taken_data[b][r]}} & taken_beat[b].data;
       end
       if (found) begin
         wret_row[r]  <= beat.row;
         wret_beat[r] <= beat.beat;
-        wret_data[r] <= beat.data;
+        wret_data[r] <= data;
         wret_err[r]  <= beat.err;
         wret_last[r] <= beat.last;
       end

@@ -16,31 +16,28 @@ module me_sched_fifo #(
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
-  logic [WIDTH-1:0]      memory [DEPTH];
-  logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
-  logic [DEPTH_LOG2:0]   stored;
-  logic                  from_memory;
+  logic [WIDTH-1:0]    memory [DEPTH];
+  logic [DEPTH_LOG2:0] write_pointer, read_pointer;
+  logic                from_memory;
 
-  // refill the head register
-  assign from_memory = (!head_valid || pop) && stored != 0;
+  // refill the head register, the memory being empty when both pointers match
+  assign from_memory = (!head_valid || pop) && write_pointer != read_pointer;
 
   always_ff @(posedge clk) begin
-    if (push) memory[write_pointer] <= push_data;
-    if (from_memory) head_data <= memory[read_pointer];
+    if (push) memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+    if (from_memory) head_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      stored        <= '0;
       head_valid    <= 1'b0;
       count         <= '0;
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
       if (from_memory) read_pointer <= read_pointer + 1'b1;
-      stored <= stored + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(from_memory);
-      if (!head_valid || pop) head_valid <= stored != 0;
+      if (!head_valid || pop) head_valid <= write_pointer != read_pointer;
       count <= count + (DEPTH_LOG2+1)'(push) - (DEPTH_LOG2+1)'(pop && head_valid);
     end
   end

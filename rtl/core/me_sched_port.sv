@@ -24,7 +24,7 @@ module me_sched_port (
 
   // returns towards the requesters
   output logic        return_valid,
-  output logic [81:0] return_bits,
+  output logic [82:0] return_bits,
   input  logic        return_pop,
 
   // SRAM controller core port
@@ -78,6 +78,7 @@ module me_sched_port (
     logic [5:0]  beat;
     logic [1:0]  err;
     logic        last;
+    logic        blank;
     logic [63:0] data;
   } return_t;
 
@@ -233,22 +234,22 @@ module me_sched_port (
                        || flush_turn && pending_beat == pending_head.beats - 4'd1;
   assign local_pop   = local_turn && local_beat == local_burst.beats - 4'd1;
 
-  // queue returns
-
+  // Answers without data carry whatever the return register holds and are marked blank. The
+  // crossbar in me_sched sends zeros for them, which saves a gate on every data bit here.
   always_comb begin
     return_push  = accept || flush_turn || local_turn;
     return_entry = '{requester: returned_tag[13:10], row: returned_tag[9:5],
                      beat: {returned_tag[2:0], returned_beat[2:0]},
                      err: {returned_abort, returned_perr}, last: returned_last,
-                     data: returned_data};
+                     blank: 1'b0, data: returned_data};
     if (flush_turn) begin
       return_entry = '{requester: pending_head.requester, row: pending_head.row,
                        beat: {pending_head.burst, pending_beat[2:0]}, err: 2'b10,
-                       last: pending_pop, data: '0};
+                       last: pending_pop, blank: 1'b1, data: returned_data};
     end else if (local_turn) begin
       return_entry = '{requester: local_burst.requester, row: local_burst.row,
                        beat: {local_burst.burst, local_beat[2:0]}, err: 2'b10,
-                       last: local_pop, data: '0};
+                       last: local_pop, blank: 1'b1, data: returned_data};
     end
   end
 
