@@ -106,25 +106,31 @@ module me_sched
   logic       wr_buf_seen;
 
   // track read requesters
-  logic [READERS-1:0]       head_valid, head_buffer;
+  logic [READERS-1:0]       head_valid, head_buffer, head_row_end, head_last_row;
   logic [READERS-1:0][1:0]  head_bank;
-  logic [READERS-1:0][2:0]  head_picture;
+  logic [READERS-1:0][2:0]  head_picture, head_epoch, head_burst;
   logic [READERS-1:0][10:0] head_y;
-  logic [READERS-1:0][8:0]  head_x;
-  logic [READERS-1:0][4:0]  head_len;
-  logic [READERS-1:0][4:0]  head_row;
-  logic [READERS-1:0][2:0]  head_burst, head_epoch;
-  logic [READERS-1:0]       read_grant, burst_done;
+  logic [READERS-1:0][4:0]  head_row, head_x_high, head_left_high, head_rows;
+  logic [READERS-1:0][8:0]  head_first_x, head_words;
+  logic [READERS-1:0]       read_grant, advance, burst_done;
+  logic [10:0]              next_y;
+  logic [4:0]               next_row, next_x_high, next_left_high;
+  logic [2:0]               next_burst;
+  logic                     next_row_end, next_last_row;
 
   for (genvar r = 0; r < READERS; r++) begin : reader
     me_sched_reader requester (
       .clk, .rst, .epoch(epoch_now),
       .req_valid(wreq_valid[r]), .req_ready(wreq_ready[r]), .req(wreq[r]),
       .head_valid(head_valid[r]), .head_bank(head_bank[r]), .head_buffer(head_buffer[r]),
-      .head_picture(head_picture[r]), .head_y(head_y[r]), .head_x(head_x[r]),
-      .head_len(head_len[r]), .head_row(head_row[r]),
-      .head_burst(head_burst[r]), .head_epoch(head_epoch[r]),
-      .grant(read_grant[r]), .burst_done(burst_done[r])
+      .head_picture(head_picture[r]), .head_epoch(head_epoch[r]), .head_y(head_y[r]),
+      .head_row(head_row[r]), .head_burst(head_burst[r]), .head_x_high(head_x_high[r]),
+      .head_left_high(head_left_high[r]), .head_row_end(head_row_end[r]),
+      .head_last_row(head_last_row[r]), .head_first_x(head_first_x[r]), .head_words(head_words[r]),
+      .head_rows(head_rows[r]),
+      .grant(read_grant[r]), .advance(advance[r]), .next_y, .next_row, .next_burst, .next_x_high,
+      .next_left_high, .next_row_end, .next_last_row,
+      .burst_done(burst_done[r])
     );
   end
 
@@ -187,13 +193,21 @@ module me_sched
   logic [3:0]  select_requester;
   logic [2:0]  select_burst, select_epoch;
   logic        select_buffer;
+  logic [4:0]  select_first_high, select_left_high, select_rows;
+  logic [8:0]  select_words;
+  logic        select_row_end, select_last_row;
+
+  // position of the requester granted a cycle earlier
+  logic [4:0]  g_first_high, g_left_high, g_rows;
+  logic [8:0]  g_words;
+  logic        g_row_end, g_last_row;
 
   // Grant writers in order, then the coarse reader, then lanes round-robin. The grant is
   // registered, so its owner is masked for one cycle and the ports reserve with a margin of one.
   logic [WRITERS-1:0][1:0] writer_bank;
   logic [WRITERS-1:0]      writer_ready;
   logic [READERS-1:0]      reader_ready;
-  logic [LANES-1:0]        lane_mask, lane_pick, lane_masked, lane_first;
+  logic [LANES-1:0]        lane_mask, lane_masked, lane_low, lane_first;
   logic [READERS+WRITERS-1:0] grant, grant_q;
   logic                    bus_busy, write_q, read_q;
   logic [1:0]              bus_writer, bus_bank, bank_q;
@@ -209,17 +223,12 @@ module me_sched
     end
   end
 
-  // Take the lowest ready lane at or above the pointer, else the lowest ready lane. The lowest
-  // bit is kept with gates and not with a carry chain, which was the slowest path of the unit.
+  // Take the lowest ready lane at or above the pointer, else the lowest ready lane. Both lowest
+  // bits are found at once and the choice comes last, to keep the slowest path of the unit short.
   always_comb begin
-    logic lower;
     lane_masked = reader_ready[LANES-1:0] & lane_mask;
-    lane_pick   = |lane_masked ? lane_masked : reader_ready[LANES-1:0];
-    lower       = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      lane_first[k] = lane_pick[k] && !lower;
-      lower |= lane_pick[k];
-    end
+    lane_low    = reader_ready[LANES-1:0] & (~reader_ready[LANES-1:0] + 1'b1);
+    lane_first  = |lane_masked ? lane_masked & (~lane_masked + 1'b1) : lane_low;
   end
 
   always_comb begin
@@ -297,26 +306,42 @@ module me_sched
 
   // select the granted burst as an AND-OR of one-hot terms
   always_comb begin
-    select_picture   = '0;
-    select_y         = '0;
-    select_x         = '0;
-    select_len       = '0;
-    select_row       = '0;
-    select_requester = '0;
-    select_burst     = '0;
-    select_epoch     = '0;
-    select_buffer    = 1'b0;
+    select_picture    = '0;
+    select_y          = '0;
+    select_x          = '0;
+    select_len        = '0;
+    select_row        = '0;
+    select_requester  = '0;
+    select_burst      = '0;
+    select_epoch      = '0;
+    select_buffer     = 1'b0;
+    select_first_high = '0;
+    select_left_high  = '0;
+    select_words      = '0;
+    select_rows       = '0;
+    select_row_end    = 1'b0;
+    select_last_row   = 1'b0;
     for (int r = 0; r < READERS; r++) begin
-      select_requester |= {4{grant_q[r]}} & 4'(r);
-      select_picture   |= {3{grant_q[r]}} & head_picture[r];
-      select_y         |= {11{grant_q[r]}} & head_y[r];
-      select_x         |= {9{grant_q[r]}} & head_x[r];
-      select_len       |= {5{grant_q[r]}} & head_len[r];
-      select_row       |= {5{grant_q[r]}} & head_row[r];
-      select_burst     |= {3{grant_q[r]}} & head_burst[r];
-      select_epoch     |= {3{grant_q[r]}} & head_epoch[r];
-      select_buffer    |= grant_q[r] & head_buffer[r];
+      select_requester  |= {4{grant_q[r]}} & 4'(r);
+      select_picture    |= {3{grant_q[r]}} & head_picture[r];
+      select_y          |= {11{grant_q[r]}} & head_y[r];
+      select_x          |= {9{grant_q[r]}} & {head_x_high[r], head_first_x[r][3:0]};
+      select_row        |= {5{grant_q[r]}} & head_row[r];
+      select_burst      |= {3{grant_q[r]}} & head_burst[r];
+      select_epoch      |= {3{grant_q[r]}} & head_epoch[r];
+      select_buffer     |= grant_q[r] & head_buffer[r];
+      select_first_high |= {5{grant_q[r]}} & head_first_x[r][8:4];
+      select_left_high  |= {5{grant_q[r]}} & head_left_high[r];
+      select_words      |= {9{grant_q[r]}} & head_words[r];
+      select_rows       |= {5{grant_q[r]}} & head_rows[r];
+      select_row_end    |= grant_q[r] & head_row_end[r];
+      select_last_row   |= grant_q[r] & head_last_row[r];
     end
+
+    // a read's length is the words left at the end of a row, else 16
+    if (select_row_end) select_len = {select_left_high[0], select_words[3:0]};
+    else if (read_q) select_len = 5'd16;
+
     for (int w = 0; w < WRITERS; w++) begin
       select_requester |= {4{grant_q[READERS + w]}} & 4'(READERS + w);
       select_picture   |= {3{grant_q[READERS + w]}} & wrq[w].picture;
@@ -329,18 +354,51 @@ module me_sched
   always_ff @(posedge clk) begin
     if (rst) g_valid <= 1'b0;
     else g_valid <= read_q || write_q;
-    g_write     <= write_q;
-    g_bank      <= bank_q;
-    g_requester <= select_requester;
-    g_picture   <= select_picture;
-    g_y         <= select_y;
-    g_x         <= select_x;
-    g_len       <= select_len;
-    g_beats     <= 4'((select_len + 5'd1) >> 1);
-    g_row       <= select_row;
-    g_burst     <= select_burst;
-    g_epoch     <= write_q ? epoch_now : select_epoch;
-    g_buffer    <= select_buffer;
+    g_write      <= write_q;
+    g_bank       <= bank_q;
+    g_requester  <= select_requester;
+    g_picture    <= select_picture;
+    g_y          <= select_y;
+    g_x          <= select_x;
+    g_len        <= select_len;
+    g_beats      <= 4'((select_len + 5'd1) >> 1);
+    g_row        <= select_row;
+    g_burst      <= select_burst;
+    g_epoch      <= write_q ? epoch_now : select_epoch;
+    g_buffer     <= select_buffer;
+    g_first_high <= select_first_high;
+    g_left_high  <= select_left_high;
+    g_words      <= select_words;
+    g_rows       <= select_rows;
+    g_row_end    <= select_row_end;
+    g_last_row   <= select_last_row;
+  end
+
+  // Work out the next burst of the read granted a cycle earlier and hand it back to its
+  // requester. Bursts move in steps of 16 words, so the lower four bits of the column and of
+  // the words left stay those of the request.
+  always_ff @(posedge clk) begin
+    if (rst) advance <= '0;
+    else advance <= read_grant;
+  end
+
+  always_comb begin
+    next_y         = g_y;
+    next_row       = g_row;
+    next_burst     = g_burst + 3'd1;
+    next_x_high    = g_x[8:4] + 5'd1;
+    next_left_high = g_left_high - 5'd1;
+    next_row_end   = g_left_high[4:2] == '0 && (!g_left_high[1] || !g_left_high[0] && g_words[3:0] == '0);
+    next_last_row  = g_last_row;
+    if (g_row_end) begin
+      next_y         = g_y + 11'd1;
+      next_row       = g_row + 5'd1;
+      next_burst     = '0;
+      next_x_high    = g_first_high;
+      next_left_high = g_words[8:4];
+      next_row_end   = g_words[8:5] == '0 && (!g_words[4] || g_words[3:0] == '0);
+      next_last_row  = g_row + 5'd2 == g_rows;
+    end
   end
 
   // pick the buffer and the writer's mark, divide the line by three

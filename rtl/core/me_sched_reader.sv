@@ -17,14 +17,29 @@ module me_sched_reader
   output logic [1:0]  head_bank,
   output logic        head_buffer,
   output logic [2:0]  head_picture,
+  output logic [2:0]  head_epoch,
   output logic [10:0] head_y,
-  output logic [8:0]  head_x,
-  output logic [4:0]  head_len,
   output logic [4:0]  head_row,
   output logic [2:0]  head_burst,
-  output logic [2:0]  head_epoch,
+  output logic [4:0]  head_x_high,
+  output logic [4:0]  head_left_high,
+  output logic        head_row_end,
+  output logic        head_last_row,
+  output logic [8:0]  head_first_x,
+  output logic [8:0]  head_words,
+  output logic [4:0]  head_rows,
 
+  // position after the burst granted a cycle earlier, worked out once for all requesters
   input  logic        grant,
+  input  logic        advance,
+  input  logic [10:0] next_y,
+  input  logic [4:0]  next_row,
+  input  logic [2:0]  next_burst,
+  input  logic [4:0]  next_x_high,
+  input  logic [4:0]  next_left_high,
+  input  logic        next_row_end,
+  input  logic        next_last_row,
+
   input  logic        burst_done
 );
 
@@ -39,25 +54,27 @@ module me_sched_reader
   logic [1:0]  bank;
   logic [4:0]  x_high, left_high;
   logic [5:0]  outstanding;
-  logic        row_end, last_row, words_short;
-  logic        request_short, left_short;
+  logic        row_end, last_row;
+  logic        request_short;
 
-  // Bursts move in steps of 16 words, so only the upper five bits of the column and of the
-  // words left change, and the lower four stay those of the request.
   assign request_short = req.words[8:5] == '0 && (!req.words[4] || req.words[3:0] == '0);
-  assign left_short    = left_high[4:2] == '0 && (!left_high[1] || !left_high[0] && words[3:0] == '0);
 
-  assign req_ready    = !busy;
-  assign head_valid   = busy && !issued;
-  assign head_bank    = bank;
-  assign head_buffer  = buffer;
-  assign head_picture = picture;
-  assign head_y       = y;
-  assign head_x       = {x_high, first_x[3:0]};
-  assign head_len     = row_end ? {left_high[0], words[3:0]} : 5'd16;
-  assign head_row     = row;
-  assign head_burst   = burst;
-  assign head_epoch   = accepted_epoch;
+  assign req_ready        = !busy;
+  assign head_valid       = busy && !issued;
+  assign head_bank        = bank;
+  assign head_buffer      = buffer;
+  assign head_picture     = picture;
+  assign head_epoch       = accepted_epoch;
+  assign head_y           = y;
+  assign head_row         = row;
+  assign head_burst       = burst;
+  assign head_x_high      = x_high;
+  assign head_left_high   = left_high;
+  assign head_row_end     = row_end;
+  assign head_last_row    = last_row;
+  assign head_first_x     = first_x;
+  assign head_words       = words;
+  assign head_rows        = rows;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,29 +99,25 @@ module me_sched_reader
         x_high         <= req.win_x_word[8:4];
         left_high      <= req.words[8:4];
         row_end        <= request_short;
-        words_short    <= request_short;
         last_row       <= req.rows[4:1] == '0;
       end
 
-      // advance after a grant
-      if (grant) begin
-        if (!row_end) begin
-          burst     <= burst + 3'd1;
-          x_high    <= x_high + 5'd1;
-          left_high <= left_high - 5'd1;
-          row_end   <= left_short;
-        end else if (last_row) begin
-          issued <= 1'b1;
-        end else begin
-          row       <= row + 5'd1;
-          burst     <= '0;
-          y         <= y + 11'd1;
-          bank      <= bank == 2'd2 ? 2'd0 : bank + 2'd1;
-          x_high    <= first_x[8:4];
-          left_high <= words[8:4];
-          row_end   <= words_short;
-          last_row  <= row + 5'd2 == rows;
-        end
+      // The grant only closes the request or moves the bank, because the arbiter sees both in
+      // the next cycle. The rest of the position follows a cycle later, before the requester
+      // can be granted again.
+      if (grant && row_end) begin
+        if (last_row) issued <= 1'b1;
+        else bank <= bank == 2'd2 ? 2'd0 : bank + 2'd1;
+      end
+
+      if (advance) begin
+        row       <= next_row;
+        burst     <= next_burst;
+        y         <= next_y;
+        x_high    <= next_x_high;
+        left_high <= next_left_high;
+        row_end   <= next_row_end;
+        last_row  <= next_last_row;
       end
 
       // count bursts in flight
