@@ -1,0 +1,106 @@
+# Area of the window scheduler
+
+The window scheduler (`me_sched` with its three bank ports, their queues and the eleven read
+requesters) was made smaller without changing what it does at its ports. A lockstep comparison
+against the scheduler of `6343674` showed no difference on any output in any cycle. The vector
+broadcast and job dispatch (`me_dispatch`) was measured and left unchanged. In a synthesis that
+keeps the hierarchy, as the full synthesis does, the scheduler now takes 7,161 LUT sites instead
+of 8,559. It meets 120 MHz out of context on all three seeds, and the previous version missed it
+on all three.
+
+## Commands
+
+    yosys -p "read_slang -D SYNTHESIS --empty-blackboxes --keep-hierarchy --top me_sched \
+              flow/ecp5_blackboxes.sv rtl/pkg/me_pkg.sv rtl/core/me_sched*.sv; \
+              synth_ecp5 -nowidelut -top me_sched -noflatten; stat"
+    python3 flow/ooc.py --build build/ooc --units scheduler dispatch --jobs 3
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json build/ooc/scheduler/unit.json \
+                 --freq 120 --placer static --seed 2
+
+The first command keeps the hierarchy as the full synthesis does and gives the count per
+submodule. `flow/ooc.py` synthesizes the unit flat and runs seed 1. Seeds 2 and 3 were run with
+nextpnr alone on the same netlist. The figures before the change come from the same commands on
+the files of `6343674`.
+
+## Results
+
+LUT sites are LUT4 + 2·CCU2C + 6·TRELLIS_DPR16X4. TRELLIS_COMB is the count that nextpnr packs.
+
+| Unit | Synthesis | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT18 | LUT sites | TRELLIS_COMB | Fmax, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `me_sched` before | hierarchy | 5,577 | 735 | 252 | 3,719 | 0 | 2 | 8,559 | | |
+| `me_sched` after | hierarchy | 4,653 | 498 | 252 | 3,648 | 0 | 2 | 7,161 | | |
+| `me_sched` before | flat | 5,421 | 717 | 252 | 3,652 | 0 | 2 | 8,367 | 9,065 | 111.8, 115.5, 114.9 |
+| `me_sched` after | flat | 4,534 | 480 | 252 | 3,582 | 0 | 2 | 7,006 | 7,396 | 142.0, 137.0, 134.0 |
+| `me_dispatch`, unchanged | flat | 928 | 251 | 16 | 934 | 2 | 2 | 1,526 | 1,776 | 125.3 |
+
+No EBR was added. The scheduler and the dispatch together take about 8,700 LUT sites and 2 EBR,
+against the estimate of 2,500 LUTs and 4 EBR.
+
+Per requester and per bank port, from the hierarchical synthesis:
+
+| Part | Before (LUT sites) | After (LUT sites) |
+|---|---|---|
+| Read requester, each of 11 | 241 | 116 |
+| Bank port control, each of 3 | 228 | 177 |
+| Bank port queues, each of 3 | 775 | 743 |
+| Arbiter, address pipeline, row guard, return crossbar | 2,899 | 3,125 |
+
+    Info: Max frequency for clock 'clk': 111.81 MHz (FAIL at 120.00 MHz)      (before, seed 1)
+    Info: Max frequency for clock 'clk': 142.01 MHz (PASS at 120.00 MHz)      (after, seed 1)
+
+## Causes and fixes
+
+Each read requester carried its own adders for the next column, the words left, the next line,
+the next row and the last-row test, and tested its short-row limits with carry chains. Only one
+requester is granted a cycle, so the next position is now worked out once, in the address
+pipeline, from the burst granted a cycle earlier, and written back to that requester. The grant
+itself still updates the requester's bank and its finished flag, because the arbiter looks at both
+in the next cycle. The rest of the position is needed two cycles after a grant at the earliest,
+because a granted requester is skipped in the next cycle. The column and the words left keep only
+their upper five bits, since bursts move in steps of 16 words. The burst length leaves the
+requester, and the beat count is derived from the selected length. A requester is now 116 LUT
+sites, and 60 of them are the `line_bank` call.
+
+`line_bank` in the shared package costs 21 CCU2C and 18 LUT4 at each of its 14 uses in the
+scheduler (11 requesters, 3 writers), because yosys builds the digit sum and the modulo as
+arithmetic. A tree of mod-3 residues of the six base-4 digits gives the same bank in 10 LUT4, and
+yosys `sat` proved the two equal for every 11-bit line. The package is outside this unit, so the
+function was not changed. Changing it would save about 700 more LUT sites here, and more in the
+writers that call it.
+
+The return crossbar now registers a one-hot select per bank and requester and builds each
+requester's beat as an AND-OR of the three banks. Answers without data no longer have their data
+cleared by a gate on each of 64 bits in every bank port. They carry a blank flag in the return
+queue, and a separate data select in the crossbar sends zeros for them. The scheduler queues tell
+empty from their pointers, which are one bit wider, instead of keeping a separate count.
+
+The version before missed 120 MHz on all three seeds. Its worst path ran from a return queue's
+head flag through the take decision and the pop into that queue's count, which is gone. The
+worst path is now the lane round-robin, from a bank's `read_ok` through the requester's ready
+flag to the lowest ready lane and into the grant register (7.04 ns on seed 1). The lowest lane is
+found with two carry chains at once, above the pointer and over all lanes, and the choice between
+them comes last. A form with a running OR instead of the carry chain was mapped by yosys as ten
+LUT levels in a row and reached only 103.6 MHz. That form is in `e19589c`, and `2f49abb` replaces it.
+
+## Checks
+
+`make lint`, `make unit` (4 units passed) and `make top-test` (26 passed, 0 failed) passed on the
+final files and on both earlier commits. A lockstep testbench, kept outside the repository, ran the
+new scheduler beside the one of `6343674` on random requests, writes, SRAM returns, epoch changes,
+buffer swaps and resets, and compared every output in every cycle. It ran 400,000 cycles for each
+of seeds 1, 2 and 3 at full size and at 192×108 with no difference. With the `words_left ≤ 32`
+test deliberately inverted it reported differences from cycle 101 on. The forms of the lowest-lane
+selection were proved equal with yosys `sat`, and a wrong mask was shown to fail the proof.
+
+## Not checked
+
+The full synthesis of variants A and B was not run, so the saving in the whole design is taken
+from the unit figures. Nothing was timed in context, and hold times were not checked. The random
+stimulus leaves most requests waiting for returns that never come, so it accepted only about 1,700
+requests in each run. The unit testbench and the top-level runs cover the full request cycles.
+Dispatch was not changed. Its 251 carry cells sit in many short compares and counters of the
+rung bookkeeping, the window clamp and the scaling, and no single part stood out. Further
+savings that were not tried are keeping the requesters' positions in distributed RAM indexed by
+requester, and starting a new request from its own fields instead of loading every position
+register at acceptance.
