@@ -108,14 +108,12 @@ module me_sched
   // track read requesters
   logic [READERS-1:0]       head_valid, head_buffer, head_row_end, head_last_row;
   logic [READERS-1:0][1:0]  head_bank;
-  logic [READERS-1:0][2:0]  head_picture, head_epoch, head_burst;
-  logic [READERS-1:0][10:0] head_y;
-  logic [READERS-1:0][4:0]  head_row, head_x_high, head_left_high, head_rows;
+  logic [READERS-1:0][2:0]  head_picture, head_epoch;
+  logic [READERS-1:0][10:0] head_first_y;
   logic [READERS-1:0][8:0]  head_first_x, head_words;
+  logic [READERS-1:0][4:0]  head_rows, head_row, head_sent;
   logic [READERS-1:0]       read_grant, advance, burst_done;
-  logic [10:0]              next_y;
-  logic [4:0]               next_row, next_x_high, next_left_high;
-  logic [2:0]               next_burst;
+  logic [4:0]               next_row, next_sent;
   logic                     next_row_end, next_last_row;
 
   for (genvar r = 0; r < READERS; r++) begin : reader
@@ -123,14 +121,12 @@ module me_sched
       .clk, .rst, .epoch(epoch_now),
       .req_valid(wreq_valid[r]), .req_ready(wreq_ready[r]), .req(wreq[r]),
       .head_valid(head_valid[r]), .head_bank(head_bank[r]), .head_buffer(head_buffer[r]),
-      .head_picture(head_picture[r]), .head_epoch(head_epoch[r]), .head_y(head_y[r]),
-      .head_row(head_row[r]), .head_burst(head_burst[r]), .head_x_high(head_x_high[r]),
-      .head_left_high(head_left_high[r]), .head_row_end(head_row_end[r]),
-      .head_last_row(head_last_row[r]), .head_first_x(head_first_x[r]), .head_words(head_words[r]),
-      .head_rows(head_rows[r]),
-      .grant(read_grant[r]), .advance(advance[r]), .next_y, .next_row, .next_burst, .next_x_high,
-      .next_left_high, .next_row_end, .next_last_row,
-      .burst_done(burst_done[r])
+      .head_picture(head_picture[r]), .head_epoch(head_epoch[r]), .head_first_y(head_first_y[r]),
+      .head_first_x(head_first_x[r]), .head_words(head_words[r]), .head_rows(head_rows[r]),
+      .head_row(head_row[r]), .head_sent(head_sent[r]), .head_row_end(head_row_end[r]),
+      .head_last_row(head_last_row[r]),
+      .grant(read_grant[r]), .advance(advance[r]), .next_row, .next_sent, .next_row_end,
+      .next_last_row, .burst_done(burst_done[r])
     );
   end
 
@@ -187,18 +183,15 @@ module me_sched
 
   // burst of the registered grant
   logic [2:0]  select_picture;
-  logic [10:0] select_y;
-  logic [8:0]  select_x;
-  logic [4:0]  select_len, select_row;
+  logic [10:0] select_y, select_first_y;
+  logic [8:0]  select_x, select_first_x, select_words;
+  logic [4:0]  select_len, select_row, select_rows, select_sent;
   logic [3:0]  select_requester;
-  logic [2:0]  select_burst, select_epoch;
-  logic        select_buffer;
-  logic [4:0]  select_first_high, select_left_high, select_rows;
-  logic [8:0]  select_words;
-  logic        select_row_end, select_last_row;
+  logic [2:0]  select_epoch;
+  logic        select_buffer, select_row_end, select_last_row;
 
   // position of the requester granted a cycle earlier
-  logic [4:0]  g_first_high, g_left_high, g_rows;
+  logic [4:0]  g_rows, g_sent;
   logic [8:0]  g_words;
   logic        g_row_end, g_last_row;
 
@@ -306,41 +299,39 @@ module me_sched
 
   // select the granted burst as an AND-OR of one-hot terms
   always_comb begin
-    select_picture    = '0;
-    select_y          = '0;
-    select_x          = '0;
-    select_len        = '0;
-    select_row        = '0;
-    select_requester  = '0;
-    select_burst      = '0;
-    select_epoch      = '0;
-    select_buffer     = 1'b0;
-    select_first_high = '0;
-    select_left_high  = '0;
-    select_words      = '0;
-    select_rows       = '0;
-    select_row_end    = 1'b0;
-    select_last_row   = 1'b0;
+    select_requester = '0;
+    select_picture   = '0;
+    select_epoch     = '0;
+    select_buffer    = 1'b0;
+    select_first_y   = '0;
+    select_first_x   = '0;
+    select_words     = '0;
+    select_rows      = '0;
+    select_row       = '0;
+    select_sent      = '0;
+    select_row_end   = 1'b0;
+    select_last_row  = 1'b0;
     for (int r = 0; r < READERS; r++) begin
-      select_requester  |= {4{grant_q[r]}} & 4'(r);
-      select_picture    |= {3{grant_q[r]}} & head_picture[r];
-      select_y          |= {11{grant_q[r]}} & head_y[r];
-      select_x          |= {9{grant_q[r]}} & {head_x_high[r], head_first_x[r][3:0]};
-      select_row        |= {5{grant_q[r]}} & head_row[r];
-      select_burst      |= {3{grant_q[r]}} & head_burst[r];
-      select_epoch      |= {3{grant_q[r]}} & head_epoch[r];
-      select_buffer     |= grant_q[r] & head_buffer[r];
-      select_first_high |= {5{grant_q[r]}} & head_first_x[r][8:4];
-      select_left_high  |= {5{grant_q[r]}} & head_left_high[r];
-      select_words      |= {9{grant_q[r]}} & head_words[r];
-      select_rows       |= {5{grant_q[r]}} & head_rows[r];
-      select_row_end    |= grant_q[r] & head_row_end[r];
-      select_last_row   |= grant_q[r] & head_last_row[r];
+      select_requester |= {4{grant_q[r]}} & 4'(r);
+      select_picture   |= {3{grant_q[r]}} & head_picture[r];
+      select_epoch     |= {3{grant_q[r]}} & head_epoch[r];
+      select_buffer    |= grant_q[r] & head_buffer[r];
+      select_first_y   |= {11{grant_q[r]}} & head_first_y[r];
+      select_first_x   |= {9{grant_q[r]}} & head_first_x[r];
+      select_words     |= {9{grant_q[r]}} & head_words[r];
+      select_rows      |= {5{grant_q[r]}} & head_rows[r];
+      select_row       |= {5{grant_q[r]}} & head_row[r];
+      select_sent      |= {5{grant_q[r]}} & head_sent[r];
+      select_row_end   |= grant_q[r] & head_row_end[r];
+      select_last_row  |= grant_q[r] & head_last_row[r];
     end
 
-    // a read's length is the words left at the end of a row, else 16
-    if (select_row_end) select_len = {select_left_high[0], select_words[3:0]};
-    else if (read_q) select_len = 5'd16;
+    // A read moves 16 words a burst and one line a row. Its length is the words left at the
+    // end of a row, else 16, and only bit 4 of the words left differs from the request.
+    select_y = select_first_y + 11'(select_row);
+    select_x = {select_first_x[8:4] + select_sent, select_first_x[3:0]};
+    if (select_row_end) select_len = {select_words[4] ^ select_sent[0], select_words[3:0]};
+    else select_len = {read_q, 4'd0};
 
     for (int w = 0; w < WRITERS; w++) begin
       select_requester |= {4{grant_q[READERS + w]}} & 4'(READERS + w);
@@ -354,50 +345,44 @@ module me_sched
   always_ff @(posedge clk) begin
     if (rst) g_valid <= 1'b0;
     else g_valid <= read_q || write_q;
-    g_write      <= write_q;
-    g_bank       <= bank_q;
-    g_requester  <= select_requester;
-    g_picture    <= select_picture;
-    g_y          <= select_y;
-    g_x          <= select_x;
-    g_len        <= select_len;
-    g_beats      <= 4'((select_len + 5'd1) >> 1);
-    g_row        <= select_row;
-    g_burst      <= select_burst;
-    g_epoch      <= write_q ? epoch_now : select_epoch;
-    g_buffer     <= select_buffer;
-    g_first_high <= select_first_high;
-    g_left_high  <= select_left_high;
-    g_words      <= select_words;
-    g_rows       <= select_rows;
-    g_row_end    <= select_row_end;
-    g_last_row   <= select_last_row;
+    g_write     <= write_q;
+    g_bank      <= bank_q;
+    g_requester <= select_requester;
+    g_picture   <= select_picture;
+    g_y         <= select_y;
+    g_x         <= select_x;
+    g_len       <= select_len;
+    g_beats     <= 4'((select_len + 5'd1) >> 1);
+    g_row       <= select_row;
+    g_burst     <= select_sent[2:0];
+    g_epoch     <= write_q ? epoch_now : select_epoch;
+    g_buffer    <= select_buffer;
+    g_sent      <= select_sent;
+    g_words     <= select_words;
+    g_rows      <= select_rows;
+    g_row_end   <= select_row_end;
+    g_last_row  <= select_last_row;
   end
 
   // Work out the next burst of the read granted a cycle earlier and hand it back to its
-  // requester. Bursts move in steps of 16 words, so the lower four bits of the column and of
-  // the words left stay those of the request.
+  // requester.
   always_ff @(posedge clk) begin
     if (rst) advance <= '0;
     else advance <= read_grant;
   end
 
   always_comb begin
-    next_y         = g_y;
-    next_row       = g_row;
-    next_burst     = g_burst + 3'd1;
-    next_x_high    = g_x[8:4] + 5'd1;
-    next_left_high = g_left_high - 5'd1;
-    next_row_end   = g_left_high[4:2] == '0 && (!g_left_high[1] || !g_left_high[0] && g_words[3:0] == '0);
-    next_last_row  = g_last_row;
+    logic [4:0] left_high;
+    left_high     = g_words[8:4] - g_sent;
+    next_row      = g_row;
+    next_sent     = g_sent + 5'd1;
+    next_row_end  = left_high[4:2] == '0 && (!left_high[1] || !left_high[0] && g_words[3:0] == '0);
+    next_last_row = g_last_row;
     if (g_row_end) begin
-      next_y         = g_y + 11'd1;
-      next_row       = g_row + 5'd1;
-      next_burst     = '0;
-      next_x_high    = g_first_high;
-      next_left_high = g_words[8:4];
-      next_row_end   = g_words[8:5] == '0 && (!g_words[4] || g_words[3:0] == '0);
-      next_last_row  = g_row + 5'd2 == g_rows;
+      next_row      = g_row + 5'd1;
+      next_sent     = '0;
+      next_row_end  = g_words[8:5] == '0 && (!g_words[4] || g_words[3:0] == '0);
+      next_last_row = g_row + 5'd2 == g_rows;
     end
   end
 
