@@ -4,7 +4,7 @@ The window scheduler (`me_sched` with its three bank ports, their queues and the
 requesters) was made smaller without changing what it does at its ports. A lockstep comparison
 against the scheduler of `6343674` showed no difference on any output in any cycle. The vector
 broadcast and job dispatch (`me_dispatch`) was measured and left unchanged. In a synthesis that
-keeps the hierarchy, as the full synthesis does, the scheduler now takes 7,161 LUT sites instead
+keeps the hierarchy, as the full synthesis does, the scheduler now takes 6,814 LUT sites instead
 of 8,559. It meets 120 MHz out of context on all three seeds, and the previous version missed it
 on all three.
 
@@ -29,45 +29,46 @@ LUT sites are LUT4 + 2·CCU2C + 6·TRELLIS_DPR16X4. TRELLIS_COMB is the count th
 | Unit | Synthesis | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT18 | LUT sites | TRELLIS_COMB | Fmax, seeds 1, 2, 3 (MHz) |
 |---|---|---|---|---|---|---|---|---|---|---|
 | `me_sched` before | hierarchy | 5,577 | 735 | 252 | 3,719 | 0 | 2 | 8,559 | | |
-| `me_sched` after | hierarchy | 4,653 | 498 | 252 | 3,648 | 0 | 2 | 7,161 | | |
+| `me_sched` after | hierarchy | 4,300 | 501 | 252 | 3,552 | 0 | 2 | 6,814 | | |
 | `me_sched` before | flat | 5,421 | 717 | 252 | 3,652 | 0 | 2 | 8,367 | 9,065 | 111.8, 115.5, 114.9 |
-| `me_sched` after | flat | 4,534 | 480 | 252 | 3,582 | 0 | 2 | 7,006 | 7,396 | 142.0, 137.0, 134.0 |
+| `me_sched` after | flat | 4,186 | 483 | 252 | 3,486 | 0 | 2 | 6,664 | 7,058 | 137.6, 136.8, 127.5 |
 | `me_dispatch`, unchanged | flat | 928 | 251 | 16 | 934 | 2 | 2 | 1,526 | 1,776 | 125.3 |
 
-No EBR was added. The scheduler and the dispatch together take about 8,700 LUT sites and 2 EBR,
+No EBR was added. The scheduler and the dispatch together take about 8,300 LUT sites and 2 EBR,
 against the estimate of 2,500 LUTs and 4 EBR.
 
 Per requester and per bank port, from the hierarchical synthesis:
 
 | Part | Before (LUT sites) | After (LUT sites) |
 |---|---|---|
-| Read requester, each of 11 | 241 | 116 |
+| Read requester, each of 11 | 241 | 92 |
 | Bank port control, each of 3 | 228 | 177 |
 | Bank port queues, each of 3 | 775 | 743 |
-| Arbiter, address pipeline, row guard, return crossbar | 2,899 | 3,125 |
+| Arbiter, address pipeline, row guard, return crossbar | 2,899 | 3,042 |
 
     Info: Max frequency for clock 'clk': 111.81 MHz (FAIL at 120.00 MHz)      (before, seed 1)
-    Info: Max frequency for clock 'clk': 142.01 MHz (PASS at 120.00 MHz)      (after, seed 1)
+    Info: Max frequency for clock 'clk': 137.63 MHz (PASS at 120.00 MHz)      (after, seed 1)
 
 ## Causes and fixes
 
 Each read requester carried its own adders for the next column, the words left, the next line,
-the next row and the last-row test, and tested its short-row limits with carry chains. Only one
-requester is granted a cycle, so the next position is now worked out once, in the address
-pipeline, from the burst granted a cycle earlier, and written back to that requester. The grant
-itself still updates the requester's bank and its finished flag, because the arbiter looks at both
-in the next cycle. The rest of the position is needed two cycles after a grant at the earliest,
-because a granted requester is skipped in the next cycle. The column and the words left keep only
-their upper five bits, since bursts move in steps of 16 words. The burst length leaves the
-requester, and the beat count is derived from the selected length. A requester is now 116 LUT
-sites, and 60 of them are the `line_bank` call.
+the next row and the last-row test, and tested its short-row limits with carry chains. A
+requester now holds its request, the row it is on, the bursts already sent in that row and two
+flags for the end of the row and the last row. The selection of the granted burst derives the
+line (first line plus row), the column (first column plus 16 words a burst sent), the burst index
+and the length from these. Only one requester is granted a cycle, so the next row, burst count
+and flags are worked out once, in the address pipeline, from the burst granted a cycle earlier,
+and written back to that requester. The grant itself still updates the requester's bank and its
+finished flag, because the arbiter looks at both in the next cycle. The rest is needed two cycles
+after a grant at the earliest, because a granted requester is skipped in the next cycle. The beat
+count is derived from the selected length. A requester is now 92 LUT sites, and 60 of them are
+the `line_bank` call.
 
 `line_bank` in the shared package costs 21 CCU2C and 18 LUT4 at each of its 14 uses in the
 scheduler (11 requesters, 3 writers), because yosys builds the digit sum and the modulo as
 arithmetic. A tree of mod-3 residues of the six base-4 digits gives the same bank in 10 LUT4, and
 yosys `sat` proved the two equal for every 11-bit line. The package is outside this unit, so the
-function was not changed. Changing it would save about 700 more LUT sites here, and more in the
-writers that call it.
+function was not changed. Changing it would save about 700 more LUT sites here.
 
 The return crossbar now registers a one-hot select per bank and requester and builds each
 requester's beat as an AND-OR of the three banks. Answers without data no longer have their data
@@ -76,22 +77,25 @@ queue, and a separate data select in the crossbar sends zeros for them. The sche
 empty from their pointers, which are one bit wider, instead of keeping a separate count.
 
 The version before missed 120 MHz on all three seeds. Its worst path ran from a return queue's
-head flag through the take decision and the pop into that queue's count, which is gone. The
-worst path is now the lane round-robin, from a bank's `read_ok` through the requester's ready
-flag to the lowest ready lane and into the grant register (7.04 ns on seed 1). The lowest lane is
-found with two carry chains at once, above the pointer and over all lanes, and the choice between
-them comes last. A form with a running OR instead of the carry chain was mapped by yosys as ten
-LUT levels in a row and reached only 103.6 MHz. That form is in `e19589c`, and `2f49abb` replaces it.
+head flag through the take decision and the pop into that queue's count, which is gone. The lane
+round-robin came next, from a bank's `read_ok` through the requester's ready flag to the lowest
+ready lane and into the grant register. The lowest lane is now found with two carry chains at
+once, above the pointer and over all lanes, and the choice between them comes last. A form with a
+running OR instead of the carry chains was mapped by yosys as ten LUT levels in a row and reached
+only 103.6 MHz. That form is in `e19589c`, and `2f49abb` replaces it. The worst path on seed 1 is
+now the reservation in a bank port, from the registered grant through the trimmed beat count into
+`read_ok` (7.27 ns).
 
 ## Checks
 
 `make lint`, `make unit` (4 units passed) and `make top-test` (26 passed, 0 failed) passed on the
-final files and on both earlier commits. A lockstep testbench, kept outside the repository, ran the
-new scheduler beside the one of `6343674` on random requests, writes, SRAM returns, epoch changes,
-buffer swaps and resets, and compared every output in every cycle. It ran 400,000 cycles for each
-of seeds 1, 2 and 3 at full size and at 192×108 with no difference. With the `words_left ≤ 32`
-test deliberately inverted it reported differences from cycle 101 on. The forms of the lowest-lane
-selection were proved equal with yosys `sat`, and a wrong mask was shown to fail the proof.
+final files and on each earlier commit of this work. A lockstep testbench, kept outside the
+repository, ran the new scheduler beside the one of `6343674` on random requests, writes, SRAM
+returns, epoch changes, buffer swaps and resets, and compared every output in every cycle. It ran
+400,000 cycles for each of seeds 1, 2 and 3 at full size and at 192×108 with no difference. With
+one term of the `words_left ≤ 32` test changed on purpose, it reported differences from cycle 101
+on. The forms of the lowest-lane selection were proved equal with yosys `sat`, and a wrong mask
+was shown to fail the proof.
 
 ## Not checked
 
@@ -99,8 +103,9 @@ The full synthesis of variants A and B was not run, so the saving in the whole d
 from the unit figures. Nothing was timed in context, and hold times were not checked. The random
 stimulus leaves most requests waiting for returns that never come, so it accepted only about 1,700
 requests in each run. The unit testbench and the top-level runs cover the full request cycles.
-Dispatch was not changed. Its 251 carry cells sit in many short compares and counters of the
-rung bookkeeping, the window clamp and the scaling, and no single part stood out. Further
-savings that were not tried are keeping the requesters' positions in distributed RAM indexed by
-requester, and starting a new request from its own fields instead of loading every position
-register at acceptance.
+Dispatch was not changed and was placed and routed with seed 1 only. Its 251 carry cells sit in many short compares and counters of the
+rung bookkeeping, the window clamp and the scaling, and no single part stood out. In the
+scheduler the largest parts left are the return crossbar, at two LUT4 for each of 78 bits to each
+of 11 requesters, and the three return queues of 32 beats, at 372 LUT sites each. Both shrink only
+with fewer returns a cycle or shallower queues, which would change the timing at the ports, so
+neither was tried.
