@@ -90,22 +90,25 @@ now the reservation in a bank port, from the registered grant through the trimme
 
 `make lint`, `make unit` (4 units passed) and `make top-test` (26 passed, 0 failed) passed on the
 final files and on each earlier commit of this work. A lockstep testbench, kept outside the
-repository, ran the new scheduler beside the one of `6343674` on random requests, writes, SRAM
-returns, epoch changes, buffer swaps and resets, and compared every output in every cycle. It ran
-400,000 cycles for each of seeds 1, 2 and 3 at full size and at 192×108 with no difference. With
-one term of the `words_left ≤ 32` test changed on purpose, it reported differences from cycle 101
-on. The forms of the lowest-lane selection were proved equal with yosys `sat`, and a wrong mask
-was shown to fail the proof.
+repository, ran the new scheduler beside the one of `6343674` and compared every output in every
+cycle. Its stimulus has random requests, writes, epoch changes, buffer swaps and resets, and SRAM
+returns that are either random or answer the reference's read commands in order. It ran 400,000
+cycles for each of seeds 1, 2 and 3, in both return modes, at full size and at 192×108, with no
+difference. With one term of the `words_left ≤ 32` test changed on purpose, it reported
+differences in both modes. The forms of the lowest-lane selection were proved equal with yosys
+`sat`, and a wrong mask was shown to fail the proof.
 
 ## Not checked
 
 The full synthesis of variants A and B was not run, so the saving in the whole design is taken
-from the unit figures. Nothing was timed in context, and hold times were not checked. The random
-stimulus leaves most requests waiting for returns that never come, so it accepted only about 1,700
-requests in each run. The unit testbench and the top-level runs cover the full request cycles.
-Dispatch was not changed and was placed and routed with seed 1 only. Its 251 carry cells sit in many short compares and counters of the
-rung bookkeeping, the window clamp and the scaling, and no single part stood out. In the
-scheduler the largest parts left are the return crossbar, at two LUT4 for each of 78 bits to each
-of 11 requesters, and the three return queues of 32 beats, at 372 LUT sites each. Both shrink only
-with fewer returns a cycle or shallower queues, which would change the timing at the ports, so
-neither was tried.
+from the unit figures. Nothing was timed in context, and hold times were not checked. The lockstep
+stimulus completes far fewer requests than real traffic, about 1,600 a run with random returns
+and 700 to 850 with ordered ones. The unit testbench and the top-level runs cover the full
+request cycles.
+
+Dispatch was not changed and was placed and routed with seed 1 only. Its 251 carry cells sit in
+many short compares and counters of the rung bookkeeping, the window clamp and the scaling, and no
+single part stood out. In the scheduler the largest parts left are the return crossbar, at two
+LUT4 for each of 78 bits to each of 11 requesters, and the three return queues of 32 beats, at 372
+LUT sites each. Both shrink only with fewer returns a cycle or shallower queues, which would
+change the timing at the ports, so neither was tried.
