@@ -84,15 +84,23 @@ package me_pkg;
     logic [4:0]  words;
   } write_req_t;
 
-  // bank of a picture line (line mod 3), summed over base-4 digits; the argument is padded to whole
-  // digits because a digit read past it is 0 in simulation but undefined in synthesis
+  // value mod 3 of a 4-bit number, which is also the sum of its two base-4 digits mod 3
+  function automatic logic [1:0] mod3_nibble(input logic [3:0] value);
+    case (value)
+      4'd1, 4'd4, 4'd7, 4'd10, 4'd13: return 2'd1;
+      4'd2, 4'd5, 4'd8, 4'd11, 4'd14: return 2'd2;
+      default: return 2'd0;
+    endcase
+  endfunction
+
+  // Bank of a picture line (line mod 3). Since 16 mod 3 is 1, the nibble residues are summed,
+  // and a table per step keeps it at ten LUTs without carry chains.
   function automatic logic [1:0] line_bank(input logic [10:0] line);
-    logic [11:0] padded;
-    int digits;
-    padded = {1'b0, line};
-    digits = 0;
-    for (int i = 0; i < 12; i += 2) digits += int'(padded[i +: 2]);
-    return 2'(digits % 3);
+    logic [1:0] low, middle, high;
+    low    = mod3_nibble(line[3:0]);
+    middle = mod3_nibble(line[7:4]);
+    high   = mod3_nibble({1'b0, line[10:8]});
+    return mod3_nibble({mod3_nibble({low, middle}), high});
   endfunction
 
   // record types
