@@ -95,13 +95,15 @@ def main():
     parser.add_argument("--router", default="router2", choices=["router1", "router2"])
     parser.add_argument("--parallel-refine", action="store_true", help="heap placer: parallel refinement instead of annealing")
     parser.add_argument("--threads", type=int, default=1, help="threads of the passes that use them")
+    parser.add_argument("--heap-beta", type=float, help="heap placer: highest placement density of a bin")
     parser.add_argument("--tag", default="", help="suffix of the run folder")
     args = parser.parse_args()
     global NO_REGIONS, EXTRA, TAG
     NO_REGIONS = args.no_regions
     TAG = ("_" + args.tag) if args.tag else ""
     EXTRA = (["--parallel-refine"] if args.parallel_refine else []) + \
-        (["--threads", str(args.threads)] if args.threads > 1 else [])
+        (["--threads", str(args.threads)] if args.threads > 1 else []) + \
+        (["--placer-heap-beta", str(args.heap_beta)] if args.heap_beta else [])
     build = Path(args.build)
     jobs = [(v, s) for v in args.variants for s in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
