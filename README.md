@@ -55,7 +55,7 @@ Met:
 | Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
 | Protocols checked before their RTL | `runs/murphi-bd1e633.md`: scheduler protocol and SRAM credit pipeline, four configurations, no error or deadlock; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
-| Out-of-context timing of the units, a third above their clocks | `runs/ooc-lane.md`, `runs/ooc-search.md`, `runs/ooc-mem.md`, `runs/ooc-ctl.md`, `runs/ooc-shell.md`, `runs/ooc-ether.md`: lane, coarse unit, scheduler, scalers, store and dispatch above 120 MHz, SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
+| Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
 | Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught, two drawn faults are equivalent and stay listed |
 | The testbench covers 90% of the RTL's lines | `runs/coverage-bafdb3e.md`: 94.2% (3,497 of 3,711 lines) over the 26 top-level runs, `make coverage` |
 
@@ -65,13 +65,13 @@ Open (each is also in the known issues below):
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
 | Both variants close with identical shell placement | not reached, `runs/pnr-ca613c7.md` |
-| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to about 72,400 LUT sites (86%), variant B to about 75,400 (90%) |
+| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), `runs/synth-8eb434c.md` |
 | Every external interface within its budget | `doc/io_budget.rst` shows two hold misses with the assumed figures |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
-2. **Size well above the estimates.** Variant A uses 64,672 LUT4 positions before packing (logic 33,078, carry 21,934, distributed RAM 9,660) and 181 EBR. The largest parts are the ten lanes (about 2,370 LUT sites each in A, 2,640 in B, against 1,500 and 1,750), the coarse unit (15,847 sites and 27 EBR against 10,000 and about 20), the scheduler (5,122 LUT4 against 2,500) and the store (about 3,900 LUT4 against 1,000). The difference units use carry chains, and each distributed RAM takes six LUT sites.
+2. **Size well above the estimates.** At 8eb434c variant A uses 54,481 LUT4 positions before packing (logic 28,111, carry 21,450, distributed RAM 4,920) and packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), with 181 EBR (`runs/synth-8eb434c.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`). The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,154 sites and 27 EBR against 10,000 and about 20), the scheduler (6,128 sites against 2,500 with the broadcast) and the store (2,392 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers since that round, so the flip-flops grew to 44,507 (A) and 48,353 (B).
 3. **Place and route not closed.** `runs/pnr-ca613c7.md`: at 86% of the LUT sites the static placer did not finish legalizing, and the heap placer found no legal site for a shell carry chain inside the side regions of `flow/floorplan.py`. Without the regions variant A placed, with the core estimated at 53.6 MHz and the SRAM clock at 49.3 MHz after placement, and its routing had not finished when the run was ended. So no routed frequency, no hold check, no routed crossing check and no shell comparison exist yet. The shell placement lock (`flow/shell_lock.py`, applied by `flow/floorplan.py` and `flow/preroute.py`) and the comparison are written and were tried on a small design only, and `flow/crossings.txt`, the list the routed crossing check compares against, has not been written from a routed design. The coarse unit meets 120 MHz out of context on seeds 1 and 3 (148.4 and 149.6 MHz) but not on seed 2 (114.2 MHz), where the path runs through its block input handshake.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
@@ -80,3 +80,4 @@ Open (each is also in the known issues below):
 8. **Host view of a transmit reset.** A closing record in the transmit FIFO during an Ethernet transmit reset is lost, and variant B blocks can straddle packets (178 records are 35 blocks and 3 records).
 9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
 10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`) failed on both variants at bafdb3e (`runs/netlist-bafdb3e.md`), because the scheduler's mod 3 read one bit past its argument, which simulation took as 0 and synthesis as undefined. With the fix, all four smoke runs pass at 6343674 (`runs/netlist-6343674.md`). The four-state Icarus run (`make four-state`) passes for both variants with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
+11. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
