@@ -13,10 +13,10 @@ REGIONS = {
 # shell instances by side; anything else in the shell goes to the side of its pins or the top
 SIDES = [
     ("shell.video", "shell_bottom"),
-    ("shell.sram_a", "shell_top"),
-    ("shell.sram_b", "shell_left"),
+    ("shell.g_bank[0].", "shell_top"),
+    ("shell.g_bank[1].", "shell_left"),
     ("shell.mac", "shell_left"),
-    ("shell.sram_c", "shell_right"),
+    ("shell.g_bank[2].", "shell_right"),
 ]
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
@@ -65,6 +65,15 @@ if use_regions:
                 a, b = root(driver.cell.name), root(user.cell.name)
                 if a != b:
                     parent[a] = b
+
+# the packer's cells of one distributed RAM share the name of the memory before the '$'
+for name, cell in ctx.cells:
+    if cell.type in FABRIC and ("$DPRAM_" in name or "$RAMW_" in name):
+        memory = name.split("$")[0] + "$RAM"
+        chained.add(name)
+        a, b = root(name), root(memory)
+        if a != b:
+            parent[a] = b
 
 regions_of = {}
 for name, cell in ctx.cells:

@@ -48,7 +48,8 @@ def run_one(build, variant, seed, lock, placer, router):
     env["ME_PLACEMENT_OUT"] = str((out / "placed.json").resolve())
     start = time.time()
     print("pnr: %s seed %d started" % (variant, seed), flush=True)
-    result = subprocess.run(command, env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    with open(out / "nextpnr.out", "w") as console:
+        result = subprocess.run(command, env=env, stdout=console, stderr=subprocess.STDOUT)
     minutes = (time.time() - start) / 60
     print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, result.returncode, minutes), flush=True)
     row = summarize(out, variant, seed, result.returncode, minutes)
