@@ -66,9 +66,10 @@ the `line_bank` call.
 
 `line_bank` in the shared package costs 21 CCU2C and 18 LUT4 at each of its 14 uses in the
 scheduler (11 requesters, 3 writers), because yosys builds the digit sum and the modulo as
-arithmetic. A tree of mod-3 residues of the six base-4 digits gives the same bank in 10 LUT4, and
-yosys `sat` proved the two equal for every 11-bit line. The package is outside this unit, so the
-function was not changed. Changing it would save about 700 more LUT sites here.
+arithmetic. A tree of mod-3 residues gives the same bank in 10 LUT4, and yosys `sat` proved the
+two equal for every 11-bit line. The package is outside this unit, so the function was not changed
+in these runs. It was replaced at 8eb434c by a table of nibble residues (10 LUT4), which the
+figures of `runs/synth-8eb434c.md` include.
 
 The return crossbar now registers a one-hot select per bank and requester and builds each
 requester's beat as an AND-OR of the three banks. Answers without data no longer have their data

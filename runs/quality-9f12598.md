@@ -40,7 +40,7 @@ Only the still sequence passes, on all three rungs with a total of zero on both 
 
 ```
 edge_128 rung 3: shared 2561973 independent 2287321 ratio 1.1201
-record written to /work/main/runs/quality-9f12598.md, 24 of 27 rungs above 1.03
+record written to runs/quality-9f12598.md, 24 of 27 rungs above 1.03
 ```
 
 ## Causes
