@@ -1282,7 +1282,10 @@ Shell and floorplan
 The shell has one rectangular region along each side, next to its pins. The
 video input sits along the bottom, SRAM controller A along the top, SRAM
 controller B and the MAC along the left, and SRAM controller C along the right.
-The core has the centre.
+The core has the centre. Carry chains, distributed RAMs and slices whose cells
+belong to two sides are left out of the regions, because nextpnr's heap placer
+finds no legal site for them inside one. The placement lock below fixes their
+sites like those of every other shell cell.
 
 Variant A is placed once with the shell in its regions. A committed script then
 writes the sites of the shell cells into a placement file, which locks them in
