@@ -69,7 +69,8 @@ pins:
 full: ci pnr quality model full-run
 
 pnr: synth
-	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds 1 2 3 4 --jobs $(JOBS)
+	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds 1 2 3 4 --jobs $(JOBS) \
+	  --router router1 --parallel-refine --threads 2 --heap-beta 0.7
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc

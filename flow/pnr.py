@@ -93,7 +93,7 @@ def main():
     parser.add_argument("--lock", default="", help="shell placement lock file")
     parser.add_argument("--placer", default="heap", choices=["heap", "static"])
     parser.add_argument("--no-regions", action="store_true", help="leave the shell out of its side regions")
-    parser.add_argument("--router", default="router2", choices=["router1", "router2"])
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--parallel-refine", action="store_true", help="heap placer: parallel refinement instead of annealing")
     parser.add_argument("--threads", type=int, default=1, help="threads of the passes that use them")
     parser.add_argument("--heap-beta", type=float, help="heap placer: highest placement density of a bin")

@@ -24,7 +24,7 @@ make -k -j4 ci
 
 It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (26 runs on short 192×108 frames, with broken frames, a lock loss, a parity error and a reset of every clock domain alone in mid-traffic), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught.
 
-Full-size work runs outside CI with `make full`. It places and routes both variants on four seeds (`make pnr`), runs the full-size quality comparison on the model (`make quality`), and runs the Murphi models (`make model`, which needs Debian's `rumur`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`.
+Full-size work runs outside CI with `make full`. It places and routes both variants on four seeds (`make pnr`, router1 with the heap placer's parallel refinement at a highest bin density of 0.7, because router2 did not converge on this design), runs the full-size quality comparison on the model (`make quality`), and runs the Murphi models (`make model`, which needs Debian's `rumur`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`.
 
 | Target | What it does |
 |---|---|
@@ -64,7 +64,7 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Both variants close with identical shell placement | not reached, `runs/pnr-ca613c7.md` |
+| Both variants close with identical shell placement | not reached: routing unfinished, core near 50 MHz and SRAM 68 to 99 MHz after placement, `runs/pnr-8eb434c.md` |
 | Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), `runs/synth-8eb434c.md` |
 | Every external interface within its budget | `doc/io_budget.rst` shows two hold misses with the assumed figures |
 
@@ -72,7 +72,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 8eb434c variant A uses 54,481 LUT4 positions before packing (logic 28,111, carry 21,450, distributed RAM 4,920) and packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), with 181 EBR (`runs/synth-8eb434c.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`). The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,154 sites and 27 EBR against 10,000 and about 20), the scheduler (6,128 sites against 2,500 with the broadcast) and the store (2,392 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers since that round, so the flip-flops grew to 44,507 (A) and 48,353 (B).
-3. **Place and route not closed.** `runs/pnr-ca613c7.md`: at 86% of the LUT sites the static placer did not finish legalizing, and the heap placer found no legal site for a shell carry chain inside the side regions of `flow/floorplan.py`. Without the regions variant A placed, with the core estimated at 53.6 MHz and the SRAM clock at 49.3 MHz after placement, and its routing had not finished when the run was ended. So no routed frequency, no hold check, no routed crossing check and no shell comparison exist yet. The shell placement lock (`flow/shell_lock.py`, applied by `flow/floorplan.py` and `flow/preroute.py`) and the comparison are written and were tried on a small design only, and `flow/crossings.txt`, the list the routed crossing check compares against, has not been written from a routed design. The coarse unit meets 120 MHz out of context on seeds 1 and 3 (148.4 and 149.6 MHz) but not on seed 2 (114.2 MHz), where the path runs through its block input handshake.
+3. **Place and route not finished.** `runs/pnr-8eb434c.md`: router2 did not converge on any placement of either variant, from 91% down to 73% of the LUT sites, with or without the shell regions, and a congestion map put the overuse inside the coarse array. router1 routed both variants at 8eb434c, with and without the shell regions, but no run had finished when the record was written (variant A without the regions was closest). After placement nextpnr estimates the core clock near 50 MHz (target 90) and the SRAM clock at 68 to 99 MHz (target 150) in every run, against 130 MHz and more for each unit alone, so paths between units will need register stages. So no routed frequency, hold check, routed crossing check (`flow/crossings.txt` is still to be written from a routed design), shell lock or shell comparison exists yet. The side table of `flow/floorplan.py` had named the SRAM controllers wrongly, so every earlier run with the regions held all three controllers in the top strip; this is fixed.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.
