@@ -64,7 +64,7 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Both variants close with identical shell placement | not reached: routing unfinished, core near 50 MHz and SRAM 68 to 99 MHz after placement, `runs/pnr-8eb434c.md` |
+| Both variants close with identical shell placement | not reached: variant A routed without the regions at core 77.7 MHz and SRAM 117.8 MHz, variant B not routed, `runs/pnr-8eb434c.md` |
 | Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), `runs/synth-8eb434c.md` |
 | Every external interface within its budget | `doc/io_budget.rst` shows two hold misses with the assumed figures |
 
@@ -72,7 +72,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 8eb434c variant A uses 54,481 LUT4 positions before packing (logic 28,111, carry 21,450, distributed RAM 4,920) and packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), with 181 EBR (`runs/synth-8eb434c.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`). The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,154 sites and 27 EBR against 10,000 and about 20), the scheduler (6,128 sites against 2,500 with the broadcast) and the store (2,392 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers since that round, so the flip-flops grew to 44,507 (A) and 48,353 (B).
-3. **Place and route not finished.** `runs/pnr-8eb434c.md`: router2 did not converge on any placement of either variant, from 91% down to 73% of the LUT sites, with or without the shell regions, and a congestion map put the overuse inside the coarse array. router1 routed both variants at 8eb434c, with and without the shell regions, but no run had finished when the record was written (variant A without the regions was closest). After placement nextpnr estimates the core clock near 50 MHz (target 90) and the SRAM clock at 68 to 99 MHz (target 150) in every run, against 130 MHz and more for each unit alone, so paths between units will need register stages. So no routed frequency, hold check, routed crossing check (`flow/crossings.txt` is still to be written from a routed design), shell lock or shell comparison exists yet. The side table of `flow/floorplan.py` had named the SRAM controllers wrongly, so every earlier run with the regions held all three controllers in the top strip; this is fixed.
+3. **Place and route not closed, variant B not routed.** `runs/pnr-8eb434c.md`: router2 did not converge on any placement of either variant, from 91% down to 73% of the LUT sites, and a congestion map put the overuse inside the coarse array. With router1, variant A at 8eb434c routed without the shell regions in 2 h 28 min: core 77.7 MHz (target 90), SRAM 117.8 MHz (target 150), every other clock met. Both worst paths are mostly wire, a scheduler return-queue count (12.88 ns, 10.48 ns of routing) and SRAM bank C's reset fan-out (8.49 ns, 7.19 ns of routing). Variant B and both runs with the shell regions were far from finished when the session's runs ended, so the shell lock and the shell comparison do not exist yet. nextpnr printed no hold report. The routed crossing check ran and failed: 40 crossing groups and none over its bound, but `flow/crossings.txt` is not written and the check does not yet accept asynchronous input pins, I/O capture registers or the reset synchronizers' LSR paths. The side table of `flow/floorplan.py` had named the SRAM controllers wrongly, so every run with the regions before 5728dd3 held all three controllers in the top strip.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.

@@ -63,8 +63,36 @@ Info:     599000 |   195287     399036 |  435   558 |    104042|      10.23    3
 Info:     919000 |   322500     586197 |  434   566 |     44673|       5.96    5625.02|
 ```
 
-router1 rips up and reroutes about a third of the arcs it handles, and the rate at which arcs were finished fell from about 40 a second in the first half hour to under 20 (A, free) and 2 to 8 (the other three) later. The runs were still routing when this record was written, so no routed frequency, hold check, routed crossing check, shell lock or shell comparison exists, and `flow/crossings.txt` is still to be written from a routed design.
+router1 rips up and reroutes about a third of the arcs it handles, and the rate at which arcs were finished fell from about 40 a second in the first half hour to under 20 (A, free) and 2 to 8 (the other three) later. Variant A without the regions then finished (`Routing complete`, router1 time 8,892 s, 2 h 28 min). The other three runs were still routing when this record was written and end with the session, so variant B has no routed result, and no shell lock or shell comparison exists.
+
+## Routed variant A, without the shell regions
+
+| Clock | Target (MHz) | Routed (MHz) | After placement (MHz) |
+|---|---|---|---|
+| pixel | 148.5 | 199.2 | 175.2 |
+| reference | 25 | 206.6 | 199.4 |
+| receive | 125 | 213.3 | 199.8 |
+| Ethernet transmit | 125 | 184.2 | 181.7 |
+| SRAM | 150 | 117.8 (fails) | 81.0 |
+| core | 90 | 77.7 (fails) | 54.5 |
+
+```
+ERROR: Max frequency for clock         '$glbnet$shell.sram_clk': 117.80 MHz (FAIL at 150.01 MHz)
+ERROR: Max frequency for clock               '$glbnet$core_clk': 77.65 MHz (FAIL at 90.00 MHz)
+```
+
+Utilization: 61,864 of 83,640 LUT sites, 44,319 flip-flops, 820 of 10,455 RAM write slices, 181 of 208 EBR, 55 of 156 MULT18X18D, 238 of 365 I/O, 2 of 4 PLLs.
+
+| Clock | Worst path | Delay (ns) | Of which routing (ns) |
+|---|---|---|---|
+| core | `core.sched.bank[2].port.data_fifo.count` to itself | 12.88 | 10.48 |
+| SRAM | `shell.g_bank[2].ctrl.sram_side_rst` to `shell.g_bank[2].ctrl.down.rbin` | 8.49 | 7.19 |
+| Ethernet transmit | `shell.mac.transmitter.length` to `shell.mac.transmitter.state` | 5.43 | 3.12 |
+
+Both failing paths are mostly wire. The core's worst path is the count of a scheduler return queue, whose cells were spread between the bank port and its requesters, and the SRAM clock's is bank C's reset, which fans out over the controller. The hold check was not run: nextpnr 0.11 printed no hold report for this design.
+
+The crossing check (`flow/check_crossings.py`) ran on this report with an empty list and failed, as it must without `flow/crossings.txt`: 40 crossing groups, no path over its bound, and 345 further errors that show where the check itself falls short. 224 are paths from the asynchronous input pins (`rst_n`, `vid_lock`), which the check does not know as a clock, 108 are the SRAM capture transfers, whose source is an I/O register (`sa_dq[0]$tr_io$IOL`) that the check does not take for a register, and 13 are the asserting edges of the reset synchronizers, which reach the flip-flops' LSR pins by design. The list and these three rules are still to be written.
 
 ## What follows
 
-The core misses its clock by almost a factor of two after placement, far beyond what a better placement can give back. The critical paths of a routed run will show which paths between units need the register stages that the specification plans for the scheduler's paths to the three sides and for the broadcast tree to the ten lanes, and what the SRAM clock shares between the banks. Variant B and the runs with the shell regions also route several times slower than variant A without the regions, which a smaller coarse array or a lower density there would have to change before both variants can route in one session.
+Routed, the core reaches 77.7 MHz of 90 and the SRAM clock 117.8 of 150 MHz, both limited by wire. The scheduler's return queues need to sit with their bank ports or get a register stage on the way, as the specification plans for the scheduler's paths to the three sides and for the broadcast tree to the ten lanes, and each SRAM controller needs its reset replicated near the flip-flops it drives. Variant B and the runs with the shell regions also route several times slower than variant A without the regions, which a smaller coarse array or a lower density there would have to change before both variants can route in one session.
