@@ -1,10 +1,10 @@
 # Place and route at 8eb434c
 
-Both variants were placed and routed on the LFE5U-85F, grade 8, CABGA554, with the real pins (`flow/pins.lpf`), the clocks of `flow/clocks.lpf` and seed 1, through `flow/pnr.py` (nextpnr 0.11.1, `--ignore-rel-clk`). The netlists are those of `runs/synth-8eb434c.md`, 61,864 LUT sites in variant A (73%) and 65,849 in B (78%). The flow files used are those of 5728dd3, which differ from 8eb434c only in `flow/`.
+Both variants were placed, and variant A was routed, on the LFE5U-85F, grade 8, CABGA554, with the real pins (`flow/pins.lpf`), the clocks of `flow/clocks.lpf` and seed 1, through `flow/pnr.py` (nextpnr 0.11.1, `--ignore-rel-clk`). The netlists are those of `runs/synth-8eb434c.md`, 61,864 LUT sites in variant A (73%) and 65,849 in B (78%). The flow files used are those of 5728dd3, which differ from 8eb434c only in `flow/`.
 
 ## Why router2 was left
 
-At 6343674 the netlists filled 88% (A) and 91% (B) of the LUT sites. Every router2 run reduced its overused wires for a few iterations and then let them grow again, and router1 had stalled on the same netlists before (`runs/pnr-ca613c7.md`). A congestion map written by router2 (`--router2-heatmap`) at the fourth iteration put most of the overuse inside the coarse unit, whose 208 difference pairs and adder trees sit on carry chains fed by broadcast pixels. The overuse was spread over short and medium wires (V02 10,826, H06 6,736, H02 5,240 wires with two nets) rather than on a few nets, which points at local demand above the supply.
+At 6343674 the netlists filled 88% (A) and 91% (B) of the LUT sites. Every router2 run reduced its overused wires for a few iterations and then let them grow again, and router1 had stalled on the similar netlists of ca613c7 (`runs/pnr-ca613c7.md`). A congestion map written by router2 (`--router2-heatmap`) at the fourth iteration put most of the overuse inside the coarse unit, whose 208 difference pairs and adder trees sit on carry chains fed by broadcast pixels. The overuse was spread over short and medium wires (V02 10,826, H06 6,736, H02 5,240 wires with two nets) rather than on a few nets, which points at local demand above the supply.
 
 One round of area work then took about 10,500 LUT sites off each variant (`runs/synth-8eb434c.md`). router2 still did not converge, with or without the shell regions and with the heap placer's highest bin density lowered from 0.9 to 0.7 (`--placer-heap-beta`). router1 made steady progress on the same placements, so the runs below use router1.
 
