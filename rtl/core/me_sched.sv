@@ -381,7 +381,7 @@ module me_sched
     if (g_row_end) begin
       next_row      = g_row + 5'd1;
       next_sent     = '0;
-      next_row_end  = g_words[8:5] == '0 && (!g_words[4] || g_words[3:0] == '0);
+      next_row_end  = fits_burst(g_words);
       next_last_row = g_row + 5'd2 == g_rows;
     end
   end
@@ -519,8 +519,10 @@ module me_sched
     taken_beat <= return_head;
     for (int b = 0; b < BANKS; b++) begin
       for (int r = 0; r < READERS; r++) begin
-        taken_for[b][r]  <= !rst && take[b] && return_head[b].requester == 4'(r);
-        taken_data[b][r] <= !rst && take[b] && return_head[b].requester == 4'(r) && !return_head[b].blank;
+        logic hit;
+        hit = !rst && take[b] && return_head[b].requester == 4'(r);
+        taken_for[b][r]  <= hit;
+        taken_data[b][r] <= hit && !return_head[b].blank;
       end
     end
   end

@@ -98,7 +98,7 @@ module me_sched_reader
         busy     <= 1'b1;
         issued   <= req.rows == '0 || req.words == '0;
         bank     <= line_bank(req.win_y);
-        row_end  <= req.words[8:5] == '0 && (!req.words[4] || req.words[3:0] == '0);
+        row_end  <= fits_burst(req.words);
         last_row <= req.rows[4:1] == '0;
       end
 

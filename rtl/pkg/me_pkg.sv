@@ -103,6 +103,11 @@ package me_pkg;
     return mod3_nibble({mod3_nibble({low, middle}), high});
   endfunction
 
+  // whether a row of this many words fits one 16-word burst, written without a compare on a carry chain
+  function automatic logic fits_burst(input logic [8:0] words);
+    return words[8:5] == '0 && (!words[4] || words[3:0] == '0);
+  endfunction
+
   // record types
   localparam logic [3:0] REC_VECTOR  = 4'h1;
   localparam logic [3:0] REC_CLOSING = 4'hF;
