@@ -102,5 +102,15 @@ if lock_file:
     for name, bel in lock["sites"].items():
         if name not in ctx.cells:
             raise RuntimeError("shell lock: cell %s is not in this design" % name)
-        ctx.bindBel(bel, ctx.cells[name], STRENGTH_LOCKED)
+        cell = ctx.cells[name]
+        # leave pins and PLLs to the site their constraint gives them
+        try:
+            fixed = str(cell.attrs["BEL"])
+        except KeyError:
+            fixed = ""
+        if fixed:
+            if fixed != bel:
+                raise RuntimeError("shell lock: cell %s is constrained to %s here and at %s in the lock" % (name, fixed, bel))
+            continue
+        ctx.bindBel(bel, cell, STRENGTH_LOCKED)
     print("floorplan: %d shell cells locked from %s" % (len(lock["sites"]), lock_file))
