@@ -13,10 +13,10 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: synth-shell synth-A synth-B ci constraints lint model-test unit top-test synth pack mutate full quality model ooc pnr clean
+.PHONY: synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr clean
 
 # continuous integration: everything that fits in about twenty minutes
-ci: lint constraints model-test unit top-test synth pack mutate
+ci: lint constraints model-test flow-test unit top-test synth pack mutate
 	@echo "ci: all stages passed"
 
 # lint with Verilator and slang, both variants
@@ -33,6 +33,9 @@ constraints:
 
 model-test:
 	cd model && PYTHONPATH=. $(PYTHON) -m pytest -q ../tests/model
+
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
 
 unit:
 	$(MAKE) -C tests/unit BUILD=$(abspath $(BUILD))/unit
