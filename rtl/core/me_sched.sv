@@ -143,6 +143,14 @@ module me_sched
   return_t [BANKS-1:0]      return_head;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
+    logic        cmd_valid, cmd_ready, cmd_write, wr_valid, wr_ready, flushing;
+    logic [19:0] cmd_addr;
+    logic [4:0]  cmd_len;
+    logic [15:0] cmd_tag, rd_tag;
+    logic [63:0] wr_data, rd_data;
+    logic        rd_valid, rd_last, rd_perr, rd_abort;
+    logic [3:0]  rd_beat;
+
     me_sched_port port (
       .clk, .rst,
       .grant_read(grant_read[b]), .grant_write(grant_write[b]),
@@ -151,13 +159,37 @@ module me_sched
       .issue_valid(issue_valid[b]), .issue_local, .issue_bits(issue),
       .data_push(data_push[b]), .data_in(bus_data), .data_ok(data_ok[b]),
       .return_valid(return_valid[b]), .return_bits(return_head[b]), .return_pop(return_pop[b]),
-      .cmd_valid(sram_cmd_valid[b]), .cmd_ready(sram_cmd_ready[b]), .cmd_write(sram_cmd_write[b]),
-      .cmd_addr(sram_cmd_addr[b]), .cmd_len(sram_cmd_len[b]), .cmd_tag(sram_cmd_tag[b]),
-      .wr_valid(sram_wr_valid[b]), .wr_ready(sram_wr_ready[b]), .wr_data(sram_wr_data[b]),
-      .rd_valid(sram_rd_valid[b]), .rd_data(sram_rd_data[b]), .rd_tag(sram_rd_tag[b]),
-      .rd_beat(sram_rd_beat[b]), .rd_last(sram_rd_last[b]), .rd_perr(sram_rd_perr[b]),
-      .rd_abort(sram_rd_abort[b]), .ready(sram_ready[b]), .epoch(sram_epoch)
+      .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_len, .cmd_tag,
+      .wr_valid, .wr_ready, .wr_data,
+      .rd_valid, .rd_data, .rd_tag, .rd_beat, .rd_last, .rd_perr, .rd_abort,
+      .ready(sram_ready[b]), .epoch(sram_epoch), .flushing
     );
+
+    // Add one register stage each way, because the controller sits by its SRAM bank on a side
+    // of the device. The flush empties the command and write stages as the port reset empties
+    // the controller's FIFO. It starts a cycle after the epoch moves, which is safe because the
+    // controller closes in that same cycle. An old return is dropped by its tag.
+    me_skid #(.WIDTH(42)) command_stage (
+      .clk, .rst, .clear(flushing),
+      .in_valid(cmd_valid), .in_ready(cmd_ready), .in_data({cmd_write, cmd_addr, cmd_len, cmd_tag}),
+      .out_valid(sram_cmd_valid[b]), .out_ready(sram_cmd_ready[b]),
+      .out_data({sram_cmd_write[b], sram_cmd_addr[b], sram_cmd_len[b], sram_cmd_tag[b]})
+    );
+
+    me_skid #(.WIDTH(64)) data_stage (
+      .clk, .rst, .clear(flushing),
+      .in_valid(wr_valid), .in_ready(wr_ready), .in_data(wr_data),
+      .out_valid(sram_wr_valid[b]), .out_ready(sram_wr_ready[b]), .out_data(sram_wr_data[b])
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    me_skid #(.WIDTH(87), .SKID(1'b0)) return_stage (
+      .clk, .rst, .clear(1'b0),
+      .in_valid(sram_rd_valid[b]), .in_ready(),
+      .in_data({sram_rd_data[b], sram_rd_tag[b], sram_rd_beat[b], sram_rd_last[b], sram_rd_perr[b], sram_rd_abort[b]}),
+      .out_valid(rd_valid), .out_ready(1'b1), .out_data({rd_data, rd_tag, rd_beat, rd_last, rd_perr, rd_abort})
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,7 @@ module me_sched_port (
   output logic [82:0] return_bits,
   input  logic        return_pop,
 
-  // SRAM controller core port
+  // SRAM controller core port, through the register stages
   output logic        cmd_valid,
   input  logic        cmd_ready,
   output logic        cmd_write,
@@ -45,7 +45,8 @@ module me_sched_port (
   input  logic        rd_perr,
   input  logic        rd_abort,
   input  logic        ready,
-  input  logic [2:0]  epoch
+  input  logic [2:0]  epoch,
+  output logic        flushing
 );
 
   localparam int CMD_LOG2    = 3;
@@ -89,7 +90,7 @@ module me_sched_port (
   assign return_bits = return_head;
 
   logic [2:0]           epoch_seen, bank_epoch;
-  logic                 ready_seen, flushing, old_head, drain_read, drain_write;
+  logic                 ready_seen, old_head, drain_read, drain_write;
   logic [2:0]           flush_age;
   logic                 cmd_head_valid, cmd_pop, discarding;
   issue_t               cmd_head;

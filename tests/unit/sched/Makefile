@@ -10,7 +10,7 @@ HEIGHT_full := 1080
 WIDTH_short := 192
 HEIGHT_short := 108
 CORE_RTL := $(ROOT)/rtl/core
-RTL = $(ROOT)/rtl/pkg/me_pkg.sv $(sort $(wildcard $(CORE_RTL)/me_sched*.sv))
+RTL = $(ROOT)/rtl/pkg/me_pkg.sv $(sort $(wildcard $(CORE_RTL)/me_sched*.sv)) $(CORE_RTL)/me_skid.sv
 VERILATOR_FLAGS := --binary --timing -j 0 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sched -CFLAGS -O1
 
 .PHONY: all
