@@ -72,30 +72,45 @@ module me_sram_ctrl #(
   endfunction
 
   // Register the resets again here, because one synchronizer drives every
-  // bank and the banks sit on three sides of the device. The copies are kept,
-  // so that synthesis does not merge them back into one far-reaching register.
+  // bank and the banks sit on three sides of the device. Each group of
+  // registers takes its own copy, fed by the same expression so that every
+  // copy changes in the same cycle. The copies are kept, so that synthesis
+  // does not merge them back into one far-reaching register.
   logic core_rst_q;
   logic core_prst_q;
-  logic core_side_rst;
-  logic sram_side_rst;
+  logic core_fifo_rst;
+  logic core_sequencer_rst;
+  logic sram_fifo_rst;
+  logic sram_sequencer_rst;
+  logic sram_return_rst;
+  logic sram_pins_rst;
 
   initial begin
-    core_rst_q    = 1'b1;
-    core_prst_q   = 1'b1;
-    sram_side_rst = 1'b1;
+    core_rst_q         = 1'b1;
+    core_prst_q        = 1'b1;
+    core_fifo_rst      = 1'b1;
+    core_sequencer_rst = 1'b1;
+    sram_fifo_rst      = 1'b1;
+    sram_sequencer_rst = 1'b1;
+    sram_return_rst    = 1'b1;
+    sram_pins_rst      = 1'b1;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    core_rst_q  <= core_rst;
-    core_prst_q <= core_prst;
+    core_rst_q         <= core_rst;
+    core_prst_q        <= core_prst;
+    core_fifo_rst      <= core_rst || core_prst;
+    core_sequencer_rst <= core_rst || core_prst;
   end
 
   (* keep *)
-  always_ff @(posedge sram_clk)
-    sram_side_rst <= sram_rst || sram_prst;
-
-  assign core_side_rst = core_rst_q || core_prst_q;
+  always_ff @(posedge sram_clk) begin
+    sram_fifo_rst      <= sram_rst || sram_prst;
+    sram_sequencer_rst <= sram_rst || sram_prst;
+    sram_return_rst    <= sram_rst || sram_prst;
+    sram_pins_rst      <= sram_rst || sram_prst;
+  end
 
   // core side: commands and write beats share one FIFO, in order
   logic        down_w_valid;
@@ -142,14 +157,14 @@ module me_sram_ctrl #(
   end
 
   me_cdc_fifo #(.WIDTH(65), .DEPTH_LOG2(4)) down (
-    .wclk(core_clk), .wrst(core_side_rst),
+    .wclk(core_clk), .wrst(core_fifo_rst),
     .w_valid(down_w_valid), .w_ready(down_w_ready), .w_data(down_w_data), .w_free(unused_down_free),
-    .rclk(sram_clk), .rrst(sram_side_rst),
+    .rclk(sram_clk), .rrst(sram_fifo_rst),
     .r_valid(down_r_valid), .r_ready(down_r_ready), .r_data(head)
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_side_rst)
+    if (core_sequencer_rst)
       beats_owed <= '0;
     else if (take_cmd && cmd_write)
       beats_owed <= 4'((cmd_len + 5'd1) >> 1);
@@ -286,7 +301,7 @@ module me_sram_ctrl #(
   assign down_r_ready = load || pop_beat;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_side_rst) begin
+    if (sram_sequencer_rst) begin
       busy       <= 1'b0;
       busy_write <= 1'b0;
       word_high  <= 1'b0;
@@ -330,7 +345,7 @@ module me_sram_ctrl #(
   logic [5:0] room;
 
   always_ff @(posedge sram_clk) begin
-    if (sram_side_rst) begin
+    if (sram_sequencer_rst) begin
       reserved        <= '0;
       reserved_recent <= '0;
       room            <= '0;
@@ -361,7 +376,7 @@ module me_sram_ctrl #(
   end
 
   always_ff @(posedge sram_clk) begin
-    if (sram_side_rst) begin
+    if (sram_pins_rst) begin
       pin_ce_n       <= 1'b1;
       pin_we_n       <= 1'b1;
       pin_oe_n       <= 1'b1;
@@ -401,7 +416,7 @@ module me_sram_ctrl #(
   // The transfer register takes the capture register's word, and a second
   // register moves it away from the pins before any logic.
   always_ff @(posedge sram_clk) begin
-    if (sram_side_rst) begin
+    if (sram_return_rst) begin
       read_valid <= '0;
       in_valid   <= 1'b0;
       word_valid <= 1'b0;
@@ -423,7 +438,7 @@ module me_sram_ctrl #(
   assign word_perr = parity_error(word);
 
   always_ff @(posedge sram_clk) begin
-    if (sram_side_rst)
+    if (sram_return_rst)
       up_w_valid <= 1'b0;
     else
       up_w_valid <= word_valid && (word_high_in || word_last);
@@ -439,9 +454,9 @@ module me_sram_ctrl #(
 
   // The credit check leaves room for every beat, so ready is not looked at.
   me_cdc_fifo #(.WIDTH(65), .DEPTH_LOG2(4)) up (
-    .wclk(sram_clk), .wrst(sram_side_rst),
+    .wclk(sram_clk), .wrst(sram_fifo_rst),
     .w_valid(up_w_valid), .w_ready(unused_up_ready), .w_data(up_w_data), .w_free(up_w_free),
-    .rclk(core_clk), .rrst(core_side_rst),
+    .rclk(core_clk), .rrst(core_fifo_rst),
     .r_valid(up_r_valid), .r_ready(1'b1), .r_data(up_r_data)
   );
 
