@@ -71,9 +71,12 @@ pins:
 # full-size work, outside CI
 full: ci pnr quality model full-run
 
+# Variant A is routed first and variant B takes its shell placement. SEEDS adds seeds to the
+# committed seed 1.
+SEEDS ?= 1
 pnr: synth
-	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds 1 2 3 4 --jobs $(JOBS) \
-	  --router router1 --parallel-refine --threads 2 --heap-beta 0.7
+	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
+	  --placer static --router router1 --no-regions --lock-from A
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc

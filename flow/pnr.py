@@ -53,6 +53,7 @@ def run_one(build, variant, seed, lock, placer, router):
     minutes = (time.time() - start) / 60
     print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, result.returncode, minutes), flush=True)
     row = summarize(out, variant, seed, result.returncode, minutes)
+    row["folder"] = out
     placed = out / "routed.json" if (out / "routed.json").is_file() else out / "placed.json"
     if placed.is_file():
         subprocess.run([sys.executable, str(FLOW / "placement_png.py"), str(placed), str(out / "placement.png")])
@@ -91,7 +92,8 @@ def main():
     parser.add_argument("--seeds", nargs="+", type=int, default=[1])
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--lock", default="", help="shell placement lock file")
-    parser.add_argument("--placer", default="heap", choices=["heap", "static"])
+    parser.add_argument("--lock-from", help="variant routed first, whose shell placement the others take")
+    parser.add_argument("--placer", default="static", choices=["heap", "static"])
     parser.add_argument("--no-regions", action="store_true", help="leave the shell out of its side regions")
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--parallel-refine", action="store_true", help="heap placer: parallel refinement instead of annealing")
@@ -106,16 +108,45 @@ def main():
         (["--threads", str(args.threads)] if args.threads > 1 else []) + \
         (["--placer-heap-beta", str(args.heap_beta)] if args.heap_beta else [])
     build = Path(args.build)
-    jobs = [(v, s) for v in args.variants for s in args.seeds]
+    rows = []
+    lock = args.lock
+
+    # route the reference variant first and take the shell lock from it
+    if args.lock_from:
+        reference = args.lock_from
+        row = run_one(build, reference, args.seeds[0], lock, args.placer, args.router)
+        rows.append(row)
+        if not row.get("routed"):
+            print("pnr: reference variant %s did not route, so there is no shell lock" % reference)
+            (build / "pnr" / ("summary%s.json" % TAG)).write_text(json.dumps(rows, indent=1, default=str))
+            sys.exit(1)
+        lock = str(row["folder"] / "shell_lock.json")
+        subprocess.run([sys.executable, str(FLOW / "shell_lock.py"), "extract", str(row["folder"] / "routed.json"),
+                        lock, "--label", row["folder"].name], check=True)
+
+    # route the other variants side by side, with the lock when there is one
+    jobs = [(v, s) for v in args.variants for s in args.seeds if not (v == args.lock_from and s == args.seeds[0])]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        rows = list(pool.map(lambda job: run_one(build, job[0], job[1], args.lock, args.placer, args.router), jobs))
-    (build / "pnr" / ("summary%s.json" % TAG)).write_text(json.dumps(rows, indent=1))
+        rows += list(pool.map(lambda job: run_one(build, job[0], job[1], lock, args.placer, args.router), jobs))
+
+    # the shell of every locked run must match the reference
+    if args.lock_from:
+        reference = rows[0]["folder"] / "routed.json"
+        for row in rows[1:]:
+            if row.get("routed"):
+                compare = subprocess.run([sys.executable, str(FLOW / "shell_lock.py"), "compare", str(reference),
+                                          str(row["folder"] / "routed.json")], capture_output=True, text=True)
+                (row["folder"] / "shell_compare.log").write_text(compare.stdout + compare.stderr)
+                print(compare.stdout, end="")
+                row["shell_same"] = compare.returncode == 0
+    (build / "pnr" / ("summary%s.json" % TAG)).write_text(json.dumps(rows, indent=1, default=str))
     for row in rows:
         clocks = ", ".join("%s %.1f/%.1f" % (k, v["achieved"], v["constraint"]) for k, v in sorted(row["clocks"].items()))
-        print("pnr: %s seed %d exit %d routed %s met %s: %s" % (row["variant"], row["seed"], row["exit"],
-                                                               row.get("routed"), row.get("met"), clocks))
+        print("pnr: %s seed %d exit %d routed %s met %s crossings %s shell %s: %s"
+              % (row["variant"], row["seed"], row["exit"], row.get("routed"), row.get("met"),
+                 row.get("crossings_ok"), row.get("shell_same", "reference or free"), clocks))
     # a timing miss still writes the routed design and exits with 1; a run that did not route is a failure
-    failed = [r for r in rows if not r.get("routed")]
+    failed = [r for r in rows if not r.get("routed") or r.get("shell_same") is False or r.get("crossings_ok") is False]
     sys.exit(1 if failed else 0)
 
 
