@@ -520,10 +520,43 @@ bus at a time.
 Bank ports
 ~~~~~~~~~~
 
-``sram_cmd_valid`` comes from a registered queue head. After a write command the
-port issues no further command until the write's data beats have been taken.
-While ``sram_ready`` of a bank is low, reads to it are held back and writes are
-queued. The tag on a bank port is laid out as follows.
+Each bank port reaches its SRAM controller through one register stage in each
+direction (``me_skid``), because the port's queues sit in the centre of the
+device and the controllers sit beside their banks on three sides of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Stage
+     - Ready toward the port
+     - Latency added
+   * - Commands
+     - two entries
+     - from a flip-flop
+     - 1 core cycle
+   * - Write beats
+     - two entries
+     - from a flip-flop
+     - 1 core cycle
+   * - Read beats
+     - one register
+     - none
+     - 1 core cycle
+
+A two-entry stage passes one entry a cycle, and ``sram_cmd_valid`` and
+``sram_wr_valid`` come from its output register. A read burst therefore comes
+back two core cycles later than it would without the stages. The return space
+that a read reserves at its grant is held until its beats leave the port's
+return queue, so a beat in the read stage is already counted and no further
+entry is reserved for it. The stages are reset with the scheduler.
+
+After a write command the port sends no further command into its stage until
+the write's data beats have left its queue. The next command can therefore
+reach the controller while the last beats of the write are still in the write
+stage, and the controller holds it back with ``cmd_ready`` until they have
+arrived. While ``sram_ready`` of a bank is low, reads to it are held back and
+writes are queued. The tag on a bank port is laid out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +612,15 @@ every row of a request accepted before the change is answered without being
 sent, whether it was queued for the bank or not yet issued. Writes still queued
 are dropped with their data. Returns of the old epoch that arrive later are
 dropped, because their bursts have already been answered.
+
+The flush also empties the port's command and write stages, so a command or
+beat caught there is lost exactly as one in the controller's FIFO, and a read
+among them is answered with the other outstanding bursts. The flush begins one
+cycle after the epoch changes. The shell moves ``sram_epoch`` in the cycle in
+which the controllers close their core ports, and the ports stay closed for far
+more than one cycle, so no entry leaves a stage between the reset and the flush.
+A read beat still in the read stage reaches the port a cycle later and is
+dropped by its tag like any other late return.
 
 SRAM controller core port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1048,6 +1090,14 @@ resets only its FIFO sides and ports toward a neighbour that is being reset. A
 crossing FIFO side is reset by ``rst_D | prst_D`` and keeps its port closed
 (not ready, not valid) while in reset. The neighbour pairs are pixel–core,
 sram–core, etx–core and erx–core.
+
+Each SRAM controller registers its resets once more, because one synchronizer
+output serves the three banks on three sides of the device. It keeps one copy
+of ``rst_sram | prst_sram`` for each group of registers (the FIFO sides, the
+command sequencer, the read return path and the I/O registers) and two copies
+of ``rst_core | prst_core`` (the FIFO sides and the count of owed write beats).
+Every copy is fed by the same expression and changes in the same cycle. Each is
+marked to be kept, to avoid synthesis merging them into one register again.
 
 The reset controller (``me_reset_ctrl``) runs on the 25 MHz clock and takes one
 request per domain from the ``rst_n`` pin, the ``RESET`` register, PLL lock loss
