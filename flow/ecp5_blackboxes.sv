@@ -33,3 +33,7 @@ endmodule
 (* blackbox *)
 module IDDRX1F (input D, SCLK, RST, output Q0, Q1);
 endmodule
+
+(* blackbox *)
+module BB (input I, T, output O, inout B);
+endmodule

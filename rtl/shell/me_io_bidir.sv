@@ -7,9 +7,13 @@ module me_io_bidir (
   inout  wire  pad
 );
 
-  // Both flows infer the tristate, because slang has no declaration of BB.
-  // synth_ecp5 maps it onto a bidirectional pad at the top-level port.
+`ifdef SYNTHESIS
+  // Instantiate the pad buffer, because an inferred tristate reaches the pad's
+  // T input through two inverter LUTs that the placer may put anywhere.
+  BB buffer (.I(out), .T(hiz), .O(in), .B(pad));
+`else
   assign pad = hiz ? 1'bz : out;
   assign in  = pad;
+`endif
 
 endmodule

@@ -58,15 +58,23 @@ module me_sram_io (
   assign pad_bw_n  = 4'b0000;
 
   // Write data and its enable leave from fabric registers, because the I/O
-  // logic of a data pin holds the capture register on the other clock.
+  // logic of a data pin holds the capture register on the other clock. The
+  // floorplan places each pin's two registers in the tiles next to its pad.
   logic [35:0] out_q;
   logic [35:0] hiz_q;
 
   initial hiz_q = '1;
 
-  always_ff @(posedge sram_clk) begin
-    out_q   <= dq_out;
-    hiz_q <= dq_hiz;
+  always_ff @(posedge sram_clk)
+    out_q <= dq_out;
+
+  // Keep one enable register per pin. The controller drives every bit of
+  // dq_hiz from one register, and synthesis would otherwise merge the 36
+  // copies into one flip-flop far from most of its pads.
+  for (genvar i = 0; i < 36; i++) begin : g_hiz
+    (* keep *)
+    always_ff @(posedge sram_clk)
+      hiz_q[i] <= dq_hiz[i];
   end
 
   // capture read data in the I/O registers
