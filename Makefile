@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr clean
+.PHONY: synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-locked clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test flow-test unit top-test synth pack mutate
@@ -69,14 +69,18 @@ pins:
 	$(PYTHON) flow/pinplan.py flow
 
 # full-size work, outside CI
-full: ci pnr quality model full-run
+full: ci pnr pnr-locked quality model full-run
 
-# Variant A is routed first and variant B takes its shell placement. SEEDS adds seeds to the
-# committed seed 1.
+# Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
 SEEDS ?= 1
 pnr: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
-	  --placer static --router router1 --no-regions --lock-from A
+	  --placer static --router router1 --no-regions --threads 2
+
+# Variant A first, then variant B with the shell placement of A, and the shell comparison
+pnr-locked: synth
+	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
+	  --placer static --router router1 --no-regions --threads 2 --lock-from A --tag locked
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc
