@@ -1,4 +1,4 @@
-# Shell regions and core region, run by nextpnr before placement
+# Shell regions, core region and pad registers, run by nextpnr before placement
 import os
 
 # regions on the 127 x 96 grid of the LFE5U-85F, inclusive corners
@@ -51,20 +51,19 @@ def root(name):
 
 SOURCES = ("FCO", "F", "OFX", "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3")
 SINKS = ("FCI", "DI", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
-if use_regions:
-    for _, net in ctx.nets:
-        driver = net.driver
-        if driver is None or driver.cell is None or str(driver.port) not in SOURCES:
-            continue
-        if driver.cell.type not in FABRIC:
-            continue
-        for user in net.users:
-            if user.cell is not None and user.cell.type in FABRIC and str(user.port) in SINKS:
-                if str(driver.port) != "F":
-                    chained.add(driver.cell.name)
-                a, b = root(driver.cell.name), root(user.cell.name)
-                if a != b:
-                    parent[a] = b
+for _, net in ctx.nets:
+    driver = net.driver
+    if driver is None or driver.cell is None or str(driver.port) not in SOURCES:
+        continue
+    if driver.cell.type not in FABRIC:
+        continue
+    for user in net.users:
+        if user.cell is not None and user.cell.type in FABRIC and str(user.port) in SINKS:
+            if str(driver.port) != "F":
+                chained.add(driver.cell.name)
+            a, b = root(driver.cell.name), root(user.cell.name)
+            if a != b:
+                parent[a] = b
 
 # the packer's cells of one distributed RAM share the name of the memory before the '$'
 for name, cell in ctx.cells:
@@ -75,16 +74,55 @@ for name, cell in ctx.cells:
         if a != b:
             parent[a] = b
 
+members = {}
+for name, cell in ctx.cells:
+    if cell.type in FABRIC:
+        members.setdefault(root(name), []).append(name)
+for name in chained:
+    members[root(name)].append(None)
+
+# Find every fabric flip-flop that drives one pad alone, with the LUT that
+# feeds it. The SRAM data pins' out_q and hiz_q are such registers, and their
+# routes to the pads set the write timing at the SRAM.
+pad_registers = []
+pads_left_free = []
+held = set()
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_IO":
+        continue
+    try:
+        site = str(cell.attrs["BEL"])
+    except KeyError:
+        continue
+    pad = tuple(int(field[1:]) for field in site.split("/")[:2])
+    pin = cell.ports["B"].net.name if cell.ports["B"].net is not None else name
+    for port in ("I", "T"):
+        net = cell.ports[port].net
+        if net is None or net.driver is None or net.driver.cell is None:
+            continue
+        driver = net.driver.cell
+        if driver.type != "TRELLIS_FF" or str(net.driver.port) != "Q" or len(list(net.users)) != 1:
+            continue
+        group = members[root(driver.name)]
+        luts = [other for other in group if other is not None and ctx.cells[other].type == "TRELLIS_COMB"]
+        if len(group) > 2 or len(luts) != len(group) - 1 or any(other in held for other in group):
+            pads_left_free.append(pin)
+            continue
+        pad_registers.append((pin, pad, driver.name, luts[0] if luts else None))
+        held.update(group)
+
 regions_of = {}
 for name, cell in ctx.cells:
     if cell.type in FABRIC:
-        regions_of.setdefault(root(name), set()).add(wanted.get(name))
+        regions_of.setdefault(root(name), set()).add("pad" if name in held else wanted.get(name))
 for name in chained:
     regions_of[root(name)].add(None)
 
 counts = {name: 0 for name in REGIONS}
 split = 0
 for name, region in wanted.items():
+    if name in held:
+        continue
     if regions_of[root(name)] != {region}:
         split += 1
         continue
@@ -99,10 +137,15 @@ lock_file = os.environ.get("ME_SHELL_LOCK", "")
 if lock_file:
     import json
     lock = json.load(open(lock_file))
+    skipped = 0
     for name, bel in lock["sites"].items():
         if name not in ctx.cells:
             raise RuntimeError("shell lock: cell %s is not in this design" % name)
         cell = ctx.cells[name]
+        # leave the pad registers to their own sites
+        if name in held:
+            skipped += 1
+            continue
         # leave pins and PLLs to the site their constraint gives them
         try:
             fixed = str(cell.attrs["BEL"])
@@ -113,4 +156,57 @@ if lock_file:
                 raise RuntimeError("shell lock: cell %s is constrained to %s here and at %s in the lock" % (name, fixed, bel))
             continue
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-    print("floorplan: %d shell cells locked from %s" % (len(lock["sites"]), lock_file))
+    print("floorplan: %d shell cells locked from %s, and %d pad registers in it left to their own sites"
+          % (len(lock["sites"]) - skipped, lock_file, skipped))
+
+
+# Place each pad register, and its LUT, in the free slice nearest its pad. The
+# static placer ignores regions until legalisation and then searches for a
+# small region at random, so the sites are bound here instead. A pin's two
+# registers share a slice where nextpnr finds them compatible.
+slices = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in ("TRELLIS_FF", "TRELLIS_COMB"):
+        continue
+    location = ctx.getBelLocation(bel)
+    tile_slice, slot = str(bel).split("/")[2].split(".")
+    slices.setdefault((location.x, location.y, tile_slice), {})[slot] = bel
+
+
+def bind_slot(register, lut, slots, n):
+    pairs = [(register, slots["FF%d" % n])] + ([(lut, slots["K%d" % n])] if lut else [])
+    if not all(ctx.checkBelAvail(bel) for _, bel in pairs):
+        return False
+    for cell_name, bel in pairs:
+        ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_LOCKED)
+    if all(ctx.isBelLocationValid(bel, False) for _, bel in pairs):
+        return True
+    for _, bel in pairs:
+        ctx.unbindBel(bel)
+    return False
+
+
+# Bind the pins in name order, so that both variants put the shell's pad
+# registers on the same sites.
+distances = []
+by_pin = {}
+for pin, (pad_x, pad_y), register, lut in sorted(pad_registers, key=lambda entry: (entry[0], entry[2])):
+    def distance(key):
+        return abs(key[0] - pad_x) + abs(key[1] - pad_y)
+
+    nearest = sorted((key for key in slices if distance(key) <= 16), key=lambda key: (distance(key), key))
+    placed = next((key for key in nearest if bind_slot(register, lut, slices[key], 0)
+                   or bind_slot(register, lut, slices[key], 1)), None)
+    if placed is None:
+        raise RuntimeError("floorplan: no free slice within 16 tiles for pad register %s of %s" % (register, pin))
+    distances.append(distance(placed))
+    bus = pin.split("[")[0]
+    by_pin[bus] = by_pin.get(bus, 0) + 1
+
+print("floorplan: %d pad registers placed next to their pads, %d to %d tiles away: %s"
+      % (len(pad_registers), min(distances, default=0), max(distances, default=0),
+         ", ".join("%s %d" % item for item in sorted(by_pin.items()))))
+if pads_left_free:
+    print("floorplan: pad registers left to the placer, in a carry chain, a distributed RAM or a slice with other logic: "
+          + " ".join(pads_left_free))
