@@ -208,6 +208,27 @@ module IDDRX1F (input D, SCLK, RST, output reg Q0, output reg Q1);
     end
 endmodule
 
+// Pad buffer
+`ifdef VERILATOR
+// Replace the installed model in Verilator, which cannot build its test of T
+// against z. Verilator keeps the first of two modules with one name, so this
+// file must come before the installed models on its command line.
+module TRELLIS_IO (inout B, input I, input T, output O);
+  parameter DIR = "INPUT";
+
+  initial
+    if (DIR != "INPUT" && DIR != "OUTPUT" && DIR != "BIDIR")
+      $fatal(1, "TRELLIS_IO %m: unknown direction %s", DIR);
+
+  if (DIR == "INPUT") begin : g_input
+    assign O = B;
+  end else begin : g_output
+    assign B = T ? 1'bz : I;
+    assign O = DIR == "BIDIR" ? B : 1'b0;
+  end
+endmodule
+`endif
+
 // Multiplier
 module MULT18X18D (
   input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
