@@ -182,13 +182,16 @@ SRAM banks
 Each bank runs at 150 MHz (6.667). ``sram_clk`` drives the controller and the
 bank's pins, and ``s?_clk`` is forwarded from an ODDRX1F with D0 = 1 and D1 = 0,
 so it leaves in phase with ``sram_clk``. Address and control leave from output
-registers on ``sram_clk``. Write data leave from fabric registers (``out_q`` in
-``me_sram_io``) through general routing. Read data are caught in the input
-registers on the capture clock (PLL 1 CLKOS2 at ``SRAM_CAPTURE_PHASE``), and the
-controller's transfer register takes them on the next ``sram_clk`` edge. The
-forwarded clock, the outputs and the capture registers hang on the same PLL and
-the same kind of clock network, so the network delay drops out of every path
-below.
+registers on ``sram_clk``. Write data and their output enables leave from fabric
+registers (``out_q`` and ``hiz_q`` in ``me_sram_io``), because the I/O logic of
+a data pin holds the capture register on the other clock. Every data pin has its
+own pair, which ``flow/floorplan.py`` places in the free slice nearest the pad,
+two tiles away, and ``hiz_q`` drives the pad's tristate input with no logic
+between. Read data are caught in the input registers on the capture clock (PLL 1
+CLKOS2 at ``SRAM_CAPTURE_PHASE``), and the controller's transfer register takes
+them on the next ``sram_clk`` edge. The forwarded clock, the outputs and the
+capture registers hang on the same PLL and the same kind of clock network, so
+the network delay drops out of every path below.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +289,19 @@ Write data
 Write data leave ``out_q`` at edge n + 3 and are taken at the SRAM edge k + 2,
 which the FPGA launches at edge n + 4. With r the routed delay from ``out_q`` to
 its pad, the setup margin is 4.88 − r and the hold margin is r − 1.47, so every
-data pin needs r between 1.47 and 4.88. The same route figures set the timing of
-the output enables (``hiz_q``), which hand the bus over between read data and
-write data. Both must be read from the routed reference build for every data
-pin.
+data pin needs r between 1.47 and 4.88. The output enables (``hiz_q``), which
+hand the bus over between read data and write data, take the same kind of route.
+
+r is the route alone. nextpnr's net timings give the arrival at the pad, which
+includes the register's clock to output (0.33 to 0.40), so you take that off
+before comparing.
+
+Because both registers sit next to their pad, r is short and nearly the same on
+every pin. In variant A routed at 8eb434c without the shell regions, the 32 data
+pins whose ``out_q`` happened to lie two or three tiles from the pad had r from
+0.57 to 1.22. Write data are therefore expected to fail hold by 0.25 to 0.90,
+as address and control do. r must still be read from the routed reference build
+for every data pin.
 
 RGMII transmit
 --------------
@@ -397,7 +409,7 @@ Results
      - at the SRAM
      - 4.88 − r
      - r − 1.47
-     - open until r is read
+     - expected to fail hold, open until r is read
    * - RGMII transmit
      - at the PHY
      - 0.25
