@@ -156,7 +156,7 @@ if lock_file:
                 raise RuntimeError("shell lock: cell %s is constrained to %s here and at %s in the lock" % (name, fixed, bel))
             continue
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
-    print("floorplan: %d shell cells locked from %s, and %d pad registers in it left to their own sites"
+    print("floorplan: %d shell cells locked from %s, and %d pad register cells in it left to their own sites"
           % (len(lock["sites"]) - skipped, lock_file, skipped))
 
 
@@ -204,8 +204,8 @@ for pin, (pad_x, pad_y), register, lut in sorted(pad_registers, key=lambda entry
     bus = pin.split("[")[0]
     by_pin[bus] = by_pin.get(bus, 0) + 1
 
-print("floorplan: %d pad registers placed next to their pads, %d to %d tiles away: %s"
-      % (len(pad_registers), min(distances, default=0), max(distances, default=0),
+print("floorplan: %d pad registers (%d cells with their LUTs) placed next to their pads, %d to %d tiles away: %s"
+      % (len(pad_registers), len(held), min(distances, default=0), max(distances, default=0),
          ", ".join("%s %d" % item for item in sorted(by_pin.items()))))
 if pads_left_free:
     print("floorplan: pad registers left to the placer, in a carry chain, a distributed RAM or a slice with other logic: "
