@@ -76,6 +76,19 @@ module me_core
   // The core takes every video entry, so the shell FIFO only overflows on a stalled core clock.
   assign vid_ready = 1'b1;
 
+  // Register the video entries as they arrive from the shell, so no core path starts at the shell's
+  // crossing FIFO on the far side of the device.
+  logic        video_valid, video_sof, video_eol, video_eof, video_abort;
+  logic [15:0] video_data;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  me_skid #(.WIDTH(20), .SKID(1'b0)) video_stage (
+    .clk, .rst, .clear(1'b0),
+    .in_valid(vid_valid), .in_ready(), .in_data({vid_data, vid_sof, vid_eol, vid_eof, vid_abort}),
+    .out_valid(video_valid), .out_ready(1'b1), .out_data({video_data, video_sof, video_eol, video_eof, video_abort})
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // frame control
   logic        s_valid, s_sof, s_eol, s_eof, s_abort;
   logic [15:0] frame_now, frame_newest;
@@ -92,7 +105,7 @@ module me_core
 
   me_frame_ctl #(.TOP_W(TOP_W), .TOP_H(TOP_H)) frame_ctl (
     .clk, .rst,
-    .vid_valid, .vid_sof, .vid_eol, .vid_eof, .vid_abort,
+    .vid_valid(video_valid), .vid_sof(video_sof), .vid_eol(video_eol), .vid_eof(video_eof), .vid_abort(video_abort),
     .s_valid, .s_sof, .s_eol, .s_eof, .s_abort, .frame_now, .frame_newest,
     .stat_lock, .stat_pix_running, .pixel_reset(reset_request[0]), .pipe_overrun,
     .sram_ready, .sram_epoch(sram_epoch[1:0]), .search_enable,
@@ -115,7 +128,7 @@ module me_core
 
   me_pad #(.TOP_W(TOP_W), .TOP_H(TOP_H)) pad (
     .clk, .rst,
-    .in_valid(s_valid), .in_data(vid_data), .in_sof(s_sof), .in_eol(s_eol), .in_eof(s_eof), .in_abort(s_abort),
+    .in_valid(s_valid), .in_data(video_data), .in_sof(s_sof), .in_eol(s_eol), .in_eof(s_eof), .in_abort(s_abort),
     .out_valid(top_valid), .out_data(top_data), .out_sof(top_sof), .out_eol(top_eol), .out_eof(top_eof),
     .out_abort(top_abort), .overrun(pad_overrun)
   );
@@ -123,7 +136,7 @@ module me_core
   for (genvar r = 1; r <= 3; r++) begin : g_scaler
     me_scaler #(.TOP_W(TOP_W), .TOP_H(TOP_H), .RATIO(r)) scaler (
       .clk, .rst,
-      .in_valid(s_valid), .in_data(vid_data), .in_sof(s_sof), .in_eol(s_eol), .in_eof(s_eof), .in_abort(s_abort),
+      .in_valid(s_valid), .in_data(video_data), .in_sof(s_sof), .in_eol(s_eol), .in_eof(s_eof), .in_abort(s_abort),
       .out_valid(rung_valid[r]), .out_data(rung_data[r]), .out_sof(rung_sof[r]), .out_eol(rung_eol[r]),
       .out_eof(rung_eof[r]), .out_abort(rung_abort[r]), .overrun(scaler_overrun[r])
     );
@@ -298,7 +311,7 @@ module me_core
 
   always_ff @(posedge clk) begin
     if (rst) started <= '1;
-    else if (vid_valid && vid_sof && !vid_abort) started <= started + 16'd1;
+    else if (video_valid && video_sof && !video_abort) started <= started + 16'd1;
   end
 
   always_ff @(posedge clk) begin

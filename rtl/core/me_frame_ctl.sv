@@ -237,11 +237,11 @@ module me_frame_ctl
 
   assign fs_frame = open_frame;
 
-  // The latency counts core cycles from the cycle that takes the frame's last pair, or breaks it, to the
-  // cycle in which me_host takes the closing record. The value is that of the next cycle, because the
-  // collector registers it into the record.
+  // The latency counts core cycles from the cycle in which the core takes the frame's last pair, or the
+  // break, to the cycle in which me_host takes the closing record. It adds one cycle for the core's input
+  // register ahead of this unit and one because the collector registers the value into the record.
   logic [31:0] elapsed;
-  assign elapsed     = now + 32'd1 - entry.stamp;
+  assign elapsed     = now + 32'd2 - entry.stamp;
   assign act_latency = queued == 3'd0 ? 24'd0 : elapsed > 32'h00FF_FFFF ? 24'hFF_FFFF : elapsed[23:0];
 
 endmodule
