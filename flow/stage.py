@@ -38,7 +38,8 @@ def main():
         digest.update(path.encode() + b"\0" + p.read_bytes())
     key = digest.hexdigest()
 
-    stamp = Path("build/stamps") / (name + ".sha256")
+    # keep the stamp beside the first output, so builds in different folders keep their own
+    stamp = Path(outputs[0] + ".stage") if outputs else Path("build/stamps") / (name + ".sha256")
     if stamp.is_file() and stamp.read_text().strip() == key and all(Path(o).exists() for o in outputs):
         print("stage %s: up to date" % name, flush=True)
         return

@@ -71,7 +71,7 @@ $(BUILD)/%/Vtb_top: $(BUILD)/synth/me_top_%.v $(TB) $(MODELS) wrap.py | tools
 	@mkdir -p $(BUILD)/$*
 	$(PYTHON) wrap.py --variant $* --width 192 --height 108 $(ABSENT:%=--absent %) $< $(BUILD)/$*/me_top_wrapper.sv $(TB)
 	@start=$$(date +%s); \
-	verilator $(VERILATOR_FLAGS) -GVARIANT=8\'h0$* --Mdir $(BUILD)/$* $(CELLS) $(MODELS) $< \
+	verilator $(VERILATOR_FLAGS) -GVARIANT=8\'h0$* --Mdir $(BUILD)/$* $(MODELS) $(CELLS) $< \
 	  $(BUILD)/$*/me_top_wrapper.sv $(TB) > $(BUILD)/$*/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/build.log; exit 1; }; \
 	echo "netlist: variant $* built in $$(( $$(date +%s) - start )) s"
