@@ -31,9 +31,12 @@ FLIP_FLOP = re.compile(r"(?P<instance>.+)\.(?P<register>[^.]+?)_TRELLIS_FF_Q(_\d
 # far from its pin.
 ASYNC_INPUTS = ("rst_n", "vid_lock")
 
-# Pins whose I/O logic holds an input register (in_q of me_sram_io, on the capture clock).
+# Pad cells: those nextpnr inserts for a port, and the pad buffers (BB) of me_io_bidir
+PAD = re.compile(r".+\$tr_io|shell\.(bank_[abc]_pins\.g_dq\[\d+\]\.bidir|mdio_pin)\.buffer")
+
+# Pads whose I/O logic holds an input register (in_q of me_sram_io, on the capture clock).
 # Every other IOLOGIC output is a plain or delayed pad signal, or stays in its own domain.
-INPUT_REGISTER_PINS = re.compile(r"s[abc]_dq\[\d+\]")
+INPUT_REGISTER_PADS = re.compile(r"s[abc]_dq\[\d+\]\$tr_io|shell\.bank_[abc]_pins\.g_dq\[\d+\]\.bidir\.buffer")
 
 # The transfer register takes the captured word on the SRAM edge after the capture edge, so
 # the path gets the part of the period after the capture phase (SRAM_CAPTURE_PHASE of
@@ -63,9 +66,9 @@ def pin_of(cell):
 def is_register(net):
     if net["port"] == "Q":
         return True
-    pin = pin_of(net["driver"])
-    return (net["port"] == "INFF" and net["driver"].endswith("$tr_io$IOL")
-            and bool(INPUT_REGISTER_PINS.fullmatch(pin)))
+    driver = net["driver"]
+    return (net["port"] == "INFF" and driver.endswith("$IOL")
+            and bool(INPUT_REGISTER_PADS.fullmatch(driver[:-len("$IOL")])))
 
 
 def without_index(name):
@@ -175,7 +178,7 @@ def main():
 
             # Paths into an output pad leave the device, so the I/O budget covers them.
             if (end["event"] == UNCLOCKED and net["event"] != UNCLOCKED
-                    and end["cell"].endswith("$tr_io") and end["port"] in ("I", "T")):
+                    and PAD.fullmatch(end["cell"]) and end["port"] in ("I", "T")):
                 pads.append((max(end["delay"]), end["cell"], end["port"]))
                 continue
 

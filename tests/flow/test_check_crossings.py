@@ -68,6 +68,8 @@ def good_nets():
         reset_assertion(),
         path("core.a_TRELLIS_FF_Q", "Q", CORE, "core.b_TRELLIS_FF_Q", "M", CORE, delay=20.0),
         path("shell.bank_a_pins.g_dq[0].bidir.out_TRELLIS_FF_Q", "Q", SRAM, "sa_dq[0]$tr_io", "I", UNCLOCKED, delay=2.0),
+        path("shell.bank_c_pins.hiz_q_TRELLIS_FF_Q_3", "Q", SRAM, "shell.bank_c_pins.g_dq[3].bidir.buffer", "T",
+             UNCLOCKED, delay=1.0),
     ]
 
 
@@ -89,7 +91,7 @@ def test_fragment_passes(tmp_path):
     code, output = run(tmp_path, {"detailed_net_timings": good_nets()})
     assert code == 0, output
     assert "4 crossings, 0 errors" in output
-    assert "1 paths into output pads" in output
+    assert "2 paths into output pads" in output
     table = (tmp_path / "table.md").read_text()
     assert "| SRAM capture | SRAM | shell.g_bank.ctrl | 1 | 1.400 | 3.333 |" in table
     assert "| rst_n | reference | shell.resets.input_sync | 1 | 5.500 | 40.000 |" in table
@@ -118,6 +120,11 @@ BAD_PATHS = {
     "input register of a pin without one in the design": (
         capture(driver="eth_rxd[0]$tr_io$IOL", event=RECEIVE, sink_event=CORE,
                 cell="shell.mac.rx_words.wgray_meta_TRELLIS_FF_Q"), "the source is not a register"),
+    "input register of a pad buffer without one in the design": (
+        capture(driver="shell.mdio_pin.buffer$IOL"), "the source is not a register"),
+    "logic into a pad buffer": (
+        path("shell.bank_c_pins.hiz_q_TRELLIS_FF_Q_3", "Q", SRAM, "shell.bank_c_pins.g_dq[3].bidir.buffer", "B",
+             UNCLOCKED, delay=1.0), "unknown clock"),
     "reset path from a register that is no request": (
         reset_assertion(driver="shell.resets.all_running_TRELLIS_FF_Q"), "not a reset synchronizer's own set path"),
     "reset path from another synchronizer's request": (
@@ -127,6 +134,14 @@ BAD_PATHS = {
         reset_assertion(cell="shell.resets.g_port[1].from_core.seen_TRELLIS_FF_Q"),
         "not a reset synchronizer's own set path"),
 }
+
+
+def test_capture_from_a_pad_buffer_passes(tmp_path):
+    nets = good_nets()
+    nets[2] = capture(driver="shell.bank_b_pins.g_dq[7].bidir.buffer$IOL")
+    code, output = run(tmp_path, {"detailed_net_timings": nets})
+    assert code == 0, output
+    assert "4 crossings, 0 errors" in output
 
 
 @pytest.mark.parametrize("name", BAD_PATHS)
