@@ -24,23 +24,25 @@ make -k -j4 ci
 
 It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (26 runs on short 192×108 frames, with broken frames, a lock loss, a parity error and a reset of every clock domain alone in mid-traffic), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught.
 
-Full-size work runs outside CI with `make full`. It places and routes both variants on four seeds (`make pnr`, router1 with the heap placer's parallel refinement at a highest bin density of 0.7, because router2 did not converge on this design), runs the full-size quality comparison on the model (`make quality`), and runs the Murphi models (`make model`, which needs Debian's `rumur`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`.
+Full-size work runs outside CI with `make full`. It places and routes both variants with seed 1 (`make pnr`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), repeats that with variant B on the shell placement of variant A (`make pnr-locked`), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`) and the full-length run (`make full-run`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `-Wall` on both variants, slang elaboration of the synthesis view |
 | `make constraints` | every port of `me_top` has a pin and an I/O standard that fits its bank, clocks as specified |
 | `make model-test` | pytest of the bit-exact model in `model/` |
+| `make flow-test` | pytest of the routed crossing check on report fragments |
 | `make unit` | unit testbenches of the lane, coarse unit, scheduler, SRAM controller and crossing FIFO |
 | `make top-test` | top-level testbench, every run of `tests/top/runs.txt` |
 | `make synth`, `make pack` | synthesis (`synth_ecp5 -nowidelut`) and packing of both variants |
 | `make mutate` | planted faults |
-| `make pnr` | place and route, four seeds, both variants, with placement pictures and the crossing check |
+| `make pnr` | place and route of both variants, with placement pictures and the crossing check |
+| `make pnr-locked` | variant A, then variant B with the shell sites of A, and the comparison of both shells |
 | `make quality` | lower-rung quality of the shared search against an independent search, full size |
 | `make model` | Murphi models |
 | `make ooc` | out-of-context timing of single units |
 
-nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. `flow/check_crossings.py` replaces that check: it reads every path between clock domains from the routed design and fails unless it ends in a synchronizer stage, starts at a register and stays within its bound.
+nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. `flow/check_crossings.py` replaces that check. It reads every path between clock domains from the routed design and fails unless the path starts at a register (or at one of the asynchronous pins `rst_n` and `vid_lock`), ends in a synchronizer's first stage or the SRAM capture transfer, stays within its bound and belongs to a group listed in `flow/crossings.txt`. A path into an LSR pin passes only from a reset synchronizer's request register into its own flip-flops. Paths into output pads are counted and left to `doc/io_budget.rst`.
 
 ## Status
 
@@ -64,7 +66,7 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Both variants close with identical shell placement | not reached: variant A routed without the regions at core 77.7 MHz and SRAM 117.8 MHz, variant B not routed, `runs/pnr-8eb434c.md` |
+| Both variants close with identical shell placement | not reached: at 8eb434c variant A routed at core 77.7 MHz and SRAM 117.8 MHz (`runs/pnr-8eb434c.md`), variant B at core 64.9, SRAM 106.9 and pixel 127.0 MHz (`runs/pnr-8eb434c-B.md`), each without the shell regions and each placed on its own, because nextpnr stopped with internal errors whenever the shell of A was fixed in B |
 | Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), `runs/synth-8eb434c.md` |
 | Every external interface within its budget | `doc/io_budget.rst` shows two hold misses with the assumed figures |
 
@@ -72,7 +74,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 8eb434c variant A uses 54,481 LUT4 positions before packing (logic 28,111, carry 21,450, distributed RAM 4,920) and packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), with 181 EBR (`runs/synth-8eb434c.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`). The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,154 sites and 27 EBR against 10,000 and about 20), the scheduler (6,128 sites against 2,500 with the broadcast) and the store (2,392 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers since that round, so the flip-flops grew to 44,507 (A) and 48,353 (B).
-3. **Place and route not closed, variant B not routed.** `runs/pnr-8eb434c.md`: router2 did not converge on any placement of either variant, from 91% down to 73% of the LUT sites, and a congestion map put the overuse inside the coarse array. With router1, variant A at 8eb434c routed without the shell regions in 2 h 28 min: core 77.7 MHz (target 90), SRAM 117.8 MHz (target 150), every other clock met. Both worst paths are mostly wire, a scheduler return-queue count (12.88 ns, 10.48 ns of routing) and SRAM bank C's reset fan-out (8.49 ns, 7.19 ns of routing). Variant B and both runs with the shell regions were far from finished when the session's runs ended, so the shell lock and the shell comparison do not exist yet. nextpnr printed no hold report. The routed crossing check ran and failed: 40 crossing groups and none over its bound, but `flow/crossings.txt` is not written and the check does not yet accept asynchronous input pins, I/O capture registers or the reset synchronizers' LSR paths. The side table of `flow/floorplan.py` had named the SRAM controllers wrongly, so every run with the regions before 5728dd3 held all three controllers in the top strip.
+3. **Place and route not closed.** At 8eb434c, variant A routed with the heap placer and router1 in 2 h 28 min (`runs/pnr-8eb434c.md`): core 77.7 MHz (target 90) and SRAM 117.8 MHz (target 150) fail, every other clock is met. Variant B routed with the static placer and router1 in 97 min (`runs/pnr-8eb434c-B.md`): core 64.9, SRAM 106.9 and pixel 127.0 MHz (target 148.5) fail. Every failing path is mostly wire and starts at a reset register or a port queue whose cells are stretched between a shell unit on one side of the device and its far end: a bank port's write-data queue count (A), the SRAM controllers' single reset registers (both), a core-side reset register that synthesis shared between the video input and SRAM controller C and that then drove nine LUT levels into the core (B), the video FIFO's pixel-side reset (B). Register stages toward the SRAM controllers, per-group copies of the controllers' resets (e044089, 738f61f) and a register stage on the core's video input (032dea5) are in the RTL but not yet shown in a routed build. router2 did not converge on any placement, heap or static, from 91% down to 73% of the LUT sites. nextpnr 0.11 prints no hold report, so hold is not checked inside the device.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.
@@ -81,3 +83,5 @@ Open (each is also in the known issues below):
 9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
 10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`) failed on both variants at bafdb3e (`runs/netlist-bafdb3e.md`), because the scheduler's mod 3 read one bit past its argument, which simulation took as 0 and synthesis as undefined. With the fix, all four smoke runs pass at 6343674 (`runs/netlist-6343674.md`). The four-state Icarus run (`make four-state`) passes for both variants with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
 11. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
+12. **No shared shell yet.** The shell sites of routed variant A (7,104 cells) were given to variant B before placement, by binding or as BEL constraints. nextpnr 0.11.1 stopped with an internal error in the heap placer and in the static placer's refinement, with the shell's flip-flops alone and with its LUTs alone, and the annealing placer did not finish its initial placement (`runs/pnr-8eb434c-B.md`). So `make pnr-locked` fails and the two variants do not yet share a shell placement or a pixel clock route, and the video delay taps have no reference route.
+13. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. The capture transfer's bound assumes the capture phase of 180° written in the script rather than reading `SRAM_CAPTURE_PHASE`, and the wire delay is compared without the capture register's clock to output and the transfer register's setup.
