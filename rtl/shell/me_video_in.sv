@@ -38,23 +38,37 @@ module me_video_in #(
     logic [15:0] pair;
   } entry_t;
 
-  // Register the resets again near their loads.
-  logic pix_side_rst;
+  // Register the resets again near their loads, one copy for each group of registers, all fed by the
+  // same expression so that they change in the same cycle. The copies are kept, to avoid synthesis
+  // merging them with each other or with the reset copies of other shell units.
+  logic pix_timing_rst;
+  logic pix_entry_rst;
+  logic pix_fifo_rst;
   logic core_rst_q;
   logic core_prst_q;
+  logic core_fifo_rst;
 
   initial begin
-    pix_side_rst = 1'b1;
-    core_rst_q   = 1'b1;
-    core_prst_q  = 1'b1;
+    pix_timing_rst = 1'b1;
+    pix_entry_rst  = 1'b1;
+    pix_fifo_rst   = 1'b1;
+    core_rst_q     = 1'b1;
+    core_prst_q    = 1'b1;
+    core_fifo_rst  = 1'b1;
   end
 
-  always_ff @(posedge pix_clk)
-    pix_side_rst <= pix_rst || pix_prst;
+  (* keep *)
+  always_ff @(posedge pix_clk) begin
+    pix_timing_rst <= pix_rst || pix_prst;
+    pix_entry_rst  <= pix_rst || pix_prst;
+    pix_fifo_rst   <= pix_rst || pix_prst;
+  end
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    core_rst_q  <= core_rst;
-    core_prst_q <= core_prst;
+    core_rst_q    <= core_rst;
+    core_prst_q   <= core_prst;
+    core_fifo_rst <= core_rst || core_prst;
   end
 
   // luma history for TRS search
@@ -154,7 +168,7 @@ module me_video_in #(
   end
 
   always_ff @(posedge pix_clk) begin
-    if (pix_side_rst) begin
+    if (pix_timing_rst) begin
       skip      <= '0;
       mode      <= WAIT_BLANK;
       column    <= '0;
@@ -228,7 +242,7 @@ module me_video_in #(
 
   // register each entry before the FIFO
   always_ff @(posedge pix_clk) begin
-    if (pix_side_rst) begin
+    if (pix_entry_rst) begin
       emit_valid    <= 1'b0;
       overflow_seen <= 1'b0;
     end else begin
@@ -262,9 +276,9 @@ module me_video_in #(
   logic [4:0] unused_free;
 
   me_cdc_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) crossing (
-    .wclk(pix_clk), .wrst(pix_side_rst),
+    .wclk(pix_clk), .wrst(pix_fifo_rst),
     .w_valid, .w_ready, .w_data, .w_free(unused_free),
-    .rclk(core_clk), .rrst(core_rst_q || core_prst_q),
+    .rclk(core_clk), .rrst(core_fifo_rst),
     .r_valid, .r_ready(vid_ready), .r_data
   );
 
