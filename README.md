@@ -75,7 +75,7 @@ Open (each is also in the known issues below):
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 8eb434c variant A uses 54,481 LUT4 positions before packing (logic 28,111, carry 21,450, distributed RAM 4,920) and packs to 61,864 LUT sites (73%), variant B to 65,849 (78%), with 181 EBR (`runs/synth-8eb434c.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`). The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,154 sites and 27 EBR against 10,000 and about 20), the scheduler (6,128 sites against 2,500 with the broadcast) and the store (2,392 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers since that round, so the flip-flops grew to 44,507 (A) and 48,353 (B).
 3. **Place and route not closed.** At 8eb434c, variant A routed with the heap placer and router1 in 2 h 28 min (`runs/pnr-8eb434c.md`): core 77.7 MHz (target 90) and SRAM 117.8 MHz (target 150) fail, every other clock is met. Variant B routed with the static placer and router1 in 97 min (`runs/pnr-8eb434c-B.md`): core 64.9, SRAM 106.9 and pixel 127.0 MHz (target 148.5) fail. Every failing path is mostly wire and starts at a reset register or a port queue whose cells are stretched between a shell unit on one side of the device and its far end: a bank port's write-data queue count (A), the SRAM controllers' single reset registers (both), a core-side reset register that synthesis shared between the video input and SRAM controller C and that then drove nine LUT levels into the core (B), the video FIFO's pixel-side reset (B). Register stages toward the SRAM controllers, per-group copies of the controllers' resets (e044089, 738f61f) and a register stage on the core's video input (032dea5) are in the RTL but not yet shown in a routed build. router2 did not converge on any placement, heap or static, from 91% down to 73% of the LUT sites. nextpnr 0.11 prints no hold report, so hold is not checked inside the device.
-4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
+4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. Write data and their enables now leave from a register pair next to each pad (`flow/floorplan.py`), so their route is short and even, and by the routes of pins already that close in the build of 8eb434c they are expected to fail hold by 0.25 to 0.90 ns like address and control. The fix that the budget points to for all three, a forwarded clock with another phase, is not made. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.
 7. **Store overwrite** is counted but not visible to the host (no register or record flag); the testbenches read it through the hierarchy.
