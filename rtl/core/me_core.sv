@@ -114,6 +114,20 @@ module me_core
     .act_latency, .close_done
   );
 
+  // Register the checked stream together with its frame number. This keeps the frame checks out of
+  // the pad's synchronous reset, and the store still pairs each beat with the same frame number.
+  logic        checked_valid, checked_sof, checked_eol, checked_eof, checked_abort;
+  logic [15:0] checked_data, checked_frame;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  me_skid #(.WIDTH(36), .SKID(1'b0)) checked_stage (
+    .clk, .rst, .clear(1'b0),
+    .in_valid(s_valid), .in_ready(), .in_data({video_data, frame_now, s_sof, s_eol, s_eof, s_abort}),
+    .out_valid(checked_valid), .out_ready(1'b1),
+    .out_data({checked_data, checked_frame, checked_sof, checked_eol, checked_eof, checked_abort})
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // picture streams: padded top, pyramid levels, lower rungs
   logic        top_valid, top_sof, top_eol, top_eof, top_abort;
   logic [15:0] top_data;
@@ -128,7 +142,8 @@ module me_core
 
   me_pad #(.TOP_W(TOP_W), .TOP_H(TOP_H)) pad (
     .clk, .rst,
-    .in_valid(s_valid), .in_data(video_data), .in_sof(s_sof), .in_eol(s_eol), .in_eof(s_eof), .in_abort(s_abort),
+    .in_valid(checked_valid), .in_data(checked_data), .in_sof(checked_sof), .in_eol(checked_eol),
+    .in_eof(checked_eof), .in_abort(checked_abort),
     .out_valid(top_valid), .out_data(top_data), .out_sof(top_sof), .out_eol(top_eol), .out_eof(top_eof),
     .out_abort(top_abort), .overrun(pad_overrun)
   );
@@ -136,7 +151,8 @@ module me_core
   for (genvar r = 1; r <= 3; r++) begin : g_scaler
     me_scaler #(.TOP_W(TOP_W), .TOP_H(TOP_H), .RATIO(r)) scaler (
       .clk, .rst,
-      .in_valid(s_valid), .in_data(video_data), .in_sof(s_sof), .in_eol(s_eol), .in_eof(s_eof), .in_abort(s_abort),
+      .in_valid(checked_valid), .in_data(checked_data), .in_sof(checked_sof), .in_eol(checked_eol),
+      .in_eof(checked_eof), .in_abort(checked_abort),
       .out_valid(rung_valid[r]), .out_data(rung_data[r]), .out_sof(rung_sof[r]), .out_eol(rung_eol[r]),
       .out_eof(rung_eof[r]), .out_abort(rung_abort[r]), .overrun(scaler_overrun[r])
     );
@@ -223,7 +239,7 @@ module me_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   me_store #(.TOP_W(TOP_W), .TOP_H(TOP_H)) store (
-    .clk, .rst, .frame_in(frame_now),
+    .clk, .rst, .frame_in(checked_frame),
     .s_valid({rung_valid, top_valid}), .s_data({rung_data, top_data}), .s_sof({rung_sof, top_sof}),
     .s_eol({rung_eol, top_eol}), .s_eof({rung_eof, top_eof}), .s_abort({rung_abort, top_abort}),
     .query_frame, .query_rows, .query_final, .query_lost,
