@@ -291,10 +291,11 @@ writer overrun during the frame.
 
 Two buffer sets (0 and 1) hold the pictures in SRAM. At a frame start the write
 and reference buffers swap if the previous frame was clean, and ``wr_buf``
-changes in the cycle after the start beat. Otherwise the new frame overwrites
-the same write buffer. A start that arrives while a frame is still in progress
-ends that frame as broken, so it is never a reference. The search enable of
-``CONTROL`` is latched at each frame start.
+changes two core cycles after the core takes the start beat from the video
+FIFO. Otherwise the new frame overwrites the same write buffer. A start that
+arrives while a frame is still in progress ends that frame as broken, so it is
+never a reference. The search enable of ``CONTROL`` is latched at each frame
+start.
 
 The reference of a frame is the last clean frame since the last core reset or
 SRAM reset. A frame without one is written as usual, sends no vector records
@@ -908,11 +909,17 @@ Latency
 
 The host starts its encoders 4 ms after the last active line of a frame, so
 every rung's last record must be out by then. The design target is 2 ms. The
-closing record reports the latency in core cycles, counted from the cycle that
-takes the frame's last pixel pair (or breaks the frame) to the cycle in which
-the packetizer takes the closing record, including any cycles in which the
-packetizer holds it back. The closing record is the frame's last record, so
-only the packet that carries it is still to be sent after that.
+closing record reports the latency in core cycles, counted from the cycle in
+which the core takes the frame's last pixel pair from the video FIFO (or breaks
+the frame) to the cycle in which the packetizer takes the closing record,
+including any cycles in which the packetizer holds it back. The closing record
+is the frame's last record, so only the packet that carries it is still to be
+sent after that.
+
+The core registers every video entry before frame control sees it, and frame
+control adds that cycle to the count. Frame control's output passes one more
+register, together with its frame number, before the padding, the scalers and
+the block-row store.
 
 After the last active line the remaining work is derived as follows.
 
@@ -1098,6 +1105,13 @@ command sequencer, the read return path and the I/O registers) and two copies
 of ``rst_core | prst_core`` (the FIFO sides and the count of owed write beats).
 Every copy is fed by the same expression and changes in the same cycle. Each is
 marked to be kept, to avoid synthesis merging them into one register again.
+
+The video input does the same with three copies of ``rst_pix | prst_pix`` (the
+line and frame timing, the entry register ahead of the FIFO and the FIFO's write
+side) and one copy of ``rst_core | prst_core`` for the FIFO's read side. Its
+registered ``rst_core`` and ``prst_core`` are kept as well. Without that,
+synthesis merges its ``rst_core`` register with the one in SRAM controller C,
+and that one flip-flop then drives loads on two sides of the device.
 
 The reset controller (``me_reset_ctrl``) runs on the 25 MHz clock and takes one
 request per domain from the ``rst_n`` pin, the ``RESET`` register, PLL lock loss
