@@ -2,7 +2,8 @@
 
 BUILD ?= $(abspath ../build/murphi)
 TIME_LIMIT ?= 300
-export BUILD TIME_LIMIT
+THREADS ?= 6
+export BUILD TIME_LIMIT THREADS
 
 .PHONY: model planted
 

@@ -8,6 +8,7 @@ shift 3
 
 build=${BUILD:-../build/murphi}
 limit=${TIME_LIMIT:-300}
+threads=${THREADS:-6}
 cc=${CC:-cc}
 
 # Exit with 1 when the check cannot run and with 2 when the model finds an
@@ -41,14 +42,14 @@ done
 
 # generate and compile the verifier
 echo "$name: generating the verifier${*:+, settings $*}"
-rumur --colour off --deadlock-detection "$deadlock" --output "$build/$name.c" "$source" \
+rumur --colour off --threads "$threads" --deadlock-detection "$deadlock" --output "$build/$name.c" "$source" \
   > "$build/$name.rumur.log" 2>&1 || fail "rumur failed, see $build/$name.rumur.log"
 echo "$name: compiling"
 "$cc" -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \
   > "$build/$name.cc.log" 2>&1 || fail "compile failed, see $build/$name.cc.log"
 
 # run it
-echo "$name: checking, limit $limit s"
+echo "$name: checking, limit $limit s, $threads threads"
 start=$(date +%s)
 timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
 status=$?
