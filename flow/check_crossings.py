@@ -39,16 +39,55 @@ PAD = re.compile(r".+\$tr_io|shell\.(bank_[abc]_pins\.g_dq\[\d+\]\.bidir|mdio_pi
 INPUT_REGISTER_PADS = re.compile(r"s[abc]_dq\[\d+\]\$tr_io|shell\.bank_[abc]_pins\.g_dq\[\d+\]\.bidir\.buffer")
 
 # The transfer register takes the captured word on the SRAM edge after the capture edge, so
-# the path gets the part of the period after the capture phase (SRAM_CAPTURE_PHASE of
-# me_shell). The routed net delay is compared, so the clock-to-output of the capture
+# the path gets the part of the period after the capture phase, which is read from the PLL in
+# the netlist. The routed net delay is compared, so the clock-to-output of the capture
 # register and the setup of the transfer register come out of the margin.
-CAPTURE_PHASE = 180
-RELATED = [("SRAM capture", "SRAM", re.compile(r".+\.word_in_TRELLIS_FF_Q(_\d+)?"),
-            6.667 * (360 - CAPTURE_PHASE) / 360)]
+CAPTURE_NET = re.compile(r"(.+\.)?capture_clk")
+TRANSFER = re.compile(r".+\.word_in_TRELLIS_FF_Q(_\d+)?")
+RELATED = []
 
 
 def fail(message):
     sys.exit("check_crossings: " + message)
+
+
+def parameter(cell, name):
+    value = cell.get("parameters", {}).get(name)
+    if isinstance(value, int):
+        return value
+    if isinstance(value, str) and value and set(value) <= {"0", "1"}:
+        return int(value, 2)
+    if isinstance(value, str) and value.isdigit():
+        return int(value)
+    fail("PLL %s has no integer %s" % (cell.get("name", "?"), name))
+
+
+def capture_phase(path):
+    # Phase of CLKOS2 against CLKOS in degrees of their period, from coarse steps of one
+    # VCO cycle and fine steps of an eighth. Both outputs must share a divider.
+    try:
+        netlist = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        fail("cannot read the netlist: %s" % error)
+    found = []
+    for module in netlist.get("modules", {}).values():
+        names = module.get("netnames", {})
+        for name, cell in module.get("cells", {}).items():
+            if cell.get("type") != "EHXPLLL":
+                continue
+            cell = dict(cell, name=name)
+            bits = cell.get("connections", {}).get("CLKOS2")
+            if bits and any(CAPTURE_NET.fullmatch(net) and info.get("bits") == bits for net, info in names.items()):
+                found.append(cell)
+    if len(found) != 1:
+        fail("expected one PLL driving the capture clock in %s, found %d" % (path, len(found)))
+    pll = found[0]
+    divider = parameter(pll, "CLKOS2_DIV")
+    if divider != parameter(pll, "CLKOS_DIV"):
+        fail("the capture and SRAM clocks of %s have different dividers" % pll["name"])
+    steps = 8 * (parameter(pll, "CLKOS2_CPHASE") - parameter(pll, "CLKOS_CPHASE")) \
+        + parameter(pll, "CLKOS2_FPHASE") - parameter(pll, "CLKOS_FPHASE")
+    return (steps * 45.0 / divider) % 360
 
 
 def domain(event):
@@ -151,12 +190,16 @@ def read_list(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr JSON report written with --detailed-timing-report")
+    parser.add_argument("--netlist", required=True, help="routed or synthesized netlist (JSON) with the PLLs")
     parser.add_argument("--expected", default=str(Path(__file__).with_name("crossings.txt")))
     parser.add_argument("--out", help="table of every crossing found")
     args = parser.parse_args()
 
-    # read the list and the report
+    # read the list, the capture phase and the report
     expected = read_list(args.expected)
+    phase = capture_phase(args.netlist)
+    RELATED.append(("SRAM capture", "SRAM", TRANSFER, 6.667 * (360 - phase) / 360))
+    print("check_crossings: capture clock at %.1f degrees after the SRAM clock" % phase, flush=True)
     print("check_crossings: %d listed crossings in %s" % (len(expected), args.expected), flush=True)
     try:
         report = json.loads(Path(args.report).read_text())

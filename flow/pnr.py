@@ -59,7 +59,7 @@ def run_one(build, variant, seed, lock, placer, router):
         subprocess.run([sys.executable, str(FLOW / "placement_png.py"), str(placed), str(out / "placement.png")])
     if (out / "routed.json").is_file():
         crossings = subprocess.run([sys.executable, str(FLOW / "check_crossings.py"), str(out / "report.json"),
-                                    "--out", str(out / "crossings.md")], capture_output=True, text=True)
+                                    "--netlist", str(out / "routed.json"), "--out", str(out / "crossings.md")], capture_output=True, text=True)
         (out / "crossings.log").write_text(crossings.stdout + crossings.stderr)
         row["crossings_ok"] = crossings.returncode == 0
     return row

@@ -73,7 +73,22 @@ def good_nets():
     ]
 
 
-def run(tmp_path, report, listing=LISTING):
+def pll(phase_steps=12, divider=3, net="shell.capture_clk"):
+    # one PLL whose CLKOS2 drives the capture clock, phase_steps eighths of a VCO cycle after CLKOS
+    def binary(value):
+        return format(value, "032b")
+    return {"modules": {"me_top": {
+        "cells": {"shell.pll1.pll": {"type": "EHXPLLL", "connections": {"CLKOS": [7], "CLKOS2": [8]}, "parameters": {
+            "CLKOS_DIV": binary(3), "CLKOS2_DIV": binary(divider), "CLKOS_CPHASE": binary(2), "CLKOS_FPHASE": binary(0),
+            "CLKOS2_CPHASE": binary(2 + phase_steps // 8), "CLKOS2_FPHASE": binary(phase_steps % 8)}}},
+        "netnames": {"shell.sram_clk": {"bits": [7]}, net: {"bits": [8]}}}}}
+
+
+def run(tmp_path, report, listing=LISTING, netlist=None):
+    netlist_path = tmp_path / "routed.json"
+    netlist = pll() if netlist is None else netlist
+    if netlist != "missing":
+        netlist_path.write_text(netlist if isinstance(netlist, str) else json.dumps(netlist))
     report_path = tmp_path / "report.json"
     if report is not None:
         report_path.write_text(report if isinstance(report, str) else json.dumps(report))
@@ -81,7 +96,7 @@ def run(tmp_path, report, listing=LISTING):
     if listing is not None:
         list_path.write_text(listing)
     result = subprocess.run([sys.executable, str(SCRIPT), str(report_path), "--expected", str(list_path),
-                             "--out", str(tmp_path / "table.md")], capture_output=True, text=True, timeout=60)
+                             "--netlist", str(netlist_path), "--out", str(tmp_path / "table.md")], capture_output=True, text=True, timeout=60)
     output = result.stdout + result.stderr
     print(output)
     return result.returncode, output
@@ -144,6 +159,23 @@ def test_capture_from_a_pad_buffer_passes(tmp_path):
     assert "4 crossings, 0 errors" in output
 
 
+def test_capture_bound_follows_the_pll_phase(tmp_path):
+    nets = good_nets()
+    nets[2] = capture(delay=4.5)
+    code, output = run(tmp_path, {"detailed_net_timings": nets}, netlist=pll(phase_steps=6))
+    assert code == 0, output
+    assert "capture clock at 90.0 degrees" in output
+    assert "| SRAM capture | SRAM | shell.g_bank.ctrl | 1 | 4.500 | 5.000 |" in (tmp_path / "table.md").read_text()
+
+
+def test_capture_path_over_the_phase_bound_fails(tmp_path):
+    nets = good_nets()
+    nets[2] = capture(delay=4.5)
+    code, output = run(tmp_path, {"detailed_net_timings": nets})
+    assert code == 1, output
+    assert "4.500 ns over the 3.333 ns bound" in output
+
+
 @pytest.mark.parametrize("name", BAD_PATHS)
 def test_bad_path_fails(tmp_path, name):
     bad, message = BAD_PATHS[name]
@@ -192,5 +224,21 @@ CANNOT_RUN = {
 def test_check_that_cannot_run_fails(tmp_path, name):
     report, listing, message = CANNOT_RUN[name]
     code, output = run(tmp_path, report, listing)
+    assert code == 1, output
+    assert message in output
+
+
+CANNOT_READ_PHASE = {
+    "missing netlist": ("missing", "cannot read the netlist"),
+    "netlist that is not JSON": ("{\"modules\": ", "cannot read the netlist"),
+    "no PLL on the capture clock": (pll(net="shell.other_clk"), "found 0"),
+    "capture and SRAM dividers differ": (pll(divider=4), "different dividers"),
+}
+
+
+@pytest.mark.parametrize("name", CANNOT_READ_PHASE)
+def test_check_without_the_capture_phase_fails(tmp_path, name):
+    netlist, message = CANNOT_READ_PHASE[name]
+    code, output = run(tmp_path, {"detailed_net_timings": good_nets()}, netlist=netlist)
     assert code == 1, output
     assert message in output

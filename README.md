@@ -84,4 +84,4 @@ Open (each is also in the known issues below):
 10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`) failed on both variants at bafdb3e (`runs/netlist-bafdb3e.md`), because the scheduler's mod 3 read one bit past its argument, which simulation took as 0 and synthesis as undefined. With the fix, all four smoke runs pass at 6343674 (`runs/netlist-6343674.md`). The four-state Icarus run (`make four-state`) passes for both variants with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The Murphi models were last run at bd1e633 (`runs/murphi-bd1e633.md`) and the full-length run at 4c821f0.
 11. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
 12. **No shared shell yet.** The shell sites of routed variant A (7,104 cells) were given to variant B before placement, by binding or as BEL constraints. nextpnr 0.11.1 stopped with an internal error in the heap placer and in the static placer's refinement, with the shell's flip-flops alone and with its LUTs alone, and the annealing placer did not finish its initial placement (`runs/pnr-8eb434c-B.md`). So `make pnr-locked` fails and the two variants do not yet share a shell placement or a pixel clock route, and the video delay taps have no reference route.
-13. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. The capture transfer's bound assumes the capture phase of 180° written in the script rather than reading `SRAM_CAPTURE_PHASE`, and the wire delay is compared without the capture register's clock to output and the transfer register's setup.
+13. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. The capture transfer's wire delay is compared with the part of the SRAM period after the capture phase, which the check reads from the PLL in the routed netlist, without the capture register's clock to output and the transfer register's setup.
