@@ -552,6 +552,14 @@ that a read reserves at its grant is held until its beats leave the port's
 return queue, so a beat in the read stage is already counted and no further
 entry is reserved for it. The stages are reset with the scheduler.
 
+The write-data bus reaches the ports through one register, shared by the three
+ports for the data and one bit per port for the push. A beat therefore enters a
+port's write-data queue one core cycle after the writer's ``wd_valid`` and
+``wd_ready`` meet. The queue holds 16 beats, and the flag that lets the bus push
+into it is registered from the queue's count and the beat in the register. The
+flag is low once the two together reach 15, which leaves room for the beat in
+the register and one more pushed while the flag is still high.
+
 After a write command the port sends no further command into its stage until
 the write's data beats have left its queue. The next command can therefore
 reach the controller while the last beats of the write are still in the write

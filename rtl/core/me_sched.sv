@@ -137,8 +137,8 @@ module me_sched
   logic [BANKS-1:0]         issue_valid;
   logic                     issue_local;
   issue_t                   issue;
-  logic [BANKS-1:0]         data_push;
-  logic [63:0]              bus_data;
+  logic [BANKS-1:0]         data_push, data_push_q;
+  logic [63:0]              bus_data, bus_data_q;
   logic [BANKS-1:0]         return_valid, return_pop;
   return_t [BANKS-1:0]      return_head;
 
@@ -157,7 +157,7 @@ module me_sched
       .trim_read(trim_read[b]), .trim_beats,
       .read_ok(read_ok[b]), .write_ok(write_ok[b]),
       .issue_valid(issue_valid[b]), .issue_local, .issue_bits(issue),
-      .data_push(data_push[b]), .data_in(bus_data), .data_ok(data_ok[b]),
+      .data_push(data_push_q[b]), .data_in(bus_data_q), .data_ok(data_ok[b]),
       .return_valid(return_valid[b]), .return_bits(return_head[b]), .return_pop(return_pop[b]),
       .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_len, .cmd_tag,
       .wr_valid, .wr_ready, .wr_data,
@@ -327,6 +327,14 @@ module me_sched
     if (bus_busy && data_ok[bus_bank]) wd_ready[bus_writer] = 1'b1;
     if (bus_busy && data_ok[bus_bank] && wd_valid[bus_writer]) data_push[bus_bank] = 1'b1;
     bus_data = wd_data[bus_writer];
+  end
+
+  // Register the write bus, because the ports sit toward their SRAM banks and the data queue's
+  // count would otherwise feed its own push through the writer select.
+  always_ff @(posedge clk) begin
+    if (rst) data_push_q <= '0;
+    else data_push_q <= data_push;
+    bus_data_q <= bus_data;
   end
 
   // select the granted burst as an AND-OR of one-hot terms

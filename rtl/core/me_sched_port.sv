@@ -169,7 +169,13 @@ module me_sched_port (
     .pop(data_pop), .head_valid(data_head_valid), .head_data(data_head), .count(data_count)
   );
 
-  assign data_ok  = data_count < 5'd16;
+  // The write bus reaches the port through a register, so a beat can be in flight when the
+  // flag is read. The flag is registered as well and leaves room for both.
+  always_ff @(posedge clk) begin
+    if (rst) data_ok <= 1'b1;
+    else data_ok <= data_count + 5'(data_push) < 5'd15;
+  end
+
   assign wr_valid = data_head_valid && owed != '0 && !discarding;
   assign wr_data  = data_head;
   assign data_pop = data_head_valid && owed != '0 && (discarding || wr_ready);
