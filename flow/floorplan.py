@@ -111,20 +111,27 @@ for name, cell in ctx.cells:
         pad_registers.append((pin, pad, driver.name, luts[0] if luts else None))
         held.update(group)
 
-regions_of = {}
-for name, cell in ctx.cells:
-    if cell.type in FABRIC:
-        regions_of.setdefault(root(name), set()).add("pad" if name in held else wanted.get(name))
-for name in chained:
-    regions_of[root(name)].add(None)
+# A group takes the region of its flip-flops, because their names come from the RTL while
+# synthesis names a LUT after any net it touches (the OR of the video input's reset copies is
+# named after the reset controller). A group without flip-flops goes by its LUT names.
+group_region = {}
+for key, names in members.items():
+    cells = [name for name in names if name is not None]
+    if len(cells) != len(names) or any(name in held for name in cells):
+        continue
+    flip_flops = {wanted.get(name) for name in cells if ctx.cells[name].type == "TRELLIS_FF"}
+    regions = flip_flops or {wanted.get(name) for name in cells}
+    if len(regions) == 1:
+        group_region[key] = regions.pop()
 
 counts = {name: 0 for name in REGIONS}
 split = 0
-for name, region in wanted.items():
-    if name in held:
+for name, cell in ctx.cells:
+    if cell.type not in FABRIC or name in held or cell.bel is not None and str(cell.bel) != "":
         continue
-    if regions_of[root(name)] != {region}:
-        split += 1
+    region = group_region.get(root(name))
+    if region is None:
+        split += name in wanted
         continue
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
