@@ -1121,6 +1121,14 @@ registered ``rst_core`` and ``prst_core`` are kept as well. Without that,
 synthesis merges its ``rst_core`` register with the one in SRAM controller C,
 and that one flip-flop then drives loads on two sides of the device.
 
+The core registers ``rst_core`` once more for each of its units: the input
+stages with frame control, the pad, each scaler, the pyramid, the picture
+writers, the scheduler, the store, the coarse unit, each lane, dispatch, result
+collection and the host units, and one copy for the glue in ``me_core``. The
+copies are kept as well. The whole core therefore leaves reset in the same
+cycle, one core cycle after ``rst_core`` falls, which is also the cycle in which
+the registered copies in the video input and the SRAM controllers fall.
+
 The reset controller (``me_reset_ctrl``) runs on the 25 MHz clock and takes one
 request per domain from the ``rst_n`` pin, the ``RESET`` register, PLL lock loss
 and, for the pixel domain, lock loss or a stopped pixel clock. PLL 1 lock loss

@@ -71,7 +71,24 @@ module me_core
 
   logic clk, rst;
   assign clk = core_clk;
-  assign rst = core_rst;
+
+  // Register the core reset once more for each unit, so that each copy can sit near its own
+  // loads. The copies are kept, because synthesis would otherwise merge them back into one
+  // flip-flop that has to reach every unit of the core in one cycle.
+  typedef enum int {
+    RESET_GLUE, RESET_INPUT, RESET_PAD, RESET_SCALER, RESET_PYRAMID = RESET_SCALER + 3, RESET_WRITERS,
+    RESET_SCHED, RESET_STORE, RESET_COARSE, RESET_DISPATCH, RESET_COLLECT, RESET_HOST, RESET_LANE
+  } reset_group_t;
+  localparam int RESETS = RESET_LANE + LANES;
+
+  logic [RESETS-1:0] unit_rst;
+
+  initial unit_rst = '1;
+
+  (* keep *)
+  always_ff @(posedge clk) unit_rst <= {RESETS{core_rst}};
+
+  assign rst = unit_rst[RESET_GLUE];
 
   // The core takes every video entry, so the shell FIFO only overflows on a stalled core clock.
   assign vid_ready = 1'b1;
@@ -83,7 +100,7 @@ module me_core
 
   /* verilator lint_off PINCONNECTEMPTY */
   me_skid #(.WIDTH(20), .SKID(1'b0)) video_stage (
-    .clk, .rst, .clear(1'b0),
+    .clk, .rst(unit_rst[RESET_INPUT]), .clear(1'b0),
     .in_valid(vid_valid), .in_ready(), .in_data({vid_data, vid_sof, vid_eol, vid_eof, vid_abort}),
     .out_valid(video_valid), .out_ready(1'b1), .out_data({video_data, video_sof, video_eol, video_eof, video_abort})
   );
@@ -104,7 +121,7 @@ module me_core
   logic        pipe_overrun;
 
   me_frame_ctl #(.TOP_W(TOP_W), .TOP_H(TOP_H)) frame_ctl (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_INPUT]),
     .vid_valid(video_valid), .vid_sof(video_sof), .vid_eol(video_eol), .vid_eof(video_eof), .vid_abort(video_abort),
     .s_valid, .s_sof, .s_eol, .s_eof, .s_abort, .frame_now, .frame_newest,
     .stat_lock, .stat_pix_running, .pixel_reset(reset_request[0]), .pipe_overrun,
@@ -121,7 +138,7 @@ module me_core
 
   /* verilator lint_off PINCONNECTEMPTY */
   me_skid #(.WIDTH(36), .SKID(1'b0)) checked_stage (
-    .clk, .rst, .clear(1'b0),
+    .clk, .rst(unit_rst[RESET_INPUT]), .clear(1'b0),
     .in_valid(s_valid), .in_ready(), .in_data({video_data, frame_now, s_sof, s_eol, s_eof, s_abort}),
     .out_valid(checked_valid), .out_ready(1'b1),
     .out_data({checked_data, checked_frame, checked_sof, checked_eol, checked_eof, checked_abort})
@@ -141,7 +158,7 @@ module me_core
   logic [3:1]       scaler_overrun;
 
   me_pad #(.TOP_W(TOP_W), .TOP_H(TOP_H)) pad (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_PAD]),
     .in_valid(checked_valid), .in_data(checked_data), .in_sof(checked_sof), .in_eol(checked_eol),
     .in_eof(checked_eof), .in_abort(checked_abort),
     .out_valid(top_valid), .out_data(top_data), .out_sof(top_sof), .out_eol(top_eol), .out_eof(top_eof),
@@ -150,7 +167,7 @@ module me_core
 
   for (genvar r = 1; r <= 3; r++) begin : g_scaler
     me_scaler #(.TOP_W(TOP_W), .TOP_H(TOP_H), .RATIO(r)) scaler (
-      .clk, .rst,
+      .clk, .rst(unit_rst[RESET_SCALER + r - 1]),
       .in_valid(checked_valid), .in_data(checked_data), .in_sof(checked_sof), .in_eol(checked_eol),
       .in_eof(checked_eof), .in_abort(checked_abort),
       .out_valid(rung_valid[r]), .out_data(rung_data[r]), .out_sof(rung_sof[r]), .out_eol(rung_eol[r]),
@@ -159,7 +176,7 @@ module me_core
   end
 
   me_pyramid #(.TOP_W(TOP_W), .TOP_H(TOP_H)) pyramid (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_PYRAMID]),
     .in_valid(top_valid), .in_data(top_data), .in_sof(top_sof), .in_eol(top_eol), .in_eof(top_eof),
     .in_abort(top_abort),
     .l1_valid, .l1_data, .l1_sof, .l1_eol, .l1_eof, .l1_abort,
@@ -173,7 +190,7 @@ module me_core
   logic [5:0]                writer_overrun;
 
   me_pic_writer #(.STREAMS(1), .FIRST_PICTURE(PIC_TOP)) top_writer (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_WRITERS]),
     .in_valid(top_valid), .in_data(top_data), .in_sof(top_sof), .in_eol(top_eol), .in_eof(top_eof),
     .in_abort(top_abort),
     .wrq_valid(wrq_valid[0]), .wrq_ready(wrq_ready[0]), .wrq(wrq[0]),
@@ -181,7 +198,7 @@ module me_core
   );
 
   me_pic_writer #(.STREAMS(2), .FIRST_PICTURE(PIC_L1)) pyramid_writer (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_WRITERS]),
     .in_valid({l2_valid, l1_valid}), .in_data({l2_data, l1_data}), .in_sof({l2_sof, l1_sof}),
     .in_eol({l2_eol, l1_eol}), .in_eof({l2_eof, l1_eof}), .in_abort({l2_abort, l1_abort}),
     .wrq_valid(wrq_valid[1]), .wrq_ready(wrq_ready[1]), .wrq(wrq[1]),
@@ -189,7 +206,7 @@ module me_core
   );
 
   me_pic_writer #(.STREAMS(3), .FIRST_PICTURE(PIC_RUNG1)) rung_writer (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_WRITERS]),
     .in_valid(rung_valid), .in_data(rung_data), .in_sof(rung_sof), .in_eol(rung_eol), .in_eof(rung_eof),
     .in_abort(rung_abort),
     .wrq_valid(wrq_valid[2]), .wrq_ready(wrq_ready[2]), .wrq(wrq[2]),
@@ -208,7 +225,7 @@ module me_core
   logic [READERS-1:0][1:0]   wret_err;
 
   me_sched #(.TOP_W(TOP_W), .TOP_H(TOP_H)) sched (
-    .clk, .rst, .wr_buf,
+    .clk, .rst(unit_rst[RESET_SCHED]), .wr_buf,
     .wreq_valid, .wreq_ready, .wreq, .wret_valid, .wret_row, .wret_beat, .wret_data, .wret_err,
     .wrq_valid, .wrq_ready, .wrq, .wd_valid, .wd_ready, .wd_data,
     .sram_cmd_valid, .sram_cmd_ready, .sram_cmd_write, .sram_cmd_addr, .sram_cmd_len, .sram_cmd_tag,
@@ -239,7 +256,7 @@ module me_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   me_store #(.TOP_W(TOP_W), .TOP_H(TOP_H)) store (
-    .clk, .rst, .frame_in(checked_frame),
+    .clk, .rst(unit_rst[RESET_STORE]), .frame_in(checked_frame),
     .s_valid({rung_valid, top_valid}), .s_data({rung_data, top_data}), .s_sof({rung_sof, top_sof}),
     .s_eol({rung_eol, top_eol}), .s_eof({rung_eof, top_eof}), .s_abort({rung_abort, top_abort}),
     .query_frame, .query_rows, .query_final, .query_lost,
@@ -258,7 +275,7 @@ module me_core
   coarse_result_t cv;
 
   me_coarse #(.TOP_W(TOP_W), .TOP_H(TOP_H)) coarse (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_COARSE]),
     .cur_valid(cb_valid), .cur_ready(cb_ready), .cur_row(cb_row), .cur_data(cb_data), .cur_bcol(cb_bcol),
     .cur_brow(cb_brow), .cur_frame(cb_frame), .cur_ref_buf(cb_ref_buf),
     .rreq_valid(wreq_valid[10]), .rreq_ready(wreq_ready[10]), .rreq(wreq[10]),
@@ -276,7 +293,7 @@ module me_core
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     me_lane #(.VARIANT(VARIANT)) lane (
-      .clk, .rst,
+      .clk, .rst(unit_rst[RESET_LANE + k]),
       .job_valid(job_valid[k]), .job_ready(job_ready[k]), .job(job[k]),
       .cur_valid(cur_valid[k]), .cur_row(cur_row[k]), .cur_data(cur_data[k]),
       .wreq_valid(wreq_valid[k]), .wreq_ready(wreq_ready[k]), .wreq(wreq[k]),
@@ -291,7 +308,7 @@ module me_core
   lane_result_t ev;
 
   me_dispatch #(.TOP_W(TOP_W), .TOP_H(TOP_H), .LANES(LANES)) dispatch (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_DISPATCH]),
     .act_start, .act_valid, .act_frame, .act_ref_buf, .act_search, .act_ended, .frame_newest,
     .close_req, .close_rows, .close_cut, .close_done,
     .query_frame, .query_rows, .query_final, .query_lost,
@@ -311,7 +328,7 @@ module me_core
   logic [2:0]  records_lost;
 
   me_collect #(.VARIANT(VARIANT), .LANES(LANES)) collect (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_COLLECT]),
     .res_valid, .res_ready, .res,
     .ev_valid, .ev, .frame_newest,
     .close_req, .close_rows, .close_cut, .close_broken(act_broken), .close_noref(act_noref),
@@ -346,7 +363,7 @@ module me_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   me_host #(.VARIANT(VARIANT)) host (
-    .clk, .rst,
+    .clk, .rst(unit_rst[RESET_HOST]),
     .mtx_valid, .mtx_ready, .mtx_data, .mtx_last, .mtx_odd,
     .mrx_valid, .mrx_ready, .mrx_data, .mrx_last, .mrx_odd, .mrx_error,
     .mdc, .mdio_o, .mdio_oe, .mdio_i,
