@@ -93,12 +93,21 @@ $(BUILD)/four_state/%/me_top.v: $(BUILD)/synth/me_top_%.v | tools
 	  design -stash models; read_verilog $<; design -copy-from models TRELLIS_FF; \
 	  hierarchy -top me_top_netlist; proc; write_verilog -noattr $@"
 
-$(BUILD)/four_state/%/sim.vvp: $(BUILD)/four_state/%/me_top.v tb_four_state.sv $(MODELS) wrap.py
+# copy of the installed models without their pad buffer, which ecp5_models.v replaces
+$(BUILD)/four_state/common_sim.vh: | tools
+	@mkdir -p $(BUILD)/four_state
+	sed '/^module TRELLIS_IO(/,/^endmodule/d' $(DATDIR)/ecp5/common_sim.vh > $@
+	grep -q '^module TRELLIS_FF' $@
+	! grep -q '^module TRELLIS_IO' $@
+
+FOUR_STATE_CELLS := $(BUILD)/four_state/common_sim.vh $(filter-out %/common_sim.vh,$(CELLS))
+
+$(BUILD)/four_state/%/sim.vvp: $(BUILD)/four_state/%/me_top.v tb_four_state.sv $(MODELS) wrap.py $(BUILD)/four_state/common_sim.vh
 	@echo "four-state: compiling variant $*"
 	$(PYTHON) wrap.py --variant $* --width 192 --height 108 $< $(BUILD)/four_state/$*/me_top_wrapper.sv tb_four_state.sv
 	@start=$$(date +%s); \
-	timeout 1800 iverilog -g2012 -DNO_INCLUDES -s tb_four_state -Ptb_four_state.VARIANT=8\'h0$* -o $@ \
-	  $(CELLS) $(MODELS) $< $(BUILD)/four_state/$*/me_top_wrapper.sv tb_four_state.sv \
+	timeout 1800 iverilog -g2012 -DNO_INCLUDES -DME_PAD_MODEL -s tb_four_state -Ptb_four_state.VARIANT=8\'h0$* -o $@ \
+	  $(FOUR_STATE_CELLS) $(MODELS) $< $(BUILD)/four_state/$*/me_top_wrapper.sv tb_four_state.sv \
 	  > $(BUILD)/four_state/$*/compile.log 2>&1 \
 	  || { grep -v 'time unit\|inherits' $(BUILD)/four_state/$*/compile.log | tail -20; exit 1; }; \
 	echo "four-state: compiled in $$(( $$(date +%s) - start )) s"

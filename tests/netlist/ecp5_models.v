@@ -210,9 +210,16 @@ endmodule
 
 // Pad buffer
 `ifdef VERILATOR
+`define ME_PAD_MODEL
+`endif
+
+`ifdef ME_PAD_MODEL
 // Replace the installed model in Verilator, which cannot build its test of T
 // against z. Verilator keeps the first of two modules with one name, so this
-// file must come before the installed models on its command line.
+// file must come before the installed models on its command line. The
+// four-state run uses it too, because the installed model sets its copy of T
+// in an always @(*) block, which Icarus never runs while T keeps its initial
+// value, so a pad held in high impedance from time 0 reads as driven unknown.
 module TRELLIS_IO (inout B, input I, input T, output O);
   parameter DIR = "INPUT";
 
