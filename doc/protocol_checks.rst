@@ -19,8 +19,11 @@ the repository root with::
 
    make -C formal model
 
-Each configuration below is generated with rumur, compiled with
-``cc -O2 -mcx16`` and run with a limit of 300 s (``TIME_LIMIT``). The target
+Each configuration below is generated with rumur (state packing off),
+compiled with ``cc -O2 -mcx16`` and run on 6 threads with a limit of 900 s
+(``TIME_LIMIT``). The limit was raised from 300 s when the register stages
+were added to the scheduler model, because its liveness pass, which rumur runs
+on one thread, now takes most of that configuration's time. The target
 fails when a tool is missing, when the verifier reports an error or a
 deadlock, when it crashes, or when it runs out of time. The verifier output,
 with the trace of any error, is kept in ``build/murphi/<configuration>.log``.
@@ -54,9 +57,10 @@ with the trace of any error, is kept in ``build/murphi/<configuration>.log``.
      - stuttering
      - checked
 
-``make -C formal planted`` copies each model, removes the row guard from the
-first and the credit check from the second, and passes only if both copies
-fail with a model error. Run it after you change ``run_model.sh`` to make sure
+``make -C formal planted`` makes three altered copies and passes only if each
+fails with a model error. The first scheduler copy has no row guard, the second
+takes returns at its bank ports without comparing the epoch in their tag, and
+the credit copy has no credit check. Run it after you change ``run_model.sh`` to make sure
 that the check still catches a fault. The states explored, rules fired and
 times of each run are kept in the run records under ``runs/``.
 
@@ -64,7 +68,8 @@ Scheduler protocol model
 ------------------------
 
 The model contains two lanes, one picture writer, the scheduler, the frame
-control and three bank ports. The picture has four lines, and line ``y`` is
+control, three bank ports with their register stages and the command and
+return side of three SRAM controllers. The picture has four lines, and line ``y`` is
 stored in bank ``y mod 3``, so lines 0 and 3 share bank 0. A lane window has
 two rows and starts at line 0 or line 2. Two lanes can therefore hit the same
 line, different lines of the same bank, or different banks. Each row is one
@@ -72,14 +77,31 @@ burst of two beats.
 
 A lane takes at most one job a frame, when a reference exists, and names the
 reference buffer in its request. The scheduler issues the rows in order. A row
-goes to its bank's command queue, or is answered at once with no-data beats
-when the row guard or the epoch rule below applies. The writer writes the
-lines of the write buffer in order, and the row guard mark is the next line it
-will write. A bank executes its commands in order and puts a read's burst in
-its return queue only when the queue has room for it. Each beat carries the
-lane, row, beat index, epoch and abort flag. The model also keeps ghost state
-that the RTL does not have: each beat carries the frame of its job and the
-buffer, line and writing frame of its data.
+goes to its bank port's command queue, or is answered at once with no-data
+beats when the row guard or the epoch rule below applies. The writer writes
+the lines of the write buffer in order, and the row guard mark is the next
+line it will write.
+
+The bank port sends a command into its command stage when the stage has a free
+entry, it is not flushing and no write beat is owed. The command's tag takes
+the port's epoch at that moment. A read is then recorded in the port's list of
+sent bursts, and a write leaves its one data beat owed until the port puts it
+into the write stage. The controller takes a command from the stage when its
+port is open, its FIFO has room and no write beat is owed, and it takes a
+write beat while one is owed. It executes in order, a write only once its beat
+has arrived, and loads a read's burst only within its return credit. Read
+beats pass through the one-entry read stage to the port. The port takes a beat
+when it is not flushing and the tag carries the port's epoch, checks it
+against the oldest burst sent and passes it to the lane. Any other beat is
+dropped.
+
+Each stage passes an entry on in the next cycle once the far side is ready, so
+the model takes these steps, the controller's execution and the start of a
+flush before any other rule. Only an SRAM reset can come between them. Each
+beat carries the lane, row, beat index, tag epoch and abort flag. The model
+also keeps ghost state that the RTL does not have: each beat carries the frame
+of its job, the buffer, line and writing frame of its data and the epoch in
+which it was read, and each write beat carries its command's line and frame.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +114,14 @@ buffer, line and writing frame of its data.
      - 4 lines over 3 banks
    * - Window
      - 2 rows of 2 beats, first line 0 or 2
-   * - Command queue per bank
-     - 2 commands
+   * - Port command queue per bank
+     - 1 command
+   * - Command and write stages
+     - 2 entries each
+   * - Read stage
+     - 1 beat
+   * - Controller command FIFO
+     - 1 command
    * - Return credit per bank
      - 2 bursts
    * - Frames
@@ -101,17 +129,32 @@ buffer, line and writing frame of its data.
    * - Resets
      - 1 SRAM reset, 1 core reset, never overlapping
 
-An SRAM reset raises the epoch, turns every read still in a bank into abort
-beats, drops the queued writes, breaks the frame and removes the reference. A
-core reset follows the order of the reset controller. The SRAM side of the
-bank port is closed first, then the core and both FIFO sides are cleared,
-then the core runs again, and the SRAM side opens last.
+The port queue and the controller FIFO hold one entry each, where the RTL
+holds 8 and 16, to keep the run within the time limit. The two-entry stages
+between them still fill.
+
+An SRAM reset raises the epoch and closes the controller ports in the same
+step. Each controller turns every read it holds into abort beats, which carry
+the old epoch, and drops its writes. The reset breaks the frame and removes
+the reference. Each bank port then starts its flush, which empties the command
+and write stages and drops an owed write beat. The read stage is not emptied.
+When the flush ends, the port answers every burst sent with no-data beats,
+answers and removes the reads of the old epoch still in its queue, drops the
+writes and takes the new epoch. The controllers reopen once their abort beats
+are out and every port has started its flush, so the flush can still be
+running then. A core reset follows the order of the reset controller. The SRAM
+side of the bank port is closed first, then the core, the stages, the epoch
+count and both FIFO sides are cleared, then the core runs again, and the SRAM
+side opens last.
 
 A lane reports an error when a beat arrives with no request outstanding, when
 it belongs to another request, or when it is out of order, lost or repeated.
 It also reports a data beat whose buffer, line or writing frame differs from
-those of the job's reference. The scheduler reports a data beat that carries
-an older epoch. A job that starts with a row missing is an error. The
+those of the job's reference. A bank port reports a return that it takes while
+no burst is outstanding or that does not match the oldest burst sent, and a
+data beat read in a later epoch than the one in its tag. A controller reports
+a write beat that belongs to another command. A job that starts with a row
+missing is an error. The
 scheduler model passes when none of these errors occurs, no state is stuck,
 and every waiting lane can still complete its request from every reachable
 state. A run ends in a final state in which every frame has been written and
@@ -173,6 +216,13 @@ What the models leave out
 * Arbitration is free in both models. Any eligible requester can be granted,
   so the writer priority and the lane round-robin are not checked, and
   starvation under the real priority order is not covered.
+* Write data are at the bank port when their command leaves it, so a write
+  beat waits only for room in the write stage. A write has one data beat. The
+  register of the write-data bus ahead of each port's data queue and the
+  queue's room flag are therefore not in the model.
+* The scheduler's address pipeline is not modelled. A row reaches the port
+  queue as it is issued, and no command of the old epoch arrives after the
+  epoch changes.
 * The lane's computation, the result path, the packetizer and the block-row
   store are left out. A lane starts its job as soon as its window is complete.
 * A lane request has two rows of one burst each. Rows split into several
@@ -222,10 +272,10 @@ counterexample or the altered copy of the model that fails without it.
    * - R3
      - scheduler
      - Every read burst outstanding at an SRAM reset completes exactly once
-       with no-data beats. The model forwards the controller's abort beats
-       whatever epoch their tag carries. Answering the outstanding bursts from
-       the scheduler's own record and then dropping every return of the old
-       epoch also passes (checked on a copy of the model).
+       with no-data beats. The first model forwarded the controller's abort
+       beats whatever epoch their tag carried. The model now answers the
+       outstanding bursts from the port's own record and drops every return
+       of the old epoch, as the RTL does.
      - counterexample 3
    * - R4
      - frame control

@@ -1,7 +1,9 @@
 # Murphi models
 
 BUILD ?= $(abspath ../build/murphi)
-TIME_LIMIT ?= 300
+# The scheduler model with its register stages takes 500 to 600 s, most of it
+# in rumur's liveness pass, which runs on one thread.
+TIME_LIMIT ?= 900
 THREADS ?= 6
 export BUILD TIME_LIMIT THREADS
 
@@ -22,7 +24,10 @@ planted:
 	sed 's/return buffer = write_buffer & line < next_line;/return false;/' sched.m > $(BUILD)/sched_with_bug.m
 	! cmp -s sched.m $(BUILD)/sched_with_bug.m
 	./run_model.sh planted_sched $(BUILD)/sched_with_bug.m stuck; test $$? -eq 2
+	sed 's/if !bank\[b\].flushing & beat.epoch = bank\[b\].bank_epoch then/if !bank[b].flushing then/' sched.m > $(BUILD)/sched_stage_bug.m
+	! cmp -s sched.m $(BUILD)/sched_stage_bug.m
+	./run_model.sh planted_sched_stage $(BUILD)/sched_stage_bug.m stuck; test $$? -eq 2
 	sed 's/command_memory\[head\].length <= credit then/true then/' sram_credit.m > $(BUILD)/sram_credit_with_bug.m
 	! cmp -s sram_credit.m $(BUILD)/sram_credit_with_bug.m
 	./run_model.sh planted_sram_credit $(BUILD)/sram_credit_with_bug.m stuttering no-liveness; test $$? -eq 2
-	@echo "planted: both planted bugs found"
+	@echo "planted: all three planted bugs found"

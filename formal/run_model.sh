@@ -42,7 +42,7 @@ done
 
 # generate and compile the verifier
 echo "$name: generating the verifier${*:+, settings $*}"
-rumur --colour off --threads "$threads" --deadlock-detection "$deadlock" --output "$build/$name.c" "$source" \
+rumur --pack-state off --colour off --threads "$threads" --deadlock-detection "$deadlock" --output "$build/$name.c" "$source" \
   > "$build/$name.rumur.log" 2>&1 || fail "rumur failed, see $build/$name.rumur.log"
 echo "$name: compiling"
 "$cc" -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread \

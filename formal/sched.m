@@ -7,9 +7,14 @@ const
   WINDOW_ROWS: 2;
   WINDOWS: 2;
   BEATS: 2;
-  COMMAND_DEPTH: 2;
+  -- One entry on each side of the stages keeps the run within the time limit,
+  -- and the two-entry stages between them still fill.
+  COMMAND_DEPTH: 1;
+  STAGE_DEPTH: 2;
+  CONTROLLER_DEPTH: 1;
   RETURN_CREDIT: 2;
-  RETURN_DEPTH: 4;
+  RETURN_DEPTH: CONTROLLER_DEPTH + RETURN_CREDIT;
+  PENDING_DEPTH: LANES * WINDOW_ROWS;
   FRAMES: 3;
   SRAM_RESETS: 1;
   CORE_RESETS: 1;
@@ -31,7 +36,9 @@ type
   sram_phase_t: enum { SRAM_RUN, SRAM_PORT_RESET };
   core_phase_t: enum { CORE_RUN, CORE_SIDE_CLOSED, CORE_RELEASED };
 
-  -- The frame field is ghost state, the job frame of a read or the writing frame of a write.
+  -- The epoch is the epoch at issue while the command waits in the port and
+  -- the tag's epoch from the command stage on. The frame field is ghost state,
+  -- the job frame of a read or the writing frame of a write.
   command_t: record
     write: boolean;
     buffer: buffer_t;
@@ -42,7 +49,14 @@ type
     frame: frame_t;
   end;
 
-  -- Frame, buffer, line and data are ghost state for the checks at the lane.
+  -- Ghost state only, the write that a data beat belongs to.
+  write_beat_t: record
+    buffer: buffer_t;
+    line: line_t;
+    frame: frame_t;
+  end;
+
+  -- Frame, buffer, line, data and the epoch of the SRAM read are ghost state.
   burst_t: record
     lane: lane_t;
     row: row_t;
@@ -53,11 +67,40 @@ type
     buffer: buffer_t;
     line: line_t;
     data: data_t;
+    read_epoch: epoch_t;
+  end;
+
+  pending_t: record
+    lane: lane_t;
+    row: row_t;
+    frame: frame_t;
   end;
 
   bank_state_t: record
+
+    -- scheduler bank port
     commands: array [0..COMMAND_DEPTH-1] of command_t;
     command_count: 0..COMMAND_DEPTH;
+    owed: boolean;
+    owed_beat: write_beat_t;
+    pending: array [0..PENDING_DEPTH-1] of pending_t;
+    pending_count: 0..PENDING_DEPTH;
+    pending_beat: beat_t;
+    bank_epoch: epoch_t;
+    flushing: boolean;
+
+    -- register stages
+    stage: array [0..STAGE_DEPTH-1] of command_t;
+    stage_count: 0..STAGE_DEPTH;
+    data_stage: array [0..STAGE_DEPTH-1] of write_beat_t;
+    data_count: 0..STAGE_DEPTH;
+    returned: burst_t;
+    returned_valid: boolean;
+
+    -- SRAM controller
+    fifo: array [0..CONTROLLER_DEPTH-1] of command_t;
+    fifo_count: 0..CONTROLLER_DEPTH;
+    fifo_owed: boolean;
     bursts: array [0..RETURN_DEPTH-1] of burst_t;
     burst_count: 0..RETURN_DEPTH;
   end;
@@ -109,6 +152,56 @@ begin
   return sram_phase = SRAM_RUN & core_phase = CORE_RUN;
 end;
 
+-- Steps taken in the next cycle
+
+-- A stage passes an entry on as soon as the far side is ready, the port takes
+-- each read beat a cycle after the read stage and the flush starts a cycle
+-- after the epoch moves. Write data are taken to be at the port when their
+-- command leaves it, and when a bank executes is seen only through its own
+-- queues. These steps go before every other rule, and only the SRAM reset can
+-- fall between them, as it can in the RTL.
+
+function flush_due(b: bank_t): boolean;
+begin
+  return bank[b].bank_epoch != epoch & !bank[b].flushing;
+end;
+
+function can_send(b: bank_t): boolean;
+begin
+  return bank[b].command_count > 0 & !bank[b].flushing & !bank[b].owed &
+         bank[b].stage_count < STAGE_DEPTH;
+end;
+
+function can_send_beat(b: bank_t): boolean;
+begin
+  return bank[b].owed & !bank[b].flushing & bank[b].data_count < STAGE_DEPTH;
+end;
+
+function can_take_command(b: bank_t): boolean;
+begin
+  return port_open() & bank[b].stage_count > 0 & !bank[b].fifo_owed &
+         bank[b].fifo_count < CONTROLLER_DEPTH;
+end;
+
+function can_take_beat(b: bank_t): boolean;
+begin
+  return port_open() & bank[b].fifo_owed & bank[b].data_count > 0;
+end;
+
+function can_execute(b: bank_t): boolean;
+begin
+  return port_open() & bank[b].fifo_count > 0 & !(bank[b].fifo_owed & bank[b].fifo_count = 1) &
+         (bank[b].fifo[0].write | bank[b].burst_count < RETURN_CREDIT);
+end;
+
+function settled(): boolean;
+begin
+  return forall b: bank_t do
+    !bank[b].returned_valid & !flush_due(b) & !can_send(b) & !can_send_beat(b) &
+    !can_take_command(b) & !can_take_beat(b) & !can_execute(b)
+  endforall;
+end;
+
 function guarded(buffer: buffer_t; line: line_t): boolean;
 begin
   return buffer = write_buffer & line < next_line;
@@ -123,11 +216,46 @@ end;
 
 procedure pop_command(b: bank_t);
 begin
-  for i: 0..COMMAND_DEPTH-2 do
-    bank[b].commands[i] := bank[b].commands[i+1];
+  for i: 0..COMMAND_DEPTH-1 do
+    if i < COMMAND_DEPTH-1 then
+      bank[b].commands[i] := bank[b].commands[i+1];
+    end;
   end;
   undefine bank[b].commands[COMMAND_DEPTH-1];
   bank[b].command_count := bank[b].command_count - 1;
+end;
+
+procedure pop_stage(b: bank_t);
+begin
+  for i: 0..STAGE_DEPTH-1 do
+    if i < STAGE_DEPTH-1 then
+      bank[b].stage[i] := bank[b].stage[i+1];
+    end;
+  end;
+  undefine bank[b].stage[STAGE_DEPTH-1];
+  bank[b].stage_count := bank[b].stage_count - 1;
+end;
+
+procedure pop_data_stage(b: bank_t);
+begin
+  for i: 0..STAGE_DEPTH-1 do
+    if i < STAGE_DEPTH-1 then
+      bank[b].data_stage[i] := bank[b].data_stage[i+1];
+    end;
+  end;
+  undefine bank[b].data_stage[STAGE_DEPTH-1];
+  bank[b].data_count := bank[b].data_count - 1;
+end;
+
+procedure pop_fifo(b: bank_t);
+begin
+  for i: 0..CONTROLLER_DEPTH-1 do
+    if i < CONTROLLER_DEPTH-1 then
+      bank[b].fifo[i] := bank[b].fifo[i+1];
+    end;
+  end;
+  undefine bank[b].fifo[CONTROLLER_DEPTH-1];
+  bank[b].fifo_count := bank[b].fifo_count - 1;
 end;
 
 procedure push_burst(b: bank_t; burst: burst_t);
@@ -139,11 +267,60 @@ end;
 
 procedure pop_burst(b: bank_t);
 begin
-  for i: 0..RETURN_DEPTH-2 do
-    bank[b].bursts[i] := bank[b].bursts[i+1];
+  for i: 0..RETURN_DEPTH-1 do
+    if i < RETURN_DEPTH-1 then
+      bank[b].bursts[i] := bank[b].bursts[i+1];
+    end;
   end;
   undefine bank[b].bursts[RETURN_DEPTH-1];
   bank[b].burst_count := bank[b].burst_count - 1;
+end;
+
+procedure push_pending(b: bank_t; lane: lane_t; row: row_t; frame: frame_t);
+begin
+  assert bank[b].pending_count < PENDING_DEPTH "pending queue overflow";
+  alias entry: bank[b].pending[bank[b].pending_count] do
+    entry.lane := lane;
+    entry.row := row;
+    entry.frame := frame;
+  end;
+  bank[b].pending_count := bank[b].pending_count + 1;
+end;
+
+procedure pop_pending(b: bank_t);
+begin
+  for i: 0..PENDING_DEPTH-1 do
+    if i < PENDING_DEPTH-1 then
+      bank[b].pending[i] := bank[b].pending[i+1];
+    end;
+  end;
+  undefine bank[b].pending[PENDING_DEPTH-1];
+  bank[b].pending_count := bank[b].pending_count - 1;
+  bank[b].pending_beat := 0;
+end;
+
+procedure clear_stages(b: bank_t);
+begin
+  undefine bank[b].stage;
+  bank[b].stage_count := 0;
+  undefine bank[b].data_stage;
+  bank[b].data_count := 0;
+end;
+
+procedure clear_bank(b: bank_t);
+begin
+  undefine bank[b];
+  bank[b].command_count := 0;
+  bank[b].owed := false;
+  bank[b].pending_count := 0;
+  bank[b].pending_beat := 0;
+  bank[b].bank_epoch := 0;
+  bank[b].flushing := false;
+  clear_stages(b);
+  bank[b].returned_valid := false;
+  bank[b].fifo_count := 0;
+  bank[b].fifo_owed := false;
+  bank[b].burst_count := 0;
 end;
 
 procedure clear_lane(l: lane_t);
@@ -196,6 +373,16 @@ begin
   end;
 end;
 
+-- answer the rest of a burst without data
+procedure answer(l: lane_t; row: row_t; first: beat_t; frame: frame_t);
+begin
+  for beat: beat_t do
+    if beat >= first then
+      receive(l, row, beat, true, frame, 0, 0, NEVER_WRITTEN);
+    end;
+  end;
+end;
+
 startstate
 begin
   for buffer: buffer_t do
@@ -203,10 +390,8 @@ begin
       memory[buffer][line] := NEVER_WRITTEN;
     end;
   end;
-  undefine bank;
   for b: bank_t do
-    bank[b].command_count := 0;
-    bank[b].burst_count := 0;
+    clear_bank(b);
   end;
   for l: lane_t do
     lane[l].taken := false;
@@ -232,7 +417,7 @@ end;
 -- Hold a frame start while a request of the frame before is outstanding.
 -- Frame N+2 writes over frame N's reference, and no row guard can see it.
 rule "frame start"
-  (next_line = LINES | broken) & frames_started < FRAMES &
+  settled() & (next_line = LINES | broken) & frames_started < FRAMES &
   (forall l: lane_t do !(lane[l].fetch = WAITING & lane[l].frame != frame) endforall)
 ==>
 begin
@@ -252,7 +437,7 @@ begin
 end;
 
 rule "frame breaks"
-  started & next_line < LINES & !broken
+  settled() & started & next_line < LINES & !broken
 ==>
 begin
   broken := true;
@@ -261,7 +446,7 @@ end;
 -- Writer
 
 rule "writer issues a line"
-  started & next_line < LINES & !broken & port_open() &
+  settled() & started & next_line < LINES & !broken & port_open() &
   bank[bank_of(next_line)].command_count < COMMAND_DEPTH
 ==>
 var command: command_t;
@@ -280,7 +465,7 @@ end;
 
 ruleset l: lane_t; window: window_t do
   rule "lane takes a job"
-    started & has_reference & !lane[l].taken & lane[l].fetch = IDLE
+    settled() & started & has_reference & !lane[l].taken & lane[l].fetch = IDLE
   ==>
   begin
     alias state: lane[l] do
@@ -303,7 +488,7 @@ end;
 
 ruleset l: lane_t do
   rule "lane starts its job"
-    lane[l].fetch = FILLED
+    settled() & lane[l].fetch = FILLED
   ==>
   begin
     if exists row: row_t do lane[l].beats[row] != BEATS endexists then
@@ -317,10 +502,11 @@ end;
 
 ruleset l: lane_t do
   rule "scheduler issues a row"
-    lane[l].issuing &
+    settled() & lane[l].issuing &
     (lane[l].epoch != epoch |
      guarded(lane[l].buffer, lane[l].first_line + lane[l].next_row) |
      port_open() &
+       !bank[bank_of(lane[l].first_line + lane[l].next_row)].flushing &
        bank[bank_of(lane[l].first_line + lane[l].next_row)].command_count < COMMAND_DEPTH)
   ==>
   var
@@ -333,10 +519,9 @@ ruleset l: lane_t do
 
     -- answer without data a row of an older epoch or one the writer has passed
     if lane[l].epoch != epoch | guarded(lane[l].buffer, line) then
-      for beat: beat_t do
-        receive(l, row, beat, true, lane[l].frame, lane[l].buffer, line, NEVER_WRITTEN);
-      end;
+      answer(l, row, 0, lane[l].frame);
     else
+      undefine command;
       command.write := false;
       command.buffer := lane[l].buffer;
       command.line := line;
@@ -358,19 +543,88 @@ ruleset l: lane_t do
   end;
 end;
 
+-- Bank port feeds its stages
+
+-- The port waits for neither the controller's ready nor the epoch, so a
+-- command can still enter the stage after the epoch moves and before the
+-- flush begins. Its tag then carries the old epoch.
+ruleset b: bank_t do
+  rule "port sends a command"
+    can_send(b)
+  ==>
+  var command: command_t;
+  begin
+    command := bank[b].commands[0];
+    pop_command(b);
+    command.epoch := bank[b].bank_epoch;
+    bank[b].stage[bank[b].stage_count] := command;
+    bank[b].stage_count := bank[b].stage_count + 1;
+
+    -- owe the data beat of a write, record a read until it is answered
+    if command.write then
+      bank[b].owed := true;
+      bank[b].owed_beat.buffer := command.buffer;
+      bank[b].owed_beat.line := command.line;
+      bank[b].owed_beat.frame := command.frame;
+    else
+      push_pending(b, command.lane, command.row, command.frame);
+    end;
+  end;
+end;
+
+ruleset b: bank_t do
+  rule "port sends a write beat"
+    can_send_beat(b)
+  ==>
+  begin
+    bank[b].data_stage[bank[b].data_count] := bank[b].owed_beat;
+    bank[b].data_count := bank[b].data_count + 1;
+    bank[b].owed := false;
+    undefine bank[b].owed_beat;
+  end;
+end;
+
+-- Controller takes commands and write beats
+
+ruleset b: bank_t do
+  rule "controller takes a command"
+    can_take_command(b)
+  ==>
+  begin
+    bank[b].fifo[bank[b].fifo_count] := bank[b].stage[0];
+    bank[b].fifo_count := bank[b].fifo_count + 1;
+    bank[b].fifo_owed := bank[b].stage[0].write;
+    pop_stage(b);
+  end;
+end;
+
+ruleset b: bank_t do
+  rule "controller takes a write beat"
+    can_take_beat(b)
+  ==>
+  begin
+    alias command: bank[b].fifo[bank[b].fifo_count-1]; beat: bank[b].data_stage[0] do
+      if beat.buffer != command.buffer | beat.line != command.line | beat.frame != command.frame then
+        error "write beat of another command";
+      end;
+    end;
+    pop_data_stage(b);
+    bank[b].fifo_owed := false;
+  end;
+end;
+
 -- SRAM side executes commands
 
 ruleset b: bank_t do
   rule "bank executes a command"
-    port_open() & bank[b].command_count > 0 &
-    (bank[b].commands[0].write | bank[b].burst_count < RETURN_CREDIT)
+    can_execute(b)
   ==>
   var
     command: command_t;
     burst: burst_t;
   begin
-    command := bank[b].commands[0];
-    pop_command(b);
+    command := bank[b].fifo[0];
+    pop_fifo(b);
     if command.write then
       memory[command.buffer][command.line] := command.frame;
     else
@@ -383,44 +637,72 @@ ruleset b: bank_t do
       burst.buffer := command.buffer;
       burst.line := command.line;
       burst.data := memory[command.buffer][command.line];
+      burst.read_epoch := epoch;
       push_burst(b, burst);
     end;
   end;
 end;
 
--- Core side takes returned beats
+-- Read beats cross the read stage
 
 ruleset b: bank_t do
-  rule "bank returns a beat"
-    bank[b].burst_count > 0
+  rule "controller returns a beat"
+    settled() & bank[b].burst_count > 0
   ==>
   begin
-    alias burst: bank[b].bursts[0] do
-      if burst.epoch != epoch & !burst.abort then
-        error "data beat of an older epoch";
-      end;
-      if burst.abort then
-        receive(burst.lane, burst.row, burst.beat, true, burst.frame, burst.buffer, burst.line, NEVER_WRITTEN);
-      else
-        receive(burst.lane, burst.row, burst.beat, false, burst.frame, burst.buffer, burst.line, burst.data);
-      end;
-      if burst.beat = BEATS-1 then
-        pop_burst(b);
-      else
-        burst.beat := burst.beat + 1;
+    bank[b].returned := bank[b].bursts[0];
+    bank[b].returned_valid := true;
+    if bank[b].bursts[0].beat = BEATS-1 then
+      pop_burst(b);
+    else
+      bank[b].bursts[0].beat := bank[b].bursts[0].beat + 1;
+    end;
+  end;
+end;
+
+-- Drop every return during the flush and every return of an older epoch,
+-- because the port answers those bursts from its own record.
+ruleset b: bank_t do
+  rule "port takes a returned beat"
+    bank[b].returned_valid
+  ==>
+  begin
+    alias beat: bank[b].returned; head: bank[b].pending[0] do
+      if !bank[b].flushing & beat.epoch = bank[b].bank_epoch then
+        if bank[b].pending_count = 0 then
+          error "return with no burst outstanding at the port";
+        end;
+        if beat.lane != head.lane | beat.row != head.row | beat.beat != bank[b].pending_beat then
+          error "return does not match the oldest burst sent";
+        end;
+        if beat.abort then
+          receive(beat.lane, beat.row, beat.beat, true, beat.frame, 0, 0, NEVER_WRITTEN);
+        else
+          if beat.read_epoch != beat.epoch then
+            error "data beat of an older epoch";
+          end;
+          receive(beat.lane, beat.row, beat.beat, false, beat.frame, beat.buffer, beat.line, beat.data);
+        end;
+        if beat.beat = BEATS-1 then
+          pop_pending(b);
+        else
+          bank[b].pending_beat := bank[b].pending_beat + 1;
+        end;
       end;
     end;
+    undefine bank[b].returned;
+    bank[b].returned_valid := false;
   end;
 end;
 
 -- SRAM domain reset
 
+-- The epoch moves in the step in which the controllers close their core
+-- ports, so nothing leaves a stage between the epoch change and the flush.
 rule "SRAM reset begins"
   sram_phase = SRAM_RUN & core_phase = CORE_RUN & sram_resets < SRAM_RESETS
 ==>
-var
-  command: command_t;
-  burst: burst_t;
+var burst: burst_t;
 begin
   sram_resets := sram_resets + 1;
   epoch := epoch + 1;
@@ -431,35 +713,79 @@ begin
   has_reference := false;
   undefine reference;
 
-  -- turn every outstanding read into abort beats and drop queued writes
+  -- turn every read in a controller into abort beats and drop its writes
   for b: bank_t do
     for i: 0..RETURN_DEPTH-1 do
       if i < bank[b].burst_count then
         bank[b].bursts[i].abort := true;
-        bank[b].bursts[i].data := NEVER_WRITTEN;
+        undefine bank[b].bursts[i].buffer;
+        undefine bank[b].bursts[i].line;
+        undefine bank[b].bursts[i].data;
+        undefine bank[b].bursts[i].read_epoch;
       end;
     end;
-    while bank[b].command_count > 0 do
-      command := bank[b].commands[0];
-      pop_command(b);
-      if !command.write then
-        burst.lane := command.lane;
-        burst.row := command.row;
+    while bank[b].fifo_count > 0 do
+      if !bank[b].fifo[0].write then
+        undefine burst;
+        burst.lane := bank[b].fifo[0].lane;
+        burst.row := bank[b].fifo[0].row;
         burst.beat := 0;
-        burst.epoch := command.epoch;
+        burst.epoch := bank[b].fifo[0].epoch;
         burst.abort := true;
-        burst.frame := command.frame;
-        burst.buffer := command.buffer;
-        burst.line := command.line;
-        burst.data := NEVER_WRITTEN;
+        burst.frame := bank[b].fifo[0].frame;
         push_burst(b, burst);
       end;
+      pop_fifo(b);
     end;
+    bank[b].fifo_owed := false;
   end;
 end;
 
+ruleset b: bank_t do
+  rule "port flush begins"
+    flush_due(b)
+  ==>
+  begin
+    bank[b].flushing := true;
+    clear_stages(b);
+    bank[b].owed := false;
+    undefine bank[b].owed_beat;
+  end;
+end;
+
+ruleset b: bank_t do
+  rule "port flush ends"
+    settled() & bank[b].flushing
+  ==>
+  var command: command_t;
+  begin
+
+    -- answer every read sent, then every read of the old epoch still queued
+    while bank[b].pending_count > 0 do
+      alias head: bank[b].pending[0] do
+        answer(head.lane, head.row, bank[b].pending_beat, head.frame);
+      end;
+      pop_pending(b);
+    end;
+    while bank[b].command_count > 0 & bank[b].commands[0].epoch != epoch do
+      command := bank[b].commands[0];
+      pop_command(b);
+      if !command.write then
+        answer(command.lane, command.row, 0, command.frame);
+      end;
+    end;
+
+    bank[b].bank_epoch := epoch;
+    bank[b].flushing := false;
+  end;
+end;
+
+-- Reopen once the abort beats are out and every port has begun its flush.
 rule "SRAM reset ends"
-  sram_phase = SRAM_PORT_RESET
+  settled() & sram_phase = SRAM_PORT_RESET &
+  (forall b: bank_t do
+     bank[b].burst_count = 0 & (bank[b].flushing | bank[b].bank_epoch = epoch)
+   endforall)
 ==>
 begin
   sram_phase := SRAM_RUN;
@@ -468,23 +794,23 @@ end;
 -- Core domain reset
 
 rule "core reset closes the SRAM side"
-  core_phase = CORE_RUN & sram_phase = SRAM_RUN & core_resets < CORE_RESETS
+  settled() & core_phase = CORE_RUN & sram_phase = SRAM_RUN & core_resets < CORE_RESETS
 ==>
 begin
   core_resets := core_resets + 1;
   core_phase := CORE_SIDE_CLOSED;
 end;
 
+-- The epoch count lives in the core domain and restarts at 0.
 rule "core reset clears the core"
-  core_phase = CORE_SIDE_CLOSED
+  settled() & core_phase = CORE_SIDE_CLOSED
 ==>
 begin
 
-  -- clear both FIFO sides and every core register
+  -- clear the ports, their stages, both FIFO sides and every core register
+  epoch := 0;
   for b: bank_t do
-    undefine bank[b];
-    bank[b].command_count := 0;
-    bank[b].burst_count := 0;
+    clear_bank(b);
   end;
   for l: lane_t do
     lane[l].taken := false;
@@ -500,7 +826,7 @@ begin
 end;
 
 rule "core reset opens the SRAM side"
-  core_phase = CORE_RELEASED
+  settled() & core_phase = CORE_RELEASED
 ==>
 begin
   core_phase := CORE_RUN;
@@ -512,7 +838,11 @@ rule "run complete"
   frames_started = FRAMES & (next_line = LINES | broken) &
   sram_phase = SRAM_RUN & core_phase = CORE_RUN &
   (forall l: lane_t do lane[l].fetch = IDLE endforall) &
-  (forall b: bank_t do bank[b].command_count = 0 & bank[b].burst_count = 0 endforall)
+  (forall b: bank_t do
+     bank[b].command_count = 0 & !bank[b].owed & bank[b].pending_count = 0 &
+     !bank[b].flushing & bank[b].stage_count = 0 & bank[b].data_count = 0 &
+     !bank[b].returned_valid & bank[b].fifo_count = 0 & bank[b].burst_count = 0
+   endforall)
 ==>
 begin
 end;
