@@ -1,6 +1,6 @@
-# Line coverage of the RTL at 617e478
+# Line coverage of the RTL at faa3ee0
 
-The top-level testbench reaches 94.5% of the RTL's lines (3,618 of 3,829) over the 26 runs of `tests/top/runs.txt`, both variants, at the short test size, against the release bar of 90%. All 26 runs passed. `make coverage` ran in the checkout at 617e478, which adds the scheduler's bank-port stages, the write-bus register and the reset copies of the shell and the core since `runs/coverage-bafdb3e.md` (94.2%, 3,497 of 3,711). The method is the one described there.
+The top-level testbench reaches 94.5% of the RTL's lines (3,618 of 3,829) over the 26 runs of `tests/top/runs.txt`, both variants, at the short test size, against the release bar of 90%. All 26 runs passed. `make coverage` ran in the checkout at faa3ee0, which adds the scheduler's bank-port stages, the write-bus register and the reset copies of the shell and the core since `runs/coverage-bafdb3e.md` (94.2%, 3,497 of 3,711). The method is the one described there.
 
 ```
 coverage: 26 runs as listed, 0 failed

@@ -1,8 +1,8 @@
-# Synthesized-netlist smoke test at 38292ef and 617e478
+# Synthesized-netlist smoke test at 38292ef and faa3ee0
 
-`make netlist` was run at 38292ef, whose RTL adds the register stages toward the SRAM controllers, the shell's reset copies and the core's video input stages since 6343674, and again at 617e478, which adds the write-bus register and the core's per-unit reset copies. Both times the primitive models passed their check against their references, and all four smoke runs on the flat netlist at 192×108 compared every record with the model and passed.
+`make netlist` was run at 38292ef, whose RTL adds the register stages toward the SRAM controllers, the shell's reset copies and the core's video input stages since 6343674, and again at faa3ee0, which adds the write-bus register and the core's per-unit reset copies. Both times the primitive models passed their check against their references, and all four smoke runs on the flat netlist at 192×108 compared every record with the model and passed.
 
-| Run | 6343674 | 38292ef | 617e478 |
+| Run | 6343674 | 38292ef | faa3ee0 |
 |---|---|---|---|
 | still_A | passed, 4 frames | passed, 4 frames, 275 s | passed, 4 frames, 297 s |
 | pan_A | passed, 6 frames | passed, 6 frames, 372 s | passed, 6 frames, 397 s |

@@ -1,0 +1,64 @@
+# Place and route at 38292ef and faa3ee0
+
+Both variants were placed and routed on the LFE5U-85F, grade 8, CABGA554, with the real pins (`flow/pins.lpf`), the clocks of `flow/clocks.lpf` and seed 1, through `flow/pnr.py` with nextpnr 0.11.1 (`--ignore-rel-clk`, the static placer with two threads, router1). The first runs used the netlists of 38292ef (`runs/synth-38292ef.md`). Their worst paths led to three changes, and the second runs used the netlists of faa3ee0. A run with the shell regions holds the shell's cells in strips along the device's edges (`flow/floorplan.py`), and a free run does not.
+
+    python3 flow/pnr.py --build build --variants A B --seeds 1 --placer static --router router1 --threads 2 --tag regions
+    python3 flow/pnr.py --build build --variants A B --seeds 1 --placer static --router router1 --threads 2 --no-regions
+
+## Routed clocks
+
+Frequencies in MHz from nextpnr's report after routing.
+
+| Clock | Target | A 38292ef, regions | A 38292ef, free | A faa3ee0, regions |
+|---|---|---|---|---|
+| pixel | 148.5 | 157.9 | 174.2 | 197.4 |
+| reference | 25 | 216.9 | 212.7 | 216.9 |
+| receive | 125 | 174.7 | 188.8 | 198.3 |
+| Ethernet transmit | 125 | 151.5 | 188.2 | 183.5 |
+| SRAM | 150 | 144.1 (fails) | 116.4 (fails) | 101.2 (fails) |
+| core | 90 | 71.6 (fails) | 72.0 (fails) | 83.2 (fails) |
+| router1 time | | 1,443 s | 2,961 s | 4,184 s |
+
+B_RESULTS
+
+Utilization of variant A at faa3ee0: 62,218 of 83,640 LUT sites (74%), 45,484 flip-flops, 820 of 10,455 RAM write slices, 181 of 208 EBR, 55 of 156 MULT18X18D, 238 of 365 I/O, 2 of 4 PLLs. `runs/pnr-faa3ee0-A.png` shows its placement, with the shell in orange along the edges.
+
+## Worst paths and the changes they led to
+
+| Run | Clock | Worst path | Delay (ns) | Routing (ns) | LUT levels |
+|---|---|---|---|---|---|
+| A 38292ef, regions | core | `core.sched.bank[1].port.data_fifo.count` through the port's room flag, the writer select and the push back into the count | 13.97 | 11.39 | 13 |
+| A 38292ef, regions | SRAM | `shell.g_bank[0].ctrl.down.write_seen` through the command load to the CE of `down.r_data` | 6.94 | 5.65 | 5 |
+| A 38292ef, regions | pixel | `shell.video.pix_timing_rst`, placed at (25,8), to the video timing at (18,91) | 6.33 | 5.40 | 3 |
+| A 38292ef, free | core | `shell.resets.g_reset[4].reset_sync.rst` (the core reset) through the lane's job handshake to an LSR in lane 9 | 13.88 | 12.30 | 5 |
+| A 38292ef, free | SRAM | `shell.g_bank[2].ctrl.sram_sequencer_rst`, placed at (5,8), to its bank on the right edge at (120,72) | 8.59 | 7.73 | 1 |
+| A faa3ee0, regions | core | `core.rung_writer.stream[1].burst_words` to the CE of `commit_pointer`, the writer spread from row 7 to row 68 | 12.02 | 10.72 | 5 |
+| A faa3ee0, regions | SRAM | `shell.resets.g_port[1].from_core.rst` (the SRAM port reset) through the OR shared by the three banks, placed at (116,18), to bank B's `sram_fifo_rst` at (8,31) | 9.89 | 9.31 | 1 |
+| A faa3ee0, regions | pixel | the pixel port reset from the reset controller at (20,7) to the video FIFO's reset copy at (20,90) | 5.07 | 4.49 | 1 |
+
+```
+ERROR: Max frequency for clock               '$glbnet$core_clk': 71.61 MHz (FAIL at 90.00 MHz)    (A 38292ef, regions)
+Info:    routing  2.97 core.sched.data_ok[1] (37,11) -> (108,11)
+Info:    routing  2.21 core.sched.data_push[1] (62,30) -> (36,12)
+```
+
+Three changes went into faa3ee0:
+
+- 0b94a25 registers the write-data bus on its way to the bank ports and registers each port's room flag with room for the beat in flight, which breaks the loop from the data queue's count through the writer select back into the count.
+- 4ac6975 lets a slice group of the floorplan take the region of its flip-flops. The video input's reset copies were fed by a LUT that synthesis had named after the reset controller, so their group spanned two regions, was left free and placed at the top.
+- faa3ee0 gives each unit of the core its own registered copy of the core reset, so that no core path starts at the single reset flip-flop in the shell.
+
+In variant A with the regions, the core clock rose from 71.6 to 83.2 MHz and the pixel clock from 157.9 to 197.4 MHz. The SRAM clock fell from 144.1 to 101.2 MHz, because the OR of the SRAM reset and port reset, which synthesis shares among the three controllers, was placed by bank C while one of its loads sits in bank B. Registering the two resets in each controller before the OR would give each bank its own LUT, but it delays the reset of the controller's pins by one cycle, and the SRAM controller bench failed in six cases (`device selected in reset`), so that change was not made. The rung writer's path remains on the core clock, with the writer's logic split between its scaler near row 60 and the bank ports near the top edge.
+
+## Crossings
+
+The crossing check found the 43 listed crossing groups and no error in every routed run. It read the capture phase of 180° from the PLL in the routed netlist. The longest capture transfer of variant A at faa3ee0 has 1.650 ns of routing against a bound of 3.333 ns, and the asynchronous `vid_lock` reaches its synchronizer in the reference domain after 9.0 ns, within its 40 ns bound. 221 paths into output pads are left to `doc/io_budget.rst`.
+
+```
+check_crossings: capture clock at 180.0 degrees after the SRAM clock
+check_crossings: 43 crossings, 0 errors
+```
+
+## Not checked
+
+No hold analysis, because nextpnr 0.11 prints no hold report for this design. Only seed 1 was run. Variant B at 38292ef was stopped unrouted twice: with the regions at 128,641 arcs left after 4,977 s of routing, and free at about 48,000 arcs left after 7,626 s, where router1 had stopped making progress for half an hour. The I/O paths into the pads are left to `doc/io_budget.rst`.
