@@ -1113,6 +1113,10 @@ command sequencer, the read return path and the I/O registers) and two copies
 of ``rst_core | prst_core`` (the FIFO sides and the count of owed write beats).
 Every copy is fed by the same expression and changes in the same cycle. Each is
 marked to be kept, to avoid synthesis merging them into one register again.
+Each copy of an OR is a flip-flop that takes ``rst_D`` on its synchronous set
+and ``prst_D`` on its data input (``me_reset_copy``), so no gate computes the
+OR. Synthesis would otherwise build one OR gate for the three controllers,
+which the placer puts by one bank.
 
 The video input does the same with three copies of ``rst_pix | prst_pix`` (the
 line and frame timing, the entry register ahead of the FIFO and the FIFO's write

@@ -37,3 +37,15 @@ endmodule
 (* blackbox *)
 module BB (input I, T, output O, inout B);
 endmodule
+
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR = "ENABLED",
+  parameter CEMUX = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter SRMODE = "LSR_OVER_CE",
+  parameter REGSET = "RESET",
+  parameter LSRMODE = "LSR"
+) (input CLK, LSR, CE, DI, M, output Q);
+endmodule

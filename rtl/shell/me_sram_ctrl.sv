@@ -86,31 +86,23 @@ module me_sram_ctrl #(
   logic sram_pins_rst;
 
   initial begin
-    core_rst_q         = 1'b1;
-    core_prst_q        = 1'b1;
-    core_fifo_rst      = 1'b1;
-    core_sequencer_rst = 1'b1;
-    sram_fifo_rst      = 1'b1;
-    sram_sequencer_rst = 1'b1;
-    sram_return_rst    = 1'b1;
-    sram_pins_rst      = 1'b1;
+    core_rst_q  = 1'b1;
+    core_prst_q = 1'b1;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    core_rst_q         <= core_rst;
-    core_prst_q        <= core_prst;
-    core_fifo_rst      <= core_rst || core_prst;
-    core_sequencer_rst <= core_rst || core_prst;
+    core_rst_q  <= core_rst;
+    core_prst_q <= core_prst;
   end
 
-  (* keep *)
-  always_ff @(posedge sram_clk) begin
-    sram_fifo_rst      <= sram_rst || sram_prst;
-    sram_sequencer_rst <= sram_rst || sram_prst;
-    sram_return_rst    <= sram_rst || sram_prst;
-    sram_pins_rst      <= sram_rst || sram_prst;
-  end
+  me_reset_copy core_fifo_copy (.clk(core_clk), .rst(core_rst), .prst(core_prst), .q(core_fifo_rst));
+  me_reset_copy core_sequencer_copy (.clk(core_clk), .rst(core_rst), .prst(core_prst), .q(core_sequencer_rst));
+
+  me_reset_copy sram_fifo_copy (.clk(sram_clk), .rst(sram_rst), .prst(sram_prst), .q(sram_fifo_rst));
+  me_reset_copy sram_sequencer_copy (.clk(sram_clk), .rst(sram_rst), .prst(sram_prst), .q(sram_sequencer_rst));
+  me_reset_copy sram_return_copy (.clk(sram_clk), .rst(sram_rst), .prst(sram_prst), .q(sram_return_rst));
+  me_reset_copy sram_pins_copy (.clk(sram_clk), .rst(sram_rst), .prst(sram_prst), .q(sram_pins_rst));
 
   // core side: commands and write beats share one FIFO, in order
   logic        down_w_valid;
