@@ -16,7 +16,7 @@ module me_reset_copy (
     .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"),
     .SRMODE("LSR_OVER_CE"), .REGSET("SET"), .LSRMODE("LSR")
   ) copy (
-    .CLK(clk), .LSR(rst), .CE(1'b1), .DI(prst), .M(1'b0), .Q(q)
+    .CLK(clk), .LSR(rst), .DI(prst), .Q(q)
   );
 `else
   initial q = 1'b1;
