@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-locked clean
+.PHONY: synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test flow-test unit top-test synth pack mutate
@@ -69,13 +69,18 @@ pins:
 	$(PYTHON) flow/pinplan.py flow
 
 # full-size work, outside CI
-full: ci pnr pnr-locked quality model full-run
+full: ci pnr pnr-regions quality model full-run netlist four-state coverage pnr-locked
 
 # Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
 SEEDS ?= 1
 pnr: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
 	  --placer static --router router1 --no-regions --threads 2
+
+# The same with the shell held in its strips along the edges of the device
+pnr-regions: synth
+	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
+	  --placer static --router router1 --threads 2 --tag regions
 
 # Variant A first, then variant B with the shell placement of A, and the shell comparison
 pnr-locked: synth
@@ -106,7 +111,8 @@ netlist:
 	$(MAKE) -C tests/netlist models smoke BUILD=$(abspath $(BUILD))/netlist
 
 four-state:
-	$(MAKE) -C tests/netlist four-state BUILD=$(abspath $(BUILD))/netlist
+	$(MAKE) -C tests/netlist four-state FOUR_STATE_VARIANT=A BUILD=$(abspath $(BUILD))/netlist
+	$(MAKE) -C tests/netlist four-state FOUR_STATE_VARIANT=B BUILD=$(abspath $(BUILD))/netlist
 
 coverage:
 	$(MAKE) -C tests/netlist coverage BUILD=$(abspath $(BUILD))/netlist
