@@ -9,17 +9,25 @@ Both variants were placed and routed on the LFE5U-85F, grade 8, CABGA554, with t
 
 Frequencies in MHz from nextpnr's report after routing.
 
-| Clock | Target | A 38292ef, regions | A 38292ef, free | A faa3ee0, regions |
-|---|---|---|---|---|
-| pixel | 148.5 | 157.9 | 174.2 | 197.4 |
-| reference | 25 | 216.9 | 212.7 | 216.9 |
-| receive | 125 | 174.7 | 188.8 | 198.3 |
-| Ethernet transmit | 125 | 151.5 | 188.2 | 183.5 |
-| SRAM | 150 | 144.1 (fails) | 116.4 (fails) | 101.2 (fails) |
-| core | 90 | 71.6 (fails) | 72.0 (fails) | 83.2 (fails) |
-| router1 time | | 1,443 s | 2,961 s | 4,184 s |
+| Clock | Target | A 38292ef, regions | A 38292ef, free | A faa3ee0, regions | A faa3ee0, free |
+|---|---|---|---|---|---|
+| pixel | 148.5 | 157.9 | 174.2 | 197.4 | 153.3 |
+| reference | 25 | 216.9 | 212.7 | 216.9 | 204.7 |
+| receive | 125 | 174.7 | 188.8 | 198.3 | 173.8 |
+| Ethernet transmit | 125 | 151.5 | 188.2 | 183.5 | 172.0 |
+| SRAM | 150 | 144.1 (fails) | 116.4 (fails) | 101.2 (fails) | 109.7 (fails) |
+| core | 90 | 71.6 (fails) | 72.0 (fails) | 83.2 (fails) | 83.8 (fails) |
+| router1 time | | 1,443 s | 2,961 s | 4,184 s | 2,514 s |
 
-B_RESULTS
+Variant B did not finish routing at either commit. Each run below was stopped when router1 had made little progress for a long time. The wire length after placement grew from 566,355 in the routed run of 8eb434c (`runs/pnr-8eb434c-B.md`) to 601,812 and 644,205 in the free runs, which the register stages, the pad registers held next to their pads and the reset copies added since then may explain in part. The cause was not found.
+
+| Run | Wire length after placement | Arcs left | Routing time when stopped |
+|---|---|---|---|
+| B 38292ef, regions | 713,666 | 128,641 | 4,977 s |
+| B 38292ef, free | 601,812 | about 47,900, flat for 30 minutes | 7,626 s |
+| B faa3ee0, regions | 658,656 | 73,599, flat for 30 minutes | 7,253 s |
+| B faa3ee0, free | 644,205 | B_FREE_LEFT | B_FREE_TIME |
+
 
 Utilization of variant A at faa3ee0: 62,218 of 83,640 LUT sites (74%), 45,484 flip-flops, 820 of 10,455 RAM write slices, 181 of 208 EBR, 55 of 156 MULT18X18D, 238 of 365 I/O, 2 of 4 PLLs. `runs/pnr-faa3ee0-A.png` shows its placement, with the shell in orange along the edges.
 
@@ -35,6 +43,9 @@ Utilization of variant A at faa3ee0: 62,218 of 83,640 LUT sites (74%), 45,484 fl
 | A faa3ee0, regions | core | `core.rung_writer.stream[1].burst_words` to the CE of `commit_pointer`, the writer spread from row 7 to row 68 | 12.02 | 10.72 | 5 |
 | A faa3ee0, regions | SRAM | `shell.resets.g_port[1].from_core.rst` (the SRAM port reset) through the OR shared by the three banks, placed at (116,18), to bank B's `sram_fifo_rst` at (8,31) | 9.89 | 9.31 | 1 |
 | A faa3ee0, regions | pixel | the pixel port reset from the reset controller at (20,7) to the video FIFO's reset copy at (20,90) | 5.07 | 4.49 | 1 |
+| A faa3ee0, free | core | `core.frame_ctl.queued` through dispatch to an LSR of `core.dispatch.lane_q` | 11.94 | 9.45 | 10 |
+| A faa3ee0, free | SRAM | bank C's `sram_sequencer_rst` copy, placed at (7,5), to its loads at (119,92) | 9.11 | 8.43 | 0 |
+| A faa3ee0, free | pixel | `shell.video.luma[0]` at (121,93) to `trs_ahead` at (12,92) | 6.52 | 5.59 | 3 |
 
 ```
 ERROR: Max frequency for clock               '$glbnet$core_clk': 71.61 MHz (FAIL at 90.00 MHz)    (A 38292ef, regions)
@@ -48,7 +59,7 @@ Three changes went into faa3ee0:
 - 4ac6975 lets a slice group of the floorplan take the region of its flip-flops. The video input's reset copies were fed by a LUT that synthesis had named after the reset controller, so their group spanned two regions, was left free and placed at the top.
 - faa3ee0 gives each unit of the core its own registered copy of the core reset, so that no core path starts at the single reset flip-flop in the shell.
 
-In variant A with the regions, the core clock rose from 71.6 to 83.2 MHz and the pixel clock from 157.9 to 197.4 MHz. The SRAM clock fell from 144.1 to 101.2 MHz, because the OR of the SRAM reset and port reset, which synthesis shares among the three controllers, was placed by bank C while one of its loads sits in bank B. Registering the two resets in each controller before the OR would give each bank its own LUT, but it delays the reset of the controller's pins by one cycle, and the SRAM controller bench failed in six cases (`device selected in reset`), so that change was not made. The rung writer's path remains on the core clock, with the writer's logic split between its scaler near row 60 and the bank ports near the top edge.
+In variant A with the regions, the core clock rose from 71.6 to 83.2 MHz and the pixel clock from 157.9 to 197.4 MHz. The SRAM clock fell from 144.1 to 101.2 MHz, because the OR of the SRAM reset and port reset, which synthesis shares among the three controllers, was placed by bank C while one of its loads sits in bank B. Registering the two resets in each controller before the OR would give each bank its own LUT, but it delays the reset of the controller's pins by one cycle, and the SRAM controller bench failed in six cases (`device selected in reset`), so that change was not made. 76b16ed and 8d06053 instead build each such copy as a flip-flop that takes the SRAM reset on its synchronous set and the port reset on its data input (`me_reset_copy`), so no OR gate is left to share. A8D_RESULT The rung writer's path remains on the core clock, with the writer's logic split between its scaler near row 60 and the bank ports near the top edge.
 
 ## Crossings
 
