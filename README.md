@@ -55,7 +55,7 @@ Met:
 | Requirement | Evidence |
 |---|---|
 | The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test`: 26 runs, all records and closing records compared, including broken frames, a lock loss, a parity error and a reset of each clock domain alone in mid-traffic |
-| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-38292ef.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.50 ms at most (design target 2 ms, limit 4 ms), each SRAM bank 56.9% of its 150 MHz capacity over a frame, lanes 82% occupied, no block-row store overwrite; the write-bus register and the core's reset copies of faa3ee0 came later and were not run at full length |
+| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-4901256.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.50 ms at most (design target 2 ms, limit 4 ms), each SRAM bank 56.9% of its 150 MHz capacity over a frame, lanes 82% occupied, no block-row store overwrite |
 | Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
 | Protocols checked before their RTL | `runs/murphi-b4fe953.md`: scheduler protocol with the bank ports' register stages and SRAM credit pipeline, four configurations, no error or deadlock, three planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
@@ -70,7 +70,7 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Both variants close with identical shell placement | not reached: at faa3ee0 variant A routed with the shell regions at core 83.2 MHz and SRAM 101.2 MHz, every other clock met (`runs/pnr-faa3ee0.md`); B_README_ROW; the two variants were placed on their own, because nextpnr stopped with internal errors whenever the shell of A was fixed in B |
+| Both variants close with identical shell placement | not reached: at 8d06053 variant A routed with the shell regions at core 80.1 MHz and SRAM 148.4 MHz, every other clock met (`runs/pnr-8d06053.md`); variant B routed at faa3ee0 without the regions at core 79.8, SRAM 139.7 and receive 120.0 MHz (target 125), the others met; each variant was placed on its own, because nextpnr stopped with internal errors whenever the shell of A was fixed in B |
 | Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), `runs/synth-38292ef.md` |
 | Every external interface within its budget | `doc/io_budget.rst` shows two hold misses with the assumed figures |
 
@@ -78,14 +78,14 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route not closed.** At faa3ee0, variant A routed with the shell regions in 4,184 s of router1 (`runs/pnr-faa3ee0.md`): core 83.2 MHz (target 90) and SRAM 101.2 MHz (target 150) fail, every other clock is met, the pixel clock at 197.4 MHz. The core's worst path runs through a rung writer whose logic is split between its scaler and the bank ports at the top edge (12.02 ns, 10.72 ns of it wire). The SRAM clock's worst path is the OR of the SRAM reset and port reset, which synthesis shares among the three controllers and which was placed by bank C while one of its loads sits in bank B. Registering the two resets in each controller first would separate the three ORs, but it selects the device for one cycle into a reset and failed the SRAM controller bench, so it is not made. B_README_ISSUE At 38292ef the bank port's write-data count (core) and the core reset's single flip-flop were the worst paths, and 0b94a25, 4ac6975 and faa3ee0 removed them. router2 did not converge on any placement, and router1 took 24 to 70 minutes on variant A and longer on variant B. nextpnr 0.11 prints no hold report, so hold is not checked inside the device. Only seed 1 was run.
+3. **Place and route not closed.** At 8d06053, variant A routed with the shell regions in 1,880 s of router1 (`runs/pnr-8d06053.md`): core 80.1 MHz (target 90) and SRAM 148.4 MHz (target 150) fail, every other clock is met, the pixel clock at 200.0 MHz. The core's worst path runs from a scaler's overrun flag through seven LUT levels into frame control's event queue at the top of the device (12.48 ns, 10.56 ns of it wire), and at faa3ee0 a rung writer split between its scaler and the bank ports came close behind. The SRAM clock misses by 0.07 ns on a path of five LUT levels in bank B's controller, from its command FIFO to the CE of the write-data register, which spreads along the bank's pins. Variant B routed at faa3ee0 without the regions in 2 h 54 min of router1: core 79.8, SRAM 139.7 and receive 120.0 MHz (target 125) fail, the receive clock on a MAC receiver spread from the left edge to the middle of the device, and the core clock on a path from the MAC's receive FIFO into the host's header register. Its placement had 14% more wire than the one routed at 8eb434c, and three other runs of variant B at 38292ef and faa3ee0 were stopped with 47,900 to 129,000 arcs unrouted after 80 to 127 minutes. The cause of the growth was not found. Without the regions the shell's reset copies can land on the far side of the device (variant A at faa3ee0, SRAM 109.7 MHz), so the regions give the better shell timing, and `make pnr-regions` builds the recorded runs of variant A. router2 did not converge on any placement. nextpnr 0.11 prints no hold report, so hold is not checked inside the device. Only seed 1 was run.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. Write data and their enables now leave from a register pair next to each pad (`flow/floorplan.py`), so their route is short and even, and by the routes of pins already that close in the build of 8eb434c they are expected to fail hold by 0.25 to 0.90 ns like address and control. The fix that the budget points to for all three, a forwarded clock with another phase, is not made. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.
 7. **Store overwrite** is counted but not visible to the host (no register or record flag); the testbenches read it through the hierarchy.
 8. **Host view of a transmit reset.** A closing record in the transmit FIFO during an Ethernet transmit reset is lost, and variant B blocks can straddle packets (178 records are 35 blocks and 3 records).
 9. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`) passes all four runs at 8d06053 (`runs/netlist-8d06053.md`), but its store overwrite check cannot run, because synthesis removes the counter. The four-state Icarus run (`make four-state`) failed at 38292ef and faa3ee0 with 8,910 unknown pin values, because the installed pad model left every pad that is held in high impedance from time 0 unknown in Icarus. With the project's own pad model it passes for both variants at 8d06053 (`runs/four-state-8d06053.md`), with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The full-length run was last made at 38292ef (`runs/full-run-38292ef.md`), before the write-bus register and the core's reset copies. The Murphi scheduler model leaves out the write-bus register and the port's registered room flag of 0b94a25 and holds one entry in the port queue and the controller FIFO (`runs/murphi-b4fe953.md`).
+10. **Release checks.** The smoke test on the synthesized netlist (`make netlist`) passes all four runs at 8d06053 (`runs/netlist-8d06053.md`), but its store overwrite check cannot run, because synthesis removes the counter. The four-state Icarus run (`make four-state`) failed at 38292ef and faa3ee0 with 8,910 unknown pin values, because the installed pad model left every pad that is held in high impedance from time 0 unknown in Icarus. With the project's own pad model it passes for both variants at 8d06053 (`runs/four-state-8d06053.md`), with the pixel domain still in reset, since the run is shorter than the 164 µs of steady pixel clock it waits for. The Murphi scheduler model leaves out the write-bus register and the port's registered room flag of 0b94a25 and holds one entry in the port queue and the controller FIFO (`runs/murphi-b4fe953.md`).
 11. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
 12. **No shared shell yet.** The shell sites of routed variant A (7,104 cells) were given to variant B before placement, by binding or as BEL constraints. nextpnr 0.11.1 stopped with an internal error in the heap placer and in the static placer's refinement, with the shell's flip-flops alone and with its LUTs alone, and the annealing placer did not finish its initial placement (`runs/pnr-8eb434c-B.md`). So `make pnr-locked` fails and the two variants do not yet share a shell placement or a pixel clock route, and the video delay taps have no reference route.
 13. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. The capture transfer's wire delay is compared with the part of the SRAM period after the capture phase, which the check reads from the PLL in the routed netlist, without the capture register's clock to output and the transfer register's setup.
