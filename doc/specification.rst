@@ -1120,10 +1120,11 @@ which the placer puts by one bank.
 
 The video input does the same with three copies of ``rst_pix | prst_pix`` (the
 line and frame timing, the entry register ahead of the FIFO and the FIFO's write
-side) and one copy of ``rst_core | prst_core`` for the FIFO's read side. Its
-registered ``rst_core`` and ``prst_core`` are kept as well. Without that,
-synthesis merges its ``rst_core`` register with the one in SRAM controller C,
-and that one flip-flop then drives loads on two sides of the device.
+side) and one copy of ``rst_core | prst_core`` for the FIFO's read side, each
+built the same way (``me_reset_copy``). Its registered ``rst_core`` and
+``prst_core`` are kept as well. Without that, synthesis merges its ``rst_core``
+register with the one in SRAM controller C, and that one flip-flop then drives
+loads on two sides of the device.
 
 The core registers ``rst_core`` once more for each of its units: the input
 stages with frame control, the pad, each scaler, the pyramid, the picture

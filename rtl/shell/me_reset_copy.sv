@@ -10,7 +10,8 @@ module me_reset_copy (
 `ifdef SYNTHESIS
   // Take the domain reset on the flip-flop's synchronous set, so the OR of the
   // two resets needs no gate. Synthesis would share that gate among the copies
-  // of every SRAM controller and place it by one bank only.
+  // of every SRAM controller and place it by one bank only, and it names such a
+  // gate after the reset controller, which misleads the floorplan.
   (* keep *)
   TRELLIS_FF #(
     .GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"),

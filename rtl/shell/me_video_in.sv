@@ -49,27 +49,20 @@ module me_video_in #(
   logic core_fifo_rst;
 
   initial begin
-    pix_timing_rst = 1'b1;
-    pix_entry_rst  = 1'b1;
-    pix_fifo_rst   = 1'b1;
-    core_rst_q     = 1'b1;
-    core_prst_q    = 1'b1;
-    core_fifo_rst  = 1'b1;
-  end
-
-  (* keep *)
-  always_ff @(posedge pix_clk) begin
-    pix_timing_rst <= pix_rst || pix_prst;
-    pix_entry_rst  <= pix_rst || pix_prst;
-    pix_fifo_rst   <= pix_rst || pix_prst;
+    core_rst_q  = 1'b1;
+    core_prst_q = 1'b1;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    core_rst_q    <= core_rst;
-    core_prst_q   <= core_prst;
-    core_fifo_rst <= core_rst || core_prst;
+    core_rst_q  <= core_rst;
+    core_prst_q <= core_prst;
   end
+
+  me_reset_copy pix_timing_copy (.clk(pix_clk), .rst(pix_rst), .prst(pix_prst), .q(pix_timing_rst));
+  me_reset_copy pix_entry_copy (.clk(pix_clk), .rst(pix_rst), .prst(pix_prst), .q(pix_entry_rst));
+  me_reset_copy pix_fifo_copy (.clk(pix_clk), .rst(pix_rst), .prst(pix_prst), .q(pix_fifo_rst));
+  me_reset_copy core_fifo_copy (.clk(core_clk), .rst(core_rst), .prst(core_prst), .q(core_fifo_rst));
 
   // luma history for TRS search
   logic [9:0] luma [4];
