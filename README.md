@@ -78,7 +78,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route not closed.** At 8d06053, variant A routed with the shell regions in 1,880 s of router1 (`runs/pnr-8d06053.md`): core 80.1 MHz (target 90) and SRAM 148.4 MHz (target 150) fail, every other clock is met, the pixel clock at 200.0 MHz. The core's worst path runs from a scaler's overrun flag through seven LUT levels into frame control's event queue at the top of the device (12.48 ns, 10.56 ns of it wire), and at faa3ee0 a rung writer split between its scaler and the bank ports came close behind. The SRAM clock misses by 0.07 ns on a path of five LUT levels in bank B's controller, from its command FIFO to the CE of the write-data register, which spreads along the bank's pins. Variant B routed at faa3ee0 without the regions in 2 h 54 min of router1: core 79.8, SRAM 139.7 and receive 120.0 MHz (target 125) fail, the receive clock on a MAC receiver spread from the left edge to the middle of the device, and the core clock on a path from the MAC's receive FIFO into the host's header register. Its placement had 14% more wire than the one routed at 8eb434c, and three other runs of variant B at 38292ef and faa3ee0 were stopped with 47,900 to 129,000 arcs unrouted after 80 to 127 minutes. The cause of the growth was not found. Without the regions the shell's reset copies can land on the far side of the device (variant A at faa3ee0, SRAM 109.7 MHz), so the regions give the better shell timing, and `make pnr-regions` builds the recorded runs of variant A. router2 did not converge on any placement. nextpnr 0.11 prints no hold report, so hold is not checked inside the device. Only seed 1 was run.
+3. **Place and route not closed.** At 8d06053, variant A routed with the shell regions in 1,880 s of router1 (`runs/pnr-8d06053.md`): core 80.1 MHz (target 90) and SRAM 148.4 MHz (target 150) fail, every other clock is met, the pixel clock at 200.0 MHz. The core's worst path runs from a scaler's overrun flag through seven LUT levels into frame control's event queue at the top of the device (12.48 ns, 10.56 ns of it wire), and at faa3ee0 a rung writer split between its scaler and the bank ports came close behind. The SRAM clock misses by 0.07 ns on a path of five LUT levels in bank B's controller, from its command FIFO to the CE of the write-data register, which spreads along the bank's pins. Variant B routed at faa3ee0 without the regions in 2 h 54 min of router1: core 79.8, SRAM 139.7 and receive 120.0 MHz (target 125) fail, the receive clock on a MAC receiver spread from the left edge to the middle of the device, and the core clock on a path from the MAC's receive FIFO into the host's header register. Its placement had 14% more wire than the one routed at 8eb434c, and three other runs of variant B at 38292ef and faa3ee0 were stopped with 47,900 to 129,000 arcs unrouted after 80 to 127 minutes. The cause of the growth was not found. Without the regions the shell's reset copies can land on the far side of the device (variant A at faa3ee0, SRAM 109.7 MHz), so the regions give the better shell timing, and `make pnr-regions` builds the recorded runs of variant A. The video input's reset copies were rebuilt the same way as the SRAM controllers' in dab9008, which was packed but not placed and routed. router2 did not converge on any placement. nextpnr 0.11 prints no hold report, so hold is not checked inside the device. Only seed 1 was run.
 4. **I/O budgets.** `doc/io_budget.rst` shows, with assumed data-sheet figures, SRAM address hold at −0.80 ns with the clock forwarded in phase and RGMII receive hold at −1.80 ns with the PHY's receive delay on. Write data and their enables now leave from a register pair next to each pad (`flow/floorplan.py`), so their route is short and even, and by the routes of pins already that close in the build of 8eb434c they are expected to fail hold by 0.25 to 0.90 ns like address and control. The fix that the budget points to for all three, a forwarded clock with another phase, is not made. The board needs an SRAM read latency of 5 where the shell's default is 4 (which matches the testbench's SRAM model), and the video delay taps depend on the pixel clock route, which only a routed reference build gives.
 5. **Coarse results carry no error bits.** A parity error or a no-data return in the L2 reference ring is not flagged in the records that depend on it.
 6. **Register bus.** A request older than the last accepted number is dropped without a reply, so a host with two requests in flight cannot learn that the older one was executed. Vector packets go to MAC and IP address zero after every reset until the host sets `HOST_*`, because stream enable resets to 1.

@@ -1,6 +1,6 @@
 # Four-state run at faa3ee0
 
-`make four-state` (Icarus, variant A, and `FOUR_STATE_VARIANT=B`) failed at 38292ef and at faa3ee0 and passes for both variants with the test change of 6cb28b1 applied to the netlists of faa3ee0, and again at 8d06053 (`make four-state`, which now runs both variants).
+`make four-state` (Icarus, variant A, and `FOUR_STATE_VARIANT=B`) failed at 38292ef and at faa3ee0 and passes for both variants with the test change of 6cb28b1 applied to the netlists of faa3ee0, again at 8d06053 (`make four-state`, which now runs both variants), and at dab9008, whose video input builds its reset copies the same way as the SRAM controllers.
 
 | Run | Pin changes checked after reset | With unknown values | Result |
 |---|---|---|---|
@@ -10,6 +10,8 @@
 | B at faa3ee0, own pad model | 4,455 | 0 | passed |
 | A at 8d06053 | 4,455 | 0 | passed |
 | B at 8d06053 | 4,455 | 0 | passed |
+| A at dab9008 | 4,455 | 0 | passed |
+| B at dab9008 | 4,455 | 0 | passed |
 
 ```
 four-state: FAIL control pins unknown at the end of reset at 5684000 ps
