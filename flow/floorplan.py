@@ -199,7 +199,35 @@ for name, bel in sorted(targets.items()):
         already += 1
         continue
     ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+# Keep every unlocked fabric cell out of the slices that the lock fills. nextpnr 0.11.1 takes a
+# slice's LUT input permutation rule from the last LUT bound in it (Arch::bindBel): a core carry
+# or distributed RAM cell beside a locked shell LUT would forbid permutation pips that the
+# reference may have routed a shell net through, and router1 never rips up a locked wire. With
+# the core out of these slices each shell slice holds what it held in the reference, or less.
 if lock_file:
+    filled = set()
+    for bel in targets.values():
+        fields = bel.split("/")
+        if len(fields) == 3 and fields[2].startswith("SLICE"):
+            filled.add((fields[0], fields[1], fields[2].split(".")[0]))
+    # the corner tile X0/Y0 holds no fabric site, so the region starts empty
+    ctx.createRectangularRegion("open", 0, 0, 0, 0)
+    open_bels = 0
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) not in FABRIC:
+            continue
+        fields = str(bel).split("/")
+        if (fields[0], fields[1], fields[2].split(".")[0]) in filled:
+            continue
+        ctx.addBelToRegion("open", bel)
+        open_bels += 1
+    kept_out = 0
+    for name, cell in ctx.cells:
+        if cell.type in FABRIC and name not in targets and (cell.bel is None or str(cell.bel) == ""):
+            ctx.constrainCellToRegion(name, "open")
+            kept_out += 1
+    print("floorplan: %d unlocked fabric cells kept out of the %d slices that locked cells fill (%d fabric sites left)"
+          % (kept_out, len(filled), open_bels))
     print("floorplan: %d cells locked from %s (%d shell cells, %d other members of their clusters, "
           "%d flip-flops paired with a locked LUT), %d of them already placed by their constraints"
           % (len(targets), lock_file, len(lock["sites"]), len(lock["members"]), paired, already))

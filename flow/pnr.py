@@ -18,8 +18,6 @@ CLOCK_NAMES = {
     "osc": "reference", "vid_pclk": "pixel", "eth_rxc": "receive",
     "core": "core", "sram": "SRAM", "etx": "Ethernet transmit",
 }
-TARGETS = {"reference": 25.0, "pixel": 148.5, "receive": 125.0, "core": 90.0,
-           "SRAM": 150.0, "Ethernet transmit": 125.0}
 
 
 def clock_domain(net):
@@ -32,9 +30,15 @@ def clock_domain(net):
 def run_one(build, variant, seed, lock, placer, router):
     out = build / "pnr" / ("%s_seed%d_%s_%s%s%s" % (variant, seed, placer, router, "_free" if NO_REGIONS else "", TAG))
     out.mkdir(parents=True, exist_ok=True)
+    netlist = build / "synth" / ("me_top_%s.json" % variant)
+    if lock:
+        # the shell's LUT and flip-flop pairs of the reference, before packing
+        paired = out / "netlist.json"
+        subprocess.run([sys.executable, str(FLOW / "shell_pairs.py"), str(lock), str(netlist), str(paired)], check=True)
+        netlist = paired
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
-        "--json", str(build / "synth" / ("me_top_%s.json" % variant)),
+        "--json", str(netlist),
         "--lpf", str(FLOW / "pins.lpf"), "--lpf", str(FLOW / "clocks.lpf"),
         "--placer", placer, "--router", router, "--seed", str(seed), "--ignore-rel-clk",
         "--pre-place", str(FLOW / "floorplan.py"), "--pre-route", str(FLOW / "preroute.py"),
@@ -153,6 +157,15 @@ def main():
         for row in rows[1:]:
             if (row["folder"] / result_file()).is_file():
                 compare = subprocess.run([sys.executable, str(FLOW / "shell_lock.py"), "compare", str(reference),
+                                          str(row["folder"] / result_file())] + (["--placement"] if PLACE_ONLY else []),
+                                         capture_output=True, text=True)
+                (row["folder"] / "shell_compare.log").write_text(compare.stdout + compare.stderr)
+                print(compare.stdout, end="")
+                row["shell_same"] = compare.returncode == 0
+    elif lock:
+        for row in rows:
+            if (row["folder"] / result_file()).is_file():
+                compare = subprocess.run([sys.executable, str(FLOW / "shell_lock.py"), "check", lock,
                                           str(row["folder"] / result_file())] + (["--placement"] if PLACE_ONLY else []),
                                          capture_output=True, text=True)
                 (row["folder"] / "shell_compare.log").write_text(compare.stdout + compare.stderr)
