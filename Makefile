@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked hold-demo clean
+.PHONY: pnr-reference shell-lock synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked hold-demo clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test flow-test unit top-test synth pack mutate
@@ -83,12 +83,24 @@ pnr-regions: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
 	  --placer static --router router1 --threads 2 --tag regions
 
-# Variant A with the shell regions first, then every other run with the shell placement of
-# that reference, and the shell comparison of each. The release needs four seeds.
+# The shared shell: variant A seed 1 with the shell regions is the reference, and
+# flow/shell_lock.json (generated from it by flow/shell_lock.py extract) holds its shell placement
+# and pixel clock routes. pnr-reference takes the reference again and checks it against the
+# committed lock; shell-lock writes the lock from that run.
+REFERENCE := $(BUILD)/pnr/A_seed1_static_router1_reference
+pnr-reference: synth
+	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A --seeds 1 --jobs 1 \
+	  --placer static --router router1 --threads 2 --tag reference
+	$(PYTHON) flow/shell_lock.py check flow/shell_lock.json $(REFERENCE)/routed.json
+
+shell-lock:
+	$(PYTHON) flow/shell_lock.py extract $(REFERENCE)/routed.json flow/shell_lock.json --label A_seed1_static_router1_reference
+
+# Both variants on four seeds with the committed shell lock, each checked against it
 LOCK_SEEDS ?= 1 2 3 4
 pnr-locked: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(LOCK_SEEDS) --jobs $(JOBS) \
-	  --placer static --router router1 --threads 2 --lock-from A --tag locked
+	  --placer static --router router1 --threads 2 --lock flow/shell_lock.json --tag locked
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc

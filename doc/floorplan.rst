@@ -147,26 +147,49 @@ coarse unit (magenta) along the bottom, where the video input is small.
 Shared shell placement
 ----------------------
 
-Both variants are meant to share one shell placement and one pixel clock
-route, because the video delay taps are derived from that route. The shell's
-reference placement is taken from a routed build of variant A and applied to
-every other build (``make pnr-locked``):
+Both variants share one shell placement and one pixel clock route, because
+the video delay taps are derived from that route. The shell's reference
+placement is taken from a routed build of variant A and committed as
+``flow/shell_lock.json``, a generated file:
 
-#. Variant A is placed and routed. ``flow/shell_lock.py extract`` writes into
-   ``shell_lock.json`` in its run folder the site of every shell cell and of
-   every other cell packed in a cluster with one, of the PLLs, I/O cells and
-   global clock buffers, and the routing of the pixel clock nets.
-#. Every other build reads that file before placement (``ME_SHELL_LOCK``).
-   ``flow/floorplan.py`` binds each shell cell to its site. Cells that already
-   have a site from a constraint (the pins) keep it and must agree with the
-   file. Pad registers are placed again by their own rule, which gives the same
-   sites.
-   ``flow/preroute.py`` binds the pixel clock's wires and pips before routing.
-#. ``flow/shell_lock.py compare`` fails on any of those cells on another site
-   and on any pixel clock net routed differently from the reference.
-
-So far the locked build of variant B has stopped with internal errors in
-nextpnr (README, known issue 12).
+#. ``make pnr-reference`` places and routes variant A, seed 1, with the shell
+   regions and no lock. ``make shell-lock`` runs ``flow/shell_lock.py
+   extract`` on it, which writes the site of every shell cell and of every
+   other cell packed in a cluster with one, of the PLLs, I/O cells and global
+   clock buffers, and the routing of the pixel clock nets into
+   ``flow/shell_lock.json``. ``make pnr-reference`` on a later machine checks
+   its run against the committed file.
+#. ``make pnr-locked`` places and routes both variants on seeds 1 to 4 with
+   that file (``ME_SHELL_LOCK``), variant A seed 1 included.
+   ``flow/floorplan.py`` binds each locked cell to its site at locked
+   strength, whole packer clusters at a time, since nextpnr 0.11.1 stops with
+   internal errors on a cluster whose root or members are left free. Cells that
+   already have a site from a constraint (the pins) keep it and must agree with
+   the file. ``flow/preroute.py`` binds the pixel clock's wires and pips before
+   routing.
+#. Before packing, ``flow/shell_pairs.py`` rewrites the netlist so that every
+   shell LUT is packed with the flip-flop that the reference packed it with.
+   nextpnr 0.11.1 pairs a LUT with the first flip-flop in the list of users of
+   its output whose DI it drives, and the order of that list depends on the
+   whole design. Eight video input LUTs each drive two flip-flops, and variant
+   B paired two of them with the other flip-flop than variant A did. The locked
+   flip-flop then sat in another slice than its LUT, its DI had no route, and
+   router1 stopped on ``shell.video.pixel[2]`` (``runs/pnr-7dd0aa9.md``) and
+   ``shell.video.pixel[5]``. The flip-flop that the lock puts in the LUT's own
+   slot keeps DI, and every other one takes the same net on M, the slice's
+   bypass input, as the packer does for a flip-flop it does not pair.
+#. Every unlocked fabric cell is kept out of the slices that locked cells fill,
+   through a region that holds every other fabric site. nextpnr 0.11.1 takes a
+   slice's LUT input permutation rule from the LUT bound last in it, so a core
+   carry or distributed RAM cell beside a locked shell LUT would forbid the
+   permutation pips that the reference may have used for a shell net, and
+   router1 never rips up a locked wire. ``flow/preroute.py`` counts the slices
+   that still hold a locked and an unlocked cell.
+#. ``flow/shell_lock.py check`` compares each locked run with the file and
+   fails on any shell, I/O or clock cell on another site, on a shell cell that
+   the file does not hold and on any pixel clock net routed differently. A core
+   flip-flop that one variant pairs with a shell LUT and the reference does not
+   takes the flip-flop site of that LUT and is counted, not failed.
 
 Reference placement figures
 ---------------------------

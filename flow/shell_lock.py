@@ -185,6 +185,53 @@ def compare(args):
     sys.exit(1 if errors else 0)
 
 
+def check(args):
+    """Compare a placed or routed design with the lock file it was placed with."""
+    lock = json.loads(Path(args.lock).read_text())
+    cells, nets = load(args.design)
+    fabric = shell_fabric(cells)
+    placed = dict(fabric)
+    placed.update({name: site(cell) for name, cell in cells.items()
+                   if name.startswith(SHELL) and cell["type"] not in FABRIC})
+    for _, types in CATEGORIES:
+        placed.update(category(cells, types))
+    wanted = dict(lock["sites"])
+    wanted.update(lock["members"])
+    errors = []
+    moved = [key for key in sorted(wanted) if placed.get(key) != wanted[key]]
+    errors += ["%s: %s here, %s in the lock" % (key, placed.get(key), wanted[key]) for key in moved]
+    # every shell, I/O and clock cell of the design must be in the lock; a cluster member that the
+    # reference does not have (a core flip-flop beside a shell LUT) is counted, not an error
+    unlocked = [key for key in sorted(placed) if key not in wanted and " " not in key]
+    errors += ["%s at %s is not in the lock" % (key, placed[key]) for key in unlocked]
+    extra = [key for key in placed if key not in wanted and " " in key]
+    parts = []
+    for label, types in CATEGORIES:
+        names = [name for name, cell in cells.items() if cell["type"] in types]
+        parts.append("%s %d, %d differ" % (label, len(names), sum(1 for name in names if name in moved or name in unlocked)))
+    shell_keys = [key for key in placed if key in fabric]
+    parts.insert(0, "shell fabric %d, %d differ, %d cluster members beside shell cells that the lock does not hold"
+                 % (len(shell_keys), sum(1 for key in shell_keys if key in moved or key in unlocked), len(extra)))
+    if args.placement:
+        parts.append("pixel clock route not compared (placement)")
+    else:
+        routes = pixel_route(nets)
+        locked = lock["pixel_clock_routes"]
+        if not locked:
+            errors.append("the lock holds no pixel clock route")
+        rerouted = [name for name in sorted(set(routes) | set(locked)) if route_pips(routes.get(name)) != route_pips(locked.get(name))]
+        errors += ["pixel clock net %s is routed differently" % name for name in rerouted]
+        parts.append("pixel clock nets %d, %d differ" % (len(locked), len(rerouted)))
+    for error in errors[:20]:
+        print("shell_lock: " + error)
+    if len(errors) > 20:
+        print("shell_lock: %d more differences" % (len(errors) - 20))
+    print("shell_lock: %s" % "; ".join(parts))
+    print("shell_lock: %s, %d differences between %s and the lock %s (from %s)"
+          % ("FAIL" if errors else "PASS", len(errors), args.design, args.lock, lock.get("source", "")))
+    sys.exit(1 if errors else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command")
@@ -197,9 +244,15 @@ def main():
     c.add_argument("first")
     c.add_argument("second")
     c.add_argument("--placement", action="store_true", help="compare sites only")
+    k = sub.add_parser("check", help="compare the shell of a placed or routed design with a lock file")
+    k.add_argument("lock")
+    k.add_argument("design")
+    k.add_argument("--placement", action="store_true", help="compare sites only")
     args = parser.parse_args()
     if args.command == "extract":
         extract(args)
+    elif args.command == "check":
+        check(args)
     elif args.command == "compare":
         compare(args)
     else:

@@ -169,3 +169,60 @@ def test_reference_without_dcc_fails(tmp_path):
     code, output = run("compare", write(tmp_path, "a.json", reference), write(tmp_path, "b.json", reference))
     assert code == 1, output
     assert "clock: none in the reference" in output
+
+
+def lock_of(tmp_path):
+    lock_path = tmp_path / "lock.json"
+    code, output = run("extract", write(tmp_path, "ref.json", design()), lock_path, "--label", "A_seed1")
+    assert code == 0, output
+    return lock_path
+
+
+def test_check_against_lock_passes(tmp_path):
+    lock_path = lock_of(tmp_path)
+    code, output = run("check", lock_path, write(tmp_path, "b.json", moved("core.x_LUT4_Z", "X70/Y50/SLICED.K1")))
+    assert code == 0, output
+    assert "PLL 1, 0 differ; I/O 3, 0 differ; clock 1, 0 differ" in output
+    assert "pixel clock nets 1, 0 differ" in output
+    assert "PASS, 0 differences" in output
+
+
+def test_check_counts_a_flip_flop_the_reference_lacks(tmp_path):
+    # variant B pairs a core flip-flop with a shell LUT whose output drove no flip-flop in A
+    lock_path = lock_of(tmp_path)
+    changed = variant_b()
+    cells = changed["modules"]["me_top"]["cells"]
+    cells["shell.count_LUT4_Z"]["connections"]["F"] = [10]
+    cells["core.new_TRELLIS_FF_Q"] = cell("TRELLIS_FF", "X6/Y3/SLICEB.FF0", DI=60)
+    cells["shell.sum$CCU2_COMB0"]["connections"]["F"] = [60]
+    cells["shell.sum$CCU2_COMB0"]["port_directions"]["F"] = "output"
+    code, output = run("check", lock_path, write(tmp_path, "b.json", changed))
+    assert code == 0, output
+    assert "1 cluster members beside shell cells that the lock does not hold" in output
+
+
+@pytest.mark.parametrize("name", BAD)
+def test_check_bad_shell_fails(tmp_path, name):
+    second, message = BAD[name]
+    code, output = run("check", lock_of(tmp_path), write(tmp_path, "b.json", second))
+    assert code == 1, output
+    assert "FAIL" in output
+    assert any(message.split(" ")[-1] in line for line in output.splitlines())
+
+
+def test_check_shell_cell_outside_the_lock_fails(tmp_path):
+    changed = variant_b()
+    changed["modules"]["me_top"]["cells"]["shell.extra_LUT4_Z"] = cell("TRELLIS_COMB", "X9/Y3/SLICEA.K0")
+    code, output = run("check", lock_of(tmp_path), write(tmp_path, "b.json", changed))
+    assert code == 1, output
+    assert "shell.extra_LUT4_Z at X9/Y3/SLICEA.K0 is not in the lock" in output
+
+
+def test_check_lock_without_pixel_route_fails(tmp_path):
+    lock_path = lock_of(tmp_path)
+    lock = json.loads(lock_path.read_text())
+    lock["pixel_clock_routes"] = {}
+    lock_path.write_text(json.dumps(lock))
+    code, output = run("check", lock_path, write(tmp_path, "b.json", variant_b()))
+    assert code == 1, output
+    assert "the lock holds no pixel clock route" in output
