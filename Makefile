@@ -70,7 +70,7 @@ pins:
 	$(PYTHON) flow/pin_table.py
 
 # full-size work, outside CI
-full: ci hold-demo pnr pnr-regions quality model full-run netlist four-state coverage pnr-locked
+full: ci hold-demo pnr pnr-regions quality model full-run netlist four-state coverage pnr-reference pnr-locked
 
 # Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
 SEEDS ?= 1
@@ -83,18 +83,19 @@ pnr-regions: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(SEEDS) --jobs $(JOBS) \
 	  --placer static --router router1 --threads 2 --tag regions
 
-# The shared shell: variant A seed 1 with the shell regions is the reference, and
-# flow/shell_lock.json (generated from it by flow/shell_lock.py extract) holds its shell placement
-# and pixel clock routes. pnr-reference takes the reference again and checks it against the
-# committed lock; shell-lock writes the lock from that run.
+# The shared shell: the placement of variant A, seed 1, with the shell regions is the reference,
+# and flow/shell_lock.json (generated from it by flow/shell_lock.py extract) holds its shell
+# placement. pnr-reference places the reference again and checks it against the committed lock;
+# shell-lock writes the lock from that placement.
 REFERENCE := $(BUILD)/pnr/A_seed1_static_router1_reference
 pnr-reference: synth
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A --seeds 1 --jobs 1 \
-	  --placer static --router router1 --threads 2 --tag reference
-	$(PYTHON) flow/shell_lock.py check flow/shell_lock.json $(REFERENCE)/routed.json
+	  --placer static --router router1 --threads 2 --tag reference --place-only
+	$(PYTHON) flow/shell_lock.py check flow/shell_lock.json $(REFERENCE)/placed.json --placement
 
 shell-lock:
-	$(PYTHON) flow/shell_lock.py extract $(REFERENCE)/routed.json flow/shell_lock.json --label A_seed1_static_router1_reference
+	$(PYTHON) flow/shell_lock.py extract $(REFERENCE)/placed.json flow/shell_lock.json --placement \
+	  --label "variant A, seed 1, static placer with two threads and the shell regions (make pnr-reference)"
 
 # Both variants on four seeds with the committed shell lock, each checked against it
 LOCK_SEEDS ?= 1 2 3 4

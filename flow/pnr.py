@@ -13,6 +13,7 @@ NO_REGIONS = False
 EXTRA = []
 TAG = ""
 PLACE_ONLY = False
+POST_ONLY = False
 
 CLOCK_NAMES = {
     "osc": "reference", "vid_pclk": "pixel", "eth_rxc": "receive",
@@ -31,7 +32,7 @@ def run_one(build, variant, seed, lock, placer, router):
     out = build / "pnr" / ("%s_seed%d_%s_%s%s%s" % (variant, seed, placer, router, "_free" if NO_REGIONS else "", TAG))
     out.mkdir(parents=True, exist_ok=True)
     netlist = build / "synth" / ("me_top_%s.json" % variant)
-    if lock:
+    if lock and not POST_ONLY:
         # the shell's LUT and flip-flop pairs of the reference, before packing
         paired = out / "netlist.json"
         subprocess.run([sys.executable, str(FLOW / "shell_pairs.py"), str(lock), str(netlist), str(paired)], check=True)
@@ -53,13 +54,24 @@ def run_one(build, variant, seed, lock, placer, router):
     env["ME_SHELL_LOCK"] = str(Path(lock).resolve()) if lock else ""
     env["ME_SHELL_REGIONS"] = "0" if NO_REGIONS else "1"
     env["ME_PLACEMENT_OUT"] = str((out / "placed.json").resolve())
-    start = time.time()
-    print("pnr: %s seed %d started" % (variant, seed), flush=True)
-    with open(out / "nextpnr.out", "w") as console:
-        result = subprocess.run(command, env=env, stdout=console, stderr=subprocess.STDOUT)
-    minutes = (time.time() - start) / 60
-    print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, result.returncode, minutes), flush=True)
-    row = summarize(out, variant, seed, result.returncode, minutes)
+    if POST_ONLY:
+        # the checks again on a finished run; its exit code and time come from its folder
+        if (out / "exit.json").is_file():
+            done = json.loads((out / "exit.json").read_text())
+            code, minutes = done["exit"], done["minutes"]
+        else:
+            log = (out / "nextpnr.log").read_text() if (out / "nextpnr.log").is_file() else "ERROR: no log"
+            code, minutes = (1 if "ERROR:" in log else 0), 0.0
+        print("pnr: %s seed %d checked again, exit %d" % (variant, seed, code), flush=True)
+    else:
+        start = time.time()
+        print("pnr: %s seed %d started" % (variant, seed), flush=True)
+        with open(out / "nextpnr.out", "w") as console:
+            result = subprocess.run(command, env=env, stdout=console, stderr=subprocess.STDOUT)
+        code, minutes = result.returncode, (time.time() - start) / 60
+        (out / "exit.json").write_text(json.dumps({"exit": code, "minutes": round(minutes, 1)}))
+        print("pnr: %s seed %d finished with %d after %.1f min" % (variant, seed, code, minutes), flush=True)
+    row = summarize(out, variant, seed, code, minutes)
     row["folder"] = out
     placed = out / "routed.json" if (out / "routed.json").is_file() else out / "placed.json"
     if placed.is_file():
@@ -81,6 +93,13 @@ def run_one(build, variant, seed, lock, placer, router):
                                 "--out", str(out / "unit_paths.md")], capture_output=True, text=True)
         (out / "unit_paths.log").write_text(units.stdout + units.stderr)
         row["unit_paths_ok"] = units.returncode == 0
+
+        # the video input's capture window with this build's pixel clock route and delay setting
+        taps = subprocess.run([sys.executable, str(FLOW / "video_taps.py"), str(out / "report.json"),
+                               "--netlist", str(out / "routed.json")], capture_output=True, text=True)
+        (out / "video_taps.log").write_text(taps.stdout + taps.stderr)
+        row["video_taps_ok"] = taps.returncode == 0
+        row["video_taps"] = (taps.stdout + taps.stderr).strip().splitlines()[-1:]
     return row
 
 
@@ -121,9 +140,11 @@ def main():
     parser.add_argument("--heap-beta", type=float, help="heap placer: highest placement density of a bin")
     parser.add_argument("--tag", default="", help="suffix of the run folder")
     parser.add_argument("--place-only", action="store_true", help="stop after placement and write placed.json")
+    parser.add_argument("--post-only", action="store_true", help="run the checks again on finished runs")
     args = parser.parse_args()
-    global NO_REGIONS, EXTRA, TAG, PLACE_ONLY
+    global NO_REGIONS, EXTRA, TAG, PLACE_ONLY, POST_ONLY
     PLACE_ONLY = args.place_only
+    POST_ONLY = args.post_only
     NO_REGIONS = args.no_regions
     TAG = ("_" + args.tag) if args.tag else ""
     EXTRA = (["--parallel-refine"] if args.parallel_refine else []) + \
@@ -165,8 +186,10 @@ def main():
     elif lock:
         for row in rows:
             if (row["folder"] / result_file()).is_file():
+                # sites only: the pixel clock route is not locked, and video_taps.py checks each
+                # build's own route against the capture window
                 compare = subprocess.run([sys.executable, str(FLOW / "shell_lock.py"), "check", lock,
-                                          str(row["folder"] / result_file())] + (["--placement"] if PLACE_ONLY else []),
+                                          str(row["folder"] / result_file()), "--placement"],
                                          capture_output=True, text=True)
                 (row["folder"] / "shell_compare.log").write_text(compare.stdout + compare.stderr)
                 print(compare.stdout, end="")
@@ -179,10 +202,12 @@ def main():
                  row.get("crossings_ok"), row.get("shell_same", "reference or free"), clocks))
         if "hold" in row:
             print("pnr: %s seed %d %s" % (row["variant"], row["seed"], row["hold"]))
+        if "video_taps" in row:
+            print("pnr: %s seed %d %s" % (row["variant"], row["seed"], " ".join(row["video_taps"])))
     # a timing miss still writes the routed design and exits with 1; a run that did not route is a failure
     failed = [r for r in rows if not (r.get("routed") or PLACE_ONLY and r["exit"] == 0)
               or r.get("shell_same") is False or r.get("crossings_ok") is False
-              or r.get("hold_ok") is False or r.get("unit_paths_ok") is False]
+              or r.get("hold_ok") is False or r.get("unit_paths_ok") is False or r.get("video_taps_ok") is False]
     sys.exit(1 if failed else 0)
 
 

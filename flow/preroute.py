@@ -1,4 +1,4 @@
-# Pixel clock route of the reference build, run by nextpnr before routing
+# Placement copy and shell lock count, run by nextpnr before routing
 import json
 import os
 
@@ -14,23 +14,10 @@ if placement_file:
         json.dump({"modules": {"top": {"cells": placed}}}, f)
     print("preroute: placement of %d cells written to %s" % (len(placed), placement_file))
 
+# The pixel clock route is not locked: a route bound at locked strength is one that router1 can
+# never rip up, and flow/video_taps.py checks every build's own route against the capture window.
 lock_file = os.environ.get("ME_SHELL_LOCK", "")
 if lock_file:
-    lock = json.load(open(lock_file))
-    bound = 0
-    for net_name, routing in lock["pixel_clock_routes"].items():
-        if net_name not in ctx.nets:
-            raise RuntimeError("shell lock: net %s is not in this design" % net_name)
-        net = ctx.nets[net_name]
-        fields = routing.split(";")
-        for wire, pip, _ in zip(fields[0::3], fields[1::3], fields[2::3]):
-            if pip:
-                ctx.bindPip(pip, net, STRENGTH_LOCKED)
-            else:
-                ctx.bindWire(wire, net, STRENGTH_LOCKED)
-            bound += 1
-    print("preroute: %d wires and pips of the pixel clock locked" % bound)
-
     # A slice that holds a locked cell and an unlocked one can forbid the LUT input permutation
     # that a locked shell net needs (see flow/floorplan.py); the floorplan keeps them apart, and
     # this counts what the placer did.

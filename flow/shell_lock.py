@@ -132,7 +132,7 @@ def extract(args):
         sites.update(category(cells, types))
     members = {key: value for key, value in fabric.items() if key not in cells}
     lock = {
-        "generated": "by flow/shell_lock.py extract from %s; regenerate, do not edit" % args.placed,
+        "generated": "by flow/shell_lock.py extract (make shell-lock) from %s; regenerate, do not edit" % args.placed,
         "source": args.label,
         "sites": sites,
         "members": members,

@@ -9,6 +9,7 @@ such route or when the given setting misses the window on the edge the shell use
 """
 import argparse
 import json
+import re
 import sys
 
 PERIOD = 6.734          # 148.5 MHz
@@ -51,11 +52,39 @@ def find_route(report):
     return arcs
 
 
+def parameter(value):
+    text = str(value).strip()
+    return int(text, 2) if text and set(text) <= {"0", "1"} and len(text) > 1 else int(text)
+
+
+def netlist_taps(path):
+    """The DEL_VALUE of the luma delay elements, which must all be the same."""
+    design = json.load(open(path))
+    values = {}
+    for module in design["modules"].values():
+        for name, cell in module.get("cells", {}).items():
+            # after packing the delay element is part of the luma pin's I/O cell
+            if cell.get("type") == "DELAYG" and "g_luma" in name:
+                values[name] = parameter(cell["parameters"]["DEL_VALUE"])
+            elif re.fullmatch(r"vid_d\[1\d\]\$tr_io\$IOL", name):
+                values[name] = parameter(cell["parameters"]["DELAY.DEL_VALUE"])
+    if len(values) != 10 or len(set(values.values())) != 1:
+        sys.exit("video_taps: FAIL, expected ten luma DELAYG cells with one setting in %s, found %s"
+                 % (path, sorted(set(values.values())) if values else "none"))
+    print("video_taps: %d luma delay elements set to %d taps in %s" % (len(values), next(iter(values.values())), path))
+    return next(iter(values.values()))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json of a routed build")
-    parser.add_argument("--taps", type=int, required=True, help="VID_DELAY_TAPS of the shell")
+    parser.add_argument("--taps", type=int, help="VID_DELAY_TAPS of the shell")
+    parser.add_argument("--netlist", help="routed design, whose video DELAYG cells give the setting")
     args = parser.parse_args()
+    if (args.taps is None) == (args.netlist is None):
+        sys.exit("video_taps: give either --taps or --netlist")
+    if args.netlist:
+        args.taps = netlist_taps(args.netlist)
     report = json.load(open(args.report))
     arcs = find_route(report)
     buffers = [arc for arc in arcs if arc[2] == "CLKI"]

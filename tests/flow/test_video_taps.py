@@ -47,3 +47,26 @@ def test_report_without_the_route_fails(tmp_path):
     path.write_text(json.dumps({"detailed_net_timings": []}))
     code, output = run(path, 0)
     assert code == 1 and "0 arcs from the vid_pclk input buffer" in output
+
+
+def netlist(tmp_path, values):
+    cells = {"vid_d[%d]$tr_io$IOL" % (10 + i): {"type": "SIOLOGIC", "parameters": {"DELAY.DEL_VALUE": format(v, "032b")}}
+             for i, v in enumerate(values)}
+    cells["eth_rxd[0]$tr_io$IOL"] = {"type": "IOLOGIC", "parameters": {"DELAY.DEL_VALUE": format(78, "032b")}}
+    path = tmp_path / "routed.json"
+    path.write_text(json.dumps({"modules": {"me_top": {"cells": cells}}}))
+    return path
+
+
+def test_setting_read_from_the_routed_design(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(report(tmp_path, 0.0)), "--netlist",
+                             str(netlist(tmp_path, [119] * 10))], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "10 luma delay elements set to 119 taps" in result.stdout
+
+
+def test_mixed_settings_fail(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(report(tmp_path, 0.0)), "--netlist",
+                             str(netlist(tmp_path, [119] * 9 + [0]))], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "expected ten luma DELAYG cells with one setting" in result.stdout + result.stderr
