@@ -147,26 +147,28 @@ coarse unit (magenta) along the bottom, where the video input is small.
 Shared shell placement
 ----------------------
 
-Both variants share one shell placement and one pixel clock route, because
-the video delay taps are derived from that route. The shell's reference
-placement is taken from a routed build of variant A and committed as
-``flow/shell_lock.json``, a generated file:
+Both variants share one shell placement. The shell's reference placement is
+the placement of variant A, seed 1, with the shell regions, and it is
+committed as ``flow/shell_lock.json``, a generated file:
 
-#. ``make pnr-reference`` places and routes variant A, seed 1, with the shell
-   regions and no lock. ``make shell-lock`` runs ``flow/shell_lock.py
-   extract`` on it, which writes the site of every shell cell and of every
-   other cell packed in a cluster with one, of the PLLs, I/O cells and global
-   clock buffers, and the routing of the pixel clock nets into
-   ``flow/shell_lock.json``. ``make pnr-reference`` on a later machine checks
-   its run against the committed file.
+#. ``make pnr-reference`` places variant A, seed 1, with the shell regions and
+   no lock (``--place-only``), and checks the placement against the committed
+   file. ``make shell-lock`` runs ``flow/shell_lock.py extract`` on that
+   placement, which writes the site of every shell cell and of every other
+   cell packed in a cluster with one, of the PLLs, I/O cells and global clock
+   buffers into ``flow/shell_lock.json``.
 #. ``make pnr-locked`` places and routes both variants on seeds 1 to 4 with
    that file (``ME_SHELL_LOCK``), variant A seed 1 included.
    ``flow/floorplan.py`` binds each locked cell to its site at locked
    strength, whole packer clusters at a time, since nextpnr 0.11.1 stops with
    internal errors on a cluster whose root or members are left free. Cells that
    already have a site from a constraint (the pins) keep it and must agree with
-   the file. ``flow/preroute.py`` binds the pixel clock's wires and pips before
-   routing.
+   the file.
+#. The pixel clock reaches its global buffer through general routing, and
+   that route is not locked: a route bound at locked strength is one that
+   router1 can never rip up. Each routed build instead checks its own route
+   delay against the video capture window (``flow/video_taps.py``,
+   ``doc/io_budget.rst``).
 #. Before packing, ``flow/shell_pairs.py`` rewrites the netlist so that every
    shell LUT is packed with the flip-flop that the reference packed it with.
    nextpnr 0.11.1 pairs a LUT with the first flip-flop in the list of users of
@@ -186,8 +188,8 @@ placement is taken from a routed build of variant A and committed as
    router1 never rips up a locked wire. ``flow/preroute.py`` counts the slices
    that still hold a locked and an unlocked cell.
 #. ``flow/shell_lock.py check`` compares each locked run with the file and
-   fails on any shell, I/O or clock cell on another site, on a shell cell that
-   the file does not hold and on any pixel clock net routed differently. A core
+   fails on any shell, I/O or clock cell on another site and on a shell cell
+   that the file does not hold. A core
    flip-flop that one variant pairs with a shell LUT and the reference does not
    takes the flip-flop site of that LUT and is counted, not failed.
 

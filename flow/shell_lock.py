@@ -121,7 +121,8 @@ def extract(args):
     unplaced = sorted(key for key, value in fabric.items() if value is None)
     if unplaced:
         sys.exit("shell_lock: %d shell cells have no site in %s, first %s" % (len(unplaced), args.placed, unplaced[0]))
-    routes = pixel_route(nets)
+    # a placement has no routes (nextpnr writes blank ROUTING attributes), so none are kept
+    routes = {} if args.placement else pixel_route(nets)
     if not routes and not args.placement:
         sys.exit("shell_lock: no routed pixel clock net in %s" % args.placed)
 
