@@ -320,8 +320,18 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        dispatcher uses (0, 0) as the vector of a block whose mid result had no
        data, and the model has no rule for it.
      - low
-     - Open.
-     - None yet.
+     - A lower-rung block whose source block has no full result, because its
+       mid step read a beat without data, is searched around (0, 0) and
+       carries the no-data bit (``doc/interface.rst``, Error bits). The model
+       gives these records with ``no_source_records`` in
+       ``model/memodel/errors.py``, which ``tests/top/gen_error_cases.py``
+       calls for the expected files. A full step that reads a beat without
+       data still passes its vector on, and the rules leave that vector open.
+     - Model test ``test_block_without_source_is_searched_around_zero`` in
+       ``tests/model/test_errors.py``. Top-level runs ``mid_nodata_A`` and
+       ``mid_nodata_B``, which compare these records exactly with the model,
+       and ``full_nodata_A`` and ``full_nodata_B``, which compare the
+       lower-rung records by identity and error bits.
    * - 28
      - A retry older than the last accepted sequence number is dropped without
        a reply, so a host with two requests in flight cannot learn that the

@@ -1,6 +1,6 @@
 # Motion-estimation model
 
-from .errors import chain_errors, coarse_errors
+from .errors import chain_errors, coarse_errors, no_source_records
 from .frames import FrameControl, run_frames
 from .geometry import FULL_SIZE, SHORT_SIZE, Geometry
 from .pictures import build_pictures, halve, luma, pad_top

@@ -2,8 +2,8 @@
 
 import numpy as np
 
-from .records import ERROR_NO_DATA, ERROR_PARITY
-from .search import COARSE_RANGE, source_block
+from .records import ERROR_NO_DATA, ERROR_PARITY, pack_vectors
+from .search import COARSE_RANGE, refine, source_block
 
 BEAT_PIXELS = 8
 
@@ -55,3 +55,27 @@ def chain_errors(geometry, coarse, own=None):
         bits[number] = full[source_y[:, None], source_x[None, :]] | (rung_own & ERROR_PARITY)
         sent[number] = (rung_own & ERROR_NO_DATA) == 0
     return bits, sent
+
+
+def no_source_records(number, current, reference, no_source, variant):
+    # no_source: the blocks of rung number whose source block has no full result, on the rung's block grid
+    no_source = np.asarray(no_source, dtype=bool)
+    shape = (reference.shape[0] // 16, reference.shape[1] // 16)
+    if no_source.shape != shape:
+        raise ValueError(f"block map must be {shape}")
+
+    # search around (0, 0), because the source block has no vector to broadcast
+    zero = np.zeros(shape, dtype=np.int64)
+    result = refine(current, reference, 16, zero, zero, quadrants=variant == "B")
+
+    # pack each block's records with the no-data bit, quadrant records after the 16x16 one
+    records = {}
+    for row, column in zip(*np.nonzero(no_source)):
+        words = [pack_vectors(number, 0, 0, row, column, result["vx"][row, column], result["vy"][row, column],
+                              result["sad"][row, column], ERROR_NO_DATA)]
+        if variant == "B":
+            words += [pack_vectors(number, 1, quadrant, row, column, result["qvx"][row, column, quadrant],
+                                   result["qvy"][row, column, quadrant], result["qsad"][row, column, quadrant],
+                                   ERROR_NO_DATA) for quadrant in range(4)]
+        records[(int(row), int(column))] = [int(word) for word in words]
+    return records

@@ -1,8 +1,11 @@
 # Error bits of search results
 
 import numpy as np
+import pytest
 
-from memodel import Geometry, chain_errors, coarse_errors, pack_closing, pack_vectors, unpack
+from conftest import texture
+from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, no_source_records, pack_closing,
+                     pack_vectors, search_frame, unpack)
 from memodel.records import ERROR_NO_DATA, ERROR_PARITY
 
 
@@ -79,3 +82,72 @@ def test_chain_reaches_every_rung():
     assert bits[1][0, 0] == ERROR_PARITY and bits[1][2, 3] == ERROR_PARITY and bits[2][1, 2] == ERROR_PARITY
     assert bits[2][0, 0] == ERROR_NO_DATA and bits[3][0, 0] == ERROR_NO_DATA
     assert all(sent[number].all() for number in (1, 2, 3))
+
+
+def centred_search(current, reference, column, row):
+    # search the block and its quadrants over the 81 vectors around (0, 0), clamped into the picture
+    height, width = reference.shape
+    x0, y0 = 16 * column, 16 * row
+    centre_x = min(max(0, 4 - x0), width - 20 - x0)
+    centre_y = min(max(0, 4 - y0), height - 20 - y0)
+    block = current[y0:y0 + 16, x0:x0 + 16].astype(int)
+    best = [None] * 5
+    for oy in range(-4, 5):
+        for ox in range(-4, 5):
+            vx, vy = centre_x + ox, centre_y + oy
+            difference = np.abs(reference[y0 + vy:y0 + vy + 16, x0 + vx:x0 + vx + 16].astype(int) - block)
+            sads = [difference.sum()] + [difference[8 * (q // 2):8 * (q // 2) + 8, 8 * (q % 2):8 * (q % 2) + 8].sum()
+                                         for q in range(4)]
+            for part, sad in enumerate(sads):
+                key = (int(sad), abs(vx) + abs(vy), (oy + 4) * 9 + ox + 4)
+                if best[part] is None or key < best[part][0]:
+                    best[part] = (key, vx, vy)
+    return [(vx, vy, key[0]) for key, vx, vy in best]
+
+
+@pytest.fixture(scope="module")
+def far_motion():
+    # move the picture by (24, -12), so the lower-rung vectors lie well outside the square around (0, 0)
+    geometry = Geometry(192, 108)
+    frame = np.kron(texture(27, 48, 5), np.ones((4, 4), dtype=np.uint8)).astype(np.int32) * 4
+    moved = np.roll(frame, (12, -24), axis=(0, 1))
+    current, reference = build_pictures(moved, geometry), build_pictures(frame, geometry)
+    steps = search_frame(current, reference, geometry, quadrants=True)
+    return geometry, current, reference, steps
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_block_without_source_is_searched_around_zero(far_motion, variant):
+    geometry, current, reference, steps = far_motion
+
+    # take away the mid data of top-rung blocks (5, 3) and (7, 4), which feed blocks on all three rungs
+    coarse = np.zeros((geometry.block_rows, geometry.block_columns), dtype=np.int64)
+    mid_own = np.zeros_like(coarse)
+    mid_own[3, 5] = mid_own[4, 7] = ERROR_NO_DATA
+    bits, _ = chain_errors(geometry, coarse, {"mid": mid_own})
+
+    flagged = {}
+    for number in geometry.rungs:
+        no_source = (bits[number] & ERROR_NO_DATA) != 0
+        records = no_source_records(number, current[number], reference[number], no_source, variant)
+        flagged[number] = sorted(records)
+        assert set(records) == {(int(row), int(column)) for row, column in np.argwhere(no_source)}
+
+        for (row, column), words in records.items():
+            fields = [unpack(word) for word in words]
+            want = centred_search(current[number], reference[number], column, row)
+            stale = int(steps[number]["vx"][row, column]), int(steps[number]["vy"][row, column])
+            print(f"rung {number} block ({column}, {row}): {want[0][:2]} around (0, 0), {stale} from its source")
+            assert len(words) == (5 if variant == "B" else 1)
+            assert (fields[0]["vx"], fields[0]["vy"]) != stale
+            for part, (field, (vx, vy, sad)) in enumerate(zip(fields, want)):
+                assert (field["rung"], field["row"], field["column"]) == (number, row, column)
+                assert (field["size"], field["quadrant"]) == ((0, 0) if part == 0 else (1, part - 1))
+                assert (field["vx"], field["vy"], field["sad"]) == (vx, vy, sad)
+                assert field["errors"] == ERROR_NO_DATA
+
+        # leave the blocks with a clean source to the broadcast search
+        assert (bits[number][~no_source] == 0).all()
+        assert no_source_records(number, current[number], reference[number], np.zeros_like(no_source), variant) == {}
+
+    assert flagged == {1: [(2, 3)], 2: [(1, 2)], 3: [(1, 2)]}

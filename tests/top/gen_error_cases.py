@@ -9,7 +9,7 @@ import numpy as np
 
 from gen_reset_cases import CASES, ROOT, RUNS, parse_runs
 
-from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, pack_vectors, refine,  # noqa: E402
+from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, no_source_records,  # noqa: E402
                      run_frames, search_frame, source_block)
 from memodel.records import (ERROR_NO_DATA, ERROR_PARITY, FLAG_LOSS, FLAG_PARITY, format_words,  # noqa: E402
                              parse_words)
@@ -110,23 +110,6 @@ def model_flags(geometry, picture, kind, x, y, flags):
     return chain_errors(geometry, np.zeros_like(flags[0], dtype=np.int64), own)
 
 
-def centred_records(geometry, current, reference, flags, variant):
-    # Search each flagged lower-rung block around (0, 0), as it does when its source has no full result.
-    words = {}
-    for number in geometry.rungs:
-        zero = np.zeros_like(flags[number], dtype=np.int64)
-        result = refine(current[number], reference[number], 16, zero, zero, quadrants=variant == "B")
-        for row, column in zip(*np.nonzero(flags[number])):
-            block = [int(pack_vectors(number, 0, 0, row, column, result["vx"][row, column], result["vy"][row, column],
-                                      result["sad"][row, column], ERROR_NO_DATA))]
-            if variant == "B":
-                block += [int(pack_vectors(number, 1, quadrant, row, column, result["qvx"][row, column, quadrant],
-                                           result["qvy"][row, column, quadrant], result["qsad"][row, column, quadrant],
-                                           ERROR_NO_DATA)) for quadrant in range(4)]
-            words[(number, int(row), int(column))] = block
-    return words
-
-
 def error_records(run):
     options = run["options"]
     frame = int(options["error_frame"])
@@ -183,8 +166,11 @@ def error_records(run):
     # After a full job the rules leave their centre open, so the bench compares them by identity.
     centred = {}
     if picture == "mid_job":
-        centred = centred_records(geometry, build_pictures(frames[frame], geometry),
-                                  build_pictures(frames[frame - 1], geometry), flags, variant)
+        current = build_pictures(frames[frame], geometry)
+        reference = build_pictures(frames[frame - 1], geometry)
+        for number in geometry.rungs:
+            records = no_source_records(number, current[number], reference[number], flags[number], variant)
+            centred |= {(number, *block): words for block, words in records.items()}
     marked = 0
     words = []
     for word in clean[frame][:-1]:

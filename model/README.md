@@ -40,6 +40,10 @@ An SRAM reset breaks the frame it hits and leaves no reference, because writes s
 
 The command line has no option for an SRAM reset. `tests/top/gen_reset_cases.py` calls `run_frames` itself to write the expected files of the SRAM reset runs in `tests/top/runs.txt`. In the hardware the reads in flight at the reset return no data, so the hit frame can send fewer records than the model, with the record-loss flag, and the testbench compares it as a sub-multiset.
 
+## Error bits
+
+`run_frames` plants no errors. You model a parity error or a read without data with the functions of `memodel/errors.py`, which follow the section Error bits of `doc/interface.rst`. `coarse_errors` turns maps of the L2 beats that had the error into the bits of the coarse results, and `chain_errors` passes the bits through the mid and full steps to every rung and tells which blocks still send records. `no_source_records` gives the records of the lower-rung blocks whose source block has no full result, searched around (0, 0) and with the no-data bit. `tests/top/gen_error_cases.py` applies them to the clean records to write the expected files of the error runs in `tests/top/runs.txt`, and `--check` compares its output with the committed files.
+
 ## Test sequences
 
 `tools/gen_sequences.py` draws the sequences with its own integer hash, so the frames never depend on the NumPy version. Both sets are frozen. Never change them, because the quality records and the expected files refer to them.
