@@ -72,8 +72,15 @@ module me_frame_ctl
 
   always_ff @(posedge clk) epoch_q <= sram_epoch;
 
-  assign sram_reset    = !(&sram_ready) || sram_epoch != epoch_q;
-  assign outside_break = !stat_lock || !stat_pix_running || pixel_reset || pipe_overrun || sram_reset;
+  assign sram_reset = !(&sram_ready) || sram_epoch != epoch_q;
+
+  // These inputs come from the shell's strips at the edges of the device. Combine them in one
+  // register, so a break takes effect one cycle later and their long wire stays out of the path
+  // into the closing queue.
+  always_ff @(posedge clk) begin
+    if (rst) outside_break <= 1'b1;
+    else     outside_break <= !stat_lock || !stat_pix_running || pixel_reset || pipe_overrun || sram_reset;
+  end
 
   // stream check: exactly TOP_H lines of TOP_W samples
   logic        start, in_frame_now, pass, pixel, last_pair, last_line, bad_beat, brk, old_end, old_clean;
