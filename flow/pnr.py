@@ -95,8 +95,8 @@ def run_one(build, variant, seed, lock, placer, router):
         row["unit_paths_ok"] = units.returncode == 0
 
         # the video input's capture window with this build's pixel clock route and delay setting
-        taps = subprocess.run([sys.executable, str(FLOW / "video_taps.py"), str(out / "report.json"),
-                               "--netlist", str(out / "routed.json")], capture_output=True, text=True)
+        taps = subprocess.run([sys.executable, str(FLOW / "video_taps.py"), str(out / "routed.json")],
+                              capture_output=True, text=True)
         (out / "video_taps.log").write_text(taps.stdout + taps.stderr)
         row["video_taps_ok"] = taps.returncode == 0
         row["video_taps"] = (taps.stdout + taps.stderr).strip().splitlines()[-1:]

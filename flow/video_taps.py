@@ -1,20 +1,22 @@
 #!/usr/bin/env python3
 """Video input delay taps from the routed pixel clock route
 
-Reads nextpnr's report (--report with --detailed-timing-report) of a routed build, takes R, the
-route delay from the vid_pclk input buffer to its global buffer, and works the capture window of
+Reads a routed design, takes R, the delay of the routed pips from the vid_pclk input buffer to
+its global buffer (nextpnr's report does not time that net), and works the capture window of
 doc/io_budget.rst, section Video input, for every tap setting. It prints R, the best setting on
-each clock edge and the margin of the setting given with --taps, and fails when the report has no
-such route or when the given setting misses the window on the edge the shell uses (rising).
+each clock edge and the margin of the design's own setting, and fails when the design has no such
+route or when the setting misses the window on the edge the shell uses (rising).
 """
 import argparse
 import json
 import re
 import sys
+from pathlib import Path
 
 PERIOD = 6.734          # 148.5 MHz
 TAP = 0.025             # DELAYG step, assumed (ECP5 data sheet)
 TAPS = 128              # 0 to 127
+PIXEL_NET = "vid_pclk$TRELLIS_IO_IN"
 # data window at the register input, counted from the pin edge, before the taps
 DATA_FIRST = 3.7 + 0.10 + 0.97 + 0.20 + 0.32            # latest data, with setup: 5.29
 DATA_LAST = PERIOD + 1.0 - 0.10 + 0.92 - 0.20 - 0.26    # earliest next data, with hold: 8.094
@@ -41,15 +43,37 @@ def best(route, edge):
     return choice, margin(route, edge, choice)
 
 
-def find_route(report):
-    """Delay of every arc from the vid_pclk input buffer, by sink cell and port."""
-    arcs = []
-    for net in report.get("detailed_net_timings", []):
-        if "vid_pclk" not in net.get("net", "") or "$tr_io" not in net.get("driver", ""):
-            continue
-        for end in net.get("endpoints", []):
-            arcs.append((net["net"], end["cell"], end["port"], end["delay"]))
-    return arcs
+def route_delay(path, trellis):
+    """R in ns: delay of the routed pips of the vid_pclk input net, to its farthest wire."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import unit_paths
+    design = json.load(open(path))
+    nets = {}
+    for module in design["modules"].values():
+        nets.update(module.get("netnames", {}))
+    net = nets.get(PIXEL_NET)
+    routing = net.get("attributes", {}).get("ROUTING", "").strip() if net else ""
+    if not routing:
+        sys.exit("video_taps: FAIL, no routed net %s in %s" % (PIXEL_NET, path))
+    route = unit_paths.Route(PIXEL_NET, routing)
+    timing = unit_paths.Timing(unit_paths.trellis_root(trellis))
+    sources = {source for source in route.uphill.values() if source is not None}
+    leaves = [wire for wire in route.uphill if wire not in sources]
+    delays = {leaf: route.delay(leaf, timing) for leaf in leaves}
+    if not delays or None in delays.values():
+        sys.exit("video_taps: FAIL, the route of %s in %s does not lead back to its driver" % (PIXEL_NET, path))
+    for leaf, delay in sorted(delays.items()):
+        print("video_taps: %s reaches X%d/Y%d/%s after %d pips, %.3f ns"
+              % (PIXEL_NET, leaf[0], leaf[1], leaf[2], chain_length(route, leaf), delay / 1000))
+    return max(delays.values()) / 1000
+
+
+def chain_length(route, wire):
+    count = 0
+    while route.uphill.get(wire) is not None:
+        wire = route.uphill[wire]
+        count += 1
+    return count
 
 
 def parameter(value):
@@ -77,33 +101,25 @@ def netlist_taps(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report", help="report.json of a routed build")
-    parser.add_argument("--taps", type=int, help="VID_DELAY_TAPS of the shell")
-    parser.add_argument("--netlist", help="routed design, whose video DELAYG cells give the setting")
+    parser.add_argument("routed", nargs="?", help="routed design written by nextpnr")
+    parser.add_argument("--taps", type=int, help="setting to check instead of the routed design's own")
+    parser.add_argument("--route", type=float, help="R in ns instead of the routed design's pixel clock route")
+    parser.add_argument("--trellis", help="Trellis installation with the timing database")
     args = parser.parse_args()
-    if (args.taps is None) == (args.netlist is None):
-        sys.exit("video_taps: give either --taps or --netlist")
-    if args.netlist:
-        args.taps = netlist_taps(args.netlist)
-    report = json.load(open(args.report))
-    arcs = find_route(report)
-    buffers = [arc for arc in arcs if arc[2] == "CLKI"]
-    for net, cell, port, delay in arcs:
-        print("video_taps: %s -> %s.%s %.3f ns" % (net, cell, port, delay))
-    if len(buffers) != 1:
-        sys.exit("video_taps: FAIL, %d arcs from the vid_pclk input buffer to a global buffer input in %s"
-                 % (len(buffers), args.report))
-    route = buffers[0][3]
+    if args.routed is None and (args.taps is None or args.route is None):
+        sys.exit("video_taps: give a routed design, or both --taps and --route")
+    taps = args.taps if args.taps is not None else netlist_taps(args.routed)
+    route = args.route if args.route is not None else route_delay(args.routed, args.trellis)
     print("video_taps: R = %.3f ns" % route)
     for edge in ("rising", "falling"):
-        taps, slack = best(route, edge)
+        best_taps, slack = best(route, edge)
         if slack < 0:
-            print("video_taps: %s edge: no setting meets the window (best %d taps, %.3f ns)" % (edge, taps, slack))
+            print("video_taps: %s edge: no setting meets the window (best %d taps, %.3f ns)" % (edge, best_taps, slack))
         else:
-            print("video_taps: %s edge: best %d taps, margin %.3f ns" % (edge, taps, slack))
-    slack = margin(route, "rising", args.taps)
+            print("video_taps: %s edge: best %d taps, margin %.3f ns" % (edge, best_taps, slack))
+    slack = margin(route, "rising", taps)
     print("video_taps: %s, VID_DELAY_TAPS %d on the rising edge leaves %.3f ns"
-          % ("PASS" if slack >= 0 else "FAIL", args.taps, slack))
+          % ("PASS" if slack >= 0 else "FAIL", taps, slack))
     sys.exit(0 if slack >= 0 else 1)
 
 
