@@ -179,15 +179,23 @@ the margin to the nearer limit.
 
 The input registers are the I/O cell registers behind the delay elements
 (packing at efea9df), and they take the rising edge. ``VID_DELAY_TAPS`` is 0,
-which meets timing only for R from 2.87 to 4.62. R must be read from the routed
-reference build, which is variant A placed and routed with the shell in its
-regions and from which ``flow/shell_lock.py`` extracts the shell lock and the
-pixel clock route. R is the delay of that route from the ``vid_pclk`` input
-buffer to the global buffer, as nextpnr's model gives it for the routed pips.
-Every later build applies the same route, so one figure holds for both
-variants. The arithmetic above and the I/O cell registers are final. The tap
-setting is not, and until R is read from a routed reference build the video
-input is not shown to meet timing.
+which meets timing only for R from 2.87 to 4.62. R is the delay of the route
+from the ``vid_pclk`` input buffer to its global buffer, as nextpnr's model
+gives it for the routed pips. That route is not locked between builds (see
+``doc/floorplan.rst``), so every routed build reads its own R from its report
+and checks the delay setting of its own netlist against the window above:
+``flow/video_taps.py`` prints R, the best setting on each edge and the margin
+of the built setting, and fails the build when the setting misses the window
+or when the report holds no such route. The arithmetic above and the I/O cell
+registers are final. The video input meets timing in a build whose
+``video_taps.log`` passes.
+
+The routed builds at 1799f7e have R from 2.00 to 2.32 (``runs/pnr-1799f7e.md``),
+inside the range where no rising-edge setting exists, so the video input
+misses its window in each of them by 0.56 to 0.87. Capture on the falling edge
+needs ``R − 1.26 ≤ d ≤ R + 0.50``, and 71 taps (d = 1.775) meet that for R from
+2.00 to 2.32 with at least 0.71 on each side. The shell still captures on the
+rising edge with 0 taps.
 
 SRAM banks
 ----------
@@ -461,8 +469,8 @@ a capture clock and took RGMII receive data without a delay.
      - Result
    * - Video input
      - depend on R
-     - depend on R
-     - open until R is read
+     - best setting −0.87 (R = 2.00) and −0.56 (R = 2.32)
+     - misses at 1799f7e, needs falling-edge capture
    * - SRAM address and control
      - 4.31, −0.80
      - 0.97, 2.53
@@ -503,8 +511,8 @@ a capture clock and took RGMII receive data without a delay.
      - Value in the RTL
      - Value from this budget
    * - ``VID_DELAY_TAPS``
-     - 0
-     - from R, by the tap table
+     - 0, rising edge
+     - about 71 on the falling edge for R from 2.00 to 2.32
    * - ``SRAM_CLOCK_PHASE``
      - 180
      - 180
