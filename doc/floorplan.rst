@@ -196,7 +196,9 @@ committed as ``flow/shell_lock.json``, a generated file:
 Reference placement figures
 ---------------------------
 
-No reference placement has been recorded yet. Once it is, this section names
-the run it comes from (variant, commit, seed and its record in ``runs/``), the
-number of shell cells it locks and the result of the shell comparison for each
-locked build.
+The committed lock comes from variant A, seed 1, at 1799f7e, placed with the
+shell regions (``runs/pnr-1799f7e.md``). It holds 7,472 shell, I/O and clock
+cells and 409 other cells of their packer clusters, which fill 2,777 slices.
+Every locked run at 1799f7e that finished routing passed the shell check with
+7,428 shell fabric cells, 2 PLLs, 442 I/O cells and 7 clock cells on their
+sites. ``runs/pnr-1799f7e-A2.png`` shows variant A seed 2 on that shell.

@@ -190,11 +190,11 @@ or when the report holds no such route. The arithmetic above and the I/O cell
 registers are final. The video input meets timing in a build whose
 ``video_taps.log`` passes.
 
-The routed builds at 1799f7e have R from 2.00 to 2.32 (``runs/pnr-1799f7e.md``),
+The routed builds at 1799f7e have R from 2.00 to 2.37 (``runs/pnr-1799f7e.md``),
 inside the range where no rising-edge setting exists, so the video input
-misses its window in each of them by 0.56 to 0.87. Capture on the falling edge
+misses its window in each of them by 0.50 to 0.87. Capture on the falling edge
 needs ``R − 1.26 ≤ d ≤ R + 0.50``, and 71 taps (d = 1.775) meet that for R from
-2.00 to 2.32 with at least 0.71 on each side. The shell still captures on the
+2.00 to 2.37 with at least 0.66 on each side. The shell still captures on the
 rising edge with 0 taps.
 
 SRAM banks
@@ -469,7 +469,7 @@ a capture clock and took RGMII receive data without a delay.
      - Result
    * - Video input
      - depend on R
-     - best setting −0.87 (R = 2.00) and −0.56 (R = 2.32)
+     - best setting −0.87 (R = 2.00) to −0.50 (R = 2.37)
      - misses at 1799f7e, needs falling-edge capture
    * - SRAM address and control
      - 4.31, −0.80
@@ -512,7 +512,7 @@ a capture clock and took RGMII receive data without a delay.
      - Value from this budget
    * - ``VID_DELAY_TAPS``
      - 0, rising edge
-     - about 71 on the falling edge for R from 2.00 to 2.32
+     - 71 on the falling edge for R from 2.00 to 2.37
    * - ``SRAM_CLOCK_PHASE``
      - 180
      - 180

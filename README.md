@@ -27,21 +27,22 @@ make -k -j4 ci
 
 It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught.
 
-Full-size work runs outside CI with `make full`. It places and routes both variants with seed 1 (`make pnr`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), again with the shell held in strips along the edges of the device (`make pnr-regions`), places variant A with the shell regions as the reference and seeds 1 to 4 of both variants on its shell placement (`make pnr-locked`), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. The locked run comes last, because variant B does not route with it today (known issue 9). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route.
+Full-size work runs outside CI with `make full`. It places and routes both variants with seed 1 (`make pnr`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), again with the shell held in strips along the edges of the device (`make pnr-regions`), places variant A seed 1 with the shell regions as the reference and checks it against the committed shell lock `flow/shell_lock.json` (`make pnr-reference`), places and routes seeds 1 to 4 of both variants with that lock (`make pnr-locked`), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `-Wall` on both variants, slang elaboration of the synthesis view |
 | `make constraints` | every port of `me_top` has a pin and an I/O standard that fits its bank, clocks as specified |
 | `make model-test` | pytest of the bit-exact model in `model/` |
-| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and the pin table's bank check |
+| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps and the pin table's bank check |
 | `make unit` | unit testbenches of the lane, coarse unit, scheduler, SRAM controller and crossing FIFO |
 | `make top-test` | top-level testbench, every run of `tests/top/runs.txt` |
 | `make synth`, `make pack` | synthesis (`synth_ecp5 -nowidelut`) and packing of both variants |
 | `make mutate` | planted faults |
 | `make pnr` | place and route of both variants, with placement pictures and the crossing check |
 | `make pnr-regions` | the same with the shell regions of `flow/floorplan.py` |
-| `make pnr-locked` | variant A with the shell regions as the reference, then seeds 1 to 4 of both variants with the shell placement of that reference, and the comparison of every shell |
+| `make pnr-reference`, `make shell-lock` | placement of variant A seed 1 with the shell regions, checked against `flow/shell_lock.json`; `shell-lock` writes that file from it |
+| `make pnr-locked` | seeds 1 to 4 of both variants with the committed shell lock, each with the shell check, the crossing check, hold, the unit paths and the video capture window of its own pixel clock route |
 | `make hold-demo` | two designs with a planted hold violation and one without, which the hold check must fail and pass |
 | `make quality` | lower-rung quality of the shared search against an independent search, full size |
 | `make model` | Murphi models |
@@ -66,7 +67,7 @@ Met:
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
 | Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught, two drawn faults are equivalent and stay listed |
 | The testbench covers 90% of the RTL's lines | `runs/coverage-faa3ee0.md`: 94.5% (3,618 of 3,829 lines) over the 26 top-level runs, `make coverage` |
-| The smoke test passes on the synthesized netlist | `runs/netlist-8d06053.md`: four runs (still and pan, both variants) on the flat netlist at 8d06053, every record compared with the model, `make netlist` |
+| The smoke test passes on the synthesized netlist | `runs/netlist-1799f7e.md`: four runs (still and pan, both variants) on the flat netlist at 1799f7e, every record compared with the model and the store overwrite count read through its register, `make netlist` |
 | A short four-state run shows no unknown control output after reset | `runs/four-state-fd9dfaf.md`: both variants in Icarus at fd9dfaf, run until every domain, the pixel domain included, has left reset, no unknown control pin |
 
 Open (each is also in the known issues below):
@@ -74,20 +75,20 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Both variants close with identical shell placement, every clock and hold on four seeds | not reached: at 7dd0aa9 variant A seed 1 with the shell regions meets every clock and hold (core 94.19, SRAM 165.15, pixel 209.6, receive 192.5, transmit 187.7 MHz, hold 0.327 ns), and again at 1a5933b with the shell locked to that placement (core 91.26, SRAM 160.4 MHz); variant A seed 2 with the same shell misses the core clock at 83.93 MHz and passes the shell comparison; variant B with the shared shell did not route (`runs/pnr-7dd0aa9.md`); seeds 3 and 4 were not run |
-| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), `runs/synth-38292ef.md` |
-| Every external interface within its budget | `doc/io_budget.rst` at efea9df: SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures; the video input waits for the pixel clock route of the shared-shell reference, and the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
+| Both variants close with identical shell placement, every clock and hold on four seeds | not reached: at 1799f7e on the committed shell lock, variant A seed 2 meets every clock and hold (core 90.79, SRAM 153.33, pixel 193.46, receive 197.71, transmit 168.41 MHz, hold 0.368 ns) and passes the shell check; seeds 3 and 4 miss the core clock (83.98 and 82.03 MHz); variant B routes on the same shell, and seeds 2 and 4 pass the shell check, hold and the crossing check but miss the core clock (85.97 and 85.08 MHz) and, on seed 4, SRAM (149.59 MHz); variant A seed 1 and variant B seeds 1 and 3 were stopped unrouted (`runs/pnr-1799f7e.md`) |
+| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), `runs/synth-38292ef.md`; placed at 1799f7e, 63,550 and 67,595 (`runs/pnr-1799f7e.md`) |
+| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst` at efea9df); the video input misses: the routed pixel clock route R is 2.00 to 2.37 ns at 1799f7e, where no rising-edge tap setting meets the window (`runs/pnr-1799f7e.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route not closed.** At 7dd0aa9, variant A seed 1 with the shell regions meets every clock and hold inside the device (`runs/pnr-7dd0aa9.md`, core 94.19 MHz, SRAM 165.15 MHz, worst hold 0.327 ns), with the worst paths of 8d06053 fixed at their cause (overrun flags, SRAM command FIFO, merged reset copies and broadcast registers, register bus read multiplexer). The lanes, the scheduler and the broadcast keep 2.23, 1.66 and 1.58 ns of slack. Seed 2 of variant A with the same shell misses the core clock at 83.93 MHz on a path from the dispatch queue's count through the close request to the collector (twelve LUT levels), which 8089dbf turns into a register; that commit, and the SRAM controller of 5e76726 in the shell, have not been placed and routed, so the shell reference must be taken again on them. Variant B did not route with the shared shell (known issue 12). Seeds 3 and 4 were not run for either variant. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
-4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Two items stay open: the video input's delay taps need the pixel clock route of the routed shared-shell reference, which is not yet taken on the current shell, and the SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
+3. **Place and route not closed.** At 1799f7e on the committed shell lock, variant A seed 2 meets every clock and hold inside the device (core 90.79 MHz, SRAM 153.33 MHz, worst hold 0.368 ns), and every run that finished passes the shell check, the crossing check and hold (`runs/pnr-1799f7e.md`). Seeds 3 and 4 of variant A miss the core clock. Seed 4 (82.03 MHz) and seed 2's worst path run from the shell's SRAM status flags through frame control's break logic into its closing queue, with about 8 ns of wire from the device edge, which 045dfb5 ends at a register (lint and the 50 top-level runs pass, not yet placed and routed). Seed 3 (83.98 MHz) fails on the third scaler's multiplier, which is used without its own input and output registers and sits 4.4 and 4.0 ns of wire from its fabric registers; that is not fixed. On seed 2 the lanes, the scheduler and the broadcast keep 0.94, 1.16 and 1.45 ns of slack, and on seed 4 the broadcast misses by 0.16 ns in the dispatcher's rung arithmetic. Variant B seeds 2 and 4 miss the core clock at 85.97 and 85.08 MHz (the collector's `held` register into the dispatcher's FIFO count through 16 levels, and the frame control path above) and seed 4 misses SRAM at 149.59 MHz in bank A's controller; in both the scheduler's bank 1 return FIFO misses by up to 0.31 ns. Variant A seed 1 and variant B seeds 1 and 3 were stopped in router1 with 27,000 to 37,000 arcs left and count as failed runs. Router1 takes 63 to 101 minutes for variant A and about 150 minutes for variant B with eight runs sharing the machine. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. The video input misses its window: every routed run at 1799f7e has R, the delay of the pixel clock's route to its global buffer, between 2.00 and 2.37 ns, and no rising-edge tap setting meets the window for R from 1.07 to 2.87 ns (`flow/video_taps.py`, which fails each such run). Capture on the falling edge with 71 taps would meet it with at least 0.66 ns each side (for instance with the falling-edge sample of an IDDRX1F in the I/O cell, which arrives aligned to the rising edge); that is a shell change and needs a new reference placement and new runs of both variants. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed since the last release record). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-7. **Release checks.** The smoke test on the synthesized netlist last passed all four runs at 8d06053 (`runs/netlist-8d06053.md`); since ab9bd46 it reads the store overwrite count through `OVERWRITE_COUNT`, and the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at fd9dfaf (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
+7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 1799f7e and reads the store overwrite count through `OVERWRITE_COUNT` (`runs/netlist-1799f7e.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at fd9dfaf (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
 8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
-9. **Variant B does not route on the shared shell.** The shell lock works since 34a3854: every packer cluster that holds a shell cell is bound whole, nextpnr no longer stops with internal errors, and a locked run of variant A passes the shell comparison (7,441 fabric cells, 2 PLLs, 442 I/O cells, 7 clock buffers and 3 pixel clock routes, no difference). Both locked runs of variant B at 7dd0aa9 stopped in router1 after about 22 minutes with `Failed to find a route for arc 1 of net shell.video.pixel[2]`, a shell net between locked cells at X11/Y90 to X11/Y92, also without the locked pixel clock routes (`runs/pnr-7dd0aa9.md`). The likely cause, a core cell beside the locked LUT that forbids the LUT input permutation that variant A used, has not been confirmed. No reference shell placement is committed yet.
+9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
-11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27: a job that depends on a mid result without data takes (0, 0) as its vector, and the model has no rule of its own for it.
+11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.

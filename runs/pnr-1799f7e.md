@@ -19,7 +19,7 @@ Warning: Failed to find a route for arc 2 of net shell.video.pixel[5].
 ERROR: Routing design failed.
 ```
 
-The cause was the packer, not the router. `shell.video.pixel_LUT4_Z` drives two flip-flops on DI (`last_pair_TRELLIS_FF_Q_12` and `left_TRELLIS_FF_Q_4`), and nextpnr pairs a LUT with the first such flip-flop in its list of the net's users, whose order depends on the whole design. Variant A paired the LUT with `last_pair`, variant B with `left`, which the lock put in another slice (X7/Y89 against the LUT's X9/Y90), so its DI had no route. Eight video LUTs drive two flip-flops each, and variant A's own pairing differs from a name order on two of them. The failure of `shell.video.pixel[2]` in `runs/pnr-7dd0aa9.md` has the same form. `flow/shell_pairs.py` now moves the other flip-flops of such an output to M before packing (8 in each variant), after which both variants pack all 1,645 shell LUT and flip-flop pairs as the lock has them, and the locked run of variant B seed 1 went past the point of the failure.
+The cause was the packer, not the router. `shell.video.pixel_LUT4_Z` drives two flip-flops on DI (`last_pair_TRELLIS_FF_Q_12` and `left_TRELLIS_FF_Q_4`), and nextpnr pairs a LUT with the first such flip-flop in its list of the net's users, whose order depends on the whole design. Variant A paired the LUT with `last_pair`, variant B with `left`, which the lock put in another slice (X7/Y89 against the LUT's X9/Y90), so its DI had no route. Eight video LUTs drive two flip-flops each, and variant A's own pairing differs from a name order on two of them. The failure of `shell.video.pixel[2]` in `runs/pnr-7dd0aa9.md` has the same form. `flow/shell_pairs.py` now moves the other flip-flops of such an output to M before packing (8 in each variant), after which both variants pack all 1,645 shell LUT and flip-flop pairs as the lock has them, and every locked run of variant B went past the point of the failure, and seeds 2 and 4 routed.
 
 ## Results
 
@@ -38,26 +38,41 @@ Frequencies in MHz from nextpnr's report after routing. Hold is the worst slack 
 | Shell check | | | passes | passes | passes |
 | Router1 | | | 6,059 s | 6,082 s | 3,773 s |
 
-Variant A seed 2 meets every clock and hold on the shared shell. Each of the three used 63,550 of 83,640 LUT and carry sites, 46,246 flip-flops, 182 DP16KD, 134 IOLOGIC and 70 SIOLOGIC.
+| Clock | Target | B seed 1 | B seed 2 | B seed 3 | B seed 4 |
+|---|---|---|---|---|---|
+| core | 90 | routing | 85.97 (fails) | routing | 85.08 (fails) |
+| SRAM | 150 | | 150.7 | | 149.59 (fails) |
+| pixel | 148.5 | | 188.8 | | 193.5 |
+| receive | 125 | | 197.0 | | 198.8 |
+| Ethernet transmit | 125 | | 168.9 | | 168.4 |
+| reference | 25 | | 223.3 | | 223.3 |
+| Hold | | | met, 0.327 ns | | met, 0.327 ns |
+| Crossing check | | | 42 groups, 0 errors | | 42 groups, 0 errors |
+| Shell check | | | passes | | passes |
+| Router1 | | | 8,968 s | | 9,033 s |
+
+Variant A seed 2 meets every clock and hold on the shared shell. Each variant A run used 63,550 of 83,640 LUT and carry sites, 46,246 flip-flops, 182 DP16KD, 134 IOLOGIC and 70 SIOLOGIC, and each variant B run 67,595 LUT and carry sites (81%) and 50,103 flip-flops. Both variants pass the shell check against the same lock:
 
 ```
 shell_lock: shell fabric 7428, 0 differ, 0 cluster members beside shell cells that the lock does not hold; PLL 2, 0 differ; I/O 442, 0 differ; clock 7, 0 differ; pixel clock route not compared (placement)
 shell_lock: PASS, 0 differences between build/pnr/A_seed2_static_router1_locked/routed.json and the lock flow/shell_lock.json
+shell_lock: PASS, 0 differences between build/pnr/B_seed2_static_router1_locked/routed.json and the lock flow/shell_lock.json
+shell_lock: PASS, 0 differences between build/pnr/B_seed4_static_router1_locked/routed.json and the lock flow/shell_lock.json
 hold: worst hold slack   0.368 ns on posedge $glbnet$eth_rxc$TRELLIS_IO_IN at eth_rx_ctl$tr_io$IOL.DI
 check_crossings: 42 crossings, 0 errors
 ```
 
-`runs/pnr-1799f7e-A2.png` is the placement of variant A seed 2 and `runs/pnr-1799f7e-B2-placed.png` that of variant B seed 2 before routing.
+`runs/pnr-1799f7e-A2.png` is the placement of variant A seed 2 and `runs/pnr-1799f7e-B2.png` that of variant B seed 2.
 
 ## Hardest places
 
 Worst routed path of each unit on the core clock (11.11 ns), from `flow/unit_paths.py`.
 
-| Unit | A seed 2 | A seed 3 | A seed 4 |
-|---|---|---|---|
-| Lane SAD trees with running minima | 10.17 ns, slack 0.94 | 9.25 ns, slack 1.86 | 8.84 ns, slack 2.27 |
-| Window scheduler | 9.95 ns, slack 1.16 | 10.86 ns, slack 0.25 | 10.58 ns, slack 0.53 |
-| Broadcast to every lane | 9.66 ns, slack 1.45 | 9.80 ns, slack 1.31 | 11.27 ns, slack −0.16 |
+| Unit | A seed 2 | A seed 3 | A seed 4 | B seed 2 | B seed 4 |
+|---|---|---|---|---|---|
+| Lane SAD trees with running minima | 10.17 ns, slack 0.94 | 9.25 ns, slack 1.86 | 8.84 ns, slack 2.27 | 9.37 ns, slack 1.74 | 10.08 ns, slack 1.03 |
+| Window scheduler | 9.95 ns, slack 1.16 | 10.86 ns, slack 0.25 | 10.58 ns, slack 0.53 | 11.42 ns, slack −0.31 | 11.16 ns, slack −0.05 |
+| Broadcast to every lane | 9.66 ns, slack 1.45 | 9.80 ns, slack 1.31 | 11.27 ns, slack −0.16 | 10.29 ns, slack 0.82 | 10.52 ns, slack 0.59 |
 
 Each lane path is one level of logic behind a block RAM output, most of it on one wire from the RAM to the search window (5.61 ns on `core.g_lane[5].lane.even_word[52]` in seed 2).
 
@@ -66,6 +81,7 @@ Each lane path is one level of logic behind a block RAM output, most of it on on
 - Seeds 2 and 4 end their worst core path in frame control's closing queue. In seed 4 it runs from bank C's port-open flag (`shell.g_bank[2].ctrl.port_open`) through five LUTs into the queue's write enable, 12.19 ns with 4.08 and 3.99 ns on two wires, and in seed 2 from `shell.sram_epoch` in 11.02 ns. 045dfb5 combines the breaks that come from the shell in one register inside frame control, so these wires end at a flip-flop. Lint and the 50 top-level runs pass with it. It has not been placed and routed.
 - Seed 3 fails on the third scaler: `vt_lines` to the multiplier takes 4.40 ns of wire, the multiplier 3.07 ns without its registers, and its product 4.04 ns of wire to a fabric flip-flop. The multiplier's own input and output registers are not used. This is not fixed yet.
 - Seed 4's broadcast misses by 0.16 ns on the dispatcher's rung arithmetic (`numerator_y` to `rung_q_cy`, five levels).
+- Variant B seed 4 has the frame control path of 045dfb5 as its worst (11.75 ns from `shell.sram_epoch`) and misses SRAM by 0.4 MHz in bank A's controller (`sram_fifo_copy.copy` into the clock enable of `words_left`, three levels, 6.69 ns). Variant B seed 2 fails on a 16-level path from the collector's `held` register into the dispatcher's FIFO count (11.63 ns), and in both runs the scheduler's bank 1 return FIFO misses by up to 0.31 ns from its head data into its read pointer's clock enable, with 3.6 ns on one wire (`core.sched.return_head`). None of these is fixed yet.
 
 Before and after for the variant A runs that met every clock:
 
@@ -88,8 +104,8 @@ video_taps: falling edge: best 65 taps, margin 0.870 ns
 video_taps: FAIL, VID_DELAY_TAPS 0 on the rising edge leaves -0.872 ns
 ```
 
-R is 1.998 ns in seeds 2 and 3 and 2.315 ns in seed 4. That lies in the range from 1.07 to 2.87 ns where `doc/io_budget.rst` shows no rising-edge setting, so the video input misses its window in every run. Capture on the falling edge with about 71 taps meets it for R from 2.0 to 2.3 ns with more than 0.7 ns each side. That is a change of the shell (the I/O cell registers' clock edge and a transfer to the rising edge), so it needs a new reference placement and new runs of both variants.
+R is 1.998 ns in variant A seeds 2 and 3, 2.315 ns in seed 4, and 2.053 and 2.369 ns in variant B seeds 2 and 4. That lies in the range from 1.07 to 2.87 ns where `doc/io_budget.rst` shows no rising-edge setting, so the video input misses its window in every run. Capture on the falling edge with 71 taps meets it for R from 2.00 to 2.37 ns with at least 0.66 ns each side. That is a change of the shell (the I/O cell registers' clock edge and a transfer to the rising edge), so it needs a new reference placement and new runs of both variants.
 
 ## Not finished or not checked
 
-Variant A seed 1 and variant B seeds 1 to 4 were still in router1 when this record was written. The pixel clock route is no longer locked, so each run's R differs. The PLL lock outputs stay untimed (README, known issue 10).
+Variant A seed 1 and variant B seeds 1 and 3 were still in router1 when the session's runs were stopped, and count as failed: A seed 1 with 27,173 arcs left after 9,608 s, B seed 1 with 36,700 after 11,174 s and B seed 3 with 32,169 after 9,389 s (figures from their last progress lines at 23:30). Variant B seeds 2 and 4 took 8,968 and 9,033 s of router1. The pixel clock route is no longer locked, so each run's R differs. The PLL lock outputs stay untimed (README, known issue 10).
