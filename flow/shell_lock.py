@@ -153,6 +153,16 @@ def differences(label, first, second, errors, required=True):
     return "%s %d, %d differ" % (label, len(first), len(moved))
 
 
+def finish(errors, parts, between):
+    for error in errors[:20]:
+        print("shell_lock: " + error)
+    if len(errors) > 20:
+        print("shell_lock: %d more differences" % (len(errors) - 20))
+    print("shell_lock: %s" % "; ".join(parts))
+    print("shell_lock: %s, %d differences between %s" % ("FAIL" if errors else "PASS", len(errors), between))
+    sys.exit(1 if errors else 0)
+
+
 def compare(args):
     first_cells, first_nets = load(args.first)
     second_cells, second_nets = load(args.second)
@@ -176,14 +186,7 @@ def compare(args):
         errors += ["pixel clock net %s is routed differently" % name for name in rerouted]
         parts.append("pixel clock nets %d, %d differ" % (len(first_routes), len(rerouted)))
 
-    for error in errors[:20]:
-        print("shell_lock: " + error)
-    if len(errors) > 20:
-        print("shell_lock: %d more differences" % (len(errors) - 20))
-    print("shell_lock: %s" % "; ".join(parts))
-    print("shell_lock: %s, %d differences between %s and %s"
-          % ("FAIL" if errors else "PASS", len(errors), args.first, args.second))
-    sys.exit(1 if errors else 0)
+    finish(errors, parts, "%s and %s" % (args.first, args.second))
 
 
 def check(args):
@@ -223,14 +226,7 @@ def check(args):
         rerouted = [name for name in sorted(set(routes) | set(locked)) if route_pips(routes.get(name)) != route_pips(locked.get(name))]
         errors += ["pixel clock net %s is routed differently" % name for name in rerouted]
         parts.append("pixel clock nets %d, %d differ" % (len(locked), len(rerouted)))
-    for error in errors[:20]:
-        print("shell_lock: " + error)
-    if len(errors) > 20:
-        print("shell_lock: %d more differences" % (len(errors) - 20))
-    print("shell_lock: %s" % "; ".join(parts))
-    print("shell_lock: %s, %d differences between %s and the lock %s (from %s)"
-          % ("FAIL" if errors else "PASS", len(errors), args.design, args.lock, lock.get("source", "")))
-    sys.exit(1 if errors else 0)
+    finish(errors, parts, "%s and the lock %s (from %s)" % (args.design, args.lock, lock.get("source", "")))
 
 
 def main():
