@@ -83,7 +83,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route not closed.** At 1799f7e on the committed shell lock, variant A seed 2 meets every clock and hold inside the device (core 90.79 MHz, SRAM 153.33 MHz, worst hold 0.368 ns), and every run that finished passes the shell check, the crossing check and hold (`runs/pnr-1799f7e.md`). Seeds 3 and 4 of variant A miss the core clock. Seed 4 (82.03 MHz) and seed 2's worst path run from the shell's SRAM status flags through frame control's break logic into its closing queue, with about 8 ns of wire from the device edge, which 045dfb5 ends at a register (lint and the 50 top-level runs pass, not yet placed and routed). Seed 3 (83.98 MHz) fails on the third scaler's multiplier, which is used without its own input and output registers and sits 4.4 and 4.0 ns of wire from its fabric registers; that is not fixed. On seed 2 the lanes, the scheduler and the broadcast keep 0.94, 1.16 and 1.45 ns of slack, and on seed 4 the broadcast misses by 0.16 ns in the dispatcher's rung arithmetic. Variant B seeds 2 and 4 miss the core clock at 85.97 and 85.08 MHz (the collector's `held` register into the dispatcher's FIFO count through 16 levels, and the frame control path above) and seed 4 misses SRAM at 149.59 MHz in bank A's controller; in both the scheduler's bank 1 return FIFO misses by up to 0.31 ns. Variant A seed 1 and variant B seeds 1 and 3 were stopped in router1 with 27,000 to 37,000 arcs left and count as failed runs. Router1 takes 63 to 101 minutes for variant A and about 150 minutes for variant B with eight runs sharing the machine. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route not closed.** At 1799f7e on the committed shell lock, variant A seed 2 meets every clock and hold inside the device (core 90.79 MHz, SRAM 153.33 MHz, worst hold 0.368 ns), and every run that finished passes the shell check, the crossing check and hold (`runs/pnr-1799f7e.md`). Seeds 3 and 4 of variant A miss the core clock. Seed 4 (82.03 MHz) and seed 2's worst path run from the shell's SRAM status flags through frame control's break logic into its closing queue, with about 8 ns of wire from the device edge, which 045dfb5 ends at a register (lint and the 50 top-level runs pass, not yet placed and routed). Seed 3 (83.98 MHz) fails on the third scaler's multiplier, which is used without its own input and output registers and sits 4.4 and 4.0 ns of wire from its fabric registers; that is not fixed. On seed 2 the lanes, the scheduler and the broadcast keep 0.94, 1.16 and 1.45 ns of slack, and on seed 4 the broadcast misses by 0.16 ns in the dispatcher's rung arithmetic. Variant B seeds 2 and 4 miss the core clock at 85.97 and 85.08 MHz (the collector's `held` register into the dispatcher's FIFO count through 16 levels, and the frame control path above) and seed 4 misses SRAM at 149.59 MHz in bank A's controller; in both the scheduler's bank 1 return FIFO misses by up to 0.31 ns. Variant A seed 1 and variant B seeds 1 and 3 were stopped in router1 with 22,500 to 36,200 arcs left and count as failed runs. Router1 takes 63 to 101 minutes for variant A and about 150 minutes for variant B with eight runs sharing the machine. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. The video input misses its window: every routed run at 1799f7e has R, the delay of the pixel clock's route to its global buffer, between 2.00 and 2.37 ns, and no rising-edge tap setting meets the window for R from 1.07 to 2.87 ns (`flow/video_taps.py`, which fails each such run). Capture on the falling edge with 71 taps would meet it with at least 0.66 ns each side (for instance with the falling-edge sample of an IDDRX1F in the I/O cell, which arrives aligned to the rising edge); that is a shell change and needs a new reference placement and new runs of both variants. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed since the last release record). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.

@@ -108,4 +108,4 @@ R is 1.998 ns in variant A seeds 2 and 3, 2.315 ns in seed 4, and 2.053 and 2.36
 
 ## Not finished or not checked
 
-Variant A seed 1 and variant B seeds 1 and 3 were stopped in router1 before they finished, and count as failed: A seed 1 with 27,173 arcs left after 9,608 s, B seed 1 with 36,700 after 11,174 s and B seed 3 with 32,169 after 9,389 s (from their last progress lines). Variant B seeds 2 and 4 took 8,968 and 9,033 s of router1. The pixel clock route is no longer locked, so each run's R differs. The PLL lock outputs stay untimed (README, known issue 10).
+Variant A seed 1 and variant B seeds 1 and 3 were stopped in router1 before they finished, and count as failed: A seed 1 with 22,515 arcs left after 10,026 s, B seed 1 with 36,150 after 11,563 s and B seed 3 with 28,769 after 9,830 s (from their last progress lines). Variant B seeds 2 and 4 took 8,968 and 9,033 s of router1. The pixel clock route is no longer locked, so each run's R differs. The PLL lock outputs stay untimed (README, known issue 10).
