@@ -177,25 +177,23 @@ the margin to the nearer limit.
      - 30 (0.87)
      - none
 
-The input registers are the I/O cell registers behind the delay elements
-(packing at efea9df), and they take the rising edge. ``VID_DELAY_TAPS`` is 0,
-which meets timing only for R from 2.87 to 4.62. R is the delay of the route
-from the ``vid_pclk`` input buffer to its global buffer, as nextpnr's model
-gives it for the routed pips. That route is not locked between builds (see
-``doc/floorplan.rst``), so every routed build reads its own R from its report
-and checks the delay setting of its own netlist against the window above:
-``flow/video_taps.py`` prints R, the best setting on each edge and the margin
-of the built setting, and fails the build when the setting misses the window
-or when the report holds no such route. The arithmetic above and the I/O cell
-registers are final. The video input meets timing in a build whose
-``video_taps.log`` passes.
+The luma bits are captured on the falling edge. Each pin's I/O cell holds an
+IDDRX1F behind its delay element, and the shell takes its falling-edge sample
+(Q1), which the cell hands to the rising edge of the pixel clock inside the
+I/O cell, so no fabric path is added. ``VID_DELAY_TAPS`` is 71 (d = 1.775),
+which meets the falling-edge window for R from 1.28 to 3.03. The builds at
+1799f7e, which still captured on the rising edge with 0 taps, had R from 2.00
+to 2.37 (``runs/pnr-1799f7e.md``), where the falling edge with 71 taps leaves at
+least 0.66 on each side.
 
-The routed builds at 1799f7e have R from 2.00 to 2.37 (``runs/pnr-1799f7e.md``),
-inside the range where no rising-edge setting exists, so the video input
-misses its window in each of them by 0.50 to 0.87. Capture on the falling edge
-needs ``R − 1.26 ≤ d ≤ R + 0.50``, and 71 taps (d = 1.775) meet that for R from
-2.00 to 2.37 with at least 0.66 on each side. The shell still captures on the
-rising edge with 0 taps.
+R is the delay of the route from the ``vid_pclk`` input buffer to its global
+buffer, as nextpnr's model gives it for the routed pips. That route is not
+locked between builds (see ``doc/floorplan.rst``), so every routed build reads
+its own R and checks the delay setting of its own netlist against the window
+above: ``flow/video_taps.py`` prints R, the best setting on each edge and the
+margin of the built setting on the falling edge, and fails the build when the
+setting misses the window or when the design holds no such route. The video
+input meets timing in a build whose ``video_taps.log`` passes.
 
 SRAM banks
 ----------
@@ -511,8 +509,8 @@ a capture clock and took RGMII receive data without a delay.
      - Value in the RTL
      - Value from this budget
    * - ``VID_DELAY_TAPS``
-     - 0, rising edge
-     - 71 on the falling edge for R from 2.00 to 2.37
+     - 71, falling edge
+     - 71 on the falling edge for R from 1.28 to 3.03
    * - ``SRAM_CLOCK_PHASE``
      - 180
      - 180

@@ -5,7 +5,7 @@ Reads a routed design, takes R, the delay of the routed pips from the vid_pclk i
 its global buffer (nextpnr's report does not time that net), and works the capture window of
 doc/io_budget.rst, section Video input, for every tap setting. It prints R, the best setting on
 each clock edge and the margin of the design's own setting, and fails when the design has no such
-route or when the setting misses the window on the edge the shell uses (rising).
+route or when the setting misses the window on the edge the shell captures on (falling).
 """
 import argparse
 import json
@@ -17,6 +17,7 @@ PERIOD = 6.734          # 148.5 MHz
 TAP = 0.025             # DELAYG step, assumed (ECP5 data sheet)
 TAPS = 128              # 0 to 127
 PIXEL_NET = "vid_pclk$TRELLIS_IO_IN"
+CAPTURE_EDGE = "falling"    # the falling-edge sample of the luma pins' IDDRX1F
 # data window at the register input, counted from the pin edge, before the taps
 DATA_FIRST = 3.7 + 0.10 + 0.97 + 0.20 + 0.32            # latest data, with setup: 5.29
 DATA_LAST = PERIOD + 1.0 - 0.10 + 0.92 - 0.20 - 0.26    # earliest next data, with hold: 8.094
@@ -117,9 +118,9 @@ def main():
             print("video_taps: %s edge: no setting meets the window (best %d taps, %.3f ns)" % (edge, best_taps, slack))
         else:
             print("video_taps: %s edge: best %d taps, margin %.3f ns" % (edge, best_taps, slack))
-    slack = margin(route, "rising", taps)
-    print("video_taps: %s, VID_DELAY_TAPS %d on the rising edge leaves %.3f ns"
-          % ("PASS" if slack >= 0 else "FAIL", taps, slack))
+    slack = margin(route, CAPTURE_EDGE, taps)
+    print("video_taps: %s, VID_DELAY_TAPS %d on the %s edge leaves %.3f ns"
+          % ("PASS" if slack >= 0 else "FAIL", taps, CAPTURE_EDGE, slack))
     sys.exit(0 if slack >= 0 else 1)
 
 

@@ -61,9 +61,7 @@ module me_collect
 
   always_ff @(posedge clk) valid_q <= res_valid;
 
-  assign ev_valid   = state == SORT;
   assign close_done = state == CLOSE && rec_ready;
-  assign ev         = sorted;
 
   // A result taken once the frame two after its own has started may hold lines of a newer frame,
   // so it is handled like one that read no data.
@@ -73,6 +71,14 @@ module me_collect
     stale         = 16'(frame_newest - held.frame) >= 16'd2;
     sorted        = held;
     sorted.err[1] = held.err[1] || stale;
+  end
+
+  // Register the sorted result before the dispatcher, because the lanes' results are held far
+  // from the dispatcher's FIFO, and the stale test and the FIFO count did not fit one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) ev_valid <= 1'b0;
+    else ev_valid <= state == SORT;
+    ev <= sorted;
   end
 
   // Error bits that each top-rung block passes on from its coarse, mid and full steps, kept for

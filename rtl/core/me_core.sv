@@ -344,19 +344,21 @@ module me_core
   );
 
 `ifndef SYNTHESIS
-  // Check that no result is passed on once the frame two after its own has started. A result is
-  // sorted one cycle after it is taken, so a start in the taking cycle is already counted here.
-  logic [15:0] started;
+  // Check that no result is passed on once the frame two after its own has started. The
+  // collector registers each sorted result once, so the count is compared as it stood in the
+  // sorting cycle.
+  logic [15:0] started, started_at_sort;
 
   always_ff @(posedge clk) begin
     if (rst) started <= '1;
     else if (video_valid && video_sof && !video_abort) started <= started + 16'd1;
+    started_at_sort <= started;
   end
 
   always_ff @(posedge clk) begin
     if (!rst && ev_valid && !ev.err[1])
-      assert (16'(started - ev.frame) < 16'd2)
-      else $error("result of frame %0d passed on after frame %0d started", ev.frame, started);
+      assert (16'(started_at_sort - ev.frame) < 16'd2)
+      else $error("result of frame %0d passed on after frame %0d started", ev.frame, started_at_sort);
   end
 `endif
 

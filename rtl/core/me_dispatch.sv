@@ -150,11 +150,8 @@ module me_dispatch
   endfunction
 
   // floor(x / 6) for x below 2,052 is a multiply by 2731 / 16384
-  function automatic logic signed [9:0] scale_result(input logic [1:0] rung, input logic negative,
-                                                      input logic [11:0] numerator);
-    logic [9:0] result;
-    result = rung == 2'd2 ? 10'(numerator >> 1) : 10'((26'(numerator) * 26'd2731) >> 14);
-    return negative ? -$signed(result) : $signed(result);
+  function automatic logic [9:0] scale_magnitude(input logic [1:0] rung, input logic [11:0] numerator);
+    return rung == 2'd2 ? 10'(numerator >> 1) : 10'((26'(numerator) * 26'd2731) >> 14);
   endfunction
 
   // frame state
@@ -425,10 +422,11 @@ module me_dispatch
   assign cb_frame   = act_frame;
   assign cb_ref_buf = act_ref_buf;
 
-  // rung job: read the source vector, register it, then scale it in two steps
+  // rung job: read the source vector, register it, then scale it in three steps
   logic [2:0]  rung_wait;
   logic [19:0] vtab_q;
   logic [11:0] numerator_x, numerator_y;
+  logic [9:0]  magnitude_x, magnitude_y;
   logic        negative_x, negative_y;
   logic        rung_pick_now;
 
@@ -454,27 +452,31 @@ module me_dispatch
       rung_wait <= 3'd0;
     end else begin
       if (rung_pick_now) begin
-        rung_wait      <= 3'd4;
+        rung_wait      <= 3'd5;
         rung_read_rung <= rung_pick;
         rung_read_col  <= rung_col[rung_pick];
         rung_read_row  <= rung_row[rung_pick];
         vtab_raddr     <= {3'(rung_source[rung_pick]), rung_source_col[rung_pick]};
       end
       if (rung_wait != 3'd0) rung_wait <= rung_wait - 3'd1;
-      if (rung_wait == 3'd3) vtab_q <= vtab_rdata;
-      if (rung_wait == 3'd2) begin
+      if (rung_wait == 3'd4) vtab_q <= vtab_rdata;
+      if (rung_wait == 3'd3) begin
         numerator_x <= scale_numerator(rung_read_rung, vtab_q[19:10]);
         numerator_y <= scale_numerator(rung_read_rung, vtab_q[9:0]);
         negative_x  <= vtab_q[19];
         negative_y  <= vtab_q[9];
+      end
+      if (rung_wait == 3'd2) begin
+        magnitude_x <= scale_magnitude(rung_read_rung, numerator_x);
+        magnitude_y <= scale_magnitude(rung_read_rung, numerator_y);
       end
       if (rung_wait == 3'd1) begin
         rung_held  <= 1'b1;
         rung_q     <= rung_read_rung;
         rung_q_col <= rung_read_col;
         rung_q_row <= rung_read_row;
-        rung_q_cx  <= scale_result(rung_read_rung, negative_x, numerator_x);
-        rung_q_cy  <= scale_result(rung_read_rung, negative_y, numerator_y);
+        rung_q_cx  <= negative_x ? -$signed(magnitude_x) : $signed(magnitude_x);
+        rung_q_cy  <= negative_y ? -$signed(magnitude_y) : $signed(magnitude_y);
       end
       if ((accepted || refused) && source == SOURCE_RUNG) rung_held <= 1'b0;
     end

@@ -523,6 +523,27 @@ module me_scaler
     vt_lines <= v1_lines;
   end
 
+  // Register the taps again before the multipliers and the products after them. The multipliers
+  // are placed where the device has them, often far from the line store and the adders, so
+  // only wire is left on those two paths.
+  logic        vm_valid, vm_phase, vm_sof, vm_eol, vm_eof, vm_abort;
+  logic [15:0] vm_lines [6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vm_valid <= 1'b0;
+      vm_abort <= 1'b0;
+    end else begin
+      vm_valid <= vt_valid;
+      vm_abort <= vt_abort;
+    end
+    vm_phase <= vt_phase;
+    vm_sof   <= vt_sof;
+    vm_eol   <= vt_eol;
+    vm_eof   <= vt_eof;
+    vm_lines <= vt_lines;
+  end
+
   // multiply taps of both pixels
   logic               v2_valid, v2_sof, v2_eol, v2_eof, v2_abort;
   logic signed [16:0] v2_product [2][6];
@@ -532,16 +553,34 @@ module me_scaler
       v2_valid <= 1'b0;
       v2_abort <= 1'b0;
     end else begin
-      v2_valid <= vt_valid;
-      v2_abort <= vt_abort;
+      v2_valid <= vm_valid;
+      v2_abort <= vm_abort;
     end
-    v2_sof <= vt_sof;
-    v2_eol <= vt_eol;
-    v2_eof <= vt_eof;
+    v2_sof <= vm_sof;
+    v2_eol <= vm_eol;
+    v2_eof <= vm_eof;
     for (int t = 0; t < 6; t++) begin
-      v2_product[0][t] <= $signed({1'b0, vt_lines[t][7:0]}) * coefficient(vt_phase, 3'(t));
-      v2_product[1][t] <= $signed({1'b0, vt_lines[t][15:8]}) * coefficient(vt_phase, 3'(t));
+      v2_product[0][t] <= $signed({1'b0, vm_lines[t][7:0]}) * coefficient(vm_phase, 3'(t));
+      v2_product[1][t] <= $signed({1'b0, vm_lines[t][15:8]}) * coefficient(vm_phase, 3'(t));
     end
+  end
+
+  // carry the products to the adders
+  logic               vp_valid, vp_sof, vp_eol, vp_eof, vp_abort;
+  logic signed [16:0] vp_product [2][6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vp_valid <= 1'b0;
+      vp_abort <= 1'b0;
+    end else begin
+      vp_valid <= v2_valid;
+      vp_abort <= v2_abort;
+    end
+    vp_sof     <= v2_sof;
+    vp_eol     <= v2_eol;
+    vp_eof     <= v2_eof;
+    vp_product <= v2_product;
   end
 
   // add taps
@@ -553,15 +592,15 @@ module me_scaler
       v3_valid <= 1'b0;
       v3_abort <= 1'b0;
     end else begin
-      v3_valid <= v2_valid;
-      v3_abort <= v2_abort;
+      v3_valid <= vp_valid;
+      v3_abort <= vp_abort;
     end
-    v3_sof <= v2_sof;
-    v3_eol <= v2_eol;
-    v3_eof <= v2_eof;
+    v3_sof <= vp_sof;
+    v3_eol <= vp_eol;
+    v3_eof <= vp_eof;
     for (int i = 0; i < 2; i++) begin
-      v3_sum[i] <= 20'(v2_product[i][0]) + 20'(v2_product[i][1]) + 20'(v2_product[i][2])
-                 + 20'(v2_product[i][3]) + 20'(v2_product[i][4]) + 20'(v2_product[i][5]);
+      v3_sum[i] <= 20'(vp_product[i][0]) + 20'(vp_product[i][1]) + 20'(vp_product[i][2])
+                 + 20'(vp_product[i][3]) + 20'(vp_product[i][4]) + 20'(vp_product[i][5]);
     end
   end
 
@@ -569,7 +608,8 @@ module me_scaler
 
   assign out_active_next = out_active || va_valid && va_produce && va_sof
                            || v1_valid && v1_produce && v1_sof || vt_valid && vt_sof
-                           || v2_valid && v2_sof || v3_valid && v3_sof;
+                           || vm_valid && vm_sof || v2_valid && v2_sof || vp_valid && vp_sof
+                           || v3_valid && v3_sof;
 
   always_ff @(posedge clk) begin
     if (rst) begin

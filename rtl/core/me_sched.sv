@@ -150,6 +150,8 @@ module me_sched
     logic [63:0] wr_data, rd_data;
     logic        rd_valid, rd_last, rd_perr, rd_abort;
     logic [3:0]  rd_beat;
+    logic        port_return_valid, port_return_pop;
+    return_t     port_return_head;
 
     me_sched_port port (
       .clk, .rst,
@@ -158,7 +160,7 @@ module me_sched
       .read_ok(read_ok[b]), .write_ok(write_ok[b]),
       .issue_valid(issue_valid[b]), .issue_local, .issue_bits(issue),
       .data_push(data_push_q[b]), .data_in(bus_data_q), .data_ok(data_ok[b]),
-      .return_valid(return_valid[b]), .return_bits(return_head[b]), .return_pop(return_pop[b]),
+      .return_valid(port_return_valid), .return_bits(port_return_head), .return_pop(port_return_pop),
       .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_len, .cmd_tag,
       .wr_valid, .wr_ready, .wr_data,
       .rd_valid, .rd_data, .rd_tag, .rd_beat, .rd_last, .rd_perr, .rd_abort,
@@ -180,6 +182,14 @@ module me_sched
       .clk, .rst, .clear(flushing),
       .in_valid(wr_valid), .in_ready(wr_ready), .in_data(wr_data),
       .out_valid(sram_wr_valid[b]), .out_ready(sram_wr_ready[b]), .out_data(sram_wr_data[b])
+    );
+
+    // Hold each bank's return head in a register stage beside the take logic. The port's queue
+    // head sat far from it, and the pop went back into the queue's read pointer in the same cycle.
+    me_skid #(.WIDTH($bits(return_t))) return_head_stage (
+      .clk, .rst, .clear(1'b0),
+      .in_valid(port_return_valid), .in_ready(port_return_pop), .in_data(port_return_head),
+      .out_valid(return_valid[b]), .out_ready(return_pop[b]), .out_data(return_head[b])
     );
 
     /* verilator lint_off PINCONNECTEMPTY */

@@ -14,7 +14,7 @@ module me_shell #(
   // sram_clk, and the taps delay each video and RGMII receive input.
   parameter int SRAM_READ_LATENCY = 5,
   parameter int SRAM_CLOCK_PHASE = 180,
-  parameter int VID_DELAY_TAPS = 0,
+  parameter int VID_DELAY_TAPS = 71,
   parameter int ETH_RX_DELAY_TAPS = 78
 ) (
   // pins
@@ -172,16 +172,15 @@ module me_shell #(
 
   assign led = all_running;
 
-  // video input registers behind the delay elements
+  // Capture the luma bits on the falling edge behind the delay elements. The pixel clock reaches
+  // its global buffer through fabric routing, and that delay leaves no rising-edge tap setting.
   logic [9:0] luma_delayed;
-  (* syn_useioff *) logic [9:0] luma_q;
+  logic [9:0] luma_q;
 
   for (genvar i = 0; i < 10; i++) begin : g_luma
     me_io_delay #(.TAPS(VID_DELAY_TAPS)) delay (.pad(vid_d[10 + i]), .delayed(luma_delayed[i]));
+    me_io_input_fall capture (.clk(pix_clk), .d(luma_delayed[i]), .q(luma_q[i]));
   end
-
-  always_ff @(posedge pix_clk)
-    luma_q <= luma_delayed;
 
   me_video_in #(.TOP_W(TOP_W), .TOP_H(TOP_H)) video (
     .pix_clk, .pix_rst, .pix_prst, .pix_luma(luma_q),

@@ -255,6 +255,7 @@ module me_sram_ctrl #(
   logic        cmd_slot;
   logic        beat_slot;
   logic        word_slot;
+  logic        count_slot;
 
   logic        up_w_valid;
   logic        unused_up_ready;
@@ -301,6 +302,13 @@ module me_sram_ctrl #(
   // The same as issue_read || issue_write, with fewer inputs after the head.
   assign issue = word_slot || pop_beat;
 
+  // The word count takes its clock enable from its own copy of the word slot flag. With one
+  // enable, the gate sat between the count and the address register, whose bits spread along
+  // the bank's pins, and both wires to it were long.
+  logic issue_count;
+
+  assign issue_count = count_slot || pop_beat;
+
   // next sequencer state
   logic       busy_next;
   logic       busy_write_next;
@@ -312,20 +320,23 @@ module me_sram_ctrl #(
     busy_next       = busy;
     busy_write_next = busy_write;
     word_high_next  = word_high;
-    words_left_next = words_left;
     one_left_next   = one_left;
     if (load) begin
       busy_next       = 1'b1;
       busy_write_next = head_write;
       word_high_next  = 1'b0;
-      words_left_next = head_len;
       one_left_next   = head_len == 5'd1;
     end else if (issue) begin
       busy_next       = !last_word;
       word_high_next  = !word_high;
-      words_left_next = words_left - 1'b1;
       one_left_next   = words_left == 5'd2;
     end
+  end
+
+  always_comb begin
+    words_left_next = words_left;
+    if (load) words_left_next = head_len;
+    else if (issue_count) words_left_next = words_left - 1'b1;
   end
 
   always_ff @(posedge sram_clk) begin
@@ -348,6 +359,12 @@ module me_sram_ctrl #(
       beat_slot  <= busy_next && busy_write_next && !word_high_next;
       word_slot  <= busy_next && (!busy_write_next || word_high_next);
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge sram_clk) begin
+    if (sram_sequencer_rst) count_slot <= 1'b0;
+    else count_slot <= busy_next && (!busy_write_next || word_high_next);
   end
 
   always_ff @(posedge sram_clk) begin

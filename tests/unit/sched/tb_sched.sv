@@ -24,7 +24,9 @@ module tb_sched;
   localparam int TOP_WRITER_LIMIT = 12;
   localparam int COARSE_RIVAL_LIMIT = 16;
   localparam int FAIRNESS_WINDOW = 12000;
-  localparam int EPOCH_DRAIN = 20;
+  // Old-epoch data already in the return path may arrive this late after an SRAM reset. The
+  // return head stage in front of the take logic adds one cycle to it.
+  localparam int EPOCH_DRAIN = 21;
   localparam int TOP_HP = (TOP_H + 15) / 16 * 16;
 
   // SRAM map
