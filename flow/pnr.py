@@ -31,6 +31,11 @@ def clock_domain(net):
 def run_one(build, variant, seed, lock, placer, router):
     out = build / "pnr" / ("%s_seed%d_%s_%s%s%s" % (variant, seed, placer, router, "_free" if NO_REGIONS else "", TAG))
     out.mkdir(parents=True, exist_ok=True)
+    if not POST_ONLY:
+        # Empty the folder first, so that no result of an earlier run is checked as this one's.
+        for old in out.iterdir():
+            if old.is_file():
+                old.unlink()
     netlist = build / "synth" / ("me_top_%s.json" % variant)
     if lock and not POST_ONLY:
         # the shell's LUT and flip-flop pairs of the reference, before packing

@@ -13,6 +13,10 @@ every other one takes the same net on M, the slice's bypass input, which is how 
 connects a flip-flop it does not pair. So the packer finds exactly the pairs of the reference.
 When the lock's slot holds no flip-flop of that output, the reference left the LUT unpaired and
 every flip-flop takes M. The logic is unchanged.
+
+The packer's constant drivers ($PACKER_VCC and $PACKER_GND) pair the same way with the first
+flip-flop that takes the constant on DI, so a shell flip-flop with a constant on DI takes it on M
+(variant B paired $PACKER_VCC with shell.mac.tx_frames.answer_fresh at 6a61f08).
 """
 import argparse
 import json
@@ -90,9 +94,23 @@ def main():
             cell["port_directions"].pop("DI", None)
             cell["port_directions"]["M"] = "input"
             moved += 1
+    # shell flip-flops with a constant on DI
+    constant = 0
+    for name in sorted(lock["sites"]):
+        cell = cells.get(name)
+        if cell is None or cell["type"] != "TRELLIS_FF":
+            continue
+        bits = cell["connections"].get("DI", [])
+        if bits and not isinstance(bits[0], int):
+            cell["connections"]["M"] = cell["connections"].pop("DI")
+            cell["port_directions"].pop("DI", None)
+            cell["port_directions"]["M"] = "input"
+            constant += 1
+
     json.dump(design, open(args.out, "w"))
     print("shell_pairs: %d shell LUT outputs pair as in the lock with no change, %d flip-flops keep DI beside "
-          "others moved, %d flip-flops moved to M, written to %s" % (unchanged, kept, moved, args.out))
+          "others moved, %d flip-flops moved to M, %d with a constant moved to M, written to %s"
+          % (unchanged, kept, moved, constant, args.out))
 
 
 if __name__ == "__main__":

@@ -98,3 +98,18 @@ def test_netlist_without_top_fails(tmp_path):
     del content["modules"]["me_top"]["attributes"]
     code, output, _ = run(tmp_path, content, lock())
     assert code == 1 and "0 top modules" in output
+
+
+def test_constant_on_di_moves_to_m(tmp_path):
+    # the packer pairs its constant driver with the first flip-flop fed on DI
+    content = netlist()
+    content["modules"]["me_top"]["cells"]["shell.fresh_FF"] = flop("1", 40)
+    content["modules"]["me_top"]["cells"]["core.fresh_FF"] = flop("1", 41)
+    locked = lock("shell.left_FF")
+    locked["sites"]["shell.fresh_FF"] = "X9/Y92/SLICEA.FF0"
+    code, output, cells = run(tmp_path, content, locked)
+    assert code == 0, output
+    assert cells["shell.fresh_FF"]["connections"]["M"] == ["1"]
+    assert "DI" not in cells["shell.fresh_FF"]["port_directions"]
+    assert cells["core.fresh_FF"]["connections"]["DI"] == ["1"]
+    assert "1 with a constant moved to M" in output
