@@ -179,7 +179,12 @@ committed as ``flow/shell_lock.json``, a generated file:
    router1 stopped on ``shell.video.pixel[2]`` (``runs/pnr-7dd0aa9.md``) and
    ``shell.video.pixel[5]``. The flip-flop that the lock puts in the LUT's own
    slot keeps DI, and every other one takes the same net on M, the slice's
-   bypass input, as the packer does for a flip-flop it does not pair.
+   bypass input, as the packer does for a flip-flop it does not pair. The
+   packer's constant drivers pair the same way, so the 25 shell flip-flops
+   with a constant on DI (reset synchronizer first stages and the crossing
+   FIFOs' answer flags) take it on M. Without that, variant B paired
+   ``$PACKER_VCC`` with a locked shell flip-flop at 6a61f08, and the floorplan
+   script stopped on the half-locked cluster.
 #. Every unlocked fabric cell is kept out of the slices that locked cells fill,
    through a region that holds every other fabric site. nextpnr 0.11.1 takes a
    slice's LUT input permutation rule from the LUT bound last in it, so a core

@@ -14,6 +14,7 @@ REGIONS = {
 # shell instances by side; anything else in the shell goes to the side of its pins or the top
 SIDES = [
     ("shell.video", "shell_bottom"),
+    ("shell.g_luma", "shell_bottom"),
     ("shell.g_bank[0].", "shell_top"),
     ("shell.g_bank[1].", "shell_left"),
     ("shell.mac", "shell_left"),
