@@ -201,9 +201,10 @@ committed as ``flow/shell_lock.json``, a generated file:
 Reference placement figures
 ---------------------------
 
-The committed lock comes from variant A, seed 1, at 1799f7e, placed with the
-shell regions (``runs/pnr-1799f7e.md``). It holds 7,472 shell, I/O and clock
-cells and 409 other cells of their packer clusters, which fill 2,777 slices.
-Every locked run at 1799f7e that finished routing passed the shell check with
-7,428 shell fabric cells, 2 PLLs, 442 I/O cells and 7 clock cells on their
-sites. ``runs/pnr-1799f7e-A2.png`` shows variant A seed 2 on that shell.
+The committed lock comes from variant A, seed 1, at 591a372, placed with the
+shell regions (``runs/pnr-591a372.md``). It holds 7,474 shell, I/O and clock
+cells and 421 other cells of their packer clusters, which fill 2,776 slices.
+Both variant A runs at 591a372 that finished routing passed the shell check
+with 7,442 shell fabric cells, 2 PLLs, 442 I/O cells and 7 clock cells on
+their sites.
+``runs/pnr-591a372-A2.png`` shows variant A seed 2 on that shell.

@@ -456,7 +456,8 @@ Results
 
 The table gives the margins of the design at efea9df and, for comparison,
 those of 088fc14, which forwarded the SRAM clock in phase, caught read data on
-a capture clock and took RGMII receive data without a delay.
+a capture clock and took RGMII receive data without a delay. The video row
+takes R from the routed builds, so it names the build.
 
 .. list-table::
    :header-rows: 1
@@ -467,8 +468,8 @@ a capture clock and took RGMII receive data without a delay.
      - Result
    * - Video input
      - depend on R
-     - best setting −0.87 (R = 2.00) to −0.50 (R = 2.37)
-     - misses at 1799f7e, needs falling-edge capture
+     - 0.717 on the nearer side with 71 taps on the falling edge (R = 2.315, routed at 591a372)
+     - meets; at 1799f7e, on the rising edge, it missed by 0.50 to 0.87
    * - SRAM address and control
      - 4.31, −0.80
      - 0.97, 2.53
