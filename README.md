@@ -89,6 +89,6 @@ Open (each is also in the known issues below):
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
 7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at the RTL of 6a61f08 and reads the store overwrite count through `OVERWRITE_COUNT` (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at fd9dfaf (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
 8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
-9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). No variant B run at 591a372 finished routing, so variant B's shell check on the current lock is not shown.
+9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). No variant B run at 591a372 finished routing, so variant B's shell check on the current lock is not shown. `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
 11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.
