@@ -11,7 +11,7 @@ REGIONS = {
     "core":         (11, 10, 115, 85),
 }
 
-# shell instances by side; anything else in the shell goes to the side of its pins or the top
+# shell instances by name prefix and side; any other shell name goes to the top strip
 SIDES = [
     ("shell.video", "shell_bottom"),
     ("shell.g_luma", "shell_bottom"),

@@ -36,7 +36,7 @@ The second start at 3ac7764 placed and routed, but the floorplan had put eight L
 
 ## Reference placement
 
-Variant A seed 1 with the shell regions and no lock was placed again (`make pnr-reference`, `--place-only`, 27 minutes), and `make shell-lock` wrote `flow/shell_lock.json` from it: 7,474 shell, I/O and clock cells and 421 other members of their packer clusters. Its check against the lock of 3ac7764 failed with 8,230 differences, as it must after a shell change, and the new file was committed with 591a372.
+Variant A seed 1 with the shell regions and no lock was placed again (`make pnr-reference`, `--place-only`, 27 minutes), and `make shell-lock` wrote `flow/shell_lock.json` from it: 7,474 shell, I/O and clock cells and 421 other members of their packer clusters. Its check against the lock of 3ac7764 failed with 7,295 differences, as it must after a floorplan change (the first reference at 6a61f08 had differed from the lock of 1799f7e in 8,230), and the new file was committed with 591a372.
 
 ## Results
 
