@@ -153,6 +153,8 @@ module me_core
   logic [15:0] l2_data;
   logic [3:1]       rung_valid, rung_sof, rung_eol, rung_eof, rung_abort;
   logic [3:1][15:0] rung_data;
+  logic [3:1]       staged_valid, staged_sof, staged_eol, staged_eof, staged_abort;
+  logic [3:1][15:0] staged_data;
   logic             pad_overrun;
   logic [3:1]       scaler_overrun;
 
@@ -172,6 +174,19 @@ module me_core
       .out_valid(rung_valid[r]), .out_data(rung_data[r]), .out_sof(rung_sof[r]), .out_eol(rung_eol[r]),
       .out_eof(rung_eof[r]), .out_abort(rung_abort[r]), .overrun(scaler_overrun[r])
     );
+
+    // Register each rung once on its way to the rung writer, because the scalers sit by the
+    // video input and the writer by the SRAM ports, and the valid went straight into the
+    // writer's FIFO pointers.
+    /* verilator lint_off PINCONNECTEMPTY */
+    me_skid #(.WIDTH(20), .SKID(1'b0)) rung_stage (
+      .clk, .rst(unit_rst[RESET_SCALER + r - 1]), .clear(1'b0),
+      .in_valid(rung_valid[r]), .in_ready(),
+      .in_data({rung_data[r], rung_sof[r], rung_eol[r], rung_eof[r], rung_abort[r]}),
+      .out_valid(staged_valid[r]), .out_ready(1'b1),
+      .out_data({staged_data[r], staged_sof[r], staged_eol[r], staged_eof[r], staged_abort[r]})
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   me_pyramid #(.TOP_W(TOP_W), .TOP_H(TOP_H)) pyramid (
@@ -206,8 +221,8 @@ module me_core
 
   me_pic_writer #(.STREAMS(3), .FIRST_PICTURE(PIC_RUNG1)) rung_writer (
     .clk, .rst(unit_rst[RESET_WRITERS]),
-    .in_valid(rung_valid), .in_data(rung_data), .in_sof(rung_sof), .in_eol(rung_eol), .in_eof(rung_eof),
-    .in_abort(rung_abort),
+    .in_valid(staged_valid), .in_data(staged_data), .in_sof(staged_sof), .in_eol(staged_eol),
+    .in_eof(staged_eof), .in_abort(staged_abort),
     .wrq_valid(wrq_valid[2]), .wrq_ready(wrq_ready[2]), .wrq(wrq[2]),
     .wd_valid(wd_valid[2]), .wd_ready(wd_ready[2]), .wd_data(wd_data[2]), .overrun(writer_overrun[5:3])
   );
