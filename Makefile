@@ -69,8 +69,10 @@ pins:
 	$(PYTHON) flow/pinplan.py flow
 	$(PYTHON) flow/pin_table.py
 
-# full-size work, outside CI
-full: ci hold-demo pnr pnr-regions quality model full-run netlist four-state coverage pnr-reference pnr-locked
+# Full-size work, outside CI. The reference placement depends on the whole netlist, so it is
+# not taken again here: the locked runs use the committed lock, and pnr, pnr-regions and
+# pnr-reference stay separate targets.
+full: ci hold-demo quality model full-run netlist four-state coverage pnr-locked
 
 # Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
 SEEDS ?= 1
