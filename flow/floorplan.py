@@ -1,7 +1,6 @@
 # Shell regions, core region and pad registers, run by nextpnr before placement
 import json
 import os
-import re
 
 # regions on the 127 x 96 grid of the LFE5U-85F, inclusive corners
 REGIONS = {
@@ -23,12 +22,6 @@ SIDES = [
 ]
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
-# Keep the scheduler's return take in one box: the three bank head stages, the take logic and
-# the taken beats. Unbound, the placer put bank 1's head stage beside its port on the left and
-# the take logic on the right, so the pop crossed the device twice in one cycle.
-CORE_BOXES = {"sched_return": (80, 18, 96, 32)}
-CORE_GROUPS = [(re.compile(r"core\.sched\.(bank\[\d+\]\.return_head_stage\.|return_pop|taken_)"), "sched_return")]
-
 use_regions = os.environ.get("ME_SHELL_REGIONS", "1") == "1"
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -40,8 +33,6 @@ for name, cell in ctx.cells:
         continue
     if name.startswith("shell."):
         wanted[name] = next((r for prefix, r in SIDES if name.startswith(prefix)), "shell_top")
-    elif any(pattern.match(name) for pattern, _ in CORE_GROUPS):
-        wanted[name] = next(box for pattern, box in CORE_GROUPS if pattern.match(name))
     elif name.startswith("core.") and os.environ.get("ME_CORE_REGION", "0") == "1":
         wanted[name] = "core"
 
@@ -242,18 +233,6 @@ if lock_file:
           "%d flip-flops paired with a locked LUT), %d of them already placed by their constraints"
           % (len(targets), lock_file, len(lock["sites"]), len(lock["members"]), paired, already))
 
-# make the core boxes, without the slices that the lock fills
-filled_slices = filled if lock_file else set()
-for box, (x0, y0, x1, y1) in CORE_BOXES.items():
-    ctx.createRectangularRegion(box, 0, 0, 0, 0)
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        if ctx.getBelType(bel) not in FABRIC or not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
-            continue
-        fields = str(bel).split("/")
-        if (fields[0], fields[1], fields[2].split(".")[0]) not in filled_slices:
-            ctx.addBelToRegion(box, bel)
-
 # A group takes the region of its flip-flops, because their names come from the RTL while
 # synthesis names a LUT after any net it touches (the OR of the video input's reset copies is
 # named after the reset controller). A group without flip-flops goes by its LUT names.
@@ -267,7 +246,7 @@ for key, names in members.items():
     if len(regions) == 1:
         group_region[key] = regions.pop()
 
-counts = {name: 0 for name in list(REGIONS) + list(CORE_BOXES)}
+counts = {name: 0 for name in REGIONS}
 split = 0
 for name, cell in ctx.cells:
     if cell.type not in FABRIC or name in held or cell.bel is not None and str(cell.bel) != "":
