@@ -15,8 +15,7 @@ y from 0 to 95 top to bottom. The pads are in the outer rows and columns. Rows
 1 and 94 and columns 1 and 125 hold no logic tiles, and rows 10, 34 and 58
 hold multipliers and rows 22, 46, 70 and 82 block RAMs. The regions and rules
 below are those of ``flow/floorplan.py`` and ``flow/shell_lock.py`` at commit
-360ad6e, which added the ``sched_return`` box and the ``shell.g_luma`` side
-(591a372) to those of 8dd21bc.
+591a372, which added the ``shell.g_luma`` side to those of 8dd21bc.
 
 Regions
 -------
@@ -63,24 +62,6 @@ Regions
      - 57,960
      - defined, but only used when ``ME_CORE_REGION=1``, which no make target
        sets
-   * - ``sched_return``
-     - 80 to 96
-     - 18 to 32
-     - 238
-     - 1,904
-     - the scheduler's return take (``core.sched.bank[*].return_head_stage``,
-       ``core.sched.return_pop`` and ``core.sched.taken_``), inside ``core``
-
-The ``sched_return`` box holds the only core cells that the floorplan
-places. The take logic compares the return heads of all three banks and pops
-the winners in the same cycle, and the bank ports sit by strips on opposite
-sides. Without the box, the placer put bank 1's head stage beside its port on
-the left and the take logic on the right in every run at 591a372, so the pop
-crossed the device twice in one cycle. In the box the paths from the ports to
-the head stages and from the taken beats to the readers are longer, but each
-runs from one register to the next. With a lock, the box leaves out the slices
-that locked cells fill.
-
 Corners are inclusive. Logic tiles are counted from the tile grid of the
 Trellis database, at eight LUT4 and eight flip-flops each, and the five
 regions together hold all 10,455 logic tiles of the device. The strips take
