@@ -139,8 +139,8 @@ module me_sched
   issue_t                   issue;
   logic [BANKS-1:0]         data_push, data_push_q;
   logic [63:0]              bus_data, bus_data_q;
-  logic [BANKS-1:0]         return_valid, return_pop;
-  return_t [BANKS-1:0]      return_head;
+  logic [BANKS-1:0]         return_valid, return_pop, head_advance, next_valid;
+  return_t [BANKS-1:0]      return_head, next_head;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     logic        cmd_valid, cmd_ready, cmd_write, wr_valid, wr_ready, flushing;
@@ -184,13 +184,33 @@ module me_sched
       .out_valid(sram_wr_valid[b]), .out_ready(sram_wr_ready[b]), .out_data(sram_wr_data[b])
     );
 
-    // Hold each bank's return head in a register stage beside the take logic. The port's queue
-    // head sat far from it, and the pop went back into the queue's read pointer in the same cycle.
-    me_skid #(.WIDTH($bits(return_t))) return_head_stage (
-      .clk, .rst, .clear(1'b0),
-      .in_valid(port_return_valid), .in_ready(port_return_pop), .in_data(port_return_head),
-      .out_valid(return_valid[b]), .out_ready(return_pop[b]), .out_data(return_head[b])
-    );
+    // Hold each bank's return head in a register stage with a spare entry, so the pop into the
+    // port's queue comes from a flip-flop. The stage is written out here because the take logic
+    // needs its next head.
+    logic    spare_valid;
+    return_t spare_head;
+
+    assign port_return_pop = !spare_valid;
+    assign head_advance[b] = !return_valid[b] || return_pop[b];
+    assign next_valid[b]   = head_advance[b] ? spare_valid || port_return_valid : return_valid[b];
+    assign next_head[b]    = head_advance[b] ? (spare_valid ? spare_head : port_return_head) : return_head[b];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        return_valid[b] <= 1'b0;
+        spare_valid     <= 1'b0;
+      end else if (head_advance[b]) begin
+        return_valid[b] <= next_valid[b];
+        spare_valid     <= 1'b0;
+      end else if (port_return_valid) begin
+        spare_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_advance[b]) return_head[b] <= next_head[b];
+      if (!spare_valid) spare_head <= port_return_head;
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     me_skid #(.WIDTH(87), .SKID(1'b0)) return_stage (
@@ -542,20 +562,47 @@ module me_sched
               requester: d_requester, row: d_row, burst: d_burst, beats: d_beats};
   end
 
-  // return beats, bank 0 first when two banks hold beats for one requester
-  logic [BANKS-1:0] take;
+  // Return beats, bank 0 first when two banks hold beats for one requester. The requester
+  // match of each bank pair is registered from the next heads, because comparing the heads
+  // themselves put three crossings of the device into one cycle: a head register by its port,
+  // the compare and the pop back into the far stage.
+  logic [BANKS-1:0]            take;
+  logic [BANKS-1:0][BANKS-1:0] same_requester;
+
+  always_ff @(posedge clk) begin
+    same_requester <= '0;
+    for (int later = 1; later < BANKS; later++) begin
+      for (int earlier = 0; earlier < later; earlier++) begin
+        same_requester[earlier][later] <= !rst && next_valid[earlier] && next_valid[later] &&
+                                          next_head[earlier].requester == next_head[later].requester;
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       take[b] = return_valid[b];
       for (int earlier = 0; earlier < b; earlier++) begin
-        if (return_valid[earlier] && return_head[earlier].requester == return_head[b].requester) begin
-          take[b] = 1'b0;
-        end
+        if (same_requester[earlier][b]) take[b] = 1'b0;
       end
     end
     return_pop = take;
   end
+
+`ifndef SYNTHESIS
+  // check each match register against the heads it stands for
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int later = 1; later < BANKS; later++) begin
+        for (int earlier = 0; earlier < later; earlier++) begin
+          assert (same_requester[earlier][later] == (return_valid[earlier] && return_valid[later] &&
+                  return_head[earlier].requester == return_head[later].requester))
+            else $error("sched: requester match of banks %0d and %0d is stale", earlier, later);
+        end
+      end
+    end
+  end
+`endif
 
   // Taken beats are registered once before they fan out, because the take decision, the pops
   // and the per-requester selection do not fit one cycle. The selects are registered one-hot,
