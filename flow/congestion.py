@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Routing demand of a placed design
 import argparse
+import bisect
 import json
 import math
 import re
@@ -42,9 +43,15 @@ def load_module(path):
         raise Failure("%s has no modules" % path)
     if "top" in modules:
         return modules["top"]
-    if len(modules) > 1:
-        raise Failure("%s has %d modules and none named top" % (path, len(modules)))
-    return next(iter(modules.values()))
+    if len(modules) == 1:
+        return next(iter(modules.values()))
+
+    # Yosys writes the cell library too and marks the design with a top attribute
+    marked = [module for module in modules.values()
+              if isinstance(module, dict) and str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+    if len(marked) != 1:
+        raise Failure("%s has %d modules and none named top or marked as top" % (path, len(modules)))
+    return marked[0]
 
 
 def cell_tile(name, cell):
@@ -76,13 +83,37 @@ def unit_of(name, depth):
     return name
 
 
-def read_netlist(module):
+def placed_tiles(module):
+    tiles = {}
+    for name, cell in module.get("cells", {}).items():
+        tile = cell_tile(name, cell)
+        if tile is not None:
+            tiles[name] = tile
+    return tiles
+
+
+def packed_locator(tiles):
+    names = sorted(tiles)
+
+    # find the cell itself, else the first packed part named after it
+    def locate(name, cell):
+        if name in tiles:
+            return tiles[name]
+        prefix = name + "$"
+        index = bisect.bisect_left(names, prefix)
+        if index < len(names) and names[index].startswith(prefix):
+            return tiles[names[index]]
+        return None
+    return locate
+
+
+def read_netlist(module, locate=cell_tile):
     cells = module.get("cells", {})
     placed = {}
     pins = {}
     touches = {}
     for name, cell in cells.items():
-        tile = cell_tile(name, cell)
+        tile = locate(name, cell)
         if tile is not None:
             placed[name] = tile
         for port, bits in cell.get("connections", {}).items():
@@ -130,11 +161,25 @@ def count(minimum):
 def run(args):
     module = load_module(args.placed)
     try:
-        placed, pins, touches, names = read_netlist(module)
+        if args.netlist is None:
+            placed, pins, touches, names = read_netlist(module)
+            seen = placed
+        else:
+            seen = placed_tiles(module)
     except (AttributeError, TypeError) as error:
         raise Failure("%s is not a nextpnr netlist: %s" % (args.placed, error))
-    if not placed:
+    if not seen:
         raise Failure("no placed cell in %s" % args.placed)
+
+    # take nets and pins from the netlist and tiles from the placement
+    if args.netlist is not None:
+        netlist = load_module(args.netlist)
+        try:
+            placed, pins, touches, names = read_netlist(netlist, packed_locator(seen))
+        except (AttributeError, TypeError) as error:
+            raise Failure("%s is not a netlist: %s" % (args.netlist, error))
+        if not placed:
+            raise Failure("no cell of %s is placed in %s" % (args.netlist, args.placed))
 
     # take the bounding box of every net that spans tiles
     boxes = []
@@ -154,8 +199,8 @@ def run(args):
     # add demand with a difference array
     # A box adds (W + H) / (W * H) = 1/W + 1/H to each tile. Scale that by the lcm of all box sides
     # to keep every sum an exact integer, because equal tiles must tie for the (y, x) order.
-    width = max(WIDTH, 1 + max(x for x, _ in placed.values()))
-    height = max(HEIGHT, 1 + max(y for _, y in placed.values()))
+    width = max(WIDTH, 1 + max(x for x, _ in seen.values()))
+    height = max(HEIGHT, 1 + max(y for _, y in seen.values()))
     sides = {right - left + 1 for left, right, _, _ in boxes} | {top - bottom + 1 for _, _, bottom, top in boxes}
     scale = math.lcm(*sides)
     difference = [[0] * (width + 1) for _ in range(height + 1)]
@@ -248,6 +293,7 @@ def main():
     parser.add_argument("--max-fanout", type=count(1), default=2000)
     parser.add_argument("--png")
     parser.add_argument("--json")
+    parser.add_argument("--netlist", help="netlist before packing, for placements written without connections")
     args = parser.parse_args()
     try:
         run(args)

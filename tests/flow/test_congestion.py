@@ -452,3 +452,337 @@ def test_malformed_bel_fails(tmp_path, bel):
     cells = two_pin_cells()
     cells["core.odd"] = {"type": "TRELLIS_SLICE", "attributes": {"NEXTPNR_BEL": bel}, "connections": {}}
     assert_failed(run(design(tmp_path, cells, {"tx_data": [10]})))
+
+
+# placement files with a separate netlist
+
+def location(x, y, bel="SLICE_A"):
+    return {"attributes": {"NEXTPNR_BEL": "X%d/Y%d/%s" % (x, y, bel)}}
+
+
+def cell(kind, **ports):
+    return {"type": kind, "attributes": {}, "connections": ports}
+
+
+def placement(tmp_path, sites):
+    return write(tmp_path, {"top": {"cells": sites}}, "placement.json")
+
+
+def netlist(tmp_path, cells, nets):
+    return design(tmp_path, cells, nets, "netlist.json")
+
+
+def two_pin_netlist(tmp_path):
+    cells = {"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10])}
+    return netlist(tmp_path, cells, {"tx_data": [10]})
+
+
+def assert_tx_data(result, receiver):
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = results(result)
+    assert lines[0] == "congestion: 1 nets added, 0 skipped, 3 tiles with demand"
+    assert re.fullmatch(r"congestion: peak 1\.33 at X[234]/Y3, mean 1\.33 over tiles with demand, total 4\.0",
+                        lines[1])
+    assert lines[2] == "congestion: hot tile X2/Y3 1.33 core.tx"
+    assert re.fullmatch(r"congestion: hot tile X3/Y3 1\.33( .*)?", lines[3])
+    assert lines[4] == "congestion: hot tile X4/Y3 1.33 " + receiver
+    assert len(lines) == 5
+
+
+def test_netlist_cells_take_tiles_by_name(tmp_path):
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3)}
+    assert_tx_data(run(placement(tmp_path, sites), "--netlist", two_pin_netlist(tmp_path)), "core.rx")
+
+
+def test_split_cells_take_first_piece_in_sorted_order(tmp_path):
+    # pieces are listed out of order, and only COMB0 and DPRAM0 give these two boxes
+    cells = {"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.acc": cell("CCU2C", A0=[10]),
+             "video.fb": cell("DPR16X4", DO0=[11]), "video.out.q": cell("TRELLIS_FF", D=[11])}
+    sites = {"core.tx.q": location(2, 3),
+             "core.acc$CCU2_COMB1": location(8, 3, "SLICE_B"), "core.acc$CCU2_COMB0": location(4, 3),
+             "video.fb$DPRAM1": location(8, 7, "SLICE_B"), "video.fb$DPRAM0": location(7, 5),
+             "video.fb$DPRAM_RAMW": location(9, 9, "SLICE_C"), "video.out.q": location(6, 4)}
+    result = run(placement(tmp_path, sites), "--netlist",
+                 netlist(tmp_path, cells, {"tx_data": [10], "pixel": [11]}))
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = results(result)
+    assert lines[0] == "congestion: 2 nets added, 0 skipped, 7 tiles with demand"
+    assert re.fullmatch(r"congestion: peak 1\.33 at X[234]/Y3, mean 1\.14 over tiles with demand, total 8\.0",
+                        lines[1])
+    assert lines[2] == "congestion: hot tile X2/Y3 1.33 core.tx"
+    assert re.fullmatch(r"congestion: hot tile X3/Y3 1\.33( .*)?", lines[3])
+    assert lines[4] == "congestion: hot tile X4/Y3 1.33 core.acc"
+    assert lines[5] == "congestion: hot tile X6/Y4 1.00 video.out"
+    assert re.fullmatch(r"congestion: hot tile X7/Y4 1\.00( .*)?", lines[6])
+    assert re.fullmatch(r"congestion: hot tile X6/Y5 1\.00( .*)?", lines[7])
+    assert lines[8] == "congestion: hot tile X7/Y5 1.00 video.fb"
+    assert len(lines) == 9
+
+
+def test_exact_name_comes_before_pieces(tmp_path):
+    cells = {"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.acc": cell("CCU2C", A0=[10])}
+    sites = {"core.tx.q": location(2, 3), "core.acc$CCU2_COMB0": location(0, 3), "core.acc": location(4, 3)}
+    result = run(placement(tmp_path, sites), "--netlist", netlist(tmp_path, cells, {"tx_data": [10]}))
+    assert_tx_data(result, "core.acc")
+
+
+def test_netlist_cells_without_tile_are_ignored(tmp_path):
+    # core.sum.b$CCU2_COMB0 is a piece of core.sum.b, never of core.sum
+    cells = {"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10], CE=[12]),
+             "core.tap.q": cell("TRELLIS_FF", D=[10], Q=[12]), "core.sum": cell("CCU2C", A0=[10])}
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3),
+             "core.sum.b$CCU2_COMB0": location(9, 9), "$PACKER_VCC_DRV": location(9, 8)}
+    result = run(placement(tmp_path, sites), "--netlist",
+                 netlist(tmp_path, cells, {"tx_data": [10], "tap_enable": [12]}))
+    assert_tx_data(result, "core.rx")
+
+
+def test_placement_alone_has_no_nets(tmp_path):
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3)}
+    assert_failed(run(placement(tmp_path, sites)))
+
+
+def test_connections_come_from_placement_without_netlist(tmp_path):
+    cells = two_pin_cells()
+    cells["ctrl.fsm.q"] = placed(7, 1)
+    cells["ctrl.fsm.d"] = placed(7, 2)
+    path = design(tmp_path, cells, {"tx_data": [10]})
+    assert_tx_data(run(path), "core.rx")
+
+    # the netlist ties only the fsm pair together
+    source = {"core.tx.q": cell("TRELLIS_FF", Q=[20]), "core.rx.d": cell("TRELLIS_FF", D=[21]),
+              "ctrl.fsm.q": cell("TRELLIS_FF", Q=[5]), "ctrl.fsm.d": cell("TRELLIS_FF", D=[5])}
+    result = run(path, "--netlist", netlist(tmp_path, source, {"tx_data": [20], "rx_data": [21], "state": [5]}))
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = results(result)
+    assert lines[0] == "congestion: 1 nets added, 0 skipped, 2 tiles with demand"
+    assert re.fullmatch(r"congestion: peak 1\.50 at X7/Y[12], mean 1\.50 over tiles with demand, total 3\.0",
+                        lines[1])
+    assert lines[2:] == ["congestion: hot tile X7/Y1 1.50 ctrl.fsm", "congestion: hot tile X7/Y2 1.50 ctrl.fsm"]
+
+
+def test_netlist_module_named_top_is_taken(tmp_path):
+    shell = module({"shell.a": cell("TRELLIS_FF", Q=[10]), "shell.b": cell("TRELLIS_FF", D=[10])}, {"local": [10]})
+    top = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10])},
+                 {"tx_data": [10]})
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3), "shell.a": location(5, 5),
+             "shell.b": location(5, 9)}
+    source = write(tmp_path, {"shell": shell, "top": top}, "netlist.json")
+    assert_tx_data(run(placement(tmp_path, sites), "--netlist", source), "core.rx")
+
+
+def test_only_netlist_module_is_taken(tmp_path):
+    top = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10])},
+                 {"tx_data": [10]})
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3)}
+    source = write(tmp_path, {"me_top": top}, "netlist.json")
+    assert_tx_data(run(placement(tmp_path, sites), "--netlist", source), "core.rx")
+
+
+# units from netlist names, on the cross of units_design
+
+def netlist_units_design(tmp_path):
+    cells = {"core.lane.r0": cell("TRELLIS_FF", Q=[10]), "core.lane.r1": cell("TRELLIS_FF", D=[10]),
+             "ctrl.fsm.state_q": cell("TRELLIS_FF", Q=[11]), "ctrl.fsm.next": cell("CCU2C", A0=[11])}
+    sites = {"core.lane.r0": location(2, 3), "core.lane.r1": location(4, 3), "ctrl.fsm.state_q": location(3, 2),
+             "ctrl.fsm.next$CCU2_COMB1": location(3, 8, "SLICE_B"), "ctrl.fsm.next$CCU2_COMB0": location(3, 4)}
+    for index in range(2, 55):
+        cells["core.lane.r%d" % index] = cell("TRELLIS_FF")
+        sites["core.lane.r%d" % index] = location(4, 3)
+    for index in range(10):
+        cells["core.lane.debug%d" % index] = cell("TRELLIS_FF")
+    for index in range(5):
+        sites["core.lane.fill%d" % index] = location(3, 3)
+    for index in range(50):
+        cells["core.acc.s%d" % index] = cell("CCU2C")
+        sites["core.acc.s%d$CCU2_COMB1" % index] = location(9, 9, "SLICE_B")
+        sites["core.acc.s%d$CCU2_COMB0" % index] = location(3, 3)
+    for index in range(30):
+        cells["video.fb.m%d" % index] = cell("DPR16X4")
+        sites["video.fb.m%d$DPRAM1" % index] = location(9, 9, "SLICE_B")
+        sites["video.fb.m%d$DPRAM0" % index] = location(2, 3)
+    sites["$PACKER_GND_DRV"] = location(3, 3)
+    return placement(tmp_path, sites), netlist(tmp_path, cells, {"lane_data": [10], "fsm_state": [11]})
+
+
+def test_units_count_placed_netlist_cells(tmp_path):
+    # video.fb has 60 pieces but only 30 cells, so it stays off the list
+    placement_path, netlist_path = netlist_units_design(tmp_path)
+    result = run(placement_path, "--netlist", netlist_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert results(result) == [
+        "congestion: 2 nets added, 0 skipped, 5 tiles with demand",
+        "congestion: peak 2.67 at X3/Y3, mean 1.60 over tiles with demand, total 8.0",
+        "congestion: hot tile X3/Y3 2.67 core.acc",
+        "congestion: hot tile X3/Y2 1.33 ctrl.fsm",
+        "congestion: hot tile X2/Y3 1.33 video.fb",
+        "congestion: hot tile X4/Y3 1.33 core.lane",
+        "congestion: hot tile X3/Y4 1.33 ctrl.fsm",
+        "congestion: unit core.acc 50 cells, mean 2.67",
+        "congestion: unit core.lane 55 cells, mean 1.33"]
+
+
+def test_json_report_from_netlist(tmp_path):
+    placement_path, netlist_path = netlist_units_design(tmp_path)
+    report = tmp_path / "congestion.json"
+    result = run(placement_path, "--netlist", netlist_path, "--json", report)
+    assert result.returncode == 0, result.stdout + result.stderr
+    data = json.loads(report.read_text())
+    assert data["peak"] == pytest.approx(8 / 3)
+    assert data["peak_tile"] == [3, 3]
+    assert data["mean"] == pytest.approx(1.6)
+    assert data["total"] == pytest.approx(8.0)
+    tiles = {key: value for key, value in data["tiles"].items() if value}
+    assert tiles == pytest.approx({"3,3": 8 / 3, "2,3": 4 / 3, "4,3": 4 / 3, "3,2": 4 / 3, "3,4": 4 / 3})
+
+    # placed cells missing from the netlist belong to no unit
+    expected = {"core.acc": (50, 8 / 3), "core.lane": (55, 4 / 3), "video.fb": (30, 4 / 3), "ctrl.fsm": (2, 4 / 3)}
+    for name in ("core.acc", "core.lane"):
+        assert name in data["units"]
+    for name, unit in data["units"].items():
+        assert name in expected, name
+        cells, mean = expected[name]
+        assert unit["cells"] == cells, name
+        assert unit["mean"] == pytest.approx(mean), name
+
+
+# netlists that must fail
+
+def test_missing_netlist_fails(tmp_path):
+    path = design(tmp_path, two_pin_cells(), {"tx_data": [10]})
+    assert_failed(run(path, "--netlist", tmp_path / "absent.json"))
+
+
+def test_unreadable_netlist_fails(tmp_path):
+    path = design(tmp_path, two_pin_cells(), {"tx_data": [10]})
+    source = tmp_path / "netlist.json"
+    source.write_text('{"creator": "Yosys", "modules": {"top": {"cells": ')
+    assert_failed(run(path, "--netlist", source))
+
+
+@pytest.mark.parametrize("content", [{"creator": "Yosys"}, {"creator": "Yosys", "modules": {}}])
+def test_netlist_without_modules_fails(tmp_path, content):
+    path = design(tmp_path, two_pin_cells(), {"tx_data": [10]})
+    source = tmp_path / "netlist.json"
+    source.write_text(json.dumps(content))
+    assert_failed(run(path, "--netlist", source))
+
+
+def test_netlist_of_another_design_fails(tmp_path):
+    path = design(tmp_path, two_pin_cells(), {"tx_data": [10]})
+    cells = {"audio.tx.q": cell("TRELLIS_FF", Q=[10]), "audio.rx.d": cell("TRELLIS_FF", D=[10])}
+    assert_failed(run(path, "--netlist", netlist(tmp_path, cells, {"tx_data": [10]})))
+
+
+def test_netlist_on_one_tile_fails(tmp_path):
+    cells = {"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.acc": cell("CCU2C", A0=[10])}
+    sites = {"core.tx.q": location(5, 5), "core.acc$CCU2_COMB0": location(5, 5, "SLICE_B"),
+             "core.acc$CCU2_COMB1": location(6, 5, "SLICE_B")}
+    assert_failed(run(placement(tmp_path, sites), "--netlist", netlist(tmp_path, cells, {"tx_data": [10]})))
+
+
+# modules marked as top
+
+YOSYS_TOP = {"top": "00000000000000000000000000000001"}
+NUMBER_TOP = {"top": 1}
+ZERO_STRING = {"top": "00000000000000000000000000000000"}
+ZERO_NUMBER = {"top": 0}
+MARKS = [(YOSYS_TOP, ZERO_STRING), (NUMBER_TOP, ZERO_NUMBER)]
+
+
+def marked(body, attributes):
+    body = {key: item for key, item in body.items() if key != "attributes"}
+    if attributes is not None:
+        body["attributes"] = attributes
+    return body
+
+
+def assert_no_top(result):
+    assert_failed(result)
+    lines = (result.stdout + result.stderr).splitlines()
+    assert any(line.startswith("congestion: FAIL") and "none named top or marked as top" in line for line in lines)
+
+
+def run_split(tmp_path, where, marks):
+    # every module holds the same design, so only the choice itself can fail
+    names = ("me_top", "shell", "video")
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3)}
+    source = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10])},
+                    {"tx_data": [10]})
+    if where == "design":
+        body = module(two_pin_cells(), {"tx_data": [10]})
+        return run(write(tmp_path, {name: marked(body, mark) for name, mark in zip(names, marks)}))
+
+    placement_modules = {"top": {"cells": sites}}
+    if where == "placement":
+        placement_modules = {name: marked({"cells": sites}, mark) for name, mark in zip(names, marks)}
+    netlist_modules = {"top": source}
+    if where == "netlist":
+        netlist_modules = {name: marked(source, mark) for name, mark in zip(names, marks)}
+    return run(write(tmp_path, placement_modules, "placement.json"), "--netlist",
+               write(tmp_path, netlist_modules, "netlist.json"))
+
+
+def shell_module():
+    # a five tile column at 1.20 per tile, if this module were taken
+    return module({"shell.a": placed(5, 5, Q=[10]), "shell.b": placed(5, 9, A=[10])}, {"local": [10]})
+
+
+@pytest.mark.parametrize("mark, other", MARKS, ids=["yosys_string", "number"])
+def test_module_marked_top_is_taken(tmp_path, mark, other):
+    modules = {"shell": marked(shell_module(), None),
+               "me_top": marked(module(two_pin_cells(), {"tx_data": [10]}), mark),
+               "video": marked(shell_module(), other)}
+    assert_tx_data(run(write(tmp_path, modules)), "core.rx")
+
+
+@pytest.mark.parametrize("mark, other", MARKS, ids=["yosys_string", "number"])
+def test_netlist_module_marked_top_is_taken(tmp_path, mark, other):
+    # the wrong placement gives a 5 tile column, the wrong netlist a box of 56 tiles
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3), "core.far": location(9, 9)}
+    spare = {"core.tx.q": location(5, 5), "core.rx.d": location(5, 9), "core.far": location(5, 7)}
+    placement_path = write(tmp_path, {"shell": {"cells": spare}, "me_top": marked({"cells": sites}, mark),
+                                      "video": marked({"cells": spare}, other)}, "placement.json")
+
+    right = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10])},
+                   {"tx_data": [10]})
+    wrong = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.far": cell("TRELLIS_FF", D=[10])},
+                   {"far_data": [10]})
+    source = write(tmp_path, {"shell": marked(wrong, other), "me_top": marked(right, mark),
+                              "video": marked(wrong, None)}, "netlist.json")
+    assert_tx_data(run(placement_path, "--netlist", source), "core.rx")
+
+
+@pytest.mark.parametrize("mark", [YOSYS_TOP, NUMBER_TOP], ids=["yosys_string", "number"])
+def test_module_named_top_beats_marked_module(tmp_path, mark):
+    modules = {"me_top": marked(shell_module(), mark),
+               "top": marked(module(two_pin_cells(), {"tx_data": [10]}), None)}
+    assert_tx_data(run(write(tmp_path, modules)), "core.rx")
+
+
+def test_netlist_module_named_top_beats_marked_module(tmp_path):
+    sites = {"core.tx.q": location(2, 3), "core.rx.d": location(4, 3), "core.far": location(9, 9)}
+    spare = {"core.tx.q": location(5, 5), "core.rx.d": location(5, 9), "core.far": location(5, 7)}
+    placement_path = write(tmp_path, {"me_top": marked({"cells": spare}, NUMBER_TOP), "top": {"cells": sites}},
+                           "placement.json")
+
+    right = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.rx.d": cell("TRELLIS_FF", D=[10])},
+                   {"tx_data": [10]})
+    wrong = module({"core.tx.q": cell("TRELLIS_FF", Q=[10]), "core.far": cell("TRELLIS_FF", D=[10])},
+                   {"far_data": [10]})
+    source = write(tmp_path, {"me_top": wrong, "top": marked(right, {})}, "netlist.json")
+    assert_tx_data(run(placement_path, "--netlist", source), "core.rx")
+
+
+@pytest.mark.parametrize("where", ["design", "placement", "netlist"])
+@pytest.mark.parametrize("marks", [[YOSYS_TOP, YOSYS_TOP], [YOSYS_TOP, NUMBER_TOP]],
+                         ids=["strings", "string_and_number"])
+def test_two_modules_marked_top_fail(tmp_path, where, marks):
+    assert_no_top(run_split(tmp_path, where, marks))
+
+
+@pytest.mark.parametrize("where", ["design", "placement", "netlist"])
+@pytest.mark.parametrize("attributes", [None, {}, ZERO_STRING, ZERO_NUMBER],
+                         ids=["no_attributes", "no_top", "zero_string", "zero_number"])
+def test_modules_without_top_fail(tmp_path, where, attributes):
+    assert_no_top(run_split(tmp_path, where, [attributes] * 3))
