@@ -181,9 +181,11 @@ module me_scaler
   end
 
   // register window and slots
-  logic       h1_a_valid, h1_b_valid, h1_a_phase, h1_b_phase;
-  logic       h1_line_last, h1_frame_end, h1_start, h1_abort;
-  logic [7:0] h1_window [7];
+  logic              h1_a_valid, h1_b_valid;
+  logic              h1_line_last, h1_frame_end, h1_start, h1_abort;
+  logic [7:0]        h1_window [7];
+  logic signed [7:0] h1_a_coefficient [6];
+  logic signed [7:0] h1_b_coefficient [6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -201,9 +203,15 @@ module me_scaler
       h1_start     <= h0_pixel && fifo_head[16];
       h1_abort     <= fifo_pop && fifo_head[19];
     end
-    h1_a_phase <= h0_a_phase;
-    h1_b_phase <= h0_b_phase;
-    h1_window  <= h0_window;
+    h1_window <= h0_window;
+
+    // Register the coefficients of the phase, so a multiplier input comes straight from a
+    // flip-flop. The phase select in front of the multipliers had put a LUT and a second long
+    // wire on the path.
+    for (int t = 0; t < 6; t++) begin
+      h1_a_coefficient[t] <= coefficient(h0_a_phase, 3'(t));
+      h1_b_coefficient[t] <= coefficient(h0_b_phase, 3'(t));
+    end
   end
 
   // multiply taps
@@ -228,8 +236,8 @@ module me_scaler
       h2_abort     <= h1_abort;
     end
     for (int t = 0; t < 6; t++) begin
-      h2_a_product[t] <= $signed({1'b0, h1_window[t]}) * coefficient(h1_a_phase, 3'(t));
-      h2_b_product[t] <= $signed({1'b0, h1_window[t + 1]}) * coefficient(h1_b_phase, 3'(t));
+      h2_a_product[t] <= $signed({1'b0, h1_window[t]}) * h1_a_coefficient[t];
+      h2_b_product[t] <= $signed({1'b0, h1_window[t + 1]}) * h1_b_coefficient[t];
     end
   end
 
@@ -526,8 +534,9 @@ module me_scaler
   // Register the taps again before the multipliers and the products after them. The multipliers
   // are placed where the device has them, often far from the line store and the adders, so
   // only wire is left on those two paths.
-  logic        vm_valid, vm_phase, vm_sof, vm_eol, vm_eof, vm_abort;
-  logic [15:0] vm_lines [6];
+  logic              vm_valid, vm_sof, vm_eol, vm_eof, vm_abort;
+  logic signed [7:0] vm_coefficient [6];
+  logic [15:0]       vm_lines [6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -537,10 +546,10 @@ module me_scaler
       vm_valid <= vt_valid;
       vm_abort <= vt_abort;
     end
-    vm_phase <= vt_phase;
     vm_sof   <= vt_sof;
     vm_eol   <= vt_eol;
     vm_eof   <= vt_eof;
+    for (int t = 0; t < 6; t++) vm_coefficient[t] <= coefficient(vt_phase, 3'(t));
     vm_lines <= vt_lines;
   end
 
@@ -560,8 +569,8 @@ module me_scaler
     v2_eol <= vm_eol;
     v2_eof <= vm_eof;
     for (int t = 0; t < 6; t++) begin
-      v2_product[0][t] <= $signed({1'b0, vm_lines[t][7:0]}) * coefficient(vm_phase, 3'(t));
-      v2_product[1][t] <= $signed({1'b0, vm_lines[t][15:8]}) * coefficient(vm_phase, 3'(t));
+      v2_product[0][t] <= $signed({1'b0, vm_lines[t][7:0]}) * vm_coefficient[t];
+      v2_product[1][t] <= $signed({1'b0, vm_lines[t][15:8]}) * vm_coefficient[t];
     end
   end
 
