@@ -59,7 +59,7 @@ Met:
 
 | Requirement | Evidence |
 |---|---|
-| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test`: 26 runs, all records and closing records compared, including broken frames, a lock loss, a parity error and a reset of each clock domain alone in mid-traffic |
+| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test`: 50 runs, all records and closing records compared, including broken frames, a lock loss, parity and no-data errors and a reset of each clock domain alone in mid-traffic |
 | A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-4901256.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.50 ms at most (design target 2 ms, limit 4 ms), each SRAM bank 56.9% of its 150 MHz capacity over a frame, lanes 82% occupied, no block-row store overwrite |
 | Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
 | Protocols checked before their RTL | `runs/murphi-25a821c.md`: scheduler protocol with the bank ports' register stages, the write bus and the RTL queue depths, and the SRAM credit pipeline, six configurations under 300 s each, no error or deadlock, four planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
@@ -67,28 +67,28 @@ Met:
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
 | Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught, two drawn faults are equivalent and stay listed |
 | The testbench covers 90% of the RTL's lines | `runs/coverage-faa3ee0.md`: 94.5% (3,618 of 3,829 lines) over the 26 top-level runs, `make coverage` |
-| The smoke test passes on the synthesized netlist | `runs/netlist-6a61f08.md`: four runs (still and pan, both variants) on the flat netlist at the RTL of 6a61f08, every record compared with the model and the store overwrite count read through its register, `make netlist` |
-| A short four-state run shows no unknown control output after reset | `runs/four-state-fd9dfaf.md`: both variants in Icarus at fd9dfaf, run until every domain, the pixel domain included, has left reset, no unknown control pin |
+| The smoke test passes on the synthesized netlist | `runs/netlist-46fc9bd.md`: four runs (still and pan, both variants) on the flat netlist at 46fc9bd, every record compared with the model, `make netlist`; the store overwrite count was read through its register at 6a61f08 (`runs/netlist-6a61f08.md`) |
+| A short four-state run shows no unknown control output after reset | `runs/four-state-46fc9bd.md`: both variants in Icarus at 46fc9bd, run until every domain, the pixel domain included, has left reset, no unknown control pin |
 
 Open (each is also in the known issues below):
 
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Both variants close with identical shell placement, every clock and hold on four seeds | not reached: at 591a372 (RTL of 6a61f08) on the committed shell lock, variant A seeds 2 and 3 meet every clock but core (88.86 and 89.62 MHz against 90) and meet hold, the shell check, the crossing check and the video window; variant A seeds 1 and 4 and all four variant B seeds were stopped in router1 before they finished (`runs/pnr-591a372.md`). At 1799f7e variant A seed 2 had met every clock on the lock of that commit (`runs/pnr-1799f7e.md`) |
-| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), `runs/synth-38292ef.md`; placed at 591a372, 63,853 and 67,886 (`runs/pnr-591a372.md`) |
-| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst` at efea9df); the video input, captured on the falling edge with 71 taps since 6a61f08, meets its window with 0.717 ns in both routed runs at 591a372 (R = 2.315 ns, `runs/pnr-591a372.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
+| Both variants close with identical shell placement, every clock and hold on four seeds | met by variant A at e894b1d on the committed shell lock: seeds 1, 2 and 4 meet every clock, hold, the shell check, the crossing check and the video window, seed 3 misses core at 88.11 MHz. Not met by variant B: at 46fc9bd seed 2 meets everything, seed 4 meets every clock and hold but misses the video window, seed 3 misses core at 87.31 MHz and seed 1 was stopped in router1; variant B was not run at e894b1d (`runs/pnr-46fc9bd.md`) |
+| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), `runs/synth-38292ef.md`; placed at 46fc9bd, 63,763 and 67,796 (`runs/pnr-46fc9bd.md`) |
+| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst` at efea9df); the video input, captured on the falling edge with 71 taps since 6a61f08, meets its window in 14 of the 15 routed runs at 46fc9bd and e894b1d, with 0.504 to 0.720 ns; variant B seed 4 at 46fc9bd routed the pixel clock with R = 3.366 ns and misses it by 0.334 ns (`runs/pnr-46fc9bd.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route not closed.** At 591a372 (RTL of 6a61f08, with the falling-edge video capture and the fixes of the worst paths at 1799f7e) on a new committed shell lock, variant A seeds 2 and 3 meet every clock but core, at 88.86 and 89.62 MHz against 90, and meet hold (0.327 and 0.368 ns), the shell check with 0 differences, the crossing check and the video window (0.717 ns), with SRAM at 161.08 and 160.85 MHz (`runs/pnr-591a372.md`). Seed 2 fails on the scheduler's return take: bank 1's return head stage, the take logic that compares the heads of all three banks and the pop back into the stage's clock enable cross the device three times (10.14 ns of wire), because the bank ports sit by strips on opposite sides; the take logic and the three stages need one core region, or the take decision must be registered ahead of the pop. Seed 3 fails on the fourth scaler's output valid into the rung writer (5.13 ns of wire from the bottom strip to bank A's writer at the top), which a register stage would end. Variant A seeds 1 and 4 and all four variant B seeds were stopped in router1 with arcs left and count as failed runs; the variant A runs that finished took 70 and 154 minutes in all, with eight runs sharing the machine, and no variant B run had finished after more than 138 minutes of router1 (12,866 to 73,881 arcs left). Variant B's placement wire is 12.1% above variant A's, against 7.9% more routing arcs; legalisation at 81% of the LUT sites adds 48% more wire than at 76%. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
-4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py` (results in known issue 3). The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
+3. **Place and route closed for variant A only.** On the committed shell lock, variant A at e894b1d meets every clock, hold (0.327 ns or more), the shell check with 0 differences, the crossing check and the video window on seeds 1, 2 and 4, with core at 96.92, 93.24 and 90.16 MHz; seed 3 misses core at 88.11 MHz. Variant B at 46fc9bd meets everything on seed 2 (core 92.54 MHz); seed 3 misses core at 87.31 MHz on frame control's `queued` flag into the dispatcher (9.33 ns of wire), seed 4 misses the video window (known issue 4), and seed 1, the committed seed, had 47,334 arcs left after 11,936 s of router1 and was stopped, so it counts as failed. Variant B was not run with the scaler change of e894b1d (`runs/pnr-46fc9bd.md`). The worst core path left in variant A is the scheduler's write bus: bank 1's `data_ok` flag from its port at the top left into the bus logic and the write-data push, three long wires in one cycle (75.36 MHz on seed 4 at 46fc9bd, 88.11 MHz on seed 3 at e894b1d); it needs the flag or the decision that uses it registered. Router1 takes 65 to 205 minutes a run with eight to twelve runs sharing the machine, and variant B's placement asks 11.1% more routing (RUDY, `flow/congestion.py`) and has 11.3% more wire, most of it from the larger lanes and result collector. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region and the return take looks one cycle ahead instead. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. The pixel clock's route to its global buffer is not locked, and variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns; the 14 other routed runs at 46fc9bd and e894b1d took 1.998 to 2.528 ns. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed since the last release record). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at the RTL of 6a61f08 and reads the store overwrite count through `OVERWRITE_COUNT` (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at fd9dfaf (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
+7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 46fc9bd (`runs/netlist-46fc9bd.md`) and read the store overwrite count through `OVERWRITE_COUNT` at 6a61f08 (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at 46fc9bd (`runs/four-state-46fc9bd.md`). Neither run covers the scaler change of e894b1d. The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
 8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
-9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). No variant B run at 591a372 finished routing, so variant B's shell check on the current lock is not shown. `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
+9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
 11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.
