@@ -282,17 +282,20 @@ def test_json_report(tmp_path):
     result = run(units_design(tmp_path), "--json", report)
     assert result.returncode == 0, result.stdout + result.stderr
     data = json.loads(report.read_text())
+    # units under 50 cells may be left out, but must be right when listed
+    expected = {"core.g_lane[0]": (60, 2.0), "core.g_lane[1]": (55, 4 / 3), "core.bank[1.5]": (50, 8 / 15),
+                "io.pad": (49, 8 / 3), "ctrl.fsm": (1, 4 / 3), "ctrl": (1, 4 / 3)}
+    assert_cross_report(data, expected, ("core.g_lane[0]", "core.g_lane[1]", "core.bank[1.5]"))
+
+
+def assert_cross_report(data, expected, listed):
     assert data["peak"] == pytest.approx(8 / 3)
     assert data["peak_tile"] == [3, 3]
     assert data["mean"] == pytest.approx(1.6)
     assert data["total"] == pytest.approx(8.0)
     tiles = {key: value for key, value in data["tiles"].items() if value}
     assert tiles == pytest.approx({"3,3": 8 / 3, "2,3": 4 / 3, "4,3": 4 / 3, "3,2": 4 / 3, "3,4": 4 / 3})
-
-    # units under 50 cells may be left out, but must be right when listed
-    expected = {"core.g_lane[0]": (60, 2.0), "core.g_lane[1]": (55, 4 / 3), "core.bank[1.5]": (50, 8 / 15),
-                "io.pad": (49, 8 / 3), "ctrl.fsm": (1, 4 / 3), "ctrl": (1, 4 / 3)}
-    for name in ("core.g_lane[0]", "core.g_lane[1]", "core.bank[1.5]"):
+    for name in listed:
         assert name in data["units"]
     for name, unit in data["units"].items():
         assert name in expected, name
@@ -628,22 +631,9 @@ def test_json_report_from_netlist(tmp_path):
     result = run(placement_path, "--netlist", netlist_path, "--json", report)
     assert result.returncode == 0, result.stdout + result.stderr
     data = json.loads(report.read_text())
-    assert data["peak"] == pytest.approx(8 / 3)
-    assert data["peak_tile"] == [3, 3]
-    assert data["mean"] == pytest.approx(1.6)
-    assert data["total"] == pytest.approx(8.0)
-    tiles = {key: value for key, value in data["tiles"].items() if value}
-    assert tiles == pytest.approx({"3,3": 8 / 3, "2,3": 4 / 3, "4,3": 4 / 3, "3,2": 4 / 3, "3,4": 4 / 3})
-
     # placed cells missing from the netlist belong to no unit
     expected = {"core.acc": (50, 8 / 3), "core.lane": (55, 4 / 3), "video.fb": (30, 4 / 3), "ctrl.fsm": (2, 4 / 3)}
-    for name in ("core.acc", "core.lane"):
-        assert name in data["units"]
-    for name, unit in data["units"].items():
-        assert name in expected, name
-        cells, mean = expected[name]
-        assert unit["cells"] == cells, name
-        assert unit["mean"] == pytest.approx(mean), name
+    assert_cross_report(data, expected, ("core.acc", "core.lane"))
 
 
 # netlists that must fail
