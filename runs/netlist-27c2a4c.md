@@ -12,7 +12,9 @@
 | pan_B | passed, 6 frames | 857 s |
 
 ```
+models: 19999 cycles, 17771 core clock edges, 988 on a reference edge, 0 failures
 models: passed
+netlist: variant A built in 907 s
 netlist: pan_B passed in 857 s (6 frames compared, $finish at 4ms)
 netlist: 4 passed, 0 failed
 ```
