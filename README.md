@@ -67,8 +67,8 @@ Met:
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
 | Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught, two drawn faults are equivalent and stay listed |
 | The testbench covers 90% of the RTL's lines | `runs/coverage-faa3ee0.md`: 94.5% (3,618 of 3,829 lines) over the 26 top-level runs, `make coverage` |
-| The smoke test passes on the synthesized netlist | `runs/netlist-46fc9bd.md`: four runs (still and pan, both variants) on the flat netlist at 46fc9bd, every record compared with the model, `make netlist`; the store overwrite count was read through its register at 6a61f08 (`runs/netlist-6a61f08.md`) |
-| A short four-state run shows no unknown control output after reset | `runs/four-state-46fc9bd.md`: both variants in Icarus at 46fc9bd, run until every domain, the pixel domain included, has left reset, no unknown control pin |
+| The smoke test passes on the synthesized netlist | `runs/netlist-27c2a4c.md`: four runs (still and pan, both variants) on the flat netlist at 27c2a4c (the RTL of e894b1d), every record compared with the model, `make netlist`; the store overwrite count was read through its register at 6a61f08 (`runs/netlist-6a61f08.md`) |
+| A short four-state run shows no unknown control output after reset | `runs/four-state-27c2a4c.md`: both variants in Icarus at 27c2a4c (the RTL of e894b1d), run until every domain, the pixel domain included, has left reset, no unknown control pin |
 
 Open (each is also in the known issues below):
 
@@ -87,7 +87,7 @@ Open (each is also in the known issues below):
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. The pixel clock's route to its global buffer is not locked, and variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns; the 14 other routed runs at 46fc9bd and e894b1d took 1.998 to 2.528 ns. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed since the last release record). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 46fc9bd (`runs/netlist-46fc9bd.md`) and read the store overwrite count through `OVERWRITE_COUNT` at 6a61f08 (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at 46fc9bd (`runs/four-state-46fc9bd.md`). Neither run covers the scaler change of e894b1d. The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
+7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 27c2a4c, whose RTL is that of e894b1d (`runs/netlist-27c2a4c.md`) and read the store overwrite count through `OVERWRITE_COUNT` at 6a61f08 (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at 27c2a4c (`runs/four-state-27c2a4c.md`); its check of the check (a run that must fail with `+pixel_wait_us=20`) was last run on variant A at 088fc14 (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made, because place and route is not closed.
 8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
 9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
