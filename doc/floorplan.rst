@@ -208,6 +208,7 @@ Both variant A runs at 591a372 that finished routing passed the shell check
 with 7,442 shell fabric cells, 2 PLLs, 442 I/O cells and 7 clock cells on
 their sites.
 ``runs/pnr-591a372-A2.png`` shows variant A seed 2 on that shell. On the
-same lock, all 11 runs that finished routing at 46fc9bd and e894b1d, variant B
-seeds 2 to 4 among them, pass the shell check with 0 differences
-(``runs/pnr-46fc9bd.md``, ``runs/pnr-46fc9bd-B2.png``).
+same lock, every run that finished routing at 46fc9bd and e894b1d, both
+variants, passes the shell check with 0 differences (``runs/pnr-46fc9bd.md``,
+``runs/pnr-e894b1d.md``); ``runs/pnr-e894b1d-A1.png`` and
+``runs/pnr-e894b1d-B1.png`` show seed 1 of each variant at e894b1d.

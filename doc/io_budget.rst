@@ -469,7 +469,7 @@ takes R from the routed builds, so it names the build.
    * - Video input
      - depend on R
      - 0.717 on the nearer side with 71 taps on the falling edge (R = 2.315, routed at 591a372)
-     - meets in 14 of the 15 routed runs at 46fc9bd and e894b1d (0.504 to 0.720, R = 1.998 to 2.528); misses by 0.334 in variant B seed 4 at 46fc9bd, whose pixel clock route took R = 3.366; at 1799f7e, on the rising edge, it missed by 0.50 to 0.87
+     - meets in every routed run at e894b1d, both variants (0.173 to 0.720, R = 1.998 to 2.859, ``runs/pnr-e894b1d.md``), and in 6 of the 7 routed runs at 46fc9bd (0.504 to 0.720); misses by 0.334 in variant B seed 4 at 46fc9bd, whose pixel clock route took R = 3.366; at 1799f7e, on the rising edge, it missed by 0.50 to 0.87
    * - SRAM address and control
      - 4.31, −0.80
      - 0.97, 2.53
