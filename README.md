@@ -83,11 +83,11 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route: thin margins and long routing.** With the RTL of e894b1d on the committed shell lock (`runs/pnr-e894b1d.md`), both variants close on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs miss the core clock and the passing margins are small: variant A seed 3 misses at 88.11 MHz on the scheduler's write bus (bank 1's `data_ok` flag from its port at the top left into the bus logic and the rung writer's write-data ready, three long wires in one cycle, 9.69 of 11.35 ns wire), which is also the worst scheduler path of every other variant A run (slack 0.02 to 1.02 ns); variant B seed 2 misses at 87.57 MHz on the video pad's start-of-frame flag into the top writer, whose logic the placer stretched along the top edge (9.90 of 11.41 ns wire); B seed 4 passes at 90.42 MHz on the same kind of path from the fourth scaler into the store. Variant B seed 3 misses core at 87.05 MHz on the result collector's lane pointer into its ready flag (8.71 of 11.49 ns wire). A second register on the room flag, with the port showing room below 14 beats, takes one wire out of the write bus's cycle and passes the scheduler bench, the 50 top-level runs, lint and the Murphi models; it is not in the RTL of the closing runs and was not placed and routed. Place and route takes 65 to 87 minutes a run on variant A and 212 to 334 minutes on variant B, most of it in router1, whose placement asks 16.2% more routing (RUDY, `flow/congestion.py`) and has 17.6% more wire, most of it from the larger lanes and result collector. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route: thin margins and long routing.** With the RTL of e894b1d on the committed shell lock (`runs/pnr-e894b1d.md`), both variants close on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs miss the core clock and the passing margins are small: variant A seed 3 misses at 88.11 MHz on the scheduler's write bus (bank 1's `data_ok` flag from its port at the top left into the bus logic and the rung writer's write-data ready, three long wires in one cycle, 9.69 of 11.35 ns wire), which is also the worst scheduler path of every other variant A run (slack 0.02 to 1.02 ns); variant B seed 2 misses at 87.57 MHz on the video pad's start-of-frame flag into the top writer, whose logic the placer stretched along the top edge (9.90 of 11.41 ns wire); B seed 4 passes at 90.42 MHz on the same kind of path from the fourth scaler into the store. Variant B seed 3 misses core at 87.05 MHz on the result collector's lane pointer into its ready flag (8.71 of 11.49 ns wire). A second register on the room flag, with the port showing room below 14 beats, takes one wire out of the write bus's cycle and passes the scheduler bench, the 50 top-level runs, lint and the Murphi models; it is not in the RTL of the closing runs and was not placed and routed. Place and route takes 65 to 87 minutes a run on variant A and 212 to 334 minutes on variant B, most of it in router1; variant B's placement asks 16.2% more routing (RUDY, `flow/congestion.py`) and has 17.6% more wire, most of it from the larger lanes and result collector. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. The pixel clock's route to its global buffer is not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns; the other routed runs at 46fc9bd and e894b1d took 1.998 to 2.528 ns. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed since the last release record). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 27c2a4c, whose RTL is that of e894b1d (`runs/netlist-27c2a4c.md`) and read the store overwrite count through `OVERWRITE_COUNT` at 6a61f08 (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at 27c2a4c (`runs/four-state-27c2a4c.md`); its check of the check (a run that must fail with `+pixel_wait_us=20`) was last run on variant A at 088fc14 (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made: its run of `make -j3 full` from an empty build folder comes after the closing runs of `runs/pnr-e894b1d.md`. A second placement of variant A seed 1 at the same netlist put every cell on the same tile, so nextpnr repeats its placements here and the release run is expected to repeat those figures.
+7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 27c2a4c, whose RTL is that of e894b1d (`runs/netlist-27c2a4c.md`) and read the store overwrite count through `OVERWRITE_COUNT` at 6a61f08 (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at 27c2a4c (`runs/four-state-27c2a4c.md`); its check of the check (a run that must fail with `+pixel_wait_us=20`) was last run on variant A at 088fc14 (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made: its run of `make -j3 full` from an empty build folder comes after the closing runs of `runs/pnr-e894b1d.md`. A second placement of variant A seed 1 at the same netlist put every cell on the same tile as the first (`runs/pnr-e894b1d.md`); routing was not repeated, so the release run is expected, not shown, to repeat those figures.
 8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
 9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd and every routed variant B run at e894b1d pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`, `runs/pnr-e894b1d.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.

@@ -7,11 +7,11 @@ Both variants were placed and routed with the RTL of e894b1d, nextpnr 0.11.1, th
     python3 flow/pnr.py --build build --variants B --seeds 1 2 3 4 --jobs 4 --placer static \
         --router router1 --threads 2 --lock flow/shell_lock.json --tag locked-e894b1d
 
-Variant A's four runs shared the machine with the four-state and netlist runs of 46fc9bd; variant B's four runs shared it with the four-state and netlist runs of 27c2a4c, a CI run on a clean clone and unit and top-level simulations, 4 to 10 busy cores of 15.
+Variant A's four runs shared the machine with the four-state and netlist runs of 46fc9bd; variant B's four runs shared it with the four-state and netlist runs of 27c2a4c, a CI run on a clean clone and unit and top-level simulations of the scheduler change named below; the load average read once during placement was 15.1 on 15 cores.
 
 ## Repeatability
 
-Variant A seed 1 was placed a second time at 27c2a4c (`--place-only`, tag `repeat-e894b1d`). All 113,673 cells came to the same tiles as in the first placement, with the same final wire length (595,276 after iteration 25), and the shell check passed with 0 differences. With the same netlist, seed and thread count nextpnr 0.11.1 repeats its placement here, so a new run of unchanged sources is expected to give the same figures. Routing was not repeated.
+Variant A seed 1 was placed a second time at 27c2a4c (`--place-only`, tag `repeat-e894b1d`). All 113,673 cells came to the same tiles as in the first placement, and the last two wire-length lines of the refinement read the same in both logs (595,276 and 595,297 at iteration 25), and the shell check passed with 0 differences. With the same netlist, seed and thread count nextpnr 0.11.1 repeats its placement here, so a new run of unchanged sources is expected to give the same figures. Routing was not repeated.
 
 ## Changes since 46fc9bd
 
