@@ -72,7 +72,7 @@ pins:
 # Full-size work, outside CI. The reference placement depends on the whole netlist, so it is
 # not taken again here: the locked runs use the committed lock, and pnr, pnr-regions and
 # pnr-reference stay separate targets. The locked runs come first, because they take longest;
-# with make -j3 full every other target runs beside them.
+# with make -k -j3 full every other target runs beside them, and a failing one stops none of the rest.
 full: pnr-locked ci hold-demo quality model full-run netlist four-state coverage
 
 # Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
