@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: pnr-reference shell-lock synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked hold-demo clean
+.PHONY: pnr-reference shell-lock synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test flow-test unit top-test synth pack mutate
@@ -73,7 +73,11 @@ pins:
 # not taken again here: the locked runs use the committed lock, and pnr, pnr-regions and
 # pnr-reference stay separate targets. The locked runs come first, because they take longest;
 # with make -k -j3 full every other target runs beside them, and a failing one stops none of the rest.
-full: pnr-locked ci hold-demo quality model full-run netlist four-state coverage
+# Synthesis runs on its own first: make fills its free job slots down the list of goals before it
+# comes back to the start, so otherwise the locked runs wait for nearly every other target.
+full:
+	$(MAKE) synth
+	$(MAKE) pnr-locked-runs ci hold-demo quality model full-run netlist four-state coverage
 
 # Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
 SEEDS ?= 1
@@ -103,6 +107,10 @@ shell-lock:
 # Both variants on four seeds with the committed shell lock, each checked against it
 LOCK_SEEDS ?= 1 2 3 4
 pnr-locked: synth
+	$(MAKE) pnr-locked-runs
+
+# the locked runs alone, on the netlists already in build/synth
+pnr-locked-runs:
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(LOCK_SEEDS) --jobs $(JOBS) \
 	  --placer static --router router1 --threads 2 --lock flow/shell_lock.json --tag locked
 

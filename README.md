@@ -27,7 +27,7 @@ make -k -j4 ci
 
 It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught.
 
-Full-size work runs outside CI with `make -k -j3 full`, which starts the place and route first, because it takes longest, and runs every other target beside it. Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants.
+Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants.
 
 | Target | What it does |
 |---|---|
