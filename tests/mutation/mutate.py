@@ -2,12 +2,14 @@
 """Planted faults"""
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -114,25 +116,32 @@ def run(args):
     if not rows:
         sys.exit("mutate: no rows")
     build = Path(args.build).resolve()
-    survived = []
 
     # every check must pass on the unchanged tree first, or a caught fault proves nothing
-    for check in sorted({r["check"] for r in rows if not r.get("status")}):
-        dest = build / "baseline"
+    def baseline(index, check):
+        dest = build / ("baseline%d" % index)
         shutil.rmtree(dest, ignore_errors=True)
         copy_tree(dest)
         print("mutate: baseline, running '%s'" % check, flush=True)
         result = subprocess.run(check, shell=True, cwd=dest, stdout=subprocess.DEVNULL,
                                 stderr=subprocess.DEVNULL, timeout=args.timeout)
-        if result.returncode != 0:
-            sys.exit("mutate: '%s' fails on the unchanged tree" % check)
         shutil.rmtree(dest, ignore_errors=True)
+        return check, result.returncode
+
+    checks = sorted({r["check"] for r in rows if not r.get("status")})
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for check, code in pool.map(lambda item: baseline(*item), enumerate(checks)):
+            if code != 0:
+                sys.exit("mutate: '%s' fails on the unchanged tree" % check)
 
     equivalent = [r for r in rows if r.get("status", "").startswith("equivalent")]
     for row in equivalent:
         print("mutate: row %s %s %s is listed as %s" % (row["id"], row["file"], row["operator"], row["status"]))
     rows = [r for r in rows if r not in equivalent]
-    for row in rows:
+
+    # Plant each fault in its own copy and run the copies side by side. The top-level runs
+    # stop at their first failure here, because one failing run is enough to catch a fault.
+    def plant(row):
         dest = build / ("fault%s" % row["id"])
         shutil.rmtree(dest, ignore_errors=True)
         copy_tree(dest)
@@ -140,20 +149,22 @@ def run(args):
         try:
             path.write_text(apply(path.read_text(), row["anchor"], row["operator"]))
         except (ValueError, FileNotFoundError) as error:
-            print("mutate: row %s cannot be planted: %s" % (row["id"], error))
-            survived.append(row["id"])
-            continue
+            print("mutate: row %s cannot be planted: %s" % (row["id"], error), flush=True)
+            return False
         start = time.time()
         print("mutate: row %s %s %s, running '%s'" % (row["id"], row["file"], row["operator"], row["check"]), flush=True)
         result = subprocess.run(row["check"], shell=True, cwd=dest, stdout=subprocess.DEVNULL,
-                                stderr=subprocess.DEVNULL, timeout=args.timeout)
+                                stderr=subprocess.DEVNULL, timeout=args.timeout,
+                                env=dict(os.environ, TOP_STOP_AT_FAILURE="1"))
         caught = result.returncode != 0
         print("mutate: row %s %s after %.0f s" % (row["id"], "caught" if caught else "NOT caught", time.time() - start),
               flush=True)
-        if not caught:
-            survived.append(row["id"])
-        else:
+        if caught:
             shutil.rmtree(dest, ignore_errors=True)
+        return caught
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        survived = [row["id"] for row, caught in zip(rows, pool.map(plant, rows)) if not caught]
     print("mutate: %d passed, %d failed" % (len(rows) - len(survived), len(survived)))
     sys.exit(1 if survived else 0)
 
@@ -170,6 +181,7 @@ def main():
     r.add_argument("--build", default="build/mutation")
     r.add_argument("--only", nargs="*")
     r.add_argument("--timeout", type=int, default=1200)
+    r.add_argument("--jobs", type=int, default=4, help="copies checked side by side")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

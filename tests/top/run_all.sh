@@ -61,13 +61,32 @@ repeated=$(awk '{print ($1 == "xfail") ? $2 : $1}' "$build/runs.list" | sort | u
 # one run a processor at a time, each leaving its outcome in a file
 rm -rf "$build/outcomes"
 mkdir -p "$build/outcomes"
+
+# With TOP_STOP_AT_FAILURE=1 (planted faults) the first failure ends the runs, and the
+# runs that were stopped or never started count as failed.
+failure_seen() {
+  [ "${TOP_STOP_AT_FAILURE:-0}" = 1 ] && grep -qvx '[02]' "$build"/outcomes/* 2>/dev/null
+}
+stopped=0
 while read -r line; do
   while [ "$(jobs -pr | wc -l)" -ge "$(nproc)" ]; do
     wait -n
   done
+  if failure_seen; then
+    stopped=1
+    break
+  fi
   name=$(echo "$line" | awk '{print ($1 == "xfail") ? $2 : $1}')
   ( run_case $line; echo $? > "$build/outcomes/$name" ) &
 done < "$build/runs.list"
+while [ "$stopped" = 0 ] && [ "$(jobs -pr | wc -l)" -gt 0 ]; do
+  wait -n
+  failure_seen && stopped=1
+done
+if [ "$stopped" = 1 ]; then
+  echo "top: stopping at the first failure"
+  pkill -f "$build/[AB]/Vtb_top"
+fi
 wait
 
 passed=0
