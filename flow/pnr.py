@@ -105,6 +105,14 @@ def run_one(build, variant, seed, lock, placer, router):
         (out / "video_taps.log").write_text(taps.stdout + taps.stderr)
         row["video_taps_ok"] = taps.returncode == 0
         row["video_taps"] = (taps.stdout + taps.stderr).strip().splitlines()[-1:]
+
+        # pack the bitstream, which stays in the build folder
+        (out / "me_top.bit").unlink(missing_ok=True)
+        bitstream = subprocess.run(["ecppack", "--compress", str(out / "me_top.config"), str(out / "me_top.bit")],
+                                   capture_output=True, text=True)
+        (out / "ecppack.log").write_text(bitstream.stdout + bitstream.stderr)
+        row["bitstream_ok"] = bitstream.returncode == 0 and (out / "me_top.bit").is_file() \
+            and (out / "me_top.bit").stat().st_size > 0
     return row
 
 
@@ -196,12 +204,15 @@ def main():
                  row.get("crossings_ok"), row.get("shell_same", "reference or free"), clocks))
         if "hold" in row:
             print("pnr: %s seed %d %s" % (row["variant"], row["seed"], row["hold"]))
+        if "bitstream_ok" in row:
+            print("pnr: %s seed %d bitstream %s" % (row["variant"], row["seed"], "packed" if row["bitstream_ok"] else "FAILED"))
         if "video_taps" in row:
             print("pnr: %s seed %d %s" % (row["variant"], row["seed"], " ".join(row["video_taps"])))
     # a timing miss still writes the routed design and exits with 1; a run that did not route is a failure
     failed = [r for r in rows if not (r.get("routed") or PLACE_ONLY and r["exit"] == 0)
               or r.get("shell_same") is False or r.get("crossings_ok") is False
-              or r.get("hold_ok") is False or r.get("unit_paths_ok") is False or r.get("video_taps_ok") is False]
+              or r.get("hold_ok") is False or r.get("unit_paths_ok") is False or r.get("video_taps_ok") is False
+              or r.get("bitstream_ok") is False]
     sys.exit(1 if failed else 0)
 
 

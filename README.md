@@ -42,7 +42,7 @@ Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both v
 | `make pnr` | place and route of both variants, with placement pictures and the crossing check |
 | `make pnr-regions` | the same with the shell regions of `flow/floorplan.py` |
 | `make pnr-reference`, `make shell-lock` | placement of variant A seed 1 with the shell regions, checked against `flow/shell_lock.json`; `shell-lock` writes that file from it |
-| `make pnr-locked` | seeds 1 to 4 of both variants with the committed shell lock, each with the shell check, the crossing check, hold, the unit paths and the video capture window of its own pixel clock route |
+| `make pnr-locked` | seeds 1 to 4 of both variants with the committed shell lock, each with the shell check, the crossing check, hold, the unit paths, the video capture window of its own pixel clock route and the bitstream (`ecppack`, left in `build/`) |
 | `make hold-demo` | two designs with a planted hold violation and one without, which the hold check must fail and pass |
 | `make quality` | lower-rung quality of the shared search against an independent search, full size |
 | `make model` | Murphi models |
