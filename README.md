@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught.
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 698 s with three place-and-route jobs on the same machine (03c7ac6).
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants.
 
@@ -53,42 +53,44 @@ nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. 
 
 ## Status
 
-The figures below come from the run records in `runs/`, each of which names the commit it was made at. CI runs on every commit; the full-size work was last run at the commits named.
+Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder, and every figure below comes from that run unless another record is named (`runs/release-1.0.md`). Two later commits change the flow. The planted faults run side by side (6808426), and each routed run packs its bitstream (03c7ac6), which for the release was done with the same `ecppack` command on its eight routed runs. The other commits after 6c58aad change only documents and run records. CI runs on every commit.
 
 Met:
 
 | Requirement | Evidence |
 |---|---|
-| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test`: 50 runs, all records and closing records compared, including broken frames, a lock loss, parity and no-data errors and a reset of each clock domain alone in mid-traffic |
-| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-4901256.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.50 ms at most (design target 2 ms, limit 4 ms), each SRAM bank 56.9% of its 150 MHz capacity over a frame, lanes 82% occupied, no block-row store overwrite |
-| Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
-| Protocols checked before their RTL | `runs/murphi-25a821c.md`: scheduler protocol with the bank ports' register stages, the write bus and the RTL queue depths, and the SRAM credit pipeline, six configurations under 300 s each, no error or deadlock, four planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
+| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test` in the release run: 50 runs, all records and closing records compared, including broken frames, a lock loss, parity and no-data errors and a reset of each clock domain alone in mid-traffic |
+| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/release-1.0.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.501 ms at most (design target 2 ms, limit 4 ms), each SRAM bank at most 56.9% of its 150 MHz capacity over a frame, lanes 81.7% to 81.9% occupied, no block-row store overwrite |
+| Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row; both benches pass in the release run |
+| Protocols checked before their RTL | `runs/release-1.0.md`: the scheduler protocol with the bank ports' register stages, the write bus and the RTL queue depths, and the SRAM credit pipeline, six configurations in 46 to 151 s each, no error or deadlock, four planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
-| Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
-| Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught, two drawn faults are equivalent and stay listed |
-| The testbench covers 90% of the RTL's lines | `runs/coverage-faa3ee0.md`: 94.5% (3,618 of 3,829 lines) over the 26 top-level runs, `make coverage` |
-| The smoke test passes on the synthesized netlist | `runs/netlist-27c2a4c.md`: four runs (still and pan, both variants) on the flat netlist at 27c2a4c (the RTL of e894b1d), every record compared with the model, `make netlist`; the store overwrite count was read through its register at 6a61f08 (`runs/netlist-6a61f08.md`) |
-| Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | `runs/pnr-e894b1d.md`: on the committed shell lock, with the RTL of e894b1d, variant A meets every clock, hold, the shell check (0 differences), the crossing check (42 crossings, 0 errors) and the video window on seeds 1, 2 and 4 (core 96.92, 93.24, 90.16 MHz) and variant B on seeds 1 and 4 (core 91.80 and 90.42 MHz); A seed 3 (88.11 MHz), B seed 2 (87.57 MHz) and B seed 3 (87.05 MHz) miss the core clock; B seed 3 misses on the result collector's lane pointer into its ready flag (8.71 of 11.49 ns wire) |
-| A short four-state run shows no unknown control output after reset | `runs/four-state-27c2a4c.md`: both variants in Icarus at 27c2a4c (the RTL of e894b1d), run until every domain, the pixel domain included, has left reset, no unknown control pin |
+| Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz; not repeated for the release |
+| Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught in the release run, two drawn faults are equivalent and stay listed |
+| The testbench covers 90% of the RTL's lines | `runs/release-1.0.md`: 94.8% (3,809 of 4,019 lines) over the 50 top-level runs, `make coverage` |
+| The smoke test passes on the synthesized netlist | `runs/release-1.0.md`: four runs (still and pan, both variants) on the flat netlist, every record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
+| Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | `runs/release-1.0.md`: on the committed shell lock variant A meets every clock, hold, the shell check (0 differences), the crossing check (42 crossings, 0 errors) and the video window on seeds 1, 2 and 4 (core 96.92, 93.24, 90.16 MHz) and variant B on seeds 1 and 4 (core 91.80 and 90.42 MHz); A seed 3 (88.11 MHz), B seed 2 (87.57 MHz) and B seed 3 (87.05 MHz) miss the core clock. Every figure repeats `runs/pnr-e894b1d.md` |
+| A short four-state run shows no unknown control output after reset | `runs/release-1.0.md`: both variants in Icarus, run until every domain, the pixel domain included, has left reset (166.30 µs), 84,802 and 84,801 pin changes checked, none unknown; with `+pixel_wait_us=20` both variants fail the check as they should |
+| The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs |
+| The hold check finds a planted violation | `make hold-demo` in the release run: the check fails on both planted violations and passes on the shared clock |
 
 Open (each is also in the known issues below):
 
 | Requirement | State |
 |---|---|
-| The shared search's total SAD on each lower rung within 3% of an independent search | missed on 18 of 27 rungs with the product rule (coarse bias λ = 2), `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27 |
-| Variant sizes of about 45,000 and 47,500 LUTs | variant A packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), `runs/synth-38292ef.md`; placed at e894b1d, 64,070 and 68,093 (`runs/pnr-e894b1d.md`) |
-| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst` at efea9df); the video input, captured on the falling edge with 71 taps since 6a61f08, meets its window in every routed run at e894b1d, with 0.173 to 0.720 ns (B seed 1 routed the pixel clock with R = 2.859 ns, `runs/pnr-e894b1d.md`), but missed it by 0.334 ns in variant B seed 4 at 46fc9bd, whose route took R = 3.366 ns (`runs/pnr-46fc9bd.md`), because that route is not locked; the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
+| The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1) |
+| Variant sizes of about 45,000 and 47,500 LUTs | after placement variant A uses 64,070 LUT and carry sites (77%), variant B 68,093 (81%), each with 182 EBR (`runs/release-1.0.md`) |
+| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst` at efea9df); the video input, captured on the falling edge with 71 taps, meets its window in every routed run of the release, with 0.173 to 0.720 ns (B seed 1 routed the pixel clock with R = 2.859 ns), but missed it by 0.334 ns in variant B seed 4 at 46fc9bd, whose route took R = 3.366 ns (`runs/pnr-46fc9bd.md`), because that route is not locked; the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
-1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
+1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
-3. **Place and route: thin margins and long routing.** With the RTL of e894b1d on the committed shell lock (`runs/pnr-e894b1d.md`), both variants close on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs miss the core clock and the passing margins are small: variant A seed 3 misses at 88.11 MHz on the scheduler's write bus (bank 1's `data_ok` flag from its port at the top left into the bus logic and the rung writer's write-data ready, three long wires in one cycle, 9.69 of 11.35 ns wire), which is also the worst scheduler path of every other variant A run (slack 0.02 to 1.02 ns); variant B seed 2 misses at 87.57 MHz on the video pad's start-of-frame flag into the top writer, whose logic the placer stretched along the top edge (9.90 of 11.41 ns wire); B seed 4 passes at 90.42 MHz on the same kind of path from the fourth scaler into the store. Variant B seed 3 misses core at 87.05 MHz on the result collector's lane pointer into its ready flag (8.71 of 11.49 ns wire). A second register on the room flag, with the port showing room below 14 beats, takes one wire out of the write bus's cycle and passes the scheduler bench, the 50 top-level runs, lint and the Murphi models; it is not in the RTL of the closing runs and was not placed and routed. Place and route takes 65 to 87 minutes a run on variant A and 212 to 334 minutes on variant B, most of it in router1; variant B's placement asks 16.2% more routing (RUDY, `flow/congestion.py`) and has 17.6% more wire, most of it from the larger lanes and result collector. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`, the same figures as `runs/pnr-e894b1d.md`) both variants close on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs miss the core clock and the passing margins are small. Variant A seed 3 misses at 88.11 MHz on the scheduler's write bus (bank 1's `data_ok` flag from its port at the top left into the bus logic and the rung writer's write-data ready, three long wires in one cycle, 9.69 of 11.35 ns wire), which is also the worst scheduler path of every other variant A run (slack 0.02 to 1.02 ns). Variant B seed 2 misses at 87.57 MHz on the video pad's start-of-frame flag into the top writer, whose logic the placer stretched along the top edge (9.90 of 11.41 ns wire), and B seed 4 passes at 90.42 MHz on the same kind of path from the fourth scaler into the store. Variant B seed 3 misses at 87.05 MHz on the result collector's lane pointer into its ready flag (8.71 of 11.49 ns wire). A second register on the room flag, with the port showing room below 14 beats, would take one wire out of the write bus's cycle; a version of it passed the scheduler bench, the 50 top-level runs, lint and the Murphi models, but it is not in the repository and was never placed and routed. In the release run place and route took 31 to 40 minutes a run on variant A and 108 to 182 minutes on variant B, most of it in router1; variant B's placement asks 16.2% more routing (RUDY, `flow/congestion.py`, `runs/pnr-e894b1d.md`) and has 17.6% more wire, most of it from the larger lanes and result collector. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. The pixel clock's route to its global buffer is not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns; the other routed runs at 46fc9bd and e894b1d took 1.998 to 2.528 ns. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
-5. **Host-visible errors** (fixed since the last release record). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
+5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
-7. **Release checks.** The smoke test on the synthesized netlist passes all four runs at 27c2a4c, whose RTL is that of e894b1d (`runs/netlist-27c2a4c.md`) and read the store overwrite count through `OVERWRITE_COUNT` at 6a61f08 (`runs/netlist-6a61f08.md`); the testbench's error injection, which forces ports that the flat netlist does not keep, is left out of the netlist build. The four-state run goes past the 164 µs pixel reset and passes for both variants at 27c2a4c (`runs/four-state-27c2a4c.md`); its check of the check (a run that must fail with `+pixel_wait_us=20`) was last run on variant A at 088fc14 (`runs/four-state-fd9dfaf.md`). The Murphi scheduler model carries the write-bus register, the registered room flag and the RTL queue depths, six configurations pass in under 300 s each and four planted bugs are found (`runs/murphi-25a821c.md`). Release 1.0 has not been made: its run of `make -j3 full` from an empty build folder comes after the closing runs of `runs/pnr-e894b1d.md`. A second placement of variant A seed 1 at the same netlist put every cell on the same tile as the first (`runs/pnr-e894b1d.md`); routing was not repeated, so the release run is expected, not shown, to repeat those figures.
+7. **Release checks.** Release 1.0 (`runs/release-1.0.md`) ran every target of `make full` from an empty build folder. It did not take a new reference placement (`make pnr-reference`), because the shell netlist and the committed lock are those of 591a372 and every locked run passed the shell check against that lock, and it did not repeat the out-of-context unit runs. Three parts were run beside `make full` and are not targets of it at 6c58aad: the Murphi planted bugs (`make -C formal planted`), the four-state check of the check (`+pixel_wait_us=20`, both variants) and the bitstream packing, which `flow/pnr.py` does for every routed run since 03c7ac6. The netlist smoke test leaves out the testbench's error injection, which forces ports that the flat netlist does not keep.
 8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
 9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd and every routed variant B run at e894b1d pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`, `runs/pnr-e894b1d.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
-11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.
+11. **Open rows of `doc/design_review.rst`.** Row 16 (a tail job reading a rewritten reference) is covered by an assertion in `me_core` during every top-level run and by the Murphi configuration `sched`, but the directed top-level run that stalls a bank across two frame starts has not been written. Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.
