@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 698 s with three place-and-route jobs on the same machine (03c7ac6).
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 and 698 s beside three place-and-route jobs at 03c7ac6 (`runs/ci-time-6808426.md`).
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants.
 
@@ -94,3 +94,4 @@ Open (each is also in the known issues below):
 9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd and every routed variant B run at e894b1d pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`, `runs/pnr-e894b1d.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
 11. **Open rows of `doc/design_review.rst`.** Row 16 (a tail job reading a rewritten reference) is covered by an assertion in `me_core` during every top-level run and by the Murphi configuration `sched`, but the directed top-level run that stalls a bank across two frame starts has not been written. Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.
+12. **Planted faults under load.** `make mutate` runs the planted copies side by side, each with as many top-level simulations as there are processors, and a simulation that reaches its 1,500 s time-out counts as a failure, so on a heavily loaded machine a fault could be counted as caught by a time-out alone. The slowest fault took 232 s in `runs/ci-time-6808426.md`.
