@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: pnr-reference shell-lock synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
+.PHONY: growth pnr-reference shell-lock synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test flow-test unit top-test synth pack mutate
@@ -116,6 +116,10 @@ pnr-locked-runs:
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc
+
+# the ten lanes and the packetizer synthesized alone, at release 1.0 and now
+growth:
+	$(PYTHON) flow/growth.py --build $(BUILD)/growth --base 6c58aad
 
 # hold check on two planted violations and a clean design
 hold-demo:
