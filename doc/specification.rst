@@ -9,7 +9,9 @@ three lower rungs (720p, 540p, 360p) and builds a two-level pyramid from it.
 One hierarchical motion search runs on the top rung, and its vectors are scaled
 and refined by ±4 pixels on each lower rung. Integer vectors and SAD costs are
 sent to the host over gigabit Ethernet while the frame is still arriving, and
-the host reaches the registers over the same link.
+the host reaches the registers over the same link. For the host's rate control,
+every 16×16 block of every rung also gets an activity measure, which is sent
+beside its vectors in both variants.
 
 Two variants are built from one source. Variant A reports one vector per 16×16
 block of every rung. Variant B also reports the four 8×8 vectors found among the
@@ -280,6 +282,56 @@ right one. Each component is scaled as
 zero. For example ``s(−3) = −2`` and ``s(3) = 2`` at 1/2, and ``s(−1) = 0`` at
 1/3.
 
+Activity measure
+----------------
+
+The activity measure describes the current 16×16 block alone. It is computed
+from the block's 256 pixels of 8-bit luma as stored, so the padding lines of
+the last block row of a rung are included. At full size, for example, top row
+67 holds lines 1080 to 1087, which repeat line 1079. The measure uses no
+reference picture, reads nothing from SRAM and carries neither a parity bit
+nor a no-data bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Width
+   * - Sum
+     - ``S = Σ x`` over the 256 pixels
+     - 16 bits
+   * - Mean
+     - ``m = (S + 128) >> 8``
+     - 8 bits
+   * - Activity
+     - ``Σ |x − m|`` over the 256 pixels
+     - 16 bits, at most 65,280
+
+S is at most 256 × 255 = 65,280, so ``S + 128`` still fits 16 bits and m is at
+most 255. Two blocks worked by hand fix the arithmetic. A flat block of value v
+gives ``S = 256·v``, ``m = v`` and activity 0. A block of eight lines of 0 above
+eight lines of 255 gives S = 32,640, m = 128 and activity
+128 × 128 + 128 × 127 = 32,640.
+
+Jobs that compute it
+~~~~~~~~~~~~~~~~~~~~
+
+Full-step jobs (top rung) and lower-rung jobs compute the measure of their own
+current block beside their search, so a searched frame needs no extra job. Mid
+jobs do not compute it. In a frame without a reference whose search is enabled,
+the dispatcher sends one activity-only job (step 3) for every 16×16 block of
+every rung in the frame's block set, and nothing else: no coarse feed, no mid
+job and no SRAM read.
+
+The block set of a frame without a reference is that of a searched frame. A
+clean frame covers every block row of every rung, and a broken frame the rows
+given in Frames (Broken frames). A lower-rung block row waits for its source
+top-rung row to be complete, which in a frame without a reference means that
+every activity-only job of that top-rung row has ended. A frame whose search is
+disabled (``CONTROL`` bit 0 at its start) sends no record but its closing
+record.
+
 Frames
 ------
 
@@ -298,8 +350,11 @@ never a reference. The search enable of ``CONTROL`` is latched at each frame
 start.
 
 The reference of a frame is the last clean frame since the last core reset or
-SRAM reset. A frame without one is written as usual, sends no vector records
-and sends only its closing record, with the no-reference flag. An SRAM reset
+SRAM reset. A frame without one is written as usual and sends no vector
+records. With its search enabled, it sends the activity record of every block
+in its block set and then its closing record with the no-reference flag. If it
+breaks, it sends the records of the broken-frame rows, and the next frame still
+has no reference. An SRAM reset
 can flush writes that are still queued for the newest clean frame, so it leaves
 no reference. It is seen as a bank port that is not ready or as a change of
 ``sram_epoch``. The frame after the reset has no reference and keeps the same
@@ -319,7 +374,9 @@ Within the searched frame the dispatcher serves, in this order, the coarse
 feed, full jobs, mid jobs and lower-rung jobs. Among lower-rung block rows the
 oldest goes first, judged by the top-rung line at its bottom edge, and a tie
 goes to the smaller rung number. A lane takes the next job whenever one is due,
-so results and records come back in completion order.
+so results and records come back in completion order. A frame without a
+reference is dispatched in its turn like a searched one, so its activity-only
+jobs start only after every job of the frame before it has been dispatched.
 
 Broken frames
 ~~~~~~~~~~~~~
@@ -333,30 +390,37 @@ following block rows:
   (input line ``base + 3`` of that line) arrive, that holds no padding lines,
   and whose broadcast source top-rung row is complete.
 
-The closing record carries the broken flag, and its latency is counted from
-the break. Records already sent stand. The model computes the same block set,
+Every block of these rows gets its records, the activity record included, and
+in a frame without a reference these are its only records. The closing record
+carries the broken flag, and its latency is counted from the break. Records
+already sent stand. The model computes the same block set,
 so a testbench can expect it exactly unless jobs were lost as described below.
 
 Lost records
 ~~~~~~~~~~~~
 
-A lane result whose error bit 1 (no data) is set is not sent, and the closing
-record of its frame gets the record-loss flag. A mid result with error bit 1
-also skips its full job, and the lower-rung blocks that take that top-rung
-block as source are searched around (0, 0). A result with error bit 0 (parity)
-is sent and sets the parity-error flag. Neither changes whether the frame is
-clean.
+A lane result whose error bit 1 (no data) is set drops its whole block. None
+of the block's records is sent, its activity record included, although the
+measure itself read no SRAM. Every record of the block is counted as lost
+(2 in variant A, 6 in variant B), and the closing record of its frame gets the
+record-loss flag. A mid result with error bit 1 counts its block's records in
+the same way and skips its full job, and the lower-rung blocks that take that
+top-rung block as source are searched around (0, 0). A result with error bit 0
+(parity) is sent and sets the parity-error flag, which the activity record
+does not carry. Neither bit changes whether the frame is clean.
 
 Once the frame two after the searched frame starts (frame N + 2 for frame N),
 the rest of frame N's jobs are dropped and its results that still arrive are
-counted as lost. By then frame N + 2 can write over frame N's reference, which
-the row guard no longer covers. The closing record carries the record-loss
-flag, and a simulation assertion in ``me_core`` fails if such a result is
-passed on. In normal operation the latency bound keeps every tail job far
-inside this limit.
+counted as lost. A stale result drops its block exactly as a result without
+data does, and a stale activity-only result counts 1 record. By then frame
+N + 2 can write over frame N's reference, which the row guard no longer covers.
+The rule applies to activity-only jobs as well, although they read no
+reference. The closing record carries the record-loss flag, and a simulation
+assertion in ``me_core`` fails if such a result is passed on. In normal
+operation the latency bound keeps every tail job far inside this limit.
 
-If a block row that the search still needs has already left the block-row
-store, the frame's search stops there with the record-loss flag.
+If a block row that the frame's jobs still need has already left the
+block-row store, the frame's search stops there with the record-loss flag.
 
 Core reset and blanking
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +530,8 @@ is 1.26 GB/s (three banks × 150 MHz × 4 bytes × 70% efficiency), so the deman
 is 81% of it. Each bank carries 0.95 words per core cycle (1,421,227 words in
 1.5 M core cycles), and its core-side ports move two words per core cycle in
 each direction. Window fetches have a fixed size, so worst-case motion does
-not change the load.
+not change the load. The activity measure adds no SRAM traffic, and a frame
+without a reference reads nothing.
 
 The requirements quote about 905 MB/s for this traffic. That figure stands as
 the external one. It counts each window by its pixels (144 words for a 24×24
@@ -756,9 +821,36 @@ one block row each, with pairs running across the end of a candidate row, so
 81 candidates take 41 pairs × 16 rows = 656 cycles. A mid job runs four 8-pixel
 candidates a cycle and takes 21 groups × 8 rows = 168 cycles. A second window
 buffer takes the next job's window while the current job computes, and jobs run
-back to back when the next window is in. Back to back, a 16×16 job must take at
-most 656 cycles and a mid job at most 168, and the lane budget below is built on
-these bounds.
+back to back when the next window is in.
+
+A full-step or lower-rung job also computes the activity measure of its current
+block, in two passes on one of the lane's two difference engines. The first
+pass compares the block with a reference of zeros, so the adder tree gives S.
+The second compares it with a reference of m, so the tree gives the activity.
+The pair datapath takes one 16-pixel current line a cycle for both engines, so
+each pass takes all 16 cycles, plus the cycles in which its sum leaves the
+tree. An 8-cycle pass would add lines 0 to 7 twice. How the lane presents
+the constant reference is free, but it must come almost without logic to stay
+inside the growth bar of the Resources section. A multiplexer in front of every
+difference costs at least one LUT4 a bit, 256 a lane, which is more than the
+whole bar.
+
+An activity-only job (step 3) makes no window request. The lane takes its 16
+current rows and runs the same two passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Cycles, at most
+   * - 16×16 (full step or lower rung), back to back
+     - 692 (656 for the search, 2 × 18 for the passes)
+   * - Mid, back to back
+     - 168
+   * - Activity-only, from its last current row to its result
+     - 64
+
+The lane budget below is built on these bounds.
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +869,8 @@ these bounds.
        of 8 pixels in ``[63:0]`` for a mid job), pixel 0 in ``[7:0]``
    * - ``wreq_*``
      - out, in, out
-     - window request, issued once all current rows of the job are in
+     - window request, issued once all current rows of the job are in, and
+       never for an activity-only job
    * - ``wret_*``
      - in
      - window returns for this lane and epoch
@@ -796,18 +889,22 @@ The window of a 16×16 job is 24 rows of 24 pixels starting at
 words a row in 3 beats. ``win_x_word`` is the first word column and
 ``win_shift`` the byte offset of the window's left edge in that word.
 
-``lane_job_t`` carries the step (0 mid, 1 full, 2 rung), the rung, the block
-column and row, the clamped and the unclamped centre (signed 10 bit), the window
-position, the 16-bit frame tag and ``ref_buf``. ``lane_result_t`` carries the
-job's identity, the vector (signed 10 bit), the 16-bit SAD, ``err`` and, in
-variant B for 16×16 jobs, four quadrant vectors and 14-bit quadrant SADs (zero
-otherwise).
+``lane_job_t`` carries the step (0 mid, 1 full, 2 rung, 3 activity-only), the
+rung, the block column and row, the clamped and the unclamped centre (signed 10
+bit), the window position, the 16-bit frame tag and ``ref_buf``. An
+activity-only job uses only the step, rung, block column and row and the frame
+tag, and its other fields are don't-care. ``lane_result_t`` carries the job's
+identity, the vector (signed 10 bit), the 16-bit SAD, ``err``, in variant B for
+16×16 jobs four quadrant vectors and 14-bit quadrant SADs (zero otherwise), and
+last the 8-bit ``mean`` and the 16-bit ``activity``. These two are valid for
+full, rung and activity-only jobs and zero for mid jobs. An activity-only result
+has the vector, SAD, ``err`` and quadrant fields at zero.
 
 Lane budget
 ~~~~~~~~~~~
 
-Each top-rung block needs a mid and a full job (168 + 656 = 824 cycles), and
-each lower-rung block one 656-cycle job.
+Each top-rung block needs a mid and a full job (168 + 692 = 860 cycles), and
+each lower-rung block one 692-cycle job.
 
 .. list-table::
    :header-rows: 1
@@ -816,21 +913,30 @@ each lower-rung block one 656-cycle job.
      - Arithmetic
      - Lane cycles a frame
    * - Top rung
-     - 8,160 blocks × 824
-     - 6,723,840
+     - 8,160 blocks × 860
+     - 7,017,600
    * - Lower rungs
-     - (3,600 + 2,040 + 920) blocks × 656
-     - 4,303,360
+     - (3,600 + 2,040 + 920) blocks × 692
+     - 4,539,520
    * - Total
      -
-     - 11.03 M
+     - 11.56 M
    * - Capacity
      - 10 lanes × 90 MHz / 60
      - 15.0 M
 
-The load is 74%. Steady top-rung work takes 824 lane cycles every 169 cycles
-(the coarse rate below), which keeps 4.9 lanes busy and leaves about 5.1 lanes
-for the lower rungs.
+The load is 77%, up from 74% with the 656-cycle jobs of release 1.0. Steady
+top-rung work takes 860 lane cycles every 169 cycles (the coarse rate below),
+which keeps 5.1 lanes busy and leaves about 4.9 lanes for the lower rungs.
+
+The full-length run counts a lane as occupied from the job's acceptance to the
+taking of its result, so window fetches and held results add to the budget's
+figure. At release 1.0 it measured 81.7% to 81.9%. The passes add at most 36
+cycles to each of the 14,720 jobs of 16×16 blocks, which is 529,920 lane cycles
+or 3.5% of the capacity, so you should expect at most about 85.4% in that run.
+The activity-only jobs of a frame without a reference take at most
+14,720 × 64 = 0.94 M lane cycles after their current rows, about 6% of the
+capacity.
 
 Coarse unit
 -----------
@@ -918,7 +1024,10 @@ is in and every top-rung block row holding one of its source blocks has finished
 its full steps. When a block's last job ends, the store checks whether the
 block's lines were overwritten before then and counts the block. You read the
 count in ``OVERWRITE_COUNT``, and the frame's closing record carries the store
-overwrite bit (see the interface's Closing record and Registers sections).
+overwrite bit 48 (see the interface's Closing record and Registers sections).
+The records of such a block, its activity record included, are still sent, but
+they may have been computed from lines of another block row. The same check
+covers the activity-only jobs of a frame without a reference.
 
 Hold time
 ~~~~~~~~~
@@ -934,21 +1043,21 @@ period of coarse search, then the last block's mid and full jobs).
 For the top rung with three slots, row ``r`` is complete at line ``16r + 16``
 and is rewritten from line ``16r + 48``. The 42,667 cycles in between hold its
 coarse pass (20,280 cycles) plus the mid and full jobs of its last block
-(824 cycles and two window fetches). With two slots only 21,333 cycles remain,
-which leaves about 230 cycles for both window fetches and the wait for a lane.
+(860 cycles and two window fetches). With two slots only 21,333 cycles remain,
+which leaves about 190 cycles for both window fetches and the wait for a lane.
 
 Rung-1 row 3 and rung-2 row 2 both take their vectors from top row 5
 (``floor(56·3/32) = 5`` and ``floor(40·2/16) = 5``). Top row 5 holds lines 80 to
 95 and its full steps end near line 112. Together the two rows need
-140 jobs × 656 = 91,840 lane cycles. With two rung-1 slots, rung-1 row 5 goes
+140 jobs × 692 = 96,880 lane cycles. With two rung-1 slots, rung-1 row 5 goes
 into the slot of row 3. Its first line (rung line 80) is centred on input line
 120 and its last tap reads line 123, so the slot is rewritten from about line
 120 to 123. That leaves about 11 lines, or 14,700 cycles, in which the top-rung
-jobs of row 6 keep 4.9 lanes busy. The
-other 5.1 lanes give about 75,000 lane cycles, which is short of 91,840. With
-three slots, row 3 is rewritten by row 6, whose first line (rung line 96)
-needs input line 147, and the 35 lines from line 112 give about 238,000 lane
-cycles. Rung 2 and rung 3 keep at least 19 and 52 lines with two slots each.
+jobs of row 6 keep 5.1 lanes busy. The other 4.9 lanes give about 72,000 lane
+cycles, which is short of 96,880. With three slots, row 3 is rewritten by
+row 6, whose first line (rung line 96) needs input line 147, and the 35 lines
+from line 112 give about 229,000 lane cycles. Rung 2 and rung 3 keep at least
+19 and 52 lines with two slots each.
 
 Latency
 -------
@@ -982,26 +1091,71 @@ After the last active line the remaining work is derived as follows.
      - 20,280 cycles
      - 225 µs
    * - Mid and full jobs of its last block
-     - 824 cycles plus window fetches
+     - 860 cycles plus window fetches
      - about 10 µs
    * - Rung-2 row 33 and rung-3 row 22 (source row 67)
-     - 100 jobs × 656 / 10 lanes
-     - 73 µs
+     - 100 jobs × 692 / 10 lanes
+     - 77 µs
    * - Total
      -
      - about 0.42 ms
 
 Rung-1 row 44 takes its vectors from top row 66 and runs on the spare lanes
-during the coarse pass of row 67. Records wait at most 2,048 cycles (23 µs)
-before a packet leaves.
+during the coarse pass of row 67, where its 80 × 692 = 55,360 lane cycles meet
+about 20,280 × 4.9 = 99,000 spare ones. Records wait at most 2,048 cycles
+(23 µs) before a packet leaves. In a frame without a reference the last
+activity-only jobs wait only for the top-rung padding and the scaler flush, so
+its closing record leaves earlier.
 
-Variant B sends 73,600 records (588,800 bytes) a frame. In packets of 178
-records (1,440-byte payloads, 1,506 bytes on the wire with headers, preamble
-and gap) that is 414 packets and about 5.0 ms of line time, which is more than
-4 ms. Records are therefore sent as blocks complete, spread over the 16.7 ms
-frame. Only the records of the last rows are produced after the last active
-line (about 360 blocks, 1,800 records in variant B), which is 11 packets or
-0.13 ms of line time.
+A packet on the wire takes its UDP payload (a 16-byte header and 8 bytes a
+record) plus 66 bytes: the Ethernet, IPv4 and UDP headers (42), the FCS (4), the
+preamble with its start delimiter (8) and the gap (12). A block is 2 records in
+variant A and 6 in variant B, and a packet holds at most 89 and 29 blocks. At
+full size a searched frame has 14,720 blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Variant A
+     - Variant B
+   * - Records a frame
+     - 14,720 × 2 = 29,440
+     - 14,720 × 6 = 88,320
+   * - Bytes of records
+     - 235,520
+     - 706,560
+   * - Full packet, payload and wire
+     - 16 + 178 × 8 = 1,440, and 1,506
+     - 16 + 174 × 8 = 1,408, and 1,474
+   * - Packets, every one full but the last
+     - 165 of 89 blocks, then 35 blocks and the closing record (650 bytes)
+     - 507 of 29 blocks, then 17 blocks and the closing record (906 bytes)
+   * - Bytes on the wire
+     - 165 × 1,506 + 650 = 249,140
+     - 507 × 1,474 + 906 = 748,224
+   * - Line time at 1 Gb/s
+     - about 2.0 ms
+     - about 6.0 ms
+
+Variant B needs about 6.0 ms of line time in every 16.7 ms frame, which is more
+than 4 ms, so records are sent as blocks complete, spread over the frame. A
+packet that leaves on the 2,048-cycle wait carries fewer blocks, and each such
+packet adds 82 bytes of header and framing. These packets leave at least 2,048
+core cycles apart, so at most 733 of them fall in a frame period of 1.5 M core
+cycles. With 706,560 bytes of records, the 8 of the closing record and 82 for
+each of at most 507 + 733 + 1 packets, variant B then needs at most 808,330
+bytes or about 6.5 ms of line time.
+
+After the last active line, top row 67, rung-1 row 44, rung-2 row 33 and rung-3
+row 22 complete, about 300 blocks (120 + 80 + 60 + 40). In variant B that is
+1,800 records or 14.4 KB, in 11 packets (10 full and one with 10 blocks and the
+closing record), 15,310 bytes or about 0.12 ms of line time. The blocks of top
+row 66 whose coarse results come after the last active line (7.2 of the 15.2
+lines of its coarse pass, about 57 of 120 blocks) add to this, for at most
+about 360 blocks, 17.3 KB or 0.15 ms. The lanes need about
+0.42 ms for this work, so the link keeps up and the latency stays far below
+4 ms.
 
 Resources
 ---------
@@ -1072,6 +1226,17 @@ scaler needs 5 EBR, because only the 1024×18 shape holds its line store of 640
 pixel pairs of 80 bits, and the 540p and 360p scalers need 3 each. The coarse
 unit's ring, band buffer and predictor row take 27 EBR and the pyramid 2. The
 total is about 201 EBR (97%), which leaves little room for any unit that grows.
+
+The activity measure must grow the ten lanes and the packetizer together by
+less than a tenth of their LUT sites, in each variant, measured by synthesizing
+them alone at release 1.0 and after the change (``make growth``). As built at
+release 1.0 a lane takes about 1,725 LUT sites in variant A and 1,981 in
+variant B, so the ten lanes alone give an allowance of about 1,725 and 1,981
+sites. The packetizer is part of the host unit, which synthesizes to about
+2,870 sites, so the allowance stays below 2,270 sites even in variant B. The measure needs no EBR, no
+pin and no SRAM bandwidth. Variant B's placed design filled 68,093 of 83,640
+LUT and carry sites (81%) at release 1.0, so growth under the bar keeps it
+at about 84% at most.
 
 Clocks and resets
 -----------------
@@ -1206,7 +1371,8 @@ Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
 When a port reopens, the first transfer offered in its first open cycle is
-accepted and handled like any other.
+accepted and handled like any other, whether or not it carries activity
+records.
 
 .. list-table::
    :header-rows: 1
@@ -1218,53 +1384,66 @@ accepted and handled like any other.
    * - pixel
      - The core receives exactly one abort entry for the frame in progress,
        which is broken (broken flag, no buffer swap). ``BROKEN_COUNT`` counts
-       it.
+       it. Its blocks get vector and activity records, or activity records
+       alone in a frame without a reference, for the rows of the broken-frame
+       rule only.
      - After that entry ``vid_valid`` is 0 at the core. The video pins are
        ignored.
      - The video input waits for the next frame start, which begins the next
-       frame number. That frame is searched against the last clean frame.
+       frame number. That frame is searched against the last clean frame. When
+       there is none, as after a lock loss in the first frame after a core
+       reset, it sends activity records alone with the no-reference flag.
    * - sram
      - ``sram_epoch`` advances. Reads outstanding complete with no data, so
-       their jobs send no records and the frame gets the record-loss flag.
-       Writes not yet executed are lost. The frame in progress is broken, and
-       no reference is left.
+       the blocks of their jobs send no records, activity records included.
+       Each of those records is counted as lost, and the frame gets the
+       record-loss flag. Writes not yet executed are lost. The frame in
+       progress is broken, and no reference is left. Activity-only jobs read
+       no SRAM and lose nothing.
      - ``sram_ready``, ``sram_cmd_ready`` and ``sram_wr_ready`` are 0, and
        ``sram_rd_valid`` carries only ``rd_abort`` beats until every
        outstanding read is answered. A write already on the pins finishes its
        data phase, and the pins then carry deselect cycles with the data bus
        released.
      - Commands are accepted again once the abort beats are out. Returns of the
-       old epoch are dropped. The next frame sends only its closing record
-       with the no-reference flag, and the one after it is searched against
-       it.
+       old epoch are dropped. The next frame sends the activity records of its
+       block set and its closing record with the no-reference flag, and the
+       one after it is searched against it.
    * - etx
      - The Ethernet frame being sent is cut (the host discards it by its FCS)
        and frames in the transmit FIFO are lost, with their packet indices
        missing at the host. The rest of a frame that the core was still
        handing over is dropped, so no partial frame leaves after the reset.
-       Records that find the record buffer full are dropped and counted.
+       Activity records in the lost packets are lost with them. While the
+       stream is held up the record buffer can fill, and a block that finds
+       too little room is dropped whole and each of its records counted.
      - ``mtx_ready`` is 0. ``eth_tx_ctl`` is low.
-     - The next packet is sent whole, and the packet index of the frame
-       continues.
+     - The next packet is sent whole, with whole blocks, and the packet index
+       of the frame continues.
    * - erx
      - The frame being received is dropped. If the core had already taken part
        of it, the MAC closes it with an error beat when the port reopens, so
        the parser drops it and starts the next frame at its first word.
        Register requests and ARP requests in the dropped frame get no
-       reply.
+       reply. The vector stream and its activity records are not affected.
      - ``mrx_valid`` is 0. The receive pins are ignored.
      - The first frame whose preamble starts after the release is received.
    * - core
      - Everything in the core is lost, including the frame in progress (no
-       closing record), the registers, the counters and the register-bus
+       closing record), every record not yet handed to the MAC, activity
+       records included, the registers, the counters and the register-bus
        sequence state. The neighbours' FIFO sides are reset, so queued SRAM
        commands, returns and Ethernet frames are dropped.
      - Every core port of the shell is closed. ``eth_mdc`` stops low,
        ``eth_mdio`` is released and ``eth_rst_n`` is low. The SRAM pins carry
        deselect cycles.
      - Registers hold their reset values and the frame number restarts at 0.
-       The first frame has no reference. ``eth_rst_n`` stays low for 10 ms
-       after the reset, so the link must train again.
+       The first frame has no reference, so with search enabled it sends the
+       activity records of its block set and its closing record with the
+       no-reference flag. Because the host address is cleared, a frame is
+       sent only if it starts after the host has written the address again.
+       ``eth_rst_n`` stays low for 10 ms after the reset, so the link must
+       train again.
 
 A core port of the shell only reopens empty. Every read issued before a core
 reset has either returned into the reset FIFO side and been discarded or is
@@ -1486,10 +1665,13 @@ sites like those of every other shell cell.
 
 Variant A is placed once with the shell in its regions. A committed script then
 writes the sites of the shell cells into a placement file, which locks them in
-every later build of both variants, and the pixel clock's buffer site and route
-are applied before routing in every build. A check compares the shell cells'
-sites and the pixel clock route of the two routed variants and fails on any
-difference. Variant B's extra logic must fit in the core region. Register stages
+every later build of both variants. The pixel clock's buffer site and its route
+from the pin are taken from a signed-off release-1.0 build, added to that lock
+and applied before routing in every build, and the video input budget is
+worked on that route. A check compares the shell cells' sites and the pixel
+clock route of every routed run with the lock and fails on any difference.
+Both variants with the activity measure are closed on the release-1.0 lock,
+whose shell cells do not change. Variant B's extra logic must fit in the core region. Register stages
 on the scheduler's paths to the three sides and on the broadcast tree to the ten
 lanes are placed in the core region.
 
@@ -1551,16 +1733,51 @@ runs are started outside CI by ``make full``, the quality run by
      - runs ``reset_sram_A`` and ``reset_sram_B``
      - committed
    * - Results of frame N dropped once frame N + 2 starts
-     - assertion in ``me_core`` during every top-level run, directed top-level
-       run that stalls a bank across two frame starts
-     - assertion committed, directed run planned
+     - assertion in ``me_core`` during every top-level run, runs
+       ``bank_stall_frames_A`` and ``bank_stall_frames_B``, which stall a bank
+       across two frame starts
+     - assertion committed, runs planned
    * - Record and packet formats, closing record
      - ``test_vector_record_packing``, ``test_closing_record_packing``, packet
        parser of the top-level testbench
-     - committed
-   * - Lane cycles per job (at most 656 and 168), back-to-back jobs
+     - committed for format version 1, version 2 planned
+   * - Activity measure (S, m, activity, padded lines), the blocks worked by
+       hand
+     - model unit tests of the measure, ``tests/unit/lane``, every activity
+       record of every run in ``tests/top/runs.txt`` compared with the model
+     - planned
+   * - Activity record packing, whole blocks of 2 and 6 records, packets of
+       at most 178 and 174 records
+     - model packing tests, packet parser of the top-level testbench
+     - planned
+   * - Frame without a reference sends every activity record of its block set
+     - runs ``activity_noref_core_A``, ``activity_noref_core_B``,
+       ``activity_noref_lock_A`` and ``activity_noref_lock_B``
+     - planned
+   * - Full record buffer drops whole blocks, counted in ``LOSS_COUNT`` and
+       the closing record
+     - runs ``activity_full_A`` and ``activity_full_B``
+     - planned
+   * - A transfer of activity records in the first cycle after a reset of
+       each domain alone
+     - runs ``activity_first_cycle_A`` and ``activity_first_cycle_B``
+     - planned
+   * - Store overwrite flags the affected blocks
+     - runs ``store_overwrite_A`` and ``store_overwrite_B``
+     - planned
+   * - A full step without data drops its whole block, activity record
+       included
+     - runs ``full_nodata_A`` and ``full_nodata_B``
+     - committed with the lower-rung records compared by identity and error
+       bits, comparison by value planned
+   * - Lane cycles per job (at most 692 and 168, an activity-only job at most
+       64 after its last current row), back-to-back jobs
      - ``tests/unit/lane``
-     - committed
+     - committed for the release-1.0 limit of 656, the new limits planned
+   * - Growth of the lanes and packetizer under a tenth in each variant
+     - ``make growth`` (``runs/growth-activity.md``), out-of-context run of
+       the changed lane (``runs/area-activity-lane.md``)
+     - script committed, runs planned
    * - Coarse cycles per block (169) and block row (20,280)
      - ``tests/unit/coarse``
      - committed
@@ -1583,10 +1800,10 @@ runs are started outside CI by ``make full``, the quality run by
    * - Parity error in a reference picture
      - run ``parity_B``
      - committed
-   * - Store hold time, no overwrite flag
+   * - Store hold time, no overwrite flag, lane load at most about 85.4%
      - full-length Verilator run reporting lane occupancy and the overwrite
        counter (``make full-run``), and every top-level run
-     - committed
+     - committed, to be run again with the 692-cycle jobs
    * - SRAM traffic and latency budgets
      - full-length Verilator run at worst-case motion, latency from the closing
        records (``make full-run``)
@@ -1601,8 +1818,9 @@ runs are started outside CI by ``make full``, the quality run by
      - crossing check on the routed design
      - committed
    * - Identical shell placement and pixel clock route
-     - shell comparison of both routed variants
-     - committed
+     - shell comparison of every routed run with the lock, video window check
+       of each run (``flow/video_taps.py``)
+     - cell sites and video window committed, route comparison planned
    * - I/O timing of every external interface
      - Motion-estimation front end I/O timing budget
      - worked with assumed figures, every interface meets them except the video
