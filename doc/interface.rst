@@ -4,8 +4,9 @@ Motion-estimation front end interface
 The board connects the front end to an SDI receiver's parallel video bus,
 three synchronous SRAM banks, an RGMII Ethernet PHY with its MDIO management,
 a 25 MHz oscillator, a reset button and a status LED. You reach the design only
-over Ethernet. It sends vector packets to one host address and answers a
-register bus and ARP, all as UDP over IPv4 or plain ARP.
+over Ethernet. It sends vector packets, which carry the vectors, costs and
+activity measures of every block, to one host address and answers a register
+bus and ARP, all as UDP over IPv4 or plain ARP.
 
 The arithmetic behind every vector and cost, the frame rules and the behaviour
 of each reset are given in the Motion-estimation front end specification. This
@@ -446,7 +447,7 @@ Every multi-byte field is big-endian. A vector packet's UDP payload is a
    * - 0–1
      - magic 0x4D56 ("MV")
    * - 2
-     - format version 1
+     - format version 2
    * - 3
      - variant, 0x0A or 0x0B
    * - 4–7
@@ -459,25 +460,29 @@ Every multi-byte field is big-endian. A vector packet's UDP payload is a
    * - 10–11
      - packet index within the frame, from 0
    * - 12–13
-     - record count N, 1 to 178 in variant A, 1 to 175 in variant B
+     - record count N, 1 to 178 in variant A, 1 to 174 in variant B
    * - 14–15
      - packet number, from 0 after a core reset, modulo 65,536
    * - 16 onwards
      - N records
 
-A packet holds records of one frame only, at most 178 in variant A and 175 in
+A packet holds records of one frame only, at most 178 in variant A and 174 in
 variant B. It is sent when a full packet of records is waiting, when the
 frame's closing record is queued, or when the oldest waiting record has waited
 2,048 core cycles, whichever comes first. The closing record counts toward the
 limit like any other record. A full packet has a 1,440-byte payload in variant
-A and a 1,416-byte payload in variant B. In the packets before a frame's last
+A and a 1,408-byte payload in variant B. In the packets before a frame's last
 one, the flags byte can only show record loss and parity error. The broken and
 no-reference flags appear in the packet that carries the closing record.
 
-Variant B never splits a block between two packets. A block's 16×16 record
-and its four quadrant records are only counted as waiting once the last of the
-five has arrived, so every packet holds whole blocks (35 at most) and, in the
-last packet of a frame, the closing record.
+No packet splits a block. A block starts at a 16×16 vector record (type 0x1,
+size bit 57 at 0) and ends at its activity record, so it is 2 records in
+variant A (vector, activity) and 6 in variant B (vector, four quadrants,
+activity). An activity record that does not follow its own block's vector
+records, as in a frame without a reference, is a block of one. Records are
+counted as waiting only by whole blocks, once the last record of the block has
+arrived, so every packet holds whole blocks (at most 89 in variant A and 29 in
+variant B) and, in the last packet of a frame, the closing record.
 
 The packet number counts every vector packet that the board hands to its MAC,
 whatever its frame. A packet lost after that point, for example in the MAC's
@@ -489,12 +494,25 @@ only with a core reset.
 
 Frames are sent one after the other. Every packet of frame N, its closing record
 included, leaves before the first packet of frame N + 1. The records wait in a
-buffer of 512 records, one place of which is kept for the closing record.
-Records that arrive while it is full are dropped and counted in
-``LOSS_COUNT``, and the closing record's count leaves them out. In variant B a
-block is kept or dropped whole: its 16×16 record is kept only when the buffer
-has room for all five records besides the kept place, and its quadrant records
-follow that decision.
+buffer of 512 records, one place of which is kept for the closing record, so
+511 places hold 255 blocks in variant A, 85 in variant B or 511 blocks of one.
+A block is kept or dropped whole. Its first record is kept only when the buffer
+has room for all of the block's records besides the kept place, and the rest of
+the block follows that decision. Every record of a dropped block is counted in
+``LOSS_COUNT``, the frame gets the record-loss flag, and the closing record's
+count leaves the dropped records out.
+
+Format version 2 differs from version 1 in these points, which a host written
+for version 1 must take into account:
+
+* the activity record (type 0x2) follows each block's vector records in both
+  variants, and a frame without a reference sends activity records alone
+  before its closing record,
+* variant A now groups records in blocks of 2, and variant B in blocks of 6,
+  so variant B packets hold at most 174 records (1,408-byte payload) instead
+  of 175 (1,416 bytes),
+* closing record bits 46:24 count activity records as well as vector records,
+  and ``LOSS_COUNT`` counts dropped activity records.
 
 Vector record
 ~~~~~~~~~~~~~
@@ -532,20 +550,57 @@ A record is a 64-bit word sent from bit 63 down.
    * - 15:0
      - SAD (14 bits used in a quadrant record)
 
-Variant A sends one record per 16×16 block of each rung, 14,720 a frame at full
-size (160 at 192×108). Variant B sends each 16×16 record followed directly by
-the four quadrant records of the same block, which carry the 16×16 block's row
-and column, 73,600 a frame (800 at 192×108). Blocks arrive in completion order,
-and you must not assume any order between blocks.
+Variant A sends one vector record per 16×16 block of each rung, followed
+directly by the block's activity record. Variant B sends each 16×16 record
+followed directly by the four quadrant records of the same block, which carry
+the 16×16 block's row and column, and then by the activity record. A searched
+frame has 14,720 blocks at full size and 160 at 192×108, so it sends 29,440
+records in variant A (320 at 192×108) and 88,320 in variant B (960). A frame
+without a reference sends one activity record per block, 14,720 (160) in
+either variant. Blocks arrive in completion order, and you must not assume any
+order between blocks.
+
+Activity record
+~~~~~~~~~~~~~~~
+
+The activity record carries the measure of one 16×16 block, computed from the
+block's own pixels as defined in the specification (Activity measure). It is
+sent from bit 63 down like every record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type 0x2
+   * - 59:58
+     - rung (0 1080p, 1 720p, 2 540p, 3 360p)
+   * - 57:55
+     - 0
+   * - 54:48
+     - block row
+   * - 47:41
+     - block column
+   * - 40:24
+     - 0
+   * - 23:16
+     - mean m
+   * - 15:0
+     - activity
+
+The record carries no error bits. A parity error in a block's search shows
+only in its vector records, and a block whose own search read no data is
+dropped whole with its activity record (see Error bits).
 
 Error bits
 ~~~~~~~~~~
 
-Every search result carries a parity bit and a no-data bit, and every record
-built from a result carries that result's two bits. A result takes the bits of
-the result its search started from, so an error reaches every record whose
-vector depends on the word that had it, on every rung. Records with either bit
-set are sent like any other record.
+Every search result carries a parity bit and a no-data bit, and every vector
+record built from a result carries that result's two bits. A result takes the
+bits of the result its search started from, so an error reaches every record
+whose vector depends on the word that had it, on every rung. Records with
+either bit set are sent like any other record.
 
 The coarse search of top-rung block (c, r) reads the L2 reference picture over
 lines 4r − 32 to 4r + 35 and columns 4c − 32 to 4c + 35, clipped to the
@@ -569,22 +624,25 @@ the coarse search therefore reaches every block below it in the same column.
    * - Mid step, top-rung block (c, r)
      - coarse result of (c, r)
      - parity bit from a word of its L1 window. A beat without data drops
-       the block's full step and records (record loss).
+       the block's full step and all its records, the activity record
+       included (record loss).
    * - Full step, top-rung block (c, r), rung 0 records
      - mid result of (c, r)
-     - parity bit from a word of its window. A beat without data drops its
-       records (record loss).
+     - parity bit from a word of its window. A beat without data drops all
+       the block's records, the activity record included (record loss).
    * - Lower-rung block (c, r) of rung 1, 2 or 3
      - full result of its source block (c′, r′), with the no-data bit also set
        when that block's mid or full step read a beat without data
-     - parity bit from a word of its window. A beat without data drops its
-       records (record loss).
+     - parity bit from a word of its window. A beat without data drops all
+       the block's records, the activity record included (record loss).
 
 The source block of a lower-rung block is c′ = min(⌊(16c + 8)·d / (16n)⌋,
 C − 1) and r′ = min(⌊(16r + 8)·d / (16n)⌋, R − 1), where n/d is 2/3, 1/2 and
 1/3 for rungs 1, 2 and 3, and C and R are the top rung's block columns and
 rows. A lower-rung block whose source block has no full result is searched
-around (0, 0) and carries the no-data bit.
+around (0, 0) and its vector records carry the no-data bit. Its activity
+record is sent as usual, because only the block's own reads decide whether a
+block is dropped.
 
 Each mid, full and lower-rung result with the parity bit set adds 1 to
 ``PARITY_COUNT``, whether or not its records are sent, and sets the
@@ -615,25 +673,30 @@ Every frame ends with one closing record, sent after all its other records.
    * - 47
      - no data: a result of the frame carries the no-data bit
    * - 46:24
-     - vector records sent for this frame
+     - records sent for this frame, vector and activity records, not
+       counting the closing record and those the packetizer dropped
    * - 23:0
      - latency in core cycles from the cycle that takes the frame's last
        pixel pair (or breaks the frame) to the cycle in which the packetizer
        takes this record, including any cycles it holds the record back,
        saturating at 0xFFFFFF
 
-A frame without a reference sends only its closing record, with the
-no-reference flag. Record loss means that at least one record of the frame was
-not sent, either because its job read no data or because the record buffer
-was full. Parity error means that a mid, full or lower-rung result of the
-frame carries the parity bit (see Error bits).
+A frame without a reference sends, with search enabled, the activity record
+of every block in its block set (the specification's Activity measure) and
+then its closing record with the no-reference flag. With search disabled a
+frame sends only its closing record. Record loss means that at least one record
+of the frame was not sent, because its block's search read no data, because
+its result came after the frame two later had started, or because the record
+buffer had no room for its block. Parity error means that a mid, full or
+lower-rung result of the frame carries the parity bit (see Error bits).
 
 Store overwrite means that at least one block's lines left the block-row
 store before the last job of that block had ended, so that job may have read
-lines of another block row. The flag covers the overwrites found after the
-previous closing record was handed to the packetizer and up to this one, and
-each of them also adds 1 to ``OVERWRITE_COUNT``. In normal operation the flag
-is never set.
+lines of another block row. The block's records are sent, and any of them,
+the activity record included, may have been computed from those lines. The
+flag covers the overwrites found after the previous closing record was handed
+to the packetizer and up to this one, and each of them also adds 1 to
+``OVERWRITE_COUNT``. In normal operation the flag is never set.
 
 Register bus
 ------------
@@ -776,7 +839,10 @@ register not given a reset value resets to 0.
    * - 0x1C
      - ``LOSS_COUNT``
      - R
-     - records lost
+     - records not sent, vector and activity records alike, counting every
+       record of a block dropped because its search read no data, because its
+       result came after the frame two later had started, or because the
+       record buffer had no room for the block
      -
    * - 0x20
      - ``LAST_LATENCY``
@@ -891,7 +957,8 @@ below, or the order is stated to be free.
      - the writer of frame N + 1 and the tail reads of frame N in the same
        buffer set
      - A read of a line the writer has already passed returns no data. That
-       job's records are not sent, and the frame's closing record gets the
+       block's records, its activity record included, are not sent and are
+       counted in ``LOSS_COUNT``, and the frame's closing record gets the
        record-loss flag. A read of a line not yet passed returns the old
        picture.
    * - Searched frame
@@ -900,16 +967,35 @@ below, or the order is stated to be free.
        leaves before any packet of frame N + 1.
    * - Searched frame
      - frame N still being searched when frame N + 2 starts
-     - The rest of frame N's jobs are dropped and its results still arriving
-       are counted in ``LOSS_COUNT``. Its closing record gets the record-loss
-       flag.
+     - The rest of frame N's jobs are dropped. For each result still arriving,
+       every record of its block is counted in ``LOSS_COUNT`` (2 in variant A,
+       6 in variant B, 1 for an activity-only result). Its closing record gets
+       the record-loss flag.
+   * - Dispatcher
+     - an activity-only job of frame N + 1 (a frame without a reference) and
+       the tail jobs of frame N
+     - Frames are dispatched one at a time, so every job of frame N is
+       dispatched first, and frame N's closing record leaves before any packet
+       of frame N + 1. Within a frame, results come back in completion
+       order.
    * - Lanes
      - several lanes free for the next job, or several results in one cycle
      - The order is free. Records keep no order between blocks.
+   * - Result collector
+     - a closing record queued while a block's records are being handed over
+     - The collector sends a block's records back to back and takes the
+       closing record only between blocks, so the closing record follows the
+       block's last record.
    * - Record buffer
-     - records arriving while it is full
-     - The records are dropped and counted in ``LOSS_COUNT``, and the frame
-       gets the record-loss flag.
+     - a block arriving while the buffer has room for only part of it, the
+       place kept for the closing record not counted
+     - The whole block is dropped, every one of its records is counted in
+       ``LOSS_COUNT``, and the frame gets the record-loss flag. A later block
+       that fits is kept.
+   * - Activity record
+     - an activity record whose block's own search read no data
+     - The activity record is dropped with the rest of the block and counted
+       in ``LOSS_COUNT``, although the measure itself is valid.
    * - Ethernet transmit
      - an ARP reply, a register reply and a vector packet
      - Replies go before vector packets, and a vector packet is never cut. The
