@@ -10,7 +10,9 @@ each forced by a failing case from the protocol models, the quality runs, the
 testbenches or synthesis. Rows 23 to 31 come from a second review of the
 specification by a reader who had no part in the design and read only the
 requirements and the specification; its other findings did not hold for the
-design as built. Rows marked open are in the known issues of the README.
+design as built. Rows 32 to 34 come from the review of the activity measure,
+in its own section below. Rows marked open are in the known issues of the
+README.
 
 A test or run marked planned does not exist yet. Unit testbenches run with
 ``make unit``, the runs of ``tests/top/runs.txt`` with ``make top-test``, the
@@ -197,9 +199,9 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        flushed them, and a later window read returned data that was never
        written, sent without any flag.
      - high
-     - An SRAM reset leaves no reference (rule R1). The next frame sends only
-       its closing record with the no-reference flag, and the one after it is
-       searched against it.
+     - An SRAM reset leaves no reference (rule R1). The next frame sends no
+       vector record and closes with the no-reference flag, and the one after
+       it is searched against it.
      - Top-level runs ``reset_sram_A`` and ``reset_sram_B`` against
        ``edge_broken2_A.hex`` and ``edge_broken2_B.hex``. Murphi
        configuration ``sched``.
@@ -353,7 +355,8 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
      - low
      - The header carries a packet number and ``PACKET_COUNT`` and
        ``CLOSING_COUNT`` count what was sent, so the host finds a lost
-       closing record. Variant B packets carry whole blocks (175 records).
+       closing record. Variant B packets carry whole blocks (175 records, and
+       174 in format version 2).
      - Top-level runs ``lost_closing_A``, ``lost_closing_B``,
        ``lost_packet_A`` and ``lost_packet_B``. Every variant B run checks
        for whole blocks.
@@ -363,3 +366,78 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
      - low
      - ``TOP_W`` must be a multiple of 96. The model enforces it.
      - Model tests in ``tests/model``.
+
+Review of the activity measure
+------------------------------
+
+The activity measure was reviewed in the same way before its design work, by a
+reader who had no part in the change and was given the requirements and the
+whole plan. The reader worked the change through ordinary operation, limits and
+mode changes, and the budgets. Each fix below is part of the plan and of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The release-1.0 lock fixes the shell's cells but not the pixel clock's
+       route from its pin to its global buffer, and that route sets the video
+       capture window at a period of 6.73 ns. Each of eight new routings (two
+       variants on four seeds) can take another path, so the signed-off video
+       budget no longer holds while the shell check against the lock still
+       passes. In the routed runs at 46fc9bd and e894b1d the window margin
+       ranged from −0.334 ns (variant B seed 4 at 46fc9bd) to 0.720 ns.
+     - high
+     - The route and the buffer site are taken from a signed-off release-1.0
+       build, added to the lock and applied before routing in every build of
+       both variants. The shell check compares them, and the video input
+       budget is worked again on that route. The clock and crossing lists name
+       no SRAM capture clock, which the design no longer has.
+     - Shell check of every routed run of both variants, comparing the pixel
+       clock route (planned). Video window check of each run
+       (``flow/video_taps.py``). Video input budget in the Motion-estimation
+       front end I/O timing budget (Video input), worked again on the locked
+       route (planned).
+   * - 33
+     - Forcing the reference operand of every difference to 0 or m puts a
+       multiplexer on 32 × 8 = 256 bits a lane. Because m is a variable, each
+       bit costs at least one LUT4, so ten lanes need 2,560 LUTs, more than the
+       whole allowance of under a tenth of the lanes and packetizer (about
+       1,730 LUTs in variant A at the estimates).
+     - high
+     - The constant reference must come almost free, in one of three ways:
+       forcing the operand of one half of the pair only, taking the zero from
+       the operand register's synchronous reset, or writing rows of zeros and
+       of m into a spare row of the window buffer. One changed lane is
+       synthesized alone before the design is fixed.
+     - ``make growth``, which synthesizes the ten lanes and the packetizer
+       alone at release 1.0 and now, in both variants, against the bar of
+       under a tenth (``runs/growth-activity.md``, planned). Out-of-context run
+       of the changed lane (``runs/area-activity-lane.md``, planned).
+   * - 34
+     - A pass takes 16 cycles, not 8. The pair datapath feeds one 16-pixel
+       current line a cycle to both candidates, so a pass of 8 cycles on both
+       halves sees lines 0 to 7 twice and lines 8 to 15 never. A block of
+       eight lines of 0 above eight lines of 255 then gives S = 0, m = 0 and
+       activity 0 instead of 32,640, 128 and 32,640.
+     - low
+     - Each pass takes 16 cycles on one engine. A 16×16 job takes at most 692
+       cycles back to back, and the lane budget rises from 74% to 77%.
+     - Model unit tests of that block and others worked by hand (planned).
+       Lane unit testbench ``tests/unit/lane``, timing 16×16 jobs against 692
+       cycles and activity-only jobs against 64 (planned). Full-length run
+       ``make full-run``, reporting lane occupancy, latency and store
+       overwrites with the longer jobs (planned).
+
+The review also recomputed these figures and found them to hold: 14,720 blocks
+a frame, 235,520 and 706,560 bytes of records a frame in variants A and B, 89
+and 29 blocks a packet, about 6.0 ms of line time a frame in variant B, the 300
+blocks of the rows that complete after the last active line, the record fields,
+the record buffer (85 blocks of six records, emptied faster than it fills), the
+SRAM load, EBR and pins, which do not change, and the device fill of variant B.
