@@ -351,15 +351,14 @@ start.
 
 The reference of a frame is the last clean frame since the last core reset or
 SRAM reset. A frame without one is written as usual and sends no vector
-records. With its search enabled, it sends the activity record of every block
-in its block set and then its closing record with the no-reference flag. If it
-breaks, it sends the records of the broken-frame rows, and the next frame still
-has no reference. An SRAM reset
-can flush writes that are still queued for the newest clean frame, so it leaves
-no reference. It is seen as a bank port that is not ready or as a change of
-``sram_epoch``. The frame after the reset has no reference and keeps the same
-write buffer, and the frame after that is searched against it if it is
-clean. Frame numbers continue across an SRAM reset.
+records. It sends the activity records of its block set (see Activity measure)
+and then its closing record with the no-reference flag. If it breaks, the next
+frame still has no reference. An SRAM reset can flush writes that are still
+queued for the newest clean frame, so it leaves no reference. It is seen as a
+bank port that is not ready or as a change of ``sram_epoch``. The frame after
+the reset has no reference and keeps the same write buffer, and the frame after
+that is searched against it if it is clean. Frame numbers continue across an
+SRAM reset.
 
 Search order
 ~~~~~~~~~~~~
@@ -391,33 +390,34 @@ following block rows:
   and whose broadcast source top-rung row is complete.
 
 Every block of these rows gets its records, the activity record included, and
-in a frame without a reference these are its only records. The closing record
-carries the broken flag, and its latency is counted from the break. Records
-already sent stand. The model computes the same block set,
-so a testbench can expect it exactly unless jobs were lost as described below.
+in a frame without a reference the activity record is a block's only record.
+The closing record carries the broken flag, and its latency is counted from the
+break. Records already sent stand. The model computes the same block set, so a
+testbench can expect it exactly unless jobs were lost as described below.
 
 Lost records
 ~~~~~~~~~~~~
 
-A lane result whose error bit 1 (no data) is set drops its whole block. None
-of the block's records is sent, its activity record included, although the
-measure itself read no SRAM. Every record of the block is counted as lost
-(2 in variant A, 6 in variant B), and the closing record of its frame gets the
-record-loss flag. A mid result with error bit 1 counts its block's records in
-the same way and skips its full job, and the lower-rung blocks that take that
-top-rung block as source are searched around (0, 0). A result with error bit 0
-(parity) is sent and sets the parity-error flag, which the activity record
-does not carry. Neither bit changes whether the frame is clean.
+A lane result whose error bit 1 (no data, from its own window reads) is set
+drops its whole block. None of the block's records is sent, its activity
+record included, although the measure itself read no SRAM. Every record of the
+block is counted as lost (2 in variant A, 6 in variant B), and the closing
+record of its frame gets the record-loss flag. A mid result with error bit 1
+counts its block's records in the same way and skips its full job, and the
+lower-rung blocks that take that top-rung block as source are searched around
+(0, 0). A result with error bit 0 (parity) is sent and sets the parity-error
+flag, which the activity record does not carry. Neither bit changes whether the
+frame is clean.
 
 Once the frame two after the searched frame starts (frame N + 2 for frame N),
 the rest of frame N's jobs are dropped and its results that still arrive are
-counted as lost. A stale result drops its block exactly as a result without
-data does, and a stale activity-only result counts 1 record. By then frame
-N + 2 can write over frame N's reference, which the row guard no longer covers.
-The rule applies to activity-only jobs as well, although they read no
-reference. The closing record carries the record-loss flag, and a simulation
-assertion in ``me_core`` fails if such a result is passed on. In normal
-operation the latency bound keeps every tail job far inside this limit.
+counted as lost. By then frame N + 2 can write over frame N's reference, which
+the row guard no longer covers. A stale result drops its block exactly as a
+result without data does. The rule also covers activity-only jobs, which read
+no reference, and a stale activity-only result counts 1 record. The closing
+record carries the record-loss flag, and a simulation assertion in ``me_core``
+fails if such a result is passed on. In normal operation the latency bound
+keeps every tail job far inside this limit.
 
 If a block row that the frame's jobs still need has already left the
 block-row store, the frame's search stops there with the record-loss flag.
@@ -829,9 +829,10 @@ pass compares the block with a reference of zeros, so the adder tree gives S.
 The second compares it with a reference of m, so the tree gives the activity.
 The pair datapath takes one 16-pixel current line a cycle for both engines, so
 each pass takes all 16 cycles, plus the cycles in which its sum leaves the
-tree. An 8-cycle pass would add lines 0 to 7 twice. How the lane presents
-the constant reference is free, but it must come almost without logic to stay
-inside the growth bar of the Resources section. A multiplexer in front of every
+tree. A pass of 8 cycles on both engines would add lines 0 to 7 twice and miss
+lines 8 to 15. How the lane presents the constant reference is free, but it
+must come almost without logic to stay inside the growth bar of the Resources
+section. A multiplexer in front of every
 difference costs at least one LUT4 a bit, 256 a lane, which is more than the
 whole bar.
 
@@ -1399,7 +1400,8 @@ records.
        Each of those records is counted as lost, and the frame gets the
        record-loss flag. Writes not yet executed are lost. The frame in
        progress is broken, and no reference is left. Activity-only jobs read
-       no SRAM and lose nothing.
+       no SRAM, so a frame without a reference loses only the rows that the
+       break leaves incomplete.
      - ``sram_ready``, ``sram_cmd_ready`` and ``sram_wr_ready`` are 0, and
        ``sram_rd_valid`` carries only ``rd_abort`` beats until every
        outstanding read is answered. A write already on the pins finishes its
