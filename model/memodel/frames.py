@@ -2,8 +2,9 @@
 
 import numpy as np
 
+from .activity import frame_activity
 from .pictures import build_pictures
-from .records import FLAG_BROKEN, FLAG_NO_REFERENCE, pack_closing, pack_vectors
+from .records import FLAG_BROKEN, FLAG_NO_REFERENCE, pack_activity, pack_closing, pack_vectors
 from .search import search_frame, source_block
 
 
@@ -56,7 +57,7 @@ def available_rows(geometry, lines):
     return done
 
 
-def vector_records(steps, geometry, variant, rows_done, errors=None):
+def block_records(steps, activity, geometry, variant, rows_done, errors=None):
     # errors: each rung's error bits per block, as chain_errors gives them
     words = []
     for rung in range(4):
@@ -69,16 +70,32 @@ def vector_records(steps, geometry, variant, rows_done, errors=None):
         bits = errors[rung][:rows] if errors else 0
         main = pack_vectors(rung, 0, 0, row, column, result["vx"][:rows],
                             result["vy"][:rows], result["sad"][:rows], bits)
+        measure = pack_activity(rung, row, column, activity[rung]["mean"][:rows],
+                                activity[rung]["activity"][:rows])
         if variant == "A":
-            words.append(main.ravel())
+            words.append(np.stack([main, measure], axis=-1).ravel())
             continue
 
-        # follow every 16x16 record with its four quadrant records
+        # put the four quadrant records between the 16x16 record and the activity record
         quadrant = np.broadcast_to(np.arange(4), (rows, columns, 4))
         parts = pack_vectors(rung, 1, quadrant, row[..., None], column[..., None],
                              result["qvx"][:rows], result["qvy"][:rows], result["qsad"][:rows],
                              np.asarray(bits)[..., None] if errors else 0)
-        words.append(np.concatenate([main[..., None], parts], axis=-1).ravel())
+        words.append(np.concatenate([main[..., None], parts, measure[..., None]], axis=-1).ravel())
+    return [int(word) for part in words for word in part]
+
+
+def activity_records(activity, rows_done):
+    # standalone records of a frame without a reference, in the same block order
+    words = []
+    for rung in range(4):
+        rows = rows_done[rung]
+        if rows == 0:
+            continue
+        columns = activity[rung]["mean"].shape[1]
+        row, column = np.meshgrid(np.arange(rows), np.arange(columns), indexing="ij")
+        words.append(pack_activity(rung, row, column, activity[rung]["mean"][:rows],
+                                   activity[rung]["activity"][:rows]).ravel())
     return [int(word) for part in words for word in part]
 
 
@@ -94,15 +111,19 @@ def run_frames(frames, geometry, variants=("A",), broken=None, progress=None, sr
         pictures = build_pictures(samples, geometry)
         flags = FLAG_BROKEN if lines is not None else 0
 
+        activity = frame_activity(pictures, geometry)
+        rows_done = available_rows(geometry, lines)
+
+        # A frame without a reference sends the activity of its blocks alone.
         if reference is None:
             flags |= FLAG_NO_REFERENCE
+            words = activity_records(activity, rows_done)
             for variant in variants:
-                output[variant].append([pack_closing(flags, 0, 0)])
+                output[variant].append(words + [pack_closing(flags, rows_done[0], len(words))])
         else:
             steps = search_frame(pictures, reference, geometry, quadrants="B" in variants)
-            rows_done = available_rows(geometry, lines)
             for variant in variants:
-                words = vector_records(steps, geometry, variant, rows_done)
+                words = block_records(steps, activity, geometry, variant, rows_done)
                 words.append(pack_closing(flags, rows_done[0], len(words)))
                 output[variant].append(words)
 

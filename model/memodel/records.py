@@ -3,6 +3,7 @@
 import numpy as np
 
 TYPE_VECTOR = 0x1
+TYPE_ACTIVITY = 0x2
 TYPE_CLOSING = 0xF
 
 FLAG_LOSS = 1
@@ -12,6 +13,9 @@ FLAG_BROKEN = 8
 
 ERROR_PARITY = 1
 ERROR_NO_DATA = 2
+
+# reserved bits of an activity record (57:55 and 40:24)
+ACTIVITY_ZERO_BITS = (0x7 << 55) | (0x1FFFF << 24)
 
 
 def pack_vectors(rung, size, quadrant, row, column, vx, vy, sad, errors=0):
@@ -24,6 +28,14 @@ def pack_vectors(rung, size, quadrant, row, column, vx, vy, sad, errors=0):
             | (row << np.uint64(48)) | (column << np.uint64(41))
             | ((vx & mask9) << np.uint64(32)) | ((vy & mask9) << np.uint64(23))
             | ((errors & np.uint64(3)) << np.uint64(16)) | sad)
+
+
+def pack_activity(rung, row, column, mean, activity):
+    fields = [np.asarray(value).astype(np.int64).astype(np.uint64) for value in (rung, row, column, mean, activity)]
+    rung, row, column, mean, activity = fields
+    return ((np.uint64(TYPE_ACTIVITY) << np.uint64(60)) | (rung << np.uint64(58))
+            | (row << np.uint64(48)) | (column << np.uint64(41))
+            | ((mean & np.uint64(0xFF)) << np.uint64(16)) | (activity & np.uint64(0xFFFF)))
 
 
 def pack_closing(flags, rows, count, latency=0, overwrite=False, no_data=False):
@@ -42,6 +54,10 @@ def unpack(word):
         return {"type": kind, "flags": (word >> 56) & 0xF, "rows": (word >> 49) & 0x7F,
                 "overwrite": (word >> 48) & 1, "no_data": (word >> 47) & 1,
                 "count": (word >> 24) & 0x7FFFFF, "latency": word & 0xFFFFFF}
+    if kind == TYPE_ACTIVITY:
+        return {"type": kind, "rung": (word >> 58) & 3, "row": (word >> 48) & 0x7F,
+                "column": (word >> 41) & 0x7F, "zero": word & ACTIVITY_ZERO_BITS,
+                "mean": (word >> 16) & 0xFF, "activity": word & 0xFFFF}
     return {"type": kind, "rung": (word >> 58) & 3, "size": (word >> 57) & 1,
             "quadrant": (word >> 55) & 3, "row": (word >> 48) & 0x7F,
             "column": (word >> 41) & 0x7F, "vx": signed9((word >> 32) & 0x1FF),

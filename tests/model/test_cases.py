@@ -9,7 +9,7 @@ import sys
 import pytest
 
 from conftest import ROOT
-from memodel.records import unpack
+from memodel.records import FLAG_NO_REFERENCE, TYPE_ACTIVITY, TYPE_VECTOR, unpack
 from memodel.sequence import frame_name, verify_hashes
 
 SHORT = ROOT / "tests" / "cases" / "short"
@@ -77,8 +77,22 @@ def test_expected_files_close_every_frame():
             start = 0
             for index in closing:
                 assert records[index]["count"] == index - start
-                assert all(record["type"] == 1 for record in records[start:index])
+                assert_blocks(records[start:index], variant, records[index]["flags"] & FLAG_NO_REFERENCE)
                 start = index + 1
+
+
+def assert_blocks(records, variant, standalone):
+    # a frame without a reference holds activity records only, any other whole blocks
+    if standalone:
+        assert all(record["type"] == TYPE_ACTIVITY for record in records)
+        return
+    size = 2 if variant == "A" else 6
+    assert len(records) % size == 0
+    for start in range(0, len(records), size):
+        block = records[start:start + size]
+        assert [record["type"] for record in block] == [TYPE_VECTOR] * (size - 1) + [TYPE_ACTIVITY]
+        assert [record["size"] for record in block[:-1]] == [0] + [1] * (size - 2)
+        assert len({(record["rung"], record["row"], record["column"]) for record in block}) == 1
 
 
 def test_command_line_run(tmp_path):

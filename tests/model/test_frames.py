@@ -54,18 +54,20 @@ def test_stream_with_a_broken_frame():
     whole = run_frames(frames[:3], geometry, ("A", "B"))
     skipped = run_frames(frames[:2] + frames[3:], geometry, ("A", "B"))
 
-    # frame 0 has no reference and sends only its closing record
-    for variant, per_record in (("A", 1), ("B", 5)):
+    # frame 0 has no reference and sends the activity of its 160 blocks alone
+    for variant, per_block in (("A", 2), ("B", 6)):
         stream = streams[variant]
         assert [unpack(words[-1])["type"] for words in stream] == [15] * 4
-        assert stream[0] == [pack_closing(FLAG_NO_REFERENCE, 0, 0)]
-        assert stream[1][-1] == pack_closing(0, 7, 160 * per_record)
-        assert stream[2][-1] == pack_closing(FLAG_BROKEN, 3, 62 * per_record)
+        assert [unpack(word)["type"] for word in stream[0][:-1]] == [2] * 160
+        assert stream[0][-1] == pack_closing(FLAG_NO_REFERENCE, 7, 160)
+        assert stream[1][-1] == pack_closing(0, 7, 160 * per_block)
+        assert stream[2][-1] == pack_closing(FLAG_BROKEN, 3, 62 * per_block)
 
         # the broken frame searched against frame 1 and may send a subset of a clean run
         assert set(stream[2][:-1]) < set(whole[variant][2][:-1])
         assert stream[3] == skipped[variant][2]
 
-    vectors = [unpack(word) for word in streams["A"][1][:-1] if unpack(word)["rung"] == 0]
+    records = [unpack(word) for word in streams["A"][1][:-1]]
+    vectors = [record for record in records if record["type"] == 1 and record["rung"] == 0]
     assert all((record["vx"], record["vy"]) == (-3, 2) for record in vectors if record["sad"] == 0)
     assert sum(record["sad"] == 0 for record in vectors) > 40
