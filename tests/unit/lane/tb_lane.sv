@@ -7,12 +7,13 @@ module tb_lane;
 
   localparam int MAX_JOBS = 1024;
   localparam int JOB_COLUMNS = 21;
-  localparam int EXPECT_COLUMNS = 16;
+  localparam int EXPECT_COLUMNS = 18;
   localparam int WINDOW_ROWS = 24;
   localparam int ROW_BEATS = 4;
   localparam int MAX_GROUPS = 32;
-  localparam int FULL_CYCLES = 656;
+  localparam int FULL_CYCLES = 692;
   localparam int MID_CYCLES = 168;
+  localparam int ACTIVITY_CYCLES = 64;
   localparam int STALL_LIMIT = 20_000;
 
   // job table columns
@@ -25,6 +26,7 @@ module tb_lane;
 
   // expected table columns
   localparam int EXPECT_VX = 0, EXPECT_VY = 1, EXPECT_SAD = 2, EXPECT_ERR = 3, EXPECT_QVX = 4, EXPECT_QVY = 8, EXPECT_QSAD = 12;
+  localparam int EXPECT_MEAN = 16, EXPECT_ACTIVITY = 17;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -58,6 +60,8 @@ module tb_lane;
   string        group_names [MAX_GROUPS];
   int           group_count = 0;
   int           job_count = 0;
+  int           window_job [MAX_JOBS];
+  int           window_count = 0;
   string        variant_name;
 
   function automatic int field(int index, int column);
@@ -72,8 +76,17 @@ module tb_lane;
     return field(index, JOB_STEP) == int'(STEP_MID);
   endfunction
 
+  function automatic bit is_activity(int index);
+    return field(index, JOB_STEP) == int'(STEP_ACTIVITY);
+  endfunction
+
   function automatic int job_cycles(int index);
     return is_mid(index) ? MID_CYCLES : FULL_CYCLES;
+  endfunction
+
+  // 0 for 16x16, 1 for mid, 2 for activity-only
+  function automatic int job_kind(int index);
+    return is_activity(index) ? 2 : is_mid(index) ? 1 : 0;
   endfunction
 
   function automatic lane_job_t make_job(int index);
@@ -142,7 +155,12 @@ module tb_lane;
       group_jobs[index] = 0;
     end
     for (int index = 0; index < job_count; index++) group_jobs[field(index, JOB_GROUP)]++;
-    $display("lane %s: %0d jobs in %0d groups from %s", variant_name, job_count, group_count, folder);
+
+    // list the jobs that fetch a window, in order
+    for (int index = 0; index < job_count; index++)
+      if (!is_activity(index)) window_job[window_count++] = index;
+    $display("lane %s: %0d jobs in %0d groups from %s, %0d with a window", variant_name, job_count, group_count,
+             folder, window_count);
   end
 
   // seed and release the reset
@@ -238,13 +256,23 @@ module tb_lane;
           $display("lane %s: ERROR window request %0d issued while request %0d is still outstanding",
                    variant_name, request_count, serve_index);
           protocol_failures++;
-        end else if (request_count >= accepted_count) begin
-          $display("lane %s: ERROR window request %0d before its job was accepted", variant_name, request_count);
+        end else if (request_count >= window_count) begin
+          $display("lane %s: ERROR window request %0d, but only %0d jobs fetch a window", variant_name,
+                   request_count, window_count);
+          protocol_failures++;
+        end else if (window_job[request_count] >= accepted_count || drive_index <= window_job[request_count]
+                     || cycle < current_done_at[window_job[request_count]]) begin
+          // The next job with a window is not all in, so the request belongs to no job, or to an activity-only job.
+          $display("lane %s: ERROR window request %0d before job %0d was accepted with all its current rows",
+                   variant_name, request_count, window_job[request_count]);
+          if (activity_in_lane(request_count)) begin
+            $display("lane %s: ERROR an activity-only job asked for a window", variant_name);
+          end
           protocol_failures++;
         end else begin
-          check_request(request_count);
+          check_request(window_job[request_count]);
           serving = 1'b1;
-          serve_index = request_count;
+          serve_index = window_job[request_count];
           serve_rows = is_mid(serve_index) ? 16 : 24;
           serve_beats = is_mid(serve_index) ? 3 : 4;
           serve_left = serve_rows * serve_beats;
@@ -259,6 +287,14 @@ module tb_lane;
       end
     end
   end
+
+  // an accepted activity-only job between the last window job served and the next one
+  function automatic bit activity_in_lane(int request);
+    int first = request > 0 ? window_job[request - 1] + 1 : 0;
+    for (int index = first; index < accepted_count && index < job_count; index++)
+      if (is_activity(index)) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // send one current row
   task automatic send_row();
@@ -333,7 +369,7 @@ module tb_lane;
     end
     group = field(index, JOB_GROUP);
     no_data = expected(index, EXPECT_ERR) >= 2;
-    quadrants = VARIANT == 8'h0B && !is_mid(index);
+    quadrants = VARIANT == 8'h0B && !is_mid(index) && !is_activity(index);
     want.step  = 2'(field(index, JOB_STEP));
     want.rung  = 2'(field(index, JOB_RUNG));
     want.bcol  = 7'(field(index, JOB_BCOL));
@@ -348,8 +384,10 @@ module tb_lane;
       want.qvy[quadrant]  = quadrants ? 10'(expected(index, EXPECT_QVY + quadrant)) : '0;
       want.qsad[quadrant] = quadrants ? 14'(expected(index, EXPECT_QSAD + quadrant)) : '0;
     end
+    want.mean     = 8'(expected(index, EXPECT_MEAN));
+    want.activity = 16'(expected(index, EXPECT_ACTIVITY));
 
-    // A beat without data leaves only the identity and err defined.
+    // A beat without data leaves the search undefined, but the activity comes from the current rows alone.
     if (no_data) begin
       want.vx = res.vx;
       want.vy = res.vy;
@@ -362,31 +400,68 @@ module tb_lane;
       group_failures[group]++;
       $display("lane %s: MISMATCH job %0d (%s, step %0d, block %0d,%0d)", variant_name, index,
                group_names[group], want.step, want.bcol, want.brow);
-      $display("  got      step %0d rung %0d block %0d,%0d frame %h v %0d,%0d sad %0d err %b q %p %p %p",
+      $display("  got      step %0d rung %0d block %0d,%0d frame %h v %0d,%0d sad %0d err %b q %p %p %p mean %0d activity %0d",
                res.step, res.rung, res.bcol, res.brow, res.frame, res.vx, res.vy, res.sad, res.err,
-               res.qvx, res.qvy, res.qsad);
-      $display("  expected step %0d rung %0d block %0d,%0d frame %h v %0d,%0d sad %0d err %b q %p %p %p",
+               res.qvx, res.qvy, res.qsad, res.mean, res.activity);
+      $display("  expected step %0d rung %0d block %0d,%0d frame %h v %0d,%0d sad %0d err %b q %p %p %p mean %0d activity %0d",
                want.step, want.rung, want.bcol, want.brow, want.frame, want.vx, want.vy, want.sad, want.err,
-               want.qvx, want.qvy, want.qsad);
+               want.qvx, want.qvy, want.qsad, want.mean, want.activity);
     end
   endtask
 
   // measure cycles per job
-  longint idle_latency [2] = '{-1, -1};
-  longint fastest [2] = '{-1, -1};
-  longint slowest [2] = '{-1, -1};
-  string  type_name [2] = '{"16x16", "mid"};
+  longint idle_latency [3] = '{-1, -1, -1};
+  longint fastest [3] = '{-1, -1, -1};
+  longint slowest [3] = '{-1, -1, -1};
+  string  type_name [3] = '{"16x16", "mid", "activity-only"};
+  int     cycle_limit [3] = '{FULL_CYCLES, MID_CYCLES, ACTIVITY_CYCLES};
 
   task automatic check_timing();
     for (int index = 0; index < job_count; index++) begin
-      int kind = is_mid(index) ? 1 : 0;
+      int kind = job_kind(index);
       longint start, taken;
       if (field(index, JOB_MODE) == RANDOM) continue;
+      if (index >= presented_count) begin
+        $display("lane %s: ERROR %s job %0d gave no result, so its time is not measured", variant_name,
+                 type_name[kind], index);
+        timing_failures++;
+        continue;
+      end
+
+      // An activity-only job counts from its last current row, or from the result before it if that is later.
+      if (kind == 2) begin
+        start = current_done_at[index];
+        if (field(index, JOB_MODE) == TIMED && presented_at[index - 1] > start) start = presented_at[index - 1];
+        taken = presented_at[index] - start;
+        if (field(index, JOB_MODE) == TIMED_FROM_IDLE) idle_latency[kind] = taken;
+        if (field(index, JOB_MODE) == TIMED_FROM_IDLE)
+          $display("lane %s: activity-only job %0d from an idle lane, result %0d cycles after its last current row",
+                   variant_name, index, taken);
+        else
+          $display("lane %s: activity-only job %0d, result %0d cycles after its last current row or the result before",
+                   variant_name, index, taken);
+        if (taken > ACTIVITY_CYCLES) begin
+          $display("lane %s: ERROR activity-only job %0d took %0d cycles, more than %0d", variant_name, index,
+                   taken, ACTIVITY_CYCLES);
+          timing_failures++;
+        end
+        if (fastest[kind] < 0 || taken < fastest[kind]) fastest[kind] = taken;
+        if (slowest[kind] < 0 || taken > slowest[kind]) slowest[kind] = taken;
+        continue;
+      end
+
       if (field(index, JOB_MODE) == TIMED_FROM_IDLE) begin
         start = window_done_at[index] > current_done_at[index] ? window_done_at[index] : current_done_at[index];
         idle_latency[kind] = presented_at[index] - start;
         $display("lane %s: %s job %0d from an idle lane, result %0d cycles after its last window beat",
                  variant_name, type_name[kind], index, idle_latency[kind]);
+        continue;
+      end
+
+      // Its window is fetched only after the short job in front has started, so it cannot follow back to back.
+      if (is_activity(index - 1)) begin
+        $display("lane %s: %s job %0d follows an activity-only job and is not timed back to back", variant_name,
+                 type_name[kind], index);
         continue;
       end
       taken = presented_at[index] - presented_at[index - 1];
@@ -403,13 +478,16 @@ module tb_lane;
       if (slowest[kind] < 0 || taken > slowest[kind]) slowest[kind] = taken;
     end
 
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 0; kind < 3; kind++) begin
       if (slowest[kind] < 0 || idle_latency[kind] < 0) begin
         $display("lane %s: ERROR no back-to-back measurement of %s jobs", variant_name, type_name[kind]);
         timing_failures++;
+      end else if (kind == 2) begin
+        $display("lane %s: activity-only results %0d to %0d cycles after the last current row (specification %0d)",
+                 variant_name, fastest[kind], slowest[kind], cycle_limit[kind]);
       end else begin
         $display("lane %s: %s jobs back to back every %0d to %0d cycles (specification %0d)", variant_name,
-                 type_name[kind], fastest[kind], slowest[kind], kind == 1 ? MID_CYCLES : FULL_CYCLES);
+                 type_name[kind], fastest[kind], slowest[kind], cycle_limit[kind]);
       end
     end
   endtask
@@ -420,9 +498,12 @@ module tb_lane;
   task automatic check_buffers();
     int judged = 0;
     for (int index = 2; index < job_count; index++) begin
-      int kind = is_mid(index - 2) ? 1 : 0;
+      int kind = job_kind(index - 2);
       longint drain = idle_latency[kind] - fastest[kind];
       longint early = presented_at[index - 2] - accepted_at[index];
+
+      // an activity-only job holds no window buffer
+      if (kind == 2) continue;
       if (early <= 0 || stalls_at_present[index - 2] != stalls_at_accept[index]) continue;
       judged++;
       if (slowest[kind] < 0 || idle_latency[kind] < 0) begin
@@ -461,9 +542,9 @@ module tb_lane;
                variant_name, cycle, transferred_count, job_count, accepted_count, request_count);
       protocol_failures++;
     end
-    if (transferred_count > job_count || accepted_count != job_count || request_count != job_count) begin
-      $display("lane %s: ERROR %0d jobs accepted, %0d window requests, %0d results for %0d jobs",
-               variant_name, accepted_count, request_count, transferred_count, job_count);
+    if (transferred_count > job_count || accepted_count != job_count || request_count != window_count) begin
+      $display("lane %s: ERROR %0d jobs accepted, %0d window requests, %0d results for %0d jobs, %0d with a window",
+               variant_name, accepted_count, request_count, transferred_count, job_count, window_count);
       protocol_failures++;
     end
     check_timing();
