@@ -206,6 +206,12 @@ module full_probes
     return closed;
   endfunction
 
+  function automatic real lane_load(input int frame);
+    longint total = 0;
+    for (int k = 0; k < LANES; k++) total += lane_busy[frame][k];
+    return cycles[frame] == 0 ? 0.0 : real'(total) / real'(cycles[frame] * LANES);
+  endfunction
+
   function automatic string percent(input longint part, input longint whole);
     return whole == 0 ? "-" : $sformatf("%0.1f%%", 100.0 * real'(part) / real'(whole));
   endfunction

@@ -70,7 +70,21 @@ simulate B &
 second=$!
 wait $first $second || true
 
+# print the summary of each variant, which must hold every figure even when the run failed
 failed=0
+for variant in A B; do
+  echo "full: summary of variant $variant"
+  for figure in "lane load" "worst latency" "stream" "activity records" "store overwrites"; do
+    line=$(grep -m1 "^full: summary $figure" "$run/$variant/run.log" 2>/dev/null || true)
+    if [ -n "$line" ]; then
+      echo "  ${line#full: summary }"
+    else
+      echo "  $figure: FAILED, no figure in $run/$variant/run.log"
+      failed=1
+    fi
+  done
+done
+
 for variant in A B; do
   status=$(cat "$run/$variant/status" 2>/dev/null || echo missing)
   if [ "$status" = 0 ] && grep -q '^full: passed$' "$run/$variant/run.log"; then

@@ -18,10 +18,16 @@ module tb_full;
   localparam longint LATENCY_TARGET = 180_000;
   localparam time WIRE_LIMIT = 4ms;
 
+  // Preamble and SFD, Ethernet, IP and UDP headers, packet header, FCS and the gap take 82 bytes of line
+  // time a packet besides its records.
+  localparam int PACKET_OVERHEAD = 8 + 14 + 20 + 8 + 16 + 4 + 12;
+  localparam real NS_PER_BYTE = 8.0;
+
   localparam logic [15:0] REG_ID = 16'h00, REG_STATUS = 16'h0C, REG_FRAME_COUNT = 16'h10,
                           REG_BROKEN_COUNT = 16'h14, REG_PARITY_COUNT = 16'h18, REG_LOSS_COUNT = 16'h1C,
                           REG_LAST_LATENCY = 16'h20, REG_HOST_MAC_HI = 16'h24, REG_HOST_MAC_LO = 16'h28,
-                          REG_HOST_IP = 16'h2C, REG_HOST_PORT = 16'h30;
+                          REG_HOST_IP = 16'h2C, REG_HOST_PORT = 16'h30, REG_OVERWRITE_COUNT = 16'h40;
+  localparam logic [3:0] TYPE_ACTIVITY = 4'h2;
 
   typedef logic [63:0] words_t [$];
 
@@ -172,6 +178,27 @@ module tb_full;
              want.size(), got_close);
   endtask
 
+  // Stream figures
+
+  function automatic int activity_records(input words_t records);
+    int count = 0;
+    foreach (records[i]) if (records[i][63:60] == TYPE_ACTIVITY) count++;
+    return count;
+  endfunction
+
+  // count the packets of a frame and the line time they take
+  task automatic stream_figures(input int number, output int packets, output longint record_bytes,
+                                output longint wire_bytes);
+    packets = 0;
+    wire_bytes = 0;
+    foreach (host.packets[i])
+      if (int'(host.packets[i].frame) == number) begin
+        packets++;
+        wire_bytes += PACKET_OVERHEAD + 8 * longint'(host.packets[i].count);
+      end
+    record_bytes = host.records.exists(number) ? 8 * longint'(host.records[number].size()) : 0;
+  endtask
+
   // Source timing
 
   // note when the last active sample of each frame leaves the source
@@ -243,6 +270,10 @@ module tb_full;
     logic [31:0] value;
     longint field, measured, worst_field;
     time delivery, worst_delivery;
+    int packets, activity, overwrites;
+    longint record_bytes, wire_bytes, worst_record_bytes, worst_wire_bytes;
+    real load, lowest_load, highest_load;
+    string activity_list = "";
 
     if (!$value$plusargs("seq=%s", sequence_dir)) $fatal(1, "full: +seq=<dir> is required");
     if (!$value$plusargs("expected=%s", file)) $fatal(1, "full: +expected=<file> is required");
@@ -302,6 +333,9 @@ module tb_full;
     check(value == 0, $sformatf("parity counter %0d", value));
     host.read_register(REG_LOSS_COUNT, value);
     check(value == 0, $sformatf("loss counter %0d", value));
+    host.read_register(REG_OVERWRITE_COUNT, value);
+    overwrites = int'(value);
+    check(value == 0, $sformatf("OVERWRITE_COUNT %0d", value));
     host.read_register(REG_LAST_LATENCY, value);
     if (closed(frames - 1))
       check(value == 32'(host.records[frames - 1][$][23:0]),
@@ -348,11 +382,43 @@ module tb_full;
           $sformatf("store overwrite flag %b, count %0d at the end", dut.core.overwrite_flag,
                     dut.core.overwrite_count));
 
+    // count the activity records and the line time of every frame
+    worst_record_bytes = 0;
+    worst_wire_bytes = 0;
+    for (int f = 0; f < frames; f++) begin
+      stream_figures(f, packets, record_bytes, wire_bytes);
+      activity = host.records.exists(f) ? activity_records(host.records[f]) : 0;
+      check(activity == activity_records(expected[f]),
+            $sformatf("frame %0d: %0d activity records, %0d expected", f, activity, activity_records(expected[f])));
+      activity_list = {activity_list, $sformatf(" %0d", activity)};
+      if (record_bytes > worst_record_bytes) worst_record_bytes = record_bytes;
+      if (wire_bytes > worst_wire_bytes) worst_wire_bytes = wire_bytes;
+      $display("full: frame %0d stream %0d packets, %0d records of which %0d activity, %0d record bytes, %0d bytes on the wire, line time %0.3f ms at 1 Gb/s",
+               f, packets, record_bytes / 8, activity, record_bytes, wire_bytes, real'(wire_bytes) * NS_PER_BYTE / 1e6);
+    end
+
     // print the figures
-    for (int f = 0; f < frames; f++) probes.report(f, "full:");
+    lowest_load = 1.0;
+    highest_load = 0.0;
+    for (int f = 0; f < frames; f++) begin
+      probes.report(f, "full:");
+      load = probes.lane_load(f);
+      if (load < lowest_load) lowest_load = load;
+      if (load > highest_load) highest_load = load;
+    end
     $display("full: worst latency field %0d cycles (%0.3f ms), target %0d, limit %0d, worst wire time %s",
              worst_field, real'(worst_field) / (CORE_MHZ * 1e3), LATENCY_TARGET, LATENCY_LIMIT,
              milliseconds(worst_delivery));
+
+    // one line for each figure of the summary
+    $display("full: summary lane load %0.1f%% to %0.1f%% of the lane cycles a frame", 100.0 * lowest_load,
+             100.0 * highest_load);
+    $display("full: summary worst latency %0.3f ms after the last active line (field %0d cycles), last packet %s",
+             real'(worst_field) / (CORE_MHZ * 1e3), worst_field, milliseconds(worst_delivery));
+    $display("full: summary stream at most %0d record bytes and %0d bytes on the wire a frame, line time %0.3f ms at 1 Gb/s",
+             worst_record_bytes, worst_wire_bytes, real'(worst_wire_bytes) * NS_PER_BYTE / 1e6);
+    $display("full: summary activity records a frame%s", activity_list);
+    $display("full: summary store overwrites %0d (OVERWRITE_COUNT)", overwrites);
     $display("full: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "full: failed");
     $display("full: passed");
