@@ -6,6 +6,7 @@ module me_lane_accumulate #(
 ) (
   input  logic [WIDTH-1:0]  base,
   input  logic              keep,
+  input  logic [WIDTH-1:0]  preset,
   input  logic [ADDEND-1:0] addend,
   input  logic              carry,
   output logic [WIDTH-1:0]  sum
@@ -14,26 +15,28 @@ module me_lane_accumulate #(
 `ifdef SYNTHESIS
 
   // Build one carry chain. Its first half only injects the carry, and each
-  // bit gates the base with keep in its own LUT. Input D is tied high, so the
-  // low INIT bits are free to pass the addend bit as the generate.
+  // bit picks the base or the preset with keep in its own LUT. The generate
+  // of the low INIT bits is the addend bit, which is right whenever the
+  // propagate is low, whatever C and D are.
   localparam int CELLS = (WIDTH + 2) / 2;
 
-  logic [2*CELLS-1:0] operand_base, operand_addend, result;
+  logic [2*CELLS-1:0] operand_base, operand_addend, operand_preset, result;
   logic [CELLS-1:0]   chain;
 
   assign operand_base   = (2*CELLS)'({base, 1'b0});
+  assign operand_preset = (2*CELLS)'({preset, 1'b1});
   assign operand_addend = (2*CELLS)'({{(WIDTH-ADDEND){1'b0}}, addend, carry});
 
   for (genvar k = 0; k < CELLS; k++) begin : slice
     CCU2C #(
-      .INIT0     (k == 0 ? 16'h000C : 16'h6C0C),
-      .INIT1     (16'h6C0C),
+      .INIT0     (k == 0 ? 16'h000C : 16'h636C),
+      .INIT1     (16'h636C),
       .INJECT1_0 ("NO"),
       .INJECT1_1 ("NO")
     ) carry_cell (
       .CIN  (k == 0 ? 1'b0 : chain[(k == 0) ? 0 : k-1]),
-      .A0   (operand_base[2*k]),   .B0 (operand_addend[2*k]),   .C0 (keep), .D0 (1'b1),
-      .A1   (operand_base[2*k+1]), .B1 (operand_addend[2*k+1]), .C1 (keep), .D1 (1'b1),
+      .A0   (operand_base[2*k]),   .B0 (operand_addend[2*k]),   .C0 (keep), .D0 (operand_preset[2*k]),
+      .A1   (operand_base[2*k+1]), .B1 (operand_addend[2*k+1]), .C1 (keep), .D1 (operand_preset[2*k+1]),
       .S0   (result[2*k]),
       .S1   (result[2*k+1]),
       .COUT (chain[k])
@@ -47,7 +50,7 @@ module me_lane_accumulate #(
 
 `else
 
-  assign sum = (keep ? base : '0) + WIDTH'(addend) + WIDTH'(carry);
+  assign sum = (keep ? base : preset) + WIDTH'(addend) + WIDTH'(carry);
 
 `endif
 

@@ -155,6 +155,7 @@ module me_lane_score #(
   ) accumulate (
     .base   (ring[tag_total.ox]),
     .keep   (!tag_total.first),
+    .preset (16'd0),
     .addend (total),
     .carry  (total_borrow),
     .sum    (sad_next)
@@ -220,6 +221,7 @@ module me_lane_score #(
       ) accumulate (
         .base   (part_base[q]),
         .keep   (!tag.first),
+        .preset (14'd0),
         .addend (part[q]),
         .carry  (part_borrow[q]),
         .sum    (part_next[q])
