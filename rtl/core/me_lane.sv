@@ -44,6 +44,8 @@ module me_lane
     logic       valid;
     logic       slot;
     logic       mid;
+    logic       pass;
+    logic       alone;
     logic [3:0] oy;
     logic [2:0] sub;
     logic       first;
@@ -55,9 +57,11 @@ module me_lane
   logic [1:0]  slot_queued, slot_running, slot_held, slot_free;
   logic [1:0]  slot_error [2];
   logic        slot_mid [2];
+  logic        slot_alone [2];
   fill_state_t fill_state;
   logic        fill_slot;
   logic        fill_mid;
+  logic        fill_alone;
   logic [1:0]  fill_shift;
   logic [7:0]  fill_lanes;
   logic [6:0]  fill_beats;
@@ -111,6 +115,7 @@ module me_lane
       endcase
       fill_slot  <= take_slot;
       fill_mid   <= job.step == STEP_MID;
+      fill_alone <= job.step == STEP_ACTIVITY;
       fill_shift <= job.win_shift;
       fill_lanes <= 8'hFF >> job.win_shift;
     end
@@ -244,25 +249,30 @@ module me_lane
 
   // Decide the next start. A job starts only if its result will find the
   // result register or the running minimum free, so that a result waiting
-  // for res_ready is never overwritten.
+  // for res_ready is never overwritten. A mid job never starts in the last
+  // pass of an activity job, because that pass takes the reads that would
+  // stage its first current rows.
   logic other_slot, may_start;
 
   assign other_slot = !start_slot;
   assign may_start  = slot_queued[start_slot] && !(fill_state != FILL_IDLE && fill_slot == start_slot) &&
                       !slot_held[other_slot] && (!res_valid || !slot_running[other_slot]);
-  assign start      = phase[4] && !(first_period.valid && !first_period.last) && may_start;
+  assign start      = phase[4] && !(first_period.valid && !first_period.last) && may_start &&
+                      !(first_period.pass && slot_mid[start_slot]);
 
-  // Advance to the next period
+  // Advance to the next period. A 16x16 or activity job opens with four
+  // pass periods (sub 0 to 3), which leave oy at zero.
   function automatic period_t advance(input period_t period);
     period_t result;
     logic    wrap;
     result = period;
-    wrap   = period.mid ? period.sub[0] : period.sub == 3'd7;
+    wrap   = period.pass ? period.sub[1:0] == 2'd3 : period.mid ? period.sub[0] : period.sub == 3'd7;
     result.sub    = wrap ? 3'd0 : period.sub + 3'd1;
-    result.oy     = wrap ? period.oy + 4'd1 : period.oy;
+    result.oy     = wrap && !period.pass ? period.oy + 4'd1 : period.oy;
     result.first  = wrap;
     result.final_ = period.mid ? !wrap : period.sub == 3'd6;
-    result.last   = result.final_ && result.oy == 4'd8;
+    result.last   = (result.final_ && result.oy == 4'd8) || (period.pass && period.alone && period.sub[1:0] == 2'd2);
+    result.pass   = period.pass && !wrap;
     return result;
   endfunction
 
@@ -276,6 +286,8 @@ module me_lane
       following.valid = start;
       following.slot  = start_slot;
       following.mid   = slot_mid[start_slot];
+      following.pass  = start && !slot_mid[start_slot];
+      following.alone = slot_alone[start_slot];
       following.first = 1'b1;
     end
   end
@@ -283,7 +295,9 @@ module me_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       next_period.valid   <= 1'b0;
+      next_period.pass    <= 1'b0;
       first_period.valid  <= 1'b0;
+      first_period.pass   <= 1'b0;
       second_period.valid <= 1'b0;
     end else begin
       if (phase[4]) next_period <= following;
@@ -312,6 +326,26 @@ module me_lane
   assign even_row  = !next_period.mid ? engine_row : tail_read ? {engine_row[4:1], 1'b1} : {even_pair, 1'b0};
   assign odd_row   = !next_period.mid ? engine_row : tail_read ? {even_pair, 1'b0} : {engine_row[4:1], 1'b1};
 
+  // Schedule the pass reads. The reads of a cycle serve next_period, which
+  // in phases 0 to 4 is still the running period. Each pass reads the 16
+  // current lines, one a cycle, and the three reads between the passes wait
+  // for the mean. The first read slot of the passes is left out, since its
+  // word would arrive in the tail phase, when the first engine cannot load.
+  logic       line_read;
+  logic [3:0] line;
+
+  assign line_read = next_period.pass &&
+                     !(phase[5] && next_period.sub[1:0] == 2'd0) && !(phase[4] && next_period.sub[1:0] == 2'd1) &&
+                     !((phase[5] || phase[6]) && next_period.sub[1:0] == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line <= '0;
+    end else if (line_read) begin
+      line <= line + 4'd1;
+    end
+  end
+
   // Read tails and rows for both engines, and between them the next current
   // rows. The next period is known from phase 0, except whether a new job
   // really starts, and a job can only start once its current rows are written.
@@ -320,7 +354,10 @@ module me_lane
   assign current_select = following.mid ? {1'b0, following.sub[0], following.oy[0]} : following.sub;
 
   always_ff @(posedge clk) begin
-    if (phase[2] || phase[3]) begin
+    if (next_period.pass) begin
+      even_read_address <= {1'b1, next_period.slot, 2'b00, line[2:0], line[3]};
+      odd_read_address  <= {1'b1, next_period.slot, 2'b00, line[2:0], line[3]};
+    end else if (phase[2] || phase[3]) begin
       even_read_address <= {1'b1, following.slot, 2'b00, current_select, phase[2]};
       odd_read_address  <= {1'b1, following.slot, 2'b00, current_select, phase[2]};
     end else begin
@@ -329,13 +366,36 @@ module me_lane
     end
   end
 
-  // Stage each engine's current row until its load
+  // Stage each engine's current row until its load. The second pass takes
+  // the reads that would stage the rows of the period after it, so its own
+  // reads of lines 0 and 8 (third pass period) are kept instead. Through the
+  // passes the first engine's current register holds the reference instead,
+  // zero from a cleared first_next and then the mean. The mean is set bit
+  // plane by bit plane on top of the zero, so the register needs no select
+  // in front.
   logic [127:0] first_next, second_next, first_current, second_current;
+  logic         second_stage, first_stage, first_clear, first_hold;
+  logic [7:0]   mean_set;
+
+  assign second_stage = first_period.pass ? phase[8] && first_period.sub[1:0] == 2'd2 : phase[4];
+  assign first_stage  = first_period.pass ? phase[0] && first_period.sub[1:0] == 2'd2 : phase[5];
+  assign first_clear  = phase[5] && next_period.pass && next_period.sub[1:0] == 2'd0;
+  assign first_hold   = next_period.pass && next_period.sub[1:0] != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (phase[4]) second_next <= {odd_word, even_word};
-    if (phase[5]) first_next <= {odd_word, even_word};
-    if (phase[8]) first_current <= first_next;
+    if (second_stage) second_next <= {odd_word, even_word};
+    if (first_clear) begin
+      first_next <= '0;
+    end else if (first_stage) begin
+      first_next <= {odd_word, even_word};
+    end
+    for (int k = 0; k < 128; k++) begin
+      if (mean_set[k % 8]) begin
+        first_current[k] <= 1'b1;
+      end else if (phase[8] && !first_hold) begin
+        first_current[k] <= first_next[k];
+      end
+    end
     if (phase[1]) second_current <= second_next;
   end
 
@@ -347,7 +407,7 @@ module me_lane
 
   me_lane_engine first_engine (
     .clk         (clk),
-    .load        (phase[8]),
+    .load        (phase[8] || first_period.pass),
     .tail        (phase[7]),
     .shift       (!phase[8]),
     .mid         (first_period.mid),
@@ -374,6 +434,50 @@ module me_lane
     .sum         (second_sum),
     .sum_borrow  (second_sum_borrow)
   );
+
+  // Follow each line read to the first engine's sum, five cycles later.
+  // The reads of a pass are back to back, so its first and last sums are
+  // found at the edges of the valid bit.
+  logic [5:0] line_valid;
+  logic [4:0] line_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[4:0], line_read};
+    end
+    line_second <= {line_second[3:0], next_period.sub[1]};
+  end
+
+  // Sum the lines of each pass. The first pass starts from 128, so that the
+  // upper byte of its total is the rounded mean.
+  logic [15:0] line_total, line_total_next;
+  logic        mean_done, activity_done;
+  logic [7:0]  mean;
+  logic [15:0] activity;
+
+  me_lane_accumulate #(
+    .WIDTH  (16),
+    .ADDEND (12)
+  ) line_sum (
+    .base   (line_total),
+    .keep   (line_valid[5]),
+    .preset ({8'h00, !line_second[4], 7'h00}),
+    .addend (first_sum),
+    .carry  (first_sum_borrow),
+    .sum    (line_total_next)
+  );
+
+  assign mean_done     = line_valid[4] && !line_valid[3] && !line_second[4];
+  assign activity_done = line_valid[4] && !line_valid[3] && line_second[4];
+
+  always_ff @(posedge clk) begin
+    if (line_valid[4]) line_total <= line_total_next;
+    mean_set <= mean_done ? line_total_next[15:8] : '0;
+    if (mean_done) mean <= line_total_next[15:8];
+    if (activity_done) activity <= line_total_next;
+  end
 
   // Tag each candidate beside the second engine's sums
   logic [3:0] column;
@@ -453,7 +557,7 @@ module me_lane
         fill_state             <= FILL_CURRENT;
         slot_queued[take_slot] <= 1'b1;
       end
-      if (rows_done) fill_state <= FILL_REQUEST;
+      if (rows_done) fill_state <= fill_alone ? FILL_IDLE : FILL_REQUEST;
       if (wreq_valid && wreq_ready) fill_state <= FILL_WINDOW;
       if (beats_done) fill_state <= FILL_IDLE;
       if (start) begin
@@ -471,6 +575,7 @@ module me_lane
   always_ff @(posedge clk) begin
     if (job_take) begin
       slot_mid[take_slot]   <= job.step == STEP_MID;
+      slot_alone[take_slot] <= job.step == STEP_ACTIVITY;
       slot_error[take_slot] <= '0;
     end
     // A beat that holds no window pixel (the last word of a row whose window starts on a word
@@ -490,7 +595,11 @@ module me_lane
     end
   end
 
-  // Load the result from the minima
+  // Load the result from the minima and the pass totals
+  logic held_alone;
+
+  assign held_alone = slot_alone[held_slot];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -507,14 +616,20 @@ module me_lane
       res.bcol  <= slot_bcol[held_slot];
       res.brow  <= slot_brow[held_slot];
       res.frame <= slot_frame[held_slot];
-      res.vx    <= best_vx;
-      res.vy    <= best_vy;
-      res.sad   <= best_sad;
       res.err   <= slot_error[held_slot];
-      if (QUADRANTS && !slot_mid[held_slot]) begin
+      if (!held_alone) begin
+        res.vx  <= best_vx;
+        res.vy  <= best_vy;
+        res.sad <= best_sad;
+      end
+      if (QUADRANTS && !slot_mid[held_slot] && !held_alone) begin
         res.qvx  <= quadrant_vx;
         res.qvy  <= quadrant_vy;
         res.qsad <= quadrant_sad;
+      end
+      if (!slot_mid[held_slot]) begin
+        res.mean     <= mean;
+        res.activity <= activity;
       end
     end
   end

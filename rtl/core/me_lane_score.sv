@@ -78,37 +78,19 @@ module me_lane_score #(
     early_half_borrow_q[1] <= early_half_borrow_q[0];
   end
 
-  // Add both engines. Variant B adds the delayed halves again rather than
-  // delay the early sum as well.
+  // Add both engines
+  logic [11:0] early_sum_q [2];
+  logic        early_sum_borrow_q [2];
   logic [12:0] total;
   logic        total_borrow;
 
-  if (QUADRANTS) begin : total_from_halves
-    logic [11:0] early_total;
-    logic        unused;
-
-    assign early_total = {1'b0, early_half_q[1][0]} + {1'b0, early_half_q[1][1]} + 12'(early_half_borrow_q[1][0]);
-    assign unused      = ^{early_sum, early_sum_borrow};
-
-    always_ff @(posedge clk) begin
-      total        <= {1'b0, early_total} + {1'b0, late_sum} + 13'(early_half_borrow_q[1][1]);
-      total_borrow <= late_sum_borrow;
-    end
-  end else begin : total_from_sums
-    logic [11:0] early_sum_q [2];
-    logic        early_sum_borrow_q [2];
-    logic        unused;
-
-    assign unused = ^{early_half_q[1], early_half_borrow_q[1], late_half, late_half_borrow};
-
-    always_ff @(posedge clk) begin
-      early_sum_q[0]        <= early_sum;
-      early_sum_borrow_q[0] <= early_sum_borrow;
-      early_sum_q[1]        <= early_sum_q[0];
-      early_sum_borrow_q[1] <= early_sum_borrow_q[0];
-      total                 <= {1'b0, early_sum_q[1]} + {1'b0, late_sum} + 13'(early_sum_borrow_q[1]);
-      total_borrow          <= late_sum_borrow;
-    end
+  always_ff @(posedge clk) begin
+    early_sum_q[0]        <= early_sum;
+    early_sum_borrow_q[0] <= early_sum_borrow;
+    early_sum_q[1]        <= early_sum_q[0];
+    early_sum_borrow_q[1] <= early_sum_borrow_q[0];
+    total                 <= {1'b0, early_sum_q[1]} + {1'b0, late_sum} + 13'(early_sum_borrow_q[1]);
+    total_borrow          <= late_sum_borrow;
   end
 
   // Keep each slot's centre
@@ -243,6 +225,9 @@ module me_lane_score #(
       assign quadrant_sad[q] = part_key[q][18:5];
     end
   end else begin : variant_a
+    logic unused_halves;
+
+    assign unused_halves = ^{early_half_q[1], early_half_borrow_q[1], late_half, late_half_borrow};
     assign quadrant_sad = '0;
     assign quadrant_vx  = '0;
     assign quadrant_vy  = '0;
