@@ -326,11 +326,11 @@ module me_lane
   assign even_row  = !next_period.mid ? engine_row : tail_read ? {engine_row[4:1], 1'b1} : {even_pair, 1'b0};
   assign odd_row   = !next_period.mid ? engine_row : tail_read ? {even_pair, 1'b0} : {engine_row[4:1], 1'b1};
 
-  // Schedule the pass reads. The reads of a cycle serve next_period, which
-  // in phases 0 to 4 is still the running period. Each pass reads the 16
-  // current lines, one a cycle, and the three reads between the passes wait
-  // for the mean. The first read slot of the passes is left out, since its
-  // word would arrive in the tail phase, when the first engine cannot load.
+  // Schedule the pass reads. A read serves next_period, which in phases 0
+  // to 4 is still the running period. The three reads between the passes
+  // wait for the mean, and the read before the first pass is not counted,
+  // because its word arrives in the tail phase, when the first engine cannot
+  // load.
   logic       line_read;
   logic [3:0] line;
 
@@ -367,12 +367,10 @@ module me_lane
   end
 
   // Stage each engine's current row until its load. The second pass takes
-  // the reads that would stage the rows of the period after it, so its own
-  // reads of lines 0 and 8 (third pass period) are kept instead. Through the
-  // passes the first engine's current register holds the reference instead,
-  // zero from a cleared first_next and then the mean. The mean is set bit
-  // plane by bit plane on top of the zero, so the register needs no select
-  // in front.
+  // the reads that stage the next period's rows, so it keeps its own reads
+  // of lines 0 and 8 for them. During the passes first_current holds the
+  // reference, zero from a cleared first_next and then the mean, which its
+  // synchronous set writes bit plane by bit plane, so no select is needed.
   logic [127:0] first_next, second_next, first_current, second_current;
   logic         second_stage, first_stage, first_clear, first_hold;
   logic [7:0]   mean_set;
@@ -451,7 +449,10 @@ module me_lane
   end
 
   // Sum the lines of each pass. The first pass starts from 128, so that the
-  // upper byte of its total is the rounded mean.
+  // upper byte of its total is the rounded mean. One mean and one activity
+  // serve both slots. A job starts only when the previous result will find
+  // the result register free, so that result is loaded before the new job's
+  // first pass ends.
   logic [15:0] line_total, line_total_next;
   logic        mean_done, activity_done;
   logic [7:0]  mean;
