@@ -328,7 +328,7 @@ module me_core
 
   me_dispatch #(.TOP_W(TOP_W), .TOP_H(TOP_H), .LANES(LANES)) dispatch (
     .clk, .rst(unit_rst[RESET_DISPATCH]),
-    .act_start, .act_valid, .act_frame, .act_ref_buf, .act_search, .act_ended, .frame_newest,
+    .act_start, .act_valid, .act_frame, .act_ref_buf, .act_search, .act_noref, .act_ended, .frame_newest,
     .close_req, .close_rows, .close_cut, .close_done,
     .query_frame, .query_rows, .query_final, .query_lost,
     .rd_valid, .rd_ready, .rd_pic, .rd_frame, .rd_brow, .rd_bcol, .rd_mean, .rd_resp_valid, .rd_resp_hit,

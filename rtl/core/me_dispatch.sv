@@ -16,6 +16,7 @@ module me_dispatch
   input  logic [15:0]              act_frame,
   input  logic                     act_ref_buf,
   input  logic                     act_search,
+  input  logic                     act_noref,
   input  logic                     act_ended,
   input  logic [15:0]              frame_newest,
   output logic                     close_req,
@@ -166,7 +167,7 @@ module me_dispatch
   assign query_frame = act_frame;
   assign running     = act_valid && act_search && !cut && !closed && settle == 3'd0;
 
-  // top-rung progress: rows fed to the coarse unit, rows whose full steps all ended
+  // top-rung progress: rows fed to the coarse unit or to activity-only jobs, rows whose last steps all ended
   logic [6:0]      feed_row, feed_col;
   logic [6:0]      top_done;
   logic [3:0][6:0] row_count;
@@ -254,7 +255,7 @@ module me_dispatch
 
   // engine
   typedef enum logic [2:0] {IDLE, BUILD, PLACE, READ, RESPONSE, STREAM} state_t;
-  typedef enum logic [1:0] {SOURCE_FULL, SOURCE_MID, SOURCE_RUNG, SOURCE_COARSE} source_t;
+  typedef enum logic [2:0] {SOURCE_FULL, SOURCE_MID, SOURCE_RUNG, SOURCE_COARSE, SOURCE_MEASURE} source_t;
 
   state_t      state;
   source_t     source;
@@ -268,7 +269,7 @@ module me_dispatch
   logic signed [12:0] low_x, high_x, low_y, high_y, origin_x, origin_y;
   logic signed [9:0]  centre_x, centre_y;
   logic        to_coarse, to_lane;
-  logic        coarse_due, full_due, mid_due, rung_due;
+  logic        coarse_due, full_due, mid_due, rung_due, measure_due;
 
   always_ff @(posedge clk) ready_q <= job_ready;
 
@@ -284,10 +285,12 @@ module me_dispatch
 
   logic feed_open;
 
-  assign coarse_due = running && cb_ready && feed_open;
-  assign full_due   = running && fifo_count != 6'd0;
-  assign mid_due    = running && cv_held && 7'(fifo_count) + 7'(mid_open) < 7'(FIFO_DEPTH);
-  assign rung_due   = running && rung_held;
+  // A frame without a reference walks the top rung with activity-only jobs in place of the coarse feed.
+  assign coarse_due  = running && !act_noref && cb_ready && feed_open;
+  assign full_due    = running && fifo_count != 6'd0;
+  assign mid_due     = running && cv_held && 7'(fifo_count) + 7'(mid_open) < 7'(FIFO_DEPTH);
+  assign rung_due    = running && rung_held;
+  assign measure_due = running && act_noref && feed_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -306,7 +309,7 @@ module me_dispatch
             rd_mean   <= 1'b0;
             rd_valid  <= 1'b1;
             state     <= READ;
-          end else if (lane_free_any && (full_due || mid_due || rung_due)) begin
+          end else if (lane_free_any && (full_due || mid_due || measure_due || rung_due)) begin
             lane_q    <= lane_pick;
             if (full_due) begin
               source    <= SOURCE_FULL;
@@ -322,6 +325,13 @@ module me_dispatch
               block_row <= cv_q.brow;
               centre_x  <= 10'(cv_q.vx) <<< 1;
               centre_y  <= 10'(cv_q.vy) <<< 1;
+            end else if (measure_due) begin
+              source    <= SOURCE_MEASURE;
+              pic_q     <= 3'd1;
+              block_col <= feed_col;
+              block_row <= feed_row;
+              centre_x  <= '0;
+              centre_y  <= '0;
             end else begin
               source    <= SOURCE_RUNG;
               pic_q     <= 3'(rung_q) + 3'd1;
@@ -350,7 +360,7 @@ module me_dispatch
           clamped_x = 13'(centre_x) < low_x ? low_x : 13'(centre_x) > high_x ? high_x : 13'(centre_x);
           clamped_y = 13'(centre_y) < low_y ? low_y : 13'(centre_y) > high_y ? high_y : 13'(centre_y);
           corner_x  = origin_x + clamped_x - 13'sd4;
-          job_q.step       <= pic_q == 3'd0 ? STEP_MID : pic_q == 3'd1 ? STEP_FULL : STEP_RUNG;
+          job_q.step       <= act_noref ? STEP_ACTIVITY : pic_q == 3'd0 ? STEP_MID : pic_q == 3'd1 ? STEP_FULL : STEP_RUNG;
           job_q.rung       <= pic_q >= 3'd2 ? 2'(pic_q - 3'd1) : 2'd0;
           job_q.bcol       <= block_col;
           job_q.brow       <= block_row;
@@ -396,15 +406,16 @@ module me_dispatch
 
   assign rd_frame = act_frame;
 
-  logic accepted, refused;
-  assign accepted = state == RESPONSE && rd_resp_valid && rd_resp_hit && !cut;
+  logic accepted, refused, feed_taken;
+  assign accepted   = state == RESPONSE && rd_resp_valid && rd_resp_hit && !cut;
+  assign feed_taken = accepted && (source == SOURCE_COARSE || source == SOURCE_MEASURE);
 
   // Compare the coarse feed's next row with its bounds a cycle ahead, so the three comparisons
   // leave the engine's decision. The bounds only grow within a frame, so one a cycle late is safe.
   logic [6:0] feed_row_next;
 
   assign feed_row_next = rst || act_start ? 7'd0
-                       : accepted && source == SOURCE_COARSE && int'(feed_col) == TBW - 1 ? feed_row + 7'd1
+                       : feed_taken && int'(feed_col) == TBW - 1 ? feed_row + 7'd1
                        : feed_row;
 
   always_ff @(posedge clk)
@@ -510,6 +521,7 @@ module me_dispatch
   assign vtab_waddr = {ev.brow[2:0], ev.bcol};
   assign vtab_wdata = skip_full ? 20'd0 : {ev.vx, ev.vy};
 
+  // check the store after a block's last job: full, lower-rung or activity-only
   always_ff @(posedge clk) begin
     if (rst) begin
       chk_valid <= 1'b0;
@@ -527,7 +539,7 @@ module me_dispatch
 
   // per-frame bookkeeping
   logic row_event;
-  assign row_event = ev_valid && (ev.step == STEP_FULL || skip_full);
+  assign row_event = ev_valid && (ev.step == STEP_FULL || skip_full || (ev.step == STEP_ACTIVITY && ev.rung == 2'd0));
 
   always_ff @(posedge clk) begin
     if (rst || act_start) begin
@@ -553,7 +565,7 @@ module me_dispatch
           if (query_lost[r] && !rung_finished[r]) cut <= 1'b1;
       end
 
-      if (accepted && source == SOURCE_COARSE) begin
+      if (feed_taken) begin
         if (int'(feed_col) == TBW - 1) begin
           feed_col <= '0;
           feed_row <= feed_row + 7'd1;

@@ -129,7 +129,7 @@ module me_frame_ctl
 
   assign push       = old_end && queued != 3'(QUEUE);
   assign pop        = close_done && queued != 3'd0;
-  assign push_entry = {in_frame, in_ref_buf, in_search && in_has_ref, !in_has_ref, !old_clean, now};
+  assign push_entry = {in_frame, in_ref_buf, in_search, !in_has_ref, !old_clean, now};
 
   always_ff @(posedge clk) begin
     if (push) queue[tail] <= push_entry;
@@ -215,7 +215,7 @@ module me_frame_ctl
     act_valid   = head_valid && open_q;
     act_frame   = open_frame[15:0];
     act_ref_buf = queued != 3'd0 ? entry.ref_buf : in_ref_buf;
-    act_search  = queued != 3'd0 ? entry.search : in_search && in_has_ref;
+    act_search  = queued != 3'd0 ? entry.search : in_search;
     act_ended   = queued != 3'd0;
     act_broken  = queued != 3'd0 && entry.broken;
     act_noref   = queued != 3'd0 ? entry.noref : !in_has_ref;
