@@ -44,18 +44,23 @@ module me_collect
 
   localparam logic QUADRANTS = VARIANT == 8'h0B;
   localparam int   LW = LANES > 1 ? $clog2(LANES) : 1;
-  localparam logic [2:0] PER_BLOCK = QUADRANTS ? 3'd5 : 3'd1;
   localparam int TBW = TOP_W / 16;
   localparam int TBH = (TOP_H + 15) / 16;
 
-  typedef enum logic [2:0] {PICK, TAKE, LOOK, READ, SORT, SEND, CLOSE} state_t;
+  // records of a block: the 16x16 vector, its quadrants in B, then the activity record
+  localparam logic [2:0] ACTIVITY_PART = QUADRANTS ? 3'd5 : 3'd1;
+  localparam logic [2:0] PER_BLOCK     = ACTIVITY_PART + 3'd1;
+
+  typedef enum logic [2:0] {PICK, GRANT, TAKE, LOOK, READ, SORT, SEND, CLOSE} state_t;
 
   state_t        state;
   logic [LANES-1:0] valid_q;
+  logic [LANES-1:0] grant, take_select;
   logic [LW-1:0] lane_pick, lane_next;
   logic          any_valid;
   lane_result_t  held, sorted;
-  logic [2:0]    part;
+  logic          measure_only;
+  logic [2:0]    part, last_part;
   logic [23:0]   sent;
   logic          frame_parity, frame_loss, frame_nodata, frame_overwrite;
 
@@ -106,8 +111,9 @@ module me_collect
     chain_read <= chain_table[chain_address];
   end
 
-  // The coarse entry waits a cycle when a result is sorted in the same cycle.
-  assign sort_write    = state == SORT && !stale && held.step != STEP_RUNG;
+  // The coarse entry waits a cycle when a result is sorted in the same cycle. Only mid and full
+  // steps (step bit 1 clear) add to the entry.
+  assign sort_write    = state == SORT && !stale && !held.step[1];
   assign table_write   = sort_write || coarse_pending;
   assign table_address = sort_write ? {held.brow[3:0], held.bcol} : coarse_address;
   assign table_data    = sort_write ? chain_read | held.err : coarse_bits;
@@ -124,14 +130,26 @@ module me_collect
     end
   end
 
-  // The lane's result is taken through an AND-OR with res_ready, which is one-hot in TAKE. Variant A
+  // Register the pick as a one-hot grant, then copy it into res_ready and into a select of its own.
+  // The res_ready flip-flops are placed by their lanes and see no logic, because the round-robin
+  // pick into res_ready in one cycle missed the core clock on the wire across the device.
+  me_copy_reg #(.WIDTH(LANES), .CLEAR(1'b1)) ready_copies (
+    .clk, .rst, .d(grant), .q(res_ready)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) take_select <= '0;
+    else take_select <= grant;
+  end
+
+  // The lane's result is taken through an AND-OR with take_select, which is one-hot in TAKE. Variant A
   // lanes always return zero quadrant fields, so those are left out of the multiplexer.
   lane_result_t taken;
 
   always_comb begin
     taken = '0;
     for (int k = 0; k < LANES; k++)
-      taken = taken | (res[k] & {$bits(lane_result_t){res_ready[k]}});
+      taken = taken | (res[k] & {$bits(lane_result_t){take_select[k]}});
     if (!QUADRANTS) begin
       taken.qvx  = '0;
       taken.qvy  = '0;
@@ -176,10 +194,18 @@ module me_collect
             index == 3'd0 ? 2'd0 : quadrant, held.brow, held.bcol, vx, vy, 5'd0, record_errors, sad};
   endfunction
 
+  // activity record of the held result
+  logic [63:0] activity_record;
+
+  assign activity_record = {REC_ACTIVITY, held.rung, 3'd0, held.brow, held.bcol, 17'd0, held.mean, held.activity};
+
+  assign measure_only = held.step == STEP_ACTIVITY;
+  assign last_part    = measure_only ? 3'd0 : ACTIVITY_PART;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= PICK;
-      res_ready    <= '0;
+      grant        <= '0;
       lane_next    <= '0;
       rec_valid    <= 1'b0;
       parity_error <= 1'b0;
@@ -190,13 +216,14 @@ module me_collect
       frame_nodata    <= 1'b0;
       frame_overwrite <= 1'b0;
     end else begin
+      grant        <= '0;
       parity_error <= 1'b0;
       records_lost <= '0;
       if (overwrite) frame_overwrite <= 1'b1;
 
       if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
-        if (rec[63:60] == REC_VECTOR) sent <= sent + 24'd1;
+        if (rec[63:60] != REC_CLOSING) sent <= sent + 24'd1;
       end
 
       case (state)
@@ -209,17 +236,18 @@ module me_collect
             frame_overwrite <= 1'b0;
             state           <= CLOSE;
           end else if (any_valid) begin
-            lane_next            <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
-            res_ready[lane_pick] <= 1'b1;
-            state                <= TAKE;
+            lane_next        <= lane_pick == LW'(LANES - 1) ? '0 : lane_pick + 1'b1;
+            grant[lane_pick] <= 1'b1;
+            state            <= GRANT;
           end
         end
 
+        GRANT: state <= TAKE;
+
         // the lane holds its result stable until this cycle's transfer
         TAKE: begin
-          res_ready <= '0;
-          held      <= taken;
-          state     <= LOOK;
+          held  <= taken;
+          state <= LOOK;
         end
 
         // Look up the bits the result inherits: its own block's for a top-rung step, the source
@@ -233,27 +261,30 @@ module me_collect
 
         READ: state <= SORT;
 
+        // An activity-only result has no search, so it inherits no error bits. A dropped result
+        // loses its whole block, or its single record when it is activity-only.
         SORT: begin
           part          <= '0;
           record_errors <= {chain_read[1], held.err[0] || chain_read[0]};
-          if (!stale && (held.err[0] || chain_read[0])) begin
+          if (!stale && !measure_only && (held.err[0] || chain_read[0])) begin
             parity_error <= 1'b1;
             frame_parity <= 1'b1;
           end
-          if (!stale && chain_read[1]) frame_nodata <= 1'b1;
+          if (!stale && !measure_only && chain_read[1]) frame_nodata <= 1'b1;
           if (sorted.err[1]) begin
-            records_lost <= PER_BLOCK;
+            records_lost <= measure_only ? 3'd1 : PER_BLOCK;
             frame_loss   <= 1'b1;
           end
           if (held.step == STEP_MID || sorted.err[1]) state <= PICK;
           else state <= SEND;
         end
 
+        // send the block back to back, the activity record last
         SEND: if (!rec_valid || rec_ready) begin
           rec_valid <= 1'b1;
-          rec       <= vector_record(QUADRANTS ? part : 3'd0);
+          rec       <= part == last_part ? activity_record : vector_record(QUADRANTS ? part : 3'd0);
           part      <= part + 3'd1;
-          if (part == PER_BLOCK - 3'd1) state <= PICK;
+          if (part == last_part) state <= PICK;
         end
 
         // Count on while the packetizer is full, so the latency ends on the hand-over. The packetizer

@@ -114,9 +114,7 @@ package me_pkg;
 
   // record types
   localparam logic [3:0] REC_VECTOR   = 4'h1;
-  /* verilator lint_off UNUSEDPARAM */
   localparam logic [3:0] REC_ACTIVITY = 4'h2;
-  /* verilator lint_on UNUSEDPARAM */
   localparam logic [3:0] REC_CLOSING  = 4'hF;
 
 endpackage
