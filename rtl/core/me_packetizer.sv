@@ -2,7 +2,7 @@
 
 module me_packetizer #(
   parameter logic [7:0] VARIANT     = 8'h0A,
-  parameter int         MAX_RECORDS = VARIANT == 8'h0B ? 175 : 178,
+  parameter int         MAX_RECORDS = VARIANT == 8'h0B ? 174 : 178,
   parameter int         WAIT_CYCLES = 2048,
   parameter int         DEPTH_LOG2  = 9
 ) (
@@ -39,6 +39,7 @@ module me_packetizer #(
 );
 
   localparam logic QUADRANTS  = VARIANT == 8'h0B;
+  localparam int BLOCK       = QUADRANTS ? 6 : 2;
   localparam int DEPTH       = 1 << DEPTH_LOG2;
   localparam int SLOTS_LOG2  = 2;
   localparam int SLOTS       = 1 << SLOTS_LOG2;
@@ -77,6 +78,9 @@ module me_packetizer #(
   // Accept records
   logic        accept;
   logic        is_closing;
+  logic        is_activity;
+  logic        block_start;
+  logic        in_block;
   logic        in_open;
   logic        keep;
   logic        room;
@@ -91,6 +95,8 @@ module me_packetizer #(
   assign rec_ready      = !fill[DEPTH_LOG2];
   assign accept         = rec_valid && rec_ready;
   assign is_closing     = rec[63:60] == me_pkg::REC_CLOSING;
+  assign is_activity    = rec[63:60] == me_pkg::REC_ACTIVITY;
+  assign block_start    = rec[63:60] == me_pkg::REC_VECTOR && !rec[57];
   assign in_open        = in_ptr != alloc_ptr;
   assign keep           = accept && in_open && slot_enabled[in_slot];
   assign write          = keep && room;
@@ -99,17 +105,18 @@ module me_packetizer #(
   assign closing        = rec;
   assign stream_on      = stream_enable && host_mac != '0 && host_ip != '0;
 
-  // Variant B keeps or drops a block whole, deciding at its 16x16 record with room for all five
+  // Keep or drop a block whole. The decision is taken at its 16x16 record, or at an activity record
+  // that stands alone, with room for the whole block besides the place kept for the closing record.
   always_comb begin
     if (is_closing)
       room = 1'b1;
-    else if (!QUADRANTS)
+    else if (block_start)
+      room = fill < pointer_t'(DEPTH - BLOCK);
+    else if (is_activity && !in_block)
       room = fill < pointer_t'(DEPTH - 1);
-    else if (rec[57])
-      room = block_room;
     else
-      room = fill < pointer_t'(DEPTH - 5);
-    block_end = is_closing || !QUADRANTS || (rec[57] && rec[56:55] == 2'd3);
+      room = block_room;
+    block_end = is_closing || is_activity;
   end
 
   // Mark the packetizer's own losses in the closing record
@@ -126,8 +133,12 @@ module me_packetizer #(
       if (block_end)
         whole_ptr <= write_ptr + 1'b1;
     end
-    if (keep && !is_closing && !rec[57])
-      block_room <= fill < pointer_t'(DEPTH - 5);
+    if (accept && block_start) begin
+      block_room <= keep && fill < pointer_t'(DEPTH - BLOCK);
+      in_block   <= 1'b1;
+    end else if (accept && block_end) begin
+      in_block   <= 1'b0;
+    end
 
     if (record_dropped || records_lost != 0)
       in_flags[0] <= 1'b1;
@@ -162,6 +173,7 @@ module me_packetizer #(
       write_ptr  <= '0;
       whole_ptr  <= '0;
       block_room <= 1'b0;
+      in_block   <= 1'b0;
       alloc_ptr  <= '0;
       in_ptr     <= '0;
       in_flags   <= '0;
@@ -303,7 +315,7 @@ module me_packetizer #(
     if (state == HEADER)
       case (word)
         3'd0: vec_data = 16'h4D56;
-        3'd1: vec_data = {8'h01, VARIANT};
+        3'd1: vec_data = {8'h02, VARIANT};
         3'd2: vec_data = frame[31:16];
         3'd3: vec_data = frame[15:0];
         3'd4: vec_data = {4'h0, flags, 8'h00};
