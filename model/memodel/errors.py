@@ -57,6 +57,18 @@ def chain_errors(geometry, coarse, own=None):
     return bits, sent
 
 
+def blocks_without_source(geometry, sent):
+    # A full result with the no-data bit counts as none, like a full step skipped after its mid step.
+    # Its lower-rung blocks are then searched around (0, 0), so no vector from a blank window is passed on.
+    maps = {}
+    for number, rung in geometry.rungs.items():
+        n, d = rung.numerator, rung.denominator
+        source_x = source_block(np.arange(rung.block_columns), n, d, geometry.block_columns)
+        source_y = source_block(np.arange(rung.block_rows), n, d, geometry.block_rows)
+        maps[number] = ~np.asarray(sent[0], dtype=bool)[source_y[:, None], source_x[None, :]]
+    return maps
+
+
 def no_source_records(number, current, reference, no_source, variant):
     # no_source: the blocks of rung number whose source block has no full result, on the rung's block grid
     no_source = np.asarray(no_source, dtype=bool)

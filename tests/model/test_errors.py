@@ -6,6 +6,7 @@ import pytest
 from conftest import texture
 from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, no_source_records, pack_closing,
                      pack_vectors, search_frame, unpack)
+from memodel.errors import blocks_without_source
 from memodel.records import ERROR_NO_DATA, ERROR_PARITY
 
 
@@ -151,3 +152,47 @@ def test_block_without_source_is_searched_around_zero(far_motion, variant):
         assert no_source_records(number, current[number], reference[number], np.zeros_like(no_source), variant) == {}
 
     assert flagged == {1: [(2, 3)], 2: [(1, 2)], 3: [(1, 2)]}
+
+
+@pytest.mark.parametrize("variant", ["A", "B"])
+def test_full_step_without_data_leaves_no_source(far_motion, variant):
+    geometry, current, reference, steps = far_motion
+
+    # take away the full-step data of the same two top-rung blocks
+    coarse = np.zeros((geometry.block_rows, geometry.block_columns), dtype=np.int64)
+    full_own = np.zeros_like(coarse)
+    full_own[3, 5] = full_own[4, 7] = ERROR_NO_DATA
+    bits, sent = chain_errors(geometry, coarse, {"full": full_own})
+    assert not sent[0][3, 5] and not sent[0][4, 7] and sent[0].sum() == sent[0].size - 2
+    without = blocks_without_source(geometry, sent)
+
+    # expect the blocks and records of a mid step without data
+    _, mid_sent = chain_errors(geometry, coarse, {"mid": full_own})
+    after_mid = blocks_without_source(geometry, mid_sent)
+    flagged = {}
+    for number in geometry.rungs:
+        assert np.array_equal(without[number], (bits[number] & ERROR_NO_DATA) != 0)
+        assert np.array_equal(without[number], after_mid[number])
+        records = no_source_records(number, current[number], reference[number], without[number], variant)
+        flagged[number] = sorted(records)
+        for (row, column), words in records.items():
+            field = unpack(words[0])
+            vx, vy, sad = centred_search(current[number], reference[number], column, row)[0]
+            broadcast = int(steps[number]["vx"][row, column]), int(steps[number]["vy"][row, column])
+            print(f"rung {number} block ({column}, {row}): {(vx, vy)} around (0, 0) instead of {broadcast}")
+            assert (field["vx"], field["vy"], field["sad"], field["errors"]) == (vx, vy, sad, ERROR_NO_DATA)
+            assert (vx, vy) != broadcast
+    assert flagged == {1: [(2, 3)], 2: [(1, 2)], 3: [(1, 2)]}
+
+
+def test_coarse_without_data_keeps_the_full_result():
+    geometry = Geometry(192, 108)
+
+    # a coarse result without data still leads to a full result, whose vector is broadcast
+    coarse = np.zeros((geometry.block_rows, geometry.block_columns), dtype=np.int64)
+    coarse[3:, 5] = ERROR_NO_DATA
+    bits, sent = chain_errors(geometry, coarse)
+    without = blocks_without_source(geometry, sent)
+    assert sent[0].all()
+    assert not any(without[number].any() for number in geometry.rungs)
+    assert bits[2][1, 2] == ERROR_NO_DATA and bits[3][1, 1] == 0
