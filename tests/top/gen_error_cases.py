@@ -11,6 +11,7 @@ from gen_reset_cases import CASES, ROOT, RUNS, parse_runs
 
 from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, no_source_records,  # noqa: E402
                      run_frames, search_frame, source_block)
+from memodel.errors import blocks_without_source  # noqa: E402
 from memodel.records import (ERROR_NO_DATA, ERROR_PARITY, FLAG_LOSS, FLAG_PARITY, format_words,  # noqa: E402
                              parse_words)
 from memodel.sequence import load_sequence  # noqa: E402
@@ -162,14 +163,18 @@ def error_records(run):
         raise SystemExit(f"{run['name']}: the error should flag some blocks of a rung and leave others")
 
     # Mark every record built from a flagged result, then its frame's closing record. A job without data
-    # sends no full-step records. After a mid job the lower-rung blocks it feeds are searched around (0, 0).
-    # After a full job the rules leave their centre open, so the bench compares them by identity.
+    # sends no full-step records and gives no full result, so the lower-rung blocks it feeds are searched
+    # around (0, 0), whether the mid or the full job read the blank beat.
     centred = {}
-    if picture == "mid_job":
+    if picture in JOBS:
         current = build_pictures(frames[frame], geometry)
         reference = build_pictures(frames[frame - 1], geometry)
+        without = blocks_without_source(geometry, sent)
         for number in geometry.rungs:
-            records = no_source_records(number, current[number], reference[number], flags[number], variant)
+            if not np.array_equal(without[number], flags[number]):
+                raise SystemExit(f"{run['name']}: the model searches other rung-{number} blocks around (0, 0) "
+                                 f"than the rules")
+            records = no_source_records(number, current[number], reference[number], without[number], variant)
             centred |= {(number, *block): words for block, words in records.items()}
     marked = 0
     words = []
@@ -177,10 +182,10 @@ def error_records(run):
         rung, row, column = (word >> 58) & 3, (word >> 48) & 0x7F, (word >> 41) & 0x7F
         if not flags[rung][row, column]:
             words.append(word)
-        elif picture not in JOBS or (picture == "full_job" and rung != 0):
+        elif picture not in JOBS:
             words.append(word | RECORD_BITS[kind])
             marked += 1
-        elif picture == "mid_job" and rung != 0 and (word >> 57) & 1 == 0:
+        elif rung != 0 and (word >> 57) & 1 == 0:
             words += centred[(rung, row, column)]
             marked += len(centred[(rung, row, column)])
     closing = clean[frame][-1]

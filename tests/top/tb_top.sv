@@ -672,7 +672,7 @@ module tb_top;
       $fatal(1, "top: a packet of frame %0d cannot be lost in this run", lose_packet);
 
     // take these frames from compare_frame, they are checked here
-    if (error_frame >= 0 && error_kind == "nodata" && error_picture != "mid_job") own_frames[error_frame] = 1'b1;
+    if (error_frame >= 0 && error_kind == "nodata" && error_picture == "l2") own_frames[error_frame] = 1'b1;
     if (address_frame >= 0)
       for (int f = 0; f < frames; f++)
         if (f < address_frame || (address_clear_frame >= 0 && f > address_clear_frame)) own_frames[f] = 1'b1;
