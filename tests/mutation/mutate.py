@@ -6,8 +6,10 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -107,15 +109,123 @@ def copy_tree(dest):
     subprocess.run(["tar", "-x", "-C", str(dest)], input=archive, check=True)
 
 
+RUN_ALL = ROOT / "tests" / "top" / "run_all.sh"
+RUN_LINE = re.compile(r"^top: (\S+) (started$|passed \(|expected failure|FAILED)")
+
+
+def run_timeout():
+    # the wall-clock limit that run_all.sh puts on each top-level run
+    found = re.search(r"\btimeout (\d+) ", RUN_ALL.read_text()) if RUN_ALL.is_file() else None
+    if not found:
+        sys.exit("mutate: no run time-out found in %s" % RUN_ALL)
+    return int(found.group(1))
+
+
+class Outcome:
+    def __init__(self):
+        self.code = None
+        self.seconds = 0.0
+        self.timed_out = False
+        self.started = {}
+        self.ended = {}
+        self.results = {}
+        self.stopped_at = None
+
+
+def run_check(check, dest, timeout, log, env=None):
+    # Run one check in its own process group, time each top-level run by its start and end lines, and
+    # kill the whole group at the time-out, since killing the shell alone leaves the simulations running.
+    outcome = Outcome()
+    start = time.time()
+    process = subprocess.Popen(check, shell=True, cwd=dest, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, errors="replace", start_new_session=True, env=env)
+
+    def read():
+        with open(log, "w") as out:
+            for line in process.stdout:
+                now = time.time() - start
+                out.write("%8.1f %s" % (now, line))
+                found = RUN_LINE.match(line)
+                if found:
+                    name, event = found.group(1), found.group(2).rstrip(" (")
+                    if event == "started":
+                        outcome.started[name] = now
+                    else:
+                        outcome.ended[name] = now
+                        outcome.results[name] = event
+                elif line.startswith("top: stopping at the first failure"):
+                    outcome.stopped_at = now
+
+    reader = threading.Thread(target=read)
+    reader.start()
+    try:
+        outcome.code = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        outcome.timed_out = True
+        os.killpg(process.pid, signal.SIGTERM)
+        try:
+            process.wait(timeout=30)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+        outcome.code = process.returncode
+    reader.join()
+    outcome.seconds = time.time() - start
+    return outcome
+
+
+def first_failures(outcome, limit):
+    # Split the runs that failed before the copy stopped at its first failure into those that a check
+    # failed and those that run_all.sh killed at its time-out. Runs killed by the stop come later.
+    checked, timed_out = [], []
+    for name, event in outcome.results.items():
+        if event != "FAILED" or (outcome.stopped_at is not None and outcome.ended[name] > outcome.stopped_at):
+            continue
+        duration = outcome.ended[name] - outcome.started.get(name, 0.0)
+        (timed_out if duration >= 0.98 * limit else checked).append((name, duration))
+    return checked, timed_out
+
+
+def verdict(outcome, base, timeout, limit):
+    # A time-out counts only where the unchanged tree finished the same work in under half of it,
+    # because under load a slow copy would otherwise look like a caught fault.
+    checked, timed_out = first_failures(outcome, limit)
+    if checked:
+        return True, "run %s failed its checks after %.0f s" % checked[0]
+    if outcome.timed_out:
+        if base.seconds < timeout / 2:
+            return True, "the check reached the %d s time-out, and the unchanged tree took %.0f s" % (
+                timeout, base.seconds)
+        return False, ("the check reached the %d s time-out, and the unchanged tree took %.0f s, more than half "
+                       "of it, so the time-out does not show the fault" % (timeout, base.seconds))
+    if outcome.code == 0:
+        return False, "the check passed"
+    for name, duration in timed_out:
+        if name not in base.results:
+            return False, "run %s reached the %d s run time-out, and the unchanged tree has no such run" % (
+                name, limit)
+        taken = base.ended[name] - base.started.get(name, 0.0)
+        if taken >= limit / 2:
+            return False, ("run %s reached the %d s run time-out, and the unchanged tree's run took %.0f s, more "
+                           "than half of it, so the time-out does not show the fault" % (name, limit, taken))
+    if timed_out:
+        return True, "run %s reached the %d s run time-out, and the unchanged tree's run took %.0f s" % (
+            timed_out[0][0], limit, base.ended[timed_out[0][0]] - base.started.get(timed_out[0][0], 0.0))
+    return True, "the check failed with exit status %d" % outcome.code
+
+
 def run(args):
-    if not TABLE.is_file():
-        sys.exit("mutate: %s is missing" % TABLE)
-    rows = list(csv.DictReader(open(TABLE)))
+    table = Path(args.table).resolve()
+    if not table.is_file():
+        sys.exit("mutate: %s is missing" % table)
+    rows = list(csv.DictReader(open(table)))
     if args.only:
         rows = [r for r in rows if r["id"] in args.only]
     if not rows:
         sys.exit("mutate: no rows")
     build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    limit = run_timeout()
 
     # every check must pass on the unchanged tree first, or a caught fault proves nothing
     def baseline(index, check):
@@ -123,16 +233,20 @@ def run(args):
         shutil.rmtree(dest, ignore_errors=True)
         copy_tree(dest)
         print("mutate: baseline, running '%s'" % check, flush=True)
-        result = subprocess.run(check, shell=True, cwd=dest, stdout=subprocess.DEVNULL,
-                                stderr=subprocess.DEVNULL, timeout=args.timeout)
+        outcome = run_check(check, dest, args.baseline_timeout, build / ("baseline%d.log" % index))
         shutil.rmtree(dest, ignore_errors=True)
-        return check, result.returncode
+        print("mutate: baseline of '%s' %s after %.0f s, %d top-level runs timed" % (
+            check, "timed out" if outcome.timed_out else "ended", outcome.seconds, len(outcome.ended)), flush=True)
+        return check, outcome
 
     checks = sorted({r["check"] for r in rows if not r.get("status")})
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for check, code in pool.map(lambda item: baseline(*item), enumerate(checks)):
-            if code != 0:
-                sys.exit("mutate: '%s' fails on the unchanged tree" % check)
+        baselines = dict(pool.map(lambda item: baseline(*item), enumerate(checks)))
+    for check, outcome in baselines.items():
+        if outcome.timed_out:
+            sys.exit("mutate: '%s' reaches its %d s time-out on the unchanged tree" % (check, args.baseline_timeout))
+        if outcome.code != 0:
+            sys.exit("mutate: '%s' fails on the unchanged tree with exit status %d" % (check, outcome.code))
 
     equivalent = [r for r in rows if r.get("status", "").startswith("equivalent")]
     for row in equivalent:
@@ -151,14 +265,12 @@ def run(args):
         except (ValueError, FileNotFoundError) as error:
             print("mutate: row %s cannot be planted: %s" % (row["id"], error), flush=True)
             return False
-        start = time.time()
         print("mutate: row %s %s %s, running '%s'" % (row["id"], row["file"], row["operator"], row["check"]), flush=True)
-        result = subprocess.run(row["check"], shell=True, cwd=dest, stdout=subprocess.DEVNULL,
-                                stderr=subprocess.DEVNULL, timeout=args.timeout,
-                                env=dict(os.environ, TOP_STOP_AT_FAILURE="1"))
-        caught = result.returncode != 0
-        print("mutate: row %s %s after %.0f s" % (row["id"], "caught" if caught else "NOT caught", time.time() - start),
-              flush=True)
+        outcome = run_check(row["check"], dest, args.timeout, build / ("fault%s.log" % row["id"]),
+                            env=dict(os.environ, TOP_STOP_AT_FAILURE="1"))
+        caught, reason = verdict(outcome, baselines[row["check"]], args.timeout, limit)
+        print("mutate: row %s %s after %.0f s: %s" % (row["id"], "caught" if caught else "NOT caught", outcome.seconds,
+                                                      reason), flush=True)
         if caught:
             shutil.rmtree(dest, ignore_errors=True)
         return caught
@@ -180,7 +292,9 @@ def main():
     r = sub.add_parser("run")
     r.add_argument("--build", default="build/mutation")
     r.add_argument("--only", nargs="*")
-    r.add_argument("--timeout", type=int, default=1200)
+    r.add_argument("--timeout", type=int, default=1200, help="seconds a planted copy's check may take")
+    r.add_argument("--baseline-timeout", type=int, default=3600, help="seconds the unchanged tree's check may take")
+    r.add_argument("--table", default=str(TABLE), help="table of faults, tests/mutation/table.csv unless given")
     r.add_argument("--jobs", type=int, default=4, help="copies checked side by side")
     args = parser.parse_args()
     if args.command == "draw":
