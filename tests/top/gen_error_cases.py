@@ -214,17 +214,43 @@ def error_records(run):
     return what, "".join(format_words(frame_words) for frame_words in clean)
 
 
+def stall_records(run):
+    # A bank held from the tail of frame N breaks every frame that starts while it is held at its first
+    # lines, by a writer overrun, so each of them sends its closing record alone. The next frame is searched
+    # against frame N, which the bench compares as a subset.
+    options = run["options"]
+    frame = int(options["stall_frame"])
+    release = int(options.get("stall_release_frame", frame + 2))
+    if any(key in options for key in ("reset_domain", "cut_frame", "corrupt_frame", "error_frame")):
+        raise SystemExit(f"{run['name']}: a stall run takes no other fault")
+    description, frames = load_sequence(CASES / "short" / run["sequence"])
+    if description.get("broken"):
+        raise SystemExit(f"{run['name']}: sequence {run['sequence']} has broken frames")
+    count = int(options.get("frames", description["frames"]))
+    if not (1 <= frame < release and release + 1 < count):
+        raise SystemExit(f"{run['name']}: a stall from frame {frame} to frame {release} needs a clean frame after it "
+                         f"in a run of {count} frames")
+    geometry = Geometry(description["width"], description["height"])
+    broken = {number: 0 for number in range(frame + 1, release + 1)}
+    records = run_frames(frames[:count], geometry, (run["variant"],), broken)[run["variant"]]
+    print(f"  frames {frame + 1} to {release} broken at their first line, frame {release + 1} searched against "
+          f"frame {frame}", flush=True)
+    what = (f"short/{run['sequence']} variant {run['variant']}, bank held from frame {frame} until frame {release}, "
+            f"which breaks frames {frame + 1} to {release}")
+    return what, "".join(format_words(words) for words in records)
+
+
 def generated_files(runs):
     files = {}
     for run in runs:
         options = run["options"]
-        if "error_frame" not in options:
+        if "error_frame" not in options and "stall_frame" not in options:
             continue
         name = options.get("expected", "")
         if not name.startswith("errors/"):
             raise SystemExit(f"{run['name']}: an error run needs +expected=errors/<file>")
         print(f"{run['name']}: {name}", flush=True)
-        what, text = error_records(run)
+        what, text = stall_records(run) if "stall_frame" in options else error_records(run)
         content = HEADER.format(what) + text
         if files.get(name, content) != content:
             raise SystemExit(f"{name} is asked for with two different contents")

@@ -682,6 +682,7 @@ module tb_top;
       own_frames[lose_closing - 1] = 1'b1;
       own_frames[lose_closing] = 1'b1;
     end
+    read_stall_options();
   endtask
 
   task automatic write_checked(input logic [15:0] address, input logic [31:0] value);
@@ -1361,6 +1362,260 @@ module tb_top;
     check(value == 32'h5252_0001, "register access goes on after the stale requests");
   endtask
 
+  // Bank stall and store overwrite
+
+  int stall_frame, stall_bank, stall_release_frame, stall_release_line;
+  int overwrite_frame, overwrite_rung, overwrite_x, overwrite_y, overwrite_hold_us;
+
+  task automatic read_stall_options();
+    if (!$value$plusargs("stall_frame=%d", stall_frame)) stall_frame = -1;
+    if (!$value$plusargs("stall_bank=%d", stall_bank)) stall_bank = 1;
+    if (!$value$plusargs("stall_release_frame=%d", stall_release_frame)) stall_release_frame = stall_frame + 2;
+    if (!$value$plusargs("stall_release_line=%d", stall_release_line)) stall_release_line = 20;
+    if (!$value$plusargs("overwrite_frame=%d", overwrite_frame)) overwrite_frame = -1;
+    if (!$value$plusargs("overwrite_rung=%d", overwrite_rung)) overwrite_rung = 3;
+    if (!$value$plusargs("overwrite_x=%d", overwrite_x)) overwrite_x = 1;
+    if (!$value$plusargs("overwrite_y=%d", overwrite_y)) overwrite_y = 0;
+    if (!$value$plusargs("overwrite_hold_us=%d", overwrite_hold_us)) overwrite_hold_us = -1;
+    if (stall_frame >= 0 && (stall_frame < 1 || stall_frame + 3 >= frames || stall_bank < 0 || stall_bank > 2
+                             || stall_release_frame <= stall_frame || stall_release_frame >= frames
+                             || reset_domain >= 0 || cut_frame >= 0 || error_frame >= 0))
+      $fatal(1, "top: a stall of bank %0d from frame %0d to frame %0d does not fit the run", stall_bank, stall_frame,
+             stall_release_frame);
+    if (overwrite_frame >= 0 && (overwrite_frame < 1 || overwrite_frame >= frames || overwrite_rung < 1
+                                 || overwrite_rung > 3 || reset_domain >= 0 || cut_frame >= 0 || error_frame >= 0
+                                 || stall_frame >= 0))
+      $fatal(1, "top: a store overwrite of rung %0d in frame %0d does not fit the run", overwrite_rung,
+             overwrite_frame);
+
+    // take these frames from compare_frame, they are checked here
+    if (stall_frame >= 0) own_frames[stall_frame] = 1'b1;
+    if (overwrite_frame >= 0) own_frames[overwrite_frame] = 1'b1;
+  endtask
+
+  function automatic int planted_overwrites();
+    return overwrite_frame >= 0 ? 1 : 0;
+  endfunction
+
+  time stall_at = 0, stall_released_at = 0, late_start_at = 0, stalled_close_at = 0;
+  bit  stall_in_flight = 1'b0;
+  int  stalled_dropped = 0, late_dropped = 0, late_passed = 0;
+  logic [15:0] newest_at_sort = '0;
+
+`ifndef NETLIST
+  // note when frame N + 2 reaches frame control, and each result of frame N as the collector sorted it
+  always @(posedge dut.core_clk)
+    if (stall_frame >= 0) begin
+      if (dut.core.frame_ctl.start && dut.core.frame_ctl.count == 32'(stall_frame + 2) && late_start_at == 0) begin
+        late_start_at = $time;
+        $display("top: frame %0d starts at the core at %0t", stall_frame + 2, $time);
+      end
+      if (dut.core.collect.ev_valid && dut.core.collect.ev.frame == 16'(stall_frame)) begin
+        if (dut.core.collect.ev.err[1]) stalled_dropped++;
+        if (16'(newest_at_sort - 16'(stall_frame)) >= 16'd2) begin
+          if (dut.core.collect.ev.err[1]) late_dropped++;
+          else late_passed++;
+        end
+      end
+      if (dut.core.close_done && dut.core.act_frame == 16'(stall_frame)) stalled_close_at = $time;
+      newest_at_sort = dut.core.frame_newest;
+    end
+
+  // Hold the core port of one SRAM bank. Its ready is forced inside the controller, so the controller and
+  // the core both see it low and no command is taken twice.
+  task automatic hold_bank(input bit hold);
+    case (stall_bank)
+      0: if (hold) force dut.shell.g_bank[0].ctrl.cmd_ready = 1'b0; else release dut.shell.g_bank[0].ctrl.cmd_ready;
+      1: if (hold) force dut.shell.g_bank[1].ctrl.cmd_ready = 1'b0; else release dut.shell.g_bank[1].ctrl.cmd_ready;
+      default: if (hold) force dut.shell.g_bank[2].ctrl.cmd_ready = 1'b0;
+               else release dut.shell.g_bank[2].ctrl.cmd_ready;
+    endcase
+  endtask
+
+  // Stall the bank in the tail of frame N and keep it stalled until frame N + 2 has started. The stall waits
+  // until every picture of frame N has been handed to the scheduler, because frame N + 3 is searched against
+  // frame N and a write held back with the writers' FIFOs full would be lost.
+  task automatic stall_bank_across_starts();
+    int idle = 0;
+    wait_line(stall_frame, TOP_H);
+    while (idle < 500) begin
+      @(posedge dut.core_clk);
+      if (|dut.core.wrq_valid || |dut.core.wd_valid || dut.core.store.g_stream[0].open
+          || dut.core.store.g_stream[1].open || dut.core.store.g_stream[2].open || dut.core.store.g_stream[3].open)
+        idle = 0;
+      else idle++;
+    end
+    stall_in_flight = dut.core.act_frame == 16'(stall_frame) && dut.core.dispatch.jobs_open != 0;
+    hold_bank(1'b1);
+    stall_at = $time;
+    $display("top: bank %0d held at %0t, %0.3f us after the last line of frame %0d, %0d jobs in flight", stall_bank,
+             $time, real'($time - last_line_at[stall_frame]) / 1e6, stall_frame, dut.core.dispatch.jobs_open);
+
+    wait_line(stall_release_frame, stall_release_line);
+    hold_bank(1'b0);
+    stall_released_at = $time;
+    $display("top: bank %0d released at %0t, line %0d of frame %0d", stall_bank, $time, stall_release_line,
+             stall_release_frame);
+  endtask
+
+  initial begin
+    wait (video.running);
+    if (stall_frame >= 0) stall_bank_across_starts();
+  end
+`endif
+
+  // Frame N lost its tail jobs when frame N + 2 started: its records are a subset of the model's by value,
+  // its closing record carries the record-loss flag, and every late result was dropped and counted.
+  task automatic check_bank_stall();
+    words_t want, got;
+    logic [63:0] want_close, got_close;
+    logic [31:0] value;
+    int missing, extra, per_block;
+    check(stall_at != 0 && stall_in_flight,
+          $sformatf("bank %0d held while jobs of frame %0d were in flight", stall_bank, stall_frame));
+    check(stall_released_at > late_start_at && late_start_at != 0,
+          $sformatf("bank %0d held across the start of frame %0d", stall_bank, stall_frame + 2));
+    check(stalled_close_at > late_start_at,
+          $sformatf("frame %0d closed at %0t, after frame %0d started at %0t", stall_frame, stalled_close_at,
+                    stall_frame + 2, late_start_at));
+    check(late_dropped > 0 && late_passed == 0,
+          $sformatf("frame %0d: %0d results after frame %0d started, %0d of them passed on", stall_frame,
+                    late_dropped + late_passed, stall_frame + 2, late_passed));
+
+    want = expected[stall_frame];
+    got = host.records.exists(stall_frame) ? host.records[stall_frame] : '{};
+    want_close = want.pop_back();
+    if (got.size() == 0 || got[$][63:60] != 4'hF) begin
+      check(1'b0, $sformatf("frame %0d has no closing record (%0d records)", stall_frame, got.size()));
+      return;
+    end
+    got_close = got.pop_back();
+    check(got_close[63:56] == (want_close[63:56] | 8'(1) << (FLAG_LOSS - 56)) && !got_close[FLAG_OVERWRITE]
+          && !got_close[FLAG_NO_DATA] && got_close[55:49] <= want_close[55:49] && got_close[46:24] == got.size(),
+          $sformatf("frame %0d closing record %h, expected %h with the record-loss flag and %0d records", stall_frame,
+                    got_close, want_close, got.size()));
+    compare_sets($sformatf("frame %0d", stall_frame), want, got, 1'b1, missing, extra);
+    check(extra == 0 && missing != 0,
+          $sformatf("frame %0d: %0d records, %0d not expected, %0d of the model's missing", stall_frame, got.size(),
+                    extra, missing));
+
+    per_block = VARIANT == 8'h0B ? 5 : 1;
+    read_checked(REG_LOSS_COUNT, value);
+    check(value == per_block * stalled_dropped,
+          $sformatf("loss counter %0d, %0d results of frame %0d dropped", value, stalled_dropped, stall_frame));
+    $display("top: frame %0d compared as a subset, %0d of %0d records sent, %0d results dropped (%0d late), closing %h",
+             stall_frame, got.size(), want.size(), stalled_dropped, late_dropped, got_close);
+  endtask
+
+  int  hold_lane = -1;
+  time hold_from = 0, slot_lost_at = 0, hold_released_at = 0, held_result_at = 0;
+  int  overwrite_pulses = 0;
+
+  function automatic bit row_in_store(input int picture, input int frame, input int row);
+`ifndef NETLIST
+    for (int s = 0; s < 3; s++)
+      if (dut.core.store.tag_valid[3 * picture + s]
+          && dut.core.store.tag_frame[16 * (3 * picture + s) +: 16] == 16'(frame)
+          && dut.core.store.tag_brow[7 * (3 * picture + s) +: 7] == 7'(row))
+        return 1'b1;
+`endif
+    return 1'b0;
+  endfunction
+
+`ifndef NETLIST
+  // Hold the window request of one lower-rung job, so that its block row leaves the store while the job
+  // has its current rows but has not ended. Forcing the lane's request, a plain decode of its state, keeps
+  // the lane and the scheduler in step.
+  for (genvar k = 0; k < 10; k++) begin : g_lane_hold
+    always @(posedge dut.core_clk) begin
+      if (overwrite_frame >= 0 && hold_lane < 0 && dut.core.g_lane[k].lane.job_valid
+          && dut.core.g_lane[k].lane.job_ready && dut.core.g_lane[k].lane.job.step == 2'd2
+          && dut.core.g_lane[k].lane.job.rung == 2'(overwrite_rung)
+          && dut.core.g_lane[k].lane.job.bcol == 7'(overwrite_x) && dut.core.g_lane[k].lane.job.brow == 7'(overwrite_y)
+          && dut.core.g_lane[k].lane.job.frame == 16'(overwrite_frame)) begin
+        force dut.core.g_lane[k].lane.wreq_valid = 1'b0;
+        hold_lane = k;
+        hold_from = $time;
+        $display("top: lane %0d takes rung-%0d block (%0d, %0d) of frame %0d at %0t, %0d lines in, its window held",
+                 k, overwrite_rung, overwrite_x, overwrite_y, overwrite_frame, $time, active_lines);
+      end
+      if (hold_lane == k && hold_released_at == 0
+          && (overwrite_hold_us >= 0 ? $time - hold_from >= overwrite_hold_us * 1us
+                                     : slot_lost_at != 0 && $time - slot_lost_at >= 1us)) begin
+        release dut.core.g_lane[k].lane.wreq_valid;
+        hold_released_at = $time;
+        $display("top: window of lane %0d released at %0t, %0d lines in", k, $time, active_lines);
+      end
+      if (hold_lane == k && held_result_at == 0 && dut.core.g_lane[k].lane.res_valid
+          && dut.core.g_lane[k].lane.res_ready)
+        held_result_at = $time;
+    end
+  end
+
+  always @(posedge dut.core_clk) begin
+    if (hold_lane >= 0 && slot_lost_at == 0 && !row_in_store(overwrite_rung, overwrite_frame, overwrite_y)) begin
+      slot_lost_at = $time;
+      $display("top: rung-%0d block row %0d of frame %0d left the store at %0t, %0d lines in", overwrite_rung,
+               overwrite_y, overwrite_frame, $time, active_lines);
+    end
+    if (dut.core.overwrite) begin
+      overwrite_pulses++;
+      $display("top: store overwrite counted at %0t", $time);
+    end
+  end
+`endif
+
+  // The held block's records are compared by identity, since its job may have read another block row.
+  // Every other record of the frame must match the model, and its closing record gains bit 48 alone.
+  task automatic check_store_overwrite();
+    words_t want, got, want_parts, got_parts;
+    logic [63:0] want_close, got_close;
+    logic [15:0] held;
+    int missing, extra;
+    check(hold_lane >= 0, $sformatf("a lane took rung-%0d block (%0d, %0d) of frame %0d", overwrite_rung, overwrite_x,
+                                    overwrite_y, overwrite_frame));
+    check(slot_lost_at > hold_from && held_result_at > slot_lost_at && hold_released_at > slot_lost_at,
+          $sformatf("block row left the store at %0t, while the job held from %0t ended at %0t", slot_lost_at,
+                    hold_from, held_result_at));
+    check(overwrite_pulses == 1, $sformatf("%0d store overwrites counted, 1 expected", overwrite_pulses));
+
+    want = expected[overwrite_frame];
+    got = host.records.exists(overwrite_frame) ? host.records[overwrite_frame] : '{};
+    want_close = want.pop_back();
+    if (got.size() == 0 || got[$][63:60] != 4'hF) begin
+      check(1'b0, $sformatf("frame %0d has no closing record (%0d records)", overwrite_frame, got.size()));
+      return;
+    end
+    got_close = got.pop_back();
+    check(got_close[63:24] == (want_close[63:24] | 40'(1) << (FLAG_OVERWRITE - 24)),
+          $sformatf("frame %0d closing record %h, expected %h with the store overwrite bit", overwrite_frame,
+                    got_close, want_close));
+
+    held = {2'(overwrite_rung), 7'(overwrite_y), 7'(overwrite_x)};
+    foreach (want[i]) if (block_key(want[i]) == held) want_parts.push_back(want[i]);
+    foreach (got[i]) if (block_key(got[i]) == held) got_parts.push_back(got[i]);
+    compare_sets($sformatf("frame %0d held block", overwrite_frame), identities(want_parts), identities(got_parts),
+                 1'b0, missing, extra);
+    check(missing == 0 && extra == 0 && want_parts.size() != 0,
+          $sformatf("frame %0d: %0d records of the held block, %0d missing, %0d unexpected", overwrite_frame,
+                    got_parts.size(), missing, extra));
+    compare_sets($sformatf("frame %0d held block by value", overwrite_frame), want_parts, got_parts, 1'b1, missing,
+                 extra);
+    if (missing == 0 && extra == 0) $display("top: the held block's records match the model by value");
+    else $display("top: the held block's records differ from the model by value");
+
+    want_parts = '{};
+    got_parts = '{};
+    foreach (want[i]) if (block_key(want[i]) != held) want_parts.push_back(want[i]);
+    foreach (got[i]) if (block_key(got[i]) != held) got_parts.push_back(got[i]);
+    compare_sets($sformatf("frame %0d", overwrite_frame), want_parts, got_parts, 1'b0, missing, extra);
+    check(missing == 0 && extra == 0,
+          $sformatf("frame %0d: %0d other records, %0d missing, %0d unexpected", overwrite_frame, got_parts.size(),
+                    missing, extra));
+    $display("top: frame %0d compared exactly but for the %0d records of the held block, closing %h",
+             overwrite_frame, want.size() - want_parts.size(), got_close);
+  endtask
+
   // Hooks of the run
 
   // Run each step in a process of its own and wait for it, so that the main initial block stays small.
@@ -1421,6 +1676,8 @@ module tb_top;
     if (lose_closing >= 0) check_lost_closing();
     if (lose_packet >= 0) check_lost_packet();
     if (packet_checks) check_packets(lose_closing >= 0 || lose_packet >= 0);
+    if (stall_frame >= 0) check_bank_stall();
+    if (overwrite_frame >= 0) check_store_overwrite();
     check_destinations();
     check_packet_flags();
 
@@ -1428,7 +1685,9 @@ module tb_top;
     foreach (host.records[f])
       foreach (host.records[f][i])
         if (host.records[f][i][63:60] == 4'hF && host.records[f][i][FLAG_OVERWRITE]) overwritten++;
-    check(overwritten == 0, $sformatf("%0d closing records with the store overwrite flag", overwritten));
+    check(overwritten == planted_overwrites(),
+          $sformatf("%0d closing records with the store overwrite flag, %0d expected", overwritten,
+                    planted_overwrites()));
   endtask
 
   // Run
@@ -1562,7 +1821,9 @@ module tb_top;
     // store slots must never be rewritten under a block still being searched
     host.read_register(REG_OVERWRITE_COUNT, value);
     $display("top: store overwrite count register reads %0d", value);
-    check(value == 0, $sformatf("block-row store overwrote %0d blocks before their jobs ended", value));
+    check(value == planted_overwrites(),
+          $sformatf("block-row store overwrote %0d blocks before their jobs ended, %0d planted", value,
+                    planted_overwrites()));
 
     // a cut Ethernet frame fails its FCS at the host
     bad_frames_allowed = reset_domain == ETX || reset_domain == CORE || lose_closing >= 0 || lose_packet >= 0;
