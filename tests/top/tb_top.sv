@@ -1499,7 +1499,9 @@ module tb_top;
           $sformatf("frame %0d: %0d records, %0d not expected, %0d of the model's missing", stall_frame, got.size(),
                     extra, missing));
 
-    per_block = VARIANT == 8'h0B ? 5 : 1;
+    // count a dropped result as every record of its block, as many as the model gives one block
+    per_block = 0;
+    foreach (want[i]) per_block += block_key(want[i]) == block_key(want[0]);
     read_checked(REG_LOSS_COUNT, value);
     check(value == per_block * stalled_dropped,
           $sformatf("loss counter %0d, %0d results of frame %0d dropped", value, stalled_dropped, stall_frame));
