@@ -519,7 +519,7 @@ module me_dispatch
 
   assign vtab_we    = ev_valid && (ev.step == STEP_FULL || skip_full);
   assign vtab_waddr = {ev.brow[2:0], ev.bcol};
-  assign vtab_wdata = skip_full ? 20'd0 : {ev.vx, ev.vy};
+  assign vtab_wdata = ev.err[1] ? 20'd0 : {ev.vx, ev.vy};
 
   // check the store after a block's last job: full, lower-rung or activity-only
   always_ff @(posedge clk) begin

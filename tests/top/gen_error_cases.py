@@ -11,6 +11,7 @@ from gen_reset_cases import CASES, ROOT, RUNS, parse_runs
 
 from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, no_source_records,  # noqa: E402
                      run_frames, search_frame, source_block)
+from memodel.errors import blocks_without_source  # noqa: E402
 from memodel.records import (ERROR_NO_DATA, ERROR_PARITY, FLAG_LOSS, FLAG_PARITY, TYPE_ACTIVITY,  # noqa: E402
                              format_words, parse_words)
 from memodel.sequence import load_sequence  # noqa: E402
@@ -162,14 +163,18 @@ def error_records(run):
         raise SystemExit(f"{run['name']}: the error should flag some blocks of a rung and leave others")
 
     # Mark every record built from a flagged result, then its frame's closing record. A job without data
-    # sends no full-step records. After a mid job the lower-rung blocks it feeds are searched around (0, 0).
-    # After a full job the rules leave their centre open, so the bench compares them by identity.
+    # sends no full-step records and gives no full result, so the lower-rung blocks it feeds are searched
+    # around (0, 0), whether the mid or the full job read the blank beat.
     centred = {}
-    if picture == "mid_job":
+    if picture in JOBS:
         current = build_pictures(frames[frame], geometry)
         reference = build_pictures(frames[frame - 1], geometry)
+        without = blocks_without_source(geometry, sent)
         for number in geometry.rungs:
-            records = no_source_records(number, current[number], reference[number], flags[number], variant)
+            if not np.array_equal(without[number], flags[number]):
+                raise SystemExit(f"{run['name']}: the model searches other rung-{number} blocks around (0, 0) "
+                                 f"than the rules")
+            records = no_source_records(number, current[number], reference[number], without[number], variant)
             centred |= {(number, *block): words for block, words in records.items()}
     # An activity record carries no error bits and stays with its block unless the block is dropped.
     marked = 0
@@ -181,10 +186,10 @@ def error_records(run):
         elif word >> 60 == TYPE_ACTIVITY:
             if picture not in JOBS or rung != 0:
                 words.append(word)
-        elif picture not in JOBS or (picture == "full_job" and rung != 0):
+        elif picture not in JOBS:
             words.append(word | RECORD_BITS[kind])
             marked += 1
-        elif picture == "mid_job" and rung != 0 and (word >> 57) & 1 == 0:
+        elif rung != 0 and (word >> 57) & 1 == 0:
             words += centred[(rung, row, column)]
             marked += len(centred[(rung, row, column)])
     closing = clean[frame][-1]
@@ -213,17 +218,43 @@ def error_records(run):
     return what, "".join(format_words(frame_words) for frame_words in clean)
 
 
+def stall_records(run):
+    # A bank held from the tail of frame N breaks every frame that starts while it is held at its first
+    # lines, by a writer overrun, so each of them sends its closing record alone. The next frame is searched
+    # against frame N, which the bench compares as a subset.
+    options = run["options"]
+    frame = int(options["stall_frame"])
+    release = int(options.get("stall_release_frame", frame + 2))
+    if any(key in options for key in ("reset_domain", "cut_frame", "corrupt_frame", "error_frame")):
+        raise SystemExit(f"{run['name']}: a stall run takes no other fault")
+    description, frames = load_sequence(CASES / "short" / run["sequence"])
+    if description.get("broken"):
+        raise SystemExit(f"{run['name']}: sequence {run['sequence']} has broken frames")
+    count = int(options.get("frames", description["frames"]))
+    if not (1 <= frame < release and release + 1 < count):
+        raise SystemExit(f"{run['name']}: a stall from frame {frame} to frame {release} needs a clean frame after it "
+                         f"in a run of {count} frames")
+    geometry = Geometry(description["width"], description["height"])
+    broken = {number: 0 for number in range(frame + 1, release + 1)}
+    records = run_frames(frames[:count], geometry, (run["variant"],), broken)[run["variant"]]
+    print(f"  frames {frame + 1} to {release} broken at their first line, frame {release + 1} searched against "
+          f"frame {frame}", flush=True)
+    what = (f"short/{run['sequence']} variant {run['variant']}, bank held from frame {frame} until frame {release}, "
+            f"which breaks frames {frame + 1} to {release}")
+    return what, "".join(format_words(words) for words in records)
+
+
 def generated_files(runs):
     files = {}
     for run in runs:
         options = run["options"]
-        if "error_frame" not in options:
+        if "error_frame" not in options and "stall_frame" not in options:
             continue
         name = options.get("expected", "")
         if not name.startswith("errors/"):
             raise SystemExit(f"{run['name']}: an error run needs +expected=errors/<file>")
         print(f"{run['name']}: {name}", flush=True)
-        what, text = error_records(run)
+        what, text = stall_records(run) if "stall_frame" in options else error_records(run)
         content = HEADER.format(what) + text
         if files.get(name, content) != content:
             raise SystemExit(f"{name} is asked for with two different contents")
