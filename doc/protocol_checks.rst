@@ -72,11 +72,12 @@ smaller scheduler runs. A room flag holds the write bus in
      - stuttering
      - checked
 
-``make -C formal planted`` makes four altered copies and passes only if each
+``make -C formal planted`` makes five altered copies and passes only if each
 fails with a model error. The first scheduler copy has no row guard, the second
 takes returns at its bank ports without comparing the epoch in their tag, the
-third registers each port's room flag one cycle later than the RTL, and the
-credit copy has no credit check. The scheduler copies run with the settings of
+third registers each port's room flag one cycle later than the RTL, the fourth
+lowers the flag at the margin of one free entry, which suited the single flag
+register of earlier versions, and the credit copy has no credit check. The scheduler copies run with the settings of
 ``sched``. Run it after you change ``run_model.sh`` to make sure that the check
 still catches a fault. The states explored, rules fired and times of each run
 are kept in the run records under ``runs/``.
@@ -117,9 +118,10 @@ The write data take their own path, as in the RTL. A granted write puts its
 two beats on the write bus, one a cycle, and each beat passes the bus register
 before it enters the port's data queue. A port shows room to the bus with a
 registered flag, set when the beats in its queue and the one in the register
-leave more than one free entry (``data_count + push < 15`` in
-``me_sched_port``, where the queue holds 16 beats). The bus moves a beat into
-the register only while the flag of its port is set. The data can therefore
+leave more than two free entries (``data_count + push < 14`` in
+``me_sched_port``, where the queue holds 16 beats). The bus reads the flag
+through a second register beside its own logic, as ``me_sched`` does, and moves
+a beat into the bus register only while that copy is set. The data can therefore
 reach the queue before their command leaves it, or long after, and the beats
 of several writes can wait in the queue while their commands wait in the
 command queue.
@@ -152,7 +154,8 @@ frame and its place in the burst.
    * - Port command queue per bank
      - 8 commands
    * - Port data queue per bank
-     - 4 beats (two writes), room while queue and register hold fewer than 3
+     - 5 beats (two writes and one beat), room while queue and register hold
+       fewer than 3
    * - Write bus register
      - 1 beat
    * - Command and write stages
@@ -216,11 +219,11 @@ depth, the reason it matters or not, and the depth in the model.
      - Why the depth matters
      - Model
    * - Port data queue with the room flag
-     - 16 beats, flag below 15
+     - 16 beats, flag below 14
      - The flag is computed from the count and must stop the bus before the
        queue overflows. The beats of a write dropped by a flush and of the
        next write can sit in it together.
-     - 4 beats, flag below 3
+     - 5 beats, flag below 3
    * - Port command queue
      - 8 commands
      - Commands of the old and the new epoch meet in it during a flush, and
@@ -247,13 +250,15 @@ depth, the reason it matters or not, and the depth in the model.
      - Sized by the reservations at grant, which the model leaves out.
      - every read
 
-The data queue holds two writes in the RTL (16 beats, writes of at most 8
-beats) and in the model (4 beats, writes of 2 beats), and the flag leaves the
-same margin of one entry. With the register and the flag each one cycle
-late, a full queue is reached when the bus pushes in three cycles in a row
-against a queue already holding one write. The model reaches that case (the
-last write of one frame and the first write of the next, while a flush holds
-the port).
+The data queue of the RTL holds two writes (16 beats, writes of at most 8
+beats), and that of the model holds two writes of 2 beats and one beat more.
+The flag leaves the same margin of two entries in both. The bus register and
+the two flag registers each add a cycle, so a full queue is reached when the
+bus pushes in three cycles in a row and the first of these beats brings the
+queue and the register to the flag's limit. The model reaches that case. With
+4 beats and the flag below 2 it would not, because the beats of a second write
+could then never enter beside those of the first, and the copy with the flag
+one cycle late would pass.
 
 The port command queue and the controller FIFO never hold more than three
 commands in the model. ``make -C formal depths`` runs copies with an
@@ -441,9 +446,11 @@ counterexample or the altered copy of the model that fails without it.
      - scheduler
      - Each port's room flag is registered from the data queue's count plus
        the beat in the bus register, and is set only while that leaves more
-       than one free entry. The beat pushed in the cycle the flag is read and
-       the beat in the register then still fit.
-     - planted copy with the flag one cycle late
+       than two free entries. The bus reads the flag through a second
+       register, so the beat in the bus register and the two beats pushed
+       while the flag's fall is on its way still fit.
+     - planted copies with the flag one cycle late and with a margin of one
+       entry
    * - R12
      - scheduler
      - The beats of a write that a flush drops, whether already sent or
@@ -510,8 +517,10 @@ exercises it.
        ``credit_after_reset``
    * - R11
      - ``me_sched_port`` sets ``data_ok`` from ``data_count + data_push <
-       15`` in a register, behind the register of the write bus in
-       ``me_sched``.
+       14`` in a register, behind the register of the write bus in
+       ``me_sched``, and ``me_sched`` registers the flag again as
+       ``data_room`` beside its bus logic. An assertion in ``me_sched_fifo``
+       fails on a push into a full FIFO.
      - scheduler case ``data_queue_full``
    * - R12
      - ``me_sched_port`` drops the write with ``drain_write`` and throws its
@@ -642,8 +651,10 @@ committed.
        frame followed line 3 on the bus without a gap, and its first beat
        entered the full queue.
      - Hold bank 0's commands (``sram_cmd_ready`` low) while the top writer
-       sends three lines of that bank back to back, then release it.
+       sends it bursts of 8 and 7 beats, which leave 13 beats in the data
+       queue beside the two in the write stage, and then bursts of 8 beats,
+       then release it.
      - The data queue of bank 0 reaches 16 beats and never more, the flag
        holds the bus, and every beat reaches the bank with its command. On a
-       copy of the port with the flag one cycle late the case fails with 17
-       beats.
+       copy of the port whose flag falls at 15 the case stops at the
+       assertion on a push into the full data queue.

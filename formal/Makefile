@@ -36,10 +36,13 @@ planted:
 	    sched.m > $(BUILD)/sched_room_bug.m
 	test $$(diff sched.m $(BUILD)/sched_room_bug.m | grep -c '^>') -eq 4
 	./run_model.sh planted_sched_room $(BUILD)/sched_room_bug.m stuck no-liveness CORE_RESETS=0; test $$? -eq 2
+	sed 's/^  ROOM_LIMIT: DATA_DEPTH - 2;$$/  ROOM_LIMIT: DATA_DEPTH - 1;/' sched.m > $(BUILD)/sched_margin_bug.m
+	! cmp -s sched.m $(BUILD)/sched_margin_bug.m
+	./run_model.sh planted_sched_margin $(BUILD)/sched_margin_bug.m stuck no-liveness CORE_RESETS=0; test $$? -eq 2
 	sed 's/command_memory\[head\].length <= credit then/true then/' sram_credit.m > $(BUILD)/sram_credit_with_bug.m
 	! cmp -s sram_credit.m $(BUILD)/sram_credit_with_bug.m
 	./run_model.sh planted_sram_credit $(BUILD)/sram_credit_with_bug.m stuttering no-liveness; test $$? -eq 2
-	@echo "planted: all four planted bugs found"
+	@echo "planted: all five planted bugs found"
 
 # The port command queue and the controller FIFO never hold more than three
 # commands, so their RTL depths add no state. Check it in every scheduler run.

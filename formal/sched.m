@@ -9,10 +9,11 @@ const
   BEATS: 2;
   COMMAND_DEPTH: 8;
   STAGE_DEPTH: 2;
-  -- The data queue holds two writes, as the RTL's 16 beats hold two writes of
-  -- 8 beats, and the room flag keeps the same margin (count + push < 15).
-  DATA_DEPTH: 2 * BEATS;
-  ROOM_LIMIT: DATA_DEPTH - 1;
+  -- The room flag keeps the RTL's margin of two beats (count + push < 14 of
+  -- 16). The queue holds two writes and one beat more, so that the beats of two
+  -- writes can still meet in it below that margin.
+  DATA_DEPTH: 2 * BEATS + 1;
+  ROOM_LIMIT: DATA_DEPTH - 2;
   DISCARD_DEPTH: (COMMAND_DEPTH + 1) * BEATS;
   CONTROLLER_DEPTH: 16;
   RETURN_CREDIT: 2;
@@ -88,6 +89,7 @@ type
     data: array [0..DATA_DEPTH-1] of write_beat_t;
     data_count: 0..DATA_DEPTH;
     room: boolean;
+    room_seen: boolean;
     owed: 0..BEATS;
     discards: 0..DISCARD_DEPTH;
     pending: array [0..PENDING_DEPTH-1] of pending_t;
@@ -231,12 +233,13 @@ end;
 
 function bus_moves(): boolean;
 begin
-  return bus_busy & bank[bus_bank].room;
+  return bus_busy & bank[bus_bank].room_seen;
 end;
 
 function bus_due(): boolean;
 begin
-  return pushed | bus_moves() | exists b: bank_t do bank[b].room != room_next(b) endexists;
+  return pushed | bus_moves() |
+         exists b: bank_t do bank[b].room != room_next(b) | bank[b].room_seen != bank[b].room endexists;
 end;
 
 function settled(): boolean;
@@ -366,6 +369,7 @@ begin
   bank[b].command_count := 0;
   bank[b].data_count := 0;
   bank[b].room := true;
+  bank[b].room_seen := true;
   bank[b].owed := 0;
   bank[b].discards := 0;
   bank[b].pending_count := 0;
@@ -545,7 +549,8 @@ end;
 
 -- The rule is one core cycle of the bus, its register and the room flags of
 -- all three ports. The flags are taken after the ports' own steps of the
--- cycle, which only lowers the count they see.
+-- cycle, which only lowers the count they see. The bus reads each flag through
+-- a second register, as me_sched does beside its bus logic.
 rule "write bus cycle"
   ports_settled() & bus_due()
 ==>
@@ -585,6 +590,7 @@ begin
   end;
 
   for b: bank_t do
+    bank[b].room_seen := bank[b].room;
     bank[b].room := room[b];
   end;
 end;
@@ -991,7 +997,7 @@ rule "run complete"
      bank[b].command_count = 0 & bank[b].data_count = 0 & bank[b].owed = 0 &
      bank[b].discards = 0 & bank[b].pending_count = 0 & !bank[b].flushing &
      bank[b].stage_count = 0 & bank[b].write_count = 0 & !bank[b].returned_valid &
-     bank[b].fifo_count = 0 & bank[b].burst_count = 0 & bank[b].room
+     bank[b].fifo_count = 0 & bank[b].burst_count = 0 & bank[b].room & bank[b].room_seen
    endforall)
 ==>
 begin

@@ -131,7 +131,7 @@ module me_sched
   end
 
   // connect bank ports
-  logic [BANKS-1:0]         read_ok, write_ok, data_ok;
+  logic [BANKS-1:0]         read_ok, write_ok, data_ok, data_room;
   logic [BANKS-1:0]         grant_read, grant_write, trim_read;
   logic [3:0]               trim_beats;
   logic [BANKS-1:0]         issue_valid;
@@ -351,11 +351,18 @@ module me_sched
     end
   end
 
+  // Take the room flags through a register beside the bus logic. The ports sit by their banks,
+  // and the flag's wire, the bus select and the writer's ready did not fit one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) data_room <= '1;
+    else data_room <= data_ok;
+  end
+
   always_comb begin
     wd_ready  = '0;
     data_push = '0;
-    if (bus_busy && data_ok[bus_bank]) wd_ready[bus_writer] = 1'b1;
-    if (bus_busy && data_ok[bus_bank] && wd_valid[bus_writer]) data_push[bus_bank] = 1'b1;
+    if (bus_busy && data_room[bus_bank]) wd_ready[bus_writer] = 1'b1;
+    if (bus_busy && data_room[bus_bank] && wd_valid[bus_writer]) data_push[bus_bank] = 1'b1;
     bus_data = wd_data[bus_writer];
   end
 

@@ -42,4 +42,12 @@ module me_sched_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Every user holds its push back before the FIFO is full, so a push at DEPTH entries is an
+  // error even with a pop in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst) assert (!push || count < (DEPTH_LOG2+1)'(DEPTH)) else $error("push into a full FIFO");
+  end
+`endif
+
 endmodule

@@ -169,11 +169,12 @@ module me_sched_port (
     .pop(data_pop), .head_valid(data_head_valid), .head_data(data_head), .count(data_count)
   );
 
-  // The write bus reaches the port through a register, so a beat can be in flight when the
-  // flag is read. The flag is registered as well and leaves room for both.
+  // The write bus reaches the port through a register, and me_sched registers this flag once
+  // more beside its bus logic. Two beats can therefore still arrive after the count and the
+  // beat in the register reach 14, so the flag falls there and not at 15.
   always_ff @(posedge clk) begin
     if (rst) data_ok <= 1'b1;
-    else data_ok <= data_count + 5'(data_push) < 5'd15;
+    else data_ok <= data_count + 5'(data_push) < 5'd14;
   end
 
   assign wr_valid = data_head_valid && owed != '0 && !discarding;

@@ -274,7 +274,7 @@ module tb_sched;
     if (watch_data) begin
       for (int bank = 0; bank < BANKS; bank++)
         if (int'(port_data_count[bank]) > data_peak) data_peak = int'(port_data_count[bank]);
-      if (dut.bus_busy && !dut.data_ok[dut.bus_bank]) bus_held++;
+      if (dut.bus_busy && !dut.data_room[dut.bus_bank]) bus_held++;
     end
 
   function automatic int row_beats(input window_req_t request);
@@ -841,6 +841,17 @@ module tb_sched;
       end
   endfunction
 
+  // Queue one write burst of a line.
+  function automatic void plan_burst(input int writer, input int picture, input int line, input int word,
+                                     input int words);
+    write_req_t request;
+    request.picture = 3'(picture);
+    request.y = 11'(line);
+    request.x_word = 9'(word);
+    request.words = 5'(words);
+    push_write(writer, request);
+  endfunction
+
   function automatic int writer_of(input int picture);
     return picture == 0 ? 0 : picture <= 2 ? 1 : 2;
   endfunction
@@ -1125,16 +1136,22 @@ module tb_sched;
     end
     end_case("four rows below the mark without data, the line not yet written read as before");
 
-    // The write bus and the room flag are registered. A bank that takes no command while the
-    // top writer sends it three lines back to back must fill its data queue to the 16 beats and
-    // no further, with the bus held by the flag, and every beat must reach the bank unchanged.
+    // The write bus is registered and the room flag twice, so two more beats can land after the
+    // queue and the bus register reach 14. Bank 0 takes no command, and its write stage holds
+    // two beats. Bursts of 8 and 7 beats leave 13 in its data queue, so the next burst of 8
+    // must fill the queue to the 16 beats and no further, with the bus then held by the flag.
+    // Every beat must reach the bank unchanged.
     begin_case("data_queue_full");
     set_banks(100, 100, 4, 8);
     hold_commands[0] = 1'b1;
     data_peak = 0;
     bus_held = 0;
     watch_data = 1'b1;
-    for (int line = 60; line <= 66; line += 3) plan_lines(0, 0, line, line);
+    plan_burst(0, 0, 60, 0, 16);
+    plan_burst(0, 0, 60, 16, 14);
+    plan_burst(0, 0, 60, 30, 16);
+    plan_burst(0, 0, 60, 46, 2);
+    for (int line = 63; line <= 66; line += 3) plan_lines(0, 0, line, line);
     repeat (400) @(negedge clk);
     hold_commands[0] = 1'b0;
     wait_idle();
