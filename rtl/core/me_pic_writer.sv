@@ -40,11 +40,25 @@ module me_pic_writer
     logic [4:0]  words;
   } burst_t;
 
+  logic [STREAMS-1:0]       in_valid_q, in_sof_q, in_eol_q, in_eof_q, in_abort_q;
+  logic [STREAMS-1:0][15:0] in_data_q;
   logic [STREAMS-1:0]       burst_ready;
   burst_t [STREAMS-1:0]     burst_head;
   logic [STREAMS-1:0]       burst_pop;
   logic [STREAMS-1:0][63:0] read_data;
   logic [STREAMS-1:0]       read_step;
+
+  // Register the streams where they arrive. They come from units elsewhere on the device, and
+  // the top writer's start flag ran from the pad straight into the write and commit pointers.
+  always_ff @(posedge clk) begin
+    if (rst) in_valid_q <= '0;
+    else in_valid_q <= in_valid;
+    in_data_q  <= in_data;
+    in_sof_q   <= in_sof;
+    in_eol_q   <= in_eol;
+    in_eof_q   <= in_eof;
+    in_abort_q <= in_abort;
+  end
 
   for (genvar s = 0; s < STREAMS; s++) begin : stream
 
@@ -64,18 +78,18 @@ module me_pic_writer
     burst_t               burst_entry;
 
     // place this beat, restarting at a frame start
-    assign pixel_beat     = in_valid[s] && !in_abort[s] && (in_sof[s] || active);
-    assign line_end       = pixel_beat && in_eol[s];
-    assign pair_at        = in_sof[s] ? 2'd0  : pair_count;
-    assign word_at        = in_sof[s] ? 9'd0  : word_x;
-    assign burst_x_at     = in_sof[s] ? 9'd0  : burst_x;
-    assign burst_words_at = in_sof[s] ? 5'd0  : burst_words;
-    assign line_at        = in_sof[s] ? 11'd0 : line_y;
-    assign write_at       = in_sof[s] ? commit_pointer : write_pointer;
+    assign pixel_beat     = in_valid_q[s] && !in_abort_q[s] && (in_sof_q[s] || active);
+    assign line_end       = pixel_beat && in_eol_q[s];
+    assign pair_at        = in_sof_q[s] ? 2'd0  : pair_count;
+    assign word_at        = in_sof_q[s] ? 9'd0  : word_x;
+    assign burst_x_at     = in_sof_q[s] ? 9'd0  : burst_x;
+    assign burst_words_at = in_sof_q[s] ? 5'd0  : burst_words;
+    assign line_at        = in_sof_q[s] ? 11'd0 : line_y;
+    assign write_at       = in_sof_q[s] ? commit_pointer : write_pointer;
 
     // close beats of four pairs and bursts of 16 words
-    assign beat_done  = pixel_beat && (pair_at == 2'd3 || in_eol[s]);
-    assign burst_done = beat_done && (in_eol[s] || burst_words_at == 5'd15);
+    assign beat_done  = pixel_beat && (pair_at == 2'd3 || in_eol_q[s]);
+    assign burst_done = beat_done && (in_eol_q[s] || burst_words_at == 5'd15);
     assign beat_room  = write_at - read_pointer < (DEPTH_LOG2+1)'(DEPTH);
     assign burst_room = burst_count < (BURSTS_LOG2+1)'(2 ** BURSTS_LOG2);
     assign beat_store = beat_done && beat_room && (!burst_done || burst_room);
@@ -88,7 +102,7 @@ module me_pic_writer
     always_ff @(posedge clk) begin
       for (int i = 0; i < 4; i++) begin
         if (line_end && 2'(i) > pair_at) beat_pairs[i] <= '0;
-        else if (pixel_beat && pair_at == 2'(i)) beat_pairs[i] <= in_data[s];
+        else if (pixel_beat && pair_at == 2'(i)) beat_pairs[i] <= in_data_q[s];
       end
       store_q       <= beat_store;
       store_address <= write_at[DEPTH_LOG2-1:0];
@@ -106,11 +120,11 @@ module me_pic_writer
         burst_words    <= '0;
         line_y         <= '0;
         active         <= 1'b0;
-      end else if (in_valid[s] && in_abort[s]) begin
+      end else if (in_valid_q[s] && in_abort_q[s]) begin
         write_pointer <= commit_pointer;
         active        <= 1'b0;
       end else if (pixel_beat) begin
-        active         <= !in_eof[s] && !overflow;
+        active         <= !in_eof_q[s] && !overflow;
         pair_count     <= beat_done ? 2'd0 : pair_at + 2'd1;
         word_x         <= word_at;
         burst_x        <= burst_x_at;
