@@ -160,6 +160,23 @@ module me_store
     return match;
   endfunction
 
+  // Register the four streams and the frame number where they arrive. The scalers and the pad
+  // sit by the video input, and a start flag ran from there into a stream's line and slot logic.
+  logic [3:0]       s_valid_q, s_sof_q, s_eol_q, s_eof_q, s_abort_q;
+  logic [3:0][15:0] s_data_q;
+  logic [15:0]      frame_in_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) s_valid_q <= '0;
+    else s_valid_q <= s_valid;
+    s_data_q   <= s_data;
+    s_sof_q    <= s_sof;
+    s_eol_q    <= s_eol;
+    s_eof_q    <= s_eof;
+    s_abort_q  <= s_abort;
+    frame_in_q <= frame_in;
+  end
+
   // one finished 16-pixel word per stream waits for the write port, top stream first
   logic [3:0]          pend_valid;
   logic [3:0][127:0]   pend_data;
@@ -210,13 +227,13 @@ module me_store
     logic [10:0] y;
     logic [15:0] label;
 
-    assign beat       = s_valid[p] && !s_abort[p];
-    assign start      = beat && s_sof[p];
+    assign beat       = s_valid_q[p] && !s_abort_q[p];
+    assign start      = beat && s_sof_q[p];
     assign in_frame   = start || open;
     assign x          = start ? 10'd0 : col;
     assign y          = start ? 11'd0 : line;
     assign take       = beat && in_frame && int'(y) < HEIGHT && int'(x) < PAIRS;
-    assign label      = start ? frame_in : cur_frame;
+    assign label      = start ? frame_in_q : cur_frame;
     assign row_start  = take && x == 10'd0 && y[3:0] == 4'd0;
     assign word_done  = take && x[2:0] == 3'd7;
     assign count_cur  = grant[p] && word_last && word_gen == gen;
@@ -257,7 +274,7 @@ module me_store
           prev_frame <= cur_frame;
           prev_rows  <= cur_rows + 7'(count_cur);
           cur_valid  <= 1'b1;
-          cur_frame  <= frame_in;
+          cur_frame  <= frame_in_q;
           cur_rows   <= '0;
           cur_term   <= 1'b0;
         end else begin
@@ -276,13 +293,13 @@ module me_store
 
         // gather eight pairs into one 16-pixel word
         for (int i = 0; i < 7; i++)
-          if (take && x[2:0] == 3'(i)) gather[16 * i +: 16] <= s_data[p];
+          if (take && x[2:0] == 3'(i)) gather[16 * i +: 16] <= s_data_q[p];
         if (grant[p]) word_valid <= 1'b0;
 
         // Take the base from slot, because a word never ends in the cycle that claims a slot.
         if (word_done) begin
           word_valid <= 1'b1;
-          word       <= {s_data[p], gather};
+          word       <= {s_data_q[p], gather};
           word_addr  <= {(AW-4)'((slot == 2'd0 ? BASE0 : slot == 2'd1 ? BASE1 : BASE2) / 16) + (AW-4)'(x[9:3]),
                          y[3:0]};
           word_last  <= y[3:0] == 4'd15 && int'(x[9:3]) == BW - 1;
@@ -291,22 +308,22 @@ module me_store
 
         // step along the line
         if (beat && in_frame) begin
-          col  <= s_eol[p] ? 10'd0 : x + 10'd1;
-          line <= s_eol[p] ? y + 11'd1 : y;
+          col  <= s_eol_q[p] ? 10'd0 : x + 10'd1;
+          line <= s_eol_q[p] ? y + 11'd1 : y;
         end
 
         // close the frame at its end or at a break; a partial block row gives its slot back
-        if (s_valid[p] && (s_abort[p] || s_eof[p])) begin
+        if (s_valid_q[p] && (s_abort_q[p] || s_eof_q[p])) begin
           if (in_frame) begin
             open     <= 1'b0;
             cur_term <= 1'b1;
-            if (s_abort[p] && (line[3:0] != 4'd0 || col != 10'd0)) begin
+            if (s_abort_q[p] && (line[3:0] != 4'd0 || col != 10'd0)) begin
               next_slot   <= slot;
               valid[slot] <= 1'b0;
             end
           end else begin
             orphan_valid <= 1'b1;
-            orphan_frame <= frame_in;
+            orphan_frame <= frame_in_q;
           end
         end
       end
