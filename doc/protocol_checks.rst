@@ -77,10 +77,11 @@ fails with a model error. The first scheduler copy has no row guard, the second
 takes returns at its bank ports without comparing the epoch in their tag, the
 third registers each port's room flag one cycle later than the RTL, the fourth
 lowers the flag at the margin of one free entry, which suited the single flag
-register of earlier versions, and the credit copy has no credit check. The scheduler copies run with the settings of
-``sched``. Run it after you change ``run_model.sh`` to make sure that the check
-still catches a fault. The states explored, rules fired and times of each run
-are kept in the run records under ``runs/``.
+register of earlier versions, and the credit copy has no credit check. The
+scheduler copies run with the settings of ``sched``. Run it after you change
+``run_model.sh`` to make sure that the check still catches a fault. The states
+explored, rules fired and times of each run are kept in the run records under
+``runs/``.
 
 Scheduler protocol model
 ------------------------
