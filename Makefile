@@ -104,7 +104,8 @@ shell-lock:
 	$(PYTHON) flow/shell_lock.py extract $(REFERENCE)/placed.json flow/shell_lock.json --placement \
 	  --label "variant A, seed 1, static placer with two threads and the shell regions (make pnr-reference)"
 
-# Both variants on four seeds with the committed shell lock, each checked against it
+# Both variants on four seeds with the committed shell lock, each checked against it. The target
+# fails unless seed 1 and one of seeds 2 to 4 of each variant meet every clock, hold and check.
 LOCK_SEEDS ?= 1 2 3 4
 pnr-locked: synth
 	$(MAKE) pnr-locked-runs
@@ -112,7 +113,7 @@ pnr-locked: synth
 # the locked runs alone, on the netlists already in build/synth
 pnr-locked-runs:
 	$(PYTHON) flow/pnr.py --build $(BUILD) --variants A B --seeds $(LOCK_SEEDS) --jobs $(JOBS) \
-	  --placer static --router router1 --threads 2 --lock flow/shell_lock.json --tag locked
+	  --placer static --router router1 --threads 2 --lock flow/shell_lock.json --tag locked --release
 
 ooc:
 	$(PYTHON) flow/ooc.py --build $(BUILD)/ooc

@@ -21,6 +21,17 @@ CLOCK_NAMES = {
 }
 
 
+# every clock of the constraints, in MHz; a run that reports any of them missing or lower misses it
+RELEASE_CLOCKS = {
+    "pixel": 148.5, "SRAM": 150.0, "core": 90.0,
+    "Ethernet transmit": 125.0, "receive": 125.0, "reference": 25.0,
+}
+RELEASE_CHECKS = [
+    ("shell_same", "shell check"), ("crossings_ok", "crossing check"), ("hold_ok", "hold"),
+    ("unit_paths_ok", "unit paths"), ("video_taps_ok", "video window"), ("bitstream_ok", "bitstream"),
+]
+
+
 def clock_domain(net):
     for key, name in CLOCK_NAMES.items():
         if key in net:
@@ -129,12 +140,80 @@ def summarize(out, variant, seed, code, minutes):
     data = json.loads(report.read_text())
     for net, fmax in data.get("fmax", {}).items():
         name = clock_domain(net) or net
-        row["clocks"][name] = {"achieved": fmax["achieved"], "constraint": fmax["constraint"]}
+        # two nets of one domain keep the one with less to spare
+        old = row["clocks"].get(name)
+        if old is None or fmax["achieved"] - fmax["constraint"] < old["achieved"] - old["constraint"]:
+            row["clocks"][name] = {"achieved": fmax["achieved"], "constraint": fmax["constraint"], "net": net}
     row["utilization"] = {k: v for k, v in data.get("utilization", {}).items()
                           if k in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL")}
     row["routed"] = (out / "routed.json").is_file()
     row["met"] = code == 0 and row["routed"] and all(c["achieved"] >= c["constraint"] for c in row["clocks"].values())
     return row
+
+
+def misses(row):
+    """What a run missed against the release rule; an empty list means it meets everything."""
+    missed = []
+    if row.get("exit") != 0:
+        missed.append("nextpnr exit %s" % row.get("exit"))
+    if not row.get("routed"):
+        missed.append("not routed")
+    clocks = row.get("clocks", {})
+    for name, target in RELEASE_CLOCKS.items():
+        clock = clocks.get(name)
+        if clock is None:
+            missed.append("%s clock not reported" % name)
+        elif abs(clock["constraint"] - target) > 0.01:
+            missed.append("%s constrained to %.2f MHz instead of %.2f" % (name, clock["constraint"], target))
+        elif clock["achieved"] < clock["constraint"]:
+            missed.append("%s %.2f/%.2f MHz" % (name, clock["achieved"], clock["constraint"]))
+    for name in sorted(set(clocks) - set(RELEASE_CLOCKS)):
+        if clocks[name]["achieved"] < clocks[name]["constraint"]:
+            missed.append("%s %.2f/%.2f MHz" % (name, clocks[name]["achieved"], clocks[name]["constraint"]))
+    for key, label in RELEASE_CHECKS:
+        if key not in row:
+            missed.append("%s not run" % label)
+        elif row[key] is not True:
+            missed.append("%s failed" % label)
+    return missed
+
+
+def release(rows, variants):
+    """Seed 1 and one of seeds 2 to 4 of every variant must meet everything."""
+    passed = True
+    for row in sorted(rows, key=lambda r: (r["variant"], r["seed"])):
+        missed = misses(row)
+        row["misses"] = missed
+        if missed:
+            print("release: %s seed %d missed %s" % (row["variant"], row["seed"], ", ".join(missed)))
+        else:
+            print("release: %s seed %d meets every clock, hold and check" % (row["variant"], row["seed"]))
+    for variant in variants:
+        runs = {row["seed"]: row for row in rows if row["variant"] == variant}
+        first = runs.get(1)
+        others = [seed for seed in (2, 3, 4) if seed in runs and not runs[seed]["misses"]]
+        problems = []
+        if first is None:
+            problems.append("seed 1 was not run")
+        elif first["misses"]:
+            problems.append("seed 1 missed")
+        if not others:
+            tried = [seed for seed in (2, 3, 4) if seed in runs]
+            problems.append("none of seeds 2 to 4 met (%s run)" % (", ".join(map(str, tried)) if tried else "none"))
+        if problems:
+            passed = False
+            print("release: variant %s FAIL, %s" % (variant, "; ".join(problems)))
+        else:
+            print("release: variant %s PASS on seed 1 and seed %s" % (variant, ", ".join(map(str, others))))
+    print("release: %s" % ("PASS" if passed else "FAIL"))
+    return passed
+
+
+def check_summary(path):
+    rows = json.loads(Path(path).read_text())
+    variants = sorted({row["variant"] for row in rows})
+    print("release: %d runs of variants %s read from %s" % (len(rows), ", ".join(variants), path))
+    sys.exit(0 if release(rows, variants) else 1)
 
 
 def main():
@@ -154,7 +233,12 @@ def main():
     parser.add_argument("--tag", default="", help="suffix of the run folder")
     parser.add_argument("--place-only", action="store_true", help="stop after placement and write placed.json")
     parser.add_argument("--post-only", action="store_true", help="run the checks again on finished runs")
+    parser.add_argument("--release", action="store_true",
+                        help="fail unless seed 1 and one of seeds 2 to 4 of every variant meet every clock and check")
+    parser.add_argument("--check-summary", metavar="SUMMARY", help="apply the release rule to a written summary")
     args = parser.parse_args()
+    if args.check_summary:
+        check_summary(args.check_summary)
     global NO_REGIONS, EXTRA, TAG, PLACE_ONLY, POST_ONLY
     PLACE_ONLY = args.place_only
     POST_ONLY = args.post_only
@@ -208,12 +292,21 @@ def main():
             print("pnr: %s seed %d bitstream %s" % (row["variant"], row["seed"], "packed" if row["bitstream_ok"] else "FAILED"))
         if "video_taps" in row:
             print("pnr: %s seed %d %s" % (row["variant"], row["seed"], " ".join(row["video_taps"])))
+
+    # every run keeps its folder and its line above; the summary also takes what each run missed
+    passed = True
+    if args.release:
+        passed = release(rows, args.variants)
+        (build / "pnr" / ("summary%s.json" % TAG)).write_text(json.dumps(rows, indent=1, default=str))
+
     # a timing miss still writes the routed design and exits with 1; a run that did not route is a failure
     failed = [r for r in rows if not (r.get("routed") or PLACE_ONLY and r["exit"] == 0)
               or r.get("shell_same") is False or r.get("crossings_ok") is False
               or r.get("hold_ok") is False or r.get("unit_paths_ok") is False or r.get("video_taps_ok") is False
               or r.get("bitstream_ok") is False]
-    sys.exit(1 if failed else 0)
+    for row in failed:
+        print("pnr: %s seed %d FAIL, a run that did not route or failed a check" % (row["variant"], row["seed"]))
+    sys.exit(1 if failed or not passed else 0)
 
 
 if __name__ == "__main__":
