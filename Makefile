@@ -13,7 +13,7 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: pnr-reference shell-lock synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
+.PHONY: pnr-reference shell-lock shell-lock-route synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
 
 # continuous integration: everything that fits in about twenty minutes
 ci: lint constraints model-test flow-test unit top-test synth pack mutate
@@ -103,6 +103,13 @@ pnr-reference: synth
 shell-lock:
 	$(PYTHON) flow/shell_lock.py extract $(REFERENCE)/placed.json flow/shell_lock.json --placement \
 	  --label "variant A, seed 1, static placer with two threads and the shell regions (make pnr-reference)"
+
+# The placement lock holds no route. Once variant A, seed 1, has been routed on it by the locked
+# runs, shell-lock-route adds that run's pixel clock route, pad to global buffer, to the lock.
+ROUTE_REFERENCE := $(BUILD)/pnr/A_seed1_static_router1_locked
+shell-lock-route:
+	$(PYTHON) flow/shell_lock.py route flow/shell_lock.json $(ROUTE_REFERENCE)/routed.json \
+	  --label "variant A, seed 1, routed on the placement lock (make pnr-locked-runs)"
 
 # Both variants on four seeds with the committed shell lock, each checked against it. The target
 # fails unless seed 1 and one of seeds 2 to 4 of each variant meet every clock, hold and check.

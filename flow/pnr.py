@@ -269,13 +269,12 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         rows += list(pool.map(lambda job: run_one(build, job[0], job[1], lock, args.placer, args.router), jobs))
 
-    # the shell of every locked run must match the lock, sites only: the pixel clock route is not
-    # locked, and video_taps.py checks each build's own route against the capture window
+    # the shell of every locked run must match the lock, and a routed run its pixel clock route too
     if lock:
         for row in rows:
             if (row["folder"] / result_file()).is_file():
                 compare = subprocess.run([sys.executable, str(FLOW / "shell_lock.py"), "check", lock,
-                                          str(row["folder"] / result_file()), "--placement"],
+                                          str(row["folder"] / result_file())] + (["--placement"] if PLACE_ONLY else []),
                                          capture_output=True, text=True)
                 (row["folder"] / "shell_compare.log").write_text(compare.stdout + compare.stderr)
                 print(compare.stdout, end="")

@@ -1,4 +1,4 @@
-# Placement copy and shell lock count, run by nextpnr before routing
+# Placement copy, pixel clock route and shell lock count, run by nextpnr before routing
 import json
 import os
 
@@ -14,10 +14,46 @@ if placement_file:
         json.dump({"modules": {"top": {"cells": placed}}}, f)
     print("preroute: placement of %d cells written to %s" % (len(placed), placement_file))
 
-# The pixel clock route is not locked: a route bound at locked strength is one that router1 can
-# never rip up, and flow/video_taps.py checks every build's own route against the capture window.
 lock_file = os.environ.get("ME_SHELL_LOCK", "")
 if lock_file:
+    with open(lock_file) as f:
+        lock = json.load(f)
+
+    # Bind the reference's pixel clock route, pad to global buffer, at locked strength. router1
+    # leaves an arc alone when its wires are bound already, and it never rips up a wire held
+    # above STRENGTH_STRONG, so every build gets the same route and the same capture window.
+    for name, routing in sorted(lock.get("pixel_clock_routes", {}).items()):
+        net = ctx.nets[name]
+        fields = routing.split(";")
+        steps = list(zip(fields[0::3], fields[1::3]))
+        sources = [wire for wire, pip in steps if pip == ""]
+        driver = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
+        if sources != [driver]:
+            raise RuntimeError("preroute: the locked route of %s starts at %s, its driver is on %s"
+                               % (name, ",".join(sources), driver))
+        # a plain loop, because the bindings' user iterator is not iterable inside a comprehension
+        sinks = []
+        for user in net.users:
+            sinks.append(str(ctx.getBelPinWire(user.cell.bel, user.port)))
+        missing = [sink for sink in sinks if sink not in dict(steps)]
+        if missing:
+            raise RuntimeError("preroute: the locked route of %s misses its sink %s" % (name, ", ".join(missing)))
+        wires = dict(steps)
+        broken = [pip for wire, pip in steps if pip and (str(ctx.getPipDstWire(pip)) != wire
+                                                         or str(ctx.getPipSrcWire(pip)) not in wires)]
+        if broken:
+            raise RuntimeError("preroute: the locked route of %s is broken at %s" % (name, ", ".join(broken)))
+        taken = [wire for wire, _ in steps if not ctx.checkWireAvail(wire)]
+        taken += [pip for _, pip in steps if pip and not ctx.checkPipAvail(pip)]
+        if taken:
+            raise RuntimeError("preroute: the locked route of %s is taken at %s" % (name, ", ".join(taken)))
+        ctx.bindWire(driver, net, STRENGTH_LOCKED)
+        for wire, pip in steps:
+            if pip:
+                ctx.bindPip(pip, net, STRENGTH_LOCKED)
+        print("preroute: route of %s locked, %d pips from %s to %s"
+              % (name, len(steps) - 1, driver, ", ".join(sinks)))
+
     # A slice that holds a locked cell and an unlocked one can forbid the LUT input permutation
     # that a locked shell net needs (see flow/floorplan.py); the floorplan keeps them apart, and
     # this counts what the placer did.

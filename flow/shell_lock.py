@@ -6,8 +6,9 @@ import sys
 from collections import deque
 from pathlib import Path
 
-# the pixel clock reaches its global buffer through general routing, so its route is part of the shell
-PIXEL_CLOCK = "vid_pclk"
+# The pixel clock reaches its global buffer through general routing, so the route of its pad net
+# is part of the shell. The global net behind the buffer goes to core sinks and is left out.
+PIXEL_NET = "vid_pclk$TRELLIS_IO_IN"
 SHELL = "shell."
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
@@ -97,11 +98,8 @@ def category(cells, types):
 
 
 def pixel_route(nets):
-    routes = {}
-    for name, net in nets.items():
-        if PIXEL_CLOCK in name and net.get("attributes", {}).get("ROUTING"):
-            routes[name] = net["attributes"]["ROUTING"]
-    return routes
+    routing = nets.get(PIXEL_NET, {}).get("attributes", {}).get("ROUTING", "").strip()
+    return {PIXEL_NET: routing} if routing else {}
 
 
 def route_pips(routing):
@@ -142,6 +140,29 @@ def extract(args):
     Path(args.out).write_text(json.dumps(lock, indent=0, sort_keys=True) + "\n")
     print("shell_lock: %d shell, I/O and clock cells, %d other cells of shell clusters and %d pixel clock nets written to %s"
           % (len(sites), len(members), len(routes), args.out))
+
+
+def add_route(args):
+    """Put the pixel clock route of a routed run, placed with the lock, into the lock."""
+    lock = json.loads(Path(args.lock).read_text())
+    cells, nets = load(args.routed)
+    errors = placement_errors(lock, cells)[0]
+    if errors:
+        for error in errors[:20]:
+            print("shell_lock: " + error)
+        sys.exit("shell_lock: %s was not placed on the lock, %d differences" % (args.routed, len(errors)))
+    routes = pixel_route(nets)
+    if not routes:
+        sys.exit("shell_lock: no routed pixel clock net in %s" % args.routed)
+    lock["generated"] = lock["generated"].split("; regenerate")[0].split("; pixel clock route")[0] + \
+        "; pixel clock route by flow/shell_lock.py route (make shell-lock-route) from %s; regenerate, do not edit" \
+        % args.routed
+    lock["pixel_clock_routes"] = routes
+    lock["route_source"] = args.label
+    Path(args.lock).write_text(json.dumps(lock, indent=0, sort_keys=True) + "\n")
+    for name, routing in routes.items():
+        pips = [pip for _, pip in route_pips(routing) if pip]
+        print("shell_lock: route of %s with %d pips written to %s" % (name, len(pips), args.lock))
 
 
 def differences(label, first, second, errors, required=True):
@@ -189,10 +210,8 @@ def compare(args):
     finish(errors, parts, "%s and %s" % (args.first, args.second))
 
 
-def check(args):
-    """Compare a placed or routed design with the lock file it was placed with."""
-    lock = json.loads(Path(args.lock).read_text())
-    cells, nets = load(args.design)
+def placement_errors(lock, cells):
+    """Differences of a design's shell, I/O and clock sites from the lock, and the report line parts."""
     fabric = shell_fabric(cells)
     placed = dict(fabric)
     placed.update({name: site(cell) for name, cell in cells.items()
@@ -216,6 +235,14 @@ def check(args):
     shell_keys = [key for key in placed if key in fabric]
     parts.insert(0, "shell fabric %d, %d differ, %d cluster members beside shell cells that the lock does not hold"
                  % (len(shell_keys), sum(1 for key in shell_keys if key in moved or key in unlocked), len(extra)))
+    return errors, parts
+
+
+def check(args):
+    """Compare a placed or routed design with the lock file it was placed with."""
+    lock = json.loads(Path(args.lock).read_text())
+    cells, nets = load(args.design)
+    errors, parts = placement_errors(lock, cells)
     if args.placement:
         parts.append("pixel clock route not compared (placement)")
     else:
@@ -223,9 +250,16 @@ def check(args):
         locked = lock["pixel_clock_routes"]
         if not locked:
             errors.append("the lock holds no pixel clock route")
-        rerouted = [name for name in sorted(set(routes) | set(locked)) if route_pips(routes.get(name)) != route_pips(locked.get(name))]
-        errors += ["pixel clock net %s is routed differently" % name for name in rerouted]
-        parts.append("pixel clock nets %d, %d differ" % (len(locked), len(rerouted)))
+        for name in sorted(set(routes) | set(locked)):
+            wanted = route_pips(locked.get(name)) or set()
+            found = route_pips(routes.get(name)) or set()
+            if wanted != found:
+                errors.append("pixel clock net %s is routed differently, %d of the lock's %d wires or pips missing, %d added"
+                              % (name, len(wanted - found), len(wanted), len(found - wanted)))
+            parts.append("pixel clock route %s %d pips, %d differ"
+                         % (name, sum(1 for _, pip in wanted if pip), len(wanted ^ found)))
+        if not routes and not locked:
+            parts.append("pixel clock route in neither")
     finish(errors, parts, "%s and the lock %s (from %s)" % (args.design, args.lock, lock.get("source", "")))
 
 
@@ -245,6 +279,10 @@ def main():
     k.add_argument("lock")
     k.add_argument("design")
     k.add_argument("--placement", action="store_true", help="compare sites only")
+    r = sub.add_parser("route", help="add the pixel clock route of a run placed with the lock to the lock")
+    r.add_argument("lock")
+    r.add_argument("routed")
+    r.add_argument("--label", default="")
     args = parser.parse_args()
     if args.command == "extract":
         extract(args)
@@ -252,6 +290,8 @@ def main():
         check(args)
     elif args.command == "compare":
         compare(args)
+    elif args.command == "route":
+        add_route(args)
     else:
         parser.print_help()
         sys.exit(2)

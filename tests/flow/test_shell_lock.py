@@ -183,7 +183,7 @@ def test_check_against_lock_passes(tmp_path):
     code, output = run("check", lock_path, write(tmp_path, "b.json", moved("core.x_LUT4_Z", "X70/Y50/SLICED.K1")))
     assert code == 0, output
     assert "PLL 1, 0 differ; I/O 3, 0 differ; clock 1, 0 differ" in output
-    assert "pixel clock nets 1, 0 differ" in output
+    assert "pixel clock route vid_pclk$TRELLIS_IO_IN 0 pips, 0 differ" in output
     assert "PASS, 0 differences" in output
 
 
@@ -226,3 +226,71 @@ def test_check_lock_without_pixel_route_fails(tmp_path):
     code, output = run("check", lock_path, write(tmp_path, "b.json", variant_b()))
     assert code == 1, output
     assert "the lock holds no pixel clock route" in output
+
+
+ROUTE = ("X67/Y95/JPADDI_PIO;;1;X67/Y95/JDIA;X67/Y95/0_0_JPADDI_PIO->0_0_JDIA;1;"
+         "X0/Y0/G_CLKI_BDCC0;X67/Y95/-67_-95_JDIA->-67_-95_G_CLKI_BDCC0;1;")
+LOCKED = ROUTE.replace(";1;", ";5;")
+
+
+def placement_lock(tmp_path):
+    lock_path = tmp_path / "lock.json"
+    code, output = run("extract", write(tmp_path, "ref.json", design()), lock_path, "--placement", "--label", "A_seed1")
+    assert code == 0, output
+    assert json.loads(lock_path.read_text())["pixel_clock_routes"] == {}
+    return lock_path
+
+
+def test_route_is_added_to_the_lock(tmp_path):
+    lock_path = placement_lock(tmp_path)
+    code, output = run("route", lock_path, write(tmp_path, "routed.json", design(route=ROUTE)), "--label", "A_seed1_locked")
+    assert code == 0, output
+    assert "route of vid_pclk$TRELLIS_IO_IN with 2 pips written to" in output
+    lock = json.loads(lock_path.read_text())
+    assert lock_path.read_text().splitlines()[1].startswith('"generated": "by flow/shell_lock.py extract')
+    assert "pixel clock route by flow/shell_lock.py route (make shell-lock-route)" in lock["generated"]
+    assert lock["generated"].endswith("regenerate, do not edit")
+    assert lock["pixel_clock_routes"] == {"vid_pclk$TRELLIS_IO_IN": ROUTE}
+    assert lock["route_source"] == "A_seed1_locked"
+
+    # the same route bound at locked strength passes, the global net behind the buffer is not compared
+    again = design(route=LOCKED)
+    again["modules"]["me_top"]["netnames"]["$glbnet$vid_pclk$TRELLIS_IO_IN"] = {
+        "bits": [51], "attributes": {"ROUTING": "X30/Y60/G_HPBX0000;;5"}}
+    code, output = run("check", lock_path, write(tmp_path, "b.json", again))
+    assert code == 0, output
+    assert "pixel clock route vid_pclk$TRELLIS_IO_IN 2 pips, 0 differ" in output
+
+    # adding the route again replaces it and keeps one generated line
+    code, output = run("route", lock_path, write(tmp_path, "routed.json", design(route=ROUTE)), "--label", "again")
+    assert code == 0, output
+    assert json.loads(lock_path.read_text())["generated"].count("pixel clock route") == 1
+
+
+def test_one_other_pip_fails_the_check(tmp_path):
+    lock_path = placement_lock(tmp_path)
+    code, output = run("route", lock_path, write(tmp_path, "routed.json", design(route=ROUTE)))
+    assert code == 0, output
+    detour = ROUTE.replace("0_0_JPADDI_PIO->0_0_JDIA", "0_0_JPADDI_PIO->0_0_JDIB")
+    code, output = run("check", lock_path, write(tmp_path, "b.json", design(route=detour)))
+    assert code == 1, output
+    assert "pixel clock net vid_pclk$TRELLIS_IO_IN is routed differently, 1 of the lock's 3 wires or pips missing, 1 added" in output
+    assert "pixel clock route vid_pclk$TRELLIS_IO_IN 2 pips, 2 differ" in output
+
+
+def test_route_from_a_run_off_the_lock_fails(tmp_path):
+    lock_path = placement_lock(tmp_path)
+    off = moved("$gbuf$core_clk", "X67/Y0/TDCC1", design(route=ROUTE))
+    code, output = run("route", lock_path, write(tmp_path, "routed.json", off))
+    assert code == 1, output
+    assert "$gbuf$core_clk: X67/Y0/TDCC1 here, X67/Y0/TDCC0 in the lock" in output
+    assert "was not placed on the lock, 1 differences" in output
+    assert json.loads(lock_path.read_text())["pixel_clock_routes"] == {}
+
+
+def test_route_from_an_unrouted_run_fails(tmp_path):
+    lock_path = placement_lock(tmp_path)
+    unrouted = design(route=" ")
+    code, output = run("route", lock_path, write(tmp_path, "routed.json", unrouted))
+    assert code == 1, output
+    assert "no routed pixel clock net" in output
