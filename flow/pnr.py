@@ -21,7 +21,8 @@ CLOCK_NAMES = {
 }
 
 
-# every clock of the constraints, in MHz; a run that reports any of them missing or lower misses it
+# Every clock of the constraints, in MHz. A PLL output is constrained to the frequency its dividers
+# give (SRAM 150.015), so a constraint within 0.1% counts as the same.
 RELEASE_CLOCKS = {
     "pixel": 148.5, "SRAM": 150.0, "core": 90.0,
     "Ethernet transmit": 125.0, "receive": 125.0, "reference": 25.0,
@@ -163,7 +164,7 @@ def misses(row):
         clock = clocks.get(name)
         if clock is None:
             missed.append("%s clock not reported" % name)
-        elif abs(clock["constraint"] - target) > 0.01:
+        elif abs(clock["constraint"] - target) > 0.001 * target:
             missed.append("%s constrained to %.2f MHz instead of %.2f" % (name, clock["constraint"], target))
         elif clock["achieved"] < clock["constraint"]:
             missed.append("%s %.2f/%.2f MHz" % (name, clock["achieved"], clock["constraint"]))

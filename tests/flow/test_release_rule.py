@@ -13,7 +13,8 @@ SCRIPT = FLOW / "pnr.py"
 # clock figures of release 1.0, variant A seed 1
 MET = {"core": 96.92, "SRAM": 161.21, "pixel": 217.72, "receive": 186.64,
        "Ethernet transmit": 166.61, "reference": 216.87}
-TARGETS = {"core": 90.0, "SRAM": 150.0, "pixel": 148.5, "receive": 125.0,
+# constraints as nextpnr reports them, the PLL outputs as their dividers give them
+TARGETS = {"core": 90.0009, "SRAM": 150.015, "pixel": 148.5001, "receive": 125.0,
            "Ethernet transmit": 125.0, "reference": 25.0}
 
 
@@ -75,7 +76,7 @@ def test_every_clock_missed_fails(tmp_path):
     rows = [run_row(variant, seed, **slow) for variant in "AB" for seed in (1, 2, 3, 4)]
     code, output = check(tmp_path, rows)
     assert code == 1
-    assert "release: A seed 1 missed nextpnr exit 1, pixel 74.25/148.50 MHz, SRAM 75.00/150.00 MHz, " \
+    assert "release: A seed 1 missed nextpnr exit 1, pixel 74.25/148.50 MHz, SRAM 75.01/150.01 MHz, " \
            "core 45.00/90.00 MHz, Ethernet transmit 62.50/125.00 MHz, receive 62.50/125.00 MHz, " \
            "reference 12.50/25.00 MHz" in output
     assert "release: variant A FAIL, seed 1 missed; none of seeds 2 to 4 met (2, 3, 4 run)" in output
