@@ -62,6 +62,7 @@ Regions
      - 57,960
      - defined, but only used when ``ME_CORE_REGION=1``, which no make target
        sets
+
 Corners are inclusive. Logic tiles are counted from the tile grid of the
 Trellis database, at eight LUT4 and eight flip-flops each, and the five
 regions together hold all 10,455 logic tiles of the device. The strips take
@@ -147,9 +148,11 @@ coarse unit (magenta) along the bottom, where the video input is small.
 Shared shell placement
 ----------------------
 
-Both variants share one shell placement. The shell's reference placement is
-the placement of variant A, seed 1, with the shell regions, and it is
-committed as ``flow/shell_lock.json``, a generated file:
+Both variants share one shell placement and one pixel clock route. The shell's
+reference placement is the placement of variant A, seed 1, with the shell
+regions, and it is committed as ``flow/shell_lock.json``, a generated file,
+together with the pixel clock route of variant A, seed 1, routed on that
+placement:
 
 #. ``make pnr-reference`` places variant A, seed 1, with the shell regions and
    no lock (``--place-only``), and checks the placement against the committed
@@ -163,12 +166,23 @@ committed as ``flow/shell_lock.json``, a generated file:
    strength, whole packer clusters at a time, since nextpnr 0.11.1 stops with
    internal errors on a cluster whose root or members are left free. Cells that
    already have a site from a constraint (the pins) keep it and must agree with
-   the file.
-#. The pixel clock reaches its global buffer through general routing, and
-   that route is not locked: a route bound at locked strength is one that
-   router1 can never rip up. Each routed build instead checks its own route
-   delay against the video capture window (``flow/video_taps.py``,
-   ``doc/io_budget.rst``).
+   the file. The target fails unless seed 1 and at least one of seeds 2 to 4
+   of each variant meet every clock, hold and every check below. A run that
+   misses keeps its folder and its line in ``build/pnr/summary_locked.json``,
+   and ``flow/pnr.py`` prints what it missed.
+#. The pixel clock reaches its global buffer through general routing, and the
+   delay of that route sets the video capture window (Motion-estimation front
+   end I/O timing budget, Video input). ``make shell-lock-route`` runs
+   ``flow/shell_lock.py route`` on the routed variant A, seed 1, of the locked
+   runs and adds the route of ``vid_pclk$TRELLIS_IO_IN`` from the pad to the
+   global buffer to the file. ``flow/preroute.py`` binds its wires and pips at
+   locked strength before routing. router1 does not queue a connection whose
+   wires are already bound, and it never rips up a wire held above strong
+   strength, so every build keeps the route. The script stops the run when the
+   route does not start at the pad, does not reach the buffer, has a gap or
+   meets a wire that is already taken. ``make shell-lock`` writes the sites
+   alone, so after a new placement lock you must route variant A, seed 1,
+   again and run ``make shell-lock-route``.
 #. Before packing, ``flow/shell_pairs.py`` rewrites the netlist so that every
    shell LUT is packed with the flip-flop that the reference packed it with.
    nextpnr 0.11.1 pairs a LUT with the first flip-flop in the list of users of
@@ -193,8 +207,9 @@ committed as ``flow/shell_lock.json``, a generated file:
    router1 never rips up a locked wire. ``flow/preroute.py`` counts the slices
    that still hold a locked and an unlocked cell.
 #. ``flow/shell_lock.py check`` compares each locked run with the file and
-   fails on any shell, I/O or clock cell on another site and on a shell cell
-   that the file does not hold. A core
+   fails on any shell, I/O or clock cell on another site, on a shell cell
+   that the file does not hold and, in a routed run, on any wire or pip of the
+   pixel clock route that differs from the file. A core
    flip-flop that one variant pairs with a shell LUT and the reference does not
    takes the flip-flop site of that LUT and is counted, not failed.
 
@@ -212,3 +227,8 @@ same lock, every run that finished routing at 46fc9bd and e894b1d, both
 variants, passes the shell check with 0 differences (``runs/pnr-46fc9bd.md``,
 ``runs/pnr-e894b1d.md``); ``runs/pnr-e894b1d-A1.png`` and
 ``runs/pnr-e894b1d-B1.png`` show seed 1 of each variant at e894b1d.
+
+The pixel clock route in the lock comes from variant A, seed 1, routed on this
+placement at 61d39c8 (``runs/route-lock.md``). It has 17 pips from the pad at
+X107/Y95 along row 94 to the global buffer BDCC0 at X67/Y95, and its delay R is
+1.998 ns.

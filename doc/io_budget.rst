@@ -181,19 +181,51 @@ The luma bits are captured on the falling edge. Each pin's I/O cell holds an
 IDDRX1F behind its delay element, and the shell takes its falling-edge sample
 (Q1), which the cell hands to the rising edge of the pixel clock inside the
 I/O cell, so no fabric path is added. ``VID_DELAY_TAPS`` is 71 (d = 1.775),
-which meets the falling-edge window for R from 1.28 to 3.03. The builds at
-1799f7e, which still captured on the rising edge with 0 taps, had R from 2.00
-to 2.37 (``runs/pnr-1799f7e.md``), where the falling edge with 71 taps leaves at
-least 0.66 on each side.
+which meets the falling-edge window for R from 1.28 to 3.03.
+
+Pixel clock route
+~~~~~~~~~~~~~~~~~
 
 R is the delay of the route from the ``vid_pclk`` input buffer to its global
-buffer, as nextpnr's model gives it for the routed pips. That route is not
-locked between builds (see ``doc/floorplan.rst``), so every routed build reads
-its own R and checks the delay setting of its own netlist against the window
-above: ``flow/video_taps.py`` prints R, the best setting on each edge and the
-margin of the built setting on the falling edge, and fails the build when the
-setting misses the window or when the design holds no such route. The video
-input meets timing in a build whose ``video_taps.log`` passes.
+buffer, as nextpnr's model gives it for the routed pips. The route is held in
+the shell lock and bound before routing in every build of both variants
+(Motion-estimation front end floorplan, Shared shell placement), so R is the
+same in every build. The locked route was taken from variant A, seed 1, routed
+on the shell lock at 61d39c8. It runs from the pad at X107/Y95 west along row
+94 on six hex and four single wires to a clock input of tile X61/Y94, and from
+there through the bottom-left clock mux to the global buffer BDCC0 at X67/Y95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Pips from the pad to the global buffer
+     - 17
+   * - R
+     - 1.998
+   * - Falling-edge window for d
+     - 0.741 to 2.495
+   * - d at 71 taps, and its margin to the upper limit
+     - 1.775, 0.720
+   * - Best setting for this R, and its margin
+     - 65 taps (d = 1.625), 0.870
+
+With the route locked, 65 taps would centre the capture edge in the window,
+which gains 0.150 over the 71 taps of the RTL. Both settings meet it.
+
+Before the route was locked, each build routed the pixel clock for itself, and
+R ranged from 1.998 to 3.366 between builds. The margin at 71 taps then ranged
+from −0.334 (variant B seed 4 at 46fc9bd) to 0.720 (``runs/pnr-46fc9bd.md``,
+``runs/release-1.0.md``).
+
+``flow/video_taps.py`` still reads R from every routed build and checks the
+delay setting of its netlist against the window. It prints R, the best setting
+on each edge and the margin of the built setting on the falling edge, and fails
+the build when the setting misses the window or when the design holds no such
+route. The shell check fails a build whose route differs from the lock by any
+wire or pip. The video input meets timing in a build whose ``video_taps.log``
+and shell check pass.
 
 SRAM banks
 ----------
@@ -468,8 +500,8 @@ takes R from the routed builds, so it names the build.
      - Result
    * - Video input
      - depend on R
-     - 0.717 on the nearer side with 71 taps on the falling edge (R = 2.315, routed at 591a372)
-     - meets in every routed run at e894b1d, both variants (0.173 to 0.720, R = 1.998 to 2.859, ``runs/pnr-e894b1d.md``), and in 6 of the 7 routed runs at 46fc9bd (0.504 to 0.720); misses by 0.334 in variant B seed 4 at 46fc9bd, whose pixel clock route took R = 3.366; at 1799f7e, on the rising edge, it missed by 0.50 to 0.87
+     - 0.720 on the nearer side with 71 taps on the falling edge, on the locked pixel clock route (R = 1.998)
+     - meets in every build, since the route is locked; before that, 0.173 to 0.720 in the routed runs at e894b1d and a miss by 0.334 in variant B seed 4 at 46fc9bd (R = 3.366)
    * - SRAM address and control
      - 4.31, −0.80
      - 0.97, 2.53
@@ -511,7 +543,7 @@ takes R from the routed builds, so it names the build.
      - Value from this budget
    * - ``VID_DELAY_TAPS``
      - 71, falling edge
-     - 71 on the falling edge for R from 1.28 to 3.03
+     - 65 on the falling edge for the locked R of 1.998, and any setting from 30 to 99 meets
    * - ``SRAM_CLOCK_PHASE``
      - 180
      - 180
@@ -525,5 +557,5 @@ takes R from the routed builds, so it names the build.
 Every margin here comes from the figures above and none from a routed design,
 because nextpnr 0.11.1 times neither the pins nor the delay elements. With
 every pin register in its I/O cell, the pixel clock route of the video input is
-the only routed delay that enters them. Only one
+the only routed delay that enters them, and it is locked. Only one
 device corner is modelled, and no figure here was measured on a board.
