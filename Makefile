@@ -77,7 +77,7 @@ pins:
 # comes back to the start, so otherwise the locked runs wait for nearly every other target.
 full:
 	$(MAKE) synth
-	$(MAKE) pnr-locked-runs ci hold-demo quality model full-run netlist four-state coverage
+	$(MAKE) pnr-locked-runs ci hold-demo quality model full-run netlist four-state coverage growth
 
 # Both variants side by side, each placed on its own. SEEDS adds seeds to the committed seed 1.
 SEEDS ?= 1
