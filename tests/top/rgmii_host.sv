@@ -40,6 +40,8 @@ module rgmii_host #(
   // vector packets in arrival order, and replies the host is to lose
   typedef struct packed {
     logic [31:0] frame;
+    logic [7:0]  version;
+    logic [7:0]  variant;
     logic [15:0] index;
     logic [15:0] count;
     logic [15:0] number;
@@ -260,14 +262,20 @@ module rgmii_host #(
     end
   endtask
 
-  // keep the header and destination of a vector packet, and whether its blocks are whole
+  // Keep the header and destination of a vector packet, and whether it holds whole blocks. A block is a
+  // 16x16 vector record, in variant B its four quadrant records, then its activity record; an activity
+  // record outside a block is a block of its own.
   task automatic note_packet(input bytes_t frame, input bytes_t payload);
     packet_t packet;
     logic [63:0] record;
     logic [15:0] block;
-    int limit = payload[3] == 8'h0B ? 175 : 178;
-    int quadrant = 4;
+    int limit = payload[3] == 8'h0B ? 174 : 178;
+    int quadrants = payload[3] == 8'h0B ? 4 : 0;
+    int quadrant = 0;
+    bit open = 1'b0;
     packet.frame = {payload[4], payload[5], payload[6], payload[7]};
+    packet.version = payload[2];
+    packet.variant = payload[3];
     packet.index = {payload[10], payload[11]};
     packet.count = {payload[12], payload[13]};
     packet.number = {payload[14], payload[15]};
@@ -280,21 +288,33 @@ module rgmii_host #(
     packet.whole_blocks = packet.count >= 1 && packet.count <= limit && payload.size() == 16 + 8 * packet.count;
     for (int r = 0; r < packet.count && 16 + 8 * r + 7 < payload.size(); r++) begin
       for (int i = 0; i < 8; i++) record = {record[55:0], payload[16 + 8*r + i]};
-      if (record[63:60] == 4'hF) begin
-        packet.closing = 1'b1;
-        packet.closing_flags = record[59:56];
-        if (r != packet.count - 1) packet.whole_blocks = 1'b0;
-      end else if (payload[3] == 8'h0B && !record[57]) begin
-        if (quadrant != 4) packet.whole_blocks = 1'b0;
-        quadrant = 0;
-        block = {record[59:58], record[54:41]};
-      end else if (payload[3] == 8'h0B) begin
-        if (quadrant > 3 || record[56:55] != quadrant[1:0] || {record[59:58], record[54:41]} != block)
-          packet.whole_blocks = 1'b0;
-        quadrant++;
-      end
+      case (record[63:60])
+        4'hF: begin
+          packet.closing = 1'b1;
+          packet.closing_flags = record[59:56];
+          if (r != packet.count - 1 || open) packet.whole_blocks = 1'b0;
+        end
+        4'h1:
+          if (!record[57]) begin
+            if (open) packet.whole_blocks = 1'b0;
+            open = 1'b1;
+            quadrant = 0;
+            block = {record[59:58], record[54:41]};
+          end else begin
+            if (!open || quadrant >= quadrants || record[56:55] != quadrant[1:0]
+                || {record[59:58], record[54:41]} != block)
+              packet.whole_blocks = 1'b0;
+            quadrant++;
+          end
+        4'h2:
+          if (open) begin
+            if (quadrant != quadrants || {record[59:58], record[54:41]} != block) packet.whole_blocks = 1'b0;
+            open = 1'b0;
+          end
+        default: packet.whole_blocks = 1'b0;
+      endcase
     end
-    if (quadrant != 4) packet.whole_blocks = 1'b0;
+    if (open) packet.whole_blocks = 1'b0;
     packets.push_back(packet);
   endtask
 

@@ -149,7 +149,9 @@ module tb_top;
     return {record[59:58], record[54:41]};
   endfunction
 
+  // An activity record reads no reference, so it is compared exactly even in an affected block.
   function automatic bit is_affected(input logic [63:0] record);
+    if (record[63:60] != 4'h1) return 1'b0;
     foreach (affected[i])
       if (block_key(affected[i]) == block_key(record)) return 1'b1;
     return 1'b0;
@@ -186,6 +188,68 @@ module tb_top;
     return keys;
   endfunction
 
+  // Activity records
+
+  localparam int PER_BLOCK = VARIANT == 8'h0B ? 6 : 2;
+
+  // 16x16 blocks of every rung in a whole frame
+  function automatic int frame_blocks();
+    return TOP_W / 16 * ((TOP_H + 15) / 16) + TOP_W * 2 / 48 * ((TOP_H * 2 / 3 + 15) / 16) + TOP_W / 32 * ((TOP_H / 2 + 15) / 16)
+           + TOP_W / 48 * ((TOP_H / 3 + 15) / 16);
+  endfunction
+
+  // Count the records of a frame that break the block order. A searched frame sends each block as its
+  // 16x16 vector record, in variant B its four quadrant records, then its activity record. A frame
+  // without a reference sends activity records alone.
+  function automatic int order_faults(input words_t records, input bit no_reference);
+    int faults = 0;
+    int quadrants = VARIANT == 8'h0B ? 4 : 0;
+    int quadrant = 0;
+    bit open = 1'b0;
+    logic [15:0] block;
+    foreach (records[i]) begin
+      logic [63:0] record = records[i];
+      if (no_reference) begin
+        if (record[63:60] != 4'h2) faults++;
+      end else if (record[63:60] == 4'h1 && !record[57]) begin
+        if (open) faults++;
+        open = 1'b1;
+        quadrant = 0;
+        block = block_key(record);
+      end else if (record[63:60] == 4'h1) begin
+        if (!open || quadrant >= quadrants || record[56:55] != quadrant[1:0] || block_key(record) != block) faults++;
+        quadrant++;
+      end else if (record[63:60] == 4'h2) begin
+        if (!open || quadrant != quadrants || block_key(record) != block) faults++;
+        open = 1'b0;
+      end else faults++;
+    end
+    return faults + open;
+  endfunction
+
+  task automatic check_order(input string label, input words_t got, input bit no_reference);
+    int faults = order_faults(got, no_reference);
+    string kind = no_reference ? "a frame without a reference" : "a searched frame";
+    check(faults == 0, $sformatf("%s: %0d records out of block order for %s", label, faults, kind));
+  endtask
+
+  // Refuse an expected frame without its activity records, as an expected file written before they
+  // existed would give.
+  task automatic check_expected_activity(input string label, input words_t want, input logic [63:0] want_close);
+    int vectors = 0, activities = 0;
+    foreach (want[i]) begin
+      if (want[i][63:60] == 4'h1 && !want[i][57]) vectors++;
+      if (want[i][63:60] == 4'h2) activities++;
+    end
+    if (want_close[FLAG_NO_REFERENCE])
+      check(vectors == 0 && (want_close[FLAG_BROKEN] || activities == frame_blocks()),
+            $sformatf("%s expects %0d activity and %0d vector records without a reference, %0d blocks in a frame",
+                      label, activities, vectors, frame_blocks()));
+    else
+      check(activities == vectors,
+            $sformatf("%s expects %0d activity records for %0d blocks", label, activities, vectors));
+  endtask
+
   // keep the records received before a core reset apart, because the frame numbers start again
   logic [63:0] received_before [int][$];
 
@@ -219,6 +283,8 @@ module tb_top;
     has_close = got.size() != 0 && got[$][63:60] == 4'hF;
     if (has_close) got_close = got.pop_back();
     rule = "exactly";
+    check_expected_activity(label, want, want_close);
+    check_order(label, got, want_close[FLAG_NO_REFERENCE]);
 
     if (hit && reset_domain == CORE) begin
       // lose the closing record, keep the records sent before the reset
@@ -285,6 +351,19 @@ module tb_top;
       compare_sets(label, want_parts, got_parts, 1'b0, missing, extra);
       check(missing == 0 && extra == 0,
             $sformatf("%s: %0d other records, %0d missing, %0d unexpected", label, got_parts.size(), missing, extra));
+    end else if (stall_frame >= 0 && got_close[FLAG_LOSS]) begin
+      // allow whole blocks to be missing where the stalled stream filled the record buffer
+      rule = "as a subset, whole blocks dropped";
+      check({got_close[63:57], got_close[55:47]} == {want_close[63:57], want_close[55:47]} && !want_close[FLAG_LOSS],
+            $sformatf("%s closing record %h, expected %h with the loss flag", label, got_close, want_close));
+      check(got_close[46:24] == got.size(),
+            $sformatf("%s closing record counts %0d records, %0d arrived", label, got_close[46:24], got.size()));
+      compare_sets(label, want, got, 1'b1, missing, extra);
+      check(extra == 0 && missing != 0 && missing % PER_BLOCK == 0 && partial_blocks(want, got) == 0,
+            $sformatf("%s: %0d records, %0d not expected, %0d dropped, %0d blocks in part, %0d records a block", label,
+                      got.size(), extra, missing, partial_blocks(want, got), PER_BLOCK));
+      stall_lost += missing;
+      stall_frames_hit++;
     end else begin
       check(want_close[63:24] == got_close[63:24],
             $sformatf("%s closing record %h, expected %h", label, got_close, want_close));
@@ -295,6 +374,23 @@ module tb_top;
     $display("top: %s compared %s, %0d records, %0d expected, closing record %h", label, rule, got.size(),
              want.size(), has_close ? got_close : 64'h0);
   endtask
+
+  // count the blocks of which some records arrived but not all
+  function automatic int partial_blocks(input words_t want, input words_t got);
+    int wanted [logic [15:0]];
+    int arrived [logic [15:0]];
+    int partial = 0;
+    foreach (want[i]) begin
+      logic [15:0] key = block_key(want[i]);
+      wanted[key] = wanted.exists(key) ? wanted[key] + 1 : 1;
+    end
+    foreach (got[i]) begin
+      logic [15:0] key = block_key(got[i]);
+      arrived[key] = arrived.exists(key) ? arrived[key] + 1 : 1;
+    end
+    foreach (arrived[key]) if (!wanted.exists(key) || arrived[key] != wanted[key]) partial++;
+    return partial;
+  endfunction
 
   function automatic bit closed(input int number);
     return host.records.exists(number) && host.records[number].size() > 0 && host.records[number][$][63:60] == 4'hF;
@@ -648,6 +744,9 @@ module tb_top;
     if (!$value$plusargs("address_after_reset=%d", address_after_reset)) address_after_reset = -1;
     if (!$value$plusargs("lose_closing=%d", lose_closing)) lose_closing = -1;
     if (!$value$plusargs("lose_packet=%d", lose_packet)) lose_packet = -1;
+    if (!$value$plusargs("stall_frame=%d", stall_frame)) stall_frame = -1;
+    if (!$value$plusargs("stall_line=%d", stall_line)) stall_line = 20;
+    if (!$value$plusargs("stall_us=%d", stall_us)) stall_us = 1000;
     stale_run = $test$plusargs("stale_requests");
     packet_checks = $test$plusargs("packet_checks");
     if (error_frame >= 0 && (error_frame < 1 || error_frame >= frames || picture_width() == 0
@@ -670,6 +769,9 @@ module tb_top;
     if (lose_packet >= 0 && (lose_packet < 2 || lose_packet >= frames || lose_closing >= 0 || address_frame >= 0
                              || address_after_reset >= 0 || reset_domain >= 0))
       $fatal(1, "top: a packet of frame %0d cannot be lost in this run", lose_packet);
+    if (stall_frame >= 0 && (stall_frame < 1 || stall_frame >= frames - 1 || lose_packet >= 0 || lose_closing >= 0
+                             || address_frame >= 0 || address_after_reset >= 0 || reset_domain >= 0))
+      $fatal(1, "top: the stream cannot be stalled in frame %0d of this run", stall_frame);
 
     // take these frames from compare_frame, they are checked here
     if (error_frame >= 0 && error_kind == "nodata" && error_picture != "mid_job") own_frames[error_frame] = 1'b1;
@@ -872,6 +974,8 @@ module tb_top;
     got_close = got.pop_back();
     check(got_close[63:24] == want_close[63:24],
           $sformatf("frame %0d closing record %h, expected %h", frame, got_close, want_close));
+    check_expected_activity($sformatf("frame %0d", frame), want, want_close);
+    check_order($sformatf("frame %0d", frame), got, want_close[FLAG_NO_REFERENCE]);
 
     foreach (want[i]) if (want[i][RECORD_NO_DATA]) marked[want[i][63:41]] = 1'b1;
     foreach (want[i])
@@ -991,6 +1095,26 @@ module tb_top;
       end
     check(misaddressed == 0, $sformatf("%0d vector packets to another MAC or IP address than the host's",
                                        misaddressed));
+  endtask
+
+  // check the header of every vector packet, its record count and that it holds whole blocks
+  task automatic check_packet_format();
+    int wrong = 0;
+    int largest = 0;
+    foreach (host.packets[i]) begin
+      if (host.packets[i].count > largest) largest = host.packets[i].count;
+      if (host.packets[i].version != 8'd2 || host.packets[i].variant != VARIANT || !host.packets[i].whole_blocks) begin
+        if (wrong < 5)
+          $display("top: packet %0d of frame %0d has version %0d, variant %h, %0d records%s", host.packets[i].index,
+                   host.packets[i].frame, host.packets[i].version, host.packets[i].variant, host.packets[i].count,
+                   host.packets[i].whole_blocks ? "" : ", not whole blocks or over the limit");
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%0d vector packets of %0d not in format version 2 with whole blocks", wrong,
+                                host.packets.size()));
+    $display("top: %0d vector packets checked for version 2 and whole blocks, the largest of %0d records",
+             host.packets.size(), largest);
   endtask
 
   // check the flags byte of each packet against the closing record, which only the last packet of a frame holds
@@ -1160,6 +1284,8 @@ module tb_top;
     got_close = got.size() != 0 ? got.pop_back() : 64'h0;
     check(got_close[63:24] == want_close[63:24],
           $sformatf("frame %0d closing record %h, expected %h", lose_packet, got_close, want_close));
+    check_expected_activity($sformatf("frame %0d", lose_packet), want, want_close);
+    check_order($sformatf("frame %0d", lose_packet), got, want_close[FLAG_NO_REFERENCE]);
     compare_sets($sformatf("frame %0d", lose_packet), want, got, 1'b1, missing, extra);
     check(extra == 0 && missing != 0 && got.size() + missing == got_close[46:24],
           $sformatf("frame %0d: %0d records, %0d not expected, %0d lost, the closing record counts %0d", lose_packet,
@@ -1185,6 +1311,34 @@ module tb_top;
                     closing));
     check(!host.packets_seen.exists(lose_closing),
           $sformatf("the closing packet of frame %0d, cut by the transmit reset, reached the host", lose_closing));
+  endtask
+
+  // Stalled stream
+
+  int stall_frame, stall_line, stall_us;
+  int stall_lost = 0;
+  int stall_frames_hit = 0;
+  logic [31:0] loss_count;
+
+  // Hold the MAC port shut, as a MAC whose transmit FIFO stays full would, so that the record buffer fills
+  // and drops whole blocks. The netlist build leaves the force out, and no netlist run stalls the stream.
+  task automatic stall_stream();
+    wait_line(stall_frame, stall_line);
+    $display("top: MAC port held shut at %0t for %0d us, from line %0d of frame %0d", $time, stall_us, stall_line,
+             stall_frame);
+`ifndef NETLIST
+    force dut.mtx_ready = 1'b0;
+    #(stall_us * 1us);
+    release dut.mtx_ready;
+`endif
+    $display("top: MAC port open again at %0t, %0d lines into frame %0d", $time, active_lines, video.frames_sent);
+    scenario_done = 1'b1;
+  endtask
+
+  task automatic check_stall_loss();
+    check(stall_frames_hit != 0 && loss_count == stall_lost,
+          $sformatf("%0d records dropped in %0d frames behind the stalled stream, LOSS_COUNT %0d", stall_lost,
+                    stall_frames_hit, loss_count));
   endtask
 
   // Packet numbers and counters
@@ -1395,7 +1549,8 @@ module tb_top;
   bit scenario_started = 1'b0;
 
   task automatic start_interface_scenario();
-    if (address_frame < 0 && address_after_reset < 0 && lose_closing < 0 && lose_packet < 0) return;
+    if (address_frame < 0 && address_after_reset < 0 && lose_closing < 0 && lose_packet < 0 && stall_frame < 0)
+      return;
     scenario_done = 1'b0;
     scenario_started = 1'b1;
   endtask
@@ -1405,6 +1560,7 @@ module tb_top;
     if (address_frame >= 0) open_stream_late();
     else if (address_after_reset >= 0) open_stream_after_reset();
     else if (lose_packet >= 0) lose_packet_in_search();
+    else if (stall_frame >= 0) stall_stream();
     else lose_closing_packet();
   end
 
@@ -1422,6 +1578,7 @@ module tb_top;
     if (lose_packet >= 0) check_lost_packet();
     if (packet_checks) check_packets(lose_closing >= 0 || lose_packet >= 0);
     check_destinations();
+    check_packet_format();
     check_packet_flags();
 
     // check that no closing record shows a store overwrite
@@ -1556,6 +1713,7 @@ module tb_top;
     if (parity_count >= 0) check(value == parity_count, $sformatf("parity counter %0d, %0d expected", value, parity_count));
     else check(corrupt_frame >= 0 ? value != 0 : value == 0, $sformatf("parity counter %0d", value));
     host.read_register(REG_LOSS_COUNT, value);
+    loss_count = value;
     check((value != 0) == loss_flagged,
           $sformatf("loss counter %0d, loss flag %s", value, loss_flagged ? "set" : "clear"));
 
@@ -1576,6 +1734,7 @@ module tb_top;
       check(1'b0, $sformatf("%0d expected frames for %0d frames sent", expected.size(), frames));
     interface_checks();
     for (int f = 0; f < frames; f++) if (!own_frames.exists(f)) compare_frame(f);
+    if (stall_frame >= 0) check_stall_loss();
     $display("top: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top: failed");
     $finish;
