@@ -194,8 +194,8 @@ module tb_top;
 
   // 16x16 blocks of every rung in a whole frame
   function automatic int frame_blocks();
-    return TOP_W / 16 * ((TOP_H + 15) / 16) + TOP_W * 2 / 48 * ((TOP_H * 2 / 3 + 15) / 16) + TOP_W / 32 * ((TOP_H / 2 + 15) / 16)
-           + TOP_W / 48 * ((TOP_H / 3 + 15) / 16);
+    return TOP_W / 16 * ((TOP_H + 15) / 16) + TOP_W * 2 / 48 * ((TOP_H * 2 / 3 + 15) / 16)
+           + TOP_W / 32 * ((TOP_H / 2 + 15) / 16) + TOP_W / 48 * ((TOP_H / 3 + 15) / 16);
   endfunction
 
   // Count the records of a frame that break the block order. A searched frame sends each block as its
@@ -265,10 +265,14 @@ module tb_top;
     words_t want, got, want_parts, got_parts;
     logic [63:0] want_close, got_close;
     bit has_close, hit, after_core_reset;
-    int number, missing, extra, rows_limit;
+    int number, missing, extra, rows_limit, domain, lines, activities;
     string label, rule;
 
-    hit = reset_domain >= 0 && video_frame == reset_frame;
+    domain = video_frame == reset_frame ? reset_domain
+           : extra_resets.exists(video_frame) ? extra_resets[video_frame] : -1;
+    lines = video_frame == reset_frame ? lines_at_reset
+          : extra_lines.exists(video_frame) ? extra_lines[video_frame] : 0;
+    hit = domain >= 0;
     after_core_reset = reset_domain == CORE && video_frame > reset_frame;
     number = after_core_reset ? video_frame - reset_frame - 1 : video_frame;
     label = after_core_reset ? $sformatf("frame %0d (%0d after the core reset)", video_frame, number)
@@ -286,7 +290,7 @@ module tb_top;
     check_expected_activity(label, want, want_close);
     check_order(label, got, want_close[FLAG_NO_REFERENCE]);
 
-    if (hit && reset_domain == CORE) begin
+    if (hit && domain == CORE) begin
       // lose the closing record, keep the records sent before the reset
       rule = "as a subset, no closing record";
       check(!has_close, $sformatf("%s closing record %h after a core reset", label, got_close));
@@ -295,19 +299,19 @@ module tb_top;
     end else if (!has_close) begin
       check(1'b0, $sformatf("%s has no closing record (%0d records)", label, got.size()));
       return;
-    end else if (hit && (reset_domain == PIXEL || reset_domain == SRAM)) begin
+    end else if (hit && (domain == PIXEL || domain == SRAM)) begin
       // break the frame where the reset hit it
       rule = "as a subset, broken";
-      rows_limit = lines_at_reset / 16;
+      rows_limit = lines / 16;
       check(got_close[FLAG_BROKEN] && got_close[FLAG_NO_REFERENCE] == want_close[FLAG_NO_REFERENCE]
-            && !got_close[FLAG_PARITY] && (reset_domain == SRAM || !got_close[FLAG_LOSS]),
+            && !got_close[FLAG_PARITY] && (domain == SRAM || !got_close[FLAG_LOSS]),
             $sformatf("%s closing record %h, expected the broken flag, no-reference %b, no parity%s", label,
-                      got_close, want_close[FLAG_NO_REFERENCE], reset_domain == SRAM ? "" : ", no loss"));
+                      got_close, want_close[FLAG_NO_REFERENCE], domain == SRAM ? "" : ", no loss"));
       check(got_close[46:24] == got.size(),
             $sformatf("%s closing record counts %0d records, %0d arrived", label, got_close[46:24], got.size()));
       check(got_close[55:49] <= want_close[55:49] && got_close[55:49] <= rows_limit,
             $sformatf("%s closing record gives %0d block rows, at most %0d can be complete after %0d lines",
-                      label, got_close[55:49], rows_limit, lines_at_reset));
+                      label, got_close[55:49], rows_limit, lines));
       foreach (got[i])
         if (got[i][59:58] == 2'd0 && got[i][54:48] >= rows_limit) begin
           check(1'b0, $sformatf("%s record %h of a block row whose lines never arrived", label, got[i]));
@@ -315,7 +319,7 @@ module tb_top;
         end
       compare_sets(label, want, got, 1'b1, missing, extra);
       check(extra == 0, $sformatf("%s: %0d records, %0d not expected", label, got.size(), extra));
-    end else if (hit && reset_domain == ETX) begin
+    end else if (hit && domain == ETX) begin
       // allow the records of lost packets to be missing
       rule = "as a subset, not broken";
       check(got_close[59:57] == want_close[59:57] && got_close[55:49] == want_close[55:49],
@@ -371,8 +375,10 @@ module tb_top;
       check(missing == 0 && extra == 0,
             $sformatf("%s: %0d records, %0d missing, %0d unexpected", label, got.size(), missing, extra));
     end
-    $display("top: %s compared %s, %0d records, %0d expected, closing record %h", label, rule, got.size(),
-             want.size(), has_close ? got_close : 64'h0);
+    activities = 0;
+    foreach (got[i]) activities += got[i][63:60] == 4'h2;
+    $display("top: %s compared %s, %0d records of which %0d activity, %0d expected, closing record %h", label, rule,
+             got.size(), activities, want.size(), has_close ? got_close : 64'h0);
   endtask
 
   // count the blocks of which some records arrived but not all
@@ -413,7 +419,7 @@ module tb_top;
       host.request(op, sequence_id, address, value, reply, answered);
       if (reset_done && sent_at > reset_done_at)
         check(answered, $sformatf("request %0d sent at %0t, after the %s reset ended, got no reply", sequence_id,
-                                  sent_at, DOMAIN_NAMES[reset_domain]));
+                                  sent_at, DOMAIN_NAMES[watched_domain]));
     end
     host.sequence_number++;
     if (!answered) begin
@@ -470,9 +476,11 @@ module tb_top;
   bit    port_cut;
   string board_sending;
 
+  int watched_domain = -1;
+
   always @(domain_rst)
-    if (watching && reset_domain >= 0) begin
-      if (domain_rst[reset_domain] && !reset_seen) begin
+    if (watching && watched_domain >= 0) begin
+      if (domain_rst[watched_domain] && !reset_seen) begin
         reset_seen = 1'b1;
         reset_seen_at = $time;
         lines_at_reset = active_lines;
@@ -480,13 +488,13 @@ module tb_top;
         port_cut = port_frame_open;
         board_sending = on_the_wire();
         $display("top: %s domain in reset at %0t, %0d lines of the frame sent, %s from the board",
-                 DOMAIN_NAMES[reset_domain], $time, active_lines, board_sending);
+                 DOMAIN_NAMES[watched_domain], $time, active_lines, board_sending);
         if (request_arriving) $display("top: a frame was arriving at the board");
         if (port_cut) $display("top: a frame was half handed to the MAC");
-      end else if (!domain_rst[reset_domain] && reset_seen && !reset_done) begin
+      end else if (!domain_rst[watched_domain] && reset_seen && !reset_done) begin
         reset_done = 1'b1;
         reset_done_at = $time;
-        $display("top: %s domain out of reset at %0t, after %0t", DOMAIN_NAMES[reset_domain], $time,
+        $display("top: %s domain out of reset at %0t, after %0t", DOMAIN_NAMES[watched_domain], $time,
                  reset_done_at - reset_seen_at);
       end
     end
@@ -571,6 +579,7 @@ module tb_top;
     bit answered;
     int attempts, requests;
     time start, pushed;
+    wait (first_cycle_done);
     #(reset_at_us * 1us);
     $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d", reset_domain,
              DOMAIN_NAMES[reset_domain], $time, active_lines, frame);
@@ -599,6 +608,8 @@ module tb_top;
     check(reset_done, $sformatf("%s domain came out of reset", DOMAIN_NAMES[reset_domain]));
     read_id("after the reset");
     $display("top: %0d reads answered across the reset, the last at %0t", requests + 1, $time);
+
+    if (first_cycle >= 0) check_first_cycle(reset_domain);
 
     // restore the host address, which a core reset clears
     if (reset_domain == CORE && address_after_reset < 0) set_host_address();
@@ -748,6 +759,13 @@ module tb_top;
     if (!$value$plusargs("stall_line=%d", stall_line)) stall_line = 20;
     if (!$value$plusargs("stall_us=%d", stall_us)) stall_us = 1000;
     stale_run = $test$plusargs("stale_requests");
+    if (!$value$plusargs("first_cycle=%d", first_cycle)) first_cycle = -1;
+    if (first_cycle >= 0 && (reset_domain != CORE || reset_frame != first_cycle + 3 || cut_frame >= 0
+                             || corrupt_frame >= 0 || error_frame >= 0))
+      $fatal(1, "top: the resets from frame %0d need a core reset 3 frames later and no other fault", first_cycle);
+`ifdef NETLIST
+    if (first_cycle >= 0) $fatal(1, "top: the first-cycle resets force ports that the netlist does not keep");
+`endif
     packet_checks = $test$plusargs("packet_checks");
     if (error_frame >= 0 && (error_frame < 1 || error_frame >= frames || picture_width() == 0
                              || !(error_kind == "parity" ? error_picture inside {"l2", "l1", "top", "rung1", "rung2",
@@ -1515,6 +1533,204 @@ module tb_top;
     check(value == 32'h5252_0001, "register access goes on after the stale requests");
   endtask
 
+  // First cycle after a reset
+
+  // Reset the pixel domain in the first frame of the schedule, the SRAM domain in the next, the Ethernet
+  // receive and then the transmit domain in the one after, and the core (through +reset_domain) in the
+  // last. All but the core's fall in frames without a reference, whose records are all activity records.
+  //
+  // Before each of the first four resets, vector packets are kept from the transmitter until one is due,
+  // and an activity record offered by the collector is held by forcing rec_ready low. The RESET reply then
+  // leaves first, the due packet follows it, and its first activity word is held at the MAC port by forcing
+  // mtx_ready low. The core issues the reset 4,096 cycles after the reply, so both holds are in place when
+  // it begins. Both are released ahead of the first core clock edge after the reset ends, where each must
+  // be taken. After the Ethernet transmit reset the MAC port takes the word into the drop of the packet
+  // the reset cut, so that packet is lost at the host. A core reset empties the collector and the
+  // packetizer, so in the first cycle after it neither hand-over may offer anything.
+  int  first_cycle;
+  int  extra_resets [int];
+  int  extra_lines [int];
+  bit  first_cycle_done = 1'b1;
+  bit  first_cycle_seen = 1'b0;
+  bit  record_taken, port_taken, port_activity, handovers_idle;
+  int  port_word = 0;
+  bit  reset_write_done = 1'b1;
+  time port_held_at = 0;
+
+  // first word of the first record at the MAC port, after 21 words of frame headers and 8 of the packet header
+  localparam int FIRST_RECORD_WORD = 29;
+
+  task automatic first_cycle_resets();
+    extra_resets[first_cycle] = PIXEL;
+    extra_resets[first_cycle + 1] = SRAM;
+    extra_resets[first_cycle + 2] = ETX;
+    wait_line(first_cycle, 60);
+    first_cycle_reset(PIXEL, first_cycle);
+    wait_line(first_cycle + 1, 60);
+    first_cycle_reset(SRAM, first_cycle + 1);
+    wait_line(first_cycle + 2, 30);
+    first_cycle_reset(ERX, first_cycle + 2);
+    wait_line(first_cycle + 2, 70);
+    first_cycle_reset(ETX, first_cycle + 2);
+    watched_domain = reset_domain;
+    watching = 1'b0;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    first_cycle_seen = 1'b0;
+    first_cycle_done = 1'b1;
+  endtask
+
+  task automatic write_reset(input int domain);
+    logic [31:0] value;
+    bit answered;
+    int attempts;
+    access(OP_WRITE, REG_RESET, 32'(1) << domain, value, answered, attempts);
+    reset_write_done = 1'b1;
+  endtask
+
+  task automatic first_cycle_reset(input int domain, input int frame);
+    watched_domain = domain;
+    watching = 1'b1;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    first_cycle_seen = 1'b0;
+    hold_for_reset();
+    $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d, with the hand-overs held",
+             domain, DOMAIN_NAMES[domain], $time, active_lines, frame);
+    reset_write_done = 1'b0;
+    fork
+      write_reset(domain);
+    join_none
+    for (int t = 0; t < 500 && !first_cycle_seen; t++) #(1us);
+    release_holds();
+    wait (reset_write_done);
+    extra_lines[frame] = lines_at_reset;
+    check(reset_seen && reset_done, $sformatf("%s domain went into reset and came out", DOMAIN_NAMES[domain]));
+    check_first_cycle(domain);
+  endtask
+
+  task automatic check_first_cycle(input int domain);
+    string record = record_taken ? "taken" : "not taken";
+    string port = !port_taken ? "takes nothing" : port_activity ? "takes a word of an activity record" : "takes a word";
+    check(first_cycle_seen, $sformatf("first core cycle after the %s reset seen", DOMAIN_NAMES[domain]));
+    if (!first_cycle_seen) return;
+    $display("top: first cycle after the %s reset at %0t: activity record at the collector %s, MAC port %s",
+             DOMAIN_NAMES[domain], reset_done_at, record, port);
+    if (port_activity)
+      $display("top: the activity word waited at the MAC port from %0.3f us after the RESET reply",
+               real'(port_held_at - reply_push_end) / 1e6);
+    if (domain == CORE)
+      check(handovers_idle, "no record offered at either hand-over in the first cycle after the core reset");
+    else begin
+      check(record_taken, $sformatf("the packetizer takes an activity record in the first cycle after the %s reset",
+                                    DOMAIN_NAMES[domain]));
+      check(port_taken && port_activity,
+            $sformatf("the MAC port takes a word of an activity record in the first cycle after the %s reset",
+                      DOMAIN_NAMES[domain]));
+    end
+  endtask
+
+`ifndef NETLIST
+  bit hide_armed = 1'b0, packets_hidden = 1'b0, show_due = 1'b0;
+  bit record_armed = 1'b0, record_held = 1'b0, port_armed = 1'b0, port_held = 1'b0;
+  bit first_cycle_due = 1'b0;
+  bit port_vector = 1'b0;
+  logic [3:0] port_record_type;
+
+  function automatic bit port_offers_activity();
+    if (!dut.mtx_valid || !port_vector || port_word < FIRST_RECORD_WORD) return 1'b0;
+    return (port_word - FIRST_RECORD_WORD) % 4 == 0 ? dut.mtx_data[15:12] == 4'h2 : port_record_type == 4'h2;
+  endfunction
+
+  // Force each hold at a falling edge, where the handshake signals are steady until the next rising edge
+  always @(negedge dut.core_clk) begin
+    if (hide_armed && dut.core.host.net.transmit.state == 2'd0) begin
+      force dut.core.host.net.transmit.vec_valid = 1'b0;
+      hide_armed = 1'b0;
+      packets_hidden = 1'b1;
+    end
+    if (show_due) begin
+      release dut.core.host.net.transmit.vec_valid;
+      show_due = 1'b0;
+      packets_hidden = 1'b0;
+      port_armed = 1'b1;
+    end
+    if (record_armed && dut.core.rec_valid && dut.core.rec[63:60] == 4'h2) begin
+      force dut.core.rec_ready = 1'b0;
+      record_armed = 1'b0;
+      record_held = 1'b1;
+    end
+    if (port_armed && port_offers_activity()) begin
+      force dut.mtx_ready = 1'b0;
+      port_armed = 1'b0;
+      port_held = 1'b1;
+      port_held_at = $time;
+    end
+  end
+
+  // let the vector packets go once the RESET reply has been taken
+  always @(posedge dut.core_clk)
+    if (packets_hidden && dut.core.host.regs.reset_armed) show_due = 1'b1;
+
+  // release the holds ahead of the first rising edge after the reset ends
+  always @(posedge reset_done)
+    if (first_cycle >= 0) begin
+      if (dut.core_clk) @(negedge dut.core_clk);
+      if (record_held) release dut.core.rec_ready;
+      if (port_held) release dut.mtx_ready;
+      record_held = 1'b0;
+      port_held = 1'b0;
+      first_cycle_due = 1'b1;
+    end
+
+  // follow the words at the MAC port, and note what both hand-overs do in the first cycle
+  always @(posedge dut.core_clk) begin
+    if (first_cycle_due) begin
+      first_cycle_due = 1'b0;
+      first_cycle_seen = 1'b1;
+      record_taken = dut.core.rec_valid && dut.core.rec_ready && dut.core.rec[63:60] == 4'h2;
+      port_taken = dut.mtx_valid && dut.mtx_ready;
+      port_activity = port_offers_activity();
+      handovers_idle = !dut.core.rec_valid && !dut.mtx_valid;
+    end
+    if (dut.shell.core_rst) port_word = 0;
+    else if (dut.mtx_valid && dut.mtx_ready) begin
+      if (port_word == 17) port_vector = dut.mtx_data == 16'hC001;
+      if (port_word >= FIRST_RECORD_WORD && (port_word - FIRST_RECORD_WORD) % 4 == 0)
+        port_record_type = dut.mtx_data[15:12];
+      port_word = dut.mtx_last ? 0 : port_word + 1;
+    end
+  end
+`endif
+
+  // hold vector packets back until one is due, then an activity record at the collector
+  task automatic hold_for_reset();
+`ifndef NETLIST
+    int t;
+    hide_armed = 1'b1;
+    for (t = 0; t < 300 && !(packets_hidden && dut.core.host.packetizer.state != 2'd0); t++) #(1us);
+    check(t < 300, $sformatf("a vector packet due within 300 us before the %s reset", DOMAIN_NAMES[watched_domain]));
+    record_armed = 1'b1;
+    for (t = 0; t < 300 && !record_held; t++) #(1us);
+    check(record_held, $sformatf("an activity record held at the collector before the %s reset",
+                                 DOMAIN_NAMES[watched_domain]));
+`endif
+  endtask
+
+  task automatic release_holds();
+`ifndef NETLIST
+    hide_armed = 1'b0;
+    record_armed = 1'b0;
+    port_armed = 1'b0;
+    if (packets_hidden) release dut.core.host.net.transmit.vec_valid;
+    if (record_held) release dut.core.rec_ready;
+    if (port_held) release dut.mtx_ready;
+    packets_hidden = 1'b0;
+    record_held = 1'b0;
+    port_held = 1'b0;
+`endif
+  endtask
+
   // Hooks of the run
 
   // Run each step in a process of its own and wait for it, so that the main initial block stays small.
@@ -1612,6 +1828,7 @@ module tb_top;
     read_interface_options();
     if (reset_domain > CORE || (reset_domain >= 0 && (reset_frame < 0 || reset_frame >= frames)))
       $fatal(1, "top: reset of domain %0d in frame %0d is outside the run", reset_domain, reset_frame);
+    watched_domain = reset_domain;
 
     if ($value$plusargs("expected=%s", file)) file = case_file(file);
     else file = {sequence_dir, $sformatf("/expected_%s.hex", VARIANT == 8'h0B ? "B" : "A")};
@@ -1674,6 +1891,12 @@ module tb_top;
           reset_alone(f);
         join_none
       end
+      if (f == first_cycle) begin
+        first_cycle_done = 1'b0;
+        fork
+          first_cycle_resets();
+        join_none
+      end
       if (f == corrupt_frame) plant_parity_error(f);
       if (f == error_frame) plant_error(f);
 
@@ -1693,7 +1916,7 @@ module tb_top;
     join_none
     last_number = reset_domain == CORE ? frames - reset_frame - 2 : frames - 1;
     for (int t = 0; t < 2000 && !closed(last_number); t++) #(1us);
-    wait (reset_thread_done && access_thread_done);
+    wait (reset_thread_done && access_thread_done && first_cycle_done);
 
     // counters since the last core reset
     broken_frames = 0;
@@ -1723,7 +1946,8 @@ module tb_top;
     check(value == 0, $sformatf("block-row store overwrote %0d blocks before their jobs ended", value));
 
     // a cut Ethernet frame fails its FCS at the host
-    bad_frames_allowed = reset_domain == ETX || reset_domain == CORE || lose_closing >= 0 || lose_packet >= 0;
+    bad_frames_allowed = (reset_domain == ETX || reset_domain == CORE || lose_closing >= 0 || lose_packet >= 0)
+                         + (first_cycle >= 0);
     $display("top: %0d bad Ethernet frames, %0d other", host.bad_frames, host.other_frames);
     check(host.bad_frames <= bad_frames_allowed,
           $sformatf("%0d Ethernet frames with a bad FCS, %0d allowed", host.bad_frames, bad_frames_allowed));
