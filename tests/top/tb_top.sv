@@ -1564,14 +1564,10 @@ module tb_top;
     extra_resets[first_cycle] = PIXEL;
     extra_resets[first_cycle + 1] = SRAM;
     extra_resets[first_cycle + 2] = ETX;
-    wait_line(first_cycle, 60);
-    first_cycle_reset(PIXEL, first_cycle);
-    wait_line(first_cycle + 1, 60);
-    first_cycle_reset(SRAM, first_cycle + 1);
-    wait_line(first_cycle + 2, 30);
-    first_cycle_reset(ERX, first_cycle + 2);
-    wait_line(first_cycle + 2, 70);
-    first_cycle_reset(ETX, first_cycle + 2);
+    first_cycle_reset(PIXEL, first_cycle, 60);
+    first_cycle_reset(SRAM, first_cycle + 1, 60);
+    first_cycle_reset(ERX, first_cycle + 2, 30);
+    first_cycle_reset(ETX, first_cycle + 2, 70);
     watched_domain = reset_domain;
     watching = 1'b0;
     reset_seen = 1'b0;
@@ -1588,7 +1584,13 @@ module tb_top;
     reset_write_done = 1'b1;
   endtask
 
-  task automatic first_cycle_reset(input int domain, input int frame);
+  task automatic first_cycle_reset(input int domain, input int frame, input int line);
+    if (video.frames_sent > frame || (video.frames_sent == frame && active_lines >= line)) begin
+      check(1'b0, $sformatf("the %s reset was due at line %0d of frame %0d, which has passed", DOMAIN_NAMES[domain],
+                            line, frame));
+      return;
+    end
+    wait_line(frame, line);
     watched_domain = domain;
     watching = 1'b1;
     reset_seen = 1'b0;
@@ -1708,10 +1710,10 @@ module tb_top;
 `ifndef NETLIST
     int t;
     hide_armed = 1'b1;
-    for (t = 0; t < 300 && !(packets_hidden && dut.core.host.packetizer.state != 2'd0); t++) #(1us);
-    check(t < 300, $sformatf("a vector packet due within 300 us before the %s reset", DOMAIN_NAMES[watched_domain]));
+    for (t = 0; t < 100 && !(packets_hidden && dut.core.host.packetizer.state != 2'd0); t++) #(1us);
+    check(t < 100, $sformatf("a vector packet due within 100 us before the %s reset", DOMAIN_NAMES[watched_domain]));
     record_armed = 1'b1;
-    for (t = 0; t < 300 && !record_held; t++) #(1us);
+    for (t = 0; t < 100 && !record_held; t++) #(1us);
     check(record_held, $sformatf("an activity record held at the collector before the %s reset",
                                  DOMAIN_NAMES[watched_domain]));
 `endif
