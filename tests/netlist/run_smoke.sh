@@ -43,6 +43,15 @@ run_one() {
     return 1
   fi
 
+  # Every smoke run starts with a frame without a reference, so its log must show activity records
+  # compared and the packets checked for format version 2.
+  if ! grep -q '^top: .* compared .* of which [1-9][0-9]* activity' "$log" \
+     || ! grep -q '^top: [0-9]* vector packets checked for version 2' "$log"; then
+    echo "netlist: $name FAILED, no activity records compared or packet format not checked"
+    tail -8 "$log" | sed 's/^/    /'
+    return 1
+  fi
+
   if [ $status -eq 0 ] && grep -q "^top: [0-9]* passed, 0 failed" "$log"; then
     echo "netlist: $name passed in $seconds s ($(grep -c ' compared ' "$log") frames compared, $(grep -m 1 -o '\$finish at [0-9a-z.]*' "$log"))"
     return 0

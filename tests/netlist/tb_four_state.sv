@@ -166,10 +166,13 @@ module tb_four_state;
     return ~crc;
   endfunction
 
-  // read of the ID register from the host's port 0xC002, padded to the minimum frame
-  task automatic send_id_read();
+  // one register request from the host's port 0xC002, padded to the minimum frame
+  task automatic send_request(input logic [7:0] op, input logic [15:0] sequence_id, input logic [15:0] address,
+                              input logic [31:0] data);
     logic [31:0] fcs, sum;
     logic [7:0] value;
+    logic [15:0] length;
+    length = op == 8'h02 ? 16'd12 : 16'd8;
     for (int i = 0; i < FRAME_BYTES; i++) request[i] = 8'h00;
     for (int i = 0; i < 6; i++) begin
       request[i] = BOARD_MAC[8*(5-i) +: 8];
@@ -178,11 +181,11 @@ module tb_four_state;
     request[12] = 8'h08;
     request[13] = 8'h00;
 
-    // IPv4 header with its sum, 36 bytes of IP for 8 bytes of payload
+    // IPv4 header with its sum
     header[0] = 8'h45;
     header[1] = 8'h00;
     header[2] = 8'h00;
-    header[3] = 8'd36;
+    header[3] = 8'(length + 16'd28);
     header[4] = 8'h12;
     header[5] = 8'h34;
     header[6] = 8'h40;
@@ -203,10 +206,12 @@ module tb_four_state;
     header[11] = sum[7:0];
     for (int i = 0; i < 20; i++) request[14 + i] = header[i];
 
-    // UDP header and the request: magic, sequence 1, read, one word at 0x00
-    {request[34], request[35], request[36], request[37], request[38], request[39]} = {16'hC002, 16'hC000, 16'd16};
-    {request[42], request[43], request[44], request[45]} = {16'h5242, 16'h0001};
-    {request[46], request[47], request[48], request[49]} = {8'h01, 8'h01, 16'h0000};
+    // UDP header and the request: magic, sequence number, operation, one word
+    {request[34], request[35], request[36], request[37], request[38], request[39]} = {16'hC002, 16'hC000,
+                                                                                     length + 16'd8};
+    {request[42], request[43], request[44], request[45]} = {16'h5242, sequence_id};
+    {request[46], request[47], request[48], request[49]} = {op, 8'h01, address};
+    if (op == 8'h02) {request[50], request[51], request[52], request[53]} = data;
     fcs = request_crc();
     for (int i = 0; i < 4; i++) request[FRAME_BYTES + i] = fcs[8*i +: 8];
 
@@ -230,7 +235,9 @@ module tb_four_state;
   endtask
 
   // collect what the board sends, sampled 2 ns after each edge
-  logic [7:0] reply [0:255];
+  localparam int CAPTURE_BYTES = 2048;
+
+  logic [7:0] reply [0:CAPTURE_BYTES - 1];
   int reply_bytes = 0;
   bit reply_done = 1'b0;
   logic [3:0] low_nibble;
@@ -243,11 +250,114 @@ module tb_four_state;
 
   always @(negedge eth_txc) begin
     #2000;
-    if (eth_tx_ctl && !reply_done && reply_bytes < 256) begin
+    if (eth_tx_ctl && !reply_done && reply_bytes < CAPTURE_BYTES) begin
       reply[reply_bytes] = {eth_txd, low_nibble};
       reply_bytes++;
     end
   end
+
+  // Activity-only jobs
+
+  // write a register and wait for its reply
+  task automatic write_register(input logic [15:0] sequence_id, input logic [15:0] address, input logic [31:0] value,
+                                inout int failures);
+    reply_bytes = 0;
+    reply_done = 1'b0;
+    send_request(8'h02, sequence_id, address, value);
+    fork
+      wait (reply_done);
+      #(20us);
+    join_any
+    disable fork;
+    if (!reply_done) begin
+      $display("four-state: FAIL no reply to the write of register %h", address);
+      failures++;
+    end
+  endtask
+
+  // TRS video as the receiver model of the top-level testbench sends it, with a textured picture
+  task automatic video_word(input logic [9:0] y, input logic [9:0] c);
+    @(posedge vid_pclk);
+    vid_d <= {y, c};
+  endtask
+
+  task automatic video_trs(input bit v, input bit h);
+    logic [9:0] xyz;
+    xyz = {1'b1, 1'b0, v, h, v ^ h, h, v, v ^ h, 2'b00};
+    video_word(10'h3FF, 10'h3FF);
+    video_word(10'h000, 10'h000);
+    video_word(10'h000, 10'h000);
+    video_word(xyz, xyz);
+  endtask
+
+  task automatic video_line(input int number, input bit vertical_blank, input int row);
+    video_trs(vertical_blank, 1'b1);
+    video_word(10'h200 | 10'(number[6:0]) << 2, 10'h200 | 10'(number[6:0]) << 2);
+    video_word(10'h200 | 10'(number[10:7]) << 2, 10'h200 | 10'(number[10:7]) << 2);
+    video_word(10'h000, 10'h000);
+    video_word(10'h000, 10'h000);
+    for (int i = 0; i < 268; i++) video_word(10'h040, 10'h200);
+    video_trs(vertical_blank, 1'b0);
+    for (int x = 0; x < 192; x++)
+      video_word(vertical_blank ? 10'h040 : 10'(64 + (x * 37 + row * 11) % 880), 10'h200);
+  endtask
+
+  // Send the first lines of a frame, which has no reference, so every block row that arrives whole gets
+  // activity-only jobs. The frame then ends short as a broken frame, whose closing record sends the packet.
+  localparam int ACTIVE_LINES = 40;
+
+  task automatic send_short_frame();
+    for (int y = 0; y < 4; y++) video_line(1, 1'b1, 0);
+    for (int y = 0; y < ACTIVE_LINES; y++) video_line(y + 42, 1'b0, y);
+    for (int y = 0; y < 8; y++) video_line(ACTIVE_LINES + 42 + y, 1'b1, 0);
+  endtask
+
+  // Take frames from the wire until a vector packet, then check its header and records
+  task automatic check_activity_packet(inout int failures);
+    int start, count, activities;
+    bit found;
+    logic [7:0] payload [0:15];
+    found = 1'b0;
+    for (int f = 0; f < 8 && !found; f++) begin
+      reply_bytes = 0;
+      reply_done = 1'b0;
+      fork
+        wait (reply_done);
+        #(400us);
+      join_any
+      disable fork;
+      if (!reply_done) break;
+      start = 0;
+      while (start < reply_bytes - 1 && reply[start] !== 8'hD5) start++;
+      start++;
+      found = {reply[start + 34], reply[start + 35]} === 16'hC001;
+    end
+    if (!found) begin
+      $display("four-state: FAIL no vector packet within 400 us of the frame start");
+      failures++;
+      return;
+    end
+    for (int i = 0; i < 16; i++) payload[i] = reply[start + 42 + i];
+    count = {payload[12], payload[13]};
+    activities = 0;
+    for (int r = 0; r < count && start + 58 + 8 * r < reply_bytes; r++)
+      if (reply[start + 58 + 8 * r][7:4] === 4'h2) activities++;
+    if ($isunknown({payload[0], payload[1], payload[2], payload[3], payload[12], payload[13]})
+        || {payload[0], payload[1]} !== 16'h4D56 || payload[2] !== 8'd2 || payload[3] !== VARIANT
+        || activities == 0) begin
+      $display("four-state: FAIL vector packet with magic %h, version %h, variant %h, %0d records, %0d activity",
+               {payload[0], payload[1]}, payload[2], payload[3], count, activities);
+      failures++;
+    end else begin
+      $display("four-state: vector packet of %0d records, %0d activity records", count, activities);
+    end
+    for (int i = start; i < start + 58 + 8 * count && i < reply_bytes; i++)
+      if ($isunknown(reply[i])) begin
+        $display("four-state: FAIL vector packet byte %0d unknown", i - start);
+        failures++;
+        break;
+      end
+  endtask
 
   // Run
 
@@ -264,7 +374,7 @@ module tb_four_state;
     logic [31:0] id;
     reply_bytes = 0;
     reply_done = 1'b0;
-    send_id_read();
+    send_request(8'h01, 16'h0001, 16'h0000, 32'h0);
     fork
       wait (reply_done);
       #(20us);
@@ -365,6 +475,17 @@ module tb_four_state;
     #(IDLE_US * 1us);
     $display("four-state: sending a read of the ID register at %0t ps", $time);
     read_id(failures);
+
+    // set the host address, then send a frame whose block rows get activity-only jobs
+    write_register(16'd2, 16'h24, {16'd0, HOST_MAC[47:32]}, failures);
+    write_register(16'd3, 16'h28, HOST_MAC[31:0], failures);
+    write_register(16'd4, 16'h2C, HOST_IP, failures);
+    write_register(16'd5, 16'h30, 32'h0000_C002, failures);
+    $display("four-state: host address set, sending %0d lines of a frame at %0t ps", ACTIVE_LINES, $time);
+    fork
+      send_short_frame();
+      check_activity_packet(failures);
+    join
     #(2us);
     check_pins("at the end");
 
