@@ -275,7 +275,10 @@ module tb_four_state;
     end
   endtask
 
-  // TRS video as the receiver model of the top-level testbench sends it, with a textured picture
+  // TRS video as the receiver model of the top-level testbench sends it, with a textured picture. The
+  // horizontal blanking is cut to 32 samples, far below the 280 of the top-level runs, to shorten the run.
+  localparam int LINE_BLANK = 32;
+
   task automatic video_word(input logic [9:0] y, input logic [9:0] c);
     @(posedge vid_pclk);
     vid_d <= {y, c};
@@ -296,7 +299,7 @@ module tb_four_state;
     video_word(10'h200 | 10'(number[10:7]) << 2, 10'h200 | 10'(number[10:7]) << 2);
     video_word(10'h000, 10'h000);
     video_word(10'h000, 10'h000);
-    for (int i = 0; i < 268; i++) video_word(10'h040, 10'h200);
+    for (int i = 0; i < LINE_BLANK - 12; i++) video_word(10'h040, 10'h200);
     video_trs(vertical_blank, 1'b0);
     for (int x = 0; x < 192; x++)
       video_word(vertical_blank ? 10'h040 : 10'(64 + (x * 37 + row * 11) % 880), 10'h200);
@@ -443,6 +446,13 @@ module tb_four_state;
     $display("four-state: %0d us idle, sending a read of the ID register at %0t ps", IDLE_US, $time);
     read_id(failures);
 
+    // set the host address while the pixel domain waits
+    write_register(16'd2, 16'h24, {16'd0, HOST_MAC[47:32]}, failures);
+    write_register(16'd3, 16'h28, HOST_MAC[31:0], failures);
+    write_register(16'd4, 16'h2C, HOST_IP, failures);
+    write_register(16'd5, 16'h30, 32'h0000_C002, failures);
+    $display("four-state: host address set at %0t ps", $time);
+
     // wait for the pixel domain and its port into the core
     $display("four-state: waiting for the pixel domain, %0d us at most after the pin reset", pixel_wait_us);
     fork
@@ -476,12 +486,8 @@ module tb_four_state;
     $display("four-state: sending a read of the ID register at %0t ps", $time);
     read_id(failures);
 
-    // set the host address, then send a frame whose block rows get activity-only jobs
-    write_register(16'd2, 16'h24, {16'd0, HOST_MAC[47:32]}, failures);
-    write_register(16'd3, 16'h28, HOST_MAC[31:0], failures);
-    write_register(16'd4, 16'h2C, HOST_IP, failures);
-    write_register(16'd5, 16'h30, 32'h0000_C002, failures);
-    $display("four-state: host address set, sending %0d lines of a frame at %0t ps", ACTIVE_LINES, $time);
+    // send a frame whose block rows get activity-only jobs
+    $display("four-state: sending %0d lines of a frame at %0t ps", ACTIVE_LINES, $time);
     fork
       send_short_frame();
       check_activity_packet(failures);
