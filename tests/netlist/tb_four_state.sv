@@ -372,12 +372,12 @@ module tb_four_state;
     end
 
   // Send a read of the ID register and check the reply.
-  task automatic read_id(inout int failures);
+  task automatic read_id(input logic [15:0] sequence_id, inout int failures);
     int start;
     logic [31:0] id;
     reply_bytes = 0;
     reply_done = 1'b0;
-    send_request(8'h01, 16'h0001, 16'h0000, 32'h0);
+    send_request(8'h01, sequence_id, 16'h0000, 32'h0);
     fork
       wait (reply_done);
       #(20us);
@@ -444,7 +444,7 @@ module tb_four_state;
     // idle, then one register read with the pixel domain still in reset
     #(IDLE_US * 1us);
     $display("four-state: %0d us idle, sending a read of the ID register at %0t ps", IDLE_US, $time);
-    read_id(failures);
+    read_id(16'd1, failures);
 
     // set the host address while the pixel domain waits
     write_register(16'd2, 16'h24, {16'd0, HOST_MAC[47:32]}, failures);
@@ -484,7 +484,7 @@ module tb_four_state;
     // read again with every domain running
     #(IDLE_US * 1us);
     $display("four-state: sending a read of the ID register at %0t ps", $time);
-    read_id(failures);
+    read_id(16'd6, failures);
 
     // send a frame whose block rows get activity-only jobs
     $display("four-state: sending %0d lines of a frame at %0t ps", ACTIVE_LINES, $time);
