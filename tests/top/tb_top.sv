@@ -1547,7 +1547,7 @@ module tb_top;
   // be taken. After the Ethernet transmit reset the MAC port takes the word into the drop of the packet
   // the reset cut, so that packet is lost at the host. A core reset empties the collector and the
   // packetizer, so in the first cycle after it neither hand-over may offer anything.
-  int  first_cycle;
+  int  first_cycle = -1;
   int  extra_resets [int];
   int  extra_lines [int];
   bit  first_cycle_done = 1'b1;
