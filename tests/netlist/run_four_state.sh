@@ -8,7 +8,7 @@ command -v vvp > /dev/null || { echo "four-state: vvp is not on PATH"; exit 1; }
 
 # Run with a time limit, showing the testbench lines as they come. The run
 # covers the 164 us pixel reset and 40 lines of a frame with activity-only
-# jobs, which took about 40 minutes of CPU time before the frame was added.
+# jobs, about 250 us in all, which takes about 40 minutes of CPU time.
 limit=${FOUR_STATE_LIMIT:-7200}
 start=$(date +%s)
 timeout "$limit" stdbuf -oL vvp -n "$image" "${@:2}" 2>&1 | tee "$log" | grep --line-buffered '^four-state:'
