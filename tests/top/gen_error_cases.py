@@ -223,8 +223,8 @@ def stall_records(run):
     # lines, by a writer overrun, so each of them sends its closing record alone. The next frame is searched
     # against frame N, which the bench compares as a subset.
     options = run["options"]
-    frame = int(options["stall_frame"])
-    release = int(options.get("stall_release_frame", frame + 2))
+    frame = int(options["bank_stall_frame"])
+    release = int(options.get("bank_release_frame", frame + 2))
     if any(key in options for key in ("reset_domain", "cut_frame", "corrupt_frame", "error_frame")):
         raise SystemExit(f"{run['name']}: a stall run takes no other fault")
     description, frames = load_sequence(CASES / "short" / run["sequence"])
@@ -248,13 +248,13 @@ def generated_files(runs):
     files = {}
     for run in runs:
         options = run["options"]
-        if "error_frame" not in options and "stall_frame" not in options:
+        if "error_frame" not in options and "bank_stall_frame" not in options:
             continue
         name = options.get("expected", "")
         if not name.startswith("errors/"):
             raise SystemExit(f"{run['name']}: an error run needs +expected=errors/<file>")
         print(f"{run['name']}: {name}", flush=True)
-        what, text = stall_records(run) if "stall_frame" in options else error_records(run)
+        what, text = stall_records(run) if "bank_stall_frame" in options else error_records(run)
         content = HEADER.format(what) + text
         if files.get(name, content) != content:
             raise SystemExit(f"{name} is asked for with two different contents")

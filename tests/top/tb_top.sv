@@ -149,7 +149,9 @@ module tb_top;
     return {record[59:58], record[54:41]};
   endfunction
 
+  // An activity record reads no reference, so it is compared exactly even in an affected block.
   function automatic bit is_affected(input logic [63:0] record);
+    if (record[63:60] != 4'h1) return 1'b0;
     foreach (affected[i])
       if (block_key(affected[i]) == block_key(record)) return 1'b1;
     return 1'b0;
@@ -186,6 +188,68 @@ module tb_top;
     return keys;
   endfunction
 
+  // Activity records
+
+  localparam int PER_BLOCK = VARIANT == 8'h0B ? 6 : 2;
+
+  // 16x16 blocks of every rung in a whole frame
+  function automatic int frame_blocks();
+    return TOP_W / 16 * ((TOP_H + 15) / 16) + TOP_W * 2 / 48 * ((TOP_H * 2 / 3 + 15) / 16)
+           + TOP_W / 32 * ((TOP_H / 2 + 15) / 16) + TOP_W / 48 * ((TOP_H / 3 + 15) / 16);
+  endfunction
+
+  // Count the records of a frame that break the block order. A searched frame sends each block as its
+  // 16x16 vector record, in variant B its four quadrant records, then its activity record. A frame
+  // without a reference sends activity records alone.
+  function automatic int order_faults(input words_t records, input bit no_reference);
+    int faults = 0;
+    int quadrants = VARIANT == 8'h0B ? 4 : 0;
+    int quadrant = 0;
+    bit open = 1'b0;
+    logic [15:0] block;
+    foreach (records[i]) begin
+      logic [63:0] record = records[i];
+      if (no_reference) begin
+        if (record[63:60] != 4'h2) faults++;
+      end else if (record[63:60] == 4'h1 && !record[57]) begin
+        if (open) faults++;
+        open = 1'b1;
+        quadrant = 0;
+        block = block_key(record);
+      end else if (record[63:60] == 4'h1) begin
+        if (!open || quadrant >= quadrants || record[56:55] != quadrant[1:0] || block_key(record) != block) faults++;
+        quadrant++;
+      end else if (record[63:60] == 4'h2) begin
+        if (!open || quadrant != quadrants || block_key(record) != block) faults++;
+        open = 1'b0;
+      end else faults++;
+    end
+    return faults + open;
+  endfunction
+
+  task automatic check_order(input string label, input words_t got, input bit no_reference);
+    int faults = order_faults(got, no_reference);
+    string kind = no_reference ? "a frame without a reference" : "a searched frame";
+    check(faults == 0, $sformatf("%s: %0d records out of block order for %s", label, faults, kind));
+  endtask
+
+  // Refuse an expected frame without its activity records, as an expected file written before they
+  // existed would give.
+  task automatic check_expected_activity(input string label, input words_t want, input logic [63:0] want_close);
+    int vectors = 0, activities = 0;
+    foreach (want[i]) begin
+      if (want[i][63:60] == 4'h1 && !want[i][57]) vectors++;
+      if (want[i][63:60] == 4'h2) activities++;
+    end
+    if (want_close[FLAG_NO_REFERENCE])
+      check(vectors == 0 && (want_close[FLAG_BROKEN] || activities == frame_blocks()),
+            $sformatf("%s expects %0d activity and %0d vector records without a reference, %0d blocks in a frame",
+                      label, activities, vectors, frame_blocks()));
+    else
+      check(activities == vectors,
+            $sformatf("%s expects %0d activity records for %0d blocks", label, activities, vectors));
+  endtask
+
   // keep the records received before a core reset apart, because the frame numbers start again
   logic [63:0] received_before [int][$];
 
@@ -201,10 +265,14 @@ module tb_top;
     words_t want, got, want_parts, got_parts;
     logic [63:0] want_close, got_close;
     bit has_close, hit, after_core_reset;
-    int number, missing, extra, rows_limit;
+    int number, missing, extra, rows_limit, domain, lines, activities;
     string label, rule;
 
-    hit = reset_domain >= 0 && video_frame == reset_frame;
+    domain = video_frame == reset_frame ? reset_domain
+           : extra_resets.exists(video_frame) ? extra_resets[video_frame] : -1;
+    lines = video_frame == reset_frame ? lines_at_reset
+          : extra_lines.exists(video_frame) ? extra_lines[video_frame] : 0;
+    hit = domain >= 0;
     after_core_reset = reset_domain == CORE && video_frame > reset_frame;
     number = after_core_reset ? video_frame - reset_frame - 1 : video_frame;
     label = after_core_reset ? $sformatf("frame %0d (%0d after the core reset)", video_frame, number)
@@ -219,8 +287,10 @@ module tb_top;
     has_close = got.size() != 0 && got[$][63:60] == 4'hF;
     if (has_close) got_close = got.pop_back();
     rule = "exactly";
+    check_expected_activity(label, want, want_close);
+    check_order(label, got, want_close[FLAG_NO_REFERENCE]);
 
-    if (hit && reset_domain == CORE) begin
+    if (hit && domain == CORE) begin
       // lose the closing record, keep the records sent before the reset
       rule = "as a subset, no closing record";
       check(!has_close, $sformatf("%s closing record %h after a core reset", label, got_close));
@@ -229,19 +299,19 @@ module tb_top;
     end else if (!has_close) begin
       check(1'b0, $sformatf("%s has no closing record (%0d records)", label, got.size()));
       return;
-    end else if (hit && (reset_domain == PIXEL || reset_domain == SRAM)) begin
+    end else if (hit && (domain == PIXEL || domain == SRAM)) begin
       // break the frame where the reset hit it
       rule = "as a subset, broken";
-      rows_limit = lines_at_reset / 16;
+      rows_limit = lines / 16;
       check(got_close[FLAG_BROKEN] && got_close[FLAG_NO_REFERENCE] == want_close[FLAG_NO_REFERENCE]
-            && !got_close[FLAG_PARITY] && (reset_domain == SRAM || !got_close[FLAG_LOSS]),
+            && !got_close[FLAG_PARITY] && (domain == SRAM || !got_close[FLAG_LOSS]),
             $sformatf("%s closing record %h, expected the broken flag, no-reference %b, no parity%s", label,
-                      got_close, want_close[FLAG_NO_REFERENCE], reset_domain == SRAM ? "" : ", no loss"));
+                      got_close, want_close[FLAG_NO_REFERENCE], domain == SRAM ? "" : ", no loss"));
       check(got_close[46:24] == got.size(),
             $sformatf("%s closing record counts %0d records, %0d arrived", label, got_close[46:24], got.size()));
       check(got_close[55:49] <= want_close[55:49] && got_close[55:49] <= rows_limit,
             $sformatf("%s closing record gives %0d block rows, at most %0d can be complete after %0d lines",
-                      label, got_close[55:49], rows_limit, lines_at_reset));
+                      label, got_close[55:49], rows_limit, lines));
       foreach (got[i])
         if (got[i][59:58] == 2'd0 && got[i][54:48] >= rows_limit) begin
           check(1'b0, $sformatf("%s record %h of a block row whose lines never arrived", label, got[i]));
@@ -249,7 +319,7 @@ module tb_top;
         end
       compare_sets(label, want, got, 1'b1, missing, extra);
       check(extra == 0, $sformatf("%s: %0d records, %0d not expected", label, got.size(), extra));
-    end else if (hit && reset_domain == ETX) begin
+    end else if (hit && domain == ETX) begin
       // allow the records of lost packets to be missing
       rule = "as a subset, not broken";
       check(got_close[59:57] == want_close[59:57] && got_close[55:49] == want_close[55:49],
@@ -285,6 +355,19 @@ module tb_top;
       compare_sets(label, want_parts, got_parts, 1'b0, missing, extra);
       check(missing == 0 && extra == 0,
             $sformatf("%s: %0d other records, %0d missing, %0d unexpected", label, got_parts.size(), missing, extra));
+    end else if (stall_frame >= 0 && got_close[FLAG_LOSS]) begin
+      // allow whole blocks to be missing where the stalled stream filled the record buffer
+      rule = "as a subset, whole blocks dropped";
+      check({got_close[63:57], got_close[55:47]} == {want_close[63:57], want_close[55:47]} && !want_close[FLAG_LOSS],
+            $sformatf("%s closing record %h, expected %h with the loss flag", label, got_close, want_close));
+      check(got_close[46:24] == got.size(),
+            $sformatf("%s closing record counts %0d records, %0d arrived", label, got_close[46:24], got.size()));
+      compare_sets(label, want, got, 1'b1, missing, extra);
+      check(extra == 0 && missing != 0 && missing % PER_BLOCK == 0 && partial_blocks(want, got) == 0,
+            $sformatf("%s: %0d records, %0d not expected, %0d dropped, %0d blocks in part, %0d records a block", label,
+                      got.size(), extra, missing, partial_blocks(want, got), PER_BLOCK));
+      stall_lost += missing;
+      stall_frames_hit++;
     end else begin
       check(want_close[63:24] == got_close[63:24],
             $sformatf("%s closing record %h, expected %h", label, got_close, want_close));
@@ -292,9 +375,28 @@ module tb_top;
       check(missing == 0 && extra == 0,
             $sformatf("%s: %0d records, %0d missing, %0d unexpected", label, got.size(), missing, extra));
     end
-    $display("top: %s compared %s, %0d records, %0d expected, closing record %h", label, rule, got.size(),
-             want.size(), has_close ? got_close : 64'h0);
+    activities = 0;
+    foreach (got[i]) activities += got[i][63:60] == 4'h2;
+    $display("top: %s compared %s, %0d records of which %0d activity, %0d expected, closing record %h", label, rule,
+             got.size(), activities, want.size(), has_close ? got_close : 64'h0);
   endtask
+
+  // count the blocks of which some records arrived but not all
+  function automatic int partial_blocks(input words_t want, input words_t got);
+    int wanted [logic [15:0]];
+    int arrived [logic [15:0]];
+    int partial = 0;
+    foreach (want[i]) begin
+      logic [15:0] key = block_key(want[i]);
+      wanted[key] = wanted.exists(key) ? wanted[key] + 1 : 1;
+    end
+    foreach (got[i]) begin
+      logic [15:0] key = block_key(got[i]);
+      arrived[key] = arrived.exists(key) ? arrived[key] + 1 : 1;
+    end
+    foreach (arrived[key]) if (!wanted.exists(key) || arrived[key] != wanted[key]) partial++;
+    return partial;
+  endfunction
 
   function automatic bit closed(input int number);
     return host.records.exists(number) && host.records[number].size() > 0 && host.records[number][$][63:60] == 4'hF;
@@ -317,7 +419,7 @@ module tb_top;
       host.request(op, sequence_id, address, value, reply, answered);
       if (reset_done && sent_at > reset_done_at)
         check(answered, $sformatf("request %0d sent at %0t, after the %s reset ended, got no reply", sequence_id,
-                                  sent_at, DOMAIN_NAMES[reset_domain]));
+                                  sent_at, DOMAIN_NAMES[watched_domain]));
     end
     host.sequence_number++;
     if (!answered) begin
@@ -374,9 +476,11 @@ module tb_top;
   bit    port_cut;
   string board_sending;
 
+  int watched_domain = -1;
+
   always @(domain_rst)
-    if (watching && reset_domain >= 0) begin
-      if (domain_rst[reset_domain] && !reset_seen) begin
+    if (watching && watched_domain >= 0) begin
+      if (domain_rst[watched_domain] && !reset_seen) begin
         reset_seen = 1'b1;
         reset_seen_at = $time;
         lines_at_reset = active_lines;
@@ -384,13 +488,13 @@ module tb_top;
         port_cut = port_frame_open;
         board_sending = on_the_wire();
         $display("top: %s domain in reset at %0t, %0d lines of the frame sent, %s from the board",
-                 DOMAIN_NAMES[reset_domain], $time, active_lines, board_sending);
+                 DOMAIN_NAMES[watched_domain], $time, active_lines, board_sending);
         if (request_arriving) $display("top: a frame was arriving at the board");
         if (port_cut) $display("top: a frame was half handed to the MAC");
-      end else if (!domain_rst[reset_domain] && reset_seen && !reset_done) begin
+      end else if (!domain_rst[watched_domain] && reset_seen && !reset_done) begin
         reset_done = 1'b1;
         reset_done_at = $time;
-        $display("top: %s domain out of reset at %0t, after %0t", DOMAIN_NAMES[reset_domain], $time,
+        $display("top: %s domain out of reset at %0t, after %0t", DOMAIN_NAMES[watched_domain], $time,
                  reset_done_at - reset_seen_at);
       end
     end
@@ -475,6 +579,7 @@ module tb_top;
     bit answered;
     int attempts, requests;
     time start, pushed;
+    wait (first_cycle_done);
     #(reset_at_us * 1us);
     $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d", reset_domain,
              DOMAIN_NAMES[reset_domain], $time, active_lines, frame);
@@ -503,6 +608,8 @@ module tb_top;
     check(reset_done, $sformatf("%s domain came out of reset", DOMAIN_NAMES[reset_domain]));
     read_id("after the reset");
     $display("top: %0d reads answered across the reset, the last at %0t", requests + 1, $time);
+
+    if (first_cycle >= 0) check_first_cycle(reset_domain);
 
     // restore the host address, which a core reset clears
     if (reset_domain == CORE && address_after_reset < 0) set_host_address();
@@ -648,7 +755,17 @@ module tb_top;
     if (!$value$plusargs("address_after_reset=%d", address_after_reset)) address_after_reset = -1;
     if (!$value$plusargs("lose_closing=%d", lose_closing)) lose_closing = -1;
     if (!$value$plusargs("lose_packet=%d", lose_packet)) lose_packet = -1;
+    if (!$value$plusargs("stall_frame=%d", stall_frame)) stall_frame = -1;
+    if (!$value$plusargs("stall_line=%d", stall_line)) stall_line = 20;
+    if (!$value$plusargs("stall_us=%d", stall_us)) stall_us = 1000;
     stale_run = $test$plusargs("stale_requests");
+    if (!$value$plusargs("first_cycle=%d", first_cycle)) first_cycle = -1;
+    if (first_cycle >= 0 && (reset_domain != CORE || reset_frame != first_cycle + 3 || cut_frame >= 0
+                             || corrupt_frame >= 0 || error_frame >= 0))
+      $fatal(1, "top: the resets from frame %0d need a core reset 3 frames later and no other fault", first_cycle);
+`ifdef NETLIST
+    if (first_cycle >= 0) $fatal(1, "top: the first-cycle resets force ports that the netlist does not keep");
+`endif
     packet_checks = $test$plusargs("packet_checks");
     if (error_frame >= 0 && (error_frame < 1 || error_frame >= frames || picture_width() == 0
                              || !(error_kind == "parity" ? error_picture inside {"l2", "l1", "top", "rung1", "rung2",
@@ -670,6 +787,9 @@ module tb_top;
     if (lose_packet >= 0 && (lose_packet < 2 || lose_packet >= frames || lose_closing >= 0 || address_frame >= 0
                              || address_after_reset >= 0 || reset_domain >= 0))
       $fatal(1, "top: a packet of frame %0d cannot be lost in this run", lose_packet);
+    if (stall_frame >= 0 && (stall_frame < 1 || stall_frame >= frames - 1 || lose_packet >= 0 || lose_closing >= 0
+                             || address_frame >= 0 || address_after_reset >= 0 || reset_domain >= 0))
+      $fatal(1, "top: the stream cannot be stalled in frame %0d of this run", stall_frame);
 
     // take these frames from compare_frame, they are checked here
     if (error_frame >= 0 && error_kind == "nodata" && error_picture == "l2") own_frames[error_frame] = 1'b1;
@@ -873,6 +993,8 @@ module tb_top;
     got_close = got.pop_back();
     check(got_close[63:24] == want_close[63:24],
           $sformatf("frame %0d closing record %h, expected %h", frame, got_close, want_close));
+    check_expected_activity($sformatf("frame %0d", frame), want, want_close);
+    check_order($sformatf("frame %0d", frame), got, want_close[FLAG_NO_REFERENCE]);
 
     foreach (want[i]) if (want[i][RECORD_NO_DATA]) marked[want[i][63:41]] = 1'b1;
     foreach (want[i])
@@ -992,6 +1114,26 @@ module tb_top;
       end
     check(misaddressed == 0, $sformatf("%0d vector packets to another MAC or IP address than the host's",
                                        misaddressed));
+  endtask
+
+  // check the header of every vector packet, its record count and that it holds whole blocks
+  task automatic check_packet_format();
+    int wrong = 0;
+    int largest = 0;
+    foreach (host.packets[i]) begin
+      if (host.packets[i].count > largest) largest = host.packets[i].count;
+      if (host.packets[i].version != 8'd2 || host.packets[i].variant != VARIANT || !host.packets[i].whole_blocks) begin
+        if (wrong < 5)
+          $display("top: packet %0d of frame %0d has version %0d, variant %h, %0d records%s", host.packets[i].index,
+                   host.packets[i].frame, host.packets[i].version, host.packets[i].variant, host.packets[i].count,
+                   host.packets[i].whole_blocks ? "" : ", not whole blocks or over the limit");
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%0d vector packets of %0d not in format version 2 with whole blocks", wrong,
+                                host.packets.size()));
+    $display("top: %0d vector packets checked for version 2 and whole blocks, the largest of %0d records",
+             host.packets.size(), largest);
   endtask
 
   // check the flags byte of each packet against the closing record, which only the last packet of a frame holds
@@ -1161,6 +1303,8 @@ module tb_top;
     got_close = got.size() != 0 ? got.pop_back() : 64'h0;
     check(got_close[63:24] == want_close[63:24],
           $sformatf("frame %0d closing record %h, expected %h", lose_packet, got_close, want_close));
+    check_expected_activity($sformatf("frame %0d", lose_packet), want, want_close);
+    check_order($sformatf("frame %0d", lose_packet), got, want_close[FLAG_NO_REFERENCE]);
     compare_sets($sformatf("frame %0d", lose_packet), want, got, 1'b1, missing, extra);
     check(extra == 0 && missing != 0 && got.size() + missing == got_close[46:24],
           $sformatf("frame %0d: %0d records, %0d not expected, %0d lost, the closing record counts %0d", lose_packet,
@@ -1186,6 +1330,34 @@ module tb_top;
                     closing));
     check(!host.packets_seen.exists(lose_closing),
           $sformatf("the closing packet of frame %0d, cut by the transmit reset, reached the host", lose_closing));
+  endtask
+
+  // Stalled stream
+
+  int stall_frame, stall_line, stall_us;
+  int stall_lost = 0;
+  int stall_frames_hit = 0;
+  logic [31:0] loss_count;
+
+  // Hold the MAC port shut, as a MAC whose transmit FIFO stays full would, so that the record buffer fills
+  // and drops whole blocks. The netlist build leaves the force out, and no netlist run stalls the stream.
+  task automatic stall_stream();
+    wait_line(stall_frame, stall_line);
+    $display("top: MAC port held shut at %0t for %0d us, from line %0d of frame %0d", $time, stall_us, stall_line,
+             stall_frame);
+`ifndef NETLIST
+    force dut.mtx_ready = 1'b0;
+    #(stall_us * 1us);
+    release dut.mtx_ready;
+`endif
+    $display("top: MAC port open again at %0t, %0d lines into frame %0d", $time, active_lines, video.frames_sent);
+    scenario_done = 1'b1;
+  endtask
+
+  task automatic check_stall_loss();
+    check(stall_frames_hit != 0 && loss_count == stall_lost,
+          $sformatf("%0d records dropped in %0d frames behind the stalled stream, LOSS_COUNT %0d", stall_lost,
+                    stall_frames_hit, loss_count));
   endtask
 
   // Packet numbers and counters
@@ -1364,32 +1536,32 @@ module tb_top;
 
   // Bank stall and store overwrite
 
-  int stall_frame, stall_bank, stall_release_frame, stall_release_line;
+  int bank_stall_frame, stall_bank, bank_release_frame, bank_release_line;
   int overwrite_frame, overwrite_rung, overwrite_x, overwrite_y, overwrite_hold_us;
 
   task automatic read_stall_options();
-    if (!$value$plusargs("stall_frame=%d", stall_frame)) stall_frame = -1;
+    if (!$value$plusargs("bank_stall_frame=%d", bank_stall_frame)) bank_stall_frame = -1;
     if (!$value$plusargs("stall_bank=%d", stall_bank)) stall_bank = 1;
-    if (!$value$plusargs("stall_release_frame=%d", stall_release_frame)) stall_release_frame = stall_frame + 2;
-    if (!$value$plusargs("stall_release_line=%d", stall_release_line)) stall_release_line = 20;
+    if (!$value$plusargs("bank_release_frame=%d", bank_release_frame)) bank_release_frame = bank_stall_frame + 2;
+    if (!$value$plusargs("bank_release_line=%d", bank_release_line)) bank_release_line = 20;
     if (!$value$plusargs("overwrite_frame=%d", overwrite_frame)) overwrite_frame = -1;
     if (!$value$plusargs("overwrite_rung=%d", overwrite_rung)) overwrite_rung = 3;
     if (!$value$plusargs("overwrite_x=%d", overwrite_x)) overwrite_x = 1;
     if (!$value$plusargs("overwrite_y=%d", overwrite_y)) overwrite_y = 0;
     if (!$value$plusargs("overwrite_hold_us=%d", overwrite_hold_us)) overwrite_hold_us = -1;
-    if (stall_frame >= 0 && (stall_frame < 1 || stall_frame + 3 >= frames || stall_bank < 0 || stall_bank > 2
-                             || stall_release_frame <= stall_frame || stall_release_frame >= frames
+    if (bank_stall_frame >= 0 && (bank_stall_frame < 1 || bank_stall_frame + 3 >= frames || stall_bank < 0 || stall_bank > 2
+                             || bank_release_frame <= bank_stall_frame || bank_release_frame >= frames
                              || reset_domain >= 0 || cut_frame >= 0 || error_frame >= 0))
-      $fatal(1, "top: a stall of bank %0d from frame %0d to frame %0d does not fit the run", stall_bank, stall_frame,
-             stall_release_frame);
+      $fatal(1, "top: a stall of bank %0d from frame %0d to frame %0d does not fit the run", stall_bank, bank_stall_frame,
+             bank_release_frame);
     if (overwrite_frame >= 0 && (overwrite_frame < 1 || overwrite_frame >= frames || overwrite_rung < 1
                                  || overwrite_rung > 3 || reset_domain >= 0 || cut_frame >= 0 || error_frame >= 0
-                                 || stall_frame >= 0))
+                                 || bank_stall_frame >= 0))
       $fatal(1, "top: a store overwrite of rung %0d in frame %0d does not fit the run", overwrite_rung,
              overwrite_frame);
 
     // take these frames from compare_frame, they are checked here
-    if (stall_frame >= 0) own_frames[stall_frame] = 1'b1;
+    if (bank_stall_frame >= 0) own_frames[bank_stall_frame] = 1'b1;
     if (overwrite_frame >= 0) own_frames[overwrite_frame] = 1'b1;
   endtask
 
@@ -1405,19 +1577,19 @@ module tb_top;
 `ifndef NETLIST
   // note when frame N + 2 reaches frame control, and each result of frame N as the collector sorted it
   always @(posedge dut.core_clk)
-    if (stall_frame >= 0) begin
-      if (dut.core.frame_ctl.start && dut.core.frame_ctl.count == 32'(stall_frame + 2) && late_start_at == 0) begin
+    if (bank_stall_frame >= 0) begin
+      if (dut.core.frame_ctl.start && dut.core.frame_ctl.count == 32'(bank_stall_frame + 2) && late_start_at == 0) begin
         late_start_at = $time;
-        $display("top: frame %0d starts at the core at %0t", stall_frame + 2, $time);
+        $display("top: frame %0d starts at the core at %0t", bank_stall_frame + 2, $time);
       end
-      if (dut.core.collect.ev_valid && dut.core.collect.ev.frame == 16'(stall_frame)) begin
+      if (dut.core.collect.ev_valid && dut.core.collect.ev.frame == 16'(bank_stall_frame)) begin
         if (dut.core.collect.ev.err[1]) stalled_dropped++;
-        if (16'(newest_at_sort - 16'(stall_frame)) >= 16'd2) begin
+        if (16'(newest_at_sort - 16'(bank_stall_frame)) >= 16'd2) begin
           if (dut.core.collect.ev.err[1]) late_dropped++;
           else late_passed++;
         end
       end
-      if (dut.core.close_done && dut.core.act_frame == 16'(stall_frame)) stalled_close_at = $time;
+      if (dut.core.close_done && dut.core.act_frame == 16'(bank_stall_frame)) stalled_close_at = $time;
       newest_at_sort = dut.core.frame_newest;
     end
 
@@ -1437,7 +1609,7 @@ module tb_top;
   // frame N and a write held back with the writers' FIFOs full would be lost.
   task automatic stall_bank_across_starts();
     int idle = 0;
-    wait_line(stall_frame, TOP_H);
+    wait_line(bank_stall_frame, TOP_H);
     while (idle < 500) begin
       @(posedge dut.core_clk);
       if (|dut.core.wrq_valid || |dut.core.wd_valid || dut.core.store.g_stream[0].open
@@ -1445,22 +1617,22 @@ module tb_top;
         idle = 0;
       else idle++;
     end
-    stall_in_flight = dut.core.act_frame == 16'(stall_frame) && dut.core.dispatch.jobs_open != 0;
+    stall_in_flight = dut.core.act_frame == 16'(bank_stall_frame) && dut.core.dispatch.jobs_open != 0;
     hold_bank(1'b1);
     stall_at = $time;
     $display("top: bank %0d held at %0t, %0.3f us after the last line of frame %0d, %0d jobs in flight", stall_bank,
-             $time, real'($time - last_line_at[stall_frame]) / 1e6, stall_frame, dut.core.dispatch.jobs_open);
+             $time, real'($time - last_line_at[bank_stall_frame]) / 1e6, bank_stall_frame, dut.core.dispatch.jobs_open);
 
-    wait_line(stall_release_frame, stall_release_line);
+    wait_line(bank_release_frame, bank_release_line);
     hold_bank(1'b0);
     stall_released_at = $time;
-    $display("top: bank %0d released at %0t, line %0d of frame %0d", stall_bank, $time, stall_release_line,
-             stall_release_frame);
+    $display("top: bank %0d released at %0t, line %0d of frame %0d", stall_bank, $time, bank_release_line,
+             bank_release_frame);
   endtask
 
   initial begin
     wait (video.running);
-    if (stall_frame >= 0) stall_bank_across_starts();
+    if (bank_stall_frame >= 0) stall_bank_across_starts();
   end
 `endif
 
@@ -1472,31 +1644,31 @@ module tb_top;
     logic [31:0] value;
     int missing, extra, per_block;
     check(stall_at != 0 && stall_in_flight,
-          $sformatf("bank %0d held while jobs of frame %0d were in flight", stall_bank, stall_frame));
+          $sformatf("bank %0d held while jobs of frame %0d were in flight", stall_bank, bank_stall_frame));
     check(stall_released_at > late_start_at && late_start_at != 0,
-          $sformatf("bank %0d held across the start of frame %0d", stall_bank, stall_frame + 2));
+          $sformatf("bank %0d held across the start of frame %0d", stall_bank, bank_stall_frame + 2));
     check(stalled_close_at > late_start_at,
-          $sformatf("frame %0d closed at %0t, after frame %0d started at %0t", stall_frame, stalled_close_at,
-                    stall_frame + 2, late_start_at));
+          $sformatf("frame %0d closed at %0t, after frame %0d started at %0t", bank_stall_frame, stalled_close_at,
+                    bank_stall_frame + 2, late_start_at));
     check(late_dropped > 0 && late_passed == 0,
-          $sformatf("frame %0d: %0d results after frame %0d started, %0d of them passed on", stall_frame,
-                    late_dropped + late_passed, stall_frame + 2, late_passed));
+          $sformatf("frame %0d: %0d results after frame %0d started, %0d of them passed on", bank_stall_frame,
+                    late_dropped + late_passed, bank_stall_frame + 2, late_passed));
 
-    want = expected[stall_frame];
-    got = host.records.exists(stall_frame) ? host.records[stall_frame] : '{};
+    want = expected[bank_stall_frame];
+    got = host.records.exists(bank_stall_frame) ? host.records[bank_stall_frame] : '{};
     want_close = want.pop_back();
     if (got.size() == 0 || got[$][63:60] != 4'hF) begin
-      check(1'b0, $sformatf("frame %0d has no closing record (%0d records)", stall_frame, got.size()));
+      check(1'b0, $sformatf("frame %0d has no closing record (%0d records)", bank_stall_frame, got.size()));
       return;
     end
     got_close = got.pop_back();
     check(got_close[63:56] == (want_close[63:56] | 8'(1) << (FLAG_LOSS - 56)) && !got_close[FLAG_OVERWRITE]
           && !got_close[FLAG_NO_DATA] && got_close[55:49] <= want_close[55:49] && got_close[46:24] == got.size(),
-          $sformatf("frame %0d closing record %h, expected %h with the record-loss flag and %0d records", stall_frame,
+          $sformatf("frame %0d closing record %h, expected %h with the record-loss flag and %0d records", bank_stall_frame,
                     got_close, want_close, got.size()));
-    compare_sets($sformatf("frame %0d", stall_frame), want, got, 1'b1, missing, extra);
+    compare_sets($sformatf("frame %0d", bank_stall_frame), want, got, 1'b1, missing, extra);
     check(extra == 0 && missing != 0,
-          $sformatf("frame %0d: %0d records, %0d not expected, %0d of the model's missing", stall_frame, got.size(),
+          $sformatf("frame %0d: %0d records, %0d not expected, %0d of the model's missing", bank_stall_frame, got.size(),
                     extra, missing));
 
     // count a dropped result as every record of its block, as many as the model gives one block
@@ -1504,9 +1676,9 @@ module tb_top;
     foreach (want[i]) per_block += block_key(want[i]) == block_key(want[0]);
     read_checked(REG_LOSS_COUNT, value);
     check(value == per_block * stalled_dropped,
-          $sformatf("loss counter %0d, %0d results of frame %0d dropped", value, stalled_dropped, stall_frame));
+          $sformatf("loss counter %0d, %0d results of frame %0d dropped", value, stalled_dropped, bank_stall_frame));
     $display("top: frame %0d compared as a subset, %0d of %0d records sent, %0d results dropped (%0d late), closing %h",
-             stall_frame, got.size(), want.size(), stalled_dropped, late_dropped, got_close);
+             bank_stall_frame, got.size(), want.size(), stalled_dropped, late_dropped, got_close);
   endtask
 
   int  hold_lane = -1;
@@ -1563,6 +1735,174 @@ module tb_top;
     if (dut.core.overwrite) begin
       overwrite_pulses++;
       $display("top: store overwrite counted at %0t", $time);
+  // First cycle after a reset
+
+  // Reset the pixel domain in the first frame of the schedule, the SRAM domain in the next, the Ethernet
+  // receive and then the transmit domain in the one after, and the core (through +reset_domain) in the
+  // last. All but the core's fall in frames without a reference, whose records are all activity records.
+  //
+  // Before each of the first four resets, vector packets are kept from the transmitter until one is due,
+  // and an activity record offered by the collector is held by forcing rec_ready low. The RESET reply then
+  // leaves first, the due packet follows it, and its first activity word is held at the MAC port by forcing
+  // mtx_ready low. The core issues the reset 4,096 cycles after the reply, so both holds are in place when
+  // it begins. Both are released ahead of the first core clock edge after the reset ends, where each must
+  // be taken. After the Ethernet transmit reset the MAC port takes the word into the drop of the packet
+  // the reset cut, so that packet is lost at the host. A core reset empties the collector and the
+  // packetizer, so in the first cycle after it neither hand-over may offer anything.
+  int  first_cycle = -1;
+  int  extra_resets [int];
+  int  extra_lines [int];
+  bit  first_cycle_done = 1'b1;
+  bit  first_cycle_seen = 1'b0;
+  bit  record_taken, port_taken, port_activity, handovers_idle;
+  int  port_word = 0;
+  bit  reset_write_done = 1'b1;
+  time port_held_at = 0;
+
+  // first word of the first record at the MAC port, after 21 words of frame headers and 8 of the packet header
+  localparam int FIRST_RECORD_WORD = 29;
+
+  task automatic first_cycle_resets();
+    extra_resets[first_cycle] = PIXEL;
+    extra_resets[first_cycle + 1] = SRAM;
+    extra_resets[first_cycle + 2] = ETX;
+    first_cycle_reset(PIXEL, first_cycle, 60);
+    first_cycle_reset(SRAM, first_cycle + 1, 60);
+    first_cycle_reset(ERX, first_cycle + 2, 30);
+    first_cycle_reset(ETX, first_cycle + 2, 70);
+    watched_domain = reset_domain;
+    watching = 1'b0;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    first_cycle_seen = 1'b0;
+    first_cycle_done = 1'b1;
+  endtask
+
+  task automatic write_reset(input int domain);
+    logic [31:0] value;
+    bit answered;
+    int attempts;
+    access(OP_WRITE, REG_RESET, 32'(1) << domain, value, answered, attempts);
+    reset_write_done = 1'b1;
+  endtask
+
+  task automatic first_cycle_reset(input int domain, input int frame, input int line);
+    if (video.frames_sent > frame || (video.frames_sent == frame && active_lines >= line)) begin
+      check(1'b0, $sformatf("the %s reset was due at line %0d of frame %0d, which has passed", DOMAIN_NAMES[domain],
+                            line, frame));
+      return;
+    end
+    wait_line(frame, line);
+    watched_domain = domain;
+    watching = 1'b1;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    first_cycle_seen = 1'b0;
+    hold_for_reset();
+    $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d, with the hand-overs held",
+             domain, DOMAIN_NAMES[domain], $time, active_lines, frame);
+    reset_write_done = 1'b0;
+    fork
+      write_reset(domain);
+    join_none
+    for (int t = 0; t < 500 && !first_cycle_seen; t++) #(1us);
+    release_holds();
+    wait (reset_write_done);
+    extra_lines[frame] = lines_at_reset;
+    check(reset_seen && reset_done, $sformatf("%s domain went into reset and came out", DOMAIN_NAMES[domain]));
+    check_first_cycle(domain);
+  endtask
+
+  task automatic check_first_cycle(input int domain);
+    string record = record_taken ? "taken" : "not taken";
+    string port = !port_taken ? "takes nothing" : port_activity ? "takes a word of an activity record" : "takes a word";
+    check(first_cycle_seen, $sformatf("first core cycle after the %s reset seen", DOMAIN_NAMES[domain]));
+    if (!first_cycle_seen) return;
+    $display("top: first cycle after the %s reset at %0t: activity record at the collector %s, MAC port %s",
+             DOMAIN_NAMES[domain], reset_done_at, record, port);
+    if (port_activity)
+      $display("top: the activity word waited at the MAC port from %0.3f us after the RESET reply",
+               real'(port_held_at - reply_push_end) / 1e6);
+    if (domain == CORE)
+      check(handovers_idle, "no record offered at either hand-over in the first cycle after the core reset");
+    else begin
+      check(record_taken, $sformatf("the packetizer takes an activity record in the first cycle after the %s reset",
+                                    DOMAIN_NAMES[domain]));
+      check(port_taken && port_activity,
+            $sformatf("the MAC port takes a word of an activity record in the first cycle after the %s reset",
+                      DOMAIN_NAMES[domain]));
+    end
+  endtask
+
+`ifndef NETLIST
+  bit hide_armed = 1'b0, packets_hidden = 1'b0, show_due = 1'b0;
+  bit record_armed = 1'b0, record_held = 1'b0, port_armed = 1'b0, port_held = 1'b0;
+  bit first_cycle_due = 1'b0;
+  bit port_vector = 1'b0;
+  logic [3:0] port_record_type;
+
+  function automatic bit port_offers_activity();
+    if (!dut.mtx_valid || !port_vector || port_word < FIRST_RECORD_WORD) return 1'b0;
+    return (port_word - FIRST_RECORD_WORD) % 4 == 0 ? dut.mtx_data[15:12] == 4'h2 : port_record_type == 4'h2;
+  endfunction
+
+  // Force each hold at a falling edge, where the handshake signals are steady until the next rising edge
+  always @(negedge dut.core_clk) begin
+    if (hide_armed && dut.core.host.net.transmit.state == 2'd0) begin
+      force dut.core.host.net.transmit.vec_valid = 1'b0;
+      hide_armed = 1'b0;
+      packets_hidden = 1'b1;
+    end
+    if (show_due) begin
+      release dut.core.host.net.transmit.vec_valid;
+      show_due = 1'b0;
+      packets_hidden = 1'b0;
+      port_armed = 1'b1;
+    end
+    if (record_armed && dut.core.rec_valid && dut.core.rec[63:60] == 4'h2) begin
+      force dut.core.rec_ready = 1'b0;
+      record_armed = 1'b0;
+      record_held = 1'b1;
+    end
+    if (port_armed && port_offers_activity()) begin
+      force dut.mtx_ready = 1'b0;
+      port_armed = 1'b0;
+      port_held = 1'b1;
+      port_held_at = $time;
+    end
+  end
+
+  // let the vector packets go once the RESET reply has been taken
+  always @(posedge dut.core_clk)
+    if (packets_hidden && dut.core.host.regs.reset_armed) show_due = 1'b1;
+
+  // release the holds ahead of the first rising edge after the reset ends
+  always @(posedge reset_done)
+    if (first_cycle >= 0) begin
+      if (dut.core_clk) @(negedge dut.core_clk);
+      if (record_held) release dut.core.rec_ready;
+      if (port_held) release dut.mtx_ready;
+      record_held = 1'b0;
+      port_held = 1'b0;
+      first_cycle_due = 1'b1;
+    end
+
+  // follow the words at the MAC port, and note what both hand-overs do in the first cycle
+  always @(posedge dut.core_clk) begin
+    if (first_cycle_due) begin
+      first_cycle_due = 1'b0;
+      first_cycle_seen = 1'b1;
+      record_taken = dut.core.rec_valid && dut.core.rec_ready && dut.core.rec[63:60] == 4'h2;
+      port_taken = dut.mtx_valid && dut.mtx_ready;
+      port_activity = port_offers_activity();
+      handovers_idle = !dut.core.rec_valid && !dut.mtx_valid;
+    end
+    if (dut.shell.core_rst) port_word = 0;
+    else if (dut.mtx_valid && dut.mtx_ready) begin
+      if (port_word == 17) port_vector = dut.mtx_data == 16'hC001;
+      if (port_word >= FIRST_RECORD_WORD && (port_word - FIRST_RECORD_WORD) % 4 == 0)
+        port_record_type = dut.mtx_data[15:12];
+      port_word = dut.mtx_last ? 0 : port_word + 1;
     end
   end
 `endif
@@ -1616,6 +1956,32 @@ module tb_top;
                     missing, extra));
     $display("top: frame %0d compared exactly but for the %0d records of the held block, closing %h",
              overwrite_frame, want.size() - want_parts.size(), got_close);
+  // hold vector packets back until one is due, then an activity record at the collector
+  task automatic hold_for_reset();
+`ifndef NETLIST
+    int t;
+    hide_armed = 1'b1;
+    for (t = 0; t < 100 && !(packets_hidden && dut.core.host.packetizer.state != 2'd0); t++) #(1us);
+    check(t < 100, $sformatf("a vector packet due within 100 us before the %s reset", DOMAIN_NAMES[watched_domain]));
+    record_armed = 1'b1;
+    for (t = 0; t < 100 && !record_held; t++) #(1us);
+    check(record_held, $sformatf("an activity record held at the collector before the %s reset",
+                                 DOMAIN_NAMES[watched_domain]));
+`endif
+  endtask
+
+  task automatic release_holds();
+`ifndef NETLIST
+    hide_armed = 1'b0;
+    record_armed = 1'b0;
+    port_armed = 1'b0;
+    if (packets_hidden) release dut.core.host.net.transmit.vec_valid;
+    if (record_held) release dut.core.rec_ready;
+    if (port_held) release dut.mtx_ready;
+    packets_hidden = 1'b0;
+    record_held = 1'b0;
+    port_held = 1'b0;
+`endif
   endtask
 
   // Hooks of the run
@@ -1652,7 +2018,8 @@ module tb_top;
   bit scenario_started = 1'b0;
 
   task automatic start_interface_scenario();
-    if (address_frame < 0 && address_after_reset < 0 && lose_closing < 0 && lose_packet < 0) return;
+    if (address_frame < 0 && address_after_reset < 0 && lose_closing < 0 && lose_packet < 0 && stall_frame < 0)
+      return;
     scenario_done = 1'b0;
     scenario_started = 1'b1;
   endtask
@@ -1662,6 +2029,7 @@ module tb_top;
     if (address_frame >= 0) open_stream_late();
     else if (address_after_reset >= 0) open_stream_after_reset();
     else if (lose_packet >= 0) lose_packet_in_search();
+    else if (stall_frame >= 0) stall_stream();
     else lose_closing_packet();
   end
 
@@ -1678,9 +2046,10 @@ module tb_top;
     if (lose_closing >= 0) check_lost_closing();
     if (lose_packet >= 0) check_lost_packet();
     if (packet_checks) check_packets(lose_closing >= 0 || lose_packet >= 0);
-    if (stall_frame >= 0) check_bank_stall();
+    if (bank_stall_frame >= 0) check_bank_stall();
     if (overwrite_frame >= 0) check_store_overwrite();
     check_destinations();
+    check_packet_format();
     check_packet_flags();
 
     // check that no closing record shows a store overwrite
@@ -1716,6 +2085,7 @@ module tb_top;
     read_interface_options();
     if (reset_domain > CORE || (reset_domain >= 0 && (reset_frame < 0 || reset_frame >= frames)))
       $fatal(1, "top: reset of domain %0d in frame %0d is outside the run", reset_domain, reset_frame);
+    watched_domain = reset_domain;
 
     if ($value$plusargs("expected=%s", file)) file = case_file(file);
     else file = {sequence_dir, $sformatf("/expected_%s.hex", VARIANT == 8'h0B ? "B" : "A")};
@@ -1778,6 +2148,12 @@ module tb_top;
           reset_alone(f);
         join_none
       end
+      if (f == first_cycle) begin
+        first_cycle_done = 1'b0;
+        fork
+          first_cycle_resets();
+        join_none
+      end
       if (f == corrupt_frame) plant_parity_error(f);
       if (f == error_frame) plant_error(f);
 
@@ -1797,7 +2173,7 @@ module tb_top;
     join_none
     last_number = reset_domain == CORE ? frames - reset_frame - 2 : frames - 1;
     for (int t = 0; t < 2000 && !closed(last_number); t++) #(1us);
-    wait (reset_thread_done && access_thread_done);
+    wait (reset_thread_done && access_thread_done && first_cycle_done);
 
     // counters since the last core reset
     broken_frames = 0;
@@ -1817,6 +2193,7 @@ module tb_top;
     if (parity_count >= 0) check(value == parity_count, $sformatf("parity counter %0d, %0d expected", value, parity_count));
     else check(corrupt_frame >= 0 ? value != 0 : value == 0, $sformatf("parity counter %0d", value));
     host.read_register(REG_LOSS_COUNT, value);
+    loss_count = value;
     check((value != 0) == loss_flagged,
           $sformatf("loss counter %0d, loss flag %s", value, loss_flagged ? "set" : "clear"));
 
@@ -1828,7 +2205,8 @@ module tb_top;
                     planted_overwrites()));
 
     // a cut Ethernet frame fails its FCS at the host
-    bad_frames_allowed = reset_domain == ETX || reset_domain == CORE || lose_closing >= 0 || lose_packet >= 0;
+    bad_frames_allowed = (reset_domain == ETX || reset_domain == CORE || lose_closing >= 0 || lose_packet >= 0)
+                         + (first_cycle >= 0);
     $display("top: %0d bad Ethernet frames, %0d other", host.bad_frames, host.other_frames);
     check(host.bad_frames <= bad_frames_allowed,
           $sformatf("%0d Ethernet frames with a bad FCS, %0d allowed", host.bad_frames, bad_frames_allowed));
@@ -1839,6 +2217,7 @@ module tb_top;
       check(1'b0, $sformatf("%0d expected frames for %0d frames sent", expected.size(), frames));
     interface_checks();
     for (int f = 0; f < frames; f++) if (!own_frames.exists(f)) compare_frame(f);
+    if (stall_frame >= 0) check_stall_loss();
     $display("top: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top: failed");
     $finish;
