@@ -1534,6 +1534,206 @@ module tb_top;
     check(value == 32'h5252_0001, "register access goes on after the stale requests");
   endtask
 
+  // First cycle after a reset
+
+  // Reset the pixel domain in the first frame of the schedule, the SRAM domain in the next, the Ethernet
+  // receive and then the transmit domain in the one after, and the core (through +reset_domain) in the
+  // last. All but the core's fall in frames without a reference, whose records are all activity records.
+  //
+  // Before each of the first four resets, vector packets are kept from the transmitter until one is due,
+  // and an activity record offered by the collector is held by forcing rec_ready low. The RESET reply then
+  // leaves first, the due packet follows it, and its first activity word is held at the MAC port by forcing
+  // mtx_ready low. The core issues the reset 4,096 cycles after the reply, so both holds are in place when
+  // it begins. Both are released ahead of the first core clock edge after the reset ends, where each must
+  // be taken. After the Ethernet transmit reset the MAC port takes the word into the drop of the packet
+  // the reset cut, so that packet is lost at the host. A core reset empties the collector and the
+  // packetizer, so in the first cycle after it neither hand-over may offer anything.
+  int  first_cycle = -1;
+  int  extra_resets [int];
+  int  extra_lines [int];
+  bit  first_cycle_done = 1'b1;
+  bit  first_cycle_seen = 1'b0;
+  bit  record_taken, port_taken, port_activity, handovers_idle;
+  int  port_word = 0;
+  bit  reset_write_done = 1'b1;
+  time port_held_at = 0;
+
+  // first word of the first record at the MAC port, after 21 words of frame headers and 8 of the packet header
+  localparam int FIRST_RECORD_WORD = 29;
+
+  task automatic first_cycle_resets();
+    extra_resets[first_cycle] = PIXEL;
+    extra_resets[first_cycle + 1] = SRAM;
+    extra_resets[first_cycle + 2] = ETX;
+    first_cycle_reset(PIXEL, first_cycle, 60);
+    first_cycle_reset(SRAM, first_cycle + 1, 60);
+    first_cycle_reset(ERX, first_cycle + 2, 30);
+    first_cycle_reset(ETX, first_cycle + 2, 70);
+    watched_domain = reset_domain;
+    watching = 1'b0;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    first_cycle_seen = 1'b0;
+    first_cycle_done = 1'b1;
+  endtask
+
+  task automatic write_reset(input int domain);
+    logic [31:0] value;
+    bit answered;
+    int attempts;
+    access(OP_WRITE, REG_RESET, 32'(1) << domain, value, answered, attempts);
+    reset_write_done = 1'b1;
+  endtask
+
+  task automatic first_cycle_reset(input int domain, input int frame, input int line);
+    if (video.frames_sent > frame || (video.frames_sent == frame && active_lines >= line)) begin
+      check(1'b0, $sformatf("the %s reset was due at line %0d of frame %0d, which has passed", DOMAIN_NAMES[domain],
+                            line, frame));
+      return;
+    end
+    wait_line(frame, line);
+    watched_domain = domain;
+    watching = 1'b1;
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+    first_cycle_seen = 1'b0;
+    hold_for_reset();
+    $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d, with the hand-overs held",
+             domain, DOMAIN_NAMES[domain], $time, active_lines, frame);
+    reset_write_done = 1'b0;
+    fork
+      write_reset(domain);
+    join_none
+    for (int t = 0; t < 500 && !first_cycle_seen; t++) #(1us);
+    release_holds();
+    wait (reset_write_done);
+    extra_lines[frame] = lines_at_reset;
+    check(reset_seen && reset_done, $sformatf("%s domain went into reset and came out", DOMAIN_NAMES[domain]));
+    check_first_cycle(domain);
+  endtask
+
+  task automatic check_first_cycle(input int domain);
+    string record = record_taken ? "taken" : "not taken";
+    string port = !port_taken ? "takes nothing" : port_activity ? "takes a word of an activity record" : "takes a word";
+    check(first_cycle_seen, $sformatf("first core cycle after the %s reset seen", DOMAIN_NAMES[domain]));
+    if (!first_cycle_seen) return;
+    $display("top: first cycle after the %s reset at %0t: activity record at the collector %s, MAC port %s",
+             DOMAIN_NAMES[domain], reset_done_at, record, port);
+    if (port_activity)
+      $display("top: the activity word waited at the MAC port from %0.3f us after the RESET reply",
+               real'(port_held_at - reply_push_end) / 1e6);
+    if (domain == CORE)
+      check(handovers_idle, "no record offered at either hand-over in the first cycle after the core reset");
+    else begin
+      check(record_taken, $sformatf("the packetizer takes an activity record in the first cycle after the %s reset",
+                                    DOMAIN_NAMES[domain]));
+      check(port_taken && port_activity,
+            $sformatf("the MAC port takes a word of an activity record in the first cycle after the %s reset",
+                      DOMAIN_NAMES[domain]));
+    end
+  endtask
+
+`ifndef NETLIST
+  bit hide_armed = 1'b0, packets_hidden = 1'b0, show_due = 1'b0;
+  bit record_armed = 1'b0, record_held = 1'b0, port_armed = 1'b0, port_held = 1'b0;
+  bit first_cycle_due = 1'b0;
+  bit port_vector = 1'b0;
+  logic [3:0] port_record_type;
+
+  function automatic bit port_offers_activity();
+    if (!dut.mtx_valid || !port_vector || port_word < FIRST_RECORD_WORD) return 1'b0;
+    return (port_word - FIRST_RECORD_WORD) % 4 == 0 ? dut.mtx_data[15:12] == 4'h2 : port_record_type == 4'h2;
+  endfunction
+
+  // Force each hold at a falling edge, where the handshake signals are steady until the next rising edge
+  always @(negedge dut.core_clk) begin
+    if (hide_armed && dut.core.host.net.transmit.state == 2'd0) begin
+      force dut.core.host.net.transmit.vec_valid = 1'b0;
+      hide_armed = 1'b0;
+      packets_hidden = 1'b1;
+    end
+    if (show_due) begin
+      release dut.core.host.net.transmit.vec_valid;
+      show_due = 1'b0;
+      packets_hidden = 1'b0;
+      port_armed = 1'b1;
+    end
+    if (record_armed && dut.core.rec_valid && dut.core.rec[63:60] == 4'h2) begin
+      force dut.core.rec_ready = 1'b0;
+      record_armed = 1'b0;
+      record_held = 1'b1;
+    end
+    if (port_armed && port_offers_activity()) begin
+      force dut.mtx_ready = 1'b0;
+      port_armed = 1'b0;
+      port_held = 1'b1;
+      port_held_at = $time;
+    end
+  end
+
+  // let the vector packets go once the RESET reply has been taken
+  always @(posedge dut.core_clk)
+    if (packets_hidden && dut.core.host.regs.reset_armed) show_due = 1'b1;
+
+  // release the holds ahead of the first rising edge after the reset ends
+  always @(posedge reset_done)
+    if (first_cycle >= 0) begin
+      if (dut.core_clk) @(negedge dut.core_clk);
+      if (record_held) release dut.core.rec_ready;
+      if (port_held) release dut.mtx_ready;
+      record_held = 1'b0;
+      port_held = 1'b0;
+      first_cycle_due = 1'b1;
+    end
+
+  // follow the words at the MAC port, and note what both hand-overs do in the first cycle
+  always @(posedge dut.core_clk) begin
+    if (first_cycle_due) begin
+      first_cycle_due = 1'b0;
+      first_cycle_seen = 1'b1;
+      record_taken = dut.core.rec_valid && dut.core.rec_ready && dut.core.rec[63:60] == 4'h2;
+      port_taken = dut.mtx_valid && dut.mtx_ready;
+      port_activity = port_offers_activity();
+      handovers_idle = !dut.core.rec_valid && !dut.mtx_valid;
+    end
+    if (dut.shell.core_rst) port_word = 0;
+    else if (dut.mtx_valid && dut.mtx_ready) begin
+      if (port_word == 17) port_vector = dut.mtx_data == 16'hC001;
+      if (port_word >= FIRST_RECORD_WORD && (port_word - FIRST_RECORD_WORD) % 4 == 0)
+        port_record_type = dut.mtx_data[15:12];
+      port_word = dut.mtx_last ? 0 : port_word + 1;
+    end
+  end
+`endif
+
+  // hold vector packets back until one is due, then an activity record at the collector
+  task automatic hold_for_reset();
+`ifndef NETLIST
+    int t;
+    hide_armed = 1'b1;
+    for (t = 0; t < 100 && !(packets_hidden && dut.core.host.packetizer.state != 2'd0); t++) #(1us);
+    check(t < 100, $sformatf("a vector packet due within 100 us before the %s reset", DOMAIN_NAMES[watched_domain]));
+    record_armed = 1'b1;
+    for (t = 0; t < 100 && !record_held; t++) #(1us);
+    check(record_held, $sformatf("an activity record held at the collector before the %s reset",
+                                 DOMAIN_NAMES[watched_domain]));
+`endif
+  endtask
+
+  task automatic release_holds();
+`ifndef NETLIST
+    hide_armed = 1'b0;
+    record_armed = 1'b0;
+    port_armed = 1'b0;
+    if (packets_hidden) release dut.core.host.net.transmit.vec_valid;
+    if (record_held) release dut.core.rec_ready;
+    if (port_held) release dut.mtx_ready;
+    packets_hidden = 1'b0;
+    record_held = 1'b0;
+    port_held = 1'b0;
+`endif
+  endtask
+
   // Bank stall and store overwrite
 
   int bank_stall_frame, stall_bank, bank_release_frame, bank_release_line;
@@ -1735,174 +1935,6 @@ module tb_top;
     if (dut.core.overwrite) begin
       overwrite_pulses++;
       $display("top: store overwrite counted at %0t", $time);
-  // First cycle after a reset
-
-  // Reset the pixel domain in the first frame of the schedule, the SRAM domain in the next, the Ethernet
-  // receive and then the transmit domain in the one after, and the core (through +reset_domain) in the
-  // last. All but the core's fall in frames without a reference, whose records are all activity records.
-  //
-  // Before each of the first four resets, vector packets are kept from the transmitter until one is due,
-  // and an activity record offered by the collector is held by forcing rec_ready low. The RESET reply then
-  // leaves first, the due packet follows it, and its first activity word is held at the MAC port by forcing
-  // mtx_ready low. The core issues the reset 4,096 cycles after the reply, so both holds are in place when
-  // it begins. Both are released ahead of the first core clock edge after the reset ends, where each must
-  // be taken. After the Ethernet transmit reset the MAC port takes the word into the drop of the packet
-  // the reset cut, so that packet is lost at the host. A core reset empties the collector and the
-  // packetizer, so in the first cycle after it neither hand-over may offer anything.
-  int  first_cycle = -1;
-  int  extra_resets [int];
-  int  extra_lines [int];
-  bit  first_cycle_done = 1'b1;
-  bit  first_cycle_seen = 1'b0;
-  bit  record_taken, port_taken, port_activity, handovers_idle;
-  int  port_word = 0;
-  bit  reset_write_done = 1'b1;
-  time port_held_at = 0;
-
-  // first word of the first record at the MAC port, after 21 words of frame headers and 8 of the packet header
-  localparam int FIRST_RECORD_WORD = 29;
-
-  task automatic first_cycle_resets();
-    extra_resets[first_cycle] = PIXEL;
-    extra_resets[first_cycle + 1] = SRAM;
-    extra_resets[first_cycle + 2] = ETX;
-    first_cycle_reset(PIXEL, first_cycle, 60);
-    first_cycle_reset(SRAM, first_cycle + 1, 60);
-    first_cycle_reset(ERX, first_cycle + 2, 30);
-    first_cycle_reset(ETX, first_cycle + 2, 70);
-    watched_domain = reset_domain;
-    watching = 1'b0;
-    reset_seen = 1'b0;
-    reset_done = 1'b0;
-    first_cycle_seen = 1'b0;
-    first_cycle_done = 1'b1;
-  endtask
-
-  task automatic write_reset(input int domain);
-    logic [31:0] value;
-    bit answered;
-    int attempts;
-    access(OP_WRITE, REG_RESET, 32'(1) << domain, value, answered, attempts);
-    reset_write_done = 1'b1;
-  endtask
-
-  task automatic first_cycle_reset(input int domain, input int frame, input int line);
-    if (video.frames_sent > frame || (video.frames_sent == frame && active_lines >= line)) begin
-      check(1'b0, $sformatf("the %s reset was due at line %0d of frame %0d, which has passed", DOMAIN_NAMES[domain],
-                            line, frame));
-      return;
-    end
-    wait_line(frame, line);
-    watched_domain = domain;
-    watching = 1'b1;
-    reset_seen = 1'b0;
-    reset_done = 1'b0;
-    first_cycle_seen = 1'b0;
-    hold_for_reset();
-    $display("top: writing RESET bit %0d (%s) at %0t, %0d lines into frame %0d, with the hand-overs held",
-             domain, DOMAIN_NAMES[domain], $time, active_lines, frame);
-    reset_write_done = 1'b0;
-    fork
-      write_reset(domain);
-    join_none
-    for (int t = 0; t < 500 && !first_cycle_seen; t++) #(1us);
-    release_holds();
-    wait (reset_write_done);
-    extra_lines[frame] = lines_at_reset;
-    check(reset_seen && reset_done, $sformatf("%s domain went into reset and came out", DOMAIN_NAMES[domain]));
-    check_first_cycle(domain);
-  endtask
-
-  task automatic check_first_cycle(input int domain);
-    string record = record_taken ? "taken" : "not taken";
-    string port = !port_taken ? "takes nothing" : port_activity ? "takes a word of an activity record" : "takes a word";
-    check(first_cycle_seen, $sformatf("first core cycle after the %s reset seen", DOMAIN_NAMES[domain]));
-    if (!first_cycle_seen) return;
-    $display("top: first cycle after the %s reset at %0t: activity record at the collector %s, MAC port %s",
-             DOMAIN_NAMES[domain], reset_done_at, record, port);
-    if (port_activity)
-      $display("top: the activity word waited at the MAC port from %0.3f us after the RESET reply",
-               real'(port_held_at - reply_push_end) / 1e6);
-    if (domain == CORE)
-      check(handovers_idle, "no record offered at either hand-over in the first cycle after the core reset");
-    else begin
-      check(record_taken, $sformatf("the packetizer takes an activity record in the first cycle after the %s reset",
-                                    DOMAIN_NAMES[domain]));
-      check(port_taken && port_activity,
-            $sformatf("the MAC port takes a word of an activity record in the first cycle after the %s reset",
-                      DOMAIN_NAMES[domain]));
-    end
-  endtask
-
-`ifndef NETLIST
-  bit hide_armed = 1'b0, packets_hidden = 1'b0, show_due = 1'b0;
-  bit record_armed = 1'b0, record_held = 1'b0, port_armed = 1'b0, port_held = 1'b0;
-  bit first_cycle_due = 1'b0;
-  bit port_vector = 1'b0;
-  logic [3:0] port_record_type;
-
-  function automatic bit port_offers_activity();
-    if (!dut.mtx_valid || !port_vector || port_word < FIRST_RECORD_WORD) return 1'b0;
-    return (port_word - FIRST_RECORD_WORD) % 4 == 0 ? dut.mtx_data[15:12] == 4'h2 : port_record_type == 4'h2;
-  endfunction
-
-  // Force each hold at a falling edge, where the handshake signals are steady until the next rising edge
-  always @(negedge dut.core_clk) begin
-    if (hide_armed && dut.core.host.net.transmit.state == 2'd0) begin
-      force dut.core.host.net.transmit.vec_valid = 1'b0;
-      hide_armed = 1'b0;
-      packets_hidden = 1'b1;
-    end
-    if (show_due) begin
-      release dut.core.host.net.transmit.vec_valid;
-      show_due = 1'b0;
-      packets_hidden = 1'b0;
-      port_armed = 1'b1;
-    end
-    if (record_armed && dut.core.rec_valid && dut.core.rec[63:60] == 4'h2) begin
-      force dut.core.rec_ready = 1'b0;
-      record_armed = 1'b0;
-      record_held = 1'b1;
-    end
-    if (port_armed && port_offers_activity()) begin
-      force dut.mtx_ready = 1'b0;
-      port_armed = 1'b0;
-      port_held = 1'b1;
-      port_held_at = $time;
-    end
-  end
-
-  // let the vector packets go once the RESET reply has been taken
-  always @(posedge dut.core_clk)
-    if (packets_hidden && dut.core.host.regs.reset_armed) show_due = 1'b1;
-
-  // release the holds ahead of the first rising edge after the reset ends
-  always @(posedge reset_done)
-    if (first_cycle >= 0) begin
-      if (dut.core_clk) @(negedge dut.core_clk);
-      if (record_held) release dut.core.rec_ready;
-      if (port_held) release dut.mtx_ready;
-      record_held = 1'b0;
-      port_held = 1'b0;
-      first_cycle_due = 1'b1;
-    end
-
-  // follow the words at the MAC port, and note what both hand-overs do in the first cycle
-  always @(posedge dut.core_clk) begin
-    if (first_cycle_due) begin
-      first_cycle_due = 1'b0;
-      first_cycle_seen = 1'b1;
-      record_taken = dut.core.rec_valid && dut.core.rec_ready && dut.core.rec[63:60] == 4'h2;
-      port_taken = dut.mtx_valid && dut.mtx_ready;
-      port_activity = port_offers_activity();
-      handovers_idle = !dut.core.rec_valid && !dut.mtx_valid;
-    end
-    if (dut.shell.core_rst) port_word = 0;
-    else if (dut.mtx_valid && dut.mtx_ready) begin
-      if (port_word == 17) port_vector = dut.mtx_data == 16'hC001;
-      if (port_word >= FIRST_RECORD_WORD && (port_word - FIRST_RECORD_WORD) % 4 == 0)
-        port_record_type = dut.mtx_data[15:12];
-      port_word = dut.mtx_last ? 0 : port_word + 1;
     end
   end
 `endif
@@ -1956,32 +1988,6 @@ module tb_top;
                     missing, extra));
     $display("top: frame %0d compared exactly but for the %0d records of the held block, closing %h",
              overwrite_frame, want.size() - want_parts.size(), got_close);
-  // hold vector packets back until one is due, then an activity record at the collector
-  task automatic hold_for_reset();
-`ifndef NETLIST
-    int t;
-    hide_armed = 1'b1;
-    for (t = 0; t < 100 && !(packets_hidden && dut.core.host.packetizer.state != 2'd0); t++) #(1us);
-    check(t < 100, $sformatf("a vector packet due within 100 us before the %s reset", DOMAIN_NAMES[watched_domain]));
-    record_armed = 1'b1;
-    for (t = 0; t < 100 && !record_held; t++) #(1us);
-    check(record_held, $sformatf("an activity record held at the collector before the %s reset",
-                                 DOMAIN_NAMES[watched_domain]));
-`endif
-  endtask
-
-  task automatic release_holds();
-`ifndef NETLIST
-    hide_armed = 1'b0;
-    record_armed = 1'b0;
-    port_armed = 1'b0;
-    if (packets_hidden) release dut.core.host.net.transmit.vec_valid;
-    if (record_held) release dut.core.rec_ready;
-    if (port_held) release dut.mtx_ready;
-    packets_hidden = 1'b0;
-    record_held = 1'b0;
-    port_held = 1'b0;
-`endif
   endtask
 
   // Hooks of the run
