@@ -86,9 +86,13 @@ def draw(args):
         stripped = line.strip()
         if not stripped or stripped.startswith(DECLARATIONS) or counts[stripped] != 1 or "genvar" in stripped:
             continue
+        if args.contains and not any(re.search(r"\b%s\b" % re.escape(word), stripped) for word in args.contains):
+            continue
         for name in OPERATORS:
             if mutate_line(stripped, name) != stripped:
                 candidates.append((stripped, name))
+    if not candidates:
+        sys.exit("draw: no line of %s can take a fault" % args.file)
     picks = rng.sample(candidates, min(args.count, len(candidates)))
     next_id = max([int(r["id"]) for r in rows] + [0]) + 1
     for anchor, operator in picks:
@@ -289,6 +293,7 @@ def main():
     d.add_argument("--count", type=int, default=1)
     d.add_argument("--seed", type=int, required=True)
     d.add_argument("--check", required=True)
+    d.add_argument("--contains", nargs="*", help="draw only lines naming one of these identifiers")
     r = sub.add_parser("run")
     r.add_argument("--build", default="build/mutation")
     r.add_argument("--only", nargs="*")
