@@ -622,8 +622,10 @@ ports for the data and one bit per port for the push. A beat therefore enters a
 port's write-data queue one core cycle after the writer's ``wd_valid`` and
 ``wd_ready`` meet. The queue holds 16 beats, and the flag that lets the bus push
 into it is registered from the queue's count and the beat in the register. The
-flag is low once the two together reach 15, which leaves room for the beat in
-the register and one more pushed while the flag is still high.
+scheduler takes each port's flag through a second register beside its bus logic
+before it drives ``wd_ready``. The flag is low once the queue and the register
+together reach 14, which leaves room for the two beats pushed while its fall is
+still on its way to the bus.
 
 After a write command the port sends no further command into its stage until
 the write's data beats have left its queue. The next command can therefore
@@ -1075,7 +1077,9 @@ sent after that.
 The core registers every video entry before frame control sees it, and frame
 control adds that cycle to the count. Frame control's output passes one more
 register, together with its frame number, before the padding, the scalers and
-the block-row store.
+the block-row store. The block-row store registers its input streams once more,
+together with the frame number, and each picture writer registers its input
+streams where they arrive.
 
 After the last active line the remaining work is derived as follows.
 
