@@ -215,8 +215,9 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        its late results are counted as lost (rule R4). The closing record
        carries the record-loss flag.
      - Assertion in ``me_core`` during every run of ``tests/top/runs.txt``.
-       Murphi configuration ``sched``. Directed top-level run stalling a bank
-       across two frame starts (planned).
+       Murphi configuration ``sched``. Top-level runs ``bank_stall_frames_A``
+       and ``bank_stall_frames_B``, which hold SRAM bank 1 from the tail of
+       frame 1 until frame 3 has started.
    * - 17
      - The row guard let a late read through after the last line. The mark
        went back to 0 once a picture's last line was written, so a late read
@@ -323,17 +324,18 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        data, and the model has no rule for it.
      - low
      - A lower-rung block whose source block has no full result, because its
-       mid step read a beat without data, is searched around (0, 0) and
-       carries the no-data bit (``doc/interface.rst``, Error bits). The model
-       gives these records with ``no_source_records`` in
+       mid or full step read a beat without data, is searched around (0, 0)
+       and carries the no-data bit (``doc/interface.rst``, Error bits). The
+       dispatcher writes (0, 0) into its vector table for every result with
+       the no-data bit. The model gives these records with
+       ``blocks_without_source`` and ``no_source_records`` in
        ``model/memodel/errors.py``, which ``tests/top/gen_error_cases.py``
-       calls for the expected files. A full step that reads a beat without
-       data still passes its vector on, and the rules leave that vector open.
-     - Model test ``test_block_without_source_is_searched_around_zero`` in
-       ``tests/model/test_errors.py``. Top-level runs ``mid_nodata_A`` and
-       ``mid_nodata_B``, which compare these records exactly with the model,
-       and ``full_nodata_A`` and ``full_nodata_B``, which compare the
-       lower-rung records by identity and error bits.
+       calls for the expected files.
+     - Model tests ``test_block_without_source_is_searched_around_zero`` and
+       ``test_full_step_without_data_leaves_no_source`` in
+       ``tests/model/test_errors.py``. Top-level runs ``mid_nodata_A``,
+       ``mid_nodata_B``, ``full_nodata_A`` and ``full_nodata_B``, which
+       compare these records exactly with the model.
    * - 28
      - A retry older than the last accepted sequence number is dropped without
        a reply, so a host with two requests in flight cannot learn that the
@@ -348,6 +350,8 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
      - ``OVERWRITE_COUNT`` (0x40) and closing bit 48.
      - Every run of ``tests/top/runs.txt``, ``make full-run`` and the netlist
        smoke test read ``OVERWRITE_COUNT`` and check that it stays 0.
+       ``store_overwrite_A`` and ``store_overwrite_B`` force one overwrite
+       and expect 1.
    * - 30
      - The host can miss a closing record, which an Ethernet transmit reset
        drops with the transmit FIFO, and in variant B a full packet of 178
@@ -418,8 +422,8 @@ specification.
        synthesized alone before the design is fixed.
      - ``make growth``, which synthesizes the ten lanes and the packetizer
        alone at release 1.0 and now, in both variants, against the bar of
-       under a tenth (``runs/growth-activity.md``, planned). Out-of-context run
-       of the changed lane (``runs/area-activity-lane.md``, planned).
+       under a tenth (``runs/growth-activity.md``). Out-of-context run
+       of the changed lane (``runs/area-activity-lane.md``).
    * - 34
      - A pass takes 16 cycles, not 8. The pair datapath feeds one 16-pixel
        current line a cycle to both candidates, so a pass of 8 cycles on both
@@ -429,9 +433,10 @@ specification.
      - low
      - Each pass takes 16 cycles on one engine. A 16×16 job takes at most 692
        cycles back to back, and the lane budget rises from 74% to 77%.
-     - Model unit tests of that block and others worked by hand (planned).
-       Lane unit testbench ``tests/unit/lane``, timing 16×16 jobs against 692
-       cycles and activity-only jobs against 64 (planned). Full-length run
+     - Model unit tests of that block and others worked by hand
+       (``tests/model/test_activity.py``). Lane unit testbench
+       ``tests/unit/lane``, timing 16×16 jobs against 692 cycles and
+       activity-only jobs against 64. Full-length run
        ``make full-run``, reporting lane occupancy, latency and store
        overwrites with the longer jobs (planned).
 

@@ -629,7 +629,8 @@ the coarse search therefore reaches every block below it in the same column.
    * - Full step, top-rung block (c, r), rung 0 records
      - mid result of (c, r)
      - parity bit from a word of its window. A beat without data drops all
-       the block's records, the activity record included (record loss).
+       the block's records, the activity record included (record loss), and
+       the block then has no full result.
    * - Lower-rung block (c, r) of rung 1, 2 or 3
      - full result of its source block (c′, r′), with the no-data bit also set
        when that block's mid or full step read a beat without data
@@ -639,8 +640,9 @@ the coarse search therefore reaches every block below it in the same column.
 The source block of a lower-rung block is c′ = min(⌊(16c + 8)·d / (16n)⌋,
 C − 1) and r′ = min(⌊(16r + 8)·d / (16n)⌋, R − 1), where n/d is 2/3, 1/2 and
 1/3 for rungs 1, 2 and 3, and C and R are the top rung's block columns and
-rows. A lower-rung block whose source block has no full result is searched
-around (0, 0) and its vector records carry the no-data bit. Its activity
+rows. A lower-rung block whose source block has no full result, because its
+mid or full step read a beat without data, is searched around (0, 0) and its
+vector records carry the no-data bit. Its activity
 record is sent as usual, because only the block's own reads decide whether a
 block is dropped.
 

@@ -403,9 +403,10 @@ drops its whole block. None of the block's records is sent, its activity
 record included, although the measure itself read no SRAM. Every record of the
 block is counted as lost (2 in variant A, 6 in variant B), and the closing
 record of its frame gets the record-loss flag. A mid result with error bit 1
-counts its block's records in the same way and skips its full job, and the
-lower-rung blocks that take that top-rung block as source are searched around
-(0, 0). A result with error bit 0 (parity) is sent and sets the parity-error
+counts its block's records in the same way and skips its full job. After a mid
+or full result with error bit 1 the block has no full result, so the lower-rung
+blocks that take it as source are searched around (0, 0) and carry the no-data
+bit. A result with error bit 0 (parity) is sent and sets the parity-error
 flag, which the activity record does not carry. Neither bit changes whether the
 frame is clean.
 
@@ -1742,48 +1743,49 @@ runs are started outside CI by ``make full``, the quality run by
      - assertion in ``me_core`` during every top-level run, runs
        ``bank_stall_frames_A`` and ``bank_stall_frames_B``, which stall a bank
        across two frame starts
-     - assertion committed, runs planned
+     - committed
    * - Record and packet formats, closing record
      - ``test_vector_record_packing``, ``test_closing_record_packing``, packet
        parser of the top-level testbench
-     - committed for format version 1, version 2 planned
+     - committed
    * - Activity measure (S, m, activity, padded lines), the blocks worked by
        hand
-     - model unit tests of the measure, ``tests/unit/lane``, every activity
+     - ``tests/model/test_activity.py``, ``tests/unit/lane``, every activity
        record of every run in ``tests/top/runs.txt`` compared with the model
-     - planned
+     - committed
    * - Activity record packing, whole blocks of 2 and 6 records, packets of
        at most 178 and 174 records
-     - model packing tests, packet parser of the top-level testbench
-     - planned
+     - ``test_activity_record_packing``, ``test_activity_follows_each_block``,
+       packet parser of the top-level testbench
+     - committed
    * - Frame without a reference sends every activity record of its block set
      - runs ``activity_noref_core_A``, ``activity_noref_core_B``,
        ``activity_noref_lock_A`` and ``activity_noref_lock_B``
-     - planned
+     - committed
    * - Full record buffer drops whole blocks, counted in ``LOSS_COUNT`` and
        the closing record
      - runs ``activity_full_A`` and ``activity_full_B``
-     - planned
+     - committed
    * - A transfer of activity records in the first cycle after a reset of
        each domain alone
      - runs ``activity_first_cycle_A`` and ``activity_first_cycle_B``
-     - planned
+     - committed
    * - Store overwrite flags the affected blocks
-     - runs ``store_overwrite_A`` and ``store_overwrite_B``
-     - planned
+     - runs ``store_overwrite_A`` and ``store_overwrite_B``, which force one
+       overwrite and check ``OVERWRITE_COUNT`` and closing bit 48
+     - committed
    * - A full step without data drops its whole block, activity record
        included
      - runs ``full_nodata_A`` and ``full_nodata_B``
-     - committed with the lower-rung records compared by identity and error
-       bits, comparison by value planned
+     - committed
    * - Lane cycles per job (at most 692 and 168, an activity-only job at most
        64 after its last current row), back-to-back jobs
      - ``tests/unit/lane``
-     - committed for the release-1.0 limit of 656, the new limits planned
+     - committed
    * - Growth of the lanes and packetizer under a tenth in each variant
      - ``make growth`` (``runs/growth-activity.md``), out-of-context run of
        the changed lane (``runs/area-activity-lane.md``)
-     - script committed, runs planned
+     - committed
    * - Coarse cycles per block (169) and block row (20,280)
      - ``tests/unit/coarse``
      - committed
