@@ -438,7 +438,8 @@ specification.
        ``tests/unit/lane``, timing 16×16 jobs against 692 cycles and
        activity-only jobs against 64. Full-length run
        ``make full-run``, reporting lane occupancy, latency and store
-       overwrites with the longer jobs (planned).
+       overwrites with the longer jobs (``runs/full-run-a7bc90e.md``: lanes
+       busy 84.7% at most, 0.502 ms, no overwrite).
 
 The review also recomputed these figures and found them to hold: 14,720 blocks
 a frame, 235,520 and 706,560 bytes of records a frame in variants A and B, 89
