@@ -90,7 +90,7 @@ Murphi models with ``make model`` and the quality run with ``make quality``.
        marked as assumed.
      - Shell comparison of both routed variants by ``flow/shell_lock.py``,
        which includes the route. Video input budget in the I/O timing
-       budget, which still needs the route delay of the reference build.
+       budget, worked on the locked route (R = 1.998 ns, ``runs/route-lock.md``).
    * - 6
      - The 540p broadcast source was ambiguous. A 540p block centre lies on the
        corner of four top-rung blocks, and two readings pick different blocks.
@@ -404,10 +404,10 @@ specification.
        budget is worked again on that route. The clock and crossing lists name
        no SRAM capture clock, which the design no longer has.
      - Shell check of every routed run of both variants, comparing the pixel
-       clock route (planned). Video window check of each run
-       (``flow/video_taps.py``). Video input budget in the Motion-estimation
-       front end I/O timing budget (Video input), worked again on the locked
-       route (planned).
+       clock route pip by pip (``runs/route-lock.md``). Video window check of
+       each run (``flow/video_taps.py``). Video input budget in the
+       Motion-estimation front end I/O timing budget (Video input), worked
+       again on the locked route.
    * - 33
      - Forcing the reference operand of every difference to 0 or m puts a
        multiplexer on 32 × 8 = 256 bits a lane. Because m is a variable, each

@@ -1828,12 +1828,11 @@ runs are started outside CI by ``make full``, the quality run by
    * - Identical shell placement and pixel clock route
      - shell comparison of every routed run with the lock, video window check
        of each run (``flow/video_taps.py``)
-     - cell sites and video window committed, route comparison planned
+     - committed
    * - I/O timing of every external interface
      - Motion-estimation front end I/O timing budget
-     - worked with assumed figures, every interface meets them except the video
-       input (pixel clock route outstanding) and the SRAM bus hand-over (SRAM
-       clock to high impedance outstanding)
+     - worked with assumed figures, every interface meets them except the SRAM
+       bus hand-over (SRAM clock to high impedance outstanding)
    * - SRAM read latency of the board
      - ``tests/unit/sram`` and every top-level run, with the SRAM model's board
        delays, which fail at latency 4 and 6
