@@ -1,6 +1,6 @@
 # Motion-estimation front end
 
-This repository holds a SystemVerilog motion-estimation front end for a four-rung 1080p60 adaptive-bitrate encoder on one Lattice LFE5U-85F (grade 8, CABGA554). Luma arrives from an SDI receiver on a 20-bit bus, is scaled down to 720p, 540p and 360p, and one hierarchical search on the top rung (a 1/16 pyramid level over ±128 pixels, then ±4 steps at 1/4 and full resolution) provides vectors that every lower rung refines by ±4 pixels. Vectors and SAD costs leave over gigabit Ethernet (RGMII) as UDP packets, and the same link carries register access. Reference frames and pyramid levels sit in three 1M×36 ZBT SRAM banks with byte parity.
+This repository holds a SystemVerilog motion-estimation front end for a four-rung 1080p60 adaptive-bitrate encoder on one Lattice LFE5U-85F (grade 8, CABGA554). Luma arrives from an SDI receiver on a 20-bit bus, is scaled down to 720p, 540p and 360p, and one hierarchical search on the top rung (a 1/16 pyramid level over ±128 pixels, then ±4 steps at 1/4 and full resolution) provides vectors that every lower rung refines by ±4 pixels. Vectors and SAD costs leave over gigabit Ethernet (RGMII) as UDP packets, together with a per-block activity measure (the mean and the sum of absolute deviations from it of every 16×16 block of every rung) for the host's rate control, and the same link carries register access. Reference frames and pyramid levels sit in three 1M×36 ZBT SRAM banks with byte parity.
 
 Two variants come from one source through the `VARIANT` parameter of `me_top`: variant A (8'h0A) reports one vector per 16×16 block, variant B (8'h0B) adds the four 8×8 vectors found among the same candidates. The design is split into a fixed shell (`rtl/shell`: PLLs, I/O cells, video input, SRAM controllers, Ethernet MAC, reset controller, every clock crossing) and a core on the 90 MHz core clock (`rtl/core`). The shell is synthesized into its own netlist, so both variants carry the same shell cells.
 
@@ -25,9 +25,9 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (50 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic, the stream's opening, a lost packet and stale requests), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 and 698 s beside three place-and-route jobs at 03c7ac6 (`runs/ci-time-6808426.md`).
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs.
 
-Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants and the line coverage. Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants.
+Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites only, so after it variant A seed 1 must be routed on the new lock and `make shell-lock-route` must add that run's route.
 
 | Target | What it does |
 |---|---|
@@ -42,56 +42,63 @@ Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both v
 | `make pnr` | place and route of both variants, with placement pictures and the crossing check |
 | `make pnr-regions` | the same with the shell regions of `flow/floorplan.py` |
 | `make pnr-reference`, `make shell-lock` | placement of variant A seed 1 with the shell regions, checked against `flow/shell_lock.json`; `shell-lock` writes that file from it |
-| `make pnr-locked` | seeds 1 to 4 of both variants with the committed shell lock, each with the shell check, the crossing check, hold, the unit paths, the video capture window of its own pixel clock route and the bitstream (`ecppack`, left in `build/`) |
+| `make pnr-locked` | seeds 1 to 4 of both variants with the committed shell lock and the locked pixel clock route, each with the shell check (cells and route), the crossing check, hold, the unit paths, the video capture window and the bitstream (`ecppack`, left in `build/`); fails unless seed 1 and one of seeds 2 to 4 of each variant meet everything |
+| `make shell-lock-route` | adds the pixel clock route of variant A seed 1, routed on the lock, to `flow/shell_lock.json` |
 | `make hold-demo` | two designs with a planted hold violation and one without, which the hold check must fail and pass |
 | `make quality` | lower-rung quality of the shared search against an independent search, full size |
 | `make model` | Murphi models |
 | `make netlist`, `make four-state`, `make coverage` | smoke test on the synthesized netlist, four-state run in Icarus, line coverage of the top-level runs |
 | `make ooc` | out-of-context timing of single units |
+| `make growth` | the ten lanes and the packetizer synthesized alone at release 1.0 and now, against the bar of under a tenth of growth in each variant |
 
 nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. `flow/check_crossings.py` replaces that check. It reads every path between clock domains from the routed design and fails unless the path starts at a register (or at one of the asynchronous pins `rst_n` and `vid_lock`), ends in a synchronizer's first stage, stays within its bound and belongs to a group listed in `flow/crossings.txt`. A path into an LSR pin passes only from a reset synchronizer's request register into its own flip-flops. Paths into output pads are counted and left to `doc/io_budget.rst`.
 
 ## Status
 
-Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder, and every figure below comes from that run unless another record is named (`runs/release-1.0.md`). Two later commits change the flow. The planted faults run side by side (6808426), and each routed run packs its bitstream (03c7ac6), which for the release was done with the same `ecppack` command on its eight routed runs. The other commits after 6c58aad change only documents and run records. CI runs on every commit.
+Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, and three register stages were added on the worst routed paths of release 1.0. These are not yet a release: both variants with the activity measure have not yet been closed on four seeds from a clean checkout. Each figure below names its commit or record. CI runs on every commit.
 
 Met:
 
 | Requirement | Evidence |
 |---|---|
-| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test` in the release run: 50 runs, all records and closing records compared, including broken frames, a lock loss, parity and no-data errors and a reset of each clock domain alone in mid-traffic |
-| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/release-1.0.md`: edge_128 at 1920×1080 (128 pixels a frame), every record matches the model in both variants, latency 0.501 ms at most (design target 2 ms, limit 4 ms), each SRAM bank at most 56.9% of its 150 MHz capacity over a frame, lanes 81.7% to 81.9% occupied, no block-row store overwrite |
-| Lane and coarse cycles | `tests/unit/lane`: 648 cycles a 16×16 job and 162 a mid job back to back (limits 656 and 168); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row; both benches pass in the release run |
-| Protocols checked before their RTL | `runs/release-1.0.md`: the scheduler protocol with the bank ports' register stages, the write bus and the RTL queue depths, and the SRAM credit pipeline, six configurations in 46 to 151 s each, no error or deadlock, four planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
+| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test` at a7bc90e (CI on a clean clone): 62 runs, every vector, activity and closing record compared, including broken frames, a lock loss, parity and no-data errors, a reset of each clock domain alone in mid-traffic, frames without a reference, a full record buffer, a bank stalled across two frame starts and a forced store overwrite |
+| Every block of every rung gets its activity record, in both variants | the same 62 runs compare every activity record with the model, in frames with and without a reference; `tests/model/test_activity.py` holds the blocks worked by hand |
+| A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-a7bc90e.md`: edge_128 at 1920×1080 (128 pixels a frame), every vector, activity and closing record matches the model in both variants, latency 0.502 ms at most (design target 2 ms, limit 4 ms), lanes 84.6% to 84.7% occupied, each SRAM bank at most 56.9% of its 150 MHz capacity, 6.04 ms of line time a frame in variant B, no block-row store overwrite |
+| Lane and coarse cycles | `tests/unit/lane` at a7bc90e: 684 cycles a 16×16 job and 162 a mid job back to back (limits 692 and 168), an activity-only result 36 to 55 cycles after its last current row (limit 64); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
+| The lanes and packetizer grow by less than a tenth with the activity measure | `runs/growth-activity.md` at c4daa64: +3.17% in variant A (18,158 to 18,733 LUT sites) and +2.21% in variant B (20,313 to 20,761), each lane synthesized alone and out of context at 156 to 164 MHz (`runs/area-activity-lane.md`) |
+| Protocols checked before their RTL | `runs/murphi-25e0f4d.md`: the scheduler protocol with the bank ports' register stages, the write bus with its second room register and the RTL queue depths, and the SRAM credit pipeline, six configurations in 70 to 208 s each, no error or deadlock, five planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
-| Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane 158 to 167 MHz (A) and 154 to 162 MHz (B) on three seeds (`runs/area-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`, where the scheduler of 6343674 missed 120 MHz on all three seeds), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz; not repeated for the release |
-| Planted faults are caught | `tests/mutation/table.csv`: three faults in the core RTL and one in the clock constraints are caught in the release run, two drawn faults are equivalent and stay listed |
-| The testbench covers 90% of the RTL's lines | `runs/release-1.0.md`: 94.8% (3,809 of 4,019 lines) over the 50 top-level runs, `make coverage` |
-| The smoke test passes on the synthesized netlist | `runs/release-1.0.md`: four runs (still and pan, both variants) on the flat netlist, every record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
-| Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | `runs/release-1.0.md`: on the committed shell lock variant A meets every clock, hold, the shell check (0 differences), the crossing check (42 crossings, 0 errors) and the video window on seeds 1, 2 and 4 (core 96.92, 93.24, 90.16 MHz) and variant B on seeds 1 and 4 (core 91.80 and 90.42 MHz); A seed 3 (88.11 MHz), B seed 2 (87.57 MHz) and B seed 3 (87.05 MHz) miss the core clock. Every figure repeats `runs/pnr-e894b1d.md` |
-| A short four-state run shows no unknown control output after reset | `runs/release-1.0.md`: both variants in Icarus, run until every domain, the pixel domain included, has left reset (166.30 µs), 84,802 and 84,801 pin changes checked, none unknown; with `+pixel_wait_us=20` both variants fail the check as they should |
-| The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs |
+| Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane with the activity measure 158 to 162 MHz (A) and 156 to 164 MHz (B) on three seeds (`runs/area-activity-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
+| Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed |
+| The testbench covers 90% of the RTL's lines | COVERAGE_PENDING |
+| The smoke test passes on the synthesized netlist | NETLIST_PENDING |
+| Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure: PNR_PENDING |
+| The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; variant A seed 2 routed with it, R = 1.998 ns and 0.720 ns of video window |
+| A short four-state run shows no unknown control output after reset | FOURSTATE_PENDING |
+| The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs; `flow/pnr.py` packs every routed run since 03c7ac6 |
 | The hold check finds a planted violation | `make hold-demo` in the release run: the check fails on both planted violations and passes on the shared clock |
 
 Open (each is also in the known issues below):
 
 | Requirement | State |
 |---|---|
-| The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1) |
-| Variant sizes of about 45,000 and 47,500 LUTs | after placement variant A uses 64,070 LUT and carry sites (77%), variant B 68,093 (81%), each with 182 EBR (`runs/release-1.0.md`) |
-| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst` at efea9df); the video input, captured on the falling edge with 71 taps, meets its window in every routed run of the release, with 0.173 to 0.720 ns (B seed 1 routed the pixel clock with R = 2.859 ns), but missed it by 0.334 ns in variant B seed 4 at 46fc9bd, whose route took R = 3.366 ns (`runs/pnr-46fc9bd.md`), because that route is not locked; the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
+| The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
+| Variant sizes of about 45,000 and 47,500 LUTs | SIZE_PENDING |
+| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | PNR_OPEN_PENDING |
+| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B).
 3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`, the same figures as `runs/pnr-e894b1d.md`) both variants close on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs miss the core clock and the passing margins are small. Variant A seed 3 misses at 88.11 MHz on the scheduler's write bus (bank 1's `data_ok` flag from its port at the top left into the bus logic and the rung writer's write-data ready, three long wires in one cycle, 9.69 of 11.35 ns wire), which is also the worst scheduler path of every other variant A run (slack 0.02 to 1.02 ns). Variant B seed 2 misses at 87.57 MHz on the video pad's start-of-frame flag into the top writer, whose logic the placer stretched along the top edge (9.90 of 11.41 ns wire), and B seed 4 passes at 90.42 MHz on the same kind of path from the fourth scaler into the store. Variant B seed 3 misses at 87.05 MHz on the result collector's lane pointer into its ready flag (8.71 of 11.49 ns wire). A second register on the room flag, with the port showing room below 14 beats, would take one wire out of the write bus's cycle; a version of it passed the scheduler bench, the 50 top-level runs, lint and the Murphi models, but it is not in the repository and was never placed and routed. In the release run place and route took 31 to 40 minutes a run on variant A and 108 to 182 minutes on variant B, most of it in router1; variant B's placement asks 16.2% more routing (RUDY, `flow/congestion.py`, `runs/pnr-e894b1d.md`) and has 17.6% more wire, most of it from the larger lanes and result collector. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
-4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. The pixel clock's route to its global buffer is not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns; the other routed runs at 46fc9bd and e894b1d took 1.998 to 2.528 ns. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
-5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (50 in all) cover each of them in both variants.
+4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. Until release 1.0 the pixel clock's route to its global buffer was not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns, 0.720 ns of window), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). With R fixed, 65 taps would centre the capture edge (0.870 ns of window); the tap setting is a shell parameter and stays at 71, the value of the release-1.0 shell. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
+5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (62 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
 7. **Release checks.** Release 1.0 (`runs/release-1.0.md`) ran every target of `make full` from an empty build folder. It did not take a new reference placement (`make pnr-reference`), because the shell netlist and the committed lock are those of 591a372 and every locked run passed the shell check against that lock, and it did not repeat the out-of-context unit runs. Three parts were run beside `make full` and are not targets of it at 6c58aad: the Murphi planted bugs (`make -C formal planted`), the four-state check of the check (`+pixel_wait_us=20`, both variants) and the bitstream packing, which `flow/pnr.py` does for every routed run since 03c7ac6. The netlist smoke test leaves out the testbench's error injection, which forces ports that the flat netlist does not keep.
-8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. No test drives that case.
-9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). The pixel clock route is no longer locked, and each run checks its own route against the video window. The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd and every routed variant B run at e894b1d pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`, `runs/pnr-e894b1d.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
+8. **Store read meeting a write.** The store's bank memories carry `no_rw_check`, so a read of the word being written in the same cycle returns undefined data in the device, while simulation returns the old word. By the design this can only happen when a slot is taken over while a job still reads it, which the overwrite counter records. The runs `store_overwrite_A` and `store_overwrite_B` force an overwrite and check `OVERWRITE_COUNT` and closing bit 48, but the held job read its current rows long before its block row left the store, so no read meets a write there, and no test drives that case.
+9. **Variant B on the shared shell.** The earlier failures of variant B in router1 (`shell.video.pixel[2]` at 7dd0aa9, `shell.video.pixel[5]` in the first run at 1799f7e) came from the packer: eight video LUTs each drive two flip-flops, nextpnr pairs each with the first in an order that depends on the whole design, and variant B paired two of them with the other flip-flop than the reference, which the lock had put in another slice. `flow/shell_pairs.py` now gives the packer the reference's pairs before packing, and unlocked cells stay out of the lock's slices. Every locked run of variant B went past that point, and seeds 2 and 4 routed and pass the shell check with 0 differences from the lock (`runs/pnr-1799f7e.md`); they miss timing (known issue 3). Each run checks its own pixel clock route against the video window, and since 451bd63 the lock holds that route (known issue 4). The packer's constant drivers pair the same way, so since 3ac7764 the 25 shell flip-flops with a constant on DI take it on M (variant B had paired `$PACKER_VCC` with a locked shell flip-flop). Variant B seeds 2 to 4 at 46fc9bd and every routed variant B run at e894b1d pass the shell check on the current lock with 0 differences (`runs/pnr-46fc9bd.md`, `runs/pnr-e894b1d.md`). `flow/floorplan.py` gives each shell cell its side by the prefix of its name and sends a name that matches no prefix to the top strip; synthesis names LUTs after nets, so a renamed net can move shell logic to the wrong side, as it did with the luma capture LUTs at 3ac7764. A rule by the pins or registers a cell reaches would not depend on names.
 10. **Crossing check limits.** nextpnr's report gives the PLL lock outputs no timing, so their synchronizers are not checked and have no line in `flow/crossings.txt`. The storage of the crossing FIFOs has no timing arc between the two clocks, so only their Gray pointers and handshake bits are checked. Since efea9df there is no SRAM capture clock and so no capture transfer to check.
-11. **Open rows of `doc/design_review.rst`.** Row 16 (a tail job reading a rewritten reference) is covered by an assertion in `me_core` during every top-level run and by the Murphi configuration `sched`, but the directed top-level run that stalls a bank across two frame starts has not been written. Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Row 27 is closed for a mid step without data (the model's `no_source_records`, runs `mid_nodata_A` and `mid_nodata_B`), but after a full step without data the vector passed to the lower rungs is left open by the rules, and `full_nodata_A` and `full_nodata_B` compare those records by identity and error bits only.
-12. **Planted faults under load.** `make mutate` runs the planted copies side by side, each with as many top-level simulations as there are processors, and a simulation that reaches its 1,500 s time-out counts as a failure, so on a heavily loaded machine a fault could be counted as caught by a time-out alone. The slowest fault took 232 s in `runs/ci-time-6808426.md`.
+11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Rows 16 and 27 are closed: `bank_stall_frames_A` and `bank_stall_frames_B` hold SRAM bank 1 from the tail of frame 1 until frame 3 has started and check the outcome the specification gives, and since c6a69f7 a full result without data leaves its block without a full result, so the lower-rung blocks that take it as source are searched around (0, 0) and `full_nodata_A` and `full_nodata_B` compare every record by value. The bank-stall run never makes the row guard fire (all dropped results were late ones) and uses one bank, rung and block, as does the store-overwrite run.
+12. **Planted faults under load.** `make mutate` runs the planted copies side by side, each with as many top-level simulations as there are processors. Since c6a69f7 a copy whose check or top-level run ends in a time-out (1,200 s a check, 1,500 s a run) counts as caught only if the unchanged tree finished the same check or run in under half of that time-out in the same `make mutate`; otherwise the row fails and names the run and both times. A heavily loaded machine therefore gives a failure, not a false catch. The testbench's own simulated time-out (100 ms) counts as an ordinary check failure, because it does not depend on the load.
+13. **Activity measure.** The lane keeps one mean and one activity register for both job slots; this relies on the start rule that a job starts only when the previous result will find the result register free (the closest margin seen in the lane testbench was 10 cycles), so a change of that rule must revisit it. A packet ends on a block boundary only because every block of a frame has the same number of records (2 or 6 with a reference, 1 without) and 178 and 174 are multiples of them. The runs `activity_first_cycle_A` and `activity_first_cycle_B` hold the record hand-overs by forcing RTL signals by name, so they are RTL runs only, and a core reset leaves nothing to hand over in its first cycle. The netlist smoke test leaves out the directed runs whose probes sit in the testbench's RTL-only part. In a frame without a reference the lower-rung activity-only jobs carry stale vector-table centres, which they do not use.
