@@ -669,7 +669,8 @@ Every frame ends with one closing record, sent after all its other records.
      - flags (bit 3 broken, bit 2 no reference, bit 1 parity error, bit 0
        record loss)
    * - 55:49
-     - completed top-rung block rows
+     - completed top-rung block rows: rows whose full steps have all ended, or
+       in a frame without a reference, whose activity-only jobs have all ended
    * - 48
      - store overwrite
    * - 47
