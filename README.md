@@ -70,8 +70,8 @@ Met:
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane with the activity measure 158 to 162 MHz (A) and 156 to 164 MHz (B) on three seeds (`runs/area-activity-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
 | Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed |
-| The testbench covers 90% of the RTL's lines | COVERAGE_PENDING |
-| The smoke test passes on the synthesized netlist | NETLIST_PENDING |
+| The testbench covers 90% of the RTL's lines | `runs/netlist-a7bc90e.md`: 95.2% (3,895 of 4,093 lines) over the 62 top-level runs, `make coverage`; the lane reaches 100%, the packetizer 98.5% |
+| The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
 | Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure: PNR_PENDING |
 | The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; variant A seed 2 routed with it, R = 1.998 ns and 0.720 ns of video window |
 | A short four-state run shows no unknown control output after reset | FOURSTATE_PENDING |
