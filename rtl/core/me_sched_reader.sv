@@ -47,6 +47,7 @@ module me_sched_reader
   logic [1:0]  bank;
   logic [5:0]  outstanding;
   logic        row_end, last_row;
+  logic        drained;
 
   assign req_ready     = !busy;
   assign head_valid    = busy && !issued;
@@ -92,6 +93,7 @@ module me_sched_reader
       busy        <= 1'b0;
       issued      <= 1'b0;
       outstanding <= '0;
+      drained     <= 1'b0;
     end else begin
       // accept a request
       if (req_valid && !busy) begin
@@ -117,7 +119,13 @@ module me_sched_reader
 
       // count bursts in flight
       outstanding <= outstanding + {{5{burst_done && !grant}}, grant ^ burst_done};
-      if (busy && issued && outstanding == '0 && !grant) busy <= 1'b0;
+
+      // Close the request a cycle after its last burst has returned. The test is registered,
+      // because the grant and the returns come from the far side of the device and the flag
+      // feeds the requester's ready beside the lane. Nothing changes in that cycle, since an
+      // issued request is never granted again.
+      drained <= busy && issued && outstanding == '0 && !grant;
+      if (busy && drained) busy <= 1'b0;
     end
   end
 
