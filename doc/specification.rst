@@ -569,8 +569,9 @@ order and splits every row into bursts of at most 16 consecutive words in bank
 ``y mod 3``. A 7-word or 5-word window row is one burst, and a 120-word L2 line
 is eight. A requester keeps at most one request outstanding and receives at
 most one beat a cycle. ``wreq_ready`` is high while the requester is idle,
-whatever its ``wreq_valid``, and it rises again two cycles after the last beat
-of the request. A request with 0 rows or 0 words completes with no beats.
+whatever its ``wreq_valid``, and it rises again three cycles after the last
+beat of the request, because the test that the request has drained is
+registered. A request with 0 rows or 0 words completes with no beats.
 
 Returns carry the row index within the request (``wret_row``) and the beat
 index within the row (``wret_beat = 8·burst + rd_beat``), and they are written
