@@ -74,7 +74,7 @@ Met:
 | The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
 | Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure: PNR_PENDING |
 | The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; variant A seed 2 routed with it, R = 1.998 ns and 0.720 ns of video window |
-| A short four-state run shows no unknown control output after reset | FOURSTATE_PENDING |
+| A short four-state run shows no unknown control output after reset | `runs/netlist-a7bc90e.md`: both variants in Icarus on the synthesized netlist, run past the pixel domain's reset with a frame without a reference, so activity-only jobs run and a packet of 20 activity records leaves; 133,198 (A) and 133,200 (B) pin changes checked, none unknown |
 | The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs; `flow/pnr.py` packs every routed run since 03c7ac6 |
 | The hold check finds a planted violation | `make hold-demo` in the release run: the check fails on both planted violations and passes on the shared clock |
 

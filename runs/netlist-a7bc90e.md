@@ -47,3 +47,23 @@ coverage: rtl/core/me_packetizer.sv        135    137   98.5%
 coverage: total                           3895   4093   95.2%
 coverage: passed, 95.2% of the RTL lines, the bar is 90%
 ```
+
+## Four-state run
+
+`make four-state` ran both variants in Icarus on the synthesized netlist. After the reset pulse
+the testbench sets the host address while the pixel domain waits and sends 40 lines of a frame
+without a reference, so activity-only jobs run and a vector packet of activity records leaves. Both
+variants passed, with no unknown value on any watched pin after reset.
+
+```
+four-state: vector packet of 20 records, 20 activity records
+four-state: pixel reset ended at 165996467 ps
+four-state: 133198 pin changes checked in the 247881405 ps after reset, 0 with unknown values   (A)
+four-state: 133200 pin changes checked in the 247881405 ps after reset, 0 with unknown values   (B)
+four-state: passed
+four-state: done in 1729 s   (B)
+```
+
+The check of the check was not repeated here (at release 1.0 both variants failed with
+`+pixel_wait_us=20`, `runs/release-1.0.md`); the run with the new frame was seen to fail at
+the RTL of 61d39c8, which sent no activity records.
