@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs.
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs.
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites only, so after it variant A seed 1 must be routed on the new lock and `make shell-lock-route` must add that run's route.
 
@@ -72,7 +72,7 @@ Met:
 | Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed |
 | The testbench covers 90% of the RTL's lines | `runs/netlist-a7bc90e.md`: 95.2% (3,895 of 4,093 lines) over the 62 top-level runs, `make coverage`; the lane reaches 100%, the packetizer 98.5% |
 | The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
-| Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure: PNR_PENDING |
+| Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure not yet (open, below) |
 | The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; variant A seed 2 routed with it, R = 1.998 ns and 0.720 ns of video window |
 | A short four-state run shows no unknown control output after reset | `runs/netlist-a7bc90e.md`: both variants in Icarus on the synthesized netlist, run past the pixel domain's reset with a frame without a reference, so activity-only jobs run and a packet of 20 activity records leaves; 133,198 (A) and 133,200 (B) pin changes checked, none unknown |
 | The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs; `flow/pnr.py` packs every routed run since 03c7ac6 |
@@ -84,14 +84,14 @@ Open (each is also in the known issues below):
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
 | Variant sizes of about 45,000 and 47,500 LUTs | after placement at c904211, with the activity measure, variant A uses 64,797 LUT and carry sites (77%), variant B 68,545 (81%), each with 182 EBR (`runs/pnr-c904211.md`); release 1.0 used 64,070 and 68,093 |
-| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | PNR_OPEN_PENDING |
+| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | not met at c904211 (`runs/pnr-c904211.md`): variant A meets every clock on seed 1 (core 95.59 MHz) and misses core on seeds 2 to 4 (87.35, 78.79 and 88.66 MHz, one of them fixed since), every variant B run was stopped in router1; every routed run passes the shell check with the locked pixel clock route, hold, the crossing check, the video window and the bitstream (known issue 3) |
 | Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B). With the activity measure and the register stages of known issue 3 (c904211) the placed designs take 64,797 (A) and 68,545 (B) LUT and carry sites and 49,328 and 53,570 flip-flops (`runs/pnr-c904211.md`); the lanes and packetizer alone grew by 3.17% and 2.21% (`runs/growth-activity.md`).
-3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag; B seed 4 passed at 90.42 MHz on the same kind of path from the fourth scaler into the store. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, at c904211 (`runs/pnr-c904211.md`) the write bus is no longer the worst path of any routed run, but only variant A seed 1 meets every clock (core 95.59 MHz). A seed 2 misses at 87.35 MHz on a scheduler reader's `busy` flag, whose clear logic the placer put beside the far bank port (fixed in fc7af72, not placed and routed), A seed 3 at 78.79 MHz on bank 2's command stage, whose skid buffer sat on the other side of the device from its port (7.28 ns on `spare_valid` into the port's pop and pending FIFO push; not fixed), A4_SUMMARY No variant B run finished routing in the session (B_SUMMARY), so the fixes of B seeds 2 to 4 are not shown in place and route, and the activity measure has not yet been closed on the release-1.0 shell in either variant. Routing took 90 to 130 minutes a run on variant A at c904211, against 31 to 40 at release 1.0 on this machine, on a busier machine; variant B's router1 takes the longest, and its routing demand was 16.2% above A's at release 1.0 (RUDY, `flow/congestion.py`). A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag; B seed 4 passed at 90.42 MHz on the same kind of path from the fourth scaler into the store. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, at c904211 (`runs/pnr-c904211.md`) the write bus is no longer the worst path of any routed run, but only variant A seed 1 meets every clock (core 95.59 MHz). A seed 2 misses at 87.35 MHz on a scheduler reader's `busy` flag, whose clear logic the placer put beside the far bank port (fixed in fc7af72, not placed and routed), A seed 3 at 78.79 MHz on bank 2's command stage, whose skid buffer sat on the other side of the device from its port (7.28 ns on `spare_valid` into the port's pop and pending FIFO push; not fixed), and A seed 4 at 88.66 MHz on a lane's `first_current` register, which now also takes the activity reference and was placed 6.17 ns of wire from its difference units (not fixed). No variant B run finished routing in the session (all four were stopped in router1 after 190 to 203 minutes with 64,005 to 154,664 arcs left), so the fixes of B seeds 2 to 4 are not shown in place and route, and the activity measure has not yet been closed on the release-1.0 shell in either variant. Routing took 90 to 130 minutes a run on variant A at c904211, against 31 to 40 at release 1.0 on this machine, on a busier machine; variant B's router1 takes the longest, and its routing demand was 16.2% above A's at release 1.0 (RUDY, `flow/congestion.py`). A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. Until release 1.0 the pixel clock's route to its global buffer was not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns, 0.720 ns of window), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). With R fixed, 65 taps would centre the capture edge (0.870 ns of window); the tap setting is a shell parameter and stays at 71, the value of the release-1.0 shell. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (62 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.

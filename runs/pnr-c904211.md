@@ -23,15 +23,15 @@ crossing check (42 crossings, 0 errors), and its bitstream was packed.
 
 | Clock | Target | A seed 1 | A seed 2 | A seed 3 | A seed 4 | B seeds 1 to 4 |
 |---|---|---|---|---|---|---|
-| core | 90 | 95.59 | 87.35 (fails) | 78.79 (fails) | A4_CORE | B_STATE |
-| SRAM | 150.015 | 160.72 | 157.90 | 163.83 | A4_SRAM | |
-| pixel | 148.5 | 214.50 | 210.53 | 216.08 | A4_PIXEL | |
-| receive | 125 | 180.18 | 186.08 | 180.73 | A4_RX | |
-| Ethernet transmit | 125 | 161.60 | 162.92 | 165.73 | A4_TX | |
-| reference | 25 | 215.75 | 218.91 | 212.04 | A4_REF | |
-| Hold (ns) | | 0.368 | 0.368 | 0.368 | A4_HOLD | |
-| Video window, R and margin (ns) | | 1.998, 0.720 | 1.998, 0.720 | 1.998, 0.720 | A4_VIDEO | |
-| Run time (min) | | 128.4 | 89.8 | 130.3 | A4_TIME | B_TIME |
+| core | 90 | 95.59 | 87.35 (fails) | 78.79 (fails) | 88.66 (fails) | stopped in router1 |
+| SRAM | 150.015 | 160.72 | 157.90 | 163.83 | 160.85 | |
+| pixel | 148.5 | 214.50 | 210.53 | 216.08 | 198.53 | |
+| receive | 125 | 180.18 | 186.08 | 180.73 | 180.60 | |
+| Ethernet transmit | 125 | 161.60 | 162.92 | 165.73 | 162.26 | |
+| reference | 25 | 215.75 | 218.91 | 212.04 | 221.09 | |
+| Hold (ns) | | 0.368 | 0.368 | 0.368 | 0.368 | |
+| Video window, R and margin (ns) | | 1.998, 0.720 | 1.998, 0.720 | 1.998, 0.720 | 1.998, 0.720 | |
+| Run time (min) | | 128.4 | 89.8 | 130.3 | 211.7 | stopped after 190 to 203 |
 
 ```
 Info: Max frequency for clock               '$glbnet$core_clk': 95.59 MHz (PASS at 90.00 MHz)      (A seed 1)
@@ -54,11 +54,11 @@ A run uses 64,797 of 83,640 LUT and carry sites (77%) and 49,328 flip-flops, eac
 Worst routed path of each unit on the core clock (11.11 ns), from `flow/unit_paths.py` (delay,
 slack, in ns).
 
-| Unit | A seed 1 | A seed 2 | A seed 3 |
-|---|---|---|---|
-| Lane SAD trees with running minima | 10.46, 0.65 | 9.54, 1.57 | 10.64, 0.47 |
-| Window scheduler | 10.16, 0.95 | 11.45, −0.34 | 12.69, −1.58 |
-| Broadcast to every lane | 9.89, 1.22 | 8.89, 2.22 | 10.63, 0.48 |
+| Unit | A seed 1 | A seed 2 | A seed 3 | A seed 4 |
+|---|---|---|---|---|
+| Lane SAD trees with running minima | 10.46, 0.65 | 9.54, 1.57 | 10.64, 0.47 | 11.28, −0.17 |
+| Window scheduler | 10.16, 0.95 | 11.45, −0.34 | 12.69, −1.58 | 10.77, 0.34 |
+| Broadcast to every lane | 9.89, 1.22 | 8.89, 2.22 | 10.63, 0.48 | 10.51, 0.60 |
 
 The lanes' worst path in A seed 1 runs from the first engine's current register into its quad sum
 (5.64 ns on one wire of `first_current`), the register that now also holds the activity reference.
@@ -68,7 +68,7 @@ The lanes' worst path in A seed 1 runs from the first engine's current register 
 | Path | Release 1.0 (e894b1d) | c904211 |
 |---|---|---|
 | Scheduler write bus, bank 1's `data_ok` into the rung writer's ready | 11.35 ns, A seed 3 at 88.11 MHz | not the worst path of any routed run |
-| Core clock, variant A seeds 1 to 4 | 96.92, 93.24, 88.11, 90.16 | 95.59, 87.35, 78.79, A4_CORE_SHORT |
+| Core clock, variant A seeds 1 to 4 | 96.92, 93.24, 88.11, 90.16 | 95.59, 87.35, 78.79, 88.66 |
 | Pixel clock route R (ns) | 1.998 to 2.859 | 1.998 in every routed run |
 
 ## Misses and their fixes
@@ -85,11 +85,20 @@ The lanes' worst path in A seed 1 runs from the first engine's current register 
   stage sits between the port and a bank whose shell region is on the other side of the device. Not
   fixed: the port needs its pop decided from a registered copy of the stage's ready, with one more
   place in the stage for the command sent meanwhile.
-- Variant B: B_MISSES
+- A seed 4 misses at 88.66 MHz in lane 0: a flip-flop of `first_current` at (55,75) drives its
+  difference unit at (104,14) over 6.17 ns of wire. That register now also takes the activity
+  reference through its synchronous reset and set, and the placer put part of it far from the
+  engine. Not fixed: the register must stay beside its difference units (for example with its
+  control in the engine), which needs another lane synthesis and new runs.
+- Variant B: no run finished routing (below), so no path of variant B is known.
 
 ## Not finished or not checked
 
-B_NOTES Place and route took 90 to 130 minutes a run on variant A, against 31 to 40
+The four variant B runs were stopped in router1 after 190 to 203 minutes, so that the work could be
+committed before the end of the session; they count as failed runs. Arcs still to route at the
+stop: seed 1 64,005 (after 11,916 s of routing), seed 2 122,045, seed 3 154,664, seed 4 145,614.
+Variant B therefore misses the release rule at c904211, and so does variant A, whose seeds 2 to 4
+all miss core. Place and route took 90 to 130 minutes a run on variant A, against 31 to 40
 minutes at release 1.0 on this machine; the machine was busier, and how much of the difference comes
 from the design was not measured (no routing demand estimate was made for this record). The
 release rule was not applied to a full summary, because `flow/pnr.py` writes it only after the last
