@@ -2,9 +2,8 @@
 # Expected files of the first-cycle reset runs
 
 import argparse
-import sys
 
-from gen_reset_cases import CASES, ROOT, RUNS, parse_runs
+from gen_reset_cases import CASES, RUNS, parse_runs, write_or_check
 
 from memodel import Geometry, run_frames  # noqa: E402
 from memodel.records import format_words  # noqa: E402
@@ -63,28 +62,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
     arguments = parser.parse_args()
 
-    files = generated_files(parse_runs(RUNS))
-    if not files:
-        print("FAIL: runs.txt names no file under activity/")
-        sys.exit(1)
-
-    failures = 0
-    for name, content in sorted(files.items()):
-        path = CASES / name
-        if arguments.check:
-            same = path.exists() and path.read_text() == content
-            failures += not same
-            print(f"{path.relative_to(ROOT)}: {'matches' if same else 'DIFFERS'}", flush=True)
-        else:
-            path.parent.mkdir(parents=True, exist_ok=True)
-            path.write_text(content)
-            print(f"{path.relative_to(ROOT)}: {content.count(chr(10)) - 1} lines", flush=True)
-    stale = sorted(set(path.name for path in (CASES / "activity").glob("*")) - {name.split("/")[-1] for name in files})
-    for name in stale:
-        print(f"tests/cases/activity/{name}: not named in runs.txt", flush=True)
-    if failures or stale:
-        print(f"FAIL: {failures} files differ, {len(stale)} not named")
-        sys.exit(1)
+    write_or_check(generated_files(parse_runs(RUNS)), "activity", arguments.check)
 
 
 if __name__ == "__main__":

@@ -2,12 +2,10 @@
 # Expected files of the error runs
 
 import argparse
-import sys
-from pathlib import Path
 
 import numpy as np
 
-from gen_reset_cases import CASES, ROOT, RUNS, parse_runs
+from gen_reset_cases import CASES, RUNS, parse_runs, write_or_check
 
 from memodel import (Geometry, build_pictures, chain_errors, coarse_errors, no_source_records,  # noqa: E402
                      run_frames, search_frame, source_block)
@@ -268,28 +266,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
     arguments = parser.parse_args()
 
-    files = generated_files(parse_runs(RUNS))
-    if not files:
-        print("FAIL: runs.txt names no file under errors/")
-        sys.exit(1)
-
-    failures = 0
-    for name, content in sorted(files.items()):
-        path = CASES / name
-        if arguments.check:
-            same = path.exists() and path.read_text() == content
-            failures += not same
-            print(f"{path.relative_to(ROOT)}: {'matches' if same else 'DIFFERS'}", flush=True)
-        else:
-            path.parent.mkdir(parents=True, exist_ok=True)
-            path.write_text(content)
-            print(f"{path.relative_to(ROOT)}: {content.count(chr(10)) - 1} lines", flush=True)
-    stale = sorted(set(path.name for path in (CASES / "errors").glob("*")) - {Path(name).name for name in files})
-    for name in stale:
-        print(f"tests/cases/errors/{name}: not named in runs.txt", flush=True)
-    if failures or stale:
-        print(f"FAIL: {failures} files differ, {len(stale)} not named")
-        sys.exit(1)
+    write_or_check(generated_files(parse_runs(RUNS)), "errors", arguments.check)
 
 
 if __name__ == "__main__":

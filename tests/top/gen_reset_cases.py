@@ -153,21 +153,16 @@ def generated_files(runs):
     return files
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write or check the expected files that runs.txt names under "
-                                                 "tests/cases/reset.")
-    parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
-    arguments = parser.parse_args()
-
-    files = generated_files(parse_runs(RUNS))
+def write_or_check(files, folder, check):
+    """Write the expected files under tests/cases/folder, or with check compare them with the committed ones."""
     if not files:
-        print("FAIL: runs.txt names no file under reset/")
+        print(f"FAIL: runs.txt names no file under {folder}/")
         sys.exit(1)
 
     failures = 0
     for name, content in sorted(files.items()):
         path = CASES / name
-        if arguments.check:
+        if check:
             same = path.exists() and path.read_text() == content
             failures += not same
             print(f"{path.relative_to(ROOT)}: {'matches' if same else 'DIFFERS'}", flush=True)
@@ -175,12 +170,21 @@ def main():
             path.parent.mkdir(parents=True, exist_ok=True)
             path.write_text(content)
             print(f"{path.relative_to(ROOT)}: {content.count(chr(10)) - 1} lines", flush=True)
-    stale = sorted(set(path.name for path in (CASES / "reset").glob("*")) - {Path(name).name for name in files})
+    stale = sorted(set(path.name for path in (CASES / folder).glob("*")) - {Path(name).name for name in files})
     for name in stale:
-        print(f"tests/cases/reset/{name}: not named in runs.txt", flush=True)
+        print(f"tests/cases/{folder}/{name}: not named in runs.txt", flush=True)
     if failures or stale:
         print(f"FAIL: {failures} files differ, {len(stale)} not named")
         sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the expected files that runs.txt names under "
+                                                 "tests/cases/reset.")
+    parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
+    arguments = parser.parse_args()
+
+    write_or_check(generated_files(parse_runs(RUNS)), "reset", arguments.check)
 
 
 if __name__ == "__main__":
