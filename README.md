@@ -55,7 +55,7 @@ nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. 
 
 ## Status
 
-Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, and three register stages were added on the worst routed paths of release 1.0. These are not yet a release: both variants with the activity measure have not yet been closed on four seeds from a clean checkout. Each figure below names its commit or record. CI runs on every commit.
+Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, and three register stages were added on the worst routed paths of release 1.0. These are not yet a release: both variants with the activity measure have not yet been closed on four seeds from a clean checkout. The latest place-and-route record is `runs/pnr-cf10aa1.md`. Each figure below names its commit or record. CI runs on every commit.
 
 Met:
 
@@ -83,15 +83,15 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
-| Variant sizes of about 45,000 and 47,500 LUTs | after placement at c904211, with the activity measure, variant A uses 64,797 LUT and carry sites (77%), variant B 68,545 (81%), each with 182 EBR (`runs/pnr-c904211.md`); release 1.0 used 64,070 and 68,093 |
-| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | not met at c904211 (`runs/pnr-c904211.md`): variant A meets every clock on seed 1 (core 95.59 MHz) and misses core on seeds 2 to 4 (87.35, 78.79 and 88.66 MHz, one of them fixed since), every variant B run was stopped in router1; every routed run passes the shell check with the locked pixel clock route, hold, the crossing check, the video window and the bitstream (known issue 3) |
+| Variant sizes of about 45,000 and 47,500 LUTs | after placement at cf10aa1, with the activity measure, variant A uses 64,797 LUT and carry sites (77%), variant B 68,545 (81%), each with 182 EBR (`runs/pnr-cf10aa1.md`); release 1.0 used 64,070 and 68,093 |
+| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | not met at cf10aa1 (`runs/pnr-cf10aa1.md`): variant A meets every clock on seed 2 (core 94.68 MHz) and misses core on seed 3 (82.95 MHz); seeds 1 and 4 were stopped in router1 after 107 minutes, so seed 1 misses the release rule; every variant B run was stopped in router1 at the same time. Every routed run passes the shell check with the locked pixel clock route, hold, the crossing check, the video window and the bitstream (known issue 3) |
 | Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B). With the activity measure and the register stages of known issue 3 (c904211) the placed designs take 64,797 (A) and 68,545 (B) LUT and carry sites and 49,328 and 53,570 flip-flops (`runs/pnr-c904211.md`); the lanes and packetizer alone grew by 3.17% and 2.21% (`runs/growth-activity.md`).
-3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag; B seed 4 passed at 90.42 MHz on the same kind of path from the fourth scaler into the store. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, at c904211 (`runs/pnr-c904211.md`) the write bus is no longer the worst path of any routed run, but only variant A seed 1 meets every clock (core 95.59 MHz). A seed 2 misses at 87.35 MHz on a scheduler reader's `busy` flag, whose clear logic the placer put beside the far bank port (fixed in fc7af72, not placed and routed), A seed 3 at 78.79 MHz on bank 2's command stage, whose skid buffer sat on the other side of the device from its port (7.28 ns on `spare_valid` into the port's pop and pending FIFO push; not fixed), and A seed 4 at 88.66 MHz on a lane's `first_current` register, which now also takes the activity reference and was placed 6.17 ns of wire from its difference units (not fixed). No variant B run finished routing in the session (all four were stopped in router1 after 190 to 203 minutes with 64,005 to 154,664 arcs left), so the fixes of B seeds 2 to 4 are not shown in place and route, and the activity measure has not yet been closed on the release-1.0 shell in either variant. Routing took 90 to 130 minutes a run on variant A at c904211, against 31 to 40 at release 1.0 on this machine, on a busier machine; variant B's router1 takes the longest, and its routing demand was 16.2% above A's at release 1.0 (RUDY, `flow/congestion.py`). A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag; B seed 4 passed at 90.42 MHz on the same kind of path from the fourth scaler into the store. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, at c904211 (`runs/pnr-c904211.md`) only variant A seed 1 met every clock, and at cf10aa1 (`runs/pnr-cf10aa1.md`), which adds a registered drained test to the scheduler reader (fc7af72), variant A meets every clock on seed 2 (94.68 MHz) and misses core on seed 3 (82.95 MHz), and seeds 1 and 4 were stopped in router1 with 35,709 and 48,757 arcs left. No variant B run finished routing in either session (at cf10aa1 all four were stopped in router1 after 107 minutes with 94,809 to 164,051 arcs left), so the fixes of B seeds 2 to 4 are not shown in place and route, and the activity measure is not yet closed on the release-1.0 shell. Three causes are open. The lanes' staging registers `first_next` and `first_current`, which since the activity measure take a synchronous reset and a synchronous set (eight set nets a lane, one for each bit plane of the mean), are placed away from their engine in several lanes of every run read, while at release 1.0 they sat on it; this set A seed 4 at c904211 (6.17 ns on one wire of `first_current`) and spreads lane 0 in A seed 3 at cf10aa1, whose broadcast path into the lane misses by 0.94 ns. Feeding the mean through the register's D logic puts `first_current` back beside its engine in 9 of 10 lanes after placement, but costs 1,292 LUT4 in variant A, which by that count alone (`make growth` was not run) would take the growth of the lanes and packetizer to about 10.3%, above the bar, so it is recorded as a patch in the run record and not taken; no cheaper form was found. Bank 2's command stage (`spare_valid` far from its port's pop and pending FIFO push) failed A seed 3 at c904211 and is the scheduler's worst path in A seed 2 at cf10aa1 (0.55 ns left); it needs the port's pop decided from a registered copy of the stage's ready, with one more place in the stage. The scheduler reader's `busy` flag still reaches the grant register over 5.38 ns of wire in A seed 3 at cf10aa1 (−0.27 ns). Place and route took 66 and 86 minutes on the two variant A runs that finished at cf10aa1, on a quiet machine, against 31 to 40 at release 1.0 on this machine, and variant B seed 1's router1 had about twice as many arcs left after the same number of iterations as in release 1.0 (96,000 against 45,000 after about 930,000); variant B's router1 takes the longest, and its routing demand was 16.2% above A's at release 1.0 (RUDY, `flow/congestion.py`). A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. Until release 1.0 the pixel clock's route to its global buffer was not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns, 0.720 ns of window), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). With R fixed, 65 taps would centre the capture edge (0.870 ns of window); the tap setting is a shell parameter and stays at 71, the value of the release-1.0 shell. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (62 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
