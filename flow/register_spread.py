@@ -1,16 +1,13 @@
 #!/usr/bin/env python3
 """Lane register spread"""
 import argparse
-import json
 import re
 import sys
 
+from congestion import Failure, cell_tile, load_module
+
 GROUPS = ["first_next", "first_current", "second_next", "second_current", "row_low_data"]
-
-
-def site(cell):
-    match = re.match(r"X(\d+)/Y(\d+)", cell["attributes"].get("NEXTPNR_BEL", ""))
-    return (int(match.group(1)), int(match.group(2))) if match else None
+LANE = re.compile(r"core\.g_lane\[(\d+)\]\.lane\.(.+)")
 
 
 def flip_flop(name, cell):
@@ -18,10 +15,16 @@ def flip_flop(name, cell):
     return cell.get("type", "TRELLIS_FF" if "TRELLIS_FF" in name else "") == "TRELLIS_FF"
 
 
+def group_of(rest, name, cell):
+    if rest.startswith("first_engine"):
+        return "first engine"
+    return next((g for g in GROUPS if rest.startswith(g) and flip_flop(name, cell)), None)
+
+
 def box(points):
     # 10th to 90th percentile, so that one stray cell does not set the box
     if not points:
-        raise SystemExit("register_spread: no placed cell in a group")
+        raise Failure("no placed cell in a group")
     xs = sorted(p[0] for p in points)
     ys = sorted(p[1] for p in points)
     low, high = len(points) // 10, len(points) * 9 // 10
@@ -34,26 +37,30 @@ def main():
     parser.add_argument("--lanes", type=int, default=10)
     args = parser.parse_args()
 
-    # read the placed cells
-    modules = json.load(open(args.design))["modules"]
-    cells = next(iter(modules.values()))["cells"]
+    # sort the placed lane cells into their groups
+    points = {}
+    for name, cell in load_module(args.design)["cells"].items():
+        found = LANE.match(name)
+        if not found:
+            continue
+        group = group_of(found.group(2), name, cell)
+        tile = cell_tile(name, cell) if group else None
+        if tile:
+            points.setdefault((int(found.group(1)), group), []).append(tile)
 
-    # collect each lane's registers and first engine
-    print("| Lane | " + " | ".join(GROUPS) + " | first engine |")
-    print("|---" * (len(GROUPS) + 2) + "|")
+    # print each lane's boxes
+    columns = GROUPS + ["first engine"]
+    print("| Lane | " + " | ".join(columns) + " |")
+    print("|---" * (len(columns) + 1) + "|")
     for lane in range(args.lanes):
-        prefix = "core.g_lane[%d].lane." % lane
-        columns = []
-        for group in GROUPS:
-            points = [site(c) for n, c in cells.items()
-                      if n.startswith(prefix + group) and flip_flop(n, c)]
-            columns.append(box([p for p in points if p]))
-        engine = [site(c) for n, c in cells.items() if n.startswith(prefix + "first_engine")]
-        columns.append(box([p for p in engine if p]))
-        text = ["x %d-%d, y %d-%d" % c for c in columns]
+        text = ["x %d-%d, y %d-%d" % box(points.get((lane, group), [])) for group in columns]
         print("| %d | %s |" % (lane, " | ".join(text)), flush=True)
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Failure as error:
+        print("register_spread: %s" % error, flush=True)
+        sys.exit(1)
