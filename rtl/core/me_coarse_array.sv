@@ -79,6 +79,8 @@ module me_coarse_array (
           .b0     (patch[8*(5*(i+ROW)+j+COLUMN) +: 8]),
           .a1     (block[8*(4*ROW+COLUMN+1) +: 8]),
           .b1     (patch[8*(5*(i+ROW)+j+COLUMN+1) +: 8]),
+          .reference (8'h00),
+          .take_a (1'b1),
           .sum    (pair[i][j][k]),
           .borrow (pair_borrow[i][j][k])
         );

@@ -368,34 +368,47 @@ module me_lane
 
   // Stage each engine's current row until its load. The second pass takes
   // the reads that stage the next period's rows, so it keeps its own reads
-  // of lines 0 and 8 for them. During the passes first_current holds the
-  // reference, zero from a cleared first_next and then the mean, which its
-  // synchronous set writes bit plane by bit plane, so no select is needed.
+  // of lines 0 and 8 for them. During the passes the first engine compares
+  // with a reference byte instead of first_current, zero after a cleared
+  // stage and then the mean. The engine selects it inside its subtraction
+  // LUTs, so the staging registers need no set or reset and stay plain
+  // enabled flip-flops beside their engine.
   logic [127:0] first_next, second_next, first_current, second_current;
-  logic         second_stage, first_stage, first_clear, first_hold;
-  logic [7:0]   mean_set;
+  logic         second_stage, first_stage, first_clear, first_hold, first_load;
+  logic         next_data, current_data;
+  logic [7:0]   mean_set, reference;
 
   assign second_stage = first_period.pass ? phase[8] && first_period.sub[1:0] == 2'd2 : phase[4];
   assign first_stage  = first_period.pass ? phase[0] && first_period.sub[1:0] == 2'd2 : phase[5];
   assign first_clear  = phase[5] && next_period.pass && next_period.sub[1:0] == 2'd0;
   assign first_hold   = next_period.pass && next_period.sub[1:0] != 2'd0;
+  assign first_load   = phase[8] && !first_hold;
 
   always_ff @(posedge clk) begin
     if (second_stage) second_next <= {odd_word, even_word};
+    if (first_stage) first_next <= {odd_word, even_word};
     if (first_clear) begin
-      first_next <= '0;
+      next_data <= 1'b0;
     end else if (first_stage) begin
-      first_next <= {odd_word, even_word};
+      next_data <= 1'b1;
     end
-    for (int k = 0; k < 128; k++) begin
-      if (mean_set[k % 8]) begin
-        first_current[k] <= 1'b1;
-      end else if (phase[8] && !first_hold) begin
-        first_current[k] <= first_next[k];
-      end
+    if (first_load) begin
+      first_current <= first_next;
+      current_data  <= next_data;
     end
+    reference <= mean_set | (first_load ? 8'h00 : reference);
     if (phase[1]) second_current <= second_next;
   end
+
+`ifndef SYNTHESIS
+  // Check that the mean only ever lands on a zero reference
+  always_ff @(posedge clk) begin
+    if (!rst && mean_set != 8'h00) begin
+      assert (first_load ? !next_data : !current_data && reference == 8'h00)
+        else $error("lane: mean written while the first engine holds a current row");
+    end
+  end
+`endif
 
   // Run both engines
   logic [1:0][10:0] first_half, second_half;
@@ -403,34 +416,40 @@ module me_lane
   logic [11:0]      first_sum, second_sum;
   logic             first_sum_borrow, second_sum_borrow;
 
-  me_lane_engine first_engine (
-    .clk         (clk),
-    .load        (phase[8] || first_period.pass),
-    .tail        (phase[7]),
-    .shift       (!phase[8]),
-    .mid         (first_period.mid),
-    .even_word   (even_word),
-    .odd_word    (odd_word),
-    .current     (first_current),
-    .half_sum    (first_half),
-    .half_borrow (first_half_borrow),
-    .sum         (first_sum),
-    .sum_borrow  (first_sum_borrow)
+  me_lane_engine #(
+    .SELECT (1'b1)
+  ) first_engine (
+    .clk          (clk),
+    .load         (phase[8] || first_period.pass),
+    .tail         (phase[7]),
+    .shift        (!phase[8]),
+    .mid          (first_period.mid),
+    .even_word    (even_word),
+    .odd_word     (odd_word),
+    .current      (first_current),
+    .reference    (reference),
+    .take_current (current_data),
+    .half_sum     (first_half),
+    .half_borrow  (first_half_borrow),
+    .sum          (first_sum),
+    .sum_borrow   (first_sum_borrow)
   );
 
   me_lane_engine second_engine (
-    .clk         (clk),
-    .load        (phase[1]),
-    .tail        (phase[0]),
-    .shift       (!phase[1]),
-    .mid         (second_period.mid),
-    .even_word   (even_word),
-    .odd_word    (odd_word),
-    .current     (second_current),
-    .half_sum    (second_half),
-    .half_borrow (second_half_borrow),
-    .sum         (second_sum),
-    .sum_borrow  (second_sum_borrow)
+    .clk          (clk),
+    .load         (phase[1]),
+    .tail         (phase[0]),
+    .shift        (!phase[1]),
+    .mid          (second_period.mid),
+    .even_word    (even_word),
+    .odd_word     (odd_word),
+    .current      (second_current),
+    .reference    (8'h00),
+    .take_current (1'b1),
+    .half_sum     (second_half),
+    .half_borrow  (second_half_borrow),
+    .sum          (second_sum),
+    .sum_borrow   (second_sum_borrow)
   );
 
   // Follow each line read to the first engine's sum, five cycles later.

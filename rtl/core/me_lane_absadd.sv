@@ -19,17 +19,22 @@ endmodule
 
 `endif
 
-module me_lane_absadd (
+module me_lane_absadd #(
+  parameter bit SELECT = 1'b0
+) (
   input  logic [7:0] a0,
   input  logic [7:0] b0,
   input  logic [7:0] a1,
   input  logic [7:0] b1,
+  input  logic [7:0] reference,
+  input  logic       take_a,
   output logic [8:0] sum,
   output logic       borrow
 );
 
   // The result is |a0-b0| + |a1-b1| - borrow, so the caller must add borrow
-  // as the carry-in of its next adder.
+  // as the carry-in of its next adder. With SELECT set and take_a low,
+  // reference stands in for both a0 and a1.
 
 `ifdef SYNTHESIS
 
@@ -38,38 +43,60 @@ module me_lane_absadd (
   logic [17:0] first_sum;
   logic [8:0]  first_carry;
 
+  // Select the reference inside the subtraction LUTs. C carries the
+  // reference bit and D take_a, and a bit half computes (D ? A : C) XNOR B.
+  // The carry cell generates from INIT[3:0], the LUT at C = D = 0, where the
+  // selected operand is zero, so generate is NOT B. That is exact, because
+  // generate only counts when A' differs from B.
+  localparam logic [15:0] SUBTRACT        = SELECT ? 16'h99C3 : 16'h96AA;
+  localparam logic [15:0] SUBTRACT_BRIDGE = 16'h000F;
+  localparam logic [15:0] SUBTRACT_END    = 16'hF000;
+
   for (genvar slice = 0; slice < 9; slice++) begin : subtract
-    logic low_a, low_b, high_a, high_b;
+    logic low_a, low_b, low_c, high_a, high_b, high_c;
+    logic low_d, high_d;
     logic carry_in;
 
     if (slice < 4) begin : first
       assign low_a  = a0[2*slice];
       assign low_b  = b0[2*slice];
+      assign low_c  = SELECT ? reference[2*slice] : 1'b1;
       assign high_a = a0[2*slice+1];
       assign high_b = b0[2*slice+1];
+      assign high_c = SELECT ? reference[2*slice+1] : 1'b1;
+      assign low_d  = SELECT ? take_a : 1'b1;
+      assign high_d = SELECT ? take_a : 1'b1;
     end else if (slice == 4) begin : bridge
       assign low_a  = 1'b0;
       assign low_b  = 1'b0;
+      assign low_c  = 1'b1;
+      assign low_d  = 1'b1;
       assign high_a = a1[0];
       assign high_b = b1[0];
+      assign high_c = SELECT ? reference[0] : 1'b1;
+      assign high_d = SELECT ? take_a : 1'b1;
     end else begin : second
       assign low_a  = a1[2*slice-9];
       assign low_b  = b1[2*slice-9];
+      assign low_c  = SELECT ? reference[2*slice-9] : 1'b1;
+      assign low_d  = SELECT ? take_a : 1'b1;
       assign high_a = (slice == 8) ? 1'b0 : a1[2*slice-8];
       assign high_b = (slice == 8) ? 1'b0 : b1[2*slice-8];
+      assign high_c = (slice == 8 || !SELECT) ? 1'b1 : reference[2*slice-8];
+      assign high_d = (slice == 8 || !SELECT) ? 1'b1 : take_a;
     end
 
     assign carry_in = (slice == 0) ? 1'b1 : first_carry[slice-1];
 
     CCU2C #(
-      .INIT0     ((slice == 4) ? 16'h000F : 16'h96AA),
-      .INIT1     ((slice == 8) ? 16'hF000 : 16'h96AA),
+      .INIT0     ((slice == 4) ? SUBTRACT_BRIDGE : SUBTRACT),
+      .INIT1     ((slice == 8) ? SUBTRACT_END : SUBTRACT),
       .INJECT1_0 ("NO"),
       .INJECT1_1 ("NO")
     ) carry_cell (
       .CIN  (carry_in),
-      .A0   (low_a),  .B0 (low_b),  .C0 (1'b1), .D0 (1'b1),
-      .A1   (high_a), .B1 (high_b), .C1 (1'b1), .D1 (1'b1),
+      .A0   (low_a),  .B0 (low_b),  .C0 (low_c),  .D0 (low_d),
+      .A1   (high_a), .B1 (high_b), .C1 (high_c), .D1 (high_d),
       .S0   (first_sum[2*slice]),
       .S1   (first_sum[2*slice+1]),
       .COUT (first_carry[slice])
@@ -139,11 +166,14 @@ module me_lane_absadd (
 
 `else
 
+  logic [7:0] operand0, operand1;
   logic [8:0] difference0, difference1;
   logic [7:0] magnitude0, magnitude1;
 
-  assign difference0 = {1'b0, a0} - {1'b0, b0};
-  assign difference1 = {1'b0, a1} - {1'b0, b1};
+  assign operand0    = (SELECT && !take_a) ? reference : a0;
+  assign operand1    = (SELECT && !take_a) ? reference : a1;
+  assign difference0 = {1'b0, operand0} - {1'b0, b0};
+  assign difference1 = {1'b0, operand1} - {1'b0, b1};
   assign magnitude0  = difference0[7:0] ^ {8{difference0[8]}};
   assign magnitude1  = difference1[7:0] ^ {8{difference1[8]}};
   assign sum         = {1'b0, magnitude0} + {1'b0, magnitude1} + 9'(difference0[8]);

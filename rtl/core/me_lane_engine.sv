@@ -1,6 +1,8 @@
 // Lane sliding engine
 
-module me_lane_engine (
+module me_lane_engine #(
+  parameter bit SELECT = 1'b0
+) (
   input  logic             clk,
 
   input  logic             load,
@@ -10,6 +12,8 @@ module me_lane_engine (
   input  logic [63:0]      even_word,
   input  logic [63:0]      odd_word,
   input  logic [127:0]     current,
+  input  logic [7:0]       reference,
+  input  logic             take_current,
 
   output logic [1:0][10:0] half_sum,
   output logic [1:0]       half_borrow,
@@ -70,13 +74,17 @@ module me_lane_engine (
   logic       pair_borrow [8];
 
   for (genvar m = 0; m < 8; m++) begin : pair
-    me_lane_absadd absadd (
-      .a0     (current[16*m +: 8]),
-      .b0     (window[2*m]),
-      .a1     (current[16*m+8 +: 8]),
-      .b1     (window[2*m+1]),
-      .sum    (pair_sum[m]),
-      .borrow (pair_borrow[m])
+    me_lane_absadd #(
+      .SELECT (SELECT)
+    ) absadd (
+      .a0        (current[16*m +: 8]),
+      .b0        (window[2*m]),
+      .a1        (current[16*m+8 +: 8]),
+      .b1        (window[2*m+1]),
+      .reference (reference),
+      .take_a    (take_current),
+      .sum       (pair_sum[m]),
+      .borrow    (pair_borrow[m])
     );
   end
 
