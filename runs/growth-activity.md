@@ -39,6 +39,29 @@ The collector grows by 190 LUT sites in A and 197 in B (not in the bar), most of
 bits of mean and activity in its lane multiplexer and a registered one-hot grant whose copies
 drive the lanes' `res_ready`.
 
+## Reference selected in the engine
+
+At d201f6d the first engine takes the zero and the mean as a reference byte that its subtraction
+LUTs select in place of `first_current`, and the staging registers lose their synchronous reset and
+set, because flip-flops with eight set nets a lane were placed away from their engine. Run at
+`d201f6d`:
+
+    growth: A lane       x10 LUT sites   1749 ->   1809, FF  1928 ->  2032, EBR 4 -> 4
+    growth: A packetizer x1  LUT sites    668 ->    723, FF   478 ->   490, EBR 2 -> 2
+    growth: A ten lanes and packetizer 18158 -> 18813 LUT sites, +3.61% against below 10%, met
+    growth: B lane       x10 LUT sites   1960 ->   2011, FF  2335 ->  2475, EBR 4 -> 4
+    growth: B packetizer x1  LUT sites    713 ->    731, FF   489 ->   490, EBR 2 -> 2
+    growth: B ten lanes and packetizer 20313 -> 20841 LUT sites, +2.60% against below 10%, met
+
+| Variant | Release 1.0 | c4daa64 | d201f6d | Growth at d201f6d |
+|---|---|---|---|---|
+| A | 18,158 | 18,733 | 18,813 | +3.61% |
+| B | 20,313 | 20,761 | 20,841 | +2.60% |
+
+Each lane takes 8 more LUT sites and 10 more flip-flops than at c4daa64: the reference byte, the two
+flags that say whether the staged and the loaded row are zero, and their logic. The select itself
+uses the C and D inputs of the carry cells, which the subtraction left free.
+
 The script was seen to fail with `--bar -0.01`, which reports both variants as missed and exits
 with status 1. Synthesis alone was not followed by place and route for this record; the placed
 sizes of both variants come from the place-and-route record of the same sources.
