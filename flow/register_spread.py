@@ -21,13 +21,13 @@ def group_of(rest, name, cell):
     return next((g for g in GROUPS if rest.startswith(g) and flip_flop(name, cell)), None)
 
 
-def box(points):
+def box(points, lane, group):
     # 10th to 90th percentile, so that one stray cell does not set the box
     if not points:
-        raise Failure("no placed cell in a group")
+        raise Failure("lane %d has no placed cell in %s" % (lane, group))
     xs = sorted(p[0] for p in points)
     ys = sorted(p[1] for p in points)
-    low, high = len(points) // 10, len(points) * 9 // 10
+    low, high = len(points) // 10, len(points) - 1 - len(points) // 10
     return xs[low], xs[high], ys[low], ys[high]
 
 
@@ -39,10 +39,15 @@ def main():
 
     # sort the placed lane cells into their groups
     points = {}
-    for name, cell in load_module(args.design)["cells"].items():
+    cells = load_module(args.design).get("cells")
+    if not isinstance(cells, dict):
+        raise Failure("%s has no cell list in its top module" % args.design)
+    for name, cell in cells.items():
         found = LANE.match(name)
         if not found:
             continue
+        if not isinstance(cell, dict):
+            raise Failure("cell %s is not an object" % name)
         group = group_of(found.group(2), name, cell)
         tile = cell_tile(name, cell) if group else None
         if tile:
@@ -53,7 +58,7 @@ def main():
     print("| Lane | " + " | ".join(columns) + " |")
     print("|---" * (len(columns) + 1) + "|")
     for lane in range(args.lanes):
-        text = ["x %d-%d, y %d-%d" % box(points.get((lane, group), [])) for group in columns]
+        text = ["x %d-%d, y %d-%d" % box(points.get((lane, group), []), lane, group) for group in columns]
         print("| %d | %s |" % (lane, " | ".join(text)), flush=True)
     return 0
 
