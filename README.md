@@ -34,8 +34,8 @@ Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both v
 | `make lint` | Verilator `-Wall` on both variants, slang elaboration of the synthesis view |
 | `make constraints` | every port of `me_top` has a pin and an I/O standard that fits its bank, clocks as specified |
 | `make model-test` | pytest of the bit-exact model in `model/` |
-| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps, the routing demand estimate and the pin table's bank check |
-| `make unit` | unit testbenches of the lane, coarse unit, scheduler, SRAM controller and crossing FIFO |
+| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps, the routing demand estimate, the lanes' register spread and the pin table's bank check |
+| `make unit` | unit testbenches of the lane, the absolute-difference pair adder in both its forms (carry cells and plain code), coarse unit, scheduler, SRAM controller and crossing FIFO |
 | `make top-test` | top-level testbench, every run of `tests/top/runs.txt` |
 | `make synth`, `make pack` | synthesis (`synth_ecp5 -nowidelut`) and packing of both variants |
 | `make mutate` | planted faults |
