@@ -55,7 +55,7 @@ nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. 
 
 ## Status
 
-Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, and three register stages were added on the worst routed paths of release 1.0. These are not yet a release: both variants with the activity measure have not yet been closed on four seeds from a clean checkout. The latest place-and-route record is `runs/pnr-cf10aa1.md`. Each figure below names its commit or record. CI runs on every commit.
+Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, three register stages were added on the worst routed paths of release 1.0, and the lanes' first engine selects its zero and mean reference inside its subtraction LUTs (d201f6d). These are not yet a release: variant B with the activity measure has not yet been closed on four seeds from a clean checkout. The latest place-and-route record is `runs/pnr-d201f6d.md`, from `make -k -j3 full` in a clean clone of d201f6d, where every variant A run meets every clock and the variant B runs were still routing when it was written. Each figure below names its commit or record. CI runs on every commit.
 
 Met:
 
@@ -84,7 +84,7 @@ Open (each is also in the known issues below):
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
 | Variant sizes of about 45,000 and 47,500 LUTs | after placement at cf10aa1, with the activity measure, variant A uses 64,797 LUT and carry sites (77%), variant B 68,545 (81%), each with 182 EBR (`runs/pnr-cf10aa1.md`); release 1.0 used 64,070 and 68,093 |
-| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | not met at cf10aa1 (`runs/pnr-cf10aa1.md`): variant A meets every clock on seed 2 (core 94.68 MHz) and misses core on seed 3 (82.95 MHz); seeds 1 and 4 were stopped in router1 after 107 minutes, so seed 1 misses the release rule; every variant B run was stopped in router1 at the same time. Every routed run passes the shell check with the locked pixel clock route, hold, the crossing check, the video window and the bitstream (known issue 3) |
+| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | open at d201f6d (`runs/pnr-d201f6d.md`): variant A meets every clock and hold on all four seeds (core 94.27 to 101.81 MHz) with the shell check, the locked pixel clock route, the crossing check, the video window and the bitstream; the four variant B runs were still in router1 after about 90 minutes of routing, with 81,000 to 163,000 arcs left (known issue 3) |
 | Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues

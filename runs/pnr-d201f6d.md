@@ -1,0 +1,101 @@
+# Place and route at d201f6d
+
+d201f6d changes how the lanes' first engine gets its zero and mean reference. Until then
+`first_next` was cleared through a synchronous reset and `first_current` took the mean through a
+synchronous set, one set net for each of the eight bit planes of a lane, and in every run read at
+c904211 and cf10aa1 those flip-flops were placed away from their engine (`runs/pnr-cf10aa1.md`). Now
+the engine selects a reference byte in place of `first_current` inside its subtraction LUTs, on the
+C and D inputs of the carry cells, which the subtraction left free. Both staging registers are plain
+enabled flip-flops. Each lane takes 8 more LUT sites and 10 more flip-flops than at cf10aa1
+(`runs/growth-activity.md`).
+
+The runs are those of `make -k -j3 full` in a clean clone of d201f6d with an empty build folder,
+on a machine with 15 cores, beside the other targets of `make full` (`make pnr-locked-runs`: seeds
+1 to 4 of both variants, eight runs side by side, the static placer with two threads, router1,
+the committed shell lock with the pixel clock route). The shell netlist is that of release 1.0.
+
+## Results
+
+Frequencies in MHz from nextpnr's report after routing. Hold is the worst slack inside the device
+from `flow/hold_check.py`, the video window from `flow/video_taps.py`.
+
+| Clock | Target | A seed 1 | A seed 2 | A seed 3 | A seed 4 | B seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| core | 90 | 97.25 | 96.26 | 94.27 | 101.81 | routing |
+| SRAM | 150.015 | 154.39 | 156.69 | 150.33 | 160.85 | |
+| pixel | 148.5 | 217.44 | 199.56 | 206.87 | 208.99 | |
+| receive | 125 | 180.60 | 186.08 | 186.05 | 186.05 | |
+| Ethernet transmit | 125 | 167.36 | 161.89 | 165.34 | 166.86 | |
+| reference | 25 | 214.45 | 214.41 | 213.58 | 216.12 | |
+| Hold (ns) | | 0.368 | 0.327 | 0.368 | 0.368 | |
+| Video window, R and margin (ns) | | 1.998, 0.720 | 1.998, 0.720 | 1.998, 0.720 | 1.998, 0.720 | |
+| Bitstream (bytes) | | 1,808,051 | 1,806,019 | 1,805,947 | 1,803,946 | |
+| Run time (min) | | 53.3 | 45.4 | 53.6 | 37.6 | |
+
+Every variant A run meets every clock and hold, passes the shell check against the committed lock
+with 0 differences (the pixel clock route included), the crossing check (42 crossings, 0 errors)
+and the video window, and its bitstream packs. Variant A seed 3 leaves the least on the SRAM clock
+(150.33 against 150.015 MHz, 0.2%). Each variant A run uses 64,892 of 83,640 LUT and carry sites
+(77%) and 49,439 flip-flops, 182 of 208 EBR and 76 of 156 multipliers. `runs/pnr-d201f6d-A1.png` is
+the placement of A seed 1.
+
+```
+Info: Max frequency for clock               '$glbnet$core_clk': 101.81 MHz (PASS at 90.00 MHz)      (A seed 4)
+Info: Max frequency for clock               '$glbnet$core_clk': 94.27 MHz (PASS at 90.00 MHz)       (A seed 3)
+Info: Max frequency for clock         '$glbnet$shell.sram_clk': 150.33 MHz (PASS at 150.01 MHz)     (A seed 3)
+shell_lock: PASS, 0 differences between A_seed1_static_router1_locked/routed.json and the lock flow/shell_lock.json
+video_taps: PASS, VID_DELAY_TAPS 71 on the falling edge leaves 0.720 ns
+check_crossings: 42 crossings, 0 errors
+hold met on 6 clocks, worst 0.327 ns on posedge $glbnet$core_clk                                    (A seed 2)
+```
+
+## Hardest places
+
+Worst routed path of each unit on the core clock (11.11 ns), from `flow/unit_paths.py` (delay,
+slack, in ns).
+
+| Unit | A seed 1 | A seed 2 | A seed 3 | A seed 4 |
+|---|---|---|---|---|
+| Lane SAD trees with running minima | 8.68, 2.44 | 8.42, 2.69 | 8.52, 2.59 | 8.02, 3.09 |
+| Window scheduler | 9.48, 1.63 | 10.03, 1.08 | 10.19, 0.92 | 9.25, 1.86 |
+| Broadcast to every lane | 8.85, 2.26 | 8.23, 2.88 | 7.86, 3.25 | 8.07, 3.04 |
+
+The scheduler's worst path ends at a bank port's `read_ok` register in every run (10 or 11 logic
+levels from a reader's bank or the registered grant). The worst core paths run from the frame
+control's `queued` flag into the dispatcher's lane pointer (A seeds 1 and 2), inside the 540p
+scaler (seed 3) and inside the store (seed 4).
+
+## The lanes' staging registers
+
+`flow/register_spread.py` on the placement of A seed 2 and B seed 1 puts the box of `first_next`
+and `first_current` on that of the first engine in all ten lanes of both, where at cf10aa1 several
+lanes of every run had them spread over up to 45 columns.
+
+```
+| Lane | first_next | first_current | second_next | second_current | row_low_data | first engine |
+| 0 | x 22-37, y 52-59 | x 22-36, y 52-57 | x 21-37, y 63-69 | x 20-36, y 64-69 | x 35-49, y 43-53 | x 23-37, y 51-61 |   (A seed 2)
+| 0 | x 13-58, y 18-74 | x 27-54, y 32-64 | x 38-55, y 48-55 | x 38-55, y 48-55 | x 38-62, y 14-51 | x 37-51, y 43-49 |   (A seed 2 at cf10aa1)
+```
+
+The placer's wire estimate after placement fell from 723,300 to 757,556 at cf10aa1 to 622,479 to
+635,458 in variant A, and from 850,321 to 914,597 to 760,694 to 787,323 in variant B.
+
+## Before and after
+
+| | Release 1.0 (e894b1d) | cf10aa1 | d201f6d |
+|---|---|---|---|
+| Core clock, variant A seeds 1 to 4 (MHz) | 96.92, 93.24, 88.11, 90.16 | stopped, 94.68, 82.95, stopped | 97.25, 96.26, 94.27, 101.81 |
+| Lanes' worst path, variant A (ns) | 8.29 to 9.87 | 10.38 and 12.05 | 8.02 to 8.68 |
+| Variant A place and route (min) | 30.6 to 40.4 | 66.4 and 86.0 | 37.6 to 53.6 |
+| Variant A LUT and carry sites, flip-flops | 64,070, 48,074 | 64,797, 49,339 | 64,892, 49,439 |
+| Pixel clock route R (ns) | 1.998 to 2.859 | 1.998 | 1.998 |
+
+## Variant B
+
+The four variant B runs were still in router1 when this record was written, after about 90
+minutes of routing, with 80,983 (seed 3), 116,909 (seed 1), 154,547 (seed 2) and 162,579
+(seed 4) arcs left. At release 1.0 variant B seed 1 had 47,000 arcs left after 900,000 router
+iterations and finished after 1.3 million; here seed 3 had 81,000 left after 1.02 million. The
+routing demand estimate of `flow/congestion.py` on the placements is 919,000 to 946,000 against
+850,000 for release-1.0 seed 1, with its peak in the lanes' rows next to the block RAM (Y22) and
+the scalers' (Y57 to Y59).
