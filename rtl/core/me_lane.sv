@@ -376,7 +376,8 @@ module me_lane
   logic [127:0] first_next, second_next, first_current, second_current;
   logic         second_stage, first_stage, first_clear, first_hold, first_load;
   logic         next_data, current_data;
-  logic [7:0]   mean_set, reference;
+  logic         mean_landed;
+  logic [7:0]   mean, reference;
 
   assign second_stage = first_period.pass ? phase[8] && first_period.sub[1:0] == 2'd2 : phase[4];
   assign first_stage  = first_period.pass ? phase[0] && first_period.sub[1:0] == 2'd2 : phase[5];
@@ -396,14 +397,14 @@ module me_lane
       first_current <= first_next;
       current_data  <= next_data;
     end
-    reference <= mean_set | (first_load ? 8'h00 : reference);
+    reference <= (mean_landed ? mean : 8'h00) | (first_load ? 8'h00 : reference);
     if (phase[1]) second_current <= second_next;
   end
 
 `ifndef SYNTHESIS
   // Check that the mean only ever lands on a zero reference
   always_ff @(posedge clk) begin
-    if (!rst && mean_set != 8'h00) begin
+    if (!rst && mean_landed) begin
       assert (first_load ? !next_data : !current_data && reference == 8'h00)
         else $error("lane: mean written while the first engine holds a current row");
     end
@@ -474,7 +475,6 @@ module me_lane
   // first pass ends.
   logic [15:0] line_total, line_total_next;
   logic        mean_done, activity_done;
-  logic [7:0]  mean;
   logic [15:0] activity;
 
   me_lane_accumulate #(
@@ -494,7 +494,7 @@ module me_lane
 
   always_ff @(posedge clk) begin
     if (line_valid[4]) line_total <= line_total_next;
-    mean_set <= mean_done ? line_total_next[15:8] : '0;
+    mean_landed <= mean_done;
     if (mean_done) mean <= line_total_next[15:8];
     if (activity_done) activity <= line_total_next;
   end
