@@ -61,7 +61,6 @@ module me_lane
   fill_state_t fill_state;
   logic        fill_slot;
   logic        fill_mid;
-  logic        fill_alone;
   logic [1:0]  fill_shift;
   logic [7:0]  fill_lanes;
   logic [6:0]  fill_beats;
@@ -115,7 +114,6 @@ module me_lane
       endcase
       fill_slot  <= take_slot;
       fill_mid   <= job.step == STEP_MID;
-      fill_alone <= job.step == STEP_ACTIVITY;
       fill_shift <= job.win_shift;
       fill_lanes <= 8'hFF >> job.win_shift;
     end
@@ -581,7 +579,7 @@ module me_lane
         fill_state             <= FILL_CURRENT;
         slot_queued[take_slot] <= 1'b1;
       end
-      if (rows_done) fill_state <= fill_alone ? FILL_IDLE : FILL_REQUEST;
+      if (rows_done) fill_state <= slot_alone[fill_slot] ? FILL_IDLE : FILL_REQUEST;
       if (wreq_valid && wreq_ready) fill_state <= FILL_WINDOW;
       if (beats_done) fill_state <= FILL_IDLE;
       if (start) begin
