@@ -477,7 +477,7 @@ module me_lane
   // first pass ends.
   logic [15:0] line_total, line_total_next;
   logic        mean_done, activity_done;
-  logic [15:0] activity;
+  logic [14:0] activity;
 
   me_lane_accumulate #(
     .WIDTH  (16),
@@ -498,8 +498,22 @@ module me_lane
     if (line_valid[4]) line_total <= line_total_next;
     mean_landed <= mean_done;
     if (mean_done) mean <= line_total_next[15:8];
-    if (activity_done) activity <= line_total_next;
+    if (activity_done) activity <= line_total_next[14:0];
   end
+
+  // Keep 15 bits of the activity. With l pixels below the rounded mean m and
+  // S - 256m between -128 and 127, the activity is at most 2lm + 127 and at
+  // most 2(256 - l)(255 - m) + 128. The two never both reach 32,768, because
+  // l(256 - l) is at most 16,384 and m(255 - m) at most 16,256. Half a block
+  // at 0 and half at 255 gives 32,640.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && activity_done) begin
+      assert (!line_total_next[15])
+        else $error("lane: activity of %0d does not fit 15 bits", line_total_next);
+    end
+  end
+`endif
 
   // Tag each candidate beside the second engine's sums
   logic [3:0] column;
@@ -651,7 +665,7 @@ module me_lane
       end
       if (!slot_mid[held_slot]) begin
         res.mean     <= mean;
-        res.activity <= activity;
+        res.activity <= 16'(activity);
       end
     end
   end
