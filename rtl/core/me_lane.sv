@@ -395,7 +395,12 @@ module me_lane
       first_current <= first_next;
       current_data  <= next_data;
     end
-    reference <= (mean_landed ? mean : 8'h00) | (first_load ? 8'h00 : reference);
+    // Keep the reference on the enable and reset of its flip-flops, with no LUT
+    if (mean_landed) begin
+      reference <= mean;
+    end else if (first_load) begin
+      reference <= 8'h00;
+    end
     if (phase[1]) second_current <= second_next;
   end
 
