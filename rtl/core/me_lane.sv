@@ -367,33 +367,27 @@ module me_lane
   // Stage each engine's current row until its load. The second pass takes
   // the reads that stage the next period's rows, so it keeps its own reads
   // of lines 0 and 8 for them. During the passes the first engine compares
-  // with a reference byte instead of first_current, zero after a cleared
-  // stage and then the mean. The engine selects it inside its subtraction
-  // LUTs, so the staging registers need no set or reset and stay plain
-  // enabled flip-flops beside their engine.
+  // with a reference byte instead of first_current, zero from the load that
+  // opens the passes and then the mean. The engine selects it inside its
+  // subtraction LUTs, so the staging registers need no set or reset and stay
+  // plain enabled flip-flops beside their engine.
   logic [127:0] first_next, second_next, first_current, second_current;
-  logic         second_stage, first_stage, first_clear, first_hold, first_load;
-  logic         next_data, current_data;
+  logic         second_stage, first_stage, first_hold, first_load;
+  logic         current_data;
   logic         mean_landed;
   logic [7:0]   mean, reference;
 
   assign second_stage = first_period.pass ? phase[8] && first_period.sub[1:0] == 2'd2 : phase[4];
   assign first_stage  = first_period.pass ? phase[0] && first_period.sub[1:0] == 2'd2 : phase[5];
-  assign first_clear  = phase[5] && next_period.pass && next_period.sub[1:0] == 2'd0;
   assign first_hold   = next_period.pass && next_period.sub[1:0] != 2'd0;
   assign first_load   = phase[8] && !first_hold;
 
   always_ff @(posedge clk) begin
     if (second_stage) second_next <= {odd_word, even_word};
     if (first_stage) first_next <= {odd_word, even_word};
-    if (first_clear) begin
-      next_data <= 1'b0;
-    end else if (first_stage) begin
-      next_data <= 1'b1;
-    end
     if (first_load) begin
       first_current <= first_next;
-      current_data  <= next_data;
+      current_data  <= !next_period.pass;
     end
     // Keep the reference on the enable and reset of its flip-flops, with no LUT
     if (mean_landed) begin
@@ -408,7 +402,7 @@ module me_lane
   // Check that the mean only ever lands on a zero reference
   always_ff @(posedge clk) begin
     if (!rst && mean_landed) begin
-      assert (first_load ? !next_data : !current_data && reference == 8'h00)
+      assert (first_load ? next_period.pass : !current_data && reference == 8'h00)
         else $error("lane: mean written while the first engine holds a current row");
     end
   end
