@@ -374,8 +374,7 @@ module me_lane
   logic [127:0] first_next, second_next, first_current, second_current;
   logic         second_stage, first_stage, first_hold, first_load;
   logic         current_data;
-  logic         mean_landed;
-  logic [7:0]   mean, reference;
+  logic [7:0]   reference;
 
   assign second_stage = first_period.pass ? phase[8] && first_period.sub[1:0] == 2'd2 : phase[4];
   assign first_stage  = first_period.pass ? phase[0] && first_period.sub[1:0] == 2'd2 : phase[5];
@@ -389,24 +388,8 @@ module me_lane
       first_current <= first_next;
       current_data  <= !next_period.pass;
     end
-    // Keep the reference on the enable and reset of its flip-flops, with no LUT
-    if (mean_landed) begin
-      reference <= mean;
-    end else if (first_load) begin
-      reference <= 8'h00;
-    end
     if (phase[1]) second_current <= second_next;
   end
-
-`ifndef SYNTHESIS
-  // Check that the mean only ever lands on a zero reference
-  always_ff @(posedge clk) begin
-    if (!rst && mean_landed) begin
-      assert (first_load ? next_period.pass : !current_data && reference == 8'h00)
-        else $error("lane: mean written while the first engine holds a current row");
-    end
-  end
-`endif
 
   // Run both engines
   logic [1:0][10:0] first_half, second_half;
@@ -476,6 +459,7 @@ module me_lane
   // first pass ends.
   logic [15:0] line_total, line_total_next;
   logic        mean_done, activity_done;
+  logic [7:0]  mean;
   logic [14:0] activity;
 
   me_lane_accumulate #(
@@ -495,10 +479,30 @@ module me_lane
 
   always_ff @(posedge clk) begin
     if (line_valid[4]) line_total <= line_total_next;
-    mean_landed <= mean_done;
     if (mean_done) mean <= line_total_next[15:8];
     if (activity_done) activity <= line_total_next[14:0];
   end
+
+  // Load the mean into the reference as it leaves the first pass, and clear
+  // the reference with the first engine's next load. Both act through the
+  // enable and reset of its flip-flops, so the reference takes no LUT.
+  always_ff @(posedge clk) begin
+    if (mean_done) begin
+      reference <= line_total_next[15:8];
+    end else if (first_load) begin
+      reference <= 8'h00;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check that the mean only ever lands on a zero reference
+  always_ff @(posedge clk) begin
+    if (!rst && mean_done) begin
+      assert (first_load ? next_period.pass : !current_data && reference == 8'h00)
+        else $error("lane: mean written while the first engine holds a current row");
+    end
+  end
+`endif
 
   // Keep 15 bits of the activity. With l pixels below the rounded mean m and
   // S - 256m between -128 and 127, the activity is at most 2lm + 127 and at
