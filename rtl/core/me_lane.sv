@@ -435,21 +435,20 @@ module me_lane
 
   // Follow each line read to the first engine's sum, five cycles later.
   // The reads of a pass are back to back, so its first and last sums are
-  // found at the edges of the valid bit. Every job runs both passes, so
-  // line_second turns over at the end of each pass.
+  // found at the edges of the valid bit.
   logic [5:0] line_valid;
-  logic       line_end, line_second;
+  logic [4:0] line_second;
+  logic       line_end;
 
   assign line_end = line_valid[4] && !line_valid[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_valid  <= '0;
-      line_second <= 1'b0;
+      line_valid <= '0;
     end else begin
-      line_valid  <= {line_valid[4:0], line_read};
-      line_second <= line_second ^ line_end;
+      line_valid <= {line_valid[4:0], line_read};
     end
+    line_second <= {line_second[3:0], next_period.sub[1]};
   end
 
   // Sum the lines of each pass. The first pass starts from 128, so that the
@@ -468,14 +467,14 @@ module me_lane
   ) line_sum (
     .base   (line_total),
     .keep   (line_valid[5]),
-    .preset ({8'h00, !line_second, 7'h00}),
+    .preset ({8'h00, !line_second[4], 7'h00}),
     .addend (first_sum),
     .carry  (first_sum_borrow),
     .sum    (line_total_next)
   );
 
-  assign mean_done     = line_end && !line_second;
-  assign activity_done = line_end && line_second;
+  assign mean_done     = line_end && !line_second[4];
+  assign activity_done = line_end && line_second[4];
 
   always_ff @(posedge clk) begin
     if (line_valid[4]) line_total <= line_total_next;
