@@ -226,7 +226,10 @@ their sites.
 same lock, every run that finished routing at 46fc9bd and e894b1d, both
 variants, passes the shell check with 0 differences (``runs/pnr-46fc9bd.md``,
 ``runs/pnr-e894b1d.md``); ``runs/pnr-e894b1d-A1.png`` and
-``runs/pnr-e894b1d-B1.png`` show seed 1 of each variant at e894b1d.
+``runs/pnr-e894b1d-B1.png`` show seed 1 of each variant at e894b1d. With the
+activity measure, ``runs/pnr-d201f6d-A1.png`` shows variant A seed 1 routed at
+d201f6d and ``runs/pnr-d201f6d-B3.png`` the placement of variant B seed 3, which
+had not finished routing (``runs/pnr-d201f6d.md``).
 
 The pixel clock route in the lock comes from variant A, seed 1, routed on this
 placement at 61d39c8 (``runs/route-lock.md``). It has 17 pips from the pad at

@@ -62,6 +62,21 @@ Each lane takes 8 more LUT sites and 10 more flip-flops than at c4daa64: the ref
 flags that say whether the staged and the loaded row are zero, and their logic. The select itself
 uses the C and D inputs of the carry cells, which the subtraction left free.
 
+## Fewer activity registers
+
+At cb85018 the lane keeps the activity in 15 bits (a block's sum of absolute deviations from its
+rounded mean is at most 32,640), the reference takes the mean straight from the line total
+through its flip-flops' enable and clears through their reset, and the copies `mean_set`,
+`fill_alone` and `next_data` are gone. Run at `cb85018`:
+
+    growth: A lane       x10 LUT sites   1749 ->   1797, FF  1928 ->  2020, EBR 4 -> 4
+    growth: A ten lanes and packetizer 18158 -> 18693 LUT sites, +2.95% against below 10%, met
+    growth: B lane       x10 LUT sites   1960 ->   2001, FF  2335 ->  2463, EBR 4 -> 4
+    growth: B ten lanes and packetizer 20313 -> 20741 LUT sites, +2.11% against below 10%, met
+
+Each lane has 12 flip-flops fewer than at d201f6d in both variants, and 12 (A) and 10 (B) LUT
+sites fewer. Place and route was not run at cb85018.
+
 The script was seen to fail with `--bar -0.01`, which reports both variants as missed and exits
 with status 1. Synthesis alone was not followed by place and route for this record; the placed
 sizes of both variants come from the place-and-route record of the same sources.

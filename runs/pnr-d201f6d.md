@@ -99,3 +99,34 @@ iterations and finished after 1.3 million; here seed 3 had 81,000 left after 1.0
 routing demand estimate of `flow/congestion.py` on the placements is 919,000 to 946,000 against
 850,000 for release-1.0 seed 1, with its peak in the lanes' rows next to the block RAM (Y22) and
 the scalers' (Y57 to Y59).
+
+## The other targets of the same run
+
+Every other target of `make full` ran beside the eight runs and finished before this record was
+written. Only `make quality` failed, because the quality target is missed (README, known issue 1).
+
+| Target | Result | Compared with release 1.0 |
+|---|---|---|
+| `make ci` | lint, constraints (238 ports, 0 errors), model tests (68 passed), flow tests (222 passed), unit benches (4 units), 62 top-level runs, synthesis and packing of both variants, 7 of 7 planted faults caught | every stage passes |
+| `make hold-demo` | the hold check fails on both planted violations and passes on the shared clock | as before |
+| `make quality` | 9 of 27 rungs within 3%, `runs/quality-d201f6d.md`; the target exits with 1 | every total equal to `runs/quality-6c58aad.md` |
+| `make model` | six configurations pass, 55 to 157 s each | same state counts as `runs/murphi-25e0f4d.md` |
+| `make full-run` | both variants, 52 of 52 checks each, every record matches the model, worst latency 0.503 ms (A) and 0.506 ms (B), lanes busy 84.5% to 84.7% | 0.500 and 0.501 ms |
+| `make netlist` | primitive models pass, four smoke runs pass | as before |
+| `make four-state` | both variants pass, 133,198 (A) and 133,200 (B) pin changes checked, none unknown | as at a7bc90e |
+| `make coverage` | 95.3% of the RTL lines, bar 90% | 94.8% |
+| `make growth` | +3.61% (A) and +2.60% (B) against below 10% | |
+
+Beside the run, `make -C formal planted` found all five planted bugs in 78 s.
+
+```
+ci: all stages passed
+mutate: 7 passed, 0 failed
+record written to runs/quality-d201f6d.md, 18 of 27 rungs above 1.03
+model: all configurations pass
+full A: worst latency field 45244 cycles (0.503 ms), target 180000, limit 360000, worst wire time 0.512 ms
+full B: worst latency field 45518 cycles (0.506 ms), target 180000, limit 360000, worst wire time 0.523 ms
+netlist: 4 passed, 0 failed
+coverage: passed, 95.3% of the RTL lines, the bar is 90%
+growth: B ten lanes and packetizer 20313 -> 20841 LUT sites, +2.60% against below 10%, met
+```
