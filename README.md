@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes.
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, and at cb85018 in 855 s beside four place-and-route runs.
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites only, so after it variant A seed 1 must be routed on the new lock and `make shell-lock-route` must add that run's route.
 
@@ -34,7 +34,7 @@ Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both v
 | `make lint` | Verilator `-Wall` on both variants, slang elaboration of the synthesis view |
 | `make constraints` | every port of `me_top` has a pin and an I/O standard that fits its bank, clocks as specified |
 | `make model-test` | pytest of the bit-exact model in `model/` |
-| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps, the routing demand estimate, the lanes' register spread and the pin table's bank check |
+| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps, the routing demand estimate, the wire of two placements by unit, the lanes' register spread and the pin table's bank check |
 | `make unit` | unit testbenches of the lane, the absolute-difference pair adder in both its forms (carry cells and plain code), coarse unit, scheduler, SRAM controller and crossing FIFO |
 | `make top-test` | top-level testbench, every run of `tests/top/runs.txt` |
 | `make synth`, `make pack` | synthesis (`synth_ecp5 -nowidelut`) and packing of both variants |
@@ -55,7 +55,7 @@ nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. 
 
 ## Status
 
-Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, three register stages were added on the worst routed paths of release 1.0, and the lanes' first engine selects its zero and mean reference inside its subtraction LUTs (d201f6d). These are not yet a release: variant B with the activity measure has not yet been closed on four seeds from a clean checkout. The latest place-and-route record is `runs/pnr-d201f6d.md`, from `make -k -j3 full` in a clean clone of d201f6d, where every variant A run meets every clock and the variant B runs were still routing when it was written. Each figure below names its commit or record. CI runs on every commit.
+Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, three register stages were added on the worst routed paths of release 1.0, and the lanes' first engine selects its zero and mean reference inside its subtraction LUTs (d201f6d). These are not yet a release: variant B with the activity measure has not yet been closed on four seeds from a clean checkout. The latest place-and-route record is `runs/pnr-d201f6d.md`, from `make -k -j3 full` in a clean clone of d201f6d, where every variant A run meets every clock and no variant B run finished routing. cb85018 then removed 12 flip-flops from each lane (`runs/growth-activity.md`) and has not been placed and routed. Each figure below names its commit or record. CI runs on every commit.
 
 Met:
 
@@ -65,7 +65,7 @@ Met:
 | Every block of every rung gets its activity record, in both variants | the same 62 runs compare every activity record with the model, in frames with and without a reference; `tests/model/test_activity.py` holds the blocks worked by hand |
 | A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-a7bc90e.md`: edge_128 at 1920×1080 (128 pixels a frame), every vector, activity and closing record matches the model in both variants, latency 0.502 ms at most (design target 2 ms, limit 4 ms), lanes 84.6% to 84.7% occupied, each SRAM bank at most 56.9% of its 150 MHz capacity, 6.04 ms of line time a frame in variant B, no block-row store overwrite |
 | Lane and coarse cycles | `tests/unit/lane` at a7bc90e: 684 cycles a 16×16 job and 162 a mid job back to back (limits 692 and 168), an activity-only result 36 to 55 cycles after its last current row (limit 64); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
-| The lanes and packetizer grow by less than a tenth with the activity measure | `runs/growth-activity.md` at c4daa64: +3.17% in variant A (18,158 to 18,733 LUT sites) and +2.21% in variant B (20,313 to 20,761), each lane synthesized alone and out of context at 156 to 164 MHz (`runs/area-activity-lane.md`) |
+| The lanes and packetizer grow by less than a tenth with the activity measure | `runs/growth-activity.md` at cb85018: +2.95% in variant A (18,158 to 18,693 LUT sites) and +2.11% in variant B (20,313 to 20,741); the release-run figures at d201f6d were +3.61% and +2.60%; each lane synthesized alone and out of context at 156 to 164 MHz at c4daa64 (`runs/area-activity-lane.md`) |
 | Protocols checked before their RTL | `runs/murphi-25e0f4d.md`: the scheduler protocol with the bank ports' register stages, the write bus with its second room register and the RTL queue depths, and the SRAM credit pipeline, six configurations in 70 to 208 s each, no error or deadlock, five planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane with the activity measure 158 to 162 MHz (A) and 156 to 164 MHz (B) on three seeds (`runs/area-activity-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
@@ -83,7 +83,7 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
-| Variant sizes of about 45,000 and 47,500 LUTs | after placement at cf10aa1, with the activity measure, variant A uses 64,797 LUT and carry sites (77%), variant B 68,545 (81%), each with 182 EBR (`runs/pnr-cf10aa1.md`); release 1.0 used 64,070 and 68,093 |
+| Variant sizes of about 45,000 and 47,500 LUTs | after placement at d201f6d, with the activity measure, variant A uses 64,892 LUT and carry sites (77%) and 49,439 flip-flops, variant B 68,626 (82%) and 53,681, each with 182 EBR (`runs/pnr-d201f6d.md`); release 1.0 used 64,070 and 68,093 sites and 48,074 and 52,067 flip-flops |
 | Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | open at d201f6d (`runs/pnr-d201f6d.md`): variant A meets every clock and hold on all four seeds (core 94.27 to 101.81 MHz) with the shell check, the locked pixel clock route, the crossing check, the video window and the bitstream; the four variant B runs were still in router1 after about 90 minutes of routing, with 81,000 to 163,000 arcs left (known issue 3) |
 | Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
@@ -91,7 +91,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B). With the activity measure and the register stages of known issue 3 (c904211) the placed designs take 64,797 (A) and 68,545 (B) LUT and carry sites and 49,328 and 53,570 flip-flops (`runs/pnr-c904211.md`); the lanes and packetizer alone grew by 3.17% and 2.21% (`runs/growth-activity.md`).
-3. **Place and route: thin margins and long routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag; B seed 4 passed at 90.42 MHz on the same kind of path from the fourth scaler into the store. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, at c904211 (`runs/pnr-c904211.md`) only variant A seed 1 met every clock, and at cf10aa1 (`runs/pnr-cf10aa1.md`), which adds a registered drained test to the scheduler reader (fc7af72), variant A meets every clock on seed 2 (94.68 MHz) and misses core on seed 3 (82.95 MHz), and seeds 1 and 4 were stopped in router1 with 35,709 and 48,757 arcs left. No variant B run finished routing in either session (at cf10aa1 all four were stopped in router1 after 107 minutes with 94,809 to 164,051 arcs left), so the fixes of B seeds 2 to 4 are not shown in place and route, and the activity measure is not yet closed on the release-1.0 shell. Three causes are open. The lanes' staging registers `first_next` and `first_current`, which since the activity measure take a synchronous reset and a synchronous set (eight set nets a lane, one for each bit plane of the mean), are placed away from their engine in several lanes of every run read, while at release 1.0 they sat on it; this set A seed 4 at c904211 (6.17 ns on one wire of `first_current`) and spreads lane 0 in A seed 3 at cf10aa1, whose broadcast path into the lane misses by 0.94 ns. Feeding the mean through the register's D logic puts `first_current` back beside its engine in 9 of 10 lanes after placement, but costs 1,292 LUT4 in variant A, which by that count alone (`make growth` was not run) would take the growth of the lanes and packetizer to about 10.3%, above the bar, so it is recorded as a patch in the run record and not taken; no cheaper form was found. Bank 2's command stage (`spare_valid` far from its port's pop and pending FIFO push) failed A seed 3 at c904211 and is the scheduler's worst path in A seed 2 at cf10aa1 (0.55 ns left); it needs the port's pop decided from a registered copy of the stage's ready, with one more place in the stage. The scheduler reader's `busy` flag still reaches the grant register over 5.38 ns of wire in A seed 3 at cf10aa1 (−0.27 ns). Place and route took 66 and 86 minutes on the two variant A runs that finished at cf10aa1, on a quiet machine, against 31 to 40 at release 1.0 on this machine, and variant B seed 1's router1 had about twice as many arcs left after the same number of iterations as in release 1.0 (96,000 against 45,000 after about 930,000); variant B's router1 takes the longest, and its routing demand was 16.2% above A's at release 1.0 (RUDY, `flow/congestion.py`). A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route: variant B does not finish routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, the lanes' staging registers `first_next` and `first_current`, which took a synchronous reset and a synchronous set with eight set nets a lane, were placed away from their engine in several lanes of every run read at c904211 and cf10aa1 (`runs/pnr-cf10aa1.md`), and at cf10aa1 variant A met every clock on one seed only. Since d201f6d the first engine selects its zero and mean reference inside its subtraction LUTs and both registers are plain enabled flip-flops, at 8 LUT sites and 10 flip-flops a lane; they sit on their engine in every lane, and in the clean-clone run of `make -k -j3 full` at d201f6d (`runs/pnr-d201f6d.md`) all four variant A runs meet every clock and hold (core 94.27 to 101.81 MHz, 37.6 to 53.6 minutes each), with 0.92 to 1.86 ns left on the scheduler's worst path (a bank port's `read_ok`) and 0.2% on the SRAM clock in seed 3. Variant B is the open part. None of its runs has finished routing since the activity measure was added: at d201f6d none of the four runs had finished after 3.7 hours of router1, with 37,184 to 114,077 arcs left. Router1 needed about 1.3 million iterations for variant B at release 1.0 (108 to 182 minutes) and came down to 47,000 arcs after 900,000; at d201f6d the best run (seed 3) still had 37,184 after 1,741,000. The placed design is barely larger than at release 1.0 (68,626 LUT and carry sites, 82%, against 68,093), but it has 1,614 more flip-flops (53,681), the placer's wire estimate is 9 to 13% higher (760,694 to 787,323 against 695,640 to 710,285), legalisation moves it by 197,000 to 212,000 against 162,000 to 187,000, and the routing demand estimate of `flow/congestion.py` is 919,000 to 946,000 against 850,000, with its peaks in the block-RAM rows beside the lanes (Y22) and the scalers (Y57 to Y59). The placer has no density setting and router1 none for this, so the fix lies in the design: fewer flip-flops and LUTs in variant B's lanes and collector, or current rows held in memory instead of registers; nothing of this is done. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. Until release 1.0 the pixel clock's route to its global buffer was not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns, 0.720 ns of window), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). With R fixed, 65 taps would centre the capture edge (0.870 ns of window); the tap setting is a shell parameter and stays at 71, the value of the release-1.0 shell. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (62 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.

@@ -92,13 +92,60 @@ The placer's wire estimate after placement fell from 723,300 to 757,556 at cf10a
 
 ## Variant B
 
-The four variant B runs were still in router1 when this record was written, after about 90
-minutes of routing, with 80,983 (seed 3), 116,909 (seed 1), 154,547 (seed 2) and 162,579
-(seed 4) arcs left. At release 1.0 variant B seed 1 had 47,000 arcs left after 900,000 router
-iterations and finished after 1.3 million; here seed 3 had 81,000 left after 1.02 million. The
-routing demand estimate of `flow/congestion.py` on the placements is 919,000 to 946,000 against
-850,000 for release-1.0 seed 1, with its peak in the lanes' rows next to the block RAM (Y22) and
-the scalers' (Y57 to Y59).
+No variant B run finished routing. The runs were stopped after about 3.7 hours of router1
+each, so that the release target could end and report, and they count as failed runs:
+
+| | B seed 1 | B seed 2 | B seed 3 | B seed 4 |
+|---|---|---|---|---|
+| Router1 iterations | 1,210,000 | 940,000 | 1,741,000 | 729,000 |
+| Arcs left of 307,640 | 81,342 | 109,697 | 37,184 | 114,077 |
+| Placer wire estimate | 787,323 | 770,766 | 773,286 | 760,694 |
+| Moved by legalisation | 212,038 | 200,341 | 196,893 | 205,111 |
+| Routing demand estimate (`flow/congestion.py`) | 946,102 | 929,536 | 932,838 | 918,951 |
+
+At release 1.0 every variant B run finished after about 1.3 million iterations (108 to 182 minutes),
+with 47,000 arcs left after 900,000 in seed 1. Here seed 3, the best, had 81,000 left after
+1.02 million and 37,184 when it was stopped after 1,741,000; seeds 2 and 4 ran fewer than a million
+iterations in the same time, which means a long search for each arc.
+
+Each variant B run uses 68,626 of 83,640 LUT and carry sites (82%) and 53,681 flip-flops, against
+68,093 and 52,067 at release 1.0, so the sites grew by 0.8% and the flip-flops by 3.1%, while the
+placer's wire estimate grew by 9 to 13% (695,640 to 710,285 at release 1.0) and legalisation moves
+the placement further (162,629 to 186,846 at release 1.0). The routing demand estimate peaks in the
+block-RAM rows beside the lanes (Y22) and the scalers (Y57 to Y59), as at release 1.0, but higher
+(193 to 255 against 197 in release-1.0 seed 1). `runs/pnr-d201f6d-B3.png` is the placement of
+B seed 3; no routed picture of variant B exists.
+
+`flow/wire_by_unit.py` sums, for each group of nets named after the unit that holds them, the
+half perimeter of every net's tiles in the placement, here for release-1.0 B seed 1 against
+d201f6d B seed 3 (the twelve largest growths of the total's 77,612):
+
+```
+python3 flow/wire_by_unit.py <release 1.0 B1 placed.json> <its netlist.json> <d201f6d B3 placed.json> <its netlist.json> --rows 12
+```
+
+| Group | Wire before | Nets before | Wire after | Nets after | Change |
+|---|---:|---:|---:|---:|---:|
+| core.collect | 26772 | 3384 | 35212 | 3786 | +8440 |
+| core.g_lane[].lane.first_engine | 37406 | 6314 | 45278 | 6478 | +7872 |
+| core.cur_data | 26800 | 640 | 31564 | 640 | +4764 |
+| core.store.write_data | 8244 | 128 | 12004 | 128 | +3760 |
+| core.g_lane[].lane.quadrant_vy | 1870 | 400 | 5249 | 400 | +3379 |
+| core.g_lane[].lane.even_bank | 19236 | 640 | 22512 | 640 | +3276 |
+| core.g_lane[].lane.odd_data_ | 8293 | 1051 | 11217 | 1033 | +2924 |
+| core.g_lane[].lane.row_high_data | 3257 | 383 | 5980 | 356 | +2723 |
+| core.store.bank_or_ | 6059 | 512 | 8782 | 495 | +2723 |
+| core.dispatch | 19703 | 1473 | 22193 | 1487 | +2490 |
+| core.g_lane[].lane.wret_data | 6862 | 640 | 9052 | 640 | +2190 |
+| core.g_scaler[].scaler.v | 25667 | 2741 | 27751 | 2748 | +2084 |
+| Total | 684983 | 82442 | 762595 | 84900 | +77612 |
+
+The growth is spread over the design, not held by one unit. The largest parts are the collector,
+whose lane multiplexer gained the 24 bits of mean and activity and whose registered one-hot grant
+drives every lane's `res_ready`, and the first engine, which now also feeds the activity sums. The
+current rows broadcast to the lanes (`cur_data`) and the store's write data and bank outputs
+follow. The script names a group by the net's name up to its first capital or digit, so one
+signal can be split over two groups (`odd_data` and `odd_data_`), and net counts are bits.
 
 ## The other targets of the same run
 
@@ -130,3 +177,12 @@ netlist: 4 passed, 0 failed
 coverage: passed, 95.3% of the RTL lines, the bar is 90%
 growth: B ten lanes and packetizer 20313 -> 20841 LUT sites, +2.60% against below 10%, met
 ```
+
+## Not run or not checked
+
+No variant B run routed, so the release rule is missed and there is no release 2.0: the variant
+B rows of the clock, hold, video window, crossing and bitstream checks are empty, and the release
+target failed (above). The reference placement was not taken again, because the shell netlist is
+that of release 1.0 and every variant A run passed the shell check against the committed lock.
+The out-of-context unit runs were not repeated. The lane changes after d201f6d (cb85018, 12
+flip-flops a lane fewer, `runs/growth-activity.md`) have not been placed and routed.
