@@ -38,6 +38,11 @@ line sums go into one 16-bit accumulator of 9 carry cells. The accumulate module
 preset operand on input D of each carry cell, so the first pass starts from 128 and the upper
 byte of its total is the rounded mean without an adder.
 
+This form of the reference was replaced at d201f6d, because flip-flops with a synchronous set
+or reset per bit plane were placed away from their engine (`runs/pnr-cf10aa1.md`). The engine now
+selects a reference byte inside its subtraction carry cells (`runs/growth-activity.md`,
+`runs/pnr-d201f6d.md`).
+
 Variant B's score used to add the delayed halves of the first engine again, so synthesis had
 removed the first engine's own 12-bit sum. The passes need that sum, and B's score now adds the
 delayed sums as A does. That saves 22 LUT4 in the score, costs 24 flip-flops and leaves the sum's
