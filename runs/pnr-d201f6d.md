@@ -21,7 +21,7 @@ from `flow/hold_check.py`, the video window from `flow/video_taps.py`.
 
 | Clock | Target | A seed 1 | A seed 2 | A seed 3 | A seed 4 | B seeds 1 to 4 |
 |---|---|---|---|---|---|---|
-| core | 90 | 97.25 | 96.26 | 94.27 | 101.81 | routing |
+| core | 90 | 97.25 | 96.26 | 94.27 | 101.81 | not routed (below) |
 | SRAM | 150.015 | 154.39 | 156.69 | 150.33 | 160.85 | |
 | pixel | 148.5 | 217.44 | 199.56 | 206.87 | 208.99 | |
 | receive | 125 | 180.60 | 186.08 | 186.05 | 186.05 | |
@@ -92,25 +92,26 @@ The placer's wire estimate after placement fell from 723,300 to 757,556 at cf10a
 
 ## Variant B
 
-No variant B run finished routing. The runs were stopped after about 3.7 hours of router1
-each, so that the release target could end and report, and they count as failed runs:
+No variant B run finished routing. Seeds 1, 2 and 4 were stopped after 4.0 hours of router1
+(263.6 minutes of place and route) and count as failed runs. Seed 3 was left to route on, and had
+30,436 arcs left after 1,823,000 iterations when this record was written:
 
 | | B seed 1 | B seed 2 | B seed 3 | B seed 4 |
 |---|---|---|---|---|
-| Router1 iterations | 1,210,000 | 940,000 | 1,741,000 | 729,000 |
-| Arcs left of 307,640 | 81,342 | 109,697 | 37,184 | 114,077 |
+| Router1 iterations | 1,237,000 | 978,000 | 1,823,000 | 759,000 |
+| Arcs left of 307,640 | 81,055 | 105,772 | 30,436 | 111,337 |
 | Placer wire estimate | 787,323 | 770,766 | 773,286 | 760,694 |
 | Moved by legalisation | 212,038 | 200,341 | 196,893 | 205,111 |
 | Routing demand estimate (`flow/congestion.py`) | 946,102 | 929,536 | 932,838 | 918,951 |
 
 At release 1.0 every variant B run finished after about 1.3 million iterations (108 to 182 minutes),
 with 47,000 arcs left after 900,000 in seed 1. Here seed 3, the best, had 81,000 left after
-1.02 million and 37,184 when it was stopped after 1,741,000; seeds 2 and 4 ran fewer than a million
-iterations in the same time, which means a long search for each arc.
+1.02 million and 30,436 after 1,823,000; seeds 2 and 4 ran fewer than a million iterations in the
+same time, which means a long search for each arc.
 
 Each variant B run uses 68,626 of 83,640 LUT and carry sites (82%) and 53,681 flip-flops, against
 68,093 and 52,067 at release 1.0, so the sites grew by 0.8% and the flip-flops by 3.1%, while the
-placer's wire estimate grew by 9 to 13% (695,640 to 710,285 at release 1.0) and legalisation moves
+placer's wire estimate grew by 8 to 13% seed by seed (695,640 to 710,285 at release 1.0) and legalisation moves
 the placement further (162,629 to 186,846 at release 1.0). The routing demand estimate peaks in the
 block-RAM rows beside the lanes (Y22) and the scalers (Y57 to Y59), as at release 1.0, but higher
 (193 to 255 against 197 in release-1.0 seed 1). `runs/pnr-d201f6d-B3.png` is the placement of
@@ -180,9 +181,10 @@ growth: B ten lanes and packetizer 20313 -> 20841 LUT sites, +2.60% against belo
 
 ## Not run or not checked
 
-No variant B run routed, so the release rule is missed and there is no release 2.0: the variant
-B rows of the clock, hold, video window, crossing and bitstream checks are empty, and the release
-target failed (above). The reference placement was not taken again, because the shell netlist is
+Variant B seed 1 did not route, so the release rule is missed whatever seed 3 gives, and there
+is no release 2.0. The variant B rows of the clock, hold, video window, crossing and bitstream
+checks are empty. `make full` was still waiting for seed 3 when this record was written, so its
+exit status and the release target's summary are not part of it. The reference placement was not taken again, because the shell netlist is
 that of release 1.0 and every variant A run passed the shell check against the committed lock.
 The out-of-context unit runs were not repeated. The lane changes after d201f6d (cb85018, 12
 flip-flops a lane fewer, `runs/growth-activity.md`) have not been placed and routed.
