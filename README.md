@@ -84,7 +84,7 @@ Open (each is also in the known issues below):
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
 | Variant sizes of about 45,000 and 47,500 LUTs | after placement at d201f6d, with the activity measure, variant A uses 64,892 LUT and carry sites (77%) and 49,439 flip-flops, variant B 68,626 (82%) and 53,681, each with 182 EBR (`runs/pnr-d201f6d.md`); release 1.0 used 64,070 and 68,093 sites and 48,074 and 52,067 flip-flops |
-| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | open at d201f6d (`runs/pnr-d201f6d.md`): variant A meets every clock and hold on all four seeds (core 94.27 to 101.81 MHz) with the shell check, the locked pixel clock route, the crossing check, the video window and the bitstream; the four variant B runs were still in router1 after about 90 minutes of routing, with 81,000 to 163,000 arcs left (known issue 3) |
+| Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | open at d201f6d (`runs/pnr-d201f6d.md`): variant A meets every clock and hold on all four seeds (core 94.27 to 101.81 MHz) with the shell check, the locked pixel clock route, the crossing check, the video window and the bitstream; no variant B run finished routing: seeds 1, 2 and 4 were stopped after 4.0 hours of router1 with 81,000 to 111,000 arcs left, and seed 3 had about 30,000 left after 1.8 million iterations, so seed 1 misses the release rule (known issue 3) |
 | Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
