@@ -93,20 +93,20 @@ The placer's wire estimate after placement fell from 723,300 to 757,556 at cf10a
 ## Variant B
 
 No variant B run finished routing. Seeds 1, 2 and 4 were stopped after 4.0 hours of router1
-(263.6 minutes of place and route) and count as failed runs. Seed 3 was left to route on, and had
-30,436 arcs left after 1,823,000 iterations when this record was written:
+(263.6 minutes of place and route) and seed 3 after 4.6 hours (294.1 minutes), when it was losing
+about 50 arcs a minute. They count as failed runs:
 
 | | B seed 1 | B seed 2 | B seed 3 | B seed 4 |
 |---|---|---|---|---|
-| Router1 iterations | 1,237,000 | 978,000 | 1,823,000 | 759,000 |
-| Arcs left of 307,640 | 81,055 | 105,772 | 30,436 | 111,337 |
+| Router1 iterations | 1,237,000 | 978,000 | 1,945,000 | 759,000 |
+| Arcs left of 307,640 | 81,055 | 105,772 | 28,854 | 111,337 |
 | Placer wire estimate | 787,323 | 770,766 | 773,286 | 760,694 |
 | Moved by legalisation | 212,038 | 200,341 | 196,893 | 205,111 |
 | Routing demand estimate (`flow/congestion.py`) | 946,102 | 929,536 | 932,838 | 918,951 |
 
 At release 1.0 every variant B run finished after about 1.3 million iterations (108 to 182 minutes),
 with 47,000 arcs left after 900,000 in seed 1. Here seed 3, the best, had 81,000 left after
-1.02 million and 30,436 after 1,823,000; seeds 2 and 4 ran fewer than a million iterations in the
+1.02 million and 28,854 when it was stopped after 1,945,000; seeds 2 and 4 ran fewer than a million iterations in the
 same time, which means a long search for each arc.
 
 Each variant B run uses 68,626 of 83,640 LUT and carry sites (82%) and 53,681 flip-flops, against
@@ -181,10 +181,19 @@ growth: B ten lanes and packetizer 20313 -> 20841 LUT sites, +2.60% against belo
 
 ## Not run or not checked
 
-Variant B seed 1 did not route, so the release rule is missed whatever seed 3 gives, and there
-is no release 2.0. The variant B rows of the clock, hold, video window, crossing and bitstream
-checks are empty. `make full` was still waiting for seed 3 when this record was written, so its
-exit status and the release target's summary are not part of it. The reference placement was not taken again, because the shell netlist is
+No variant B run routed, so the release rule is missed and there is no release 2.0. The variant
+B rows of the clock, hold, video window, crossing and bitstream checks are empty. The release
+target failed as it should, and `make -k -j3 full` exited with status 2 (`make quality` and
+`make pnr-locked-runs` failed):
+
+```
+release: variant A PASS on seed 1 and seed 2, 3, 4
+release: variant B FAIL, seed 1 missed; none of seeds 2 to 4 met (2, 3, 4 run)
+release: FAIL
+make[1]: *** [Makefile:122: pnr-locked-runs] Error 1
+```
+
+The reference placement was not taken again, because the shell netlist is
 that of release 1.0 and every variant A run passed the shell check against the committed lock.
 The out-of-context unit runs were not repeated. The lane changes after d201f6d (cb85018, 12
 flip-flops a lane fewer, `runs/growth-activity.md`) have not been placed and routed.
