@@ -487,6 +487,8 @@ module me_sched
   assign y_times  = 22'(g_y) * 22'd683;
 
   // The mark moves when the first burst of a line passes this point, in issue order with reads.
+  // In the cycle in which wr_buf changes the next stage compares against the new buffer, so the
+  // mark it takes is the new buffer's zero, not the old buffer's mark.
   assign c_passes = c_valid && c_write && c_x == '0 && c_buffer == wr_buf_seen;
   assign b_mark   = c_passes && c_picture == g_picture ? c_y + 11'd1 : mark[g_picture];
 
@@ -507,7 +509,7 @@ module me_sched
     c_base      <= BUF_BASE[b_buffer] + PIC_BASE[g_picture];
     c_group     <= 9'(y_times >> 11);
     c_words     <= 9'(words_per_line(int'(g_picture)));
-    c_mark      <= b_mark;
+    c_mark      <= wr_buf != wr_buf_seen ? '0 : b_mark;
     c_buffer    <= b_buffer;
     c_picture   <= g_picture;
     c_epoch     <= g_epoch;
