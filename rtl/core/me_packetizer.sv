@@ -66,6 +66,9 @@ module me_packetizer #(
   logic          slot_closed    [SLOTS];
   pointer_t      slot_close_ptr [SLOTS];
   logic [3:0]    slot_flags     [SLOTS];
+  logic [47:0]   slot_mac       [SLOTS];
+  logic [31:0]   slot_ip        [SLOTS];
+  logic [15:0]   slot_port      [SLOTS];
   slot_pointer_t alloc_ptr;
   slot_pointer_t in_ptr;
   slot_pointer_t out_ptr;
@@ -161,12 +164,10 @@ module me_packetizer #(
       slot_frame[alloc_ptr[SLOTS_LOG2-1:0]]   <= fs_frame;
       slot_enabled[alloc_ptr[SLOTS_LOG2-1:0]] <= stream_on;
       slot_closed[alloc_ptr[SLOTS_LOG2-1:0]]  <= 1'b0;
+      slot_mac[alloc_ptr[SLOTS_LOG2-1:0]]     <= host_mac;
+      slot_ip[alloc_ptr[SLOTS_LOG2-1:0]]      <= host_ip;
+      slot_port[alloc_ptr[SLOTS_LOG2-1:0]]    <= host_port;
       alloc_ptr                               <= alloc_ptr + 1'b1;
-    end
-    if (fs_valid) begin
-      vec_mac  <= host_mac;
-      vec_ip   <= host_ip;
-      vec_port <= host_port;
     end
 
     if (rst) begin
@@ -254,13 +255,16 @@ module me_packetizer #(
           out_ptr <= out_ptr + 1'b1;
           settled <= 1'b0;
         end else if (settled && due) begin
-          count  <= due_count;
-          frame  <= slot_frame[out_slot];
-          flags  <= out_closed ? slot_flags[out_slot] : in_flags;
-          word   <= '0;
-          sent   <= '0;
-          waited <= '0;
-          state  <= HEADER;
+          count    <= due_count;
+          frame    <= slot_frame[out_slot];
+          vec_mac  <= slot_mac[out_slot];
+          vec_ip   <= slot_ip[out_slot];
+          vec_port <= slot_port[out_slot];
+          flags    <= out_closed ? slot_flags[out_slot] : in_flags;
+          word     <= '0;
+          sent     <= '0;
+          waited   <= '0;
+          state    <= HEADER;
         end
       end
 
