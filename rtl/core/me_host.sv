@@ -58,6 +58,7 @@ module me_host #(
   logic        req_ready;
   logic [47:0] req_mac;
   logic [31:0] req_ip;
+  logic [31:0] req_to_ip;
   logic [15:0] req_port;
   logic [15:0] req_seq;
   logic [7:0]  req_op;
@@ -74,6 +75,7 @@ module me_host #(
   logic [15:0] reply_length;
   logic [47:0] reply_mac;
   logic [31:0] reply_ip;
+  logic [31:0] reply_from_ip;
   logic [15:0] reply_port;
 
   logic        vec_valid;
@@ -98,10 +100,10 @@ module me_host #(
     .clk, .rst, .board_ip,
     .mtx_valid, .mtx_ready, .mtx_data, .mtx_last, .mtx_odd,
     .mrx_valid, .mrx_ready, .mrx_data, .mrx_last, .mrx_odd, .mrx_error,
-    .req_valid, .req_ready, .req_mac, .req_ip, .req_port, .req_seq, .req_op, .req_count,
+    .req_valid, .req_ready, .req_mac, .req_ip, .req_to_ip, .req_port, .req_seq, .req_op, .req_count,
     .req_address, .req_length, .req_word_index, .req_word,
     .reply_valid, .reply_ready, .reply_data, .reply_last, .reply_length,
-    .reply_mac, .reply_ip, .reply_port,
+    .reply_mac, .reply_ip, .reply_from_ip, .reply_port,
     .vec_valid, .vec_ready, .vec_data, .vec_last, .vec_length, .vec_mac, .vec_ip, .vec_port
   );
 
@@ -121,10 +123,10 @@ module me_host #(
     .LINK_POLL_CYCLES(LINK_POLL_CYCLES)
   ) regs (
     .clk, .rst,
-    .req_valid, .req_ready, .req_mac, .req_ip, .req_port, .req_seq, .req_op, .req_count,
+    .req_valid, .req_ready, .req_mac, .req_ip, .req_to_ip, .req_port, .req_seq, .req_op, .req_count,
     .req_address, .req_length, .req_word_index, .req_word,
     .reply_valid, .reply_ready, .reply_data, .reply_last, .reply_length,
-    .reply_mac, .reply_ip, .reply_port,
+    .reply_mac, .reply_ip, .reply_from_ip, .reply_port,
     .mdc, .mdio_o, .mdio_oe, .mdio_i,
     .stat_lock, .stat_pix_running, .stat_pll1_locked, .stat_pll2_locked, .stat_sram_ready,
     .frame_started(fs_valid), .closing_valid,

@@ -24,6 +24,7 @@ module me_net #(
   input  logic        req_ready,
   output logic [47:0] req_mac,
   output logic [31:0] req_ip,
+  output logic [31:0] req_to_ip,
   output logic [15:0] req_port,
   output logic [15:0] req_seq,
   output logic [7:0]  req_op,
@@ -40,6 +41,7 @@ module me_net #(
   input  logic [15:0] reply_length,
   input  logic [47:0] reply_mac,
   input  logic [31:0] reply_ip,
+  input  logic [31:0] reply_from_ip,
   input  logic [15:0] reply_port,
 
   input  logic        vec_valid,
@@ -56,6 +58,7 @@ module me_net #(
   logic        arp_ready;
   logic [47:0] arp_mac;
   logic [31:0] arp_ip;
+  logic [31:0] arp_to_ip;
 
   // Register the received words as they leave the shell's crossing FIFO. Its output is placed by
   // the MAC on the far side of the device, and without this stage it fed the header registers of
@@ -77,16 +80,16 @@ module me_net #(
     .clk, .rst, .board_ip,
     .mrx_valid(word_valid), .mrx_ready(word_ready), .mrx_data(word_data), .mrx_last(word_last),
     .mrx_odd(word_odd), .mrx_error(word_error),
-    .arp_valid, .arp_ready, .arp_mac, .arp_ip,
-    .req_valid, .req_ready, .req_mac, .req_ip, .req_port, .req_seq, .req_op, .req_count,
+    .arp_valid, .arp_ready, .arp_mac, .arp_ip, .arp_to_ip,
+    .req_valid, .req_ready, .req_mac, .req_ip, .req_to_ip, .req_port, .req_seq, .req_op, .req_count,
     .req_address, .req_length, .req_word_index, .req_word
   );
 
   me_net_tx #(.BOARD_MAC(BOARD_MAC)) transmit (
     .clk, .rst, .board_ip,
-    .arp_valid, .arp_ready, .arp_mac, .arp_ip,
+    .arp_valid, .arp_ready, .arp_mac, .arp_ip, .arp_to_ip,
     .reply_valid, .reply_ready, .reply_data, .reply_last, .reply_length,
-    .reply_mac, .reply_ip, .reply_port,
+    .reply_mac, .reply_ip, .reply_from_ip, .reply_port,
     .vec_valid, .vec_ready, .vec_data, .vec_last, .vec_length, .vec_mac, .vec_ip, .vec_port,
     .mtx_valid, .mtx_ready, .mtx_data, .mtx_last, .mtx_odd
   );

@@ -18,11 +18,13 @@ module me_net_rx #(
   input  logic        arp_ready,
   output logic [47:0] arp_mac,
   output logic [31:0] arp_ip,
+  output logic [31:0] arp_to_ip,
 
   output logic        req_valid,
   input  logic        req_ready,
   output logic [47:0] req_mac,
   output logic [31:0] req_ip,
+  output logic [31:0] req_to_ip,
   output logic [15:0] req_port,
   output logic [15:0] req_seq,
   output logic [7:0]  req_op,
@@ -154,12 +156,14 @@ module me_net_rx #(
       arp_valid <= 1'b1;
       arp_mac   <= {head[11], head[12], head[13]};
       arp_ip    <= {head[14], head[15]};
+      arp_to_ip <= {head[19], head[20]};
     end
 
     if (request_hit) begin
       req_valid   <= 1'b1;
       req_mac     <= {head[3], head[4], head[5]};
       req_ip      <= {head[13], head[14]};
+      req_to_ip   <= {head[15], head[16]};
       req_port    <= head[17];
       req_seq     <= head[22];
       req_op      <= head[23][15:8];

@@ -11,6 +11,7 @@ module me_net_tx #(
   output logic        arp_ready,
   input  logic [47:0] arp_mac,
   input  logic [31:0] arp_ip,
+  input  logic [31:0] arp_to_ip,
 
   input  logic        reply_valid,
   output logic        reply_ready,
@@ -19,6 +20,7 @@ module me_net_tx #(
   input  logic [15:0] reply_length,
   input  logic [47:0] reply_mac,
   input  logic [31:0] reply_ip,
+  input  logic [31:0] reply_from_ip,
   input  logic [15:0] reply_port,
 
   input  logic        vec_valid,
@@ -146,16 +148,20 @@ module me_net_tx #(
     case (state)
       // Take ARP replies first, then register replies, then vector packets
       IDLE: begin
+        // Answer from the address the request was sent to, which a write of BOARD_IP may
+        // have changed since.
         index  <= '0;
         own_ip <= board_ip;
         if (arp_valid) begin
           source    <= ARP;
+          own_ip    <= arp_to_ip;
           dest_mac  <= arp_mac;
           dest_ip   <= arp_ip;
           arp_ready <= 1'b1;
           state     <= HEADER;
         end else if (reply_valid) begin
           source    <= REPLY;
+          own_ip    <= reply_from_ip;
           dest_mac  <= reply_mac;
           dest_ip   <= reply_ip;
           dest_port <= reply_port;

@@ -15,6 +15,7 @@ module me_regs #(
   output logic        req_ready,
   input  logic [47:0] req_mac,
   input  logic [31:0] req_ip,
+  input  logic [31:0] req_to_ip,
   input  logic [15:0] req_port,
   input  logic [15:0] req_seq,
   input  logic [7:0]  req_op,
@@ -31,6 +32,7 @@ module me_regs #(
   output logic [15:0] reply_length,
   output logic [47:0] reply_mac,
   output logic [31:0] reply_ip,
+  output logic [31:0] reply_from_ip,
   output logic [15:0] reply_port,
 
   output logic        mdc,
@@ -205,6 +207,7 @@ module me_regs #(
           reply_mac  <= req_mac;
           reply_ip   <= req_ip;
           reply_port <= req_port;
+          reply_from_ip <= req_to_ip;
           step       <= '0;
           query      <= req_op == OP_QUERY;
           stale      <= 1'b0;
