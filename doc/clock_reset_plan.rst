@@ -138,7 +138,11 @@ Reset controller
 
 Every reset is synchronous to its own clock, except that each domain's reset
 synchronizer (``me_sync_reset``) asserts at once, so a domain whose clock has
-stopped is already in reset at its first edge back. The reference domain has
+stopped is already in reset at its first edge back. That is safe because the
+whole domain is reset together. A port reset enters a domain that keeps
+running, so it passes two flip-flops on that domain's clock and both asserts and
+releases at an edge of it, and every load in the domain takes its rise at the
+same edge. The reference domain has
 no reset. Its registers start from the values loaded at configuration, which
 put every other domain in reset, so the board needs no reset pulse at power-up.
 

@@ -678,10 +678,12 @@ apart, so the guard fires only after a fault.
 Epochs
 ~~~~~~
 
-The shell counts SRAM resets in the three-bit ``sram_epoch``. It counts in the
-core domain, in the cycle in which the core's port reset toward the SRAM domain
-rises, so the count needs no crossing. The scheduler compares all three bits and
-writes the low two into the tag.
+The shell counts SRAM resets in the three-bit ``sram_epoch``. It counts on the
+core clock from the core's port reset toward the SRAM domain, which is
+synchronized into the core domain and rises at a core clock edge, so the count
+needs no crossing of its own. The count and every controller's copies of that
+port reset take the rise at the same edge. The scheduler compares all three bits
+and writes the low two into the tag.
 
 After the epoch changes, each bank port flushes for at least eight cycles, and
 every read burst of the old epoch is answered with no-data beats. A burst that

@@ -118,11 +118,10 @@ def without_index(name):
 
 
 def from_reset_request(net, end):
-    # A reset synchronizer (me_sync_reset) sets its flip-flops at once through LSR, straight
-    # from the request register at its input, and releases them on its own clock. The
-    # register carries the name of one synchronizer but can serve every copy of a generate
-    # loop (the core's port request reaches all four from_core copies), so the index is
-    # dropped before the instances are compared.
+    # A domain reset synchronizer (me_sync_reset) sets its flip-flops at once through LSR,
+    # straight from the request register at its input, and releases them on its own clock.
+    # The register carries the name of one synchronizer but can serve every copy of a generate
+    # loop, so the index is dropped before the instances are compared.
     source = FLIP_FLOP.fullmatch(net["driver"])
     sink = FLIP_FLOP.fullmatch(end["cell"])
     return (net["port"] == "Q" and source is not None and sink is not None

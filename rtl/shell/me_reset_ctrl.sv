@@ -215,7 +215,9 @@ module me_reset_ctrl #(
     me_sync ack_sync (.clk(ref_clk), .d(seen), .q(rst_ack[d]));
   end
 
-  // port resets on each side of every core crossing
+  // Port resets on each side of every core crossing. Each is synchronized into its running
+  // domain and asserts on that domain's clock, so that every load there takes its rise in the
+  // same cycle. A domain whose clock has stopped is held in its own reset meanwhile.
   logic [3:0] neighbour_prst;
 
   assign {erx_prst, etx_prst, sram_prst, pix_prst} = neighbour_prst;
@@ -229,14 +231,14 @@ module me_reset_ctrl #(
       from_core_seen = 1'b0;
     end
 
-    me_sync_reset into_core (.clk(core_clk), .request(port_req[d]), .rst(core_prst[d]));
+    me_sync #(.INIT(1'b1)) into_core (.clk(core_clk), .d(port_req[d]), .q(core_prst[d]));
 
     always_ff @(posedge core_clk)
       into_core_seen <= core_prst[d];
 
     me_sync into_core_ack (.clk(ref_clk), .d(into_core_seen), .q(to_core_ack[d]));
 
-    me_sync_reset from_core (.clk(domain_clk[d]), .request(port_req[CORE]), .rst(neighbour_prst[d]));
+    me_sync #(.INIT(1'b1)) from_core (.clk(domain_clk[d]), .d(port_req[CORE]), .q(neighbour_prst[d]));
 
     always_ff @(posedge domain_clk[d])
       from_core_seen <= neighbour_prst[d];
