@@ -102,6 +102,9 @@ data by the same amount to keep the capture edge inside the data window.
    * - Receiver clock to output
      - 1.0 to 3.7
      - assumed, SDI receiver data sheet
+   * - Pixel clock high time, 40 % to 60 % of the period
+     - 2.694 to 4.040
+     - assumed, SDI receiver data sheet
    * - Board skew, data against clock
      - ±0.10
      - assumed, board layout
@@ -135,10 +138,20 @@ delay. Capture on a rising edge needs
 
 with m = 0 for the edge that launched the data or m = 1 for the next one.
 Because d reaches only 3.175, no tap setting meets both limits on the rising
-edge for R between 1.07 and 2.87. Capture on the falling edge moves the clock
-half a period later and needs ``R − 1.26 ≤ d ≤ R + 0.50``, which covers that
-range. The table gives the setting with the largest margin for each edge, and
-the margin to the nearer limit.
+edge for R between 1.07 and 2.87. These limits do not depend on the duty
+cycle, because the data are launched and captured on rising edges.
+
+Capture on the falling edge moves the clock later by the high time, which
+enters the two limits at opposite ends. The hold limit takes the longest high
+time (4.040) and the setup limit the shortest (2.694), and their spread of
+1.346 comes off the window. The falling edge needs
+
+``R − 0.58 ≤ d ≤ R − 0.18``
+
+which leaves 0.407 for d, against 1.754 if the clock were high for exactly
+half the period. A setting meets it for R from 0.18 to 3.75, which covers the
+range that the rising edge misses. The table gives the setting with the largest
+margin for each edge, and the margin to the nearer limit.
 
 .. list-table::
    :header-rows: 1
@@ -148,31 +161,31 @@ the margin to the nearer limit.
      - Falling edge, taps (margin)
    * - 0.0
      - 119 (0.86)
-     - 0 (0.50)
+     - none
    * - 0.5
      - 127 (0.56)
-     - 5 (0.87)
+     - 5 (0.20)
    * - 1.0
      - 127 (0.06)
-     - 25 (0.87)
+     - 25 (0.20)
    * - 1.5
      - none
-     - 45 (0.87)
+     - 45 (0.20)
    * - 2.0
      - none
-     - 65 (0.87)
+     - 65 (0.20)
    * - 2.5
      - none
-     - 85 (0.87)
+     - 85 (0.20)
    * - 3.0
      - 0 (0.13)
-     - 105 (0.87)
+     - 105 (0.20)
    * - 3.5
      - 0 (0.63)
-     - 125 (0.87)
+     - 125 (0.20)
    * - 4.0
      - 10 (0.87)
-     - 127 (0.43)
+     - none
    * - 4.5
      - 30 (0.87)
      - none
@@ -180,8 +193,8 @@ the margin to the nearer limit.
 The luma bits are captured on the falling edge. Each pin's I/O cell holds an
 IDDRX1F behind its delay element, and the shell takes its falling-edge sample
 (Q1), which the cell hands to the rising edge of the pixel clock inside the
-I/O cell, so no fabric path is added. ``VID_DELAY_TAPS`` is 71 (d = 1.775),
-which meets the falling-edge window for R from 1.28 to 3.03.
+I/O cell, so no fabric path is added. ``VID_DELAY_TAPS`` is 65 (d = 1.625),
+which meets the falling-edge window for R from 1.801 to 2.209.
 
 Pixel clock route
 ~~~~~~~~~~~~~~~~~
@@ -205,19 +218,24 @@ there through the bottom-left clock mux to the global buffer BDCC0 at X67/Y95.
    * - R
      - 1.998
    * - Falling-edge window for d
-     - 0.741 to 2.495
-   * - d at 71 taps, and its margin to the upper limit
-     - 1.775, 0.720
+     - 1.414 to 1.822
    * - Best setting for this R, and its margin
-     - 65 taps (d = 1.625), 0.870
+     - 65 taps (d = 1.625), 0.197
+   * - Settings that meet the window
+     - 57 to 72 taps
+   * - d at 71 taps (release-1.0 shell), and its margin to the upper limit
+     - 1.775, 0.047
 
-With the route locked, 65 taps would centre the capture edge in the window,
-which gains 0.150 over the 71 taps of the RTL. Both settings meet it.
+The shell uses 65 taps, which centre the capture edge in the window. The 71
+taps of the release-1.0 shell still meet it, but with 0.047 instead of the
+0.720 they had when the high time was taken as half the period.
 
 Before the route was locked, each build routed the pixel clock for itself, and
-R ranged from 1.998 to 3.366 between builds. The margin at 71 taps then ranged
-from −0.334 (variant B seed 4 at 46fc9bd) to 0.720 (``runs/pnr-46fc9bd.md``,
-``runs/release-1.0.md``).
+R ranged from 1.998 to 3.366 between builds. With the high time taken as half
+the period, the margin at 71 taps then ranged from −0.334 (variant B seed 4 at
+46fc9bd) to 0.720 (``runs/pnr-46fc9bd.md``, ``runs/release-1.0.md``). One tap
+setting now covers only 0.41 of R, so the window is met in every build only
+because the route is locked.
 
 ``flow/video_taps.py`` still reads R from every routed build and checks the
 delay setting of its netlist against the window. It prints R, the best setting
@@ -489,7 +507,7 @@ Results
 The table gives the margins of the design at efea9df and, for comparison,
 those of 088fc14, which forwarded the SRAM clock in phase, caught read data on
 a capture clock and took RGMII receive data without a delay. The video row
-takes R from the routed builds, so it names the build.
+gives the shell's present tap setting on the locked pixel clock route.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +518,8 @@ takes R from the routed builds, so it names the build.
      - Result
    * - Video input
      - depend on R
-     - 0.720 on the nearer side with 71 taps on the falling edge, on the locked pixel clock route (R = 1.998)
-     - meets in every build, since the route is locked; before that, 0.173 to 0.720 in the routed runs at e894b1d and a miss by 0.334 in variant B seed 4 at 46fc9bd (R = 3.366)
+     - 0.197 on the nearer side with 65 taps on the falling edge and a pixel clock high for 40 % to 60 % of the period, on the locked pixel clock route (R = 1.998)
+     - meets with the locked route's R; no routed run has been made at 65 taps, and every routed run checks its own R (``flow/video_taps.py``). With the high time taken as half the period and 71 taps, the routed runs at e894b1d left 0.173 to 0.720 and variant B seed 4 at 46fc9bd missed by 0.334 (R = 3.366)
    * - SRAM address and control
      - 4.31, −0.80
      - 0.97, 2.53
@@ -542,8 +560,8 @@ takes R from the routed builds, so it names the build.
      - Value in the RTL
      - Value from this budget
    * - ``VID_DELAY_TAPS``
-     - 71, falling edge
-     - 65 on the falling edge for the locked R of 1.998, and any setting from 30 to 99 meets
+     - 65, falling edge
+     - 65 on the falling edge for the locked R of 1.998, and any setting from 57 to 72 meets
    * - ``SRAM_CLOCK_PHASE``
      - 180
      - 180

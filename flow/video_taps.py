@@ -18,6 +18,9 @@ TAP = 0.025             # DELAYG step, assumed (ECP5 data sheet)
 TAPS = 128              # 0 to 127
 PIXEL_NET = "vid_pclk$TRELLIS_IO_IN"
 CAPTURE_EDGE = "falling"    # the falling-edge sample of the luma pins' IDDRX1F
+# vid_pclk high time, 40 % to 60 % of the period, assumed (SDI receiver data sheet)
+HIGH_SHORT = 0.40 * PERIOD
+HIGH_LONG = 0.60 * PERIOD
 # data window at the register input, counted from the pin edge, before the taps
 DATA_FIRST = 3.7 + 0.10 + 0.97 + 0.20 + 0.32            # latest data, with setup: 5.29
 DATA_LAST = PERIOD + 1.0 - 0.10 + 0.92 - 0.20 - 0.26    # earliest next data, with hold: 8.094
@@ -28,9 +31,11 @@ CLOCK_LATE = 0.97 + 2.5
 
 def window(route, edge, cycle):
     """Lowest and highest tap delay d that capture on this edge and cycle allows."""
-    shift = cycle * PERIOD + (PERIOD / 2 if edge == "falling" else 0.0)
-    low = CLOCK_LATE + route + shift - DATA_LAST
-    high = CLOCK_EARLY + route + shift - DATA_FIRST
+    # Hold takes the longest high time and setup the shortest, because the falling
+    # edge follows the launching rising edge by the high time.
+    late, early = (HIGH_LONG, HIGH_SHORT) if edge == "falling" else (0.0, 0.0)
+    low = CLOCK_LATE + route + cycle * PERIOD + late - DATA_LAST
+    high = CLOCK_EARLY + route + cycle * PERIOD + early - DATA_FIRST
     return low, high
 
 

@@ -14,7 +14,7 @@ module me_shell #(
   // sram_clk, and the taps delay each video and RGMII receive input.
   parameter int SRAM_READ_LATENCY = 5,
   parameter int SRAM_CLOCK_PHASE = 180,
-  parameter int VID_DELAY_TAPS = 71,
+  parameter int VID_DELAY_TAPS = 65,
   parameter int ETH_RX_DELAY_TAPS = 78
 ) (
   // pins

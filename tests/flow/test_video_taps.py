@@ -1,11 +1,15 @@
 # Video input delay taps against the capture window
 
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
 
-SCRIPT = Path(__file__).resolve().parents[2] / "flow" / "video_taps.py"
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "flow" / "video_taps.py"
+SHELL = ROOT / "rtl" / "shell" / "me_shell.sv"
+LOCKED_ROUTE = 1.998
 
 
 def run(*args):
@@ -28,20 +32,53 @@ def routed(tmp_path, values, routing="X67/Y95/JPADDI_PIO;;1"):
 def test_table_of_the_budget():
     # the rows R = 0.0, R = 2.0 and R = 3.5 of the table in doc/io_budget.rst
     code, output = run("--route", 0.0, "--taps", 0)
-    assert code == 0
+    assert code == 1
     assert "rising edge: best 119 taps, margin 0.865" in output
-    assert "falling edge: best 0 taps, margin 0.497" in output
+    assert "falling edge: no setting meets the window (best 0 taps, -0.176" in output
     code, output = run("--route", 2.0, "--taps", 65)
-    assert code == 0 and "falling edge: best 65 taps, margin 0.872" in output
+    assert code == 0 and "falling edge: best 65 taps, margin 0.199" in output
     code, output = run("--route", 3.5, "--taps", 125)
     assert code == 0 and "rising edge: best 0 taps, margin 0.630" in output
+    assert "falling edge: best 125 taps, margin 0.199" in output
 
 
-def test_shell_setting_meets_the_routed_range():
-    # 71 taps against the pixel clock routes measured so far, 2.00 to 2.37 ns
-    for route in (2.0, 2.37):
-        code, output = run("--route", route, "--taps", 71)
-        assert code == 0 and "PASS, VID_DELAY_TAPS 71 on the falling edge" in output
+def test_locked_route_at_the_release_setting():
+    # 71 taps, the release-1.0 shell, keeps 0.047 of the 0.720 it had with a 50 % high time
+    code, output = run("--route", LOCKED_ROUTE, "--taps", 71)
+    assert code == 0 and "PASS, VID_DELAY_TAPS 71 on the falling edge leaves 0.047" in output
+
+
+def test_setting_that_needs_an_even_duty_cycle_fails():
+    # 80 taps leaves 0.495 with a 50 % high time and misses by 0.178 with 40 % to 60 %
+    code, output = run("--route", LOCKED_ROUTE, "--taps", 80)
+    assert code == 1 and "FAIL, VID_DELAY_TAPS 80 on the falling edge leaves -0.178" in output
+
+
+def test_centred_setting_on_the_locked_route():
+    code, output = run("--route", LOCKED_ROUTE, "--taps", 65)
+    assert code == 0
+    assert "falling edge: best 65 taps, margin 0.197" in output
+    assert "PASS, VID_DELAY_TAPS 65 on the falling edge leaves 0.197" in output
+
+
+def test_settings_at_the_window_limits():
+    # 57 to 72 taps meet on the locked route
+    for taps, expected in ((56, 1), (57, 0), (72, 0), (73, 1)):
+        code, output = run("--route", LOCKED_ROUTE, "--taps", taps)
+        assert code == expected, output
+
+
+def test_shell_setting_over_its_range_of_routes():
+    # 65 taps cover R from 1.801 to 2.209
+    for route, expected in ((1.79, 1), (1.81, 0), (2.20, 0), (2.22, 1)):
+        code, output = run("--route", route, "--taps", 65)
+        assert code == expected, output
+
+
+def test_shell_default_is_the_best_setting():
+    taps = int(re.search(r"parameter int VID_DELAY_TAPS = (\d+)", SHELL.read_text()).group(1))
+    code, output = run("--route", LOCKED_ROUTE, "--taps", taps)
+    assert code == 0 and "falling edge: best %d taps" % taps in output
 
 
 def test_setting_outside_the_window_fails():
@@ -57,13 +94,13 @@ def test_rising_edge_setting_fails_on_the_falling_edge():
 
 
 def test_setting_read_from_the_routed_design(tmp_path):
-    code, output = run(routed(tmp_path, [71] * 10), "--route", 2.0)
+    code, output = run(routed(tmp_path, [65] * 10), "--route", LOCKED_ROUTE)
     assert code == 0, output
-    assert "10 luma delay elements set to 71 taps" in output
+    assert "10 luma delay elements set to 65 taps" in output
 
 
 def test_mixed_settings_fail(tmp_path):
-    code, output = run(routed(tmp_path, [71] * 9 + [0]), "--route", 2.0)
+    code, output = run(routed(tmp_path, [65] * 9 + [0]), "--route", LOCKED_ROUTE)
     assert code == 1
     assert "expected ten luma DELAYG cells with one setting" in output
 

@@ -73,7 +73,7 @@ Met:
 | The testbench covers 90% of the RTL's lines | `runs/netlist-a7bc90e.md`: 95.2% (3,895 of 4,093 lines) over the 62 top-level runs, `make coverage`; the lane reaches 100%, the packetizer 98.5% |
 | The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
 | Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure not yet (open, below) |
-| The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; variant A seed 2 routed with it, R = 1.998 ns and 0.720 ns of video window |
+| The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; variant A seed 2 routed with it, R = 1.998 ns (0.720 ns of video window at 71 taps with the high time then taken as half the period) |
 | A short four-state run shows no unknown control output after reset | `runs/netlist-a7bc90e.md`: both variants in Icarus on the synthesized netlist, run past the pixel domain's reset with a frame without a reference, so activity-only jobs run and a packet of 20 activity records leaves; 133,198 (A) and 133,200 (B) pin changes checked, none unknown |
 | The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs; `flow/pnr.py` packs every routed run since 03c7ac6 |
 | The hold check finds a planted violation | `make hold-demo` in the release run: the check fails on both planted violations and passes on the shared clock |
@@ -85,14 +85,14 @@ Open (each is also in the known issues below):
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
 | Variant sizes of about 45,000 and 47,500 LUTs | after placement at d201f6d, with the activity measure, variant A uses 64,892 LUT and carry sites (77%) and 49,439 flip-flops, variant B 68,626 (82%) and 53,681, each with 182 EBR (`runs/pnr-d201f6d.md`); release 1.0 used 64,070 and 68,093 sites and 48,074 and 52,067 flip-flops |
 | Both variants with the activity measure closed again on the release-1.0 shell, and release 2.0 | open at d201f6d (`runs/pnr-d201f6d.md`): variant A meets every clock and hold on all four seeds (core 94.27 to 101.81 MHz) with the shell check, the locked pixel clock route, the crossing check, the video window and the bitstream; no variant B run finished routing: seeds 1, 2 and 4 were stopped after 4.0 hours of router1 with 81,000 to 111,000 arcs left, and seed 3 after 4.6 hours with 28,854 left, so the release target fails on variant B (known issue 3) |
-| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 71 taps, meets its window by 0.720 ns on the locked route (R = 1.998 ns, `runs/route-lock.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
+| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 65 taps, meets its window by 0.197 ns in the budget, worked with the locked route's R (1.998 ns, `runs/route-lock.md`) and a pixel clock high for an assumed 40% to 60% of the period; no routed run has been made at 65 taps, and the routed runs check it with `flow/video_taps.py`; the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B). With the activity measure and the register stages of known issue 3 (c904211) the placed designs take 64,797 (A) and 68,545 (B) LUT and carry sites and 49,328 and 53,570 flip-flops (`runs/pnr-c904211.md`); the lanes and packetizer alone grew by 3.17% and 2.21% (`runs/growth-activity.md`).
 3. **Place and route: variant B does not finish routing.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, the lanes' staging registers `first_next` and `first_current`, which took a synchronous reset and a synchronous set with eight set nets a lane, were placed away from their engine in several lanes of every run read at c904211 and cf10aa1 (`runs/pnr-cf10aa1.md`), and at cf10aa1 variant A met every clock on one seed only. Since d201f6d the first engine selects its zero and mean reference inside its subtraction LUTs and both registers are plain enabled flip-flops, at 8 LUT sites and 10 flip-flops a lane; they sit on their engine in every lane, and in the clean-clone run of `make -k -j3 full` at d201f6d (`runs/pnr-d201f6d.md`) all four variant A runs meet every clock and hold (core 94.27 to 101.81 MHz, 37.6 to 53.6 minutes each), with 0.92 to 1.86 ns left on the scheduler's worst path (a bank port's `read_ok`) and 0.2% on the SRAM clock in seed 3. Variant B is the open part. None of its runs has finished routing since the activity measure was added: at d201f6d seeds 1, 2 and 4 were stopped after 4.0 hours of router1 with 81,055, 105,772 and 111,337 arcs left, and seed 3 after 4.6 hours with 28,854 left after 1,945,000 iterations, and the release target failed. Router1 needed about 1.3 million iterations for variant B at release 1.0 (108 to 182 minutes) and came down to 47,000 arcs after 900,000. The placed design is barely larger than at release 1.0 (68,626 LUT and carry sites, 82%, against 68,093), but it has 1,614 more flip-flops (53,681), the placer's wire estimate is 8 to 13% higher seed by seed (760,694 to 787,323 against 695,640 to 710,285), legalisation moves it by 197,000 to 212,000 against 162,000 to 187,000, and the routing demand estimate of `flow/congestion.py` is 919,000 to 946,000 against 850,000, with its peaks in the block-RAM rows beside the lanes (Y22) and the scalers (Y57 to Y59). The placer has no density setting and router1 none for this, so the fix lies in the design: fewer flip-flops and LUTs in variant B's lanes and collector, or current rows held in memory instead of registers; nothing of this is done. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
-4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F with 71 delay taps, which meets the video window for R, the delay of the pixel clock's route to its global buffer, from 1.28 to 3.03 ns; every routed run checks its own R with `flow/video_taps.py`. Until release 1.0 the pixel clock's route to its global buffer was not locked: variant B seed 4 at 46fc9bd routed it in 3.366 ns, which misses the window by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns, which leaves 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns, 0.720 ns of window), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). With R fixed, 65 taps would centre the capture edge (0.870 ns of window); the tap setting is a shell parameter and stays at 71, the value of the release-1.0 shell. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
+4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F, so the time from launch to capture is the pixel clock's high time. The budget takes it as 40% to 60% of the period (2.694 to 4.040 ns), assumed until the SDI receiver's data sheet is read. This leaves a window of 0.407 ns for the tap delay d (R − 0.58 ≤ d ≤ R − 0.18, with R the delay of the pixel clock's route to its global buffer), against 1.754 ns when the high time was taken as exactly half the period. Until release 1.0 that route was not locked: with the half-period window and 71 taps, variant B seed 4 at 46fc9bd routed it in 3.366 ns and missed by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns and left 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). On that route the 71 taps of the release-1.0 shell leave 0.047 ns. The shell now uses 65 taps, which centre the capture edge and leave 0.197 ns, and any setting from 57 to 72 meets; 65 taps cover R from 1.801 to 2.209 ns. These figures come from the budget with the locked route's R. No routed run has been made at 65 taps, and every routed run checks its own R and setting with `flow/video_taps.py`. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (62 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
 7. **Release checks.** Release 1.0 (`runs/release-1.0.md`) ran every target of `make full` from an empty build folder. It did not take a new reference placement (`make pnr-reference`), because the shell netlist and the committed lock are those of 591a372 and every locked run passed the shell check against that lock, and it did not repeat the out-of-context unit runs. Three parts were run beside `make full` and are not targets of it at 6c58aad: the Murphi planted bugs (`make -C formal planted`), the four-state check of the check (`+pixel_wait_us=20`, both variants) and the bitstream packing, which `flow/pnr.py` does for every routed run since 03c7ac6. The netlist smoke test leaves out the testbench's error injection, which forces ports that the flat netlist does not keep.
