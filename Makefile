@@ -100,9 +100,12 @@ pnr-reference: synth
 	  --placer static --router router1 --threads 2 --tag reference --place-only
 	$(PYTHON) flow/shell_lock.py check flow/shell_lock.json $(REFERENCE)/placed.json --placement
 
+# The pixel clock route of the committed lock is kept when the new placement leaves the pad and
+# the global buffer on their sites; otherwise the lock takes no route and shell-lock-route must follow.
 shell-lock:
 	$(PYTHON) flow/shell_lock.py extract $(REFERENCE)/placed.json flow/shell_lock.json --placement \
-	  --label "variant A, seed 1, static placer with two threads and the shell regions (make pnr-reference)"
+	  --label "variant A, seed 1, static placer with two threads and the shell regions (make pnr-reference)" \
+	  --keep-route flow/shell_lock.json
 
 # The placement lock holds no route. Once variant A, seed 1, has been routed on it by the locked
 # runs, shell-lock-route adds that run's pixel clock route, pad to global buffer, to the lock.

@@ -9,6 +9,7 @@ from pathlib import Path
 # The pixel clock reaches its global buffer through general routing, so the route of its pad net
 # is part of the shell. The global net behind the buffer goes to core sinks and is left out.
 PIXEL_NET = "vid_pclk$TRELLIS_IO_IN"
+PIXEL_PATH = ("vid_pclk$tr_io", "$gbuf$vid_pclk$TRELLIS_IO_IN")
 SHELL = "shell."
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
@@ -137,9 +138,38 @@ def extract(args):
         "members": members,
         "pixel_clock_routes": routes,
     }
+    if args.keep_route:
+        keep_route(args.keep_route, lock)
     Path(args.out).write_text(json.dumps(lock, indent=0, sort_keys=True) + "\n")
     print("shell_lock: %d shell, I/O and clock cells, %d other cells of shell clusters and %d pixel clock nets written to %s"
           % (len(sites), len(members), len(routes), args.out))
+
+
+def keep_route(path, lock):
+    """Carry the pixel clock route of an earlier lock into a new one.
+
+    A route runs from the pad's site to the global buffer's, so it stays valid only while the new
+    placement keeps every cell of the pixel clock path on the site the earlier lock gives it."""
+    earlier = json.loads(Path(path).read_text())
+    routes = earlier.get("pixel_clock_routes", {})
+    if not routes:
+        sys.exit("shell_lock: %s holds no pixel clock route to keep" % path)
+    ends = sorted(name for name in earlier["sites"] if name in PIXEL_PATH)
+    if sorted(PIXEL_PATH) != ends:
+        sys.exit("shell_lock: %s lacks the sites of %s" % (path, ", ".join(sorted(set(PIXEL_PATH) - set(ends)))))
+    moved = ["%s from %s to %s" % (name, earlier["sites"][name], lock["sites"].get(name))
+             for name in ends if lock["sites"].get(name) != earlier["sites"][name]]
+    if moved:
+        sys.exit("shell_lock: the pixel clock route of %s cannot be kept, %s moved; route variant A seed 1 "
+                 "on the new lock and add its route (make shell-lock-route)" % (path, "; ".join(moved)))
+    lock["pixel_clock_routes"] = routes
+    lock["route_source"] = earlier.get("route_source", "")
+    lock["generated"] = lock["generated"].split("; regenerate")[0] + \
+        "; pixel clock route kept from the earlier %s, whose pad and global buffer sites are unchanged; " \
+        "regenerate, do not edit" % path
+    for name, routing in routes.items():
+        pips = [pip for _, pip in route_pips(routing) if pip]
+        print("shell_lock: route of %s with %d pips kept, %s on their sites" % (name, len(pips), " and ".join(ends)))
 
 
 def add_route(args):
@@ -271,6 +301,7 @@ def main():
     e.add_argument("out")
     e.add_argument("--label", default="")
     e.add_argument("--placement", action="store_true", help="the reference is placed only, so it has no routes")
+    e.add_argument("--keep-route", help="earlier lock whose pixel clock route is kept if its pad and buffer stay put")
     c = sub.add_parser("compare", help="compare the shell of two placed or routed designs")
     c.add_argument("first")
     c.add_argument("second")

@@ -294,3 +294,61 @@ def test_route_from_an_unrouted_run_fails(tmp_path):
     code, output = run("route", lock_path, write(tmp_path, "routed.json", unrouted))
     assert code == 1, output
     assert "no routed pixel clock net" in output
+
+
+def with_pixel_buffer(placed, site="X67/Y95/BDCC0"):
+    placed["modules"]["me_top"]["cells"]["$gbuf$vid_pclk$TRELLIS_IO_IN"] = cell("DCCA", site, CLKI=50, CLKO=51)
+    return placed
+
+
+def routed_lock(tmp_path):
+    lock_path = tmp_path / "earlier.json"
+    code, output = run("extract", write(tmp_path, "ref.json", with_pixel_buffer(design())), lock_path,
+                       "--placement", "--label", "A_seed1")
+    assert code == 0, output
+    code, output = run("route", lock_path, write(tmp_path, "routed.json", with_pixel_buffer(design(route=ROUTE))),
+                       "--label", "A_seed1_locked")
+    assert code == 0, output
+    return lock_path
+
+
+def test_route_is_kept_while_pad_and_buffer_stay(tmp_path):
+    earlier = routed_lock(tmp_path)
+    new = tmp_path / "new.json"
+    placed = write(tmp_path, "placed.json", with_pixel_buffer(moved("shell.count_TRELLIS_FF_Q", "X5/Y4/SLICEA.FF0", design())))
+    code, output = run("extract", placed, new, "--placement", "--keep-route", earlier, "--label", "A_seed1_new")
+    assert code == 0, output
+    assert "route of vid_pclk$TRELLIS_IO_IN with 2 pips kept" in output
+    lock = json.loads(new.read_text())
+    assert lock["pixel_clock_routes"] == {"vid_pclk$TRELLIS_IO_IN": ROUTE}
+    assert lock["route_source"] == "A_seed1_locked"
+    assert lock["source"] == "A_seed1_new"
+    assert lock["sites"]["shell.count_TRELLIS_FF_Q"] == "X5/Y4/SLICEA.FF0"
+    assert "pixel clock route kept from the earlier" in lock["generated"]
+    assert lock["generated"].endswith("regenerate, do not edit")
+
+    # a run on the new lock with that route passes the check
+    code, output = run("check", new, write(tmp_path, "b.json", with_pixel_buffer(
+        moved("shell.count_TRELLIS_FF_Q", "X5/Y4/SLICEA.FF0", design(route=LOCKED)))))
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("name, site", [("$gbuf$vid_pclk$TRELLIS_IO_IN", "X68/Y95/BDCC1"),
+                                        ("vid_pclk$tr_io", "X70/Y95/PIOA")])
+def test_route_is_not_kept_when_its_ends_move(tmp_path, name, site):
+    earlier = routed_lock(tmp_path)
+    new = tmp_path / "new.json"
+    placed = write(tmp_path, "placed.json", moved(name, site, with_pixel_buffer(design())))
+    code, output = run("extract", placed, new, "--placement", "--keep-route", earlier)
+    assert code == 1, output
+    assert "cannot be kept, %s from" % name in output
+    assert not new.exists()
+
+
+def test_keep_route_needs_an_earlier_route(tmp_path):
+    earlier = tmp_path / "earlier.json"
+    code, output = run("extract", write(tmp_path, "ref.json", with_pixel_buffer(design())), earlier, "--placement")
+    assert code == 0, output
+    code, output = run("extract", write(tmp_path, "placed.json", with_pixel_buffer(design())), tmp_path / "new.json",
+                       "--placement", "--keep-route", earlier)
+    assert code == 1 and "holds no pixel clock route to keep" in output
