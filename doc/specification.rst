@@ -343,11 +343,11 @@ writer overrun during the frame.
 
 Two buffer sets (0 and 1) hold the pictures in SRAM. At a frame start the write
 and reference buffers swap if the previous frame was clean, and ``wr_buf``
-changes two core cycles after the core takes the start beat from the video
-FIFO. Otherwise the new frame overwrites the same write buffer. A start that
-arrives while a frame is still in progress ends that frame as broken, so it is
-never a reference. The search enable of ``CONTROL`` is latched at each frame
-start.
+changes two core cycles after the core takes the start beat from the video FIFO.
+Otherwise the new frame overwrites the same write buffer. A core reset sets
+``wr_buf`` to 0. A start that arrives while a frame is still in progress ends
+that frame as broken, so it is never a reference. The search enable of
+``CONTROL`` is latched at each frame start.
 
 The reference of a frame is the last clean frame since the last core reset or
 SRAM reset. A frame without one is written as usual and sends no vector
@@ -384,10 +384,18 @@ A broken frame ends without a buffer swap, and its search finishes every block
 that it can still complete from lines stored before the break. These are the
 following block rows:
 
-* every top-rung block row whose 16 lines arrived,
+* every top-rung block row whose 16 lines arrived, never the last row, which
+  holds line ``TOP_H − 1`` and the padding lines,
 * every lower-rung block row whose last line had all its vertical taps
   (input line ``base + 3`` of that line) arrive, that holds no padding lines,
   and whose broadcast source top-rung row is complete.
+
+A line counts as arrived only when the core has taken its last pixel pair before
+the break, so a short line never counts. A line with too many samples counts
+with its first ``TOP_W`` samples, because the break is found at the sample after
+them. The last pair of line ``TOP_H − 1`` waits for the next timing code, so in
+a broken frame that line never counts, even when the frame breaks only at one
+line too many.
 
 Every block of these rows gets its records, the activity record included, and
 in a frame without a reference the activity record is a block's only record.
@@ -435,6 +443,11 @@ about 1,300 core cycles at the short size and 15,400 at full size, against the
 before they have finished, or one that overflows a writer FIFO, is broken
 (``pipe_overrun``). Each writer FIFO holds 32 beats (64 words) a stream, so a
 burst can wait about 96 cycles for its bank.
+
+At the short size, lines must have at least 472 samples (the 192 active samples
+and the 280 blanking samples of 1080p), and frames at least 30 blanking lines,
+which cover a frame's tail. Shorter lines or blanking can overwrite the
+block-row store and let the next frame's writer meet the tail's reads.
 
 External memory
 ---------------
@@ -673,7 +686,7 @@ is checked in the cycle the read burst is issued, and each bank executes its
 commands in issue order, so a read issued ahead of the write of its line
 returns the old picture. Within the latency bound the tail reads of frame N and
 the first writes of frame N + 1 into the same set stay more than 600 lines
-apart, so the guard fires only after a fault.
+apart at full size, so the guard fires only after a fault.
 
 Epochs
 ~~~~~~
@@ -1393,7 +1406,9 @@ records.
        which is broken (broken flag, no buffer swap). ``BROKEN_COUNT`` counts
        it. Its blocks get vector and activity records, or activity records
        alone in a frame without a reference, for the rows of the broken-frame
-       rule only.
+       rule only. A reset between frames sends no abort entry. A frame is in
+       progress until the core has taken its last pixel pair, which waits in
+       the video input for the next timing code.
      - After that entry ``vid_valid`` is 0 at the core. The video pins are
        ignored.
      - The video input waits for the next frame start, which begins the next
