@@ -387,8 +387,9 @@ device samples the address and ``s?_we_n`` at an edge of ``s?_clk``, drives read
 data from the next edge to the one after it and takes write data at the second
 edge after the address. A cycle without an access has ``s?_ce_n`` high.
 ``s?_adv_n`` and ``s?_cen_n`` are always low, every write enables all four bytes
-(``s?_bw_n`` low), and ``s?_oe_n`` is high only while the SRAM domain is in
-reset. Bank A holds picture lines with ``y mod 3 = 0``, bank B ``y mod 3 = 1``
+(``s?_bw_n`` low), and ``s?_oe_n`` is high only while the SRAM domain or the
+controllers' port toward the core is in reset (an SRAM, core or pin reset).
+Bank A holds picture lines with ``y mod 3 = 0``, bank B ``y mod 3 = 1``
 and bank C ``y mod 3 = 2``. The word format, parity and address map are given in
 the specification (External memory).
 
@@ -403,13 +404,15 @@ Ethernet
 
 The MAC runs RGMII at 1000 Mb/s. The PHY must be set for its internal transmit
 and receive clock delays (RGMII-ID). The FPGA sends ``eth_txc`` edge-aligned
-with its data and expects ``eth_rxc`` delayed to the centre of the receive
-data. Note that with the assumed clock-network delay the receive budget does
-not close in this mode (Motion-estimation front end I/O timing budget, RGMII
-receive). The MAC adds preamble, SFD, padding to 60 bytes and the FCS on
-transmit, keeps a 12-byte gap, and drops received frames with a bad FCS. The
-board's MAC address is a build parameter (default 02:00:00:4D:45:01), and its
-IP address is ``BOARD_IP``.
+with its data and expects ``eth_rxc`` delayed to the centre of the receive data.
+The MAC adds preamble, SFD, padding to 60 bytes and the FCS on transmit, keeps a
+12-byte gap, and drops received frames with a bad FCS. It takes any number of
+preamble bytes before the SFD, none included. Received frames wait, without
+their FCS, in a receive FIFO of 1,024 bytes while a request is handled, and a
+frame that overflows it is dropped without a reply. A frame longer than 1,518
+bytes is outside the interface, and the board may answer or drop it. The board's
+MAC address is a build parameter (default 02:00:00:4D:45:01), and its IP address
+is ``BOARD_IP``.
 
 The board accepts IPv4 packets without options and unfragmented, checks their
 header checksum and ignores the UDP checksum. It sends UDP with a zero
@@ -552,13 +555,13 @@ A record is a 64-bit word sent from bit 63 down.
 
 Variant A sends one vector record per 16×16 block of each rung, followed
 directly by the block's activity record. Variant B sends each 16×16 record
-followed directly by the four quadrant records of the same block, which carry
-the 16×16 block's row and column, and then by the activity record. A searched
-frame has 14,720 blocks at full size and 160 at 192×108, so it sends 29,440
-records in variant A (320 at 192×108) and 88,320 in variant B (960). A frame
-without a reference sends one activity record per block, 14,720 (160) in
-either variant. Blocks arrive in completion order, and you must not assume any
-order between blocks.
+followed directly by the four quadrant records of the same block, in quadrant
+order 0 to 3, which carry the 16×16 block's row and column, and then by the
+activity record. A searched frame has 14,720 blocks at full size and 160 at
+192×108, so it sends 29,440 records in variant A (320 at 192×108) and 88,320 in
+variant B (960). A frame without a reference sends one activity record per
+block, 14,720 (160) in either variant. Blocks arrive in completion order, and
+you must not assume any order between blocks.
 
 Activity record
 ~~~~~~~~~~~~~~~
@@ -670,7 +673,8 @@ Every frame ends with one closing record, sent after all its other records.
        record loss)
    * - 55:49
      - completed top-rung block rows: rows whose full steps have all ended, or
-       in a frame without a reference, whose activity-only jobs have all ended
+       in a frame without a reference, whose activity-only jobs have all ended,
+       and 0 in a frame whose search is disabled
    * - 48
      - store overwrite
    * - 47
@@ -850,7 +854,8 @@ register not given a reset value resets to 0.
    * - 0x20
      - ``LAST_LATENCY``
      - R
-     - latency field of the last closing record
+     - latency field of the last closing record, also of a frame whose
+       stream was closed
      -
    * - 0x24
      - ``HOST_MAC_HI``
