@@ -334,8 +334,9 @@ I/O timing budget.
    * - Clock
      - Ports and timing
    * - pixel
-     - ``vid_d`` is captured on ``vid_pclk`` (148.5 MHz) through input delay
-       elements. The clock reaches its buffer through general routing, so the
+     - The luma pins ``vid_d[19:10]`` pass input delay elements and are
+       captured on the falling edge of ``vid_pclk`` (148.5 MHz) by input DDR
+       cells. The clock reaches its buffer through general routing, so the
        route is locked with the shell.
    * - reference
      - ``osc_25m`` feeds both PLLs and the reset controller.
@@ -350,8 +351,9 @@ I/O timing budget.
        DDR cell, edge-aligned with ``eth_txd`` and ``eth_tx_ctl``, which leave
        from output DDR cells on the same clock.
    * - receive
-     - ``eth_rxd`` and ``eth_rx_ctl`` are captured by input DDR cells on
-       ``eth_rxc``, which the PHY delays to the centre of the data.
+     - ``eth_rxd`` and ``eth_rx_ctl`` pass input delay elements and are
+       captured by input DDR cells on ``eth_rxc``, which the PHY delays to the
+       centre of the data.
    * - core
      - ``eth_mdc`` (2.25 MHz) is made by a clock enable on the 90 MHz core
        clock, and ``eth_mdio`` is driven and sampled on that clock.
