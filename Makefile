@@ -13,10 +13,10 @@ TOP_SRC := rtl/top/me_top.sv
 RTL = $(PKG) $(SHELL_SRC) $(CORE_SRC) $(TOP_SRC)
 STAGE = $(PYTHON) flow/stage.py
 
-.PHONY: growth pnr-reference shell-lock shell-lock-route synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
+.PHONY: growth pnr-reference shell-lock shell-lock-route synth-shell synth-A synth-B ci constraints lint model-test flow-test unit top-test synth resets pack mutate full quality model ooc pnr pnr-regions pnr-locked pnr-locked-runs hold-demo clean
 
 # continuous integration: everything that fits in about twenty minutes
-ci: lint constraints model-test flow-test unit top-test synth pack mutate
+ci: lint constraints model-test flow-test unit top-test synth resets pack mutate
 	@echo "ci: all stages passed"
 
 # lint with Verilator and slang, both variants
@@ -53,6 +53,13 @@ synth-shell:
 synth-A synth-B: synth-%: synth-shell
 	$(STAGE) synth-$* --in $(RTL) flow/synth.sh $(BUILD)/synth/shell.json --out $(BUILD)/synth/me_top_$*.json -- \
 	  flow/synth.sh $* $(BUILD)/synth
+
+# asynchronous set and reset fan-out of both variants
+RESET_NETLISTS = $(BUILD)/synth/me_top_A.json $(BUILD)/synth/me_top_B.json
+resets: synth
+	$(STAGE) resets --in flow/async_resets.py $(RESET_NETLISTS) --out $(BUILD)/resets/async_resets.txt -- \
+	  bash -c "set -o pipefail; mkdir -p $(BUILD)/resets && \
+	    $(PYTHON) flow/async_resets.py $(RESET_NETLISTS) | tee $(BUILD)/resets/async_resets.txt"
 
 # packing only, both variants
 pack: synth

@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, and at cb85018 in 855 s beside four place-and-route runs.
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (62 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, every vector, activity and closing record compared with the model), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, and at cb85018 in 855 s beside four place-and-route runs.
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites only, so after it variant A seed 1 must be routed on the new lock and `make shell-lock-route` must add that run's route.
 
@@ -34,10 +34,11 @@ Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both v
 | `make lint` | Verilator `-Wall` on both variants, slang elaboration of the synthesis view |
 | `make constraints` | every port of `me_top` has a pin and an I/O standard that fits its bank, clocks as specified |
 | `make model-test` | pytest of the bit-exact model in `model/` |
-| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps, the routing demand estimate, the wire of two placements by unit, the lanes' register spread and the pin table's bank check |
+| `make flow-test` | pytest of the flow checks on report and netlist fragments: crossings, hold, unit paths, shell lock and pairs, video delay taps, the routing demand estimate, the wire of two placements by unit, the lanes' register spread, the pin table's bank check and the asynchronous reset fan-out |
 | `make unit` | unit testbenches of the lane, the absolute-difference pair adder in both its forms (carry cells and plain code), coarse unit, scheduler, SRAM controller and crossing FIFO |
 | `make top-test` | top-level testbench, every run of `tests/top/runs.txt` |
 | `make synth`, `make pack` | synthesis (`synth_ecp5 -nowidelut`) and packing of both variants |
+| `make resets` | asynchronous set and reset fan-out of both synthesized variants (`flow/async_resets.py`) |
 | `make mutate` | planted faults |
 | `make pnr` | place and route of both variants, with placement pictures and the crossing check |
 | `make pnr-regions` | the same with the shell regions of `flow/floorplan.py` |
@@ -52,6 +53,8 @@ Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both v
 | `make growth` | the ten lanes and the packetizer synthesized alone at release 1.0 and now, against the bar of under a tenth of growth in each variant |
 
 nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. `flow/check_crossings.py` replaces that check. It reads every path between clock domains from the routed design and fails unless the path starts at a register (or at one of the asynchronous pins `rst_n` and `vid_lock`), ends in a synchronizer's first stage, stays within its bound and belongs to a group listed in `flow/crossings.txt`. A path into an LSR pin passes only from a reset synchronizer's request register into its own flip-flops. Paths into output pads are counted and left to `doc/io_budget.rst`.
+
+`flow/async_resets.py` reads the flattened netlists of both variants. A flip-flop with an asynchronous set or reset (a TRELLIS_FF in SRMODE `ASYNC`, or the reset pin of an I/O or block-RAM register, driven by a signal rather than a constant) may reach, through LUTs, carry cells, multipliers and the read address of distributed RAM, only the other stages of its own synchronizer, which share its instance, clock and set. Only the domain reset synchronizers (`resets.g_reset[*].reset_sync`) may also reach the flip-flops and RAM inputs of their own clock, because they reset a whole domain whose clock may be stopped. Each other load fails the check, which names the flip-flop, the number of loads and the first few. The check also fails on a netlist it cannot read, one without flip-flops, one without a domain reset synchronizer, and one with a cell type it does not know. Pads and PLLs end a path. The global set and reset (GSR) is not traced, because the design instantiates no GSR cell.
 
 ## Status
 
@@ -102,3 +105,4 @@ Open (each is also in the known issues below):
 11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Rows 16 and 27 are closed: `bank_stall_frames_A` and `bank_stall_frames_B` hold SRAM bank 1 from the tail of frame 1 until frame 3 has started and check the outcome the specification gives, and since c6a69f7 a full result without data leaves its block without a full result, so the lower-rung blocks that take it as source are searched around (0, 0) and `full_nodata_A` and `full_nodata_B` compare every record by value. The bank-stall run never makes the row guard fire (all dropped results were late ones) and uses one bank, rung and block, as does the store-overwrite run.
 12. **Planted faults under load.** `make mutate` runs the planted copies side by side, each with as many top-level simulations as there are processors. Since c6a69f7 a copy whose check or top-level run ends in a time-out (1,200 s a check, 1,500 s a run) counts as caught only if the unchanged tree finished the same check or run in under half of that time-out in the same `make mutate`; otherwise the row fails and names the run and both times. A heavily loaded machine therefore gives a failure, not a false catch. The testbench's own simulated time-out (100 ms) counts as an ordinary check failure, because it does not depend on the load.
 13. **Activity measure.** The lane keeps one mean and one activity register for both job slots; this relies on the start rule that a job starts only when the previous result will find the result register free (the closest margin seen in the lane testbench was 10 cycles), so a change of that rule must revisit it. A packet ends on a block boundary only because every block of a frame has the same number of records (2 or 6 with a reference, 1 without) and 178 and 174 are multiples of them. The runs `activity_first_cycle_A` and `activity_first_cycle_B` hold the record hand-overs by forcing RTL signals by name, so they are RTL runs only, and a core reset leaves nothing to hand over in its first cycle. The netlist smoke test leaves out the directed runs whose probes sit in the testbench's RTL-only part. In a frame without a reference the lower-rung activity-only jobs carry stale vector-table centres, which they do not use.
+14. **Port resets rise asynchronously.** The port resets into the core (`core_prst`) and from the core into each neighbour come from `me_sync_reset` (`g_port[*].into_core` and `g_port[*].from_core` in `rtl/shell/me_reset_ctrl.sv`), which sets them at once from its request, and several flip-flops of the receiving domain take them as data, so one rise can be seen in different cycles. `make resets`, and with it `make ci`, fails on both variants until each port reset is synchronized on its receiving clock: 8 of the 39 flip-flops with an asynchronous set reach 3 to 361 flip-flop inputs each outside their synchronizer (`build/resets/async_resets.txt`).
