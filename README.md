@@ -105,4 +105,3 @@ Open (each is also in the known issues below):
 11. **Open rows of `doc/design_review.rst`.** Row 25: the PHY's clock delays cannot be set over MDIO before the link works, so the board must strap the PHY for the delays that `doc/io_budget.rst` assumes. Rows 16 and 27 are closed: `bank_stall_frames_A` and `bank_stall_frames_B` hold SRAM bank 1 from the tail of frame 1 until frame 3 has started and check the outcome the specification gives, and since c6a69f7 a full result without data leaves its block without a full result, so the lower-rung blocks that take it as source are searched around (0, 0) and `full_nodata_A` and `full_nodata_B` compare every record by value. The bank-stall run never makes the row guard fire (all dropped results were late ones) and uses one bank, rung and block, as does the store-overwrite run.
 12. **Planted faults under load.** `make mutate` runs the planted copies side by side, each with as many top-level simulations as there are processors. Since c6a69f7 a copy whose check or top-level run ends in a time-out (1,200 s a check, 1,500 s a run) counts as caught only if the unchanged tree finished the same check or run in under half of that time-out in the same `make mutate`; otherwise the row fails and names the run and both times. A heavily loaded machine therefore gives a failure, not a false catch. The testbench's own simulated time-out (100 ms) counts as an ordinary check failure, because it does not depend on the load.
 13. **Activity measure.** The lane keeps one mean and one activity register for both job slots; this relies on the start rule that a job starts only when the previous result will find the result register free (the closest margin seen in the lane testbench was 10 cycles), so a change of that rule must revisit it. A packet ends on a block boundary only because every block of a frame has the same number of records (2 or 6 with a reference, 1 without) and 178 and 174 are multiples of them. The runs `activity_first_cycle_A` and `activity_first_cycle_B` hold the record hand-overs by forcing RTL signals by name, so they are RTL runs only, and a core reset leaves nothing to hand over in its first cycle. The netlist smoke test leaves out the directed runs whose probes sit in the testbench's RTL-only part. In a frame without a reference the lower-rung activity-only jobs carry stale vector-table centres, which they do not use.
-14. **Port resets rise asynchronously.** The port resets into the core (`core_prst`) and from the core into each neighbour come from `me_sync_reset` (`g_port[*].into_core` and `g_port[*].from_core` in `rtl/shell/me_reset_ctrl.sv`), which sets them at once from its request, and several flip-flops of the receiving domain take them as data, so one rise can be seen in different cycles. `make resets`, and with it `make ci`, fails on both variants until each port reset is synchronized on its receiving clock: 8 of the 39 flip-flops with an asynchronous set reach 3 to 361 flip-flop inputs each outside their synchronizer (`build/resets/async_resets.txt`).
