@@ -142,7 +142,7 @@ def extract(args):
         keep_route(args.keep_route, lock)
     Path(args.out).write_text(json.dumps(lock, indent=0, sort_keys=True) + "\n")
     print("shell_lock: %d shell, I/O and clock cells, %d other cells of shell clusters and %d pixel clock nets written to %s"
-          % (len(sites), len(members), len(routes), args.out))
+          % (len(sites), len(members), len(lock["pixel_clock_routes"]), args.out))
 
 
 def keep_route(path, lock):
