@@ -80,3 +80,19 @@ sites fewer. Place and route was not run at cb85018.
 The script was seen to fail with `--bar -0.01`, which reports both variants as missed and exits
 with status 1. Synthesis alone was not followed by place and route for this record; the placed
 sizes of both variants come from the place-and-route record of the same sources.
+
+## Destination kept per frame
+
+At 664da8f the packetizer keeps each waiting frame's destination MAC, IP address and port beside
+its slot, so that a packet leaving after the next frame start still goes to its own frame's host.
+The four 96-bit entries sit in distributed RAM. Run at `664da8f`:
+
+    growth: A lane       x10 LUT sites   1749 ->   1797, FF  1928 ->  2020, EBR 4 -> 4
+    growth: A packetizer x1  LUT sites    668 ->    872, FF   478 ->   490, EBR 2 -> 2
+    growth: A ten lanes and packetizer 18158 -> 18842 LUT sites, +3.77% against below 10%, met
+    growth: B lane       x10 LUT sites   1960 ->   2001, FF  2335 ->  2463, EBR 4 -> 4
+    growth: B packetizer x1  LUT sites    713 ->    847, FF   489 ->   490, EBR 2 -> 2
+    growth: B ten lanes and packetizer 20313 -> 20857 LUT sites, +2.68% against below 10%, met
+
+The packetizer takes 149 LUT sites more than at cb85018 in A and 116 in B, most of them the 24
+distributed-RAM cells of the destination table, and no flip-flop more. The lanes are unchanged.
