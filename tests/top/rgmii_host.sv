@@ -37,8 +37,30 @@ module rgmii_host #(
   logic [15:0] sequence_number = 16'd1;
   int          reply_timeout_us = 200;
 
+  // the board address that requests go to, and where each request and ARP request went
+  logic [31:0] board_ip = BOARD_IP;
+  logic [31:0] request_target [logic [15:0]];
+  logic [31:0] reply_source [logic [15:0]];
+  logic [31:0] arp_target = BOARD_IP;
+  int          misaddressed_replies = 0;
+  int          misaddressed_arp_replies = 0;
+
+  // Every value that the destination registers took through this host's writes, with the time the
+  // request was first sent and the time its reply came
+  typedef struct {
+    time         sent;
+    time         answered;
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [15:0] port;
+  } destination_t;
+
+  destination_t destinations [$] = '{'{0, 0, 48'd0, 32'd0, HOST_PORT}};
+  bytes_t       writes_waiting [logic [15:0]];
+  time          writes_sent [logic [15:0]];
+
   // vector packets in arrival order, and replies the host is to lose
-  typedef struct packed {
+  typedef struct {
     logic [31:0] frame;
     logic [7:0]  version;
     logic [7:0]  variant;
@@ -51,6 +73,8 @@ module rgmii_host #(
     logic        whole_blocks;
     logic [47:0] mac;
     logic [31:0] ip;
+    logic [15:0] port;
+    logic [31:0] source_ip;
     logic [63:0] arrival;
   } packet_t;
   packet_t     packets [$];
@@ -86,6 +110,14 @@ module rgmii_host #(
   task automatic send(input bytes_t frame);
     bytes_t wire_bytes;
     logic [31:0] fcs;
+    if (frame.size() >= 50 && {frame[12], frame[13]} == 16'h0800 && {frame[36], frame[37]} == REG_PORT) begin
+      logic [15:0] sequence_id = {frame[44], frame[45]};
+      request_target[sequence_id] = {frame[30], frame[31], frame[32], frame[33]};
+      if (frame[46] == 8'h02) begin
+        if (!writes_waiting.exists(sequence_id)) writes_sent[sequence_id] = $time;
+        writes_waiting[sequence_id] = frame[42:$];
+      end
+    end
     while (frame.size() < 60) frame.push_back(8'h00);
     fcs = crc32(frame);
     repeat (7) wire_bytes.push_back(8'h55);
@@ -114,7 +146,7 @@ module rgmii_host #(
     frame.push_back(8'h08); frame.push_back(8'h00);
     ip = '{8'h45, 8'h00, 8'(length >> 8), 8'(length), 8'h12, 8'h34, 8'h40, 8'h00, 8'd64, 8'd17, 8'h00, 8'h00};
     for (int i = 3; i >= 0; i--) ip.push_back(HOST_IP[8*i +: 8]);
-    for (int i = 3; i >= 0; i--) ip.push_back(BOARD_IP[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) ip.push_back(board_ip[8*i +: 8]);
     {ip[10], ip[11]} = checksum(ip);
     foreach (ip[i]) frame.push_back(ip[i]);
     frame.push_back(source_port[15:8]); frame.push_back(source_port[7:0]);
@@ -125,8 +157,9 @@ module rgmii_host #(
     return frame;
   endfunction
 
-  task automatic send_arp_request();
+  task automatic send_arp_request(input logic [31:0] target = board_ip);
     bytes_t frame;
+    arp_target = target;
     for (int i = 0; i < 6; i++) frame.push_back(8'hFF);
     for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
     frame.push_back(8'h08); frame.push_back(8'h06);
@@ -134,7 +167,7 @@ module rgmii_host #(
     for (int i = 5; i >= 0; i--) frame.push_back(HOST_MAC[8*i +: 8]);
     for (int i = 3; i >= 0; i--) frame.push_back(HOST_IP[8*i +: 8]);
     for (int i = 0; i < 6; i++) frame.push_back(8'h00);
-    for (int i = 3; i >= 0; i--) frame.push_back(BOARD_IP[8*i +: 8]);
+    for (int i = 3; i >= 0; i--) frame.push_back(target[8*i +: 8]);
     send(frame);
   endtask
 
@@ -226,9 +259,13 @@ module rgmii_host #(
   task automatic parse(input bytes_t frame);
     logic [15:0] ethertype = {frame[12], frame[13]};
     if (ethertype == 16'h0806) begin
-      if ({frame[20], frame[21]} == 16'h0002 && {frame[28], frame[29], frame[30], frame[31]} == BOARD_IP)
-        arp_replies++;
-      else other_frames++;
+      if ({frame[20], frame[21]} != 16'h0002) other_frames++;
+      else if ({frame[28], frame[29], frame[30], frame[31]} == arp_target) arp_replies++;
+      else begin
+        misaddressed_arp_replies++;
+        $display("host: ARP reply for %h, the request asked for %h", {frame[28], frame[29], frame[30], frame[31]},
+                 arp_target);
+      end
       return;
     end
     if (ethertype != 16'h0800 || frame[23] != 8'd17) begin
@@ -241,6 +278,17 @@ module rgmii_host #(
       int udp_length = {frame[38], frame[39]};
       for (int i = 42; i < 34 + udp_length; i++) payload.push_back(frame[i]);
       if (source_port == REG_PORT) begin
+        logic [15:0] sequence_id = {payload[2], payload[3]};
+        logic [31:0] source = {frame[26], frame[27], frame[28], frame[29]};
+        reply_source[sequence_id] = source;
+        if (request_target.exists(sequence_id) && source != request_target[sequence_id]) begin
+          misaddressed_replies++;
+          $display("host: reply to request %0d from %h, the request was sent to %h", sequence_id, source,
+                   request_target[sequence_id]);
+        end
+        if (writes_waiting.exists(sequence_id) && payload.size() >= 6 && payload[4] == 8'h82 && payload[5] == 8'd0)
+          note_destination(writes_waiting[sequence_id], writes_sent[sequence_id]);
+        writes_waiting.delete(sequence_id);
         if (lose_reply.exists({payload[2], payload[3]})) begin
           lose_reply.delete({payload[2], payload[3]});
           lost_replies++;
@@ -262,6 +310,27 @@ module rgmii_host #(
     end
   endtask
 
+  // apply an executed write to the destination registers (HOST_MAC_HI at 0x24 to HOST_PORT at 0x30)
+  task automatic note_destination(input bytes_t request, input time sent);
+    destination_t value = destinations[$];
+    bit changed = 1'b0;
+    for (int w = 0; w < request[5] && 12 + 4 * w <= request.size(); w++) begin
+      logic [15:0] address = {request[6], request[7]} + 16'(4 * w);
+      logic [31:0] word = {request[8 + 4*w], request[9 + 4*w], request[10 + 4*w], request[11 + 4*w]};
+      changed |= address inside {16'h24, 16'h28, 16'h2C, 16'h30};
+      case (address)
+        16'h24: value.mac[47:32] = word[15:0];
+        16'h28: value.mac[31:0] = word;
+        16'h2C: value.ip = word;
+        16'h30: value.port = word[15:0];
+        default: ;
+      endcase
+    end
+    value.sent = sent;
+    value.answered = $time;
+    if (changed) destinations.push_back(value);
+  endtask
+
   // Keep the header and destination of a vector packet, and whether it holds whole blocks. A block is a
   // 16x16 vector record, in variant B its four quadrant records, then its activity record; an activity
   // record outside a block is a block of its own.
@@ -281,6 +350,8 @@ module rgmii_host #(
     packet.number = {payload[14], payload[15]};
     packet.mac = {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]};
     packet.ip = {frame[30], frame[31], frame[32], frame[33]};
+    packet.port = {frame[36], frame[37]};
+    packet.source_ip = {frame[26], frame[27], frame[28], frame[29]};
     packet.arrival = $time;
     packet.closing = 1'b0;
     packet.flags = payload[8][3:0];

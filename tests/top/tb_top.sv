@@ -368,6 +368,15 @@ module tb_top;
                       got.size(), extra, missing, partial_blocks(want, got), PER_BLOCK));
       stall_lost += missing;
       stall_frames_hit++;
+    end else if (overwrite_allowed) begin
+      // let the closing record carry the store overwrite bit, the records must still match
+      rule = got_close[FLAG_OVERWRITE] ? "exactly, with the store overwrite bit" : "exactly";
+      check(want_close[63:24] == (got_close[63:24] & ~(40'(1) << (FLAG_OVERWRITE - 24))) && !want_close[FLAG_OVERWRITE],
+            $sformatf("%s closing record %h, expected %h, the store overwrite bit allowed", label, got_close,
+                      want_close));
+      compare_sets(label, want, got, 1'b0, missing, extra);
+      check(missing == 0 && extra == 0,
+            $sformatf("%s: %0d records, %0d missing, %0d unexpected", label, got.size(), missing, extra));
     end else begin
       check(want_close[63:24] == got_close[63:24],
             $sformatf("%s closing record %h, expected %h", label, got_close, want_close));
@@ -447,11 +456,12 @@ module tb_top;
     if (attempts > 1) $display("top: read %s answered after %0d attempts", when, attempts);
   endtask
 
-  task automatic set_host_address();
-    host.write_register(REG_HOST_MAC_HI, 32'h0000_0200);
-    host.write_register(REG_HOST_MAC_LO, 32'h0000_0010);
-    host.write_register(REG_HOST_IP, 32'hC0A8_010A);
-    host.write_register(REG_HOST_PORT, 32'h0000_C002);
+  task automatic set_host_address(input logic [47:0] mac = 48'h02_00_00_00_00_10,
+                                  input logic [31:0] ip = 32'hC0A8_010A, input logic [15:0] port = 16'hC002);
+    host.write_register(REG_HOST_MAC_HI, {16'd0, mac[47:32]});
+    host.write_register(REG_HOST_MAC_LO, mac[31:0]);
+    host.write_register(REG_HOST_IP, ip);
+    host.write_register(REG_HOST_PORT, {16'd0, port});
   endtask
 
   // Monitors
@@ -803,6 +813,8 @@ module tb_top;
       own_frames[lose_closing] = 1'b1;
     end
     read_stall_options();
+    read_blanking_options();
+    read_destination_options();
   endtask
 
   task automatic write_checked(input logic [15:0] address, input logic [31:0] value);
@@ -1102,18 +1114,34 @@ module tb_top;
                       host.records[f - reset_frame - 1].size() : 0));
   endtask
 
-  // check that every vector packet goes to the host address, which the bench sets before any frame it expects
+  // Check that every vector packet goes to the destination that its frame latched at its start, and that
+  // it comes from the board address.
   task automatic check_destinations();
     int misaddressed = 0;
-    foreach (host.packets[i])
-      if (host.packets[i].mac != HOST_MAC || host.packets[i].ip != HOST_IP) begin
+    int wrong_source = 0;
+    foreach (host.packets[i]) begin
+      if (!destination_allowed(i)) begin
         if (misaddressed < 5)
-          $display("top: packet %0d of frame %0d went to %h, %h", host.packets[i].number, host.packets[i].frame,
-                   host.packets[i].mac, host.packets[i].ip);
+          $display("top: packet %0d of frame %0d went to %h, %h, port %h, %s", host.packets[i].index,
+                   host.packets[i].frame, host.packets[i].mac, host.packets[i].ip, host.packets[i].port,
+                   destination_text(video_frame_of(i)));
         misaddressed++;
       end
-    check(misaddressed == 0, $sformatf("%0d vector packets to another MAC or IP address than the host's",
-                                       misaddressed));
+      if (host.packets[i].source_ip != host.board_ip) begin
+        if (wrong_source < 5)
+          $display("top: packet %0d of frame %0d came from %h, the board address is %h", host.packets[i].index,
+                   host.packets[i].frame, host.packets[i].source_ip, host.board_ip);
+        wrong_source++;
+      end
+    end
+    check(misaddressed == 0, $sformatf("%0d vector packets to another destination than their frame's", misaddressed));
+    check(wrong_source == 0, $sformatf("%0d vector packets from another address than BOARD_IP", wrong_source));
+    check(host.misaddressed_replies == 0,
+          $sformatf("%0d register replies from another address than their request went to",
+                    host.misaddressed_replies));
+    check(host.misaddressed_arp_replies == 0,
+          $sformatf("%0d ARP replies for another address than their request asked for",
+                    host.misaddressed_arp_replies));
   endtask
 
   // check the header of every vector packet, its record count and that it holds whole blocks
@@ -1990,6 +2018,311 @@ module tb_top;
              overwrite_frame, want.size() - want_parts.size(), got_close);
   endtask
 
+  // Destination kept with its frame
+
+  localparam logic [47:0] FIRST_HOST_MAC = 48'h02_48_4F_53_54_01, SECOND_HOST_MAC = 48'h02_48_4F_53_54_02;
+  localparam logic [31:0] FIRST_HOST_IP = 32'hC0A8_010A, SECOND_HOST_IP = 32'hC0A8_010B;
+  localparam logic [15:0] FIRST_HOST_PORT = 16'hC002, SECOND_HOST_PORT = 16'hC003;
+  localparam int DESTINATION_LINE = 60;
+
+  int  new_host_frame, host_clear_frame;
+  time frame_started_at [int];
+
+  // a core reset clears the host address and sets the port back to 0xC002
+  always @(posedge dut.shell.core_rst)
+    if ($time > 0) host.destinations.push_back('{$time, $time, 48'd0, 32'd0, 16'hC002});
+
+  task automatic start_frame(input int frame);
+    frame_started_at[frame] = $time;
+    video.frame_blank = blanking_after(frame);
+  endtask
+
+  // the video frame of a packet, whose frame number starts again after a core reset
+  function automatic int video_frame_of(input int packet);
+    if (reset_domain == CORE && reset_done && time'(host.packets[packet].arrival) > reset_done_at)
+      return host.packets[packet].frame + reset_frame + 1;
+    return host.packets[packet].frame;
+  endfunction
+
+  // The stream latches its destination at the frame start that the core announces, somewhere between the
+  // start of the frame's video and its first packet or the closing packet of the frame before. A write
+  // that runs in that window leaves either value possible. The choices index host.destinations.
+  function automatic void destination_choices(input int frame, output int choices [$]);
+    time earliest, latest;
+    choices = '{};
+    if (!frame_started_at.exists(frame)) return;
+    earliest = frame_started_at[frame];
+    latest = 0;
+    foreach (host.packets[i]) begin
+      automatic int number = video_frame_of(i);
+      automatic time arrival = time'(host.packets[i].arrival);
+      if ((number == frame || number == frame - 1 && host.packets[i].closing) && (latest == 0 || arrival < latest))
+        latest = arrival;
+    end
+    if (latest < earliest) latest = earliest;
+    foreach (host.destinations[i])
+      if (host.destinations[i].answered <= earliest) choices = '{i};
+      else if (host.destinations[i].sent <= latest) choices.push_back(i);
+  endfunction
+
+  function automatic bit destination_allowed(input int packet);
+    int choices [$];
+    destination_choices(video_frame_of(packet), choices);
+    foreach (choices[i])
+      if (host.destinations[choices[i]].mac != '0 && host.destinations[choices[i]].ip != '0
+          && host.destinations[choices[i]].mac == host.packets[packet].mac
+          && host.destinations[choices[i]].ip == host.packets[packet].ip
+          && host.destinations[choices[i]].port == host.packets[packet].port)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic read_destination_options();
+    int frame;
+    if (!$value$plusargs("new_host_frame=%d", new_host_frame)) new_host_frame = -1;
+    if (!$value$plusargs("host_clear_frame=%d", host_clear_frame)) host_clear_frame = -1;
+    board_ip_change = $test$plusargs("board_ip_change");
+    if (new_host_frame < 0 && host_clear_frame < 0) return;
+    frame = new_host_frame >= 0 ? new_host_frame : host_clear_frame;
+    if ((new_host_frame >= 0 && host_clear_frame >= 0) || frame < 1 || frame >= frames - 1 || address_frame >= 0
+        || address_after_reset >= 0 || reset_domain >= 0 || lose_closing >= 0 || lose_packet >= 0 || stall_frame >= 0)
+      $fatal(1, "top: a destination written in frame %0d does not fit the run", frame);
+    if (host_clear_frame >= 0)
+      for (int f = host_clear_frame + 1; f < frames; f++) own_frames[f] = 1'b1;
+  endtask
+
+  // write consecutive registers in one request, retried with its sequence number until answered
+  task automatic write_words(input logic [15:0] address, input logic [31:0] data [$], output bit answered);
+    bytes_t reply;
+    logic [15:0] sequence_id = host.sequence_number;
+    answered = 1'b0;
+    for (int attempt = 0; attempt < ACCESS_ATTEMPTS && !answered; attempt++) begin
+      send_payload(request_payload(sequence_id, OP_WRITE, 8'(data.size()), address, data));
+      await_reply(sequence_id, host.reply_timeout_us, reply, answered);
+    end
+    host.sequence_number++;
+    check(answered && is_reply(reply, sequence_id, OP_WRITE, 8'd0, address),
+          $sformatf("write of %0d words from %h answered with status 0, reply %p", data.size(), address, reply));
+  endtask
+
+  // In the middle of a frame write the second host's MAC, IP and port in one request, or clear the MAC and IP.
+  task automatic move_destination();
+    bit answered;
+    int frame = new_host_frame >= 0 ? new_host_frame : host_clear_frame;
+    wait_line(frame, DESTINATION_LINE);
+    if (new_host_frame >= 0) begin
+      $display("top: second host address written in frame %0d at %0t", frame, $time);
+      write_words(REG_HOST_MAC_HI, '{{16'd0, SECOND_HOST_MAC[47:32]}, SECOND_HOST_MAC[31:0], SECOND_HOST_IP,
+                                     {16'd0, SECOND_HOST_PORT}}, answered);
+    end else begin
+      $display("top: host address cleared in frame %0d at %0t", frame, $time);
+      write_words(REG_HOST_MAC_HI, '{32'd0, 32'd0, 32'd0}, answered);
+    end
+    scenario_done = 1'b1;
+  endtask
+
+  // Frame N must have latched the first host alone and sent its closing packet after frame N + 1 started,
+  // which is the case this run is for. After a clear no later frame sends a packet.
+  task automatic check_moved_destination();
+    int frame = new_host_frame >= 0 ? new_host_frame : host_clear_frame;
+    int choices [$];
+    time closed_at = 0;
+    destination_choices(frame, choices);
+    check(choices.size() == 1 && host.destinations[choices[0]].mac == FIRST_HOST_MAC
+          && host.destinations[choices[0]].ip == FIRST_HOST_IP,
+          $sformatf("frame %0d latched the first host alone, %s", frame, destination_text(frame)));
+    destination_choices(frame + 1, choices);
+    if (new_host_frame >= 0)
+      check(choices.size() == 1 && host.destinations[choices[0]].mac == SECOND_HOST_MAC,
+            $sformatf("frame %0d latched the second host alone, %s", frame + 1, destination_text(frame + 1)));
+    foreach (host.packets[i])
+      if (host.packets[i].frame == frame && host.packets[i].closing) closed_at = time'(host.packets[i].arrival);
+    check(closed_at > frame_started_at[frame + 1],
+          $sformatf("the closing packet of frame %0d arrived at %0t, after frame %0d started at %0t", frame, closed_at,
+                    frame + 1, frame_started_at[frame + 1]));
+    if (closed_at != 0 && first_line_at.exists(frame + 1))
+      $display("top: the closing packet of frame %0d arrived %0.3f us after the first line of frame %0d", frame,
+               real'(closed_at - first_line_at[frame + 1]) / 1e6, frame + 1);
+    if (host_clear_frame >= 0)
+      for (int f = host_clear_frame + 1; f < frames; f++)
+        check(!host.packets_seen.exists(f),
+              $sformatf("frame %0d, started after the host address was cleared, sent %0d packets", f,
+                        host.packets_seen.exists(f) ? host.packets_seen[f] : 0));
+  endtask
+
+  function automatic string destination_text(input int frame);
+    int choices [$];
+    string text = "";
+    destination_choices(frame, choices);
+    foreach (choices[i])
+      text = {text, i == 0 ? "" : " or ", $sformatf("%h, %h, port %h", host.destinations[choices[i]].mac,
+                                                    host.destinations[choices[i]].ip,
+                                                    host.destinations[choices[i]].port)};
+    return {"its frame latched ", choices.size() == 0 ? "nothing" : text};
+  endfunction
+
+  // Board address change
+
+  localparam logic [15:0] REG_BOARD_IP = 16'h34;
+  localparam logic [31:0] FIRST_BOARD_IP = 32'hC0A8_0132, SECOND_BOARD_IP = 32'hC0A8_014D, THIRD_BOARD_IP = 32'hC0A8_014E;
+
+  bit board_ip_change;
+
+  // Move the board from 192.168.1.50 to .77 with a write of BOARD_IP alone, then to .78 with the write sent
+  // right behind an ARP request for .77 and a long read. Each reply must come from the address its request
+  // went to, and the ARP reply from the address it asked for.
+  task automatic change_board_ip();
+    logic [31:0] value;
+    bytes_t reply;
+    bit answered;
+    int attempts, arp_before;
+    logic [15:0] sequence_id;
+
+    // write BOARD_IP alone
+    sequence_id = host.sequence_number;
+    $display("top: BOARD_IP written with %h in a request to %h", SECOND_BOARD_IP, host.board_ip);
+    access(OP_WRITE, REG_BOARD_IP, SECOND_BOARD_IP, value, answered, attempts);
+    check(answered && host.reply_source.exists(sequence_id) && host.reply_source[sequence_id] == FIRST_BOARD_IP,
+          $sformatf("the reply to the write of BOARD_IP came from %h, the request went to %h",
+                    host.reply_source.exists(sequence_id) ? host.reply_source[sequence_id] : 32'h0, FIRST_BOARD_IP));
+    host.board_ip = SECOND_BOARD_IP;
+    read_checked(REG_BOARD_IP, value);
+    check(value == SECOND_BOARD_IP, $sformatf("BOARD_IP reads %h at the new address", value));
+
+    // send a long read, an ARP request and a write of BOARD_IP back to back
+    sequence_id = host.sequence_number;
+    arp_before = host.arp_replies;
+    $display("top: BOARD_IP written with %h right behind an ARP request for %h", THIRD_BOARD_IP, host.board_ip);
+    send_payload(request_payload(sequence_id, OP_READ, 8'd16, REG_ID, '{}));
+    host.send_arp_request(SECOND_BOARD_IP);
+    send_payload(request_payload(sequence_id + 16'd1, OP_WRITE, 8'd1, REG_BOARD_IP, '{THIRD_BOARD_IP}));
+    await_reply(sequence_id, 100, reply, answered);
+    check(answered && host.reply_source[sequence_id] == SECOND_BOARD_IP,
+          $sformatf("the long read was answered from %h", SECOND_BOARD_IP));
+    await_reply(sequence_id + 16'd1, 100, reply, answered);
+    check(answered && is_reply(reply, sequence_id + 16'd1, OP_WRITE, 8'd0, REG_BOARD_IP)
+          && host.reply_source[sequence_id + 16'd1] == SECOND_BOARD_IP,
+          $sformatf("the reply to the second write of BOARD_IP came from %h, the request went to %h",
+                    host.reply_source.exists(sequence_id + 16'd1) ? host.reply_source[sequence_id + 16'd1] : 32'h0,
+                    SECOND_BOARD_IP));
+    #(20us);
+    check(host.arp_replies == arp_before + 1 && host.misaddressed_arp_replies == 0,
+          $sformatf("the ARP request for %h was answered once for that address (%0d replies, %0d for another)",
+                    SECOND_BOARD_IP, host.arp_replies - arp_before, host.misaddressed_arp_replies));
+    host.sequence_number = sequence_id + 16'd2;
+    host.board_ip = THIRD_BOARD_IP;
+
+    // answer ARP for the new address only
+    arp_before = host.arp_replies;
+    host.send_arp_request(SECOND_BOARD_IP);
+    #(20us);
+    check(host.arp_replies == arp_before && host.misaddressed_arp_replies == 0,
+          $sformatf("an ARP request for the old address %h got no reply", SECOND_BOARD_IP));
+    host.send_arp_request(THIRD_BOARD_IP);
+    #(20us);
+    check(host.arp_replies == arp_before + 1, $sformatf("an ARP request for %h was answered", THIRD_BOARD_IP));
+    read_checked(REG_BOARD_IP, value);
+    check(value == THIRD_BOARD_IP, $sformatf("BOARD_IP reads %h at the new address", value));
+  endtask
+
+  // Short vertical blanking
+
+  int frame_blanks [$];
+  bit overwrite_allowed;
+  int tails_across_start = 0;
+  int guarded_bursts = 0;
+
+  // read the blanking lines after each frame, the last value standing for the frames after it
+  task automatic read_blanking_options();
+    string list;
+    int value, digits;
+    overwrite_allowed = $test$plusargs("overwrite_allowed");
+    if (!$value$plusargs("frame_blank=%s", list)) return;
+    value = 0;
+    digits = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i < list.len() && list[i] inside {["0":"9"]}) begin
+        value = 10 * value + (list[i] - "0");
+        digits++;
+      end else if (digits != 0 && (i == list.len() || list[i] == ",")) begin
+        frame_blanks.push_back(value);
+        value = 0;
+        digits = 0;
+      end else $fatal(1, "top: +frame_blank=%s is not a list of line counts", list);
+    if (frame_blanks.size() == 0) $fatal(1, "top: +frame_blank=%s gives no line count", list);
+    $display("top: vertical blanking of %p lines after the frames", frame_blanks);
+  endtask
+
+  // take the pictures of a sequence again from its first frame once a run has sent all of them
+  function automatic string frame_file(input int frame);
+    int count = 0;
+    int handle;
+    forever begin
+      handle = $fopen($sformatf("%s/frame_%02d.hex", sequence_dir, count), "r");
+      if (handle == 0) break;
+      $fclose(handle);
+      count++;
+    end
+    if (count == 0) $fatal(1, "top: %s holds no frame", sequence_dir);
+    return $sformatf("%s/frame_%02d.hex", sequence_dir, frame % count);
+  endfunction
+
+  function automatic int blanking_after(input int frame);
+    if (frame_blanks.size() == 0) return video.FRAME_BLANK;
+    return frame_blanks[frame < frame_blanks.size() ? frame : frame_blanks.size() - 1];
+  endfunction
+
+  function automatic int flagged_overwrites();
+    int flagged = 0;
+    foreach (host.records[f])
+      foreach (host.records[f][i])
+        if (host.records[f][i][63:60] == 4'hF && host.records[f][i][FLAG_OVERWRITE]) flagged++;
+    return flagged;
+  endfunction
+
+  // Each overwrite adds 1 to OVERWRITE_COUNT, and the closing record after it carries the flag.
+  task automatic check_overwrite_count(input logic [31:0] value);
+    int flagged = flagged_overwrites();
+    check(value >= flagged && (value == 0) == (flagged == 0),
+          $sformatf("OVERWRITE_COUNT %0d with %0d closing records flagged", value, flagged));
+`ifndef NETLIST
+    check(value == overwrite_pulses, $sformatf("OVERWRITE_COUNT %0d, %0d store overwrites counted", value,
+                                               overwrite_pulses));
+`endif
+  endtask
+
+`ifndef NETLIST
+  // Note the jobs of the frame before that are still open when wr_buf changes, and the read bursts that the
+  // row guard answers without data.
+  logic wr_buf_before = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    if (frame_blanks.size() != 0 && !dut.shell.core_rst && dut.core.wr_buf != wr_buf_before) begin
+      if (dut.core.frame_ctl.queued != 0) begin
+        tails_across_start++;
+        $display("top: wr_buf changes at %0t with %0d jobs of frame %0d open", $time, dut.core.dispatch.jobs_open,
+                 dut.core.act_frame);
+      end
+    end
+    wr_buf_before = dut.core.wr_buf;
+    if (frame_blanks.size() != 0 && dut.core.sched.c_valid && !dut.core.sched.c_write && dut.core.sched.c_guard) begin
+      if (guarded_bursts < 5)
+        $display("top: row guard answers a read of buffer %0d line %0d of picture %0d at %0t without data",
+                 dut.core.sched.c_buffer, dut.core.sched.c_y, dut.core.sched.c_picture, $time);
+      guarded_bursts++;
+    end
+  end
+`endif
+
+  task automatic check_blanking();
+    if (frame_blanks.size() == 0) return;
+    $display("top: %0d frame starts met the tail of the frame before, %0d read bursts answered by the row guard",
+             tails_across_start, guarded_bursts);
+`ifndef NETLIST
+    check(tails_across_start != 0, "the tail of a frame still ran when the next frame started");
+`endif
+  endtask
+
   // Hooks of the run
 
   // Run each step in a process of its own and wait for it, so that the main initial block stays small.
@@ -2014,7 +2347,10 @@ module tb_top;
     wait (step_asked != 0);
     if (step_asked == BEFORE_VIDEO) begin
       if (stale_run) stale_requests();
+      if (board_ip_change) change_board_ip();
       if (address_frame >= 0) check_reset_values();
+      else if (new_host_frame >= 0 || host_clear_frame >= 0)
+        set_host_address(FIRST_HOST_MAC, FIRST_HOST_IP, FIRST_HOST_PORT);
       else set_host_address();
       if (lose_closing >= 0 || lose_packet >= 0) time_reset_lead();
     end else check_interface();
@@ -2024,7 +2360,8 @@ module tb_top;
   bit scenario_started = 1'b0;
 
   task automatic start_interface_scenario();
-    if (address_frame < 0 && address_after_reset < 0 && lose_closing < 0 && lose_packet < 0 && stall_frame < 0)
+    if (address_frame < 0 && address_after_reset < 0 && lose_closing < 0 && lose_packet < 0 && stall_frame < 0
+        && new_host_frame < 0 && host_clear_frame < 0)
       return;
     scenario_done = 1'b0;
     scenario_started = 1'b1;
@@ -2036,6 +2373,7 @@ module tb_top;
     else if (address_after_reset >= 0) open_stream_after_reset();
     else if (lose_packet >= 0) lose_packet_in_search();
     else if (stall_frame >= 0) stall_stream();
+    else if (new_host_frame >= 0 || host_clear_frame >= 0) move_destination();
     else lose_closing_packet();
   end
 
@@ -2054,17 +2392,21 @@ module tb_top;
     if (packet_checks) check_packets(lose_closing >= 0 || lose_packet >= 0);
     if (bank_stall_frame >= 0) check_bank_stall();
     if (overwrite_frame >= 0) check_store_overwrite();
+    if (new_host_frame >= 0 || host_clear_frame >= 0) check_moved_destination();
     check_destinations();
     check_packet_format();
     check_packet_flags();
 
-    // check that no closing record shows a store overwrite
-    foreach (host.records[f])
-      foreach (host.records[f][i])
-        if (host.records[f][i][63:60] == 4'hF && host.records[f][i][FLAG_OVERWRITE]) overwritten++;
-    check(overwritten == planted_overwrites(),
-          $sformatf("%0d closing records with the store overwrite flag, %0d expected", overwritten,
-                    planted_overwrites()));
+    check_blanking();
+
+    // check that no closing record shows a store overwrite, unless the run lets the store be overwritten
+    overwritten = flagged_overwrites();
+    if (overwrite_allowed)
+      $display("top: %0d closing records with the store overwrite flag", overwritten);
+    else
+      check(overwritten == planted_overwrites(),
+            $sformatf("%0d closing records with the store overwrite flag, %0d expected", overwritten,
+                      planted_overwrites()));
   endtask
 
   // Run
@@ -2137,7 +2479,7 @@ module tb_top;
     wait fork;
     start_interface_scenario();
     for (int f = 0; f < frames; f++) begin
-      video.load($sformatf("%s/frame_%02d.hex", sequence_dir, f));
+      video.load(frame_file(f));
       if (f == cut_frame) begin
         video.cut_line = cut_line;
         video.cut_lock = $test$plusargs("cut_lock");
@@ -2170,15 +2512,16 @@ module tb_top;
         host.records.delete();
       end
       $display("top: frame %0d starts at %0t", f, $time);
+      start_frame(f);
       video.frame();
     end
 
-    // wait for the last closing record, at most 2 ms
+    // wait for the last closing record sent, at most 2 ms
     fork
       video.blank_lines(1000);
     join_none
     last_number = reset_domain == CORE ? frames - reset_frame - 2 : frames - 1;
-    for (int t = 0; t < 2000 && !closed(last_number); t++) #(1us);
+    for (int t = 0; t < 2000 && !closed(host_clear_frame >= 0 ? host_clear_frame : last_number); t++) #(1us);
     wait (reset_thread_done && access_thread_done && first_cycle_done);
 
     // counters since the last core reset
@@ -2206,9 +2549,11 @@ module tb_top;
     // store slots must never be rewritten under a block still being searched
     host.read_register(REG_OVERWRITE_COUNT, value);
     $display("top: store overwrite count register reads %0d", value);
-    check(value == planted_overwrites(),
-          $sformatf("block-row store overwrote %0d blocks before their jobs ended, %0d planted", value,
-                    planted_overwrites()));
+    if (overwrite_allowed) check_overwrite_count(value);
+    else
+      check(value == planted_overwrites(),
+            $sformatf("block-row store overwrote %0d blocks before their jobs ended, %0d planted", value,
+                      planted_overwrites()));
 
     // a cut Ethernet frame fails its FCS at the host
     bad_frames_allowed = (reset_domain == ETX || reset_domain == CORE || lose_closing >= 0 || lose_packet >= 0)

@@ -20,6 +20,7 @@ module video_source #(
   bit  clock_run = 1'b0;
   int  cut_line = -1;
   bit  cut_lock = 1'b0;
+  int  frame_blank = FRAME_BLANK;
   bit  running = 1'b0;
 
   initial begin
@@ -86,7 +87,7 @@ module video_source #(
     int active = (cut_line >= 0) ? cut_line : TOP_H;
     for (int y = 0; y < active; y++) line(y + 42, 1'b0, y);
     if (cut_lock && cut_line >= 0) drop_lock(50);
-    for (int y = 0; y < FRAME_BLANK + TOP_H - active; y++) line(TOP_H + 42 + y, 1'b1, 0);
+    for (int y = 0; y < frame_blank + TOP_H - active; y++) line(TOP_H + 42 + y, 1'b1, 0);
     frames_sent++;
     cut_line = -1;
     cut_lock = 1'b0;
