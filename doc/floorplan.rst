@@ -180,9 +180,11 @@ placement:
    wires are already bound, and it never rips up a wire held above strong
    strength, so every build keeps the route. The script stops the run when the
    route does not start at the pad, does not reach the buffer, has a gap or
-   meets a wire that is already taken. ``make shell-lock`` writes the sites
-   alone, so after a new placement lock you must route variant A, seed 1,
-   again and run ``make shell-lock-route``.
+   meets a wire that is already taken. ``make shell-lock`` keeps the route of
+   the committed file when the new placement leaves the pad and the global
+   buffer on their sites, and stops otherwise. You must then write the sites
+   alone (``flow/shell_lock.py extract`` without ``--keep-route``), route
+   variant A, seed 1, on them and run ``make shell-lock-route``.
 #. Before packing, ``flow/shell_pairs.py`` rewrites the netlist so that every
    shell LUT is packed with the flip-flop that the reference packed it with.
    nextpnr 0.11.1 pairs a LUT with the first flip-flop in the list of users of
@@ -216,22 +218,17 @@ placement:
 Reference placement figures
 ---------------------------
 
-The committed lock comes from variant A, seed 1, at 591a372, placed with the
-shell regions (``runs/pnr-591a372.md``). It holds 7,474 shell, I/O and clock
-cells and 421 other cells of their packer clusters, which fill 2,776 slices.
-Both variant A runs at 591a372 that finished routing passed the shell check
-with 7,442 shell fabric cells, 2 PLLs, 442 I/O cells and 7 clock cells on
-their sites.
-``runs/pnr-591a372-A2.png`` shows variant A seed 2 on that shell. On the
-same lock, every run that finished routing at 46fc9bd and e894b1d, both
-variants, passes the shell check with 0 differences (``runs/pnr-46fc9bd.md``,
-``runs/pnr-e894b1d.md``); ``runs/pnr-e894b1d-A1.png`` and
-``runs/pnr-e894b1d-B1.png`` show seed 1 of each variant at e894b1d. With the
-activity measure, ``runs/pnr-d201f6d-A1.png`` shows variant A seed 1 routed at
-d201f6d and ``runs/pnr-d201f6d-B3.png`` the placement of variant B seed 3, which
-had not finished routing (``runs/pnr-d201f6d.md``).
+The committed lock comes from variant A, seed 1, placed with the shell regions
+at 664da8f, whose shell has the synchronized port resets and 65 video delay
+taps (``runs/pnr-664da8f.md``). It holds 7,471 shell, I/O and clock cells and
+421 other cells of their packer clusters. Every routed run at 664da8f passes
+the shell check against it with 0 differences. ``runs/pnr-664da8f-A2.png``
+shows variant A seed 2 and ``runs/pnr-664da8f-B4.png`` variant B seed 4, each
+routed on that shell. Earlier locks and their pictures are in the
+earlier place-and-route records in ``runs/``.
 
-The pixel clock route in the lock comes from variant A, seed 1, routed on this
-placement at 61d39c8 (``runs/route-lock.md``). It has 17 pips from the pad at
-X107/Y95 along row 94 to the global buffer BDCC0 at X67/Y95, and its delay R is
-1.998 ns.
+The pixel clock route in the lock comes from variant A, seed 1, routed at
+61d39c8 on the lock of that time (``runs/route-lock.md``), and was kept at
+664da8f because the pad and the global buffer stayed on their sites. It has 17
+pips from the pad at X107/Y95 along row 94 to the global buffer BDCC0 at
+X67/Y95, and its delay R is 1.998 ns.

@@ -1810,6 +1810,19 @@ runs are started outside CI by ``make full``, the quality run by
    * - Scheduler priority, bank split, tags, row guard, epoch
      - ``tests/unit/sched``, Murphi model of the scheduler (``make model``)
      - committed
+   * - Row guard at the change of ``wr_buf``, tail reads of frame N after
+       frame N + 1 has started
+     - runs ``row_guard_A`` and ``row_guard_B`` (16 blanking lines)
+     - committed
+   * - Every packet of a frame to the destination latched at its start, every
+       register and ARP reply from the address its request was sent to
+     - runs ``destination_move_A``, ``destination_move_B``,
+       ``destination_clear_A``, ``destination_clear_B``, ``board_ip_A`` and
+       ``board_ip_B``, and the packet checks of every top-level run
+     - committed
+   * - Port resets rise on the clock of the domain they enter
+     - ``flow/async_resets.py`` on both synthesized netlists (``make resets``)
+     - committed
    * - SRAM controller credit, parity, order, abort
      - ``tests/unit/sram`` (``tb_sram``), Murphi model of the credit pipeline
      - committed
