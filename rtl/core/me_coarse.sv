@@ -794,13 +794,35 @@ module me_coarse
     queue_pop <= !rst && block_start;
   end
 
+  // Copy the head's column once beside the sweep before the window terms are formed, because the
+  // queue sits by the array and a compare between the two crossed the device. The terms are then
+  // ready two cycles after the head changes, and a block starts only at a head age of three.
+  logic [6:0] head_column;
+
+  always_ff @(posedge clk) begin
+    head_column <= head.bcol;
+  end
+
+`ifndef SYNTHESIS
+  // The sweep takes the window terms at a start, so the copy must have caught up by then
+  logic [6:0] head_column_q;
+
+  always_ff @(posedge clk) begin
+    head_column_q <= head_column;
+    if (!rst && block_start) begin
+      assert (head_column == head.bcol && head_column_q == head.bcol)
+        else $error("coarse: block %0d started before its window terms were formed", head.bcol);
+    end
+  end
+`endif
+
   // The window of block bx starts at pixel pair 2bx - 16, kept modulo 40,
   // which is 8((bx / 4 + 3) mod 5) + 2(bx mod 4). Look the first term up by
   // column group, because a modulo would be a divider.
   always_ff @(posedge clk) begin
     for (int group = 0; group < 32; group++) begin
-      if (head.bcol[6:2] == 5'(group)) begin
-        head_base <= {3'((group + 3) % 5), head.bcol[1:0], 1'b0};
+      if (head_column[6:2] == 5'(group)) begin
+        head_base <= {3'((group + 3) % 5), head_column[1:0], 1'b0};
       end
     end
   end
@@ -810,8 +832,8 @@ module me_coarse
   logic [4:0] head_low, head_high;
 
   always_ff @(posedge clk) begin
-    head_low  <= head.bcol < 7'd8 ? 5'(7'd8 - head.bcol) : 5'd0;
-    head_high <= int'(head.bcol) + 9 > L2_WORDS ? 5'(7'(L2_WORDS + 7) - head.bcol) : 5'd16;
+    head_low  <= head_column < 7'd8 ? 5'(7'd8 - head_column) : 5'd0;
+    head_high <= int'(head_column) + 9 > L2_WORDS ? 5'(7'(L2_WORDS + 7) - head_column) : 5'd16;
   end
 
   always_ff @(posedge clk) begin
