@@ -221,10 +221,11 @@ Reference placement figures
 The committed lock comes from variant A, seed 1, placed with the shell regions
 at 664da8f, whose shell has the synchronized port resets and 65 video delay
 taps (``runs/pnr-664da8f.md``). It holds 7,471 shell, I/O and clock cells and
-421 other cells of their packer clusters. Every routed run at 664da8f passes
-the shell check against it with 0 differences. ``runs/pnr-664da8f-A2.png``
-shows variant A seed 2 and ``runs/pnr-664da8f-B4.png`` variant B seed 4, each
-routed on that shell. Earlier locks and their pictures are in the
+421 other cells of their packer clusters. Every routed run at 664da8f and at
+8b19444, whose shell netlist is the same, passes the shell check against it
+with 0 differences (``runs/pnr-8b19444.md``). ``runs/pnr-8b19444-A1.png``
+shows variant A seed 1 at 8b19444 and ``runs/pnr-664da8f-B4.png`` variant B
+seed 4 at 664da8f, each routed on that shell. Earlier locks and their pictures are in the
 earlier place-and-route records in ``runs/``.
 
 The pixel clock route in the lock comes from variant A, seed 1, routed at

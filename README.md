@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (70 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, frame starts with 14 and 16 lines of vertical blanking that meet a running tail, a host address changed or cleared in mid-frame, a write of `BOARD_IP`, every vector, activity and closing record compared with the model, and the destination of every vector packet and the source of every reply checked), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, at cb85018 in 855 s beside four place-and-route runs, and at fef0e65 in 2,041 s beside four to eight.
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (70 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, frame starts with 14 and 16 lines of vertical blanking that meet a running tail, a host address changed or cleared in mid-frame, a write of `BOARD_IP`, every vector, activity and closing record compared with the model, and the destination of every vector packet and the source of every reply checked), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, at cb85018 in 855 s beside four place-and-route runs, at fef0e65 in 2,041 s beside four to eight, and at 8b19444 in 2,070 s beside eight.
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites and keeps the committed lock's pixel clock route when the new placement leaves the pad and the global buffer on their sites. Otherwise it stops, and variant A seed 1 must be routed on a lock written without `--keep-route` and `make shell-lock-route` must add that run's route.
 
@@ -58,15 +58,15 @@ nextpnr runs with `--ignore-rel-clk`, so it does not time paths between clocks. 
 
 ## Status
 
-Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, three register stages were added on the worst routed paths of release 1.0, and the lanes' first engine selects its zero and mean reference inside its subtraction LUTs (d201f6d). cb85018 removed 12 flip-flops from each lane (`runs/growth-activity.md`). Five mends followed: the row guard takes a zero mark in the cycle in which `wr_buf` changes (a64d36b), the packetizer keeps each frame's destination with its slot (db70565), register and ARP replies come from the address their request was sent to (3dc83ba), every port reset is synchronized on the clock of the domain it enters (8bc0ef5), and the video input's window is worked with the pixel clock's duty cycle, at 65 delay taps (9b6b0af). The new shell needed a new reference placement and lock (664da8f), and both variants were placed and routed on it once (`runs/pnr-664da8f.md`): variant A meets every clock and hold on seeds 2, 3 and 4 and misses the core clock on seed 1 (86.10 MHz), and variant B seed 4 routed after 4.1 hours and meets every clock and hold (core 92.14 MHz), the first variant B run with the activity measure to finish routing, while seeds 1 to 3 were stopped in router1 after about 3.5 hours with 41,453 to 142,940 arcs left. These are not yet a release. Each figure below names its commit or record. CI runs on every commit.
+Release 1.0 was made at 6c58aad, whose RTL is that of e894b1d: `make -k -j3 full` ran in a clean clone with an empty build folder (`runs/release-1.0.md`). Since then the activity measure has been added in both variants (format version 2 of the vector stream), the pixel clock's route has been added to the shell lock, the place-and-route target applies the release rule, three register stages were added on the worst routed paths of release 1.0, and the lanes' first engine selects its zero and mean reference inside its subtraction LUTs (d201f6d). cb85018 removed 12 flip-flops from each lane (`runs/growth-activity.md`). Five mends followed: the row guard takes a zero mark in the cycle in which `wr_buf` changes (a64d36b), the packetizer keeps each frame's destination with its slot (db70565), register and ARP replies come from the address their request was sent to (3dc83ba), every port reset is synchronized on the clock of the domain it enters (8bc0ef5), and the video input's window is worked with the pixel clock's duty cycle, at 65 delay taps (9b6b0af). The new shell needed a new reference placement and lock (664da8f). On it variant A seed 1 missed the core clock on a compare of the coarse unit placed across the device, and the coarse unit now forms its window terms from a registered copy of the head block's column (8b19444). At 8b19444 both variants were placed and routed on that lock (`runs/pnr-8b19444.md`): all four variant A runs meet every clock and hold (core 94.09 to 99.19 MHz) with every check of the run, and no variant B run finished routing; the four were stopped in router1 after about 3.6 hours with 78,339 to 104,209 arcs left. The release rule therefore fails on variant B, and these are not yet a release. Each figure below names its commit or record. CI runs on every commit.
 
 Met:
 
 | Requirement | Evidence |
 |---|---|
-| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test` at fef0e65 (CI on a clean clone): 70 runs, every vector, activity and closing record compared, including broken frames, a lock loss, parity and no-data errors, a reset of each clock domain alone in mid-traffic, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite and frame starts that meet a running tail |
-| Every vector packet goes to the destination latched at its frame's start, and every register and ARP reply comes from the address its request was sent to | `make top-test` at fef0e65: every run checks the destination of each vector packet and the source of each reply; `destination_move` and `destination_clear` change and clear the host address in mid-frame with 14 blanking lines, `board_ip` writes `BOARD_IP`, and `row_guard` has 16 blanking lines; these eight runs fail on fc4a99a |
-| Port resets rise on the clock of the domain they enter | `make resets` at fef0e65 (CI on a clean clone): of 15 flip-flops with an asynchronous set or reset in each variant, all are the domain reset synchronizers and reach only their own domain; at fc4a99a the check failed on the 8 port reset synchronizers, which reached 3 to 361 inputs each |
+| The model agrees with every vector and cost of both variants on short synthetic sequences (pans, zooms, cuts, noise, flat areas, motion at ±128 and at the edges, a still picture whose last two lines differ) | `make top-test` at 8b19444 (CI on a clean clone): 70 runs, every vector, activity and closing record compared, including broken frames, a lock loss, parity and no-data errors, a reset of each clock domain alone in mid-traffic, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite and frame starts that meet a running tail |
+| Every vector packet goes to the destination latched at its frame's start, and every register and ARP reply comes from the address its request was sent to | `make top-test` at 8b19444: every run checks the destination of each vector packet and the source of each reply; `destination_move` and `destination_clear` change and clear the host address in mid-frame with 14 blanking lines, `board_ip` writes `BOARD_IP`, and `row_guard` has 16 blanking lines; these eight runs fail on fc4a99a |
+| Port resets rise on the clock of the domain they enter | `make resets` at 8b19444 (CI on a clean clone): of 15 flip-flops with an asynchronous set or reset in each variant, all are the domain reset synchronizers and reach only their own domain; at fc4a99a the check failed on the 8 port reset synchronizers, which reached 3 to 361 inputs each |
 | Every block of every rung gets its activity record, in both variants | the same 70 runs compare every activity record with the model, in frames with and without a reference; `tests/model/test_activity.py` holds the blocks worked by hand |
 | A full-length run sustains 60 frames a second at worst-case motion within the SRAM and latency budgets | `runs/full-run-a7bc90e.md`: edge_128 at 1920×1080 (128 pixels a frame), every vector, activity and closing record matches the model in both variants, latency 0.502 ms at most (design target 2 ms, limit 4 ms), lanes 84.6% to 84.7% occupied, each SRAM bank at most 56.9% of its 150 MHz capacity, 6.04 ms of line time a frame in variant B, no block-row store overwrite |
 | Lane and coarse cycles | `tests/unit/lane` at a7bc90e: 684 cycles a 16×16 job and 162 a mid job back to back (limits 692 and 168), an activity-only result 36 to 55 cycles after its last current row (limit 64); `tests/unit/coarse`: 169 cycles a block, 20,280 a block row |
@@ -78,9 +78,9 @@ Met:
 | The testbench covers 90% of the RTL's lines | `runs/netlist-a7bc90e.md`: 95.2% (3,895 of 4,093 lines) over the 62 top-level runs, `make coverage`; the lane reaches 100%, the packetizer 98.5% |
 | The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
 | Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure not yet (open, below) |
-| The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; the new lock of 664da8f keeps it, and every routed run at 664da8f has R = 1.998 ns and 0.197 ns of video window at 65 taps (`runs/pnr-664da8f.md`) |
+| The pixel clock's route is the same in every build | `runs/route-lock.md` at 61d39c8: the route of variant A seed 1 (17 pips, 1.998 ns) is in the lock, bound before routing and compared pip by pip by the shell check; the new lock of 664da8f keeps it, and every routed run at 664da8f and 8b19444 has R = 1.998 ns and 0.197 ns of video window at 65 taps (`runs/pnr-664da8f.md`, `runs/pnr-8b19444.md`) |
 | A short four-state run shows no unknown control output after reset | `runs/netlist-a7bc90e.md`: both variants in Icarus on the synthesized netlist, run past the pixel domain's reset with a frame without a reference, so activity-only jobs run and a packet of 20 activity records leaves; 133,198 (A) and 133,200 (B) pin changes checked, none unknown |
-| The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs; `flow/pnr.py` packs every routed run since 03c7ac6, at 664da8f every routed run (`runs/pnr-664da8f.md`) |
+| The bitstream packs | `runs/release-1.0.md`: `ecppack --compress` packs each of the eight routed runs; `flow/pnr.py` packs every routed run since 03c7ac6, at 8b19444 the four of variant A (`runs/pnr-8b19444.md`) |
 | The hold check finds a planted violation | `make hold-demo` in the release run: the check fails on both planted violations and passes on the shared clock |
 
 Open (each is also in the known issues below):
@@ -88,16 +88,16 @@ Open (each is also in the known issues below):
 | Requirement | State |
 |---|---|
 | The shared search's total SAD on each lower rung within 3% of an independent search | missed: 9 of 27 rungs within 3% with the product rule (coarse bias λ = 2), `runs/quality-6c58aad.md` from the release run, the same figures as `runs/quality-60d7f0a.md`; three attempts in `runs/quality-rules.md`, best 14 of 27, which needs about 40 more EBR than the 27 left; under every rule the blocks whose true match leaves the picture and the flat blocks at top-rung block edges keep the rest above 3% (known issue 1). The activity measure does not change any vector |
-| Variant sizes of about 45,000 and 47,500 LUTs | after placement at 664da8f, with the activity measure, variant A uses 65,017 LUT and carry sites (77%) and 49,407 flip-flops, variant B 68,770 (82%) and 53,649, each with 182 EBR (`runs/pnr-664da8f.md`); release 1.0 used 64,070 and 68,093 sites and 48,074 and 52,067 flip-flops |
-| Both variants with the activity measure closed on one shell, and release 2.0 | open at 664da8f (`runs/pnr-664da8f.md`), on the new shell of the synchronized port resets: variant A meets every clock and hold on seeds 2, 3 and 4 (core 94.81 to 97.80 MHz) and misses the core clock on seed 1 (86.10 MHz, a compare in the coarse unit placed across the device), each with the shell check, the locked pixel clock route, the crossing check, the video window and the bitstream; variant B seed 4 routed and meets every clock and hold (core 92.14 MHz) with the same checks, and seeds 1 to 3 were stopped in router1 after about 3.5 hours with 41,453, 123,066 and 142,940 arcs left; the release target fails on both variants (known issue 3). At d201f6d, on the release-1.0 shell, all four variant A runs met every clock (`runs/pnr-d201f6d.md`) |
-| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 65 taps, meets its window by 0.197 ns with a pixel clock high for an assumed 40% to 60% of the period, on the locked route's R of 1.998 ns, which every routed run at 664da8f has (`runs/pnr-664da8f.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
+| Variant sizes of about 45,000 and 47,500 LUTs | after placement at 8b19444, with the activity measure, variant A uses 65,028 LUT and carry sites (77%) and 49,414 flip-flops, variant B 68,781 (82%) and 53,656, each with 182 EBR (`runs/pnr-8b19444.md`); release 1.0 used 64,070 and 68,093 sites and 48,074 and 52,067 flip-flops |
+| Both variants with the activity measure closed on one shell, and release 2.0 | open at 8b19444 (`runs/pnr-8b19444.md`), on the shell lock of 664da8f: variant A meets every clock and hold on seeds 1 to 4 (core 98.21, 94.09, 99.19 and 96.02 MHz), each with the shell check (0 differences, the locked pixel clock route included), the crossing check (42 crossings, 0 errors), the video window (0.197 ns) and the bitstream, so variant A passes the release rule; no variant B run routed, the four were stopped in router1 after about 3.6 hours with 92,090, 82,749, 104,209 and 78,339 arcs left, and the release target fails on variant B (known issue 3). At 664da8f variant B seed 4 routed after 3.47 hours of router1 and met every clock and hold (core 92.14 MHz, `runs/pnr-664da8f.md`) |
+| Every external interface within its budget | SRAM address, control, write and read data, RGMII transmit and receive and MDIO meet with the assumed figures (`doc/io_budget.rst`); the video input, captured on the falling edge with 65 taps, meets its window by 0.197 ns with a pixel clock high for an assumed 40% to 60% of the period, on the locked route's R of 1.998 ns, which every routed run at 664da8f and 8b19444 has (`runs/pnr-8b19444.md`); the SRAM bus hand-over after a read waits for the SRAM data sheet's clock to high impedance |
 
 ## Known issues
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B). With the activity measure and the register stages of known issue 3 (c904211) the placed designs take 64,797 (A) and 68,545 (B) LUT and carry sites and 49,328 and 53,570 flip-flops (`runs/pnr-c904211.md`); the lanes and packetizer alone grew by 3.17% and 2.21% (`runs/growth-activity.md`).
-3. **Place and route: variant B routes on one seed in four, and variant A seed 1 misses.** In release 1.0 (`runs/release-1.0.md`) both variants closed on seed 1 and on one or more of seeds 2 to 4, but three of the eight runs missed the core clock: A seed 3 on the scheduler's write bus, B seed 2 on the video pad's start-of-frame flag into the top writer, B seed 3 on the result collector's lane pointer into its ready flag. Each of these paths now has a register stage: a second register on the write-data room flag with the port showing room below 14 beats (bb6e13e, Murphi model and planted bug updated), input registers at the picture writers and the store (172c8ca, c69876f), and a registered one-hot grant in the collector whose copies drive `res_ready` (339185e). With these and the activity measure, the lanes' staging registers `first_next` and `first_current`, which took a synchronous reset and a synchronous set with eight set nets a lane, were placed away from their engine in several lanes of every run read at c904211 and cf10aa1 (`runs/pnr-cf10aa1.md`), and at cf10aa1 variant A met every clock on one seed only. Since d201f6d the first engine selects its zero and mean reference inside its subtraction LUTs and both registers are plain enabled flip-flops, at 8 LUT sites and 10 flip-flops a lane; they sit on their engine in every lane, and in the clean-clone run of `make -k -j3 full` at d201f6d (`runs/pnr-d201f6d.md`) all four variant A runs meet every clock and hold (core 94.27 to 101.81 MHz, 37.6 to 53.6 minutes each), with 0.92 to 1.86 ns left on the scheduler's worst path (a bank port's `read_ok`) and 0.2% on the SRAM clock in seed 3. At 664da8f the shell changed (synchronized port resets, 65 video taps) and took a new reference placement and lock, and variant A seed 1 missed the core clock at 86.10 MHz on `queue[0].bcol` into the compare that forms the coarse unit's `head_high`, whose carry cells were placed at X106 between the queue at X29 and the flip-flop at X13 (9.40 of 11.61 ns routing, `runs/pnr-664da8f.md`); seeds 2 to 4 met with 94.81 to 97.80 MHz. A mend that forms the window terms from a registered copy of the head's column was checked in the coarse unit bench and is not in the tree, because it was not part of that layout. Variant B remains the harder part. At 664da8f seed 4 finished routing after 3.47 hours of router1 and meets every clock and hold (core 92.14 MHz), with the lowest placer wire estimate (735,701) and routing demand (894,575) of the four, while seeds 1 to 3 were stopped after about 3.5 hours with 41,453 to 142,940 arcs left, so seed 1 misses and the release rule fails. Before that no variant B run had finished routing since the activity measure was added: at d201f6d seeds 1, 2 and 4 were stopped after 4.0 hours of router1 with 81,055, 105,772 and 111,337 arcs left, and seed 3 after 4.6 hours with 28,854 left after 1,945,000 iterations, and the release target failed. Router1 needed about 1.3 million iterations for variant B at release 1.0 (108 to 182 minutes) and came down to 47,000 arcs after 900,000. The placed design is barely larger than at release 1.0 (68,626 LUT and carry sites, 82%, against 68,093), but it has 1,614 more flip-flops (53,681), the placer's wire estimate is 8 to 13% higher seed by seed (760,694 to 787,323 against 695,640 to 710,285), legalisation moves it by 197,000 to 212,000 against 162,000 to 187,000, and the routing demand estimate of `flow/congestion.py` is 919,000 to 946,000 against 850,000, with its peaks in the block-RAM rows beside the lanes (Y22) and the scalers (Y57 to Y59). The placer has no density setting and router1 none for this, so the fix lies in the design: fewer flip-flops and LUTs in variant B's lanes and collector, or current rows held in memory instead of registers; nothing of this is done. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
-4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F, so the time from launch to capture is the pixel clock's high time. The budget takes it as 40% to 60% of the period (2.694 to 4.040 ns), assumed until the SDI receiver's data sheet is read. This leaves a window of 0.407 ns for the tap delay d (R − 0.58 ≤ d ≤ R − 0.18, with R the delay of the pixel clock's route to its global buffer), against 1.754 ns when the high time was taken as exactly half the period. Until release 1.0 that route was not locked: with the half-period window and 71 taps, variant B seed 4 at 46fc9bd routed it in 3.366 ns and missed by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns and left 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). On that route the 71 taps of the release-1.0 shell leave 0.047 ns. The shell now uses 65 taps, which centre the capture edge and leave 0.197 ns, and any setting from 57 to 72 meets; 65 taps cover R from 1.801 to 2.209 ns. Every routed run at 664da8f has the locked route's R and leaves 0.197 ns at 65 taps (`runs/pnr-664da8f.md`), and every routed run checks its own R and setting with `flow/video_taps.py`. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
+3. **Place and route: variant B does not route on the committed seed.** At 8b19444 (`runs/pnr-8b19444.md`) all four variant A runs meet every clock and hold on the shell lock (core 94.09 to 99.19 MHz), the scheduler's worst path into a bank port's `read_ok` leaving 0.48 to 1.40 ns. Variant A seed 1 had missed at 664da8f (86.10 MHz) on the coarse unit's head column into the compare that forms `head_high`, whose carry cells were placed across the device; since 8b19444 the window terms come from a registered copy of that column, and seed 1 reaches 98.21 MHz. Variant A needed 646,279 to 1,090,683 router1 iterations and 81 to 245 minutes a run. No variant B run routed at 8b19444: seeds 1 to 4 were stopped after about 3.6 hours of router1 (867,000 to 970,000 iterations) with 78,339 to 104,209 arcs left, and router1 took 10 to 118 s for each 1,000 iterations in its last hour. Of the twenty variant B runs made since the activity measure (four seeds at each of c904211, cf10aa1, d201f6d, 664da8f and 8b19444, the unrouted ones stopped after 107 minutes to 4.6 hours of router1) one routed, seed 4 at 664da8f after 3.47 hours of router1 (core 92.14 MHz); seed 1 has not routed in any of them, so the release rule fails. The cause is density. Variant B fills 82% of the LUT and carry sites and 64% of the flip-flops (variant A 77% and 59%), the half-perimeter wire of B seed 1 is 22% above that of A seed 3, and the mean routing demand of a tile (`flow/congestion.py`) is 77.90 to 82.38 against 66.40 to 70.84, with its peaks in the block-RAM rows beside the lanes (Y22 and Y23) and the scalers (Y59). Between A seed 3 and B seed 1 (`flow/wire_by_unit.py`) variant B adds about 40,000 tiles of wire in its own logic (the lanes' quadrant minima +23,322, the collector's multiplexer of 136 quadrant bits a lane +16,665) and about 40,000 more by lengthening the nets of units it does not change (coarse unit +12,139 on the same nets, the lanes' engines, the dispatcher). The static placer has no density setting and router1 none for this, router2 did not converge on this design (`runs/pnr-8eb434c.md`), and the heap placer left router1 more to do on variant B, so the fix lies in the design: fewer flip-flops and LUTs in variant B's lanes and collector (for example the quadrant vectors kept and carried as 4-bit offsets within the ±4 window instead of 10-bit vectors), or current rows held in memory instead of registers in both variants. None of this is done. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F, so the time from launch to capture is the pixel clock's high time. The budget takes it as 40% to 60% of the period (2.694 to 4.040 ns), assumed until the SDI receiver's data sheet is read. This leaves a window of 0.407 ns for the tap delay d (R − 0.58 ≤ d ≤ R − 0.18, with R the delay of the pixel clock's route to its global buffer), against 1.754 ns when the high time was taken as exactly half the period. Until release 1.0 that route was not locked: with the half-period window and 71 taps, variant B seed 4 at 46fc9bd routed it in 3.366 ns and missed by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns and left 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). On that route the 71 taps of the release-1.0 shell leave 0.047 ns. The shell now uses 65 taps, which centre the capture edge and leave 0.197 ns, and any setting from 57 to 72 meets; 65 taps cover R from 1.801 to 2.209 ns. Every routed run at 664da8f and 8b19444 has the locked route's R and leaves 0.197 ns at 65 taps (`runs/pnr-664da8f.md`, `runs/pnr-8b19444.md`), and every routed run checks its own R and setting with `flow/video_taps.py`. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (70 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.
 7. **Release checks.** Release 1.0 (`runs/release-1.0.md`) ran every target of `make full` from an empty build folder. It did not take a new reference placement (`make pnr-reference`), because the shell netlist and the committed lock are those of 591a372 and every locked run passed the shell check against that lock, and it did not repeat the out-of-context unit runs. Three parts were run beside `make full` and are not targets of it at 6c58aad: the Murphi planted bugs (`make -C formal planted`), the four-state check of the check (`+pixel_wait_us=20`, both variants) and the bitstream packing, which `flow/pnr.py` does for every routed run since 03c7ac6. The netlist smoke test leaves out the testbench's error injection, which forces ports that the flat netlist does not keep.
