@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (70 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, frame starts with 14 and 16 lines of vertical blanking that meet a running tail, a host address changed or cleared in mid-frame, a write of `BOARD_IP`, every vector, activity and closing record compared with the model, and the destination of every vector packet and the source of every reply checked), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, at cb85018 in 855 s beside four place-and-route runs, at fef0e65 in 2,041 s beside four to eight, and at 8b19444 in 2,070 s beside eight.
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (70 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, frame starts with 14 and 16 lines of vertical blanking that meet a running tail, a host address changed or cleared in mid-frame, a write of `BOARD_IP`, every vector, activity and closing record compared with the model, and the destination of every vector packet and the source of every reply checked), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, at cb85018 in 855 s beside four place-and-route runs, at fef0e65 in 2,041 s beside four to eight, at 8b19444 in 2,070 s beside eight, and at cce7712 in 2,135 s on an idle machine, above the twenty minutes that CI aims at (known issue 15).
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites and keeps the committed lock's pixel clock route when the new placement leaves the pad and the global buffer on their sites. Otherwise it stops, and variant A seed 1 must be routed on a lock written without `--keep-route` and `make shell-lock-route` must add that run's route.
 
@@ -108,3 +108,4 @@ Open (each is also in the known issues below):
 12. **Planted faults under load.** `make mutate` runs the planted copies side by side, each with as many top-level simulations as there are processors. Since c6a69f7 a copy whose check or top-level run ends in a time-out (1,200 s a check, 1,500 s a run) counts as caught only if the unchanged tree finished the same check or run in under half of that time-out in the same `make mutate`; otherwise the row fails and names the run and both times. A heavily loaded machine therefore gives a failure, not a false catch. The testbench's own simulated time-out (100 ms) counts as an ordinary check failure, because it does not depend on the load.
 13. **Activity measure.** The lane keeps one mean and one activity register for both job slots; this relies on the start rule that a job starts only when the previous result will find the result register free (the closest margin seen in the lane testbench was 10 cycles), so a change of that rule must revisit it. A packet ends on a block boundary only because every block of a frame has the same number of records (2 or 6 with a reference, 1 without) and 178 and 174 are multiples of them. The runs `activity_first_cycle_A` and `activity_first_cycle_B` hold the record hand-overs by forcing RTL signals by name, so they are RTL runs only, and a core reset leaves nothing to hand over in its first cycle. The netlist smoke test leaves out the directed runs whose probes sit in the testbench's RTL-only part. In a frame without a reference the lower-rung activity-only jobs carry stale vector-table centres, which they do not use.
 14. **Frame starts that meet a running tail.** The runs `row_guard`, `destination_move` and `destination_clear` use 14 and 16 lines of vertical blanking at 192×108, fewer than the 30 the specification asks, so that a frame's tail jobs and packets still run when the next frame starts. The row guard's fault showed only when a read was granted in the one cycle in which `wr_buf` changes, which `row_guard` hit at 4 of its 10 frame starts in each variant at fc4a99a; a timing change elsewhere in the RTL can move those cycles, so the run may stop exercising that cycle without failing. At 6 to 12 blanking lines the next frame's writer passes lines that the tail still reads, so blocks are dropped as the specification gives, and no run compares that case. No run at 6 to 16 blanking lines overwrote the block-row store, so `+overwrite_allowed` is never exercised. An ARP request cannot meet a write of `BOARD_IP` in this RTL, because the receive side holds the next frame while an ARP reply waits and the transmitter takes the ARP's address when it starts the reply, so the ARP check of `board_ip` passed before and after the mend. The host settings take effect at the packetizer's frame start, which follows the previous frame's closing record, so with short blanking a write shortly after the video's frame start can still reach that frame; the testbench accepts either destination for a write inside that window.
+15. **CI time.** CI on a clean clone of cce7712 took 2,135 s on an idle machine with 15 processors, against an aim of twenty minutes. Read from the build folder's file times, counted from the start: the shell netlist was written after 47 s, variant A's netlist after 7.5 minutes and variant B's after 20.2 minutes, when the last of the 70 top-level runs also ended; the packing ended 3.6 minutes later, and the seven planted copies then ran side by side for 11.8 minutes (the slowest caught after 706 s). Variant B's synthesis and the planted copies, which start only after the packing, make up most of it. Whether the two syntheses ran side by side was not read. Nothing of this was changed.
