@@ -96,7 +96,7 @@ Open (each is also in the known issues below):
 
 1. **Lower-rung quality target missed.** With the product rule (coarse cost SAD + 2·distance to the predictor) 9 of 27 sequence-rung pairs are within 3% (`runs/quality-60d7f0a.md`, repeated by the release run in `runs/quality-6c58aad.md`). Three rule changes were measured (`runs/quality-rules.md`). The best, which also tests the vectors of the other top-rung blocks that a lower-rung block covers, reaches 14 of 27 but needs about 40 more EBR for the lanes' extra reference blocks, and the device has 27 spare. On pan_fast, zoom_in, cut and edge_128 the blocks whose true match leaves the picture (and every block of a cut frame) carry more than 3% excess on their own under every rule, because the independent search picks the best of up to 29,241 chance matches where the shared search tries 81 to 85. flat rung 1 misses because its object edges lie on top-rung block boundaries, where both top blocks are flat and report vectors that are not the motion.
 2. **Size well above the estimates.** At 38292ef variant A uses 54,882 LUT4 positions before packing (logic 28,516, carry 21,446, distributed RAM 4,920) and packs to 62,152 LUT sites (74%), variant B to 66,138 (79%), with 181 EBR (`runs/synth-38292ef.md`). One round of area work without a change of function took about 10,500 sites off each variant (`runs/area-*.md`), and the register stages toward the SRAM controllers added about 360 back. The largest parts are still the ten lanes (1,725 LUT sites each in A, 1,981 in B, against 1,500 and 1,750), the coarse unit (12,152 sites and 27 EBR against 10,000 and about 20), the scheduler (6,487 sites against 2,500 with the broadcast) and the store (2,382 against 1,000). The difference units use carry chains, and the 208 difference pairs of the coarse array alone take 5,824 sites. The lanes hold their current rows in registers, so the flip-flops are at 45,413 (A) and 49,259 (B). With the activity measure and the register stages of known issue 3 (c904211) the placed designs take 64,797 (A) and 68,545 (B) LUT and carry sites and 49,328 and 53,570 flip-flops (`runs/pnr-c904211.md`); the lanes and packetizer alone grew by 3.17% and 2.21% (`runs/growth-activity.md`).
-3. **Place and route: variant B does not route on the committed seed.** At 8b19444 (`runs/pnr-8b19444.md`) all four variant A runs meet every clock and hold on the shell lock (core 94.09 to 99.19 MHz), the scheduler's worst path into a bank port's `read_ok` leaving 0.48 to 1.40 ns. Variant A seed 1 had missed at 664da8f (86.10 MHz) on the coarse unit's head column into the compare that forms `head_high`, whose carry cells were placed across the device; since 8b19444 the window terms come from a registered copy of that column, and seed 1 reaches 98.21 MHz. Variant A needed 646,279 to 1,090,683 router1 iterations and 81 to 245 minutes a run. No variant B run routed at 8b19444: seeds 1 to 4 were stopped after about 3.6 hours of router1 (867,000 to 970,000 iterations) with 78,339 to 104,209 arcs left, and router1 took 10 to 118 s for each 1,000 iterations in its last hour. Of the twenty variant B runs made since the activity measure (four seeds at each of c904211, cf10aa1, d201f6d, 664da8f and 8b19444, the unrouted ones stopped after 107 minutes to 4.6 hours of router1) one routed, seed 4 at 664da8f after 3.47 hours of router1 (core 92.14 MHz); seed 1 has not routed in any of them, so the release rule fails. The cause is density. Variant B fills 82% of the LUT and carry sites and 64% of the flip-flops (variant A 77% and 59%), the half-perimeter wire of B seed 1 is 22% above that of A seed 3, and the mean routing demand of a tile (`flow/congestion.py`) is 77.90 to 82.38 against 66.40 to 70.84, with its peaks in the block-RAM rows beside the lanes (Y22 and Y23) and the scalers (Y59). Between A seed 3 and B seed 1 (`flow/wire_by_unit.py`) variant B adds about 40,000 tiles of wire in its own logic (the lanes' quadrant minima +23,322, the collector's multiplexer of 136 quadrant bits a lane +16,665) and about 40,000 more by lengthening the nets of units it does not change (coarse unit +12,139 on the same nets, the lanes' engines, the dispatcher). The static placer has no density setting and router1 none for this, router2 did not converge on this design (`runs/pnr-8eb434c.md`), and the heap placer left router1 more to do on variant B, so the fix lies in the design: fewer flip-flops and LUTs in variant B's lanes and collector (for example the quadrant vectors kept and carried as 4-bit offsets within the ±4 window instead of 10-bit vectors), or current rows held in memory instead of registers in both variants. None of this is done. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
+3. **Place and route: variant B does not route on the committed seed.** At 8b19444 (`runs/pnr-8b19444.md`) all four variant A runs meet every clock and hold on the shell lock (core 94.09 to 99.19 MHz), the scheduler's worst path into a bank port's `read_ok` leaving 0.48 to 1.40 ns. Variant A seed 1 had missed at 664da8f (86.10 MHz) on the coarse unit's head column into the compare that forms `head_high`, whose carry cells were placed across the device; since 8b19444 the window terms come from a registered copy of that column, and seed 1 reaches 98.21 MHz. Variant A needed 646,279 to 1,090,683 router1 iterations and 81 to 245 minutes a run. No variant B run routed at 8b19444: seeds 1 to 4 were stopped after about 3.6 hours of router1 (867,000 to 970,000 iterations) with 78,339 to 104,209 arcs left; in its last hour router1 ran 137,000 to 159,000 iterations in each run and the arcs left fell by 14,039 to 19,112. Of the twenty variant B runs made since the activity measure (four seeds at each of c904211, cf10aa1, d201f6d, 664da8f and 8b19444, the unrouted ones stopped after 107 minutes to 4.6 hours of router1) one routed, seed 4 at 664da8f after 3.47 hours of router1 (core 92.14 MHz); seed 1 has not routed in any of them, so the release rule fails. The cause is density. Variant B fills 82% of the LUT and carry sites and 64% of the flip-flops (variant A 77% and 59%), the half-perimeter wire of B seed 1 is 22% above that of A seed 3, and the mean routing demand of a tile (`flow/congestion.py`) is 77.90 to 82.38 against 66.40 to 70.84, with its peaks in the block-RAM rows beside the lanes (Y22 and Y23) and the scalers (Y59). Between A seed 3 and B seed 1 (`flow/wire_by_unit.py`) variant B adds about 40,000 tiles of wire in its own logic (the lanes' quadrant minima +23,322, the collector's multiplexer of 136 quadrant bits a lane +16,665) and about 40,000 more by lengthening the nets of units it does not change (coarse unit +12,139 on the same nets, the lanes' engines, the dispatcher). The static placer has no density setting and router1 none for this, router2 did not converge on either variant at 6343674 and 8eb434c (`runs/pnr-8eb434c.md`), and the heap placer left router1 more to do on variant B, so the fix lies in the design: fewer flip-flops and LUTs in variant B's lanes and collector (for example the quadrant vectors kept and carried as 4-bit offsets within the ±4 window instead of 10-bit vectors), or current rows held in memory instead of registers in both variants. None of this is done. A core region for the scheduler's return take (360ad6e) stalled nextpnr 0.11.1's simulated-annealing refinement in every run, so the core has no region. The hold check counts no global clock skew and cannot time clocks derived through cells (`flow/hold_check.py`), so its margins rest on nextpnr's model.
 4. **I/O budgets.** Since efea9df every SRAM pin register is in its I/O cell, the forwarded SRAM clock leaves 180° late and the read latency is 5 in the shell and in the testbench's SRAM model, and the RGMII receive inputs pass 78 delay taps; with the assumed data-sheet figures every SRAM and RGMII margin of `doc/io_budget.rst` is positive. Since 6a61f08 the luma pins are captured on the falling edge by the I/O cell's IDDRX1F, so the time from launch to capture is the pixel clock's high time. The budget takes it as 40% to 60% of the period (2.694 to 4.040 ns), assumed until the SDI receiver's data sheet is read. This leaves a window of 0.407 ns for the tap delay d (R − 0.58 ≤ d ≤ R − 0.18, with R the delay of the pixel clock's route to its global buffer), against 1.754 ns when the high time was taken as exactly half the period. Until release 1.0 that route was not locked: with the half-period window and 71 taps, variant B seed 4 at 46fc9bd routed it in 3.366 ns and missed by 0.334 ns, and variant B seed 1 at e894b1d in 2.859 ns and left 0.173 ns. Since 451bd63 the lock holds the route of variant A seed 1 (17 pips, R = 1.998 ns), `flow/preroute.py` binds it before routing and the shell check compares it (`runs/route-lock.md`). On that route the 71 taps of the release-1.0 shell leave 0.047 ns. The shell now uses 65 taps, which centre the capture edge and leave 0.197 ns, and any setting from 57 to 72 meets; 65 taps cover R from 1.801 to 2.209 ns. Every routed run at 664da8f and 8b19444 has the locked route's R and leaves 0.197 ns at 65 taps (`runs/pnr-664da8f.md`, `runs/pnr-8b19444.md`), and every routed run checks its own R and setting with `flow/video_taps.py`. The SRAM bus hand-over after a read needs a clock to high impedance of at most 2.98 ns, which waits for the SRAM data sheet.
 5. **Host-visible errors** (fixed before release 1.0). A parity error or a no-data return in the L2 ring flags every record that depends on it (record bits 16 and 17, closing bit 47), the stream opens only once the host has set its MAC and IP address (STATUS bit 6), the store overwrite is read in `OVERWRITE_COUNT` and flagged in closing bit 48, a lost closing record is found through the packet number, `PACKET_COUNT` and `CLOSING_COUNT`, variant B packets carry whole blocks, and a stale request gets status 3 with the last accepted number (`doc/interface.rst`). The top-level runs of `tests/top/runs.txt` (70 in all) cover each of them in both variants.
 6. **Verilator version.** The testbenches need Verilator 5.046 (on this machine in `/usr/local/bin`); Debian's 5.032 cannot build `tests/top/rgmii_host.sv`.

@@ -49,8 +49,9 @@ video_taps: PASS, VID_DELAY_TAPS 65 on the falling edge leaves 0.197 ns         
 hold met on 6 clocks, worst 0.368 ns on posedge $glbnet$eth_rxc$TRELLIS_IO_IN                     (A seed 1)
 ```
 
-Seeds 3 and 4 give the same figures as two runs of the same netlist made beside the layout of
-664da8f, so nextpnr repeats a run of one netlist and seed.
+Seeds 3 and 4 give the same six clock figures as two runs of the same RTL and seeds made beside
+the layout of 664da8f (named in `runs/pnr-664da8f.md`, whose figures were not recorded there), so
+nextpnr repeats a run of one netlist and seed.
 
 ## Hardest places
 
@@ -93,8 +94,10 @@ Info:     942000 |   316548     615300 |  499   501 |     78339|      38.14   13
 Each variant B run uses 68,781 of 83,640 LUT and carry sites (82%) and 53,656 flip-flops. The
 variant A runs have a mean tile demand of 66.40 to 70.84 and a total of 756,405 to 807,061. At
 664da8f seed 4 had 43,381 arcs left after 1,000,000 iterations and routed after 1,465,442, and
-seed 1 had 67,246 left after 1,000,000; here every seed is further behind at 900,000, and router1
-took 10 to 118 s for each 1,000 iterations in its last hour, so none of the four was near the end.
+seed 1 had 67,246 left after 1,000,000; here the three seeds that reached 900,000 iterations had
+83,522 to 93,948 arcs left there, against 75,225 (seed 1) and 52,088 (seed 4) at 664da8f. In its last
+hour router1 ran 137,000 to 159,000 iterations in each run and the arcs left fell by 14,039 to
+19,112, so none of the four was near the end.
 
 Wire added by variant B, by unit, between the placements of A seed 3 and B seed 1
 (`flow/wire_by_unit.py`, half-perimeter wire in tiles):
