@@ -519,7 +519,7 @@ gives the shell's present tap setting on the locked pixel clock route.
    * - Video input
      - depend on R
      - 0.197 on the nearer side with 65 taps on the falling edge and a pixel clock high for 40 % to 60 % of the period, on the locked pixel clock route (R = 1.998)
-     - meets with the locked route's R; no routed run has been made at 65 taps, and every routed run checks its own R (``flow/video_taps.py``). With the high time taken as half the period and 71 taps, the routed runs at e894b1d left 0.173 to 0.720 and variant B seed 4 at 46fc9bd missed by 0.334 (R = 3.366)
+     - meets with the locked route's R; every routed run at 664da8f and 8b19444 has it and leaves 0.197 at 65 taps (``runs/pnr-664da8f.md``, ``runs/pnr-8b19444.md``), and every routed run checks its own R (``flow/video_taps.py``). With the high time taken as half the period and 71 taps, the routed runs at e894b1d left 0.173 to 0.720 and variant B seed 4 at 46fc9bd missed by 0.334 (R = 3.366)
    * - SRAM address and control
      - 4.31, −0.80
      - 0.97, 2.53
