@@ -218,15 +218,40 @@ module rgmii_host #(
   bit     in_frame = 1'b0;
   logic [3:0] low_nibble;
 
+  // Gap between frames from the board: the byte times with TX_CTL low on the rising edge from the end of
+  // one frame to the start of the next. The interface keeps 12 (interface, section Ethernet).
+  localparam int GAP_BYTES = 12;
+  int gap = -1;
+  int gaps = 0;
+  int min_gap = -1;
+  int min_gap_count = 0;
+  int short_gaps = 0;
+
+  task automatic note_gap(input int bytes);
+    gaps++;
+    if (min_gap < 0 || bytes < min_gap) begin
+      min_gap = bytes;
+      min_gap_count = 0;
+    end
+    if (bytes == min_gap) min_gap_count++;
+    if (bytes < GAP_BYTES) begin
+      short_gaps++;
+      $display("host: gap of %0d bytes before the frame at %0t, %0d is the least", bytes, $time, GAP_BYTES);
+    end
+  endtask
+
   always @(posedge txc) begin
     #(TX_SAMPLE_DELAY);
     low_nibble = txd;
-    if (tx_ctl) in_frame = 1'b1;
-    else if (in_frame) begin
+    if (tx_ctl) begin
+      if (!in_frame && gap >= 0) note_gap(gap);
+      in_frame = 1'b1;
+    end else if (in_frame) begin
       in_frame = 1'b0;
+      gap = 1;
       take(incoming);
       incoming.delete();
-    end
+    end else if (gap >= 0) gap++;
   end
 
   always @(negedge txc) begin

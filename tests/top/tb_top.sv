@@ -2563,6 +2563,10 @@ module tb_top;
           $sformatf("%0d Ethernet frames with a bad FCS, %0d allowed", host.bad_frames, bad_frames_allowed));
     check(host.other_frames == 0, $sformatf("%0d frames from the board that are neither ARP, reply nor vector packet",
                                             host.other_frames));
+    $display("top: %0d gaps between frames from the board, the least %0d bytes (%0d times)", host.gaps,
+             host.min_gap, host.min_gap_count);
+    check(host.short_gaps == 0, $sformatf("%0d gaps between frames from the board shorter than %0d bytes",
+                                          host.short_gaps, host.GAP_BYTES));
 
     if (expected.size() < (reset_domain == CORE ? reset_frame + 1 : frames))
       check(1'b0, $sformatf("%0d expected frames for %0d frames sent", expected.size(), frames));
