@@ -1820,6 +1820,10 @@ runs are started outside CI by ``make full``, the quality run by
        ``destination_clear_A``, ``destination_clear_B``, ``board_ip_A`` and
        ``board_ip_B``, and the packet checks of every top-level run
      - committed
+   * - Ethernet gap of at least 12 bytes between frames from the board
+     - every top-level run (the host counts the byte times with ``eth_tx_ctl``
+       low between frames), planted fault 10 of ``tests/mutation/table.csv``
+     - committed
    * - Port resets rise on the clock of the domain they enter
      - ``flow/async_resets.py`` on both synthesized netlists (``make resets``)
      - committed

@@ -25,7 +25,7 @@ You need Verilator 5, Yosys with `read_slang`, nextpnr-ecp5 with the Trellis dat
 make -k -j4 ci
 ```
 
-It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (70 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, frame starts with 14 and 16 lines of vertical blanking that meet a running tail, a host address changed or cleared in mid-frame, a write of `BOARD_IP`, every vector, activity and closing record compared with the model, and the destination of every vector packet and the source of every reply checked), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, at cb85018 in 855 s beside four place-and-route runs, at fef0e65 in 2,041 s beside four to eight, at 8b19444 in 2,070 s beside eight, and at cce7712 in 2,135 s on an idle machine, above the twenty minutes that CI aims at (known issue 15).
+It lints both variants with Verilator and with the `read_slang` synthesis view, checks the pin and clock constraints, runs the model's tests, the unit testbenches, the top-level testbench of both variants (70 runs on short 192×108 frames, with broken frames, a lock loss, parity and no-data errors in every reference picture, a reset of every clock domain alone in mid-traffic and a record hand-over in the first cycle after it, frames without a reference, a full record buffer, a bank stalled across two frame starts, a forced store overwrite, the stream's opening, a lost packet and stale requests, frame starts with 14 and 16 lines of vertical blanking that meet a running tail, a host address changed or cleared in mid-frame, a write of `BOARD_IP`, every vector, activity and closing record compared with the model, the destination of every vector packet and the source of every reply checked, and the gap between frames from the board measured at the RGMII port), synthesizes both variants, checks the fan-out of every flip-flop with an asynchronous set or reset in both netlists, packs them with `nextpnr-ecp5 --pack-only`, and plants the faults of `tests/mutation/table.csv`, each of which must be caught. The planted copies run side by side, and their top-level runs stop at the first failure. On a clean clone the whole command took 548 s on an idle machine at 776a914 (`runs/ci-time-6808426.md`), and 1,540 s at a7bc90e and 1,190 s at aa42a20 with nine planted faults, restricted to 8 of the 15 processors beside eight place-and-route runs; at d12c717 it passed on an idle machine in under 13 minutes, at cb85018 in 855 s beside four place-and-route runs, at fef0e65 in 2,041 s beside four to eight, at 8b19444 in 2,070 s beside eight, and at cce7712 in 2,135 s on an idle machine, above the twenty minutes that CI aims at (known issue 15).
 
 Full-size work runs outside CI with `make -k -j3 full`, which synthesizes both variants, then starts the place and route first, because it takes longest, and runs every other target beside it. The place and route fails unless seed 1 and at least one of seeds 2 to 4 of each variant meet every clock, hold and every check of the run (`flow/pnr.py --release`). Keep `-k`: `make quality` fails while the quality target is missed (known issue 1), and without `-k` make starts no further target after that failure. It places and routes seeds 1 to 4 of both variants on the committed shell lock `flow/shell_lock.json` (`make pnr-locked`, the static placer with two threads and router1, because router2 did not converge on this design and the heap placer left router1 too much to do on variant B), runs the full-size quality comparison on the model (`make quality`), the Murphi models (`make model`, which needs Debian's `rumur`), the full-length run (`make full-run`), the smoke test on the synthesized netlist, the four-state run of both variants, the line coverage and the growth of the lanes and packetizer since release 1.0 (`make growth`). Each stage is keyed on the content of its inputs (`flow/stage.py`), so a new checkout of unchanged sources finds its results again in `build/`. `SEEDS="1 2 3"` adds seeds to the place and route of `make pnr` and `make pnr-regions`, which place both variants without the lock (the second with the shell held in its strips) and are not part of `make full`. `make pnr-reference` places variant A seed 1 with the shell regions and no lock and checks that placement against the committed lock, and `make shell-lock` writes the lock from it. The reference placement depends on the whole netlist, so after any change of the RTL the check reports differences, and a new lock means new locked runs of both variants. The lock also holds the pixel clock's route from its pad to its global buffer, which `flow/preroute.py` binds before routing in every build. `make shell-lock` writes the cell sites and keeps the committed lock's pixel clock route when the new placement leaves the pad and the global buffer on their sites. Otherwise it stops, and variant A seed 1 must be routed on a lock written without `--keep-route` and `make shell-lock-route` must add that run's route.
 
@@ -74,7 +74,8 @@ Met:
 | Protocols checked before their RTL | `runs/murphi-25e0f4d.md`: the scheduler protocol with the bank ports' register stages, the write bus with its second room register and the RTL queue depths, and the SRAM credit pipeline, six configurations in 70 to 208 s each, no error or deadlock, five planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane with the activity measure 158 to 162 MHz (A) and 156 to 164 MHz (B) on three seeds (`runs/area-activity-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
-| Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed |
+| Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed. Row 10, one gap byte fewer in the transmit MAC (`me_mac_tx.sv`, `GAP_BYTES - 3`), was caught at a2072ab by `still_A`'s gap check after 173 s (`tests/mutation/mutate.py run --only 10`, gaps of 11 bytes at the RGMII port) |
+| The MAC keeps a 12-byte gap between frames | `make top-test` at a2072ab: every run fails on a gap shorter than 12 bytes between frames from the board, counted at `eth_tx_ctl`; 44 of the 70 runs see a gap of exactly 12, the rest at least 13 |
 | The testbench covers 90% of the RTL's lines | `runs/netlist-a7bc90e.md`: 95.2% (3,895 of 4,093 lines) over the 62 top-level runs, `make coverage`; the lane reaches 100%, the packetizer 98.5% |
 | The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
 | Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure not yet (open, below) |
