@@ -21,6 +21,8 @@ module rgmii_host #(
   localparam logic [31:0] BOARD_IP  = 32'hC0A80132;
   localparam logic [15:0] HOST_PORT = 16'hC002;
   localparam logic [15:0] REG_PORT  = 16'hC000;
+  // least gap between frames in bytes, both ways (interface, section Ethernet)
+  localparam int          GAP_BYTES = 12;
 
   typedef byte unsigned bytes_t[$];
 
@@ -134,7 +136,7 @@ module rgmii_host #(
     @(posedge clock);
     rxd <= 4'h0;
     rx_ctl <= 1'b0;
-    repeat (12) @(posedge clock);
+    repeat (GAP_BYTES) @(posedge clock);
   endtask
 
   function automatic bytes_t udp_frame(input logic [15:0] source_port, input logic [15:0] destination_port,
@@ -219,8 +221,7 @@ module rgmii_host #(
   logic [3:0] low_nibble;
 
   // Gap between frames from the board: the byte times with TX_CTL low on the rising edge from the end of
-  // one frame to the start of the next. The interface keeps 12 (interface, section Ethernet).
-  localparam int GAP_BYTES = 12;
+  // one frame to the start of the next.
   int gap = -1;
   int gaps = 0;
   int min_gap = -1;
