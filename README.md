@@ -74,8 +74,8 @@ Met:
 | Protocols checked before their RTL | `runs/murphi-25e0f4d.md`: the scheduler protocol with the bank ports' register stages, the write bus with its second room register and the RTL queue depths, and the SRAM credit pipeline, six configurations in 70 to 208 s each, no error or deadlock, five planted bugs found; the rules they gave are in `doc/protocol_checks.rst` and the RTL follows them |
 | Every port has its pin and I/O standard | `flow/pins.csv` and `flow/pins.lpf` from `flow/pinplan.py` (238 ports), checked by `make constraints` |
 | Out-of-context timing of the units, a third above their clocks | `runs/ooc-shell.md`, `runs/ooc-ether.md` for the shell and the host units, `runs/ooc-mem.md` for the scalers, `runs/ooc-ctl.md` for the dispatch, and the area records for the units changed since: lane with the activity measure 158 to 162 MHz (A) and 156 to 164 MHz (B) on three seeds (`runs/area-activity-lane.md`), coarse unit 130.0 to 135.3 MHz (`runs/area-coarse.md`), scheduler 127.5 to 137.6 MHz (`runs/area-sched.md`), store 139.5 to 144.9 MHz (`runs/area-store.md`); SRAM controller above 200 MHz, video input above 198 MHz, MAC above 167 MHz |
-| Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed. Row 10, one gap byte fewer in the transmit MAC (`me_mac_tx.sv`, `GAP_BYTES - 3`), was caught at a2072ab by `still_A`'s gap check after 173 s (`tests/mutation/mutate.py run --only 10`, gaps of 11 bytes at the RGMII port), and CI on a clean clone of 6dcbadc caught all eight rows that are not equivalent, row 10 by `still_A` after 266 s |
-| The MAC keeps a 12-byte gap between frames | `make top-test` at a2072ab: every run fails on a gap shorter than 12 bytes between frames from the board, counted at `eth_tx_ctl`; 44 of the 70 runs see a gap of exactly 12, the rest at least 13 |
+| Planted faults are caught | `tests/mutation/table.csv` at a7bc90e (CI): three faults in the core RTL, three in the activity logic (lane, collector, packetizer) and one in the clock constraints are caught; two drawn faults are equivalent and stay listed. Row 10, one gap byte fewer in the transmit MAC (`me_mac_tx.sv`, `GAP_BYTES - 3`), was caught at a2072ab by `still_A`'s gap check after 173 s (`tests/mutation/mutate.py run --only 10`, gaps of 11 bytes at the RGMII port, `runs/gap-check-a2072ab.md`), and CI on a clean clone of 6dcbadc caught all eight rows that are not equivalent, row 10 by `still_A` after 266 s |
+| The MAC keeps a 12-byte gap between frames | `runs/gap-check-a2072ab.md`, `make top-test` at a2072ab: every run fails on a gap shorter than 12 bytes between frames from the board, counted at `eth_tx_ctl`; 44 of the 70 runs see a gap of exactly 12, the rest at least 13 |
 | The testbench covers 90% of the RTL's lines | `runs/netlist-a7bc90e.md`: 95.2% (3,895 of 4,093 lines) over the 62 top-level runs, `make coverage`; the lane reaches 100%, the packetizer 98.5% |
 | The smoke test passes on the synthesized netlist | `runs/netlist-a7bc90e.md`: four runs (still and pan, both variants) on the flat netlist, every packet checked for format version 2 and whole blocks, every vector, activity and closing record compared with the model and the store overwrite count read as 0 through `OVERWRITE_COUNT`, `make netlist` |
 | Both variants close with identical shell placement, every clock and hold, on the committed seed and one of three others | release 1.0 (`runs/release-1.0.md`): variant A meets everything on seeds 1, 2 and 4, variant B on seeds 1 and 4, on the committed shell lock. With the activity measure not yet (open, below) |
